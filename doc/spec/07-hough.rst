@@ -1,0 +1,125 @@
+7. Hough vote banks and peak finding
+====================================
+
+Each accepted segment votes once in every curvature row for the phi0 that a
+track of that row's curvature through the segment would have. Cells that
+collect enough superlayers are listed, and the lists of a finished pass are
+searched for peaks while the next pass votes.
+
+7.1 Plane
+---------
+
+The plane has ``ROWS = 32`` curvature rows and ``BINS = 128`` phi0 bins of
+``0.15625`` degrees (15 degrees over 96 bins). Bin ``b`` covers phi0 from
+``(b - 64) * 0.15625`` degrees up to the next bin, in the sector frame, so the
+grid continues without a break across sectors. Bins 16 to 111 are owned, and
+16 margin bins lie on each side. Row ``k`` has curvature
+``kappa_k = 0.16 /m * (2k - 31) / 32``.
+
+Phi inside the trigger path is counted in fine units of 1/8 bin
+(0.01953125 degrees) in the sector frame, and phi0 in fine units from the low
+edge of bin 0, so that fine phi0 ``f`` lies in bin ``f >> 3``.
+
+7.2 Vote
+--------
+
+A fitted segment of superlayer ``SL`` with phi ``phi`` (fine units, sector
+frame, at the middle-layer radius ``R``) votes in row ``k`` at
+
+    ``v = phi + 512 + OFFSET[SL][k]``, ``b = (v - 4) >>> 3``,
+
+and covers bins ``b`` and ``b + 1``, each where it lies in 0 to 127. The two
+bins hold every phi0 within half a bin of ``v``, so segments of one track
+whose phi0 estimates spread by less than one bin always share a bin.
+``OFFSET[SL][k]`` is ``8 / 0.15625`` times ``asin(kappa_k * R / 2)`` in
+degrees, rounded half away from zero. The model generates the table
+(``model/tsf/tables.py``) and the RTL includes the same generated file.
+
+A vote sets bit ``SL`` of the 5-bit superlayer mask of each bin it covers. The
+count of a bin is the number of bits set in its mask.
+
+7.3 Banks
+---------
+
+Each row has two EBRs in 36-bit simple dual-port mode. Word ``m`` holds the
+masks of bins ``7m`` to ``7m + 6`` (bin ``7m + i`` in bits ``5i + 4`` to
+``5i``), for ``m`` from 0 to 18. Even words are in bank A and odd words in
+bank B, each with both plane buffers. A vote whose two bins lie in one word is
+one word vote, and one whose bins straddle two words is two word votes, one to
+each bank. A word vote is a read-modify-write of one word.
+
+Every word has a valid flag in flip-flops. A word whose flag is clear reads as
+zero masks. At the first cycle of a pass's vote window, every flag of the
+buffer that the pass uses (pass number modulo 2) is cleared in one cycle, and
+a word vote sets the flag of its word.
+
+7.4 Vote schedule and drops
+---------------------------
+
+The vote window of a pass lasts exactly 16 core cycles, and the next pass's
+window starts in the cycle that follows. The accepted segments of the pass
+(section 6) arrive on a vote bus of two slots, in their order, two per cycle
+from window cycle 0 (slot 0 carries the earlier), so at most 32 segments vote
+per pass. Every row handles the bus in the same way.
+
+Each bank has a queue of ``VOTE_QUEUE = 4`` word votes. In window cycle ``j``
+the following steps happen in order:
+
+1. The word votes arriving for the bank (those of slot 0 first) are appended
+   while the queue holds fewer than 4. Any other is dropped and counted
+   (``queue full``).
+2. If the queue is not empty, its oldest word vote is removed and performed.
+
+Word votes still queued after cycle 15 are dropped and counted
+(``window end``). A bank thus performs at most 16 word votes per pass. The
+result of a word vote is seen by the next word vote on the same word in the
+following cycle (the RTL forwards around the EBR read latency).
+
+7.5 Lists
+---------
+
+Each bank has a list of ``LIST_DEPTH = 6`` entries per buffer, each holding a
+bin and its mask. When a word vote raises the count of a bin that is not
+listed to ``THRESHOLD = 4``, the bin is appended to the list of its bank,
+lower bin first. When the list is full, the bin is dropped and counted
+(``list full``), and a later vote that raises it further does not list it. A
+word vote on a listed bin updates the listed mask in the same cycle. The lists
+of a buffer are emptied together with its valid flags.
+
+7.6 Peak finding
+----------------
+
+The lists of pass ``p`` are searched during the 16 cycles of pass ``p + 1``'s
+vote window. A listed cell is a neighbour of another when their rows and their
+bins each differ by at most one. Cell X beats cell Y when its count is higher,
+or the counts are equal and X has the lower row, or the same row and the lower
+bin. A listed cell is a peak when no listed neighbour beats it.
+
+The centroid uses the counts of the listed cells in the three by three
+neighbourhood of the peak (unlisted cells count zero). With column sums
+``L``, ``C``, ``R`` for bins ``b - 1``, ``b``, ``b + 1`` and row sums ``D``,
+``M``, ``U`` for rows ``k - 1``, ``k``, ``k + 1``,
+
+    ``phi0_fine = 8b + 4 + (8 * (R - L)) // (L + C + R)``
+    ``kappa_fine = 8k + 4 + (8 * (U - D)) // (D + M + U)``
+
+where ``//`` is floor division. Both are unsigned, 10 and 8 bits wide
+(``kappa_fine`` is clamped to 0 and 255).
+
+7.7 Peak word
+-------------
+
+Peaks leave the unit in the order of their row, then bin. The peak word is
+given below.
+
+=========  ================  =================================================
+Bits       Name              Meaning
+=========  ================  =================================================
+27:18      ``PHI0``          ``phi0_fine``
+17:10      ``KAPPA``         ``kappa_fine``
+9:5        ``MASK``          superlayer mask of the peak cell
+4:0        ``ROW``           row ``k`` of the peak cell
+=========  ================  =================================================
+
+At most ``MAX_PEAKS = 16`` peaks leave per pass, and later peaks in that order
+are dropped and counted (``peak overflow``).

@@ -1,0 +1,4 @@
+8. Merge output
+===============
+
+To be written.

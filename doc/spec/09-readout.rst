@@ -1,0 +1,4 @@
+9. Readout
+==========
+
+To be written.

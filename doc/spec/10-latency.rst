@@ -1,0 +1,4 @@
+10. Latency
+===========
+
+To be written.

@@ -1,0 +1,4 @@
+11. Clocks resets
+=================
+
+To be written.

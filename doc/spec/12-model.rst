@@ -1,0 +1,4 @@
+12. Model
+=========
+
+To be written.

@@ -1,0 +1,4 @@
+13. Physics
+===========
+
+To be written.
