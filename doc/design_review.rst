@@ -1,0 +1,139 @@
+=====================================
+Track Segment Finder: Design Review
+=====================================
+
+1. Method
+=========
+
+The plan was read against the requirements with concrete cases worked through
+it step by step: rates, buffer depths, clock crossings, resources and pins.
+Only faults that could be shown with a failing case are listed. A second set
+of cases (R2) was found in a later reading of the plan. The "Covered by"
+column names the test or run that shows the fault is gone, or states that it
+does not exist yet.
+
+2. Findings
+===========
+
+The findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - At 0.5 hits per lane per crossing a line that sends a hit only in its
+       own crossing delivers 0.393 of the 0.5 offered, so 21 % of hits are
+       lost and a track with one dead superlayer survives about one time in
+       four.
+     - Serious
+     - Front-end queue per lane, oldest first, with the hit's age in the
+       time field. The board restores the true crossing. The 4-bit age covers
+       16 crossings.
+     - Model tests of the queue (``model/tests/test_frontend.py``) and the
+       queue figures of the physics run (section 13 of the specification).
+   * - DR-02
+     - One time slot per wire loses a repeated hit, or a noise time
+       overwrites a track time, on 6 % to 18 % of hits.
+     - Serious
+     - Per-wire earliest time per window of true time. A snapshot is the
+       union of two windows, and its times never change during the fit.
+     - Model tests of the hit window (``model/tests/test_trigger_*.py``).
+       RTL: not built yet.
+   * - DR-03
+     - Vote window and drain took 18 cycles, so two passes needed the same
+       EBR ports and the lists were reused after 34 cycles instead of 32.
+     - Serious
+     - A pass owns the banks for exactly 16 cycles, drain included. Votes
+       that miss the window are dropped by a fixed rule and counted. Lists
+       are double-buffered.
+     - Model tests of the vote banks. Out-of-context timing of the vote
+       banks (``runs/ooc-hough``). RTL unit test: not written yet.
+   * - DR-04
+     - A lane out of lock or a word with bad parity left an old entry in the
+       elastic buffer, which was replayed every buffer period.
+     - Serious
+     - Every entry carries its window number and a lock flag, and a
+       mismatch or a clear flag reads as idle.
+     - Model link tests. RTL receiver unit testbench (``tb/link``).
+   * - DR-05
+     - CLKDIVF restarts on either edge, so after a relock the gear phase
+       against the core can move and every fixed offset with it.
+     - Serious
+     - Output timing from the gear-domain crossing count. Gear phase
+       measured after each lock (see R2-1).
+     - Clocking testbench (``tb/clocking``).
+   * - DR-06
+     - A delayed duplicate of an earlier request was executed again after
+       the host had moved on, and a request after a board reset got an
+       empty stored reply.
+     - Serious
+     - Replaced by the session protocol of R2-3.
+     - Murphi model (``make model``) and ``model/tests/test_regproto.py``.
+   * - DR-07
+     - With ownership applied before duplicate removal, a track at the
+       sector edge was sent by one board in one pass and by its neighbour in
+       the next.
+     - Serious
+     - Duplicates are removed over all peaks first, then ownership is
+       applied once at a track's first appearance on a continuous bin grid.
+     - Two-board model test and physics run (section 13).
+   * - DR-08
+     - The readout event carried only the accepted window's hits, not the
+       span behind its candidates.
+     - Minor
+     - The event carries the whole snapshot span, and the latency buffer is
+       longer by that span.
+     - Readout model test (``model/tests/test_readout.py``).
+   * - DR-09
+     - The LUT budget counted 24 receivers for 25 instances.
+     - Minor
+     - Budget corrected to 52,250 LUTs.
+     - Utilization of the first full place and route: not run yet.
+   * - DR-10
+     - The clock monitor needs logic clocked by the crossing clock to see
+       it return while the PLL is held in reset.
+     - Minor
+     - Gray-coded presence counter on the crossing clock, sampled in the
+       local domain.
+     - Clocking testbench and crossing report.
+   * - DR-11
+     - The crossing and local PLLs were both placed on the upper-left PLL.
+     - Minor
+     - Crossing clock on the lower-left PLL input in bank 6, oscillator on
+       the upper-right PLL input in bank 1.
+     - Pin check against the device database (``scripts/check_pins.py``).
+   * - R2-1
+     - Both CLKDIVF phases measure the same against the core clock and the
+       crossing phase bit, so the check passes while the output frame moves
+       by 3.57 ns after a relock.
+     - Serious
+     - To be completed with the clocking design.
+     - Clocking testbench (``tb/clocking``).
+   * - R2-2
+     - A duplicated edge wire has different queue delays on the two boards,
+       so one board held a hit in a snapshot that the other did not, and a
+       track could be lost or reported twice.
+     - Serious
+     - A hit becomes visible at its true crossing plus the full queue range
+       of 16 crossings on every board, so both boards hold identical
+       snapshots. The latency from the pins is unchanged.
+     - Two-board model test with different queue delays.
+   * - R2-3
+     - A restarted host was locked out by the sequence rule, and a lost
+       reply to a reboot made every retry reboot the board again.
+     - Serious
+     - Session protocol with an always-accepted open request.
+     - Murphi model (``make model``) and ``model/tests/test_regproto.py``.
+   * - R2-4
+     - The left-side outputs had no defined path for the crossing count
+       taken from the fast-command lane on the right, so they could move by
+       7.14 ns against the right lanes after a reset.
+     - Serious
+     - To be completed with the clocking design.
+     - Clocking testbench (``tb/clocking``).

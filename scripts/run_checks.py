@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# run_checks.py  Run the CI checks and count the results
+# ----------------------------------------------------------------------
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# ----------------------------------------------------------------------
+# Checks: name, required tools, command, time limit in seconds
+# ----------------------------------------------------------------------
+CHECKS = [
+    ("pins",          ["python3"],                  "make -s pins-check",       300),
+    ("model",         ["python3"],                  "make -s model-test",      1800),
+    ("lint",          ["verilator", "yosys"],       "make -s lint",             600),
+    ("rtl-units",     ["iverilog", "verilator"],    "make -s rtl-test",        2400),
+    ("synth",         ["yosys"],                    "make -s synth",           3000),
+    ("pack",          ["nextpnr-ecp5", "ecppack"],  "make -s pack",            5400),
+    ("faults",        ["python3"],                  "make -s faults",          3000),
+]
+
+
+def run_check(name, tools, command, limit, log_dir):
+    missing = [tool for tool in tools if shutil.which(tool) is None]
+    log_path = os.path.join(log_dir, f"{name}.log")
+    if missing:
+        return False, f"missing tool: {', '.join(missing)}", log_path
+
+    start = time.time()
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, shell=True, cwd=ROOT, stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=limit)
+        except subprocess.TimeoutExpired:
+            return False, f"time-out after {limit} s", log_path
+    elapsed = time.time() - start
+    if result.returncode != 0:
+        return False, f"exit {result.returncode} after {elapsed:.0f} s", log_path
+    return True, f"{elapsed:.0f} s", log_path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", nargs="*", help="names of checks to run")
+    parser.add_argument("--log-dir", default=os.path.join(ROOT, "build", "checks"))
+    args = parser.parse_args()
+
+    os.makedirs(args.log_dir, exist_ok=True)
+    selected = [check for check in CHECKS if not args.only or check[0] in args.only]
+    unknown = set(args.only or []) - {check[0] for check in CHECKS}
+    if unknown:
+        print(f"unknown check: {', '.join(sorted(unknown))}")
+        return 2
+
+    passed = failed = 0
+    for name, tools, command, limit in selected:
+        ok, detail, log_path = run_check(name, tools, command, limit, args.log_dir)
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<12} {detail}", flush=True)
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+            with open(log_path, errors="replace") as log:
+                tail = log.readlines()[-40:]
+            sys.stdout.write("".join("    | " + line for line in tail))
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
