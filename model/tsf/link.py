@@ -1,0 +1,254 @@
+# ----------------------------------------------------------------------
+# link.py  Lane receivers, lock rule and fast-command decoding
+# ----------------------------------------------------------------------
+from dataclasses import dataclass
+
+from .geometry import (FCMD_LANE, LANES, ORBIT_CROSSINGS, QUEUE_RANGE, SUPERLAYERS,
+                       WINDOW_CROSSINGS, lane_superlayer)
+from .words import frame_bit, split_fcmd_payload, split_hit_payload, split_line_word
+
+TRAINING_WINDOWS = 64
+CLEAN_FRAMES     = 2
+WRONG_FRAMES     = 2
+
+OFF      = "off"
+WAITING  = "waiting"
+TRAINING = "training"
+LOCKED   = "locked"
+
+
+@dataclass(frozen=True)
+class LinkHit:
+    lane: int
+    address: int
+    true_crossing: int
+    fine: int
+    receive_crossing: int
+
+    @property
+    def visible_crossing(self):
+        return self.true_crossing + QUEUE_RANGE
+
+
+@dataclass
+class LaneCounters:
+    parity: int = 0
+    framing: int = 0
+    lock_losses: int = 0
+    bad_address: int = 0
+
+
+# ----------------------------------------------------------------------
+# Receiver
+# ----------------------------------------------------------------------
+class Receiver:
+    """Lock state and delivered payloads of one lane, one word per crossing.
+
+    Counters run only while the lane is locked, because the delay sweep of a
+    training lane sees errors that depend on the analog delay taps.
+    """
+
+    def __init__(self, lane):
+        self.lane = lane
+        self.state = OFF
+        self.counters = LaneCounters()
+        self.interval_last = None
+        self.clean_run = 0
+        self.wrong_run = 0
+        self.retrain_pending = False
+        self.frame_clean = False
+        self.frame_wrong = False
+        self.delivering = False
+
+    def halt(self):
+        self.state = OFF
+        self.retrain_pending = False
+        self.delivering = False
+
+    def request_retrain(self):
+        self.retrain_pending = True
+
+    def force_lock(self):
+        self.state = LOCKED
+        self.wrong_run = 0
+
+    # per-window steps
+    def begin_window(self, window):
+        self.frame_clean = True
+        self.frame_wrong = False
+        if window % TRAINING_WINDOWS:
+            return
+        if self.state == WAITING or self.retrain_pending:
+            self.state = TRAINING
+            self.interval_last = window + TRAINING_WINDOWS - 1
+            self.clean_run = 0
+            self.retrain_pending = False
+
+    def end_window(self, window):
+        if self.state == LOCKED:
+            if self.frame_wrong:
+                self.counters.framing += 1
+                self.wrong_run += 1
+            else:
+                self.wrong_run = 0
+            if self.wrong_run >= WRONG_FRAMES:
+                self.state = WAITING
+                self.counters.lock_losses += 1
+
+        elif self.state == TRAINING:
+            self.clean_run = self.clean_run + 1 if self.frame_clean else 0
+            if window == self.interval_last:
+                if self.clean_run >= CLEAN_FRAMES:
+                    self.state = LOCKED
+                    self.wrong_run = 0
+                else:
+                    self.interval_last += TRAINING_WINDOWS
+
+    def run(self, crossing, word):
+        """Return the payload delivered to the core, or None."""
+        window, position = divmod(crossing, WINDOW_CROSSINGS)
+        if self.state == OFF:
+            self.state = WAITING
+            self.frame_clean = False
+        if position == 0:
+            self.begin_window(window)
+
+        framing, payload, parity_ok = split_line_word(word)
+        locked = self.delivering = self.state == LOCKED
+        if not parity_ok:
+            self.frame_clean = False
+            if locked:
+                self.counters.parity += 1
+        elif framing != frame_bit(window, position):
+            self.frame_clean = False
+            self.frame_wrong = True
+
+        if position == WINDOW_CROSSINGS - 1:
+            self.end_window(window)
+
+        return payload if locked and parity_ok else None
+
+
+# ----------------------------------------------------------------------
+# Input lane
+# ----------------------------------------------------------------------
+WIRES_PER_LANE = [SUPERLAYERS[lane_superlayer(lane)].wires_per_lane for lane in range(LANES)]
+
+
+class InputReceiver(Receiver):
+    def receive(self, crossing, word):
+        """Return the LinkHit delivered in this crossing, or None."""
+        payload = self.run(crossing, word)
+        if payload is None:
+            return None
+        fields = split_hit_payload(payload)
+        if fields is None:
+            return None
+        age, fine, address = fields
+        if address >= WIRES_PER_LANE[self.lane]:
+            self.counters.bad_address += 1
+            return None
+        return LinkHit(self.lane, address, crossing - age, fine, crossing)
+
+
+# ----------------------------------------------------------------------
+# Fast-command lane
+# ----------------------------------------------------------------------
+@dataclass
+class CommandCounters:
+    bc0_mismatch: int = 0
+    tag_mismatch: int = 0
+    resync: int = 0
+    train: int = 0
+    l1a: int = 0
+
+
+@dataclass(frozen=True)
+class Command:
+    crossing: int
+    bc0: int
+    l1a_window: int
+    resync: int
+    train: int
+
+
+def accepted_window(crossing, l1_latency):
+    return (crossing - l1_latency) // WINDOW_CROSSINGS - 1
+
+
+class CommandReceiver(Receiver):
+    def __init__(self, l1_latency):
+        super().__init__(FCMD_LANE)
+        self.l1_latency = l1_latency
+        self.commands = CommandCounters()
+
+    def receive(self, crossing, word):
+        """Return the Command decoded in this crossing, or None."""
+        payload = self.run(crossing, word)
+        if payload is None:
+            return None
+        fields = split_fcmd_payload(payload)
+        if not (fields["bc0"] or fields["l1a"] or fields["resync"] or fields["train"]):
+            return None
+
+        if fields["bc0"] and crossing % ORBIT_CROSSINGS:
+            self.commands.bc0_mismatch += 1
+        window = -1
+        if fields["l1a"]:
+            window = accepted_window(crossing, self.l1_latency)
+            self.commands.l1a += 1
+            if fields["tag"] != window & 0x7F:
+                self.commands.tag_mismatch += 1
+        self.commands.resync += fields["resync"]
+        self.commands.train += fields["train"]
+        return Command(crossing, fields["bc0"], window, fields["resync"], fields["train"])
+
+
+# ----------------------------------------------------------------------
+# Elastic buffer entries
+# ----------------------------------------------------------------------
+EB_ENTRIES = 2 * WINDOW_CROSSINGS
+
+
+class ElasticBuffer:
+    """Entries of one lane as the core reads them at a fixed offset.
+
+    The lock flags are flip-flops cleared by the gear reset. Without that, an
+    entry left from a window eight windows back carries the same 3-bit window
+    number and would be read as a hit while the lane is held in reset.
+    """
+
+    def __init__(self, clear_on_reset=True, check_window=True):
+        self.payload = [0] * EB_ENTRIES
+        self.window = [0] * EB_ENTRIES
+        self.lock = [False] * EB_ENTRIES
+        self.clear_on_reset = clear_on_reset
+        self.check_window = check_window
+
+    @staticmethod
+    def address(crossing):
+        window, position = divmod(crossing, WINDOW_CROSSINGS)
+        return (window & 1) * WINDOW_CROSSINGS + position
+
+    def reset(self):
+        if self.clear_on_reset:
+            self.lock = [False] * EB_ENTRIES
+
+    def write(self, crossing, payload, locked):
+        entry = self.address(crossing)
+        self.payload[entry] = payload
+        self.window[entry] = (crossing // WINDOW_CROSSINGS) & 7
+        self.lock[entry] = locked
+
+    def read(self, crossing):
+        entry = self.address(crossing)
+        if not self.lock[entry]:
+            return None
+        if self.check_window and self.window[entry] != (crossing // WINDOW_CROSSINGS) & 7:
+            return None
+        return self.payload[entry]
+
+
+def is_bc0_word(word):
+    _, payload, parity_ok = split_line_word(word)
+    return parity_ok and split_fcmd_payload(payload)["bc0"] == 1
