@@ -1,0 +1,271 @@
+# ----------------------------------------------------------------------
+# test_board.py  Board timeline: bring-up, resets and clock loss
+# ----------------------------------------------------------------------
+import math
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from tsf.board import (Board, BoardParameters, ClockReturn, ClockStop, DomainReset, RegisterAccess,
+                       SPAN_FIRST, SPAN_LAST)
+from tsf.frontend import FramingCorruption, LineWords, ParityFlip, Silence, Stimulus
+from tsf.geometry import LANES, ORBIT_CROSSINGS, ORBIT_WINDOWS
+from tsf.link import WIRES_PER_LANE
+
+PARAMETERS = BoardParameters(relock_wait=16, eb_offset=4, l1_latency=96, frame_write=28, output_latency=36)
+ORBIT = ORBIT_CROSSINGS
+
+
+@dataclass(frozen=True)
+class Hit:
+    lane: int
+    address: int
+    true_crossing: int
+    fine: int
+    truth_id: int = -1
+
+
+class CountingPass:
+    def __init__(self, window, hits, valid):
+        self.window = window
+        self.hits = hits
+        self.frame = [[(valid << 11) | (len(hits) & 0x7FF)] * 8 for _ in range(8)]
+
+
+class CountingTrigger:
+    """Stand-in trigger path: the frame carries the valid flag and hit count."""
+
+    def run_pass(self, window, hits, valid):
+        return CountingPass(window, hits, valid)
+
+
+def poisson(rng, mean):
+    count, chance, total, draw = 0, math.exp(-mean), math.exp(-mean), rng.random()
+    while draw > total:
+        count += 1
+        chance *= mean / count
+        total += chance
+    return count
+
+
+def random_hits(seed, first, last, rate=0.5, lanes=range(LANES)):
+    rng = random.Random(seed)
+    hits = []
+    for crossing in range(first, last):
+        for lane in lanes:
+            for _ in range(poisson(rng, rate)):
+                hits.append(Hit(lane, rng.randrange(WIRES_PER_LANE[lane]), crossing, rng.randrange(2),
+                                len(hits)))
+    return hits
+
+
+def run_board(hits, start, stop, events=(), errors=(), train=(), parameters=PARAMETERS, l1a=()):
+    stimulus = Stimulus(start, stop, hits, l1a_windows=list(l1a), train_crossings=list(train),
+                        l1_latency=parameters.l1_latency, errors=list(errors))
+    words = LineWords(stimulus)
+    assert not words.dropped
+    return Board(parameters, CountingTrigger).run(words, events), words
+
+
+def span_hits(hits, window, lanes=range(LANES)):
+    first, last = 8 * window + SPAN_FIRST, 8 * window + SPAN_LAST
+    return sorted((hit.lane, hit.address, hit.true_crossing, hit.fine) for hit in hits
+                  if first <= hit.true_crossing < last and hit.lane in lanes)
+
+
+def check_passes_complete(result, hits, windows, lanes=range(LANES)):
+    for window in windows:
+        record = result.passes[window]
+        assert record.valid, window
+        got = sorted((hit.lane, hit.address, hit.true_crossing, hit.fine) for hit in record.hits
+                     if hit.lane in lanes)
+        assert got == span_hits(hits, window, lanes), window
+
+
+# bring-up: clock present from START, count loaded on the BC0 of the next orbit
+START = ORBIT - PARAMETERS.relock_wait
+FIRST_VALID = 2 * ORBIT_WINDOWS
+
+
+# ----------------------------------------------------------------------
+# Bring-up and steady running
+# ----------------------------------------------------------------------
+def test_bring_up_and_complete_passes():
+    stop = 2 * ORBIT + 8 * 60
+    hits = random_hits(1, 2 * ORBIT - 40, stop - 20)
+    result, words = run_board(hits, START, stop)
+
+    assert result.count_loads == [ORBIT]
+    assert result.valid_windows()[0] == FIRST_VALID
+    assert result.valid_windows() == list(range(FIRST_VALID, stop // 8))
+    for lane in range(LANES):
+        assert min(result.lock[lane]) == ORBIT_WINDOWS + 128
+    check_passes_complete(result, hits, range(FIRST_VALID, stop // 8 - 1))
+
+    for output in result.outputs:
+        slot = 8 * (output.window + 1) + PARAMETERS.output_latency
+        assert output.trigger_sent == [slot > ORBIT] * 8
+        assert output.valid == (output.window >= FIRST_VALID)
+
+
+def test_completeness_check_fails_on_missing_hit():
+    stop = 2 * ORBIT + 8 * 20
+    hits = random_hits(2, 2 * ORBIT - 40, stop - 20)
+    result, _ = run_board(hits, START, stop)
+    result.passes[FIRST_VALID + 3].hits.pop()
+    with pytest.raises(AssertionError):
+        check_passes_complete(result, hits, range(FIRST_VALID, stop // 8 - 1))
+
+
+def test_bring_up_waits_for_relock_wait():
+    # the BC0 RELOCK_WAIT - 1 crossings after power-up is too early
+    start = ORBIT - PARAMETERS.relock_wait + 1
+    result, _ = run_board([], start, 2 * ORBIT + 8)
+    assert result.count_loads == [2 * ORBIT]
+
+
+def test_bad_bc0_delays_count_load():
+    result, _ = run_board([], START, 2 * ORBIT + 8, errors=[ParityFlip(24, ORBIT, 3)])
+    assert result.count_loads == [2 * ORBIT]
+
+
+# ----------------------------------------------------------------------
+# Clock loss
+# ----------------------------------------------------------------------
+def clock_loss_timeline(stop_at, return_at, relock_wait):
+    load = -(-(return_at + relock_wait) // ORBIT) * ORBIT
+    return load, load // 8 + 128, load // 8 + ORBIT_WINDOWS
+
+
+def test_clock_loss_and_recovery():
+    parameters = BoardParameters(relock_wait=40, eb_offset=4, l1_latency=96, frame_write=28, output_latency=36)
+    start = ORBIT - 40
+    stop_at, return_at = 2 * ORBIT + 8 * 20 + 3, 3 * ORBIT - 50
+    stop = 4 * ORBIT + 8 * 30
+    hits = random_hits(3, 2 * ORBIT, stop - 20)
+    events = [ClockStop(stop_at), ClockReturn(return_at)]
+    result, _ = run_board(hits, start, stop, events, parameters=parameters)
+
+    load, lock_window, first_valid = clock_loss_timeline(stop_at, return_at, parameters.relock_wait)
+    assert load == 3 * ORBIT
+    assert result.count_loads == [ORBIT, load]
+    for lane in range(LANES):
+        after = [window for window in result.lock[lane] if window > stop_at // 8]
+        assert min(after) == lock_window
+        assert max(window for window in result.lock[lane] if window < lock_window) == stop_at // 8
+
+    valid = result.valid_windows()
+    last_before = max(window for window in valid if window < stop_at // 8)
+    assert 8 * (last_before + 1) + parameters.frame_write <= stop_at
+    assert 8 * (last_before + 2) + parameters.frame_write > stop_at
+    assert min(window for window in valid if window > stop_at // 8) == first_valid
+    check_passes_complete(result, hits, range(first_valid, stop // 8 - 1))
+
+    for output in result.outputs:
+        slot = 8 * (output.window + 1) + parameters.output_latency
+        stopped = stop_at - 8 < slot <= load
+        assert all(output.trigger_sent) != stopped, output.window
+
+
+def test_clock_loss_check_fails_on_wrong_first_window():
+    load, lock_window, first_valid = clock_loss_timeline(100, 3 * ORBIT - 50, 40)
+    assert first_valid == load // 8 + ORBIT_WINDOWS
+    with pytest.raises(AssertionError):
+        assert clock_loss_timeline(100, 3 * ORBIT - 50, 60)[0] == load
+
+
+# ----------------------------------------------------------------------
+# Domain resets
+# ----------------------------------------------------------------------
+def first_valid_after_core_reset(release, offset=PARAMETERS.eb_offset):
+    return -(-(release - SPAN_FIRST - offset) // 8)
+
+
+def test_core_reset_mid_window():
+    stop = 2 * ORBIT + 8 * 80
+    hits = random_hits(4, 2 * ORBIT - 40, stop - 20)
+    assert_at, release_at = 2 * ORBIT + 8 * 30 + 3, 2 * ORBIT + 8 * 30 + 6
+    events = [DomainReset("core", assert_at, release_at), RegisterAccess("core", release_at),
+              RegisterAccess("core", release_at - 1)]
+    result, _ = run_board(hits, START, stop, events)
+
+    valid = result.valid_windows()
+    gap = [window for window in range(FIRST_VALID, stop // 8) if window not in valid]
+    first_after = first_valid_after_core_reset(release_at)
+    assert first_after == release_at // 8 + 4
+    assert gap == list(range(gap[0], first_after))
+    assert 8 * (gap[0] + 1) + PARAMETERS.frame_write > assert_at
+    assert 8 * gap[0] + PARAMETERS.frame_write <= assert_at
+    check_passes_complete(result, hits, [window for window in range(FIRST_VALID, stop // 8 - 1)
+                                         if window not in gap])
+    assert [(event.crossing, ok) for event, ok in result.accesses] == [(release_at - 1, False),
+                                                                        (release_at, True)]
+
+
+def test_gear_reset_of_one_side():
+    stop = 2 * ORBIT + 8 * 200
+    hits = random_hits(5, 2 * ORBIT - 40, stop - 20)
+    assert_at, release_at = 2 * ORBIT + 8 * 10 + 5, 2 * ORBIT + 8 * 12 + 1
+    result, _ = run_board(hits, START, stop, [DomainReset("gear_left", assert_at, release_at)])
+
+    retrain = -(-(release_at // 8) // 64) * 64
+    for lane in range(12):
+        assert not [window for window in result.lock[lane] if assert_at // 8 < window < retrain + 64]
+        assert retrain + 64 in result.lock[lane]
+    for lane in range(12, LANES):
+        assert set(range(FIRST_VALID, stop // 8)) <= result.lock[lane]
+
+    # right-side lanes keep every hit, left-side lanes deliver up to EB_OFFSET before the reset
+    check_passes_complete(result, hits, range(FIRST_VALID, stop // 8 - 1), range(12, LANES))
+    left = [hit for hit in result.delivered if hit.lane < 12 and hit.true_crossing >= 2 * ORBIT]
+    assert max(hit.receive_crossing for hit in left if hit.receive_crossing < assert_at) \
+        < assert_at - PARAMETERS.eb_offset
+
+    for output in result.outputs:
+        slot = 8 * (output.window + 1) + PARAMETERS.output_latency
+        overlaps = slot < release_at and slot + 8 > assert_at
+        if output.window >= FIRST_VALID:
+            assert output.trigger_sent == [not overlaps] * 4 + [True] * 4
+            assert output.readout_sent == [not overlaps] * 2 + [True] * 2
+
+
+# ----------------------------------------------------------------------
+# Retraining and stale words (DR-04)
+# ----------------------------------------------------------------------
+def test_long_retrain_never_replays_stale_words():
+    stop = 2 * ORBIT + 8 * 300
+    hits = random_hits(6, 2 * ORBIT - 40, stop - 20)
+    errors = [Silence(3, 2 * ORBIT + 8 * 20, 2 * ORBIT + 8 * 22), FramingCorruption(7, 2 * ORBIT_WINDOWS + 40, 2)]
+    result, words = run_board(hits, START, stop, errors=errors,
+                              train=[2 * ORBIT + 8 * 150 + 2])
+
+    for lane in (3, 7):
+        locked = result.lock[lane]
+        assert [window for window in locked if window >= FIRST_VALID][:1] == [FIRST_VALID]
+        lost = [window for window in range(FIRST_VALID, stop // 8) if window not in locked]
+        assert lost[0] in (FIRST_VALID + 22, FIRST_VALID + 42)
+        assert len(lost) > 64
+        for hit in result.delivered:
+            if hit.lane == lane:
+                assert hit.receive_crossing // 8 in locked
+    for lane in range(LANES):
+        assert not [window for window in result.lock[lane] if 1088 <= window < 1152]
+        assert 1087 in result.lock[lane] and 1152 in result.lock[lane]
+    assert result.lane_counters[7].lock_losses == 1
+    assert result.lane_counters[3].lock_losses == 1
+
+
+def test_stale_check_fails_on_replayed_word():
+    stop = 2 * ORBIT + 8 * 40
+    result, _ = run_board(random_hits(7, 2 * ORBIT - 40, stop - 20), START, stop)
+    stale = result.delivered[0]
+    locked = result.lock[stale.lane]
+    locked.discard(stale.receive_crossing // 8)
+    with pytest.raises(AssertionError):
+        for hit in result.delivered:
+            assert hit.receive_crossing // 8 in result.lock[hit.lane]

@@ -1,0 +1,304 @@
+# ----------------------------------------------------------------------
+# board.py  Whole-board model from line words to output frames
+# ----------------------------------------------------------------------
+from collections import defaultdict
+from dataclasses import dataclass, field
+
+from .geometry import FCMD_LANE, HOLD_CROSSINGS, LANES, ORBIT_CROSSINGS, WINDOW_CROSSINGS
+from .link import CommandReceiver, InputReceiver, is_bc0_word
+
+DOMAINS = ("core", "gear_left", "gear_right", "local", "eth_rx")
+SIDES   = ("gear_left", "gear_right")
+
+TRIGGER_LANES = 8
+READOUT_LANES = 4
+
+# sides of the pin and bank plan
+INPUT_SIDE   = ["gear_left"] * 12 + ["gear_right"] * 12
+FCMD_SIDE    = "gear_right"
+TRIGGER_SIDE = ["gear_left"] * 4 + ["gear_right"] * 4
+READOUT_SIDE = ["gear_left"] * 2 + ["gear_right"] * 2
+
+# span of pass w, relative to 8w
+SPAN_FIRST = -HOLD_CROSSINGS - WINDOW_CROSSINGS
+SPAN_LAST  = -WINDOW_CROSSINGS
+
+
+# ----------------------------------------------------------------------
+# Events, in crossings of the board's crossing clock
+# ----------------------------------------------------------------------
+@dataclass(frozen=True)
+class ClockStop:
+    crossing: int
+
+
+@dataclass(frozen=True)
+class ClockReturn:
+    crossing: int
+
+
+@dataclass(frozen=True)
+class DomainReset:
+    domain: str
+    assert_crossing: int
+    release_crossing: int
+
+
+@dataclass(frozen=True)
+class RegisterAccess:
+    domain: str
+    crossing: int
+
+
+@dataclass(frozen=True)
+class BoardParameters:
+    """Timing constants of the board model, in crossings.
+
+    eb_offset is the elastic buffer read offset, frame_write the crossing
+    after the end of window w in which pass w's frame is complete in the
+    output buffer, output_latency the first crossing of that frame at the
+    output pins, both counted from the end of window w.
+    """
+    relock_wait: int
+    eb_offset: int
+    l1_latency: int
+    frame_write: int
+    output_latency: int
+
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+@dataclass
+class PassRecord:
+    window: int
+    valid: bool
+    ran: bool
+    hits: list
+    result: object
+
+
+@dataclass
+class OutputWindow:
+    window: int
+    valid: bool
+    trigger_sent: list
+    frame: list
+    readout_sent: list
+    readout: object
+
+
+@dataclass
+class BoardResult:
+    start: int
+    stop: int
+    passes: dict = field(default_factory=dict)
+    outputs: list = field(default_factory=list)
+    delivered: list = field(default_factory=list)
+    lock: dict = field(default_factory=lambda: defaultdict(set))
+    commands: list = field(default_factory=list)
+    count_loads: list = field(default_factory=list)
+    accesses: list = field(default_factory=list)
+    lost_in_reset: int = 0
+    lane_counters: list = field(default_factory=list)
+    fcmd_counters: object = None
+    command_counters: object = None
+
+    def valid_windows(self):
+        return sorted(window for window, record in self.passes.items() if record.valid)
+
+
+# ----------------------------------------------------------------------
+# Board
+# ----------------------------------------------------------------------
+class Board:
+    def __init__(self, parameters, trigger_factory, readout_factory=None):
+        self.parameters = parameters
+        self.trigger_factory = trigger_factory
+        self.readout_factory = readout_factory
+
+    # timeline
+    def in_reset(self, domain, crossing):
+        return any(reset.domain == domain and reset.assert_crossing <= crossing < reset.release_crossing
+                   for reset in self.resets)
+
+    def reset_overlaps(self, domain, first, last):
+        return any(reset.domain == domain and reset.assert_crossing < last and reset.release_crossing > first
+                   for reset in self.resets)
+
+    def clock_present(self, crossing):
+        present = True
+        for event in self.clock_events:
+            if event.crossing > crossing:
+                break
+            present = isinstance(event, ClockReturn)
+        return present
+
+    def clock_stops_within(self, first, last):
+        return any(first <= stop < last for stop in self.stops)
+
+    def run(self, words, events=()):
+        """Run the board over the crossings of a LineWords object."""
+        start, stop = words.start, words.stop
+        parameters = self.parameters
+        offset = parameters.eb_offset
+        self.resets = [event for event in events if isinstance(event, DomainReset)]
+        self.clock_events = sorted((event for event in events if isinstance(event, (ClockStop, ClockReturn))),
+                                   key=lambda event: event.crossing)
+        self.stops = [event.crossing for event in self.clock_events if isinstance(event, ClockStop)]
+        returns = {event.crossing for event in self.clock_events if isinstance(event, ClockReturn)} | {start}
+        accesses = defaultdict(list)
+        for event in events:
+            if isinstance(event, RegisterAccess):
+                accesses[event.crossing].append(event)
+
+        # The core reads the words of crossing x in crossing x + EB_OFFSET, so
+        # a core reset or a clock stop at crossing A clears what was read before.
+        core_clears = {reset.assert_crossing - offset for reset in self.resets if reset.domain == "core"}
+        core_clears |= {stop_crossing - offset for stop_crossing in self.stops}
+
+        # Dead intervals of the core, [first, last). An outage stays open
+        # until its count load is known.
+        self.dead = [[reset.assert_crossing, reset.release_crossing] for reset in self.resets
+                     if reset.domain == "core"]
+        outages = [[start, None]] + [[stop_crossing, None] for stop_crossing in self.stops]
+        self.dead.extend(outages)
+
+        result = BoardResult(start, stop)
+        inputs = [InputReceiver(lane) for lane in range(LANES)]
+        fcmd = CommandReceiver(parameters.l1_latency)
+        trigger = self.trigger_factory()
+        readout = self.readout_factory() if self.readout_factory else None
+
+        returned_at = start
+        loaded_at = None
+        store = defaultdict(list)
+
+        for crossing in range(start, stop):
+            window, position = divmod(crossing, WINDOW_CROSSINGS)
+            present = self.clock_present(crossing)
+
+            # clock loss and return
+            if crossing in self.stops:
+                loaded_at = None
+            if crossing in returns and present:
+                returned_at = crossing
+
+            # count load on the first good BC0 after RELOCK_WAIT
+            word = words.word(FCMD_LANE, crossing)
+            if (loaded_at is None and present and crossing - returned_at >= parameters.relock_wait
+                    and crossing % ORBIT_CROSSINGS == 0 and not self.in_reset(FCMD_SIDE, crossing)
+                    and is_bc0_word(word)):
+                loaded_at = crossing
+                for outage in outages:
+                    if outage[0] <= crossing and outage[1] is None:
+                        outage[1] = crossing + ORBIT_CROSSINGS + SPAN_FIRST + offset
+                result.count_loads.append(crossing)
+                fcmd.force_lock()
+
+            running = loaded_at is not None and present
+            side_running = {side: running and not self.in_reset(side, crossing) for side in SIDES}
+            read_at = crossing + offset
+            core_reads = (running and not self.in_reset("core", read_at)
+                          and not self.clock_stops_within(crossing, read_at + 1))
+
+            if crossing in core_clears:
+                store.clear()
+                trigger = self.trigger_factory()
+                if self.readout_factory:
+                    readout = self.readout_factory()
+
+            # input lanes
+            for receiver in inputs:
+                lane = receiver.lane
+                side = INPUT_SIDE[lane]
+                if not side_running[side] or crossing == loaded_at:
+                    receiver.halt()
+                    continue
+                hit = receiver.receive(crossing, words.word(lane, crossing))
+                if receiver.delivering:
+                    result.lock[lane].add(window)
+                if hit is None:
+                    continue
+
+                # a gear reset clears the lock flags of entries not yet read
+                if not core_reads or self.reset_overlaps(side, crossing, read_at + 1):
+                    result.lost_in_reset += 1
+                    continue
+                result.delivered.append(hit)
+                store[hit.true_crossing].append(hit)
+
+            # fast-command lane
+            if side_running[FCMD_SIDE]:
+                command = fcmd.receive(crossing, word)
+                if command is not None:
+                    result.commands.append(command)
+                    if command.train:
+                        for receiver in inputs:
+                            receiver.request_retrain()
+                    if command.l1a_window >= 0 and readout is not None and core_reads:
+                        readout.accept(command.l1a_window, crossing)
+            else:
+                fcmd.halt()
+
+            for event in accesses.get(crossing, ()):
+                result.accesses.append((event, self.domain_running(event.domain, crossing, running)))
+
+            # pass at the end of the window, run by the core EB_OFFSET later
+            if position == WINDOW_CROSSINGS - 1:
+                ran = core_reads
+                valid = ran and self.pass_valid(window)
+                span = range(WINDOW_CROSSINGS * window + SPAN_FIRST, WINDOW_CROSSINGS * window + SPAN_LAST)
+                hits = [hit for true in span for hit in store.get(true, ())] if valid else []
+                hits.sort(key=lambda hit: (hit.true_crossing, hit.lane, hit.address, hit.fine))
+                outcome = trigger.run_pass(window, hits, valid)
+                result.passes[window] = PassRecord(window, valid, ran, hits, outcome)
+                if readout is not None:
+                    readout.window(window, hits, outcome, valid)
+
+                for true in [true for true in store if true < crossing + 1 + SPAN_FIRST]:
+                    del store[true]
+
+        result.lane_counters = [receiver.counters for receiver in inputs]
+        result.fcmd_counters = fcmd.counters
+        result.command_counters = fcmd.commands
+        result.outputs = self.output_windows(result, readout, stop)
+        return result
+
+    def pass_valid(self, window):
+        """Pass w is valid when no dead interval meets the reads of its span or its frame write."""
+        first = WINDOW_CROSSINGS * window + SPAN_FIRST + self.parameters.eb_offset
+        last = WINDOW_CROSSINGS * (window + 1) + self.parameters.frame_write
+        for dead_first, dead_last in self.dead:
+            if dead_first < last and (dead_last is None or dead_last > first):
+                return False
+        return True
+
+    def domain_running(self, domain, crossing, loaded):
+        if domain in ("local", "eth_rx"):
+            return not self.in_reset(domain, crossing)
+        return loaded and not self.in_reset(domain, crossing)
+
+    # output lanes
+    def side_sends(self, side, first, last, loads):
+        """True when a side frames every crossing of [first, last)."""
+        if not self.clock_present(first) or self.clock_stops_within(first, last):
+            return False
+        loaded = [load for load in loads if load < first]
+        if not loaded or self.clock_stops_within(loaded[-1], first):
+            return False
+        return not self.reset_overlaps(side, first, last)
+
+    def output_windows(self, result, readout, stop):
+        outputs = []
+        for window, record in sorted(result.passes.items()):
+            first = WINDOW_CROSSINGS * (window + 1) + self.parameters.output_latency
+            last = first + WINDOW_CROSSINGS
+            if last > stop:
+                continue
+            sides = {side: self.side_sends(side, first, last, result.count_loads) for side in SIDES}
+            frame = [list(lane) for lane in record.result.frame]
+            payloads = readout.payloads(window) if readout is not None else None
+            outputs.append(OutputWindow(window, record.valid, [sides[side] for side in TRIGGER_SIDE], frame,
+                                        [sides[side] for side in READOUT_SIDE], payloads))
+        return outputs
