@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# faults.py  Draw planted faults and check that CI catches them
+# ----------------------------------------------------------------------
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "faults", "faults.csv")
+FIELDS = ["id", "file", "line", "operator", "occurrence", "check"]
+
+# ----------------------------------------------------------------------
+# Operators: name, pattern, replacement
+# ----------------------------------------------------------------------
+OPERATORS = {
+    "equal-to-unequal":  (r"==",                     "!="),
+    "unequal-to-equal":  (r"!=",                     "=="),
+    "less-to-less-equal": (r"(?<![<=])<(?![<=])",     "<="),
+    "plus-to-minus":     (r"(?<=\w|\))\s*\+\s*(?=\w|\()", " - "),
+    "and-to-or":         (r"&&",                     "||"),
+    "constant-plus-one": (r"(?<![\w'.])(\d+)(?![\w'.])", None),
+    "invert-bit":        (r"1'b([01])",              None),
+    "frequency-half":    (r"FREQUENCY PORT \"(\w+)\" ([\d.]+) MHz", None),
+    "io-standard":       (r"IO_TYPE=LVDS\b",         "IO_TYPE=LVCMOS25"),
+}
+
+
+def replace_nth(line, operator, occurrence):
+    pattern, replacement = OPERATORS[operator]
+    matches = list(re.finditer(pattern, line))
+    if occurrence >= len(matches):
+        return None
+    match = matches[occurrence]
+    if operator == "constant-plus-one":
+        new = str(int(match.group(1)) + 1)
+    elif operator == "invert-bit":
+        new = "1'b" + ("0" if match.group(1) == "1" else "1")
+    elif operator == "frequency-half":
+        new = f'FREQUENCY PORT "{match.group(1)}" {float(match.group(2)) / 2:g} MHz'
+    else:
+        new = replacement
+    return line[:match.start()] + new + line[match.end():]
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    with open(TABLE, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def is_code_line(line):
+    stripped = line.strip()
+    return bool(stripped) and not stripped.startswith(("//", "#", "*", "/*"))
+
+
+# ----------------------------------------------------------------------
+# Draw
+# ----------------------------------------------------------------------
+def draw(args):
+    rows = read_table()
+    rng = random.Random(args.seed)
+    with open(os.path.join(ROOT, args.file)) as handle:
+        lines = handle.read().splitlines()
+
+    candidates = []
+    for number, line in enumerate(lines):
+        if not is_code_line(line):
+            continue
+        for operator in args.operators:
+            count = len(re.findall(OPERATORS[operator][0], line))
+            candidates += [(line.strip(), operator, index) for index in range(count)]
+    if len(candidates) < args.count:
+        sys.exit(f"{args.file}: only {len(candidates)} places for {args.operators}")
+
+    taken = {(row["file"], row["line"], row["operator"], row["occurrence"]) for row in rows}
+    next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
+    added = 0
+    while added < args.count:
+        line, operator, occurrence = rng.choice(candidates)
+        key = (args.file, line, operator, str(occurrence))
+        if key in taken:
+            continue
+        taken.add(key)
+        rows.append(dict(id=f"F{next_id:02d}", file=args.file, line=line, operator=operator,
+                         occurrence=occurrence, check=args.check))
+        next_id += 1
+        added += 1
+
+    os.makedirs(os.path.dirname(TABLE), exist_ok=True)
+    with open(TABLE, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
+    return 0
+
+
+# ----------------------------------------------------------------------
+# Apply and run
+# ----------------------------------------------------------------------
+def plant(tree, row):
+    path = os.path.join(tree, row["file"])
+    if not os.path.exists(path):
+        return f"file {row['file']} is gone"
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    hits = [index for index, line in enumerate(lines) if line.strip() == row["line"]]
+    if len(hits) != 1:
+        return f"line found {len(hits)} times, expected once: {row['line']!r}"
+    index = hits[0]
+    mutated = replace_nth(lines[index], row["operator"], int(row["occurrence"]))
+    if mutated is None or mutated == lines[index]:
+        return f"operator {row['operator']} does not apply"
+    lines[index] = mutated
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return None
+
+
+def copy_tree(destination):
+    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
+                           capture_output=True, text=True, check=True).stdout.split("\n")
+    for name in filter(None, files):
+        source = os.path.join(ROOT, name)
+        if not os.path.isfile(source):
+            continue
+        target = os.path.join(destination, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(source, target)
+
+
+def run(args):
+    rows = read_table()
+    if len(rows) < 3:
+        print(f"fault table holds {len(rows)} rows, at least 3 are needed")
+        return 1
+    if not any(row["file"].startswith(("constraints/", "pins/", "flow/")) for row in rows):
+        print("no fault in constraints or flow settings")
+        return 1
+
+    missed = 0
+    for row in rows:
+        if args.only and row["id"] not in args.only:
+            continue
+        with tempfile.TemporaryDirectory(prefix="fault-", dir=args.work) as tree:
+            copy_tree(tree)
+            problem = plant(tree, row)
+            if problem:
+                print(f"{row['id']} CANNOT RUN  {problem}")
+                missed += 1
+                continue
+            result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True,
+                                    text=True, timeout=args.limit)
+            caught = result.returncode != 0
+            print(f"{row['id']} {'caught' if caught else 'MISSED'}  {row['operator']} in "
+                  f"{row['file']} by `{row['check']}`")
+            missed += 0 if caught else 1
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    drawing = sub.add_parser("draw")
+    drawing.add_argument("--file", required=True)
+    drawing.add_argument("--operators", nargs="+", required=True, choices=sorted(OPERATORS))
+    drawing.add_argument("--check", required=True)
+    drawing.add_argument("--count", type=int, default=1)
+    drawing.add_argument("--seed", type=int, required=True)
+    running = sub.add_parser("run")
+    running.add_argument("--only", nargs="*")
+    running.add_argument("--limit", type=int, default=1800)
+    running.add_argument("--work", default="/tmp")
+    args = parser.parse_args()
+    return draw(args) if args.command == "draw" else run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
