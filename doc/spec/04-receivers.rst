@@ -7,6 +7,9 @@ with a bit-slip position, in the gear domain. It delivers one line word per
 crossing with its parity checked, tracks the frame, and writes the hit words
 into an elastic buffer that the core reads at a fixed offset.
 
+Input lanes 0 to 11 are on the left side and lanes 12 to 23 and the
+fast-command lane on the right side (pin and bank plan).
+
 4.1 Lock
 --------
 
@@ -26,6 +29,30 @@ so that the model can follow it word for word from the line words alone.
 * Every lane is training after a reset of its gear domain, after a ``TRAIN``
   command, and after the crossing clock returns.
 
+The frame of window ``w`` is the ``F`` bits of its eight words. It is clean
+when all eight words have even parity and their ``F`` bits equal the frame of
+section 3.3 for the board's window ``w``. It is wrong when at least one word
+of even parity has an ``F`` bit that differs from that frame. The ``F`` bit of
+a word with odd parity is ignored, so a frame that holds a parity error is
+neither clean nor wrong. Such a frame keeps a locked lane locked, and in one
+of the last two windows of an interval it keeps a training lane training for
+another interval.
+
+A receiver that leaves reset, or whose side starts running after a count load
+(section 11.3), waits for the first interval start at or after the first
+crossing in which it runs with a loaded count. A receiver that loses lock in
+the last window of an interval trains in the interval that follows at once.
+
+A ``TRAIN`` command received in window ``w`` takes effect at the first
+interval start after ``w``. Every input lane, locked or not, trains in that
+interval. Until then a locked lane stays locked and delivers its words. The
+fast-command lane is not retrained by ``TRAIN``.
+
+The fast-command lane is locked from the crossing in which the count is loaded
+(section 11.3) and then follows the same rules as an input lane. A command is
+acted on only when its word is delivered, that is when the lane is locked and
+the word has even parity.
+
 4.2 Elastic buffer
 ------------------
 
@@ -44,3 +71,56 @@ section 4.1.
 ``EB_OFFSET`` is derived in section 10 from the worst lane skew and the
 crossing uncertainty. It sets the latency through the buffer alone, which is
 therefore identical on every board and after every reset.
+
+The window number that a locked receiver writes is its own window count, set
+when it locks and advanced at every frame boundary. It is not taken from the
+``F`` bits of the current frame, which arrive only with crossings 5 to 7.
+The words of a wrong frame in a locked window are therefore delivered like
+any other word.
+
+A receiver held in reset writes nothing. The 16 lock flags of each lane are
+flip-flops that the gear reset clears as soon as it is asserted. Without that,
+an entry written before the reset would carry a matching window number again
+eight windows later and would be read as a hit. Because the core reads the
+word of crossing ``x`` in crossing ``x + EB_OFFSET``, a gear reset asserted in
+crossing ``A`` removes every word with ``x + EB_OFFSET >= A``, and words read
+before ``A`` are kept.
+
+4.3 Counters
+------------
+
+Each receiver counts the events below. Every counter counts only while its
+lane is locked, because the delay sweep of a training lane sees errors that
+depend on the analog delay taps and cannot be predicted from the line words.
+
+==================  ======================================================================
+Counter             Event
+==================  ======================================================================
+``parity``          a word with odd parity
+``framing``         a wrong frame (section 4.1), counted once per window
+``lock_losses``     a loss of lock after two consecutive wrong frames
+``bad_address``     a delivered hit word whose address is at or above the lane's
+                    wires per lane (section 2.2), discarded
+==================  ======================================================================
+
+The fast-command receiver counts the commands below in addition.
+
+==================  ======================================================================
+Counter             Event
+==================  ======================================================================
+``bc0_mismatch``    ``BC0`` set in a crossing that is not crossing 0 of the board's orbit
+``tag_mismatch``    ``L1A`` whose ``TAG`` differs from the low 7 bits of its window
+``l1a``             every ``L1A``
+``resync``          every ``RESYNC``
+``train``           every ``TRAIN``
+==================  ======================================================================
+
+4.4 Fast commands
+-----------------
+
+An ``L1A`` delivered in crossing ``x`` accepts window
+``floor((x - L1_LATENCY) / 8) - 1``, which ended exactly ``L1_LATENCY``
+crossings before ``x`` when the command is sent in the intended crossing. The
+window is accepted whatever its tag. A ``BC0`` that arrives while the count is
+loaded only checks the count. ``RESYNC`` is counted, and its action belongs to
+section 11.
