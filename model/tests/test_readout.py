@@ -3,12 +3,14 @@
 # ----------------------------------------------------------------------
 import math
 import random
+import subprocess
 import sys
 from pathlib import Path
 
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+SIMULATION = Path(__file__).resolve().parents[2] / "scripts" / "derandomizer_sim.py"
 
 from tsf import readout as ro
 from tsf.geometry import LANES, ORBIT_WINDOWS
@@ -460,3 +462,21 @@ def test_sizing():
     assert ro.sizing_problems(max_hits=ro.MAX_HITS + 1)
     assert ro.sizing_problems(l1_latency=164)
 
+
+def simulate(*options):
+    command = [sys.executable, str(SIMULATION), "--windows", "100000", "--model-windows", "600",
+               "--seeds", "8", *options]
+    return subprocess.run(command, capture_output=True, text=True, timeout=300)
+
+
+def test_sizing_simulation():
+    result = simulate()
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "most events held              6 of 8" in result.stdout
+    assert result.stdout.rstrip().endswith("PASS")
+
+
+def test_sizing_simulation_fails_with_too_few_slots():
+    result = simulate("--derandomizer-events", "5")
+    assert result.returncode == 1
+    assert "FAIL worst case: derandomizer overflow" in result.stdout
