@@ -13,7 +13,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from tsf import readout as ro
 from tsf.geometry import LANES, ORBIT_WINDOWS
-from tsf.readout import DeliveredHit, Readout, decode_events
+from tsf.link import LinkHit
+from tsf.readout import Readout, decode_events
 
 ACCEPT_PROBABILITY = 8 / 400
 SPAN_MEAN          = 0.5 * 16 * LANES
@@ -102,12 +103,12 @@ def queued_window(rng, queues, window, occupancy=0.5):
                 lane_queue.pop(0)
             if lane_queue:
                 address, fine, true_crossing = lane_queue.pop(0)
-                hits.append(DeliveredHit(lane, address, fine, true_crossing, crossing))
+                hits.append(LinkHit(lane, address, true_crossing, fine, crossing))
     return hits
 
 
 def saturated_window(window):
-    return [DeliveredHit(lane, (crossing + lane) % 60, crossing & 1, crossing, crossing)
+    return [LinkHit(lane, (crossing + lane) % 60, crossing, crossing & 1, crossing)
             for crossing in range(8 * window, 8 * window + 8) for lane in range(LANES)]
 
 
@@ -132,7 +133,7 @@ def run_model(windows_to_run, l1a_windows, window_hits, tag_error=None):
 def expected_hits(all_hits, window):
     first = 8 * window - 24
     chosen = sorted((hit for hit in all_hits if first <= hit.true_crossing < first + 16),
-                    key=lambda hit: (hit.delivered_crossing, hit.lane))
+                    key=lambda hit: (hit.receive_crossing, hit.lane))
     return [(hit.lane, hit.address, hit.true_crossing - first, hit.fine) for hit in chosen]
 
 

@@ -14,7 +14,8 @@ SIMULATION = Path(__file__).resolve().parents[2] / "scripts" / "derandomizer_sim
 
 from tsf import readout as ro
 from tsf.geometry import LANES, ORBIT_WINDOWS
-from tsf.readout import DeliveredHit, Readout, decode_events
+from tsf.link import LinkHit
+from tsf.readout import Readout, decode_events
 
 
 # ----------------------------------------------------------------------
@@ -48,12 +49,12 @@ def queued_traffic(seed, crossings, occupancy=0.5, extra=()):
                 queue.pop(0)
             if queue:
                 address, fine, true_crossing = queue.pop(0)
-                delivered.append(DeliveredHit(lane, address, fine, true_crossing, crossing))
+                delivered.append(LinkHit(lane, address, true_crossing, fine, crossing))
     return delivered
 
 
 def saturated_traffic(crossings):
-    return [DeliveredHit(lane, (crossing + lane) % 60, crossing & 1, crossing, crossing)
+    return [LinkHit(lane, (crossing + lane) % 60, crossing, crossing & 1, crossing)
             for crossing in range(crossings) for lane in range(LANES)]
 
 
@@ -74,7 +75,7 @@ def run(readout, hits, crossings, l1as, candidates=candidates_of, resets=(), inv
     """Step the readout like the board does; l1as maps crossing to tag."""
     by_window = {}
     for hit in hits:
-        by_window.setdefault(hit.delivered_crossing // 8, []).append(hit)
+        by_window.setdefault(hit.receive_crossing // 8, []).append(hit)
     payloads = []
     for crossing in range(crossings):
         in_reset = crossing in resets
@@ -93,7 +94,7 @@ def run(readout, hits, crossings, l1as, candidates=candidates_of, resets=(), inv
 def expected_hits(hits, window):
     first = 8 * window - 24
     chosen = sorted((hit for hit in hits if first <= hit.true_crossing < first + 16),
-                    key=lambda hit: (hit.delivered_crossing, hit.lane))
+                    key=lambda hit: (hit.receive_crossing, hit.lane))
     return [(hit.lane, hit.address, hit.true_crossing - first, hit.fine) for hit in chosen]
 
 
@@ -239,7 +240,7 @@ def dr08_run(readout_class):
 
 def test_dr08_track_two_windows_back():
     window, early, late, hits, event = dr08_run(Readout)
-    assert any(hit.delivered_crossing >= 8 * (window - 1) for hit in hits
+    assert any(hit.receive_crossing >= 8 * (window - 1) for hit in hits
                if (hit.lane, hit.address, hit.fine, hit.true_crossing) in early + late)
     check_track_in_event(event, early, window)
     check_track_in_event(event, late, window)

@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 from collections import deque
 from dataclasses import dataclass, field
-from typing import NamedTuple
 
 from .geometry import LANES, ORBIT_WINDOWS, WINDOW_CROSSINGS, HOLD_CROSSINGS
 from .words import IDLE_PAYLOAD
@@ -40,14 +39,6 @@ FLAG_INVALID   = 0x10
 HIT_FILLER       = 0xFFFF
 CANDIDATE_FILLER = 0xFFFFFF
 IDLE_ROW         = (IDLE_PAYLOAD,) * READOUT_LANES
-
-
-class DeliveredHit(NamedTuple):
-    lane: int
-    address: int
-    fine: int
-    true_crossing: int
-    delivered_crossing: int
 
 
 @dataclass
@@ -176,7 +167,11 @@ def format_event(flags, l1a_count, window, tag, candidates, hits, found):
 # Readout unit
 # ----------------------------------------------------------------------
 class Readout:
-    """Candidates are opaque 24-bit words, because the candidate layout belongs to the merge unit."""
+    """Fed the LinkHits delivered in each window and the pass's candidates.
+
+    Candidates are taken as opaque 24-bit words, because their layout belongs
+    to the merge unit.
+    """
 
     span_start = SPAN_START
 
@@ -210,15 +205,15 @@ class Readout:
         first = window * WINDOW_CROSSINGS
         rows = {crossing: [IDLE_PAYLOAD] * LANES for crossing in range(first, first + WINDOW_CROSSINGS)}
         for hit in hits:
-            lane, address, fine, true_crossing, delivered = hit
-            age = delivered - true_crossing
+            lane, delivered = hit.lane, hit.receive_crossing
+            age = delivered - hit.true_crossing
             if delivered not in rows:
                 raise ValueError(f"hit delivered in crossing {delivered}, outside window {window}")
-            if not (0 <= lane < LANES and 0 <= address < 64 and fine in (0, 1) and 0 <= age < 16):
+            if not (0 <= lane < LANES and 0 <= hit.address < 64 and hit.fine in (0, 1) and 0 <= age < 16):
                 raise ValueError(f"bad hit {hit}")
             if rows[delivered][lane] != IDLE_PAYLOAD:
                 raise ValueError(f"two hits on lane {lane} in crossing {delivered}")
-            rows[delivered][lane] = (1 << 11) | (age << 7) | (fine << 6) | address
+            rows[delivered][lane] = (1 << 11) | (age << 7) | (hit.fine << 6) | hit.address
 
         for crossing, payloads in rows.items():
             self.latency_rows[crossing % LATENCY_DEPTH] = (crossing, tuple(payloads))
