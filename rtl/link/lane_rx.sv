@@ -1,0 +1,614 @@
+// ----------------------------------------------------------------------
+// lane_rx.sv  Lane receiver with delay training and frame lock
+// ----------------------------------------------------------------------
+module lane_rx #(
+  parameter int TAP_STEP      = 8,
+  parameter int ARRIVAL_LIMIT = 2,
+  parameter int COUNTER_WIDTH = 8,
+  parameter bit COMMAND_LANE  = 1'b0
+) (
+  input  logic                     lane_in,
+  input  logic                     edge_clk,
+
+  input  logic                     gear_clk,
+  input  logic                     gear_reset,
+  input  logic                     count_valid,
+  input  logic                     count_step,
+  input  logic [9:0]               board_crossing,
+  input  logic                     retrain,
+
+  output logic                     word_strobe,
+  output logic [11:0]              word_payload,
+  output logic                     word_parity_ok,
+  output logic [2:0]               word_crossing,
+  output logic [6:0]               word_window,
+  output logic                     locked,
+  output logic [6:0]               delay_tap,
+  output logic [COUNTER_WIDTH-1:0] parity_errors,
+  output logic [COUNTER_WIDTH-1:0] framing_errors,
+  output logic [COUNTER_WIDTH-1:0] lock_losses,
+
+  input  logic                     core_clk,
+  input  logic                     core_reset,
+  input  logic [5:0]               read_crossing,
+  output logic [11:0]              read_word
+);
+
+  localparam int          POINTS        = 128 / TAP_STEP;
+  localparam int          POINT_BITS    = $clog2(POINTS);
+  localparam int          SEARCH_WORDS  = 16;
+  localparam logic [11:0] IDLE_PAYLOAD  = 12'h2AA;
+
+  logic free_running;
+
+  assign free_running = COMMAND_LANE && !count_valid;
+
+  // ----------------------------------------------------------------------
+  // Delay line and DDR input
+  // ----------------------------------------------------------------------
+  logic       delay_loadn;
+  logic       delay_move;
+  logic       delay_direction;
+  logic       delayed_in;
+  logic [3:0] nibble;
+
+  DELAYF input_delay (
+    .A         (lane_in),
+    .LOADN     (delay_loadn),
+    .MOVE      (delay_move),
+    .DIRECTION (delay_direction),
+    .Z         (delayed_in),
+    .CFLAG     ()
+  );
+
+  IDDRX2F deserializer (
+    .D       (delayed_in),
+    .SCLK    (gear_clk),
+    .ECLK    (edge_clk),
+    .RST     (gear_reset),
+    .ALIGNWD (1'b0),
+    .Q0      (nibble[3]),
+    .Q1      (nibble[2]),
+    .Q2      (nibble[1]),
+    .Q3      (nibble[0])
+  );
+
+  // ----------------------------------------------------------------------
+  // Gearbox 4 to 14
+  // ----------------------------------------------------------------------
+  // The stream is kept MSB first with the newest bit at history[0]. A slip
+  // drops one bit: turning the one-bit preshift off drops the bit between
+  // two nibbles, turning it on repeats one and is paired with dropping two.
+  logic        slip;
+  logic        preshift;
+  logic        last_bit;
+  logic [2:0]  fill_pairs;
+  logic [16:0] history;
+  logic [3:0]  newest_phase;
+  logic        word_valid;
+  logic [13:0] word;
+
+  logic        preshift_now;
+  logic [3:0]  shifted;
+  logic [3:0]  pairs_new;
+  logic [16:0] history_new;
+  logic        emit;
+
+  always_comb begin
+    preshift_now = preshift ^ slip;
+    shifted      = preshift_now ? {last_bit, nibble[3:1]} : nibble;
+    pairs_new    = {1'b0, fill_pairs} + 4'd2 - {3'b0, slip & ~preshift};
+    history_new  = {history[12:0], shifted};
+    emit         = pairs_new >= 4'd7;
+  end
+
+  always_ff @(posedge gear_clk) begin
+    preshift     <= preshift_now;
+    last_bit     <= nibble[0];
+    history      <= history_new;
+    fill_pairs   <= emit ? 3'(pairs_new - 4'd7) : pairs_new[2:0];
+    newest_phase <= (pairs_new == 4'd8) ? 4'd1 : 4'({pairs_new[2:0], 1'b0} - 4'd1);
+    word_valid   <= emit;
+    if (emit)
+      word <= (pairs_new == 4'd8) ? history_new[15:2] : history_new[13:0];
+    if (gear_reset) begin
+      preshift   <= 1'b0;
+      fill_pairs <= '0;
+      word_valid <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Parity scan over the fourteen bit offsets
+  // ----------------------------------------------------------------------
+  // Bit i of offset_errors collects parity errors of the 14-bit windows
+  // ending at phase newest_phase - 4 - i (mod 14), and the register turns
+  // by four each cycle to follow the stream.
+  logic [3:0]  window_parity;
+  logic [13:0] offset_errors;
+  logic        scan_clear;
+  logic        offset_clean;
+  logic [3:0]  clean_index;
+  logic [3:0]  drop_bits;
+  logic [3:0]  run_phase;
+  logic        run_phase_clean;
+
+  assign window_parity[0] = ^history[13:0];
+  assign window_parity[1] = window_parity[0] ^ history[0] ^ history[14];
+  assign window_parity[2] = window_parity[1] ^ history[1] ^ history[15];
+  assign window_parity[3] = window_parity[2] ^ history[2] ^ history[16];
+
+  // The bits to drop for the window at index i are newest_phase - 3 - i,
+  // and the same relation gives the index of a known phase. Both stay fixed
+  // while the gearbox does not slip.
+  function automatic logic [3:0] modulo_14(input logic [5:0] value);
+    if (value >= 6'd28)
+      return 4'(value - 6'd28);
+    if (value >= 6'd14)
+      return 4'(value - 6'd14);
+    return value[3:0];
+  endfunction
+
+  always_comb begin
+    offset_clean = ~&offset_errors;
+    clean_index  = '0;
+    for (int i = 13; i >= 0; i--)
+      if (!offset_errors[i])
+        clean_index = 4'(i);
+    drop_bits       = modulo_14(6'(newest_phase) + 6'd25 - 6'(clean_index));
+    run_phase_clean = !offset_errors[modulo_14(6'(newest_phase) + 6'd25 - 6'(run_phase))];
+  end
+
+  always_ff @(posedge gear_clk)
+    if (scan_clear)
+      offset_errors <= '0;
+    else
+      offset_errors <= {offset_errors[9:0], offset_errors[13:10]} | {10'b0, window_parity};
+
+  // ----------------------------------------------------------------------
+  // Delay sweep and bit alignment
+  // ----------------------------------------------------------------------
+  // Every measurement takes one period of 64 cycles: tap moves in cycles 0
+  // to 15, settling to cycle 23, a dwell of 32 cycles and the verdict in
+  // cycle 56. A sweep point is one period, so the upper bits of step_count
+  // count the points.
+  typedef enum logic [2:0] {
+    TRAIN_IDLE,
+    SWEEP,
+    SWEEP_RETURN,
+    ALIGN_SLIP,
+    CONFIRM,
+    MARKER_SEARCH
+  } train_state_t;
+
+  localparam int MOVE_CYCLES   = 2 * TAP_STEP;
+  localparam int CLEAR_CYCLE   = 23;
+  localparam int VERDICT_CYCLE = 56;
+
+  train_state_t            state;
+  logic [POINT_BITS+5:0]   step_count;
+  logic [5:0]              cycle;
+  logic [POINT_BITS-1:0]   point;
+  logic [6:0]              tap;
+  logic [POINT_BITS:0]     run_length;
+  logic [POINT_BITS-1:0]   best_end;
+  logic [POINT_BITS:0]     best_length;
+  logic [3:0]              best_phase;
+  logic [6:0]              target_tap;
+  logic                    confirm_error;
+  logic                    start_sweep;
+  logic                    marker_seen;
+  logic                    word_parity;
+  logic                    verdict;
+  logic                    fail;
+
+  assign cycle       = step_count[5:0];
+  assign point       = step_count[POINT_BITS+5:6];
+  assign verdict     = cycle == 6'(VERDICT_CYCLE);
+  assign word_parity = ^word;
+  assign slip        = state == ALIGN_SLIP;
+  assign scan_clear  = cycle == 6'(CLEAR_CYCLE);
+  assign target_tap  = 7'(int'(best_end) * TAP_STEP - (int'(best_length) - 1) * TAP_STEP / 2);
+  assign delay_tap   = tap;
+
+  always_comb begin
+    fail = 1'b0;
+    case (state)
+      SWEEP_RETURN:  fail = best_length == 0;
+      CONFIRM:       fail = verdict && confirm_error;
+      MARKER_SEARCH: fail = word_valid && !marker_seen && cycle == 6'(SEARCH_WORDS - 1);
+      default:       fail = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge gear_clk) begin
+    delay_loadn     <= 1'b1;
+    delay_move      <= 1'b0;
+    delay_direction <= state == SWEEP_RETURN;
+    step_count      <= step_count + 1'b1;
+    if (delay_move)
+      tap <= delay_direction ? tap - 1'b1 : tap + 1'b1;
+    if (word_valid && word_parity)
+      confirm_error <= 1'b1;
+
+    case (state)
+      TRAIN_IDLE: ;
+
+      // sweep points
+      SWEEP: begin
+        delay_move <= point != 0 && cycle < 6'(MOVE_CYCLES) && !cycle[0];
+        if (verdict) begin
+          // A run keeps one clean bit phase. Where the sampling point
+          // crosses into the next bit the phase moves by one, which ends
+          // the run even if no point landed in the transition.
+          if (!offset_clean)
+            run_length <= '0;
+          else if (run_length != 0 && run_phase_clean) begin
+            run_length <= run_length + 1'b1;
+            if (run_length >= best_length) begin
+              best_length <= run_length + 1'b1;
+              best_end    <= point;
+              best_phase  <= run_phase;
+            end
+          end else begin
+            run_length <= 1;
+            run_phase  <= drop_bits;
+            if (best_length == 0) begin
+              best_length <= 1;
+              best_end    <= point;
+              best_phase  <= drop_bits;
+            end
+          end
+          if (point == POINT_BITS'(POINTS - 1))
+            state <= SWEEP_RETURN;
+        end
+      end
+
+      // back down to the middle of the widest clean run
+      SWEEP_RETURN: begin
+        step_count <= (POINT_BITS+6)'(best_phase);
+        delay_move <= delay_direction && !delay_move && tap != target_tap;
+        if (delay_direction && !delay_move && tap == target_tap) begin
+          if (best_phase == 0) begin
+            step_count <= '0;
+            state      <= CONFIRM;
+          end else
+            state <= ALIGN_SLIP;
+        end
+      end
+
+      // word boundary from the phase of the run
+      ALIGN_SLIP: begin
+        step_count <= step_count - 1'b1;
+        if (cycle == 6'd1) begin
+          step_count <= '0;
+          state      <= CONFIRM;
+        end
+      end
+
+      CONFIRM: begin
+        if (cycle < 6'(CLEAR_CYCLE))
+          confirm_error <= 1'b0;
+        if (verdict) begin
+          step_count <= '0;
+          state      <= MARKER_SEARCH;
+        end
+      end
+
+      // frame marker, counting words
+      MARKER_SEARCH: begin
+        step_count <= step_count + (POINT_BITS+6)'(word_valid);
+        if (word_valid && marker_seen)
+          state <= TRAIN_IDLE;
+      end
+
+      default: state <= TRAIN_IDLE;
+    endcase
+
+    // A failed command lane without a count starts over at once, because
+    // there is no interval to wait for.
+    if (fail)
+      state <= TRAIN_IDLE;
+
+    if (start_sweep || (fail && free_running)) begin
+      state       <= SWEEP;
+      step_count  <= '0;
+      delay_loadn <= 1'b0;
+      tap         <= '0;
+      run_length  <= '0;
+      best_length <= '0;
+    end
+
+    if (gear_reset) begin
+      state       <= TRAIN_IDLE;
+      if (free_running)
+        state <= SWEEP;
+      step_count  <= '0;
+      delay_loadn <= 1'b0;
+      delay_move  <= 1'b0;
+      tap         <= '0;
+      run_length  <= '0;
+      best_length <= '0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Frame tracking
+  // ----------------------------------------------------------------------
+  logic [3:0] marker_history;
+  logic [2:0] next_crossing;
+  logic       marker_found;
+  logic       framed;
+  logic [6:0] lane_window;
+  logic [2:0] expected_number;
+  logic       number_known;
+  logic       frame_wrong;
+  logic       frame_dirty;
+
+  logic       frame_bit;
+  logic [2:0] crossing_now;
+  logic [6:0] window_now;
+  logic [2:0] number_now;
+  logic       expected_bit;
+  logic       bit_wrong;
+  logic       late;
+  logic       tracking;
+  logic       frame_end;
+  logic       wrong_end;
+  logic       dirty_end;
+  logic       parity_ok;
+
+  always_comb begin
+    frame_bit    = word[13];
+    parity_ok    = ~word_parity;
+    crossing_now = next_crossing;
+    window_now   = (crossing_now == 3'd0) ? board_crossing[9:3] : lane_window;
+    marker_seen  = marker_history == 4'b1111 && !frame_bit;
+    tracking     = framed || (marker_found && crossing_now == 3'd0);
+    number_now   = free_running ? expected_number : window_now[2:0];
+
+    case (crossing_now)
+      3'd4:    expected_bit = 1'b0;
+      3'd5:    expected_bit = number_now[2];
+      3'd6:    expected_bit = number_now[1];
+      3'd7:    expected_bit = number_now[0];
+      default: expected_bit = 1'b1;
+    endcase
+
+    // Framing is judged on words with good parity only, and a frame with a
+    // parity error is never clean.
+    bit_wrong = parity_ok && frame_bit != expected_bit;
+
+    // A frame that starts after the board count has passed ARRIVAL_LIMIT in
+    // its window is wrong, so that no lane is locked whose words would reach
+    // the elastic buffer after the core reads them.
+    late = crossing_now == 3'd0 && !free_running && board_crossing[2:0] > 3'(ARRIVAL_LIMIT);
+    frame_end = word_valid && framed && crossing_now == 3'd7;
+    wrong_end = frame_wrong | bit_wrong;
+    dirty_end = frame_dirty | bit_wrong | ~parity_ok | (free_running && !number_known);
+  end
+
+  always_ff @(posedge gear_clk) begin
+    if (word_valid) begin
+      marker_history <= {marker_history[2:0], frame_bit};
+      next_crossing  <= next_crossing + 1'b1;
+
+      if (state == MARKER_SEARCH && marker_seen) begin
+        next_crossing <= 3'd5;
+        marker_found  <= 1'b1;
+      end
+
+      if (tracking) begin
+        if (crossing_now == 3'd0) begin
+          lane_window  <= board_crossing[9:3];
+          framed       <= 1'b1;
+          marker_found <= 1'b0;
+          frame_wrong  <= bit_wrong | late;
+          frame_dirty  <= bit_wrong | late | ~parity_ok;
+        end else begin
+          frame_wrong <= wrong_end;
+          frame_dirty <= frame_dirty | bit_wrong | ~parity_ok;
+        end
+      end
+
+      if (frame_end) begin
+        expected_number <= (locked ? expected_number : {marker_history[1:0], frame_bit}) + 1'b1;
+        number_known    <= 1'b1;
+      end
+    end
+
+    if (start_sweep) begin
+      framed       <= 1'b0;
+      marker_found <= 1'b0;
+      number_known <= 1'b0;
+    end
+
+    if (gear_reset) begin
+      framed       <= 1'b0;
+      marker_found <= 1'b0;
+      number_known <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Lock
+  // ----------------------------------------------------------------------
+  // Input lanes and a counted command lane train in whole intervals of 64
+  // windows. The interval starts at a frame boundary for a framed lane and
+  // at the board count for any other, and eligible marks an interval that
+  // the lane trained from its start.
+  logic       count_seen;
+  logic       eligible;
+  logic [1:0] dirty_run;
+  logic       clean_last;
+  logic       wrong_last;
+  logic       interval_start;
+  logic       interval_end;
+  logic       lose_lock;
+  logic       count_parity;
+  logic       count_framing;
+  logic       count_loss;
+
+  always_comb begin
+    interval_start = count_valid && count_seen && count_step && board_crossing[8:0] == 9'd0 && !framed;
+    interval_end   = frame_end && window_now[5:0] == 6'd63 && !free_running;
+    lose_lock      = frame_end && locked && wrong_end && wrong_last;
+
+    start_sweep = 1'b0;
+    if (interval_start)
+      start_sweep = 1'b1;
+    if (interval_end) begin
+      if (retrain && !COMMAND_LANE)
+        start_sweep = 1'b1;
+      else if (!locked && !(eligible && !dirty_end && clean_last))
+        start_sweep = 1'b1;
+      else if (lose_lock)
+        start_sweep = 1'b1;
+    end
+    if (free_running && (lose_lock || (frame_end && !locked && dirty_end && dirty_run == 2'd3)))
+      start_sweep = 1'b1;
+
+    count_parity  = word_valid && framed && locked && !parity_ok;
+    count_framing = frame_end && locked && wrong_end;
+    count_loss    = lose_lock;
+  end
+
+  always_ff @(posedge gear_clk) begin
+    count_seen <= count_valid;
+
+    if (frame_end) begin
+      clean_last <= !dirty_end;
+      wrong_last <= locked && wrong_end;
+      dirty_run  <= !dirty_end ? 2'd0 : (dirty_run == 2'd3) ? dirty_run : dirty_run + 1'b1;
+
+      if (free_running) begin
+        if (!locked && !dirty_end && clean_last)
+          locked <= 1'b1;
+      end else if (interval_end) begin
+        if (retrain && !COMMAND_LANE)
+          locked <= 1'b0;
+        else if (!locked && eligible && !dirty_end && clean_last) begin
+          locked   <= 1'b1;
+          eligible <= 1'b0;
+        end
+      end
+
+      if (lose_lock && !(interval_end && retrain && !COMMAND_LANE))
+        locked <= 1'b0;
+    end
+
+    if (start_sweep) begin
+      eligible   <= 1'b1;
+      dirty_run  <= 2'd0;
+      clean_last <= 1'b0;
+      wrong_last <= 1'b0;
+      locked     <= 1'b0;
+    end
+
+    if (gear_reset) begin
+      locked     <= 1'b0;
+      eligible   <= 1'b0;
+      dirty_run  <= 2'd0;
+      clean_last <= 1'b0;
+      wrong_last <= 1'b0;
+      count_seen <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Error counters
+  // ----------------------------------------------------------------------
+  // Binary counts are published in Gray code so that another domain can
+  // sample them through a two-flop synchronizer.
+  logic [COUNTER_WIDTH-1:0] parity_count;
+  logic [COUNTER_WIDTH-1:0] framing_count;
+  logic [COUNTER_WIDTH-1:0] loss_count;
+
+  always_ff @(posedge gear_clk) begin
+    parity_count   <= parity_count + COUNTER_WIDTH'(count_parity);
+    framing_count  <= framing_count + COUNTER_WIDTH'(count_framing);
+    loss_count     <= loss_count + COUNTER_WIDTH'(count_loss);
+    parity_errors  <= parity_count ^ (parity_count >> 1);
+    framing_errors <= framing_count ^ (framing_count >> 1);
+    lock_losses    <= loss_count ^ (loss_count >> 1);
+    if (gear_reset) begin
+      parity_count   <= '0;
+      framing_count  <= '0;
+      loss_count     <= '0;
+      parity_errors  <= '0;
+      framing_errors <= '0;
+      lock_losses    <= '0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Word outputs
+  // ----------------------------------------------------------------------
+  always_ff @(posedge gear_clk) begin
+    word_strobe    <= word_valid && tracking;
+    word_payload   <= word[12:1];
+    word_parity_ok <= parity_ok;
+    word_crossing  <= crossing_now;
+    word_window    <= window_now;
+    if (gear_reset)
+      word_strobe <= 1'b0;
+  end
+
+  // ----------------------------------------------------------------------
+  // Elastic buffer writes
+  // ----------------------------------------------------------------------
+  // A locked lane writes its own words. Any other lane writes idle entries
+  // with the lock flag clear at the board count, so that no entry of an
+  // earlier lock survives to be read again. The buffer reads as idle until
+  // every entry has been written since the reset.
+  logic        buffer_write;
+  logic [3:0]  buffer_address;
+  logic [15:0] buffer_entry;
+  logic        buffer_ready;
+  logic        refresh_started;
+
+  logic        write_now;
+  logic [3:0]  address_now;
+  logic [15:0] entry_now;
+
+  always_comb begin
+    write_now   = 1'b0;
+    address_now = board_crossing[3:0];
+    entry_now   = {1'b0, board_crossing[5:3], IDLE_PAYLOAD};
+    if (count_valid && locked) begin
+      write_now   = word_valid;
+      address_now = {window_now[0], crossing_now};
+      entry_now   = {1'b1, window_now[2:0], parity_ok ? word[12:1] : IDLE_PAYLOAD};
+    end else if (count_valid && count_step)
+      write_now = 1'b1;
+  end
+
+  always_ff @(posedge gear_clk) begin
+    buffer_write   <= write_now;
+    buffer_address <= address_now;
+    buffer_entry   <= entry_now;
+    if (write_now && address_now == 4'd0)
+      refresh_started <= 1'b1;
+    if (write_now && address_now == 4'd15 && refresh_started)
+      buffer_ready <= 1'b1;
+
+    if (gear_reset || !count_valid) begin
+      buffer_write    <= 1'b0;
+      buffer_ready    <= 1'b0;
+      refresh_started <= 1'b0;
+    end
+  end
+
+  elastic_buffer buffer (
+    .gear_clk      (gear_clk),
+    .write         (buffer_write),
+    .write_address (buffer_address),
+    .write_entry   (buffer_entry),
+    .write_ready   (buffer_ready),
+    .core_clk      (core_clk),
+    .core_reset    (core_reset),
+    .read_crossing (read_crossing),
+    .read_word     (read_word)
+  );
+
+endmodule

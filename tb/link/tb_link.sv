@@ -1,0 +1,706 @@
+// ----------------------------------------------------------------------
+// tb_link.sv  Lane receiver, elastic buffer and transmitter testbench
+// ----------------------------------------------------------------------
+`timescale 1ps / 1fs
+
+module tb_link;
+
+  // ----------------------------------------------------------------------
+  // Constants
+  // ----------------------------------------------------------------------
+  // One tick is half a bit, so every clock is a whole number of ticks:
+  // edge 4, gear 8, core 14, crossing 28.
+  localparam real         TICK          = 25000.0 / 28.0;
+  localparam int          ORBIT         = 3584;
+  localparam int          LANES         = 4;
+  localparam int          TX_LANE       = 3;
+  localparam int          EB_OFFSET     = 4;
+  localparam int          TX_LEAD       = 4;
+  localparam int          ARRIVAL_LIMIT = 2;
+  localparam int          FIRST_CROSSING = ORBIT - 600;
+  localparam int          LAST_WINDOW   = 1040;
+  localparam int          WINDOWS       = LAST_WINDOW + 8;
+  localparam logic [11:0] IDLE_PAYLOAD  = 12'h2AA;
+  localparam real         JITTER_PS     = 80.0;
+  localparam real         TAP_PS        = 25.0;
+  localparam real         CENTER_LIMIT  = 220.0;
+
+  // Scenario, in board windows. The count loads on the BC0 of window 448.
+  localparam int LOAD_WINDOW    = 448;
+  localparam int PARITY_WINDOW  = 600;
+  localparam int ONE_BAD_WINDOW = 610;
+  localparam int TWO_BAD_WINDOW = 620;
+  localparam int TRAIN_WINDOW   = 700;
+  localparam int SILENT_FIRST   = 790;
+  localparam int SILENT_LAST    = 895;
+  localparam int L1A_WINDOW     = 930;
+
+  // Lane line delays and drift, in ps and ps per microsecond
+  real lane_offset [0:LANES];
+  real lane_drift  [0:LANES];
+
+  // Planted faults, chosen by +fault=NAME
+  localparam int FAULT_NONE         = 0;
+  localparam int FAULT_STUCK_MOVE   = 1;
+  localparam int FAULT_WINDOW_SHIFT = 2;
+  localparam int FAULT_PAYLOAD      = 3;
+  localparam int FAULT_NO_WINDOW    = 4;
+  localparam int FAULT_COUNTER      = 5;
+  localparam int FAULT_TX_SLOT      = 6;
+  localparam int FAULT_TRAIN_LATE   = 7;
+  localparam int FAULT_BC0_LATE     = 8;
+
+  string fault_name;
+  int    fault = FAULT_NONE;
+
+  // ----------------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------------
+  logic  edge_clk = 1'b1;
+  logic  gear_clk = 1'b1;
+  logic  core_clk = 1'b1;
+  longint tick    = 0;
+  event  bit_tick;
+
+  initial forever begin
+    #(TICK);
+    tick     = tick + 1;
+    edge_clk = (tick % 4) < 2;
+    gear_clk = (tick % 8) < 4;
+    core_clk = (tick % 14) < 7;
+    if (tick % 2 == 0)
+      -> bit_tick;
+  end
+
+  function automatic int crossing_at_tick(longint at);
+    return FIRST_CROSSING + int'(at / 28);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Line words
+  // ----------------------------------------------------------------------
+  function automatic int unsigned mix(input int unsigned a, input int unsigned b);
+    int unsigned h;
+    h = a * 32'h9E3779B1 ^ (b + 32'h7F4A7C15) * 32'h85EBCA77;
+    h = h ^ (h >> 15);
+    h = h * 32'hC2B2AE3D;
+    return h ^ (h >> 13);
+  endfunction
+
+  function automatic logic [11:0] hit_payload(input int lane, input int crossing);
+    int unsigned h;
+    h = mix(lane + 1, crossing);
+    if (h[0] == 1'b0)
+      return IDLE_PAYLOAD;
+    return {1'b1, h[4:1], h[5], 6'(h[11:6] % 48)};
+  endfunction
+
+  function automatic logic [11:0] command_payload(input int crossing, input logic intended);
+    int bc0_at;
+    int train_at;
+    bc0_at   = (!intended && fault == FAULT_BC0_LATE) ? 8 : 0;
+    train_at = TRAIN_WINDOW * 8 + ((!intended && fault == FAULT_TRAIN_LATE) ? 11 : 3);
+    if (crossing % ORBIT == bc0_at)
+      return {1'b1, 1'b1, 3'b0, 7'b0};
+    if (crossing == train_at)
+      return {1'b1, 3'b0, 1'b1, 7'b0};
+    if (crossing == L1A_WINDOW * 8 + 5)
+      return {1'b1, 1'b0, 1'b1, 2'b0, 7'(L1A_WINDOW - 12)};
+    return IDLE_PAYLOAD;
+  endfunction
+
+  function automatic logic frame_bit(input int crossing);
+    int window;
+    int position;
+    window   = (crossing % ORBIT) / 8;
+    position = crossing % 8;
+    if (position < 4)
+      return 1'b1;
+    if (position == 4)
+      return 1'b0;
+    return window[7 - position];
+  endfunction
+
+  // Lane index LANES is the command lane.
+  function automatic logic silent(input int lane, input int crossing);
+    return lane == 1 && crossing / 8 >= SILENT_FIRST && crossing / 8 <= SILENT_LAST;
+  endfunction
+
+  // The reference sees the intended words, without the planted input faults.
+  function automatic logic [13:0] line_word(input int lane, input int crossing,
+                                            input logic intended = 1'b0);
+    logic [11:0] payload;
+    logic        f;
+    logic [13:0] word;
+    int          window;
+    window  = crossing / 8;
+    payload = (lane == LANES) ? command_payload(crossing, intended) : hit_payload(lane, crossing);
+    f       = frame_bit(crossing);
+
+    // framing wrong with good parity
+    if (lane == 0 && window == ONE_BAD_WINDOW && crossing % 8 == 4)
+      f = 1'b1;
+    if (lane == 2 && (window == TWO_BAD_WINDOW || window == TWO_BAD_WINDOW + 1) && crossing % 8 == 2)
+      f = 1'b0;
+    if (!intended && fault == FAULT_WINDOW_SHIFT && lane == 0 && crossing % 8 >= 5)
+      f = frame_bit(crossing + 8);
+
+    word = {f, payload, 1'b0};
+    word[0] = ^word;
+
+    if (lane == 0 && crossing == PARITY_WINDOW * 8 + 6)
+      word[7] = ~word[7];
+    if (!intended && fault == FAULT_COUNTER && lane == 2 && crossing == PARITY_WINDOW * 8 + 2)
+      word[9] = ~word[9];
+    if (silent(lane, crossing))
+      word = '0;
+    return word;
+  endfunction
+
+  function automatic logic parity_ok(input logic [13:0] word);
+    return ~^word;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Serial lines
+  // ----------------------------------------------------------------------
+  logic [LANES:0] line;
+  logic           tx_line;
+  logic           tx_out;
+
+  for (genvar lane = 0; lane <= LANES; lane++) begin : drivers
+    if (lane != TX_LANE) begin : serial
+      always @(bit_tick) begin : send
+        int          crossing;
+        int          bit_index;
+        logic [13:0] word;
+        real         delay;
+        crossing  = crossing_at_tick(tick);
+        bit_index = 13 - int'((tick % 28) / 2);
+        word      = line_word(lane, crossing);
+        delay     = lane_offset[lane] + lane_drift[lane] * $realtime / 1.0e6
+                    + JITTER_PS * (($urandom % 2001) / 1000.0 - 1.0);
+        line[lane] <= #(delay) word[bit_index];
+      end
+    end else begin : loopback
+      always @(tx_out) begin : send
+        real delay;
+        delay = lane_offset[lane] + JITTER_PS * (($urandom % 2001) / 1000.0 - 1.0);
+        line[lane] <= #(delay) tx_out;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Board count
+  // ----------------------------------------------------------------------
+  // Crossing x starts in gear cycle floor(3.5 x), and the count is valid
+  // from the BC0 decoded on the command lane.
+  logic       gear_reset = 1'b1;
+  logic       core_reset = 1'b1;
+  logic       count_valid = 1'b0;
+  logic       count_step  = 1'b0;
+  int         board_x;
+  logic [9:0] board_crossing;
+  longint     gear_cycle = 0;
+
+  always @(posedge gear_clk) begin : count
+    int x_now;
+    int x_next;
+    x_now  = FIRST_CROSSING + int'((2 * gear_cycle + 1) / 7);
+    x_next = FIRST_CROSSING + int'((2 * (gear_cycle + 1) + 1) / 7);
+    gear_cycle     <= gear_cycle + 1;
+    count_step     <= x_next != x_now;
+    board_x        <= x_next;
+    board_crossing <= 10'(((x_next % ORBIT) / 8) % 128 * 8 + x_next % 8);
+  end
+
+  // ----------------------------------------------------------------------
+  // Devices under test
+  // ----------------------------------------------------------------------
+  logic [11:0] read_word [0:LANES];
+  logic [5:0]  read_crossing;
+  logic [3:0]  retrain;
+  logic        fcmd_retrain;
+  logic        fcmd_bc0;
+  logic        fcmd_train;
+  logic [6:0]  fcmd_window;
+  logic [7:0]  parity_errors [0:LANES];
+  logic [7:0]  framing_errors [0:LANES];
+  logic [7:0]  lock_losses [0:LANES];
+  logic        locked [0:LANES];
+  logic [6:0]  delay_tap [0:LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    lane_rx #(.ARRIVAL_LIMIT(ARRIVAL_LIMIT)) receiver (
+      .lane_in        (line[lane]),
+      .edge_clk       (edge_clk),
+      .gear_clk       (gear_clk),
+      .gear_reset     (gear_reset),
+      .count_valid    (count_valid),
+      .count_step     (count_step),
+      .board_crossing (board_crossing),
+      .retrain        (fcmd_retrain),
+      .word_strobe    (),
+      .word_payload   (),
+      .word_parity_ok (),
+      .word_crossing  (),
+      .word_window    (),
+      .locked         (locked[lane]),
+      .delay_tap      (delay_tap[lane]),
+      .parity_errors  (parity_errors[lane]),
+      .framing_errors (framing_errors[lane]),
+      .lock_losses    (lock_losses[lane]),
+      .core_clk       (core_clk),
+      .core_reset     (core_reset),
+      .read_crossing  (read_crossing),
+      .read_word      (read_word[lane])
+    );
+  end
+
+  fcmd_rx #(.ARRIVAL_LIMIT(ARRIVAL_LIMIT)) command (
+    .lane_in          (line[LANES]),
+    .edge_clk         (edge_clk),
+    .gear_clk         (gear_clk),
+    .gear_reset       (gear_reset),
+    .count_valid      (count_valid),
+    .count_step       (count_step),
+    .board_crossing   (board_crossing),
+    .frame_start      (),
+    .command_strobe   (),
+    .bc0              (fcmd_bc0),
+    .l1a              (),
+    .resync           (),
+    .train            (fcmd_train),
+    .tag              (),
+    .command_window   (fcmd_window),
+    .command_crossing (),
+    .retrain          (fcmd_retrain),
+    .locked           (locked[LANES]),
+    .delay_tap        (delay_tap[LANES]),
+    .parity_errors    (parity_errors[LANES]),
+    .framing_errors   (framing_errors[LANES]),
+    .lock_losses      (lock_losses[LANES]),
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .read_crossing    (read_crossing),
+    .read_word        (read_word[LANES])
+  );
+
+  // ----------------------------------------------------------------------
+  // Core side: buffer reads and transmitter writes
+  // ----------------------------------------------------------------------
+  longint      core_cycle = 0;
+  logic        tx_write   = 1'b0;
+  logic [5:0]  tx_crossing;
+  logic [13:0] tx_word;
+
+  always @(posedge core_clk) begin : core_side
+    int x;
+    core_cycle <= core_cycle + 1;
+    x = FIRST_CROSSING + int'((core_cycle + 1) / 2);
+    read_crossing <= 6'((x - EB_OFFSET) % 64);
+    tx_write      <= count_valid;
+    tx_crossing   <= 6'((x + TX_LEAD) % 64);
+    tx_word       <= line_word(TX_LANE, x + TX_LEAD);
+  end
+
+  lane_tx transmitter (
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .core_write     (tx_write),
+    .core_crossing  (tx_crossing),
+    .core_word      (tx_word),
+    .edge_clk       (edge_clk),
+    .gear_clk       (gear_clk),
+    .gear_reset     (gear_reset),
+    .count_valid    (count_valid),
+    .count_step     (count_step),
+    .board_crossing (board_crossing[5:0]),
+    .lane_out       (tx_out)
+  );
+
+  // ----------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------
+  // Every check is listed, so that one that never runs fails the test.
+  localparam int CHECKS = 8;
+
+  string check_names [0:CHECKS-1] = '{"training", "lock", "words", "stale", "counters",
+                                       "fcmd_bc0", "fcmd_train", "tx_timing"};
+  int    failures [0:CHECKS-1];
+  int    passes   [0:CHECKS-1];
+
+  task automatic check(input string name, input logic good, input string message);
+    int index;
+    index = -1;
+    for (int i = 0; i < CHECKS; i++)
+      if (check_names[i] == name)
+        index = i;
+    if (index < 0)
+      $fatal(1, "check %s is not listed", name);
+    if (good)
+      passes[index]++;
+    else begin
+      if (failures[index] < 5)
+        $display("[%0t] FAIL %s: %s", $realtime, name, message);
+      failures[index]++;
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Reference lock rule
+  // ----------------------------------------------------------------------
+  // Lock by window for every lane, from the frames as sent: a parity error
+  // makes a frame unclean, and a wrong framing bit on a word with good
+  // parity makes it wrong.
+  typedef enum {WAITING, TRAINING, LOCKED} lock_state_t;
+
+  logic reference_lock [0:LANES][0:WINDOWS-1];
+  int   reference_parity [0:LANES];
+  int   reference_framing [0:LANES];
+  int   reference_losses [0:LANES];
+
+  function automatic int retrain_window(input int train_crossing);
+    int window;
+    window = train_crossing / 8 + 2;
+    return (window + 63) / 64 * 64;
+  endfunction
+
+  task automatic build_reference();
+    int retrain_at;
+    retrain_at = retrain_window(TRAIN_WINDOW * 8 + 3);
+    for (int lane = 0; lane <= LANES; lane++) begin
+      lock_state_t state;
+      int          interval_last;
+      int          clean_run;
+      int          wrong_run;
+      state = WAITING;
+      clean_run = 0;
+      wrong_run = 0;
+      interval_last = 0;
+      reference_parity[lane]  = 0;
+      reference_framing[lane] = 0;
+      reference_losses[lane]  = 0;
+      if (lane == LANES)
+        state = LOCKED;
+      for (int window = 0; window < WINDOWS; window++) begin
+        logic clean;
+        logic wrong;
+        if (window < LOAD_WINDOW) begin
+          reference_lock[lane][window] = 1'b0;
+          continue;
+        end
+        if (window % 64 == 0 && window > LOAD_WINDOW
+            && (state == WAITING || (window == retrain_at && lane != LANES))) begin
+          state         = TRAINING;
+          interval_last = window + 63;
+          clean_run     = 0;
+        end
+
+        clean = 1'b1;
+        wrong = 1'b0;
+        for (int position = 0; position < 8; position++) begin
+          logic [13:0] word;
+          int          crossing;
+          crossing = window * 8 + position;
+          word     = line_word(lane, crossing, 1'b1);
+          if (!parity_ok(word)) begin
+            clean = 1'b0;
+            if (state == LOCKED)
+              reference_parity[lane]++;
+          end else if (word[13] != frame_bit(crossing)) begin
+            clean = 1'b0;
+            wrong = 1'b1;
+          end
+        end
+        reference_lock[lane][window] = state == LOCKED;
+
+        if (state == LOCKED) begin
+          if (wrong) begin
+            reference_framing[lane]++;
+            wrong_run++;
+          end else
+            wrong_run = 0;
+          if (wrong_run >= 2) begin
+            state = WAITING;
+            reference_losses[lane]++;
+          end
+        end else if (state == TRAINING) begin
+          clean_run = clean ? clean_run + 1 : 0;
+          if (window == interval_last) begin
+            if (clean_run >= 2) begin
+              state     = LOCKED;
+              wrong_run = 0;
+            end else
+              interval_last += 64;
+          end
+        end
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Count load on BC0
+  // ----------------------------------------------------------------------
+  always @(posedge gear_clk)
+    if (fcmd_bc0 && !count_valid) begin
+      check("fcmd_bc0", board_x % ORBIT >= 1 && board_x % ORBIT <= ARRIVAL_LIMIT + 1,
+            $sformatf("BC0 decoded at board crossing %0d", board_x % ORBIT));
+      check("fcmd_bc0", fcmd_window[5:0] == 6'd0, $sformatf("BC0 in window %0d", fcmd_window));
+      count_valid <= 1'b1;
+    end
+
+  always @(posedge gear_clk)
+    if (fcmd_train)
+      check("fcmd_train", board_x / 8 == TRAIN_WINDOW,
+            $sformatf("TRAIN decoded in window %0d", board_x / 8));
+
+  // ----------------------------------------------------------------------
+  // Lock and word checks
+  // ----------------------------------------------------------------------
+  // Every lane has passed its frame boundary by crossing 4 of a board
+  // window, and the core reads crossing x in crossing x + EB_OFFSET.
+  always @(posedge gear_clk)
+    if (count_valid && count_step && board_x % 8 == 4 && board_x / 8 < WINDOWS) begin
+      for (int lane = 0; lane <= LANES; lane++)
+        check("lock", locked[lane] == reference_lock[lane][board_x / 8],
+              $sformatf("lane %0d window %0d locked %0d expected %0d", lane, board_x / 8,
+                        locked[lane], reference_lock[lane][board_x / 8]));
+    end
+
+  always @(posedge core_clk) begin : words
+    int          crossing;
+    logic [13:0] word;
+    logic [11:0] expected;
+    // read_word now holds the read issued two core edges ago
+    crossing = FIRST_CROSSING + int'((core_cycle - 1) / 2) - EB_OFFSET;
+    if (core_cycle[0] == 1'b0 && crossing / 8 >= LOAD_WINDOW && crossing / 8 < WINDOWS) begin
+      for (int lane = 0; lane <= LANES; lane++) begin
+        word     = line_word(lane, crossing, 1'b1);
+        expected = (reference_lock[lane][crossing / 8] && parity_ok(word)) ? word[12:1] : IDLE_PAYLOAD;
+        // the command buffer fills within 32 crossings of the count load
+        if (lane == LANES && crossing < LOAD_WINDOW * 8 + 40)
+          continue;
+        if (reference_lock[lane][crossing / 8])
+          check("words", read_word[lane] == expected,
+                $sformatf("lane %0d crossing %0d read %h expected %h", lane, crossing,
+                          read_word[lane], expected));
+        else
+          check("stale", read_word[lane] == IDLE_PAYLOAD,
+                $sformatf("lane %0d crossing %0d read %h while not locked", lane, crossing,
+                          read_word[lane]));
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Training checks
+  // ----------------------------------------------------------------------
+  // The sampling point is checked against the middle of the bit as the
+  // line sees it, from the tap the delay cell really holds.
+  longint sweep_start [0:LANES];
+  logic   sweep_open  [0:LANES];
+  logic   was_framed  [0:LANES];
+
+  // A sweep over a live line must frame the lane by window 61 of its
+  // interval, 61 windows of 28 gear cycles after it starts.
+  function automatic logic line_live(input int lane, input int first_window, input int last_window);
+    for (int window = first_window; window <= last_window; window++)
+      if (silent(lane, window * 8))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic real sample_error(input int lane, input int tap);
+    real delay;
+    real phase;
+    delay = lane_offset[lane] + lane_drift[lane] * $realtime / 1.0e6 + tap * TAP_PS;
+    phase = -delay;
+    while (phase < 0.0)
+      phase += 2.0 * TICK;
+    while (phase >= 2.0 * TICK)
+      phase -= 2.0 * TICK;
+    return phase - TICK;
+  endfunction
+
+  for (genvar lane = 0; lane <= LANES; lane++) begin : training
+    if (lane < LANES) begin : input_lane
+      always @(posedge gear_clk) begin
+        if (lanes[lane].receiver.state == 3'd1 && lanes[lane].receiver.step_count == '0) begin
+          sweep_start[lane] = gear_cycle;
+          sweep_open[lane]  = 1'b1;
+        end
+        if (sweep_open[lane] && gear_cycle - sweep_start[lane] == 61 * 28) begin
+          sweep_open[lane] = 1'b0;
+          if (line_live(lane, board_x / 8 - 62, board_x / 8))
+            check("training", 1'b0, $sformatf("lane %0d not framed 61 windows into its sweep", lane));
+        end
+        if (lanes[lane].receiver.framed && !was_framed[lane]) begin : framed
+          real error;
+          real windows;
+          sweep_open[lane] = 1'b0;
+          error   = sample_error(lane, lanes[lane].receiver.input_delay.tap);
+          windows = (gear_cycle - sweep_start[lane]) / 28.0;
+          $display("[%0t] lane %0d framed: tap %0d, sample %0.0f ps from bit centre, %0.1f windows",
+                   $realtime, lane, delay_tap[lane], error, windows);
+          check("training", error < CENTER_LIMIT && error > -CENTER_LIMIT,
+                $sformatf("lane %0d samples %0.0f ps from the bit centre", lane, error));
+          check("training", delay_tap[lane] == lanes[lane].receiver.input_delay.tap,
+                $sformatf("lane %0d reports tap %0d, delay cell holds %0d", lane, delay_tap[lane],
+                          lanes[lane].receiver.input_delay.tap));
+          check("training", windows < 61.0,
+                $sformatf("lane %0d took %0.1f windows to frame", lane, windows));
+        end
+        was_framed[lane] <= lanes[lane].receiver.framed;
+      end
+    end else begin : command_lane
+      always @(posedge gear_clk) begin
+        if (command.receiver.framed && !was_framed[lane]) begin
+          real error;
+          error = sample_error(lane, command.receiver.input_delay.tap);
+          $display("[%0t] command lane framed: tap %0d, sample %0.0f ps from bit centre",
+                   $realtime, delay_tap[lane], error);
+          check("training", error < CENTER_LIMIT && error > -CENTER_LIMIT,
+                $sformatf("command lane samples %0.0f ps from the bit centre", error));
+        end
+        was_framed[lane] <= command.receiver.framed;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Transmitter pin timing
+  // ----------------------------------------------------------------------
+  // The first bit of the word of crossing x leaves TX_LATENCY ticks after
+  // the crossing starts. Each bit is checked in the middle of its slot.
+  localparam int TX_LATENCY = 28;
+
+  always @(bit_tick) begin : tx_timing
+    int          crossing;
+    int          bit_index;
+    logic [13:0] word;
+    longint      at;
+    at = tick - TX_LATENCY;
+    crossing  = crossing_at_tick(at);
+    bit_index = 13 - int'((at % 28) / 2);
+    word      = line_word(TX_LANE, crossing);
+    #(TICK);
+    if (count_valid && crossing / 8 > LOAD_WINDOW && crossing / 8 < WINDOWS)
+      check("tx_timing", tx_out === word[bit_index],
+            $sformatf("crossing %0d bit %0d sent %b expected %b", crossing, bit_index, tx_out,
+                      word[bit_index]));
+  end
+
+  // ----------------------------------------------------------------------
+  // Planted faults
+  // ----------------------------------------------------------------------
+  initial begin
+    if (!$value$plusargs("fault=%s", fault_name))
+      fault_name = "none";
+    // Icarus compares strings with == but not in a case statement.
+    if (fault_name == "none")                 fault = FAULT_NONE;
+    else if (fault_name == "stuck_move")      fault = FAULT_STUCK_MOVE;
+    else if (fault_name == "window_shift")    fault = FAULT_WINDOW_SHIFT;
+    else if (fault_name == "payload")         fault = FAULT_PAYLOAD;
+    else if (fault_name == "no_window_check") fault = FAULT_NO_WINDOW;
+    else if (fault_name == "counter")         fault = FAULT_COUNTER;
+    else if (fault_name == "tx_slot")         fault = FAULT_TX_SLOT;
+    else if (fault_name == "train_late")      fault = FAULT_TRAIN_LATE;
+    else if (fault_name == "bc0_late")        fault = FAULT_BC0_LATE;
+    else $fatal(1, "unknown fault %s", fault_name);
+    $display("fault %s", fault_name);
+
+    case (fault)
+      FAULT_STUCK_MOVE:
+        force lanes[0].receiver.delay_move = 1'b0;
+      FAULT_PAYLOAD: begin
+        wait (board_x / 8 == PARITY_WINDOW + 3);
+        force lanes[1].receiver.buffer_entry[3] = 1'b1;
+        wait (board_x / 8 == PARITY_WINDOW + 4);
+        release lanes[1].receiver.buffer_entry[3];
+      end
+      FAULT_TX_SLOT: begin
+        wait (board_x / 8 == PARITY_WINDOW);
+        force transmitter.slot_now = 3'd1;
+        @(posedge gear_clk);
+        release transmitter.slot_now;
+      end
+      default: ;
+    endcase
+  end
+
+  // Icarus evaluates a forced expression once, so this force is repeated.
+  always @(lanes[1].receiver.buffer.entry or lanes[1].receiver.buffer.ready_sync)
+    if (fault == FAULT_NO_WINDOW)
+      force lanes[1].receiver.buffer.current =
+        lanes[1].receiver.buffer.ready_sync[1] && lanes[1].receiver.buffer.entry[15];
+
+  // ----------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------
+  function automatic int gray_to_binary(input logic [7:0] gray);
+    logic [7:0] value;
+    value[7] = gray[7];
+    for (int i = 6; i >= 0; i--)
+      value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  initial begin
+    lane_offset[0] = 1900.0;  lane_drift[0] = 0.0;
+    lane_offset[1] = 2650.0;  lane_drift[1] = 4.0;
+    lane_offset[2] = 700.0;   lane_drift[2] = -2.5;
+    lane_offset[3] = 1200.0;  lane_drift[3] = 0.0;
+    lane_offset[4] = 1500.0;  lane_drift[4] = 0.0;
+    for (int lane = 0; lane <= LANES; lane++) begin
+      was_framed[lane] = 1'b0;
+      sweep_open[lane] = 1'b0;
+    end
+    for (int i = 0; i < CHECKS; i++) begin
+      failures[i] = 0;
+      passes[i]   = 0;
+    end
+    line = '0;
+    build_reference();
+
+    repeat (20) @(posedge gear_clk);
+    gear_reset <= 1'b0;
+    repeat (12) @(posedge core_clk);
+    core_reset <= 1'b0;
+
+    wait (board_x / 8 == LAST_WINDOW);
+    repeat (30) @(posedge core_clk);
+
+    for (int lane = 0; lane <= LANES; lane++) begin
+      check("counters", gray_to_binary(parity_errors[lane]) == reference_parity[lane],
+            $sformatf("lane %0d parity errors %0d expected %0d", lane,
+                      gray_to_binary(parity_errors[lane]), reference_parity[lane]));
+      check("counters", gray_to_binary(framing_errors[lane]) == reference_framing[lane],
+            $sformatf("lane %0d framing errors %0d expected %0d", lane,
+                      gray_to_binary(framing_errors[lane]), reference_framing[lane]));
+      check("counters", gray_to_binary(lock_losses[lane]) == reference_losses[lane],
+            $sformatf("lane %0d lock losses %0d expected %0d", lane,
+                      gray_to_binary(lock_losses[lane]), reference_losses[lane]));
+    end
+
+    begin
+      int total;
+      total = 0;
+      for (int i = 0; i < CHECKS; i++) begin
+        $display("CHECK %-10s %6d passed %6d failed", check_names[i], passes[i], failures[i]);
+        total += failures[i];
+        if (passes[i] + failures[i] == 0) begin
+          $display("CHECK %-10s never ran", check_names[i]);
+          total++;
+        end
+      end
+      if (total == 0)
+        $display("RESULT PASS");
+      else
+        $display("RESULT FAIL");
+    end
+    $finish;
+  end
+
+endmodule
