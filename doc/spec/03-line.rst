@@ -74,10 +74,37 @@ crossing, ``1 - (1 - exp(-0.5)) / 0.5 = 21.3 %`` of them would be lost. The
 front end therefore queues the hits of each lane and sends the oldest first,
 with its age in ``AGE``. A hit whose age would exceed 15 is dropped by the
 front end and counted by the generator, never by the board. The queue is a
-discrete-time single-server queue at load 0.5. The share of hits waiting more
-than 3, 7 and 15 crossings is 0.44 %, 2.9e-5 and 1.2e-9, so the 4-bit age
-(16 crossings, one fine bit of 12.5 ns) loses no hit in a full-length run.
-Section 13 gives the queue figures that the model measures.
+discrete-time single-server queue at load 0.5. For a queue of the M/D/1 kind
+the share of hits waiting more than 3, 7 and 15 crossings is 0.44 %, 2.9e-5
+and 1.2e-9, so the 4-bit age (16 crossings, one fine bit of 12.5 ns) loses no
+hit in a full-length run. Section 13 gives the queue figures that the model
+measures.
+
+In the model's queue (section 12.3) hits arrive in whole crossings, Poisson
+with mean 0.5 per lane, and one leaves per crossing. Its shares are about
+twice the M/D/1 figures and fall by the same factor of 3.5 per crossing.
+They are given below as computed from the stationary backlog of that queue
+(exact) and as measured by ``scripts/queue_figures.py`` with seed 1, in a run
+of the model's lane queues (24 lanes of 2^20 crossings, 12,585,639 hits) and
+in a long run (24 lanes of 2^30 crossings, 12,885,038,226 hits). The long run
+counts the hits whose age would exceed 15 without drops, and replays every
+such excursion in the model's queue from its last empty crossing to count the
+drops.
+
+=========  ==========  ==========  ===========  ======================
+Age above  M/D/1       Exact       Model run    Long run
+=========  ==========  ==========  ===========  ======================
+3          0.44 %      0.869 %     0.870 %      0.869 %
+7          2.9e-5      5.70e-5     5.74e-5      5.70e-5
+15         1.2e-9      2.46e-9     none         1.5e-9 (19 hits)
+dropped                                         7.0e-10 (9 hits)
+=========  ==========  ==========  ===========  ======================
+
+A board receives 43,008 hits per orbit at ten times the mean occupancy. At the
+exact share, one hit in 9,500 orbits (0.85 s) would wait more than 15
+crossings, and at the measured drop rate one hit in about 33,000 orbits is
+dropped. A full-length run without front-end drops must therefore stay well
+below 10,000 orbits per board, or count its drops against the generator.
 
 3.5 Fast-command lane
 ---------------------
@@ -90,7 +117,7 @@ Bits      Name          Meaning
 ========  ============  ========================================================
 11        ``V``         set for a command, clear in the idle word ``0x2AA``
 10        ``BC0``       this crossing is crossing 0 of the orbit
-9         ``L1A``       Level-1 accept of the window given in bits 7:0
+9         ``L1A``       Level-1 accept of the window given in bits 6:0
 8         ``RESYNC``    resynchronization request (section 11)
 7         ``TRAIN``     retrain every input lane at the next training interval
 6:0       ``TAG``       with ``L1A``, the low 7 bits of the accepted window
