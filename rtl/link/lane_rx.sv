@@ -119,6 +119,19 @@ module lane_rx #(
   end
 
   // ----------------------------------------------------------------------
+  // Word check stage
+  // ----------------------------------------------------------------------
+  logic        check_valid;
+  logic [13:1] check_word;
+  logic        parity_ok;
+
+  always_ff @(posedge gear_clk) begin
+    check_valid <= word_valid && !gear_reset;
+    check_word  <= word[13:1];
+    parity_ok   <= ~^word;
+  end
+
+  // ----------------------------------------------------------------------
   // Parity scan over the fourteen bit offsets
   // ----------------------------------------------------------------------
   // Bit i of offset_errors collects parity errors of the 14-bit windows
@@ -140,23 +153,36 @@ module lane_rx #(
 
   // The bits to drop for the window at index i are newest_phase - 3 - i,
   // and the same relation gives the index of a known phase. Both stay fixed
-  // while the gearbox does not slip.
+  // while the gearbox does not slip, so the arithmetic is pipelined over two
+  // cycles: a result is as valid two cycles late, and the index of the run
+  // phase is computed for the cycle in which it is used.
   function automatic logic [3:0] modulo_14(input logic [5:0] value);
-    if (value >= 6'd28)
-      return 4'(value - 6'd28);
-    if (value >= 6'd14)
-      return 4'(value - 6'd14);
-    return value[3:0];
+    logic [5:0] reduced;
+    reduced = (value >= 6'd28) ? value - 6'd28 : value;
+    reduced = (reduced >= 6'd14) ? reduced - 6'd14 : reduced;
+    return reduced[3:0];
   endfunction
 
+  logic       clean_seen;
+  logic [5:0] drop_sum;
+  logic [5:0] run_sum;
+  logic [3:0] run_index;
+
   always_comb begin
-    offset_clean = ~&offset_errors;
-    clean_index  = '0;
+    clean_index = '0;
     for (int i = 13; i >= 0; i--)
       if (!offset_errors[i])
         clean_index = 4'(i);
-    drop_bits       = modulo_14(6'(newest_phase) + 6'd25 - 6'(clean_index));
-    run_phase_clean = !offset_errors[modulo_14(6'(newest_phase) + 6'd25 - 6'(run_phase))];
+  end
+
+  always_ff @(posedge gear_clk) begin
+    clean_seen      <= ~&offset_errors;
+    offset_clean    <= clean_seen;
+    drop_sum        <= 6'(newest_phase) + 6'd25 - 6'(clean_index);
+    drop_bits       <= modulo_14(drop_sum);
+    run_sum         <= 6'(newest_phase) + 6'd33 - 6'(run_phase);
+    run_index       <= modulo_14(run_sum);
+    run_phase_clean <= !offset_errors[run_index];
   end
 
   always_ff @(posedge gear_clk)
@@ -170,8 +196,8 @@ module lane_rx #(
   // ----------------------------------------------------------------------
   // Every measurement takes one period of 64 cycles: tap moves in cycles 0
   // to 15, settling to cycle 23, a dwell of 32 cycles and the verdict in
-  // cycle 56. A sweep point is one period, so the upper bits of step_count
-  // count the points.
+  // cycle 58, two cycles behind the scan. A sweep point is one period, so
+  // the upper bits of step_count count the points.
   typedef enum logic [2:0] {
     TRAIN_IDLE,
     SWEEP,
@@ -183,7 +209,7 @@ module lane_rx #(
 
   localparam int MOVE_CYCLES   = 2 * TAP_STEP;
   localparam int CLEAR_CYCLE   = 23;
-  localparam int VERDICT_CYCLE = 56;
+  localparam int VERDICT_CYCLE = 58;
 
   train_state_t            state;
   logic [POINT_BITS+5:0]   step_count;
@@ -196,19 +222,17 @@ module lane_rx #(
   logic [3:0]              best_phase;
   logic [6:0]              target_tap;
   logic                    confirm_error;
+  logic                    sweep_request;
   logic                    start_sweep;
   logic                    marker_seen;
-  logic                    word_parity;
   logic                    verdict;
   logic                    fail;
 
   assign cycle       = step_count[5:0];
   assign point       = step_count[POINT_BITS+5:6];
   assign verdict     = cycle == 6'(VERDICT_CYCLE);
-  assign word_parity = ^word;
   assign slip        = state == ALIGN_SLIP;
   assign scan_clear  = cycle == 6'(CLEAR_CYCLE);
-  assign target_tap  = 7'(int'(best_end) * TAP_STEP - (int'(best_length) - 1) * TAP_STEP / 2);
   assign delay_tap   = tap;
 
   always_comb begin
@@ -216,7 +240,7 @@ module lane_rx #(
     case (state)
       SWEEP_RETURN:  fail = best_length == 0;
       CONFIRM:       fail = verdict && confirm_error;
-      MARKER_SEARCH: fail = word_valid && !marker_seen && cycle == 6'(SEARCH_WORDS - 1);
+      MARKER_SEARCH: fail = check_valid && !marker_seen && cycle == 6'(SEARCH_WORDS - 1);
       default:       fail = 1'b0;
     endcase
   end
@@ -228,7 +252,9 @@ module lane_rx #(
     step_count      <= step_count + 1'b1;
     if (delay_move)
       tap <= delay_direction ? tap - 1'b1 : tap + 1'b1;
-    if (word_valid && word_parity)
+    start_sweep     <= sweep_request && !gear_reset;
+    target_tap      <= 7'(int'(best_end) * TAP_STEP - (int'(best_length) - 1) * TAP_STEP / 2);
+    if (check_valid && !parity_ok)
       confirm_error <= 1'b1;
 
     case (state)
@@ -297,8 +323,8 @@ module lane_rx #(
 
       // frame marker, counting words
       MARKER_SEARCH: begin
-        step_count <= step_count + (POINT_BITS+6)'(word_valid);
-        if (word_valid && marker_seen)
+        step_count <= step_count + (POINT_BITS+6)'(check_valid);
+        if (check_valid && marker_seen)
           state <= TRAIN_IDLE;
       end
 
@@ -356,11 +382,8 @@ module lane_rx #(
   logic       frame_end;
   logic       wrong_end;
   logic       dirty_end;
-  logic       parity_ok;
-
   always_comb begin
-    frame_bit    = word[13];
-    parity_ok    = ~word_parity;
+    frame_bit    = check_word[13];
     crossing_now = next_crossing;
     window_now   = (crossing_now == 3'd0) ? board_crossing[9:3] : lane_window;
     marker_seen  = marker_history == 4'b1111 && !frame_bit;
@@ -383,13 +406,13 @@ module lane_rx #(
     // its window is wrong, so that no lane is locked whose words would reach
     // the elastic buffer after the core reads them.
     late = crossing_now == 3'd0 && !free_running && board_crossing[2:0] > 3'(ARRIVAL_LIMIT);
-    frame_end = word_valid && framed && crossing_now == 3'd7;
+    frame_end = check_valid && framed && crossing_now == 3'd7;
     wrong_end = frame_wrong | bit_wrong;
     dirty_end = frame_dirty | bit_wrong | ~parity_ok | (free_running && !number_known);
   end
 
   always_ff @(posedge gear_clk) begin
-    if (word_valid) begin
+    if (check_valid) begin
       marker_history <= {marker_history[2:0], frame_bit};
       next_crossing  <= next_crossing + 1'b1;
 
@@ -454,21 +477,22 @@ module lane_rx #(
     interval_end   = frame_end && window_now[5:0] == 6'd63 && !free_running;
     lose_lock      = frame_end && locked && wrong_end && wrong_last;
 
-    start_sweep = 1'b0;
+    // The request takes effect a cycle later, before the next word.
+    sweep_request = 1'b0;
     if (interval_start)
-      start_sweep = 1'b1;
+      sweep_request = 1'b1;
     if (interval_end) begin
       if (retrain && !COMMAND_LANE)
-        start_sweep = 1'b1;
+        sweep_request = 1'b1;
       else if (!locked && !(eligible && !dirty_end && clean_last))
-        start_sweep = 1'b1;
+        sweep_request = 1'b1;
       else if (lose_lock)
-        start_sweep = 1'b1;
+        sweep_request = 1'b1;
     end
     if (free_running && (lose_lock || (frame_end && !locked && dirty_end && dirty_run == 2'd3)))
-      start_sweep = 1'b1;
+      sweep_request = 1'b1;
 
-    count_parity  = word_valid && framed && locked && !parity_ok;
+    count_parity  = check_valid && framed && locked && !parity_ok;
     count_framing = frame_end && locked && wrong_end;
     count_loss    = lose_lock;
   end
@@ -545,8 +569,8 @@ module lane_rx #(
   // Word outputs
   // ----------------------------------------------------------------------
   always_ff @(posedge gear_clk) begin
-    word_strobe    <= word_valid && tracking;
-    word_payload   <= word[12:1];
+    word_strobe    <= check_valid && tracking;
+    word_payload   <= check_word[12:1];
     word_parity_ok <= parity_ok;
     word_crossing  <= crossing_now;
     word_window    <= window_now;
@@ -576,9 +600,9 @@ module lane_rx #(
     address_now = board_crossing[3:0];
     entry_now   = {1'b0, board_crossing[5:3], IDLE_PAYLOAD};
     if (count_valid && locked) begin
-      write_now   = word_valid;
+      write_now   = check_valid;
       address_now = {window_now[0], crossing_now};
-      entry_now   = {1'b1, window_now[2:0], parity_ok ? word[12:1] : IDLE_PAYLOAD};
+      entry_now   = {1'b1, window_now[2:0], parity_ok ? check_word[12:1] : IDLE_PAYLOAD};
     end else if (count_valid && count_step)
       write_now = 1'b1;
   end

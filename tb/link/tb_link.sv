@@ -302,7 +302,7 @@ module tb_link;
     read_crossing <= 6'((x - EB_OFFSET) % 64);
     tx_write      <= count_valid;
     tx_crossing   <= 6'((x + TX_LEAD) % 64);
-    tx_word       <= line_word(TX_LANE, x + TX_LEAD);
+    tx_word       <= line_word(TX_LANE, x + TX_LEAD + 1);
   end
 
   lane_tx transmitter (
@@ -572,8 +572,10 @@ module tb_link;
   // ----------------------------------------------------------------------
   // Transmitter pin timing
   // ----------------------------------------------------------------------
-  // The first bit of the word of crossing x leaves TX_LATENCY ticks after
-  // the crossing starts. Each bit is checked in the middle of its slot.
+  // The word read for crossing x leaves TX_LATENCY ticks after the crossing
+  // starts, so the core writes each word one crossing ahead and the line
+  // carries the word of crossing x + 1 from the start of x + 1. Each bit is
+  // checked in the middle of its slot.
   localparam int TX_LATENCY = 28;
 
   always @(bit_tick) begin : tx_timing
@@ -582,7 +584,7 @@ module tb_link;
     logic [13:0] word;
     longint      at;
     at = tick - TX_LATENCY;
-    crossing  = crossing_at_tick(at);
+    crossing  = crossing_at_tick(at) + 1;
     bit_index = 13 - int'((at % 28) / 2);
     word      = line_word(TX_LANE, crossing);
     #(TICK);
