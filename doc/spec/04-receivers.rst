@@ -109,8 +109,6 @@ The fast-command receiver counts the commands below in addition.
 Counter             Event
 ==================  ======================================================================
 ``bc0_mismatch``    ``BC0`` set in a crossing that is not crossing 0 of the board's orbit
-``tag_mismatch``    ``L1A`` whose ``TAG`` differs from the low 7 bits of its window
-``l1a``             every ``L1A``
 ``resync``          every ``RESYNC``
 ``train``           every ``TRAIN``
 ==================  ======================================================================
@@ -121,6 +119,6 @@ Counter             Event
 An ``L1A`` delivered in crossing ``x`` accepts window
 ``floor((x - L1_LATENCY) / 8) - 1``, which ended exactly ``L1_LATENCY``
 crossings before ``x`` when the command is sent in the intended crossing. The
-window is accepted whatever its tag. A ``BC0`` that arrives while the count is
-loaded only checks the count. ``RESYNC`` is counted, and its action belongs to
-section 11.
+``L1A`` and its ``TAG`` go to the readout, which checks and counts them
+(section 9). A ``BC0`` that arrives while the count is loaded only checks the
+count. ``RESYNC`` is counted, and its action belongs to section 11.

@@ -16,8 +16,10 @@ from tsf.board import (Board, BoardParameters, ClockReturn, ClockStop, DomainRes
 from tsf.frontend import FramingCorruption, LineWords, ParityFlip, Silence, Stimulus
 from tsf.geometry import LANES, ORBIT_CROSSINGS, ORBIT_WINDOWS
 from tsf.link import WIRES_PER_LANE
+from tsf.readout import FLAG_INVALID, L1_LATENCY, Readout, decode_events
 
-PARAMETERS = BoardParameters(relock_wait=16, eb_offset=4, l1_latency=96, frame_write=28, output_latency=36)
+PARAMETERS = BoardParameters(relock_wait=16, eb_offset=4, l1_latency=L1_LATENCY, frame_write=28,
+                             output_latency=36)
 ORBIT = ORBIT_CROSSINGS
 
 
@@ -34,6 +36,7 @@ class CountingPass:
     def __init__(self, window, hits, valid):
         self.window = window
         self.hits = hits
+        self.candidates = [(window << 8 | len(hits)) & 0xFFFFFF] if valid else []
         self.frame = [[(valid << 11) | (len(hits) & 0x7FF)] * 8 for _ in range(8)]
 
 
@@ -64,12 +67,12 @@ def random_hits(seed, first, last, rate=0.5, lanes=range(LANES)):
     return hits
 
 
-def run_board(hits, start, stop, events=(), errors=(), train=(), parameters=PARAMETERS, l1a=()):
+def run_board(hits, start, stop, events=(), errors=(), train=(), parameters=PARAMETERS, l1a=(), readout=None):
     stimulus = Stimulus(start, stop, hits, l1a_windows=list(l1a), train_crossings=list(train),
                         l1_latency=parameters.l1_latency, errors=list(errors))
     words = LineWords(stimulus)
     assert not words.dropped
-    return Board(parameters, CountingTrigger).run(words, events), words
+    return Board(parameters, CountingTrigger, readout).run(words, events), words
 
 
 def span_hits(hits, window, lanes=range(LANES)):
@@ -143,7 +146,8 @@ def clock_loss_timeline(stop_at, return_at, relock_wait):
 
 
 def test_clock_loss_and_recovery():
-    parameters = BoardParameters(relock_wait=40, eb_offset=4, l1_latency=96, frame_write=28, output_latency=36)
+    parameters = BoardParameters(relock_wait=40, eb_offset=4, l1_latency=L1_LATENCY, frame_write=28,
+                                 output_latency=36)
     start = ORBIT - 40
     stop_at, return_at = 2 * ORBIT + 8 * 20 + 3, 3 * ORBIT - 50
     stop = 4 * ORBIT + 8 * 30
@@ -269,3 +273,53 @@ def test_stale_check_fails_on_replayed_word():
     with pytest.raises(AssertionError):
         for hit in result.delivered:
             assert hit.receive_crossing // 8 in result.lock[hit.lane]
+
+
+# ----------------------------------------------------------------------
+# Readout through the board
+# ----------------------------------------------------------------------
+def readout_events(result):
+    rows = []
+    first = None
+    for output in result.outputs:
+        if not all(output.readout_sent):
+            continue
+        if first is None:
+            first = 8 * (output.window + 1)
+        assert 8 * (output.window + 1) == first + len(rows)
+        rows += list(zip(*output.readout))
+    return decode_events(rows, first)
+
+
+def check_events(events, hits, accepted):
+    assert [event.window for event in events] == [window % 448 for window in accepted]
+    for event, window in zip(events, accepted):
+        if event.flags & FLAG_INVALID:
+            assert not event.hits
+            continue
+        assert event.candidates == [(window << 8 | len(span_hits(hits, window))) & 0xFFFFFF]
+        first = 8 * window + SPAN_FIRST
+        assert sorted((lane, address, first + offset, fine) for lane, address, offset, fine in event.hits) == \
+               span_hits(hits, window)
+
+
+def test_readout_events_carry_span_hits():
+    stop = 2 * ORBIT + 8 * 160
+    hits = random_hits(8, 2 * ORBIT - 40, stop - 20)
+    assert_at, release_at = 2 * ORBIT + 8 * 60 + 2, 2 * ORBIT + 8 * 60 + 7
+    accepted = [FIRST_VALID + 3, FIRST_VALID + 63, FIRST_VALID + 64, FIRST_VALID + 100]
+    result, _ = run_board(hits, START, stop, [DomainReset("core", assert_at, release_at)], l1a=accepted,
+                          readout=Readout)
+    events = readout_events(result)
+    check_events(events, hits, accepted)
+    assert first_valid_after_core_reset(release_at) == FIRST_VALID + 64
+    assert [bool(event.flags & FLAG_INVALID) for event in events] == [False, True, False, False]
+
+
+def test_readout_check_fails_on_wrong_span():
+    stop = 2 * ORBIT + 8 * 100
+    hits = random_hits(9, 2 * ORBIT - 40, stop - 20)
+    result, _ = run_board(hits, START, stop, l1a=[FIRST_VALID + 10], readout=Readout)
+    events = readout_events(result)
+    with pytest.raises(AssertionError):
+        check_events(events, hits, [FIRST_VALID + 11])

@@ -140,9 +140,12 @@ def test_marker_check_fails_on_bad_framing():
 # ----------------------------------------------------------------------
 # Line words
 # ----------------------------------------------------------------------
+ACCEPTED_WINDOW = ORBIT_CROSSINGS // 8 + 2
+
+
 def test_line_words_carry_hits_and_fast_commands():
     hits = [Hit(2, 17, ORBIT_CROSSINGS - 3, 1)]
-    stimulus = Stimulus(ORBIT_CROSSINGS - 8, ORBIT_CROSSINGS + 64, hits, l1a_windows=[ORBIT_WINDOWS_START],
+    stimulus = Stimulus(ORBIT_CROSSINGS - 8, ORBIT_CROSSINGS + 64, hits, l1a_windows=[ACCEPTED_WINDOW],
                         train_crossings=[ORBIT_CROSSINGS + 5], l1_latency=16)
     words = LineWords(stimulus)
 
@@ -157,8 +160,8 @@ def test_line_words_carry_hits_and_fast_commands():
         assert fields["bc0"] == (crossing % ORBIT_CROSSINGS == 0)
         assert fields["train"] == (crossing == ORBIT_CROSSINGS + 5)
         if fields["l1a"]:
-            assert crossing == l1a_crossing(ORBIT_WINDOWS_START, 16)
-            assert fields["tag"] == ORBIT_WINDOWS_START & 0x7F
+            assert crossing == l1a_crossing(ACCEPTED_WINDOW, 16)
+            assert fields["tag"] == 2
         elif not fields["bc0"] and not fields["train"]:
             assert payload == IDLE_PAYLOAD
 
@@ -166,8 +169,6 @@ def test_line_words_carry_hits_and_fast_commands():
         if lane != 2:
             assert words.word(lane, ORBIT_CROSSINGS + 3) == default_word(ORBIT_CROSSINGS + 3)
 
-
-ORBIT_WINDOWS_START = ORBIT_CROSSINGS // 8 + 2
 
 
 def test_fcmd_payloads_bc0_every_orbit():

@@ -255,9 +255,9 @@ def test_fast_commands_decode():
         window, position = divmod(crossing, 8)
         bits = dict(bc0=int(crossing % ORBIT_CROSSINGS == 0))
         if crossing == ORBIT_CROSSINGS + 8 * 3 + latency:
-            bits.update(l1a=1, tag=(ORBIT_CROSSINGS // 8 + 2) & 0x7F)
+            bits.update(l1a=1, tag=2)
         if crossing == ORBIT_CROSSINGS + 8 * 20 + latency:
-            bits.update(l1a=1, tag=0)
+            bits.update(l1a=1, tag=0, train=1)
         if crossing == ORBIT_CROSSINGS + 8 * 30 + 1:
             bits.update(bc0=1)
         words[crossing] = line_word(frame_bit(window, position), fcmd_payload(**bits))
@@ -266,10 +266,10 @@ def test_fast_commands_decode():
     receiver.force_lock()
     commands = [receiver.receive(crossing, words[crossing]) for crossing in sorted(words)]
     commands = [command for command in commands if command is not None]
-    assert [command.l1a_window for command in commands if command.l1a_window >= 0] == \
-           [ORBIT_CROSSINGS // 8 + 2, ORBIT_CROSSINGS // 8 + 19]
-    assert receiver.commands.tag_mismatch == 1
+    assert [(command.l1a_window, command.tag) for command in commands if command.l1a_window >= 0] == \
+           [(ORBIT_CROSSINGS // 8 + 2, 2), (ORBIT_CROSSINGS // 8 + 19, 0)]
     assert receiver.commands.bc0_mismatch == 1
+    assert receiver.commands.train == 1
     assert accepted_window(ORBIT_CROSSINGS + 8 * 3 + latency, latency) == ORBIT_CROSSINGS // 8 + 2
 
 

@@ -115,7 +115,7 @@ def sample_expect():
                                       [True, True, window != 903, True] if readout else None, readout))
     return ExpectFile("sample", {"OUTPUT_LATENCY": 36, "EB_OFFSET": 4}, windows,
                       [(7300, "core", True), (7290, "core", False)],
-                      {lane: [lane, 2 * lane, 0, lane % 3] for lane in range(25)}, [0, 1, 12, 0, 2],
+                      {lane: [lane, 2 * lane, 0, lane % 3] for lane in range(25)}, [1, 0, 2],
                       lock_intervals({0: {1, 2, 3, 7, 8}, 5: {4}}))
 
 

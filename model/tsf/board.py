@@ -103,6 +103,7 @@ class BoardResult:
     lane_counters: list = field(default_factory=list)
     fcmd_counters: object = None
     command_counters: object = None
+    readout_counters: object = None
 
     def valid_windows(self):
         return sorted(window for window, record in self.passes.items() if record.valid)
@@ -173,6 +174,8 @@ class Board:
         returned_at = start
         loaded_at = None
         store = defaultdict(list)
+        window_hits = []
+        rows = {}
 
         for crossing in range(start, stop):
             window, position = divmod(crossing, WINDOW_CROSSINGS)
@@ -205,8 +208,6 @@ class Board:
             if crossing in core_clears:
                 store.clear()
                 trigger = self.trigger_factory()
-                if self.readout_factory:
-                    readout = self.readout_factory()
 
             # input lanes
             for receiver in inputs:
@@ -227,8 +228,10 @@ class Board:
                     continue
                 result.delivered.append(hit)
                 store[hit.true_crossing].append(hit)
+                window_hits.append(hit)
 
             # fast-command lane
+            command = None
             if side_running[FCMD_SIDE]:
                 command = fcmd.receive(crossing, word)
                 if command is not None:
@@ -236,10 +239,16 @@ class Board:
                     if command.train:
                         for receiver in inputs:
                             receiver.request_retrain()
-                    if command.l1a_window >= 0 and readout is not None and core_reads:
-                        readout.accept(command.l1a_window, crossing)
             else:
                 fcmd.halt()
+
+            # readout row of this crossing, held in reset while the core does not read
+            if readout is not None:
+                if core_reads:
+                    accept = command is not None and command.l1a_window >= 0
+                    rows[crossing] = readout.step(crossing, int(accept), command.tag if accept else 0)
+                else:
+                    rows[crossing] = readout.step(crossing, reset=True)
 
             for event in accesses.get(crossing, ()):
                 result.accesses.append((event, self.domain_running(event.domain, crossing, running)))
@@ -253,8 +262,9 @@ class Board:
                 hits.sort(key=lambda hit: (hit.true_crossing, hit.lane, hit.address, hit.fine))
                 outcome = trigger.run_pass(window, hits, valid)
                 result.passes[window] = PassRecord(window, valid, ran, hits, outcome)
-                if readout is not None:
-                    readout.window(window, hits, outcome, valid)
+                if readout is not None and core_reads:
+                    readout.window(window, outcome.candidates, window_hits, valid)
+                window_hits = []
 
                 for true in [true for true in store if true < crossing + 1 + SPAN_FIRST]:
                     del store[true]
@@ -262,7 +272,8 @@ class Board:
         result.lane_counters = [receiver.counters for receiver in inputs]
         result.fcmd_counters = fcmd.counters
         result.command_counters = fcmd.commands
-        result.outputs = self.output_windows(result, readout, stop)
+        result.outputs = self.output_windows(result, rows if readout is not None else None, stop)
+        result.readout_counters = readout.counters if readout is not None else None
         return result
 
     def pass_valid(self, window):
@@ -289,7 +300,12 @@ class Board:
             return False
         return not self.reset_overlaps(side, first, last)
 
-    def output_windows(self, result, readout, stop):
+    def output_windows(self, result, rows, stop):
+        """Frames of every slot that ends before stop.
+
+        The readout row of crossing x leaves in crossing x + OUTPUT_LATENCY,
+        so the slot of pass w carries the rows of window w + 1.
+        """
         outputs = []
         for window, record in sorted(result.passes.items()):
             first = WINDOW_CROSSINGS * (window + 1) + self.parameters.output_latency
@@ -298,7 +314,10 @@ class Board:
                 continue
             sides = {side: self.side_sends(side, first, last, result.count_loads) for side in SIDES}
             frame = [list(lane) for lane in record.result.frame]
-            payloads = readout.payloads(window) if readout is not None else None
+            payloads = None
+            if rows is not None:
+                crossings = range(WINDOW_CROSSINGS * (window + 1), WINDOW_CROSSINGS * (window + 2))
+                payloads = [[rows[crossing][lane] for crossing in crossings] for lane in range(READOUT_LANES)]
             outputs.append(OutputWindow(window, record.valid, [sides[side] for side in TRIGGER_SIDE], frame,
                                         [sides[side] for side in READOUT_SIDE], payloads))
         return outputs

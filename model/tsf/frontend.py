@@ -5,7 +5,7 @@ from array import array
 from collections import deque
 from dataclasses import dataclass, field
 
-from .geometry import FCMD_LANE, LANES, ORBIT_CROSSINGS, WINDOW_CROSSINGS
+from .geometry import FCMD_LANE, LANES, ORBIT_CROSSINGS, ORBIT_WINDOWS, WINDOW_CROSSINGS
 from .words import IDLE_PAYLOAD, fcmd_payload, frame_bit, hit_payload, line_word
 
 MAX_AGE    = 15
@@ -95,7 +95,7 @@ def fcmd_payloads(start, stop, l1a_windows=(), resync_crossings=(), train_crossi
     for crossing in range(-(-start // ORBIT_CROSSINGS) * ORBIT_CROSSINGS, stop, ORBIT_CROSSINGS):
         merge(crossing, bc0=1)
     for window in l1a_windows:
-        merge(l1a_crossing(window, l1_latency), l1a=1, tag=window & 0x7F)
+        merge(l1a_crossing(window, l1_latency), l1a=1, tag=(window % ORBIT_WINDOWS) & 0x7F)
     for crossing in resync_crossings:
         merge(crossing, resync=1)
     for crossing in train_crossings:

@@ -157,10 +157,8 @@ class InputReceiver(Receiver):
 @dataclass
 class CommandCounters:
     bc0_mismatch: int = 0
-    tag_mismatch: int = 0
     resync: int = 0
     train: int = 0
-    l1a: int = 0
 
 
 @dataclass(frozen=True)
@@ -168,6 +166,7 @@ class Command:
     crossing: int
     bc0: int
     l1a_window: int
+    tag: int
     resync: int
     train: int
 
@@ -193,15 +192,10 @@ class CommandReceiver(Receiver):
 
         if fields["bc0"] and crossing % ORBIT_CROSSINGS:
             self.commands.bc0_mismatch += 1
-        window = -1
-        if fields["l1a"]:
-            window = accepted_window(crossing, self.l1_latency)
-            self.commands.l1a += 1
-            if fields["tag"] != window & 0x7F:
-                self.commands.tag_mismatch += 1
+        window = accepted_window(crossing, self.l1_latency) if fields["l1a"] else -1
         self.commands.resync += fields["resync"]
         self.commands.train += fields["train"]
-        return Command(crossing, fields["bc0"], window, fields["resync"], fields["train"])
+        return Command(crossing, fields["bc0"], window, fields["tag"], fields["resync"], fields["train"])
 
 
 # ----------------------------------------------------------------------

@@ -229,7 +229,7 @@ class ExpectFile:
 
 
 COUNTER_NAMES = ("parity", "framing", "lock_losses", "bad_address")
-COMMAND_NAMES = ("bc0_mismatch", "tag_mismatch", "l1a", "resync", "train")
+COMMAND_NAMES = ("bc0_mismatch", "resync", "train")
 
 
 def mask_of(flags):
