@@ -238,6 +238,20 @@ def test_gear_reset_of_one_side():
             assert output.readout_sent == [not overlaps] * 2 + [True] * 2
 
 
+def test_counters_restart_with_local_reset():
+    stop = 2 * ORBIT + 8 * 40
+    errors = [ParityFlip(2, 2 * ORBIT + 8 * 5 + 1, 4), ParityFlip(2, 2 * ORBIT + 8 * 20 + 1, 4),
+              ParityFlip(14, 2 * ORBIT + 8 * 21 + 3, 9), ParityFlip(14, 2 * ORBIT + 8 * 10 + 3, 9)]
+    reset = DomainReset("local", 2 * ORBIT + 8 * 15, 2 * ORBIT + 8 * 15 + 3)
+    result, _ = run_board([], START, stop, [reset, RegisterAccess("local", reset.release_crossing)],
+                          errors=errors)
+    lanes, commands = result.register_counters()
+    assert [lane.parity for lane in lanes] == [0, 0, 1] + [0] * 11 + [1] + [0] * 10
+    assert [lane.parity for lane in result.lane_counters] == [0, 0, 2] + [0] * 11 + [2] + [0] * 9
+    assert [ok for _, ok in result.accesses] == [True]
+    check_passes_complete(result, [], range(FIRST_VALID, stop // 8 - 1))
+
+
 # ----------------------------------------------------------------------
 # Retraining and stale words (DR-04)
 # ----------------------------------------------------------------------

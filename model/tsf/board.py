@@ -2,10 +2,10 @@
 # board.py  Whole-board model from line words to output frames
 # ----------------------------------------------------------------------
 from collections import defaultdict
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 from .geometry import FCMD_LANE, HOLD_CROSSINGS, LANES, ORBIT_CROSSINGS, WINDOW_CROSSINGS
-from .link import CommandReceiver, InputReceiver, is_bc0_word
+from .link import CommandCounters, CommandReceiver, InputReceiver, LaneCounters, is_bc0_word
 
 DOMAINS = ("core", "gear_left", "gear_right", "local", "eth_rx")
 SIDES   = ("gear_left", "gear_right")
@@ -104,6 +104,16 @@ class BoardResult:
     fcmd_counters: object = None
     command_counters: object = None
     readout_counters: object = None
+    counter_base: object = None
+
+    def register_counters(self):
+        """Lane and command counters since the last release of the local reset."""
+        lanes, commands = self.counter_base
+        finals = self.lane_counters + [self.fcmd_counters]
+        counted = [LaneCounters(**{name: getattr(final, name) - getattr(base, name)
+                                   for name in vars(final)}) for final, base in zip(finals, lanes)]
+        return counted, CommandCounters(**{name: getattr(self.command_counters, name) - getattr(commands, name)
+                                           for name in vars(commands)})
 
     def valid_windows(self):
         return sorted(window for window, record in self.passes.items() if record.valid)
@@ -171,6 +181,7 @@ class Board:
         trigger = self.trigger_factory()
         readout = self.readout_factory() if self.readout_factory else None
 
+        local_releases = {reset.release_crossing for reset in self.resets if reset.domain == "local"}
         returned_at = start
         loaded_at = None
         store = defaultdict(list)
@@ -180,6 +191,10 @@ class Board:
         for crossing in range(start, stop):
             window, position = divmod(crossing, WINDOW_CROSSINGS)
             present = self.clock_present(crossing)
+
+            # the register counters restart with the local domain
+            if crossing in local_releases:
+                result.counter_base = self.counter_values(inputs, fcmd)
 
             # clock loss and return
             if crossing in self.stops:
@@ -272,9 +287,19 @@ class Board:
         result.lane_counters = [receiver.counters for receiver in inputs]
         result.fcmd_counters = fcmd.counters
         result.command_counters = fcmd.commands
+        if result.counter_base is None:
+            result.counter_base = self.counter_values([], None)
         result.outputs = self.output_windows(result, rows if readout is not None else None, stop)
         result.readout_counters = readout.counters if readout is not None else None
         return result
+
+    @staticmethod
+    def counter_values(inputs, fcmd):
+        """Copies of every receiver counter, zero when no receiver is given."""
+        if fcmd is None:
+            return [LaneCounters() for _ in range(LANES + 1)], CommandCounters()
+        lanes = [replace(receiver.counters) for receiver in inputs] + [replace(fcmd.counters)]
+        return lanes, replace(fcmd.commands)
 
     def pass_valid(self, window):
         """Pass w is valid when no dead interval meets the reads of its span or its frame write."""
