@@ -32,11 +32,19 @@ class Hit:
     truth_id: int = -1
 
 
+@dataclass(frozen=True)
+class CountingCandidate:
+    value: int
+
+    def word(self):
+        return self.value
+
+
 class CountingPass:
     def __init__(self, window, hits, valid):
         self.window = window
         self.hits = hits
-        self.candidates = [(window << 8 | len(hits)) & 0xFFFFFF] if valid else []
+        self.candidates = [CountingCandidate((window << 8 | len(hits)) & 0xFFFFFF)] if valid else []
         self.frame = [[(valid << 11) | (len(hits) & 0x7FF)] * 8 for _ in range(8)]
 
 

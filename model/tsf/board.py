@@ -278,7 +278,8 @@ class Board:
                 outcome = trigger.run_pass(window, hits, valid)
                 result.passes[window] = PassRecord(window, valid, ran, hits, outcome)
                 if readout is not None and core_reads:
-                    readout.window(window, outcome.candidates, window_hits, valid)
+                    candidates = [candidate.word() for candidate in outcome.candidates]
+                    readout.window(window, candidates, window_hits, valid)
                 window_hits = []
 
                 for true in [true for true in store if true < crossing + 1 + SPAN_FIRST]:
