@@ -153,18 +153,22 @@ def clock_loss_timeline(stop_at, return_at, relock_wait):
     return load, load // 8 + 128, load // 8 + ORBIT_WINDOWS
 
 
-def test_clock_loss_and_recovery():
-    parameters = BoardParameters(relock_wait=40, eb_offset=4, l1_latency=L1_LATENCY, frame_write=28,
-                                 output_latency=36)
-    start = ORBIT - 40
+CLOCK_PARAMETERS = BoardParameters(relock_wait=40, eb_offset=4, l1_latency=L1_LATENCY, frame_write=28,
+                                   output_latency=36)
+
+
+def clock_loss_run():
     stop_at, return_at = 2 * ORBIT + 8 * 20 + 3, 3 * ORBIT - 50
     stop = 4 * ORBIT + 8 * 30
     hits = random_hits(3, 2 * ORBIT, stop - 20)
     events = [ClockStop(stop_at), ClockReturn(return_at)]
-    result, _ = run_board(hits, start, stop, events, parameters=parameters)
+    result, _ = run_board(hits, ORBIT - 40, stop, events, parameters=CLOCK_PARAMETERS)
+    return result, hits, stop_at, return_at, stop
 
+
+def check_clock_loss(result, hits, stop_at, return_at, stop):
+    parameters = CLOCK_PARAMETERS
     load, lock_window, first_valid = clock_loss_timeline(stop_at, return_at, parameters.relock_wait)
-    assert load == 3 * ORBIT
     assert result.count_loads == [ORBIT, load]
     for lane in range(LANES):
         after = [window for window in result.lock[lane] if window > stop_at // 8]
@@ -184,11 +188,16 @@ def test_clock_loss_and_recovery():
         assert all(output.trigger_sent) != stopped, output.window
 
 
-def test_clock_loss_check_fails_on_wrong_first_window():
-    load, lock_window, first_valid = clock_loss_timeline(100, 3 * ORBIT - 50, 40)
-    assert first_valid == load // 8 + ORBIT_WINDOWS
+def test_clock_loss_and_recovery():
+    result, hits, stop_at, return_at, stop = clock_loss_run()
+    assert clock_loss_timeline(stop_at, return_at, CLOCK_PARAMETERS.relock_wait)[0] == 3 * ORBIT
+    check_clock_loss(result, hits, stop_at, return_at, stop)
+
+
+def test_clock_loss_check_fails_on_late_return():
+    result, hits, stop_at, return_at, stop = clock_loss_run()
     with pytest.raises(AssertionError):
-        assert clock_loss_timeline(100, 3 * ORBIT - 50, 60)[0] == load
+        check_clock_loss(result, hits, stop_at, return_at + 20, stop)
 
 
 # ----------------------------------------------------------------------
