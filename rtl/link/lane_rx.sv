@@ -36,8 +36,6 @@ module lane_rx #(
 
   localparam int          POINTS        = 128 / TAP_STEP;
   localparam int          POINT_BITS    = $clog2(POINTS);
-  localparam int          SEARCH_WORDS  = 16;
-  localparam logic [11:0] IDLE_PAYLOAD  = 12'h2AA;
 
   logic free_running;
 
@@ -132,17 +130,19 @@ module lane_rx #(
   end
 
   // ----------------------------------------------------------------------
-  // Parity scan over the fourteen bit offsets
+  // Parity scan over the fourteen bit phases
   // ----------------------------------------------------------------------
-  // Bit i of offset_errors collects parity errors of the 14-bit windows
-  // ending at phase newest_phase - 4 - i (mod 14), and the register turns
-  // by four each cycle to follow the stream.
+  // Bit p of phase_errors collects parity errors of the 14-bit windows that
+  // end on a bit of phase p, where phase 0 starts a word as the gearbox now
+  // cuts them. The window ending on history[j] has phase newest_phase - j.
+  // A clean phase p is aligned after dropping p + 1 bits (mod 14), and the
+  // phases stay fixed while the gearbox does not slip.
   logic [3:0]  window_parity;
-  logic [13:0] offset_errors;
+  logic [13:0] phase_hits;
+  logic [13:0] phase_errors;
   logic        scan_clear;
   logic        offset_clean;
-  logic [3:0]  clean_index;
-  logic [3:0]  drop_bits;
+  logic [3:0]  clean_phase;
   logic [3:0]  run_phase;
   logic        run_phase_clean;
 
@@ -151,53 +151,35 @@ module lane_rx #(
   assign window_parity[2] = window_parity[1] ^ history[1] ^ history[15];
   assign window_parity[3] = window_parity[2] ^ history[2] ^ history[16];
 
-  // The bits to drop for the window at index i are newest_phase - 3 - i,
-  // and the same relation gives the index of a known phase. Both stay fixed
-  // while the gearbox does not slip, so the arithmetic is pipelined over two
-  // cycles: a result is as valid two cycles late, and the index of the run
-  // phase is computed for the cycle in which it is used.
-  function automatic logic [3:0] modulo_14(input logic [5:0] value);
-    logic [5:0] reduced;
-    reduced = (value >= 6'd28) ? value - 6'd28 : value;
-    reduced = (reduced >= 6'd14) ? reduced - 6'd14 : reduced;
-    return reduced[3:0];
-  endfunction
-
-  logic       clean_seen;
-  logic [5:0] drop_sum;
-  logic [5:0] run_sum;
-  logic [3:0] run_index;
-
   always_comb begin
-    clean_index = '0;
-    for (int i = 13; i >= 0; i--)
-      if (!offset_errors[i])
-        clean_index = 4'(i);
-  end
+    for (int p = 0; p < 14; p++) begin
+      phase_hits[p] = 1'b0;
+      for (int j = 0; j < 4; j++)
+        if (newest_phase == 4'((p + j) % 14))
+          phase_hits[p] = phase_hits[p] | window_parity[j];
+    end
 
-  always_ff @(posedge gear_clk) begin
-    clean_seen      <= ~&offset_errors;
-    offset_clean    <= clean_seen;
-    drop_sum        <= 6'(newest_phase) + 6'd25 - 6'(clean_index);
-    drop_bits       <= modulo_14(drop_sum);
-    run_sum         <= 6'(newest_phase) + 6'd33 - 6'(run_phase);
-    run_index       <= modulo_14(run_sum);
-    run_phase_clean <= !offset_errors[run_index];
+    offset_clean = ~&phase_errors;
+    clean_phase  = '0;
+    for (int p = 13; p >= 0; p--)
+      if (!phase_errors[p])
+        clean_phase = 4'(p);
+    run_phase_clean = !phase_errors[run_phase];
   end
 
   always_ff @(posedge gear_clk)
     if (scan_clear)
-      offset_errors <= '0;
+      phase_errors <= '0;
     else
-      offset_errors <= {offset_errors[9:0], offset_errors[13:10]} | {10'b0, window_parity};
+      phase_errors <= phase_errors | phase_hits;
 
   // ----------------------------------------------------------------------
   // Delay sweep and bit alignment
   // ----------------------------------------------------------------------
   // Every measurement takes one period of 64 cycles: tap moves in cycles 0
   // to 15, settling to cycle 23, a dwell of 32 cycles and the verdict in
-  // cycle 58, two cycles behind the scan. A sweep point is one period, so
-  // the upper bits of step_count count the points.
+  // cycle 56. A sweep point is one period, so the upper bits of step_count
+  // count the points.
   typedef enum logic [2:0] {
     TRAIN_IDLE,
     SWEEP,
@@ -209,7 +191,7 @@ module lane_rx #(
 
   localparam int MOVE_CYCLES   = 2 * TAP_STEP;
   localparam int CLEAR_CYCLE   = 23;
-  localparam int VERDICT_CYCLE = 58;
+  localparam int VERDICT_CYCLE = 56;
 
   train_state_t            state;
   logic [POINT_BITS+5:0]   step_count;
@@ -240,7 +222,7 @@ module lane_rx #(
     case (state)
       SWEEP_RETURN:  fail = best_length == 0;
       CONFIRM:       fail = verdict && confirm_error;
-      MARKER_SEARCH: fail = check_valid && !marker_seen && cycle == 6'(SEARCH_WORDS - 1);
+      MARKER_SEARCH: fail = cycle == 6'd63 && !(check_valid && marker_seen);
       default:       fail = 1'b0;
     endcase
   end
@@ -278,11 +260,11 @@ module lane_rx #(
             end
           end else begin
             run_length <= 1;
-            run_phase  <= drop_bits;
+            run_phase  <= clean_phase;
             if (best_length == 0) begin
               best_length <= 1;
               best_end    <= point;
-              best_phase  <= drop_bits;
+              best_phase  <= clean_phase;
             end
           end
           if (point == POINT_BITS'(POINTS - 1))
@@ -292,28 +274,25 @@ module lane_rx #(
 
       // back down to the middle of the widest clean run
       SWEEP_RETURN: begin
-        step_count <= (POINT_BITS+6)'(best_phase);
+        step_count <= '0;
         delay_move <= delay_direction && !delay_move && tap != target_tap;
         if (delay_direction && !delay_move && tap == target_tap) begin
-          if (best_phase == 0) begin
-            step_count <= '0;
-            state      <= CONFIRM;
-          end else
+          if (best_phase == 4'd13)
+            state <= CONFIRM;
+          else
             state <= ALIGN_SLIP;
         end
       end
 
-      // word boundary from the phase of the run
-      ALIGN_SLIP: begin
-        step_count <= step_count - 1'b1;
-        if (cycle == 6'd1) begin
+      // word boundary from the phase of the run: drop best_phase + 1 bits
+      ALIGN_SLIP:
+        if (cycle[3:0] == best_phase) begin
           step_count <= '0;
           state      <= CONFIRM;
         end
-      end
 
       CONFIRM: begin
-        if (cycle < 6'(CLEAR_CYCLE))
+        if (cycle == 6'(CLEAR_CYCLE))
           confirm_error <= 1'b0;
         if (verdict) begin
           step_count <= '0;
@@ -321,12 +300,10 @@ module lane_rx #(
         end
       end
 
-      // frame marker, counting words
-      MARKER_SEARCH: begin
-        step_count <= step_count + (POINT_BITS+6)'(check_valid);
+      // frame marker, within 64 cycles
+      MARKER_SEARCH:
         if (check_valid && marker_seen)
           state <= TRAIN_IDLE;
-      end
 
       default: state <= TRAIN_IDLE;
     endcase
@@ -581,7 +558,8 @@ module lane_rx #(
   // ----------------------------------------------------------------------
   // Elastic buffer writes
   // ----------------------------------------------------------------------
-  // A locked lane writes its own words. Any other lane writes idle entries
+  // A locked lane writes its own words, with the lock flag clear for a word
+  // of bad parity so that it reads as idle. Any other lane writes entries
   // with the lock flag clear at the board count, so that no entry of an
   // earlier lock survives to be read again. The buffer reads as idle until
   // every entry has been written since the reset.
@@ -593,16 +571,13 @@ module lane_rx #(
 
   logic        write_now;
   logic [3:0]  address_now;
-  logic [15:0] entry_now;
 
   always_comb begin
     write_now   = 1'b0;
     address_now = board_crossing[3:0];
-    entry_now   = {1'b0, board_crossing[5:3], IDLE_PAYLOAD};
     if (count_valid && locked) begin
       write_now   = check_valid;
       address_now = {window_now[0], crossing_now};
-      entry_now   = {1'b1, window_now[2:0], parity_ok ? check_word[12:1] : IDLE_PAYLOAD};
     end else if (count_valid && count_step)
       write_now = 1'b1;
   end
@@ -610,7 +585,9 @@ module lane_rx #(
   always_ff @(posedge gear_clk) begin
     buffer_write   <= write_now;
     buffer_address <= address_now;
-    buffer_entry   <= entry_now;
+    buffer_entry   <= {count_valid && locked && parity_ok,
+                       (count_valid && locked) ? window_now[2:0] : board_crossing[5:3],
+                       check_word[12:1]};
     if (write_now && address_now == 4'd0)
       refresh_started <= 1'b1;
     if (write_now && address_now == 4'd15 && refresh_started)
