@@ -49,22 +49,25 @@ module lane_tx (
   // verilator lint_on PROCASSINIT
   logic [2:0]  slot_now;
   logic        sending;
+  logic        send_now;
   logic [15:0] entry;
   logic        next_load;
   logic        next_odd;
   logic [13:0] next_word;
 
+  // Frames start, or start again after a reset, with a whole window.
   always_comb begin
     slot_now = (count_step && !board_crossing[0]) ? 3'd0 : slot;
+    send_now = sending || (count_valid && count_step && board_crossing[2:0] == 3'd0);
     entry    = entries[board_crossing[3:0]];
   end
 
   always_ff @(posedge gear_clk) begin
     slot      <= (slot_now == 3'd6) ? 3'd0 : slot_now + 1'b1;
-    sending   <= count_valid && !gear_reset;
+    sending   <= send_now && count_valid && !gear_reset;
     next_load <= slot_now == 3'd0 || slot_now == 3'd3;
     next_odd  <= slot_now == 3'd3;
-    if (sending && count_step && entry[15:14] == board_crossing[5:4])
+    if (send_now && !gear_reset && count_step && entry[15:14] == board_crossing[5:4])
       next_word <= entry[13:0];
     else
       next_word <= IDLE_LINE;

@@ -18,7 +18,7 @@ module tb_link;
   localparam int          TX_LEAD       = 4;
   localparam int          ARRIVAL_LIMIT = 2;
   localparam int          FIRST_CROSSING = ORBIT - 600;
-  localparam int          LAST_WINDOW   = 1040;
+  localparam int          LAST_WINDOW   = 1100;
   localparam int          WINDOWS       = LAST_WINDOW + 8;
   localparam logic [11:0] IDLE_PAYLOAD  = 12'h2AA;
   localparam real         JITTER_PS     = 80.0;
@@ -34,6 +34,13 @@ module tb_link;
   localparam int SILENT_FIRST   = 790;
   localparam int SILENT_LAST    = 895;
   localparam int L1A_WINDOW     = 930;
+
+  // A gear reset in mid-traffic, in board crossings. Lanes train again from
+  // window 1024, and the transmitter resumes with the next whole window.
+  localparam int RESET_ASSERT   = 975 * 8 + 3;
+  localparam int RESET_RELEASE  = 977 * 8 + 5;
+  localparam int RESET_WINDOW   = RESET_ASSERT / 8;
+  localparam int TX_RESTART     = (RESET_RELEASE / 8 + 1) * 8;
 
   // Lane line delays and drift, in ps and ps per microsecond
   real lane_offset [0:LANES];
@@ -215,6 +222,12 @@ module tb_link;
     board_crossing <= 10'(((x_next % ORBIT) / 8) % 128 * 8 + x_next % 8);
   end
 
+  always @(posedge gear_clk)
+    if (count_valid && board_x == RESET_ASSERT)
+      gear_reset <= 1'b1;
+    else if (count_valid && board_x == RESET_RELEASE)
+      gear_reset <= 1'b0;
+
   // ----------------------------------------------------------------------
   // Devices under test
   // ----------------------------------------------------------------------
@@ -356,10 +369,12 @@ module tb_link;
   // parity makes it wrong.
   typedef enum {WAITING, TRAINING, LOCKED} lock_state_t;
 
+  // Counts are kept up to the gear reset, which clears the counters, and
+  // after it.
   logic reference_lock [0:LANES][0:WINDOWS-1];
-  int   reference_parity [0:LANES];
-  int   reference_framing [0:LANES];
-  int   reference_losses [0:LANES];
+  int   reference_parity [0:LANES][0:1];
+  int   reference_framing [0:LANES][0:1];
+  int   reference_losses [0:LANES][0:1];
 
   function automatic int retrain_window(input int train_crossing);
     int window;
@@ -379,16 +394,27 @@ module tb_link;
       clean_run = 0;
       wrong_run = 0;
       interval_last = 0;
-      reference_parity[lane]  = 0;
-      reference_framing[lane] = 0;
-      reference_losses[lane]  = 0;
+      for (int part = 0; part < 2; part++) begin
+        reference_parity[lane][part]  = 0;
+        reference_framing[lane][part] = 0;
+        reference_losses[lane][part]  = 0;
+      end
       if (lane == LANES)
         state = LOCKED;
       for (int window = 0; window < WINDOWS; window++) begin
         logic clean;
         logic wrong;
+        int   part;
+        part = window > RESET_WINDOW;
         if (window < LOAD_WINDOW) begin
           reference_lock[lane][window] = 1'b0;
+          continue;
+        end
+
+        // halted from the reset until it ends
+        if (window >= RESET_WINDOW && window <= RESET_RELEASE / 8) begin
+          reference_lock[lane][window] = (window == RESET_WINDOW) && state == LOCKED;
+          state = WAITING;
           continue;
         end
         if (window % 64 == 0 && window > LOAD_WINDOW
@@ -408,7 +434,7 @@ module tb_link;
           if (!parity_ok(word)) begin
             clean = 1'b0;
             if (state == LOCKED)
-              reference_parity[lane]++;
+              reference_parity[lane][part]++;
           end else if (word[13] != frame_bit(crossing)) begin
             clean = 1'b0;
             wrong = 1'b1;
@@ -418,13 +444,13 @@ module tb_link;
 
         if (state == LOCKED) begin
           if (wrong) begin
-            reference_framing[lane]++;
+            reference_framing[lane][part]++;
             wrong_run++;
           end else
             wrong_run = 0;
           if (wrong_run >= 2) begin
             state = WAITING;
-            reference_losses[lane]++;
+            reference_losses[lane][part]++;
           end
         end else if (state == TRAINING) begin
           clean_run = clean ? clean_run + 1 : 0;
@@ -462,7 +488,8 @@ module tb_link;
   // Every lane has passed its frame boundary by crossing 4 of a board
   // window, and the core reads crossing x in crossing x + EB_OFFSET.
   always @(posedge gear_clk)
-    if (count_valid && count_step && board_x % 8 == 4 && board_x / 8 < WINDOWS) begin
+    if (count_valid && count_step && board_x % 8 == 4 && board_x / 8 < WINDOWS
+        && board_x / 8 != RESET_WINDOW) begin
       for (int lane = 0; lane <= LANES; lane++)
         check("lock", locked[lane] == reference_lock[lane][board_x / 8],
               $sformatf("lane %0d window %0d locked %0d expected %0d", lane, board_x / 8,
@@ -477,12 +504,19 @@ module tb_link;
     crossing = FIRST_CROSSING + int'((core_cycle - 1) / 2) - EB_OFFSET;
     if (core_cycle[0] == 1'b0 && crossing / 8 >= LOAD_WINDOW && crossing / 8 < WINDOWS) begin
       for (int lane = 0; lane <= LANES; lane++) begin
+        logic delivered;
+        // A gear reset loses every word not yet read when it starts, and
+        // the synchronizer leaves a read or two either way.
+        if (crossing + EB_OFFSET >= RESET_ASSERT - 1 && crossing + EB_OFFSET <= RESET_ASSERT + 2)
+          continue;
+        delivered = reference_lock[lane][crossing / 8]
+                    && !(crossing + EB_OFFSET > RESET_ASSERT && crossing / 8 <= RESET_RELEASE / 8);
         word     = line_word(lane, crossing, 1'b1);
-        expected = (reference_lock[lane][crossing / 8] && parity_ok(word)) ? word[12:1] : IDLE_PAYLOAD;
+        expected = (delivered && parity_ok(word)) ? word[12:1] : IDLE_PAYLOAD;
         // the command buffer fills within 32 crossings of the count load
         if (lane == LANES && crossing < LOAD_WINDOW * 8 + 40)
           continue;
-        if (reference_lock[lane][crossing / 8])
+        if (delivered)
           check("words", read_word[lane] == expected,
                 $sformatf("lane %0d crossing %0d read %h expected %h", lane, crossing,
                           read_word[lane], expected));
@@ -587,8 +621,11 @@ module tb_link;
     crossing  = crossing_at_tick(at) + 1;
     bit_index = 13 - int'((at % 28) / 2);
     word      = line_word(TX_LANE, crossing);
+    if (crossing - 1 > RESET_ASSERT + 1 && crossing - 1 < TX_RESTART)
+      word = 14'h0555;
     #(TICK);
-    if (count_valid && crossing / 8 > LOAD_WINDOW && crossing / 8 < WINDOWS)
+    if (count_valid && (crossing - 1) / 8 > LOAD_WINDOW && crossing / 8 < WINDOWS
+        && !(crossing - 1 >= RESET_ASSERT && crossing - 1 <= RESET_ASSERT + 1))
       check("tx_timing", tx_out === word[bit_index],
             $sformatf("crossing %0d bit %0d sent %b expected %b", crossing, bit_index, tx_out,
                       word[bit_index]));
@@ -649,6 +686,20 @@ module tb_link;
     return value;
   endfunction
 
+  task automatic check_counters(input int part);
+    for (int lane = 0; lane <= LANES; lane++) begin
+      check("counters", gray_to_binary(parity_errors[lane]) == reference_parity[lane][part],
+            $sformatf("lane %0d parity errors %0d expected %0d", lane,
+                      gray_to_binary(parity_errors[lane]), reference_parity[lane][part]));
+      check("counters", gray_to_binary(framing_errors[lane]) == reference_framing[lane][part],
+            $sformatf("lane %0d framing errors %0d expected %0d", lane,
+                      gray_to_binary(framing_errors[lane]), reference_framing[lane][part]));
+      check("counters", gray_to_binary(lock_losses[lane]) == reference_losses[lane][part],
+            $sformatf("lane %0d lock losses %0d expected %0d", lane,
+                      gray_to_binary(lock_losses[lane]), reference_losses[lane][part]));
+    end
+  endtask
+
   initial begin
     lane_offset[0] = 1900.0;  lane_drift[0] = 0.0;
     lane_offset[1] = 2650.0;  lane_drift[1] = 4.0;
@@ -671,20 +722,11 @@ module tb_link;
     repeat (12) @(posedge core_clk);
     core_reset <= 1'b0;
 
+    wait (board_x / 8 == RESET_WINDOW - 2);
+    check_counters(0);
     wait (board_x / 8 == LAST_WINDOW);
     repeat (30) @(posedge core_clk);
-
-    for (int lane = 0; lane <= LANES; lane++) begin
-      check("counters", gray_to_binary(parity_errors[lane]) == reference_parity[lane],
-            $sformatf("lane %0d parity errors %0d expected %0d", lane,
-                      gray_to_binary(parity_errors[lane]), reference_parity[lane]));
-      check("counters", gray_to_binary(framing_errors[lane]) == reference_framing[lane],
-            $sformatf("lane %0d framing errors %0d expected %0d", lane,
-                      gray_to_binary(framing_errors[lane]), reference_framing[lane]));
-      check("counters", gray_to_binary(lock_losses[lane]) == reference_losses[lane],
-            $sformatf("lane %0d lock losses %0d expected %0d", lane,
-                      gray_to_binary(lock_losses[lane]), reference_losses[lane]));
-    end
+    check_counters(1);
 
     begin
       int total;
