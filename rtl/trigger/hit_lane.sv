@@ -1,0 +1,309 @@
+// ----------------------------------------------------------------------
+// hit_lane.sv  Window store, snapshot and pass image of one lane
+// ----------------------------------------------------------------------
+module hit_lane
+  import hit_geometry::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic             clk,
+  input  logic             run,
+  input  logic             phase,
+  input  logic [2:0]       position,
+  input  logic [1:0]       window,
+
+  input  logic             hit_valid,
+  input  logic [3:0]       hit_age,
+  input  logic             hit_fine,
+  input  logic [5:0]       hit_address,
+  output logic             bad_address,
+
+  output logic [7:0][7:0]  snapshot,
+
+  input  logic [1:0][7:0][3:0] tau_address,
+  input  logic [1:0][3:0][3:0] flag_address,
+  output logic [1:0][7:0][3:0] tau_data,
+  output logic [1:0][3:0][3:0] flag_data
+);
+
+  localparam int SL        = lane_superlayer(LANE);
+  localparam int LANE_SIZE = WIRES[SL];
+
+  // ----------------------------------------------------------------------
+  // Address map
+  // ----------------------------------------------------------------------
+  function automatic logic [5:0] address_place(int address);
+    if (address >= LANE_SIZE)
+      return 6'd0;
+    return 6'(address_row(LANE, address) * 8 + address_column(LANE, address));
+  endfunction
+
+  logic [5:0] place_table [64];
+
+  for (genvar address = 0; address < 64; address++) begin : places
+    localparam logic [5:0] PLACE = address_place(address);
+    assign place_table[address] = PLACE;
+  end
+
+  // ----------------------------------------------------------------------
+  // Arrival capture
+  // ----------------------------------------------------------------------
+  // A hit of crossing 8n+i with age a lies k windows back, k = ceil((a-i)/8).
+  // Window n-2 belongs to the pass of this window, so its hits patch the
+  // snapshot and the image built for that pass.
+  logic       capture;
+  logic       address_ok;
+  logic [4:0] lag;
+  logic [1:0] back;
+
+  assign capture    = run && !phase;
+  assign address_ok = {1'b0, hit_address} < 7'(LANE_SIZE);
+  assign lag        = {1'b0, hit_age} - {2'b0, position};
+  assign back       = lag[4] || lag == 5'd0 ? 2'd0 : lag <= 5'd8 ? 2'd1 : 2'd2;
+
+  logic       arrival;
+  logic       arrival_patch;
+  logic [1:0] arrival_slot;
+  logic [2:0] arrival_row;
+  logic [2:0] arrival_column;
+  logic [3:0] arrival_time;
+
+  always_ff @(posedge clk) begin
+    arrival       <= capture && hit_valid && address_ok;
+    arrival_patch <= back == 2'd2;
+    arrival_slot  <= window - back;
+    {arrival_row, arrival_column} <= place_table[hit_address];
+    arrival_time  <= {position - hit_age[2:0], hit_fine};
+    bad_address   <= capture && hit_valid && !address_ok;
+  end
+
+  // ----------------------------------------------------------------------
+  // Slots of the pass
+  // ----------------------------------------------------------------------
+  // Window slots are the window number modulo 4. Slots 0 and 2 live in the
+  // even columns, 1 and 3 in the odd columns, so the two windows of a span
+  // are always read from different memories in one cycle.
+  logic [1:0] first_slot;
+  logic [1:0] second_slot;
+  logic       first_odd;
+  logic [3:0] even_address;
+  logic [3:0] odd_address;
+
+  assign first_slot   = window + 2'd1;
+  assign second_slot  = window + 2'd2;
+  assign first_odd    = first_slot[0];
+  assign even_address = phase ? {arrival_slot[1], arrival_row}
+                              : {first_odd ? second_slot[1] : first_slot[1], position};
+  assign odd_address  = phase ? {arrival_slot[1], arrival_row}
+                              : {first_odd ? first_slot[1] : second_slot[1], position};
+
+  // ----------------------------------------------------------------------
+  // Window store
+  // ----------------------------------------------------------------------
+  // Earliest time per wire_index and window slot, and a valid bit per slot. The
+  // scan of a row clears the valid bits of the slot that the next window
+  // takes over.
+  logic [7:0][3:0] even_time, odd_time;
+  logic [1:0][3:0] even_valid, odd_valid;
+
+  logic            store_write;
+  logic [3:0]      store_address;
+  logic [3:0]      old_time;
+  logic [3:0]      new_time;
+  logic [3:0]      old_valid;
+  logic [3:0]      new_valid;
+  logic            earlier;
+
+  assign store_write   = run && phase && arrival;
+  assign store_address = {arrival_slot[1], arrival_row};
+  assign old_time      = arrival_slot[0] ? odd_time[arrival_column] : even_time[arrival_column];
+  assign old_valid     = arrival_slot[0] ? odd_valid[arrival_column[2]] : even_valid[arrival_column[2]];
+  assign earlier       = old_valid[arrival_column[1:0]] && old_time <= arrival_time;
+  assign new_time      = earlier ? old_time : arrival_time;
+  assign new_valid     = old_valid | (4'b1 << arrival_column[1:0]);
+
+  logic scrub;
+  logic [3:0] scrub_address;
+
+  assign scrub         = run && !phase;
+  assign scrub_address = {first_slot[1], position};
+
+  for (genvar column = 0; column < 8; column++) begin : time_columns
+    logic [3:0] even_memory [16];
+    logic [3:0] odd_memory  [16];
+
+    initial
+      for (int k = 0; k < 16; k++) begin
+        even_memory[k] = '0;
+        odd_memory[k]  = '0;
+      end
+
+    always_ff @(posedge clk) begin
+      if (store_write && arrival_column == column && !arrival_slot[0])
+        even_memory[store_address] <= new_time;
+      if (store_write && arrival_column == column && arrival_slot[0])
+        odd_memory[store_address] <= new_time;
+    end
+
+    assign even_time[column] = even_memory[even_address];
+    assign odd_time[column]  = odd_memory[odd_address];
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : valid_columns
+    logic [3:0] even_memory [16];
+    logic [3:0] odd_memory  [16];
+    logic       store_here;
+
+    initial
+      for (int k = 0; k < 16; k++) begin
+        even_memory[k] = '0;
+        odd_memory[k]  = '0;
+      end
+
+    assign store_here = store_write && arrival_column[2] == half;
+
+    always_ff @(posedge clk) begin
+      if (store_here && !arrival_slot[0])
+        even_memory[store_address] <= new_valid;
+      else if (scrub && !first_odd)
+        even_memory[scrub_address] <= '0;
+      if (store_here && arrival_slot[0])
+        odd_memory[store_address] <= new_valid;
+      else if (scrub && first_odd)
+        odd_memory[scrub_address] <= '0;
+    end
+
+    assign even_valid[half] = even_memory[even_address];
+    assign odd_valid[half]  = odd_memory[odd_address];
+  end
+
+  // ----------------------------------------------------------------------
+  // Scan of one row per crossing
+  // ----------------------------------------------------------------------
+  // Row i is read in the first cycle of crossing i, so the image of the
+  // pass holds every hit that reached the store before that crossing.
+  logic [7:0]      first_hit, second_hit;
+  logic [7:0]      scan_hit;
+  logic [7:0]      scan_late;
+  logic [7:0][3:0] scan_time;
+
+  always_comb
+    for (int column = 0; column < 8; column++) begin
+      first_hit[column]  = first_odd ? odd_valid[column / 4][column % 4] : even_valid[column / 4][column % 4];
+      second_hit[column] = first_odd ? even_valid[column / 4][column % 4] : odd_valid[column / 4][column % 4];
+      scan_hit[column]   = first_hit[column] || second_hit[column];
+      scan_late[column]  = second_hit[column] && !first_hit[column];
+      scan_time[column]  = (first_hit[column] == first_odd) ? odd_time[column] : even_time[column];
+    end
+
+  // ----------------------------------------------------------------------
+  // First-window flags of the rows being built
+  // ----------------------------------------------------------------------
+  logic [1:0][3:0] early_flags;
+  logic [3:0]      early_read;
+  logic            scan_write;
+
+  assign scan_write = run && !phase;
+
+  for (genvar half = 0; half < 2; half++) begin : early_columns
+    logic [3:0] memory [8];
+
+    initial
+      for (int k = 0; k < 8; k++)
+        memory[k] = '0;
+
+    always_ff @(posedge clk)
+      if (scan_write)
+        memory[position] <= first_hit[half * 4 +: 4];
+
+    assign early_flags[half] = memory[arrival_row];
+  end
+
+  assign early_read = early_flags[arrival_column[2]];
+
+  // ----------------------------------------------------------------------
+  // Patch of a late hit
+  // ----------------------------------------------------------------------
+  // A hit of window n-2 that reaches the store after its row was scanned
+  // changes the image only when the wire_index has no hit in window n-3.
+  logic       patch;
+  logic       patch_image;
+  logic [1:0] patch_column;
+  logic [3:0] patch_flags;
+  logic       partner_early;
+  logic       partner_hit;
+
+  assign patch         = store_write && arrival_patch;
+  assign patch_image   = patch && !early_read[arrival_column[1:0]];
+  assign partner_early = early_read[{arrival_column[1], !arrival_column[0]}];
+  assign partner_hit   = partner_early || new_valid[{arrival_column[1], !arrival_column[0]}];
+
+  always_comb begin
+    patch_flags = '0;
+    patch_flags[arrival_column[0] * 2 +: 2]  = 2'b11;
+    patch_flags[!arrival_column[0] * 2 +: 2] = {partner_hit && !partner_early, partner_hit};
+  end
+
+  // ----------------------------------------------------------------------
+  // Snapshot
+  // ----------------------------------------------------------------------
+  for (genvar row = 0; row < 8; row++) begin : snapshot_rows
+    for (genvar column = 0; column < 8; column++) begin : snapshot_bits
+      always_ff @(posedge clk)
+        if (patch && arrival_row == row && arrival_column == column)
+          snapshot[row][column] <= 1'b1;
+        else if (scan_write && position == row)
+          snapshot[row][column] <= scan_hit[column];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Image of the pass, one copy per fit engine
+  // ----------------------------------------------------------------------
+  // Address bit 3 is the window parity: the pass built in window n is read
+  // in window n+1 while the pass of n+1 is built in the other half.
+  logic [3:0] image_address;
+  logic [3:0] row_flags [4];
+
+  assign image_address = {window[0], phase ? arrival_row : position};
+
+  always_comb
+    for (int quarter = 0; quarter < 4; quarter++)
+      row_flags[quarter] = {scan_late[quarter * 2 + 1], scan_hit[quarter * 2 + 1],
+                            scan_late[quarter * 2], scan_hit[quarter * 2]};
+
+  for (genvar copy = 0; copy < 2; copy++) begin : images
+    for (genvar column = 0; column < 8; column++) begin : tau_columns
+      logic [3:0] memory [16];
+
+      initial
+        for (int k = 0; k < 16; k++)
+          memory[k] = '0;
+
+      always_ff @(posedge clk)
+        if (scan_write)
+          memory[image_address] <= scan_time[column];
+        else if (patch_image && arrival_column == column)
+          memory[image_address] <= new_time;
+
+      assign tau_data[copy][column] = memory[tau_address[copy][column]];
+    end
+
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : flag_columns
+      logic [3:0] memory [16];
+
+      initial
+        for (int k = 0; k < 16; k++)
+          memory[k] = '0;
+
+      always_ff @(posedge clk)
+        if (scan_write)
+          memory[image_address] <= row_flags[quarter];
+        else if (patch_image && arrival_column[2:1] == quarter)
+          memory[image_address] <= patch_flags;
+
+      assign flag_data[copy][quarter] = memory[flag_address[copy][quarter]];
+    end
+  end
+
+endmodule
