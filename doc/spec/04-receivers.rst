@@ -44,9 +44,10 @@ crossing in which it runs with a loaded count. A receiver that loses lock in
 the last window of an interval trains in the interval that follows at once.
 
 A ``TRAIN`` command received in window ``w`` takes effect at the first
-interval start after ``w``. Every input lane, locked or not, trains in that
-interval. Until then a locked lane stays locked and delivers its words. The
-fast-command lane is not retrained by ``TRAIN``.
+interval start at or after window ``w + 2``, so that every input lane sees it
+before its interval begins whatever its skew. Every input lane, locked or
+not, trains in that interval. Until then a locked lane stays locked and
+delivers its words. The fast-command lane is not retrained by ``TRAIN``.
 
 The fast-command lane is locked from the crossing in which the count is loaded
 (section 11.3) and then follows the same rules as an input lane. A command is

@@ -273,14 +273,21 @@ def test_fast_commands_decode():
     assert accepted_window(ORBIT_CROSSINGS + 8 * 3 + latency, latency) == ORBIT_CROSSINGS // 8 + 2
 
 
-def test_train_command_retrains_at_next_interval():
-    words = stream(0, 8 * 400)
+def retrain_windows(train_window):
+    words = stream(0, 8 * 600)
     receiver = Receiver(0)
     locked = set()
     for crossing in sorted(words):
-        if crossing == 8 * 140 + 2:
-            receiver.request_retrain()
+        if crossing == 8 * train_window + 2:
+            receiver.request_retrain(train_window)
         receiver.run(crossing, words[crossing])
         if receiver.delivering:
             locked.add(crossing // 8)
-    assert locked == set(range(64, 192)) | set(range(256, 400))
+    return locked
+
+
+def test_train_command_retrains_two_windows_later():
+    assert retrain_windows(140) == set(range(64, 192)) | set(range(256, 600))
+    assert retrain_windows(190) == set(range(64, 192)) | set(range(256, 600))
+    assert retrain_windows(191) == set(range(64, 256)) | set(range(320, 600))
+    assert retrain_windows(192) == set(range(64, 256)) | set(range(320, 600))

@@ -253,7 +253,7 @@ class Board:
                     result.commands.append(command)
                     if command.train:
                         for receiver in inputs:
-                            receiver.request_retrain()
+                            receiver.request_retrain(window)
             else:
                 fcmd.halt()
 

@@ -7,9 +7,10 @@ from .geometry import (FCMD_LANE, LANES, ORBIT_CROSSINGS, QUEUE_RANGE, SUPERLAYE
                        WINDOW_CROSSINGS, lane_superlayer)
 from .words import frame_bit, split_fcmd_payload, split_hit_payload, split_line_word
 
-TRAINING_WINDOWS = 64
-CLEAN_FRAMES     = 2
-WRONG_FRAMES     = 2
+TRAINING_WINDOWS    = 64
+CLEAN_FRAMES        = 2
+WRONG_FRAMES        = 2
+TRAIN_DELAY_WINDOWS = 2
 
 OFF      = "off"
 WAITING  = "waiting"
@@ -55,18 +56,21 @@ class Receiver:
         self.interval_last = None
         self.clean_run = 0
         self.wrong_run = 0
-        self.retrain_pending = False
+        self.retrain_at = None
         self.frame_clean = False
         self.frame_wrong = False
         self.delivering = False
 
     def halt(self):
         self.state = OFF
-        self.retrain_pending = False
+        self.retrain_at = None
         self.delivering = False
 
-    def request_retrain(self):
-        self.retrain_pending = True
+    def request_retrain(self, window):
+        """TRAIN received in window w: train from the first interval start at or after w + 2."""
+        start = -(-(window + TRAIN_DELAY_WINDOWS) // TRAINING_WINDOWS) * TRAINING_WINDOWS
+        if self.retrain_at is None or start < self.retrain_at:
+            self.retrain_at = start
 
     def force_lock(self):
         self.state = LOCKED
@@ -78,11 +82,12 @@ class Receiver:
         self.frame_wrong = False
         if window % TRAINING_WINDOWS:
             return
-        if self.state == WAITING or self.retrain_pending:
+        retrain = self.retrain_at is not None and window >= self.retrain_at
+        if self.state == WAITING or retrain:
             self.state = TRAINING
             self.interval_last = window + TRAINING_WINDOWS - 1
             self.clean_run = 0
-            self.retrain_pending = False
+            self.retrain_at = None
 
     def end_window(self, window):
         if self.state == LOCKED:
