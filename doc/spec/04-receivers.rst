@@ -93,6 +93,8 @@ before ``A`` are kept.
 Each receiver counts the events below. Every counter counts only while its
 lane is locked, because the delay sweep of a training lane sees errors that
 depend on the analog delay taps and cannot be predicted from the line words.
+The counters are in the gear domain, so the gear reset of their side clears
+them, and so does a clock outage.
 
 ==================  ======================================================================
 Counter             Event
@@ -100,9 +102,11 @@ Counter             Event
 ``parity``          a word with odd parity
 ``framing``         a wrong frame (section 4.1), counted once per window
 ``lock_losses``     a loss of lock after two consecutive wrong frames
-``bad_address``     a delivered hit word whose address is at or above the lane's
-                    wires per lane (section 2.2), discarded
 ==================  ======================================================================
+
+A hit word that the core reads with an address at or above the lane's wires
+per lane (section 2.2) is discarded and counted per lane (``bad_address``) in
+the core domain, and the core reset clears that count.
 
 The fast-command receiver counts the commands below in addition.
 

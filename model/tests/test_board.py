@@ -255,18 +255,25 @@ def test_gear_reset_of_one_side():
             assert output.readout_sent == [not overlaps] * 2 + [True] * 2
 
 
-def test_counters_restart_with_local_reset():
-    stop = 2 * ORBIT + 8 * 40
-    errors = [ParityFlip(2, 2 * ORBIT + 8 * 5 + 1, 4), ParityFlip(2, 2 * ORBIT + 8 * 20 + 1, 4),
+def test_counters_restart_with_their_domain():
+    # lane 2 relocks at window 1024 after the left gear reset
+    stop = 2 * ORBIT + 8 * 140
+    errors = [ParityFlip(2, 2 * ORBIT + 8 * 5 + 1, 4), ParityFlip(2, 2 * ORBIT + 8 * 130 + 1, 4),
               ParityFlip(14, 2 * ORBIT + 8 * 21 + 3, 9), ParityFlip(14, 2 * ORBIT + 8 * 10 + 3, 9)]
-    reset = DomainReset("local", 2 * ORBIT + 8 * 15, 2 * ORBIT + 8 * 15 + 3)
-    result, _ = run_board([], START, stop, [reset, RegisterAccess("local", reset.release_crossing)],
-                          errors=errors)
-    lanes, commands = result.register_counters()
-    assert [lane.parity for lane in lanes] == [0, 0, 1] + [0] * 11 + [1] + [0] * 10
-    assert [lane.parity for lane in result.lane_counters] == [0, 0, 2] + [0] * 11 + [2] + [0] * 9
-    assert [ok for _, ok in result.accesses] == [True]
-    check_passes_complete(result, [], range(FIRST_VALID, stop // 8 - 1))
+    events = [DomainReset("gear_left", 2 * ORBIT + 8 * 15, 2 * ORBIT + 8 * 15 + 3),
+              DomainReset("local", 2 * ORBIT + 8 * 16, 2 * ORBIT + 8 * 16 + 3),
+              DomainReset("core", 2 * ORBIT + 8 * 30 + 1, 2 * ORBIT + 8 * 30 + 2)]
+    result, _ = run_board([], START, stop, events, errors=errors)
+    assert min(window for window in result.lock[2] if window > FIRST_VALID + 15) == 1024
+    assert [lane.parity for lane in result.lane_counters] == [0, 0, 1] + [0] * 11 + [2] + [0] * 9
+
+
+def test_bad_address_counted_by_the_core():
+    stop = 2 * ORBIT + 8 * 60
+    hits = [Hit(0, 61, 2 * ORBIT + 8 * 2, 0), Hit(0, 62, 2 * ORBIT + 8 * 40, 0), Hit(20, 1, 2 * ORBIT + 8 * 41, 1)]
+    result, _ = run_board(hits, START, stop, [DomainReset("core", 2 * ORBIT + 8 * 30, 2 * ORBIT + 8 * 30 + 2)])
+    assert result.bad_address == [1] + [0] * (LANES - 1)
+    assert [(hit.lane, hit.address) for hit in result.delivered] == [(20, 1)]
 
 
 # ----------------------------------------------------------------------

@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 import tsf.link as link
 from tsf.frontend import FramingCorruption, LineWords, ParityFlip, Silence, Stimulus
 from tsf.geometry import ORBIT_CROSSINGS
-from tsf.link import CommandReceiver, ElasticBuffer, InputReceiver, Receiver, accepted_window
+from tsf.link import CommandReceiver, ElasticBuffer, InputReceiver, Receiver, accepted_window, address_ok
 from tsf.words import fcmd_payload, frame_bit, hit_payload, line_word, split_hit_payload
 
 
@@ -243,8 +243,8 @@ def test_input_receiver_hits_and_bad_address():
     found = [receiver.receive(crossing, words[crossing]) for crossing in sorted(words)]
     found = [hit for hit in found if hit is not None]
     assert [(hit.address, hit.true_crossing, hit.fine, hit.visible_crossing) for hit in found] == \
-           [(17, 8 * 70 - 2, 1, 8 * 70 + 14)]
-    assert receiver.counters.bad_address == 1
+           [(17, 8 * 70 - 2, 1, 8 * 70 + 14), (61, 8 * 70 + 4, 0, 8 * 70 + 20)]
+    assert [address_ok(hit) for hit in found] == [True, False]
 
 
 def test_fast_commands_decode():

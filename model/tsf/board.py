@@ -2,10 +2,10 @@
 # board.py  Whole-board model from line words to output frames
 # ----------------------------------------------------------------------
 from collections import defaultdict
-from dataclasses import dataclass, field, replace
+from dataclasses import dataclass, field
 
 from .geometry import FCMD_LANE, HOLD_CROSSINGS, LANES, ORBIT_CROSSINGS, WINDOW_CROSSINGS
-from .link import CommandCounters, CommandReceiver, InputReceiver, LaneCounters, is_bc0_word
+from .link import CommandReceiver, InputReceiver, address_ok, is_bc0_word
 
 DOMAINS = ("core", "gear_left", "gear_right", "local", "eth_rx")
 SIDES   = ("gear_left", "gear_right")
@@ -104,16 +104,7 @@ class BoardResult:
     fcmd_counters: object = None
     command_counters: object = None
     readout_counters: object = None
-    counter_base: object = None
-
-    def register_counters(self):
-        """Lane and command counters since the last release of the local reset."""
-        lanes, commands = self.counter_base
-        finals = self.lane_counters + [self.fcmd_counters]
-        counted = [LaneCounters(**{name: getattr(final, name) - getattr(base, name)
-                                   for name in vars(final)}) for final, base in zip(finals, lanes)]
-        return counted, CommandCounters(**{name: getattr(self.command_counters, name) - getattr(commands, name)
-                                           for name in vars(commands)})
+    bad_address: list = field(default_factory=lambda: [0] * LANES)
 
     def valid_windows(self):
         return sorted(window for window, record in self.passes.items() if record.valid)
@@ -181,7 +172,6 @@ class Board:
         trigger = self.trigger_factory()
         readout = self.readout_factory() if self.readout_factory else None
 
-        local_releases = {reset.release_crossing for reset in self.resets if reset.domain == "local"}
         returned_at = start
         loaded_at = None
         store = defaultdict(list)
@@ -191,10 +181,6 @@ class Board:
         for crossing in range(start, stop):
             window, position = divmod(crossing, WINDOW_CROSSINGS)
             present = self.clock_present(crossing)
-
-            # the register counters restart with the local domain
-            if crossing in local_releases:
-                result.counter_base = self.counter_values(inputs, fcmd)
 
             # clock loss and return
             if crossing in self.stops:
@@ -223,6 +209,15 @@ class Board:
             if crossing in core_clears:
                 store.clear()
                 trigger = self.trigger_factory()
+                result.bad_address = [0] * LANES
+
+            # receiver counters live in the gear domain of their side
+            for side in SIDES:
+                if not present or self.in_reset(side, crossing):
+                    for receiver in inputs + [fcmd]:
+                        if receiver.lane == FCMD_LANE and side == FCMD_SIDE or \
+                                receiver.lane < LANES and INPUT_SIDE[receiver.lane] == side:
+                            receiver.clear_counters()
 
             # input lanes
             for receiver in inputs:
@@ -240,6 +235,9 @@ class Board:
                 # a gear reset clears the lock flags of entries not yet read
                 if not core_reads or self.reset_overlaps(side, crossing, read_at + 1):
                     result.lost_in_reset += 1
+                    continue
+                if not address_ok(hit):
+                    result.bad_address[lane] += 1
                     continue
                 result.delivered.append(hit)
                 store[hit.true_crossing].append(hit)
@@ -288,19 +286,9 @@ class Board:
         result.lane_counters = [receiver.counters for receiver in inputs]
         result.fcmd_counters = fcmd.counters
         result.command_counters = fcmd.commands
-        if result.counter_base is None:
-            result.counter_base = self.counter_values([], None)
         result.outputs = self.output_windows(result, rows if readout is not None else None, stop)
         result.readout_counters = readout.counters if readout is not None else None
         return result
-
-    @staticmethod
-    def counter_values(inputs, fcmd):
-        """Copies of every receiver counter, zero when no receiver is given."""
-        if fcmd is None:
-            return [LaneCounters() for _ in range(LANES + 1)], CommandCounters()
-        lanes = [replace(receiver.counters) for receiver in inputs] + [replace(fcmd.counters)]
-        return lanes, replace(fcmd.commands)
 
     def pass_valid(self, window):
         """Pass w is valid when no dead interval meets the reads of its span or its frame write."""

@@ -36,7 +36,6 @@ class LaneCounters:
     parity: int = 0
     framing: int = 0
     lock_losses: int = 0
-    bad_address: int = 0
 
 
 # ----------------------------------------------------------------------
@@ -65,6 +64,9 @@ class Receiver:
         self.state = OFF
         self.retrain_at = None
         self.delivering = False
+
+    def clear_counters(self):
+        self.counters = LaneCounters()
 
     def request_retrain(self, window):
         """TRAIN received in window w: train from the first interval start at or after w + 2."""
@@ -140,6 +142,10 @@ class Receiver:
 WIRES_PER_LANE = [SUPERLAYERS[lane_superlayer(lane)].wires_per_lane for lane in range(LANES)]
 
 
+def address_ok(hit):
+    return hit.address < WIRES_PER_LANE[hit.lane]
+
+
 class InputReceiver(Receiver):
     def receive(self, crossing, word):
         """Return the LinkHit delivered in this crossing, or None."""
@@ -150,9 +156,6 @@ class InputReceiver(Receiver):
         if fields is None:
             return None
         age, fine, address = fields
-        if address >= WIRES_PER_LANE[self.lane]:
-            self.counters.bad_address += 1
-            return None
         return LinkHit(self.lane, address, crossing - age, fine, crossing)
 
 
@@ -184,6 +187,10 @@ class CommandReceiver(Receiver):
     def __init__(self, l1_latency):
         super().__init__(FCMD_LANE)
         self.l1_latency = l1_latency
+        self.commands = CommandCounters()
+
+    def clear_counters(self):
+        super().clear_counters()
         self.commands = CommandCounters()
 
     def receive(self, crossing, word):

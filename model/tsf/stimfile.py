@@ -228,7 +228,7 @@ class ExpectFile:
     locks: list = field(default_factory=list)
 
 
-COUNTER_NAMES = ("parity", "framing", "lock_losses", "bad_address")
+COUNTER_NAMES = ("parity", "framing", "lock_losses")
 COMMAND_NAMES = ("bc0_mismatch", "resync", "train")
 
 
@@ -318,7 +318,7 @@ def read_expect(path):
                 raise FormatError(f"{where}: access status {fields[3]!r}")
             expect.accesses.append((int(fields[1]), fields[2], fields[3] == "OK"))
         elif kind == "K":
-            if len(fields) != 2 + len(COUNTER_NAMES):
+            if len(fields) != 3 + len(COUNTER_NAMES):
                 raise FormatError(f"{where}: {len(fields) - 2} lane counters")
             expect.counters[int(fields[1])] = [int(value) for value in fields[2:]]
         elif kind == "F":
