@@ -1,0 +1,749 @@
+// ----------------------------------------------------------------------
+// hough_peaks.sv  Peak finding and centroid over the frozen lists
+// ----------------------------------------------------------------------
+module hough_peaks #(
+  parameter int ROWS       = 32,
+  parameter int LIST_DEPTH = 6,
+  parameter int MAX_PEAKS  = 16
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+
+  // lists of the finished pass, new in the cycle list_frozen is high
+  input  logic                                 list_frozen,
+  input  logic                                 frozen_parity,
+  input  logic [ROWS-1:0][1:0][2:0]            frozen_count,
+  input  logic [ROWS-1:0][1:0][LIST_DEPTH-1:0][10:0] frozen_entries,
+
+  // vote drops of the last two passes, by pass parity
+  input  logic [1:0][11:0]                     pass_queue_full,
+  input  logic [1:0][11:0]                     pass_window_end,
+  input  logic [1:0][11:0]                     pass_list_full,
+
+  output logic                                 peak_valid,
+  output logic [27:0]                          peak_word,
+  output logic                                 peak_last,
+  output logic [11:0]                          queue_full_drops,
+  output logic [11:0]                          window_end_drops,
+  output logic [11:0]                          list_full_drops,
+  output logic [11:0]                          peak_overflow_drops
+);
+
+  // ----------------------------------------------------------------------
+  // Sizes
+  // ----------------------------------------------------------------------
+  localparam int STEP_ROWS   = (ROWS + 15) / 16;
+  localparam int STEPS       = (ROWS + STEP_ROWS - 1) / STEP_ROWS;
+  localparam int CELLS       = 2 * LIST_DEPTH;
+  localparam int WINDOW      = STEP_ROWS + 2;
+  localparam int RANK_BITS   = $clog2(MAX_PEAKS);
+  localparam int COUNT_BITS  = $clog2(ROWS * CELLS + 1);
+  localparam int FIFO_DEPTH  = 16;
+
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] address;
+    logic [2:0] position;
+    logic [2:0] missing;
+    logic       five;
+  } cell_t;
+
+  typedef struct packed {
+    logic              valid;
+    logic              first;
+    logic              last;
+    logic              parity;
+    logic [5:0]        row;
+    cell_t [CELLS-1:0] cells;
+  } line_t;
+
+  // neighbour summary bits
+  localparam int LEFT = 0, CENTRE = 1, RIGHT = 2, FIVE_LEFT = 3, FIVE_CENTRE = 4, FIVE_RIGHT = 5;
+
+  function automatic int bank_of(int index);
+    return index / LIST_DEPTH;
+  endfunction
+
+  // {right, centre, left}: where cell v sits against cell u in bins
+  function automatic logic [2:0] relation(int bank_u, int bank_v, cell_t u, cell_t v);
+    logic same_word, to_right, same_bin, to_left;
+    if (bank_u == bank_v) begin
+      same_word = u.address == v.address;
+      same_bin  = same_word && u.position == v.position;
+      to_right  = same_word && v.position == u.position + 3'd1;
+      to_left   = same_word && u.position == v.position + 3'd1;
+    end else begin
+      same_bin = 1'b0;
+      if (bank_u == 0) begin
+        to_right = u.position == 3'd6 && v.position == 3'd0 && v.address == u.address;
+        to_left  = u.position == 3'd0 && v.position == 3'd6 && v.address + 4'd1 == u.address;
+      end else begin
+        to_right = u.position == 3'd6 && v.position == 3'd0 && v.address == u.address + 4'd1;
+        to_left  = u.position == 3'd0 && v.position == 3'd6 && v.address == u.address;
+      end
+    end
+    return {to_right, same_bin, to_left} & {3{u.valid && v.valid}};
+  endfunction
+
+  function automatic logic five_of(cell_t c);
+    return c.five;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Row read, STEP_ROWS rows per cycle
+  // ----------------------------------------------------------------------
+  logic [4:0] step;
+  logic       scanning;
+  logic       scan_parity;
+  logic [4:0] step_now;
+  logic       scanning_now;
+  logic       parity_now;
+
+  always_comb begin
+    step_now     = list_frozen ? 5'd0 : step + 5'd1;
+    scanning_now = list_frozen || (scanning && step != 5'd15);
+    parity_now   = list_frozen ? frozen_parity : scan_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step     <= 5'd16;
+      scanning <= 1'b0;
+    end else begin
+      step     <= step_now;
+      scanning <= scanning_now;
+    end
+    scan_parity <= parity_now;
+  end
+
+  line_t [WINDOW-1:0] window;
+  line_t [STEP_ROWS-1:0] fetched;
+
+  // The rows of a step are selected first and decoded after, so the wide
+  // multiplexer carries only the raw list registers.
+  for (genvar r = 0; r < STEP_ROWS; r++) begin : reads
+    logic [1:0][2:0]                  count;
+    logic [1:0][LIST_DEPTH-1:0][10:0] entry;
+    logic                             present;
+    logic [5:0]                       row;
+    line_t                            line;
+    always_comb begin
+      count   = '0;
+      entry   = '0;
+      present = 1'b0;
+      row     = '0;
+      for (int g = 0; g < STEPS; g++)
+        if (STEP_ROWS * g + r < ROWS && step_now == 5'(g)) begin
+          count   = frozen_count[STEP_ROWS * g + r];
+          entry   = frozen_entries[STEP_ROWS * g + r];
+          present = 1'b1;
+          row     = 6'(STEP_ROWS * g + r);
+        end
+      line        = '0;
+      line.valid  = scanning_now && present;
+      line.first  = row == 6'd0;
+      line.last   = row == 6'(ROWS - 1);
+      line.row    = row;
+      line.parity = parity_now;
+      for (int c = 0; c < CELLS; c++) begin
+        line.cells[c].valid    = line.valid && (c % LIST_DEPTH) < count[bank_of(c)];
+        line.cells[c].address  = entry[bank_of(c)][c % LIST_DEPTH][10:7];
+        line.cells[c].position = entry[bank_of(c)][c % LIST_DEPTH][6:4];
+        line.cells[c].missing  = entry[bank_of(c)][c % LIST_DEPTH][3:1];
+        line.cells[c].five     = entry[bank_of(c)][c % LIST_DEPTH][0];
+      end
+    end
+    assign fetched[r] = line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int x = 0; x < WINDOW; x++)
+        window[x].valid <= 1'b0;
+    end else begin
+      window[0] <= window[STEP_ROWS];
+      window[1] <= window[STEP_ROWS + 1];
+      for (int r = 0; r < STEP_ROWS; r++)
+        window[2 + r] <= fetched[r];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Neighbour summaries
+  // ----------------------------------------------------------------------
+  // Pairs of adjacent rows and single rows are looked at once, when their
+  // upper row enters the window. The lowest evaluated row takes its lower
+  // and own-row summaries from the previous cycle.
+  logic [STEP_ROWS:1][CELLS-1:0][5:0]     upward;
+  logic [STEP_ROWS+1:2][CELLS-1:0][5:0]   downward;
+  logic [STEP_ROWS+1:2][CELLS-1:0][5:0]   sideways;
+
+  for (genvar x = 1; x <= STEP_ROWS; x++) begin : pairs
+    logic                  adjacent;
+    logic [CELLS-1:0][5:0] up;
+    logic [CELLS-1:0][5:0] down;
+    assign adjacent = window[x].valid && window[x+1].valid && !window[x+1].first;
+    always_comb begin
+      logic [2:0] rel;
+      up   = '0;
+      down = '0;
+      for (int u = 0; u < CELLS; u++)
+        for (int v = 0; v < CELLS; v++) begin
+          rel = relation(bank_of(u), bank_of(v), window[x].cells[u], window[x+1].cells[v])
+              & {3{adjacent}};
+          up[u][LEFT]          |= rel[0];
+          up[u][CENTRE]        |= rel[1];
+          up[u][RIGHT]         |= rel[2];
+          up[u][FIVE_LEFT]     |= rel[0] && five_of(window[x+1].cells[v]);
+          up[u][FIVE_CENTRE]   |= rel[1] && five_of(window[x+1].cells[v]);
+          up[u][FIVE_RIGHT]    |= rel[2] && five_of(window[x+1].cells[v]);
+          down[v][LEFT]        |= rel[2];
+          down[v][CENTRE]      |= rel[1];
+          down[v][RIGHT]       |= rel[0];
+          down[v][FIVE_LEFT]   |= rel[2] && five_of(window[x].cells[u]);
+          down[v][FIVE_CENTRE] |= rel[1] && five_of(window[x].cells[u]);
+          down[v][FIVE_RIGHT]  |= rel[0] && five_of(window[x].cells[u]);
+        end
+    end
+    assign upward[x]     = up;
+    assign downward[x+1] = down;
+  end
+
+  for (genvar x = 2; x <= STEP_ROWS + 1; x++) begin : singles
+    logic [CELLS-1:0][5:0] side;
+    always_comb begin
+      logic [2:0] rel;
+      side = '0;
+      for (int u = 0; u < CELLS; u++)
+        for (int v = u + 1; v < CELLS; v++) begin
+          rel = relation(bank_of(u), bank_of(v), window[x].cells[u], window[x].cells[v]);
+          side[u][LEFT]       |= rel[0];
+          side[u][RIGHT]      |= rel[2];
+          side[u][FIVE_LEFT]  |= rel[0] && five_of(window[x].cells[v]);
+          side[u][FIVE_RIGHT] |= rel[2] && five_of(window[x].cells[v]);
+          side[v][LEFT]       |= rel[2];
+          side[v][RIGHT]      |= rel[0];
+          side[v][FIVE_LEFT]  |= rel[2] && five_of(window[x].cells[u]);
+          side[v][FIVE_RIGHT] |= rel[0] && five_of(window[x].cells[u]);
+        end
+    end
+    assign sideways[x] = side;
+  end
+
+  line_t [STEP_ROWS:1]                    rated;
+  logic [STEP_ROWS:1][CELLS-1:0][5:0]     rated_up;
+  logic [STEP_ROWS:1][CELLS-1:0][5:0]     rated_down;
+  logic [STEP_ROWS:1][CELLS-1:0][5:0]     rated_side;
+  logic [STEP_ROWS+1:2][CELLS-1:0][5:0]   summary_down;
+  logic [STEP_ROWS+1:2][CELLS-1:0][5:0]   summary_side;
+  logic [CELLS-1:0][5:0]                  carried_down;
+  logic [CELLS-1:0][5:0]                  carried_side;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int x = 1; x <= STEP_ROWS; x++)
+        rated[x].valid <= 1'b0;
+    end else begin
+      for (int x = 1; x <= STEP_ROWS; x++)
+        rated[x] <= window[x];
+    end
+    rated_up     <= upward;
+    summary_down <= downward;
+    summary_side <= sideways;
+    carried_down <= summary_down[STEP_ROWS + 1];
+    carried_side <= summary_side[STEP_ROWS + 1];
+  end
+
+  always_comb begin
+    for (int x = 1; x <= STEP_ROWS; x++) begin
+      rated_down[x] = (x == 1) ? carried_down : summary_down[x];
+      rated_side[x] = (x == 1) ? carried_side : summary_side[x];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Peak test and centroid sums
+  // ----------------------------------------------------------------------
+  typedef struct packed {
+    logic              peak;
+    logic [5:0]        total;
+    logic signed [4:0] across;
+    logic signed [4:0] along;
+  } rating_t;
+
+  function automatic logic [2:0] count_of(logic present, logic five);
+    return present ? (five ? 3'd5 : 3'd4) : 3'd0;
+  endfunction
+
+  function automatic rating_t rate(cell_t c, logic [5:0] down, logic [5:0] side, logic [5:0] up);
+    rating_t result;
+    logic       five;
+    logic [4:0] left_sum, centre_sum, right_sum, down_sum, up_sum;
+    logic       beaten;
+    five       = five_of(c);
+    left_sum   = 5'(count_of(down[LEFT], down[FIVE_LEFT])) + 5'(count_of(side[LEFT], side[FIVE_LEFT]))
+               + 5'(count_of(up[LEFT], up[FIVE_LEFT]));
+    centre_sum = 5'(count_of(down[CENTRE], down[FIVE_CENTRE])) + 5'(count_of(1'b1, five))
+               + 5'(count_of(up[CENTRE], up[FIVE_CENTRE]));
+    right_sum  = 5'(count_of(down[RIGHT], down[FIVE_RIGHT])) + 5'(count_of(side[RIGHT], side[FIVE_RIGHT]))
+               + 5'(count_of(up[RIGHT], up[FIVE_RIGHT]));
+    down_sum   = 5'(count_of(down[LEFT], down[FIVE_LEFT])) + 5'(count_of(down[CENTRE], down[FIVE_CENTRE]))
+               + 5'(count_of(down[RIGHT], down[FIVE_RIGHT]));
+    up_sum     = 5'(count_of(up[LEFT], up[FIVE_LEFT])) + 5'(count_of(up[CENTRE], up[FIVE_CENTRE]))
+               + 5'(count_of(up[RIGHT], up[FIVE_RIGHT]));
+    beaten     = (down[LEFT] && (down[FIVE_LEFT] || !five))
+              || (down[CENTRE] && (down[FIVE_CENTRE] || !five))
+              || (down[RIGHT] && (down[FIVE_RIGHT] || !five))
+              || (side[LEFT] && (side[FIVE_LEFT] || !five))
+              || (side[RIGHT] && side[FIVE_RIGHT] && !five)
+              || (!five && (up[FIVE_LEFT] || up[FIVE_CENTRE] || up[FIVE_RIGHT]));
+    result.peak   = c.valid && !beaten;
+    result.total  = 6'(left_sum) + 6'(centre_sum) + 6'(right_sum);
+    result.across = 5'(right_sum) - 5'(left_sum);
+    result.along  = 5'(up_sum) - 5'(down_sum);
+    return result;
+  endfunction
+
+  line_t   [STEP_ROWS:1]              judged;
+  rating_t [STEP_ROWS:1][CELLS-1:0]   ratings;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int x = 1; x <= STEP_ROWS; x++)
+        judged[x].valid <= 1'b0;
+    end else begin
+      judged <= rated;
+    end
+    for (int x = 1; x <= STEP_ROWS; x++)
+      for (int c = 0; c < CELLS; c++)
+        ratings[x][c] <= rate(rated[x].cells[c], rated_down[x][c], rated_side[x][c], rated_up[x][c]);
+  end
+
+  // ----------------------------------------------------------------------
+  // Order of the peaks inside each row
+  // ----------------------------------------------------------------------
+  function automatic logic [7:0] bin_key(int index, cell_t c);
+    return {c.address, 1'(bank_of(index)), c.position};
+  endfunction
+
+  line_t   [STEP_ROWS:1]                  ordered;
+  rating_t [STEP_ROWS:1][CELLS-1:0]       ordered_ratings;
+  logic    [STEP_ROWS:1][CELLS-1:0][3:0]  row_rank;
+  logic    [STEP_ROWS:1][3:0]             row_peaks;
+  logic    [STEP_ROWS:1][CELLS-1:0][3:0]  rank_now;
+  logic    [STEP_ROWS:1][3:0]             peaks_now;
+
+  always_comb begin
+    for (int x = 1; x <= STEP_ROWS; x++) begin
+      peaks_now[x] = '0;
+      for (int u = 0; u < CELLS; u++) begin
+        rank_now[x][u] = '0;
+        for (int v = 0; v < CELLS; v++)
+          if (v != u && ratings[x][v].peak
+              && bin_key(v, judged[x].cells[v]) < bin_key(u, judged[x].cells[u]))
+            rank_now[x][u] = rank_now[x][u] + 4'd1;
+        peaks_now[x] = peaks_now[x] + 4'(ratings[x][u].peak);
+      end
+      if (!judged[x].valid)
+        peaks_now[x] = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int x = 1; x <= STEP_ROWS; x++)
+        ordered[x].valid <= 1'b0;
+    end else begin
+      ordered <= judged;
+    end
+    ordered_ratings <= ratings;
+    row_rank        <= rank_now;
+    row_peaks       <= peaks_now;
+  end
+
+  // ----------------------------------------------------------------------
+  // Peak numbers, records and pass summaries
+  // ----------------------------------------------------------------------
+  typedef struct packed {
+    logic              emit;
+    logic [RANK_BITS-1:0] rank;
+    logic [3:0]        address;
+    logic [2:0]        position;
+    logic [2:0]        missing;
+    logic              five;
+    logic [5:0]        total;
+    logic signed [4:0] across;
+    logic signed [4:0] along;
+  } record_cell_t;
+
+  typedef struct packed {
+    logic [5:0]           row;
+    logic                 parity;
+    logic [RANK_BITS:0]   offset;
+  } record_head_t;
+
+  typedef struct packed {
+    record_cell_t [STEP_ROWS-1:0][CELLS-1:0] cells;
+    record_head_t [STEP_ROWS-1:0]            heads;
+    logic [RANK_BITS:0]                      emitted;
+  } record_t;
+
+  typedef struct packed {
+    logic                  parity;
+    logic [RANK_BITS:0]    emitted;
+    logic [11:0]           overflow;
+    logic [11:0]           queue_full;
+    logic [11:0]           window_end;
+    logic [11:0]           list_full;
+  } summary_t;
+
+  logic [COUNT_BITS-1:0] running;
+  record_t               record_now;
+  logic                  record_write;
+  summary_t              summary_now;
+  logic                  summary_write;
+  logic [RANK_BITS:0]    known_now;
+  logic                  known_parity_now;
+  logic                  known_update;
+  logic [COUNT_BITS-1:0] running_now;
+
+  always_comb begin
+    logic [COUNT_BITS-1:0] base;
+    logic [COUNT_BITS-1:0] finish;
+    logic [RANK_BITS:0]    room;
+    logic [RANK_BITS:0]    taken;
+    logic [RANK_BITS:0]    offset;
+    base          = running;
+    offset        = '0;
+    record_now    = '0;
+    summary_now   = '0;
+    summary_write = 1'b0;
+    known_now     = '0;
+    known_parity_now = 1'b0;
+    known_update  = 1'b0;
+    for (int x = 1; x <= STEP_ROWS; x++) begin
+      if (ordered[x].valid && ordered[x].first)
+        base = '0;
+      finish = base + COUNT_BITS'(row_peaks[x]);
+      room   = base < COUNT_BITS'(MAX_PEAKS) ? (RANK_BITS+1)'(MAX_PEAKS - base) : '0;
+      taken  = (RANK_BITS+1)'(row_peaks[x]) < room ? (RANK_BITS+1)'(row_peaks[x]) : room;
+      record_now.heads[x-1].row    = ordered[x].row;
+      record_now.heads[x-1].parity = ordered[x].parity;
+      record_now.heads[x-1].offset = offset;
+      for (int c = 0; c < CELLS; c++) begin
+        record_now.cells[x-1][c].emit     = ordered_ratings[x][c].peak && ordered[x].valid
+                                         && base + COUNT_BITS'(row_rank[x][c]) < COUNT_BITS'(MAX_PEAKS);
+        record_now.cells[x-1][c].rank     = RANK_BITS'(offset + (RANK_BITS+1)'(row_rank[x][c]));
+        record_now.cells[x-1][c].address  = ordered[x].cells[c].address;
+        record_now.cells[x-1][c].position = ordered[x].cells[c].position;
+        record_now.cells[x-1][c].missing  = ordered[x].cells[c].missing;
+        record_now.cells[x-1][c].five     = ordered[x].cells[c].five;
+        record_now.cells[x-1][c].total    = ordered_ratings[x][c].total;
+        record_now.cells[x-1][c].across   = ordered_ratings[x][c].across;
+        record_now.cells[x-1][c].along    = ordered_ratings[x][c].along;
+      end
+      if (ordered[x].valid) begin
+        offset           = offset + taken;
+        known_update     = 1'b1;
+        known_parity_now = ordered[x].parity;
+        known_now        = finish < COUNT_BITS'(MAX_PEAKS) ? (RANK_BITS+1)'(finish)
+                                                           : (RANK_BITS+1)'(MAX_PEAKS);
+        if (ordered[x].last) begin
+          summary_write          = 1'b1;
+          summary_now.parity     = ordered[x].parity;
+          summary_now.emitted    = known_now;
+          summary_now.overflow   = 12'(finish) - 12'(known_now);
+          summary_now.queue_full = pass_queue_full[ordered[x].parity];
+          summary_now.window_end = pass_window_end[ordered[x].parity];
+          summary_now.list_full  = pass_list_full[ordered[x].parity];
+        end
+        base = finish;
+      end
+    end
+    record_now.emitted = offset;
+    record_write       = offset != '0;
+    running_now        = base;
+  end
+
+  logic [RANK_BITS:0] known;
+  logic               known_parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running      <= '0;
+      known        <= '0;
+      known_parity <= 1'b0;
+    end else begin
+      running <= running_now;
+      if (known_update) begin
+        known        <= known_now;
+        known_parity <= known_parity_now;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Record queue and pass summaries
+  // ----------------------------------------------------------------------
+  // A record holds every list cell of one step, so the walker can take its
+  // peaks one per cycle in row and bin order while the scan runs on.
+  (* ram_style = "distributed" *) record_t records [FIFO_DEPTH];
+  logic [3:0]         record_head;
+  logic [3:0]         record_tail;
+  logic [4:0]         record_count;
+
+  summary_t [3:0]     summaries;
+  logic [1:0]         summary_head;
+  logic [1:0]         summary_tail;
+  logic [2:0]         summary_count;
+
+  record_t            current;
+  logic               current_valid;
+  logic [RANK_BITS:0] next_rank;
+  logic               walk_parity;
+  logic [RANK_BITS:0] walk_count;
+
+  logic               have_cell;
+  logic               cell_parity;
+  logic               summary_ready;
+  summary_t           summary_first;
+  logic               emit;
+  logic               emit_last;
+  logic               close_only;
+  logic               record_done;
+  logic               record_load;
+
+  always_comb begin
+    summary_first = summaries[summary_head];
+    summary_ready = summary_count != 3'd0;
+    have_cell     = current_valid && next_rank < current.emitted;
+    cell_parity   = current.heads[0].parity;
+    for (int x = 1; x < STEP_ROWS; x++)
+      if (next_rank >= current.heads[x].offset && current.heads[x].offset != current.emitted)
+        cell_parity = current.heads[x].parity;
+
+    emit       = 1'b0;
+    emit_last  = 1'b0;
+    close_only = 1'b0;
+    if (have_cell && cell_parity == walk_parity) begin
+      if (summary_ready) begin
+        emit      = 1'b1;
+        emit_last = walk_count + 1'b1 == summary_first.emitted;
+      end else if (known_parity == walk_parity && known > walk_count + 1'b1) begin
+        emit = 1'b1;
+      end
+    end else if (summary_ready && summary_first.emitted == walk_count) begin
+      close_only = 1'b1;
+    end
+
+    record_done = !current_valid || (emit && next_rank + 1'b1 == current.emitted);
+    record_load = record_done && record_count != 5'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_head   <= '0;
+      record_tail   <= '0;
+      record_count  <= '0;
+      summary_head  <= '0;
+      summary_tail  <= '0;
+      summary_count <= '0;
+      current_valid <= 1'b0;
+      next_rank     <= '0;
+      walk_parity   <= 1'b0;
+      walk_count    <= '0;
+    end else begin
+      if (record_write)
+        record_tail <= record_tail + 4'd1;
+      if (record_load)
+        record_head <= record_head + 4'd1;
+      record_count <= record_count + 5'(record_write) - 5'(record_load);
+
+      if (summary_write)
+        summary_tail <= summary_tail + 2'd1;
+      if (emit_last || close_only)
+        summary_head <= summary_head + 2'd1;
+      summary_count <= summary_count + 3'(summary_write) - 3'(emit_last || close_only);
+
+      if (record_done)
+        current_valid <= record_load;
+      if (record_done)
+        next_rank <= '0;
+      else if (emit)
+        next_rank <= next_rank + 1'b1;
+
+      if (emit_last || close_only) begin
+        walk_parity <= !walk_parity;
+        walk_count  <= '0;
+      end else if (emit) begin
+        walk_count <= walk_count + 1'b1;
+      end
+    end
+    if (record_write)
+      records[record_tail] <= record_now;
+    if (record_load)
+      current <= records[record_head];
+    if (summary_write)
+      summaries[summary_tail] <= summary_now;
+  end
+
+  // ----------------------------------------------------------------------
+  // Chosen peak
+  // ----------------------------------------------------------------------
+  logic              pick_valid;
+  logic              pick_last;
+  logic [4:0]        pick_word;
+  logic [2:0]        pick_position;
+  logic [4:0]        pick_mask;
+  logic [5:0]        pick_total;
+  logic signed [4:0] pick_across;
+  logic signed [4:0] pick_along;
+  logic [5:0]        pick_row;
+  summary_t          pick_summary;
+
+  logic [4:0]        chosen_word;
+  logic [2:0]        chosen_position;
+  logic [4:0]        chosen_mask;
+  logic [5:0]        chosen_total;
+  logic [4:0]        chosen_across;
+  logic [4:0]        chosen_along;
+  logic [5:0]        chosen_row;
+
+  always_comb begin
+    chosen_word = '0;
+    chosen_position = '0;
+    chosen_mask = '0;
+    chosen_total = '0;
+    chosen_across = '0;
+    chosen_along = '0;
+    chosen_row = '0;
+    for (int x = 0; x < STEP_ROWS; x++)
+      for (int c = 0; c < CELLS; c++)
+        if (current.cells[x][c].emit && current.cells[x][c].rank == RANK_BITS'(next_rank)) begin
+          chosen_word     |= {current.cells[x][c].address, 1'(bank_of(c))};
+          chosen_position |= current.cells[x][c].position;
+          chosen_mask     |= current.cells[x][c].five ? 5'h1F : ~(5'(1) << current.cells[x][c].missing);
+          chosen_total    |= current.cells[x][c].total;
+          chosen_across   |= current.cells[x][c].across;
+          chosen_along    |= current.cells[x][c].along;
+          chosen_row      |= current.heads[x].row;
+        end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+      pick_last  <= 1'b0;
+    end else begin
+      pick_valid <= emit;
+      pick_last  <= emit_last || close_only;
+    end
+    pick_summary  <= summary_first;
+    pick_word     <= chosen_word;
+    pick_position <= chosen_position;
+    pick_mask     <= chosen_mask;
+    pick_total    <= chosen_total;
+    pick_across   <= chosen_across;
+    pick_along    <= chosen_along;
+    pick_row      <= chosen_row;
+  end
+
+  // ----------------------------------------------------------------------
+  // Centroid divisions
+  // ----------------------------------------------------------------------
+  // floor(8 * numerator / total) with |numerator| < total, so three
+  // quotient bits suffice. The first stage takes the top bit.
+  typedef struct packed {
+    logic       negative;
+    logic [7:0] remainder;
+    logic [2:0] quotient;
+  } division_t;
+
+  function automatic division_t divide_start(logic signed [4:0] numerator, logic [5:0] total);
+    division_t d;
+    logic [7:0] scaled;
+    d.negative = numerator < 0;
+    scaled     = {3'b0, numerator < 0 ? 5'(-numerator) : 5'(numerator)} << 3;
+    d.quotient = '0;
+    d.quotient[2] = scaled >= 8'(total) << 2;
+    d.remainder   = d.quotient[2] ? scaled - (8'(total) << 2) : scaled;
+    return d;
+  endfunction
+
+  function automatic division_t divide_finish(division_t d, logic [5:0] total);
+    division_t r;
+    r = d;
+    r.quotient[1] = r.remainder >= 8'(total) << 1;
+    if (r.quotient[1])
+      r.remainder = r.remainder - (8'(total) << 1);
+    r.quotient[0] = r.remainder >= 8'(total);
+    if (r.quotient[0])
+      r.remainder = r.remainder - 8'(total);
+    return r;
+  endfunction
+
+  function automatic logic signed [4:0] floor_of(division_t d);
+    if (!d.negative)
+      return 5'(d.quotient);
+    else
+      return -5'(d.quotient) - 5'(d.remainder != 8'd0);
+  endfunction
+
+  logic              split_valid;
+  logic              split_last;
+  division_t         split_phi;
+  division_t         split_kappa;
+  logic [5:0]        split_total;
+  logic [9:0]        split_bin;
+  logic [4:0]        split_mask;
+  logic [5:0]        split_row;
+  summary_t          split_summary;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      split_valid <= 1'b0;
+      split_last  <= 1'b0;
+    end else begin
+      split_valid <= pick_valid;
+      split_last  <= pick_last;
+    end
+    split_phi     <= divide_start(pick_across, pick_total);
+    split_kappa   <= divide_start(pick_along, pick_total);
+    split_total   <= pick_total;
+    split_bin     <= 10'({pick_word, 3'b0}) - 10'(pick_word) + 10'(pick_position);
+    split_mask    <= pick_mask;
+    split_row     <= pick_row;
+    split_summary <= pick_summary;
+  end
+
+  logic signed [4:0]  phi_step;
+  logic signed [4:0]  kappa_step;
+  logic signed [10:0] kappa_full;
+
+  always_comb begin
+    phi_step   = floor_of(divide_finish(split_phi, split_total));
+    kappa_step = floor_of(divide_finish(split_kappa, split_total));
+    kappa_full = 11'({split_row, 3'b100}) + 11'(kappa_step);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peak_valid <= 1'b0;
+      peak_last  <= 1'b0;
+    end else begin
+      peak_valid <= split_valid;
+      peak_last  <= split_last;
+    end
+    peak_word[27:18] <= 10'({split_bin, 3'b100}) + 10'(phi_step);
+    peak_word[17:10] <= kappa_full < 0 ? 8'd0 : (kappa_full > 11'sd255 ? 8'd255 : kappa_full[7:0]);
+    peak_word[9:5]   <= split_mask;
+    peak_word[4:0]   <= split_row[4:0];
+    if (split_last) begin
+      queue_full_drops    <= split_summary.queue_full;
+      window_end_drops    <= split_summary.window_end;
+      list_full_drops     <= split_summary.list_full;
+      peak_overflow_drops <= split_summary.overflow;
+    end
+  end
+
+endmodule

@@ -1,0 +1,132 @@
+// ----------------------------------------------------------------------
+// hough_vote_map.sv  Word votes of one segment in one row
+// ----------------------------------------------------------------------
+module hough_vote_map #(
+  parameter int ROW = 0
+) (
+  input  logic              valid,
+  input  logic [2:0]        superlayer,
+  input  logic [2:0]        fine,
+  input  logic [2:0]        base_position,
+  input  logic signed [6:0] base_word,
+  input  logic              base_near,
+  output logic [1:0]        bank_valid,
+  output logic [1:0][3:0]   bank_address,
+  output logic [1:0][2:0]   bank_position,
+  output logic [1:0]        bank_pair
+);
+
+  // ----------------------------------------------------------------------
+  // Row constants per superlayer
+  // ----------------------------------------------------------------------
+  // The unit splits phi + 508 into 56 * base_word + 8 * base_position + fine
+  // once for all rows. The row offset is split the same way here, so a row
+  // adds small fields and never divides by 7.
+  function automatic int floor_div(int a, int b);
+    return (a >= 0) ? a / b : -((-a + b - 1) / b);
+  endfunction
+
+  function automatic int offset_of(int sl);
+    case (sl)
+      0:       return int'(tsf_tables_pkg::OFFSET_SL0[ROW]);
+      1:       return int'(tsf_tables_pkg::OFFSET_SL1[ROW]);
+      2:       return int'(tsf_tables_pkg::OFFSET_SL2[ROW]);
+      3:       return int'(tsf_tables_pkg::OFFSET_SL3[ROW]);
+      default: return int'(tsf_tables_pkg::OFFSET_SL4[ROW]);
+    endcase
+  endfunction
+
+  function automatic logic [14:0] fine_table();
+    logic [14:0] t;
+    t = '0;
+    for (int sl = 0; sl < 5; sl++)
+      t[3*sl +: 3] = 3'(offset_of(sl) - 8 * floor_div(offset_of(sl), 8));
+    return t;
+  endfunction
+
+  function automatic logic [14:0] position_table();
+    logic [14:0] t;
+    int coarse;
+    t = '0;
+    for (int sl = 0; sl < 5; sl++) begin
+      coarse = floor_div(offset_of(sl), 8);
+      t[3*sl +: 3] = 3'(coarse - 7 * floor_div(coarse, 7));
+    end
+    return t;
+  endfunction
+
+  function automatic logic [14:0] word_table();
+    logic [14:0] t;
+    t = '0;
+    for (int sl = 0; sl < 5; sl++)
+      t[3*sl +: 3] = 3'(floor_div(floor_div(offset_of(sl), 8), 7));
+    return t;
+  endfunction
+
+  localparam logic [14:0] FINE     = fine_table();
+  localparam logic [14:0] POSITION = position_table();
+  localparam logic [14:0] WORD     = word_table();
+
+  // ----------------------------------------------------------------------
+  // Bin of the vote
+  // ----------------------------------------------------------------------
+  logic              usable;
+  logic [2:0]        fine_offset;
+  logic [2:0]        position_offset;
+  logic signed [2:0] word_offset;
+  logic [3:0]        fine_sum;
+  logic [3:0]        position_sum;
+  logic              wrap;
+  logic [2:0]        position;
+  logic signed [6:0] word;
+
+  always_comb begin
+    usable          = valid && base_near && superlayer < 3'd5;
+    fine_offset     = FINE[3*superlayer +: 3];
+    position_offset = POSITION[3*superlayer +: 3];
+    word_offset     = WORD[3*superlayer +: 3];
+    fine_sum        = {1'b0, fine} + {1'b0, fine_offset};
+    position_sum    = {1'b0, base_position} + {1'b0, position_offset} + {3'b0, fine_sum[3]};
+    wrap            = position_sum >= 4'd7;
+    position        = wrap ? 3'(position_sum - 4'd7) : position_sum[2:0];
+    word            = base_word + 7'(word_offset) + {6'b0, wrap};
+  end
+
+  // ----------------------------------------------------------------------
+  // Word votes per bank
+  // ----------------------------------------------------------------------
+  logic       in_range;
+  logic       last_word;
+  logic [5:0] next_word;
+
+  always_comb begin
+    bank_valid    = '0;
+    bank_address  = '0;
+    bank_position = '0;
+    bank_pair     = '0;
+    in_range        = word >= 7'sd0 && word <= 7'sd17;
+    last_word     = word == 7'sd18;
+    next_word     = 6'(word + 7'sd1);
+
+    if (usable && position <= 3'd5) begin
+      if (in_range || (last_word && position <= 3'd1)) begin
+        bank_valid[word[0]]    = 1'b1;
+        bank_address[word[0]]  = word[4:1];
+        bank_position[word[0]] = position;
+        bank_pair[word[0]]     = in_range || position == 3'd0;
+      end
+    end else if (usable) begin
+      if (in_range) begin
+        bank_valid[word[0]]    = 1'b1;
+        bank_address[word[0]]  = word[4:1];
+        bank_position[word[0]] = 3'd6;
+      end
+      if (in_range || word == -7'sd1) begin
+        bank_valid[next_word[0]]    = 1'b1;
+        bank_address[next_word[0]]  = next_word[4:1];
+        bank_position[next_word[0]] = 3'd0;
+      end
+    end
+  end
+
+endmodule
