@@ -2,7 +2,6 @@
 // fcmd_rx.sv  Fast-command receiver, command decode and retrain arming
 // ----------------------------------------------------------------------
 module fcmd_rx #(
-  parameter int TAP_STEP      = 8,
   parameter int ARRIVAL_LIMIT = 2,
   parameter int COUNTER_WIDTH = 8
 ) (
@@ -44,7 +43,6 @@ module fcmd_rx #(
   logic [6:0]  word_window;
 
   lane_rx #(
-    .TAP_STEP      (TAP_STEP),
     .ARRIVAL_LIMIT (ARRIVAL_LIMIT),
     .COUNTER_WIDTH (COUNTER_WIDTH),
     .COMMAND_LANE  (1'b1)

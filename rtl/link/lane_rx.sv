@@ -2,7 +2,6 @@
 // lane_rx.sv  Lane receiver with delay training and frame lock
 // ----------------------------------------------------------------------
 module lane_rx #(
-  parameter int TAP_STEP      = 8,
   parameter int ARRIVAL_LIMIT = 2,
   parameter int COUNTER_WIDTH = 8,
   parameter bit COMMAND_LANE  = 1'b0
@@ -34,8 +33,10 @@ module lane_rx #(
   output logic [11:0]              read_word
 );
 
-  localparam int          POINTS        = 128 / TAP_STEP;
-  localparam int          POINT_BITS    = $clog2(POINTS);
+  // Sixteen sweep points eight taps apart cover the 128 taps.
+  localparam int TAP_STEP   = 8;
+  localparam int POINTS     = 128 / TAP_STEP;
+  localparam int POINT_BITS = $clog2(POINTS);
 
   logic free_running;
 
@@ -308,11 +309,11 @@ module lane_rx #(
       default: state <= TRAIN_IDLE;
     endcase
 
-    // A failed command lane without a count starts over at once, because
-    // there is no interval to wait for.
     if (fail)
       state <= TRAIN_IDLE;
 
+    // A failed command lane without a count starts over at once, because
+    // there is no interval to wait for.
     if (start_sweep || (fail && free_running)) begin
       state       <= SWEEP;
       step_count  <= '0;

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------
 # run_tests.py  Build and run the link testbench and its planted faults
 # ----------------------------------------------------------------------
-"""Run tb_link with no fault, then once per planted fault.
+"""Lint the link RTL, run tb_link with no fault, then once per planted fault.
 
 The clean run must pass every check. Each fault run must fail, and the
 check that the fault is aimed at must report failures, so that no check
@@ -43,6 +43,17 @@ CASES = {
     "tx_slot": "tx_timing",
 }
 
+# lint top -> (sources, parameters)
+LINT_TOPS = {
+    "lane_rx": (["rtl/link/lane_rx.sv", "rtl/link/elastic_buffer.sv"], []),
+    "lane_rx_command": (["rtl/link/lane_rx.sv", "rtl/link/elastic_buffer.sv"], ["-GCOMMAND_LANE=1"]),
+    "fcmd_rx": (["rtl/link/fcmd_rx.sv", "rtl/link/lane_rx.sv", "rtl/link/elastic_buffer.sv"], []),
+    "lane_tx": (["rtl/link/lane_tx.sv"], []),
+}
+
+# a module that lint must reject, so that a silent lint cannot pass
+LINT_BAD = "tests/cases/link/lint_unused.sv"
+
 CHECK_LINE = re.compile(r"^CHECK (\S+)\s+(\d+) passed\s+(\d+) failed")
 TIME_LIMIT = 1500
 
@@ -58,6 +69,39 @@ def build():
     if result.returncode != 0:
         sys.stderr.write(result.stdout + result.stderr)
         sys.exit("error: testbench did not build")
+
+
+def lint_one(top, sources, parameters, cells):
+    command = (["verilator", "--lint-only", "-Wall", "-Wno-DECLFILENAME", "--top-module", top]
+               + parameters + [str(ROOT / "tb/link/lint.vlt"), str(cells)]
+               + [str(ROOT / source) for source in sources])
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode == 0, result.stdout + result.stderr
+
+
+def lint():
+    """Return (name, ok, detail, log) for a Verilator -Wall lint of every top."""
+    if shutil.which("verilator") is None or shutil.which("yosys-config") is None:
+        return "lint", False, "verilator or yosys-config not found", ""
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    cells = pathlib.Path(datdir) / "ecp5" / "cells_bb.v"
+    if not cells.is_file():
+        return "lint", False, f"{cells} not found", ""
+    log = BUILD / "lint.log"
+    output = ""
+    failed = []
+    for name, (sources, parameters) in LINT_TOPS.items():
+        clean, text = lint_one(name.replace("_command", ""), sources, parameters, cells)
+        output += f"== {name}\n" + text
+        if not clean:
+            failed.append(name)
+    bad_clean, text = lint_one("lint_unused", [LINT_BAD], [], cells)
+    output += "== lint_unused (must fail)\n" + text
+    if bad_clean:
+        failed.append("lint_unused passed")
+    log.write_text(output)
+    detail = "clean, and the bad module is rejected" if not failed else "failed: " + ", ".join(failed)
+    return "lint", not failed, detail, str(log)
 
 
 def run(fault):
@@ -103,6 +147,8 @@ def main():
     build()
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(faults)) as pool:
         results = list(pool.map(run, faults))
+    if not arguments.faults:
+        results.insert(0, lint())
 
     passed = failed = 0
     for fault, ok, detail, log in results:
