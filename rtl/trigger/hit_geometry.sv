@@ -41,7 +41,7 @@ package hit_geometry;
     return (cell_index + rotation(layer)) % 8;
   endfunction
 
-  // first wire_index of the lane and the row of its first cell_index
+  // first wire of the lane and the row of its first cell
   function automatic int lane_first_wire(int lane);
     int sl = lane_superlayer(lane);
     return (lane - FIRST_LANE[sl]) * WIRES[sl];
@@ -60,7 +60,7 @@ package hit_geometry;
     return (hi - layer * CELLS[sl]) / 8 - (lo - layer * CELLS[sl]) / 8 + 1;
   endfunction
 
-  // first cell_index of a layer held by the lane, or -1
+  // first cell of a layer held by the lane, or -1
   function automatic int first_cell(int lane, int layer);
     int sl    = lane_superlayer(lane);
     int first = lane_first_wire(lane);
@@ -79,12 +79,12 @@ package hit_geometry;
     return ((hi < last) ? hi : last) - layer * CELLS[sl];
   endfunction
 
-  // lane row of a wire_index given by its lane address
+  // lane row of a wire given by its lane address
   function automatic int address_row(int lane, int address);
     int sl    = lane_superlayer(lane);
     int wire_index  = lane_first_wire(lane) + address;
     int layer = wire_index / CELLS[sl];
-    int cell_index  = wire_index % CELLS[sl];
+    int cell_index = wire_index % CELLS[sl];
     int row   = 0;
     for (int l = 0; l < layer; l++)
       row += lane_row_count(lane, l);
@@ -105,7 +105,7 @@ package hit_geometry;
     return row - first_cell(lane, layer) / 8;
   endfunction
 
-  // lane of a cell_index, local to its superlayer
+  // lane of a cell, local to its superlayer
   function automatic int cell_lane(int sl, int layer, int cell_index);
     return (layer * CELLS[sl] + cell_index) / WIRES[sl];
   endfunction

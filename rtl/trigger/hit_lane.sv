@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// hit_lane.sv  Window store, snapshot and pass image of one lane
+// hit_lane.sv  Window store and pass image of one lane
 // ----------------------------------------------------------------------
 module hit_lane
   import hit_geometry::*;
@@ -18,12 +18,9 @@ module hit_lane
   input  logic [5:0]       hit_address,
   output logic             bad_address,
 
-  output logic [7:0][7:0]  snapshot,
-
-  input  logic [1:0][7:0][3:0] tau_address,
-  input  logic [1:0][3:0][3:0] flag_address,
-  output logic [1:0][7:0][3:0] tau_data,
-  output logic [1:0][3:0][3:0] flag_data
+  input  logic [1:0][3:0]       image_row,
+  output logic [1:0][7:0][3:0] image_tau,
+  output logic [1:0][3:0][3:0] image_flag
 );
 
   localparam int SL        = lane_superlayer(LANE);
@@ -50,7 +47,7 @@ module hit_lane
   // ----------------------------------------------------------------------
   // A hit of crossing 8n+i with age a lies k windows back, k = ceil((a-i)/8).
   // Window n-2 belongs to the pass of this window, so its hits patch the
-  // snapshot and the image built for that pass.
+  // image built for that pass.
   logic       capture;
   logic       address_ok;
   logic [4:0] lag;
@@ -100,7 +97,7 @@ module hit_lane
   // ----------------------------------------------------------------------
   // Window store
   // ----------------------------------------------------------------------
-  // Earliest time per wire_index and window slot, and a valid bit per slot. The
+  // Earliest time per wire and window slot, and a valid bit per slot. The
   // scan of a row clears the valid bits of the slot that the next window
   // takes over.
   logic [7:0][3:0] even_time, odd_time;
@@ -225,7 +222,7 @@ module hit_lane
   // Patch of a late hit
   // ----------------------------------------------------------------------
   // A hit of window n-2 that reaches the store after its row was scanned
-  // changes the image only when the wire_index has no hit in window n-3.
+  // changes the image only when the wire has no hit in window n-3.
   logic       patch;
   logic       patch_image;
   logic [1:0] patch_column;
@@ -245,64 +242,81 @@ module hit_lane
   end
 
   // ----------------------------------------------------------------------
-  // Snapshot
+  // Image of the pass
   // ----------------------------------------------------------------------
-  for (genvar row = 0; row < 8; row++) begin : snapshot_rows
-    for (genvar column = 0; column < 8; column++) begin : snapshot_bits
-      always_ff @(posedge clk)
-        if (patch && arrival_row == row && arrival_column == column)
-          snapshot[row][column] <= 1'b1;
-        else if (scan_write && position == row)
-          snapshot[row][column] <= scan_hit[column];
-    end
-  end
+  // Rows of even and odd layers are kept apart, so that the sweep reads row
+  // r of both layers of a lane in one cycle. Address bit 3 is the window
+  // parity: the pass built in window n is read while the next one is built
+  // in the other half.
+  function automatic logic [7:0] row_parities();
+    logic [7:0] parity = '0;
+    for (int a = 0; a < LANE_SIZE; a++)
+      parity[address_row(LANE, a)] = 1'((lane_first_wire(LANE) + a) / CELLS[SL] % 2);
+    return parity;
+  endfunction
 
-  // ----------------------------------------------------------------------
-  // Image of the pass, one copy per fit engine
-  // ----------------------------------------------------------------------
-  // Address bit 3 is the window parity: the pass built in window n is read
-  // in window n+1 while the pass of n+1 is built in the other half.
-  logic [3:0] image_address;
+  function automatic bit has_parity(int parity);
+    for (int l = parity; l < LAYERS; l += 2)
+      if (lane_row_count(LANE, l) > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  localparam logic [7:0] ROW_PARITY = row_parities();
+
+  logic [3:0] write_address;
+  logic       write_parity;
   logic [3:0] row_flags [4];
 
-  assign image_address = {window[0], phase ? arrival_row : position};
+  assign write_address = {window[0], phase ? arrival_row : position};
+  assign write_parity  = ROW_PARITY[phase ? arrival_row : position];
 
   always_comb
     for (int quarter = 0; quarter < 4; quarter++)
       row_flags[quarter] = {scan_late[quarter * 2 + 1], scan_hit[quarter * 2 + 1],
                             scan_late[quarter * 2], scan_hit[quarter * 2]};
 
-  for (genvar copy = 0; copy < 2; copy++) begin : images
-    for (genvar column = 0; column < 8; column++) begin : tau_columns
-      logic [3:0] memory [16];
+  for (genvar parity = 0; parity < 2; parity++) begin : images
+    if (has_parity(parity)) begin : image
+      logic scan_here, patch_here;
 
-      initial
-        for (int k = 0; k < 16; k++)
-          memory[k] = '0;
+      assign scan_here  = scan_write && write_parity == parity;
+      assign patch_here = patch_image && write_parity == parity;
 
-      always_ff @(posedge clk)
-        if (scan_write)
-          memory[image_address] <= scan_time[column];
-        else if (patch_image && arrival_column == column)
-          memory[image_address] <= new_time;
+      for (genvar column = 0; column < 8; column++) begin : tau_columns
+        logic [3:0] memory [16];
 
-      assign tau_data[copy][column] = memory[tau_address[copy][column]];
-    end
+        initial
+          for (int k = 0; k < 16; k++)
+            memory[k] = '0;
 
-    for (genvar quarter = 0; quarter < 4; quarter++) begin : flag_columns
-      logic [3:0] memory [16];
+        always_ff @(posedge clk)
+          if (scan_here)
+            memory[write_address] <= scan_time[column];
+          else if (patch_here && arrival_column == column)
+            memory[write_address] <= new_time;
 
-      initial
-        for (int k = 0; k < 16; k++)
-          memory[k] = '0;
+        assign image_tau[parity][column] = memory[image_row[parity]];
+      end
 
-      always_ff @(posedge clk)
-        if (scan_write)
-          memory[image_address] <= row_flags[quarter];
-        else if (patch_image && arrival_column[2:1] == quarter)
-          memory[image_address] <= patch_flags;
+      for (genvar quarter = 0; quarter < 4; quarter++) begin : flag_columns
+        logic [3:0] memory [16];
 
-      assign flag_data[copy][quarter] = memory[flag_address[copy][quarter]];
+        initial
+          for (int k = 0; k < 16; k++)
+            memory[k] = '0;
+
+        always_ff @(posedge clk)
+          if (scan_here)
+            memory[write_address] <= row_flags[quarter];
+          else if (patch_here && arrival_column[2:1] == quarter)
+            memory[write_address] <= patch_flags;
+
+        assign image_flag[parity][quarter] = memory[image_row[parity]];
+      end
+    end else begin : no_image
+      assign image_tau[parity]  = '0;
+      assign image_flag[parity] = '0;
     end
   end
 

@@ -29,68 +29,80 @@ module hit_segments
   output logic [SUPERLAYERS-1:0][5:0]                       dropped
 );
 
-  logic [SUPERLAYERS-1:0][LAYERS-1:0][MAX_CELLS-1:0] layer_hits;
   logic [3:0]  cycle;
   logic        running;
+  logic        window_parity;
   logic        pass_parity;
 
-  logic [LANES-1:0][1:0][7:0][3:0] tau_address;
-  logic [LANES-1:0][1:0][3:0][3:0] flag_address;
-  logic [LANES-1:0][1:0][7:0][3:0] tau_data;
-  logic [LANES-1:0][1:0][3:0][3:0] flag_data;
+  logic [LANES-1:0][1:0][3:0]      image_row;
+  logic [LANES-1:0][1:0][7:0][3:0] image_tau;
+  logic [LANES-1:0][1:0][3:0][3:0] image_flag;
 
   hit_window windows (
-    .clk          (clk),
-    .reset        (reset),
-    .count_valid  (count_valid),
-    .crossing     (crossing),
-    .phase        (phase),
-    .hit_valid    (hit_valid),
-    .hit_age      (hit_age),
-    .hit_fine     (hit_fine),
-    .hit_address  (hit_address),
-    .bad_address  (bad_address),
-    .layer_hits   (layer_hits),
-    .cycle        (cycle),
-    .running      (running),
-    .pass_valid   (pass_valid),
-    .pass_parity  (pass_parity),
-    .pass_window  (pass_window),
-    .tau_address  (tau_address),
-    .flag_address (flag_address),
-    .tau_data     (tau_data),
-    .flag_data    (flag_data)
+    .clk           (clk),
+    .reset         (reset),
+    .count_valid   (count_valid),
+    .crossing      (crossing),
+    .phase         (phase),
+    .hit_valid     (hit_valid),
+    .hit_age       (hit_age),
+    .hit_fine      (hit_fine),
+    .hit_address   (hit_address),
+    .bad_address   (bad_address),
+    .cycle         (cycle),
+    .window_parity (window_parity),
+    .running       (running),
+    .pass_valid    (pass_valid),
+    .pass_parity   (pass_parity),
+    .pass_window   (pass_window),
+    .image_row     (image_row),
+    .image_tau     (image_tau),
+    .image_flag    (image_flag)
   );
 
   for (genvar sl = 0; sl < SUPERLAYERS; sl++) begin : superlayers
     localparam int FIRST = FIRST_LANE[sl];
     localparam int SPAN  = SL_LANES[sl];
 
-    logic [MAX_CELLS-1:0]                 kept;
-    logic [MAX_LANES-1:0][1:0][7:0][3:0]  select_tau_address;
-    logic [MAX_LANES-1:0][1:0][3:0][3:0]  select_flag_address;
-    logic [MAX_LANES-1:0][1:0][7:0][3:0]  select_tau_data;
-    logic [MAX_LANES-1:0][1:0][3:0][3:0]  select_flag_data;
+    logic [MAX_LANES-1:0][1:0][3:0]      sweep_row;
+    logic [MAX_LANES-1:0][1:0][7:0][3:0] sweep_tau;
+    logic [MAX_LANES-1:0][1:0][3:0][3:0] sweep_flag;
+
+    logic                        hold;
+    logic                        kept_valid;
+    logic [3:0]                  kept_row;
+    logic [7:0]                  kept;
+    logic                        kept_long;
+    logic [LAYERS-1:0][9:0][5:0] cells;
+
+    for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
+      if (u < SPAN) begin : lane
+        assign image_row[FIRST + u] = sweep_row[u];
+        assign sweep_tau[u]         = image_tau[FIRST + u];
+        assign sweep_flag[u]        = image_flag[FIRST + u];
+      end else begin : no_lane
+        assign sweep_tau[u]  = '0;
+        assign sweep_flag[u] = '0;
+      end
+    end
 
     segment_finder #(
       .SL (sl)
     ) finder (
-      .clk        (clk),
-      .layer_hits (layer_hits[sl]),
-      .kept       (kept)
+      .clk           (clk),
+      .running       (running),
+      .cycle         (cycle),
+      .window_parity (window_parity),
+      .hold          (hold),
+      .image_row     (sweep_row),
+      .image_tau     (sweep_tau),
+      .image_flag    (sweep_flag),
+      .kept_valid    (kept_valid),
+      .kept_row      (kept_row),
+      .kept          (kept),
+      .kept_long     (kept_long),
+      .cells         (cells)
     );
-
-    for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
-      if (u < SPAN) begin : lane
-        assign tau_address[FIRST + u]  = select_tau_address[u];
-        assign flag_address[FIRST + u] = select_flag_address[u];
-        assign select_tau_data[u]      = tau_data[FIRST + u];
-        assign select_flag_data[u]     = flag_data[FIRST + u];
-      end else begin : no_lane
-        assign select_tau_data[u]  = '0;
-        assign select_flag_data[u] = '0;
-      end
-    end
 
     segment_select #(
       .SL (sl)
@@ -99,12 +111,12 @@ module hit_segments
       .running        (running),
       .cycle          (cycle),
       .pass_valid     (pass_valid),
-      .pass_parity    (pass_parity),
+      .kept_valid     (kept_valid),
+      .kept_row       (kept_row),
       .kept           (kept),
-      .tau_address    (select_tau_address),
-      .flag_address   (select_flag_address),
-      .tau_data       (select_tau_data),
-      .flag_data      (select_flag_data),
+      .kept_long      (kept_long),
+      .cells          (cells),
+      .hold           (hold),
       .segment_valid  (segment_valid[sl]),
       .segment_cell   (segment_cell[sl]),
       .segment_layers (segment_layers[sl]),

@@ -17,24 +17,24 @@ module hit_window
   input  logic [LANES-1:0][5:0]   hit_address,
   output logic [LANES-1:0]        bad_address,
 
-  output logic [SUPERLAYERS-1:0][LAYERS-1:0][MAX_CELLS-1:0] layer_hits,
   output logic [3:0]              cycle,
+  output logic                    window_parity,
   output logic                    running,
   output logic                    pass_valid,
   output logic                    pass_parity,
   output logic [8:0]              pass_window,
 
-  input  logic [LANES-1:0][1:0][7:0][3:0] tau_address,
-  input  logic [LANES-1:0][1:0][3:0][3:0] flag_address,
-  output logic [LANES-1:0][1:0][7:0][3:0] tau_data,
-  output logic [LANES-1:0][1:0][3:0][3:0] flag_data
+  input  logic [LANES-1:0][1:0][3:0]      image_row,
+  output logic [LANES-1:0][1:0][7:0][3:0] image_tau,
+  output logic [LANES-1:0][1:0][3:0][3:0] image_flag
 );
 
   // ----------------------------------------------------------------------
   // Window timing
   // ----------------------------------------------------------------------
-  assign running = !reset && count_valid;
-  assign cycle   = {crossing[2:0], phase};
+  assign running       = !reset && count_valid;
+  assign cycle         = {crossing[2:0], phase};
+  assign window_parity = crossing[3];
 
   // A pass is valid when the store ran through its span and through the
   // window before it, in which the slot of its first window was cleared.
@@ -66,8 +66,6 @@ module hit_window
   // ----------------------------------------------------------------------
   // Lanes
   // ----------------------------------------------------------------------
-  logic [LANES-1:0][7:0][7:0] snapshots;
-
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     hit_lane #(
       .LANE (lane)
@@ -82,30 +80,10 @@ module hit_window
       .hit_fine     (hit_fine[lane]),
       .hit_address  (hit_address[lane]),
       .bad_address  (bad_address[lane]),
-      .snapshot     (snapshots[lane]),
-      .tau_address  (tau_address[lane]),
-      .flag_address (flag_address[lane]),
-      .tau_data     (tau_data[lane]),
-      .flag_data    (flag_data[lane])
+      .image_row    (image_row[lane]),
+      .image_tau    (image_tau[lane]),
+      .image_flag   (image_flag[lane])
     );
-  end
-
-  // ----------------------------------------------------------------------
-  // Snapshot by superlayer, layer and cell_index
-  // ----------------------------------------------------------------------
-  for (genvar sl = 0; sl < SUPERLAYERS; sl++) begin : superlayers
-    for (genvar layer = 0; layer < LAYERS; layer++) begin : layers
-      for (genvar cell_index = 0; cell_index < MAX_CELLS; cell_index++) begin : cells
-        if (cell_index < CELLS[sl]) begin : wire_bit
-          localparam int LANE    = FIRST_LANE[sl] + cell_lane(sl, layer, cell_index);
-          localparam int ADDRESS = (layer * CELLS[sl] + cell_index) % WIRES[sl];
-          assign layer_hits[sl][layer][cell_index] =
-            snapshots[LANE][address_row(LANE, ADDRESS)][address_column(LANE, ADDRESS)];
-        end else begin : no_wire
-          assign layer_hits[sl][layer][cell_index] = 1'b0;
-        end
-      end
-    end
   end
 
 endmodule

@@ -1,63 +1,202 @@
 // ----------------------------------------------------------------------
-// segment_finder.sv  Hourglass finders and neighbour reduction
+// segment_finder.sv  Row sweep, hourglass finders and reduction
 // ----------------------------------------------------------------------
 module segment_finder
   import hit_geometry::*;
 #(
   parameter int SL = 0
 ) (
-  input  logic                                clk,
-  input  logic [LAYERS-1:0][MAX_CELLS-1:0]    layer_hits,
-  output logic [MAX_CELLS-1:0]                kept
+  input  logic                                  clk,
+  input  logic                                  running,
+  input  logic [3:0]                            cycle,
+  input  logic                                  window_parity,
+  input  logic                                  hold,
+
+  output logic [MAX_LANES-1:0][1:0][3:0]        image_row,
+  input  logic [MAX_LANES-1:0][1:0][7:0][3:0]   image_tau,
+  input  logic [MAX_LANES-1:0][1:0][3:0][3:0]   image_flag,
+
+  output logic                                  kept_valid,
+  output logic [3:0]                            kept_row,
+  output logic [7:0]                            kept,
+  output logic                                  kept_long,
+  output logic [LAYERS-1:0][9:0][5:0]           cells
 );
 
-  localparam int N = CELLS[SL];
+  localparam int N       = CELLS[SL];
+  localparam int ROWS    = N / 8;
+  localparam int SL_LANE = FIRST_LANE[SL];
 
   // ----------------------------------------------------------------------
-  // Score per middle cell_index
+  // Sweep
   // ----------------------------------------------------------------------
-  // The score 2n + (layer 2 hit) of a fired finder is 8, 9 or 11, coded
-  // 1, 2 and 3 in the same order, with 0 for a finder that did not fire.
-  // Code bit 0 is set when all four outer layers are hit, bit 1 when layer 2
-  // and at least three outer layers are hit.
-  logic [N+1:0][1:0] score;
+  // The image of pass n is complete after cycle 14 of window n. Row r of
+  // every layer is read in cycle 15 + r, so row r leaves the reduction two
+  // reads later. A held cycle repeats the read and freezes the pipeline.
+  logic       start;
+  logic       active;
+  logic       advance;
+  logic [3:0] step;
+  logic [3:0] read_row;
+  logic       parity;
+  logic       read_parity;
 
-  function automatic logic cell_hit(input logic [MAX_CELLS-1:0] hits, input int cell_index);
-    return cell_index >= 0 && cell_index < N ? hits[cell_index] : 1'b0;
-  endfunction
+  assign start       = running && cycle == 4'd15;
+  assign advance     = start || (active && !hold);
+  assign read_row    = start ? 4'd0 : step;
+  assign read_parity = start ? window_parity : parity;
 
-  for (genvar c = 0; c < N; c++) begin : finders
-    logic [4:0] layer;
-    logic       three_outer;
-
-    assign layer[0] = cell_hit(layer_hits[0], c - 1) || layer_hits[0][c] || cell_hit(layer_hits[0], c + 1);
-    assign layer[1] = cell_hit(layer_hits[1], c - 1) || layer_hits[1][c];
-    assign layer[2] = layer_hits[2][c];
-    assign layer[3] = cell_hit(layer_hits[3], c - 1) || layer_hits[3][c];
-    assign layer[4] = cell_hit(layer_hits[4], c - 1) || layer_hits[4][c] || cell_hit(layer_hits[4], c + 1);
-
-    assign three_outer = (layer[0] && layer[1] && layer[3]) || (layer[0] && layer[1] && layer[4])
-                      || (layer[0] && layer[3] && layer[4]) || (layer[1] && layer[3] && layer[4]);
-
-    always_ff @(posedge clk)
-      score[c + 1] <= {layer[2] && three_outer, layer[0] && layer[1] && layer[3] && layer[4]};
+  always_ff @(posedge clk) begin
+    if (start) begin
+      active <= 1'b1;
+      step   <= 4'd1;
+      parity <= window_parity;
+    end else if (advance) begin
+      step <= step + 4'd1;
+      if (step == 4'(ROWS + 2))
+        active <= 1'b0;
+    end
+    if (!running)
+      active <= 1'b0;
   end
 
-  assign score[0]     = 2'd0;
-  assign score[N + 1] = 2'd0;
+  // ----------------------------------------------------------------------
+  // Row reads
+  // ----------------------------------------------------------------------
+  function automatic int piece_layer(int lane, int parity_bit);
+    for (int l = parity_bit; l < LAYERS; l += 2)
+      if (lane_row_count(lane, l) > 0)
+        return l;
+    return -1;
+  endfunction
+
+  for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
+    for (genvar p = 0; p < 2; p++) begin : pieces
+      if (u < SL_LANES[SL] && piece_layer(SL_LANE + u, p) >= 0) begin : piece
+        localparam logic [2:0] OFFSET = 3'(row_offset(SL_LANE + u, piece_layer(SL_LANE + u, p)));
+        assign image_row[u][p] = {read_parity, read_row[2:0] + OFFSET};
+      end else begin : no_piece
+        assign image_row[u][p] = '0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Row assembly
+  // ----------------------------------------------------------------------
+  // Cell data is {hit, tau[4], tau[3:0]}. A layer that spans two lanes
+  // takes the cells from its split cell on from the upper lane.
+  function automatic int split_cell(int layer);
+    int upper = cell_lane(SL, layer, N - 1);
+    return cell_lane(SL, layer, 0) == upper ? N : first_cell(SL_LANE + upper, layer);
+  endfunction
+
+  logic [LAYERS-1:0][7:0][5:0] new_row;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : layers
+    localparam int LOWER = cell_lane(SL, layer, 0);
+    localparam int UPPER = cell_lane(SL, layer, N - 1);
+    localparam int SPLIT = split_cell(layer);
+    localparam int PIECE = layer % 2;
+
+    for (genvar j = 0; j < 8; j++) begin : positions
+      localparam int COLUMN = (j + rotation(layer)) % 8;
+
+      logic       upper;
+      logic [3:0] flags;
+      logic [3:0] time_low;
+
+      assign upper    = {read_row, 3'(j)} >= 7'(SPLIT);
+      assign flags    = upper ? image_flag[UPPER][PIECE][COLUMN / 2] : image_flag[LOWER][PIECE][COLUMN / 2];
+      assign time_low = upper ? image_tau[UPPER][PIECE][COLUMN] : image_tau[LOWER][PIECE][COLUMN];
+      assign new_row[layer][j] = read_row < 4'(ROWS)
+                               ? {flags[(COLUMN % 2) * 2], flags[(COLUMN % 2) * 2 + 1], time_low} : '0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Rows in flight
+  // ----------------------------------------------------------------------
+  // newest holds row k, middle row k-1, oldest row k-2 and before_cell the
+  // last cell of row k-3, while row k is read.
+  logic [LAYERS-1:0][7:0][5:0] newest, middle, oldest;
+  logic [LAYERS-1:0][5:0]      before_cell;
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      newest <= new_row;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        middle[layer]      <= start ? '0 : newest[layer];
+        oldest[layer]      <= start ? '0 : middle[layer];
+        before_cell[layer] <= start ? '0 : oldest[layer][7];
+      end
+    end
+
+  // ----------------------------------------------------------------------
+  // Finders on the middle row
+  // ----------------------------------------------------------------------
+  // Finder j sits on cell j of the middle row (j = 8 is the first cell of
+  // the newest row). The score 2n + (layer 2 hit) of a fired finder is 8,
+  // 9 or 11, coded 1, 2 and 3 in the same order, with 0 for no fire.
+  logic [LAYERS-1:0][10:0] hit_window;
+  logic [8:0][1:0]         score;
+  logic [1:0]              score_before;
+
+  always_comb
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      hit_window[layer][0] = oldest[layer][7][5];
+      for (int j = 0; j < 8; j++)
+        hit_window[layer][j + 1] = middle[layer][j][5];
+      hit_window[layer][9]  = newest[layer][0][5];
+      hit_window[layer][10] = newest[layer][1][5];
+    end
+
+  for (genvar j = 0; j < 9; j++) begin : finders
+    logic [4:0] layer_hit;
+    logic       three_outer;
+
+    assign layer_hit[0] = |hit_window[0][j +: 3];
+    assign layer_hit[1] = |hit_window[1][j +: 2];
+    assign layer_hit[2] = hit_window[2][j + 1];
+    assign layer_hit[3] = |hit_window[3][j +: 2];
+    assign layer_hit[4] = |hit_window[4][j +: 3];
+
+    assign three_outer = (layer_hit[0] && layer_hit[1] && layer_hit[3]) || (layer_hit[0] && layer_hit[1] && layer_hit[4])
+                      || (layer_hit[0] && layer_hit[3] && layer_hit[4]) || (layer_hit[1] && layer_hit[3] && layer_hit[4]);
+
+    assign score[j] = {layer_hit[2] && three_outer, layer_hit[0] && layer_hit[1] && layer_hit[3] && layer_hit[4]};
+  end
 
   // ----------------------------------------------------------------------
   // Reduction
   // ----------------------------------------------------------------------
   // A fired finder is dropped when its lower neighbour scores at least as
   // high or its upper neighbour scores higher.
-  for (genvar c = 0; c < MAX_CELLS; c++) begin : reduction
-    if (c < N) begin : kept_bit
-      always_ff @(posedge clk)
-        kept[c] <= score[c + 1] > score[c] && score[c + 1] >= score[c + 2];
-    end else begin : no_cell
-      assign kept[c] = 1'b0;
+  logic [7:0] kept_now;
+
+  always_comb
+    for (int j = 0; j < 8; j++)
+      kept_now[j] = score[j] > (j == 0 ? score_before : score[j - 1]) && score[j] >= score[j + 1];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      score_before <= start ? 2'd0 : score[7];
+      kept         <= kept_now;
+      kept_long    <= $countones(kept_now) > 2;
+      kept_valid   <= !start && active && step >= 4'd2 && step < 4'(ROWS + 2);
+      kept_row     <= step - 4'd2;
     end
+    if (!running)
+      kept_valid <= 1'b0;
   end
+
+  // After the advance the kept row sits in the oldest stage.
+  always_comb
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      cells[layer][0] = before_cell[layer];
+      cells[layer][9] = middle[layer][0];
+      for (int j = 0; j < 8; j++)
+        cells[layer][j + 1] = oldest[layer][j];
+    end
 
 endmodule

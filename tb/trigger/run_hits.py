@@ -34,7 +34,7 @@ SOURCES = [
 
 ORBIT     = 3584
 MAX_AGE   = 15
-OFFER_CYCLE = 4
+OFFER_CYCLE = 3
 
 
 # ----------------------------------------------------------------------
@@ -192,17 +192,16 @@ def compare(log_path, cycles, accepted, sent, tally):
         if index >= len(cycles):
             continue
         _, _, crossing, phase = cycles[index]
-        window = crossing // ref.WINDOW - 1
         position = (crossing % ref.WINDOW) * 2 + phase
+        window = crossing // ref.WINDOW - (1 if position >= OFFER_CYCLE else 2)
         if fields[0] == "S":
             sl, engine, cell = int(fields[2]), int(fields[3]), int(fields[4])
             hits = int(fields[5], 16)
             taus = int(fields[6], 16)
             hit_bits = tuple((hits >> k) & 1 for k in range(11))
             tau_values = tuple((taus >> (5 * k)) & 31 for k in range(11))
-            rank = 2 * (position - OFFER_CYCLE) + engine
             seen.setdefault(window, []).append(
-                (rank, ref.Segment(sl, cell, hit_bits, tau_values)))
+                ((index, engine), ref.Segment(sl, cell, hit_bits, tau_values)))
         elif fields[0] == "D":
             dropped[window, int(fields[2])] = int(fields[3])
         elif fields[0] == "B":
@@ -214,8 +213,11 @@ def compare(log_path, cycles, accepted, sent, tally):
     tally.check("bad_address", bad == sent_bad, f"{bad} flagged, {sent_bad} sent")
 
     # a pass whose selection window meets a stop is cut short
-    interrupted = {crossing // ref.WINDOW - 1 for ok, crossing, phase in running
-                   if not ok and (crossing % ref.WINDOW) * 2 + phase < 12}
+    interrupted = set()
+    for ok, crossing, phase in running:
+        if not ok:
+            window = crossing // ref.WINDOW
+            interrupted |= {window - 1, window} if (crossing % ref.WINDOW) * 2 + phase == 15 else {window - 1}
     last = running[-1][1] // ref.WINDOW
     interrupted |= {window for window in expected if window + 1 >= last}
     for window, result in sorted(expected.items()):
@@ -231,8 +233,9 @@ def compare(log_path, cycles, accepted, sent, tally):
         for sl in range(5):
             want = [segment.key() for segment in result.segments if segment.sl == sl]
             have = sorted(by_sl.get(sl, []), key=lambda item: item[0])
-            ranks_ok = [rank for rank, _ in have] == list(range(len(have)))
-            tally.check("offer_order", ranks_ok, f"pass {window} sl {sl} ranks {[r for r, _ in have]}")
+            cells = [segment.cell for _, segment in have]
+            tally.check("offer_order", cells == sorted(cells) and len(set(cells)) == len(cells),
+                        f"pass {window} sl {sl} cells {cells}")
             ok = [segment.key() for _, segment in have] == want
             tally.check("segments", ok, f"pass {window} sl {sl}: want {len(want)} got {len(have)}"
                         + ("" if ok else f" first want {want[:1]} got {[s.key() for _, s in have[:1]]}"))
