@@ -1,0 +1,208 @@
+# ----------------------------------------------------------------------
+# tables.py  Vote offsets, fit tables and their SystemVerilog package
+# ----------------------------------------------------------------------
+import argparse
+import itertools
+import math
+import os
+import sys
+from fractions import Fraction
+
+from .geometry import (BIN_DEG, FINE_PER_BIN, LAYERS, ROWS, SUPERLAYERS, row_kappa,
+                       round_half_away)
+
+# ----------------------------------------------------------------------
+# Hough vote offsets
+# ----------------------------------------------------------------------
+def offset_table(rows=ROWS):
+    table = []
+    for geometry in SUPERLAYERS:
+        half_radius_m = geometry.radius_mm / 2000.0
+        table.append(tuple(
+            round_half_away(FINE_PER_BIN / BIN_DEG * math.degrees(math.asin(row_kappa(row, rows) * half_radius_m)))
+            for row in range(rows)))
+    return tuple(table)
+
+
+OFFSET = offset_table()
+
+# ----------------------------------------------------------------------
+# Fit geometry
+# ----------------------------------------------------------------------
+# Hourglass cells per layer, as offsets from the finder cell, in scan order.
+HOURGLASS = ((-1, 0, 1), (-1, 0), (0,), (-1, 0), (-1, 0, 1))
+
+# Wire of an hourglass cell relative to the finder wire, in 1/64 cell.
+WIRE_OFFSET = tuple(tuple((2 * offset + (layer & 1)) * 32 for offset in HOURGLASS[layer])
+                    for layer in range(LAYERS))
+
+T0_HYPOTHESES = tuple(range(-4, 20, 2))
+T0_ACCEPT     = (-2, 14)
+MAX_DRIFT     = 15
+X_LIMIT       = 40
+RECIP_SHIFT   = 16
+
+
+def slope_limit(geometry):
+    """Largest covered slope in 1/64 cell per layer, plus one quarter, rounded up."""
+    radius_m = geometry.layer_radius_mm(LAYERS - 1) / 1000.0
+    half = 0.16 * radius_m / 2
+    slope_rad_per_m = 0.16 / 2 / math.sqrt(1 - half * half)
+    per_layer = math.degrees(slope_rad_per_m * 0.010) / geometry.pitch_deg * 64
+    return math.ceil(per_layer * 1.25)
+
+
+SLOPE_LIMIT = tuple(slope_limit(geometry) for geometry in SUPERLAYERS)
+
+
+def _null_vectors(mask):
+    """Small-integer basis of the residual checks of a straight line through the mask's layers."""
+    positions = [layer - 2 for layer in mask]
+    wanted = len(mask) - 2
+    if len(mask) == 5:
+        return ((1, -2, 1, 0, 0), (0, 1, -2, 1, 0), (0, 0, 1, -2, 1))
+    found = []
+    for vector in itertools.product(range(-4, 5), repeat=len(mask)):
+        if not any(vector) or sum(vector) or sum(a * u for a, u in zip(vector, positions)):
+            continue
+        if vector[next(i for i, a in enumerate(vector) if a)] < 0:
+            continue
+        found.append(vector)
+    found.sort(key=lambda vector: (sum(abs(a) for a in vector), [-a for a in vector]))
+    basis = [found[0]]
+    for vector in found[1:]:
+        if len(basis) == wanted:
+            break
+        first = basis[0]
+        if any(first[i] * vector[j] - first[j] * vector[i] for i in range(len(mask)) for j in range(len(mask))):
+            basis.append(vector)
+    full = []
+    for vector in basis:
+        spread = [0] * LAYERS
+        for layer, a in zip(mask, vector):
+            spread[layer] = a
+        full.append(tuple(spread))
+    return tuple(full)
+
+
+def _line_intercept(mask):
+    positions = [Fraction(layer - 2) for layer in mask]
+    count = len(mask)
+    mean = sum(positions) / count
+    spread = sum((u - mean) ** 2 for u in positions)
+    weights = [Fraction(1, count) - mean * (u - mean) / spread for u in positions]
+    denominator = math.lcm(*[weight.denominator for weight in weights])
+    numerators = [0] * LAYERS
+    for layer, weight in zip(mask, weights):
+        numerators[layer] = int(weight * denominator)
+    return tuple(numerators), denominator
+
+
+MASKS = tuple(mask for count in (5, 4, 3) for mask in itertools.combinations(range(LAYERS), count))
+
+
+class FitMask:
+    __slots__ = ("index", "layers", "bits", "checks", "limits", "x_weights", "x_denominator",
+                 "reciprocal")
+
+    def __init__(self, index, layers):
+        self.index = index
+        self.layers = layers
+        self.bits = sum(1 << layer for layer in layers)
+        self.checks = _null_vectors(layers)
+        self.limits = tuple(sum(abs(a) for a in check) for check in self.checks)
+        self.x_weights, self.x_denominator = _line_intercept(layers)
+        self.reciprocal = round((4 << RECIP_SHIFT) / self.x_denominator)
+
+
+FIT_MASKS = tuple(FitMask(index, layers) for index, layers in enumerate(MASKS))
+
+# Width of the edge zone per superlayer, fine units: the largest vote offset of the
+# superlayer plus eight bins, so every vote within eight bins of a sector edge comes
+# from a segment in the zone.
+EDGE_ZONE = tuple(max(abs(value) for value in row) + 8 * FINE_PER_BIN for row in OFFSET)
+
+
+# ----------------------------------------------------------------------
+# SystemVerilog package
+# ----------------------------------------------------------------------
+def _sv_array(name, width, values, signed=True):
+    kind = "logic signed" if signed else "logic"
+    body = ", ".join(f"{'-' if v < 0 else ''}{width}'sd{abs(v)}" if signed else f"{width}'d{v}" for v in values)
+    return f"  localparam {kind} [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};"
+
+
+def package_text():
+    lines = [
+        "// ----------------------------------------------------------------------",
+        "// tsf_tables_pkg.sv  Generated vote offsets and fit tables",
+        "// ----------------------------------------------------------------------",
+        "// Generated by model/tsf/tables.py (python3 -m tsf.tables --write). Do not edit.",
+        "package tsf_tables_pkg;",
+        "",
+        f"  localparam int ROWS        = {ROWS};",
+        f"  localparam int FIT_MASKS   = {len(FIT_MASKS)};",
+        f"  localparam int T0_FIRST    = {T0_HYPOTHESES[0]};",
+        f"  localparam int T0_LAST     = {T0_HYPOTHESES[-1]};",
+        f"  localparam int T0_ACCEPT_LO = {T0_ACCEPT[0]};",
+        f"  localparam int T0_ACCEPT_HI = {T0_ACCEPT[1]};",
+        f"  localparam int MAX_DRIFT   = {MAX_DRIFT};",
+        f"  localparam int X_LIMIT     = {X_LIMIT};",
+        f"  localparam int RECIP_SHIFT = {RECIP_SHIFT};",
+        "",
+        "  // vote offset per superlayer and row, fine units",
+    ]
+    for sl, row in enumerate(OFFSET):
+        lines.append(_sv_array(f"OFFSET_SL{sl}", 10, row))
+    lines += ["", "  // slope limit per superlayer, 1/64 cell per layer"]
+    lines.append(_sv_array("SLOPE_LIMIT", 8, SLOPE_LIMIT, signed=False))
+    lines += ["", "  // edge zone per superlayer, fine units from the sector edge"]
+    lines.append(_sv_array("EDGE_ZONE", 9, EDGE_ZONE, signed=False))
+    lines += ["", "  // fit masks in scan order: layer bits, intercept weights, reciprocal"]
+    lines.append(_sv_array("MASK_BITS", 5, [mask.bits for mask in FIT_MASKS], signed=False))
+    lines.append(_sv_array("MASK_RECIP", 20, [mask.reciprocal for mask in FIT_MASKS], signed=False))
+    for layer in range(LAYERS):
+        lines.append(_sv_array(f"X_WEIGHT_L{layer}", 6, [mask.x_weights[layer] for mask in FIT_MASKS]))
+    lines += ["", "  // residual checks: up to three per mask, coefficient per layer, limit"]
+    for number in range(3):
+        for layer in range(LAYERS):
+            values = [mask.checks[number][layer] if number < len(mask.checks) else 0 for mask in FIT_MASKS]
+            lines.append(_sv_array(f"CHECK{number}_L{layer}", 4, values))
+        values = [mask.limits[number] if number < len(mask.limits) else 0 for mask in FIT_MASKS]
+        lines.append(_sv_array(f"CHECK{number}_LIMIT", 5, values, signed=False))
+    lines += ["", "endpackage", ""]
+    return "\n".join(lines)
+
+
+PACKAGE_PATH = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))),
+                            "rtl", "generated", "tsf_tables_pkg.sv")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write or check the generated table package")
+    parser.add_argument("--write", action="store_true")
+    parser.add_argument("--check", action="store_true")
+    args = parser.parse_args(argv)
+    text = package_text()
+    if args.write:
+        os.makedirs(os.path.dirname(PACKAGE_PATH), exist_ok=True)
+        with open(PACKAGE_PATH, "w") as handle:
+            handle.write(text)
+        return 0
+    if args.check:
+        try:
+            with open(PACKAGE_PATH) as handle:
+                current = handle.read()
+        except OSError as error:
+            print(f"cannot read {PACKAGE_PATH}: {error}")
+            return 1
+        if current != text:
+            print(f"{PACKAGE_PATH} differs from the generator output")
+            return 1
+        return 0
+    sys.stdout.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
