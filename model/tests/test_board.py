@@ -4,7 +4,7 @@
 import math
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import pytest
@@ -14,9 +14,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from tsf.board import (Board, BoardParameters, ClockReturn, ClockStop, DomainReset, RegisterAccess,
                        SPAN_FIRST, SPAN_LAST)
 from tsf.frontend import FramingCorruption, LineWords, ParityFlip, Silence, Stimulus
+from tsf.generator import generate
 from tsf.geometry import LANES, ORBIT_CROSSINGS, ORBIT_WINDOWS
 from tsf.link import WIRES_PER_LANE
 from tsf.readout import FLAG_INVALID, L1_LATENCY, Readout, decode_events
+from tsf.trigger import TriggerPath
 
 PARAMETERS = BoardParameters(relock_wait=16, eb_offset=4, l1_latency=L1_LATENCY, frame_write=28,
                              output_latency=36)
@@ -361,3 +363,42 @@ def test_readout_check_fails_on_wrong_span():
     events = readout_events(result)
     with pytest.raises(AssertionError):
         check_events(events, hits, [FIRST_VALID + 11])
+
+
+# ----------------------------------------------------------------------
+# Trigger path through the board
+# ----------------------------------------------------------------------
+def generated_hits(seed, first, crossings):
+    tracks, hits = generate(seed, crossings, 10.0)
+    return [replace(hit, true_crossing=hit.true_crossing + first) for hit in hits
+            if 0 <= hit.true_crossing < crossings]
+
+
+def check_frames_match_direct_run(result, hits):
+    direct = TriggerPath()
+    for window, record in sorted(result.passes.items()):
+        span = [hit for hit in hits if 8 * window + SPAN_FIRST <= hit.true_crossing < 8 * window + SPAN_LAST]
+        expected = direct.run_pass(window, span if record.valid else [], record.valid)
+        assert record.result.frame == expected.frame, window
+
+
+def test_trigger_frames_match_direct_run():
+    stop = 2 * ORBIT + 8 * 90
+    hits = generated_hits(21, 2 * ORBIT - 40, 8 * 80)
+    events = [DomainReset("core", 2 * ORBIT + 8 * 40 + 5, 2 * ORBIT + 8 * 41 + 1)]
+    result = Board(PARAMETERS, TriggerPath).run(LineWords(Stimulus(START, stop, hits)), events)
+    assert sum(len(record.result.candidates) for record in result.passes.values()) > 0
+    check_frames_match_direct_run(result, hits)
+    invalid = [window for window, record in result.passes.items() if window >= FIRST_VALID and not record.valid]
+    assert invalid and all(result.passes[window].result.frame[0][4] >> 11 for window in invalid)
+
+
+def test_frame_check_fails_on_lost_hit():
+    stop = 2 * ORBIT + 8 * 40
+    hits = generated_hits(22, 2 * ORBIT - 40, 8 * 30)
+    result = Board(PARAMETERS, TriggerPath).run(LineWords(Stimulus(START, stop, hits)), [])
+    found = [window for window, record in result.passes.items() if record.result.candidates]
+    first = 8 * found[0] + SPAN_FIRST
+    lost = [hit for hit in hits if not first <= hit.true_crossing < first + 16]
+    with pytest.raises(AssertionError):
+        check_frames_match_direct_run(result, lost)

@@ -1,6 +1,8 @@
 # ----------------------------------------------------------------------
 # test_stimfile.py  Stimulus and expected-output file round trips
 # ----------------------------------------------------------------------
+import importlib.util
+import json
 import random
 import sys
 from pathlib import Path
@@ -151,3 +153,53 @@ def test_expect_reader_rejects_damaged_files(tmp_path, edit):
     path.write_text("\n".join(edit(lines)) + "\n")
     with pytest.raises(FormatError):
         read_expect(path)
+
+
+# ----------------------------------------------------------------------
+# Committed cases
+# ----------------------------------------------------------------------
+ROOT = Path(__file__).resolve().parents[2]
+CASES_DIR = ROOT / "tests" / "cases"
+
+
+def load_make_case():
+    spec = importlib.util.spec_from_file_location("make_case", ROOT / "scripts" / "make_case.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+CASE_FILES = ("stim.txt", "expected.txt", "case.json")
+
+
+def check_case_files(committed, fresh, name, limit):
+    for file_name in CASE_FILES:
+        data = (committed / name / file_name).read_bytes()
+        assert data == (fresh / name / file_name).read_bytes(), f"{name}/{file_name}"
+        assert len(data) < limit
+
+
+def test_committed_cases_are_current(tmp_path):
+    make_case = load_make_case()
+    for name in make_case.CASES:
+        make_case.write_case(name, str(tmp_path), False)
+        check_case_files(CASES_DIR, tmp_path, name, make_case.MAX_BYTES)
+
+        stim = read_stim(CASES_DIR / name / "stim.txt")
+        expect = read_expect(CASES_DIR / name / "expected.txt")
+        description = json.loads((CASES_DIR / name / "case.json").read_text())
+        assert [stim.start, stim.stop] == description["crossings"]
+        assert expect.constants["EB_OFFSET"] == description["timing"]["eb_offset"]
+        assert expect.constants["L1_LATENCY"] == description["l1_latency"]
+
+
+def test_case_check_fails_on_stale_file(tmp_path):
+    make_case = load_make_case()
+    make_case.write_case("tb_core_reset", str(tmp_path / "fresh"), False)
+    stale = tmp_path / "stale" / "tb_core_reset"
+    stale.mkdir(parents=True)
+    for file_name in CASE_FILES:
+        data = (tmp_path / "fresh" / "tb_core_reset" / file_name).read_bytes()
+        (stale / file_name).write_bytes(data.replace(b"E 7731 RESET_ASSERT core", b"E 7732 RESET_ASSERT core"))
+    with pytest.raises(AssertionError):
+        check_case_files(tmp_path / "stale", tmp_path / "fresh", "tb_core_reset", make_case.MAX_BYTES)

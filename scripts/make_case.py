@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# make_case.py  Write testbench cases into tests/cases
+# ----------------------------------------------------------------------
+import argparse
+import dataclasses
+import json
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from tsf.board import Board, BoardParameters, ClockReturn, ClockStop, DomainReset, RegisterAccess
+from tsf.frontend import LINE_LANES, FramingCorruption, LineWords, ParityFlip, Silence, Stimulus
+from tsf.geometry import LANES, ORBIT_CROSSINGS, WINDOW_CROSSINGS
+from tsf.readout import L1_LATENCY, MAX_ROWS, READOUT_DELAY, Readout
+from tsf.stimfile import (COMMAND_NAMES, COUNTER_NAMES, ExpectFile, ExpectedWindow, StimFile,
+                          lock_intervals, write_expect, write_stim)
+
+GENERATOR = "scripts/make_case.py"
+MAX_BYTES = 2 * 1024 * 1024
+
+# Section 10 fixes EB_OFFSET, FRAME_WRITE and OUTPUT_LATENCY. The cases carry
+# the values below and expected.txt names them, so the testbench can refuse a
+# case whose constants differ from the RTL package.
+TIMING = dict(eb_offset=4, frame_write=28, output_latency=36)
+
+# Bring-up: the clock is present from crossing 0 of the file, RELOCK_WAIT
+# crossings before an orbit boundary, so the count loads on the BC0 of
+# crossing ORBIT_CROSSINGS and the first valid pass is window 896.
+FIRST_VALID_CROSSING = 2 * ORBIT_CROSSINGS
+
+
+# ----------------------------------------------------------------------
+# Case definitions
+# ----------------------------------------------------------------------
+def base_case(name, seed, relock_wait=16, occupancy_scale=1.0, windows=40):
+    start = ORBIT_CROSSINGS - relock_wait
+    return dict(name=name, seed=seed, start=start, stop=FIRST_VALID_CROSSING + WINDOW_CROSSINGS * windows,
+                relock_wait=relock_wait, occupancy_scale=occupancy_scale,
+                traffic=[FIRST_VALID_CROSSING - 40, FIRST_VALID_CROSSING + WINDOW_CROSSINGS * windows - 48],
+                l1a_first=FIRST_VALID_CROSSING // WINDOW_CROSSINGS + 3, l1a_every=40, errors=[], events=[],
+                train_crossings=[], local_ppm=0)
+
+
+def tb_smoke():
+    case = base_case("tb_smoke", 101, windows=448)
+    case["local_ppm"] = 20
+    return case
+
+
+def tb_occupancy10():
+    return base_case("tb_occupancy10", 102, occupancy_scale=10.0, windows=300)
+
+
+def tb_parity_retrain():
+    case = base_case("tb_parity_retrain", 103, occupancy_scale=10.0, windows=260)
+    rng = random.Random(case["seed"])
+    first = FIRST_VALID_CROSSING // WINDOW_CROSSINGS
+    for window in range(first + 2, first + 250, 7):
+        case["errors"].append(ParityFlip(rng.randrange(LANES), WINDOW_CROSSINGS * window + rng.randrange(8),
+                                         rng.randrange(14)))
+    case["errors"].append(FramingCorruption(5, first + 20, 3))
+    case["errors"].append(Silence(17, WINDOW_CROSSINGS * (first + 30) + 3, WINDOW_CROSSINGS * (first + 31)))
+    return case
+
+
+def tb_core_reset():
+    case = base_case("tb_core_reset", 104, occupancy_scale=10.0, windows=170)
+    case["l1a_every"] = 20
+    assert_at = FIRST_VALID_CROSSING + WINDOW_CROSSINGS * 70 + 3
+    release_at = assert_at + 7
+    case["events"] = [DomainReset("core", assert_at, release_at), RegisterAccess("core", release_at),
+                      RegisterAccess("local", release_at)]
+    return case
+
+
+def tb_clock_loss():
+    case = base_case("tb_clock_loss", 105, relock_wait=64, windows=2 * 448 + 100)
+    stop_at = FIRST_VALID_CROSSING + WINDOW_CROSSINGS * 60 + 5
+    return_at = 3 * ORBIT_CROSSINGS - 100
+    case["events"] = [ClockStop(stop_at), ClockReturn(return_at),
+                      RegisterAccess("local", stop_at + 20), RegisterAccess("core", stop_at + 20)]
+    case["local_ppm"] = -35
+    return case
+
+
+def tb_domain_resets():
+    case = base_case("tb_domain_resets", 106, occupancy_scale=10.0, windows=150)
+    case["l1a_every"] = 20
+    case["errors"] = [ParityFlip(3, FIRST_VALID_CROSSING + 8 * 5 + 2, 7),
+                      ParityFlip(3, FIRST_VALID_CROSSING + 8 * 134 + 6, 1)]
+    resets = [("gear_left", 8 * 12 + 5, 8 * 14 + 3), ("local", 8 * 60 + 1, 8 * 60 + 6),
+              ("eth_rx", 8 * 70 + 2, 8 * 70 + 4), ("gear_right", 8 * 90 + 6, 8 * 92 + 2)]
+    for domain, first, last in resets:
+        case["events"] += [DomainReset(domain, FIRST_VALID_CROSSING + first, FIRST_VALID_CROSSING + last),
+                           RegisterAccess(domain, FIRST_VALID_CROSSING + last)]
+    case["events"].append(RegisterAccess("gear_left", FIRST_VALID_CROSSING + 8 * 14 + 2))
+    return case
+
+
+CASES = {function.__name__: function for function in
+         (tb_smoke, tb_occupancy10, tb_parity_retrain, tb_core_reset, tb_clock_loss, tb_domain_resets)}
+
+
+# ----------------------------------------------------------------------
+# Building
+# ----------------------------------------------------------------------
+def shifted_hits(case):
+    from tsf.generator import generate
+
+    first, last = case["traffic"]
+    tracks, hits = generate(case["seed"], last - first, case["occupancy_scale"])
+    return [dataclasses.replace(hit, true_crossing=hit.true_crossing + first) for hit in hits
+            if 0 <= hit.true_crossing < last - first]
+
+
+def l1a_windows(case):
+    """Accepts every l1a_every windows whose whole event leaves before the end."""
+    windows = range(case["l1a_first"], case["traffic"][1] // WINDOW_CROSSINGS, case["l1a_every"])
+    tail = L1_LATENCY + READOUT_DELAY + MAX_ROWS + TIMING["output_latency"] + 2 * WINDOW_CROSSINGS
+    return [window for window in windows if WINDOW_CROSSINGS * (window + 1) + tail < case["stop"]]
+
+
+def physical(case):
+    rng = random.Random(case["seed"] + 7)
+    skew = [rng.randrange(7) for _ in range(LINE_LANES)]
+    wander = [(rng.randrange(50, 300), rng.randrange(20000, 200000)) for _ in range(LINE_LANES)]
+    return skew, wander
+
+
+def build(case):
+    hits = shifted_hits(case)
+    stimulus = Stimulus(case["start"], case["stop"], hits, l1a_windows=l1a_windows(case),
+                        train_crossings=case["train_crossings"], l1_latency=L1_LATENCY,
+                        errors=case["errors"])
+    words = LineWords(stimulus)
+    skew, wander = physical(case)
+    stim = StimFile(case["name"], case["seed"], case["start"], case["stop"], case["relock_wait"],
+                    case["local_ppm"], skew, wander, case["events"],
+                    [words.crossing_words(crossing) for crossing in range(case["start"], case["stop"])])
+    return stimulus, words, stim
+
+
+def expected(case, words):
+    from tsf.trigger import TriggerPath
+
+    parameters = BoardParameters(relock_wait=case["relock_wait"], l1_latency=L1_LATENCY, **TIMING)
+    result = Board(parameters, TriggerPath, Readout).run(words, case["events"])
+    constants = {"OUTPUT_LATENCY": parameters.output_latency, "FRAME_WRITE": parameters.frame_write,
+                 "EB_OFFSET": parameters.eb_offset, "L1_LATENCY": parameters.l1_latency,
+                 "RELOCK_WAIT": parameters.relock_wait}
+    windows = [ExpectedWindow(output.window, output.valid, output.trigger_sent, output.frame,
+                              output.readout_sent if output.readout is not None else None, output.readout)
+               for output in result.outputs]
+    counters = {lane: [getattr(counter, name) for name in COUNTER_NAMES] + [bad]
+                for lane, (counter, bad) in enumerate(zip(result.lane_counters + [result.fcmd_counters],
+                                                          result.bad_address + [0]))}
+    commands = [getattr(result.command_counters, name) for name in COMMAND_NAMES]
+    accesses = [(event.crossing, event.domain, ok) for event, ok in result.accesses]
+    return ExpectFile(case["name"], constants, windows, accesses, counters, commands,
+                      lock_intervals(result.lock)), result
+
+
+def describe(case, stimulus, words):
+    def plain(item):
+        return dict(type=type(item).__name__, **dataclasses.asdict(item))
+
+    return dict(name=case["name"], seed=case["seed"], generator=GENERATOR,
+                crossings=[case["start"], case["stop"]], relock_wait=case["relock_wait"],
+                occupancy_scale=case["occupancy_scale"], traffic=case["traffic"], l1_latency=L1_LATENCY,
+                l1a_first=case["l1a_first"], l1a_every=case["l1a_every"],
+                timing=TIMING, l1a_windows=stimulus.l1a_windows, train_crossings=case["train_crossings"],
+                local_ppm=case["local_ppm"], events=[plain(event) for event in case["events"]],
+                errors=[plain(error) for error in case["errors"]], hits=len(stimulus.hits),
+                front_end_drops=len(words.dropped))
+
+
+def write_case(name, out_dir, stimulus_only):
+    case = CASES[name]()
+    folder = os.path.join(out_dir, name)
+    os.makedirs(folder, exist_ok=True)
+    stimulus, words, stim = build(case)
+    write_stim(os.path.join(folder, "stim.txt"), stim, GENERATOR)
+
+    description = describe(case, stimulus, words)
+    expect_path = os.path.join(folder, "expected.txt")
+    if stimulus_only:
+        description["expected"] = None
+        if os.path.exists(expect_path):
+            os.remove(expect_path)
+    else:
+        expect, result = expected(case, words)
+        write_expect(expect_path, expect, GENERATOR)
+        description["expected"] = "expected.txt"
+        description["count_loads"] = result.count_loads
+        description["valid_windows"] = len(result.valid_windows())
+
+    with open(os.path.join(folder, "case.json"), "w") as handle:
+        json.dump(description, handle, indent=2)
+        handle.write("\n")
+
+    for file_name in os.listdir(folder):
+        size = os.path.getsize(os.path.join(folder, file_name))
+        if size > MAX_BYTES:
+            raise SystemExit(f"{name}/{file_name} is {size} bytes, over {MAX_BYTES}")
+    print(f"{name:20s} crossings {case['start']}..{case['stop']}  hits {len(stimulus.hits)}  "
+          f"drops {len(words.dropped)}  expected {'no' if stimulus_only else 'yes'}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", default=sorted(CASES))
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--stimulus-only", action="store_true",
+                        help="write stim.txt and case.json without expected.txt")
+    args = parser.parse_args()
+
+    unknown = [name for name in args.names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown case: {', '.join(unknown)}")
+    for name in args.names:
+        write_case(name, args.out, args.stimulus_only)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
