@@ -264,24 +264,36 @@ module hit_lane
 
   localparam logic [7:0] ROW_PARITY = row_parities();
 
-  logic [3:0] write_address;
-  logic       write_parity;
-  logic [3:0] row_flags [4];
+  logic [3:0]      write_address;
+  logic            write_parity;
+  logic [7:0][3:0] tau_write;
+  logic [3:0][3:0] flag_write;
+  logic [7:0]      tau_enable;
+  logic [3:0]      flag_enable;
 
   assign write_address = {window[0], phase ? arrival_row : position};
   assign write_parity  = ROW_PARITY[phase ? arrival_row : position];
 
-  always_comb
-    for (int quarter = 0; quarter < 4; quarter++)
-      row_flags[quarter] = {scan_late[quarter * 2 + 1], scan_hit[quarter * 2 + 1],
-                            scan_late[quarter * 2], scan_hit[quarter * 2]};
+  always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      tau_write[column]  = phase ? new_time : scan_time[column];
+      tau_enable[column] = scan_write || (patch_image && arrival_column == column);
+    end
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      flag_write[quarter]  = phase ? patch_flags
+                                   : {scan_late[quarter * 2 + 1], scan_hit[quarter * 2 + 1],
+                                      scan_late[quarter * 2], scan_hit[quarter * 2]};
+      flag_enable[quarter] = scan_write || (patch_image && arrival_column[2:1] == quarter);
+    end
+  end
 
   for (genvar parity = 0; parity < 2; parity++) begin : images
     if (has_parity(parity)) begin : image
-      logic scan_here, patch_here;
+      localparam bit SHARED = has_parity(1 - parity);
 
-      assign scan_here  = scan_write && write_parity == parity;
-      assign patch_here = patch_image && write_parity == parity;
+      logic here;
+
+      assign here = !SHARED || write_parity == parity;
 
       for (genvar column = 0; column < 8; column++) begin : tau_columns
         logic [3:0] memory [16];
@@ -291,10 +303,8 @@ module hit_lane
             memory[k] = '0;
 
         always_ff @(posedge clk)
-          if (scan_here)
-            memory[write_address] <= scan_time[column];
-          else if (patch_here && arrival_column == column)
-            memory[write_address] <= new_time;
+          if (here && tau_enable[column])
+            memory[write_address] <= tau_write[column];
 
         assign image_tau[parity][column] = memory[image_row[parity]];
       end
@@ -307,10 +317,8 @@ module hit_lane
             memory[k] = '0;
 
         always_ff @(posedge clk)
-          if (scan_here)
-            memory[write_address] <= row_flags[quarter];
-          else if (patch_here && arrival_column[2:1] == quarter)
-            memory[write_address] <= patch_flags;
+          if (here && flag_enable[quarter])
+            memory[write_address] <= flag_write[quarter];
 
         assign image_flag[parity][quarter] = memory[image_row[parity]];
       end
