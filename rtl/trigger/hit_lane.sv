@@ -7,6 +7,7 @@ module hit_lane
   parameter int LANE = 0
 ) (
   input  logic             clk,
+  input  logic             count,
   input  logic             run,
   input  logic             phase,
   input  logic [2:0]       position,
@@ -19,7 +20,8 @@ module hit_lane
   output logic             bad_address,
 
   input  logic [1:0][3:0]       image_row,
-  output logic [1:0][7:0][3:0] image_tau,
+  output logic [1:0][7:0][3:0] image_first,
+  output logic [1:0][7:0][3:0] image_second,
   output logic [1:0][3:0][3:0] image_flag
 );
 
@@ -122,7 +124,7 @@ module hit_lane
   logic scrub;
   logic [3:0] scrub_address;
 
-  assign scrub         = run && !phase;
+  assign scrub         = count && !phase;
   assign scrub_address = {first_slot[1], position};
 
   for (genvar column = 0; column < 8; column++) begin : time_columns
@@ -180,17 +182,14 @@ module hit_lane
   // Row i is read in the first cycle of crossing i, so the image of the
   // pass holds every hit that reached the store before that crossing.
   logic [7:0]      first_hit, second_hit;
-  logic [7:0]      scan_hit;
-  logic [7:0]      scan_late;
-  logic [7:0][3:0] scan_time;
+  logic [7:0][3:0] first_time, second_time;
 
   always_comb
     for (int column = 0; column < 8; column++) begin
-      first_hit[column]  = first_odd ? odd_valid[column / 4][column % 4] : even_valid[column / 4][column % 4];
-      second_hit[column] = first_odd ? even_valid[column / 4][column % 4] : odd_valid[column / 4][column % 4];
-      scan_hit[column]   = first_hit[column] || second_hit[column];
-      scan_late[column]  = second_hit[column] && !first_hit[column];
-      scan_time[column]  = (first_hit[column] == first_odd) ? odd_time[column] : even_time[column];
+      first_hit[column]   = first_odd ? odd_valid[column / 4][column % 4] : even_valid[column / 4][column % 4];
+      second_hit[column]  = first_odd ? even_valid[column / 4][column % 4] : odd_valid[column / 4][column % 4];
+      first_time[column]  = first_odd ? odd_time[column] : even_time[column];
+      second_time[column] = first_odd ? even_time[column] : odd_time[column];
     end
 
   // ----------------------------------------------------------------------
@@ -200,7 +199,7 @@ module hit_lane
   logic [3:0]      early_read;
   logic            scan_write;
 
-  assign scan_write = run && !phase;
+  assign scan_write = count && !phase;
 
   for (genvar half = 0; half < 2; half++) begin : early_columns
     logic [3:0] memory [8];
@@ -222,23 +221,19 @@ module hit_lane
   // Patch of a late hit
   // ----------------------------------------------------------------------
   // A hit of window n-2 that reaches the store after its row was scanned
-  // changes the image only when the wire has no hit in window n-3.
+  // rewrites the second-window time of its wire and the flag word that it
+  // shares with its neighbour column.
   logic       patch;
-  logic       patch_image;
-  logic [1:0] patch_column;
+  logic [1:0] partner;
   logic [3:0] patch_flags;
-  logic       partner_early;
-  logic       partner_hit;
 
-  assign patch         = store_write && arrival_patch;
-  assign patch_image   = patch && !early_read[arrival_column[1:0]];
-  assign partner_early = early_read[{arrival_column[1], !arrival_column[0]}];
-  assign partner_hit   = partner_early || new_valid[{arrival_column[1], !arrival_column[0]}];
+  assign patch   = store_write && arrival_patch;
+  assign partner = {arrival_column[1], !arrival_column[0]};
 
   always_comb begin
     patch_flags = '0;
-    patch_flags[arrival_column[0] * 2 +: 2]  = 2'b11;
-    patch_flags[!arrival_column[0] * 2 +: 2] = {partner_hit && !partner_early, partner_hit};
+    patch_flags[arrival_column[0] * 2 +: 2]  = {1'b1, early_read[arrival_column[1:0]]};
+    patch_flags[!arrival_column[0] * 2 +: 2] = {new_valid[partner], early_read[partner]};
   end
 
   // ----------------------------------------------------------------------
@@ -266,9 +261,9 @@ module hit_lane
 
   logic [3:0]      write_address;
   logic            write_parity;
-  logic [7:0][3:0] tau_write;
+  logic [7:0][3:0] second_write;
   logic [3:0][3:0] flag_write;
-  logic [7:0]      tau_enable;
+  logic [7:0]      second_enable;
   logic [3:0]      flag_enable;
 
   assign write_address = {window[0], phase ? arrival_row : position};
@@ -276,14 +271,14 @@ module hit_lane
 
   always_comb begin
     for (int column = 0; column < 8; column++) begin
-      tau_write[column]  = phase ? new_time : scan_time[column];
-      tau_enable[column] = scan_write || (patch_image && arrival_column == column);
+      second_write[column]  = phase ? new_time : second_time[column];
+      second_enable[column] = scan_write || (patch && arrival_column == 3'(column));
     end
     for (int quarter = 0; quarter < 4; quarter++) begin
       flag_write[quarter]  = phase ? patch_flags
-                                   : {scan_late[quarter * 2 + 1], scan_hit[quarter * 2 + 1],
-                                      scan_late[quarter * 2], scan_hit[quarter * 2]};
-      flag_enable[quarter] = scan_write || (patch_image && arrival_column[2:1] == quarter);
+                                   : {second_hit[quarter * 2 + 1], first_hit[quarter * 2 + 1],
+                                      second_hit[quarter * 2], first_hit[quarter * 2]};
+      flag_enable[quarter] = scan_write || (patch && arrival_column[2:1] == 2'(quarter));
     end
   end
 
@@ -295,18 +290,25 @@ module hit_lane
 
       assign here = !SHARED || write_parity == parity;
 
-      for (genvar column = 0; column < 8; column++) begin : tau_columns
-        logic [3:0] memory [16];
+      for (genvar column = 0; column < 8; column++) begin : time_columns
+        logic [3:0] first_memory  [16];
+        logic [3:0] second_memory [16];
 
         initial
-          for (int k = 0; k < 16; k++)
-            memory[k] = '0;
+          for (int k = 0; k < 16; k++) begin
+            first_memory[k]  = '0;
+            second_memory[k] = '0;
+          end
 
-        always_ff @(posedge clk)
-          if (here && tau_enable[column])
-            memory[write_address] <= tau_write[column];
+        always_ff @(posedge clk) begin
+          if (here && scan_write)
+            first_memory[write_address] <= first_time[column];
+          if (here && second_enable[column])
+            second_memory[write_address] <= second_write[column];
+        end
 
-        assign image_tau[parity][column] = memory[image_row[parity]];
+        assign image_first[parity][column]  = first_memory[image_row[parity]];
+        assign image_second[parity][column] = second_memory[image_row[parity]];
       end
 
       for (genvar quarter = 0; quarter < 4; quarter++) begin : flag_columns
@@ -323,8 +325,9 @@ module hit_lane
         assign image_flag[parity][quarter] = memory[image_row[parity]];
       end
     end else begin : no_image
-      assign image_tau[parity]  = '0;
-      assign image_flag[parity] = '0;
+      assign image_first[parity]  = '0;
+      assign image_second[parity] = '0;
+      assign image_flag[parity]   = '0;
     end
   end
 

@@ -23,8 +23,10 @@ module hit_segments
   output logic [SUPERLAYERS-1:0][1:0]                       segment_valid,
   output logic [SUPERLAYERS-1:0][1:0][6:0]                  segment_cell,
   output logic [SUPERLAYERS-1:0][1:0][LAYERS-1:0]           segment_layers,
-  output logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0]        segment_hits,
-  output logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0][4:0]   segment_tau,
+  output logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0]        segment_first_hit,
+  output logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0]        segment_second_hit,
+  output logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0][3:0]   segment_first_time,
+  output logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0][3:0]   segment_second_time,
   output logic [SUPERLAYERS-1:0]                            dropped_valid,
   output logic [SUPERLAYERS-1:0][5:0]                       dropped
 );
@@ -35,7 +37,8 @@ module hit_segments
   logic        pass_parity;
 
   logic [LANES-1:0][1:0][3:0]      image_row;
-  logic [LANES-1:0][1:0][7:0][3:0] image_tau;
+  logic [LANES-1:0][1:0][7:0][3:0] image_first;
+  logic [LANES-1:0][1:0][7:0][3:0] image_second;
   logic [LANES-1:0][1:0][3:0][3:0] image_flag;
 
   hit_window windows (
@@ -56,7 +59,8 @@ module hit_segments
     .pass_parity   (pass_parity),
     .pass_window   (pass_window),
     .image_row     (image_row),
-    .image_tau     (image_tau),
+    .image_first   (image_first),
+    .image_second  (image_second),
     .image_flag    (image_flag)
   );
 
@@ -65,23 +69,25 @@ module hit_segments
     localparam int SPAN  = SL_LANES[sl];
 
     logic [MAX_LANES-1:0][1:0][3:0]      sweep_row;
-    logic [MAX_LANES-1:0][1:0][7:0][3:0] sweep_tau;
+    logic [MAX_LANES-1:0][1:0][7:0][3:0] sweep_first;
+    logic [MAX_LANES-1:0][1:0][7:0][3:0] sweep_second;
     logic [MAX_LANES-1:0][1:0][3:0][3:0] sweep_flag;
 
     logic                        hold;
     logic                        kept_valid;
     logic [3:0]                  kept_row;
     logic [7:0]                  kept;
-    logic                        kept_long;
-    logic [LAYERS-1:0][9:0][5:0] cells;
+    logic [LAYERS-1:0][9:0][9:0] cells;
 
     for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
       if (u < SPAN) begin : lane
         assign image_row[FIRST + u] = sweep_row[u];
-        assign sweep_tau[u]         = image_tau[FIRST + u];
+        assign sweep_first[u]       = image_first[FIRST + u];
+        assign sweep_second[u]      = image_second[FIRST + u];
         assign sweep_flag[u]        = image_flag[FIRST + u];
       end else begin : no_lane
-        assign sweep_tau[u]  = '0;
+        assign sweep_first[u]  = '0;
+        assign sweep_second[u] = '0;
         assign sweep_flag[u] = '0;
       end
     end
@@ -95,12 +101,12 @@ module hit_segments
       .window_parity (window_parity),
       .hold          (hold),
       .image_row     (sweep_row),
-      .image_tau     (sweep_tau),
+      .image_first   (sweep_first),
+      .image_second  (sweep_second),
       .image_flag    (sweep_flag),
       .kept_valid    (kept_valid),
       .kept_row      (kept_row),
       .kept          (kept),
-      .kept_long     (kept_long),
       .cells         (cells)
     );
 
@@ -114,14 +120,15 @@ module hit_segments
       .kept_valid     (kept_valid),
       .kept_row       (kept_row),
       .kept           (kept),
-      .kept_long      (kept_long),
       .cells          (cells),
       .hold           (hold),
       .segment_valid  (segment_valid[sl]),
       .segment_cell   (segment_cell[sl]),
       .segment_layers (segment_layers[sl]),
-      .segment_hits   (segment_hits[sl]),
-      .segment_tau    (segment_tau[sl]),
+      .segment_first_hit   (segment_first_hit[sl]),
+      .segment_second_hit  (segment_second_hit[sl]),
+      .segment_first_time  (segment_first_time[sl]),
+      .segment_second_time (segment_second_time[sl]),
       .dropped_valid  (dropped_valid[sl]),
       .dropped        (dropped[sl])
     );

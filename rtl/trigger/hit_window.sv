@@ -25,7 +25,8 @@ module hit_window
   output logic [8:0]              pass_window,
 
   input  logic [LANES-1:0][1:0][3:0]      image_row,
-  output logic [LANES-1:0][1:0][7:0][3:0] image_tau,
+  output logic [LANES-1:0][1:0][7:0][3:0] image_first,
+  output logic [LANES-1:0][1:0][7:0][3:0] image_second,
   output logic [LANES-1:0][1:0][3:0][3:0] image_flag
 );
 
@@ -36,32 +37,42 @@ module hit_window
   assign cycle         = {crossing[2:0], phase};
   assign window_parity = crossing[3];
 
-  // A pass is valid when the store ran through its span and through the
-  // window before it, in which the slot of its first window was cleared.
-  localparam int CLEAN_WINDOWS = 5;
+  // Pass n is valid when the store took every hit of its span, read from
+  // crossing 8n-24 on, and the slot of window n-3 was cleared during window
+  // n-4. The store keeps clearing slots while the core is held in reset, as
+  // long as the crossing count runs.
+  logic       whole_count;
+  logic       whole_run;
+  logic [2:0] count_windows;
+  logic [2:0] run_windows;
+  logic [2:0] count_next;
+  logic [2:0] run_next;
 
-  logic       whole_window;
-  logic [2:0] clean_windows;
-  logic [2:0] clean_next;
+  assign count_next = !whole_count ? 3'd0 : count_windows == 3'd5 ? 3'd5 : count_windows + 3'd1;
+  assign run_next   = !whole_run ? 3'd0 : run_windows == 3'd4 ? 3'd4 : run_windows + 3'd1;
 
-  assign clean_next = !whole_window ? 3'd0
-                    : clean_windows == 3'(CLEAN_WINDOWS) ? clean_windows : clean_windows + 3'd1;
-
-  always_ff @(posedge clk)
-    if (!running) begin
-      whole_window  <= 1'b0;
-      clean_windows <= '0;
-      pass_valid    <= 1'b0;
-    end else begin
-      if (cycle == 4'd0)
-        whole_window <= 1'b1;
-      if (cycle == 4'd15) begin
-        clean_windows <= clean_next;
-        pass_valid    <= clean_next == 3'(CLEAN_WINDOWS);
-        pass_parity   <= crossing[3];
-        pass_window   <= crossing[11:3];
-      end
+  always_ff @(posedge clk) begin
+    if (cycle == 4'd0) begin
+      whole_count <= 1'b1;
+      whole_run   <= 1'b1;
     end
+    if (cycle == 4'd15) begin
+      count_windows <= count_next;
+      run_windows   <= run_next;
+      pass_valid    <= running && count_next == 3'd5 && run_next == 3'd4;
+      pass_parity   <= crossing[3];
+      pass_window   <= crossing[11:3];
+    end
+    if (!running) begin
+      whole_run   <= 1'b0;
+      run_windows <= '0;
+      pass_valid  <= 1'b0;
+    end
+    if (!count_valid) begin
+      whole_count   <= 1'b0;
+      count_windows <= '0;
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Lanes
@@ -71,6 +82,7 @@ module hit_window
       .LANE (lane)
     ) store (
       .clk          (clk),
+      .count        (count_valid),
       .run          (running),
       .phase        (phase),
       .position     (crossing[2:0]),
@@ -81,7 +93,8 @@ module hit_window
       .hit_address  (hit_address[lane]),
       .bad_address  (bad_address[lane]),
       .image_row    (image_row[lane]),
-      .image_tau    (image_tau[lane]),
+      .image_first  (image_first[lane]),
+      .image_second (image_second[lane]),
       .image_flag   (image_flag[lane])
     );
   end

@@ -13,14 +13,14 @@ module segment_finder
   input  logic                                  hold,
 
   output logic [MAX_LANES-1:0][1:0][3:0]        image_row,
-  input  logic [MAX_LANES-1:0][1:0][7:0][3:0]   image_tau,
+  input  logic [MAX_LANES-1:0][1:0][7:0][3:0]   image_first,
+  input  logic [MAX_LANES-1:0][1:0][7:0][3:0]   image_second,
   input  logic [MAX_LANES-1:0][1:0][3:0][3:0]   image_flag,
 
   output logic                                  kept_valid,
   output logic [3:0]                            kept_row,
   output logic [7:0]                            kept,
-  output logic                                  kept_long,
-  output logic [LAYERS-1:0][9:0][5:0]           cells
+  output logic [LAYERS-1:0][9:0][9:0]           cells
 );
 
   localparam int N       = CELLS[SL];
@@ -84,14 +84,16 @@ module segment_finder
   // ----------------------------------------------------------------------
   // Row assembly
   // ----------------------------------------------------------------------
-  // Cell data is {hit, tau[4], tau[3:0]}. A layer that spans two lanes
-  // takes the cells from its split cell on from the upper lane.
+  // Cell data is {first hit, second hit, first time, second time}, times in
+  // half crossings from the start of each window of the span. A layer that
+  // spans two lanes takes the cells from its split cell on from the upper
+  // lane.
   function automatic int split_cell(int layer);
     int upper = cell_lane(SL, layer, N - 1);
     return cell_lane(SL, layer, 0) == upper ? N : first_cell(SL_LANE + upper, layer);
   endfunction
 
-  logic [LAYERS-1:0][7:0][5:0] new_row;
+  logic [LAYERS-1:0][7:0][9:0] new_row;
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : layers
     localparam int LOWER = cell_lane(SL, layer, 0);
@@ -104,13 +106,15 @@ module segment_finder
 
       logic       upper;
       logic [3:0] flags;
-      logic [3:0] time_low;
+      logic [3:0] first_time, second_time;
 
-      assign upper    = {read_row, 3'(j)} >= 7'(SPLIT);
-      assign flags    = upper ? image_flag[UPPER][PIECE][COLUMN / 2] : image_flag[LOWER][PIECE][COLUMN / 2];
-      assign time_low = upper ? image_tau[UPPER][PIECE][COLUMN] : image_tau[LOWER][PIECE][COLUMN];
+      assign upper       = {read_row, 3'(j)} >= 7'(SPLIT);
+      assign flags       = upper ? image_flag[UPPER][PIECE][COLUMN / 2] : image_flag[LOWER][PIECE][COLUMN / 2];
+      assign first_time  = upper ? image_first[UPPER][PIECE][COLUMN] : image_first[LOWER][PIECE][COLUMN];
+      assign second_time = upper ? image_second[UPPER][PIECE][COLUMN] : image_second[LOWER][PIECE][COLUMN];
       assign new_row[layer][j] = read_row < 4'(ROWS)
-                               ? {flags[(COLUMN % 2) * 2], flags[(COLUMN % 2) * 2 + 1], time_low} : '0;
+                               ? {flags[(COLUMN % 2) * 2], flags[(COLUMN % 2) * 2 + 1], first_time, second_time}
+                               : '0;
     end
   end
 
@@ -119,8 +123,8 @@ module segment_finder
   // ----------------------------------------------------------------------
   // newest holds row k, middle row k-1, oldest row k-2 and before_cell the
   // last cell of row k-3, while row k is read.
-  logic [LAYERS-1:0][7:0][5:0] newest, middle, oldest;
-  logic [LAYERS-1:0][5:0]      before_cell;
+  logic [LAYERS-1:0][7:0][9:0] newest, middle, oldest;
+  logic [LAYERS-1:0][9:0]      before_cell;
 
   always_ff @(posedge clk)
     if (advance) begin
@@ -144,11 +148,11 @@ module segment_finder
 
   always_comb
     for (int layer = 0; layer < LAYERS; layer++) begin
-      hit_window[layer][0] = oldest[layer][7][5];
+      hit_window[layer][0] = |oldest[layer][7][9:8];
       for (int j = 0; j < 8; j++)
-        hit_window[layer][j + 1] = middle[layer][j][5];
-      hit_window[layer][9]  = newest[layer][0][5];
-      hit_window[layer][10] = newest[layer][1][5];
+        hit_window[layer][j + 1] = |middle[layer][j][9:8];
+      hit_window[layer][9]  = |newest[layer][0][9:8];
+      hit_window[layer][10] = |newest[layer][1][9:8];
     end
 
   for (genvar j = 0; j < 9; j++) begin : finders
@@ -170,19 +174,18 @@ module segment_finder
   // ----------------------------------------------------------------------
   // Reduction
   // ----------------------------------------------------------------------
-  // A fired finder is dropped when its lower neighbour scores at least as
-  // high or its upper neighbour scores higher.
+  // A fired finder is dropped when a neighbour scores higher.
   logic [7:0] kept_now;
 
   always_comb
     for (int j = 0; j < 8; j++)
-      kept_now[j] = score[j] > (j == 0 ? score_before : score[j - 1]) && score[j] >= score[j + 1];
+      kept_now[j] = score[j] != 2'd0 && (j == 0 ? score_before : score[j - 1]) <= score[j]
+                 && score[j + 1] <= score[j];
 
   always_ff @(posedge clk) begin
     if (advance) begin
       score_before <= start ? 2'd0 : score[7];
       kept         <= kept_now;
-      kept_long    <= $countones(kept_now) > 2;
       kept_valid   <= !start && active && step >= 4'd2 && step < 4'(ROWS + 2);
       kept_row     <= step - 4'd2;
     end

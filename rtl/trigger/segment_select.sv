@@ -14,15 +14,16 @@ module segment_select
   input  logic                              kept_valid,
   input  logic [3:0]                        kept_row,
   input  logic [7:0]                        kept,
-  input  logic                              kept_long,
-  input  logic [LAYERS-1:0][9:0][5:0]       cells,
+  input  logic [LAYERS-1:0][9:0][9:0]       cells,
   output logic                              hold,
 
   output logic [1:0]                        segment_valid,
   output logic [1:0][6:0]                   segment_cell,
   output logic [1:0][LAYERS-1:0]            segment_layers,
-  output logic [1:0][HOURGLASS-1:0]         segment_hits,
-  output logic [1:0][HOURGLASS-1:0][4:0]    segment_tau,
+  output logic [1:0][HOURGLASS-1:0]         segment_first_hit,
+  output logic [1:0][HOURGLASS-1:0]         segment_second_hit,
+  output logic [1:0][HOURGLASS-1:0][3:0]    segment_first_time,
+  output logic [1:0][HOURGLASS-1:0][3:0]    segment_second_time,
   output logic                              dropped_valid,
   output logic [5:0]                        dropped
 );
@@ -34,10 +35,10 @@ module segment_select
   // Offers of a row
   // ----------------------------------------------------------------------
   // Up to two kept cells leave per cycle, lowest first. A row with more
-  // than two holds the sweep for one cycle, unless the offers of the pass
-  // run out first; kept cells beyond the sixteenth are only counted.
+  // holds the sweep until it is offered, unless the offers of the pass run
+  // out first; kept cells beyond the sixteenth are only counted.
   logic       start;
-  logic       second_cycle;
+  logic       continuing;
   logic [7:0] pending;
   logic [4:0] rank;
   logic [6:0] total;
@@ -47,21 +48,23 @@ module segment_select
   logic [7:0] first;
   logic [7:0] rest;
   logic [7:0] second;
+  logic [7:0] remaining;
   logic [1:0] emit;
 
-  assign start  = running && cycle == 4'd15;
-  assign source = second_cycle ? pending : (pass_valid ? kept : '0);
-  assign first  = source & (~source + 1'b1);
-  assign rest   = source & ~first;
-  assign second = rest & (~rest + 1'b1);
-  assign emit   = {kept_valid && |second && rank < 5'(OFFERED - 1), kept_valid && |first && rank < 5'(OFFERED)};
-  assign hold   = kept_valid && pass_valid && kept_long && !second_cycle && rank < 5'(OFFERED - 2);
+  assign start     = running && cycle == 4'd15;
+  assign source    = continuing ? pending : (pass_valid ? kept : '0);
+  assign first     = source & (~source + 1'b1);
+  assign rest      = source & ~first;
+  assign second    = rest & (~rest + 1'b1);
+  assign remaining = rest & ~second;
+  assign emit      = {kept_valid && |second && rank < 5'(OFFERED - 1), kept_valid && |first && rank < 5'(OFFERED)};
+  assign hold      = kept_valid && |remaining && rank < 5'(OFFERED - 2);
 
   always_ff @(posedge clk) begin
-    second_cycle <= hold;
-    pending      <= rest & ~second;
-    rank         <= rank + 5'(emit[0]) + 5'(emit[1]);
-    if (kept_valid && !second_cycle && pass_valid)
+    continuing <= hold;
+    pending    <= remaining;
+    rank       <= rank + 5'(emit[0]) + 5'(emit[1]);
+    if (kept_valid && !continuing && pass_valid)
       total <= total + 7'($countones(kept));
     done          <= kept_valid && kept_row == 4'(ROWS - 1) && !hold;
     dropped_valid <= done;
@@ -71,7 +74,7 @@ module segment_select
       total <= '0;
     end
     if (!running) begin
-      second_cycle  <= 1'b0;
+      continuing    <= 1'b0;
       done          <= 1'b0;
       dropped_valid <= 1'b0;
     end
@@ -96,23 +99,31 @@ module segment_select
   assign position[1] = encode(second);
 
   for (genvar engine = 0; engine < 2; engine++) begin : readout
-    logic [HOURGLASS-1:0]      hits;
-    logic [HOURGLASS-1:0][4:0] tau;
+    logic [HOURGLASS-1:0]      first_hit, second_hit;
+    logic [HOURGLASS-1:0][3:0] first_time, second_time;
 
     for (genvar k = 0; k < HOURGLASS; k++) begin : hourglass
-      logic [5:0] data;
+      logic [9:0] data;
 
-      assign data    = cells[HOURGLASS_LAYER[k]][position[engine] + 4'(HOURGLASS_OFFSET[k])];
-      assign hits[k] = data[5];
-      assign tau[k]  = data[4:0];
+      assign data           = cells[HOURGLASS_LAYER[k]][position[engine] + 4'(HOURGLASS_OFFSET[k])];
+      assign first_hit[k]   = data[9];
+      assign second_hit[k]  = data[8];
+      assign first_time[k]  = data[7:4];
+      assign second_time[k] = data[3:0];
     end
 
+    logic [HOURGLASS-1:0] hits;
+
+    assign hits = first_hit | second_hit;
+
     always_ff @(posedge clk) begin
-      segment_valid[engine]  <= emit[engine];
-      segment_cell[engine]   <= {kept_row[3:0], position[engine]};
-      segment_hits[engine]   <= hits;
-      segment_tau[engine]    <= tau;
-      segment_layers[engine] <= {|hits[10:8], |hits[7:6], hits[5], |hits[4:3], |hits[2:0]};
+      segment_valid[engine]       <= emit[engine];
+      segment_cell[engine]        <= {kept_row[3:0], position[engine]};
+      segment_first_hit[engine]   <= first_hit;
+      segment_second_hit[engine]  <= second_hit;
+      segment_first_time[engine]  <= first_time;
+      segment_second_time[engine] <= second_time;
+      segment_layers[engine]      <= {|hits[10:8], |hits[7:6], hits[5], |hits[4:3], |hits[2:0]};
       if (!running)
         segment_valid[engine] <= 1'b0;
     end

@@ -1,26 +1,32 @@
 # ----------------------------------------------------------------------
 # reference.py  Expected passes of the hit window and segment units
 # ----------------------------------------------------------------------
-"""Hit windows, finders and selection as the testbench expects them.
+"""Expected offers per pass, taken from the bit-exact model.
 
-This follows sections 5 and 6 of the specification with the pass validity
-rule of the RTL (five whole windows of running store, see the run record).
-It replaces nothing in model/tsf: once that model has its hit window and
-segment stages, the bench compares against it as well.
+The snapshot, finders, reduction and selection come from model/tsf
+(hitwindow.take_snapshot, segments.find and segments.reduce). This file
+adds only what the model leaves to the RTL: which passes the store can
+serve after a stop, and the order in which cells reach the fit engines.
 """
+import pathlib
+import sys
 from dataclasses import dataclass, field
 
-CELLS      = (48, 48, 64, 64, 72)
-WIRES      = (60, 60, 64, 64, 60)
-FIRST_LANE = (0, 4, 8, 13, 18)
-SL_LANES   = (4, 4, 5, 5, 6)
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+
+from tsf.geometry import SUPERLAYERS, lane_to_wire  # noqa: E402
+from tsf.hitwindow import take_snapshot  # noqa: E402
+from tsf.segments import SEGMENTS_PER_SL, find, reduce  # noqa: E402
+
+CELLS      = tuple(geometry.cells for geometry in SUPERLAYERS)
+WIRES      = tuple(geometry.wires_per_lane for geometry in SUPERLAYERS)
+FIRST_LANE = tuple(geometry.first_lane for geometry in SUPERLAYERS)
 LANES      = 24
 WINDOW     = 8
 CYCLES     = 16
-OFFERED    = 16
-CLEAN_WINDOWS = 5
+HALF_SPAN  = 16
 
-# cells of the hourglass: (layer, offset from the middle cell)
+# cells of the hourglass in output order: (layer, offset from the middle cell)
 HOURGLASS = ((0, -1), (0, 0), (0, 1), (1, -1), (1, 0), (2, 0),
              (3, -1), (3, 0), (4, -1), (4, 0), (4, 1))
 
@@ -30,12 +36,7 @@ def lane_superlayer(lane):
 
 
 def lane_wire(lane, address):
-    """(superlayer, layer, cell) of a lane address, or None."""
-    sl = lane_superlayer(lane)
-    if address >= WIRES[sl]:
-        return None
-    wire = (lane - FIRST_LANE[sl]) * WIRES[sl] + address
-    return sl, wire // CELLS[sl], wire % CELLS[sl]
+    return lane_to_wire(lane, address)
 
 
 @dataclass(frozen=True)
@@ -50,12 +51,15 @@ class Hit:
 class Segment:
     sl: int
     cell: int
-    hits: tuple
-    taus: tuple
+    first_hits: tuple
+    second_hits: tuple
+    first_times: tuple
+    second_times: tuple
 
     def key(self):
-        return (self.sl, self.cell, self.hits,
-                tuple(tau if hit else None for hit, tau in zip(self.hits, self.taus)))
+        return (self.sl, self.cell, self.first_hits, self.second_hits,
+                tuple(time if hit else None for hit, time in zip(self.first_hits, self.first_times)),
+                tuple(time if hit else None for hit, time in zip(self.second_hits, self.second_times)))
 
 
 @dataclass
@@ -66,63 +70,55 @@ class PassResult:
     dropped: list = field(default_factory=lambda: [0] * 5)
 
 
-def score(layers):
-    count = sum(layers)
-    return 2 * count + layers[2] if count >= 4 else 0
-
-
 def run_pass(window, hits):
-    """Segments offered for pass `window` from the accepted hits."""
-    start = WINDOW * window - 24
-    tau = {}
-    for hit in hits:
-        if start <= hit.true_crossing < start + 16:
-            place = lane_wire(hit.lane, hit.address)
-            value = 2 * (hit.true_crossing - start) + hit.fine
-            tau[place] = min(tau.get(place, 99), value)
-
+    snapshot = take_snapshot(window, hits)
     result = PassResult(window, True)
     for sl in range(5):
-        n = CELLS[sl]
-        scores = [0] * (n + 2)
-        for c in range(n):
-            layers = [0] * 5
+        kept = reduce(find(snapshot, sl))
+        result.dropped[sl] = max(0, len(kept) - SEGMENTS_PER_SL)
+        for cell in kept[:SEGMENTS_PER_SL]:
+            times = []
             for layer, offset in HOURGLASS:
-                if (sl, layer, c + offset) in tau:
-                    layers[layer] = 1
-            scores[c + 1] = score(layers)
-        kept = [c for c in range(n)
-                if scores[c + 1] and scores[c] < scores[c + 1] and scores[c + 2] <= scores[c + 1]]
-        result.dropped[sl] = max(0, len(kept) - OFFERED)
-        for c in kept[:OFFERED]:
-            cells = [(sl, layer, c + offset) for layer, offset in HOURGLASS]
-            result.segments.append(Segment(sl, c, tuple(int(cell in tau) for cell in cells),
-                                           tuple(tau.get(cell, 0) for cell in cells)))
+                entry = snapshot.times[sl][layer].get(cell + offset) if 0 <= cell + offset < CELLS[sl] else None
+                times.append(entry or (None, None))
+            result.segments.append(Segment(
+                sl, cell,
+                tuple(int(first is not None) for first, _ in times),
+                tuple(int(second is not None) for _, second in times),
+                tuple(first if first is not None else 0 for first, _ in times),
+                tuple(second - HALF_SPAN if second is not None else 0 for _, second in times)))
     return result
 
 
 def expected_passes(cycles, accepted):
     """Passes ended in a stimulus.
 
-    cycles lists (running, crossing, phase) per core cycle, accepted the hits
-    the store took. Returns {window: PassResult} for every pass whose window
-    ended while the store was running.
+    cycles lists (count_valid, running, crossing, phase) per core cycle, with
+    running meaning count valid and out of reset; accepted lists the hits the
+    store took. Pass w is valid when the count ran through windows w-4 to w
+    and the store through windows w-3 to w.
     """
     passes = {}
-    clean = 0
-    whole = False
-    for running, crossing, phase in cycles:
+    count_windows = run_windows = 0
+    whole_count = whole_run = False
+    for count_ok, running, crossing, phase in cycles:
         position = (crossing % WINDOW) * 2 + phase
+        if not count_ok:
+            count_windows, whole_count = 0, False
         if not running:
-            clean, whole = 0, False
+            run_windows, whole_run = 0, False
+        if not count_ok:
             continue
         if position == 0:
-            whole = True
+            whole_count = True
+            whole_run = running
         if position == CYCLES - 1:
-            clean = min(clean + 1, CLEAN_WINDOWS) if whole else 0
-            window = crossing // WINDOW
-            if clean == CLEAN_WINDOWS:
-                passes[window] = run_pass(window, accepted)
-            else:
-                passes[window] = PassResult(window, False)
+            count_windows = min(count_windows + 1, 5) if whole_count else 0
+            run_windows = min(run_windows + 1, 4) if whole_run and running else 0
+            if running:
+                window = crossing // WINDOW
+                if count_windows == 5 and run_windows == 4:
+                    passes[window] = run_pass(window, accepted)
+                else:
+                    passes[window] = PassResult(window, False)
     return passes

@@ -179,7 +179,8 @@ class Tally:
 
 def compare(log_path, cycles, accepted, sent, tally):
     running = [(not reset and count_ok, crossing, phase) for reset, count_ok, crossing, phase in cycles]
-    expected = ref.expected_passes(running, accepted)
+    expected = ref.expected_passes([(count_ok, not reset and count_ok, crossing, phase)
+                                    for reset, count_ok, crossing, phase in cycles], accepted)
     lines = log_path.read_text().splitlines()
     tally.check("log", bool(lines) and lines[-1] == "END", "log incomplete")
 
@@ -196,12 +197,14 @@ def compare(log_path, cycles, accepted, sent, tally):
         window = crossing // ref.WINDOW - (1 if position >= OFFER_CYCLE else 2)
         if fields[0] == "S":
             sl, engine, cell = int(fields[2]), int(fields[3]), int(fields[4])
-            hits = int(fields[5], 16)
-            taus = int(fields[6], 16)
-            hit_bits = tuple((hits >> k) & 1 for k in range(11))
-            tau_values = tuple((taus >> (5 * k)) & 31 for k in range(11))
-            seen.setdefault(window, []).append(
-                ((index, engine), ref.Segment(sl, cell, hit_bits, tau_values)))
+            first_hits, second_hits = int(fields[5], 16), int(fields[6], 16)
+            first_times, second_times = int(fields[7], 16), int(fields[8], 16)
+            seen.setdefault(window, []).append(((index, engine), ref.Segment(
+                sl, cell,
+                tuple((first_hits >> k) & 1 for k in range(11)),
+                tuple((second_hits >> k) & 1 for k in range(11)),
+                tuple((first_times >> (4 * k)) & 15 for k in range(11)),
+                tuple((second_times >> (4 * k)) & 15 for k in range(11)))))
         elif fields[0] == "D":
             dropped[window, int(fields[2])] = int(fields[3])
         elif fields[0] == "B":
@@ -263,11 +266,12 @@ def build(jobs):
 
 def withheld_hit(cycles, sent, accepted):
     """A sent hit that is the only one on a wire of an offered segment."""
-    running = [(not reset and count_ok, crossing, phase) for reset, count_ok, crossing, phase in cycles]
-    for window, result in sorted(ref.expected_passes(running, accepted).items()):
+    control = [(count_ok, not reset and count_ok, crossing, phase) for reset, count_ok, crossing, phase in cycles]
+    for window, result in sorted(ref.expected_passes(control, accepted).items()):
         start = ref.WINDOW * window - 24
         for segment in result.segments:
-            for (layer, offset), hit in zip(ref.HOURGLASS, segment.hits):
+            hits = [first | second for first, second in zip(segment.first_hits, segment.second_hits)]
+            for (layer, offset), hit in zip(ref.HOURGLASS, hits):
                 if not hit:
                     continue
                 place = (segment.sl, layer, segment.cell + offset)

@@ -36,8 +36,10 @@ module tb_hit_segments;
   logic [SUPERLAYERS-1:0][1:0]                      segment_valid;
   logic [SUPERLAYERS-1:0][1:0][6:0]                 segment_cell;
   logic [SUPERLAYERS-1:0][1:0][LAYERS-1:0]          segment_layers;
-  logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0]       segment_hits;
-  logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0][4:0]  segment_tau;
+  logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0]       segment_first_hit;
+  logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0]       segment_second_hit;
+  logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0][3:0]  segment_first_time;
+  logic [SUPERLAYERS-1:0][1:0][HOURGLASS-1:0][3:0]  segment_second_time;
   logic [SUPERLAYERS-1:0]                           dropped_valid;
   logic [SUPERLAYERS-1:0][5:0]                      dropped;
 
@@ -77,9 +79,10 @@ module tb_hit_segments;
       for (int sl = 0; sl < SUPERLAYERS; sl++) begin
         for (int engine = 0; engine < 2; engine++)
           if (segment_valid[sl][engine])
-            $fwrite(log, "S %0d %0d %0d %0d %03h %014h %02h\n", index + 1, sl, engine,
-                    segment_cell[sl][engine], segment_hits[sl][engine], segment_tau[sl][engine],
-                    segment_layers[sl][engine]);
+            $fwrite(log, "S %0d %0d %0d %0d %03h %03h %011h %011h %02h\n", index + 1, sl, engine,
+                    segment_cell[sl][engine], segment_first_hit[sl][engine],
+                    segment_second_hit[sl][engine], segment_first_time[sl][engine],
+                    segment_second_time[sl][engine], segment_layers[sl][engine]);
         if (dropped_valid[sl])
           $fwrite(log, "D %0d %0d %0d\n", index + 1, sl, dropped[sl]);
       end
