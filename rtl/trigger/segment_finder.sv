@@ -30,9 +30,11 @@ module segment_finder
   // ----------------------------------------------------------------------
   // Sweep
   // ----------------------------------------------------------------------
-  // The image of pass n is complete after cycle 14 of window n. Row r of
-  // every layer is read in cycle 15 + r, so row r leaves the reduction two
-  // reads later. A held cycle repeats the read and freezes the pipeline.
+  // The image of pass n is final after cycle 13 of window n except for lane
+  // row 7, which the scan writes in cycle 14 and which never holds layer
+  // row 0. Row r of every layer is read in cycle 14 + r, so row r leaves the
+  // reduction two reads later. A held cycle repeats the read and freezes
+  // the pipeline.
   logic       start;
   logic       active;
   logic       advance;
@@ -41,7 +43,7 @@ module segment_finder
   logic       parity;
   logic       read_parity;
 
-  assign start       = running && cycle == 4'd15;
+  assign start       = running && cycle == 4'd14;
   assign advance     = start || (active && !hold);
   assign read_row    = start ? 4'd0 : step;
   assign read_parity = start ? window_parity : parity;

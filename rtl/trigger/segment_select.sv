@@ -35,12 +35,17 @@ module segment_select
   // Offers of a row
   // ----------------------------------------------------------------------
   // Up to two kept cells leave per cycle, lowest first. A row with more
-  // holds the sweep until it is offered, unless the offers of the pass run
-  // out first; kept cells beyond the sixteenth are only counted.
+  // holds the sweep for another cycle while the pass has hold cycles left
+  // and fewer than 15 offers. The sweep needs ROWS + 2 of the 16 cycles of
+  // a pass, which leaves 13 - ROWS hold cycles. Every kept cell that is not
+  // offered is dropped and counted.
+  localparam int HOLDS = 13 - ROWS;
+
   logic       start;
   logic       continuing;
   logic [7:0] pending;
   logic [4:0] rank;
+  logic [3:0] holds;
   logic [6:0] total;
   logic       done;
 
@@ -51,26 +56,28 @@ module segment_select
   logic [7:0] remaining;
   logic [1:0] emit;
 
-  assign start     = running && cycle == 4'd15;
+  assign start     = running && cycle == 4'd14;
   assign source    = continuing ? pending : (pass_valid ? kept : '0);
   assign first     = source & (~source + 1'b1);
   assign rest      = source & ~first;
   assign second    = rest & (~rest + 1'b1);
   assign remaining = rest & ~second;
   assign emit      = {kept_valid && |second && rank < 5'(OFFERED - 1), kept_valid && |first && rank < 5'(OFFERED)};
-  assign hold      = kept_valid && |remaining && rank < 5'(OFFERED - 2);
+  assign hold      = kept_valid && |remaining && rank < 5'(OFFERED - 2) && holds < 4'(HOLDS);
 
   always_ff @(posedge clk) begin
     continuing <= hold;
     pending    <= remaining;
     rank       <= rank + 5'(emit[0]) + 5'(emit[1]);
+    holds      <= holds + 4'(hold);
     if (kept_valid && !continuing && pass_valid)
       total <= total + 7'($countones(kept));
     done          <= kept_valid && kept_row == 4'(ROWS - 1) && !hold;
     dropped_valid <= done;
-    dropped       <= total > 7'(OFFERED) ? 6'(total - 7'(OFFERED)) : '0;
+    dropped       <= 6'(total - 7'(rank));
     if (start) begin
       rank  <= '0;
+      holds <= '0;
       total <= '0;
     end
     if (!running) begin

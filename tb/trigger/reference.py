@@ -70,13 +70,30 @@ class PassResult:
     dropped: list = field(default_factory=lambda: [0] * 5)
 
 
+def offered_cells(kept, rows):
+    """Kept cells the row sweep offers, two per cycle within the hold budget."""
+    offered = []
+    holds = 0
+    for row in range(rows):
+        pending = [cell for cell in kept if cell // 8 == row]
+        while pending:
+            rank = len(offered)
+            offered.extend(pending[:max(0, min(2, SEGMENTS_PER_SL - rank))])
+            pending = pending[2:]
+            if not (pending and rank < SEGMENTS_PER_SL - 2 and holds < 13 - rows):
+                break
+            holds += 1
+    return offered
+
+
 def run_pass(window, hits):
     snapshot = take_snapshot(window, hits)
     result = PassResult(window, True)
     for sl in range(5):
         kept = reduce(find(snapshot, sl))
-        result.dropped[sl] = max(0, len(kept) - SEGMENTS_PER_SL)
-        for cell in kept[:SEGMENTS_PER_SL]:
+        offered = offered_cells(kept, CELLS[sl] // 8)
+        result.dropped[sl] = len(kept) - len(offered)
+        for cell in offered:
             times = []
             for layer, offset in HOURGLASS:
                 entry = snapshot.times[sl][layer].get(cell + offset) if 0 <= cell + offset < CELLS[sl] else None

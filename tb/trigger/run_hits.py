@@ -34,7 +34,7 @@ SOURCES = [
 
 ORBIT     = 3584
 MAX_AGE   = 15
-OFFER_CYCLE = 3
+OFFER_CYCLE = 2
 
 
 # ----------------------------------------------------------------------
@@ -81,6 +81,12 @@ class Traffic:
                 again = collision + self.random.randrange(-3, 12)
                 self.add_cell(sl, layer, chosen, again, self.random.randrange(2))
 
+    def wall(self, sl, first, last, collision):
+        """Every cell of every layer hit, so that neighbouring finders tie."""
+        for layer in range(5):
+            for cell in range(first, last + 1):
+                self.add_cell(sl, layer, cell, collision + self.random.randrange(3), 0)
+
     def send(self, oldest_first):
         """Line contents per (lane, crossing): (address, age, fine)."""
         sent = {}
@@ -115,6 +121,11 @@ def make_case(name, seed):
             sl = 2 + window % 3
             for cell in range(1, ref.CELLS[sl] - 1, 3):
                 traffic.segment(sl, cell, collision + rnd.randrange(8))
+        if name == "walls" and window % 5 == 2:
+            # rows full of tied finders at the top of one superlayer use up the hold cycles
+            sl = (window // 5) % 5
+            first = ref.CELLS[sl] - 8 * (2 + window % 3)
+            traffic.wall(sl, first, min(ref.CELLS[sl] - 1, first + 9 + window % 13), collision)
         for _ in range(rnd.randrange(6)):
             sl = rnd.randrange(5)
             traffic.segment(sl, rnd.randrange(ref.CELLS[sl]), collision + rnd.randrange(8), repeat=0.3)
@@ -220,7 +231,8 @@ def compare(log_path, cycles, accepted, sent, tally):
     for ok, crossing, phase in running:
         if not ok:
             window = crossing // ref.WINDOW
-            interrupted |= {window - 1, window} if (crossing % ref.WINDOW) * 2 + phase == 15 else {window - 1}
+            position = (crossing % ref.WINDOW) * 2 + phase
+            interrupted |= {window - 1, window} if position >= 14 else {window - 1}
     last = running[-1][1] // ref.WINDOW
     interrupted |= {window for window in expected if window + 1 >= last}
     for window, result in sorted(expected.items()):
@@ -305,7 +317,7 @@ def run_case(name, seed, fault=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cases", nargs="*", default=["noise", "sparse", "drops", "order", "reset", "count"])
+    parser.add_argument("--cases", nargs="*", default=["noise", "sparse", "drops", "walls", "order", "reset", "count"])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--no-build", action="store_true")
