@@ -1,14 +1,14 @@
 // ----------------------------------------------------------------------
 // hit_geometry.sv  Sector geometry and hit store layout
 // ----------------------------------------------------------------------
+// The table functions index with int arguments of small range.
+/* verilator lint_off UNUSEDSIGNAL */
 package hit_geometry;
 
   localparam int SUPERLAYERS = 5;
   localparam int LAYERS      = 5;
   localparam int LANES       = 24;
-  localparam int MAX_CELLS   = 72;
   localparam int MAX_LANES   = 6;
-  localparam int LANE_WIRES  = 64;
   localparam int HOURGLASS   = 11;
 
   // ----------------------------------------------------------------------
@@ -126,3 +126,4 @@ package hit_geometry;
   endfunction
 
 endpackage
+/* verilator lint_on UNUSEDSIGNAL */

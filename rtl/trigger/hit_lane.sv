@@ -19,7 +19,10 @@ module hit_lane
   input  logic [5:0]       hit_address,
   output logic             bad_address,
 
+  // A lane without odd layers leaves image_row[1] unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0][3:0]       image_row,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0][7:0][3:0] image_first,
   output logic [1:0][7:0][3:0] image_second,
   output logic [1:0][3:0][3:0] image_flag
@@ -83,7 +86,9 @@ module hit_lane
   // even columns, 1 and 3 in the odd columns, so the two windows of a span
   // are always read from different memories in one cycle.
   logic [1:0] first_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] second_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       first_odd;
   logic [3:0] even_address;
   logic [3:0] odd_address;

@@ -34,7 +34,6 @@ module hit_segments
   logic [3:0]  cycle;
   logic        running;
   logic        window_parity;
-  logic        pass_parity;
 
   logic [LANES-1:0][1:0][3:0]      image_row;
   logic [LANES-1:0][1:0][7:0][3:0] image_first;
@@ -56,7 +55,6 @@ module hit_segments
     .window_parity (window_parity),
     .running       (running),
     .pass_valid    (pass_valid),
-    .pass_parity   (pass_parity),
     .pass_window   (pass_window),
     .image_row     (image_row),
     .image_first   (image_first),
@@ -68,7 +66,9 @@ module hit_segments
     localparam int FIRST = FIRST_LANE[sl];
     localparam int SPAN  = SL_LANES[sl];
 
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [MAX_LANES-1:0][1:0][3:0]      sweep_row;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [MAX_LANES-1:0][1:0][7:0][3:0] sweep_first;
     logic [MAX_LANES-1:0][1:0][7:0][3:0] sweep_second;
     logic [MAX_LANES-1:0][1:0][3:0][3:0] sweep_flag;

@@ -21,7 +21,6 @@ module hit_window
   output logic                    window_parity,
   output logic                    running,
   output logic                    pass_valid,
-  output logic                    pass_parity,
   output logic [8:0]              pass_window,
 
   input  logic [LANES-1:0][1:0][3:0]      image_row,
@@ -60,7 +59,6 @@ module hit_window
       count_windows <= count_next;
       run_windows   <= run_next;
       pass_valid    <= running && count_next == 3'd5 && run_next == 3'd4;
-      pass_parity   <= crossing[3];
       pass_window   <= crossing[11:3];
     end
     if (!running) begin
