@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# synth.mk  Synthesis, place and route and bitstream of tsf_top
+# ----------------------------------------------------------------------
+SYNTH_DIR    := $(BUILD)/synth
+PNR_DIR      := $(BUILD)/pnr
+PNR_SEED     ?= 1
+RTL_SOURCES  := $(shell cat rtl/files.f)
+
+.PHONY: synth pack clocking-test
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+synth: $(SYNTH_DIR)/tsf_top.json
+
+$(SYNTH_DIR)/tsf_top.json: rtl/files.f $(RTL_SOURCES) flow/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+
+# ----------------------------------------------------------------------
+# Place, route and bitstream
+# ----------------------------------------------------------------------
+pack: $(BUILD)/tsf_top.bit
+
+$(PNR_DIR)/tsf_top.config: $(SYNTH_DIR)/tsf_top.json constraints/tsf_top.lpf flow/floorplan.py
+	mkdir -p $(PNR_DIR)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $(PNR_SEED) \
+	    --json $(SYNTH_DIR)/tsf_top.json --lpf constraints/tsf_top.lpf \
+	    --pre-place flow/floorplan.py \
+	    --textcfg $@ --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
+
+$(BUILD)/tsf_top.bit: $(PNR_DIR)/tsf_top.config
+	ecppack --input $< --bit $@
+
+# ----------------------------------------------------------------------
+# Clocking testbenches
+# ----------------------------------------------------------------------
+# Each bench must pass on the design and fail with +unfixed, which
+# stands for the plan before the gear phase and side count fixes.
+CLOCKING_SIM := $(BUILD)/clocking/sim
+CLOCKING_TB  := tb/clocking/clocking_bench.sv tb/clocking/fcmd_source.sv \
+                tb/clocking/fcmd_receiver.sv
+CLOCKING_PRIMS := tb/prims/EHXPLLL.sv tb/prims/ECLKSYNCB.sv tb/prims/CLKDIVF.sv \
+                  tb/prims/ECLKBRIDGECS.sv
+CLOCKING_RTL := $(filter rtl/clocking/%,$(RTL_SOURCES))
+
+clocking-test: $(CLOCKING_SIM)/tb_frame_phase.vvp $(CLOCKING_SIM)/tb_side_count.vvp
+	vvp -n $(CLOCKING_SIM)/tb_frame_phase.vvp > $(CLOCKING_SIM)/tb_frame_phase.log
+	vvp -n $(CLOCKING_SIM)/tb_side_count.vvp > $(CLOCKING_SIM)/tb_side_count.log
+	! vvp -n $(CLOCKING_SIM)/tb_frame_phase.vvp +unfixed > $(CLOCKING_SIM)/tb_frame_phase_unfixed.log
+	grep -q "right frame start moved" $(CLOCKING_SIM)/tb_frame_phase_unfixed.log
+	! vvp -n $(CLOCKING_SIM)/tb_side_count.vvp +unfixed > $(CLOCKING_SIM)/tb_side_count_unfixed.log
+	grep -q "left against right moved" $(CLOCKING_SIM)/tb_side_count_unfixed.log
+	@echo "clocking: 4 passed, 0 failed"
+
+$(CLOCKING_SIM)/%.vvp: tb/clocking/%.sv $(CLOCKING_TB) $(CLOCKING_PRIMS) $(CLOCKING_RTL)
+	mkdir -p $(CLOCKING_SIM)
+	iverilog -g2012 -o $@ -s $* $< $(CLOCKING_TB) $(CLOCKING_PRIMS) $(CLOCKING_RTL)

@@ -1,0 +1,305 @@
+// ----------------------------------------------------------------------
+// clocking_bench.sv  Clock loss and relock harness for clock_reset
+// ----------------------------------------------------------------------
+`timescale 1ps / 1ps
+
+module clocking_bench #(
+  parameter int  ORBIT_CROSSINGS = 256,
+  parameter real LINE_DELAY_PS   = 1200.0
+) ();
+
+  localparam real CROSSING_PS = 25000.0;
+  localparam real BIT_PS      = CROSSING_PS / 14.0;
+  localparam int  RELOCK_WAIT = 32;
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+  logic xclk_free    = 1'b0;
+  logic xclk_enable  = 1'b1;
+  logic xclk_gate    = 1'b1;
+  logic oscillator   = 1'b0;
+  logic eth_rx_clock = 1'b0;
+  real  origin       = 22500.0;
+
+  initial begin
+    #10000;
+    forever #(CROSSING_PS / 2) xclk_free = ~xclk_free;
+  end
+
+  always @(negedge xclk_free)
+    xclk_gate <= xclk_enable;
+
+  wire xclk = xclk_free & xclk_gate;
+
+  initial begin
+    #3333;
+    forever #20000 oscillator = ~oscillator;
+  end
+
+  initial begin
+    #1111;
+    forever #4000 eth_rx_clock = ~eth_rx_clock;
+  end
+
+  // ------------------------------------------------------------------
+  // Design
+  // ------------------------------------------------------------------
+  logic       line;
+  logic       fcmd_locked, fcmd_frame, fcmd_bc0;
+  logic [1:0] fcmd_frame_bit;
+
+  logic        local_clock, local_reset, eth_rx_reset;
+  logic        core_clock, core_reset, core_phase, core_count_valid, core_window_start;
+  logic [11:0] core_crossing;
+  logic        edge_clock_left, gear_clock_left, io_reset_left, gear_reset_left;
+  logic [2:0]  pair_phase_left;
+  logic [11:0] crossing_left;
+  logic        count_valid_left, count_step_left, window_mark_left;
+  logic        edge_clock_right, gear_clock_right, io_reset_right, gear_reset_right, fcmd_reset;
+  logic [2:0]  pair_phase_right;
+  logic [11:0] crossing_right;
+  logic        count_valid_right, count_step_right, window_mark_right;
+  logic        clock_present, pll_locked, running;
+  logic [3:0]  state;
+  logic [15:0] loss_count, lock_failures, right_retries, left_retries, marginal_count;
+  logic [1:0]  frame_bit;
+  logic [2:0]  count_errors;
+
+  clock_reset #(
+    .ORBIT_CROSSINGS (ORBIT_CROSSINGS),
+    .LOCK_HOLD       (64)
+  ) dut (
+    .xclk                     (xclk),
+    .oscillator               (oscillator),
+    .eth_rx_clock             (eth_rx_clock),
+    .relock_wait              (16'(RELOCK_WAIT)),
+    .local_reset_request      (1'b0),
+    .core_reset_request       (1'b0),
+    .gear_left_reset_request  (1'b0),
+    .gear_right_reset_request (1'b0),
+    .eth_rx_reset_request     (1'b0),
+    .fcmd_locked              (fcmd_locked),
+    .fcmd_frame               (fcmd_frame),
+    .fcmd_frame_bit           (fcmd_frame_bit),
+    .fcmd_bc0                 (fcmd_bc0),
+    .local_clock              (local_clock),
+    .local_reset              (local_reset),
+    .eth_rx_reset             (eth_rx_reset),
+    .core_clock               (core_clock),
+    .core_reset               (core_reset),
+    .core_crossing            (core_crossing),
+    .core_phase               (core_phase),
+    .core_count_valid         (core_count_valid),
+    .core_window_start        (core_window_start),
+    .edge_clock_left          (edge_clock_left),
+    .gear_clock_left          (gear_clock_left),
+    .io_reset_left            (io_reset_left),
+    .gear_reset_left          (gear_reset_left),
+    .pair_phase_left          (pair_phase_left),
+    .crossing_left            (crossing_left),
+    .count_valid_left         (count_valid_left),
+    .count_step_left          (count_step_left),
+    .window_mark_left         (window_mark_left),
+    .edge_clock_right         (edge_clock_right),
+    .gear_clock_right         (gear_clock_right),
+    .io_reset_right           (io_reset_right),
+    .gear_reset_right         (gear_reset_right),
+    .fcmd_reset               (fcmd_reset),
+    .pair_phase_right         (pair_phase_right),
+    .crossing_right           (crossing_right),
+    .count_valid_right        (count_valid_right),
+    .count_step_right         (count_step_right),
+    .window_mark_right        (window_mark_right),
+    .clock_present            (clock_present),
+    .pll_locked               (pll_locked),
+    .running                  (running),
+    .state                    (state),
+    .loss_count               (loss_count),
+    .lock_failures            (lock_failures),
+    .right_retries            (right_retries),
+    .left_retries             (left_retries),
+    .marginal_count           (marginal_count),
+    .frame_bit                (frame_bit),
+    .count_errors             (count_errors)
+  );
+
+  fcmd_source #(
+    .ORBIT_CROSSINGS (ORBIT_CROSSINGS),
+    .CROSSING_PS     (CROSSING_PS),
+    .LINE_DELAY_PS   (LINE_DELAY_PS)
+  ) source (
+    .xclk   (xclk),
+    .origin (origin),
+    .line   (line)
+  );
+
+  fcmd_receiver receiver (
+    .line           (line),
+    .edge_clock     (edge_clock_right),
+    .gear_clock     (gear_clock_right),
+    .reset          (fcmd_reset),
+    .fcmd_locked    (fcmd_locked),
+    .fcmd_frame     (fcmd_frame),
+    .fcmd_frame_bit (fcmd_frame_bit),
+    .fcmd_bc0       (fcmd_bc0)
+  );
+
+  // ------------------------------------------------------------------
+  // Frame start epochs
+  // ------------------------------------------------------------------
+  // The epoch of a side is the time of its window mark less the time of
+  // the crossing it counts, modulo the orbit. It stays the same across
+  // relocks exactly when the output frame starts at the same time.
+  localparam real ORBIT_PS = CROSSING_PS * ORBIT_CROSSINGS;
+
+  real epoch_right = -1.0;
+  real epoch_left  = -1.0;
+  int  marks_right = 0;
+  int  marks_left  = 0;
+
+  function automatic real epoch(input realtime at, input logic [11:0] crossing);
+    real value;
+    value = at - origin - crossing * CROSSING_PS;
+    value = value - ORBIT_PS * $floor(value / ORBIT_PS);
+    return value;
+  endfunction
+
+  always @(posedge window_mark_right) begin : right_mark
+    realtime at;
+    at = $realtime;
+    #1;
+    epoch_right = epoch(at, crossing_right);
+    marks_right = marks_right + 1;
+  end
+
+  always @(posedge window_mark_left) begin : left_mark
+    realtime at;
+    at = $realtime;
+    #1;
+    epoch_left = epoch(at, crossing_left);
+    marks_left = marks_left + 1;
+  end
+
+  // ------------------------------------------------------------------
+  // Divider phase forcing
+  // ------------------------------------------------------------------
+  task automatic set_phase_plans(input logic [63:0] right_plan,
+                                 input logic [63:0] left_plan);
+    dut.right_clock.divider.phase_plan  = right_plan;
+    dut.right_clock.divider.plan_length = 64;
+    dut.left_clock.divider.phase_plan   = left_plan;
+    dut.left_clock.divider.plan_length  = 64;
+  endtask
+
+  function automatic int releases_right();
+    return dut.right_clock.divider.releases;
+  endfunction
+
+  function automatic int releases_left();
+    return dut.left_clock.divider.releases;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Phases met by the checks
+  // ------------------------------------------------------------------
+  bit right_phase_seen [2] = '{0, 0};
+  bit left_phase_seen  [2] = '{0, 0};
+
+  always @(posedge dut.right_done) begin
+    #1;
+    right_phase_seen[dut.frame_bit_right[1]] = 1;
+  end
+
+  // read below any forcing of the probe result
+  always @(posedge dut.left_done) begin
+    #1;
+    if (dut.probe.differing == 0)
+      left_phase_seen[0] = 1;
+    else if (dut.probe.differing == 64)
+      left_phase_seen[1] = 1;
+  end
+
+  // ------------------------------------------------------------------
+  // Lock, measure, lose the clock
+  // ------------------------------------------------------------------
+  int  failures = 0;
+  int  checks   = 0;
+  real reference_right;
+  real reference_offset;
+
+  task automatic expect_true(input bit condition, input string what);
+    checks = checks + 1;
+    if (!condition) begin
+      failures = failures + 1;
+      $display("FAIL  %s", what);
+    end
+  endtask
+
+  // Waits for the board to run and for both counts, then returns the
+  // epochs of the next window marks on both sides.
+  task automatic settle_and_measure(input int lock_index, output real right, output real left);
+    realtime deadline;
+    int      seen_right;
+    int      seen_left;
+    deadline = $realtime + 200_000_000.0;
+    wait (running === 1'b1 && count_valid_left === 1'b1 && count_valid_right === 1'b1
+          && core_count_valid === 1'b1 || $realtime > deadline);
+    expect_true($realtime <= deadline, $sformatf("lock %0d: board running with counts", lock_index));
+    seen_right = marks_right;
+    seen_left  = marks_left;
+    wait (marks_right >= seen_right + 2 && marks_left >= seen_left + 2 || $realtime > deadline);
+    #(10 * CROSSING_PS);
+    right = epoch_right;
+    left  = epoch_left;
+  endtask
+
+  task automatic finish(input string label);
+    $display("%s: %0d passed, %0d failed", label, checks - failures, failures);
+    if (failures != 0)
+      $fatal(1, "%s failed", label);
+    $finish;
+  endtask
+
+  task automatic run_locks(input int locks, input string label);
+    real right;
+    real left;
+    int  right_before;
+    int  left_before;
+    int  right_used;
+    int  left_used;
+    for (int lock_index = 0; lock_index < locks; lock_index++) begin
+      right_before = releases_right();
+      left_before  = releases_left();
+      settle_and_measure(lock_index, right, left);
+      right_used = releases_right() - right_before;
+      left_used  = releases_left() - left_before;
+      $display("%s lock %0d: frame bit %0d, divider starts right %0d left %0d, first plan bits right %0b left %0b, epoch right %0.0f ps, left - right %0.0f ps, count errors %03b",
+               label, lock_index, frame_bit, right_used, left_used,
+               dut.right_clock.divider.phase_plan[right_before],
+               dut.left_clock.divider.phase_plan[left_before],
+               right, left - right, count_errors);
+      if (lock_index == 0) begin
+        reference_right  = right;
+        reference_offset = left - right;
+      end else begin
+        expect_true(right == reference_right,
+                    $sformatf("lock %0d: right frame start moved by %0.0f ps", lock_index, right - reference_right));
+        expect_true(left - right == reference_offset,
+                    $sformatf("lock %0d: left against right moved by %0.0f ps", lock_index, left - right - reference_offset));
+      end
+
+      // run one orbit with the count checks active
+      #(ORBIT_PS * 1.5);
+      expect_true(count_errors == 3'b000, $sformatf("lock %0d: no count error over an orbit", lock_index));
+
+      // lose the crossing clock and bring it back
+      xclk_enable = 1'b0;
+      #(3_000_000);
+      expect_true(clock_present === 1'b0 && running === 1'b0,
+                  $sformatf("lock %0d: loss seen and domains held", lock_index));
+      xclk_enable = 1'b1;
+    end
+  endtask
+
+endmodule
