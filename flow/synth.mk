@@ -56,3 +56,28 @@ clocking-test: $(CLOCKING_SIM)/tb_frame_phase.vvp $(CLOCKING_SIM)/tb_side_count.
 $(CLOCKING_SIM)/%.vvp: tb/clocking/%.sv $(CLOCKING_TB) $(CLOCKING_PRIMS) $(CLOCKING_RTL)
 	mkdir -p $(CLOCKING_SIM)
 	iverilog -g2012 -o $@ -s $* $< $(CLOCKING_TB) $(CLOCKING_PRIMS) $(CLOCKING_RTL)
+
+# ----------------------------------------------------------------------
+# Edge clock route trial
+# ----------------------------------------------------------------------
+# The lower-left PLL must fail to reach the bank 3 edge clock directly and
+# succeed through ECLKBRIDGECS.
+EDGE_TRIAL := $(BUILD)/clocking/edge_trial
+ECP5_CELLS  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: edge-clock-trial
+
+edge-clock-trial:
+	mkdir -p $(EDGE_TRIAL)
+	for bridge in 0 1; do \
+	  yosys -q -l $(EDGE_TRIAL)/synth_$$bridge.log -p "read_slang -v $(ECP5_CELLS) \
+	    tests/cases/clocking/edge_trial.sv --top tsf_top -G BRIDGE=$$bridge; \
+	    synth_ecp5 -top tsf_top -json $(EDGE_TRIAL)/bridge_$$bridge.json" || exit 1; \
+	done
+	! nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(EDGE_TRIAL)/bridge_0.json \
+	    --lpf constraints/tsf_top.lpf --log $(EDGE_TRIAL)/bridge_0.log > /dev/null 2>&1
+	grep -q "Unable to route edge clock source" $(EDGE_TRIAL)/bridge_0.log
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(EDGE_TRIAL)/bridge_1.json \
+	    --lpf constraints/tsf_top.lpf --log $(EDGE_TRIAL)/bridge_1.log > /dev/null 2>&1
+	grep -q "Promoted 'edge_right' to bank 3" $(EDGE_TRIAL)/bridge_1.log
+	@echo "edge clock trial: 2 passed, 0 failed"
