@@ -71,6 +71,7 @@ module clock_reset #(
   output logic [3:0]  state,
   output logic [15:0] loss_count,
   output logic [15:0] lock_failures,
+  output logic [15:0] late_count,
   output logic [15:0] right_retries,
   output logic [15:0] left_retries,
   output logic [15:0] marginal_count,
@@ -222,7 +223,8 @@ module clock_reset #(
     .right_retries            (right_retries),
     .left_retries             (left_retries),
     .marginal_count           (marginal_count),
-    .lock_failures            (lock_failures)
+    .lock_failures            (lock_failures),
+    .late_count               (late_count)
   );
 
   // ------------------------------------------------------------------

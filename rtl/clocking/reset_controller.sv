@@ -5,7 +5,8 @@ module reset_controller #(
   parameter int STEP_CYCLES    = 8,
   parameter int LOCK_HOLD      = 256,
   parameter int LOCK_TIMEOUT   = 1 << 20,
-  parameter int CHECK_TIMEOUT  = 1 << 17
+  parameter int CHECK_TIMEOUT  = 1 << 17,
+  parameter int RETURN_CREDIT  = 9
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -47,7 +48,8 @@ module reset_controller #(
   output logic [15:0] right_retries,
   output logic [15:0] left_retries,
   output logic [15:0] marginal_count,
-  output logic [15:0] lock_failures
+  output logic [15:0] lock_failures,
+  output logic [15:0] late_count
 );
 
   // ------------------------------------------------------------------
@@ -88,11 +90,35 @@ module reset_controller #(
 
   logic [20:0]           timer;
   logic [HOLD_WIDTH-1:0] hold;
-  logic [15:0]           crossings;
+  logic [15:0]           since_return;
+  logic [16:0]           since_sum;
+  logic                  waited;
   logic [3:0]            jitter;
   logic                  lock_lost;
 
   assign lock_lost = (state >= RIGHT_STOP) && !pll_locked;
+  assign since_sum = {1'b0, since_return} + 17'(ticks);
+  assign waited    = since_return >= relock_wait;
+
+  // ------------------------------------------------------------------
+  // Crossings since the clock returned
+  // ------------------------------------------------------------------
+  // The PLL is released as soon as the clock is back, and lock, edge
+  // clock sequences and phase checks run while RELOCK_WAIT is counted.
+  // The count may load only once the wait is over, so that the board
+  // loads on the first BC0 at least RELOCK_WAIT crossings after the
+  // return whenever the wait is longer than the recovery. The monitor
+  // declares the clock present RETURN_CREDIT crossings after its first
+  // edge, give or take one, and the count starts from there.
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      since_return <= '0;
+    else if (!clock_present || lock_lost)
+      since_return <= '0;
+    else if (state == LOST)
+      since_return <= 16'(RETURN_CREDIT);
+    else
+      since_return <= since_sum[16] ? 16'hffff : since_sum[15:0];
 
   function automatic logic [15:0] bump(input logic [15:0] count);
     return (count == 16'hffff) ? count : count + 16'd1;
@@ -103,35 +129,33 @@ module reset_controller #(
       state          <= LOST;
       timer          <= '0;
       hold           <= '0;
-      crossings      <= '0;
       jitter         <= 4'b0001;
       right_retries  <= '0;
       left_retries   <= '0;
       marginal_count <= '0;
       lock_failures  <= '0;
+      late_count     <= '0;
     end else if (!clock_present) begin
       state <= LOST;
       timer <= '0;
     end else if (lock_lost) begin
       state         <= RETURNING;
       timer         <= '0;
-      crossings     <= '0;
       lock_failures <= bump(lock_failures);
     end else begin
       timer <= timer + 1'b1;
       case (state)
         LOST: begin
-          state     <= RETURNING;
-          crossings <= '0;
+          state <= RETURNING;
+          timer <= '0;
         end
 
         RETURNING: begin
-          timer <= '0;
-          hold  <= '0;
-          if (crossings >= relock_wait)
+          hold <= '0;
+          if (timer == 21'(LOCK_HOLD)) begin
             state <= PLL_WAIT;
-          else
-            crossings <= crossings + 16'(ticks);
+            timer <= '0;
+          end
         end
 
         PLL_WAIT: begin
@@ -144,7 +168,6 @@ module reset_controller #(
             timer         <= '0;
             hold          <= '0;
             state         <= RETURNING;
-            crossings     <= '0;
             lock_failures <= bump(lock_failures);
           end
         end
@@ -182,6 +205,8 @@ module reset_controller #(
             timer <= '0;
             if (left_done && left_same) begin
               state <= RUN;
+              if (waited)
+                late_count <= bump(late_count);
             end else begin
               state        <= LEFT_STOP;
               left_retries <= bump(left_retries);
@@ -226,7 +251,7 @@ module reset_controller #(
       stop_left           <= (state <= LEFT_START);
       infra_reset_left    <= !(state >= LEFT_CHECK);
       running             <= (state == RUN);
-      load_enable         <= (state == RUN);
+      load_enable         <= (state == RUN) && waited;
       core_reset          <= (state != RUN) || core_reset_request;
       gear_right_reset    <= (state != RUN) || gear_right_reset_request;
       gear_left_reset     <= (state != RUN) || gear_left_reset_request;

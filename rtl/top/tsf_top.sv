@@ -54,7 +54,7 @@ module tsf_top #(
   logic        window_mark_left, window_mark_right;
   logic        clock_present, pll_locked, running;
   logic [3:0]  state;
-  logic [15:0] loss_count, lock_failures, right_retries, left_retries, marginal_count;
+  logic [15:0] loss_count, lock_failures, late_count, right_retries, left_retries, marginal_count;
   logic [1:0]  frame_bit;
   logic [2:0]  count_errors;
 
@@ -111,6 +111,7 @@ module tsf_top #(
     .state                    (state),
     .loss_count               (loss_count),
     .lock_failures            (lock_failures),
+    .late_count               (late_count),
     .right_retries            (right_retries),
     .left_retries             (left_retries),
     .marginal_count           (marginal_count),

@@ -10,7 +10,7 @@ module clocking_bench #(
 
   localparam real CROSSING_PS = 25000.0;
   localparam real BIT_PS      = CROSSING_PS / 14.0;
-  localparam int  RELOCK_WAIT = 32;
+  localparam int  RELOCK_WAIT = 1000;
 
   // ------------------------------------------------------------------
   // Clocks
@@ -62,7 +62,7 @@ module clocking_bench #(
   logic        count_valid_right, count_step_right, window_mark_right;
   logic        clock_present, pll_locked, running;
   logic [3:0]  state;
-  logic [15:0] loss_count, lock_failures, right_retries, left_retries, marginal_count;
+  logic [15:0] loss_count, lock_failures, late_count, right_retries, left_retries, marginal_count;
   logic [1:0]  frame_bit;
   logic [2:0]  count_errors;
 
@@ -117,6 +117,7 @@ module clocking_bench #(
     .state                    (state),
     .loss_count               (loss_count),
     .lock_failures            (lock_failures),
+    .late_count               (late_count),
     .right_retries            (right_retries),
     .left_retries             (left_retries),
     .marginal_count           (marginal_count),
@@ -201,6 +202,27 @@ module clocking_bench #(
   endfunction
 
   // ------------------------------------------------------------------
+  // Count load against RELOCK_WAIT
+  // ------------------------------------------------------------------
+  // The count must load on the first BC0 at least RELOCK_WAIT crossings
+  // after the clock returned, which is within one orbit of that crossing
+  // plus the receiver latency.
+  realtime returned_at = 22500.0;
+  real     load_after  = -1.0;
+  bit      powered_up  = 0;
+
+  // At power-up the count starts only once the local PLL has locked and
+  // the monitor has seen eight crossing-clock edges.
+  always @(posedge clock_present)
+    if (!powered_up) begin
+      powered_up  = 1;
+      returned_at = $realtime - 9 * CROSSING_PS;
+    end
+
+  always @(posedge count_valid_right)
+    load_after = ($realtime - returned_at) / CROSSING_PS;
+
+  // ------------------------------------------------------------------
   // Phases met by the checks
   // ------------------------------------------------------------------
   bit right_phase_seen [2] = '{0, 0};
@@ -274,11 +296,14 @@ module clocking_bench #(
       settle_and_measure(lock_index, right, left);
       right_used = releases_right() - right_before;
       left_used  = releases_left() - left_before;
-      $display("%s lock %0d: frame bit %0d, divider starts right %0d left %0d, first plan bits right %0b left %0b, epoch right %0.0f ps, left - right %0.0f ps, count errors %03b",
+      $display("%s lock %0d: frame bit %0d, divider starts right %0d left %0d, first plan bits right %0b left %0b, epoch right %0.0f ps, left - right %0.0f ps, load %0.1f crossings after return, count errors %03b",
                label, lock_index, frame_bit, right_used, left_used,
                dut.right_clock.divider.phase_plan[right_before],
                dut.left_clock.divider.phase_plan[left_before],
-               right, left - right, count_errors);
+               right, left - right, load_after, count_errors);
+      expect_true(load_after >= RELOCK_WAIT && load_after < RELOCK_WAIT + ORBIT_CROSSINGS + 8,
+                  $sformatf("lock %0d: count loaded on the first BC0 after RELOCK_WAIT", lock_index));
+      expect_true(late_count == 16'd0, $sformatf("lock %0d: recovery within RELOCK_WAIT", lock_index));
       if (lock_index == 0) begin
         reference_right  = right;
         reference_offset = left - right;
@@ -299,6 +324,7 @@ module clocking_bench #(
       expect_true(clock_present === 1'b0 && running === 1'b0,
                   $sformatf("lock %0d: loss seen and domains held", lock_index));
       xclk_enable = 1'b1;
+      returned_at = $realtime;
     end
   endtask
 
