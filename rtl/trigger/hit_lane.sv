@@ -29,7 +29,7 @@ module hit_lane
 );
 
   localparam int SL        = lane_superlayer(LANE);
-  localparam int LANE_SIZE = WIRES[SL];
+  localparam int LANE_SIZE = wires(SL);
 
   // ----------------------------------------------------------------------
   // Address map
@@ -189,13 +189,10 @@ module hit_lane
   logic [7:0]      first_hit, second_hit;
   logic [7:0][3:0] first_time, second_time;
 
-  always_comb
-    for (int column = 0; column < 8; column++) begin
-      first_hit[column]   = first_odd ? odd_valid[column / 4][column % 4] : even_valid[column / 4][column % 4];
-      second_hit[column]  = first_odd ? even_valid[column / 4][column % 4] : odd_valid[column / 4][column % 4];
-      first_time[column]  = first_odd ? odd_time[column] : even_time[column];
-      second_time[column] = first_odd ? even_time[column] : odd_time[column];
-    end
+  assign first_hit   = first_odd ? odd_valid : even_valid;
+  assign second_hit  = first_odd ? even_valid : odd_valid;
+  assign first_time  = first_odd ? odd_time : even_time;
+  assign second_time = first_odd ? even_time : odd_time;
 
   // ----------------------------------------------------------------------
   // First-window flags of the rows being built
@@ -251,7 +248,7 @@ module hit_lane
   function automatic logic [7:0] row_parities();
     logic [7:0] parity = '0;
     for (int a = 0; a < LANE_SIZE; a++)
-      parity[address_row(LANE, a)] = 1'((lane_first_wire(LANE) + a) / CELLS[SL] % 2);
+      parity[address_row(LANE, a)] = 1'((lane_first_wire(LANE) + a) / cells(SL) % 2);
     return parity;
   endfunction
 

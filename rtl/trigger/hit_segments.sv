@@ -63,8 +63,8 @@ module hit_segments
   );
 
   for (genvar sl = 0; sl < SUPERLAYERS; sl++) begin : superlayers
-    localparam int FIRST = FIRST_LANE[sl];
-    localparam int SPAN  = SL_LANES[sl];
+    localparam int FIRST = first_lane(sl);
+    localparam int SPAN  = sl_lanes(sl);
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic [MAX_LANES-1:0][1:0][3:0]      sweep_row;
@@ -77,7 +77,7 @@ module hit_segments
     logic                        kept_valid;
     logic [3:0]                  kept_row;
     logic [7:0]                  kept;
-    logic [LAYERS-1:0][9:0][9:0] cells;
+    logic [LAYERS-1:0][9:0][9:0] window_cells;
 
     for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
       if (u < SPAN) begin : lane
@@ -107,7 +107,7 @@ module hit_segments
       .kept_valid    (kept_valid),
       .kept_row      (kept_row),
       .kept          (kept),
-      .cells         (cells)
+      .window_cells         (window_cells)
     );
 
     segment_select #(
@@ -120,7 +120,7 @@ module hit_segments
       .kept_valid     (kept_valid),
       .kept_row       (kept_row),
       .kept           (kept),
-      .cells          (cells),
+      .window_cells          (window_cells),
       .hold           (hold),
       .segment_valid  (segment_valid[sl]),
       .segment_cell   (segment_cell[sl]),

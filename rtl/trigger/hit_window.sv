@@ -40,10 +40,12 @@ module hit_window
   // crossing 8n-24 on, and the slot of window n-3 was cleared during window
   // n-4. The store keeps clearing slots while the core is held in reset, as
   // long as the crossing count runs.
-  logic       whole_count;
-  logic       whole_run;
-  logic [2:0] count_windows;
-  logic [2:0] run_windows;
+  // The counts start from zero at configuration, when every store RAM is
+  // cleared, so no reset is needed to make them known.
+  logic       whole_count   = 1'b0;
+  logic       whole_run     = 1'b0;
+  logic [2:0] count_windows = '0;
+  logic [2:0] run_windows   = '0;
   logic [2:0] count_next;
   logic [2:0] run_next;
 

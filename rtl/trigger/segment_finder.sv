@@ -20,12 +20,12 @@ module segment_finder
   output logic                                  kept_valid,
   output logic [3:0]                            kept_row,
   output logic [7:0]                            kept,
-  output logic [LAYERS-1:0][9:0][9:0]           cells
+  output logic [LAYERS-1:0][9:0][9:0]           window_cells
 );
 
-  localparam int N       = CELLS[SL];
+  localparam int N       = cells(SL);
   localparam int ROWS    = N / 8;
-  localparam int SL_LANE = FIRST_LANE[SL];
+  localparam int SL_LANE = first_lane(SL);
 
   // ----------------------------------------------------------------------
   // Sweep
@@ -74,7 +74,7 @@ module segment_finder
 
   for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
     for (genvar p = 0; p < 2; p++) begin : pieces
-      if (u < SL_LANES[SL] && piece_layer(SL_LANE + u, p) >= 0) begin : piece
+      if (u < sl_lanes(SL) && piece_layer(SL_LANE + u, p) >= 0) begin : piece
         localparam logic [2:0] OFFSET = 3'(row_offset(SL_LANE + u, piece_layer(SL_LANE + u, p)));
         assign image_row[u][p] = {read_parity, read_row[2:0] + OFFSET};
       end else begin : no_piece
@@ -130,12 +130,10 @@ module segment_finder
 
   always_ff @(posedge clk)
     if (advance) begin
-      newest <= new_row;
-      for (int layer = 0; layer < LAYERS; layer++) begin
-        middle[layer]      <= start ? '0 : newest[layer];
-        oldest[layer]      <= start ? '0 : middle[layer];
-        before_cell[layer] <= start ? '0 : oldest[layer][7];
-      end
+      newest      <= new_row;
+      middle      <= start ? '0 : newest;
+      oldest      <= start ? '0 : middle;
+      before_cell <= start ? '0 : {oldest[4][7], oldest[3][7], oldest[2][7], oldest[1][7], oldest[0][7]};
     end
 
   // ----------------------------------------------------------------------
@@ -148,14 +146,14 @@ module segment_finder
   logic [8:0][1:0]         score;
   logic [1:0]              score_before;
 
-  always_comb
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      hit_window[layer][0] = |oldest[layer][7][9:8];
-      for (int j = 0; j < 8; j++)
-        hit_window[layer][j + 1] = |middle[layer][j][9:8];
-      hit_window[layer][9]  = |newest[layer][0][9:8];
-      hit_window[layer][10] = |newest[layer][1][9:8];
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : hit_rows
+    assign hit_window[layer][0]  = |oldest[layer][7][9:8];
+    assign hit_window[layer][9]  = |newest[layer][0][9:8];
+    assign hit_window[layer][10] = |newest[layer][1][9:8];
+    for (genvar j = 0; j < 8; j++) begin : cells_of_row
+      assign hit_window[layer][j + 1] = |middle[layer][j][9:8];
     end
+  end
 
   for (genvar j = 0; j < 9; j++) begin : finders
     logic [4:0] layer_hit;
@@ -179,10 +177,13 @@ module segment_finder
   // A fired finder is dropped when a neighbour scores higher.
   logic [7:0] kept_now;
 
-  always_comb
-    for (int j = 0; j < 8; j++)
-      kept_now[j] = score[j] != 2'd0 && (j == 0 ? score_before : score[j - 1]) <= score[j]
-                 && score[j + 1] <= score[j];
+  for (genvar j = 0; j < 8; j++) begin : reduction
+    if (j == 0) begin : first_cell_of_row
+      assign kept_now[j] = score[j] != 2'd0 && score_before <= score[j] && score[j + 1] <= score[j];
+    end else begin : other_cells
+      assign kept_now[j] = score[j] != 2'd0 && score[j - 1] <= score[j] && score[j + 1] <= score[j];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -196,12 +197,8 @@ module segment_finder
   end
 
   // After the advance the kept row sits in the oldest stage.
-  always_comb
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      cells[layer][0] = before_cell[layer];
-      cells[layer][9] = middle[layer][0];
-      for (int j = 0; j < 8; j++)
-        cells[layer][j + 1] = oldest[layer][j];
-    end
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : window
+    assign window_cells[layer] = {middle[layer][0], oldest[layer], before_cell[layer]};
+  end
 
 endmodule

@@ -14,7 +14,7 @@ module segment_select
   input  logic                              kept_valid,
   input  logic [3:0]                        kept_row,
   input  logic [7:0]                        kept,
-  input  logic [LAYERS-1:0][9:0][9:0]       cells,
+  input  logic [LAYERS-1:0][9:0][9:0]       window_cells,
   output logic                              hold,
 
   output logic [1:0]                        segment_valid,
@@ -28,7 +28,7 @@ module segment_select
   output logic [5:0]                        dropped
 );
 
-  localparam int ROWS    = CELLS[SL] / 8;
+  localparam int ROWS    = cells(SL) / 8;
   localparam int OFFERED = 16;
 
   // ----------------------------------------------------------------------
@@ -90,7 +90,7 @@ module segment_select
   // ----------------------------------------------------------------------
   // Hourglass readout
   // ----------------------------------------------------------------------
-  // cells[layer][i] is cell 8r+i-1 of the kept row r, so the hourglass of
+  // window_cells[layer][i] is cell 8r+i-1 of the kept row r, so the hourglass of
   // position p takes indices p to p+2.
   function automatic logic [2:0] encode(input logic [7:0] one_hot);
     logic [2:0] index = '0;
@@ -112,7 +112,7 @@ module segment_select
     for (genvar k = 0; k < HOURGLASS; k++) begin : hourglass
       logic [9:0] data;
 
-      assign data           = cells[HOURGLASS_LAYER[k]][position[engine] + 4'(HOURGLASS_OFFSET[k])];
+      assign data           = window_cells[hourglass_layer(k)][position[engine] + 4'(hourglass_offset(k))];
       assign first_hit[k]   = data[9];
       assign second_hit[k]  = data[8];
       assign first_time[k]  = data[7:4];

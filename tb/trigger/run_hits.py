@@ -35,6 +35,7 @@ SOURCES = [
 ORBIT     = 3584
 MAX_AGE   = 15
 OFFER_CYCLE = 2
+ICARUS_CYCLES = 1100
 
 
 # ----------------------------------------------------------------------
@@ -198,6 +199,7 @@ def compare(log_path, cycles, accepted, sent, tally):
     seen = {}
     dropped = {}
     bad = 0
+    unknown = 0
     for line in lines[:-1]:
         fields = line.split()
         index = int(fields[1])
@@ -220,11 +222,14 @@ def compare(log_path, cycles, accepted, sent, tally):
             dropped[window, int(fields[2])] = int(fields[3])
         elif fields[0] == "B":
             bad += 1
+        elif fields[0] == "X":
+            unknown += 1
 
     sent_bad = sum(1 for (lane, crossing), hit in sent.items()
                    if ref.lane_wire(lane, hit[0]) is None
                    and any(c == crossing and p == 0 and not r and ok for r, ok, c, p in cycles))
     tally.check("bad_address", bad == sent_bad, f"{bad} flagged, {sent_bad} sent")
+    tally.check("known_outputs", unknown == 0, f"{unknown} unknown control outputs")
 
     # a pass whose selection window meets a stop is cut short
     interrupted = set()
@@ -299,20 +304,93 @@ def withheld_hit(cycles, sent, accepted):
     raise RuntimeError("no hit to withhold")
 
 
-def run_case(name, seed, fault=False):
+def build_icarus():
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            sys.exit(f"error: {tool} not found")
+    BUILD.mkdir(parents=True, exist_ok=True)
+    command = ["iverilog", "-g2012", "-s", "tb_hit_segments", "-o", str(BUILD / "tb_hit_segments.vvp")] \
+        + [str(ROOT / source) for source in SOURCES]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stderr.write(result.stdout[-4000:] + result.stderr[-4000:])
+        sys.exit("error: Icarus testbench did not build")
+
+
+def run_case(name, seed, fault=False, icarus=False, limit=None):
     cycles, sent = make_case(name, seed)
-    stimulus = BUILD / f"{name}{'_fault' if fault else ''}.hex"
-    log = BUILD / f"{name}{'_fault' if fault else ''}.log"
+    if limit:
+        cycles = cycles[:limit]
+    tag = f"{name}{'_fault' if fault else ''}{'_icarus' if icarus else ''}"
+    stimulus = BUILD / f"{tag}.hex"
+    log = BUILD / f"{tag}.log"
     accepted = write_stimulus(stimulus, cycles, sent)
     if fault:
         write_stimulus(stimulus, cycles, sent, skip=withheld_hit(cycles, sent, accepted))
-    result = subprocess.run([str(BUILD / "obj" / "tb_hit_segments"), f"+stimulus={stimulus}",
-                             f"+log={log}", f"+cycles={len(cycles)}"],
+    program = ["vvp", "-n", str(BUILD / "tb_hit_segments.vvp")] if icarus else [str(BUILD / "obj" / "tb_hit_segments")]
+    result = subprocess.run(program + [f"+stimulus={stimulus}", f"+log={log}", f"+cycles={len(cycles)}"],
                             capture_output=True, text=True, timeout=1200)
     tally = Tally()
     tally.check("simulation", result.returncode == 0, result.stderr[-300:])
     passes, segments = compare(log, cycles, accepted, sent, tally) if log.exists() else (0, 0)
     return tally, passes, segments
+
+
+def mutated_logs(log_path, cycles, accepted, sent):
+    """Each check against a log corrupted so that it alone must fail."""
+    lines = log_path.read_text().splitlines()
+    segments = [i for i, line in enumerate(lines) if line.startswith("S ")]
+    drops = [i for i, line in enumerate(lines) if line.startswith("D ")]
+    running = [(not reset and count_ok, crossing, phase) for reset, count_ok, crossing, phase in cycles]
+    invalid_cycle = next(i for i, (ok, crossing, phase) in enumerate(running)
+                         if ok and i > 40 and (crossing % ref.WINDOW) * 2 + phase == 6)
+
+    def swapped(lines):
+        a, b = next((a, b) for a, b in zip(segments, segments[1:])
+                    if lines[a].split()[2] == lines[b].split()[2])
+        fields_a, fields_b = lines[a].split(), lines[b].split()
+        fields_a[4], fields_b[4] = fields_b[4], fields_a[4]
+        out = list(lines)
+        out[a], out[b] = " ".join(fields_a), " ".join(fields_b)
+        return out
+
+    def more_drops(lines):
+        middle = drops[len(drops) // 2]
+        fields = lines[middle].split()
+        fields[3] = str(int(fields[3]) + 1)
+        return lines[:middle] + [" ".join(fields)] + lines[middle + 1:]
+
+    return {
+        "segments": lines[:segments[3]] + lines[segments[3] + 1:],
+        "offer_order": swapped(lines),
+        "dropped": more_drops(lines),
+        "bad_address": lines[:-1] + ["B 100 3", "END"],
+        "invalid_pass": lines[:-1] + [f"S {invalid_cycle} 0 0 5 000 000 0 0 00", "END"],
+        "known_outputs": lines[:-1] + ["X 100 segment_valid 0 0", "END"],
+        "log": lines[:-1],
+    }
+
+
+def self_test(seed):
+    """Feed the comparison corrupted logs; every check must report a failure."""
+    cycles, sent = make_case("reset", seed)
+    accepted = write_stimulus(BUILD / "self_test.hex", cycles, sent)
+    log = BUILD / "reset.log"
+    if not log.exists():
+        return {"log": False}
+    caught = {}
+    for check, lines in mutated_logs(log, cycles, accepted, sent).items():
+        bad = BUILD / f"self_test_{check}.log"
+        bad.write_text("\n".join(lines) + "\n")
+        tally = Tally()
+        compare(bad, cycles, accepted, sent, tally)
+        caught[check] = tally.checks.get(check, (0, 0))[1] > 0
+
+    # a testbench run without its arguments must end in failure
+    result = subprocess.run([str(BUILD / "obj" / "tb_hit_segments")], capture_output=True, text=True,
+                            timeout=60)
+    caught["simulation"] = result.returncode != 0
+    return caught
 
 
 def main():
@@ -325,6 +403,7 @@ def main():
 
     if not args.no_build:
         build(args.jobs)
+        build_icarus()
 
     failures = 0
     for name in args.cases:
@@ -342,7 +421,22 @@ def main():
     print(f"CASE fault: withheld hit {'caught' if caught else 'NOT caught'}")
     failures += not caught
 
-    total = len(args.cases) + 1
+    # four-state run: a reset from the first cycle and one in mid-traffic
+    tally, passes, segments = run_case("reset", args.seed, icarus=True, limit=ICARUS_CYCLES)
+    for check, (passed, failed) in sorted(tally.checks.items()):
+        print(f"CHECK icarus.{check:<14} {passed} passed {failed} failed")
+    for note in tally.notes:
+        print(f"  {note}")
+    bad = sum(failed for _, failed in tally.checks.values())
+    print(f"CASE icarus: {passes} valid passes, {segments} segments, {'FAIL' if bad else 'ok'}")
+    failures += bool(bad)
+
+    caught = self_test(args.seed)
+    for check, ok in sorted(caught.items()):
+        print(f"CHECK self_test.{check:<14} {'caught' if ok else 'NOT caught'}")
+    failures += not all(caught.values())
+
+    total = len(args.cases) + 3
     print(f"{total - failures} passed, {failures} failed")
     return 1 if failures else 0
 

@@ -59,10 +59,54 @@ module tb_hit_segments;
   // ----------------------------------------------------------------------
   // Run and log
   // ----------------------------------------------------------------------
-  // Outputs are logged with the index of the cycle in which they are seen.
+  // Outputs are logged with the number of the cycle in which they are seen.
+  int log;
+  int seen_cycle = 0;
+
+  always @(posedge clk)
+    seen_cycle <= seen_cycle + 1;
+
+  for (genvar sl = 0; sl < SUPERLAYERS; sl++) begin : superlayer_logs
+    for (genvar engine = 0; engine < 2; engine++) begin : engine_logs
+      always @(posedge clk) begin
+        #1;
+        if (segment_valid[sl][engine] === 1'b1)
+          $fwrite(log, "S %0d %0d %0d %0d %03h %03h %011h %011h %02h\n", seen_cycle, sl, engine,
+                  segment_cell[sl][engine], segment_first_hit[sl][engine],
+                  segment_second_hit[sl][engine], segment_first_time[sl][engine],
+                  segment_second_time[sl][engine], segment_layers[sl][engine]);
+        else if (segment_valid[sl][engine] !== 1'b0)
+          $fwrite(log, "X %0d segment_valid %0d %0d\n", seen_cycle, sl, engine);
+      end
+    end
+
+    always @(posedge clk) begin
+      #1;
+      if (dropped_valid[sl] === 1'b1)
+        $fwrite(log, "D %0d %0d %0d\n", seen_cycle, sl, dropped[sl]);
+      else if (dropped_valid[sl] !== 1'b0)
+        $fwrite(log, "X %0d dropped_valid %0d\n", seen_cycle, sl);
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_logs
+    always @(posedge clk) begin
+      #1;
+      if (bad_address[lane] === 1'b1)
+        $fwrite(log, "B %0d %0d\n", seen_cycle, lane);
+      else if (bad_address[lane] !== 1'b0)
+        $fwrite(log, "X %0d bad_address %0d\n", seen_cycle, lane);
+    end
+  end
+
+  always @(posedge clk) begin
+    #1;
+    if (pass_valid !== 1'b0 && pass_valid !== 1'b1)
+      $fwrite(log, "X %0d pass_valid\n", seen_cycle);
+  end
+
   initial begin
     string stimulus_file, log_file;
-    int    log;
     if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("log=%s", log_file))
       $fatal(1, "usage: +stimulus=FILE +log=FILE +cycles=N");
     if (!$value$plusargs("cycles=%d", cycles) || cycles > MAX_CYCLES)
@@ -75,21 +119,7 @@ module tb_hit_segments;
     apply(0);
     for (int index = 0; index < cycles; index++) begin
       @(posedge clk);
-      #1;
-      for (int sl = 0; sl < SUPERLAYERS; sl++) begin
-        for (int engine = 0; engine < 2; engine++)
-          if (segment_valid[sl][engine])
-            $fwrite(log, "S %0d %0d %0d %0d %03h %03h %011h %011h %02h\n", index + 1, sl, engine,
-                    segment_cell[sl][engine], segment_first_hit[sl][engine],
-                    segment_second_hit[sl][engine], segment_first_time[sl][engine],
-                    segment_second_time[sl][engine], segment_layers[sl][engine]);
-        if (dropped_valid[sl])
-          $fwrite(log, "D %0d %0d %0d\n", index + 1, sl, dropped[sl]);
-      end
-      for (int lane = 0; lane < LANES; lane++)
-        if (bad_address[lane])
-          $fwrite(log, "B %0d %0d\n", index + 1, lane);
-      $fwrite(log, "V %0d %0d %0d\n", index + 1, pass_valid, pass_window);
+      #2;
       if (index + 1 < cycles)
         apply(index + 1);
     end
