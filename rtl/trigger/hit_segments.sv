@@ -77,6 +77,7 @@ module hit_segments
     logic                        kept_valid;
     logic [3:0]                  kept_row;
     logic [7:0]                  kept;
+    logic                        kept_long;
     logic [LAYERS-1:0][9:0][9:0] window_cells;
 
     for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
@@ -107,6 +108,7 @@ module hit_segments
       .kept_valid    (kept_valid),
       .kept_row      (kept_row),
       .kept          (kept),
+      .kept_long     (kept_long),
       .window_cells         (window_cells)
     );
 
@@ -120,6 +122,7 @@ module hit_segments
       .kept_valid     (kept_valid),
       .kept_row       (kept_row),
       .kept           (kept),
+      .kept_long      (kept_long),
       .window_cells          (window_cells),
       .hold           (hold),
       .segment_valid  (segment_valid[sl]),

@@ -42,10 +42,17 @@ module hit_window
   // long as the crossing count runs.
   // The counts start from zero at configuration, when every store RAM is
   // cleared, so no reset is needed to make them known.
-  logic       whole_count   = 1'b0;
-  logic       whole_run     = 1'b0;
-  logic [2:0] count_windows = '0;
-  logic [2:0] run_windows   = '0;
+  logic       whole_count;
+  logic       whole_run;
+  logic [2:0] count_windows;
+  logic [2:0] run_windows;
+
+  initial begin
+    whole_count   = 1'b0;
+    whole_run     = 1'b0;
+    count_windows = '0;
+    run_windows   = '0;
+  end
   logic [2:0] count_next;
   logic [2:0] run_next;
 

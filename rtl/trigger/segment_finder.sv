@@ -20,6 +20,7 @@ module segment_finder
   output logic                                  kept_valid,
   output logic [3:0]                            kept_row,
   output logic [7:0]                            kept,
+  output logic                                  kept_long,
   output logic [LAYERS-1:0][9:0][9:0]           window_cells
 );
 
@@ -189,6 +190,7 @@ module segment_finder
     if (advance) begin
       score_before <= start ? 2'd0 : score[7];
       kept         <= kept_now;
+      kept_long    <= $countones(kept_now) > 2;
       kept_valid   <= !start && active && step >= 4'd2 && step < 4'(ROWS + 2);
       kept_row     <= step - 4'd2;
     end

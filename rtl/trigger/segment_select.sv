@@ -14,6 +14,7 @@ module segment_select
   input  logic                              kept_valid,
   input  logic [3:0]                        kept_row,
   input  logic [7:0]                        kept,
+  input  logic                              kept_long,
   input  logic [LAYERS-1:0][9:0][9:0]       window_cells,
   output logic                              hold,
 
@@ -44,6 +45,7 @@ module segment_select
   logic       start;
   logic       continuing;
   logic [7:0] pending;
+  logic       pending_long;
   logic [4:0] rank;
   logic [3:0] holds;
   logic [6:0] total;
@@ -63,11 +65,15 @@ module segment_select
   assign second    = rest & (~rest + 1'b1);
   assign remaining = rest & ~second;
   assign emit      = {kept_valid && |second && rank < 5'(OFFERED - 1), kept_valid && |first && rank < 5'(OFFERED)};
-  assign hold      = kept_valid && |remaining && rank < 5'(OFFERED - 2) && holds < 4'(HOLDS);
+  // The test for a third cell comes from counts made a cycle earlier, which
+  // keeps the hold, and the clock enables it drives, off the priority chain.
+  assign hold      = kept_valid && (continuing ? pending_long : pass_valid && kept_long)
+                  && rank < 5'(OFFERED - 2) && holds < 4'(HOLDS);
 
   always_ff @(posedge clk) begin
-    continuing <= hold;
-    pending    <= remaining;
+    continuing   <= hold;
+    pending      <= remaining;
+    pending_long <= $countones(remaining) > 2;
     rank       <= rank + 5'(emit[0]) + 5'(emit[1]);
     holds      <= holds + 4'(hold);
     if (kept_valid && !continuing && pass_valid)
@@ -90,8 +96,9 @@ module segment_select
   // ----------------------------------------------------------------------
   // Hourglass readout
   // ----------------------------------------------------------------------
-  // window_cells[layer][i] is cell 8r+i-1 of the kept row r, so the hourglass of
-  // position p takes indices p to p+2.
+  // window_cells[layer][i] is cell 8r+i-1 of the kept row r, so the
+  // hourglass of position p takes indices p to p+2. The one-hot selects
+  // feed an AND-OR tree, which is smaller than a mux on the encoded index.
   function automatic logic [2:0] encode(input logic [7:0] one_hot);
     logic [2:0] index = '0;
     for (int p = 0; p < 8; p++)
@@ -100,8 +107,11 @@ module segment_select
     return index;
   endfunction
 
+  logic [1:0][7:0] chosen;
   logic [1:0][2:0] position;
 
+  assign chosen[0]   = first;
+  assign chosen[1]   = second;
   assign position[0] = encode(first);
   assign position[1] = encode(second);
 
@@ -112,7 +122,12 @@ module segment_select
     for (genvar k = 0; k < HOURGLASS; k++) begin : hourglass
       logic [9:0] data;
 
-      assign data           = window_cells[hourglass_layer(k)][position[engine] + 4'(hourglass_offset(k))];
+      always_comb begin
+        data = '0;
+        for (int p = 0; p < 8; p++)
+          data |= chosen[engine][p] ? window_cells[hourglass_layer(k)][p + hourglass_offset(k)] : '0;
+      end
+
       assign first_hit[k]   = data[9];
       assign second_hit[k]  = data[8];
       assign first_time[k]  = data[7:4];
