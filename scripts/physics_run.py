@@ -87,6 +87,13 @@ def segment_status(track, sl, result):
     return "ok"
 
 
+def voted(track, result, dead):
+    """Superlayers with an accepted segment of the track in a pass."""
+    return sum(1 for sl in range(len(SUPERLAYERS)) if sl not in dead and any(
+        segment.sl == sl and abs(segment.phi - segment_phi(track, sl)) <= SEGMENT_NEAR
+        for segment in result.accepted))
+
+
 def miss_cause(track, result, previous, dead, threshold, listed):
     states = {sl: segment_status(track, sl, result) for sl in range(len(SUPERLAYERS)) if sl not in dead}
     good = sum(1 for state in states.values() if state == "ok")
@@ -135,18 +142,22 @@ def run_config(job):
         for track in event.tracks:
             tracks_by_window[own_window(track)].append(track)
 
+    listed_of = {}
     path = TriggerPath(threshold)
     totals = Counter()
     per_pass = defaultdict(list)
-    found = total = fakes = reported = doubles = 0
-    voted_twice = 0
+    found = total = fakes = reported = doubles = voted_twice = 0
     misses = []
-    previous = None
-    for window in range(3, windows):
-        result = path.run_pass(window, span_hits(ordered, keys, window))
-        if window < WARMUP:
-            previous = result
+    results = {}
+    for window in range(3, windows + 1):
+        if window < windows:
+            results[window] = path.run_pass(window, span_hits(ordered, keys, window))
+            listed = path.plane.listed(window)
+        own = window - 1
+        if own < WARMUP or own not in results:
             continue
+        result, previous, following = results[own], results.get(own - 1), results.get(own + 1)
+
         for key in ("fired", "kept", "accepted", "selection", "bus", "word_votes", "queue_full",
                     "window_end", "list_full", "peak_overflow", "duplicates", "repeats", "not_owned"):
             totals[key] += result.counters[key]
@@ -154,8 +165,7 @@ def run_config(job):
         per_pass["accepted"].append(len(result.accepted))
         per_pass["peaks"].append(len(result.peaks))
 
-        listed = path.plane.listed(window)
-        for track in tracks_by_window[window]:
+        for track in tracks_by_window[own]:
             if not track.in_covered_range:
                 continue
             total += 1
@@ -163,21 +173,22 @@ def run_config(job):
             if hits:
                 found += 1
                 doubles += len(hits) > 1
-                if previous is not None and sum(1 for sl in range(5) if sl not in dead and any(
-                        segment.sl == sl and abs(segment.phi - segment_phi(track, sl)) <= SEGMENT_NEAR
-                        for segment in previous.accepted)) >= threshold:
+                if following is not None and voted(track, following, dead) >= threshold:
                     voted_twice += 1
                 continue
-            misses.append(dict(window=window, t0=track.t0, phi0_deg=round(track.phi0_deg, 3),
+            misses.append(dict(window=own, t0=track.t0, phi0_deg=round(track.phi0_deg, 3),
                                kappa=round(track.kappa, 4), pt=round(track.pt, 2),
-                               cause=miss_cause(track, result, previous, dead, threshold, listed)))
+                               cause=miss_cause(track, result, previous, dead, threshold, listed_of[own])))
 
-        nearby = tracks_by_window[window - 1] + tracks_by_window[window] + tracks_by_window[window + 1]
+        nearby = tracks_by_window[own - 1] + tracks_by_window[own] + tracks_by_window[own + 1]
         for candidate in result.candidates:
             reported += 1
             if not any(matches(candidate, track) for track in nearby):
                 fakes += 1
-        previous = result
+        results.pop(own - 1, None)
+        listed_of.pop(own - 1, None)
+        if window < windows:
+            listed_of[window] = listed
 
     def stats(values):
         return dict(mean=round(sum(values) / max(1, len(values)), 2), max=max(values, default=0))
@@ -237,10 +248,12 @@ def two_board(job):
     # each board queues its own lanes, so a duplicated wire waits differently on each
     sent = {}
     dropped = 0
+    ages = Counter()
     for sector in (0, 1):
         queued, lost, _ = queue_hits(by_sector[sector] + probe_hits[sector], 0, windows * WINDOW_CROSSINGS)
         sent[sector] = index_hits(list(queued.values()))
         dropped += len(lost)
+        ages.update(hit.send_crossing - hit.true_crossing for hit in queued.values())
 
     paths = {0: TriggerPath(), 1: TriggerPath()}
     reports = defaultdict(int)
@@ -269,9 +282,12 @@ def two_board(job):
     once = sum(1 for track in probes if reports[track.id] == 1)
     twice = sum(1 for track in probes if reports[track.id] > 1)
     never = sum(1 for track in probes if reports[track.id] == 0)
+    sent_hits = sum(ages.values())
     return dict(seed=seed, windows=windows, probes=len(probes), once=once, twice=twice, never=never,
                 snapshot_wires=compared, snapshot_mismatch=snapshot_mismatch, front_end_drops=dropped,
-                seconds=round(time.time() - started, 1))
+                sent_hits=sent_hits, age_over_3=sum(n for age, n in ages.items() if age > 3) / sent_hits,
+                age_over_7=sum(n for age, n in ages.items() if age > 7) / sent_hits,
+                age_max=max(ages), seconds=round(time.time() - started, 1))
 
 
 # ----------------------------------------------------------------------
@@ -285,7 +301,7 @@ def interval(found, total):
 
 
 def print_report(results, board, out):
-    out.write("config        seed  tracks  found  efficiency      fakes  fake share  doubles  "
+    out.write("config        seed  tracks  found  efficiency      fakes  fake share  doubles  twice  "
               "seg/pass (max)  acc/pass (max)  queue full  window end  list full  peak ovf\n")
     for result in results:
         per_pass = result["per_pass"]
@@ -293,6 +309,7 @@ def print_report(results, board, out):
         out.write(f"{result['name']:<12}  {result['seed']:4d}  {result['total']:6d}  {result['found']:5d}  "
                   f"{100 * result['efficiency']:6.2f} +- {100 * interval(result['found'], result['total']):4.2f}  "
                   f"{result['fakes']:5d}  {100 * result['fake_share']:9.2f}%  {result['doubles']:7d}  "
+                  f"{result['voted_twice']:5d}  "
                   f"{per_pass['segments']['mean']:8.2f} ({per_pass['segments']['max']:3d})  "
                   f"{per_pass['accepted']['mean']:8.2f} ({per_pass['accepted']['max']:3d})  "
                   f"{counters['queue_full']:10d}  {counters['window_end']:10d}  {counters['list_full']:9d}  "
@@ -300,8 +317,10 @@ def print_report(results, board, out):
     if board is not None:
         out.write(f"two boards    seed {board['seed']}  edge tracks {board['probes']}  once {board['once']}  "
                   f"twice {board['twice']}  never {board['never']}  snapshot wires compared "
-                  f"{board['snapshot_wires']}  differing {board['snapshot_mismatch']}  "
-                  f"front-end drops {board['front_end_drops']}\n")
+                  f"{board['snapshot_wires']}  differing {board['snapshot_mismatch']}\n"
+                  f"front end     hits {board['sent_hits']}  age over 3 {100 * board['age_over_3']:.3f}%  "
+                  f"over 7 {board['age_over_7']:.2e}  largest age {board['age_max']}  "
+                  f"drops {board['front_end_drops']}\n")
     for result in results:
         out.write(f"\nmisses, {result['name']} ({len(result['misses'])})\n")
         for miss in result["misses"]:

@@ -41,12 +41,40 @@ class MergeResult:
 
 
 def same_track(peak, other):
-    """Other (kept earlier) covers peak: a duplicate, or a weaker ghost on its ridge."""
+    """Other (kept earlier) covers peak: a duplicate, or a ghost on its ridge."""
     d_phi = peak.phi0 - other.phi0
     d_kappa = peak.kappa - other.kappa
     if abs(d_phi) <= DUPLICATE_PHI and abs(d_kappa) <= DUPLICATE_KAPPA:
         return True
-    return other.count > peak.count and abs(d_kappa) <= RIDGE_SPAN and abs(d_phi - d_kappa) <= RIDGE_WIDTH
+    return other.count >= peak.count and abs(d_kappa) <= RIDGE_SPAN and abs(d_phi - d_kappa) <= RIDGE_WIDTH
+
+
+class Cluster:
+    """Kept peak with the peaks of equal count merged into it; centroid is their mean."""
+
+    def __init__(self, peak):
+        self.peak = peak
+        self.members = [peak]
+
+    @property
+    def count(self):
+        return self.peak.count
+
+    @property
+    def phi0(self):
+        return sum(member.phi0 for member in self.members) // len(self.members)
+
+    @property
+    def kappa(self):
+        return sum(member.kappa for member in self.members) // len(self.members)
+
+    @property
+    def mask(self):
+        return self.peak.mask
+
+    @property
+    def row(self):
+        return self.peak.row
 
 
 def corrected(peak):
@@ -82,10 +110,13 @@ class Merger:
         # within the pass, strongest first
         kept = []
         for peak in sorted(peaks, key=strength_order):
-            if any(same_track(peak, other) for other in kept):
-                result.duplicates += 1
-            else:
-                kept.append(peak)
+            cluster = next((cluster for cluster in kept if same_track(peak, cluster.peak)), None)
+            if cluster is None:
+                kept.append(Cluster(peak))
+                continue
+            result.duplicates += 1
+            if peak.count == cluster.count and len(cluster.members) < 2:
+                cluster.members.append(peak)
 
         # against every kept peak of the previous pass
         for peak in kept:

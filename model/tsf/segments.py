@@ -173,7 +173,9 @@ def fit(snapshot, sl, cell, score):
 
     Hypotheses are scanned by layer count (five, four, three), collision time, mask
     and positions. The most layers win, then the lowest check cost, then the first
-    in scan order.
+    in scan order. Collision times are scanned latest first: a noise hit ahead of
+    the track's hit on a wire can only be used with an earlier collision time, so
+    on a tie the hypothesis that leaves it out wins.
     """
     entries = _candidates(snapshot, sl, cell)
     per_t0 = [(t0, [_positions(layer_entries, t0) for layer_entries in entries]) for t0 in T0_HYPOTHESES]
@@ -209,19 +211,25 @@ def phi_of(sl, cell, mask, x_numerator):
 # ----------------------------------------------------------------------
 # Vote order
 # ----------------------------------------------------------------------
+def edge_distance(segment):
+    return abs(abs(segment.phi) - EDGE_PHI)
+
+
 def near_edge(segment):
-    return abs(segment.phi) >= EDGE_PHI - EDGE_ZONE[segment.sl]
+    return edge_distance(segment) <= EDGE_ZONE[segment.sl]
 
 
 def vote_order(accepted):
-    """Edge segments first, then the rest, each group by superlayer then cell.
+    """Edge segments first, then the others, each group by superlayer.
 
-    Neighbouring boards see the same edge segments, and the first three cycles of
-    the bus can never fill a bank queue, so the edge votes land on both boards alike.
+    The edge group is ordered by distance from the edge inside each superlayer. Its
+    votes are thus the first in every bank queue, where no vote is dropped in the
+    first three cycles, and a track's segments stay spread over the cycles.
     """
-    edge = [segment for segment in accepted if near_edge(segment)]
-    inner = [segment for segment in accepted if not near_edge(segment)]
-    return edge + inner
+    ordered = sorted(accepted, key=lambda segment: (segment.sl, segment.cell))
+    edge = sorted((segment for segment in ordered if near_edge(segment)),
+                  key=lambda segment: (segment.sl, edge_distance(segment)))
+    return edge + [segment for segment in ordered if not near_edge(segment)]
 
 
 # ----------------------------------------------------------------------

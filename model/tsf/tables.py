@@ -36,7 +36,7 @@ HOURGLASS = ((-1, 0, 1), (-1, 0), (0,), (-1, 0), (-1, 0, 1))
 WIRE_OFFSET = tuple(tuple((2 * offset + (layer & 1)) * 32 for offset in HOURGLASS[layer])
                     for layer in range(LAYERS))
 
-T0_HYPOTHESES = tuple(range(-4, 20, 2))
+T0_HYPOTHESES = tuple(range(18, -6, -2))
 T0_ACCEPT     = (-2, 14)
 MAX_DRIFT     = 15
 X_LIMIT       = 40
@@ -118,9 +118,9 @@ class FitMask:
 FIT_MASKS = tuple(FitMask(index, layers) for index, layers in enumerate(MASKS))
 
 # Width of the edge zone per superlayer, fine units: the largest vote offset of the
-# superlayer plus eight bins, so every vote within eight bins of a sector edge comes
-# from a segment in the zone.
-EDGE_ZONE = tuple(max(abs(value) for value in row) + 8 * FINE_PER_BIN for row in OFFSET)
+# superlayer plus sixteen bins, so every vote within sixteen bins of a sector edge
+# comes from a segment in the zone.
+EDGE_ZONE = tuple(max(abs(value) for value in row) + 16 * FINE_PER_BIN for row in OFFSET)
 
 
 # ----------------------------------------------------------------------
@@ -144,6 +144,7 @@ def package_text():
         f"  localparam int FIT_MASKS   = {len(FIT_MASKS)};",
         f"  localparam int T0_FIRST    = {T0_HYPOTHESES[0]};",
         f"  localparam int T0_LAST     = {T0_HYPOTHESES[-1]};",
+        f"  localparam int T0_STEP     = {T0_HYPOTHESES[1] - T0_HYPOTHESES[0]};",
         f"  localparam int T0_ACCEPT_LO = {T0_ACCEPT[0]};",
         f"  localparam int T0_ACCEPT_HI = {T0_ACCEPT[1]};",
         f"  localparam int MAX_DRIFT   = {MAX_DRIFT};",

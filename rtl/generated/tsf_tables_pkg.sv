@@ -6,8 +6,9 @@ package tsf_tables_pkg;
 
   localparam int ROWS        = 32;
   localparam int FIT_MASKS   = 16;
-  localparam int T0_FIRST    = -4;
-  localparam int T0_LAST     = 18;
+  localparam int T0_FIRST    = 18;
+  localparam int T0_LAST     = -4;
+  localparam int T0_STEP     = -2;
   localparam int T0_ACCEPT_LO = -2;
   localparam int T0_ACCEPT_HI = 14;
   localparam int MAX_DRIFT   = 15;
@@ -25,7 +26,7 @@ package tsf_tables_pkg;
   localparam logic [7:0] SLOPE_LIMIT [5] = '{8'd8, 8'd8, 8'd10, 8'd10, 8'd12};
 
   // edge zone per superlayer, fine units from the sector edge
-  localparam logic [8:0] EDGE_ZONE [5] = '{9'd121, 9'd144, 9'd166, 9'd189, 9'd212};
+  localparam logic [8:0] EDGE_ZONE [5] = '{9'd185, 9'd208, 9'd230, 9'd253, 9'd276};
 
   // fit masks in scan order: layer bits, intercept weights, reciprocal
   localparam logic [4:0] MASK_BITS [16] = '{5'd31, 5'd15, 5'd23, 5'd27, 5'd29, 5'd30, 5'd7, 5'd11, 5'd19, 5'd13, 5'd21, 5'd25, 5'd14, 5'd22, 5'd26, 5'd28};

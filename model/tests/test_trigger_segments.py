@@ -1,0 +1,190 @@
+# ----------------------------------------------------------------------
+# test_trigger_segments.py  Finders, reduction, selection, fit, acceptance
+# ----------------------------------------------------------------------
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from tsf import segments
+from tsf.hitwindow import Snapshot
+from tsf.segments import (SEGMENTS_PER_SL, VOTE_SLOTS, Segment, find, fit, phi_of, process, reduce,
+                          vote_order)
+from tsf.tables import FIT_MASKS
+
+# Hand-worked track: superlayer 0, finder cell 24, straight and radial, 11/64 cell
+# counter-clockwise of the finder wire, collision at k half crossings of the span.
+# Layers 0, 2, 4 lie 11/64 cell from their wires: 5.5 half crossings, stored as 5.
+# Layers 1, 3 lie 21/64 cell from theirs (at +32/64): 10.5, stored as 10.
+# Every position is then 11/64 cell, the checks are zero, X = 55/5 = 11/64 cell,
+# X256 = 44, position from the sector centre 256 * 24 - 128 * 47 + 44 = 172,
+# phi = (6 * 172 + 30) // 60 = 17 fine units (0.33 degrees).
+HAND_PHI = 17
+
+
+def hand_snapshot(t0, extra=()):
+    snapshot = Snapshot(20)
+    for layer in range(5):
+        snapshot.add(0, layer, 24, t0 + (5 if layer % 2 == 0 else 10))
+    for wire in extra:
+        snapshot.add(*wire)
+    return snapshot
+
+
+# ----------------------------------------------------------------------
+# Finder and reduction
+# ----------------------------------------------------------------------
+def test_finder_needs_four_layers_and_scores_layer_two():
+    snapshot = Snapshot(20)
+    for layer, cell in ((0, 9), (1, 10), (3, 9)):
+        snapshot.add(2, layer, cell, 4)
+    assert find(snapshot, 2) == {}
+    snapshot.add(2, 4, 11, 4)
+    fired = find(snapshot, 2)
+    assert fired[10] == 8
+    snapshot.add(2, 2, 10, 4)
+    assert find(snapshot, 2)[10] == 11
+
+
+def test_reduction_keeps_ties_and_drops_weaker_neighbours():
+    assert reduce({10: 11, 11: 11}) == [10, 11]
+    assert reduce({10: 9, 11: 11, 12: 8}) == [11]
+    assert reduce({10: 11, 11: 10, 12: 11}) == [10, 12]
+
+
+def test_reduction_rule_of_lower_neighbour_ties_would_drop_a_track():
+    def lower_wins_ties(fired):
+        return [cell for cell in sorted(fired)
+                if not (fired.get(cell - 1, -1) >= fired[cell] or fired.get(cell + 1, -1) > fired[cell])]
+
+    # a track in cell 11 and a noise-completed neighbour in cell 10, both scoring 11
+    assert lower_wins_ties({10: 11, 11: 11}) == [10]
+    assert reduce({10: 11, 11: 11}) == [10, 11]
+
+
+# ----------------------------------------------------------------------
+# Fit
+# ----------------------------------------------------------------------
+def test_fit_by_hand():
+    segment = fit(hand_snapshot(4), 0, 24, 11)
+    assert segment == Segment(0, 24, 11, HAND_PHI, 4, 0b11111, 0, True)
+    assert segment.word() == (0 << 13) | HAND_PHI
+
+
+def test_phi_by_hand_and_across_a_sector():
+    full = FIT_MASKS[0]
+    assert phi_of(0, 24, full, 55) == HAND_PHI
+    # the same wire is cell 24 + 30 on the board of the sector below: exactly 768 fine units more
+    assert phi_of(0, 54, full, 55) == HAND_PHI + 768
+    for x_numerator in range(-160, 161, 7):
+        assert phi_of(4, 60, full, x_numerator) - phi_of(4, 12, full, x_numerator) == 768
+
+
+def test_fit_uses_the_window_time_that_fits():
+    # layers 1 and 3 arrive in the second window; noise hit layer 1's wire earlier
+    snapshot = hand_snapshot(10, [(0, 1, 24, 3)])
+    assert fit(snapshot, 0, 24, 11) == Segment(0, 24, 11, HAND_PHI, 10, 0b11111, 0, True)
+
+
+def test_fit_with_earliest_time_only_loses_the_layer(monkeypatch):
+    original = segments._positions
+
+    def earliest_only(entries, t0):
+        return original([(wire, first if first is not None else second, None)
+                         for wire, first, second in entries], t0)
+
+    monkeypatch.setattr(segments, "_positions", earliest_only)
+    segment = fit(hand_snapshot(10, [(0, 1, 24, 3)]), 0, 24, 11)
+    assert segment.mask != 0b11111
+
+
+def test_fit_drops_a_contaminated_layer():
+    # Noise on layer 3's wire ahead of the track in the same window. Layers 0, 2, 3, 4
+    # then also form a line at collision time 0 (all at 19/64 cell), as good as the
+    # track's own at 4 without layer 3; the later collision time wins the tie.
+    segment = fit(hand_snapshot(4, [(0, 3, 24, 6)]), 0, 24, 11)
+    assert (segment.phi, segment.t0, segment.mask) == (HAND_PHI, 4, 0b10111)
+
+
+def test_earliest_collision_first_would_take_the_noise(monkeypatch):
+    monkeypatch.setattr(segments, "T0_HYPOTHESES", tuple(sorted(segments.T0_HYPOTHESES)))
+    segment = fit(hand_snapshot(4, [(0, 3, 24, 6)]), 0, 24, 11)
+    assert (segment.t0, segment.mask) == (0, 0b11101)
+
+
+def test_fit_prefers_the_other_cell_of_a_layer():
+    # a second hit cell in layer 0 that does not fit the line is ignored
+    segment = fit(hand_snapshot(4, [(0, 0, 25, 12)]), 0, 24, 11)
+    assert (segment.phi, segment.mask, segment.cost) == (HAND_PHI, 0b11111, 0)
+
+
+def test_fit_needs_three_layers():
+    snapshot = Snapshot(20)
+    snapshot.add(0, 0, 24, 9)
+    snapshot.add(0, 4, 24, 9)
+    assert not fit(snapshot, 0, 24, 8).fitted
+    snapshot.add(0, 2, 24, 9)
+    assert fit(snapshot, 0, 24, 8).fitted
+
+
+# ----------------------------------------------------------------------
+# Acceptance
+# ----------------------------------------------------------------------
+def test_acceptance_window():
+    accepted = {t0: fit(hand_snapshot(t0), 0, 24, 11).accepted for t0 in (-4, -2, 0, 14, 16)}
+    assert accepted == {-4: False, -2: True, 0: True, 14: True, 16: False}
+
+
+def test_acceptance_rejects_a_track_of_the_next_pass():
+    segment = fit(hand_snapshot(16), 0, 24, 11)
+    assert segment.fitted and segment.t0 == 16 and not segment.accepted
+
+
+# ----------------------------------------------------------------------
+# Selection, vote bus and order
+# ----------------------------------------------------------------------
+def full_superlayer(sl=4):
+    snapshot = Snapshot(20)
+    from tsf.geometry import SUPERLAYERS
+    for layer in range(5):
+        for cell in range(SUPERLAYERS[sl].cells):
+            snapshot.add(sl, layer, cell, 4 + (5 if layer % 2 == 0 else 10))
+    return snapshot
+
+
+def test_selection_keeps_the_lowest_sixteen_cells():
+    stage = process(full_superlayer(4))
+    assert stage.kept == 72
+    assert [segment.cell for segment in stage.segments] == list(range(SEGMENTS_PER_SL))
+    assert stage.selection_drops == 72 - SEGMENTS_PER_SL
+
+
+def test_vote_bus_takes_thirty_two():
+    snapshot = full_superlayer(2)
+    for sl in (3, 4):
+        for layer in range(5):
+            for cell in range(64 if sl == 3 else 72):
+                snapshot.add(sl, layer, cell, 4 + (5 if layer % 2 == 0 else 10))
+    stage = process(snapshot)
+    assert len(stage.accepted) == VOTE_SLOTS
+    assert stage.bus_drops == 3 * SEGMENTS_PER_SL - VOTE_SLOTS
+
+
+def test_vote_order_puts_edge_segments_first():
+    # edge zones of superlayers 0 to 3: 185, 208, 230 and 253 fine units from the edge
+    inner = Segment(1, 24, 11, 0, 4, 31, 0, True)
+    second_inner = Segment(0, 30, 11, 100, 4, 31, 0, True)
+    low_edge = Segment(3, 2, 11, -370, 4, 31, 0, True)
+    high_edge = Segment(0, 40, 11, 300, 4, 31, 0, True)
+    nearer = Segment(0, 45, 11, 390, 4, 31, 0, True)
+    beyond = Segment(2, 63, 11, 420, 4, 31, 0, True)
+    order = vote_order([inner, high_edge, second_inner, low_edge, beyond, nearer])
+    # edge group by superlayer, nearest the edge first inside it, then the others
+    assert order == [nearer, high_edge, beyond, low_edge, second_inner, inner]
+
+
+def test_vote_order_by_cell_alone_would_delay_the_edge():
+    inner = Segment(0, 20, 11, 0, 4, 31, 0, True)
+    edge = Segment(4, 70, 11, 380, 4, 31, 0, True)
+    by_cell = sorted([edge, inner], key=lambda segment: (segment.sl, segment.cell))
+    assert vote_order([edge, inner]) != by_cell
