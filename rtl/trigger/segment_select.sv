@@ -58,11 +58,18 @@ module segment_select
   logic [7:0] remaining;
   logic [1:0] emit;
 
-  assign start     = running && cycle == 4'd14;
-  assign source    = continuing ? pending : (pass_valid ? kept : '0);
-  assign first     = source & (~source + 1'b1);
+  // first and second are found side by side from the count of lower set
+  // bits, which is shallower than two carry chains in a row.
+  assign start  = running && cycle == 4'd14;
+  assign source = continuing ? pending : (pass_valid ? kept : '0);
+
+  always_comb
+    for (int p = 0; p < 8; p++) begin
+      first[p]  = source[p] && $countones(source & 8'((1 << p) - 1)) == 0;
+      second[p] = source[p] && $countones(source & 8'((1 << p) - 1)) == 1;
+    end
+
   assign rest      = source & ~first;
-  assign second    = rest & (~rest + 1'b1);
   assign remaining = rest & ~second;
   assign emit      = {kept_valid && |second && rank < 5'(OFFERED - 1), kept_valid && |first && rank < 5'(OFFERED)};
   // The test for a third cell comes from counts made a cycle earlier, which
@@ -115,6 +122,14 @@ module segment_select
   assign position[0] = encode(first);
   assign position[1] = encode(second);
 
+  logic [LAYERS-1:0][9:0] cell_hits;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : layer_hits
+    for (genvar index = 0; index < 10; index++) begin : cell_hit
+      assign cell_hits[layer][index] = |window_cells[layer][index][9:8];
+    end
+  end
+
   for (genvar engine = 0; engine < 2; engine++) begin : readout
     logic [HOURGLASS-1:0]      first_hit, second_hit;
     logic [HOURGLASS-1:0][3:0] first_time, second_time;
@@ -134,9 +149,17 @@ module segment_select
       assign second_time[k] = data[3:0];
     end
 
-    logic [HOURGLASS-1:0] hits;
+    // Layer flags per position are formed before the selection, so that
+    // they do not wait for the selected hit bits.
+    logic [LAYERS-1:0] layers;
 
-    assign hits = first_hit | second_hit;
+    always_comb begin
+      layers = '0;
+      for (int p = 0; p < 8; p++)
+        if (chosen[engine][p])
+          layers |= {|cell_hits[4][p +: 3], |cell_hits[3][p +: 2], cell_hits[2][p + 1],
+                     |cell_hits[1][p +: 2], |cell_hits[0][p +: 3]};
+    end
 
     always_ff @(posedge clk) begin
       segment_valid[engine]       <= emit[engine];
@@ -145,7 +168,7 @@ module segment_select
       segment_second_hit[engine]  <= second_hit;
       segment_first_time[engine]  <= first_time;
       segment_second_time[engine] <= second_time;
-      segment_layers[engine]      <= {|hits[10:8], |hits[7:6], hits[5], |hits[4:3], |hits[2:0]};
+      segment_layers[engine]      <= layers;
       if (!running)
         segment_valid[engine] <= 1'b0;
     end

@@ -212,6 +212,10 @@ def compare(log_path, cycles, accepted, sent, tally):
             sl, engine, cell = int(fields[2]), int(fields[3]), int(fields[4])
             first_hits, second_hits = int(fields[5], 16), int(fields[6], 16)
             first_times, second_times = int(fields[7], 16), int(fields[8], 16)
+            hits = first_hits | second_hits
+            hit_layers = {layer for k, (layer, _) in enumerate(ref.HOURGLASS) if (hits >> k) & 1}
+            want_layers = sum(1 << layer for layer in hit_layers)
+            tally.check("layers", int(fields[9], 16) == want_layers, f"cycle {index}: layers {fields[9]}")
             seen.setdefault(window, []).append(((index, engine), ref.Segment(
                 sl, cell,
                 tuple((first_hits >> k) & 1 for k in range(11)),
@@ -367,6 +371,8 @@ def mutated_logs(log_path, cycles, accepted, sent):
         "bad_address": lines[:-1] + ["B 100 3", "END"],
         "invalid_pass": lines[:-1] + [f"S {invalid_cycle} 0 0 5 000 000 0 0 00", "END"],
         "known_outputs": lines[:-1] + ["X 100 segment_valid 0 0", "END"],
+        "layers": [line[:-2] + ("00" if not line.endswith("00") else "01") if i == segments[5] else line
+                   for i, line in enumerate(lines)],
         "log": lines[:-1],
     }
 
