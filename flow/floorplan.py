@@ -1,11 +1,14 @@
 # ----------------------------------------------------------------------
 # floorplan.py  Edge regions for the lane logic of tsf_top
 # ----------------------------------------------------------------------
-# Run by nextpnr-ecp5 through --pre-place. The lane receivers and
-# transmitters of each side, the command receiver and the count
-# distribution registers of each side are kept within 30 columns of their
-# own device edge, next to their I/O. The crossing count logic, the core
-# and the local domain are placed freely.
+# Run by nextpnr-ecp5 through --pre-place. The flip-flops and logic LUTs
+# of the lane receivers and transmitters of each side, of the command
+# receiver and of the count distribution of each side are kept within 30
+# columns of their own device edge, next to their I/O. Carry and RAM cells
+# stay free, and so does the core-side read logic of the elastic buffers,
+# because a carry chain there joins lane logic with core logic, and a chain
+# split between regions cannot be placed. The crossing count logic, the
+# core and the local domain are placed freely.
 import re
 
 LEFT_LANES = set(range(0, 12))
@@ -33,7 +36,15 @@ def side_of(name):
 
 placed = {"left_edge": 0, "right_edge": 0}
 for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_COMB":
+        mode = cell.params["MODE"] if "MODE" in cell.params else "LOGIC"
+        if str(mode) != "LOGIC":
+            continue
+    elif cell.type != "TRELLIS_FF":
+        continue
     region = side_of(name)
+    if ".buffer." in name:
+        region = None
     if region is not None:
         ctx.constrainCellToRegion(name, region)
         placed[region] += 1

@@ -1,8 +1,15 @@
 11. Clocks, resets and clock loss
 =================================
 
-11.1 Domains
-------------
+All trigger clocks come from one VCO locked to the 40 MHz crossing clock. The
+register bus runs from a second PLL on the local 25 MHz oscillator, so it
+keeps running when the crossing clock is lost. Output timing is set in the
+gear domains by a crossing count taken from the fast-command lane, and fixed
+offsets in crossings lead from that count to every buffer, so the latency does
+not depend on the phase in which the clocks start.
+
+11.1 Domains and clock plan
+---------------------------
 
 The clock domains are given below.
 
@@ -10,12 +17,53 @@ The clock domains are given below.
 Domain         Frequency  Source                                           Logic
 =============  =========  ===============================================  =====================================
 core           80 MHz     crossing PLL (lower left), 40 MHz reference      hit windows to output framing
-edge           280 MHz    crossing PLL through ECLKSYNCB, per bank         IDDRX2F and ODDRX2F only
+edge           280 MHz    crossing PLL through ECLKSYNCB, per side         IDDRX2F and ODDRX2F only
 gear           140 MHz    CLKDIVF of the edge clock, per side              gearboxes, alignment, buffer writes
 local          125 MHz    local PLL (upper right), 25 MHz oscillator       register bus, counters, monitor
 eth_rx         125 MHz    PHY receive clock                                RGMII receive
 crossing       40 MHz     input pin                                        presence counter
 =============  =========  ===============================================  =====================================
+
+The two PLLs are set as below. The crossing PLL feeds back from CLKOP, so
+CLKOP is phase locked to the crossing clock. CLKOS has the same coarse phase
+(``CPHASE``) as CLKOP, so a core edge falls on every crossing-clock edge.
+
+==================  ==============================  ==============================
+Parameter           Crossing PLL                    Local PLL
+==================  ==============================  ==============================
+Site                ``EHXPLL_LL`` (X2/Y94)          ``EHXPLL_UR`` (X125/Y4)
+Reference pin       ``xclk_in``, W2, LLC_GPLL0T_IN  ``osc_25m``, A24, URC_GPLL1T_IN
+``CLKI_DIV``        1                               1
+``CLKFB_DIV``       7                               5
+``FEEDBK_PATH``     ``CLKOP``                       ``CLKOP``
+``CLKOP_DIV``       2 (280 MHz, edge)               5 (125 MHz, local)
+``CLKOP_CPHASE``    1                               2
+``CLKOS_DIV``       7 (80 MHz, core)                disabled
+``CLKOS_CPHASE``    1                               -
+VCO                 560 MHz                         625 MHz
+Phase detector      40 MHz                          25 MHz
+``PLLRST_ENA``      enabled                         disabled
+==================  ==============================  ==============================
+
+The VCO is ``f_in / CLKI_DIV * CLKFB_DIV * CLKOP_DIV``. Both PLLs lie within
+the limits that the Trellis PLL calculator (``ecppll``) applies: 8 to 400 MHz
+in and out, 3.125 to 400 MHz at the phase detector and 400 to 800 MHz at the
+VCO. The parameter names and defaults are those of the ``EHXPLLL`` cell in the
+Yosys ECP5 library. nextpnr derives 280, 80, 140 and 125 MHz constraints for
+the edge, core, gear and local nets from the 40 and 25 MHz constraints on the
+two input pins.
+
+The edge clock of each side drives an ``ECLKSYNCB`` in the bank that holds
+all of that side's lanes (bank 6 on the left, bank 3 on the right), and a
+``CLKDIVF`` (``DIV = "2.0"``) makes the gear clock from it. The lower-left
+PLL cannot reach the bank 3 ``ECLKSYNCB`` over dedicated edge routing, and
+nextpnr refuses the direct connection. Its ``CLKOP`` therefore crosses the
+device through an ``ECLKBRIDGECS``. A lower-right PLL fed from the same pin
+also places and routes, but its reference would reach it over general
+routing, and its VCO would not be the VCO of the left side, so the two gear
+clocks would have no fixed phase. The bridge was chosen, so both sides run
+from one VCO and section 11.4 can compare their phases. ``make
+edge-clock-trial`` repeats the decision.
 
 11.2 Domain resets
 ------------------
@@ -42,6 +90,15 @@ No port accepts a transfer while the logic behind it is in reset. A register
 access to a domain in reset or without clock completes with an error status
 in bounded time (interface document).
 
+The crossing count of each side (section 11.5), the gear phase checks and the
+fast-command receiver belong to the clock infrastructure of their side. They
+are reset only by the clock sequence of section 11.3, never by a gear reset,
+and this is how a side resumes at the same latency after its gear reset. The
+reset controller runs on the local clock with a reset of its own, taken from
+the lock of the local PLL, so a local reset leaves the trigger clocks alone.
+The core reset also restarts the core's copy of the crossing count, which
+reloads at the next window (section 11.5).
+
 11.3 Clock loss and recovery
 ----------------------------
 
@@ -50,13 +107,123 @@ flags the loss and counts it, the core, edge and gear domains are held in
 reset, and the register bus keeps running on the local oscillator. All output
 lanes stop.
 
-When the clock returns, the board waits ``RELOCK_WAIT`` crossings (a
-register, longer than the PLL lock time) counted by the presence counter. It
-then releases the crossing PLL, runs the ECLKSYNCB and CLKDIVF sequence and
-the gear phase check, and trains the fast-command lane. The board's crossing
-count is loaded on the first BC0 that arrives at least ``RELOCK_WAIT``
-crossings after the clock returned. The input lanes train in the first
-training interval after that BC0, and the first valid window after recovery is
-the first window of the next orbit. Passes before it are handled as after a
-core reset. Because every latency is set by fixed offsets from the crossing
-count, the board resumes at the same latency without reconfiguration.
+The monitor declares the clock lost when its Gray-coded presence count has
+not moved for 16 local cycles (128 ns), and present again after 8 further
+counts. From then on the board counts ``RELOCK_WAIT`` (a register) in
+crossings, starting at 9 for the counts that the monitor has already seen,
+and meanwhile recovers as follows:
+
+1. The crossing PLL is held in reset for 256 local cycles, released, and
+   must report lock for 256 consecutive local cycles. A lock that does not
+   come within 2\ :sup:`20` local cycles is counted and the PLL is reset
+   again.
+2. The right side runs the edge clock sequence: ``STOP`` is raised at the
+   ``ECLKSYNCB``, two cycles later the ``CLKDIVF`` reset and the reset of the
+   side's ``IDDRX2F`` and ``ODDRX2F`` cells rise, and after 8 cycles they fall
+   while the edge clock is still stopped. ``STOP`` falls 8 to 23 cycles later
+   (a pseudo-random extra wait, section 11.4), and the side's clock
+   infrastructure leaves reset 8 cycles after that. Every step is counted in
+   local cycles.
+3. The fast-command lane locks without a count on its frame marker and
+   window numbers (section 4.1), and the right gear phase is checked
+   (section 11.4). A failed check, or no verdict within 2\ :sup:`17` local
+   cycles, repeats step 2.
+4. The left side runs the same sequence and its phase is checked against the
+   right gear clock (section 11.4). A failed check repeats step 4.
+5. The core, both gear domains and the count distribution leave reset.
+
+The count may be loaded once ``RELOCK_WAIT`` has been counted. The board's
+crossing count is then loaded on the first ``BC0`` that the fast-command
+receiver delivers. ``RELOCK_WAIT`` must be longer than the recovery above.
+When it is, the count loads on the first ``BC0`` at least ``RELOCK_WAIT``
+crossings after the clock returned, or one crossing earlier, because the
+monitor's view of the return is uncertain by one crossing. When the recovery
+ends after the wait, the event is counted, and the load takes the next
+``BC0``. The input lanes train in the first training interval after that
+``BC0``, and the first valid window after recovery is the first window of
+the next orbit. Passes before it are handled as after a core reset. Because
+every latency is set by fixed offsets from the crossing count, the board
+resumes at the same latency without reconfiguration.
+
+The PLL lock time and the fast-command training time are not known from
+silicon, so the ``RELOCK_WAIT`` needed on a board is unknown. The behavioural
+models recover in 218 to 499 crossings in the clocking testbenches, retries
+included, and ``RELOCK_WAIT``
+at power-up defaults to 4000 crossings (100 us).
+
+At power-up the count starts only once the local PLL has locked and the
+monitor has seen the crossing clock.
+
+11.4 Gear phase
+---------------
+
+A crossing is 14 bits and a gear cycle 4, so two crossings take 7 gear cycles
+(28 bits). ``CLKDIVF`` starts on either edge of the edge clock after each
+release, and the two gear phases differ by half a gear cycle (2 bits). In one
+phase gear edges fall on the starts of even crossings, in the other on the
+starts of odd ones. The core clock and the crossing-clock phase repeat every
+crossing, so they look the same from both gear phases and cannot tell them
+apart. Only a reference that repeats every two crossings can, and the board's
+only such reference is the frame of the fast-command lane, which starts on an
+even crossing.
+
+The right gear phase is accepted when the first bit of a fast-command frame
+lies in bit 0 or 1 of its ``IDDRX2F`` word (bit 0 is ``Q0``, the earliest).
+The position must be the same in four consecutive frames. A restart of
+``CLKDIVF`` moves it by two bits, so exactly one of the two divider phases
+passes. The output gearboxes start every even crossing on a gear edge, so an
+output frame then starts a fixed number of bits after the fast-command frame
+at the input pins, after every relock. The fast-command receiver must report
+the position with every frame start (``fcmd_frame_bit``).
+
+The left gear phase is measured against the right gear clock. A right
+gear-domain flip-flop toggles in every gear cycle, and the left side samples
+it on both edges of its gear clock. With equal phases the two samples of a
+left cycle agree, with opposite phases they differ. After 8 settling cycles
+64 cycles are counted: all agreeing passes, all differing or a mix fails and
+restarts the left ``CLKDIVF``. The measurement is clean only while the delay
+from the toggle to the sampling flip-flops, including the skew between the
+two gear clocks, lies between the hold time and half a gear cycle (3.57 ns)
+less the setup time. The bound is listed in the clock and reset plan.
+
+Because the restart may release ``STOP`` in a fixed relation to the edge
+clock when the crossing clock and the oscillator are in a simple ratio, the
+start step of each restart lasts 0 to 15 extra local cycles chosen by a
+4-bit LFSR. The controller counts the retries of each side and the mixed
+left verdicts.
+
+11.5 Crossing count
+-------------------
+
+The board's crossing count runs in the right gear domain from the
+fast-command lane. Every gear cycle has a pair phase of 0 to 6, and pair
+phase 0 is the cycle whose ``IDDRX2F`` word holds the first bit of an even
+crossing of the fast-command lane (phase 3 holds the first bit of the odd
+one). The receiver reports a frame start ``FRAME_LATENCY = 7`` gear cycles
+after that cycle. On the load, the pair phase and the crossing number follow
+from that latency, and later frame starts and every ``BC0`` are checked
+against the count. A mismatch sets a sticky error flag.
+
+The count reaches the lanes of each side through one register stage, so every
+lane sees crossing ``x`` start one gear cycle after pair phase 0 (even ``x``)
+or 3 (odd ``x``) of the right count. The lanes get ``count_step`` in the first
+gear cycle of every crossing and ``board_crossing`` (window number modulo 128
+and crossing within the window) with it.
+
+The left count is loaded from the right one. At pair phase 0 of every window
+the right side raises a window mark for one cycle and holds the window number
+for the whole window. Once the left phase equals the right phase, the left
+side takes the mark in exactly the next gear cycle, so the left count is
+loaded at a window boundary with the same pair phase as the right count, and
+later marks are checked against it. The path must stay within one gear cycle
+(7.14 ns) less setup and skew and above the hold time. The left lanes then
+start every crossing in the same gear cycle as the right lanes.
+
+The core count is loaded from the right window toggle through a two-flop
+synchronizer, with the window number held for the whole window. The core
+starts its crossing ``8w + 1`` in the cycle after it sees the toggle of window
+``w``, so its crossings start 0 to 12.5 ns after those of the right gear
+domain, and a core crossing has a phase bit (0 in its first core cycle, 1 in
+its second) at every unit whose work is per crossing. Later toggles are
+checked with a tolerance of one core cycle. The elastic buffers and the output
+buffers cover this offset (section 10).

@@ -1,0 +1,212 @@
+========================================
+Sector Board Image: Clock and Reset Plan
+========================================
+
+1. Design
+=========
+
+The trigger path runs from one PLL, the lower-left ``EHXPLLL``, locked to the
+40 MHz crossing clock. Its 560 MHz VCO gives the 280 MHz edge clock and the
+80 MHz core clock. Each side has its own ``ECLKSYNCB`` and ``CLKDIVF`` in the
+bank that holds its lanes, and the divider gives that side's 140 MHz gear
+clock. The right side is reached through the edge clock bridge. The register
+bus runs on 125 MHz from the upper-right PLL on the 25 MHz oscillator, and a
+reset controller on that clock brings the trigger clocks up, checks their
+phase and recovers them after a loss of the crossing clock. The rules that
+the design must keep are in the specification (title "Track Segment Finder:
+Specification", sections 10 and 11). This plan lists the clocks, every
+crossing between them and the resets, as built in ``rtl/clocking`` and
+``rtl/top/tsf_top.sv``.
+
+2. Clocks
+=========
+
+The clocks of the image are listed below with their source and network.
+
+==========  =========  =============================================  =============================
+Clock       Frequency  Source                                         Network
+==========  =========  =============================================  =============================
+crossing    40 MHz     ``xclk_in`` (W2), LVDS                         lower-left PLL input, and a
+                                                                      global for the presence counter
+edge left   280 MHz    crossing PLL ``CLKOP``, bank 6 ``ECLKSYNCB``   bank 6 edge clock
+edge right  280 MHz    ``CLKOP`` through ``ECLKBRIDGECS``, bank 3     bank 3 edge clock
+                       ``ECLKSYNCB``
+gear left   140 MHz    ``CLKDIVF`` of edge left                       global
+gear right  140 MHz    ``CLKDIVF`` of edge right                      global
+core        80 MHz     crossing PLL ``CLKOS``                         global
+local       125 MHz    upper-right PLL ``CLKOP``, ``osc_25m`` (A24)   global
+eth_rx      125 MHz    ``rgmii_rxc`` (D13, PCLKT1_0)                  clock pin
+==========  =========  =============================================  =============================
+
+The PLL settings and the reasons for the bridge are in section 11.1 of the
+specification. The right-side route was decided on the device: nextpnr
+refused the lower-left ``CLKOP`` at the bank 3 ``ECLKSYNCB`` with "Unable to
+route edge clock source ... using dedicated routing" and placed and routed it
+through ``ECLKBRIDGECS``. A lower-right PLL fed from ``xclk_in`` also routed,
+but it would have its own VCO, reached by its reference over general routing,
+and the phase check of the left side against the right needs one VCO.
+
+3. Clock domain crossings
+=========================
+
+Every crossing between two clocks is listed below with its synchronizer, the
+routed-delay bound it relies on and the largest data delay that nextpnr
+reported for that pair of clocks in the run of section 6. nextpnr reports the
+data path only, so the skew between the two clock networks is not in these
+figures, and minimum delays are not reported.
+
+===================  ===============================  =======================================  ===============================  ==============
+Crossing             Signals                          Synchronizer                             Bound                            Routed max
+===================  ===============================  =======================================  ===============================  ==============
+crossing to local    presence count                   4-bit Gray code, two flip-flops per bit  bit-to-bit skew under one local  0.9 ns
+                                                                                               cycle (8 ns)
+local to core        core reset                       reset synchronizer, 3 stages             none (asynchronous assert)       1.6 ns
+local to gear left   gear and infrastructure resets,  reset synchronizers, two                 none                             1.4 ns
+                     count load enable                flip-flops
+local to gear right  gear, infrastructure and         reset synchronizers, two                 none                             3.9 ns
+                     fast-command resets, count       flip-flops
+                     load enable
+local to eth_rx      eth_rx reset                     reset synchronizer, 3 stages             none                             2.6 ns
+local to edge cells  PLL ``RST``, ``ECLKSYNCB``       sequence steps of at least               none, the cells take them        -
+                     ``STOP``, ``CLKDIVF`` and DDR    8 local cycles (64 ns)                   asynchronously
+                     cell resets
+gear right to local  phase verdict, frame bit,        two flip-flops, levels held              none                             0.9 ns
+                     count error                      until reset
+gear left to local   probe verdict, count error       two flip-flops, levels held              none                             0.9 ns
+                                                      until reset
+core to local        count error, spy register        two flip-flops                           none                             2.1 ns
+gear right to left   cycle toggle (side probe)        sampled on both left gear                above hold and below 3.57 ns     0.8 ns (fall),
+                                                      edges                                    less setup, clock skew           1.7 ns (rise)
+                                                                                               included
+gear right to left   window mark and window number    one flip-flop at the checked             above hold and below 7.14 ns     1.7 ns
+                     (count load)                     equal phase                              less setup and skew
+gear right to left   retrain request                  register, then two flip-flops            none, the flag changes 56        1.7 ns
+                                                                                               crossings before it is sampled
+gear right to core   window toggle and window         two flip-flops on the toggle,            number settled within two core   3.4 ns
+                     number                           number held for the window               cycles (25 ns)
+gear to core         elastic buffer entries           none, read ``EB_OFFSET``                 entry written 10.7 ns before     0.9 ns (left),
+                                                      crossings after the word's               its read (specification          3.4 ns (right)
+                                                      crossing (false path)                    section 10.2)
+core to gear         output buffer entries            none, written 2 to 14                    at least one crossing            not reported
+                                                      crossings before the read
+                                                      (false path)
+eth_rx to local      received frames                  asynchronous FIFO, Gray                  not built yet                    -
+                                                      pointers
+core to local        registers, spy buffer            handshake, dual-clock EBR                not built yet                    -
+===================  ===============================  =======================================  ===============================  ==============
+
+The two side crossings are the only ones whose timing is part of the
+function. The side probe compares the left and right gear clocks and is
+correct only while the toggle reaches its sampling flip-flops, clock skew
+included, between the hold time and half a gear cycle less the setup time.
+The routed data delays (0.8 and 1.7 ns) leave 1.9 ns for the skew between
+the right gear network, which passes the bridge, and the left one. That skew
+is not reported by nextpnr and is an assumed figure. A probe that sees mixed
+samples restarts the left divider and counts the event, so a violated bound
+shows as a rising count rather than as a wrong phase.
+
+4. Reset plan
+=============
+
+The resets are listed below. Every reset is asserted asynchronously and
+released through a synchronizer on its own clock, so a domain whose clock
+has stopped still enters reset.
+
+=======================  =====================================  ==========================================  ==================================================
+Reset                    Asserted by                            Released                                    Clears
+=======================  =====================================  ==========================================  ==================================================
+controller               local PLL not locked                   3 local cycles after lock                   reset controller, clock monitor
+local                    controller reset, register request     3 local cycles after both end               register bus and its counters; PHY held in reset
+eth_rx                   local reset, register request          3 ``rgmii_rxc`` cycles after both end       Ethernet receive
+crossing PLL             clock lost, lock lost or timed out     after 256 local cycles                      PLL
+DDR cells, per side      clock sequence                         with ``CLKDIVF`` reset, edge clock stopped  ``IDDRX2F``, ``ODDRX2F``, ``CLKDIVF``
+infrastructure, right    clock sequence, phase retry            when the phase check starts                 phase check, count master, command receiver
+infrastructure, left     clock sequence, phase retry            when the side probe starts                  side probe, count follower
+gear, per side           not running, register request          3 gear cycles after both end                lane receivers and transmitters of the side
+core                     not running, register request          3 core cycles after both end                core count and trigger path
+=======================  =====================================  ==========================================  ==================================================
+
+The sequence that brings the clocks up and recovers them after a loss is in
+section 11.3 of the specification. The controller exposes its state, the
+numbers of clock losses, lock failures, late recoveries, phase retries per
+side and mixed probe verdicts, and the sticky count error flags of the right,
+left and core counts.
+
+5. Gear phase and crossing count
+================================
+
+The right gear phase is accepted when the first bit of a fast-command frame
+lies in bit 0 or 1 of its ``IDDRX2F`` word, and the left gear phase when it
+equals the right one. Each failed check restarts that side's divider. The
+count runs in the right gear domain from the fast-command frames, passes to
+the left at a window mark taken one gear cycle after it was launched, and
+reaches the lanes of both sides through one register stage per side, so both
+sides start every crossing in the same gear cycle. The rules are in sections
+11.4 and 11.5 of the specification.
+
+Two testbenches in ``tb/clocking`` cover the two faults that these checks
+remove. Both run the clock reset block with behavioural models of the PLL,
+``ECLKSYNCB``, ``CLKDIVF`` and the edge clock bridge, a fast-command source
+and a stand-in receiver, through eight losses and returns of the crossing
+clock, and measure the time of every window mark on both sides against the
+crossing it counts.
+
+==================  ==========================  ============================  =============================
+Testbench           Forced                      Passes with the design        Fails with ``+unfixed``
+==================  ==========================  ============================  =============================
+``tb_frame_phase``  right ``CLKDIVF`` phase at  right frame start and left    right frame start moves by
+                    every restart, both phases  against right the same after  3572 ps (2 bits) when the
+                    met                         all 8 relocks, count loaded   check always passes
+                                                on the first BC0 after
+                                                ``RELOCK_WAIT``
+``tb_side_count``   left ``CLKDIVF`` phase at   the same                      left against right moves by
+                    every restart, both phases                                3572 ps when the probe always
+                    met                                                       reports equal phases
+==================  ==========================  ============================  =============================
+
+``make clocking-test`` runs both, requires both to pass and requires both
+``+unfixed`` runs to fail with the movement shown.
+
+6. Validation
+=============
+
+``make synth`` reads the files of ``rtl/files.f`` with ``read_slang`` and the
+ECP5 cell library, and runs ``synth_ecp5``. ``make pack`` places and routes
+with nextpnr on seed 1 with the side regions of ``flow/floorplan.py``, which
+keep the flip-flops and logic LUTs of each side's lanes, of the command
+receiver and of the count distribution within 30 columns of their device
+edge, and packs the bitstream. The run and the attempts before it are
+recorded in ``runs/top-pack``.
+
+The results of that run are given below.
+
+==============================  ==========================================
+Item                            Result
+==============================  ==========================================
+gear right, gear left           160.2 MHz, 180.7 MHz (140 MHz)
+core, local                     170.0 MHz, 192.9 MHz (80 and 125 MHz)
+LUT4                            8932 (6994 logic, 1338 carry, 600 RAM)
+flip-flops                      4973
+EBR, multipliers                0, 0
+PLLs                            2 (lower left, upper right)
+ports                           70 of 70 at their pins, 0 warnings
+==============================  ==========================================
+
+7. Not built yet
+================
+
+The hit windows, segment finders, fit, Hough unit, merge, output framing,
+readout and the control unit are not connected in the top level yet. Until
+they are, the read ports of the 25 elastic buffers are folded into one core
+register that reaches ``led[3]`` through the local domain, so that synthesis
+keeps the receivers, and the transmitters send idle words without framing.
+The register bus, the counters' readout, the spy buffer and image control do
+not exist, so ``RELOCK_WAIT`` is a parameter of the top level (4000 crossings)
+and the domain reset requests are tied off. The RGMII pins are idle, ``mdio``
+is undriven, the flash is deselected with its clock held low through
+``USRMCLK``, and ``programn_out`` is released.
+
+The fast-command receiver does not yet report the position of its frame's
+first bit in the ``IDDRX2F`` word. The top level ties that input of the right
+phase check to 0, so on the device the check accepts either divider phase
+until the receiver reports it.
