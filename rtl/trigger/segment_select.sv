@@ -60,8 +60,15 @@ module segment_select
 
   // first and second are found side by side from the count of lower set
   // bits, which is shallower than two carry chains in a row.
+  // The pass flag is copied next to the selection, because the first row
+  // of a pass is offered two cycles after the flag is set.
+  logic valid_here;
+
+  always_ff @(posedge clk)
+    valid_here <= pass_valid;
+
   assign start  = running && cycle == 4'd14;
-  assign source = continuing ? pending : (pass_valid ? kept : '0);
+  assign source = continuing ? pending : (valid_here ? kept : '0);
 
   always_comb
     for (int p = 0; p < 8; p++) begin
@@ -74,7 +81,7 @@ module segment_select
   assign emit      = {kept_valid && |second && rank < 5'(OFFERED - 1), kept_valid && |first && rank < 5'(OFFERED)};
   // The test for a third cell comes from counts made a cycle earlier, which
   // keeps the hold, and the clock enables it drives, off the priority chain.
-  assign hold      = kept_valid && (continuing ? pending_long : pass_valid && kept_long)
+  assign hold      = kept_valid && (continuing ? pending_long : valid_here && kept_long)
                   && rank < 5'(OFFERED - 2) && holds < 4'(HOLDS);
 
   always_ff @(posedge clk) begin
@@ -83,7 +90,7 @@ module segment_select
     pending_long <= $countones(remaining) > 2;
     rank       <= rank + 5'(emit[0]) + 5'(emit[1]);
     holds      <= holds + 4'(hold);
-    if (kept_valid && !continuing && pass_valid)
+    if (kept_valid && !continuing && valid_here)
       total <= total + 7'($countones(kept));
     done          <= kept_valid && kept_row == 4'(ROWS - 1) && !hold;
     dropped_valid <= done;
