@@ -119,8 +119,9 @@ and meanwhile recovers as follows:
    again.
 2. The right side runs the edge clock sequence: ``STOP`` is raised at the
    ``ECLKSYNCB``, two cycles later the ``CLKDIVF`` reset and the reset of the
-   side's ``IDDRX2F`` and ``ODDRX2F`` cells rise, and after 8 cycles they fall
-   while the edge clock is still stopped. ``STOP`` falls 8 to 23 cycles later
+   side's ``IDDRX2F`` and ``ODDRX2F`` cells rise, and 8 cycles after ``STOP``
+   they fall while the edge clock is still stopped. ``STOP`` falls 9 to 23
+   cycles later
    (a pseudo-random extra wait, section 11.4), and the side's clock
    infrastructure leaves reset 8 cycles after that. Every step is counted in
    local cycles.
@@ -188,7 +189,7 @@ less the setup time. The bound is listed in the clock and reset plan.
 
 Because the restart may release ``STOP`` in a fixed relation to the edge
 clock when the crossing clock and the oscillator are in a simple ratio, the
-start step of each restart lasts 0 to 15 extra local cycles chosen by a
+start step of each restart lasts 1 to 15 extra local cycles chosen by a
 4-bit LFSR. The controller counts the retries of each side and the mixed
 left verdicts.
 

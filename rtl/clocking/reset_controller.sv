@@ -175,7 +175,7 @@ module reset_controller #(
         // The clock may return in a fixed ratio to the local clock, and then
         // every restart would release STOP at the same edge-clock phase and
         // choose the same divider phase. The start step therefore lasts a
-        // pseudo-random 0 to 15 extra cycles.
+        // pseudo-random 1 to 15 extra cycles.
         RIGHT_START, LEFT_START:
           if (timer == 21'(STEP_CYCLES) + 21'(jitter)) begin
             state  <= state + 4'd1;
