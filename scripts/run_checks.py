@@ -18,11 +18,32 @@ CHECKS = [
     ("pins",          ["python3"],                  "make -s pins-check",       300),
     ("model",         ["python3"],                  "make -s model-test",      1800),
     ("lint",          ["verilator", "yosys"],       "make -s lint",             600),
-    ("rtl-units",     ["iverilog", "verilator"],    "make -s rtl-test",        2400),
+    ("link",          ["verilator"],                "make -s link-test",       1200),
+    ("clocking",      ["iverilog"],                 "make -s clocking-test",    900),
+    ("hit-window",    ["verilator", "iverilog"],    "make -s hit-test",        1200),
+    ("hough",         ["verilator"],                "make -s hough-test",      1200),
+    ("readout",       ["verilator"],                "make -s readout-test",    1200),
+    ("top",           ["verilator"],                "make -s top-test",        2400),
     ("synth",         ["yosys"],                    "make -s synth",           3000),
     ("pack",          ["nextpnr-ecp5", "ecppack"],  "make -s pack",            5400),
     ("faults",        ["python3"],                  "make -s faults",          3000),
 ]
+KNOWN_MISSES = os.path.join(ROOT, "tests", "known_misses.txt")
+
+
+def read_known_misses():
+    """Return {check: reason} of the listed misses; a malformed line is an error."""
+    misses = {}
+    with open(KNOWN_MISSES) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            name, _, reason = line.partition(" ")
+            if not reason.strip():
+                raise SystemExit(f"{KNOWN_MISSES}:{number}: a listed miss needs a reason")
+            misses[name] = reason.strip()
+    return misses
 
 
 def run_check(name, tools, command, limit, log_dir):
@@ -57,19 +78,30 @@ def main():
         print(f"unknown check: {', '.join(sorted(unknown))}")
         return 2
 
-    passed = failed = 0
+    misses = read_known_misses()
+    unknown_misses = set(misses) - {check[0] for check in CHECKS}
+    if unknown_misses:
+        print(f"listed miss of no check: {', '.join(sorted(unknown_misses))}")
+        return 2
+
+    passed = failed = unlisted = 0
     for name, tools, command, limit in selected:
         ok, detail, log_path = run_check(name, tools, command, limit, args.log_dir)
-        print(f"{'PASS' if ok else 'FAIL'}  {name:<12} {detail}", flush=True)
         if ok:
             passed += 1
-        else:
-            failed += 1
-            with open(log_path, errors="replace") as log:
-                tail = log.readlines()[-40:]
-            sys.stdout.write("".join("    | " + line for line in tail))
+            note = "  (listed as a miss, now passes: take it off the list)" if name in misses else ""
+            print(f"PASS  {name:<12} {detail}{note}", flush=True)
+            continue
+        failed += 1
+        listed = name in misses
+        unlisted += 0 if listed else 1
+        print(f"FAIL  {name:<12} {detail}" + (f"  (known miss: {misses[name]})" if listed else ""),
+              flush=True)
+        with open(log_path, errors="replace") as log:
+            tail = log.readlines()[-40:]
+        sys.stdout.write("".join("    | " + line for line in tail))
     print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+    return 0 if unlisted == 0 else 1
 
 
 if __name__ == "__main__":

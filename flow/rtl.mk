@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# rtl.mk  Lint and unit testbenches
+# ----------------------------------------------------------------------
+ECP5_CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: lint link-test hit-test hough-test readout-test
+
+# ----------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall --top-module tsf_top flow/lint.vlt \
+	    $(ECP5_CELLS_BB) $$(cat rtl/files.f)
+	mkdir -p $(BUILD)/lint
+	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -v $(ECP5_CELLS_BB) \
+	    $$(cat rtl/files.f | tr '\n' ' ') --top tsf_top; hierarchy -check -top tsf_top"
+
+# ----------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------
+link-test:
+	$(PYTHON) tb/link/run_tests.py
+
+hit-test:
+	$(PYTHON) tb/trigger/run_hits.py
