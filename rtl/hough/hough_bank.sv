@@ -20,13 +20,12 @@ module hough_bank #(
   input  logic [1:0]                   arrival_pair,
   input  logic [1:0][2:0]              arrival_superlayer,
 
-  // drops, four cycles after the queue stage
+  // drops, five cycles after the queue stage
   output logic                         queue_full_drop,
   output logic [1:0]                   window_end_drops,
   output logic [1:0]                   list_full_drops,
 
-  // list of the finished pass, new in the cycle list_frozen is high
-  output logic                         list_frozen,
+  // list of the finished pass, new six cycles after the last queue cycle
   output logic [2:0]                   frozen_count,
   output logic [LIST_DEPTH-1:0][10:0]  frozen_entries
 );
@@ -179,8 +178,8 @@ module hough_bank #(
   // ----------------------------------------------------------------------
   // List stage
   // ----------------------------------------------------------------------
-  logic [2:0]                  first_delay;
-  logic [2:0]                  last_delay;
+  logic [3:0]                  first_delay;
+  logic [3:0]                  last_delay;
   logic                        list_first;
   logic                        list_last;
 
@@ -189,31 +188,81 @@ module hough_bank #(
       first_delay <= '0;
       last_delay  <= '0;
     end else begin
-      first_delay <= {first_delay[1:0], window_first};
-      last_delay  <= {last_delay[1:0], window_last};
+      first_delay <= {first_delay[2:0], window_first};
+      last_delay  <= {last_delay[2:0], window_last};
     end
   end
 
-  assign list_first = first_delay[2];
-  assign list_last  = last_delay[2];
+  assign list_first = first_delay[3];
+  assign list_last  = last_delay[3];
 
   // A vote raises a bin when its superlayer bit was clear, so a bin is
   // listed on the vote that takes it from three to four. A bin dropped for
   // a full list is never raised to four again and needs no record.
-  logic [2:0]                  list_count;
-  logic [LIST_DEPTH-1:0][10:0] entries;
-
-  logic [3:0]                  address;
-  logic [2:0]                  position;
   logic [6:0]                  reached_four;
   logic [6:0]                  reached_five;
   logic [4:0]                  mask_low;
   logic [4:0]                  mask_high;
-  logic [2:0]                  count_now;
+  logic                        found_low;
+  logic                        found_high;
   logic [2:0]                  missing_low;
   logic [2:0]                  missing_high;
-  logic                        new_low;
-  logic                        new_high;
+
+  always_comb begin
+    for (int bin = 0; bin < 7; bin++) begin
+      reached_four[bin] = vote3_valid && raised[bin] && $countones(settled[5*bin +: 5]) == 4;
+      reached_five[bin] = vote3_valid && raised[bin] && &settled[5*bin +: 5];
+    end
+    found_low  = '0;
+    found_high = '0;
+    mask_low   = '0;
+    mask_high  = '0;
+    case (vote3_item[6:4])
+      3'd0: begin found_low = reached_four[0]; found_high = reached_four[1]; mask_low = settled[0 +: 5];  mask_high = settled[5 +: 5];  end
+      3'd1: begin found_low = reached_four[1]; found_high = reached_four[2]; mask_low = settled[5 +: 5];  mask_high = settled[10 +: 5]; end
+      3'd2: begin found_low = reached_four[2]; found_high = reached_four[3]; mask_low = settled[10 +: 5]; mask_high = settled[15 +: 5]; end
+      3'd3: begin found_low = reached_four[3]; found_high = reached_four[4]; mask_low = settled[15 +: 5]; mask_high = settled[20 +: 5]; end
+      3'd4: begin found_low = reached_four[4]; found_high = reached_four[5]; mask_low = settled[20 +: 5]; mask_high = settled[25 +: 5]; end
+      3'd5: begin found_low = reached_four[5]; found_high = reached_four[6]; mask_low = settled[25 +: 5]; mask_high = settled[30 +: 5]; end
+      default: begin found_low = reached_four[6]; mask_low = settled[30 +: 5]; end
+    endcase
+    missing_low  = '0;
+    missing_high = '0;
+    for (int sl = 0; sl < 5; sl++) begin
+      if (!mask_low[sl])
+        missing_low = 3'(sl);
+      if (!mask_high[sl])
+        missing_high = 3'(sl);
+    end
+  end
+
+  logic [3:0]        address;
+  logic [2:0]        position;
+  logic              new_low;
+  logic              new_high;
+  logic [6:0]        five_at;
+  logic [2:0]        missing_first;
+  logic [2:0]        missing_second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      new_low  <= 1'b0;
+      new_high <= 1'b0;
+      five_at  <= '0;
+    end else begin
+      new_low  <= found_low;
+      new_high <= found_high;
+      five_at  <= reached_five;
+    end
+    address        <= vote3_item[3:0];
+    position       <= vote3_item[6:4];
+    missing_first  <= missing_low;
+    missing_second <= missing_high;
+  end
+
+  logic [2:0]                  list_count;
+  logic [LIST_DEPTH-1:0][10:0] entries;
+  logic [2:0]                  count_now;
   logic                        put_low;
   logic                        put_high;
   logic                        lost_low;
@@ -223,62 +272,34 @@ module hough_bank #(
   logic [LIST_DEPTH-1:0]       write_high;
   logic [LIST_DEPTH-1:0]       set_five;
 
+  // Slot compares come from registers only, so the append decision is a
+  // few gates deep.
   always_comb begin
-    address   = vote3_item[3:0];
-    position  = vote3_item[6:4];
-    count_now = list_first ? 3'd0 : list_count;
-    for (int bin = 0; bin < 7; bin++) begin
-      reached_four[bin] = vote3_valid && raised[bin] && $countones(settled[5*bin +: 5]) == 4;
-      reached_five[bin] = vote3_valid && raised[bin] && &settled[5*bin +: 5];
-    end
-    new_low   = '0;
-    new_high  = '0;
-    mask_low  = '0;
-    mask_high = '0;
-    case (position)
-      3'd0: begin new_low = reached_four[0]; new_high = reached_four[1]; mask_low = settled[0 +: 5];  mask_high = settled[5 +: 5];  end
-      3'd1: begin new_low = reached_four[1]; new_high = reached_four[2]; mask_low = settled[5 +: 5];  mask_high = settled[10 +: 5]; end
-      3'd2: begin new_low = reached_four[2]; new_high = reached_four[3]; mask_low = settled[10 +: 5]; mask_high = settled[15 +: 5]; end
-      3'd3: begin new_low = reached_four[3]; new_high = reached_four[4]; mask_low = settled[15 +: 5]; mask_high = settled[20 +: 5]; end
-      3'd4: begin new_low = reached_four[4]; new_high = reached_four[5]; mask_low = settled[20 +: 5]; mask_high = settled[25 +: 5]; end
-      3'd5: begin new_low = reached_four[5]; new_high = reached_four[6]; mask_low = settled[25 +: 5]; mask_high = settled[30 +: 5]; end
-      default: begin new_low = reached_four[6]; mask_low = settled[30 +: 5]; end
-    endcase
-
-    missing_low  = '0;
-    missing_high = '0;
-    for (int sl = 0; sl < 5; sl++) begin
-      if (!mask_low[sl])
-        missing_low = 3'(sl);
-      if (!mask_high[sl])
-        missing_high = 3'(sl);
-    end
-
+    count_now   = list_first ? 3'd0 : list_count;
     put_low     = new_low && count_now < 3'(LIST_DEPTH);
     lost_low    = new_low && !put_low;
     count_after = count_now + {2'b0, put_low};
-    put_high    = new_high && count_after < 3'(LIST_DEPTH);
+    put_high    = new_high && (put_low ? count_now < 3'(LIST_DEPTH - 1) : count_now < 3'(LIST_DEPTH));
     lost_high   = new_high && !put_high;
 
     for (int e = 0; e < LIST_DEPTH; e++) begin
       write_low[e]  = put_low && e == int'(count_now);
-      write_high[e] = put_high && e == int'(count_after);
-      set_five[e]   = e < int'(count_now) && entries[e][10:7] == address && reached_five[entries[e][6:4]];
+      write_high[e] = put_high && (put_low ? e == int'(count_now) + 1 : e == int'(count_now));
+      set_five[e]   = e < int'(count_now) && entries[e][10:7] == address && five_at[entries[e][6:4]];
     end
   end
 
   // Entries are {address, position, missing superlayer, five}. The finished
   // list is copied from the registers one cycle after the last update.
   logic              freeze;
-  logic [2:0]        queue_full_delay;
-  logic [2:0][1:0]   window_end_delay;
+  logic [3:0]        queue_full_delay;
+  logic [3:0][1:0]   window_end_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       list_count       <= '0;
       frozen_count     <= '0;
       freeze           <= 1'b0;
-      list_frozen      <= 1'b0;
       queue_full_delay <= '0;
       window_end_delay <= '0;
       queue_full_drop  <= 1'b0;
@@ -287,19 +308,18 @@ module hough_bank #(
     end else begin
       list_count       <= count_after + {2'b0, put_high};
       freeze           <= list_last;
-      list_frozen      <= freeze;
       if (freeze)
         frozen_count <= list_count;
-      queue_full_delay <= {queue_full_delay[1:0], drop_now};
-      window_end_delay <= {window_end_delay[1:0], window_end_now};
-      queue_full_drop  <= queue_full_delay[2];
-      window_end_drops <= window_end_delay[2];
+      queue_full_delay <= {queue_full_delay[2:0], drop_now};
+      window_end_delay <= {window_end_delay[2:0], window_end_now};
+      queue_full_drop  <= queue_full_delay[3];
+      window_end_drops <= window_end_delay[3];
       list_full_drops  <= {1'b0, lost_low} + {1'b0, lost_high};
     end
     for (int e = 0; e < LIST_DEPTH; e++) begin
       if (write_low[e] || write_high[e])
         entries[e] <= {address, position + 3'(write_high[e]),
-                       write_high[e] ? missing_high : missing_low, 1'b0};
+                       write_high[e] ? missing_second : missing_first, 1'b0};
       else if (set_five[e])
         entries[e][0] <= 1'b1;
     end

@@ -9,9 +9,9 @@ module hough_peaks #(
   input  logic                                 clk,
   input  logic                                 rst,
 
-  // lists of the finished pass, new in the cycle list_frozen is high
-  input  logic                                 list_frozen,
-  input  logic                                 frozen_parity,
+  // lists of the finished pass, new in the cycle after lists_next is high
+  input  logic                                 lists_next,
+  input  logic                                 next_parity,
   input  logic [ROWS-1:0][1:0][2:0]            frozen_count,
   input  logic [ROWS-1:0][1:0][LIST_DEPTH-1:0][10:0] frozen_entries,
 
@@ -95,25 +95,17 @@ module hough_peaks #(
   logic [4:0] step;
   logic       scanning;
   logic       scan_parity;
-  logic [4:0] step_now;
-  logic       scanning_now;
-  logic       parity_now;
-
-  always_comb begin
-    step_now     = list_frozen ? 5'd0 : step + 5'd1;
-    scanning_now = list_frozen || (scanning && step != 5'd15);
-    parity_now   = list_frozen ? frozen_parity : scan_parity;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       step     <= 5'd16;
       scanning <= 1'b0;
     end else begin
-      step     <= step_now;
-      scanning <= scanning_now;
+      step     <= lists_next ? 5'd0 : step + 5'd1;
+      scanning <= lists_next || (scanning && step != 5'd15);
     end
-    scan_parity <= parity_now;
+    if (lists_next)
+      scan_parity <= next_parity;
   end
 
   line_t [WINDOW-1:0] window;
@@ -133,18 +125,18 @@ module hough_peaks #(
       present = 1'b0;
       row     = '0;
       for (int g = 0; g < STEPS; g++)
-        if (STEP_ROWS * g + r < ROWS && step_now == 5'(g)) begin
+        if (STEP_ROWS * g + r < ROWS && step == 5'(g)) begin
           count   = frozen_count[STEP_ROWS * g + r];
           entry   = frozen_entries[STEP_ROWS * g + r];
           present = 1'b1;
           row     = 6'(STEP_ROWS * g + r);
         end
       line        = '0;
-      line.valid  = scanning_now && present;
+      line.valid  = scanning && present;
       line.first  = row == 6'd0;
       line.last   = row == 6'(ROWS - 1);
       line.row    = row;
-      line.parity = parity_now;
+      line.parity = scan_parity;
       for (int c = 0; c < CELLS; c++) begin
         line.cells[c].valid    = line.valid && (c % LIST_DEPTH) < count[bank_of(c)];
         line.cells[c].address  = entry[bank_of(c)][c % LIST_DEPTH][10:7];
@@ -397,7 +389,62 @@ module hough_peaks #(
     logic [11:0]           list_full;
   } summary_t;
 
-  logic [COUNT_BITS-1:0] running;
+  // The running peak count of the pass is the only loop. Each slot's start
+  // count, room and record offset are registered first, then cells are
+  // numbered against them.
+  logic [COUNT_BITS-1:0]                running;
+  logic [COUNT_BITS-1:0]                running_now;
+  logic [STEP_ROWS:1][COUNT_BITS-1:0]   finish_now;
+  logic [STEP_ROWS:1][RANK_BITS:0]      room_now;
+  logic [STEP_ROWS:1][RANK_BITS:0]      offset_now;
+  logic [RANK_BITS:0]                   emitted_now;
+
+  always_comb begin
+    logic [COUNT_BITS-1:0] base;
+    logic [RANK_BITS:0]    taken;
+    base        = running;
+    emitted_now = '0;
+    for (int x = 1; x <= STEP_ROWS; x++) begin
+      if (ordered[x].valid && ordered[x].first)
+        base = '0;
+      finish_now[x] = base + COUNT_BITS'(row_peaks[x]);
+      room_now[x]   = base < COUNT_BITS'(MAX_PEAKS) ? (RANK_BITS+1)'(COUNT_BITS'(MAX_PEAKS) - base) : '0;
+      taken         = (RANK_BITS+1)'(row_peaks[x]) < room_now[x] ? (RANK_BITS+1)'(row_peaks[x]) : room_now[x];
+      offset_now[x] = emitted_now;
+      if (ordered[x].valid) begin
+        base        = finish_now[x];
+        emitted_now = emitted_now + taken;
+      end
+    end
+    running_now = base;
+  end
+
+  line_t   [STEP_ROWS:1]                  numbered;
+  rating_t [STEP_ROWS:1][CELLS-1:0]       numbered_ratings;
+  logic    [STEP_ROWS:1][CELLS-1:0][3:0]  numbered_rank;
+  logic    [STEP_ROWS:1][COUNT_BITS-1:0]  finish;
+  logic    [STEP_ROWS:1][RANK_BITS:0]     room;
+  logic    [STEP_ROWS:1][RANK_BITS:0]     offset;
+  logic    [RANK_BITS:0]                  emitted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= '0;
+      emitted <= '0;
+      for (int x = 1; x <= STEP_ROWS; x++)
+        numbered[x].valid <= 1'b0;
+    end else begin
+      running  <= running_now;
+      emitted  <= emitted_now;
+      numbered <= ordered;
+    end
+    numbered_ratings <= ordered_ratings;
+    numbered_rank    <= row_rank;
+    finish           <= finish_now;
+    room             <= room_now;
+    offset           <= offset_now;
+  end
+
   record_t               record_now;
   logic                  record_write;
   summary_t              summary_now;
@@ -405,64 +452,51 @@ module hough_peaks #(
   logic [RANK_BITS:0]    known_now;
   logic                  known_parity_now;
   logic                  known_update;
-  logic [COUNT_BITS-1:0] running_now;
+
+  function automatic logic [RANK_BITS:0] capped(logic [COUNT_BITS-1:0] count);
+    return count < COUNT_BITS'(MAX_PEAKS) ? (RANK_BITS+1)'(count) : (RANK_BITS+1)'(MAX_PEAKS);
+  endfunction
 
   always_comb begin
-    logic [COUNT_BITS-1:0] base;
-    logic [COUNT_BITS-1:0] finish;
-    logic [RANK_BITS:0]    room;
-    logic [RANK_BITS:0]    taken;
-    logic [RANK_BITS:0]    offset;
-    base          = running;
-    offset        = '0;
-    record_now    = '0;
-    summary_now   = '0;
-    summary_write = 1'b0;
-    known_now     = '0;
+    record_now       = '0;
+    summary_now      = '0;
+    summary_write    = 1'b0;
+    known_now        = '0;
     known_parity_now = 1'b0;
-    known_update  = 1'b0;
+    known_update     = 1'b0;
     for (int x = 1; x <= STEP_ROWS; x++) begin
-      if (ordered[x].valid && ordered[x].first)
-        base = '0;
-      finish = base + COUNT_BITS'(row_peaks[x]);
-      room   = base < COUNT_BITS'(MAX_PEAKS) ? (RANK_BITS+1)'(MAX_PEAKS - base) : '0;
-      taken  = (RANK_BITS+1)'(row_peaks[x]) < room ? (RANK_BITS+1)'(row_peaks[x]) : room;
-      record_now.heads[x-1].row    = ordered[x].row;
-      record_now.heads[x-1].parity = ordered[x].parity;
-      record_now.heads[x-1].offset = offset;
+      record_now.heads[x-1].row    = numbered[x].row;
+      record_now.heads[x-1].parity = numbered[x].parity;
+      record_now.heads[x-1].offset = offset[x];
       for (int c = 0; c < CELLS; c++) begin
-        record_now.cells[x-1][c].emit     = ordered_ratings[x][c].peak && ordered[x].valid
-                                         && base + COUNT_BITS'(row_rank[x][c]) < COUNT_BITS'(MAX_PEAKS);
-        record_now.cells[x-1][c].rank     = RANK_BITS'(offset + (RANK_BITS+1)'(row_rank[x][c]));
-        record_now.cells[x-1][c].address  = ordered[x].cells[c].address;
-        record_now.cells[x-1][c].position = ordered[x].cells[c].position;
-        record_now.cells[x-1][c].missing  = ordered[x].cells[c].missing;
-        record_now.cells[x-1][c].five     = ordered[x].cells[c].five;
-        record_now.cells[x-1][c].total    = ordered_ratings[x][c].total;
-        record_now.cells[x-1][c].across   = ordered_ratings[x][c].across;
-        record_now.cells[x-1][c].along    = ordered_ratings[x][c].along;
+        record_now.cells[x-1][c].emit     = numbered_ratings[x][c].peak && numbered[x].valid
+                                         && (RANK_BITS+1)'(numbered_rank[x][c]) < room[x];
+        record_now.cells[x-1][c].rank     = RANK_BITS'(offset[x] + (RANK_BITS+1)'(numbered_rank[x][c]));
+        record_now.cells[x-1][c].address  = numbered[x].cells[c].address;
+        record_now.cells[x-1][c].position = numbered[x].cells[c].position;
+        record_now.cells[x-1][c].missing  = numbered[x].cells[c].missing;
+        record_now.cells[x-1][c].five     = numbered[x].cells[c].five;
+        record_now.cells[x-1][c].total    = numbered_ratings[x][c].total;
+        record_now.cells[x-1][c].across   = numbered_ratings[x][c].across;
+        record_now.cells[x-1][c].along    = numbered_ratings[x][c].along;
       end
-      if (ordered[x].valid) begin
-        offset           = offset + taken;
+      if (numbered[x].valid) begin
         known_update     = 1'b1;
-        known_parity_now = ordered[x].parity;
-        known_now        = finish < COUNT_BITS'(MAX_PEAKS) ? (RANK_BITS+1)'(finish)
-                                                           : (RANK_BITS+1)'(MAX_PEAKS);
-        if (ordered[x].last) begin
+        known_parity_now = numbered[x].parity;
+        known_now        = capped(finish[x]);
+        if (numbered[x].last) begin
           summary_write          = 1'b1;
-          summary_now.parity     = ordered[x].parity;
-          summary_now.emitted    = known_now;
-          summary_now.overflow   = 12'(finish) - 12'(known_now);
-          summary_now.queue_full = pass_queue_full[ordered[x].parity];
-          summary_now.window_end = pass_window_end[ordered[x].parity];
-          summary_now.list_full  = pass_list_full[ordered[x].parity];
+          summary_now.parity     = numbered[x].parity;
+          summary_now.emitted    = capped(finish[x]);
+          summary_now.overflow   = 12'(finish[x]) - 12'(capped(finish[x]));
+          summary_now.queue_full = pass_queue_full[numbered[x].parity];
+          summary_now.window_end = pass_window_end[numbered[x].parity];
+          summary_now.list_full  = pass_list_full[numbered[x].parity];
         end
-        base = finish;
       end
     end
-    record_now.emitted = offset;
-    record_write       = offset != '0;
-    running_now        = base;
+    record_now.emitted = emitted;
+    record_write       = emitted != '0;
   end
 
   logic [RANK_BITS:0] known;
@@ -470,15 +504,11 @@ module hough_peaks #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      running      <= '0;
       known        <= '0;
       known_parity <= 1'b0;
-    end else begin
-      running <= running_now;
-      if (known_update) begin
-        known        <= known_now;
-        known_parity <= known_parity_now;
-      end
+    end else if (known_update) begin
+      known        <= known_now;
+      known_parity <= known_parity_now;
     end
   end
 
@@ -716,33 +746,52 @@ module hough_peaks #(
     split_summary <= pick_summary;
   end
 
-  logic signed [4:0]  phi_step;
-  logic signed [4:0]  kappa_step;
+  logic              step_valid;
+  logic              step_last;
+  logic signed [4:0] phi_step;
+  logic signed [4:0] kappa_step;
+  logic [9:0]        step_bin;
+  logic [4:0]        step_mask;
+  logic [5:0]        step_row;
+  summary_t          step_summary;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_valid <= 1'b0;
+      step_last  <= 1'b0;
+    end else begin
+      step_valid <= split_valid;
+      step_last  <= split_last;
+    end
+    phi_step     <= floor_of(divide_finish(split_phi, split_total));
+    kappa_step   <= floor_of(divide_finish(split_kappa, split_total));
+    step_bin     <= split_bin;
+    step_mask    <= split_mask;
+    step_row     <= split_row;
+    step_summary <= split_summary;
+  end
+
   logic signed [10:0] kappa_full;
 
-  always_comb begin
-    phi_step   = floor_of(divide_finish(split_phi, split_total));
-    kappa_step = floor_of(divide_finish(split_kappa, split_total));
-    kappa_full = 11'({split_row, 3'b100}) + 11'(kappa_step);
-  end
+  assign kappa_full = 11'({step_row, 3'b100}) + 11'(kappa_step);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       peak_valid <= 1'b0;
       peak_last  <= 1'b0;
     end else begin
-      peak_valid <= split_valid;
-      peak_last  <= split_last;
+      peak_valid <= step_valid;
+      peak_last  <= step_last;
     end
-    peak_word[27:18] <= 10'({split_bin, 3'b100}) + 10'(phi_step);
+    peak_word[27:18] <= 10'({step_bin, 3'b100}) + 10'(phi_step);
     peak_word[17:10] <= kappa_full < 0 ? 8'd0 : (kappa_full > 11'sd255 ? 8'd255 : kappa_full[7:0]);
-    peak_word[9:5]   <= split_mask;
-    peak_word[4:0]   <= split_row[4:0];
-    if (split_last) begin
-      queue_full_drops    <= split_summary.queue_full;
-      window_end_drops    <= split_summary.window_end;
-      list_full_drops     <= split_summary.list_full;
-      peak_overflow_drops <= split_summary.overflow;
+    peak_word[9:5]   <= step_mask;
+    peak_word[4:0]   <= step_row[4:0];
+    if (step_last) begin
+      queue_full_drops    <= step_summary.queue_full;
+      window_end_drops    <= step_summary.window_end;
+      list_full_drops     <= step_summary.list_full;
+      peak_overflow_drops <= step_summary.overflow;
     end
   end
 

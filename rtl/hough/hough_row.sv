@@ -25,7 +25,6 @@ module hough_row #(
   output logic [2:0]                     list_full_drops,
 
   // lists of the finished pass
-  output logic                           list_frozen,
   output logic [1:0][2:0]                frozen_count,
   output logic [1:0][LIST_DEPTH-1:0][10:0] frozen_entries
 );
@@ -71,6 +70,8 @@ module hough_row #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : slots
     hough_vote_map #(.ROW(ROW)) vote_map (
+      .clk           (clk),
+      .rst           (rst),
       .valid         (valid_local[slot]),
       .superlayer    (superlayer_local[slot]),
       .fine          (fine_local[slot]),
@@ -84,6 +85,9 @@ module hough_row #(
     );
   end
 
+  logic              first_map;
+  logic              last_map;
+  logic              parity_map;
   logic              first_queue;
   logic              last_queue;
   logic              parity_queue;
@@ -91,28 +95,35 @@ module hough_row #(
   logic [1:0][1:0][3:0] arrival_address;
   logic [1:0][1:0][2:0] arrival_position;
   logic [1:0][1:0]      arrival_pair;
+  logic [1:0][2:0]      superlayer_map;
   logic [1:0][2:0]      arrival_superlayer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      first_map     <= 1'b0;
+      last_map      <= 1'b0;
       first_queue   <= 1'b0;
       last_queue    <= 1'b0;
       arrival_valid <= '0;
     end else begin
-      first_queue <= first_local;
-      last_queue  <= last_local;
+      first_map   <= first_local;
+      last_map    <= last_local;
+      first_queue <= first_map;
+      last_queue  <= last_map;
       for (int bank = 0; bank < 2; bank++)
         for (int slot = 0; slot < 2; slot++)
           arrival_valid[bank][slot] <= map_valid[slot][bank];
     end
-    parity_queue <= parity_local;
+    parity_map   <= parity_local;
+    parity_queue <= parity_map;
     for (int bank = 0; bank < 2; bank++)
       for (int slot = 0; slot < 2; slot++) begin
         arrival_address[bank][slot]  <= map_address[slot][bank];
         arrival_position[bank][slot] <= map_position[slot][bank];
         arrival_pair[bank][slot]     <= map_pair[slot][bank];
       end
-    arrival_superlayer <= superlayer_local;
+    superlayer_map     <= superlayer_local;
+    arrival_superlayer <= superlayer_map;
   end
 
   // ----------------------------------------------------------------------
@@ -121,7 +132,6 @@ module hough_row #(
   logic [1:0]      bank_queue_full;
   logic [1:0][1:0] bank_window_end;
   logic [1:0][1:0] bank_list_full;
-  logic [1:0]      bank_frozen;
 
   for (genvar bank = 0; bank < 2; bank++) begin : banks
     hough_bank #(.LIST_DEPTH(LIST_DEPTH)) vote_bank (
@@ -138,13 +148,10 @@ module hough_row #(
       .queue_full_drop    (bank_queue_full[bank]),
       .window_end_drops   (bank_window_end[bank]),
       .list_full_drops    (bank_list_full[bank]),
-      .list_frozen        (bank_frozen[bank]),
       .frozen_count       (frozen_count[bank]),
       .frozen_entries     (frozen_entries[bank])
     );
   end
-
-  assign list_frozen = bank_frozen[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -83,7 +83,7 @@ module hough_unit #(
   logic [1:0]        valid1;
   logic [1:0][2:0]   superlayer1;
   logic [1:0][2:0]   fine1;
-  logic [1:0][4:0]   high1;
+  logic [1:0][8:0]   nine1;
   logic [1:0][7:0]   rest1;
 
   always_ff @(posedge clk) begin
@@ -104,7 +104,7 @@ module hough_unit #(
       coarse            = 11'(shifted >>> 3);
       superlayer1[slot] <= superlayer_port[slot];
       fine1[slot]       <= shifted[2:0];
-      high1[slot]       <= 5'(coarse >>> 6);
+      nine1[slot]       <= 9'(coarse >>> 6) + (9'(coarse >>> 6) <<< 3);
       rest1[slot]       <= 8'(signed'(5'(coarse >>> 6))) + {2'b0, coarse[5:0]};
     end
   end
@@ -122,9 +122,9 @@ module hough_unit #(
   logic [1:0]        valid2;
   logic [1:0][2:0]   superlayer2;
   logic [1:0][2:0]   fine2;
-  logic [1:0][2:0]   position2;
-  logic [1:0][6:0]   word2;
-  logic [1:0]        near2;
+  logic [1:0][8:0]   nine2;
+  logic [1:0][7:0]   rest2;
+  logic [1:0][4:0]   part2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -136,17 +136,42 @@ module hough_unit #(
       last2  <= last1;
       valid2 <= valid1;
     end
-    parity2 <= parity1;
+    parity2     <= parity1;
+    superlayer2 <= superlayer1;
+    fine2       <= fine1;
+    nine2       <= nine1;
+    rest2       <= rest1;
+    for (int slot = 0; slot < 2; slot++)
+      part2[slot] <= sevenths(rest1[slot]);
+  end
+
+  logic              first3, last3, parity3;
+  logic [1:0]        valid3;
+  logic [1:0][2:0]   superlayer3;
+  logic [1:0][2:0]   fine3;
+  logic [1:0][2:0]   position3;
+  logic [1:0][6:0]   word3;
+  logic [1:0]        near3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first3 <= 1'b0;
+      last3  <= 1'b0;
+      valid3 <= '0;
+    end else begin
+      first3 <= first2;
+      last3  <= last2;
+      valid3 <= valid2;
+    end
+    parity3     <= parity2;
+    superlayer3 <= superlayer2;
+    fine3       <= fine2;
     for (int slot = 0; slot < 2; slot++) begin
-      logic signed [4:0] part;
       logic signed [8:0] word;
-      part              = sevenths(rest1[slot]);
-      word              = (9'(signed'(high1[slot])) <<< 3) + 9'(signed'(high1[slot])) + 9'(part);
-      superlayer2[slot] <= superlayer1[slot];
-      fine2[slot]       <= fine1[slot];
-      position2[slot]   <= 3'(rest1[slot] - (8'(part) <<< 3) + 8'(part));
-      word2[slot]       <= 7'(word);
-      near2[slot]       <= word >= -9'sd4 && word <= 9'sd21;
+      word            = nine2[slot] + 9'(signed'(part2[slot]));
+      position3[slot] <= 3'(rest2[slot] - (8'(signed'(part2[slot])) <<< 3) + 8'(signed'(part2[slot])));
+      word3[slot]     <= 7'(word);
+      near3[slot]     <= word >= -9'sd4 && word <= 9'sd21;
     end
   end
 
@@ -156,7 +181,6 @@ module hough_unit #(
   logic [ROWS-1:0][1:0]                      row_queue_full;
   logic [ROWS-1:0][2:0]                      row_window_end;
   logic [ROWS-1:0][2:0]                      row_list_full;
-  logic [ROWS-1:0]                           row_frozen;
   logic [ROWS-1:0][1:0][2:0]                 frozen_count;
   logic [ROWS-1:0][1:0][LIST_DEPTH-1:0][10:0] frozen_entries;
 
@@ -164,19 +188,18 @@ module hough_unit #(
     hough_row #(.ROW(k), .LIST_DEPTH(LIST_DEPTH)) row (
       .clk                (clk),
       .rst                (rst),
-      .window_first       (first2),
-      .window_last        (last2),
-      .pass_parity        (parity2),
-      .segment_valid      (valid2),
-      .segment_superlayer (superlayer2),
-      .segment_fine       (fine2),
-      .segment_position   (position2),
-      .segment_word       (word2),
-      .segment_near       (near2),
+      .window_first       (first3),
+      .window_last        (last3),
+      .pass_parity        (parity3),
+      .segment_valid      (valid3),
+      .segment_superlayer (superlayer3),
+      .segment_fine       (fine3),
+      .segment_position   (position3),
+      .segment_word       (word3),
+      .segment_near       (near3),
       .queue_full_drops   (row_queue_full[k]),
       .window_end_drops   (row_window_end[k]),
       .list_full_drops    (row_list_full[k]),
-      .list_frozen        (row_frozen[k]),
       .frozen_count       (frozen_count[k]),
       .frozen_entries     (frozen_entries[k])
     );
@@ -185,54 +208,64 @@ module hough_unit #(
   // ----------------------------------------------------------------------
   // Vote drops per pass
   // ----------------------------------------------------------------------
-  // Row drop sums leave the rows five cycles after the queue stage, and two
-  // adder levels follow. The queue stage is two cycles after first2.
+  // Row drop sums leave the rows six cycles after the queue stage, and two
+  // adder levels follow. The queue stage is three cycles after first3.
   localparam int GROUPS = (ROWS + 7) / 8;
 
-  logic [8:0] first_delay, last_delay, parity_delay;
+  if (GROUPS > 8) begin : too_many_rows
+    $error("hough_unit sums the drops of at most 64 rows");
+  end
+
+  logic [10:0] first_delay, last_delay, parity_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       first_delay <= '0;
       last_delay  <= '0;
     end else begin
-      first_delay <= {first_delay[7:0], first2};
-      last_delay  <= {last_delay[7:0], last2};
+      first_delay <= {first_delay[9:0], first3};
+      last_delay  <= {last_delay[9:0], last3};
     end
-    parity_delay <= {parity_delay[7:0], parity2};
+    parity_delay <= {parity_delay[9:0], parity3};
   end
 
-  logic [GROUPS-1:0][7:0] group_queue_full, group_window_end, group_list_full;
-  logic [11:0]            step_queue_full, step_window_end, step_list_full;
+  function automatic logic [11:0] sum_of_eight(logic [7:0][11:0] value);
+    return ((value[0] + value[1]) + (value[2] + value[3]))
+         + ((value[4] + value[5]) + (value[6] + value[7]));
+  endfunction
+
+  logic [GROUPS-1:0][11:0] group_queue_full, group_window_end, group_list_full;
+  logic [11:0]             step_queue_full, step_window_end, step_list_full;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      logic [7:0] queue_full, window_end, list_full;
+      logic [7:0][11:0] queue_full, window_end, list_full;
       queue_full = '0;
       window_end = '0;
       list_full  = '0;
-      for (int k = 8 * g; k < 8 * g + 8 && k < ROWS; k++) begin
-        queue_full = queue_full + 8'(row_queue_full[k]);
-        window_end = window_end + 8'(row_window_end[k]);
-        list_full  = list_full + 8'(row_list_full[k]);
-      end
-      group_queue_full[g] <= queue_full;
-      group_window_end[g] <= window_end;
-      group_list_full[g]  <= list_full;
+      for (int k = 0; k < 8; k++)
+        if (8 * g + k < ROWS) begin
+          queue_full[k] = 12'(row_queue_full[8 * g + k]);
+          window_end[k] = 12'(row_window_end[8 * g + k]);
+          list_full[k]  = 12'(row_list_full[8 * g + k]);
+        end
+      group_queue_full[g] <= sum_of_eight(queue_full);
+      group_window_end[g] <= sum_of_eight(window_end);
+      group_list_full[g]  <= sum_of_eight(list_full);
     end
     begin
-      logic [11:0] queue_full, window_end, list_full;
+      logic [7:0][11:0] queue_full, window_end, list_full;
       queue_full = '0;
       window_end = '0;
       list_full  = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        queue_full = queue_full + 12'(group_queue_full[g]);
-        window_end = window_end + 12'(group_window_end[g]);
-        list_full  = list_full + 12'(group_list_full[g]);
+      for (int g = 0; g < GROUPS && g < 8; g++) begin
+        queue_full[g] = group_queue_full[g];
+        window_end[g] = group_window_end[g];
+        list_full[g]  = group_list_full[g];
       end
-      step_queue_full <= queue_full;
-      step_window_end <= window_end;
-      step_list_full  <= list_full;
+      step_queue_full <= sum_of_eight(queue_full);
+      step_window_end <= sum_of_eight(window_end);
+      step_list_full  <= sum_of_eight(list_full);
     end
   end
 
@@ -241,9 +274,9 @@ module hough_unit #(
   logic [1:0][11:0] pass_queue_full, pass_window_end, pass_list_full;
 
   always_comb begin
-    next_queue_full = (first_delay[8] ? 12'd0 : sum_queue_full) + step_queue_full;
-    next_window_end = (first_delay[8] ? 12'd0 : sum_window_end) + step_window_end;
-    next_list_full  = (first_delay[8] ? 12'd0 : sum_list_full) + step_list_full;
+    next_queue_full = (first_delay[10] ? 12'd0 : sum_queue_full) + step_queue_full;
+    next_window_end = (first_delay[10] ? 12'd0 : sum_window_end) + step_window_end;
+    next_list_full  = (first_delay[10] ? 12'd0 : sum_list_full) + step_list_full;
   end
 
   always_ff @(posedge clk) begin
@@ -258,10 +291,10 @@ module hough_unit #(
       sum_queue_full <= next_queue_full;
       sum_window_end <= next_window_end;
       sum_list_full  <= next_list_full;
-      if (last_delay[8]) begin
-        pass_queue_full[parity_delay[8]] <= next_queue_full;
-        pass_window_end[parity_delay[8]] <= next_window_end;
-        pass_list_full[parity_delay[8]]  <= next_list_full;
+      if (last_delay[10]) begin
+        pass_queue_full[parity_delay[10]] <= next_queue_full;
+        pass_window_end[parity_delay[10]] <= next_window_end;
+        pass_list_full[parity_delay[10]]  <= next_list_full;
       end
     end
   end
@@ -269,12 +302,13 @@ module hough_unit #(
   // ----------------------------------------------------------------------
   // Peak finder
   // ----------------------------------------------------------------------
-  // Lists freeze five cycles after the queue stage, seven after first2.
+  // Lists freeze six cycles after the queue stage, nine after first3, and
+  // the peak finder is told one cycle ahead.
   hough_peaks #(.ROWS(ROWS), .LIST_DEPTH(LIST_DEPTH), .MAX_PEAKS(MAX_PEAKS)) peaks (
     .clk                 (clk),
     .rst                 (rst),
-    .list_frozen         (row_frozen[0]),
-    .frozen_parity       (parity_delay[6]),
+    .lists_next          (last_delay[7]),
+    .next_parity         (parity_delay[7]),
     .frozen_count        (frozen_count),
     .frozen_entries      (frozen_entries),
     .pass_queue_full     (pass_queue_full),

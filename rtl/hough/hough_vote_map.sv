@@ -4,6 +4,8 @@
 module hough_vote_map #(
   parameter int ROW = 0
 ) (
+  input  logic              clk,
+  input  logic              rst,
   input  logic              valid,
   input  logic [2:0]        superlayer,
   input  logic [2:0]        fine,
@@ -68,7 +70,7 @@ module hough_vote_map #(
   localparam logic [14:0] WORD     = word_table();
 
   // ----------------------------------------------------------------------
-  // Bin of the vote
+  // Bin of the vote, registered before the bank split
   // ----------------------------------------------------------------------
   logic              usable;
   logic [2:0]        fine_offset;
@@ -92,6 +94,19 @@ module hough_vote_map #(
     word            = base_word + 7'(word_offset) + {6'b0, wrap};
   end
 
+  logic              usable_held;
+  logic [2:0]        position_held;
+  logic signed [6:0] word_held;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      usable_held <= 1'b0;
+    else
+      usable_held <= usable;
+    position_held <= position;
+    word_held     <= word;
+  end
+
   // ----------------------------------------------------------------------
   // Word votes per bank
   // ----------------------------------------------------------------------
@@ -104,24 +119,24 @@ module hough_vote_map #(
     bank_address  = '0;
     bank_position = '0;
     bank_pair     = '0;
-    in_range        = word >= 7'sd0 && word <= 7'sd17;
-    last_word     = word == 7'sd18;
-    next_word     = 6'(word + 7'sd1);
+    in_range        = word_held >= 7'sd0 && word_held <= 7'sd17;
+    last_word     = word_held == 7'sd18;
+    next_word     = 6'(word_held + 7'sd1);
 
-    if (usable && position <= 3'd5) begin
-      if (in_range || (last_word && position <= 3'd1)) begin
-        bank_valid[word[0]]    = 1'b1;
-        bank_address[word[0]]  = word[4:1];
-        bank_position[word[0]] = position;
-        bank_pair[word[0]]     = in_range || position == 3'd0;
+    if (usable_held && position_held <= 3'd5) begin
+      if (in_range || (last_word && position_held <= 3'd1)) begin
+        bank_valid[word_held[0]]    = 1'b1;
+        bank_address[word_held[0]]  = word_held[4:1];
+        bank_position[word_held[0]] = position_held;
+        bank_pair[word_held[0]]     = in_range || position_held == 3'd0;
       end
-    end else if (usable) begin
+    end else if (usable_held) begin
       if (in_range) begin
-        bank_valid[word[0]]    = 1'b1;
-        bank_address[word[0]]  = word[4:1];
-        bank_position[word[0]] = 3'd6;
+        bank_valid[word_held[0]]    = 1'b1;
+        bank_address[word_held[0]]  = word_held[4:1];
+        bank_position[word_held[0]] = 3'd6;
       end
-      if (in_range || word == -7'sd1) begin
+      if (in_range || word_held == -7'sd1) begin
         bank_valid[next_word[0]]    = 1'b1;
         bank_address[next_word[0]]  = next_word[4:1];
         bank_position[next_word[0]] = 3'd0;
