@@ -1,0 +1,404 @@
+// ----------------------------------------------------------------------
+// event_builder.sv  Event rows from candidates and span hits
+// ----------------------------------------------------------------------
+module event_builder
+  import readout_pkg::*;
+  import hit_geometry::LANES;
+(
+  input  logic                   clk,
+  input  logic                   running,
+
+  input  logic                   event_pending,
+  input  logic [2:0]             event_slot,
+  input  event_info_t            event_info,
+  output logic                   event_take,
+  output logic                   event_done,
+  output logic [2:0]             done_slot,
+
+  output logic                   span_read,
+  output logic [8:0]             span_address,
+  input  logic [LANES-1:0][11:0] span_words,
+
+  output logic                   candidate_read,
+  output logic [5:0]             candidate_pass,
+  output logic [2:0]             candidate_row,
+  input  logic [47:0]            candidate_words,
+
+  output logic                   write,
+  output logic [1:0]             write_half,
+  output logic [8:0]             write_address,
+  output logic [1:0][47:0]       write_rows
+);
+
+  // ----------------------------------------------------------------------
+  // Event in hand
+  // ----------------------------------------------------------------------
+  logic        busy;
+  logic [2:0]  slot;
+  event_info_t info;
+  logic [3:0]  candidate_rows;
+  logic        header_done, candidates_done, hits_done;
+
+  assign event_take     = running && !busy && event_pending;
+  assign candidate_rows = 4'((info.candidates + 5'd1) >> 1);
+
+  always_ff @(posedge clk)
+    if (!running) begin
+      busy <= 1'b0;
+    end else if (event_take) begin
+      busy <= 1'b1;
+      slot <= event_slot;
+      info <= event_info;
+    end else if (busy && header_done && candidates_done && hits_done) begin
+      busy <= 1'b0;
+    end
+
+  assign event_done = busy && header_done && candidates_done && hits_done;
+  assign done_slot  = slot;
+
+  // ----------------------------------------------------------------------
+  // Header and candidate rows
+  // ----------------------------------------------------------------------
+  // These writes give way to the hit writes. A candidate row read from the
+  // ring stays at the ring output until it is written.
+  logic [47:0] header_row, counts_row;
+  logic [3:0]  next_candidate;
+  logic        candidate_held;
+  logic [2:0]  held_row;
+  logic        hit_write;
+  logic        other_write;
+  logic [1:0]  other_half;
+  logic [8:0]  other_address;
+  logic [1:0][47:0] other_rows;
+  logic        candidate_written;
+  logic [23:0] second_candidate;
+
+  assign header_row = {HEADER_MARK, 3'b000, info.flags, info.l1a_count, 3'b000, info.window};
+  assign counts_row = {info.tag, info.candidates, 3'b000, info.hits, 2'b00, info.found,
+                       4'b0000, info.rows};
+
+  assign second_candidate = {1'b0, held_row, 1'b1} < info.candidates ? candidate_words[23:0]
+                                                                      : CANDIDATE_FILLER;
+
+  always_comb begin
+    other_write   = 1'b0;
+    other_half    = 2'b11;
+    other_address = {slot, 6'd0};
+    other_rows    = {counts_row, header_row};
+    if (busy && !header_done) begin
+      other_write = 1'b1;
+    end else if (busy && candidate_held) begin
+      other_write   = 1'b1;
+      other_half    = held_row[0] ? 2'b10 : 2'b01;
+      other_address = {slot, 3'd0, 3'(({1'b0, held_row} + 4'd2) >> 1)};
+      other_rows    = {2{candidate_words[47:24], second_candidate}};
+    end
+  end
+
+  assign candidate_written = busy && header_done && candidate_held && !hit_write;
+  assign candidate_read    = busy && next_candidate < candidate_rows
+                             && (!candidate_held || candidate_written);
+  assign candidate_pass    = info.window[5:0];
+  assign candidate_row     = next_candidate[2:0];
+
+  always_ff @(posedge clk)
+    if (!running || event_take) begin
+      header_done    <= 1'b0;
+      next_candidate <= '0;
+      candidate_held <= 1'b0;
+    end else if (busy) begin
+      if (!header_done && !hit_write)
+        header_done <= 1'b1;
+      if (candidate_read) begin
+        next_candidate <= next_candidate + 4'd1;
+        held_row       <= next_candidate[2:0];
+      end
+      if (candidate_read)
+        candidate_held <= 1'b1;
+      else if (candidate_written)
+        candidate_held <= 1'b0;
+    end
+
+  assign candidates_done = next_candidate == candidate_rows && !candidate_held;
+
+  // ----------------------------------------------------------------------
+  // Span rows
+  // ----------------------------------------------------------------------
+  // Rows 0 to 30 of the span start at crossing 8w-24; row 31 cannot hold a
+  // hit of the span. The ring output of the latency buffer is the first
+  // pipeline stage: it holds its row until the mask stage takes it.
+  logic       hits_active;
+  logic [4:0] next_row;
+  logic [8:0] span_first;
+  logic       issue;
+
+  logic       e_valid;
+  logic [4:0] e_row;
+  logic       m_valid, m_load;
+  logic [4:0] m_row;
+  logic [LANES-1:0]       m_mask;
+  logic [LANES-1:0][10:0] m_data;
+  logic       k_valid, k_load;
+  logic [4:0] k_row;
+  logic [LANES-1:0]       k_mask;
+  logic [LANES-1:0][10:0] k_data;
+  logic [LANES-1:0][4:0]  k_rank;
+  logic [4:0] k_count;
+  logic       x_take;
+
+  // Row 0 is read in the cycle the event is taken.
+  logic start_read;
+
+  assign start_read   = event_take && event_info.hits != 9'd0;
+  assign span_first   = {(start_read ? event_info.window[5:0] : info.window[5:0]), 3'b000} - 9'd24;
+  assign issue        = hits_active && next_row != 5'(SPAN_ROWS) && (!e_valid || m_load);
+  assign span_read    = issue || start_read;
+  assign span_address = span_first + (start_read ? 9'd0 : 9'(next_row));
+  assign m_load       = e_valid && (!m_valid || k_load);
+  assign k_load       = m_valid && (!k_valid || x_take);
+
+  // span hits of a row and their crossing within the span
+  logic [LANES-1:0]       row_mask;
+  logic [LANES-1:0][10:0] row_data;
+
+  // Row i minus the age lies in 0..15 exactly for the hits of the span,
+  // and a five-bit difference has bit 4 set everywhere else.
+  always_comb
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [4:0] since;
+      since          = e_row - {1'b0, span_words[lane][10:7]};
+      row_mask[lane] = span_words[lane][11] && !since[4];
+      row_data[lane] = {span_words[lane][5:0], since[3:0], span_words[lane][6]};
+    end
+
+  // rank of each span hit within its row
+  logic [LANES-1:0][4:0] row_rank;
+
+  always_comb begin
+    logic [4:0] running_count;
+    running_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      row_rank[lane] = running_count;
+      running_count  = running_count + 5'(m_mask[lane]);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!running || event_take || hits_done) begin
+      e_valid  <= start_read;
+      e_row    <= '0;
+      m_valid  <= 1'b0;
+      k_valid  <= 1'b0;
+      next_row <= 5'(start_read);
+    end else begin
+      if (issue) begin
+        next_row <= next_row + 5'd1;
+        e_row    <= next_row;
+      end
+      e_valid <= issue || (e_valid && !m_load);
+
+      if (m_load) begin
+        m_row  <= e_row;
+        m_mask <= row_mask;
+        m_data <= row_data;
+      end
+      m_valid <= m_load || (m_valid && !k_load);
+
+      if (k_load) begin
+        k_row   <= m_row;
+        k_mask  <= m_mask;
+        k_data  <= m_data;
+        k_rank  <= row_rank;
+        k_count <= 5'($countones(m_mask));
+      end
+      k_valid <= k_load || (k_valid && !x_take);
+    end
+
+  // ----------------------------------------------------------------------
+  // Six hits per cycle
+  // ----------------------------------------------------------------------
+  // Group g of a row holds its hits of rank 6g to 6g+5, and a row takes one
+  // cycle per group, at least one and at most four. The selects of a group
+  // are registered with a copy of the row and the hits move in the next
+  // cycle. Without that register synthesis merges the rank compares into
+  // the multiplexers and needs more than twice the LUTs.
+  logic [1:0]  group;
+  logic [4:0]  group_base;
+  logic [8:0]  remaining;
+  logic [4:0]  group_left;
+  logic [2:0]  group_hits, taken;
+  logic        last_row;
+
+  always_comb
+    case (group)
+      2'd0:    group_base = 5'd0;
+      2'd1:    group_base = 5'd6;
+      2'd2:    group_base = 5'd12;
+      default: group_base = 5'd18;
+    endcase
+
+  assign group_left = k_count - group_base;
+  assign group_hits = group_left > 5'd6 ? 3'd6 : 3'(group_left);
+  assign taken      = !k_valid ? 3'd0 : 9'(group_hits) > remaining ? 3'(remaining) : group_hits;
+  assign last_row   = k_row == 5'(SPAN_ROWS - 1);
+  assign x_take     = k_valid && (group_left <= 5'd6 || 9'(taken) == remaining);
+
+  logic [5:0][LANES-1:0] selects;
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [4:0] offset;
+      offset = k_rank[lane] - group_base;
+      for (int place = 0; place < 6; place++)
+        selects[place][lane] = k_mask[lane] && offset == 5'(place) && 3'(place) < taken;
+    end
+
+  logic                   x_valid;
+  logic [2:0]             x_count;
+  logic [5:0][LANES-1:0]  x_selects;
+  logic [LANES-1:0][10:0] x_data;
+  logic [5:0][15:0]       picked;
+
+  always_comb
+    for (int place = 0; place < 6; place++) begin
+      picked[place] = '0;
+      for (int lane = place; lane < LANES; lane++)
+        picked[place] |= {16{x_selects[place][lane]}} & {5'(lane), x_data[lane]};
+    end
+
+  // ----------------------------------------------------------------------
+  // Row assembly
+  // ----------------------------------------------------------------------
+  // Places fill a word from the fill point on. After the last hit the
+  // filler of the last hit row and the trailer row follow as places
+  // through the same path, and a partial last word is flushed. A word
+  // whose first row is the last candidate row is written with half 1 only.
+  logic             s_valid;
+  logic [2:0]       s_count;
+  logic [5:0][15:0] s_places;
+  logic             finishing, closing, flushing;
+
+  logic [5:0][15:0] assembly;
+  logic [2:0]       fill;
+  logic [5:0]       word_index;
+  logic             half0_mine;
+
+  logic [5:0][15:0] rotated;
+  logic [5:0][15:0] merged;
+  logic [3:0]       total;
+  logic [2:0]       next_fill;
+
+  assign total     = 4'(fill) + 4'(s_valid ? s_count : 3'd0);
+  assign next_fill = total >= 4'd6 ? 3'(total - 4'd6) : 3'(total);
+
+  always_comb
+    for (int place = 0; place < 6; place++) begin
+      rotated[place] = s_places[(place + 6 - int'(fill)) % 6];
+      merged[place]  = s_valid && place >= int'(fill) && place < int'(total) ? rotated[place]
+                                                                              : assembly[place];
+    end
+
+  // filler up to the end of the last hit row, then the trailer row
+  logic             close_now;
+  logic [1:0]       pad;
+  logic [2:0][15:0] trailer_places;
+  logic [5:0][15:0] closing_places;
+
+  assign close_now      = finishing && !x_valid;
+  assign pad            = next_fill == 3'd1 || next_fill == 3'd4 ? 2'd2
+                        : next_fill == 3'd2 || next_fill == 3'd5 ? 2'd1 : 2'd0;
+  assign trailer_places = {16'd0, 16'd0, {TRAILER_MARK, info.l1a_count[7:0], 4'd0}};
+
+  always_comb
+    for (int place = 0; place < 6; place++)
+      if (!close_now)
+        closing_places[place] = '0;
+      else if (place < int'(pad))
+        closing_places[place] = HIT_FILLER;
+      else if (place < int'(pad) + 3)
+        closing_places[place] = trailer_places[place - int'(pad)];
+      else
+        closing_places[place] = '0;
+
+  // first hit row of the event taken now
+  logic [4:0] first_row;
+
+  assign first_row = 5'd2 + ((event_info.candidates + 5'd1) >> 1);
+
+  logic             a_write;
+  logic [1:0]       a_half;
+  logic [8:0]       a_address;
+  logic [1:0][47:0] a_rows;
+
+  assign hit_write = a_write;
+
+  always_ff @(posedge clk)
+    if (!running || event_take) begin
+      hits_active <= 1'b0;
+      hits_done   <= 1'b0;
+      x_valid     <= 1'b0;
+      s_valid     <= 1'b0;
+      finishing   <= 1'b0;
+      closing     <= 1'b0;
+      flushing    <= 1'b0;
+      a_write     <= 1'b0;
+      group       <= '0;
+      if (event_take) begin
+        hits_active <= event_info.hits != 9'd0;
+        finishing   <= event_info.hits == 9'd0;
+        remaining   <= event_info.hits;
+        fill        <= first_row[0] ? 3'd3 : 3'd0;
+        half0_mine  <= !first_row[0];
+        word_index  <= 6'(first_row >> 1);
+      end
+    end else begin
+      // extraction, and the closing places after the last hits
+      x_valid   <= k_valid && taken != 3'd0;
+      x_count   <= taken;
+      x_selects <= selects;
+      x_data    <= k_data;
+      s_valid   <= x_valid || close_now;
+      s_count   <= close_now ? 3'(pad) + 3'd3 : x_count;
+      s_places  <= picked | closing_places;
+      if (k_valid) begin
+        remaining <= remaining - 9'(taken);
+        group     <= x_take ? 2'd0 : group + 2'd1;
+        if (hits_active && (9'(taken) == remaining || (x_take && last_row))) begin
+          hits_active <= 1'b0;
+          finishing   <= 1'b1;
+        end
+      end
+      if (close_now)
+        finishing <= 1'b0;
+
+      // words
+      a_write   <= s_valid && total >= 4'd6 || flushing;
+      a_half    <= flushing ? 2'b01 : {1'b1, half0_mine};
+      a_address <= {slot, word_index};
+      a_rows    <= {{merged[3], merged[4], merged[5]}, {merged[0], merged[1], merged[2]}};
+      if (s_valid && total >= 4'd6) begin
+        word_index <= word_index + 6'd1;
+        half0_mine <= 1'b1;
+        assembly   <= rotated;
+      end else if (s_valid) begin
+        assembly <= merged;
+      end
+      if (s_valid)
+        fill <= next_fill;
+
+      // the trailer ends a row, so a partial word holds exactly half 0
+      closing  <= close_now;
+      flushing <= closing && next_fill != 3'd0;
+      if (closing && next_fill == 3'd0 || flushing)
+        hits_done <= 1'b1;
+    end
+
+  // ----------------------------------------------------------------------
+  // Write port
+  // ----------------------------------------------------------------------
+  assign write         = a_write || other_write;
+  assign write_half    = a_write ? a_half : other_half;
+  assign write_address = a_write ? a_address : other_address;
+  assign write_rows    = a_write ? a_rows : other_rows;
+
+endmodule
