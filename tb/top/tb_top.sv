@@ -1,0 +1,137 @@
+// ----------------------------------------------------------------------
+// tb_top.sv  Pin wrapper and internal probes of tsf_top
+// ----------------------------------------------------------------------
+module tb_top #(
+  parameter int RELOCK_WAIT = 4000
+) (
+  input  logic        xclk_in,
+  input  logic        osc_25m,
+  input  logic        fcmd_in,
+  input  logic [23:0] lane_in,
+  input  logic        rgmii_rxc,
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        phy_intn,
+  input  logic        flash_miso,
+  input  logic [4:0]  geo_addr,
+
+  output logic [7:0]  trig_out,
+  output logic [3:0]  ro_out,
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+  output logic        mdc,
+  output logic        phy_resetn,
+  output logic        flash_csn,
+  output logic        flash_mosi,
+  output logic        flash_wpn,
+  output logic        flash_holdn,
+  output logic        programn_out,
+  output logic [3:0]  led,
+
+  // core reads, one sample per core cycle
+  output logic [31:0] read_count,
+  output logic [11:0] read_crossing,
+  output logic        read_valid,
+  output logic        read_reset,
+  output logic [24:0] read_current,
+  output logic [11:0] read_word [25],
+
+  // receiver state and counters
+  output logic [24:0] lane_locked,
+  output logic [7:0]  parity_gray [25],
+  output logic [7:0]  framing_gray [25],
+  output logic [7:0]  losses_gray [25],
+
+  // clocking
+  output logic        count_valid,
+  output logic [11:0] count_crossing,
+  output logic        running,
+  output logic [3:0]  sequence_state,
+  output logic [15:0] right_retries,
+  output logic [15:0] left_retries,
+  output logic [15:0] late_count,
+  output logic [31:0] eb_offset,
+  output logic [31:0] relock_wait
+);
+
+  wire mdio;
+
+  tsf_top #(
+    .RELOCK_WAIT (RELOCK_WAIT)
+  ) dut (
+    .lane_in      (lane_in),
+    .fcmd_in      (fcmd_in),
+    .xclk_in      (xclk_in),
+    .trig_out     (trig_out),
+    .ro_out       (ro_out),
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_txd    (rgmii_txd),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .phy_resetn   (phy_resetn),
+    .phy_intn     (phy_intn),
+    .osc_25m      (osc_25m),
+    .flash_csn    (flash_csn),
+    .flash_mosi   (flash_mosi),
+    .flash_miso   (flash_miso),
+    .flash_wpn    (flash_wpn),
+    .flash_holdn  (flash_holdn),
+    .programn_out (programn_out),
+    .geo_addr     (geo_addr),
+    .led          (led)
+  );
+
+  assign eb_offset   = 32'(dut.EB_OFFSET);
+  assign relock_wait = 32'(RELOCK_WAIT);
+
+  // ------------------------------------------------------------------
+  // Core read samples
+  // ------------------------------------------------------------------
+  // The read word registered at a core edge belongs to the count held
+  // before that edge, so the count, its flags and the buffer match flags
+  // are registered at the same edge.
+  logic [24:0] current_now;
+
+  for (genvar lane = 0; lane < 24; lane++) begin : input_probe
+    assign current_now[lane]  = dut.lane_receiver[lane].receiver.buffer.current;
+    assign read_word[lane]    = dut.lane_read_word[lane];
+    assign lane_locked[lane]  = dut.lane_receiver[lane].receiver.locked;
+    assign parity_gray[lane]  = dut.lane_receiver[lane].receiver.parity_errors;
+    assign framing_gray[lane] = dut.lane_receiver[lane].receiver.framing_errors;
+    assign losses_gray[lane]  = dut.lane_receiver[lane].receiver.lock_losses;
+  end
+
+  assign current_now[24]  = dut.fcmd_receiver.receiver.buffer.current;
+  assign read_word[24]    = dut.fcmd_read_word;
+  assign lane_locked[24]  = dut.fcmd_receiver.receiver.locked;
+  assign parity_gray[24]  = dut.fcmd_receiver.receiver.parity_errors;
+  assign framing_gray[24] = dut.fcmd_receiver.receiver.framing_errors;
+  assign losses_gray[24]  = dut.fcmd_receiver.receiver.lock_losses;
+
+  initial read_count = '0;
+
+  always_ff @(posedge dut.core_clock) begin
+    read_count    <= read_count + 1;
+    read_crossing <= dut.core_crossing;
+    read_valid    <= dut.core_count_valid;
+    read_reset    <= dut.core_reset;
+    read_current  <= current_now;
+  end
+
+  // ------------------------------------------------------------------
+  // Clocking
+  // ------------------------------------------------------------------
+  assign count_valid    = dut.count_valid_right;
+  assign count_crossing = dut.crossing_right;
+  assign running        = dut.running;
+  assign sequence_state = dut.state;
+  assign right_retries  = dut.right_retries;
+  assign left_retries   = dut.left_retries;
+  assign late_count     = dut.late_count;
+
+endmodule
