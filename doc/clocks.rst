@@ -144,12 +144,16 @@ reaches the lanes of both sides through one register stage per side, so both
 sides start every crossing in the same gear cycle. The rules are in sections
 11.4 and 11.5 of the specification.
 
-Two testbenches in ``tb/clocking`` cover the two faults that these checks
-remove. Both run the clock reset block with behavioural models of the PLL,
-``ECLKSYNCB``, ``CLKDIVF`` and the edge clock bridge, a fast-command source
-and a stand-in receiver, through eight losses and returns of the crossing
-clock, and measure the time of every window mark on both sides against the
-crossing it counts.
+Three testbenches in ``tb/clocking`` cover the faults that these checks
+remove. All run the clock reset block with behavioural models of the PLL,
+``ECLKSYNCB``, ``CLKDIVF`` and the edge clock bridge and a fast-command
+source through repeated losses and returns of the crossing clock, and
+measure the time of every window mark on both sides against the crossing it
+counts. The first two use a stand-in receiver. ``tb_fcmd_relock`` uses
+``fcmd_rx`` with the ``DELAYF`` and ``IDDRX2F`` models, ``LOCK_HOLD = 256``
+and ``RELOCK_WAIT = 3000``, and adds a right-side ``lane_tx`` that sends a
+single one at the start of every window, whose time at the pin is the output
+frame start.
 
 ==================  ==========================  ============================  =============================
 Testbench           Forced                      Passes with the design        Fails with ``+unfixed``
@@ -162,10 +166,25 @@ Testbench           Forced                      Passes with the design        Fa
 ``tb_side_count``   left ``CLKDIVF`` phase at   the same                      left against right moves by
                     every restart, both phases                                3572 ps when the probe always
                     met                                                       reports equal phases
+``tb_fcmd_relock``  both ``CLKDIVF`` phases at  output frame start, right     output and right frame start
+                    every restart, both met,    frame start and left against  move by 3571 ps when the frame
+                    real ``fcmd_rx``            right the same after all 6    bit at the check is tied to 0;
+                                                relocks, every frame report   with ``+gear_ddr_reset`` the
+                                                names its first bit and comes ``IDDRX2F`` reset falls 100 ps
+                                                7 gear cycles after it (8     after an edge-clock edge
+                                                from ``Q3``), every DDR cell
+                                                reset falls with the edge
+                                                clock stopped
 ==================  ==========================  ============================  =============================
 
-``make clocking-test`` runs both, requires both to pass and requires both
-``+unfixed`` runs to fail with the movement shown.
+``make clocking-test`` runs the first two, requires both to pass and requires
+both ``+unfixed`` runs to fail with the movement shown.
+``tb/clocking/run_tests.py`` runs all three with their fault runs in the same
+way. In ``tb_fcmd_relock`` the board ran 675 to 2045 crossings after the
+clock returned, the longest with three right-side retries, and the frame
+reports of the accepted phase came 7 gear cycles after the word that held
+their first bit (2079 frames at ``Q1``, 20 at ``Q3`` after 8 cycles in the
+rejected phase).
 
 6. Validation
 =============
@@ -205,8 +224,3 @@ not exist, so ``RELOCK_WAIT`` is a parameter of the top level (4000 crossings)
 and the domain reset requests are tied off. The RGMII pins are idle, ``mdio``
 is undriven, the flash is deselected with its clock held low through
 ``USRMCLK``, and ``programn_out`` is released.
-
-The fast-command receiver does not yet report the position of its frame's
-first bit in the ``IDDRX2F`` word. The top level ties that input of the right
-phase check to 0, so on the device the check accepts either divider phase
-until the receiver reports it.

@@ -174,8 +174,8 @@ The position must be the same in four consecutive frames. A restart of
 ``CLKDIVF`` moves it by two bits, so exactly one of the two divider phases
 passes. The output gearboxes start every even crossing on a gear edge, so an
 output frame then starts a fixed number of bits after the fast-command frame
-at the input pins, after every relock. The fast-command receiver must report
-the position with every frame start (``fcmd_frame_bit``).
+at the input pins, after every relock. The fast-command receiver reports the
+position with every frame start (``frame_bit`` of ``fcmd_rx``).
 
 The left gear phase is measured against the right gear clock. A right
 gear-domain flip-flop toggles in every gear cycle, and the left side samples
@@ -201,9 +201,12 @@ fast-command lane. Every gear cycle has a pair phase of 0 to 6, and pair
 phase 0 is the cycle whose ``IDDRX2F`` word holds the first bit of an even
 crossing of the fast-command lane (phase 3 holds the first bit of the odd
 one). The receiver reports a frame start ``FRAME_LATENCY = 7`` gear cycles
-after that cycle. On the load, the pair phase and the crossing number follow
-from that latency, and later frame starts and every ``BC0`` are checked
-against the count. A mismatch sets a sticky error flag.
+after that cycle when the first bit lies in ``Q0`` to ``Q2``, and 8 cycles
+after it when the bit lies in ``Q3``, because the gearbox then completes the
+word one cycle later. The phase check of section 11.4 accepts only ``Q0`` and
+``Q1``, so the count always sees 7. On the load, the pair phase and the
+crossing number follow from that latency, and later frame starts and every
+``BC0`` are checked against the count. A mismatch sets a sticky error flag.
 
 The count reaches the lanes of each side through one register stage, so every
 lane sees crossing ``x`` start one gear cycle after pair phase 0 (even ``x``)

@@ -7,6 +7,7 @@ module fcmd_rx #(
 ) (
   input  logic                     lane_in,
   input  logic                     edge_clk,
+  input  logic                     io_reset,
 
   input  logic                     gear_clk,
   input  logic                     gear_reset,
@@ -15,6 +16,7 @@ module fcmd_rx #(
   input  logic [9:0]               board_crossing,
 
   output logic                     frame_start,
+  output logic [1:0]               frame_bit,
   output logic                     command_strobe,
   output logic                     bc0,
   output logic                     l1a,
@@ -41,6 +43,7 @@ module fcmd_rx #(
   logic        word_parity_ok;
   logic [2:0]  word_crossing;
   logic [6:0]  word_window;
+  logic [1:0]  word_first_bit;
 
   lane_rx #(
     .ARRIVAL_LIMIT (ARRIVAL_LIMIT),
@@ -49,6 +52,7 @@ module fcmd_rx #(
   ) receiver (
     .lane_in        (lane_in),
     .edge_clk       (edge_clk),
+    .io_reset       (io_reset),
     .gear_clk       (gear_clk),
     .gear_reset     (gear_reset),
     .count_valid    (count_valid),
@@ -60,6 +64,7 @@ module fcmd_rx #(
     .word_parity_ok (word_parity_ok),
     .word_crossing  (word_crossing),
     .word_window    (word_window),
+    .word_first_bit (word_first_bit),
     .locked         (locked),
     .delay_tap      (delay_tap),
     .parity_errors  (parity_errors),
@@ -74,12 +79,15 @@ module fcmd_rx #(
   // ----------------------------------------------------------------------
   // Command decode
   // ----------------------------------------------------------------------
+  // frame_start follows the IDDRX2F word that holds the frame's first bit
+  // by 7 gear cycles when frame_bit is 0 to 2 and by 8 when it is 3.
   logic accepted;
 
   assign accepted = word_strobe && locked && word_parity_ok;
 
   always_ff @(posedge gear_clk) begin
     frame_start      <= word_strobe && locked && word_crossing == 3'd0;
+    frame_bit        <= word_first_bit;
     command_strobe   <= accepted && word_payload[11];
     bc0              <= accepted && word_payload[11] && word_payload[10];
     l1a              <= accepted && word_payload[11] && word_payload[9];

@@ -8,6 +8,7 @@ module lane_rx #(
 ) (
   input  logic                     lane_in,
   input  logic                     edge_clk,
+  input  logic                     io_reset,
 
   input  logic                     gear_clk,
   input  logic                     gear_reset,
@@ -21,6 +22,7 @@ module lane_rx #(
   output logic                     word_parity_ok,
   output logic [2:0]               word_crossing,
   output logic [6:0]               word_window,
+  output logic [1:0]               word_first_bit,
   output logic                     locked,
   output logic [6:0]               delay_tap,
   output logic [COUNTER_WIDTH-1:0] parity_errors,
@@ -45,6 +47,10 @@ module lane_rx #(
   // ----------------------------------------------------------------------
   // Delay line and DDR input
   // ----------------------------------------------------------------------
+  // IDDRX2F takes the reset of the clock sequence, which falls while the
+  // edge clock is stopped, so that its word boundary starts with CLKDIVF.
+  // Released under a running edge clock, the cell could cut its words at
+  // either edge-clock phase.
   logic       delay_loadn;
   logic       delay_move;
   logic       delay_direction;
@@ -64,7 +70,7 @@ module lane_rx #(
     .D       (delayed_in),
     .SCLK    (gear_clk),
     .ECLK    (edge_clk),
-    .RST     (gear_reset),
+    .RST     (io_reset),
     .ALIGNWD (1'b0),
     .Q0      (nibble[3]),
     .Q1      (nibble[2]),
@@ -78,6 +84,8 @@ module lane_rx #(
   // The stream is kept MSB first with the newest bit at history[0]. A slip
   // drops one bit: turning the one-bit preshift off drops the bit between
   // two nibbles, turning it on repeats one and is paired with dropping two.
+  // A word ends on Q3, Q2, Q1 or Q0 of the newest nibble, so its first bit
+  // sat 13 bits earlier at Q2, Q1, Q0 or Q3 (word_start, Q0 = 0).
   logic        slip;
   logic        preshift;
   logic        last_bit;
@@ -86,6 +94,7 @@ module lane_rx #(
   logic [3:0]  newest_phase;
   logic        word_valid;
   logic [13:0] word;
+  logic [1:0]  word_start;
 
   logic        preshift_now;
   logic [3:0]  shifted;
@@ -108,8 +117,10 @@ module lane_rx #(
     fill_pairs   <= emit ? 3'(pairs_new - 4'd7) : pairs_new[2:0];
     newest_phase <= (pairs_new == 4'd8) ? 4'd1 : 4'({pairs_new[2:0], 1'b0} - 4'd1);
     word_valid   <= emit;
-    if (emit)
-      word <= (pairs_new == 4'd8) ? history_new[15:2] : history_new[13:0];
+    if (emit) begin
+      word       <= (pairs_new == 4'd8) ? history_new[15:2] : history_new[13:0];
+      word_start <= {pairs_new != 4'd8, 1'b0} - {1'b0, preshift_now};
+    end
     if (gear_reset) begin
       preshift   <= 1'b0;
       fill_pairs <= '0;
@@ -122,11 +133,13 @@ module lane_rx #(
   // ----------------------------------------------------------------------
   logic        check_valid;
   logic [13:1] check_word;
+  logic [1:0]  check_start;
   logic        parity_ok;
 
   always_ff @(posedge gear_clk) begin
     check_valid <= word_valid && !gear_reset;
     check_word  <= word[13:1];
+    check_start <= word_start;
     parity_ok   <= ~^word;
   end
 
@@ -552,6 +565,7 @@ module lane_rx #(
     word_parity_ok <= parity_ok;
     word_crossing  <= crossing_now;
     word_window    <= window_now;
+    word_first_bit <= check_start;
     if (gear_reset)
       word_strobe <= 1'b0;
   end

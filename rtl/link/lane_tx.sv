@@ -14,6 +14,7 @@ module lane_tx (
   input  logic [13:0] core_word,
 
   input  logic        edge_clk,
+  input  logic        io_reset,
   input  logic        gear_clk,
   input  logic        gear_reset,
   input  logic        count_valid,
@@ -91,10 +92,12 @@ module lane_tx (
       pending <= {pending[11:0], 4'b0};
     end
 
+  // ODDRX2F takes the reset of the clock sequence, released with CLKDIVF
+  // while the edge clock is stopped.
   ODDRX2F serializer (
     .SCLK (gear_clk),
     .ECLK (edge_clk),
-    .RST  (1'b0),
+    .RST  (io_reset),
     .D0   (nibble[3]),
     .D1   (nibble[2]),
     .D2   (nibble[1]),

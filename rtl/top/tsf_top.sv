@@ -132,9 +132,6 @@ module tsf_top #(
   // ------------------------------------------------------------------
   // Fast-command receiver, right side
   // ------------------------------------------------------------------
-  // fcmd_rx does not report where the first bit of its frame lies in the
-  // IDDRX2F word. Until it does, fcmd_frame_bit is tied to 0 and the right
-  // phase check accepts either divider phase.
   logic        fcmd_retrain;
   logic [11:0] fcmd_read_word;
 
@@ -143,12 +140,14 @@ module tsf_top #(
   ) fcmd_receiver (
     .lane_in          (fcmd_in),
     .edge_clk         (edge_clock_right),
+    .io_reset         (io_reset_right),
     .gear_clk         (gear_clock_right),
     .gear_reset       (fcmd_reset),
     .count_valid      (count_valid_right),
     .count_step       (count_step_right),
     .board_crossing   (crossing_right[9:0]),
     .frame_start      (fcmd_frame),
+    .frame_bit        (fcmd_frame_bit),
     .command_strobe   (),
     .bc0              (fcmd_bc0),
     .l1a              (),
@@ -168,8 +167,6 @@ module tsf_top #(
     .read_crossing    (read_crossing),
     .read_word        (fcmd_read_word)
   );
-
-  assign fcmd_frame_bit = 2'd0;
 
   // Retrain request per side. The flag moves at the end of the first
   // window of an interval and is sampled by the lanes only at the next
@@ -205,6 +202,7 @@ module tsf_top #(
     ) receiver (
       .lane_in        (lane_in[lane]),
       .edge_clk       (RIGHT ? edge_clock_right : edge_clock_left),
+      .io_reset       (RIGHT ? io_reset_right : io_reset_left),
       .gear_clk       (RIGHT ? gear_clock_right : gear_clock_left),
       .gear_reset     (RIGHT ? gear_reset_right : gear_reset_left),
       .count_valid    (RIGHT ? count_valid_right : count_valid_left),
@@ -216,6 +214,7 @@ module tsf_top #(
       .word_parity_ok (),
       .word_crossing  (),
       .word_window    (),
+      .word_first_bit (),
       .locked         (),
       .delay_tap      (),
       .parity_errors  (),
@@ -247,6 +246,7 @@ module tsf_top #(
       .core_crossing  (6'd0),
       .core_word      (14'd0),
       .edge_clk       (RIGHT ? edge_clock_right : edge_clock_left),
+      .io_reset       (RIGHT ? io_reset_right : io_reset_left),
       .gear_clk       (RIGHT ? gear_clock_right : gear_clock_left),
       .gear_reset     (RIGHT ? gear_reset_right : gear_reset_left),
       .count_valid    (RIGHT ? count_valid_right : count_valid_left),

@@ -5,12 +5,14 @@
 
 module clocking_bench #(
   parameter int  ORBIT_CROSSINGS = 256,
-  parameter real LINE_DELAY_PS   = 1200.0
+  parameter real LINE_DELAY_PS   = 1200.0,
+  parameter int  RELOCK_WAIT     = 1000,
+  parameter int  LOCK_HOLD       = 64,
+  parameter bit  REAL_RECEIVER   = 1'b0
 ) ();
 
   localparam real CROSSING_PS = 25000.0;
   localparam real BIT_PS      = CROSSING_PS / 14.0;
-  localparam int  RELOCK_WAIT = 1000;
 
   // ------------------------------------------------------------------
   // Clocks
@@ -68,7 +70,7 @@ module clocking_bench #(
 
   clock_reset #(
     .ORBIT_CROSSINGS (ORBIT_CROSSINGS),
-    .LOCK_HOLD       (64)
+    .LOCK_HOLD       (LOCK_HOLD)
   ) dut (
     .xclk                     (xclk),
     .oscillator               (oscillator),
@@ -135,16 +137,209 @@ module clocking_bench #(
     .line   (line)
   );
 
-  fcmd_receiver receiver (
-    .line           (line),
-    .edge_clock     (edge_clock_right),
-    .gear_clock     (gear_clock_right),
-    .reset          (fcmd_reset),
-    .fcmd_locked    (fcmd_locked),
-    .fcmd_frame     (fcmd_frame),
-    .fcmd_frame_bit (fcmd_frame_bit),
-    .fcmd_bc0       (fcmd_bc0)
-  );
+  if (REAL_RECEIVER) begin : real_receiver
+    logic core_idle;
+
+    fcmd_rx receiver (
+      .lane_in          (line),
+      .edge_clk         (edge_clock_right),
+      .io_reset         (io_reset_right),
+      .gear_clk         (gear_clock_right),
+      .gear_reset       (fcmd_reset),
+      .count_valid      (count_valid_right),
+      .count_step       (count_step_right),
+      .board_crossing   (crossing_right[9:0]),
+      .frame_start      (fcmd_frame),
+      .frame_bit        (fcmd_frame_bit),
+      .command_strobe   (),
+      .bc0              (fcmd_bc0),
+      .l1a              (),
+      .resync           (),
+      .train            (),
+      .tag              (),
+      .command_window   (),
+      .command_crossing (),
+      .retrain          (),
+      .locked           (fcmd_locked),
+      .delay_tap        (),
+      .parity_errors    (),
+      .framing_errors   (),
+      .lock_losses      (),
+      .core_clk         (core_clock),
+      .core_reset       (core_reset),
+      .read_crossing    (6'd0),
+      .read_word        ()
+    );
+  end else begin : stand_in
+    fcmd_receiver receiver (
+      .line           (line),
+      .edge_clock     (edge_clock_right),
+      .gear_clock     (gear_clock_right),
+      .reset          (fcmd_reset),
+      .fcmd_locked    (fcmd_locked),
+      .fcmd_frame     (fcmd_frame),
+      .fcmd_frame_bit (fcmd_frame_bit),
+      .fcmd_bc0       (fcmd_bc0)
+    );
+  end
+
+
+  // ------------------------------------------------------------------
+  // Real receiver checks
+  // ------------------------------------------------------------------
+  // Frame report: the frame's first bit is found in the IDDRX2F words of
+  // the receiver, and every frame_start must name its position and come
+  // 7 gear cycles after the word that holds it (8 for position 3).
+  // DDR resets: every IDDRX2F and ODDRX2F reset must fall while the edge
+  // clock is stopped. Output frames: a right-side transmitter sends a
+  // single one at the start of every window, and the time of that bit at
+  // the pin is measured against the crossing.
+  int  latency_seen [4][12];
+  int  frame_reports   = 0;
+  int  frame_misses    = 0;
+  int  ddr_releases    = 0;
+  int  ddr_bad         = 0;
+  real epoch_output    = -1.0;
+  int  output_frames   = 0;
+
+  if (REAL_RECEIVER) begin : receiver_checks
+    localparam int DEPTH      = 8192;
+    localparam int FRAME_BITS = 112;
+
+    logic   stream [DEPTH];
+    longint edges   = 0;
+    longint origin_bit = -1;
+
+    function automatic logic [13:0] word_at(input longint start);
+      logic [13:0] word;
+      for (int i = 0; i < 14; i++)
+        word[13 - i] = stream[(start + i) % DEPTH];
+      return word;
+    endfunction
+
+    function automatic int frame_window(input longint start);
+      logic [13:0] word;
+      logic [7:0]  framing;
+      for (int slot = 0; slot < 8; slot++) begin
+        word = word_at(start + 14 * slot);
+        if (^word != 1'b0)
+          return -1;
+        framing[7 - slot] = word[13];
+      end
+      return (framing[7:3] == 5'b11110) ? int'(framing[2:0]) : -1;
+    endfunction
+
+    // bits of the IDDRX2F word read at gear edge k are 4k (Q0) to 4k + 3
+    always @(posedge gear_clock_right) begin : frame_report
+      logic [3:0] nibble;
+      longint     first;
+      longint     start;
+      int         latency;
+      nibble = real_receiver.receiver.receiver.nibble;
+      if (fcmd_reset === 1'b1) begin
+        edges      = 0;
+        origin_bit = -1;
+      end else begin
+        for (int i = 0; i < 4; i++)
+          stream[(4 * edges + i) % DEPTH] = nibble[3 - i];
+
+        if (fcmd_locked !== 1'b1)
+          origin_bit = -1;
+        else if (origin_bit < 0 && edges > 3 * FRAME_BITS / 4 + 4) begin
+          for (int offset = 0; offset < FRAME_BITS && origin_bit < 0; offset++) begin
+            first = 4 * edges - 3 * FRAME_BITS + offset;
+            if (frame_window(first) >= 0
+                && frame_window(first + FRAME_BITS) == (frame_window(first) + 1) % 8)
+              origin_bit = first;
+          end
+        end
+
+        // The word read at edge k and the frame_start read at edge j were
+        // held in cycles k - 1 and j - 1, so the latency is j - k.
+        if (fcmd_frame === 1'b1 && origin_bit >= 0) begin
+          start = origin_bit + (4 * (edges - 5) + 3 - origin_bit) / FRAME_BITS * FRAME_BITS;
+          latency = int'(edges - start / 4);
+          frame_reports++;
+          if (latency >= 0 && latency < 12 && fcmd_frame_bit == 2'(start % 4))
+            latency_seen[fcmd_frame_bit][latency]++;
+          else begin
+            frame_misses++;
+            if (frame_misses <= 5)
+              $display("frame report: bit %0d after %0d cycles, first bit at position %0d",
+                       fcmd_frame_bit, latency, start % 4);
+          end
+        end
+        edges++;
+      end
+    end
+
+    realtime last_edge_right = 0.0;
+
+    always @(edge_clock_right)
+      last_edge_right = $realtime;
+
+    task automatic ddr_release(input string name);
+      ddr_releases++;
+      if ($realtime - last_edge_right < 2.0 * 2.0 * BIT_PS) begin
+        ddr_bad++;
+        if (ddr_bad <= 5)
+          $display("%s reset released %0.0f ps after an edge clock edge", name,
+                   $realtime - last_edge_right);
+      end
+    endtask
+
+    always @(negedge real_receiver.receiver.receiver.deserializer.RST)
+      ddr_release("IDDRX2F");
+
+    always @(negedge transmitter.serializer.RST)
+      ddr_release("ODDRX2F");
+
+    // transmitter with one set bit per window, written four crossings ahead
+    logic        tx_line;
+    logic        tx_write;
+    logic [5:0]  tx_crossing;
+    logic [13:0] tx_word;
+
+    always @(posedge core_clock) begin : tx_feed
+      logic [11:0] ahead;
+      ahead       = core_crossing + 12'd4;
+      tx_write    <= core_count_valid === 1'b1;
+      tx_crossing <= ahead[5:0];
+      tx_word     <= (ahead[2:0] == 3'd0) ? 14'h2001 : 14'h0000;
+    end
+
+    lane_tx transmitter (
+      .core_clk       (core_clock),
+      .core_reset     (core_reset),
+      .core_write     (tx_write),
+      .core_crossing  (tx_crossing),
+      .core_word      (tx_word),
+      .edge_clk       (edge_clock_right),
+      .io_reset       (io_reset_right),
+      .gear_clk       (gear_clock_right),
+      .gear_reset     (gear_reset_right),
+      .count_valid    (count_valid_right),
+      .count_step     (count_step_right),
+      .board_crossing (crossing_right[5:0]),
+      .lane_out       (tx_line)
+    );
+
+    // a rising edge after at least 50 bit times low starts a window
+    realtime last_fall = 0.0;
+    localparam real WINDOW_PS = 8.0 * CROSSING_PS;
+
+    always @(negedge tx_line)
+      last_fall = $realtime;
+
+    always @(posedge tx_line) begin : output_frame
+      real value;
+      if ($realtime - last_fall > 50.0 * BIT_PS && last_fall > 0.0) begin
+        value = $realtime - origin;
+        epoch_output  = value - WINDOW_PS * $floor(value / WINDOW_PS);
+        output_frames = output_frames + 1;
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // Frame start epochs
@@ -219,8 +414,17 @@ module clocking_bench #(
       returned_at = $realtime - 9 * CROSSING_PS;
     end
 
+  real recovered_after = -1.0;
+  real longest_recovery = 0.0;
+
   always @(posedge count_valid_right)
     load_after = ($realtime - returned_at) / CROSSING_PS;
+
+  always @(posedge running) begin
+    recovered_after = ($realtime - returned_at) / CROSSING_PS;
+    if (recovered_after > longest_recovery)
+      longest_recovery = recovered_after;
+  end
 
   // ------------------------------------------------------------------
   // Phases met by the checks
@@ -249,6 +453,7 @@ module clocking_bench #(
   int  checks   = 0;
   real reference_right;
   real reference_offset;
+  real reference_output;
 
   task automatic expect_true(input bit condition, input string what);
     checks = checks + 1;
@@ -277,6 +482,24 @@ module clocking_bench #(
   endtask
 
   task automatic finish(input string label);
+    $display("%s: longest recovery %0.1f crossings", label, longest_recovery);
+    if (REAL_RECEIVER) begin
+      for (int position = 0; position < 4; position++)
+        for (int latency = 0; latency < 12; latency++)
+          if (latency_seen[position][latency] != 0)
+            $display("%s: frame bit %0d reported %0d cycles after its word, %0d frames",
+                     label, position, latency, latency_seen[position][latency]);
+      $display("%s: %0d frame reports, %0d wrong; %0d DDR resets released, %0d under a running edge clock",
+               label, frame_reports, frame_misses, ddr_releases, ddr_bad);
+      expect_true(frame_reports > 0 && frame_misses == 0, "frame reports name the first bit");
+      for (int position = 0; position < 4; position++)
+        for (int latency = 0; latency < 12; latency++)
+          if (latency_seen[position][latency] != 0)
+            expect_true(latency == 7 + (position == 3),
+                        $sformatf("frame bit %0d reported after %0d cycles", position, latency));
+      expect_true(latency_seen[0][7] + latency_seen[1][7] > 0, "accepted positions met");
+      expect_true(ddr_releases > 0 && ddr_bad == 0, "DDR resets released with the edge clock stopped");
+    end
     $display("%s: %0d passed, %0d failed", label, checks - failures, failures);
     if (failures != 0)
       $fatal(1, "%s failed", label);
@@ -296,18 +519,27 @@ module clocking_bench #(
       settle_and_measure(lock_index, right, left);
       right_used = releases_right() - right_before;
       left_used  = releases_left() - left_before;
-      $display("%s lock %0d: frame bit %0d, divider starts right %0d left %0d, first plan bits right %0b left %0b, epoch right %0.0f ps, left - right %0.0f ps, load %0.1f crossings after return, count errors %03b",
+      $display("%s lock %0d: frame bit %0d, divider starts right %0d left %0d, first plan bits right %0b left %0b, epoch right %0.0f ps, left - right %0.0f ps, output %0.0f ps, running %0.1f and load %0.1f crossings after return, count errors %03b",
                label, lock_index, frame_bit, right_used, left_used,
                dut.right_clock.divider.phase_plan[right_before],
                dut.left_clock.divider.phase_plan[left_before],
-               right, left - right, load_after, count_errors);
+               right, left - right, epoch_output, recovered_after, load_after, count_errors);
       expect_true(load_after >= RELOCK_WAIT && load_after < RELOCK_WAIT + ORBIT_CROSSINGS + 8,
                   $sformatf("lock %0d: count loaded on the first BC0 after RELOCK_WAIT", lock_index));
       expect_true(late_count == 16'd0, $sformatf("lock %0d: recovery within RELOCK_WAIT", lock_index));
+      if (REAL_RECEIVER) begin
+        #(ORBIT_PS / 4);
+        expect_true(epoch_output >= 0.0, $sformatf("lock %0d: output frames seen", lock_index));
+      end
       if (lock_index == 0) begin
         reference_right  = right;
         reference_offset = left - right;
+        reference_output = epoch_output;
       end else begin
+        if (REAL_RECEIVER)
+          expect_true(epoch_output == reference_output,
+                      $sformatf("lock %0d: output frame start moved by %0.0f ps", lock_index,
+                                epoch_output - reference_output));
         expect_true(right == reference_right,
                     $sformatf("lock %0d: right frame start moved by %0.0f ps", lock_index, right - reference_right));
         expect_true(left - right == reference_offset,

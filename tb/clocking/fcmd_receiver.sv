@@ -20,8 +20,8 @@ module fcmd_receiver #(
   // at a time on the gear clock, as IDDRX2F does. The frame is found from
   // the framing bits and parity alone, and every later frame start is
   // reported FRAME_LATENCY gear cycles after the gear cycle that took its
-  // first bit, with the position of that bit in the gear word (0 is the
-  // earliest bit of the word).
+  // first bit, or one more when that bit is the last of the gear word,
+  // with the position of that bit in the gear word (0 is the earliest).
   localparam int DEPTH       = 4096;
   localparam int FRAME_BITS  = 112;
 
@@ -115,14 +115,14 @@ module fcmd_receiver #(
         fcmd_locked <= found;
       end
 
-      // frame start in this gear word
+      // frame start in this gear word, one cycle later from Q3 as in fcmd_rx
       if (found && sampled >= 4) begin
         first = sampled - 4;
         for (int position = 0; position < 4; position++)
           if ((first + position - origin) % FRAME_BITS == 0) begin
-            pending[FRAME_LATENCY - 1]       = 1;
-            pending_bit[FRAME_LATENCY - 1]   = 2'(position);
-            pending_start[FRAME_LATENCY - 1] = first + position;
+            pending[FRAME_LATENCY - 1 + (position == 3)]       = 1;
+            pending_bit[FRAME_LATENCY - 1 + (position == 3)]   = 2'(position);
+            pending_start[FRAME_LATENCY - 1 + (position == 3)] = first + position;
           end
       end
     end

@@ -203,6 +203,7 @@ module tb_link;
   // ----------------------------------------------------------------------
   // Crossing x starts in gear cycle floor(3.5 x), and the count is valid
   // from the BC0 decoded on the command lane.
+  logic       io_reset   = 1'b1;
   logic       gear_reset = 1'b1;
   logic       core_reset = 1'b1;
   logic       count_valid = 1'b0;
@@ -248,6 +249,7 @@ module tb_link;
     lane_rx #(.ARRIVAL_LIMIT(ARRIVAL_LIMIT)) receiver (
       .lane_in        (line[lane]),
       .edge_clk       (edge_clk),
+      .io_reset       (io_reset),
       .gear_clk       (gear_clk),
       .gear_reset     (gear_reset),
       .count_valid    (count_valid),
@@ -259,6 +261,7 @@ module tb_link;
       .word_parity_ok (),
       .word_crossing  (),
       .word_window    (),
+      .word_first_bit (),
       .locked         (locked[lane]),
       .delay_tap      (delay_tap[lane]),
       .parity_errors  (parity_errors[lane]),
@@ -274,12 +277,14 @@ module tb_link;
   fcmd_rx #(.ARRIVAL_LIMIT(ARRIVAL_LIMIT)) command (
     .lane_in          (line[LANES]),
     .edge_clk         (edge_clk),
+    .io_reset         (io_reset),
     .gear_clk         (gear_clk),
     .gear_reset       (gear_reset),
     .count_valid      (count_valid),
     .count_step       (count_step),
     .board_crossing   (board_crossing),
     .frame_start      (),
+    .frame_bit        (),
     .command_strobe   (),
     .bc0              (fcmd_bc0),
     .l1a              (),
@@ -325,6 +330,7 @@ module tb_link;
     .core_crossing  (tx_crossing),
     .core_word      (tx_word),
     .edge_clk       (edge_clk),
+    .io_reset       (io_reset),
     .gear_clk       (gear_clk),
     .gear_reset     (gear_reset),
     .count_valid    (count_valid),
@@ -717,7 +723,9 @@ module tb_link;
     line = '0;
     build_reference();
 
-    repeat (20) @(posedge gear_clk);
+    repeat (10) @(posedge gear_clk);
+    io_reset <= 1'b0;
+    repeat (10) @(posedge gear_clk);
     gear_reset <= 1'b0;
     repeat (12) @(posedge core_clk);
     core_reset <= 1'b0;

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# run_tests.py  Build and run the clocking testbenches
+# ----------------------------------------------------------------------
+"""Run every clocking testbench on the design and with its planted fault.
+
+A run on the design must end with its pass line and no failure. A fault
+run must fail, and its log must hold the line of the check aimed at it.
+"""
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+BUILD = ROOT / "build" / "clocking-rtl"
+
+BENCH = ["tb/clocking/clocking_bench.sv", "tb/clocking/fcmd_source.sv", "tb/clocking/fcmd_receiver.sv"]
+PRIMS = ["tb/prims/EHXPLLL.sv", "tb/prims/ECLKSYNCB.sv", "tb/prims/CLKDIVF.sv", "tb/prims/ECLKBRIDGECS.sv"]
+LINK_PRIMS = ["tb/prims/DELAYF.sv", "tb/prims/IDDRX2F.sv", "tb/prims/ODDRX2F.sv"]
+
+# bench -> needs the link RTL
+BENCHES = {
+    "tb_frame_phase": False,
+    "tb_side_count": False,
+    "tb_fcmd_relock": True,
+}
+
+# run name -> (bench, plusarg, pattern that a fault run must print)
+RUNS = {
+    "frame_phase": ("tb_frame_phase", None, None),
+    "frame_phase_unfixed": ("tb_frame_phase", "unfixed", r"FAIL  lock \d+: right frame start moved"),
+    "side_count": ("tb_side_count", None, None),
+    "side_count_unfixed": ("tb_side_count", "unfixed", r"FAIL  lock \d+: left against right moved"),
+    "fcmd_relock": ("tb_fcmd_relock", None, None),
+    "fcmd_relock_unfixed": ("tb_fcmd_relock", "unfixed", r"FAIL  lock \d+: output frame start moved"),
+    "fcmd_relock_gear_ddr_reset": ("tb_fcmd_relock", "gear_ddr_reset",
+                                   r"FAIL  DDR resets released with the edge clock stopped"),
+}
+
+TIME_LIMIT = 1500
+
+
+def rtl_sources(folder):
+    files = (ROOT / "rtl" / "files.f").read_text().split()
+    return [name for name in files if name.startswith(f"rtl/{folder}/")]
+
+
+def build(bench, with_link):
+    sources = [f"tb/clocking/{bench}.sv"] + BENCH + PRIMS + rtl_sources("clocking")
+    if with_link:
+        sources += LINK_PRIMS + rtl_sources("link")
+    command = ["iverilog", "-g2012", "-Wno-sensitivity-entire-vector", "-s", bench,
+               "-o", str(BUILD / f"{bench}.vvp")] + [str(ROOT / source) for source in sources]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stderr.write(result.stdout + result.stderr)
+        sys.exit(f"error: {bench} did not build")
+
+
+def run(name):
+    bench, plusarg, pattern = RUNS[name]
+    log = BUILD / f"{name}.log"
+    command = ["vvp", "-n", str(BUILD / f"{bench}.vvp")] + ([f"+{plusarg}"] if plusarg else [])
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=TIME_LIMIT)
+    except subprocess.TimeoutExpired:
+        return name, False, "timed out", str(log)
+    output = result.stdout + result.stderr
+    log.write_text(output)
+
+    summary = re.search(rf"^{bench}: (\d+) passed, (\d+) failed$", output, re.M)
+    if summary is None:
+        return name, False, "no result line", str(log)
+    failed = int(summary.group(2))
+    if pattern is None:
+        ok = result.returncode == 0 and failed == 0
+        return name, ok, f"{summary.group(1)} checks passed, {failed} failed", str(log)
+    tripped = re.search(pattern, output, re.M) is not None
+    ok = result.returncode != 0 and failed > 0 and tripped
+    detail = "fails as planted" if ok else "planted fault not caught"
+    return name, ok, detail, str(log)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to do (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.runs or list(RUNS)
+    unknown = [name for name in names if name not in RUNS]
+    if unknown:
+        sys.exit(f"error: unknown run {', '.join(unknown)}")
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            sys.exit(f"error: {tool} not found")
+
+    BUILD.mkdir(parents=True, exist_ok=True)
+    for bench in sorted({RUNS[name][0] for name in names}):
+        build(bench, BENCHES[bench])
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(names)) as pool:
+        results = list(pool.map(run, names))
+
+    passed = failed = 0
+    for name, ok, detail, log in results:
+        print(f"{'PASS' if ok else 'FAIL'}  {name:28s} {detail}  {log}")
+        passed += ok
+        failed += not ok
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
