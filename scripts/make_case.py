@@ -12,7 +12,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from tsf.board import Board, BoardParameters, ClockReturn, ClockStop, DomainReset, RegisterAccess
+from tsf.board import (OUTPUT_LATENCY, Board, BoardParameters, ClockReturn, ClockStop, DomainReset,
+                       RegisterAccess)
 from tsf.frontend import LINE_LANES, FramingCorruption, LineWords, ParityFlip, Silence, Stimulus
 from tsf.geometry import LANES, ORBIT_CROSSINGS, WINDOW_CROSSINGS
 from tsf.readout import L1_LATENCY, MAX_ROWS, READOUT_DELAY, Readout
@@ -21,11 +22,6 @@ from tsf.stimfile import (COMMAND_NAMES, COUNTER_NAMES, ExpectFile, ExpectedWind
 
 GENERATOR = "scripts/make_case.py"
 MAX_BYTES = 2 * 1024 * 1024
-
-# Section 10 fixes EB_OFFSET, FRAME_WRITE and OUTPUT_LATENCY. The cases carry
-# the values below and expected.txt names them, so the testbench can refuse a
-# case whose constants differ from the RTL package.
-TIMING = dict(eb_offset=4, frame_write=28, output_latency=36)
 
 # Bring-up: the clock is present from crossing 0 of the file, RELOCK_WAIT
 # crossings before an orbit boundary, so the count loads on the BC0 of
@@ -120,7 +116,7 @@ def shifted_hits(case):
 def l1a_windows(case):
     """Accepts every l1a_every windows whose whole event leaves before the end."""
     windows = range(case["l1a_first"], case["traffic"][1] // WINDOW_CROSSINGS, case["l1a_every"])
-    tail = L1_LATENCY + READOUT_DELAY + MAX_ROWS + TIMING["output_latency"] + 2 * WINDOW_CROSSINGS
+    tail = L1_LATENCY + READOUT_DELAY + MAX_ROWS + OUTPUT_LATENCY + 2 * WINDOW_CROSSINGS
     return [window for window in windows if WINDOW_CROSSINGS * (window + 1) + tail < case["stop"]]
 
 
@@ -147,11 +143,13 @@ def build(case):
 def expected(case, words):
     from tsf.trigger import TriggerPath
 
-    parameters = BoardParameters(relock_wait=case["relock_wait"], l1_latency=L1_LATENCY, **TIMING)
+    parameters = BoardParameters(relock_wait=case["relock_wait"])
     result = Board(parameters, TriggerPath, Readout).run(words, case["events"])
-    constants = {"OUTPUT_LATENCY": parameters.output_latency, "FRAME_WRITE": parameters.frame_write,
-                 "EB_OFFSET": parameters.eb_offset, "L1_LATENCY": parameters.l1_latency,
-                 "RELOCK_WAIT": parameters.relock_wait}
+    if result.swept_errors:
+        lane, window = result.swept_errors[0]
+        raise SystemExit(f"{case['name']}: lane {lane} has an error in window {window}, during its delay "
+                         f"sweep, where the RTL's lock cannot be predicted ({len(result.swept_errors)} such frames)")
+    constants = parameters.constants()
     windows = [ExpectedWindow(output.window, output.valid, output.trigger_sent, output.frame,
                               output.readout_sent if output.readout is not None else None, output.readout)
                for output in result.outputs]
@@ -164,6 +162,12 @@ def expected(case, words):
                       lock_intervals(result.lock)), result
 
 
+def timing():
+    parameters = BoardParameters()
+    return dict(eb_offset=parameters.eb_offset, frame_write=parameters.frame_write,
+                output_latency=parameters.output_latency)
+
+
 def describe(case, stimulus, words):
     def plain(item):
         return dict(type=type(item).__name__, **dataclasses.asdict(item))
@@ -172,7 +176,7 @@ def describe(case, stimulus, words):
                 crossings=[case["start"], case["stop"]], relock_wait=case["relock_wait"],
                 occupancy_scale=case["occupancy_scale"], traffic=case["traffic"], l1_latency=L1_LATENCY,
                 l1a_first=case["l1a_first"], l1a_every=case["l1a_every"],
-                timing=TIMING, l1a_windows=stimulus.l1a_windows, train_crossings=case["train_crossings"],
+                timing=timing(), l1a_windows=stimulus.l1a_windows, train_crossings=case["train_crossings"],
                 local_ppm=case["local_ppm"], events=[plain(event) for event in case["events"]],
                 errors=[plain(error) for error in case["errors"]], hits=len(stimulus.hits),
                 front_end_drops=len(words.dropped))

@@ -17,10 +17,11 @@ A lane is either training or locked. Lock is decided on frame boundaries only,
 so that the model can follow it word for word from the line words alone.
 
 * Training runs in intervals of 64 windows that start at windows whose number
-  is a multiple of 64. The delay sweep and the bit-slip search must finish
-  within one interval. A lane that ends an interval with its last two frames
-  clean (marker present, window numbers consecutive and equal to the board's
-  own count) is locked from the first window of the next interval.
+  is a multiple of 64. The delay sweep, the bit alignment and the frame
+  search take windows 0 to 55 of the interval (``SWEEP_WINDOWS = 56``). A
+  training lane is locked from the first window of the next interval when
+  none of its frames in windows 56 to 63 of the interval is wrong and its
+  frames in windows 62 and 63 are clean.
 * A locked lane whose frame is wrong in two consecutive windows (marker
   missing, or window number not the board's own) loses lock at the end of the
   second such window and trains from the next interval start.
@@ -36,7 +37,22 @@ of even parity has an ``F`` bit that differs from that frame. The ``F`` bit of
 a word with odd parity is ignored, so a frame that holds a parity error is
 neither clean nor wrong. Such a frame keeps a locked lane locked, and in one
 of the last two windows of an interval it keeps a training lane training for
-another interval.
+another interval. A dead frame, eight all-zero words, is wrong, because its
+marker bits are 0.
+
+The sweep looks at the line through delay taps that the line words do not
+determine, so the rule above cannot follow a training lane through windows 0
+to 55. There a dead line looks clean to the parity scan, and a parity error,
+a wrong frame or a stretch of silence can move the chosen tap or make the
+sweep fail, after which the lane stays unlocked until the next interval.
+The model therefore follows the RTL word for word only when every frame of a
+training lane in windows 0 to 55 of its interval is clean. A testbench
+stimulus must not put a parity error, a framing error or silence on a lane
+in those windows of an interval in which it trains. The model lists every
+frame that breaks this (``swept_errors``), and the case writer refuses such
+a case. The schedule of section 4.5 frames a lane with a clean line by
+window 52, so from window 56 on the RTL checks every frame as the rule
+requires.
 
 A receiver that leaves reset, or whose side starts running after a count load
 (section 11.3), waits for the first interval start at or after the first
@@ -94,7 +110,9 @@ Each receiver counts the events below. Every counter counts only while its
 lane is locked, because the delay sweep of a training lane sees errors that
 depend on the analog delay taps and cannot be predicted from the line words.
 The counters are in the gear domain, so the gear reset of their side clears
-them, and so does a clock outage.
+them, and so does a clock outage. The counters of the fast-command receiver
+belong to the clock infrastructure (section 11.2), and only a clock outage
+clears them.
 
 ==================  ======================================================================
 Counter             Event
@@ -126,4 +144,4 @@ An ``L1A`` delivered in crossing ``x`` accepts window
 crossings before ``x`` when the command is sent in the intended crossing. The
 ``L1A`` and its ``TAG`` go to the readout, which checks and counts them
 (section 9). A ``BC0`` that arrives while the count is loaded only checks the
-count. ``RESYNC`` is counted, and its action belongs to section 11.
+count. ``RESYNC`` is only counted (section 11.2).

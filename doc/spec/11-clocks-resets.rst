@@ -73,11 +73,15 @@ observable effect of a reset of one domain alone is fixed below, and the
 model follows it.
 
 * Core reset. The trigger path from the elastic buffer read port to the
-  output buffer write port is cleared. Hits that become visible while the
-  core is in reset are lost. After release, pass ``w`` is valid when every hit
-  of its span became visible after the release, and passes before it send
-  frames without candidates and with the invalid flag set (section 8). The
-  merge unit has no previous pass for the first valid pass.
+  output buffer write port is cleared, and hits read from the buffers while
+  the core is in reset are lost. Pass ``w`` is valid when the core runs
+  without reset from crossing ``8w - 24 + EB_OFFSET``, in which it reads the
+  first word that can hold a hit of its span, to crossing
+  ``8w + 8 + FRAME_WRITE``, in which its frame is complete. After a release
+  in crossing ``R`` the first valid pass is therefore
+  ``w = ceil((R + 24 - EB_OFFSET) / 8)``. Invalid passes send frames without
+  candidates and with the invalid flag set (section 8), and the merge unit
+  has no previous pass for the first valid pass.
 * Gear reset of one side. The receivers of that side train again by the rule
   of section 4.1, and that side's output lanes send no frames (constant idle
   line words without framing) until the reset ends, then resume at the next
@@ -90,14 +94,23 @@ No port accepts a transfer while the logic behind it is in reset. A register
 access to a domain in reset or without clock completes with an error status
 in bounded time (interface document).
 
-The crossing count of each side (section 11.5), the gear phase checks and the
-fast-command receiver belong to the clock infrastructure of their side. They
-are reset only by the clock sequence of section 11.3, never by a gear reset,
-and this is how a side resumes at the same latency after its gear reset. The
-reset controller runs on the local clock with a reset of its own, taken from
-the lock of the local PLL, so a local reset leaves the trigger clocks alone.
-The core reset also restarts the core's copy of the crossing count, which
-reloads at the next window (section 11.5).
+The crossing counts of both sides and of the core (section 11.5), the gear
+phase checks and the fast-command receiver belong to the clock
+infrastructure. They are reset only by the clock sequence of section 11.3,
+never by a gear or core reset. The following therefore survive a gear reset
+of either side: the crossing count, the fast-command lane with its lock, its
+counters and the commands it delivers (a gear reset of the right side loses
+no ``L1A``), and the core. This is how a side resumes at the same latency
+after its gear reset, and why a core reset moves no pass boundary. The reset
+controller runs on the local clock with a reset of its own, taken from the
+lock of the local PLL, so a local reset leaves the trigger clocks alone.
+
+``RESYNC`` is counted and has no other action. The board keeps no state
+that a resynchronization would have to realign: the crossing count is
+loaded once per lock and checked against every later ``BC0``, the elastic
+buffers and the trigger path work on a fixed schedule from that count, and
+every pass and readout event is keyed to its window number. An action would
+add a case to the pass validity rule without removing any hazard.
 
 11.3 Clock loss and recovery
 ----------------------------

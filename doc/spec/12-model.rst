@@ -38,7 +38,9 @@ pipeline delays lie within these offsets and are not modeled.
 The constants below set the board's timing in the model. ``RELOCK_WAIT`` is
 a register, and the cases write their value into the stimulus file. The
 others belong to the sections given, and every expected-output file names the
-values it was made with.
+values it was made with. The model takes all of them from one place
+(``model/tsf/board.py``), and a model test compares them with the table of
+section 10.1 and with the parameters of ``tsf_top``.
 
 ==================  =========  ==================================================
 Constant            Section    Meaning
@@ -94,7 +96,7 @@ file, and that crossing is handled as a clock return (section 11.3).
 **Count load.** After a clock return in crossing ``Q``, the count is loaded in
 the first crossing ``b`` that is a multiple of ``ORBIT_CROSSINGS``, with
 ``b - Q >= RELOCK_WAIT``, whose fast-command word has even parity and ``BC0``
-set, while the right gear domain is out of reset. The receivers do not run in
+set. A gear reset does not hold it back. The receivers do not run in
 crossing ``b``, so the input lanes train in the interval that starts at window
 ``b / 8 + 64`` and lock at window ``b / 8 + 128`` at the earliest.
 
@@ -102,34 +104,24 @@ crossing ``b``, so the input lanes train in the interval that starts at window
 outage from the stop until crossing ``b + ORBIT_CROSSINGS - 24 + EB_OFFSET``
 of its count load, and from the start of the file until the same crossing of
 the first load. Pass ``w`` is valid when no dead interval meets the crossings
-from ``8w - 24 + EB_OFFSET``, in which the core reads the first word that can
-hold a hit of its span, to ``8w + 8 + FRAME_WRITE``, in which its frame is
-complete. An invalid pass gets no hits and its frame comes from the trigger
-path with the valid flag clear. A core reset asserted in crossing ``A``
-clears every stored hit, and a hit whose word is read in crossings ``A`` to
-``R - 1`` is never stored.
-
-After a clock outage this makes window ``b / 8 + 448``, the first window of the
-next orbit, the first valid pass, as section 11.3 requires. After a core reset
-released in crossing ``R`` the first valid pass is
-
-    ``w = ceil((R + 24 - EB_OFFSET) / 8)``.
-
-Section 11.2 states validity through visibility alone. A hit is read from the
-buffer up to 15 crossings before it becomes visible, and a hit read before the
-release is cleared by the reset even when it becomes visible after it, so the
-model requires every word that can hold a hit of the span to be read after the
-release. This is two passes later than a count by visibility. For the reset
-of case ``tb_core_reset``, asserted in crossing 7731 and released in crossing
-7738 with ``EB_OFFSET = 4``, pass 962 (frame complete in crossing 7732) is
-the first invalid pass and pass 970 the first valid one, where a count by
-visibility would give pass 968.
+that section 11.2 names for it, ``8w - 24 + EB_OFFSET`` to
+``8w + 8 + FRAME_WRITE``. An invalid pass gets no hits and its frame comes
+from the trigger path with the valid flag clear. A core reset asserted in
+crossing ``A`` clears every stored hit, and a hit whose word is read in
+crossings ``A`` to ``R - 1`` is never stored. After a clock outage this makes
+window ``b / 8 + 448``, the first window of the next orbit, the first valid
+pass, as section 11.3 requires. For the reset of case ``tb_core_reset``,
+asserted in crossing 7731 and released in crossing 7738, pass 962 (frame
+complete in crossing 7736) is the first invalid pass and pass 970 the first
+valid one.
 
 **Gear reset.** A gear reset of one side from crossing ``A`` to ``R`` holds
 that side's receivers in reset for crossings ``A`` to ``R - 1``. They train
 from the first interval start at or after ``R``. Words with
 ``x + EB_OFFSET >= A`` are not delivered (section 4.2). The crossing count
-survives a gear reset. The model is exact only when no reset edge lies within
+and the fast-command receiver survive a gear reset (section 11.2), so the
+commands of the reset crossings are delivered and the receiver's counters are
+kept. The model is exact only when no reset edge lies within
 a lane's pipeline delay before an interval start, so every case keeps its
 gear reset edges at least 100 crossings away from interval starts.
 

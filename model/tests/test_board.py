@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 import math
 import random
+import re
 import sys
 from dataclasses import dataclass, replace
 from pathlib import Path
@@ -11,6 +12,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
+import tsf.board as board
 from tsf.board import (Board, BoardParameters, ClockReturn, ClockStop, DomainReset, RegisterAccess,
                        SPAN_FIRST, SPAN_LAST)
 from tsf.frontend import FramingCorruption, LineWords, ParityFlip, Silence, Stimulus
@@ -20,8 +22,7 @@ from tsf.link import WIRES_PER_LANE
 from tsf.readout import FLAG_INVALID, L1_LATENCY, Readout, decode_events
 from tsf.trigger import TriggerPath
 
-PARAMETERS = BoardParameters(relock_wait=16, eb_offset=4, l1_latency=L1_LATENCY, frame_write=28,
-                             output_latency=36)
+PARAMETERS = BoardParameters(relock_wait=16)
 ORBIT = ORBIT_CROSSINGS
 
 
@@ -77,9 +78,10 @@ def random_hits(seed, first, last, rate=0.5, lanes=range(LANES)):
     return hits
 
 
-def run_board(hits, start, stop, events=(), errors=(), train=(), parameters=PARAMETERS, l1a=(), readout=None):
+def run_board(hits, start, stop, events=(), errors=(), train=(), parameters=PARAMETERS, l1a=(), readout=None,
+              resync=()):
     stimulus = Stimulus(start, stop, hits, l1a_windows=list(l1a), train_crossings=list(train),
-                        l1_latency=parameters.l1_latency, errors=list(errors))
+                        resync_crossings=list(resync), l1_latency=parameters.l1_latency, errors=list(errors))
     words = LineWords(stimulus)
     assert not words.dropped
     return Board(parameters, CountingTrigger, readout).run(words, events), words
@@ -155,8 +157,7 @@ def clock_loss_timeline(stop_at, return_at, relock_wait):
     return load, load // 8 + 128, load // 8 + ORBIT_WINDOWS
 
 
-CLOCK_PARAMETERS = BoardParameters(relock_wait=40, eb_offset=4, l1_latency=L1_LATENCY, frame_write=28,
-                                   output_latency=36)
+CLOCK_PARAMETERS = BoardParameters(relock_wait=40)
 
 
 def clock_loss_run():
@@ -255,6 +256,111 @@ def test_gear_reset_of_one_side():
         if output.window >= FIRST_VALID:
             assert output.trigger_sent == [not overlaps] * 4 + [True] * 4
             assert output.readout_sent == [not overlaps] * 2 + [True] * 2
+
+
+def check_l1as(result, accepted):
+    assert [command.l1a_window for command in result.commands if command.l1a_window >= 0] == accepted
+
+
+def test_command_lane_survives_right_gear_reset():
+    stop = 2 * ORBIT + 8 * 200
+    assert_at, release_at = 2 * ORBIT + 8 * 44, 2 * ORBIT + 8 * 47 + 6
+    accepted = [FIRST_VALID + 24, FIRST_VALID + 26, FIRST_VALID + 60]
+    l1a_crossings = [8 * (window + 1) + L1_LATENCY for window in accepted]
+    assert assert_at <= l1a_crossings[0] < l1a_crossings[1] < release_at
+    errors = [ParityFlip(24, 2 * ORBIT + 8 * 10 + 3, 5)]
+    result, _ = run_board([], START, stop, [DomainReset("gear_right", assert_at, release_at)], errors=errors,
+                          l1a=accepted)
+
+    check_l1as(result, accepted)
+    assert result.fcmd_counters.parity == 1
+    retrain = -(-(release_at // 8) // 64) * 64
+    for lane in range(12, LANES):
+        assert not [window for window in result.lock[lane] if assert_at // 8 < window < retrain + 64]
+
+
+def test_command_check_fails_on_lost_l1a():
+    stop = 2 * ORBIT + 8 * 200
+    accepted = [FIRST_VALID + 24, FIRST_VALID + 26, FIRST_VALID + 60]
+    result, _ = run_board([], START, stop, [DomainReset("gear_right", 2 * ORBIT + 8 * 44,
+                                                        2 * ORBIT + 8 * 47 + 6)], l1a=accepted)
+    result.commands = [command for command in result.commands if command.l1a_window != accepted[1]]
+    with pytest.raises(AssertionError):
+        check_l1as(result, accepted)
+
+
+def test_resync_is_only_counted():
+    stop = 2 * ORBIT + 8 * 120
+    hits = random_hits(10, 2 * ORBIT - 40, stop - 20)
+    accepted = [FIRST_VALID + 5, FIRST_VALID + 70]
+    plain, _ = run_board(hits, START, stop, l1a=accepted, readout=Readout)
+    resync = [2 * ORBIT + 8 * 20 + 3, 2 * ORBIT + 8 * 71 + 6]
+    counted, _ = run_board(hits, START, stop, l1a=accepted, readout=Readout, resync=resync)
+
+    assert counted.command_counters.resync == 2 and plain.command_counters.resync == 0
+    assert [(output.window, output.valid, output.trigger_sent, output.frame, output.readout)
+            for output in counted.outputs] == \
+           [(output.window, output.valid, output.trigger_sent, output.frame, output.readout)
+            for output in plain.outputs]
+    assert counted.lock == plain.lock
+
+
+# ----------------------------------------------------------------------
+# Timing constants
+# ----------------------------------------------------------------------
+ROOT = Path(__file__).resolve().parents[2]
+
+
+def spec_constants(text):
+    """Constants of the table in section 10.1."""
+    found = {}
+    for line in text.splitlines():
+        match = re.match(r"^``(EB_OFFSET|FRAME_WRITE|OUTPUT_LATENCY)``\s+(\d+)\s", line)
+        if match:
+            found[match.group(1)] = int(match.group(2))
+    return found
+
+
+def rtl_parameters(text):
+    return {name: int(value) for name, value in
+            re.findall(r"parameter\s+int\s+(EB_OFFSET|RELOCK_WAIT)\s*=\s*(\d+)", text)}
+
+
+def check_constants(spec_text, rtl_text):
+    spec = spec_constants(spec_text)
+    rtl = rtl_parameters(rtl_text)
+    assert spec == {"EB_OFFSET": board.EB_OFFSET, "FRAME_WRITE": board.FRAME_WRITE,
+                    "OUTPUT_LATENCY": board.OUTPUT_LATENCY}
+    assert rtl == {"EB_OFFSET": board.EB_OFFSET, "RELOCK_WAIT": board.RELOCK_WAIT}
+    defaults = BoardParameters()
+    assert (defaults.eb_offset, defaults.frame_write, defaults.output_latency, defaults.relock_wait) == \
+           (board.EB_OFFSET, board.FRAME_WRITE, board.OUTPUT_LATENCY, board.RELOCK_WAIT)
+
+
+SPEC_LATENCY = ROOT / "doc" / "spec" / "10-latency.rst"
+TOP = ROOT / "rtl" / "top" / "tsf_top.sv"
+
+
+def test_timing_constants_match_spec_and_rtl():
+    check_constants(SPEC_LATENCY.read_text(), TOP.read_text())
+
+
+@pytest.mark.parametrize("edit", [
+    ("spec", "``FRAME_WRITE``     32", "``FRAME_WRITE``     28"),
+    ("spec", "``EB_OFFSET``       4 ", "``EB_OFF``          4 "),
+    ("rtl", "EB_OFFSET       = 4", "EB_OFFSET       = 5"),
+])
+def test_constant_check_fails_on_mismatch(edit):
+    where, old, new = edit
+    spec, rtl = SPEC_LATENCY.read_text(), TOP.read_text()
+    if where == "spec":
+        assert old in spec
+        spec = spec.replace(old, new)
+    else:
+        assert old in rtl
+        rtl = rtl.replace(old, new)
+    with pytest.raises(AssertionError):
+        check_constants(spec, rtl)
 
 
 def test_counters_restart_with_their_domain():

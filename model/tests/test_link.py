@@ -60,7 +60,8 @@ def oracle_locked(words, first_window, last_window):
     start = -(-first_window // 64) * 64
     while start + 63 <= last_window:
         ending = [frame_status(words, start + 62), frame_status(words, start + 63)]
-        if ending != ["clean", "clean"]:
+        checked = [frame_status(words, window) for window in range(start + 56, start + 64)]
+        if ending != ["clean", "clean"] or "wrong" in checked:
             start += 64
             continue
         window = start + 64
@@ -107,12 +108,39 @@ def test_lock_needs_last_two_frames_clean():
     assert min(run(Receiver(0), words)[1]) == 128
     check_lock(words, 0, 199)
 
-    words = stream(0, 8 * 200, [FramingCorruption(0, 61, 1)])
+    words = stream(0, 8 * 200, [FramingCorruption(0, 55, 1)])
     assert min(run(Receiver(0), words)[1]) == 64
 
     words = stream(0, 8 * 200, [ParityFlip(0, 8 * 63 + 2, 5)])
     assert min(run(Receiver(0), words)[1]) == 128
     check_lock(words, 0, 199)
+
+
+def test_wrong_frame_after_sweep_blocks_lock():
+    for windows, lock_window in (((55,), 64), ((56,), 128), ((61,), 128), ((62, 119), 128), ((62, 120), 192)):
+        words = stream(0, 8 * 260, [FramingCorruption(0, window, 1) for window in windows])
+        assert min(run(Receiver(0), words)[1]) == lock_window, windows
+        check_lock(words, 0, 259)
+
+    words = stream(0, 8 * 260, [Silence(0, 8 * 60, 8 * 61)])
+    assert frame_status(words, 60) == "wrong"
+    assert min(run(Receiver(0), words)[1]) == 128
+
+
+def test_sweep_window_errors_are_listed():
+    errors = [ParityFlip(0, 8 * 10 + 3, 6), FramingCorruption(0, 40, 1), Silence(0, 8 * 100, 8 * 101),
+              ParityFlip(0, 8 * 200 + 1, 2), FramingCorruption(0, 60, 1)]
+    receiver = Receiver(0)
+    delivered, locked = run(receiver, stream(0, 8 * 260, errors))
+    assert receiver.swept_errors == [10, 40, 100]
+    assert min(locked) == 128
+
+
+def test_lock_check_fails_without_window_check(monkeypatch):
+    words = stream(0, 8 * 200, [FramingCorruption(0, 58, 1)])
+    monkeypatch.setattr(link, "SWEEP_WINDOWS", 64)
+    with pytest.raises(AssertionError):
+        check_lock(words, 0, 199)
 
 
 def test_two_wrong_frames_lose_lock():
@@ -161,7 +189,7 @@ def test_lock_check_fails_on_single_frame_rule(monkeypatch):
 
 
 def test_lock_check_fails_on_one_clean_frame(monkeypatch):
-    words = stream(0, 8 * 400, [FramingCorruption(0, 62, 1)])
+    words = stream(0, 8 * 400, [ParityFlip(0, 8 * 62 + 5, 3)])
     monkeypatch.setattr(link, "CLEAN_FRAMES", 1)
     with pytest.raises(AssertionError):
         check_lock(words, 0, 399)

@@ -193,6 +193,19 @@ def test_committed_cases_are_current(tmp_path):
         assert expect.constants["L1_LATENCY"] == description["l1_latency"]
 
 
+def test_case_writer_refuses_error_during_sweep(tmp_path, monkeypatch):
+    make_case = load_make_case()
+    sweep_window = 512 + 20
+    case = make_case.base_case("tb_swept", 7, windows=10)
+    case["errors"] = [ParityFlip(3, 8 * sweep_window + 2, 5)]
+    monkeypatch.setitem(make_case.CASES, "tb_swept", lambda: case)
+    with pytest.raises(SystemExit, match="lane 3 has an error in window 532"):
+        make_case.write_case("tb_swept", str(tmp_path), False)
+
+    case["errors"] = [ParityFlip(3, 8 * (sweep_window + 300) + 2, 5)]
+    make_case.write_case("tb_swept", str(tmp_path), False)
+
+
 def test_case_check_fails_on_stale_file(tmp_path):
     make_case = load_make_case()
     make_case.write_case("tb_core_reset", str(tmp_path / "fresh"), False)

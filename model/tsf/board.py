@@ -6,6 +6,18 @@ from dataclasses import dataclass, field
 
 from .geometry import FCMD_LANE, HOLD_CROSSINGS, LANES, ORBIT_CROSSINGS, WINDOW_CROSSINGS
 from .link import CommandReceiver, InputReceiver, address_ok, is_bc0_word
+from .readout import L1_LATENCY
+
+# ----------------------------------------------------------------------
+# Timing constants, in crossings
+# ----------------------------------------------------------------------
+# Section 10 of the specification sets the first three, and tsf_top takes
+# EB_OFFSET and RELOCK_WAIT, the power-up value of the register, as
+# parameters of the same values.
+EB_OFFSET      = 4
+FRAME_WRITE    = 32
+OUTPUT_LATENCY = 36
+RELOCK_WAIT    = 4000
 
 DOMAINS = ("core", "gear_left", "gear_right", "local", "eth_rx")
 SIDES   = ("gear_left", "gear_right")
@@ -15,7 +27,6 @@ READOUT_LANES = 4
 
 # sides of the pin and bank plan
 INPUT_SIDE   = ["gear_left"] * 12 + ["gear_right"] * 12
-FCMD_SIDE    = "gear_right"
 TRIGGER_SIDE = ["gear_left"] * 4 + ["gear_right"] * 4
 READOUT_SIDE = ["gear_left"] * 2 + ["gear_right"] * 2
 
@@ -57,13 +68,20 @@ class BoardParameters:
     eb_offset is the elastic buffer read offset, frame_write the crossing
     after the end of window w in which pass w's frame is complete in the
     output buffer, output_latency the first crossing of that frame at the
-    output pins, both counted from the end of window w.
+    output pins, both counted from the end of window w. Only relock_wait is
+    a register; the others default to the constants above.
     """
-    relock_wait: int
-    eb_offset: int
-    l1_latency: int
-    frame_write: int
-    output_latency: int
+    relock_wait: int = RELOCK_WAIT
+    eb_offset: int = EB_OFFSET
+    l1_latency: int = L1_LATENCY
+    frame_write: int = FRAME_WRITE
+    output_latency: int = OUTPUT_LATENCY
+
+    def constants(self):
+        """Constants as named in the expected-output file."""
+        return {"OUTPUT_LATENCY": self.output_latency, "FRAME_WRITE": self.frame_write,
+                "EB_OFFSET": self.eb_offset, "L1_LATENCY": self.l1_latency,
+                "RELOCK_WAIT": self.relock_wait}
 
 
 # ----------------------------------------------------------------------
@@ -100,6 +118,7 @@ class BoardResult:
     count_loads: list = field(default_factory=list)
     accesses: list = field(default_factory=list)
     lost_in_reset: int = 0
+    swept_errors: list = field(default_factory=list)
     lane_counters: list = field(default_factory=list)
     fcmd_counters: object = None
     command_counters: object = None
@@ -191,8 +210,7 @@ class Board:
             # count load on the first good BC0 after RELOCK_WAIT
             word = words.word(FCMD_LANE, crossing)
             if (loaded_at is None and present and crossing - returned_at >= parameters.relock_wait
-                    and crossing % ORBIT_CROSSINGS == 0 and not self.in_reset(FCMD_SIDE, crossing)
-                    and is_bc0_word(word)):
+                    and crossing % ORBIT_CROSSINGS == 0 and is_bc0_word(word)):
                 loaded_at = crossing
                 for outage in outages:
                     if outage[0] <= crossing and outage[1] is None:
@@ -211,13 +229,14 @@ class Board:
                 trigger = self.trigger_factory()
                 result.bad_address = [0] * LANES
 
-            # receiver counters live in the gear domain of their side
-            for side in SIDES:
-                if not present or self.in_reset(side, crossing):
-                    for receiver in inputs + [fcmd]:
-                        if receiver.lane == FCMD_LANE and side == FCMD_SIDE or \
-                                receiver.lane < LANES and INPUT_SIDE[receiver.lane] == side:
-                            receiver.clear_counters()
+            # Input lane counters live in the gear domain of their side. The
+            # fast-command receiver belongs to the clock infrastructure of the
+            # right side, so only a clock outage clears its counters.
+            for receiver in inputs:
+                if not present or self.in_reset(INPUT_SIDE[receiver.lane], crossing):
+                    receiver.clear_counters()
+            if not present:
+                fcmd.clear_counters()
 
             # input lanes
             for receiver in inputs:
@@ -243,9 +262,9 @@ class Board:
                 store[hit.true_crossing].append(hit)
                 window_hits.append(hit)
 
-            # fast-command lane
+            # fast-command lane, kept through a gear reset of its side
             command = None
-            if side_running[FCMD_SIDE]:
+            if running:
                 command = fcmd.receive(crossing, word)
                 if command is not None:
                     result.commands.append(command)
@@ -283,6 +302,8 @@ class Board:
                 for true in [true for true in store if true < crossing + 1 + SPAN_FIRST]:
                     del store[true]
 
+        result.swept_errors = sorted((receiver.lane, window) for receiver in inputs + [fcmd]
+                                     for window in receiver.swept_errors)
         result.lane_counters = [receiver.counters for receiver in inputs]
         result.fcmd_counters = fcmd.counters
         result.command_counters = fcmd.commands

@@ -8,6 +8,7 @@ from .geometry import (FCMD_LANE, LANES, ORBIT_CROSSINGS, QUEUE_RANGE, SUPERLAYE
 from .words import frame_bit, split_fcmd_payload, split_hit_payload, split_line_word
 
 TRAINING_WINDOWS    = 64
+SWEEP_WINDOWS       = 56
 CLEAN_FRAMES        = 2
 WRONG_FRAMES        = 2
 TRAIN_DELAY_WINDOWS = 2
@@ -45,7 +46,11 @@ class Receiver:
     """Lock state and delivered payloads of one lane, one word per crossing.
 
     Counters run only while the lane is locked, because the delay sweep of a
-    training lane sees errors that depend on the analog delay taps.
+    training lane sees errors that depend on the analog delay taps. The
+    sweep and the frame search take the first SWEEP_WINDOWS windows of an
+    interval, and a frame of a training lane in them that is not clean is
+    listed in swept_errors: the lock decision of the RTL then depends on the
+    taps, and a testbench stimulus must have none.
     """
 
     def __init__(self, lane):
@@ -55,10 +60,12 @@ class Receiver:
         self.interval_last = None
         self.clean_run = 0
         self.wrong_run = 0
+        self.spoiled = False
         self.retrain_at = None
         self.frame_clean = False
         self.frame_wrong = False
         self.delivering = False
+        self.swept_errors = []
 
     def halt(self):
         self.state = OFF
@@ -89,6 +96,7 @@ class Receiver:
             self.state = TRAINING
             self.interval_last = window + TRAINING_WINDOWS - 1
             self.clean_run = 0
+            self.spoiled = False
             self.retrain_at = None
 
     def end_window(self, window):
@@ -104,12 +112,18 @@ class Receiver:
 
         elif self.state == TRAINING:
             self.clean_run = self.clean_run + 1 if self.frame_clean else 0
+            if window % TRAINING_WINDOWS < SWEEP_WINDOWS:
+                if not self.frame_clean:
+                    self.swept_errors.append(window)
+            elif self.frame_wrong:
+                self.spoiled = True
             if window == self.interval_last:
-                if self.clean_run >= CLEAN_FRAMES:
+                if self.clean_run >= CLEAN_FRAMES and not self.spoiled:
                     self.state = LOCKED
                     self.wrong_run = 0
                 else:
                     self.interval_last += TRAINING_WINDOWS
+                    self.spoiled = False
 
     def run(self, crossing, word):
         """Return the payload delivered to the core, or None."""

@@ -386,13 +386,23 @@ module clock_reset #(
   // ------------------------------------------------------------------
   // Core count
   // ------------------------------------------------------------------
+  // The core count belongs to the clock infrastructure and keeps running
+  // through a core reset, so that the passes after the release are valid
+  // by the span rule alone and not after a reload of the count.
   logic core_error;
+  logic core_infra_reset;
+
+  reset_sync core_infra_reset_sync (
+    .clk       (core_clock),
+    .reset_in  (!running),
+    .reset_out (core_infra_reset)
+  );
 
   core_count #(
     .ORBIT_CROSSINGS (ORBIT_CROSSINGS)
   ) core_counter (
     .clk                 (core_clock),
-    .reset               (core_reset),
+    .reset               (core_infra_reset),
     .window_toggle_async (window_toggle),
     .window_number_async (window_number),
     .crossing            (core_crossing),

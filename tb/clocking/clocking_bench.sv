@@ -48,6 +48,7 @@ module clocking_bench #(
   // Design
   // ------------------------------------------------------------------
   logic       line;
+  logic       core_request = 1'b0;
   logic       fcmd_locked, fcmd_frame, fcmd_bc0;
   logic [1:0] fcmd_frame_bit;
 
@@ -77,7 +78,7 @@ module clocking_bench #(
     .eth_rx_clock             (eth_rx_clock),
     .relock_wait              (16'(RELOCK_WAIT)),
     .local_reset_request      (1'b0),
-    .core_reset_request       (1'b0),
+    .core_reset_request       (core_request),
     .gear_left_reset_request  (1'b0),
     .gear_right_reset_request (1'b0),
     .eth_rx_reset_request     (1'b0),
@@ -506,6 +507,28 @@ module clocking_bench #(
     $finish;
   endtask
 
+  task automatic core_reset_alone();
+    bit          count_dropped;
+    bit          reset_seen;
+    logic [11:0] start_crossing;
+    count_dropped = 0;
+    reset_seen    = 0;
+    start_crossing = core_crossing;
+    core_request  = 1'b1;
+    repeat (40) begin
+      @(posedge core_clock);
+      if (core_count_valid !== 1'b1)
+        count_dropped = 1;
+      if (core_reset === 1'b1)
+        reset_seen = 1;
+    end
+    core_request = 1'b0;
+    repeat (40) @(posedge core_clock);
+    expect_true(reset_seen, "core reset asserted on request");
+    expect_true(!count_dropped && core_crossing != start_crossing,
+                "core count kept running through a core reset");
+  endtask
+
   task automatic run_locks(input int locks, input string label);
     real right;
     real left;
@@ -545,6 +568,11 @@ module clocking_bench #(
         expect_true(left - right == reference_offset,
                     $sformatf("lock %0d: left against right moved by %0.0f ps", lock_index, left - right - reference_offset));
       end
+
+      // A core reset from the register bus must leave the core count
+      // running and in step with the right count.
+      if (lock_index == 1)
+        core_reset_alone();
 
       // run one orbit with the count checks active
       #(ORBIT_PS * 1.5);

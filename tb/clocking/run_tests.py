@@ -35,6 +35,8 @@ RUNS = {
     "frame_phase_unfixed": ("tb_frame_phase", "unfixed", r"FAIL  lock \d+: right frame start moved"),
     "side_count": ("tb_side_count", None, None),
     "side_count_unfixed": ("tb_side_count", "unfixed", r"FAIL  lock \d+: left against right moved"),
+    "side_count_core_count_reset": ("tb_side_count", "core_count_reset",
+                                    r"FAIL  core count kept running through a core reset"),
     "fcmd_relock": ("tb_fcmd_relock", None, None),
     "fcmd_relock_unfixed": ("tb_fcmd_relock", "unfixed", r"FAIL  lock \d+: output frame start moved"),
     "fcmd_relock_gear_ddr_reset": ("tb_fcmd_relock", "gear_ddr_reset",

@@ -24,4 +24,10 @@ module tb_side_count;
     bench.finish("tb_side_count");
   end
 
+  // +core_count_reset restarts the core count with the core reset, as
+  // before the count was moved to the clock infrastructure.
+  always @(bench.core_reset)
+    if ($test$plusargs("core_count_reset"))
+      force bench.dut.core_counter.reset = bench.core_reset;
+
 endmodule
