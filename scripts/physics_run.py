@@ -149,6 +149,7 @@ def run_config(job):
     found = total = fakes = reported = doubles = voted_twice = 0
     misses = []
     results = {}
+    reported_by_window = {}
     for window in range(3, windows + 1):
         if window < windows:
             results[window] = path.run_pass(window, span_hits(ordered, keys, window))
@@ -180,6 +181,7 @@ def run_config(job):
                                kappa=round(track.kappa, 4), pt=round(track.pt, 2),
                                cause=miss_cause(track, result, previous, dead, threshold, listed_of[own])))
 
+        reported_by_window[own] = result.candidates
         nearby = tracks_by_window[own - 1] + tracks_by_window[own] + tracks_by_window[own + 1]
         for candidate in result.candidates:
             reported += 1
@@ -190,6 +192,15 @@ def run_config(job):
         if window < windows:
             listed_of[window] = listed
 
+    reported_twice = 0
+    for window, tracks in tracks_by_window.items():
+        for track in tracks:
+            if track.in_covered_range and WARMUP + 1 <= window < windows - 2:
+                reports = sum(1 for near in (window - 1, window, window + 1)
+                              for candidate in reported_by_window.get(near, ())
+                              if matches(candidate, track))
+                reported_twice += reports > 1
+
     def stats(values):
         return dict(mean=round(sum(values) / max(1, len(values)), 2), max=max(values, default=0))
 
@@ -197,6 +208,7 @@ def run_config(job):
                 noise_share=noise_share, total=total, found=found,
                 efficiency=found / max(1, total), reported=reported, fakes=fakes,
                 fake_share=fakes / max(1, reported - fakes), doubles=doubles, voted_twice=voted_twice,
+                reported_twice=reported_twice,
                 counters=dict(totals), per_pass={key: stats(values) for key, values in per_pass.items()},
                 misses=misses, seconds=round(time.time() - started, 1))
 
@@ -257,6 +269,9 @@ def two_board(job):
 
     paths = {0: TriggerPath(), 1: TriggerPath()}
     reports = defaultdict(int)
+    probes_by_window = defaultdict(list)
+    for track in probes:
+        probes_by_window[own_window(track)].append(track)
     snapshot_mismatch = 0
     compared = 0
     for window in range(3, windows):
@@ -271,13 +286,13 @@ def two_board(job):
                     compared += 1
                     if times[0].get(key) != times[1].get(key):
                         snapshot_mismatch += 1
-        for track in probes:
-            if own_window(track) != window:
-                continue
-            for sector in (0, 1):
-                for candidate in results[sector].candidates:
-                    if matches(candidate, track, sector):
-                        reports[track.id] += 1
+        # a track may be reported by the pass before or after its own
+        for near in (window - 1, window, window + 1):
+            for track in probes_by_window[near]:
+                for sector in (0, 1):
+                    for candidate in results[sector].candidates:
+                        if matches(candidate, track, sector):
+                            reports[track.id] += 1
 
     once = sum(1 for track in probes if reports[track.id] == 1)
     twice = sum(1 for track in probes if reports[track.id] > 1)
@@ -301,7 +316,7 @@ def interval(found, total):
 
 
 def print_report(results, board, out):
-    out.write("config        seed  tracks  found  efficiency      fakes  fake share  doubles  twice  "
+    out.write("config        seed  tracks  found  efficiency      fakes  fake share  doubles  again  twice  "
               "seg/pass (max)  acc/pass (max)  queue full  window end  list full  peak ovf\n")
     for result in results:
         per_pass = result["per_pass"]
@@ -309,7 +324,7 @@ def print_report(results, board, out):
         out.write(f"{result['name']:<12}  {result['seed']:4d}  {result['total']:6d}  {result['found']:5d}  "
                   f"{100 * result['efficiency']:6.2f} +- {100 * interval(result['found'], result['total']):4.2f}  "
                   f"{result['fakes']:5d}  {100 * result['fake_share']:9.2f}%  {result['doubles']:7d}  "
-                  f"{result['voted_twice']:5d}  "
+                  f"{result['reported_twice']:5d}  {result['voted_twice']:5d}  "
                   f"{per_pass['segments']['mean']:8.2f} ({per_pass['segments']['max']:3d})  "
                   f"{per_pass['accepted']['mean']:8.2f} ({per_pass['accepted']['max']:3d})  "
                   f"{counters['queue_full']:10d}  {counters['window_end']:10d}  {counters['list_full']:9d}  "

@@ -11,36 +11,168 @@ of layer 2. A cell outside the superlayer is never hit. Layer ``l`` is hit when
 any of its hourglass cells is hit, ``n`` is the number of hit layers, and the
 finder fires when ``n >= 4``. Its score is ``2n`` plus one when layer 2 is hit.
 
-Fired finders of one superlayer that sit side by side usually see one track.
-A fired finder is kept unless its lower neighbour fired with a score at least
-as high, or its upper neighbour fired with a higher score.
+Fired finders of one superlayer that sit side by side often see one track. A
+fired finder is kept unless one of its two neighbours fired with a higher
+score. Two neighbours of equal score are both kept. Their segments vote for
+the same superlayer bit, so a duplicate costs a vote but no count. An earlier
+rule that let the lower neighbour win a tie dropped the track's own finder
+whenever noise completed the neighbour's hourglass (section 13.4).
 
 6.2 Selection
 -------------
 
 The kept segments of a pass are fitted in a fixed order. Each superlayer has
 two fit engines and offers at most ``SEGMENTS_PER_SL = 16`` segments per pass,
-lowest cell first. Later ones are dropped and counted (``selection``).
+lowest cell first, alternately to engine 0 and engine 1. Later ones are
+dropped and counted (``selection``). Each engine accepts one segment per
+cycle.
 
 6.3 Fit
 -------
 
-The fit resolves the left-right ambiguity from the hit pattern, fits the
-drift times of the hit layers with a common collision time, and gives the
-segment's phi at the middle-layer radius and its collision time. Its exact
-integer arithmetic is given below with the engine structure.
+The fit finds the straight line through the hourglass that explains the most
+layers with one collision time, resolving left and right and choosing among
+the hit cells of a layer as it goes. Within a superlayer a covered track is a
+straight line in the layer number to well under 1/64 of a cell. Every
+quantity below is an integer.
+
+**Positions.** Positions are counted in 1/64 of a cell from the finder's wire
+(layer 2, cell ``c``), counter-clockwise positive. The wires of the hourglass
+cells lie at the offsets ``W`` given below.
+
+=======  ==================  ==========================
+Layer    Cells               ``W`` (1/64 cell)
+=======  ==================  ==========================
+0, 4     c - 1, c, c + 1     -64, 0, 64
+1, 3     c - 1, c            -32, 32
+2        c                   0
+=======  ==================  ==========================
+
+**Collision time.** The collision time ``k`` is counted in half crossings from
+the start of the span and takes the twelve even values 18, 16, down to -4, in
+that order. A true collision lies on a crossing boundary, so ``k`` is even.
+At each ``k`` a cell takes its first-window time ``t`` (section 5.1) when
+``0 <= t - k <= 15``, else its second-window time under the same condition,
+else it is absent at that ``k``. A present cell gives two candidate positions,
+first ``W + (2 (t - k) + 1)`` and then ``W - (2 (t - k) + 1)``, since a drift
+of ``t - k`` half crossings places the track ``t - k`` to ``t - k + 1`` 32nds
+of a cell from the wire.
+
+**Masks.** A hypothesis takes one collision time, one of the 16 layer masks
+given below and one candidate position in each layer of the mask. Each mask has one
+check per layer beyond two. A check is the sum of its coefficients times the
+positions, and is zero on every straight line. Its limit is the sum of the
+coefficients' magnitudes, the largest value that the rounding of the drift
+times alone can produce. ``X`` is the least-squares intercept at layer 2,
+``Xn / L`` in 1/64 cell, and ``RECIP = round(2^18 / L)``. Coefficients and
+weights are listed for layers 0 to 4, and the generated package
+(``rtl/generated/tsf_tables_pkg.sv``) holds the same table.
+
+=====  ======  ====================================================  =======  ===================  ====  ======
+Mask   Layers  Checks                                                Limits   Weights ``Xn``       L     RECIP
+=====  ======  ====================================================  =======  ===================  ====  ======
+0      01234   (1, -2, 1, 0, 0), (0, 1, -2, 1, 0), (0, 0, 1, -2, 1)  4, 4, 4  (1, 1, 1, 1, 1)      5     52429
+1      0123    (1, -1, -1, 1, 0), (1, -2, 1, 0, 0)                   4, 4     (1, 2, 3, 4, 0)      10    26214
+2      0124    (1, 0, -2, 0, 1), (1, -2, 1, 0, 0)                    4, 4     (7, 8, 9, 0, 11)     35    7490
+3      0134    (1, -1, 0, -1, 1), (2, -3, 0, 1, 0)                   4, 6     (1, 1, 0, 1, 1)      4     65536
+4      0234    (1, 0, -2, 0, 1), (0, 0, 1, -2, 1)                    4, 4     (11, 0, 9, 8, 7)     35    7490
+5      1234    (0, 1, -1, -1, 1), (0, 1, -2, 1, 0)                   4, 4     (0, 4, 3, 2, 1)      10    26214
+6      012     (1, -2, 1, 0, 0)                                      4        (-1, 2, 5, 0, 0)     6     43691
+7      013     (2, -3, 0, 1, 0)                                      6        (1, 2, 0, 4, 0)      7     37449
+8      014     (3, -4, 0, 0, 1)                                      8        (7, 8, 0, 0, 11)     26    10082
+9      023     (1, 0, -3, 2, 0)                                      6        (3, 0, 5, 6, 0)      14    18725
+10     024     (1, 0, -2, 0, 1)                                      4        (1, 0, 1, 0, 1)      3     87381
+11     034     (1, 0, 0, -4, 3)                                      8        (11, 0, 0, 8, 7)     26    10082
+12     123     (0, 1, -2, 1, 0)                                      4        (0, 1, 1, 1, 0)      3     87381
+13     124     (0, 2, -3, 0, 1)                                      6        (0, 6, 5, 0, 3)      14    18725
+14     134     (0, 1, 0, -3, 2)                                      6        (0, 4, 0, 2, 1)      7     37449
+15     234     (0, 0, 1, -2, 1)                                      4        (0, 0, 5, 2, -1)     6     43691
+=====  ======  ====================================================  =======  ===================  ====  ======
+
+**Valid hypotheses.** A hypothesis is valid when every check lies within its
+limit, the positions of the mask's first and last layers differ by at most
+``SLOPE_LIMIT[SL]`` times their layer distance, and ``|Xn| <= 40 L``, that is
+the line crosses layer 2 within 40/64 of a cell of the finder's wire. Its cost
+is the sum of the magnitudes of its checks. The slope limit is the steepest
+covered track's slope, plus one quarter, rounded up.
+
+The two per-superlayer constants are given below.
+
+=================  =====  =====  =====  =====  =====  ============================
+Superlayer         0      1      2      3      4      Unit
+=================  =====  =====  =====  =====  =====  ============================
+``SLOPE_LIMIT``    8      8      10     10     12     1/64 cell per layer
+``EDGE_ZONE``      185    208    230    253    276    fine units (section 6.4)
+=================  =====  =====  =====  =====  =====  ============================
+
+**Choice.** Among the valid hypotheses the fit takes the one with the most
+layers, then the lowest cost, then the first in scan order. The scan order is
+the layer count (five, four, three), then the collision time (latest first),
+then the mask number, then the positions, layer by layer, lower cell first
+and the ``+`` candidate before the ``-``. A noise hit ahead of the track's hit
+on a wire can only be used with an earlier collision time than the track's,
+so on a tie the later time, which leaves the noise out, is the better guess.
+A segment without a valid hypothesis of three or more layers is not fitted
+and does not vote.
+
+**Phi.** The chosen hypothesis gives the segment's phi at the middle-layer
+radius in fine units (section 7.1), sector frame:
+
+    ``X256 = (Xn * RECIP + 2^15) >>> 16``
+    ``U = 256 c - 128 (N - 1) + X256``
+    ``PHI = floor((6 U + Nown) / (2 Nown))``
+
+where ``N`` is the superlayer's cells per layer and ``Nown`` its owned cells
+(section 2.1). ``U`` is the position in 1/256 cell from the sector centre and
+one cell is ``3 * 256 / Nown`` fine units. The division is exact, so the same
+wire gives a ``PHI`` exactly 768 lower on the board of the next sector
+counter-clockwise, which keeps the two boards' votes on the same bins
+(section 7.1).
+
+**Engine.** The intercept numerator ``Xn`` takes at most five small constant
+products, ``X256`` one multiplier and the exact division one more, so an
+engine needs fewer than the nine 18x18 multipliers of its budget. The checks
+are sums of at most four terms with coefficients up to 4, and every position
+moves by exactly 2 per collision-time step, so the engine evaluates the
+hypotheses of the twelve collision times side by side in LUT logic.
 
 6.4 Acceptance and vote order
 -----------------------------
 
-A fitted segment is accepted when its collision time lies in the pass's
-collision window. The accepted segments of a pass go to the vote bus
-(section 7.4) in order of superlayer, then cell.
+A fitted segment is accepted when its collision time lies in
+``-2 <= k <= 14``. Collisions of the pass's own tracks lie in ``0 <= k <= 14``
+(section 5.1). Noise makes the fit's time early far more often than late, so
+one step of tolerance is granted below. A track whose collision lies in the
+last crossing of the pass's window (``k = 14``) can then also be voted by the
+next pass (as ``k = -2``), where the merge removes the repeat (section 8.1).
+A track is voted a pass early only when the previous pass fits its time a
+step early (16 as 14). Section 13.3 gives the measured shares.
+
+A segment is an edge segment when its ``PHI`` lies within
+``EDGE_ZONE[SL]`` of either sector edge, ``| |PHI| - 384 | <= EDGE_ZONE[SL]``.
+``EDGE_ZONE`` is the superlayer's largest vote offset plus 16 bins, so every
+vote within 16 bins of a sector edge comes from an edge segment. The accepted
+segments go to the vote bus (section 7.4) in this order:
+
+1. The edge segments, by superlayer, and inside a superlayer nearest the edge
+   first (then lower cell first).
+2. The other segments, by superlayer, then cell.
+
+A bank queue holds at most three votes after each cycle, so no vote is dropped
+in the first three cycles of the bus. Edge votes thus come first in every
+queue, which makes the votes near a sector edge the same on both boards that
+see them, unless the pass is busy enough to drop an edge vote (section 13.6).
+Putting the superlayers one after the other spreads the segments of one track
+over the cycles, so they rarely meet in one queue.
+
+The first ``VOTE_SLOTS = 32`` segments of this order vote. The others are
+dropped and counted (``bus``).
 
 6.5 Fitted segment word
 -----------------------
 
-The fitted segment word is given below.
+The fitted segment word is kept as it was. The collision time and the mask
+stay inside the engine.
 
 =========  =========  ====================================================
 Bits       Name       Meaning
@@ -49,3 +181,16 @@ Bits       Name       Meaning
 12:0       ``PHI``    phi at the middle-layer radius, fine units (1/8 bin),
                       signed, sector frame
 =========  =========  ====================================================
+
+6.6 Counters
+------------
+
+The segment stage counts the drops below per pass. They are reported in the
+status block of the output frame (section 8.4).
+
+==============  ==========================================================
+Counter         Counts
+==============  ==========================================================
+``selection``   kept segments beyond the 16th of a superlayer
+``bus``         accepted segments beyond the 32nd of the pass
+==============  ==========================================================

@@ -171,3 +171,10 @@ def test_empty_and_invalid_frames():
 def test_valid_empty_pass_sends_a_frame():
     result = TriggerPath().run_pass(40, [], valid=True)
     assert result.valid and result.candidates == [] and result.frame[0][STATUS_CROSSING] == 0
+
+
+def test_lane_by_lane_filling_would_move_the_second_candidate():
+    candidates = [Candidate(300, 128, 0b11111, 16, 300), Candidate(310, 128, 0b11111, 16, 310)]
+    frame = build_frame(candidates, empty_counters(), False)
+    assert (frame[1][0] << 12) | frame[1][1] == candidates[1].word()
+    assert frame[0][2] == IDLE_PAYLOAD

@@ -10,11 +10,6 @@ def span_start(window):
     return WINDOW_CROSSINGS * window - 3 * WINDOW_CROSSINGS
 
 
-def window_time_word(valid, time):
-    """Stored entry of one wire and one window: [4] V, [3:0] time in half crossings."""
-    return (valid << 4) | (time & 0xF)
-
-
 class Snapshot:
     """Hit wires of one pass and, per wire, the earliest time of each window of the span.
 
