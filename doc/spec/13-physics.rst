@@ -165,10 +165,9 @@ pass in which the two boards dropped different votes near the edge, because a
 bank queue fills with the votes of the whole board. Ordering the edge
 segments first (section 6.4) took the double reports of the same run from 38
 to 24, counted in the own pass only. With ``VOTE_QUEUE = 16`` a queue can
-fill only in the last cycle, and the same run, counted in the own pass only,
-gave one double report (a pass with 77 window-end drops on one board) and 16
-edge tracks found by neither board. Section 7 is unchanged, so the residual
-stands.
+fill only in the last cycle, and the same run gave 3,980 edge tracks reported
+once, 6 twice and 12 by neither board. Section 7 is unchanged, so the
+residual above stands.
 
 13.7 Resolution
 ---------------

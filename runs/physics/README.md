@@ -88,8 +88,11 @@ comparisons although the same hit waits differently on the two boards' lanes.
 Every double report traced comes from a pass in which the boards dropped
 different votes near the edge, since a vote queue of depth 4 fills with the
 votes of the whole board. Ordering the edge segments first cut these from 38
-to 24 (own-pass count). A queue of depth 16 (section 7 change, not made)
-brought the own-pass count to 1 in the same run. The exactly-once test of the
+to 24 (own-pass count). A queue of depth 16 (a section 7 change, not made)
+gave 3,980 once, 6 twice and 12 by neither in the same run:
+
+    16 {'seed': 7130, 'windows': 12000, 'probes': 3998, 'once': 3980, 'twice': 6, 'never': 12, ...}
+ The exactly-once test of the
 suite (`test_two_boards_report_every_edge_track_once`) fails on one edge track
 of its 1,500-window run for this reason.
 
