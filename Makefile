@@ -26,3 +26,5 @@ model-test:
 -include flow/synth.mk
 -include flow/rtl.mk
 -include flow/faults.mk
+-include tb/top/top.mk
+-include tb/hough/hough.mk

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 ECP5_CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: lint link-test hit-test hough-test readout-test
+.PHONY: lint link-test hit-test readout-test
 
 # ----------------------------------------------------------------------
 # Lint
@@ -23,3 +23,6 @@ link-test:
 
 hit-test:
 	$(PYTHON) tb/trigger/run_hits.py
+
+readout-test:
+	$(PYTHON) tb/readout/run_tests.py

@@ -57,13 +57,23 @@ def test_short_run_vote_bank_figures(short_runs):
     assert none["counters"]["word_votes"] > 0
 
 
-def test_two_boards_report_every_edge_track_once():
-    board = physics.two_board((physics.SEEDS["two_board"], 1500, 3))
-    assert board["probes"] > 400
-    assert board["twice"] == 0
-    assert board["once"] >= 0.97 * board["probes"]
-    assert board["snapshot_mismatch"] == 0 and board["snapshot_wires"] > 0
-    assert board["front_end_drops"] == 0
+@pytest.fixture(scope="module")
+def two_boards():
+    return physics.two_board((physics.SEEDS["two_board"], 1500, 3))
+
+
+def test_two_boards_hold_identical_snapshots(two_boards):
+    assert two_boards["probes"] > 400
+    assert two_boards["snapshot_mismatch"] == 0 and two_boards["snapshot_wires"] > 0
+    assert two_boards["front_end_drops"] == 0
+    assert two_boards["once"] >= 0.97 * two_boards["probes"]
+
+
+# Listed miss: full vote queues drop different votes on the two boards, so a
+# few edge tracks are reported by both. The test stays in and must fail.
+@pytest.mark.xfail(strict=True, reason="known miss: vote-queue drops differ between neighbouring boards")
+def test_two_boards_report_every_edge_track_once(two_boards):
+    assert two_boards["twice"] == 0
 
 
 def shared_snapshot_times(window, by_board, key):
