@@ -43,8 +43,8 @@ The findings and their fixes are listed below.
      - Serious
      - Per-wire earliest time per window of true time. A snapshot is the
        union of two windows, and its times never change during the fit.
-     - Model tests of the hit window (``model/tests/test_trigger_*.py``).
-       RTL: not built yet.
+     - Model tests of the hit window (``model/tests/test_trigger_*.py``)
+       and the hit window and finder testbench (``make hit-test``).
    * - DR-03
      - Vote window and drain took 18 cycles, so two passes needed the same
        EBR ports and the lists were reused after 34 cycles instead of 32.
@@ -52,15 +52,18 @@ The findings and their fixes are listed below.
      - A pass owns the banks for exactly 16 cycles, drain included. Votes
        that miss the window are dropped by a fixed rule and counted. Lists
        are double-buffered.
-     - Model tests of the vote banks. Out-of-context timing of the vote
-       banks (``runs/ooc-hough``). RTL unit test: not written yet.
+     - Model tests of the vote banks, the vote-bank testbench
+       (``make hough-test``) and the out-of-context timing of the vote banks
+       (``runs/ooc-hough``).
    * - DR-04
      - A lane out of lock or a word with bad parity left an old entry in the
        elastic buffer, which was replayed every buffer period.
      - Serious
      - Every entry carries its window number and a lock flag, and a
        mismatch or a clear flag reads as idle.
-     - Model link tests. RTL receiver unit testbench (``tb/link``).
+     - Model link tests (``model/tests/test_link.py``) and the receiver
+       testbench (``make link-test``), which replays no stale word across a
+       retrain of 105 windows.
    * - DR-05
      - CLKDIVF restarts on either edge, so after a relock the gear phase
        against the core can move and every fixed offset with it.
@@ -82,14 +85,18 @@ The findings and their fixes are listed below.
      - Serious
      - Duplicates are removed over all peaks first, then ownership is
        applied once at a track's first appearance on a continuous bin grid.
-     - Two-board model test and physics run (section 13).
+     - Two-board model test and physics run (section 13). Open: the two
+       boards' vote queues drop different votes when full, so 30 of 3,998
+       edge tracks were reported by both boards in the physics run. The
+       exactly-once test stays in as an expected failure.
    * - DR-08
      - The readout event carried only the accepted window's hits, not the
        span behind its candidates.
      - Minor
      - The event carries the whole snapshot span, and the latency buffer is
        longer by that span.
-     - Readout model test (``model/tests/test_readout.py``).
+     - Readout model test (``model/tests/test_readout.py``) and the readout
+       testbench (``make readout-test``).
    * - DR-09
      - The LUT budget counted 24 receivers for 25 instances.
      - Minor
@@ -113,8 +120,14 @@ The findings and their fixes are listed below.
        crossing phase bit, so the check passes while the output frame moves
        by 3.57 ns after a relock.
      - Serious
-     - To be completed with the clocking design.
-     - Clocking testbench (``tb/clocking``).
+     - The right gear phase is measured against the fast-command frame,
+       which starts on an even crossing. The phase is accepted only when the
+       frame's first bit lies in ``Q0`` or ``Q1`` of its ``IDDRX2F`` word in
+       four frames in a row, else ``CLKDIVF`` is restarted (specification,
+       section 11.4).
+     - ``make clocking-test``: ``tb_frame_phase`` over repeated relocks with
+       both divider phases forced, through the real fast-command receiver.
+       It fails with the phase check removed (``+unfixed``).
    * - R2-2
      - A duplicated edge wire has different queue delays on the two boards,
        so one board held a hit in a snapshot that the other did not, and a
@@ -123,7 +136,8 @@ The findings and their fixes are listed below.
      - A hit becomes visible at its true crossing plus the full queue range
        of 16 crossings on every board, so both boards hold identical
        snapshots. The latency from the pins is unchanged.
-     - Two-board model test with different queue delays.
+     - Two-board model test with different queue delays: 6,477,300
+       duplicated-wire comparisons, none differing (``runs/physics``).
    * - R2-3
      - A restarted host was locked out by the sequence rule, and a lost
        reply to a reboot made every retry reboot the board again.
@@ -135,5 +149,10 @@ The findings and their fixes are listed below.
        taken from the fast-command lane on the right, so they could move by
        7.14 ns against the right lanes after a reset.
      - Serious
-     - To be completed with the clocking design.
-     - Clocking testbench (``tb/clocking``).
+     - The left gear phase is checked against a right gear toggle, and the
+       left count is loaded from a right window mark in exactly the next
+       gear cycle, then checked at every later mark (section 11.5). The path
+       has a routed-delay bound in the clock and reset plan.
+     - ``make clocking-test``: ``tb_side_count``, which fails with the plain
+       two-flop transfer (``+unfixed``). The routed delay of the path is not
+       yet read from a place and route report.
