@@ -122,8 +122,9 @@ crossing PLL             clock lost, lock lost or timed out     after 256 local 
 DDR cells, per side      clock sequence                         with ``CLKDIVF`` reset, edge clock stopped  ``IDDRX2F``, ``ODDRX2F``, ``CLKDIVF``
 infrastructure, right    clock sequence, phase retry            when the phase check starts                 phase check, count master, command receiver
 infrastructure, left     clock sequence, phase retry            when the side probe starts                  side probe, count follower
-gear, per side           not running, register request          3 gear cycles after both end                lane receivers and transmitters of the side
-core                     not running, register request          3 core cycles after both end                core count and trigger path
+infrastructure, core     not running                            3 core cycles after it ends                 core count
+gear, per side           not running, register request          3 gear cycles after both end                lane receivers, sweep schedule and transmitters
+core                     not running, register request          3 core cycles after both end                trigger path
 =======================  =====================================  ==========================================  ==================================================
 
 The sequence that brings the clocks up and recovers them after a loss is in
@@ -177,14 +178,18 @@ Testbench           Forced                      Passes with the design        Fa
                                                 clock stopped
 ==================  ==========================  ============================  =============================
 
+``tb_side_count`` also requests a core reset in its second lock and requires
+the core count to keep running through it. With ``+core_count_reset``, which
+restarts the count with the core reset as the design did before, that check
+fails.
+
 ``make clocking-test`` runs the first two, requires both to pass and requires
 both ``+unfixed`` runs to fail with the movement shown.
 ``tb/clocking/run_tests.py`` runs all three with their fault runs in the same
-way. In ``tb_fcmd_relock`` the board ran 675 to 2045 crossings after the
-clock returned, the longest with three right-side retries, and the frame
-reports of the accepted phase came 7 gear cycles after the word that held
-their first bit (2079 frames at ``Q1``, 20 at ``Q3`` after 8 cycles in the
-rejected phase).
+way. In ``tb_fcmd_relock`` the board ran 758 to 1619 crossings after the
+clock returned, and the frame reports of the accepted phase came 7 gear
+cycles after the word that held their first bit (1961 frames at ``Q1``, 24 at
+``Q3`` after 8 cycles in the rejected phase).
 
 6. Validation
 =============

@@ -13,6 +13,7 @@ rtl/clocking/count_follower.sv
 rtl/clocking/core_count.sv
 rtl/clocking/clock_reset.sv
 rtl/link/elastic_buffer.sv
+rtl/link/sweep_sequencer.sv
 rtl/link/lane_rx.sv
 rtl/link/fcmd_rx.sv
 rtl/link/lane_tx.sv

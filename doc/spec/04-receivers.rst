@@ -145,3 +145,40 @@ crossings before ``x`` when the command is sent in the intended crossing. The
 ``L1A`` and its ``TAG`` go to the readout, which checks and counts them
 (section 9). A ``BC0`` that arrives while the count is loaded only checks the
 count. ``RESYNC`` is only counted (section 11.2).
+
+4.5 Delay sweep
+---------------
+
+Each side has one sweep schedule (``sweep_sequencer``) for its twelve input
+lanes, and the fast-command receiver has one of its own. The schedule starts
+``ARRIVAL_LIMIT + 1`` crossings into the first window of an interval, once
+every lane has checked its frame of the window before, and only when the
+count already ran at the interval start. The command lane without a count
+starts its schedule at once after a failure instead. A lane joins a schedule
+when it is unframed or when its last interval ended without a lock, and then
+restarts its gearbox and loads tap 0. Lanes that do not join are not
+disturbed. The steps are given below in gear cycles.
+
+=========  ============  ====================================================================
+Step       Gear cycles   Action
+=========  ============  ====================================================================
+Sweep      16 x 63       point ``k`` samples at tap ``8k``: taps move in cycles 0 to 15, the
+                         parity scan is cleared in cycle 23, read out in cycles 55 to 61 and
+                         judged in cycle 62
+Return     241           the taps walk down from 120, and every lane stops at the middle of
+                         its widest run of clean points that keep one bit phase
+Slip       14            the gearbox drops one bit a cycle until the word boundary lies on
+                         the clean phase of that run
+Confirm    63            the word parity must stay clean from cycle 23 to cycle 56
+Search     64            the frame marker must appear
+=========  ============  ====================================================================
+
+A point lasts nine gearbox periods of 7 cycles. Every readout therefore meets
+the gearbox in the same state, and the sequencer names each bit phase by the
+number of bits that aligns it, so a lane needs no arithmetic on phases. The
+schedule lasts 1,390 gear cycles (49.6 windows) from a start 3 crossings into
+the interval, so a lane with a clean line is framed from window 52 at the
+latest. In the link testbench every lane was framed 47.9 windows after the
+start. A lane fails, and stays unframed until the next start, when no point
+is clean, when the confirm step sees a parity error or when the search finds
+no marker.

@@ -160,10 +160,13 @@ every latency is set by fixed offsets from the crossing count, the board
 resumes at the same latency without reconfiguration.
 
 The PLL lock time and the fast-command training time are not known from
-silicon, so the ``RELOCK_WAIT`` needed on a board is unknown. The behavioural
-models recover in 218 to 499 crossings in the clocking testbenches, retries
-included, and ``RELOCK_WAIT``
-at power-up defaults to 4000 crossings (100 us).
+silicon, so the ``RELOCK_WAIT`` needed on a board is unknown. In the clocking
+testbenches the board runs 211 to 595 crossings after the clock returns with
+the stand-in command receiver and ``LOCK_HOLD = 64``, and 758 to 1619
+crossings with ``fcmd_rx`` and ``LOCK_HOLD = 256``, retries included. Every
+right-side retry trains the command lane again, which takes about 400
+crossings. The testbench cases use ``RELOCK_WAIT = 3000`` (section 12.7),
+and at power-up the register defaults to 4000 crossings (100 us).
 
 At power-up the count starts only once the local PLL has locked and the
 monitor has seen the crossing clock.

@@ -38,6 +38,37 @@ module fcmd_rx #(
   output logic [11:0]              read_word
 );
 
+  // The command lane has a sweep schedule of its own, because without a
+  // count it starts over at once after a failure.
+  logic       sweep_start, sweep_move, sweep_direction, sweep_clear, sweep_verdict;
+  logic       sweep_return_whole, sweep_readout, sweep_last, restart_request;
+  logic [2:0] sweep_step;
+  logic [3:0] sweep_point, sweep_label;
+  logic [4:0] sweep_return_quarter;
+
+  sweep_sequencer #(
+    .ARRIVAL_LIMIT (ARRIVAL_LIMIT)
+  ) sweep (
+    .clk            (gear_clk),
+    .reset          (gear_reset),
+    .count_valid    (count_valid),
+    .count_step     (count_step),
+    .board_crossing (board_crossing[8:0]),
+    .restart        (restart_request),
+    .start          (sweep_start),
+    .step           (sweep_step),
+    .point          (sweep_point),
+    .move           (sweep_move),
+    .direction      (sweep_direction),
+    .clear          (sweep_clear),
+    .verdict        (sweep_verdict),
+    .return_quarter (sweep_return_quarter),
+    .return_whole   (sweep_return_whole),
+    .readout        (sweep_readout),
+    .label          (sweep_label),
+    .last           (sweep_last)
+  );
+
   logic        word_strobe;
   logic [11:0] word_payload;
   logic        word_parity_ok;
@@ -59,6 +90,19 @@ module fcmd_rx #(
     .count_step     (count_step),
     .board_crossing (board_crossing),
     .retrain        (1'b0),
+    .sweep_start          (sweep_start),
+    .sweep_step           (sweep_step),
+    .sweep_point          (sweep_point),
+    .sweep_move           (sweep_move),
+    .sweep_direction      (sweep_direction),
+    .sweep_clear          (sweep_clear),
+    .sweep_verdict        (sweep_verdict),
+    .sweep_return_quarter (sweep_return_quarter),
+    .sweep_return_whole   (sweep_return_whole),
+    .sweep_readout        (sweep_readout),
+    .sweep_label          (sweep_label),
+    .sweep_last           (sweep_last),
+    .restart_request      (restart_request),
     .word_strobe    (word_strobe),
     .word_payload   (word_payload),
     .word_parity_ok (word_parity_ok),

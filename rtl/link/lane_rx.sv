@@ -17,6 +17,21 @@ module lane_rx #(
   input  logic [9:0]               board_crossing,
   input  logic                     retrain,
 
+  // shared delay sweep schedule
+  input  logic                     sweep_start,
+  input  logic [2:0]               sweep_step,
+  input  logic [3:0]               sweep_point,
+  input  logic                     sweep_move,
+  input  logic                     sweep_direction,
+  input  logic                     sweep_clear,
+  input  logic                     sweep_verdict,
+  input  logic [4:0]               sweep_return_quarter,
+  input  logic                     sweep_return_whole,
+  input  logic                     sweep_readout,
+  input  logic [3:0]               sweep_label,
+  input  logic                     sweep_last,
+  output logic                     restart_request,
+
   output logic                     word_strobe,
   output logic [11:0]              word_payload,
   output logic                     word_parity_ok,
@@ -35,10 +50,16 @@ module lane_rx #(
   output logic [11:0]              read_word
 );
 
-  // Sixteen sweep points eight taps apart cover the 128 taps.
-  localparam int TAP_STEP   = 8;
-  localparam int POINTS     = 128 / TAP_STEP;
-  localparam int POINT_BITS = $clog2(POINTS);
+  // Steps of sweep_sequencer
+  localparam logic [2:0] SWEEP   = 3'd1;
+  localparam logic [2:0] RETURN  = 3'd2;
+  localparam logic [2:0] SLIP    = 3'd3;
+  localparam logic [2:0] CONFIRM = 3'd4;
+  localparam logic [2:0] SEARCH  = 3'd5;
+
+  // Frames of a training interval from this window on are checked for the
+  // lock, earlier ones belong to the sweep and the frame search.
+  localparam logic [5:0] SWEEP_WINDOWS = 6'd56;
 
   logic free_running;
 
@@ -85,13 +106,15 @@ module lane_rx #(
   // drops one bit: turning the one-bit preshift off drops the bit between
   // two nibbles, turning it on repeats one and is paired with dropping two.
   // A word ends on Q3, Q2, Q1 or Q0 of the newest nibble, so its first bit
-  // sat 13 bits earlier at Q2, Q1, Q0 or Q3 (word_start, Q0 = 0).
+  // sat 13 bits earlier at Q2, Q1, Q0 or Q3 (word_start, Q0 = 0). A lane
+  // that joins a sweep restarts the gearbox, so that the sweep verdicts
+  // meet it in a known state.
+  logic        joining;
   logic        slip;
   logic        preshift;
   logic        last_bit;
   logic [2:0]  fill_pairs;
   logic [16:0] history;
-  logic [3:0]  newest_phase;
   logic        word_valid;
   logic [13:0] word;
   logic [1:0]  word_start;
@@ -111,17 +134,16 @@ module lane_rx #(
   end
 
   always_ff @(posedge gear_clk) begin
-    preshift     <= preshift_now;
-    last_bit     <= nibble[0];
-    history      <= history_new;
-    fill_pairs   <= emit ? 3'(pairs_new - 4'd7) : pairs_new[2:0];
-    newest_phase <= (pairs_new == 4'd8) ? 4'd1 : 4'({pairs_new[2:0], 1'b0} - 4'd1);
-    word_valid   <= emit;
+    preshift   <= preshift_now;
+    last_bit   <= nibble[0];
+    history    <= history_new;
+    fill_pairs <= emit ? 3'(pairs_new - 4'd7) : pairs_new[2:0];
+    word_valid <= emit;
     if (emit) begin
       word       <= (pairs_new == 4'd8) ? history_new[15:2] : history_new[13:0];
       word_start <= {pairs_new != 4'd8, 1'b0} - {1'b0, preshift_now};
     end
-    if (gear_reset) begin
+    if (gear_reset || joining) begin
       preshift   <= 1'b0;
       fill_pairs <= '0;
       word_valid <= 1'b0;
@@ -146,206 +168,151 @@ module lane_rx #(
   // ----------------------------------------------------------------------
   // Parity scan over the fourteen bit phases
   // ----------------------------------------------------------------------
-  // Bit p of phase_errors collects parity errors of the 14-bit windows that
-  // end on a bit of phase p, where phase 0 starts a word as the gearbox now
-  // cuts them. The window ending on history[j] has phase newest_phase - j.
-  // A clean phase p is aligned after dropping p + 1 bits (mod 14), and the
-  // phases stay fixed while the gearbox does not slip.
+  // Slot s of phase_errors collects parity errors of the 14-bit windows
+  // that end on a bit s (mod 14) bits older than the newest one, so the
+  // register turns by four slots a cycle and new windows always enter
+  // slots 0 to 3. After the dwell of a sweep point the register is frozen
+  // but keeps turning, and in the seven readout cycles slots 0 and 1 show
+  // every slot once. A slot is named by the readout cycle and the position
+  // in which it showed (sweep_label), and the sequencer knows from the
+  // gearbox state which name needs how many dropped bits.
   logic [3:0]  window_parity;
-  logic [13:0] phase_hits;
   logic [13:0] phase_errors;
-  logic        scan_clear;
-  logic        offset_clean;
-  logic [3:0]  clean_phase;
-  logic [3:0]  run_phase;
-  logic        run_phase_clean;
 
   assign window_parity[0] = ^history[13:0];
   assign window_parity[1] = window_parity[0] ^ history[0] ^ history[14];
   assign window_parity[2] = window_parity[1] ^ history[1] ^ history[15];
   assign window_parity[3] = window_parity[2] ^ history[2] ^ history[16];
 
-  always_comb begin
-    for (int p = 0; p < 14; p++) begin
-      phase_hits[p] = 1'b0;
-      for (int j = 0; j < 4; j++)
-        if (newest_phase == 4'((p + j) % 14))
-          phase_hits[p] = phase_hits[p] | window_parity[j];
-    end
-
-    offset_clean = ~&phase_errors;
-    clean_phase  = '0;
-    for (int p = 13; p >= 0; p--)
-      if (!phase_errors[p])
-        clean_phase = 4'(p);
-    run_phase_clean = !phase_errors[run_phase];
-  end
-
   always_ff @(posedge gear_clk)
-    if (scan_clear)
+    if (sweep_clear)
       phase_errors <= '0;
     else
-      phase_errors <= phase_errors | phase_hits;
+      phase_errors <= {phase_errors[9:0], phase_errors[13:10] | (window_parity & {4{!sweep_readout}})};
 
   // ----------------------------------------------------------------------
   // Delay sweep and bit alignment
   // ----------------------------------------------------------------------
-  // Every measurement takes one period of 64 cycles: tap moves in cycles 0
-  // to 15, settling to cycle 23, a dwell of 32 cycles and the verdict in
-  // cycle 56. A sweep point is one period, so the upper bits of step_count
-  // count the points.
-  typedef enum logic [2:0] {
-    TRAIN_IDLE,
-    SWEEP,
-    SWEEP_RETURN,
-    ALIGN_SLIP,
-    CONFIRM,
-    MARKER_SEARCH
-  } train_state_t;
-
-  localparam int MOVE_CYCLES   = 2 * TAP_STEP;
-  localparam int CLEAR_CYCLE   = 23;
-  localparam int VERDICT_CYCLE = 56;
-
-  train_state_t            state;
-  logic [POINT_BITS+5:0]   step_count;
-  logic [5:0]              cycle;
-  logic [POINT_BITS-1:0]   point;
-  logic [6:0]              tap;
-  logic [POINT_BITS:0]     run_length;
-  logic [POINT_BITS-1:0]   best_end;
-  logic [POINT_BITS:0]     best_length;
+  // The lane follows the schedule of its side from the start it joins:
+  // a clean run of sweep points keeps one clean bit phase, the widest run
+  // wins, the return stops at its middle, the gearbox drops bits until the
+  // slip label names the run's phase, the word parity is confirmed and the
+  // frame marker must appear. A failure leaves the lane unframed until the
+  // next start.
+  logic                    training;
+  logic                    join_wanted;
+  logic                    any_clean;
+  logic                    captured;
+  logic [3:0]              clean_phase;
+  logic                    run_clean;
+  logic [4:0]              run_length;
+  logic [3:0]              run_start;
+  logic [3:0]              run_phase;
+  logic [4:0]              best_length;
+  logic [3:0]              best_start;
+  logic [3:0]              best_end;
   logic [3:0]              best_phase;
-  logic [6:0]              target_tap;
+  logic [4:0]              target;
+  logic                    arrived;
+  logic                    slip_done;
   logic                    confirm_error;
-  logic                    sweep_request;
-  logic                    start_sweep;
   logic                    marker_seen;
-  logic                    verdict;
+  logic                    marker_found;
+  logic                    framed;
+  logic                    at_target;
   logic                    fail;
 
-  assign cycle       = step_count[5:0];
-  assign point       = step_count[POINT_BITS+5:6];
-  assign verdict     = cycle == 6'(VERDICT_CYCLE);
-  assign slip        = state == ALIGN_SLIP;
-  assign scan_clear  = cycle == 6'(CLEAR_CYCLE);
-  assign delay_tap   = tap;
+  assign joining   = sweep_start && join_wanted;
+  assign at_target = sweep_return_whole && sweep_return_quarter == target;
+  assign slip      = training && sweep_step == SLIP && !slip_done;
+  assign delay_tap = {target, 2'b00};
 
   always_comb begin
     fail = 1'b0;
-    case (state)
-      SWEEP_RETURN:  fail = best_length == 0;
-      CONFIRM:       fail = verdict && confirm_error;
-      MARKER_SEARCH: fail = cycle == 6'd63 && !(check_valid && marker_seen);
-      default:       fail = 1'b0;
-    endcase
+    if (training)
+      case (sweep_step)
+        RETURN:  fail = best_length == 0;
+        CONFIRM: fail = sweep_verdict && confirm_error;
+        SEARCH:  fail = sweep_last && !marker_found && !framed;
+        default: fail = 1'b0;
+      endcase
   end
 
   always_ff @(posedge gear_clk) begin
-    delay_loadn     <= 1'b1;
-    delay_move      <= 1'b0;
-    delay_direction <= state == SWEEP_RETURN;
-    step_count      <= step_count + 1'b1;
-    if (delay_move)
-      tap <= delay_direction ? tap - 1'b1 : tap + 1'b1;
-    start_sweep     <= sweep_request && !gear_reset;
-    target_tap      <= 7'(int'(best_end) * TAP_STEP - (int'(best_length) - 1) * TAP_STEP / 2);
-    if (check_valid && !parity_ok)
+    delay_loadn     <= !joining;
+    delay_move      <= training && sweep_move
+                    && (sweep_step == SWEEP || (sweep_step == RETURN && !arrived && !at_target));
+    delay_direction <= sweep_direction;
+    target          <= 5'(best_start) + 5'(best_end);
+
+    if (sweep_step == RETURN && at_target)
+      arrived <= 1'b1;
+    if (sweep_step == RETURN)
+      slip_done <= 1'b0;
+    if (slip && sweep_label == best_phase)
+      slip_done <= 1'b1;
+    if (sweep_clear)
+      confirm_error <= 1'b0;
+    else if (check_valid && !parity_ok)
       confirm_error <= 1'b1;
 
-    case (state)
-      TRAIN_IDLE: ;
+    // readout of the two shown slots
+    if (sweep_clear) begin
+      any_clean <= 1'b0;
+      captured  <= 1'b0;
+      run_clean <= 1'b0;
+    end else if (sweep_readout) begin
+      if (!(phase_errors[0] && phase_errors[1]))
+        any_clean <= 1'b1;
+      if (!captured && !(phase_errors[0] && phase_errors[1])) begin
+        captured    <= 1'b1;
+        clean_phase <= {sweep_label[3:1], phase_errors[0]};
+      end
+      if (sweep_label[3:1] == run_phase[3:1] && !(run_phase[0] ? phase_errors[1] : phase_errors[0]))
+        run_clean <= 1'b1;
+    end
 
-      // sweep points
-      SWEEP: begin
-        delay_move <= point != 0 && cycle < 6'(MOVE_CYCLES) && !cycle[0];
-        if (verdict) begin
-          // A run keeps one clean bit phase. Where the sampling point
-          // crosses into the next bit the phase moves by one, which ends
-          // the run even if no point landed in the transition.
-          if (!offset_clean)
-            run_length <= '0;
-          else if (run_length != 0 && run_phase_clean) begin
-            run_length <= run_length + 1'b1;
-            if (run_length >= best_length) begin
-              best_length <= run_length + 1'b1;
-              best_end    <= point;
-              best_phase  <= run_phase;
-            end
-          end else begin
-            run_length <= 1;
-            run_phase  <= clean_phase;
-            if (best_length == 0) begin
-              best_length <= 1;
-              best_end    <= point;
-              best_phase  <= clean_phase;
-            end
-          end
-          if (point == POINT_BITS'(POINTS - 1))
-            state <= SWEEP_RETURN;
+    // A run keeps one clean bit phase. Where the sampling point crosses
+    // into the next bit the phase moves by one, which ends the run even if
+    // no point landed in the transition.
+    if (training && sweep_step == SWEEP && sweep_verdict) begin
+      if (!any_clean)
+        run_length <= '0;
+      else if (run_length != 0 && run_clean) begin
+        run_length <= run_length + 5'd1;
+        if (run_length >= best_length) begin
+          best_length <= run_length + 5'd1;
+          best_start  <= run_start;
+          best_end    <= sweep_point;
+          best_phase  <= run_phase;
+        end
+      end else begin
+        run_length <= 5'd1;
+        run_start  <= sweep_point;
+        run_phase  <= clean_phase;
+        if (best_length == 0) begin
+          best_length <= 5'd1;
+          best_start  <= sweep_point;
+          best_end    <= sweep_point;
+          best_phase  <= clean_phase;
         end
       end
+    end
 
-      // back down to the middle of the widest clean run
-      SWEEP_RETURN: begin
-        step_count <= '0;
-        delay_move <= delay_direction && !delay_move && tap != target_tap;
-        if (delay_direction && !delay_move && tap == target_tap) begin
-          if (best_phase == 4'd13)
-            state <= CONFIRM;
-          else
-            state <= ALIGN_SLIP;
-        end
-      end
+    if (fail || sweep_last)
+      training <= 1'b0;
 
-      // word boundary from the phase of the run: drop best_phase + 1 bits
-      ALIGN_SLIP:
-        if (cycle[3:0] == best_phase) begin
-          step_count <= '0;
-          state      <= CONFIRM;
-        end
-
-      CONFIRM: begin
-        if (cycle == 6'(CLEAR_CYCLE))
-          confirm_error <= 1'b0;
-        if (verdict) begin
-          step_count <= '0;
-          state      <= MARKER_SEARCH;
-        end
-      end
-
-      // frame marker, within 64 cycles
-      MARKER_SEARCH:
-        if (check_valid && marker_seen)
-          state <= TRAIN_IDLE;
-
-      default: state <= TRAIN_IDLE;
-    endcase
-
-    if (fail)
-      state <= TRAIN_IDLE;
-
-    // A failed command lane without a count starts over at once, because
-    // there is no interval to wait for.
-    if (start_sweep || (fail && free_running)) begin
-      state       <= SWEEP;
-      step_count  <= '0;
-      delay_loadn <= 1'b0;
-      tap         <= '0;
+    if (joining) begin
+      training    <= 1'b1;
       run_length  <= '0;
       best_length <= '0;
+      arrived     <= 1'b0;
     end
 
     if (gear_reset) begin
-      state       <= TRAIN_IDLE;
-      if (free_running)
-        state <= SWEEP;
-      step_count  <= '0;
+      training    <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move  <= 1'b0;
-      tap         <= '0;
-      run_length  <= '0;
-      best_length <= '0;
     end
   end
 
@@ -354,8 +321,6 @@ module lane_rx #(
   // ----------------------------------------------------------------------
   logic [3:0] marker_history;
   logic [2:0] next_crossing;
-  logic       marker_found;
-  logic       framed;
   logic [6:0] lane_window;
   logic [2:0] expected_number;
   logic       number_known;
@@ -373,11 +338,14 @@ module lane_rx #(
   logic       frame_end;
   logic       wrong_end;
   logic       dirty_end;
+  logic       searching;
+
   always_comb begin
     frame_bit    = check_word[13];
     crossing_now = next_crossing;
     window_now   = (crossing_now == 3'd0) ? board_crossing[9:3] : lane_window;
     marker_seen  = marker_history == 4'b1111 && !frame_bit;
+    searching    = training && sweep_step == SEARCH && !marker_found;
     tracking     = framed || (marker_found && crossing_now == 3'd0);
     number_now   = free_running ? expected_number : window_now[2:0];
 
@@ -407,7 +375,7 @@ module lane_rx #(
       marker_history <= {marker_history[2:0], frame_bit};
       next_crossing  <= next_crossing + 1'b1;
 
-      if (state == MARKER_SEARCH && marker_seen) begin
+      if (searching && marker_seen) begin
         next_crossing <= 3'd5;
         marker_found  <= 1'b1;
       end
@@ -431,13 +399,7 @@ module lane_rx #(
       end
     end
 
-    if (start_sweep) begin
-      framed       <= 1'b0;
-      marker_found <= 1'b0;
-      number_known <= 1'b0;
-    end
-
-    if (gear_reset) begin
+    if (joining || gear_reset) begin
       framed       <= 1'b0;
       marker_found <= 1'b0;
       number_known <= 1'b0;
@@ -448,15 +410,17 @@ module lane_rx #(
   // Lock
   // ----------------------------------------------------------------------
   // Input lanes and a counted command lane train in whole intervals of 64
-  // windows. The interval starts at a frame boundary for a framed lane and
-  // at the board count for any other, and eligible marks an interval that
-  // the lane trained from its start.
-  logic       count_seen;
+  // windows. A lane joins the sweep of its side when it is unframed or
+  // when its last interval ended without a lock, and eligible marks an
+  // interval that it trained from its start. A wrong frame from window
+  // SWEEP_WINDOWS of the interval on spoils the lock.
   logic       eligible;
+  logic       train_due;
+  logic       spoiled;
   logic [1:0] dirty_run;
   logic       clean_last;
   logic       wrong_last;
-  logic       interval_start;
+  logic       fresh;
   logic       interval_end;
   logic       lose_lock;
   logic       count_parity;
@@ -464,24 +428,14 @@ module lane_rx #(
   logic       count_loss;
 
   always_comb begin
-    interval_start = count_valid && count_seen && count_step && board_crossing[8:0] == 9'd0 && !framed;
-    interval_end   = frame_end && window_now[5:0] == 6'd63 && !free_running;
-    lose_lock      = frame_end && locked && wrong_end && wrong_last;
+    interval_end = frame_end && window_now[5:0] == 6'd63 && !free_running;
+    lose_lock    = frame_end && locked && wrong_end && wrong_last;
+    join_wanted  = free_running || !framed || train_due;
 
-    // The request takes effect a cycle later, before the next word.
-    sweep_request = 1'b0;
-    if (interval_start)
-      sweep_request = 1'b1;
-    if (interval_end) begin
-      if (retrain && !COMMAND_LANE)
-        sweep_request = 1'b1;
-      else if (!locked && !(eligible && !dirty_end && clean_last))
-        sweep_request = 1'b1;
-      else if (lose_lock)
-        sweep_request = 1'b1;
-    end
-    if (free_running && (lose_lock || (frame_end && !locked && dirty_end && dirty_run == 2'd3)))
-      sweep_request = 1'b1;
+    // A command lane without a count starts over at once, because there is
+    // no interval to wait for.
+    restart_request = free_running
+                   && (fresh || fail || lose_lock || (frame_end && !locked && dirty_end && dirty_run == 2'd3));
 
     count_parity  = check_valid && framed && locked && !parity_ok;
     count_framing = frame_end && locked && wrong_end;
@@ -489,22 +443,28 @@ module lane_rx #(
   end
 
   always_ff @(posedge gear_clk) begin
-    count_seen <= count_valid;
+    fresh <= gear_reset;
 
     if (frame_end) begin
       clean_last <= !dirty_end;
       wrong_last <= locked && wrong_end;
       dirty_run  <= !dirty_end ? 2'd0 : (dirty_run == 2'd3) ? dirty_run : dirty_run + 1'b1;
+      if (!locked && wrong_end && window_now[5:0] >= SWEEP_WINDOWS)
+        spoiled <= 1'b1;
 
       if (free_running) begin
         if (!locked && !dirty_end && clean_last)
           locked <= 1'b1;
       end else if (interval_end) begin
+        train_due <= 1'b1;
         if (retrain && !COMMAND_LANE)
           locked <= 1'b0;
-        else if (!locked && eligible && !dirty_end && clean_last) begin
-          locked   <= 1'b1;
-          eligible <= 1'b0;
+        else if (locked && !lose_lock)
+          train_due <= 1'b0;
+        else if (!locked && eligible && !dirty_end && clean_last && !spoiled) begin
+          locked    <= 1'b1;
+          train_due <= 1'b0;
+          eligible  <= 1'b0;
         end
       end
 
@@ -512,8 +472,10 @@ module lane_rx #(
         locked <= 1'b0;
     end
 
-    if (start_sweep) begin
+    if (joining) begin
       eligible   <= 1'b1;
+      train_due  <= 1'b0;
+      spoiled    <= 1'b0;
       dirty_run  <= 2'd0;
       clean_last <= 1'b0;
       wrong_last <= 1'b0;
@@ -523,10 +485,11 @@ module lane_rx #(
     if (gear_reset) begin
       locked     <= 1'b0;
       eligible   <= 1'b0;
+      train_due  <= 1'b0;
+      spoiled    <= 1'b0;
       dirty_run  <= 2'd0;
       clean_last <= 1'b0;
       wrong_last <= 1'b0;
-      count_seen <= 1'b0;
     end
   end
 

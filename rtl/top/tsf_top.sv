@@ -191,11 +191,45 @@ module tsf_top #(
   // ------------------------------------------------------------------
   // Input lane receivers
   // ------------------------------------------------------------------
-  // Input lanes 0 to 11 are on the left, 12 to 23 on the right.
+  // Input lanes 0 to 11 are on the left, 12 to 23 on the right. Each side
+  // has one delay sweep schedule for its twelve lanes. It sits in the
+  // generate block of the side's first lane, so that the side regions of
+  // the floorplan keep it at its lanes' edge.
   logic [11:0] lane_read_word [24];
+
+  logic       sweep_start [2], sweep_move [2], sweep_direction [2], sweep_clear [2];
+  logic       sweep_verdict [2], sweep_return_whole [2], sweep_readout [2], sweep_last [2];
+  logic [2:0] sweep_step [2];
+  logic [3:0] sweep_point [2], sweep_label [2];
+  logic [4:0] sweep_return_quarter [2];
 
   for (genvar lane = 0; lane < 24; lane++) begin : lane_receiver
     localparam bit RIGHT = lane >= 12;
+
+    if (lane % 12 == 0) begin : side_sweep
+      sweep_sequencer #(
+        .ARRIVAL_LIMIT (ARRIVAL_LIMIT)
+      ) sequencer (
+        .clk            (RIGHT ? gear_clock_right : gear_clock_left),
+        .reset          (RIGHT ? gear_reset_right : gear_reset_left),
+        .count_valid    (RIGHT ? count_valid_right : count_valid_left),
+        .count_step     (RIGHT ? count_step_right : count_step_left),
+        .board_crossing (RIGHT ? crossing_right[8:0] : crossing_left[8:0]),
+        .restart        (1'b0),
+        .start          (sweep_start[RIGHT]),
+        .step           (sweep_step[RIGHT]),
+        .point          (sweep_point[RIGHT]),
+        .move           (sweep_move[RIGHT]),
+        .direction      (sweep_direction[RIGHT]),
+        .clear          (sweep_clear[RIGHT]),
+        .verdict        (sweep_verdict[RIGHT]),
+        .return_quarter (sweep_return_quarter[RIGHT]),
+        .return_whole   (sweep_return_whole[RIGHT]),
+        .readout        (sweep_readout[RIGHT]),
+        .label          (sweep_label[RIGHT]),
+        .last           (sweep_last[RIGHT])
+      );
+    end
 
     lane_rx #(
       .ARRIVAL_LIMIT (ARRIVAL_LIMIT)
@@ -209,6 +243,19 @@ module tsf_top #(
       .count_step     (RIGHT ? count_step_right : count_step_left),
       .board_crossing (RIGHT ? crossing_right[9:0] : crossing_left[9:0]),
       .retrain        (RIGHT ? retrain_right : retrain_left),
+      .sweep_start          (sweep_start[RIGHT]),
+      .sweep_step           (sweep_step[RIGHT]),
+      .sweep_point          (sweep_point[RIGHT]),
+      .sweep_move           (sweep_move[RIGHT]),
+      .sweep_direction      (sweep_direction[RIGHT]),
+      .sweep_clear          (sweep_clear[RIGHT]),
+      .sweep_verdict        (sweep_verdict[RIGHT]),
+      .sweep_return_quarter (sweep_return_quarter[RIGHT]),
+      .sweep_return_whole   (sweep_return_whole[RIGHT]),
+      .sweep_readout        (sweep_readout[RIGHT]),
+      .sweep_label          (sweep_label[RIGHT]),
+      .sweep_last           (sweep_last[RIGHT]),
+      .restart_request      (),
       .word_strobe    (),
       .word_payload   (),
       .word_parity_ok (),

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/../.."
 mkdir -p build/link-rtl/ooc
 
 yosys -q -l build/link-rtl/ooc/lane_rx_synth.log runs/ooc-link/lane_rx.ys
+yosys -q -l build/link-rtl/ooc/sweep_sequencer_synth.log runs/ooc-link/sweep_sequencer.ys
 
 for seed in 1 2 3 4; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \

@@ -24,6 +24,7 @@ SOURCES = [
     "tb/prims/IDDRX2F.sv",
     "tb/prims/ODDRX2F.sv",
     "rtl/link/elastic_buffer.sv",
+    "rtl/link/sweep_sequencer.sv",
     "rtl/link/lane_rx.sv",
     "rtl/link/fcmd_rx.sv",
     "rtl/link/lane_tx.sv",
@@ -41,13 +42,16 @@ CASES = {
     "bc0_late": "fcmd_bc0",
     "train_late": "fcmd_train",
     "tx_slot": "tx_timing",
+    "no_spoil": "lock",
 }
 
 # lint top -> (sources, parameters)
 LINT_TOPS = {
     "lane_rx": (["rtl/link/lane_rx.sv", "rtl/link/elastic_buffer.sv"], []),
     "lane_rx_command": (["rtl/link/lane_rx.sv", "rtl/link/elastic_buffer.sv"], ["-GCOMMAND_LANE=1"]),
-    "fcmd_rx": (["rtl/link/fcmd_rx.sv", "rtl/link/lane_rx.sv", "rtl/link/elastic_buffer.sv"], []),
+    "sweep_sequencer": (["rtl/link/sweep_sequencer.sv"], []),
+    "fcmd_rx": (["rtl/link/fcmd_rx.sv", "rtl/link/sweep_sequencer.sv", "rtl/link/lane_rx.sv",
+                 "rtl/link/elastic_buffer.sv"], []),
     "lane_tx": (["rtl/link/lane_tx.sv"], []),
 }
 

@@ -31,6 +31,7 @@ module tb_link;
   localparam int ONE_BAD_WINDOW = 610;
   localparam int TWO_BAD_WINDOW = 620;
   localparam int TRAIN_WINDOW   = 700;
+  localparam int SPOIL_WINDOW   = 762;
   localparam int SILENT_FIRST   = 790;
   localparam int SILENT_LAST    = 895;
   localparam int L1A_WINDOW     = 930;
@@ -56,6 +57,7 @@ module tb_link;
   localparam int FAULT_TX_SLOT      = 6;
   localparam int FAULT_TRAIN_LATE   = 7;
   localparam int FAULT_BC0_LATE     = 8;
+  localparam int FAULT_NO_SPOIL     = 9;
 
   string fault_name;
   int    fault = FAULT_NONE;
@@ -145,7 +147,7 @@ module tb_link;
     f       = frame_bit(crossing);
 
     // framing wrong with good parity
-    if (lane == 0 && window == ONE_BAD_WINDOW && crossing % 8 == 4)
+    if (lane == 0 && (window == ONE_BAD_WINDOW || window == SPOIL_WINDOW) && crossing % 8 == 4)
       f = 1'b1;
     if (lane == 2 && (window == TWO_BAD_WINDOW || window == TWO_BAD_WINDOW + 1) && crossing % 8 == 2)
       f = 1'b0;
@@ -245,6 +247,33 @@ module tb_link;
   logic        locked [0:LANES];
   logic [6:0]  delay_tap [0:LANES];
 
+  logic       sweep_start, sweep_move, sweep_direction, sweep_clear, sweep_verdict;
+  logic       sweep_return_whole, sweep_readout, sweep_last;
+  logic [2:0] sweep_step;
+  logic [3:0] sweep_point, sweep_label;
+  logic [4:0] sweep_return_quarter;
+
+  sweep_sequencer #(.ARRIVAL_LIMIT(ARRIVAL_LIMIT)) sweep (
+    .clk            (gear_clk),
+    .reset          (gear_reset),
+    .count_valid    (count_valid),
+    .count_step     (count_step),
+    .board_crossing (board_crossing[8:0]),
+    .restart        (1'b0),
+    .start          (sweep_start),
+    .step           (sweep_step),
+    .point          (sweep_point),
+    .move           (sweep_move),
+    .direction      (sweep_direction),
+    .clear          (sweep_clear),
+    .verdict        (sweep_verdict),
+    .return_quarter (sweep_return_quarter),
+    .return_whole   (sweep_return_whole),
+    .readout        (sweep_readout),
+    .label          (sweep_label),
+    .last           (sweep_last)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     lane_rx #(.ARRIVAL_LIMIT(ARRIVAL_LIMIT)) receiver (
       .lane_in        (line[lane]),
@@ -256,6 +285,19 @@ module tb_link;
       .count_step     (count_step),
       .board_crossing (board_crossing),
       .retrain        (fcmd_retrain),
+      .sweep_start          (sweep_start),
+      .sweep_step           (sweep_step),
+      .sweep_point          (sweep_point),
+      .sweep_move           (sweep_move),
+      .sweep_direction      (sweep_direction),
+      .sweep_clear          (sweep_clear),
+      .sweep_verdict        (sweep_verdict),
+      .sweep_return_quarter (sweep_return_quarter),
+      .sweep_return_whole   (sweep_return_whole),
+      .sweep_readout        (sweep_readout),
+      .sweep_label          (sweep_label),
+      .sweep_last           (sweep_last),
+      .restart_request      (),
       .word_strobe    (),
       .word_payload   (),
       .word_parity_ok (),
@@ -396,9 +438,11 @@ module tb_link;
       int          interval_last;
       int          clean_run;
       int          wrong_run;
+      logic        spoiled;
       state = WAITING;
       clean_run = 0;
       wrong_run = 0;
+      spoiled   = 1'b0;
       interval_last = 0;
       for (int part = 0; part < 2; part++) begin
         reference_parity[lane][part]  = 0;
@@ -428,6 +472,7 @@ module tb_link;
           state         = TRAINING;
           interval_last = window + 63;
           clean_run     = 0;
+          spoiled       = 1'b0;
         end
 
         clean = 1'b1;
@@ -460,12 +505,16 @@ module tb_link;
           end
         end else if (state == TRAINING) begin
           clean_run = clean ? clean_run + 1 : 0;
+          if (wrong && window % 64 >= 56)
+            spoiled = 1'b1;
           if (window == interval_last) begin
-            if (clean_run >= 2) begin
+            if (clean_run >= 2 && !spoiled) begin
               state     = LOCKED;
               wrong_run = 0;
-            end else
+            end else begin
               interval_last += 64;
+              spoiled       = 1'b0;
+            end
           end
         end
       end
@@ -539,12 +588,13 @@ module tb_link;
   // ----------------------------------------------------------------------
   // The sampling point is checked against the middle of the bit as the
   // line sees it, from the tap the delay cell really holds.
-  longint sweep_start [0:LANES];
+  longint sweep_began [0:LANES];
   logic   sweep_open  [0:LANES];
   logic   was_framed  [0:LANES];
 
-  // A sweep over a live line must frame the lane by window 61 of its
-  // interval, 61 windows of 28 gear cycles after it starts.
+  // A sweep over a live line must frame the lane within 51 windows of 28
+  // gear cycles after it starts, so that its first framed frame is at
+  // most window 52 of the interval and the lock rule sees windows 56 on.
   function automatic logic line_live(input int lane, input int first_window, input int last_window);
     for (int window = first_window; window <= last_window; window++)
       if (silent(lane, window * 8))
@@ -567,21 +617,21 @@ module tb_link;
   for (genvar lane = 0; lane <= LANES; lane++) begin : training
     if (lane < LANES) begin : input_lane
       always @(posedge gear_clk) begin
-        if (lanes[lane].receiver.state == 3'd1 && lanes[lane].receiver.step_count == '0) begin
-          sweep_start[lane] = gear_cycle;
+        if (lanes[lane].receiver.joining) begin
+          sweep_began[lane] = gear_cycle;
           sweep_open[lane]  = 1'b1;
         end
-        if (sweep_open[lane] && gear_cycle - sweep_start[lane] == 61 * 28) begin
+        if (sweep_open[lane] && gear_cycle - sweep_began[lane] == 51 * 28) begin
           sweep_open[lane] = 1'b0;
-          if (line_live(lane, board_x / 8 - 62, board_x / 8))
-            check("training", 1'b0, $sformatf("lane %0d not framed 61 windows into its sweep", lane));
+          if (line_live(lane, board_x / 8 - 52, board_x / 8))
+            check("training", 1'b0, $sformatf("lane %0d not framed 51 windows into its sweep", lane));
         end
         if (lanes[lane].receiver.framed && !was_framed[lane]) begin : framed
           real error;
           real windows;
           sweep_open[lane] = 1'b0;
           error   = sample_error(lane, lanes[lane].receiver.input_delay.tap);
-          windows = (gear_cycle - sweep_start[lane]) / 28.0;
+          windows = (gear_cycle - sweep_began[lane]) / 28.0;
           $display("[%0t] lane %0d framed: tap %0d, sample %0.0f ps from bit centre, %0.1f windows",
                    $realtime, lane, delay_tap[lane], error, windows);
           check("training", error < CENTER_LIMIT && error > -CENTER_LIMIT,
@@ -589,7 +639,7 @@ module tb_link;
           check("training", delay_tap[lane] == lanes[lane].receiver.input_delay.tap,
                 $sformatf("lane %0d reports tap %0d, delay cell holds %0d", lane, delay_tap[lane],
                           lanes[lane].receiver.input_delay.tap));
-          check("training", windows < 61.0,
+          check("training", windows < 51.0,
                 $sformatf("lane %0d took %0.1f windows to frame", lane, windows));
         end
         was_framed[lane] <= lanes[lane].receiver.framed;
@@ -653,12 +703,15 @@ module tb_link;
     else if (fault_name == "tx_slot")         fault = FAULT_TX_SLOT;
     else if (fault_name == "train_late")      fault = FAULT_TRAIN_LATE;
     else if (fault_name == "bc0_late")        fault = FAULT_BC0_LATE;
+    else if (fault_name == "no_spoil")        fault = FAULT_NO_SPOIL;
     else $fatal(1, "unknown fault %s", fault_name);
     $display("fault %s", fault_name);
 
     case (fault)
       FAULT_STUCK_MOVE:
         force lanes[0].receiver.delay_move = 1'b0;
+      FAULT_NO_SPOIL:
+        force lanes[0].receiver.spoiled = 1'b0;
       FAULT_PAYLOAD: begin
         wait (board_x / 8 == PARITY_WINDOW + 3);
         force lanes[1].receiver.buffer_entry[3] = 1'b1;
