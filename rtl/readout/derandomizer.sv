@@ -112,21 +112,21 @@ module derandomizer
       built      <= '0;
       sending    <= 1'b0;
     end else begin
-      if (build_take) begin
+      if (build_take)
         build_next <= build_next + 3'd1;
-      end
       if (build_done)
         built[build_done_slot] <= 1'b1;
+      if (push) begin
+        tail        <= tail + 3'd1;
+        built[tail] <= 1'b0;
+      end
+      unbuilt   <= unbuilt + 4'(push) - 4'(build_take);
+      count     <= count + 4'(push) - 4'(phase && retire);
+      rows_held <= rows_held + (push ? 11'(push_event.rows) : 11'd0)
+                             - (phase && retire ? 11'(send_rows) : 11'd0);
+      waiting   <= waiting + 4'(push) - 4'(phase && load);
 
       if (phase) begin
-        if (push) begin
-          tail        <= tail + 3'd1;
-          built[tail] <= 1'b0;
-        end
-        unbuilt   <= unbuilt + 4'(push) - 4'(build_take);
-        count     <= count + 4'(push) - 4'(retire);
-        rows_held <= rows_held + (push ? 11'(push_event.rows) : 11'd0) - (retire ? 11'(send_rows) : 11'd0);
-        waiting   <= waiting + 4'(push) - 4'(load);
         if (load) begin
           head       <= head + 3'd1;
           send_slot  <= head;
@@ -136,8 +136,6 @@ module derandomizer
         end
         if (retire || load)
           sending <= load;
-      end else begin
-        unbuilt <= unbuilt - 4'(build_take);
       end
     end
 
@@ -145,45 +143,44 @@ module derandomizer
   // Row out and check word
   // ----------------------------------------------------------------------
   // The row of crossing x is read in its second cycle and sent from the
-  // first cycle of x+1. The check word takes the upper half of a row in
-  // that first cycle and the lower half in the second, so it is complete
-  // when the trailer is read.
+  // first cycle of x+1. The slot EBRs have no output register, so the row
+  // is held in fabric before the check word takes it: its upper half in
+  // the second cycle of x+1 and its lower half in the first cycle of x+2.
+  // A trailer in that cycle takes the check word as it is completed.
   logic        row_active, row_half, row_first, row_last;
+  logic [47:0] picked, held;
+  logic        held_valid, held_first;
   logic [15:0] crc, crc_next;
-  logic [23:0] crc_low;
-  logic        crc_pending;
-  logic [47:0] picked;
 
   assign picked   = read_word[row_half];
-  assign crc_next = crc_step(!phase && row_first ? 16'hFFFF : crc, phase ? crc_low : picked[47:24]);
+  assign crc_next = crc_step(phase && held_first ? 16'hFFFF : crc, phase ? held[47:24] : held[23:0]);
 
   always_ff @(posedge clk)
     if (!running && phase) begin
-      row_active  <= 1'b0;
-      crc_pending <= 1'b0;
-      late        <= 1'b0;
+      row_active <= 1'b0;
+      held_valid <= 1'b0;
+      late       <= 1'b0;
     end else if (phase) begin
-      row_active  <= in_event;
-      row_half    <= offset[0];
-      row_first   <= offset == 12'd0;
-      row_last    <= retire;
-      late        <= in_event && offset == 12'd0 && !built[send_slot];
-      if (crc_pending)
+      row_active <= in_event;
+      row_half   <= offset[0];
+      row_first  <= offset == 12'd0;
+      row_last   <= retire;
+      late       <= in_event && offset == 12'd0 && !built[send_slot];
+      if (held_valid)
         crc <= crc_next;
-      crc_pending <= 1'b0;
     end else begin
       late <= 1'b0;
       if (row_active && row_last)
-        row <= {picked[47:16], crc};
+        row <= {picked[47:16], crc_next};
       else if (row_active)
         row <= picked;
       else
         row <= IDLE_ROW;
-      if (row_active && !row_last) begin
-        crc         <= crc_next;
-        crc_low     <= picked[23:0];
-        crc_pending <= 1'b1;
-      end
+      if (held_valid)
+        crc <= crc_next;
+      held       <= picked;
+      held_valid <= row_active && !row_last;
+      held_first <= row_first;
     end
 
 endmodule

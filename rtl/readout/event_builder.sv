@@ -161,25 +161,40 @@ module event_builder
   logic [LANES-1:0]       row_mask;
   logic [LANES-1:0][10:0] row_data;
 
-  // Row i minus the age lies in 0..15 exactly for the hits of the span,
-  // and a five-bit difference has bit 4 set everywhere else.
+  // A hit of row i belongs to the span when i - age lies in 0..15: an age
+  // up to i in rows 0 to 15, and above i - 16 in rows 16 to 30. The word
+  // keeps its age, and the crossing within the span is formed after the
+  // hits are picked.
   always_comb
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [4:0] since;
-      since          = e_row - {1'b0, span_words[lane][10:7]};
-      row_mask[lane] = span_words[lane][11] && !since[4];
-      row_data[lane] = {span_words[lane][5:0], since[3:0], span_words[lane][6]};
+      logic [3:0] age;
+      age            = span_words[lane][10:7];
+      row_mask[lane] = span_words[lane][11] && (e_row[4] ? age > e_row[3:0] : age <= e_row[3:0]);
+      row_data[lane] = {span_words[lane][5:0], age, span_words[lane][6]};
     end
 
-  // rank of each span hit within its row
-  logic [LANES-1:0][4:0] row_rank;
+  // rank of each span hit within its row: a count within each group of six
+  // lanes plus the hits of the groups before it
+  localparam int QUARTERS = LANES / 6;
+
+  logic [LANES-1:0][4:0]    row_rank;
+  logic [QUARTERS-1:0][2:0] quarter_hits;
+  logic [QUARTERS:0][4:0]   quarter_base;
+
+  assign quarter_base[0] = '0;
+
+  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : quarters
+    assign quarter_hits[quarter]     = 3'($countones(m_mask[6 * quarter +: 6]));
+    assign quarter_base[quarter + 1] = quarter_base[quarter] + 5'(quarter_hits[quarter]);
+  end
 
   always_comb begin
-    logic [4:0] running_count;
-    running_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      row_rank[lane] = running_count;
-      running_count  = running_count + 5'(m_mask[lane]);
+      logic [2:0] ahead;
+      ahead = '0;
+      for (int other = 6 * (lane / 6); other < lane; other++)
+        ahead = ahead + 3'(m_mask[other]);
+      row_rank[lane] = quarter_base[lane / 6] + 5'(ahead);
     end
   end
 
@@ -209,7 +224,7 @@ module event_builder
         k_mask  <= m_mask;
         k_data  <= m_data;
         k_rank  <= row_rank;
-        k_count <= 5'($countones(m_mask));
+        k_count <= quarter_base[QUARTERS];
       end
       k_valid <= k_load || (k_valid && !x_take);
     end
@@ -218,16 +233,19 @@ module event_builder
   // Six hits per cycle
   // ----------------------------------------------------------------------
   // Group g of a row holds its hits of rank 6g to 6g+5, and a row takes one
-  // cycle per group, at least one and at most four. The selects of a group
-  // are registered with a copy of the row and the hits move in the next
-  // cycle. Without that register synthesis merges the rank compares into
-  // the multiplexers and needs more than twice the LUTs.
+  // cycle per group, at least one and at most four. A hit is sent straight
+  // to its place in the word being assembled, counted from the fill point
+  // that the word has when the hit arrives. The selects are registered with
+  // a copy of the row and the hits move in the next cycle: without that
+  // register synthesis merges the rank compares into the multiplexers and
+  // needs more than twice the LUTs.
   logic [1:0]  group;
   logic [4:0]  group_base;
   logic [8:0]  remaining;
   logic [4:0]  group_left;
   logic [2:0]  group_hits, taken;
   logic        last_row;
+  logic [2:0]  select_fill;
 
   always_comb
     case (group)
@@ -248,77 +266,76 @@ module event_builder
   always_comb
     for (int lane = 0; lane < LANES; lane++) begin
       logic [4:0] offset;
+      logic [3:0] sum;
+      logic [2:0] place;
       offset = k_rank[lane] - group_base;
-      for (int place = 0; place < 6; place++)
-        selects[place][lane] = k_mask[lane] && offset == 5'(place) && 3'(place) < taken;
+      sum    = {1'b0, offset[2:0]} + {1'b0, select_fill};
+      place  = sum >= 4'd6 ? 3'(sum - 4'd6) : 3'(sum);
+      for (int target = 0; target < 6; target++)
+        selects[target][lane] = k_mask[lane] && offset < 5'(taken) && place == 3'(target);
     end
 
   logic                   x_valid;
   logic [2:0]             x_count;
+  logic [3:0]             x_row;
   logic [5:0][LANES-1:0]  x_selects;
   logic [LANES-1:0][10:0] x_data;
-  logic [5:0][15:0]       picked;
+  logic [5:0][15:0]       picked, hit_words;
 
   always_comb
     for (int place = 0; place < 6; place++) begin
       picked[place] = '0;
-      for (int lane = place; lane < LANES; lane++)
+      for (int lane = 0; lane < LANES; lane++)
         picked[place] |= {16{x_selects[place][lane]}} & {5'(lane), x_data[lane]};
+      hit_words[place] = {picked[place][15:5], x_row - picked[place][4:1], picked[place][0]};
     end
 
   // ----------------------------------------------------------------------
   // Row assembly
   // ----------------------------------------------------------------------
   // Places fill a word from the fill point on. After the last hit the
-  // filler of the last hit row and the trailer row follow as places
-  // through the same path, and a partial last word is flushed. A word
-  // whose first row is the last candidate row is written with half 1 only.
-  logic             s_valid;
-  logic [2:0]       s_count;
-  logic [5:0][15:0] s_places;
-  logic             finishing, closing, flushing;
-
+  // filler of the last hit row and the trailer row take the next places,
+  // and a trailer that opens a word is written alone in a last cycle. A
+  // word whose first row is the last candidate row is written with half 1
+  // only.
+  logic             finishing, closed;
   logic [5:0][15:0] assembly;
   logic [2:0]       fill;
   logic [5:0]       word_index;
   logic             half0_mine;
 
-  logic [5:0][15:0] rotated;
-  logic [5:0][15:0] merged;
+  logic             close_now;
+  logic [2:0]       count;
   logic [3:0]       total;
   logic [2:0]       next_fill;
+  logic [1:0]       pad;
+  logic             trailer_high;
+  logic [2:0][15:0] trailer_places;
+  logic [5:0][15:0] closing_places, arriving, merged;
 
-  assign total     = 4'(fill) + 4'(s_valid ? s_count : 3'd0);
-  assign next_fill = total >= 4'd6 ? 3'(total - 4'd6) : 3'(total);
+  assign close_now      = finishing && !x_valid;
+  assign pad            = fill == 3'd1 || fill == 3'd4 ? 2'd2 : fill == 3'd2 || fill == 3'd5 ? 2'd1 : 2'd0;
+  assign trailer_high   = fill != 3'd0 && fill <= 3'd3;
+  assign trailer_places = {16'd0, 16'd0, {TRAILER_MARK, info.l1a_count[7:0], 4'd0}};
+  assign count          = x_valid ? x_count : close_now ? 3'(pad) + 3'd3 : 3'd0;
+  assign total          = 4'(fill) + 4'(count);
+  assign next_fill      = total >= 4'd6 ? 3'(total - 4'd6) : 3'(total);
 
   always_comb
     for (int place = 0; place < 6; place++) begin
-      rotated[place] = s_places[(place + 6 - int'(fill)) % 6];
-      merged[place]  = s_valid && place >= int'(fill) && place < int'(total) ? rotated[place]
-                                                                              : assembly[place];
-    end
-
-  // filler up to the end of the last hit row, then the trailer row
-  logic             close_now;
-  logic [1:0]       pad;
-  logic [2:0][15:0] trailer_places;
-  logic [5:0][15:0] closing_places;
-
-  assign close_now      = finishing && !x_valid;
-  assign pad            = next_fill == 3'd1 || next_fill == 3'd4 ? 2'd2
-                        : next_fill == 3'd2 || next_fill == 3'd5 ? 2'd1 : 2'd0;
-  assign trailer_places = {16'd0, 16'd0, {TRAILER_MARK, info.l1a_count[7:0], 4'd0}};
-
-  always_comb
-    for (int place = 0; place < 6; place++)
       if (!close_now)
         closing_places[place] = '0;
-      else if (place < int'(pad))
+      else if (place >= int'(fill) && place < int'(fill) + int'(pad))
         closing_places[place] = HIT_FILLER;
-      else if (place < int'(pad) + 3)
-        closing_places[place] = trailer_places[place - int'(pad)];
+      else if (trailer_high && place >= 3)
+        closing_places[place] = trailer_places[place - 3];
+      else if (!trailer_high && place < 3)
+        closing_places[place] = trailer_places[place];
       else
         closing_places[place] = '0;
+      arriving[place] = x_valid ? hit_words[place] : closing_places[place];
+      merged[place]   = place >= int'(fill) && place < int'(total) ? arriving[place] : assembly[place];
+    end
 
   // first hit row of the event taken now
   logic [4:0] first_row;
@@ -337,10 +354,8 @@ module event_builder
       hits_active <= 1'b0;
       hits_done   <= 1'b0;
       x_valid     <= 1'b0;
-      s_valid     <= 1'b0;
       finishing   <= 1'b0;
-      closing     <= 1'b0;
-      flushing    <= 1'b0;
+      closed      <= 1'b0;
       a_write     <= 1'b0;
       group       <= '0;
       if (event_take) begin
@@ -348,21 +363,22 @@ module event_builder
         finishing   <= event_info.hits == 9'd0;
         remaining   <= event_info.hits;
         fill        <= first_row[0] ? 3'd3 : 3'd0;
+        select_fill <= first_row[0] ? 3'd3 : 3'd0;
         half0_mine  <= !first_row[0];
         word_index  <= 6'(first_row >> 1);
       end
     end else begin
-      // extraction, and the closing places after the last hits
+      // extraction
       x_valid   <= k_valid && taken != 3'd0;
       x_count   <= taken;
       x_selects <= selects;
       x_data    <= k_data;
-      s_valid   <= x_valid || close_now;
-      s_count   <= close_now ? 3'(pad) + 3'd3 : x_count;
-      s_places  <= picked | closing_places;
+      x_row     <= k_row[3:0];
       if (k_valid) begin
-        remaining <= remaining - 9'(taken);
-        group     <= x_take ? 2'd0 : group + 2'd1;
+        remaining   <= remaining - 9'(taken);
+        group       <= x_take ? 2'd0 : group + 2'd1;
+        select_fill <= 4'(select_fill) + 4'(taken) >= 4'd6 ? 3'(4'(select_fill) + 4'(taken) - 4'd6)
+                                                          : select_fill + taken;
         if (hits_active && (9'(taken) == remaining || (x_take && last_row))) begin
           hits_active <= 1'b0;
           finishing   <= 1'b1;
@@ -371,25 +387,22 @@ module event_builder
       if (close_now)
         finishing <= 1'b0;
 
-      // words
-      a_write   <= s_valid && total >= 4'd6 || flushing;
-      a_half    <= flushing ? 2'b01 : {1'b1, half0_mine};
+      // words: a full one, the closing one, and a trailer left alone
+      a_write   <= total >= 4'd6 || close_now || closed && fill != 3'd0;
+      a_half    <= total >= 4'd6 ? {1'b1, half0_mine} : 2'b01;
       a_address <= {slot, word_index};
       a_rows    <= {{merged[3], merged[4], merged[5]}, {merged[0], merged[1], merged[2]}};
-      if (s_valid && total >= 4'd6) begin
+      if (total >= 4'd6) begin
         word_index <= word_index + 6'd1;
         half0_mine <= 1'b1;
-        assembly   <= rotated;
-      end else if (s_valid) begin
+        assembly   <= arriving;
+      end else begin
         assembly <= merged;
       end
-      if (s_valid)
-        fill <= next_fill;
+      fill <= next_fill;
 
-      // the trailer ends a row, so a partial word holds exactly half 0
-      closing  <= close_now;
-      flushing <= closing && next_fill != 3'd0;
-      if (closing && next_fill == 3'd0 || flushing)
+      closed <= close_now && total > 4'd6;
+      if (close_now && total <= 4'd6 || closed)
         hits_done <= 1'b1;
     end
 

@@ -77,9 +77,18 @@ module latency_buffer
       one_back[lane]    = stored[lane] && !this_window[lane] && !two_back[lane];
     end
 
-  assign count_this = 5'($countones(this_window));
-  assign count_one  = 5'($countones(one_back));
-  assign count_two  = 5'($countones(two_back));
+  // the counts are added a cycle after the write
+  logic       counted, counted_end;
+  logic [4:0] counted_slot;
+
+  always_ff @(posedge clk) begin
+    count_this   <= 5'($countones(this_window));
+    count_one    <= 5'($countones(one_back));
+    count_two    <= 5'($countones(two_back));
+    counted      <= write && !reset;
+    counted_end  <= write && position == 3'd7;
+    counted_slot <= write_crossing[7:3];
+  end
 
   logic [9:0] current, previous, older, complete;
   logic [9:0] older_final;
@@ -98,15 +107,15 @@ module latency_buffer
       window_end <= 1'b0;
     end else begin
       window_end <= 1'b0;
-      if (write && position == 3'd7) begin
+      if (counted && counted_end) begin
         found       <= complete + older_final;
-        window_slot <= write_crossing[7:3];
+        window_slot <= counted_slot;
         window_end  <= 1'b1;
         complete    <= older_final;
         older       <= previous + 10'(count_one);
         previous    <= current + 10'(count_this);
         current     <= '0;
-      end else if (write) begin
+      end else if (counted) begin
         current  <= current + 10'(count_this);
         previous <= previous + 10'(count_one);
         older    <= older_final;

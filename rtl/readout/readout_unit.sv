@@ -68,19 +68,30 @@ module readout_unit
   logic [LANES-1:0][3:0]  age_in;
   logic [LANES-1:0]       fine_in;
   logic [LANES-1:0][5:0]  address_in;
+  logic [8:0]             accepted_window;
   logic [11:0]            now;
+
+  // An accept in crossing c takes window floor(c/8) - 21 of the orbit,
+  // which ended L1_LATENCY crossings before c when c opens a window.
+  localparam int WINDOWS_BACK = L1_LATENCY / 8 + 1;
+
+  logic [8:0] window_in;
+
+  assign window_in = crossing[11:3];
 
   always_ff @(posedge clk)
     if (!phase) begin
-      running    <= !reset && count_valid;
-      counted    <= count_valid;
-      here       <= crossing;
-      accept     <= l1a && !reset && count_valid;
-      tag        <= l1a_tag;
-      valid_in   <= hit_valid & {LANES{!reset && count_valid}};
-      age_in     <= hit_age;
-      fine_in    <= hit_fine;
-      address_in <= hit_address;
+      running         <= !reset && count_valid;
+      counted         <= count_valid;
+      here            <= crossing;
+      accepted_window <= window_in >= 9'(WINDOWS_BACK) ? window_in - 9'(WINDOWS_BACK)
+                                                        : window_in + 9'(ORBIT_WINDOWS - WINDOWS_BACK);
+      accept          <= l1a && !reset && count_valid;
+      tag             <= l1a_tag;
+      valid_in        <= hit_valid & {LANES{!reset && count_valid}};
+      age_in          <= hit_age;
+      fine_in         <= hit_fine;
+      address_in      <= hit_address;
     end
 
   always_ff @(posedge clk)
@@ -95,7 +106,6 @@ module readout_unit
   logic                   span_read;
   logic [8:0]             span_address;
   logic [LANES-1:0][11:0] span_words;
-  logic [8:0]             accepted_window;
   logic [9:0]             span_found;
   logic [6:0]             span_rows;
   logic                   info_valid;
@@ -142,23 +152,17 @@ module readout_unit
   );
 
   // ----------------------------------------------------------------------
-  // Accepted window and flags
+  // Flags of an accept
   // ----------------------------------------------------------------------
-  // An accept in crossing c takes window floor(c/8) - 21 of the orbit,
-  // which ended L1_LATENCY crossings before c when c opens a window.
-  localparam int WINDOWS_BACK = L1_LATENCY / 8 + 1;
-
-  logic [8:0] window_here;
+  logic       deciding;
   logic [2:0] position;
   logic [3:0] held_events;
   logic [10:0] held_rows;
   logic       tag_wrong, misplaced, rule_broken, pass_invalid, full;
   logic [7:0] since_release;
 
-  assign window_here     = here[11:3];
+  assign deciding        = running && phase && accept;
   assign position        = here[2:0];
-  assign accepted_window = window_here >= 9'(WINDOWS_BACK) ? window_here - 9'(WINDOWS_BACK)
-                                                          : window_here + 9'(ORBIT_WINDOWS - WINDOWS_BACK);
   assign misplaced       = position != 3'd0;
   assign tag_wrong       = tag != accepted_window[6:0];
 
@@ -198,7 +202,7 @@ module readout_unit
 
   assign rule_broken = |breaks;
   assign full        = held_events == 4'(DERANDOMIZER_EVENTS);
-  assign keep        = running && phase && accept && !full && !rule_broken;
+  assign keep        = deciding && !full && !rule_broken;
 
   always_ff @(posedge clk)
     if (!running) begin
@@ -219,9 +223,11 @@ module readout_unit
   // ----------------------------------------------------------------------
   // Event descriptor
   // ----------------------------------------------------------------------
+  // An accept is decided in the second cycle of its crossing and queued in
+  // the first cycle of the next, so the next accept sees it in the queue.
   logic         push;
   logic [11:0]  push_start;
-  event_info_t  push_event;
+  event_info_t  new_event, push_event;
   logic [23:0]  l1a_count;
   logic [11:0]  last_end;
   logic [11:0]  earliest, queued_start;
@@ -234,39 +240,54 @@ module readout_unit
                                            + 8'(span_rows);
 
   always_comb begin
-    push_event            = '0;
-    push_event.flags[FLAG_TRUNCATED] = truncated;
-    push_event.flags[FLAG_TAG]       = tag_wrong;
-    push_event.flags[FLAG_PHASE]     = misplaced;
-    push_event.flags[FLAG_RULE]      = rule_broken;
-    push_event.flags[FLAG_INVALID]   = !rule_broken && pass_invalid;
-    push_event.l1a_count  = l1a_count;
-    push_event.window     = accepted_window;
-    push_event.tag        = tag;
-    push_event.candidates = empty_event ? 5'd0 : info_candidates;
-    push_event.hits       = empty_event ? 9'd0
-                          : truncated ? 9'(MAX_HITS) : 9'(span_found);
-    push_event.found      = empty_event ? 10'd0 : span_found;
-    push_event.rows       = rows;
+    new_event                       = '0;
+    new_event.flags[FLAG_TRUNCATED] = truncated;
+    new_event.flags[FLAG_TAG]       = tag_wrong;
+    new_event.flags[FLAG_PHASE]     = misplaced;
+    new_event.flags[FLAG_RULE]      = rule_broken;
+    new_event.flags[FLAG_INVALID]   = !rule_broken && pass_invalid;
+    new_event.l1a_count             = l1a_count;
+    new_event.window                = accepted_window;
+    new_event.tag                   = tag;
+    new_event.candidates            = empty_event ? 5'd0 : info_candidates;
+    new_event.hits                  = empty_event ? 9'd0 : truncated ? 9'(MAX_HITS) : 9'(span_found);
+    new_event.found                 = empty_event ? 10'd0 : span_found;
+    new_event.rows                  = rows;
   end
 
-  // H0 is due HEADER_DELAY crossings after the accept, or two crossings
-  // after the previous trailer. An empty queue means the previous trailer
-  // is already gone.
-  assign earliest     = now + 12'(HEADER_DELAY);
-  assign queued_start = held_events != 4'd0 && $signed(last_end + 12'd2 - earliest) > 0
-                        ? last_end + 12'd2 : earliest;
-  assign push         = running && phase && accept && !full;
-  assign push_start   = queued_start;
+  logic        decided, decided_full, decided_queued;
+  logic [3:0]  decided_held;
+  logic [10:0] decided_rows;
 
   always_ff @(posedge clk)
     if (!running) begin
       l1a_count <= '0;
-    end else if (phase && accept) begin
-      l1a_count <= l1a_count + 24'd1;
-      if (!full)
-        last_end <= queued_start + 12'(rows) - 12'd1;
+      decided   <= 1'b0;
+    end else if (phase) begin
+      decided <= accept;
+      if (accept)
+        l1a_count <= l1a_count + 24'd1;
+      decided_full   <= full;
+      decided_queued <= held_events != 4'd0;
+      decided_held   <= held_events;
+      decided_rows   <= held_rows;
+      push_event     <= new_event;
+      earliest       <= now + 12'(HEADER_DELAY);
+    end else begin
+      decided <= 1'b0;
     end
+
+  // H0 is due HEADER_DELAY crossings after the accept, or two crossings
+  // after the previous trailer. An empty queue means the previous trailer
+  // is already gone.
+  assign queued_start = decided_queued && $signed(last_end + 12'd2 - earliest) > 0
+                        ? last_end + 12'd2 : earliest;
+  assign push         = decided && !decided_full;
+  assign push_start   = queued_start;
+
+  always_ff @(posedge clk)
+    if (push)
+      last_end <= queued_start + 12'(push_event.rows) - 12'd1;
 
   // ----------------------------------------------------------------------
   // Derandomizer and builder
@@ -375,9 +396,9 @@ module readout_unit
       truncations     <= '0;
       max_events      <= '0;
       max_rows        <= '0;
-    end else if (running && phase && accept) begin
+    end else if (decided) begin
       accepts <= accepts + 32'd1;
-      if (full) begin
+      if (decided_full) begin
         overflows <= overflows + 16'd1;
       end else begin
         events          <= events + 32'd1;
@@ -386,10 +407,10 @@ module readout_unit
         phase_errors    <= phase_errors + 16'(push_event.flags[FLAG_PHASE]);
         invalid_events  <= invalid_events + 16'(push_event.flags[FLAG_INVALID]);
         truncations     <= truncations + 16'(push_event.flags[FLAG_TRUNCATED]);
-        if (held_events + 4'd1 > max_events)
-          max_events <= held_events + 4'd1;
-        if (held_rows + 11'(rows) > max_rows)
-          max_rows <= held_rows + 11'(rows);
+        if (decided_held + 4'd1 > max_events)
+          max_events <= decided_held + 4'd1;
+        if (decided_rows + 11'(push_event.rows) > max_rows)
+          max_rows <= decided_rows + 11'(push_event.rows);
       end
     end
 

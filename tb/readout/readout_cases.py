@@ -305,11 +305,12 @@ def case_reset(name="reset", seed=14):
 def case_slow_build(name="slow_build", seed=15):
     """Spans shaped for the longest build, each accepted alone."""
     stream = Stream(name, seed, ORBIT_EDGE - 1800, 5600)
-    stream.queued(0.02)
     stream.random_passes(full=True, invalid_share=0.0)
     # the first shape takes the most cycles of all rows of at most 24 hits
     shapes = [
         [0] * 12 + [7] + [19] * 18,
+        [0] * 12 + [7] + [19] * 18,
+        [0] * 12 + [6] + [19] * 18,
         [0] * 12 + [19] * 18 + [13],
         [0] * 4 + [13] * 27,
         [7] * 31,
@@ -319,7 +320,7 @@ def case_slow_build(name="slow_build", seed=15):
         [20] * 18 + [0] * 13,
         [0] * 30 + [24],
     ]
-    counts = [16, 16, 13, 15, 16, 1, 0, 12, 16]
+    counts = [16, 13, 14, 16, 13, 15, 16, 1, 0, 12, 16]
     window = stream.counted // 8 + 40
     for shape, count in zip(shapes, counts):
         stream.crafted_span(window, shape, address_seed=window)

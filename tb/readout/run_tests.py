@@ -52,6 +52,16 @@ def lint(sources, top):
     return result.returncode == 0, result.stdout + result.stderr
 
 
+def elaborate():
+    """Synthesis reads the RTL with slang, which is stricter than Verilator on order."""
+    if shutil.which("yosys") is None:
+        return False, "yosys not found"
+    sources = " ".join(str(ROOT / source) for source in RTL)
+    result = subprocess.run(["yosys", "-q", "-p", f"read_slang {sources} --top readout_unit"],
+                            capture_output=True, text=True)
+    return result.returncode == 0, result.stdout + result.stderr
+
+
 def build_bench(name, header_delay):
     folder = BUILD / "sim" / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -146,6 +156,11 @@ def main():
     if rejected:
         failures.append("lint: an unused input passed the lint")
     print(f"lint: {'clean' if clean else 'warnings'}, unused input {'rejected' if not rejected else 'missed'}")
+    elaborated, log = elaborate()
+    if not elaborated:
+        sys.stderr.write(log)
+        failures.append("elaboration: read_slang rejects the readout RTL")
+    print(f"elaboration: {'clean' if elaborated else 'failed'}")
 
     # cases
     cases = BUILD / "cases"

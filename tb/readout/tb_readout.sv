@@ -102,6 +102,7 @@ module tb_readout;
   int expect_latency;
   int cycle;
   int longest_build;
+  bit show_builds;
 
   function automatic string crossing_text(int index);
     return $sformatf("crossing %0d", first_crossing + index);
@@ -206,6 +207,10 @@ module tb_readout;
       length = cycle - build_start + 1;
       if (length > longest_build)
         longest_build = length;
+      if (show_builds)
+        $display("BUILT crossing %0d: slot %0d, %0d hits, %0d candidates, %0d core cycles",
+                 first_crossing + cycle / 2, dut.builder.slot, dut.builder.info.hits,
+                 dut.builder.info.candidates, length);
       if (length > build_limit) begin
         build_failed++;
         $display("BUILD crossing %0d: event built in %0d core cycles, limit %0d",
@@ -273,9 +278,10 @@ module tb_readout;
     if (!$value$plusargs("case=%s", folder))
       $fatal(1, "usage: +case=FOLDER [+build_limit=N] [+output_latency=N]");
     if (!$value$plusargs("build_limit=%d", build_limit))
-      build_limit = 96;
+      build_limit = 95;
     if (!$value$plusargs("output_latency=%d", expect_latency))
       expect_latency = OUTPUT_LATENCY;
+    show_builds = $test$plusargs("show_builds");
     read_case(folder);
 
     for (int index = 0; index < MAX_CYCLES; index++)
