@@ -21,6 +21,6 @@ model:
 	$(MURPHI_CHECK) $(MURPHI)/regproto_original.m original_reset "request sent before the board reset executed" HOST_RESTARTS=0 REBOOTS=0
 	$(MURPHI_CHECK) $(MURPHI)/regproto_original.m original_wrap "request executed twice" HOST_RESTARTS=0 BOARD_RESETS=0 REBOOTS=0
 
-# The sequence-only rule of the first plan, expected to fail
+# The sequence-only rule, expected to fail
 model-original:
 	$(MURPHI_CHECK) $(MURPHI)/regproto_original.m original pass
