@@ -28,11 +28,15 @@ MAX_BYTES = 2 * 1024 * 1024
 # crossing ORBIT_CROSSINGS and the first valid pass is window 896.
 FIRST_VALID_CROSSING = 2 * ORBIT_CROSSINGS
 
+# The clocking testbench through the real command receiver recovers in up
+# to 2045 crossings, so the cases wait 3000.
+RELOCK_WAIT = 3000
+
 
 # ----------------------------------------------------------------------
 # Case definitions
 # ----------------------------------------------------------------------
-def base_case(name, seed, relock_wait=16, occupancy_scale=1.0, windows=40):
+def base_case(name, seed, relock_wait=RELOCK_WAIT, occupancy_scale=1.0, windows=40):
     start = ORBIT_CROSSINGS - relock_wait
     return dict(name=name, seed=seed, start=start, stop=FIRST_VALID_CROSSING + WINDOW_CROSSINGS * windows,
                 relock_wait=relock_wait, occupancy_scale=occupancy_scale,
@@ -74,9 +78,9 @@ def tb_core_reset():
 
 
 def tb_clock_loss():
-    case = base_case("tb_clock_loss", 105, relock_wait=64, windows=2 * 448 + 100)
+    case = base_case("tb_clock_loss", 105, windows=2 * 448 + 100)
     stop_at = FIRST_VALID_CROSSING + WINDOW_CROSSINGS * 60 + 5
-    return_at = 3 * ORBIT_CROSSINGS - 100
+    return_at = 3 * ORBIT_CROSSINGS - case["relock_wait"] - 52
     case["events"] = [ClockStop(stop_at), ClockReturn(return_at),
                       RegisterAccess("local", stop_at + 20), RegisterAccess("core", stop_at + 20)]
     case["local_ppm"] = -35

@@ -235,9 +235,12 @@ end of the run, as the register bus reads them after the last crossing.
 
 ``scripts/make_case.py`` writes each case into ``tests/cases/<name>/`` as
 ``stim.txt``, ``expected.txt`` and ``case.json``, which holds the seed, the
-generator settings, the events and the injected errors. Every case starts
-``RELOCK_WAIT`` crossings before crossing 3584, so the count loads on that BC0
-and pass 896 (crossing 7168) is the first valid one. Traffic starts 40
+generator settings, the events and the injected errors. Every case sets
+``RELOCK_WAIT = 3000``, above the recovery times of section 11.3, and starts
+that many crossings before crossing 3584, so the count loads on that BC0 and
+pass 896 (crossing 7168) is the first valid one. The case writer refuses a
+case with an error on a lane in the sweep windows of an interval in which it
+trains (section 4.1). Traffic starts 40
 crossings before it, and an ``L1A`` accepts pass 899 and every 40th pass
 after it unless the table says otherwise.
 
@@ -254,9 +257,9 @@ Case                   Occupancy     Contents
 ``tb_core_reset``      10 x          core reset from crossing 7731 to 7738, core and local accesses
                                      in crossing 7738, an ``L1A`` every 20 passes, the event of
                                      pass 939 accepted before the reset and dropped by it
-``tb_clock_loss``      1 x           clock stop in crossing 7653, return in crossing 10652 with
-                                     ``RELOCK_WAIT = 64``, count load in crossing 10752, first
-                                     valid pass 1792, core and local accesses during the outage
+``tb_clock_loss``      1 x           clock stop in crossing 7653, return in crossing 7700, count
+                                     load in crossing 10752, first valid pass 1792, core and local
+                                     accesses during the outage
 ``tb_domain_resets``   10 x          resets of gear_left (crossings 7269 to 7283), local, eth_rx and
                                      gear_right (7894 to 7906), each followed by an access in its
                                      release crossing, an ``L1A`` every 20 passes
