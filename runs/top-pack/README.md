@@ -66,7 +66,46 @@ All 70 ports were placed at the pins of `constraints/tsf_top.lpf`, and the
 run had 0 warnings. The edge clocks were promoted to bank 6 ECLK0 and bank 3
 ECLK1, the PLLs were placed at `EHXPLL_LL` and `EHXPLL_UR`.
 
-## 4. Not checked
+## 4. Receivers with a shared sweep schedule
+
+The second run follows the receiver changes of runs/ooc-link: one delay sweep
+schedule per side (`sweep_sequencer`, in the generate block of lanes 0 and 12
+so that the side regions of `flow/floorplan.py` keep it at its lanes' edge),
+the frame-bit report of `fcmd_rx` wired to the right phase check, the
+`IDDRX2F` and `ODDRX2F` resets taken from the clock sequence, and the core
+count reset only by the clock sequence. The commands of `make synth` and
+`make pack` ran with their outputs in a separate build folder. The floorplan
+and the nextpnr options are unchanged, and the run had 0 warnings.
+
+```
+floorplan: 4034 cells on the left edge, 4576 on the right edge
+Info: Max frequency for clock            '$glbnet$core_clock': 155.98 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock      '$glbnet$gear_clock_right': 156.27 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock       '$glbnet$gear_clock_left': 180.90 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock           '$glbnet$local_clock': 178.92 MHz (PASS at 125.00 MHz)
+```
+
+The seed-1 figures of both runs are compared below.
+
+| Item | First run | Shared sweep |
+|---|---|---|
+| gear right | 160.23 MHz | 156.27 MHz |
+| gear left | 180.73 MHz | 180.90 MHz |
+| core | 169.98 MHz | 155.98 MHz |
+| local | 192.90 MHz | 178.92 MHz |
+| LUT4 logic / carry / RAM / RAM write | 6994 / 1338 / 400 / 200 | 4851 / 610 / 400 / 200 |
+| LUT4, total | 8932 | 6061 |
+| Flip-flops | 4973 | 4913 |
+| TRELLIS_COMB after packing | | 6455 of 83640 |
+
+The worst right gear path now runs inside the schedule of the command
+receiver, from its cycle counter through the step end into the counter's
+reset (6.40 ns, 2.28 ns logic). The worst left gear path is the same loop in
+the left schedule (5.53 ns). The worst core path runs from the buffer read
+position into the set and reset of a read word of lane 2 (6.41 ns). The
+bitstream packed with `ecppack`.
+
+## 5. Not checked
 
 Seeds 2 to 4 were not run with the committed floorplan. Hold times, minimum
 delays and the skew between the two gear clock networks are not reported by
