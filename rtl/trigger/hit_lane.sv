@@ -23,6 +23,7 @@ module hit_lane
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0][3:0]       image_row,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                 image_advance,
   output logic [1:0][7:0][3:0] image_first,
   output logic [1:0][7:0][3:0] image_second,
   output logic [1:0][3:0][3:0] image_flag
@@ -241,6 +242,9 @@ module hit_lane
   // ----------------------------------------------------------------------
   // Image of the pass
   // ----------------------------------------------------------------------
+  // Rows read by the sweep are registered here, next to the memories, so
+  // that the long route to the finders starts at a flip-flop. The register
+  // holds while the sweep holds.
   // Rows of even and odd layers are kept apart, so that the sweep reads row
   // r of both layers of a lane in one cycle. Address bit 3 is the window
   // parity: the pass built in window n is read while the next one is built
@@ -288,9 +292,14 @@ module hit_lane
     if (has_parity(parity)) begin : image
       localparam bit SHARED = has_parity(1 - parity);
 
-      logic here;
+      logic            here;
+      logic [7:0][3:0] first_row, second_row;
+      logic [3:0][3:0] flag_row;
 
-      assign here = !SHARED || write_parity == parity;
+      assign here                 = !SHARED || write_parity == parity;
+      assign image_first[parity]  = first_row;
+      assign image_second[parity] = second_row;
+      assign image_flag[parity]   = flag_row;
 
       for (genvar column = 0; column < 8; column++) begin : time_columns
         logic [3:0] first_memory  [16];
@@ -309,8 +318,11 @@ module hit_lane
             second_memory[write_address] <= second_write[column];
         end
 
-        assign image_first[parity][column]  = first_memory[image_row[parity]];
-        assign image_second[parity][column] = second_memory[image_row[parity]];
+        always_ff @(posedge clk)
+          if (image_advance) begin
+            first_row[column]  <= first_memory[image_row[parity]];
+            second_row[column] <= second_memory[image_row[parity]];
+          end
       end
 
       for (genvar quarter = 0; quarter < 4; quarter++) begin : flag_columns
@@ -324,7 +336,9 @@ module hit_lane
           if (here && flag_enable[quarter])
             memory[write_address] <= flag_write[quarter];
 
-        assign image_flag[parity][quarter] = memory[image_row[parity]];
+        always_ff @(posedge clk)
+          if (image_advance)
+            flag_row[quarter] <= memory[image_row[parity]];
       end
     end else begin : no_image
       assign image_first[parity]  = '0;

@@ -36,6 +36,7 @@ module hit_segments
   logic        window_parity;
 
   logic [LANES-1:0][1:0][3:0]      image_row;
+  logic [LANES-1:0]                image_advance;
   logic [LANES-1:0][1:0][7:0][3:0] image_first;
   logic [LANES-1:0][1:0][7:0][3:0] image_second;
   logic [LANES-1:0][1:0][3:0][3:0] image_flag;
@@ -57,6 +58,7 @@ module hit_segments
     .pass_valid    (pass_valid),
     .pass_window   (pass_window),
     .image_row     (image_row),
+    .image_advance (image_advance),
     .image_first   (image_first),
     .image_second  (image_second),
     .image_flag    (image_flag)
@@ -74,6 +76,7 @@ module hit_segments
     logic [MAX_LANES-1:0][1:0][3:0][3:0] sweep_flag;
 
     logic                        hold;
+    logic                        sweep_advance;
     logic                        kept_valid;
     logic [3:0]                  kept_row;
     logic [7:0]                  kept;
@@ -82,7 +85,8 @@ module hit_segments
 
     for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
       if (u < SPAN) begin : lane
-        assign image_row[FIRST + u] = sweep_row[u];
+        assign image_row[FIRST + u]     = sweep_row[u];
+        assign image_advance[FIRST + u] = sweep_advance;
         assign sweep_first[u]       = image_first[FIRST + u];
         assign sweep_second[u]      = image_second[FIRST + u];
         assign sweep_flag[u]        = image_flag[FIRST + u];
@@ -102,6 +106,7 @@ module hit_segments
       .window_parity (window_parity),
       .hold          (hold),
       .image_row     (sweep_row),
+      .image_advance (sweep_advance),
       .image_first   (sweep_first),
       .image_second  (sweep_second),
       .image_flag    (sweep_flag),

@@ -24,6 +24,7 @@ module hit_window
   output logic [8:0]              pass_window,
 
   input  logic [LANES-1:0][1:0][3:0]      image_row,
+  input  logic [LANES-1:0]                image_advance,
   output logic [LANES-1:0][1:0][7:0][3:0] image_first,
   output logic [LANES-1:0][1:0][7:0][3:0] image_second,
   output logic [LANES-1:0][1:0][3:0][3:0] image_flag
@@ -100,6 +101,7 @@ module hit_window
       .hit_address  (hit_address[lane]),
       .bad_address  (bad_address[lane]),
       .image_row    (image_row[lane]),
+      .image_advance (image_advance[lane]),
       .image_first  (image_first[lane]),
       .image_second (image_second[lane]),
       .image_flag   (image_flag[lane])

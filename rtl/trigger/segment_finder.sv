@@ -13,6 +13,7 @@ module segment_finder
   input  logic                                  hold,
 
   output logic [MAX_LANES-1:0][1:0][3:0]        image_row,
+  output logic                                  image_advance,
   input  logic [MAX_LANES-1:0][1:0][7:0][3:0]   image_first,
   input  logic [MAX_LANES-1:0][1:0][7:0][3:0]   image_second,
   input  logic [MAX_LANES-1:0][1:0][3:0][3:0]   image_flag,
@@ -33,9 +34,9 @@ module segment_finder
   // ----------------------------------------------------------------------
   // The image of pass n is final after cycle 13 of window n except for lane
   // row 7, which the scan writes in cycle 14 and which never holds layer
-  // row 0. Row r of every layer is read in cycle 14 + r, so row r leaves the
-  // reduction two reads later. A held cycle repeats the read and freezes
-  // the pipeline.
+  // row 0. Row r of every layer is read in cycle 14 + r, registered in the
+  // lane, and leaves the reduction three reads later. A held cycle repeats
+  // the read and freezes the pipeline.
   logic       start;
   logic       active;
   logic       advance;
@@ -56,7 +57,7 @@ module segment_finder
       parity <= window_parity;
     end else if (advance) begin
       step <= step + 4'd1;
-      if (step == 4'(ROWS + 2))
+      if (step == 4'(ROWS + 3))
         active <= 1'b0;
     end
     if (!running)
@@ -72,6 +73,14 @@ module segment_finder
         return l;
     return -1;
   endfunction
+
+  logic [3:0] data_row;
+
+  assign image_advance = advance;
+
+  always_ff @(posedge clk)
+    if (advance)
+      data_row <= read_row;
 
   for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
     for (genvar p = 0; p < 2; p++) begin : pieces
@@ -111,11 +120,11 @@ module segment_finder
       logic [3:0] flags;
       logic [3:0] first_time, second_time;
 
-      assign upper       = {read_row, 3'(j)} >= 7'(SPLIT);
+      assign upper       = {data_row, 3'(j)} >= 7'(SPLIT);
       assign flags       = upper ? image_flag[UPPER][PIECE][COLUMN / 2] : image_flag[LOWER][PIECE][COLUMN / 2];
       assign first_time  = upper ? image_first[UPPER][PIECE][COLUMN] : image_first[LOWER][PIECE][COLUMN];
       assign second_time = upper ? image_second[UPPER][PIECE][COLUMN] : image_second[LOWER][PIECE][COLUMN];
-      assign new_row[layer][j] = read_row < 4'(ROWS)
+      assign new_row[layer][j] = data_row < 4'(ROWS)
                                ? {flags[(COLUMN % 2) * 2], flags[(COLUMN % 2) * 2 + 1], first_time, second_time}
                                : '0;
     end
@@ -124,14 +133,14 @@ module segment_finder
   // ----------------------------------------------------------------------
   // Rows in flight
   // ----------------------------------------------------------------------
-  // newest holds row k, middle row k-1, oldest row k-2 and before_cell the
-  // last cell of row k-3, while row k is read.
+  // newest holds row k-1, middle row k-2, oldest row k-3 and before_cell
+  // the last cell of row k-4, while row k is read.
   logic [LAYERS-1:0][7:0][9:0] newest, middle, oldest;
   logic [LAYERS-1:0][9:0]      before_cell;
 
   always_ff @(posedge clk)
     if (advance) begin
-      newest      <= new_row;
+      newest      <= start ? '0 : new_row;
       middle      <= start ? '0 : newest;
       oldest      <= start ? '0 : middle;
       before_cell <= start ? '0 : {oldest[4][7], oldest[3][7], oldest[2][7], oldest[1][7], oldest[0][7]};
@@ -191,8 +200,8 @@ module segment_finder
       score_before <= start ? 2'd0 : score[7];
       kept         <= kept_now;
       kept_long    <= $countones(kept_now) > 2;
-      kept_valid   <= !start && active && step >= 4'd2 && step < 4'(ROWS + 2);
-      kept_row     <= step - 4'd2;
+      kept_valid   <= !start && active && step >= 4'd3 && step < 4'(ROWS + 3);
+      kept_row     <= step - 4'd3;
     end
     if (!running)
       kept_valid <= 1'b0;

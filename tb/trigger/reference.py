@@ -80,7 +80,7 @@ def offered_cells(kept, rows):
             rank = len(offered)
             offered.extend(pending[:max(0, min(2, SEGMENTS_PER_SL - rank))])
             pending = pending[2:]
-            if not (pending and rank < SEGMENTS_PER_SL - 2 and holds < 13 - rows):
+            if not (pending and rank < SEGMENTS_PER_SL - 2 and holds < 12 - rows):
                 break
             holds += 1
     return offered
