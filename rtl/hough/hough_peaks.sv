@@ -92,57 +92,80 @@ module hough_peaks #(
   // ----------------------------------------------------------------------
   // Row read, STEP_ROWS rows per cycle
   // ----------------------------------------------------------------------
+  // The frozen lists sit in every bank, so the rows of a step are taken in
+  // two registered levels: first within each group of four steps, near the
+  // rows, then between the groups.
+  localparam int GROUPS = (STEPS + 3) / 4;
+
+  typedef struct packed {
+    logic                             present;
+    logic [5:0]                       row;
+    logic [1:0][2:0]                  count;
+    logic [1:0][LIST_DEPTH-1:0][10:0] entry;
+  } raw_t;
+
   logic [4:0] step;
   logic       scanning;
   logic       scan_parity;
+  logic [4:0] step_late;
+  logic       scanning_late;
+  logic       parity_late;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      step     <= 5'd16;
-      scanning <= 1'b0;
+      step          <= 5'd16;
+      scanning      <= 1'b0;
+      step_late     <= 5'd16;
+      scanning_late <= 1'b0;
     end else begin
-      step     <= lists_next ? 5'd0 : step + 5'd1;
-      scanning <= lists_next || (scanning && step != 5'd15);
+      step          <= lists_next ? 5'd0 : step + 5'd1;
+      scanning      <= lists_next || (scanning && step != 5'd15);
+      step_late     <= step;
+      scanning_late <= scanning;
     end
     if (lists_next)
       scan_parity <= next_parity;
+    parity_late <= scan_parity;
   end
+
+  raw_t [GROUPS-1:0][STEP_ROWS-1:0] staged;
+
+  always_ff @(posedge clk)
+    for (int q = 0; q < GROUPS; q++)
+      for (int r = 0; r < STEP_ROWS; r++) begin
+        staged[q][r] <= '0;
+        for (int s = 0; s < 4; s++)
+          if (4 * q + s < STEPS && STEP_ROWS * (4 * q + s) + r < ROWS && step[1:0] == 2'(s)) begin
+            staged[q][r].present <= 1'b1;
+            staged[q][r].row     <= 6'(STEP_ROWS * (4 * q + s) + r);
+            staged[q][r].count   <= frozen_count[STEP_ROWS * (4 * q + s) + r];
+            staged[q][r].entry   <= frozen_entries[STEP_ROWS * (4 * q + s) + r];
+          end
+      end
 
   line_t [WINDOW-1:0] window;
   line_t [STEP_ROWS-1:0] fetched;
 
-  // The rows of a step are selected first and decoded after, so the wide
-  // multiplexer carries only the raw list registers.
   for (genvar r = 0; r < STEP_ROWS; r++) begin : reads
-    logic [1:0][2:0]                  count;
-    logic [1:0][LIST_DEPTH-1:0][10:0] entry;
-    logic                             present;
-    logic [5:0]                       row;
-    line_t                            line;
+    raw_t  raw;
+    line_t line;
     always_comb begin
-      count   = '0;
-      entry   = '0;
-      present = 1'b0;
-      row     = '0;
-      for (int g = 0; g < STEPS; g++)
-        if (STEP_ROWS * g + r < ROWS && step == 5'(g)) begin
-          count   = frozen_count[STEP_ROWS * g + r];
-          entry   = frozen_entries[STEP_ROWS * g + r];
-          present = 1'b1;
-          row     = 6'(STEP_ROWS * g + r);
-        end
+      raw = '0;
+      for (int q = 0; q < GROUPS; q++)
+        if (step_late[4:2] == 3'(q))
+          raw = staged[q][r];
       line        = '0;
-      line.valid  = scanning && present;
-      line.first  = row == 6'd0;
-      line.last   = row == 6'(ROWS - 1);
-      line.row    = row;
-      line.parity = scan_parity;
+      line.valid  = scanning_late && raw.present;
+      line.first  = raw.row == 6'd0;
+      line.last   = raw.row == 6'(ROWS - 1);
+      line.row    = raw.row;
+      line.parity = parity_late;
       for (int c = 0; c < CELLS; c++) begin
-        line.cells[c].valid    = line.valid && (c % LIST_DEPTH) < count[bank_of(c)];
-        line.cells[c].address  = entry[bank_of(c)][c % LIST_DEPTH][10:7];
-        line.cells[c].position = entry[bank_of(c)][c % LIST_DEPTH][6:4];
-        line.cells[c].missing  = entry[bank_of(c)][c % LIST_DEPTH][3:1];
-        line.cells[c].five     = entry[bank_of(c)][c % LIST_DEPTH][0];
+        line.cells[c].valid    = line.valid && (c % LIST_DEPTH) < raw.count[bank_of(c)];
+        line.cells[c].address  = raw.entry[bank_of(c)][c % LIST_DEPTH][10:7];
+        line.cells[c].position = raw.entry[bank_of(c)][c % LIST_DEPTH][6:4];
+        line.cells[c].missing  = raw.entry[bank_of(c)][c % LIST_DEPTH][3:1];
+        line.cells[c].five     = raw.entry[bank_of(c)][c % LIST_DEPTH][0];
       end
     end
     assign fetched[r] = line;
@@ -161,65 +184,87 @@ module hough_peaks #(
   end
 
   // ----------------------------------------------------------------------
-  // Neighbour summaries
+  // Cell relations
   // ----------------------------------------------------------------------
   // Pairs of adjacent rows and single rows are looked at once, when their
-  // upper row enters the window. The lowest evaluated row takes its lower
-  // and own-row summaries from the previous cycle.
+  // upper row enters the window. The relations are registered before they
+  // are reduced, and the lowest evaluated row takes its lower and own-row
+  // summaries from the previous step.
+  logic [STEP_ROWS:1][CELLS-1:0][CELLS-1:0][2:0]   pair_relation;
+  logic [STEP_ROWS+1:2][CELLS-1:0][CELLS-1:0][2:0] side_relation;
+  logic [WINDOW-1:1][CELLS-1:0]                     window_five;
+  line_t [STEP_ROWS+1:1]                            related;
+
+  for (genvar x = 1; x <= STEP_ROWS; x++) begin : pairs
+    logic adjacent;
+    assign adjacent = window[x].valid && window[x+1].valid && !window[x+1].first;
+    always_ff @(posedge clk)
+      for (int u = 0; u < CELLS; u++)
+        for (int v = 0; v < CELLS; v++)
+          pair_relation[x][u][v] <= relation(bank_of(u), bank_of(v), window[x].cells[u], window[x+1].cells[v])
+                                  & {3{adjacent}};
+  end
+
+  for (genvar x = 2; x <= STEP_ROWS + 1; x++) begin : singles
+    always_ff @(posedge clk)
+      for (int u = 0; u < CELLS; u++)
+        for (int v = 0; v < CELLS; v++)
+          side_relation[x][u][v] <= (v > u) ? relation(bank_of(u), bank_of(v), window[x].cells[u], window[x].cells[v])
+                                            : 3'b000;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int x = 1; x <= STEP_ROWS + 1; x++)
+        related[x].valid <= 1'b0;
+    end else begin
+      for (int x = 1; x <= STEP_ROWS + 1; x++)
+        related[x] <= window[x];
+    end
+    for (int x = 1; x < WINDOW; x++)
+      for (int c = 0; c < CELLS; c++)
+        window_five[x][c] <= five_of(window[x].cells[c]);
+  end
+
+  // ----------------------------------------------------------------------
+  // Neighbour summaries
+  // ----------------------------------------------------------------------
   logic [STEP_ROWS:1][CELLS-1:0][5:0]     upward;
   logic [STEP_ROWS+1:2][CELLS-1:0][5:0]   downward;
   logic [STEP_ROWS+1:2][CELLS-1:0][5:0]   sideways;
 
-  for (genvar x = 1; x <= STEP_ROWS; x++) begin : pairs
-    logic                  adjacent;
-    logic [CELLS-1:0][5:0] up;
-    logic [CELLS-1:0][5:0] down;
-    assign adjacent = window[x].valid && window[x+1].valid && !window[x+1].first;
-    always_comb begin
-      logic [2:0] rel;
-      up   = '0;
-      down = '0;
+  always_comb begin
+    upward   = '0;
+    downward = '0;
+    sideways = '0;
+    for (int x = 1; x <= STEP_ROWS; x++)
       for (int u = 0; u < CELLS; u++)
         for (int v = 0; v < CELLS; v++) begin
-          rel = relation(bank_of(u), bank_of(v), window[x].cells[u], window[x+1].cells[v])
-              & {3{adjacent}};
-          up[u][LEFT]          |= rel[0];
-          up[u][CENTRE]        |= rel[1];
-          up[u][RIGHT]         |= rel[2];
-          up[u][FIVE_LEFT]     |= rel[0] && five_of(window[x+1].cells[v]);
-          up[u][FIVE_CENTRE]   |= rel[1] && five_of(window[x+1].cells[v]);
-          up[u][FIVE_RIGHT]    |= rel[2] && five_of(window[x+1].cells[v]);
-          down[v][LEFT]        |= rel[2];
-          down[v][CENTRE]      |= rel[1];
-          down[v][RIGHT]       |= rel[0];
-          down[v][FIVE_LEFT]   |= rel[2] && five_of(window[x].cells[u]);
-          down[v][FIVE_CENTRE] |= rel[1] && five_of(window[x].cells[u]);
-          down[v][FIVE_RIGHT]  |= rel[0] && five_of(window[x].cells[u]);
+          upward[x][u][LEFT]          |= pair_relation[x][u][v][0];
+          upward[x][u][CENTRE]        |= pair_relation[x][u][v][1];
+          upward[x][u][RIGHT]         |= pair_relation[x][u][v][2];
+          upward[x][u][FIVE_LEFT]     |= pair_relation[x][u][v][0] && window_five[x+1][v];
+          upward[x][u][FIVE_CENTRE]   |= pair_relation[x][u][v][1] && window_five[x+1][v];
+          upward[x][u][FIVE_RIGHT]    |= pair_relation[x][u][v][2] && window_five[x+1][v];
+          downward[x+1][v][LEFT]        |= pair_relation[x][u][v][2];
+          downward[x+1][v][CENTRE]      |= pair_relation[x][u][v][1];
+          downward[x+1][v][RIGHT]       |= pair_relation[x][u][v][0];
+          downward[x+1][v][FIVE_LEFT]   |= pair_relation[x][u][v][2] && window_five[x][u];
+          downward[x+1][v][FIVE_CENTRE] |= pair_relation[x][u][v][1] && window_five[x][u];
+          downward[x+1][v][FIVE_RIGHT]  |= pair_relation[x][u][v][0] && window_five[x][u];
         end
-    end
-    assign upward[x]     = up;
-    assign downward[x+1] = down;
-  end
-
-  for (genvar x = 2; x <= STEP_ROWS + 1; x++) begin : singles
-    logic [CELLS-1:0][5:0] side;
-    always_comb begin
-      logic [2:0] rel;
-      side = '0;
+    for (int x = 2; x <= STEP_ROWS + 1; x++)
       for (int u = 0; u < CELLS; u++)
-        for (int v = u + 1; v < CELLS; v++) begin
-          rel = relation(bank_of(u), bank_of(v), window[x].cells[u], window[x].cells[v]);
-          side[u][LEFT]       |= rel[0];
-          side[u][RIGHT]      |= rel[2];
-          side[u][FIVE_LEFT]  |= rel[0] && five_of(window[x].cells[v]);
-          side[u][FIVE_RIGHT] |= rel[2] && five_of(window[x].cells[v]);
-          side[v][LEFT]       |= rel[2];
-          side[v][RIGHT]      |= rel[0];
-          side[v][FIVE_LEFT]  |= rel[2] && five_of(window[x].cells[u]);
-          side[v][FIVE_RIGHT] |= rel[0] && five_of(window[x].cells[u]);
+        for (int v = 0; v < CELLS; v++) begin
+          sideways[x][u][LEFT]       |= side_relation[x][u][v][0];
+          sideways[x][u][RIGHT]      |= side_relation[x][u][v][2];
+          sideways[x][u][FIVE_LEFT]  |= side_relation[x][u][v][0] && window_five[x][v];
+          sideways[x][u][FIVE_RIGHT] |= side_relation[x][u][v][2] && window_five[x][v];
+          sideways[x][v][LEFT]       |= side_relation[x][u][v][2];
+          sideways[x][v][RIGHT]      |= side_relation[x][u][v][0];
+          sideways[x][v][FIVE_LEFT]  |= side_relation[x][u][v][2] && window_five[x][u];
+          sideways[x][v][FIVE_RIGHT] |= side_relation[x][u][v][0] && window_five[x][u];
         end
-    end
-    assign sideways[x] = side;
   end
 
   line_t [STEP_ROWS:1]                    rated;
@@ -237,7 +282,7 @@ module hough_peaks #(
         rated[x].valid <= 1'b0;
     end else begin
       for (int x = 1; x <= STEP_ROWS; x++)
-        rated[x] <= window[x];
+        rated[x] <= related[x];
     end
     rated_up     <= upward;
     summary_down <= downward;
@@ -257,6 +302,15 @@ module hough_peaks #(
   // Peak test and centroid sums
   // ----------------------------------------------------------------------
   typedef struct packed {
+    logic       peak;
+    logic [4:0] left;
+    logic [4:0] centre;
+    logic [4:0] right;
+    logic [4:0] lower;
+    logic [4:0] upper;
+  } sums_t;
+
+  typedef struct packed {
     logic              peak;
     logic [5:0]        total;
     logic signed [4:0] across;
@@ -267,90 +321,115 @@ module hough_peaks #(
     return present ? (five ? 3'd5 : 3'd4) : 3'd0;
   endfunction
 
-  function automatic rating_t rate(cell_t c, logic [5:0] down, logic [5:0] side, logic [5:0] up);
-    rating_t result;
-    logic       five;
-    logic [4:0] left_sum, centre_sum, right_sum, down_sum, up_sum;
-    logic       beaten;
-    five       = five_of(c);
-    left_sum   = 5'(count_of(down[LEFT], down[FIVE_LEFT])) + 5'(count_of(side[LEFT], side[FIVE_LEFT]))
-               + 5'(count_of(up[LEFT], up[FIVE_LEFT]));
-    centre_sum = 5'(count_of(down[CENTRE], down[FIVE_CENTRE])) + 5'(count_of(1'b1, five))
-               + 5'(count_of(up[CENTRE], up[FIVE_CENTRE]));
-    right_sum  = 5'(count_of(down[RIGHT], down[FIVE_RIGHT])) + 5'(count_of(side[RIGHT], side[FIVE_RIGHT]))
-               + 5'(count_of(up[RIGHT], up[FIVE_RIGHT]));
-    down_sum   = 5'(count_of(down[LEFT], down[FIVE_LEFT])) + 5'(count_of(down[CENTRE], down[FIVE_CENTRE]))
-               + 5'(count_of(down[RIGHT], down[FIVE_RIGHT]));
-    up_sum     = 5'(count_of(up[LEFT], up[FIVE_LEFT])) + 5'(count_of(up[CENTRE], up[FIVE_CENTRE]))
-               + 5'(count_of(up[RIGHT], up[FIVE_RIGHT]));
-    beaten     = (down[LEFT] && (down[FIVE_LEFT] || !five))
-              || (down[CENTRE] && (down[FIVE_CENTRE] || !five))
-              || (down[RIGHT] && (down[FIVE_RIGHT] || !five))
-              || (side[LEFT] && (side[FIVE_LEFT] || !five))
-              || (side[RIGHT] && side[FIVE_RIGHT] && !five)
-              || (!five && (up[FIVE_LEFT] || up[FIVE_CENTRE] || up[FIVE_RIGHT]));
+  function automatic sums_t add_up(cell_t c, logic [5:0] down, logic [5:0] side, logic [5:0] up);
+    sums_t result;
+    logic  five;
+    logic  beaten;
+    five          = five_of(c);
+    result.left   = 5'(count_of(down[LEFT], down[FIVE_LEFT])) + 5'(count_of(side[LEFT], side[FIVE_LEFT]))
+                  + 5'(count_of(up[LEFT], up[FIVE_LEFT]));
+    result.centre = 5'(count_of(down[CENTRE], down[FIVE_CENTRE])) + 5'(count_of(1'b1, five))
+                  + 5'(count_of(up[CENTRE], up[FIVE_CENTRE]));
+    result.right  = 5'(count_of(down[RIGHT], down[FIVE_RIGHT])) + 5'(count_of(side[RIGHT], side[FIVE_RIGHT]))
+                  + 5'(count_of(up[RIGHT], up[FIVE_RIGHT]));
+    result.lower  = 5'(count_of(down[LEFT], down[FIVE_LEFT])) + 5'(count_of(down[CENTRE], down[FIVE_CENTRE]))
+                  + 5'(count_of(down[RIGHT], down[FIVE_RIGHT]));
+    result.upper  = 5'(count_of(up[LEFT], up[FIVE_LEFT])) + 5'(count_of(up[CENTRE], up[FIVE_CENTRE]))
+                  + 5'(count_of(up[RIGHT], up[FIVE_RIGHT]));
+    beaten        = (down[LEFT] && (down[FIVE_LEFT] || !five))
+                 || (down[CENTRE] && (down[FIVE_CENTRE] || !five))
+                 || (down[RIGHT] && (down[FIVE_RIGHT] || !five))
+                 || (side[LEFT] && (side[FIVE_LEFT] || !five))
+                 || (side[RIGHT] && side[FIVE_RIGHT] && !five)
+                 || (!five && (up[FIVE_LEFT] || up[FIVE_CENTRE] || up[FIVE_RIGHT]));
     result.peak   = c.valid && !beaten;
-    result.total  = 6'(left_sum) + 6'(centre_sum) + 6'(right_sum);
-    result.across = 5'(right_sum) - 5'(left_sum);
-    result.along  = 5'(up_sum) - 5'(down_sum);
     return result;
   endfunction
 
+  function automatic rating_t rate(sums_t s);
+    rating_t result;
+    result.peak   = s.peak;
+    result.total  = 6'(s.left) + 6'(s.centre) + 6'(s.right);
+    result.across = 5'(s.right) - 5'(s.left);
+    result.along  = 5'(s.upper) - 5'(s.lower);
+    return result;
+  endfunction
+
+  line_t   [STEP_ROWS:1]              summed;
+  sums_t   [STEP_ROWS:1][CELLS-1:0]   sums;
   line_t   [STEP_ROWS:1]              judged;
   rating_t [STEP_ROWS:1][CELLS-1:0]   ratings;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int x = 1; x <= STEP_ROWS; x++)
+      for (int x = 1; x <= STEP_ROWS; x++) begin
+        summed[x].valid <= 1'b0;
         judged[x].valid <= 1'b0;
+      end
     end else begin
-      judged <= rated;
+      summed <= rated;
+      judged <= summed;
     end
     for (int x = 1; x <= STEP_ROWS; x++)
-      for (int c = 0; c < CELLS; c++)
-        ratings[x][c] <= rate(rated[x].cells[c], rated_down[x][c], rated_side[x][c], rated_up[x][c]);
+      for (int c = 0; c < CELLS; c++) begin
+        sums[x][c]    <= add_up(rated[x].cells[c], rated_down[x][c], rated_side[x][c], rated_up[x][c]);
+        ratings[x][c] <= rate(sums[x][c]);
+      end
   end
 
   // ----------------------------------------------------------------------
   // Order of the peaks inside each row
   // ----------------------------------------------------------------------
+  // Bin compares are registered before they are counted.
   function automatic logic [7:0] bin_key(int index, cell_t c);
     return {c.address, 1'(bank_of(index)), c.position};
   endfunction
+
+  line_t   [STEP_ROWS:1]                        compared;
+  rating_t [STEP_ROWS:1][CELLS-1:0]             compared_ratings;
+  logic    [STEP_ROWS:1][CELLS-1:0][CELLS-1:0]  below;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int x = 1; x <= STEP_ROWS; x++)
+        compared[x].valid <= 1'b0;
+    end else begin
+      compared <= judged;
+    end
+    compared_ratings <= ratings;
+    for (int x = 1; x <= STEP_ROWS; x++)
+      for (int u = 0; u < CELLS; u++)
+        for (int v = 0; v < CELLS; v++)
+          below[x][u][v] <= v != u && ratings[x][v].peak
+                         && bin_key(v, judged[x].cells[v]) < bin_key(u, judged[x].cells[u]);
+  end
 
   line_t   [STEP_ROWS:1]                  ordered;
   rating_t [STEP_ROWS:1][CELLS-1:0]       ordered_ratings;
   logic    [STEP_ROWS:1][CELLS-1:0][3:0]  row_rank;
   logic    [STEP_ROWS:1][3:0]             row_peaks;
-  logic    [STEP_ROWS:1][CELLS-1:0][3:0]  rank_now;
-  logic    [STEP_ROWS:1][3:0]             peaks_now;
+  logic    [STEP_ROWS:1][3:0]             peaks_found;
 
-  always_comb begin
+  always_comb
     for (int x = 1; x <= STEP_ROWS; x++) begin
-      peaks_now[x] = '0;
-      for (int u = 0; u < CELLS; u++) begin
-        rank_now[x][u] = '0;
-        for (int v = 0; v < CELLS; v++)
-          if (v != u && ratings[x][v].peak
-              && bin_key(v, judged[x].cells[v]) < bin_key(u, judged[x].cells[u]))
-            rank_now[x][u] = rank_now[x][u] + 4'd1;
-        peaks_now[x] = peaks_now[x] + 4'(ratings[x][u].peak);
-      end
-      if (!judged[x].valid)
-        peaks_now[x] = '0;
+      peaks_found[x] = '0;
+      for (int u = 0; u < CELLS; u++)
+        peaks_found[x] = peaks_found[x] + 4'(compared_ratings[x][u].peak);
     end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int x = 1; x <= STEP_ROWS; x++)
         ordered[x].valid <= 1'b0;
     end else begin
-      ordered <= judged;
+      ordered <= compared;
     end
-    ordered_ratings <= ratings;
-    row_rank        <= rank_now;
-    row_peaks       <= peaks_now;
+    ordered_ratings <= compared_ratings;
+    for (int x = 1; x <= STEP_ROWS; x++) begin
+      for (int u = 0; u < CELLS; u++)
+        row_rank[x][u] <= 4'($countones(below[x][u]));
+      row_peaks[x] <= compared[x].valid ? peaks_found[x] : 4'd0;
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -390,33 +469,61 @@ module hough_peaks #(
   } summary_t;
 
   // The running peak count of the pass is the only loop. Each slot's start
-  // count, room and record offset are registered first, then cells are
-  // numbered against them.
+  // count is registered first, then rooms and offsets, then the cells.
   logic [COUNT_BITS-1:0]                running;
   logic [COUNT_BITS-1:0]                running_now;
+  logic [STEP_ROWS:1][COUNT_BITS-1:0]   start_now;
+
+  always_comb begin
+    logic [COUNT_BITS-1:0] base;
+    base = running;
+    for (int x = 1; x <= STEP_ROWS; x++) begin
+      if (ordered[x].valid && ordered[x].first)
+        base = '0;
+      start_now[x] = base;
+      if (ordered[x].valid)
+        base = base + COUNT_BITS'(row_peaks[x]);
+    end
+    running_now = base;
+  end
+
+  line_t   [STEP_ROWS:1]                  started;
+  rating_t [STEP_ROWS:1][CELLS-1:0]       started_ratings;
+  logic    [STEP_ROWS:1][CELLS-1:0][3:0]  started_rank;
+  logic    [STEP_ROWS:1][3:0]             started_peaks;
+  logic    [STEP_ROWS:1][COUNT_BITS-1:0]  start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= '0;
+      for (int x = 1; x <= STEP_ROWS; x++)
+        started[x].valid <= 1'b0;
+    end else begin
+      running <= running_now;
+      started <= ordered;
+    end
+    started_ratings <= ordered_ratings;
+    started_rank    <= row_rank;
+    started_peaks   <= row_peaks;
+    start           <= start_now;
+  end
+
   logic [STEP_ROWS:1][COUNT_BITS-1:0]   finish_now;
   logic [STEP_ROWS:1][RANK_BITS:0]      room_now;
   logic [STEP_ROWS:1][RANK_BITS:0]      offset_now;
   logic [RANK_BITS:0]                   emitted_now;
 
   always_comb begin
-    logic [COUNT_BITS-1:0] base;
-    logic [RANK_BITS:0]    taken;
-    base        = running;
+    logic [RANK_BITS:0] taken;
     emitted_now = '0;
     for (int x = 1; x <= STEP_ROWS; x++) begin
-      if (ordered[x].valid && ordered[x].first)
-        base = '0;
-      finish_now[x] = base + COUNT_BITS'(row_peaks[x]);
-      room_now[x]   = base < COUNT_BITS'(MAX_PEAKS) ? (RANK_BITS+1)'(COUNT_BITS'(MAX_PEAKS) - base) : '0;
-      taken         = (RANK_BITS+1)'(row_peaks[x]) < room_now[x] ? (RANK_BITS+1)'(row_peaks[x]) : room_now[x];
+      finish_now[x] = start[x] + COUNT_BITS'(started_peaks[x]);
+      room_now[x]   = start[x] < COUNT_BITS'(MAX_PEAKS) ? (RANK_BITS+1)'(COUNT_BITS'(MAX_PEAKS) - start[x]) : '0;
+      taken         = (RANK_BITS+1)'(started_peaks[x]) < room_now[x] ? (RANK_BITS+1)'(started_peaks[x]) : room_now[x];
       offset_now[x] = emitted_now;
-      if (ordered[x].valid) begin
-        base        = finish_now[x];
+      if (started[x].valid)
         emitted_now = emitted_now + taken;
-      end
     end
-    running_now = base;
   end
 
   line_t   [STEP_ROWS:1]                  numbered;
@@ -429,17 +536,15 @@ module hough_peaks #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      running <= '0;
       emitted <= '0;
       for (int x = 1; x <= STEP_ROWS; x++)
         numbered[x].valid <= 1'b0;
     end else begin
-      running  <= running_now;
       emitted  <= emitted_now;
-      numbered <= ordered;
+      numbered <= started;
     end
-    numbered_ratings <= ordered_ratings;
-    numbered_rank    <= row_rank;
+    numbered_ratings <= started_ratings;
+    numbered_rank    <= started_rank;
     finish           <= finish_now;
     room             <= room_now;
     offset           <= offset_now;
@@ -516,7 +621,9 @@ module hough_peaks #(
   // Record queue and pass summaries
   // ----------------------------------------------------------------------
   // A record holds every list cell of one step, so the walker can take its
-  // peaks one per cycle in row and bin order while the scan runs on.
+  // peaks one per cycle in row and bin order while the scan runs on. The
+  // walker reads the oldest record straight from the LUT RAM and pops it
+  // with its last peak.
   (* ram_style = "distributed" *) record_t records [FIFO_DEPTH];
   logic [3:0]         record_head;
   logic [3:0]         record_tail;
@@ -530,6 +637,9 @@ module hough_peaks #(
   record_t            current;
   logic               current_valid;
   logic [RANK_BITS:0] next_rank;
+
+  assign current       = records[record_head];
+  assign current_valid = record_count != 5'd0;
   logic               walk_parity;
   logic [RANK_BITS:0] walk_count;
 
@@ -541,7 +651,6 @@ module hough_peaks #(
   logic               emit_last;
   logic               close_only;
   logic               record_done;
-  logic               record_load;
 
   always_comb begin
     summary_first = summaries[summary_head];
@@ -566,8 +675,7 @@ module hough_peaks #(
       close_only = 1'b1;
     end
 
-    record_done = !current_valid || (emit && next_rank + 1'b1 == current.emitted);
-    record_load = record_done && record_count != 5'd0;
+    record_done = emit && next_rank + 1'b1 == current.emitted;
   end
 
   always_ff @(posedge clk) begin
@@ -578,16 +686,15 @@ module hough_peaks #(
       summary_head  <= '0;
       summary_tail  <= '0;
       summary_count <= '0;
-      current_valid <= 1'b0;
       next_rank     <= '0;
       walk_parity   <= 1'b0;
       walk_count    <= '0;
     end else begin
       if (record_write)
         record_tail <= record_tail + 4'd1;
-      if (record_load)
+      if (record_done)
         record_head <= record_head + 4'd1;
-      record_count <= record_count + 5'(record_write) - 5'(record_load);
+      record_count <= record_count + 5'(record_write) - 5'(record_done);
 
       if (summary_write)
         summary_tail <= summary_tail + 2'd1;
@@ -595,8 +702,6 @@ module hough_peaks #(
         summary_head <= summary_head + 2'd1;
       summary_count <= summary_count + 3'(summary_write) - 3'(emit_last || close_only);
 
-      if (record_done)
-        current_valid <= record_load;
       if (record_done)
         next_rank <= '0;
       else if (emit)
@@ -611,8 +716,6 @@ module hough_peaks #(
     end
     if (record_write)
       records[record_tail] <= record_now;
-    if (record_load)
-      current <= records[record_head];
     if (summary_write)
       summaries[summary_tail] <= summary_now;
   end
