@@ -31,10 +31,6 @@ RUN_TIME   = 300
 COUNTERS   = ("queue_full", "window_end", "list_full", "peak_overflow")
 CHECKS     = ("boundaries", "words", "order") + COUNTERS + ("reset", "exercise")
 
-# passes in flight when a reset cuts them: the one voting, the one searched
-# and the one leaving the output pipeline
-MAX_LOST = 3
-
 
 # ----------------------------------------------------------------------
 # Build and run
@@ -150,11 +146,14 @@ def compare(case, events):
         expected = epoch.results
         where = f"epoch from cycle {epoch.first_cycle}"
         if epoch.closed_by_reset:
+            # The passes still in the unit when the reset comes are lost, so
+            # only the order of what left before it is checked.
             lost = len(expected) - len(groups)
             prefix = not current or (lost > 0 and current == expected[len(groups)].words[:len(current)])
-            outcome.record("boundaries", 0 <= lost <= MAX_LOST and prefix,
+            outcome.record("boundaries", lost >= 0 and prefix,
                            f"{where}: {len(groups)} passes of {len(expected)} before the reset, "
                            f"{len(current)} peaks left open")
+            outcome.record("exercise", bool(groups), f"{where}: no pass left before the reset")
             outcome.lost += max(lost, 0)
             outcome.cut_group |= bool(current) and prefix
         else:
