@@ -180,6 +180,12 @@ module register_bank
   logic [31:0] mask;
   target_t     target;
   logic [11:0] word;
+  logic [2:0]  start_reset;
+  logic        start_noclock;
+  logic [3:0]  reset_status;
+  logic        noclock;
+
+  assign noclock = !clock_present || !pll_locked;
 
   assign word          = address[11:0];
   assign access_active = step != IDLE;
@@ -188,17 +194,24 @@ module register_bank
   // keep the bank independent of that.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      kind    <= '0;
-      address <= '0;
-      data    <= '0;
-      mask    <= '0;
-      target  <= '{place: NOWHERE, access: RO, domain: 2'd0};
+      kind          <= '0;
+      address       <= '0;
+      data          <= '0;
+      mask          <= '0;
+      target        <= '{place: NOWHERE, access: RO, domain: 2'd0};
+      start_reset   <= '0;
+      start_noclock <= 1'b0;
     end else begin
+      // The domain state is taken in the cycle in which execute starts
+      // the access, so that the first cycle after RESET_STATUS clears
+      // is the first that gets through.
       if (step == IDLE && access_start) begin
-        kind    <= access_kind;
-        address <= access_address;
-        data    <= access_data;
-        mask    <= (access_kind == ACCESS_RMW) ? access_mask : 32'hFFFFFFFF;
+        start_reset   <= reset_status[2:0];
+        start_noclock <= noclock;
+        kind          <= access_kind;
+        address       <= access_address;
+        data          <= access_data;
+        mask          <= (access_kind == ACCESS_RMW) ? access_mask : 32'hFFFFFFFF;
       end
       if (step == DECODE)
         target <= decode(address);
@@ -221,7 +234,6 @@ module register_bank
   logic [31:0] uptime;
   logic        counter_select;
   logic [31:0] counter_value;
-  logic [3:0]  reset_status;
   logic [31:0] read_value;
 
   assign spy_control             = {spy_before, spy_trigger};
@@ -289,13 +301,11 @@ module register_bank
   logic [31:0] act_data;
   logic        act_write;
   logic        act_port;
-  logic        noclock;
   logic        flash_refused;
   logic [7:0]  flash_opcode;
   logic [23:0] flash_address;
   logic [8:0]  flash_bytes;
 
-  assign noclock       = !clock_present || !pll_locked;
   assign flash_opcode  = flash_bus_read_data[31:24];
   assign flash_address = flash_bus_read_data[23:0];
   assign flash_bytes   = data[8:0];
@@ -330,9 +340,9 @@ module register_bank
           act_data = {19'd0, spy_read_data};
 
       REMOTE:
-        if (noclock)
+        if (noclock || start_noclock)
           act_status = ST_NOCLOCK;
-        else if (reset_status[target.domain])
+        else if (reset_status[target.domain] || start_reset[target.domain])
           act_status = ST_RESET;
         else if (kind != ACCESS_READ && target.access == RO)
           act_status = ST_ACCESS;

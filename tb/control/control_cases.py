@@ -150,8 +150,546 @@ def case_normal():
     return case
 
 
+# ----------------------------------------------------------------------
+# Counterexamples of the sequence-only rule and the OPEN rules
+# ----------------------------------------------------------------------
+def running(name):
+    case = Scenario(name)
+    case.end_quiet()
+    return case
+
+
+def executions(case, packet):
+    return sum(1 for done in case.board.executed if done == Request.unpack(packet))
+
+
+def case_host_restart():
+    case = running("host_restart")
+    first = open_session(case, 1)
+    for value in (11, 12, 13):
+        case.exchange(first, Opcode.WRITE, SCRATCH, value, label=f"first host writes {value}")
+    second = open_session(case, 2)
+    case.exchange(second, Opcode.WRITE, SCRATCH, 99, label="restarted host writes")
+    assert case.exchange(second, Opcode.READ, SCRATCH, label="read").data == 99
+    return case
+
+
+def case_lost_reboot_reply():
+    case = running("lost_reboot_reply")
+    host = open_session(case, 3)
+    case.exchange(host, Opcode.WRITE, SCRATCH, 1, label="write")
+    packet = host.send(Opcode.REBOOT, data=REBOOT_KEY)
+    assert case.request(packet, wait=140, label="REBOOT, reply lost") is not None
+    assert case.request(packet, wait=900, label="repeat before the reconfiguration") is None
+    case.board.complete_reboot()
+    case.registers.local_reset()
+    for attempt in range(3):
+        assert case.request(packet, label=f"repeat {attempt} in the quiet time") is None
+    case.end_quiet()
+    reply = case.request(packet, label="repeat after the quiet time")
+    assert host.take(reply) == "lost" and case.board.reboots == 1
+    case.connect(host)
+    assert case.exchange(host, Opcode.READ, 0x000, label="read identity").status == Status.OK
+
+    def reboots(scenario, result):
+        return [] if len(result.reboots) == 1 else [f"{len(result.reboots)} reconfigurations"]
+
+    case.deferred["reboot"] = (reboots, lambda bad: bad.reboots.append(0))
+    return case
+
+
+def case_old_session_duplicate():
+    case = running("old_session_duplicate")
+    first = open_session(case, 4)
+    delayed = first.send(Opcode.WRITE, SCRATCH, 1)
+    first.take(case.request(delayed, label="write 1"))
+    case.exchange(first, Opcode.WRITE, SCRATCH, 2, label="write 2")
+    second = open_session(case, 5)
+    case.exchange(second, Opcode.WRITE, SCRATCH, 3, label="second host writes 3")
+    reply = case.request(delayed, label="delayed copy of write 1")
+    assert Reply.unpack(reply).status == Status.SESSION
+    assert case.exchange(second, Opcode.READ, SCRATCH, label="read").data == 3
+    return case
+
+
+def case_reset_with_stale_packets():
+    case = running("reset_with_stale_packets")
+    host = open_session(case, 6)
+    stale = host.send(Opcode.WRITE, SCRATCH, 5)
+    assert case.request(stale, label="write") is not None
+    case.local_reset()
+    assert case.request(stale, label="stale copy in the quiet time") is None
+    case.end_quiet()
+    assert host.take(case.request(stale, label="stale copy after the quiet time")) == "lost"
+    assert executions(case, stale) == 1
+    return case
+
+
+def case_first_request_after_reset():
+    case = running("first_request_after_reset")
+    host = open_session(case, 7)
+    for value in range(5):
+        case.exchange(host, Opcode.WRITE, SCRATCH, value, label=f"write {value}")
+    late = host.send(Opcode.WRITE, SCRATCH, 77)
+    case.local_reset()
+    case.end_quiet()
+    reply = case.request(late, label="first request after the reset")
+    assert Reply.unpack(reply).status == Status.SESSION and executions(case, late) == 0
+    return case
+
+
+def case_open_rules():
+    case = running("open_rules")
+    host = Host(10)
+    packet = host.open()
+    assert host.take(case.request(packet, label="open")) == "opened"
+    case.exchange(host, Opcode.WRITE, SCRATCH, 1, label="write 1")
+    case.exchange(host, Opcode.WRITE, SCRATCH, 2, label="write 2")
+    reply = Reply.unpack(case.request(packet, label="late copy of the open"))
+    assert reply.status == Status.OK and case.board.expect == 2
+    assert case.exchange(host, Opcode.READ, SCRATCH, label="read").data == 2
+
+    old = Host(11)
+    stale_open = old.open()
+    old.take(case.request(stale_open, label="open of an older host"))
+    newer = open_session(case, 12)
+    case.exchange(newer, Opcode.WRITE, SCRATCH, 3, label="newer host writes")
+    case.request(stale_open, label="late open of the older host")
+    packet = newer.send(Opcode.WRITE, SCRATCH, 4)
+    assert newer.take(case.request(packet, label="newer host refused")) == "lost"
+    case.connect(newer)
+    case.exchange(newer, Opcode.WRITE, SCRATCH, 4, label="newer host again")
+
+    # the quiet time of two lifetimes
+    host = Host(21)
+    packet = host.open()
+    old_reply = case.request(packet, label="open before a reset")
+    case.local_reset()
+    assert case.request(packet, label="repeat in the quiet time") is None
+    assert host.take(old_reply) == "opened"
+    request_packet = host.send(Opcode.WRITE, SCRATCH, 7)
+    case.end_quiet()
+    restarted = open_session(case, 22)
+    assert case.board.board == 1
+    assert host.take(case.request(request_packet, label="request of the older session")) == "lost"
+    return case
+
+
+# ----------------------------------------------------------------------
+# Domain resets, clock loss and the register ports
+# ----------------------------------------------------------------------
+def case_domains():
+    case = running("domains")
+    host = open_session(case, 40)
+    case.exchange(host, Opcode.WRITE, PASSES, 0x55, label="write core")
+    case.command("domain core reset")
+    case.registers.set_domain("core", "reset")
+    case.wait(50)
+    for address in (PASSES, RESET_STATUS, LANE_PARITY_3, 0x106):
+        case.exchange(host, Opcode.READ, address, label=f"core in reset, read {address:03x}")
+    case.exchange(host, Opcode.WRITE, PASSES, 1, label="core in reset, write")
+    case.command("domain core run")
+    case.registers.set_domain("core", "run")
+    case.wait(50)
+    case.exchange(host, Opcode.READ, PASSES, label="core back, read")
+
+    for bits, address in ((0x2, LANE_PARITY_3), (0x4, FCMD_TRAIN), (0x1, LATENCY_RIGHT)):
+        case.exchange(host, Opcode.WRITE, RESET_HOLD, bits, label=f"hold {bits}")
+        case.exchange(host, Opcode.READ, address, label=f"held, read {address:03x}")
+        case.exchange(host, Opcode.READ, RESET_STATUS, label="reset status")
+    case.exchange(host, Opcode.WRITE, RESET_HOLD, 0, label="release")
+    case.wait(50)
+    case.exchange(host, Opcode.READ, RESET_STATUS, label="reset status")
+    case.exchange(host, Opcode.READ, LANE_PARITY_3, label="released, read")
+
+    case.command("clock lost")
+    case.registers.lose_clock(True)
+    case.wait(50)
+    for address in (PASSES, LANE_STATUS_20, LANE_PARITY_3, RESET_STATUS, 0x043, CLOCK_EVENTS):
+        case.exchange(host, Opcode.READ, address, label=f"clock lost, read {address:03x}")
+    case.exchange(host, Opcode.WRITE, PASSES, 9, label="clock lost, write")
+    case.command("clock back")
+    case.registers.lose_clock(False)
+    case.wait(50)
+    for address in (PASSES, RESET_STATUS, 0x043):
+        case.exchange(host, Opcode.READ, address, label=f"clock back, read {address:03x}")
+    case.exchange(host, Opcode.WRITE, CLOCK_EVENTS, 1, label="clear clock event")
+    case.exchange(host, Opcode.READ, CLOCK_EVENTS, label="read clock event")
+
+    # a clock that stops without the monitor noticing
+    case.command("domain core silent")
+    case.registers.domain_state["core"] = "noclock"
+    case.exchange(host, Opcode.WRITE, PASSES, 0x66, label="silent stop, write")
+    case.exchange(host, Opcode.READ, 0x300 + 0x15, label="silent stop, read")
+    case.command("domain core run")
+    case.registers.domain_state["core"] = "running"
+    case.wait(50)
+    case.exchange(host, Opcode.READ, PASSES, label="clock resumed, read")
+    case.exchange(host, Opcode.WRITE, PASSES, 0x77, label="clock resumed, write")
+    case.exchange(host, Opcode.READ, PASSES, label="clock resumed, read back")
+
+    def timeouts(scenario, result):
+        long_ones = [done - start for start, done, status in result.accesses if status == Status.NOCLOCK
+                     and done - start > 40]
+        return [] if len(long_ones) == 2 else [f"{len(long_ones)} accesses ended by the timeout"]
+
+    def no_timeouts(bad):
+        bad.accesses = [(start, start + 5, status) for start, done, status in bad.accesses]
+
+    case.deferred["timeout"] = (timeouts, no_timeouts)
+    return case
+
+
+DOMAIN_REGISTER = {"core": PASSES, "left": 0x344 + 0, "right": 0x106 + 0x100}
+DOMAIN_WRITABLE = {"core": True, "left": False, "right": False}
+DOMAIN_SLOT     = {"core": 0, "left": 1, "right": 2}
+
+
+def case_race(domain):
+    """A reset racing an access, and an access in the first cycle after a reset."""
+    case = running(f"race_{domain}")
+    host = open_session(case, 50 + DOMAIN_SLOT[domain])
+    address = PASSES if domain == "core" else (LANE_PARITY_3 if domain == "left" else LANE_STATUS_20)
+    opcode = Opcode.WRITE if domain == "core" else Opcode.READ
+    sends = []
+
+    # reset rising while the transfer is in flight
+    for delay in (0, 2, 4, 40):
+        case.command(f"race {domain} {delay} 40")
+        if delay < 40:
+            case.registers.set_domain(domain, "reset")
+        reply = case.exchange(host, opcode, address, 0x1000 + delay, label=f"reset {delay} cycles into the access")
+        assert reply.status == (Status.RESET if delay < 40 else Status.OK)
+        case.registers.set_domain(domain, "reset")
+        case.registers.set_domain(domain, "run")
+        case.wait(100)
+        case.exchange(host, Opcode.READ, address, label="read after the race")
+
+    # release timed so that execute starts around the clear of RESET_STATUS
+    aligned = []
+    for offset in range(58, 71):
+        case.command(f"domain {domain} reset")
+        case.wait(60)
+        case.command(f"align {domain} {offset}")
+        packet = host.send(Opcode.READ, address)
+        other = fork(case.board)
+        other.registers.set_domain(domain, "reset")
+        refused = other.receive(packet)
+        case.registers.set_domain(domain, "run")
+        reply = case.request(packet, label=f"aligned release {offset}")
+        host.take(reply)
+        send = case.sends[-1]
+        send.expected = None
+        aligned.append((send.identifier, reply, refused))
+
+    def first_cycle(scenario, result):
+        errors, outcomes = [], []
+        groups = replies_by_send(scenario, result)
+        slot = DOMAIN_SLOT[domain]
+        for identifier, reply, refused in aligned:
+            sent = result.sent[identifier]
+            start = min(begin for begin, _, _ in result.accesses if begin > sent)
+            clear = min(cycle for which, cycle in result.clears if which == slot and cycle > sent - 200)
+            wanted = reply if start >= clear else refused
+            received = [decode(frame)[1] for frame in groups[identifier]]
+            if received != [wanted]:
+                errors.append(f"access at {start - clear:+d} cycles from the clear: reply "
+                              f"{received[0].hex() if received else 'none'}, expected {wanted.hex()}")
+            outcomes.append(start - clear)
+        if 0 not in outcomes or min(outcomes) >= 0 or max(outcomes) <= 0:
+            errors.append(f"offsets from the clear {outcomes} miss the first cycle or one side")
+        return errors
+
+    def shifted(bad):
+        bad.clears = [(which, cycle + 1) for which, cycle in bad.clears]
+
+    case.deferred["first cycle"] = (first_cycle, shifted)
+
+    def race_bound(scenario, result):
+        errors = []
+        for which, cycle in result.races:
+            ended = [done for start, done, status in result.accesses if start <= cycle <= done]
+            if ended and ended[0] - cycle > 4:
+                errors.append(f"reset at {cycle} ended the access only at {ended[0]}")
+        if len(result.races) != 4:
+            errors.append(f"{len(result.races)} races ran")
+        return errors
+
+    def late(bad):
+        bad.accesses = [(start, done + 10 if status == Status.RESET else done, status)
+                        for start, done, status in bad.accesses]
+
+    case.deferred["race"] = (race_bound, late)
+    return case
+
+
+# ----------------------------------------------------------------------
+# Spy buffer
+# ----------------------------------------------------------------------
+SPY_READS = [(lane, row) for lane in (0, 7, 12, 24) for row in (0, 1, 255, 256, 511)]
+
+
+def spy_rows(case, host, label):
+    sends = []
+    for lane, row in SPY_READS:
+        case.exchange(host, Opcode.READ, spy_address(lane, row), label=f"{label} lane {lane} row {row}")
+        sends.append((case.sends[-1].identifier, lane, row))
+    crossing = case.sends[-len(SPY_READS) - 2].identifier
+    start = case.sends[-len(SPY_READS) - 1].identifier
+    return crossing, start, sends
+
+
+def spy_check(before, crossing_send, start_send, sends, l1a_index=None):
+    def check(scenario, result):
+        groups = replies_by_send(scenario, result)
+
+        def data(identifier):
+            return struct.unpack(">I", decode(groups[identifier][0])[1][16:20])[0]
+
+        trigger = data(crossing_send)
+        start = data(start_send)
+        errors = []
+        if l1a_index is not None and trigger != result.l1a[l1a_index]:
+            errors.append(f"trigger crossing {trigger}, L1A at {result.l1a[l1a_index]}")
+        for identifier, lane, row in sends:
+            crossing = (trigger - before + (row - start) % 512) % ORBIT
+            if data(identifier) != spy_word(crossing, lane):
+                errors.append(f"lane {lane} row {row}: {data(identifier):04x}, "
+                              f"expected {spy_word(crossing, lane):04x} of crossing {crossing}")
+        return errors
+    return check
+
+
+def corrupt_reply(identifier):
+    """A change to a result: flip a bit of the data of the reply to one send."""
+    def change(bad):
+        sent = bad.sent[identifier]
+        index = min(index for index, (start, _) in enumerate(bad.transmitted) if start > sent)
+        start, frame = bad.transmitted[index]
+        bad.transmitted[index] = (start, frame[:-10] + bytes([frame[-10] ^ 1]) + frame[-9:])
+    return change
+
+
+def case_spy():
+    case = running("spy")
+    host = open_session(case, 60)
+
+    # trigger at once, 100 crossings before it
+    case.exchange(host, Opcode.WRITE, SPY_CONTROL, 100 << 4, label="trigger at once")
+    case.exchange(host, Opcode.WRITE, SPY_COMMAND, 1, label="arm")
+    case.wait(2500)
+    case.registers.spy_done()
+    case.exchange(host, Opcode.READ, SPY_STATUS, label="done")
+    case.exchange(host, Opcode.READ, SPY_CROSSING, label="trigger crossing")
+    case.exchange(host, Opcode.READ, SPY_START, label="start row")
+    crossing, start, sends = spy_rows(case, host, "at once")
+    case.deferred["spy at once"] = (spy_check(100, crossing, start, sends), corrupt_reply(sends[0][0]))
+
+    # L1A trigger, 50 crossings before it
+    case.command("l1a_ahead 2000")
+    case.exchange(host, Opcode.WRITE, SPY_CONTROL, (50 << 4) | 1, label="trigger on L1A")
+    case.exchange(host, Opcode.WRITE, SPY_COMMAND, 1, label="arm")
+    case.exchange(host, Opcode.READ, SPY_STATUS, label="armed")
+    case.exchange(host, Opcode.WRITE, SPY_COMMAND, 1, label="arm again")
+    case.exchange(host, Opcode.READ, spy_address(3, 3), label="window while armed")
+    case.wait(9000)
+    case.registers.spy_done()
+    case.exchange(host, Opcode.READ, SPY_STATUS, label="done")
+    case.exchange(host, Opcode.READ, SPY_CROSSING, label="trigger crossing")
+    case.exchange(host, Opcode.READ, SPY_START, label="start row")
+    crossing, start, sends = spy_rows(case, host, "L1A")
+    case.deferred["spy on L1A"] = (spy_check(50, crossing, start, sends, l1a_index=0),
+                                   corrupt_reply(sends[-1][0]))
+
+    # disarm, and a core reset during a capture
+    case.command("l1a_ahead 3000")
+    case.exchange(host, Opcode.WRITE, SPY_COMMAND, 1, label="arm")
+    case.exchange(host, Opcode.READ, SPY_STATUS, label="armed")
+    case.exchange(host, Opcode.WRITE, SPY_COMMAND, 2, label="disarm")
+    case.exchange(host, Opcode.READ, SPY_STATUS, label="disarmed")
+    case.exchange(host, Opcode.WRITE, SPY_COMMAND, 1, label="arm")
+    case.command("domain core reset")
+    case.registers.set_domain("core", "reset")
+    case.wait(100)
+    case.command("domain core run")
+    case.registers.set_domain("core", "run")
+    case.registers.spy_cut()
+    case.wait(100)
+    case.exchange(host, Opcode.READ, SPY_STATUS, label="cut by a core reset")
+    case.exchange(host, Opcode.READ, spy_address(0, 0), label="window after the cut")
+    return case
+
+
+# ----------------------------------------------------------------------
+# Image control
+# ----------------------------------------------------------------------
+def flash_transfer(case, host, words, count, answers, label, wait=600):
+    for index, word in enumerate(words):
+        case.exchange(host, Opcode.WRITE, FLASH_BUFFER + index, word, label=f"{label} word {index}")
+    sent = bytes(case.registers.buffer_bytes(count)).hex()
+    reply = case.exchange(host, Opcode.WRITE, FLASH_COMMAND, count, label=label)
+    if reply.status == Status.OK:
+        case.flash_expected.append(sent)
+        case.wait(wait)
+        case.registers.flash_done(answers)
+    return reply
+
+
+def case_flash():
+    case = running("flash")
+    host = open_session(case, 70)
+    case.exchange(host, Opcode.WRITE, FLASH_CONTROL, 1, label="release write protection")
+    flash_transfer(case, host, [0x9F000000], 4, [0x00, 0xEF, 0x40, 0x18], "identification")
+    case.exchange(host, Opcode.READ, FLASH_BUFFER, label="identification read back")
+    flash_transfer(case, host, [0x06000000], 1, [0x00], "write enable")
+    flash_transfer(case, host, [0x02400000, 0x11223344, 0x55667788], 12, [0x00] * 12, "page program",
+                   wait=1500)
+    case.flash_expected.append(("05", "status poll"))
+    case.exchange(host, Opcode.READ, FLASH_STATUS, label="program done")
+
+    for words, count, label in (([0x02100000], 12, "program in the golden image"),
+                                ([0x203FF000], 4, "erase in the golden image"),
+                                ([0xC7000000], 1, "chip erase"),
+                                ([0x01000000], 2, "status register write"),
+                                ([0x03400000], 0, "no bytes"),
+                                ([0x03400000], 261, "too many bytes")):
+        assert flash_transfer(case, host, words, count, [], label).status == Status.ARGUMENT
+        case.exchange(host, Opcode.READ, FLASH_STATUS, label=f"refused {label}")
+
+    # a long read, with requests that meet the busy flash
+    answers = [0, 0, 0, 0] + [((0x10 + index) & 0xFF) ^ 0x5A for index in range(256)]
+    for index, word in enumerate([0x03400010]):
+        case.exchange(host, Opcode.WRITE, FLASH_BUFFER + index, word, label="read command")
+    sent = bytes(case.registers.buffer_bytes(260)).hex()
+    case.exchange(host, Opcode.WRITE, FLASH_COMMAND, 260, label="read 256 bytes")
+    case.flash_expected.append(sent)
+    case.exchange(host, Opcode.READ, FLASH_STATUS, label="busy")
+    case.exchange(host, Opcode.WRITE, FLASH_BUFFER + 1, 5, label="buffer write while busy")
+    case.exchange(host, Opcode.WRITE, FLASH_COMMAND, 4, label="command while busy")
+    case.exchange(host, Opcode.RMW, FLASH_BUFFER + 2, 5, 0xFF, label="buffer rmw while busy")
+    case.exchange(host, Opcode.REBOOT, 0, REBOOT_KEY, label="REBOOT while busy")
+    case.wait(9000)
+    case.registers.flash_done(answers)
+    case.exchange(host, Opcode.READ, FLASH_STATUS, label="read done")
+    for word in (0, 1, 2, 33, 64):
+        case.exchange(host, Opcode.READ, FLASH_BUFFER + word, label=f"read back word {word}")
+    flash_transfer(case, host, [0x05000000], 2, [0x00, 0x00], "status read")
+    case.exchange(host, Opcode.READ, FLASH_STATUS, label="refusal flag cleared")
+
+    def transfers(scenario, result):
+        errors = []
+        if len(result.flash) != len(scenario.flash_expected):
+            errors.append(f"{len(result.flash)} flash transfers, expected {len(scenario.flash_expected)}")
+        for seen, wanted in zip(result.flash, scenario.flash_expected):
+            if isinstance(wanted, tuple):
+                if not seen.startswith(wanted[0]):
+                    errors.append(f"{wanted[1]}: {seen[:16]}")
+            elif seen != wanted:
+                errors.append(f"transfer {seen[:24]}, expected {wanted[:24]}")
+        return errors
+
+    def changed(bad):
+        bad.flash[0] = "00" + bad.flash[0][2:]
+
+    case.deferred["flash"] = (transfers, changed)
+    return case
+
+
+# ----------------------------------------------------------------------
+# Clock meter, Ethernet reset and a burst of repeats
+# ----------------------------------------------------------------------
+def case_meter():
+    case = running("meter")
+    host = open_session(case, 80)
+    case.wait(3 * GATE_CYCLES)
+    sends = {}
+    for address, period in ((0x04C, 25000), (0x04D, 12500), (0x04E, 7143), (0x04F, 7143)):
+        case.exchange(host, Opcode.READ, address, label=f"frequency {address:03x}")
+        sends[case.sends[-1].identifier] = GATE_CYCLES * 8000 / period
+
+    def frequencies(scenario, result):
+        groups = replies_by_send(scenario, result)
+        errors = []
+        for identifier, wanted in sends.items():
+            value = struct.unpack(">I", decode(groups[identifier][0])[1][16:20])[0]
+            if abs(value - wanted) > 2:
+                errors.append(f"frequency count {value}, expected {wanted:.1f}")
+        return errors
+
+    case.deferred["meter"] = (frequencies, corrupt_reply(next(iter(sends))))
+    return case
+
+
+def case_eth_reset():
+    case = running("eth_reset")
+    host = open_session(case, 90)
+    case.exchange(host, Opcode.WRITE, ETH_RESET, 1, label="Ethernet reset")
+    packet = host.send(Opcode.WRITE, SCRATCH, 0x42)
+    case.frame(frames.request_frame(SECTOR, packet), [], wait=1500, label="request during the reset")
+    reply = case.request(packet, label="repeat after the reset")
+    host.take(reply)
+    case.exchange(host, Opcode.READ, SCRATCH, label="read")
+    case.exchange(host, Opcode.READ, RESET_STATUS, label="reset status")
+    case.arp(label="arp after the reset")
+    return case
+
+
+def case_burst():
+    case = running("burst")
+    host = open_session(case, 95)
+    packet = host.send(Opcode.WRITE, SCRATCH, 5)
+    stored = case.request(packet, label="write")
+    host.take(stored)
+    first = len(case.sends)
+    repeats = 14
+    for index in range(repeats):
+        case.frame(frames.request_frame(SECTOR, packet), None, wait=0, label=f"burst {index}")
+    case.wait(4000)
+    reads = []
+    for address in (0x089, 0x085):
+        reads.append(host.send(Opcode.READ, address))
+        case.frame(frames.request_frame(SECTOR, reads[-1]), None, label=f"read {address:03x}")
+        host.sequence += 1
+        host.outstanding = None
+
+    def burst(scenario, result):
+        groups = replies_by_send(scenario, result)
+        replies = [decode(frame)[1] for identifier in range(first, first + repeats)
+                   for frame in groups[identifier]]
+        errors = [f"burst reply {reply.hex()}" for reply in replies if reply != stored]
+        counts = [struct.unpack(">I", decode(groups[first + repeats + index][0])[1][16:20])[0]
+                  for index in range(2)]
+        if counts != [len(replies), repeats - len(replies)]:
+            errors.append(f"REPLAYS and DROP_BUSY {counts}, {len(replies)} replies seen of {repeats}")
+        if len(replies) == repeats:
+            errors.append("no repeat met a full queue")
+        return errors
+
+    def extra_reply(bad):
+        start, frame = bad.transmitted[3]
+        bad.transmitted.insert(4, (start + 1, frame))
+
+    case.deferred["burst"] = (burst, extra_reply)
+    return case
+
+
 CASES = {
     "normal": case_normal,
+    "host_restart": case_host_restart,
+    "lost_reboot_reply": case_lost_reboot_reply,
+    "old_session_duplicate": case_old_session_duplicate,
+    "reset_with_stale_packets": case_reset_with_stale_packets,
+    "first_request_after_reset": case_first_request_after_reset,
+    "open_rules": case_open_rules,
+    "domains": case_domains,
+    "race_core": lambda: case_race("core"),
+    "race_left": lambda: case_race("left"),
+    "race_right": lambda: case_race("right"),
+    "spy": case_spy,
+    "flash": case_flash,
+    "meter": case_meter,
+    "eth_reset": case_eth_reset,
+    "burst": case_burst,
 }
 
 

@@ -185,7 +185,7 @@ class BenchRegisters(RegisterFile):
 
     def buffer_bytes(self, count):
         return [(self.values[FLASH_BUFFER + index // 4] >> (24 - 8 * (index % 4))) & 0xFF
-                for index in range(count)]
+                for index in range(min(count, 4 * FLASH_WORDS))]
 
 
 def new_board():

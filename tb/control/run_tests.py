@@ -194,6 +194,7 @@ class Result:
     races: list = field(default_factory=list)
     flash: list = field(default_factory=list)
     reboots: list = field(default_factory=list)
+    l1a: list = field(default_factory=list)
     errors: list = field(default_factory=list)
     ended: bool = False
 
@@ -217,10 +218,12 @@ def parse(lines):
             result.releases.append((int(parts[1]), int(parts[2])))
         elif key == "RACE":
             result.races.append((int(parts[1]), int(parts[2])))
-        elif key == "FLASH":
-            result.flash.append(parts[1] if len(parts) > 1 else "")
+        elif key == "FLASH" and len(parts) > 1:
+            result.flash.append(parts[1])
         elif key == "REBOOT":
             result.reboots.append(int(parts[1]))
+        elif key == "L1A":
+            result.l1a.append(int(parts[1]))
         elif key in ("ERROR", "TXERROR") or line.startswith("%Error") or "Assertion" in line:
             result.errors.append(line)
         elif key == "END":

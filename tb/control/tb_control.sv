@@ -394,7 +394,8 @@ module tb_control #(
   // ------------------------------------------------------------------
   // race: a domain reset rises a given number of cycles after the
   // domain's port request. align: a held domain reset is released a given
-  // number of cycles after the parser hands the next request over.
+  // number of cycles after the parser takes the first byte of the next
+  // frame.
   int race_domain = -1, race_delay = 0, race_length = 0;
   int align_domain = -1, align_offset = 0;
 
@@ -412,7 +413,7 @@ module tb_control #(
   end
 
   always @(posedge local_clock) begin
-    if (align_domain >= 0 && dut.packet_valid) begin : align
+    if (align_domain >= 0 && dut.stream_valid && dut.parser.position == 11'd0) begin : align
       int domain;
       domain       = align_domain;
       align_domain = -1;
@@ -490,9 +491,10 @@ module tb_control #(
           void'($fscanf(file, "%s %d", name, align_offset));
           align_domain = (name == "core") ? 0 : (name == "left") ? 1 : 2;
         end
-        "l1a": begin
+        "l1a_ahead": begin
           void'($fscanf(file, "%d", argument));
-          l1a_crossing = argument;
+          l1a_crossing = (int'(core_crossing) + argument) % 3584;
+          $display("L1A %0d %0d", l1a_crossing, cycle);
         end
         "mark": begin
           void'($fscanf(file, "%d", identifier));
