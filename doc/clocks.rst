@@ -62,32 +62,32 @@ Crossing             Signals                          Synchronizer              
 ===================  ===============================  =======================================  ===============================  ==============
 crossing to local    presence count                   4-bit Gray code, two flip-flops per bit  bit-to-bit skew under one local  1.0 ns
                                                                                                cycle (8 ns)
-local to core        core reset                       reset synchronizer, 3 stages             none (asynchronous assert)       1.6 ns
-local to gear left   gear and infrastructure resets,  reset synchronizers, two                 none                             under 3.1 ns
+local to core        core reset                       reset synchronizer, 3 stages             none (asynchronous assert)       2.7 ns
+local to gear left   gear and infrastructure resets,  reset synchronizers, two                 none                             under 3.0 ns
                      count load enable                flip-flops
-local to gear right  gear, infrastructure and         reset synchronizers, two                 none                             under 3.2 ns
+local to gear right  gear, infrastructure and         reset synchronizers, two                 none                             under 3.5 ns
                      fast-command resets, count       flip-flops
                      load enable
-local to eth_rx      eth_rx reset                     reset synchronizer, 3 stages             none                             2.3 ns
-local to edge cells  PLL ``RST``, ``ECLKSYNCB``       sequence steps of at least               none, the cells take them        3.1 ns (left),
-                     ``STOP``, ``CLKDIVF`` and DDR    8 local cycles (64 ns)                   asynchronously                   3.2 ns (right),
+local to eth_rx      eth_rx reset                     reset synchronizer, 3 stages             none                             1.8 ns
+local to edge cells  PLL ``RST``, ``ECLKSYNCB``       sequence steps of at least               none, the cells take them        3.0 ns (left),
+                     ``STOP``, ``CLKDIVF`` and DDR    8 local cycles (64 ns)                   asynchronously                   3.5 ns (right),
                      cell resets                                                                                                DDR resets
 gear right to local  phase verdict, frame bit,        two flip-flops, levels held              none                             1.0 ns
                      count error                      until reset
-gear left to local   probe verdict, count error       two flip-flops, levels held              none                             0.9 ns
+gear left to local   probe verdict, count error       two flip-flops, levels held              none                             1.2 ns
                                                       until reset
-core to local        count error, spy register        two flip-flops                           none                             2.3 ns
+core to local        count error, spy register        two flip-flops                           none                             1.9 ns
 gear right to left   cycle toggle (side probe)        sampled on both left gear                above hold and below 3.57 ns     1.0 ns (fall),
-                                                      edges                                    less setup, clock skew           under 1.2 ns
+                                                      edges                                    less setup, clock skew           under 1.3 ns
                                                                                                included                         (rise)
-gear right to left   window mark and window number    one flip-flop at the checked             above hold and below 7.14 ns     1.2 ns
+gear right to left   window mark and window number    one flip-flop at the checked             above hold and below 7.14 ns     under 1.3 ns
                      (count load)                     equal phase                              less setup and skew
-gear right to left   retrain request                  register, then two flip-flops            none, the flag changes 56        under 1.2 ns
+gear right to left   retrain request                  register, then two flip-flops            none, the flag changes 56        1.3 ns
                                                                                                crossings before it is sampled
-gear right to core   window toggle and window         two flip-flops on the toggle,            number settled within two core   3.0 ns
+gear right to core   window toggle and window         two flip-flops on the toggle,            number settled within two core   3.5 ns
                      number                           number held for the window               cycles (25 ns)
-gear to core         elastic buffer entries           none, read ``EB_OFFSET``                 entry written 10.7 ns before     1.2 ns (left),
-                                                      crossings after the word's               its read (specification          under 3.0 ns
+gear to core         elastic buffer entries           none, read ``EB_OFFSET``                 entry written 10.7 ns before     1.0 ns (left),
+                                                      crossings after the word's               its read (specification          under 3.5 ns
                                                       crossing (false path)                    section 10.2)                    (right)
 core to gear         output buffer entries            none, written 2 to 14                    at least one crossing            not reported
                                                       crossings before the read
@@ -101,7 +101,7 @@ The two side crossings are the only ones whose timing is part of the
 function. The side probe compares the left and right gear clocks and is
 correct only while the toggle reaches its sampling flip-flops, clock skew
 included, between the hold time and half a gear cycle less the setup time.
-The routed data delays (1.0 and at most 1.2 ns) leave 2.4 ns for the skew between
+The routed data delays (1.0 and at most 1.3 ns) leave 2.3 ns for the skew between
 the right gear network, which passes the bridge, and the left one. That skew
 is not reported by nextpnr and is an assumed figure. A probe that sees mixed
 samples restarts the left divider and counts the event, so a violated bound
@@ -188,9 +188,9 @@ fails.
 ``make clocking-test`` runs the first two, requires both to pass and requires
 both ``+unfixed`` runs to fail with the movement shown.
 ``tb/clocking/run_tests.py`` runs all three with their fault runs in the same
-way. In ``tb_fcmd_relock`` the board ran 758 to 1619 crossings after the
+way. In ``tb_fcmd_relock`` the board ran 766 to 1643 crossings after the
 clock returned, and the frame reports of the accepted phase came 7 gear
-cycles after the word that held their first bit (1961 frames at ``Q1``, 24 at
+cycles after the word that held their first bit (1950 frames at ``Q1``, 24 at
 ``Q3`` after 8 cycles in the rejected phase).
 
 6. Validation
@@ -209,10 +209,10 @@ The results of that run are given below.
 ==============================  ==========================================
 Item                            Result
 ==============================  ==========================================
-gear right, gear left           156.3 MHz, 180.9 MHz (140 MHz)
-core, local                     156.0 MHz, 178.9 MHz (80 and 125 MHz)
-LUT4                            6061 (4851 logic, 610 carry, 600 RAM)
-flip-flops                      4913
+gear right, gear left           155.8 MHz, 167.9 MHz (140 MHz)
+core, local                     163.2 MHz, 139.4 MHz (80 and 125 MHz)
+LUT4                            5727 (4767 logic, 264 carry, 696 RAM)
+flip-flops                      4443
 EBR, multipliers                0, 0
 PLLs                            2 (lower left, upper right)
 ports                           70 of 70 at their pins, 0 warnings

@@ -29,7 +29,7 @@ MAX_BYTES = 2 * 1024 * 1024
 FIRST_VALID_CROSSING = 2 * ORBIT_CROSSINGS
 
 # The clocking testbench through the real command receiver recovers in up
-# to 2045 crossings, so the cases wait 3000.
+# to 1643 crossings, so the cases wait 3000.
 RELOCK_WAIT = 3000
 
 

@@ -163,22 +163,25 @@ disturbed. The steps are given below in gear cycles.
 Step       Gear cycles   Action
 =========  ============  ====================================================================
 Sweep      16 x 63       point ``k`` samples at tap ``8k``: taps move in cycles 0 to 15, the
-                         parity scan is cleared in cycle 23, read out in cycles 55 to 61 and
-                         judged in cycle 62
-Return     241           the taps walk down from 120, and every lane stops at the middle of
-                         its widest run of clean points that keep one bit phase
+                         parity scan is cleared in cycle 23, turns until cycle 54 and is
+                         judged from cycle 55, one lane a cycle
+Decide     16            the last judgements end, and every lane receives the middle of its
+                         widest run of clean points that keep one bit phase
+Return     241           the taps walk down from 120, and every lane stops at that middle
 Slip       14            the gearbox drops one bit a cycle until the word boundary lies on
                          the clean phase of that run
 Confirm    63            the word parity must stay clean from cycle 23 to cycle 56
 Search     64            the frame marker must appear
 =========  ============  ====================================================================
 
-A point lasts nine gearbox periods of 7 cycles. Every readout therefore meets
-the gearbox in the same state, and the sequencer names each bit phase by the
-number of bits that aligns it, so a lane needs no arithmetic on phases. The
-schedule lasts 1,390 gear cycles (49.6 windows) from a start 3 crossings into
-the interval, so a lane with a clean line is framed from window 52 at the
-latest. In the link testbench every lane was framed 47.9 windows after the
+A point lasts nine gearbox periods of 7 cycles, so every dwell ends with the
+gearbox in the same state, and the sequencer names each bit phase by the
+number of bits that aligns it. The run tracker of the sequencer keeps the run
+state of its lanes in distributed RAM and judges one lane a cycle, so a lane
+holds only its 14-bit parity scan, its target and its phase. The schedule
+lasts 1,406 gear cycles (50.2 windows) from a start 3 crossings into the
+interval, so a lane with a clean line is framed from window 52 at the
+latest. In the link testbench every lane was framed 48.9 windows after the
 start. A lane fails, and stays unframed until the next start, when no point
 is clean, when the confirm step sees a parity error or when the search finds
 no marker.

@@ -162,7 +162,7 @@ resumes at the same latency without reconfiguration.
 The PLL lock time and the fast-command training time are not known from
 silicon, so the ``RELOCK_WAIT`` needed on a board is unknown. In the clocking
 testbenches the board runs 211 to 595 crossings after the clock returns with
-the stand-in command receiver and ``LOCK_HOLD = 64``, and 758 to 1619
+the stand-in command receiver and ``LOCK_HOLD = 64``, and 766 to 1643
 crossings with ``fcmd_rx`` and ``LOCK_HOLD = 256``, retries included. Every
 right-side retry trains the command lane again, which takes about 400
 crossings. The testbench cases use ``RELOCK_WAIT = 3000`` (section 12.7),

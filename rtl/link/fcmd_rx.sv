@@ -40,14 +40,17 @@ module fcmd_rx #(
 
   // The command lane has a sweep schedule of its own, because without a
   // count it starts over at once after a failure.
-  logic       sweep_start, sweep_move, sweep_direction, sweep_clear, sweep_verdict;
-  logic       sweep_return_whole, sweep_readout, sweep_last, restart_request;
-  logic [2:0] sweep_step;
-  logic [3:0] sweep_point, sweep_label;
-  logic [4:0] sweep_return_quarter;
+  logic        sweep_start, sweep_move, sweep_direction, sweep_clear, sweep_dwell, sweep_verdict;
+  logic        sweep_return_whole, sweep_last, restart_request;
+  logic        sweep_result_write, sweep_result_found;
+  logic [2:0]  sweep_step;
+  logic [3:0]  sweep_label, sweep_result_phase;
+  logic [4:0]  sweep_return_quarter, sweep_result_target;
+  logic [13:0] sweep_scan;
 
   sweep_sequencer #(
-    .ARRIVAL_LIMIT (ARRIVAL_LIMIT)
+    .ARRIVAL_LIMIT (ARRIVAL_LIMIT),
+    .LANES         (1)
   ) sweep (
     .clk            (gear_clk),
     .reset          (gear_reset),
@@ -57,16 +60,20 @@ module fcmd_rx #(
     .restart        (restart_request),
     .start          (sweep_start),
     .step           (sweep_step),
-    .point          (sweep_point),
     .move           (sweep_move),
     .direction      (sweep_direction),
     .clear          (sweep_clear),
+    .dwell          (sweep_dwell),
     .verdict        (sweep_verdict),
     .return_quarter (sweep_return_quarter),
     .return_whole   (sweep_return_whole),
-    .readout        (sweep_readout),
     .label          (sweep_label),
-    .last           (sweep_last)
+    .last           (sweep_last),
+    .scan           (sweep_scan),
+    .result_write   (sweep_result_write),
+    .result_target  (sweep_result_target),
+    .result_phase   (sweep_result_phase),
+    .result_found   (sweep_result_found)
   );
 
   logic        word_strobe;
@@ -92,16 +99,20 @@ module fcmd_rx #(
     .retrain        (1'b0),
     .sweep_start          (sweep_start),
     .sweep_step           (sweep_step),
-    .sweep_point          (sweep_point),
     .sweep_move           (sweep_move),
     .sweep_direction      (sweep_direction),
     .sweep_clear          (sweep_clear),
+    .sweep_dwell          (sweep_dwell),
     .sweep_verdict        (sweep_verdict),
     .sweep_return_quarter (sweep_return_quarter),
     .sweep_return_whole   (sweep_return_whole),
-    .sweep_readout        (sweep_readout),
     .sweep_label          (sweep_label),
     .sweep_last           (sweep_last),
+    .sweep_scan           (sweep_scan),
+    .sweep_result_write   (sweep_result_write),
+    .sweep_result_target  (sweep_result_target),
+    .sweep_result_phase   (sweep_result_phase),
+    .sweep_result_found   (sweep_result_found),
     .restart_request      (restart_request),
     .word_strobe    (word_strobe),
     .word_payload   (word_payload),

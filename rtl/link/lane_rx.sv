@@ -20,16 +20,20 @@ module lane_rx #(
   // shared delay sweep schedule
   input  logic                     sweep_start,
   input  logic [2:0]               sweep_step,
-  input  logic [3:0]               sweep_point,
   input  logic                     sweep_move,
   input  logic                     sweep_direction,
   input  logic                     sweep_clear,
+  input  logic                     sweep_dwell,
   input  logic                     sweep_verdict,
   input  logic [4:0]               sweep_return_quarter,
   input  logic                     sweep_return_whole,
-  input  logic                     sweep_readout,
   input  logic [3:0]               sweep_label,
   input  logic                     sweep_last,
+  output logic [13:0]              sweep_scan,
+  input  logic                     sweep_result_write,
+  input  logic [4:0]               sweep_result_target,
+  input  logic [3:0]               sweep_result_phase,
+  input  logic                     sweep_result_found,
   output logic                     restart_request,
 
   output logic                     word_strobe,
@@ -52,10 +56,10 @@ module lane_rx #(
 
   // Steps of sweep_sequencer
   localparam logic [2:0] SWEEP   = 3'd1;
-  localparam logic [2:0] RETURN  = 3'd2;
-  localparam logic [2:0] SLIP    = 3'd3;
-  localparam logic [2:0] CONFIRM = 3'd4;
-  localparam logic [2:0] SEARCH  = 3'd5;
+  localparam logic [2:0] RETURN  = 3'd3;
+  localparam logic [2:0] SLIP    = 3'd4;
+  localparam logic [2:0] CONFIRM = 3'd5;
+  localparam logic [2:0] SEARCH  = 3'd6;
 
   // Frames of a training interval from this window on are checked for the
   // lock, earlier ones belong to the sweep and the frame search.
@@ -168,14 +172,11 @@ module lane_rx #(
   // ----------------------------------------------------------------------
   // Parity scan over the fourteen bit phases
   // ----------------------------------------------------------------------
-  // Slot s of phase_errors collects parity errors of the 14-bit windows
-  // that end on a bit s (mod 14) bits older than the newest one, so the
-  // register turns by four slots a cycle and new windows always enter
-  // slots 0 to 3. After the dwell of a sweep point the register is frozen
-  // but keeps turning, and in the seven readout cycles slots 0 and 1 show
-  // every slot once. A slot is named by the readout cycle and the position
-  // in which it showed (sweep_label), and the sequencer knows from the
-  // gearbox state which name needs how many dropped bits.
+  // Slot s of the scan collects parity errors of the 14-bit windows that
+  // end on a bit s (mod 14) bits older than the newest one, so during the
+  // dwell the register turns by four slots a cycle and new windows always
+  // enter slots 0 to 3. After the dwell it holds still for the run tracker
+  // of the sequencer.
   logic [3:0]  window_parity;
   logic [13:0] phase_errors;
 
@@ -183,44 +184,37 @@ module lane_rx #(
   assign window_parity[1] = window_parity[0] ^ history[0] ^ history[14];
   assign window_parity[2] = window_parity[1] ^ history[1] ^ history[15];
   assign window_parity[3] = window_parity[2] ^ history[2] ^ history[16];
+  assign sweep_scan       = phase_errors;
 
   always_ff @(posedge gear_clk)
     if (sweep_clear)
       phase_errors <= '0;
-    else
-      phase_errors <= {phase_errors[9:0], phase_errors[13:10] | (window_parity & {4{!sweep_readout}})};
+    else if (sweep_dwell)
+      phase_errors <= {phase_errors[9:0], phase_errors[13:10] | window_parity};
 
   // ----------------------------------------------------------------------
   // Delay sweep and bit alignment
   // ----------------------------------------------------------------------
-  // The lane follows the schedule of its side from the start it joins:
-  // a clean run of sweep points keeps one clean bit phase, the widest run
-  // wins, the return stops at its middle, the gearbox drops bits until the
-  // slip label names the run's phase, the word parity is confirmed and the
-  // frame marker must appear. A failure leaves the lane unframed until the
-  // next start.
-  logic                    training;
-  logic                    join_wanted;
-  logic                    any_clean;
-  logic                    captured;
-  logic [3:0]              clean_phase;
-  logic                    run_clean;
-  logic [4:0]              run_length;
-  logic [3:0]              run_start;
-  logic [3:0]              run_phase;
-  logic [4:0]              best_length;
-  logic [3:0]              best_start;
-  logic [3:0]              best_end;
-  logic [3:0]              best_phase;
-  logic [4:0]              target;
-  logic                    arrived;
-  logic                    slip_done;
-  logic                    confirm_error;
-  logic                    marker_seen;
-  logic                    marker_found;
-  logic                    framed;
-  logic                    at_target;
-  logic                    fail;
+  // The lane follows the schedule of its side from the start it joins. The
+  // sequencer finds the widest clean run from the scans and hands the lane
+  // the middle of it (target, in steps of 4 taps) and its bit phase. The
+  // return stops at the target, the gearbox drops bits until the slip
+  // label names the phase, the word parity is confirmed and the frame
+  // marker must appear. A failure leaves the lane unframed until the next
+  // start.
+  logic       training;
+  logic       join_wanted;
+  logic [4:0] target;
+  logic [3:0] best_phase;
+  logic       found;
+  logic       arrived;
+  logic       slip_done;
+  logic       confirm_error;
+  logic       marker_seen;
+  logic       marker_found;
+  logic       framed;
+  logic       at_target;
+  logic       fail;
 
   assign joining   = sweep_start && join_wanted;
   assign at_target = sweep_return_whole && sweep_return_quarter == target;
@@ -231,7 +225,7 @@ module lane_rx #(
     fail = 1'b0;
     if (training)
       case (sweep_step)
-        RETURN:  fail = best_length == 0;
+        RETURN:  fail = !found;
         CONFIRM: fail = sweep_verdict && confirm_error;
         SEARCH:  fail = sweep_last && !marker_found && !framed;
         default: fail = 1'b0;
@@ -243,8 +237,12 @@ module lane_rx #(
     delay_move      <= training && sweep_move
                     && (sweep_step == SWEEP || (sweep_step == RETURN && !arrived && !at_target));
     delay_direction <= sweep_direction;
-    target          <= 5'(best_start) + 5'(best_end);
 
+    if (training && sweep_result_write) begin
+      target     <= sweep_result_target;
+      best_phase <= sweep_result_phase;
+      found      <= sweep_result_found;
+    end
     if (sweep_step == RETURN && at_target)
       arrived <= 1'b1;
     if (sweep_step == RETURN)
@@ -256,57 +254,13 @@ module lane_rx #(
     else if (check_valid && !parity_ok)
       confirm_error <= 1'b1;
 
-    // readout of the two shown slots
-    if (sweep_clear) begin
-      any_clean <= 1'b0;
-      captured  <= 1'b0;
-      run_clean <= 1'b0;
-    end else if (sweep_readout) begin
-      if (!(phase_errors[0] && phase_errors[1]))
-        any_clean <= 1'b1;
-      if (!captured && !(phase_errors[0] && phase_errors[1])) begin
-        captured    <= 1'b1;
-        clean_phase <= {sweep_label[3:1], phase_errors[0]};
-      end
-      if (sweep_label[3:1] == run_phase[3:1] && !(run_phase[0] ? phase_errors[1] : phase_errors[0]))
-        run_clean <= 1'b1;
-    end
-
-    // A run keeps one clean bit phase. Where the sampling point crosses
-    // into the next bit the phase moves by one, which ends the run even if
-    // no point landed in the transition.
-    if (training && sweep_step == SWEEP && sweep_verdict) begin
-      if (!any_clean)
-        run_length <= '0;
-      else if (run_length != 0 && run_clean) begin
-        run_length <= run_length + 5'd1;
-        if (run_length >= best_length) begin
-          best_length <= run_length + 5'd1;
-          best_start  <= run_start;
-          best_end    <= sweep_point;
-          best_phase  <= run_phase;
-        end
-      end else begin
-        run_length <= 5'd1;
-        run_start  <= sweep_point;
-        run_phase  <= clean_phase;
-        if (best_length == 0) begin
-          best_length <= 5'd1;
-          best_start  <= sweep_point;
-          best_end    <= sweep_point;
-          best_phase  <= clean_phase;
-        end
-      end
-    end
-
     if (fail || sweep_last)
       training <= 1'b0;
 
     if (joining) begin
-      training    <= 1'b1;
-      run_length  <= '0;
-      best_length <= '0;
-      arrived     <= 1'b0;
+      training <= 1'b1;
+      found    <= 1'b0;
+      arrived  <= 1'b0;
     end
 
     if (gear_reset) begin

@@ -197,18 +197,22 @@ module tsf_top #(
   // the floorplan keep it at its lanes' edge.
   logic [11:0] lane_read_word [24];
 
-  logic       sweep_start [2], sweep_move [2], sweep_direction [2], sweep_clear [2];
-  logic       sweep_verdict [2], sweep_return_whole [2], sweep_readout [2], sweep_last [2];
-  logic [2:0] sweep_step [2];
-  logic [3:0] sweep_point [2], sweep_label [2];
-  logic [4:0] sweep_return_quarter [2];
+  logic              sweep_start [2], sweep_move [2], sweep_direction [2], sweep_clear [2];
+  logic              sweep_dwell [2], sweep_verdict [2], sweep_return_whole [2], sweep_last [2];
+  logic              sweep_result_found [2];
+  logic [2:0]        sweep_step [2];
+  logic [3:0]        sweep_label [2], sweep_result_phase [2];
+  logic [4:0]        sweep_return_quarter [2], sweep_result_target [2];
+  logic [11:0][13:0] sweep_scan [2];
+  logic [11:0]       sweep_result_write [2];
 
   for (genvar lane = 0; lane < 24; lane++) begin : lane_receiver
     localparam bit RIGHT = lane >= 12;
 
     if (lane % 12 == 0) begin : side_sweep
       sweep_sequencer #(
-        .ARRIVAL_LIMIT (ARRIVAL_LIMIT)
+        .ARRIVAL_LIMIT (ARRIVAL_LIMIT),
+        .LANES         (12)
       ) sequencer (
         .clk            (RIGHT ? gear_clock_right : gear_clock_left),
         .reset          (RIGHT ? gear_reset_right : gear_reset_left),
@@ -218,16 +222,20 @@ module tsf_top #(
         .restart        (1'b0),
         .start          (sweep_start[RIGHT]),
         .step           (sweep_step[RIGHT]),
-        .point          (sweep_point[RIGHT]),
         .move           (sweep_move[RIGHT]),
         .direction      (sweep_direction[RIGHT]),
         .clear          (sweep_clear[RIGHT]),
+        .dwell          (sweep_dwell[RIGHT]),
         .verdict        (sweep_verdict[RIGHT]),
         .return_quarter (sweep_return_quarter[RIGHT]),
         .return_whole   (sweep_return_whole[RIGHT]),
-        .readout        (sweep_readout[RIGHT]),
         .label          (sweep_label[RIGHT]),
-        .last           (sweep_last[RIGHT])
+        .last           (sweep_last[RIGHT]),
+        .scan           (sweep_scan[RIGHT]),
+        .result_write   (sweep_result_write[RIGHT]),
+        .result_target  (sweep_result_target[RIGHT]),
+        .result_phase   (sweep_result_phase[RIGHT]),
+        .result_found   (sweep_result_found[RIGHT])
       );
     end
 
@@ -245,16 +253,20 @@ module tsf_top #(
       .retrain        (RIGHT ? retrain_right : retrain_left),
       .sweep_start          (sweep_start[RIGHT]),
       .sweep_step           (sweep_step[RIGHT]),
-      .sweep_point          (sweep_point[RIGHT]),
       .sweep_move           (sweep_move[RIGHT]),
       .sweep_direction      (sweep_direction[RIGHT]),
       .sweep_clear          (sweep_clear[RIGHT]),
+      .sweep_dwell          (sweep_dwell[RIGHT]),
       .sweep_verdict        (sweep_verdict[RIGHT]),
       .sweep_return_quarter (sweep_return_quarter[RIGHT]),
       .sweep_return_whole   (sweep_return_whole[RIGHT]),
-      .sweep_readout        (sweep_readout[RIGHT]),
       .sweep_label          (sweep_label[RIGHT]),
       .sweep_last           (sweep_last[RIGHT]),
+      .sweep_scan           (sweep_scan[RIGHT][lane % 12]),
+      .sweep_result_write   (sweep_result_write[RIGHT][lane % 12]),
+      .sweep_result_target  (sweep_result_target[RIGHT]),
+      .sweep_result_phase   (sweep_result_phase[RIGHT]),
+      .sweep_result_found   (sweep_result_found[RIGHT]),
       .restart_request      (),
       .word_strobe    (),
       .word_payload   (),

@@ -247,13 +247,15 @@ module tb_link;
   logic        locked [0:LANES];
   logic [6:0]  delay_tap [0:LANES];
 
-  logic       sweep_start, sweep_move, sweep_direction, sweep_clear, sweep_verdict;
-  logic       sweep_return_whole, sweep_readout, sweep_last;
-  logic [2:0] sweep_step;
-  logic [3:0] sweep_point, sweep_label;
-  logic [4:0] sweep_return_quarter;
+  logic                  sweep_start, sweep_move, sweep_direction, sweep_clear, sweep_dwell;
+  logic                  sweep_verdict, sweep_return_whole, sweep_last, sweep_result_found;
+  logic [2:0]            sweep_step;
+  logic [3:0]            sweep_label, sweep_result_phase;
+  logic [4:0]            sweep_return_quarter, sweep_result_target;
+  logic [LANES-1:0][13:0] sweep_scan;
+  logic [LANES-1:0]      sweep_result_write;
 
-  sweep_sequencer #(.ARRIVAL_LIMIT(ARRIVAL_LIMIT)) sweep (
+  sweep_sequencer #(.ARRIVAL_LIMIT(ARRIVAL_LIMIT), .LANES(LANES)) sweep (
     .clk            (gear_clk),
     .reset          (gear_reset),
     .count_valid    (count_valid),
@@ -262,16 +264,20 @@ module tb_link;
     .restart        (1'b0),
     .start          (sweep_start),
     .step           (sweep_step),
-    .point          (sweep_point),
     .move           (sweep_move),
     .direction      (sweep_direction),
     .clear          (sweep_clear),
+    .dwell          (sweep_dwell),
     .verdict        (sweep_verdict),
     .return_quarter (sweep_return_quarter),
     .return_whole   (sweep_return_whole),
-    .readout        (sweep_readout),
     .label          (sweep_label),
-    .last           (sweep_last)
+    .last           (sweep_last),
+    .scan           (sweep_scan),
+    .result_write   (sweep_result_write),
+    .result_target  (sweep_result_target),
+    .result_phase   (sweep_result_phase),
+    .result_found   (sweep_result_found)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
@@ -287,16 +293,20 @@ module tb_link;
       .retrain        (fcmd_retrain),
       .sweep_start          (sweep_start),
       .sweep_step           (sweep_step),
-      .sweep_point          (sweep_point),
       .sweep_move           (sweep_move),
       .sweep_direction      (sweep_direction),
       .sweep_clear          (sweep_clear),
+      .sweep_dwell          (sweep_dwell),
       .sweep_verdict        (sweep_verdict),
       .sweep_return_quarter (sweep_return_quarter),
       .sweep_return_whole   (sweep_return_whole),
-      .sweep_readout        (sweep_readout),
       .sweep_label          (sweep_label),
       .sweep_last           (sweep_last),
+      .sweep_scan           (sweep_scan[lane]),
+      .sweep_result_write   (sweep_result_write[lane]),
+      .sweep_result_target  (sweep_result_target),
+      .sweep_result_phase   (sweep_result_phase),
+      .sweep_result_found   (sweep_result_found),
       .restart_request      (),
       .word_strobe    (),
       .word_payload   (),

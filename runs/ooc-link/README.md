@@ -28,46 +28,46 @@ for seeds 1 to 4, and prints the final Fmax of each. The script stops with an er
 
 ## 3. Results
 
-The final figures of the four seeds with the shared sweep schedule are given below, beside those of the receiver that ran its own sweep.
+The final figures of the four seeds are given below, beside those of the receiver that ran its own sweep.
 
 | Seed | gear_clk Fmax, own sweep | gear_clk Fmax, shared | core_clk Fmax, shared | gear to core, max delay |
 |---|---|---|---|---|
-| 1 | 210.39 MHz | 236.02 MHz | 584.45 MHz | 0.92 ns |
-| 2 | 210.26 MHz | 228.62 MHz | 533.05 MHz | 0.91 ns |
-| 3 | 215.01 MHz | 226.86 MHz | 525.76 MHz | 1.19 ns |
-| 4 | 204.50 MHz | 226.14 MHz | 587.20 MHz | 0.92 ns |
+| 1 | 210.39 MHz | 232.40 MHz | 374.25 MHz | 0.92 ns |
+| 2 | 210.26 MHz | 238.44 MHz | 390.32 MHz | 0.92 ns |
+| 3 | 215.01 MHz | 228.99 MHz | 376.08 MHz | 1.13 ns |
+| 4 | 204.50 MHz | 237.87 MHz | 438.02 MHz | 1.13 ns |
 
 Every seed passes both targets. The only gear-to-core path that nextpnr lists is the first flop of the ready synchronizer. The buffer entries are read by the core without a synchronizer, which is safe by the write and read timing stated in `elastic_buffer.sv`, so those paths are false paths and are not constrained.
 
 The utilisation reported before packing is shown below.
 
-| Resource | Own sweep | Shared sweep |
-|---|---|---|
-| LUT4, logic | 284 | 204 |
-| LUT4, carry (CCU2C) | 72 (36) | 40 (20) |
-| LUT4, distributed RAM (4 DPR16X4) | 16 | 16 |
-| LUT4, RAM write | 8 | 8 |
-| LUT4, total | 380 | 268 |
-| Flip-flops | 242 | 241 |
-| `sweep_sequencer`, LUT4 total (per side) | | 110 (86 logic, 24 carry) |
+| Resource | Own sweep | Shared schedule | Shared run tracker |
+|---|---|---|---|
+| LUT4, logic | 284 | 204 | 164 |
+| LUT4, carry (CCU2C) | 72 (36) | 40 (20) | 24 (12) |
+| LUT4, distributed RAM and its writes (4 DPR16X4) | 24 | 24 | 24 |
+| LUT4, total | 380 | 268 | 212 |
+| Flip-flops | 242 | 241 | 209 |
+| `sweep_sequencer` per side, LUT4 total | | 110 | 481 |
 
-With one schedule per twelve lanes a receiver costs 277 LUT4s, 27% fewer than before, and 25 receivers with three schedules (two sides and the command lane) about 7,030 against the 3,750 estimated.
+With one schedule per twelve lanes a receiver costs 252 LUT4s, a third fewer than before. The schedule of the command receiver serves one lane and keeps its run state in flip-flops (254 LUT4s), so 25 receivers with their three schedules take about 6,520 against the 3,750 estimated.
 
-The worst gear path of seed 1 runs from the frame position through the window number into the lock decision:
+The worst gear path of seed 1 runs from the word check through the framing state into the framing error counter:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source next_crossing_TRELLIS_FF_Q_2.Q
-Info:      logic  0.18  2.21 Source window_now_LUT4_Z_4.F
-Info:      logic  0.18  4.05 Source train_due_TRELLIS_FF_Q_CE_LUT4_Z.F
-Info:      setup  0.00  4.24 Source train_due_TRELLIS_FF_Q.CE
-Info: 1.12 ns logic, 3.12 ns routing
+Info:   clk-to-q  0.40  0.40 Source check_valid_TRELLIS_FF_Q.Q
+Info:      logic  0.35  3.72 Source frame_wrong_LUT4_B_Z_PFUMX_BLUT_Z_CCU2C_A0$CCU2_COMB0.FCO
+Info:      setup  0.00  4.30 Source framing_count_TRELLIS_FF_Q_7.DI
+Info: 2.00 ns logic, 2.30 ns routing
 ```
 
 ## 4. Closure steps
 
 The first complete run reached 127 MHz on the gear clock. Its worst path ran from `newest_phase` through the mod-14 arithmetic that turns a clean scan offset into a number of bits to drop, and on into the best-run registers. Because the phase of a clean offset does not change while the gearbox does not slip, that arithmetic was pipelined over two cycles, which gave 139 MHz. The next path went from the gearbox word through its 14-bit parity tree into the lock decision and the start of a sweep. A register stage after the gearbox and a registered sweep request gave 180 MHz, and registering the target tap of the return move gave 205 MHz. Indexing the scan flags by bit phase removed the mod-14 adders, and one incrementing step counter replaced three others, which gave 380 LUT4s at 210 MHz.
 
-The sweep then took about 130 LUT4s of every receiver: its step counter and state, the tap counter, a decoder that steered four new parity windows into the 14 phase flags, a priority encoder of the clean phase and a 14-to-1 multiplexer for the phase of the current run. The schedule moved into one `sweep_sequencer` per side, which starts every lane that needs training at the same cycle, three crossings into an interval. Each lane keeps only what depends on its own data. The phase flags now turn by four slots a cycle, so new windows always enter the same four slots, and they are read out two slots a cycle over seven cycles after every dwell. A point lasts 63 cycles, nine gearbox periods, so the sequencer names every slot by the number of bits that aligns it, and a lane stores that name for its run and slips until the sequencer shows it. The return walks all lanes down from tap 120 together, and each stops at its target. This removed the decoder, the encoder, the multiplexer and the per-lane counters.
+The sweep then took about 130 LUT4s of every receiver: its step counter and state, the tap counter, a decoder that steered four new parity windows into the 14 phase flags, a priority encoder of the clean phase and a 14-to-1 multiplexer for the phase of the current run. The schedule moved into one `sweep_sequencer` per side, which starts every lane that needs training at the same cycle, three crossings into an interval. The phase flags now turn by four slots a cycle during the dwell, so new windows always enter the same four slots, and the decoder is gone. A point lasts 63 cycles, nine gearbox periods, so every dwell ends with the gearbox in the same state and each slot stands for a fixed number of bits to drop. The return walks all lanes down from tap 120 together, and each stops at its target. With the run tracking still in the lanes, read out two slots a cycle, a receiver took 268 LUT4s.
+
+The run tracking (run and best lengths, their ends and phases, the comparison and the target adder) then moved into the schedule as well. Its run state sits in a 12-entry distributed RAM, and after every dwell it takes the held scan of one lane a cycle, judges it in the next cycle and writes the state back. After the last point a decide step of 16 cycles hands each lane its target and phase. A lane keeps its 14-bit scan, target, phase and the return and slip stop logic, 212 LUT4s in all. The schedule grew to 481 LUT4s, 227 more than the one-lane schedule of the command receiver, mostly for the 12-to-1 multiplexer of the scans and the state RAM.
 
 The steps are summed up below, for seed 1. The earlier LUT4 totals are counted from the Yosys statistics of each step in the same way as nextpnr counts them.
 
@@ -78,10 +78,11 @@ The steps are summed up below, for seed 1. The earlier LUT4 totals are counted f
 | Word check stage, registered sweep request | 180.47 MHz | 458 |
 | Target tap registered | 204.71 MHz | 448 |
 | Scan indexed by phase, one step counter | 210.39 MHz | 380 |
-| Shared sweep schedule, turning scan read out serially | 236.02 MHz | 268 (+110 per side) |
+| Shared schedule, turning scan read out serially | 236.02 MHz | 268 (+110 per side) |
+| Run tracking in the shared schedule | 232.40 MHz | 212 (+481 per side) |
 
 ## 5. Open points
 
-The receiver takes 268 LUT4s, plus its share of the schedule, against an estimate of 150. What remains is mostly data-dependent: the three 8-bit error counters with their Gray outputs (about 45), the framing and lock logic (about 60), the gearbox with its word multiplexer (about 30), the parity scan and run tracking of the sweep (about 60) and the buffer with its writes (about 45). The receiver budget is not met.
+A receiver with its share of the schedule takes 252 LUT4s against an estimate of 150, and the receiver budget is not met. What remains in the lane is mostly data-dependent: the three 8-bit error counters with their Gray outputs (about 41 LUT4s, measured by removing them), the framing and lock logic, the gearbox with its word multiplexer, the parity scan and the buffer with its writes.
 
 The fast-command receiver (`fcmd_rx`) holds a `lane_rx` and a schedule of its own, because it restarts at once after a failure while it has no count. One transmitter (`lane_tx`) synthesizes to 49 LUT4s and 4 DPR16X4. Neither was placed out of context. The paths from a side's schedule to its twelve lanes are timed only in the full top level (runs/top-pack).

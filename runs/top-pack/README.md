@@ -68,42 +68,61 @@ ECLK1, the PLLs were placed at `EHXPLL_LL` and `EHXPLL_UR`.
 
 ## 4. Receivers with a shared sweep schedule
 
-The second run follows the receiver changes of runs/ooc-link: one delay sweep
-schedule per side (`sweep_sequencer`, in the generate block of lanes 0 and 12
-so that the side regions of `flow/floorplan.py` keep it at its lanes' edge),
-the frame-bit report of `fcmd_rx` wired to the right phase check, the
+Later runs follow the receiver changes of runs/ooc-link: one delay sweep
+schedule per side (`sweep_sequencer`, in the generate block of lanes 0 and
+12 so that the side regions of `flow/floorplan.py` keep it at its lanes'
+edge), the frame-bit report of `fcmd_rx` wired to the right phase check, the
 `IDDRX2F` and `ODDRX2F` resets taken from the clock sequence, and the core
 count reset only by the clock sequence. The commands of `make synth` and
 `make pack` ran with their outputs in a separate build folder. The floorplan
-and the nextpnr options are unchanged, and the run had 0 warnings.
+and the nextpnr options are unchanged.
+
+The first shared schedule only timed the lanes, and every clock passed (right
+gear 156.27 MHz, 6061 LUT4s). Moving the run tracking of all twelve lanes
+into the schedule, with their run state in distributed RAM, failed both gear
+clocks:
 
 ```
-floorplan: 4034 cells on the left edge, 4576 on the right edge
-Info: Max frequency for clock            '$glbnet$core_clock': 155.98 MHz (PASS at 80.00 MHz)
-Info: Max frequency for clock      '$glbnet$gear_clock_right': 156.27 MHz (PASS at 140.02 MHz)
-Info: Max frequency for clock       '$glbnet$gear_clock_left': 180.90 MHz (PASS at 140.02 MHz)
-Info: Max frequency for clock           '$glbnet$local_clock': 178.92 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock      '$glbnet$gear_clock_right': 134.34 MHz (FAIL at 140.02 MHz)
+ERROR: Max frequency for clock       '$glbnet$gear_clock_left': 128.80 MHz (FAIL at 140.02 MHz)
 ```
 
-The seed-1 figures of both runs are compared below.
+Both paths ran in one cycle from the lane index through the RAM read, the
+run comparison and the new state into the adder of the target. The state is
+now read, and the run length compared, in the cycle that takes the lane's
+scan, and the target is added a cycle after the judgement. The final run of
+seed 1 passes every clock with 0 warnings, and the bitstream packed:
 
-| Item | First run | Shared sweep |
-|---|---|---|
-| gear right | 160.23 MHz | 156.27 MHz |
-| gear left | 180.73 MHz | 180.90 MHz |
-| core | 169.98 MHz | 155.98 MHz |
-| local | 192.90 MHz | 178.92 MHz |
-| LUT4 logic / carry / RAM / RAM write | 6994 / 1338 / 400 / 200 | 4851 / 610 / 400 / 200 |
-| LUT4, total | 8932 | 6061 |
-| Flip-flops | 4973 | 4913 |
-| TRELLIS_COMB after packing | | 6455 of 83640 |
+```
+floorplan: 3683 cells on the left edge, 4382 on the right edge
+Info: Max frequency for clock            '$glbnet$core_clock': 163.16 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock      '$glbnet$gear_clock_right': 155.84 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock       '$glbnet$gear_clock_left': 167.93 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock           '$glbnet$local_clock': 139.35 MHz (PASS at 125.00 MHz)
+```
 
-The worst right gear path now runs inside the schedule of the command
-receiver, from its cycle counter through the step end into the counter's
-reset (6.40 ns, 2.28 ns logic). The worst left gear path is the same loop in
-the left schedule (5.53 ns). The worst core path runs from the buffer read
-position into the set and reset of a read word of lane 2 (6.41 ns). The
-bitstream packed with `ecppack`.
+The seed-1 figures of the runs are compared below.
+
+| Item | First run | Shared schedule | Shared run tracker |
+|---|---|---|---|
+| gear right | 160.23 MHz | 156.27 MHz | 155.84 MHz |
+| gear left | 180.73 MHz | 180.90 MHz | 167.93 MHz |
+| core | 169.98 MHz | 155.98 MHz | 163.16 MHz |
+| local | 192.90 MHz | 178.92 MHz | 139.35 MHz |
+| LUT4 logic / carry / RAM / RAM write | 6994 / 1338 / 400 / 200 | 4851 / 610 / 400 / 200 | 4767 / 264 / 464 / 232 |
+| LUT4, total | 8932 | 6061 | 5727 |
+| Flip-flops | 4973 | 4913 | 4443 |
+| TRELLIS_COMB after packing | | 6455 | 5865 |
+
+The worst right gear path runs from the count valid flag into the reset of
+the return counter of the command receiver's schedule (6.42 ns, 1.61 ns
+logic), the worst left gear path from a judged run state into the RAM write
+of the left schedule (5.95 ns), and the worst core path from the buffer read
+position into the set and reset of a read word of lane 23 (6.13 ns). The
+local clock lost 39 MHz between the last two runs with no change in its
+logic, so its figure moves with placement. Its worst path runs from the
+pseudo-random wait of the reset controller through the step timer's compare
+into a divider reset enable (7.18 ns, 5.47 ns of it routing).
 
 ## 5. Not checked
 
