@@ -109,14 +109,19 @@ module hough_unit #(
     end
   end
 
-  function automatic logic signed [4:0] sevenths(logic signed [7:0] value);
-    logic signed [4:0] quotient;
-    quotient = -5'sd2;
-    for (int k = -1; k <= 10; k++)
-      if (value >= 8'(7 * k))
-        quotient = 5'(k);
-    return quotient;
+  // floor(value / 7) for the value range -8 to 71, as a table
+  function automatic logic [1279:0] seventh_table();
+    logic [1279:0] table_bits;
+    int            value;
+    table_bits = '0;
+    for (int index = 0; index < 256; index++) begin
+      value = index < 128 ? index : index - 256;
+      table_bits[5*index +: 5] = 5'(value >= 0 ? value / 7 : -((-value + 6) / 7));
+    end
+    return table_bits;
   endfunction
+
+  localparam logic [1279:0] SEVENTHS = seventh_table();
 
   logic              first2, last2, parity2;
   logic [1:0]        valid2;
@@ -142,7 +147,7 @@ module hough_unit #(
     nine2       <= nine1;
     rest2       <= rest1;
     for (int slot = 0; slot < 2; slot++)
-      part2[slot] <= sevenths(rest1[slot]);
+      part2[slot] <= SEVENTHS[5*rest1[slot] +: 5];
   end
 
   logic              first3, last3, parity3;

@@ -91,7 +91,7 @@ module hough_vote_map #(
     position_sum    = {1'b0, base_position} + {1'b0, position_offset} + {3'b0, fine_sum[3]};
     wrap            = position_sum >= 4'd7;
     position        = wrap ? 3'(position_sum - 4'd7) : position_sum[2:0];
-    word            = base_word + 7'(word_offset) + {6'b0, wrap};
+    word            = wrap ? base_word + 7'(word_offset) + 7'sd1 : base_word + 7'(word_offset);
   end
 
   logic              usable_held;
