@@ -2,6 +2,7 @@
 # test_link.py  Lane lock rule, elastic buffer and fast commands
 # ----------------------------------------------------------------------
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -134,6 +135,25 @@ def test_sweep_window_errors_are_listed():
     delivered, locked = run(receiver, stream(0, 8 * 260, errors))
     assert receiver.swept_errors == [10, 40, 100]
     assert min(locked) == 128
+
+
+RTL_RECEIVER = Path(__file__).resolve().parents[2] / "rtl" / "link" / "lane_rx.sv"
+
+
+def rtl_sweep_windows(text):
+    found = re.findall(r"localparam\s+logic\s+\[5:0\]\s+SWEEP_WINDOWS\s*=\s*6'd(\d+);", text)
+    assert len(found) == 1
+    return int(found[0])
+
+
+def test_sweep_windows_match_rtl():
+    assert rtl_sweep_windows(RTL_RECEIVER.read_text()) == link.SWEEP_WINDOWS
+
+
+def test_sweep_window_check_fails_on_other_value():
+    text = RTL_RECEIVER.read_text().replace("SWEEP_WINDOWS = 6'd56", "SWEEP_WINDOWS = 6'd52")
+    with pytest.raises(AssertionError):
+        assert rtl_sweep_windows(text) == link.SWEEP_WINDOWS
 
 
 def test_lock_check_fails_without_window_check(monkeypatch):
