@@ -28,3 +28,6 @@ model-test:
 -include flow/faults.mk
 -include tb/top/top.mk
 -include tb/hough/hough.mk
+-include tb/control/control.mk
+-include tb/merge/merge.mk
+-include tb/fit/fit.mk

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 ECP5_CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: lint link-test hit-test readout-test
+.PHONY: lint link-test hit-test readout-test clocking-units-test
 
 # ----------------------------------------------------------------------
 # Lint
@@ -26,3 +26,6 @@ hit-test:
 
 readout-test:
 	$(PYTHON) tb/readout/run_tests.py
+
+clocking-units-test:
+	$(PYTHON) tb/clocking/run_tests.py

@@ -3,6 +3,7 @@
 # run_checks.py  Run the CI checks and count the results
 # ----------------------------------------------------------------------
 import argparse
+import concurrent.futures
 import os
 import shutil
 import subprocess
@@ -19,10 +20,13 @@ CHECKS = [
     ("model",         ["python3"],                  "make -s model-test",      1800),
     ("lint",          ["verilator", "yosys"],       "make -s lint",             600),
     ("link",          ["verilator"],                "make -s link-test",       1200),
-    ("clocking",      ["iverilog"],                 "make -s clocking-test",    900),
+    ("clocking",      ["iverilog"],                 "make -s clocking-units-test", 1200),
     ("hit-window",    ["verilator", "iverilog"],    "make -s hit-test",        1200),
+    ("fit",           ["verilator"],                "make -s fit-test",        1200),
     ("hough",         ["verilator"],                "make -s hough-test",      1200),
+    ("merge",         ["verilator"],                "make -s merge-test",      1200),
     ("readout",       ["verilator"],                "make -s readout-test",    1200),
+    ("control",       ["verilator"],                "make -s control-test",    1200),
     ("top-self-test", ["verilator"],                "make -s top-self-test",   1800),
     ("four-state",    ["iverilog"],                 "make -s top-four-state",   900),
     ("top-cases",     ["verilator"],                "make -s top-cases",       2400),
@@ -30,6 +34,7 @@ CHECKS = [
     ("pack",          ["nextpnr-ecp5", "ecppack"],  "make -s pack",            5400),
     ("faults",        ["python3"],                  "make -s faults",          3000),
 ]
+SEQUENCES = {"pack": "synth", "top-cases": "top-self-test"}
 KNOWN_MISSES = os.path.join(ROOT, "tests", "known_misses.txt")
 
 
@@ -71,6 +76,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="names of checks to run")
     parser.add_argument("--log-dir", default=os.path.join(ROOT, "build", "checks"))
+    parser.add_argument("--jobs", type=int, default=6)
     args = parser.parse_args()
 
     os.makedirs(args.log_dir, exist_ok=True)
@@ -86,18 +92,34 @@ def main():
         print(f"listed miss of no check: {', '.join(sorted(unknown_misses))}")
         return 2
 
+    # Checks that share a build folder run in one sequence, and every other
+    # check runs beside them.
+    groups = []
+    for check in selected:
+        follows = SEQUENCES.get(check[0])
+        if follows and groups and groups[-1][-1][0] == follows:
+            groups[-1].append(check)
+        else:
+            groups.append([check])
+
+    def run_group(group):
+        return [(check[0], run_check(*check, args.log_dir)) for check in group]
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = dict(item for result in pool.map(run_group, groups) for item in result)
+
     passed = failed = unlisted = 0
-    for name, tools, command, limit in selected:
-        ok, detail, log_path = run_check(name, tools, command, limit, args.log_dir)
+    for name, _, _, _ in selected:
+        ok, detail, log_path = outcomes[name]
         if ok:
             passed += 1
             note = "  (listed as a miss, now passes: take it off the list)" if name in misses else ""
-            print(f"PASS  {name:<12} {detail}{note}", flush=True)
+            print(f"PASS  {name:<14} {detail}{note}", flush=True)
             continue
         failed += 1
         listed = name in misses
         unlisted += 0 if listed else 1
-        print(f"FAIL  {name:<12} {detail}" + (f"  (known miss: {misses[name]})" if listed else ""),
+        print(f"FAIL  {name:<14} {detail}" + (f"  (known miss: {misses[name]})" if listed else ""),
               flush=True)
         with open(log_path, errors="replace") as log:
             tail = log.readlines()[-40:]
