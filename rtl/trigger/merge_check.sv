@@ -1,0 +1,296 @@
+// ----------------------------------------------------------------------
+// merge_check.sv  Track centroids, repeats, ownership and pT sort
+// ----------------------------------------------------------------------
+module merge_check
+  import merge_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           reset,
+
+  input  logic                           store_write,
+  input  logic [6:0]                     store_address,
+  input  logic [22:0]                    store_data,
+
+  input  logic                           start,
+  input  logic [2:0]                     slot,
+  input  logic [MAX_PEAKS-1:0]           present,
+  input  logic [MAX_PEAKS-1:0]           all_five,
+  input  logic [MAX_PEAKS-1:0]           kept,
+  input  logic [MAX_PEAKS-1:0]           joins,
+  input  logic [MAX_PEAKS-1:0][3:0]      target,
+
+  output logic                           finish,
+  output candidate_t [MAX_PEAKS-1:0]     sorted_next,
+  output logic [4:0]                     candidates_next,
+  output logic [4:0]                     duplicates_next,
+  output logic [4:0]                     repeats_next,
+  output logic [4:0]                     not_owned_next
+);
+
+  localparam int N = MAX_PEAKS;
+
+  typedef struct packed {
+    logic   valid;
+    logic   five;
+    point_t point;
+  } track_t;
+
+  // ----------------------------------------------------------------------
+  // Peak store
+  // ----------------------------------------------------------------------
+  // Eight stream slots of 16 peaks. A slot is rewritten four streams after
+  // its pass has been read, so no read and write meet.
+  (* no_rw_check *) logic [22:0] store [128];
+  logic [6:0]  head_address;
+  logic [6:0]  partner_address;
+  logic [22:0] head_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0] partner_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (store_write)
+      store[store_address] <= store_data;
+    head_data    <= store[head_address];
+    partner_data <= store[partner_address];
+  end
+
+  // ----------------------------------------------------------------------
+  // Walk, highest index first
+  // ----------------------------------------------------------------------
+  // Walking down, every duplicate after a kept peak has been seen when the
+  // kept peak comes up, and the lowest one that joins is written last.
+  logic             walking;
+  logic [3:0]       index;
+  logic [2:0]       walk_slot;
+  logic [N-1:0]     paired;
+  logic [N-1:0][3:0] partner;
+  logic [3:0]       here;
+  logic [2:0]       here_slot;
+  logic             here_paired;
+
+  always_comb begin
+    here        = start ? 4'd15 : index;
+    here_slot   = start ? slot : walk_slot;
+    here_paired = !start && paired[here];
+    head_address    = {here_slot, here};
+    partner_address = {here_slot, partner[here]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walking <= 1'b0;
+      index   <= '0;
+    end else if (start) begin
+      walking <= 1'b1;
+      index   <= 4'd14;
+    end else if (walking) begin
+      walking <= index != 4'd0;
+      index   <= index - 4'd1;
+    end
+    if (start)
+      walk_slot <= slot;
+
+    for (int i = 0; i < N; i++)
+      if ((start || walking) && present[here] && !kept[here] && joins[here] && target[here] == 4'(i)) begin
+        paired[i]  <= 1'b1;
+        partner[i] <= here;
+      end else if (start) begin
+        paired[i] <= 1'b0;
+      end
+  end
+
+  // ----------------------------------------------------------------------
+  // Centroid
+  // ----------------------------------------------------------------------
+  logic       at_centroid;
+  logic       centroid_last;
+  logic       centroid_kept;
+  logic       centroid_duplicate;
+  logic       centroid_five;
+  logic       centroid_paired;
+  logic [3:0] centroid_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      at_centroid   <= 1'b0;
+      centroid_last <= 1'b0;
+    end else begin
+      at_centroid   <= start || walking;
+      centroid_last <= walking && index == 4'd0;
+    end
+    centroid_kept      <= present[here] && kept[here];
+    centroid_duplicate <= present[here] && !kept[here];
+    centroid_five      <= all_five[here];
+    centroid_paired    <= here_paired;
+    centroid_index     <= here;
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] phi_sum;
+  logic [8:0]  kappa_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  point_t      centroid;
+
+  always_comb begin
+    phi_sum   = {1'b0, head_data[22:13]} + (centroid_paired ? {1'b0, partner_data[22:13]} : {1'b0, head_data[22:13]});
+    kappa_sum = {1'b0, head_data[12:5]} + (centroid_paired ? {1'b0, partner_data[12:5]} : {1'b0, head_data[12:5]});
+    centroid  = make_point(phi_sum[10:1], kappa_sum[8:1]);
+  end
+
+  // Tracks of this pass become the previous pass of the next one. They are
+  // copied in the cycle after the last write, which is the cycle before the
+  // next pass first compares.
+  track_t [N-1:0] tracks_next;
+  track_t [N-1:0] previous;
+
+  always_ff @(posedge clk)
+    if (reset)
+      for (int i = 0; i < N; i++)
+        tracks_next[i].valid <= 1'b0;
+    else if (at_centroid)
+      tracks_next[centroid_index] <= '{valid: centroid_kept, five: centroid_five, point: centroid};
+
+  // ----------------------------------------------------------------------
+  // Repeats against the previous pass
+  // ----------------------------------------------------------------------
+  logic       at_compare;
+  logic       compare_last;
+  logic       compare_kept;
+  logic       compare_duplicate;
+  logic       compare_five;
+  point_t     compare_point;
+  logic [4:0] compare_mask;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      at_compare   <= 1'b0;
+      compare_last <= 1'b0;
+    end else begin
+      at_compare   <= at_centroid;
+      compare_last <= centroid_last;
+    end
+    compare_kept      <= centroid_kept;
+    compare_duplicate <= centroid_duplicate;
+    compare_five      <= centroid_five;
+    compare_point     <= centroid;
+    compare_mask      <= head_data[4:0];
+  end
+
+  always_ff @(posedge clk)
+    if (reset)
+      for (int i = 0; i < N; i++)
+        previous[i].valid <= 1'b0;
+    else if (compare_last)
+      previous <= tracks_next;
+
+  logic [N-1:0] match_now;
+  logic [10:0]  phi_corrected;
+  logic [8:0]   kappa_corrected;
+  logic [7:0]   kappa_out;
+  sort_key_t    key_now;
+  logic         owned_now;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      near_t window;
+      window       = near(compare_point, previous[i].point);
+      match_now[i] = previous[i].valid
+                  && (window.box || (window.ridge && (previous[i].five || !compare_five)));
+    end
+
+    phi_corrected   = {1'b0, compare_point.phi} + 11'(PHI0_CORRECTION);
+    kappa_corrected = {1'b0, compare_point.kappa} + 9'(KAPPA_CORRECTION);
+    kappa_out       = kappa_corrected[8] ? 8'hFF : kappa_corrected[7:0];
+    key_now.phi      = phi_corrected[10] ? 10'h3FF : phi_corrected[9:0];
+    key_now.above    = kappa_out > 8'(KAPPA_ZERO);
+    key_now.distance = key_now.above ? kappa_out - 8'(KAPPA_ZERO) : 8'(KAPPA_ZERO) - kappa_out;
+    key_now.later    = !compare_five;
+    owned_now = compare_point.phi >= 10'(OWNED_LOW) && compare_point.phi < 10'(OWNED_HIGH);
+  end
+
+  logic         at_sort;
+  logic         sort_last;
+  logic         sort_kept;
+  logic         sort_duplicate;
+  logic         sort_owned;
+  logic [N-1:0] sort_match;
+  sort_key_t    sort_key;
+  logic [4:0]   sort_mask;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      at_sort   <= 1'b0;
+      sort_last <= 1'b0;
+    end else begin
+      at_sort   <= at_compare;
+      sort_last <= compare_last;
+    end
+    sort_kept      <= compare_kept;
+    sort_duplicate <= compare_duplicate;
+    sort_owned     <= owned_now;
+    sort_match     <= match_now;
+    sort_key       <= key_now;
+    sort_mask      <= compare_mask;
+  end
+
+  // ----------------------------------------------------------------------
+  // Ownership and insertion sort
+  // ----------------------------------------------------------------------
+  // The walk runs from the highest index down, so a new candidate goes in
+  // front of equal keys, which keeps equal candidates in strength order.
+  candidate_t [N-1:0] sorted;
+  logic [4:0]         candidates;
+  logic [4:0]         duplicates;
+  logic [4:0]         repeats;
+  logic [4:0]         not_owned;
+  logic               repeat_now;
+  logic               first_now;
+  logic               insert;
+  logic [N:0]         ahead;
+  candidate_t [N:0]   shifted;
+
+  always_comb begin
+    repeat_now = sort_match != '0;
+    first_now  = sort_kept && !repeat_now;
+    insert     = at_sort && first_now && sort_owned;
+
+    // ahead[e + 1]: entry e stays in front of the new one
+    ahead[0]   = 1'b1;
+    shifted[0] = '{valid: 1'b1, key: sort_key, mask: sort_mask};
+    for (int e = 0; e < N; e++) begin
+      ahead[e + 1]   = sorted[e].valid && sorted[e].key < sort_key;
+      shifted[e + 1] = sorted[e];
+    end
+
+    sorted_next = sorted;
+    if (insert)
+      for (int e = 0; e < N; e++)
+        if (!ahead[e + 1])
+          sorted_next[e] = ahead[e] ? shifted[0] : shifted[e];
+
+    candidates_next = candidates + 5'(insert);
+    duplicates_next = duplicates + 5'(at_sort && sort_duplicate);
+    repeats_next    = repeats + 5'(at_sort && sort_kept && repeat_now);
+    not_owned_next  = not_owned + 5'(at_sort && first_now && !sort_owned);
+  end
+
+  assign finish = sort_last;
+
+  always_ff @(posedge clk)
+    if (reset || sort_last) begin
+      for (int e = 0; e < N; e++)
+        sorted[e].valid <= 1'b0;
+      candidates <= '0;
+      duplicates <= '0;
+      repeats    <= '0;
+      not_owned  <= '0;
+    end else begin
+      sorted     <= sorted_next;
+      candidates <= candidates_next;
+      duplicates <= duplicates_next;
+      repeats    <= repeats_next;
+      not_owned  <= not_owned_next;
+    end
+
+endmodule
