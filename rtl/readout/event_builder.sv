@@ -143,17 +143,19 @@ module event_builder
   logic [LANES-1:0]       k_mask;
   logic [LANES-1:0][10:0] k_data;
   logic [LANES-1:0][4:0]  k_rank;
-  logic [4:0] k_count;
   logic       x_take;
 
-  // Row 0 is read in the cycle the event is taken.
+  // Row 0, at 8w-24 = 8(w-3), is read in the cycle the event is taken.
   logic start_read;
 
   assign start_read   = event_take && event_info.hits != 9'd0;
-  assign span_first   = {(start_read ? event_info.window[5:0] : info.window[5:0]), 3'b000} - 9'd24;
   assign issue        = hits_active && next_row != 5'(SPAN_ROWS) && (!e_valid || m_load);
   assign span_read    = issue || start_read;
-  assign span_address = span_first + (start_read ? 9'd0 : 9'(next_row));
+  assign span_address = start_read ? {event_info.window[5:0] - 6'd3, 3'b000} : span_first + 9'(next_row);
+
+  always_ff @(posedge clk)
+    if (event_take)
+      span_first <= {event_info.window[5:0] - 6'd3, 3'b000};
   assign m_load       = e_valid && (!m_valid || k_load);
   assign k_load       = m_valid && (!k_valid || x_take);
 
@@ -165,13 +167,15 @@ module event_builder
   // up to i in rows 0 to 15, and above i - 16 in rows 16 to 30. The word
   // keeps its age, and the crossing within the span is formed after the
   // hits are picked.
-  always_comb
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0] age;
-      age            = span_words[lane][10:7];
-      row_mask[lane] = span_words[lane][11] && (e_row[4] ? age > e_row[3:0] : age <= e_row[3:0]);
-      row_data[lane] = {span_words[lane][5:0], age, span_words[lane][6]};
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : span_lanes
+    logic [11:0] word;
+    logic [3:0]  age;
+
+    assign word           = span_words[lane];
+    assign age            = word[10:7];
+    assign row_mask[lane] = word[11] && (e_row[4] ? age > e_row[3:0] : age <= e_row[3:0]);
+    assign row_data[lane] = {word[5:0], age, word[6]};
+  end
 
   // rank of each span hit within its row: a count within each group of six
   // lanes plus the hits of the groups before it
@@ -188,14 +192,18 @@ module event_builder
     assign quarter_base[quarter + 1] = quarter_base[quarter] + 5'(quarter_hits[quarter]);
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0] ahead;
+  for (genvar lane = 0; lane < LANES; lane++) begin : rank_lanes
+    localparam int FIRST = 6 * (lane / 6);
+
+    logic [2:0] ahead;
+
+    always_comb begin
       ahead = '0;
-      for (int other = 6 * (lane / 6); other < lane; other++)
+      for (int other = FIRST; other < lane; other++)
         ahead = ahead + 3'(m_mask[other]);
-      row_rank[lane] = quarter_base[lane / 6] + 5'(ahead);
     end
+
+    assign row_rank[lane] = quarter_base[lane / 6] + 5'(ahead);
   end
 
   always_ff @(posedge clk)
@@ -224,7 +232,6 @@ module event_builder
         k_mask  <= m_mask;
         k_data  <= m_data;
         k_rank  <= row_rank;
-        k_count <= quarter_base[QUARTERS];
       end
       k_valid <= k_load || (k_valid && !x_take);
     end
@@ -239,10 +246,15 @@ module event_builder
   // a copy of the row and the hits move in the next cycle: without that
   // register synthesis merges the rank compares into the multiplexers and
   // needs more than twice the LUTs.
+  // row_left counts the hits of the row not yet taken, and budget_low marks
+  // an event with six hits or fewer still to take, so that the budget is
+  // compared on three bits.
   logic [1:0]  group;
   logic [4:0]  group_base;
   logic [8:0]  remaining;
-  logic [4:0]  group_left;
+  logic [8:0]  remaining_next;
+  logic        budget_low;
+  logic [4:0]  row_left;
   logic [2:0]  group_hits, taken;
   logic        last_row;
   logic [2:0]  select_fill;
@@ -255,40 +267,50 @@ module event_builder
       default: group_base = 5'd18;
     endcase
 
-  assign group_left = k_count - group_base;
-  assign group_hits = group_left > 5'd6 ? 3'd6 : 3'(group_left);
-  assign taken      = !k_valid ? 3'd0 : 9'(group_hits) > remaining ? 3'(remaining) : group_hits;
-  assign last_row   = k_row == 5'(SPAN_ROWS - 1);
-  assign x_take     = k_valid && (group_left <= 5'd6 || 9'(taken) == remaining);
+  assign group_hits     = row_left > 5'd6 ? 3'd6 : 3'(row_left);
+  assign taken          = !k_valid ? 3'd0
+                        : budget_low && group_hits > remaining[2:0] ? remaining[2:0] : group_hits;
+  assign remaining_next = remaining - 9'(taken);
+  assign last_row       = k_row == 5'(SPAN_ROWS - 1);
+  assign x_take         = k_valid && (row_left <= 5'd6 || budget_low && taken == remaining[2:0]);
 
   logic [5:0][LANES-1:0] selects;
 
-  always_comb
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [4:0] offset;
-      logic [3:0] sum;
-      logic [2:0] place;
-      offset = k_rank[lane] - group_base;
-      sum    = {1'b0, offset[2:0]} + {1'b0, select_fill};
-      place  = sum >= 4'd6 ? 3'(sum - 4'd6) : 3'(sum);
-      for (int target = 0; target < 6; target++)
-        selects[target][lane] = k_mask[lane] && offset < 5'(taken) && place == 3'(target);
+  for (genvar lane = 0; lane < LANES; lane++) begin : select_lanes
+    logic [4:0] offset;
+    logic [3:0] sum;
+    logic [2:0] place;
+
+    assign offset = k_rank[lane] - group_base;
+    assign sum    = {1'b0, offset[2:0]} + {1'b0, select_fill};
+    assign place  = sum >= 4'd6 ? 3'(sum - 4'd6) : 3'(sum);
+
+    for (genvar target = 0; target < 6; target++) begin : targets
+      assign selects[target][lane] = k_mask[lane] && offset < 5'(taken) && place == 3'(target);
     end
+  end
 
   logic                   x_valid;
   logic [2:0]             x_count;
   logic [3:0]             x_row;
   logic [5:0][LANES-1:0]  x_selects;
   logic [LANES-1:0][10:0] x_data;
-  logic [5:0][15:0]       picked, hit_words;
+  logic [5:0][15:0]       hit_words;
 
-  always_comb
-    for (int place = 0; place < 6; place++) begin
-      picked[place] = '0;
+  for (genvar place = 0; place < 6; place++) begin : places
+    logic [LANES-1:0] chosen;
+    logic [15:0]      word;
+
+    assign chosen = x_selects[place];
+
+    always_comb begin
+      word = '0;
       for (int lane = 0; lane < LANES; lane++)
-        picked[place] |= {16{x_selects[place][lane]}} & {5'(lane), x_data[lane]};
-      hit_words[place] = {picked[place][15:5], x_row - picked[place][4:1], picked[place][0]};
+        word = word | ({16{chosen[lane]}} & {5'(lane), x_data[lane]});
     end
+
+    assign hit_words[place] = {word[15:5], x_row - word[4:1], word[0]};
+  end
 
   // ----------------------------------------------------------------------
   // Row assembly
@@ -362,6 +384,7 @@ module event_builder
         hits_active <= event_info.hits != 9'd0;
         finishing   <= event_info.hits == 9'd0;
         remaining   <= event_info.hits;
+        budget_low  <= event_info.hits <= 9'd6;
         fill        <= first_row[0] ? 3'd3 : 3'd0;
         select_fill <= first_row[0] ? 3'd3 : 3'd0;
         half0_mine  <= !first_row[0];
@@ -374,12 +397,17 @@ module event_builder
       x_selects <= selects;
       x_data    <= k_data;
       x_row     <= k_row[3:0];
+      if (k_load)
+        row_left <= quarter_base[QUARTERS];
+      else if (k_valid)
+        row_left <= row_left - 5'(taken);
       if (k_valid) begin
-        remaining   <= remaining - 9'(taken);
+        remaining   <= remaining_next;
+        budget_low  <= remaining_next <= 9'd6;
         group       <= x_take ? 2'd0 : group + 2'd1;
         select_fill <= 4'(select_fill) + 4'(taken) >= 4'd6 ? 3'(4'(select_fill) + 4'(taken) - 4'd6)
                                                           : select_fill + taken;
-        if (hits_active && (9'(taken) == remaining || (x_take && last_row))) begin
+        if (hits_active && (budget_low && taken == remaining[2:0] || x_take && last_row)) begin
           hits_active <= 1'b0;
           finishing   <= 1'b1;
         end

@@ -192,12 +192,14 @@ module readout_unit
   logic             keep;
   logic [RULES-1:0] breaks;
 
-  always_comb
+  // The compares are registered in the first cycle of the crossing, when
+  // the history already holds every earlier accept.
+  always_ff @(posedge clk)
     for (int rule = 0; rule < RULES; rule++) begin
       logic [13:0] age;
       age          = rule_time - stamps[rule_depth(rule) - 1];
-      breaks[rule] = stamped[rule_depth(rule) - 1] && quiet != 11'(QUIET)
-                     && age < 14'(rule_window(rule));
+      breaks[rule] <= stamped[rule_depth(rule) - 1] && quiet != 11'(QUIET)
+                      && age < 14'(rule_window(rule));
     end
 
   assign rule_broken = |breaks;

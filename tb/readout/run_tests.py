@@ -34,7 +34,7 @@ RTL = [
     "rtl/readout/readout_unit.sv",
 ]
 BENCH = "tb/readout/tb_readout.sv"
-CHECKS = ("constants", "rows", "lanes", "late", "build", "counters")
+CHECKS = ("constants", "rows", "lanes", "late", "build", "counters", "known")
 CHECK_LINE = re.compile(r"^CHECK (\S+)\s+(\d+)\s+passed\s+(\d+)\s+failed")
 TIME_LIMIT = 900
 
@@ -76,10 +76,27 @@ def build_bench(name, header_delay):
     return folder / "obj" / "tb_readout"
 
 
+def build_icarus():
+    """The four-state build of the same bench, for the unknown-output check."""
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            sys.exit(f"error: {tool} not found")
+    folder = BUILD / "sim" / "icarus"
+    folder.mkdir(parents=True, exist_ok=True)
+    command = (["iverilog", "-g2012", "-s", "tb_readout", "-o", str(folder / "tb_readout.vvp")]
+               + [str(ROOT / source) for source in RTL + [BENCH]])
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stderr.write(result.stdout + result.stderr)
+        sys.exit("error: Icarus bench did not build")
+    return ["vvp", "-n", str(folder / "tb_readout.vvp")]
+
+
 def run_case(binary, folder, extra=()):
     """Return (checks, log); checks maps check -> (passed, failed), None if the run broke."""
+    command = list(binary) if isinstance(binary, list) else [str(binary)]
     try:
-        result = subprocess.run([str(binary), f"+case={folder}"] + list(extra),
+        result = subprocess.run(command + [f"+case={folder}"] + list(extra),
                                 capture_output=True, text=True, timeout=TIME_LIMIT)
     except subprocess.TimeoutExpired:
         return None, "time-out"
@@ -122,6 +139,19 @@ def bump_accepts(line):
     fields = line.split()
     fields[1] = str(int(fields[1]) + 1)
     return " ".join(fields)
+
+
+def unknown_tag(source, target):
+    """Copy a case and make the low tag bits of its first L1A unknown."""
+    shutil.copytree(source, target, dirs_exist_ok=True)
+    lines = (source / "stimulus.hex").read_text().splitlines()
+    digit = len(lines[0]) - 1 - 288 // 4
+    accepts = [index for index, line in enumerate(lines) if int(line, 16) >> 295 & 1]
+    if not accepts:
+        raise RuntimeError("no L1A to corrupt")
+    for index in accepts[:2]:
+        lines[index] = lines[index][:digit] + "x" + lines[index][digit + 1:]
+    (target / "stimulus.hex").write_text("\n".join(lines) + "\n")
 
 
 def truncate_stimulus(source, target):
@@ -168,10 +198,11 @@ def main():
         readout_cases.build_case(name, cases / name)
     readout_cases.build_case("burst", cases / "burst_short_delay", header_delay=SHORT_DELAY)
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
         normal_build = pool.submit(build_bench, "normal", readout_cases.ro.READOUT_DELAY)
         short_build = pool.submit(build_bench, "short_delay", SHORT_DELAY)
-        normal, short = normal_build.result(), short_build.result()
+        icarus_build = pool.submit(build_icarus)
+        normal, short, icarus = normal_build.result(), short_build.result(), icarus_build.result()
 
     faults = BUILD / "faults"
     traffic = cases / ("traffic" if "traffic" in arguments.cases else arguments.cases[0])
@@ -180,10 +211,13 @@ def main():
     corrupt_case_line(traffic, faults / "bad_constant", "CONST READOUT_DELAY",
                       lambda line: "CONST READOUT_DELAY 127")
     truncate_stimulus(traffic, faults / "short_stimulus")
+    four_state = cases / ("reset" if "reset" in arguments.cases else arguments.cases[0])
+    unknown_tag(four_state, faults / "unknown_tag")
     slow = cases / "slow_build" if "slow_build" in arguments.cases else traffic
 
     # (label, binary, folder, plusargs, check that must fail; None: the run must break)
     runs = [(name, normal, cases / name, [], None) for name in arguments.cases]
+    runs.append((f"{four_state.name}_icarus", icarus, four_state, [], None))
     negative = [
         ("bad_row", normal, faults / "bad_row", [], "rows"),
         ("bad_counter", normal, faults / "bad_counter", [], "counters"),
@@ -191,6 +225,7 @@ def main():
         ("output_latency", normal, traffic, ["+output_latency=37"], "lanes"),
         ("build_limit", normal, slow, ["+build_limit=40"], "build"),
         ("short_delay", short, cases / "burst_short_delay", [], "late"),
+        ("unknown_tag", icarus, faults / "unknown_tag", [], "known"),
         ("short_stimulus", normal, faults / "short_stimulus", [], "broken"),
         ("missing_case", normal, faults / "missing", [], "broken"),
     ]

@@ -97,6 +97,7 @@ module tb_readout;
   int late_failed, late_passed;
   int build_passed, build_failed;
   int counters_passed, counters_failed;
+  int known_passed, known_failed;
   int constants_failed;
   int build_limit;
   int expect_latency;
@@ -121,10 +122,10 @@ module tb_readout;
       if (!want[48]) begin
         rows_failed++;
         $display("ROWS %s: row sent while the count is not valid", crossing_text(index));
-      end else if (row_crossing != 12'((first_crossing + index) % ORBIT)) begin
+      end else if (row_crossing !== 12'((first_crossing + index) % ORBIT)) begin
         rows_failed++;
         $display("ROWS %s: row labelled crossing %0d", crossing_text(index), row_crossing);
-      end else if (row_payload != {want[11:0], want[23:12], want[35:24], want[47:36]}) begin
+      end else if (row_payload !== {want[11:0], want[23:12], want[35:24], want[47:36]}) begin
         rows_failed++;
         if (rows_failed <= 10)
           $display("ROWS %s: got %03h %03h %03h %03h, expected %03h %03h %03h %03h",
@@ -177,7 +178,7 @@ module tb_readout;
           logic [13:0] line;
           payload = want[47 - 12 * lane -: 12];
           line    = {frame_bit(sent), payload, ^{frame_bit(sent), payload}};
-          if (lane_words[lane] != line) begin
+          if (lane_words[lane] !== line) begin
             fail = 1'b1;
             if (lanes_failed < 10)
               $display("LANES %s lane %0d: got %04h, expected %04h", crossing_text(sent), lane,
@@ -221,6 +222,24 @@ module tb_readout;
       late_passed++;
     end
   end
+
+  // no unknown output once the count is valid (four-state runs)
+  always @(posedge clk)
+    if (cycle > 2 && count_valid) begin
+      logic unknown;
+      // a reduction XOR is unknown when any bit is
+      unknown = ^{row_strobe, lane_write, late_header} === 1'bx
+                || row_strobe && ^{row_crossing, row_payload} === 1'bx
+                || lane_write && ^{lane_crossing, lane_words} === 1'bx;
+      if (unknown) begin
+        known_failed++;
+        if (known_failed <= 5)
+          $display("KNOWN crossing %0d: strobes %b%b%b, row %h %h, lanes %h %h", first_crossing + cycle / 2,
+                   row_strobe, lane_write, late_header, row_crossing, row_payload, lane_crossing, lane_words);
+      end else begin
+        known_passed++;
+      end
+    end
 
   // ----------------------------------------------------------------------
   // Case header
@@ -274,7 +293,7 @@ module tb_readout;
   // ----------------------------------------------------------------------
   initial begin
     string folder;
-    longint counters_got [10];
+    logic [63:0] counters_got [10];
     if (!$value$plusargs("case=%s", folder))
       $fatal(1, "usage: +case=FOLDER [+build_limit=N] [+output_latency=N]");
     if (!$value$plusargs("build_limit=%d", build_limit))
@@ -309,7 +328,7 @@ module tb_readout;
     counters_got = '{accepts, events, overflows, rule_violations, tag_mismatches, phase_errors,
                      invalid_events, truncations, max_events, max_rows};
     for (int index = 0; index < 10; index++)
-      if (counters_got[index] != counters_expected[index]) begin
+      if (counters_got[index] !== 64'(counters_expected[index])) begin
         counters_failed++;
         $display("COUNTERS counter %0d is %0d, expected %0d", index, counters_got[index],
                  counters_expected[index]);
@@ -346,6 +365,7 @@ module tb_readout;
     report("late", late_passed, late_failed);
     report("build", build_passed, build_failed);
     report("counters", counters_passed, counters_failed);
+    report("known", known_passed, known_failed);
     $finish;
   end
 
