@@ -41,8 +41,13 @@ module merge_arrival
   logic             port_valid;
   logic             port_last;
   logic [27:5]      port_word;
+  point_t           port_point;
+  probe_t           port_probe;
   logic             port_pass_valid;
   logic [6:0][11:0] port_counts;
+  point_t           point_in;
+
+  assign point_in = make_point(peak_word[27:18], peak_word[17:10]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -52,7 +57,9 @@ module merge_arrival
       port_valid <= peak_valid;
       port_last  <= peak_last;
     end
-    port_word <= peak_word[27:5];
+    port_word  <= peak_word[27:5];
+    port_point <= point_in;
+    port_probe <= make_probe(point_in);
     if (peak_last) begin
       port_pass_valid <= pass_valid;
       port_counts     <= pass_counts;
@@ -69,16 +76,14 @@ module merge_arrival
   logic           clean;
   logic           overflow;
   logic [2:0]     slot;
-  point_t         incoming;
   logic           accept;
   logic [N-1:0]   row_now;
 
   always_comb begin
-    incoming = make_point(port_word[27:18], port_word[17:10]);
-    accept   = port_valid && !index[4];
+    accept = port_valid && !index[4];
     for (int i = 0; i < N; i++) begin
       near_t window;
-      window     = near(incoming, points[i]);
+      window     = near(port_probe, points[i]);
       row_now[i] = 5'(i) < index && (window.box || window.ridge);
     end
   end
@@ -122,7 +127,7 @@ module merge_arrival
       end
     end
     if (accept)
-      points[index[3:0]] <= incoming;
+      points[index[3:0]] <= port_point;
     row_index     <= index[3:0];
     row_bits      <= row_now;
     row_five      <= &port_word[9:5];
@@ -161,14 +166,11 @@ module merge_arrival
       joins[row_index]     <= row_five && hits != '0;
       target[row_index]    <= first_index;
       near_bits[row_index] <= row_bits;
-      for (int i = 0; i < N; i++) begin
+      for (int i = 0; i < N; i++)
         if (4'(i) == row_index)
           covered[i] <= hits != '0;
         else
           covered[i] <= covered[i] || (keep_now && row_bits[i]);
-        if (4'(i) < row_index)
-          near_bits[i][row_index] <= row_bits[i];
-      end
     end
 
   // ----------------------------------------------------------------------

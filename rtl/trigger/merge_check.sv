@@ -20,11 +20,11 @@ module merge_check
   input  logic [MAX_PEAKS-1:0][3:0]      target,
 
   output logic                           finish,
-  output candidate_t [MAX_PEAKS-1:0]     sorted_next,
-  output logic [4:0]                     candidates_next,
-  output logic [4:0]                     duplicates_next,
-  output logic [4:0]                     repeats_next,
-  output logic [4:0]                     not_owned_next
+  output candidate_t [MAX_PEAKS-1:0]     sorted,
+  output logic [4:0]                     candidates,
+  output logic [4:0]                     duplicates,
+  output logic [4:0]                     repeats,
+  output logic [4:0]                     not_owned
 );
 
   localparam int N = MAX_PEAKS;
@@ -185,16 +185,19 @@ module merge_check
       previous <= tracks_next;
 
   logic [N-1:0] match_now;
+  probe_t       compare_probe;
   logic [10:0]  phi_corrected;
   logic [8:0]   kappa_corrected;
   logic [7:0]   kappa_out;
   sort_key_t    key_now;
   logic         owned_now;
+  logic [1:0]   parity_now;
 
   always_comb begin
+    compare_probe = make_probe(compare_point);
     for (int i = 0; i < N; i++) begin
       near_t window;
-      window       = near(compare_point, previous[i].point);
+      window       = near(compare_probe, previous[i].point);
       match_now[i] = previous[i].valid
                   && (window.box || (window.ridge && (previous[i].five || !compare_five)));
     end
@@ -207,6 +210,7 @@ module merge_check
     key_now.distance = key_now.above ? kappa_out - 8'(KAPPA_ZERO) : 8'(KAPPA_ZERO) - kappa_out;
     key_now.later    = !compare_five;
     owned_now = compare_point.phi >= 10'(OWNED_LOW) && compare_point.phi < 10'(OWNED_HIGH);
+    parity_now = {^{key_now.phi, kappa_out[7:6]}, !(^{kappa_out[5:0], compare_mask})};
   end
 
   logic         at_sort;
@@ -217,6 +221,7 @@ module merge_check
   logic [N-1:0] sort_match;
   sort_key_t    sort_key;
   logic [4:0]   sort_mask;
+  logic [1:0]   sort_parity;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -232,6 +237,7 @@ module merge_check
     sort_match     <= match_now;
     sort_key       <= key_now;
     sort_mask      <= compare_mask;
+    sort_parity    <= parity_now;
   end
 
   // ----------------------------------------------------------------------
@@ -239,16 +245,12 @@ module merge_check
   // ----------------------------------------------------------------------
   // The walk runs from the highest index down, so a new candidate goes in
   // front of equal keys, which keeps equal candidates in strength order.
-  candidate_t [N-1:0] sorted;
-  logic [4:0]         candidates;
-  logic [4:0]         duplicates;
-  logic [4:0]         repeats;
-  logic [4:0]         not_owned;
   logic               repeat_now;
   logic               first_now;
   logic               insert;
   logic [N:0]         ahead;
   candidate_t [N:0]   shifted;
+  logic               clear;
 
   always_comb begin
     repeat_now = sort_match != '0;
@@ -257,40 +259,47 @@ module merge_check
 
     // ahead[e + 1]: entry e stays in front of the new one
     ahead[0]   = 1'b1;
-    shifted[0] = '{valid: 1'b1, key: sort_key, mask: sort_mask};
+    shifted[0] = '{valid: 1'b1, key: sort_key, mask: sort_mask, parity: sort_parity};
     for (int e = 0; e < N; e++) begin
-      ahead[e + 1]   = sorted[e].valid && sorted[e].key < sort_key;
+      ahead[e + 1]   = !clear && sorted[e].valid && sorted[e].key < sort_key;
       shifted[e + 1] = sorted[e];
     end
 
-    sorted_next = sorted;
-    if (insert)
-      for (int e = 0; e < N; e++)
-        if (!ahead[e + 1])
-          sorted_next[e] = ahead[e] ? shifted[0] : shifted[e];
-
-    candidates_next = candidates + 5'(insert);
-    duplicates_next = duplicates + 5'(at_sort && sort_duplicate);
-    repeats_next    = repeats + 5'(at_sort && sort_kept && repeat_now);
-    not_owned_next  = not_owned + 5'(at_sort && first_now && !sort_owned);
   end
 
-  assign finish = sort_last;
+  // The list and the counts of a pass are read in the cycle after its last
+  // step and cleared in the same cycle, in which the next pass may already
+  // insert its first candidate.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear  <= 1'b0;
+      finish <= 1'b0;
+    end else begin
+      clear  <= sort_last;
+      finish <= sort_last;
+    end
 
-  always_ff @(posedge clk)
-    if (reset || sort_last) begin
-      for (int e = 0; e < N; e++)
+    for (int e = 0; e < N; e++)
+      if (reset) begin
         sorted[e].valid <= 1'b0;
+      end else if (insert && !ahead[e + 1]) begin
+        sorted[e]       <= ahead[e] ? shifted[0] : shifted[e];
+        sorted[e].valid <= ahead[e] || (!clear && shifted[e].valid);
+      end else if (clear) begin
+        sorted[e].valid <= 1'b0;
+      end
+
+    if (reset) begin
       candidates <= '0;
       duplicates <= '0;
       repeats    <= '0;
       not_owned  <= '0;
     end else begin
-      sorted     <= sorted_next;
-      candidates <= candidates_next;
-      duplicates <= duplicates_next;
-      repeats    <= repeats_next;
-      not_owned  <= not_owned_next;
+      candidates <= (clear ? 5'd0 : candidates) + 5'(insert);
+      duplicates <= (clear ? 5'd0 : duplicates) + 5'(at_sort && sort_duplicate);
+      repeats    <= (clear ? 5'd0 : repeats) + 5'(at_sort && sort_kept && repeat_now);
+      not_owned  <= (clear ? 5'd0 : not_owned) + 5'(at_sort && first_now && !sort_owned);
     end
+  end
 
 endmodule

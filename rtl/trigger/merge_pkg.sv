@@ -27,6 +27,15 @@ package merge_pkg;
     logic signed [10:0] slope;
   } point_t;
 
+  // A point with the window half-widths added, so that each window test
+  // is one subtraction and a check of its top bits. It is formed once for
+  // the point that is compared against a whole bank.
+  typedef struct packed {
+    logic [10:0]        phi;
+    logic [8:0]         kappa;
+    logic signed [11:0] slope;
+  } probe_t;
+
   typedef struct packed {
     logic box;
     logic ridge;
@@ -41,10 +50,12 @@ package merge_pkg;
     logic       later;
   } sort_key_t;
 
+  // parity holds the parities of bits 23:12 and 11:0 of the word
   typedef struct packed {
-    logic      valid;
-    sort_key_t key;
+    logic       valid;
+    sort_key_t  key;
     logic [4:0] mask;
+    logic [1:0] parity;
   } candidate_t;
 
   function automatic point_t make_point(logic [9:0] phi, logic [7:0] kappa);
@@ -55,23 +66,47 @@ package merge_pkg;
     return point;
   endfunction
 
+  function automatic probe_t make_probe(point_t point);
+    probe_t probe;
+    probe.phi   = {1'b0, point.phi} + 11'(DUPLICATE_PHI);
+    probe.kappa = {1'b0, point.kappa} + 9'(RIDGE_SPAN);
+    probe.slope = 12'(point.slope) + 12'(RIDGE_WIDTH);
+    return probe;
+  endfunction
+
   // Box and ridge windows of section 8.1, both symmetric in a and b. The
   // count condition of the ridge is left to the caller.
-  function automatic near_t near(point_t a, point_t b);
-    logic signed [10:0] phi_step;
-    logic signed [8:0]  kappa_step;
-    logic signed [11:0] slope_step;
-    near_t              result;
+  function automatic near_t near(probe_t a, point_t b);
+    logic [11:0] phi_step;
+    logic [9:0]  kappa_step;
+    logic [12:0] slope_step;
+    near_t       result;
 
-    phi_step   = signed'({1'b0, a.phi}) - signed'({1'b0, b.phi});
-    kappa_step = signed'({1'b0, a.kappa}) - signed'({1'b0, b.kappa});
-    slope_step = 12'(a.slope) - 12'(b.slope);
+    // phi and slope steps offset by 16, kappa step by 48
+    phi_step   = {1'b0, a.phi} - {2'b0, b.phi};
+    kappa_step = {1'b0, a.kappa} - {2'b0, b.kappa};
+    slope_step = {a.slope[11], a.slope} - {{2{b.slope[10]}}, b.slope};
 
-    result.box   = phi_step >= -11'(DUPLICATE_PHI) && phi_step <= 11'(DUPLICATE_PHI)
-                && kappa_step >= -9'(DUPLICATE_KAPPA) && kappa_step <= 9'(DUPLICATE_KAPPA);
-    result.ridge = kappa_step >= -9'(RIDGE_SPAN) && kappa_step <= 9'(RIDGE_SPAN)
-                && slope_step >= -12'(RIDGE_WIDTH) && slope_step <= 12'(RIDGE_WIDTH);
+    result.box   = at_most(13'(phi_step), 13'(2 * DUPLICATE_PHI))
+                && !at_most(13'(kappa_step), 13'(RIDGE_SPAN - DUPLICATE_KAPPA - 1))
+                && at_most(13'(kappa_step), 13'(RIDGE_SPAN + DUPLICATE_KAPPA));
+    result.ridge = at_most(13'(kappa_step), 13'(2 * RIDGE_SPAN))
+                && at_most(slope_step, 13'(2 * RIDGE_WIDTH));
     return result;
+  endfunction
+
+  // Unsigned x <= limit for a constant limit, written out bit by bit so
+  // that synthesis builds it from LUTs instead of a carry chain per bound.
+  function automatic logic at_most(logic [12:0] x, logic [12:0] limit);
+    logic above;
+    logic equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 12; i >= 0; i--) begin
+      above = above || (equal && x[i] && !limit[i]);
+      equal = equal && x[i] == limit[i];
+    end
+    return !above;
   endfunction
 
   // Candidate word of section 8.2, KAPPA rebuilt from its sort fields.

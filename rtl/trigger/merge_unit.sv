@@ -48,12 +48,12 @@ module merge_unit
   // Schedule, in core cycles after the end of the pass's window
   // ----------------------------------------------------------------------
   // The frame of pass w is written in the last eight cycles before
-  // crossing 8(w+1)+FRAME_WRITE. The pass is taken from the peak stream 23
+  // crossing 8(w+1)+FRAME_WRITE. The pass is taken from the peak stream 24
   // cycles before the first write, and the sorted list is ready for the
   // fourth write.
   localparam int FIRST_WRITE = 2 * FRAME_WRITE - 8;
-  localparam int FRAME_AT    = FIRST_WRITE - 1;
-  localparam int TAKE_AT     = FIRST_WRITE - 23;
+  localparam int FRAME_AT    = FIRST_WRITE - 2;
+  localparam int TAKE_AT     = FIRST_WRITE - 24;
 
   if (TAKE_AT < 0) begin : short_frame_write
     $error("merge_unit: FRAME_WRITE %0d leaves no time for the merge", FRAME_WRITE);
@@ -157,7 +157,8 @@ module merge_unit
       waiting_slot    <= done_slot;
       waiting_counts  <= done_counts;
       waiting_five    <= arrival_five;
-      waiting_near    <= arrival_near;
+      for (int j = 0; j < MAX_PEAKS; j++)
+        waiting_near[j] <= arrival_near[j] & ((MAX_PEAKS'(1) << j) - MAX_PEAKS'(1));
       waiting_kept    <= arrival_kept;
       waiting_covered <= arrival_covered;
       waiting_joins   <= arrival_joins;
@@ -224,11 +225,11 @@ module merge_unit
   // ----------------------------------------------------------------------
   // Centroids, repeats, ownership and sort
   // ----------------------------------------------------------------------
-  candidate_t [MAX_PEAKS-1:0] sorted_next;
-  logic [4:0]                 candidates_next;
-  logic [4:0]                 duplicates_next;
-  logic [4:0]                 repeats_next;
-  logic [4:0]                 not_owned_next;
+  candidate_t [MAX_PEAKS-1:0] sorted;
+  logic [4:0]                 candidates;
+  logic [4:0]                 duplicates;
+  logic [4:0]                 repeats;
+  logic [4:0]                 not_owned;
   logic [3:0]                 check_step;
 
   always_ff @(posedge clk)
@@ -255,11 +256,11 @@ module merge_unit
     .joins           (joins),
     .target          (target),
     .finish          (finish),
-    .sorted_next     (sorted_next),
-    .candidates_next (candidates_next),
-    .duplicates_next (duplicates_next),
-    .repeats_next    (repeats_next),
-    .not_owned_next  (not_owned_next)
+    .sorted          (sorted),
+    .candidates      (candidates),
+    .duplicates      (duplicates),
+    .repeats         (repeats),
+    .not_owned       (not_owned)
   );
 
   // ----------------------------------------------------------------------
@@ -284,11 +285,11 @@ module merge_unit
     .load              (finish),
     .load_valid        (sort_pass.valid),
     .load_window       (sort_pass.window),
-    .load_sorted       (sorted_next),
-    .load_candidates   (candidates_next),
-    .load_duplicates   (duplicates_next),
-    .load_repeats      (repeats_next),
-    .load_not_owned    (not_owned_next),
+    .load_sorted       (sorted),
+    .load_candidates   (candidates),
+    .load_duplicates   (duplicates),
+    .load_repeats      (repeats),
+    .load_not_owned    (not_owned),
     .load_counts       (sort_pass.counts),
     .frame_start       (frame_start),
     .frame_window      (frame_window),

@@ -27,12 +27,14 @@ ORBIT_CROSSINGS = 3584
 MAX_PEAKS       = 16
 COUNT_NAMES     = ("accepted", "selection", "bus", "queue_full", "window_end", "list_full", "peak_overflow")
 WRITE_ORDER     = (5, 6, 7, 0, 1, 2, 3, 4)
+REPORT_ORDER    = (0, 1, 8, 9, 2, 3, 4, 5, 6, 7, 10, 11, 12, 13, 14, 15)
 
 # schedule of merge_unit, in core cycles
 TAKE_TO_FRAME   = 22
-TAKE_TO_FINISH  = 24
-TAKE_TO_REPORT  = 25
-TAKE_TO_WORDS   = 26
+FRAME_TO_WRITE  = 2
+TAKE_TO_FINISH  = 25
+TAKE_TO_REPORT  = 26
+TAKE_TO_WORDS   = 27
 DONE_DELAY      = 3
 END_EARLIEST    = -19
 END_LATEST      = -4
@@ -64,7 +66,7 @@ class Case:
 
 
 def take_at(frame_write):
-    return 2 * frame_write - 8 - 23
+    return 2 * frame_write - 8 - 24
 
 
 def take_cycle(case, window):
@@ -510,8 +512,11 @@ def expected_events(case, rows, streams):
         report_cycle = cycle + TAKE_TO_REPORT
         if run(cycle, report_cycle):
             reports.append(("R", report_cycle, window % 64, int(valid), len(chosen) if valid else 0, *counts))
-        for index, candidate in enumerate(chosen):
-            write_cycle = cycle + TAKE_TO_WORDS + index
+        for step, index in enumerate(REPORT_ORDER):
+            if index >= len(chosen):
+                continue
+            candidate = chosen[index]
+            write_cycle = cycle + TAKE_TO_WORDS + step
             if run(cycle, write_cycle):
                 candidates.append(("C", write_cycle, window % 64, index, candidate.word()))
 
@@ -522,7 +527,7 @@ def expected_events(case, rows, streams):
         frame = finished[window][1] if window in finished else invalid_frame()
         words = frame_words(window, frame)
         for step, crossing in enumerate(WRITE_ORDER):
-            write_cycle = start + 1 + step
+            write_cycle = start + FRAME_TO_WRITE + step
             if not run(start, write_cycle):
                 break
             address = (8 * (window + 1) + case.output_latency + crossing) % 64
