@@ -1,11 +1,16 @@
 // ----------------------------------------------------------------------
 // tsf_top.sv  Sector board top level
 // ----------------------------------------------------------------------
-module tsf_top #(
+module tsf_top
+  import hit_geometry::SUPERLAYERS;
+  import hit_geometry::LANES;
+#(
   parameter int ORBIT_CROSSINGS = 3584,
   parameter int RELOCK_WAIT     = 4000,
   parameter int EB_OFFSET       = 4,
-  parameter int ARRIVAL_LIMIT   = 2
+  parameter int ARRIVAL_LIMIT   = 2,
+  parameter int FRAME_WRITE     = 32,
+  parameter int OUTPUT_LATENCY  = 36
 ) (
   // front-end and trigger lanes, LVDS
   input  logic [23:0] lane_in,
@@ -24,7 +29,10 @@ module tsf_top #(
   output logic        mdc,
   inout  wire         mdio,
   output logic        phy_resetn,
+  // verilator lint_off UNUSEDSIGNAL
+  // The PHY runs from its straps and its interrupt has no use.
   input  logic        phy_intn,
+  // verilator lint_on UNUSEDSIGNAL
 
   // board
   input  logic        osc_25m,
@@ -42,25 +50,35 @@ module tsf_top #(
   // Clocks and resets
   // ------------------------------------------------------------------
   logic        local_clock, local_reset, eth_rx_reset;
-  logic        core_clock, core_reset, core_phase, core_count_valid, core_window_start;
+  logic        core_clock, core_phase, core_count_valid;
   logic [11:0] core_crossing;
-  logic        edge_clock_left, gear_clock_left, io_reset_left, gear_reset_left;
-  logic        edge_clock_right, gear_clock_right, io_reset_right, gear_reset_right;
-  logic        fcmd_reset;
-  logic [2:0]  pair_phase_left, pair_phase_right;
-  logic [11:0] crossing_left, crossing_right;
+  logic        edge_clock_left, gear_clock_left, io_reset_left;
+  logic        edge_clock_right, gear_clock_right, io_reset_right;
+  // Every domain reset is asserted asynchronously and released by
+  // reset_sync, so units may take it either way.
+  // verilator lint_off SYNCASYNCNET
+  logic        core_reset, gear_reset_left, gear_reset_right, fcmd_reset;
+  // verilator lint_on SYNCASYNCNET
+  logic [11:0] crossing_right;
+  // The left side counts windows modulo 128 only.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [11:0] crossing_left;
+  // verilator lint_on UNUSEDSIGNAL
   logic        count_valid_left, count_valid_right;
   logic        count_step_left, count_step_right;
-  logic        window_mark_left, window_mark_right;
   logic        clock_present, pll_locked, running;
   logic [3:0]  state;
   logic [15:0] loss_count, lock_failures, late_count, right_retries, left_retries, marginal_count;
-  logic [1:0]  frame_bit;
   logic [2:0]  count_errors;
+
+  logic        core_reset_request, gear_left_reset_request, gear_right_reset_request;
+  logic        eth_rx_reset_request;
 
   logic        fcmd_locked, fcmd_frame, fcmd_bc0;
   logic [1:0]  fcmd_frame_bit;
 
+  // RELOCK_WAIT stays a top-level value until the register bank can take
+  // its reset value from here (the cases run with other values).
   clock_reset #(
     .ORBIT_CROSSINGS (ORBIT_CROSSINGS)
   ) clocks (
@@ -69,10 +87,10 @@ module tsf_top #(
     .eth_rx_clock             (rgmii_rxc),
     .relock_wait              (16'(RELOCK_WAIT)),
     .local_reset_request      (1'b0),
-    .core_reset_request       (1'b0),
-    .gear_left_reset_request  (1'b0),
-    .gear_right_reset_request (1'b0),
-    .eth_rx_reset_request     (1'b0),
+    .core_reset_request       (core_reset_request),
+    .gear_left_reset_request  (gear_left_reset_request),
+    .gear_right_reset_request (gear_right_reset_request),
+    .eth_rx_reset_request     (eth_rx_reset_request),
     .fcmd_locked              (fcmd_locked),
     .fcmd_frame               (fcmd_frame),
     .fcmd_frame_bit           (fcmd_frame_bit),
@@ -85,26 +103,26 @@ module tsf_top #(
     .core_crossing            (core_crossing),
     .core_phase               (core_phase),
     .core_count_valid         (core_count_valid),
-    .core_window_start        (core_window_start),
+    .core_window_start        (),
     .edge_clock_left          (edge_clock_left),
     .gear_clock_left          (gear_clock_left),
     .io_reset_left            (io_reset_left),
     .gear_reset_left          (gear_reset_left),
-    .pair_phase_left          (pair_phase_left),
+    .pair_phase_left          (),
     .crossing_left            (crossing_left),
     .count_valid_left         (count_valid_left),
     .count_step_left          (count_step_left),
-    .window_mark_left         (window_mark_left),
+    .window_mark_left         (),
     .edge_clock_right         (edge_clock_right),
     .gear_clock_right         (gear_clock_right),
     .io_reset_right           (io_reset_right),
     .gear_reset_right         (gear_reset_right),
     .fcmd_reset               (fcmd_reset),
-    .pair_phase_right         (pair_phase_right),
+    .pair_phase_right         (),
     .crossing_right           (crossing_right),
     .count_valid_right        (count_valid_right),
     .count_step_right         (count_step_right),
-    .window_mark_right        (window_mark_right),
+    .window_mark_right        (),
     .clock_present            (clock_present),
     .pll_locked               (pll_locked),
     .running                  (running),
@@ -115,12 +133,34 @@ module tsf_top #(
     .right_retries            (right_retries),
     .left_retries             (left_retries),
     .marginal_count           (marginal_count),
-    .frame_bit                (frame_bit),
+    .frame_bit                (),
     .count_errors             (count_errors)
   );
 
+  // The reset controller registers each domain reset as the request or
+  // "not running" at the same edge as running itself, so the local view
+  // of a domain reset is rebuilt from running and the registered request.
+  logic [2:0] reset_request_held;
+  logic       core_reset_local, gear_left_reset_local, gear_right_reset_local;
+
+  always_ff @(posedge local_clock)
+    reset_request_held <= {gear_right_reset_request, gear_left_reset_request, core_reset_request};
+
+  assign core_reset_local       = !running || reset_request_held[0];
+  assign gear_left_reset_local  = !running || reset_request_held[1];
+  assign gear_right_reset_local = !running || reset_request_held[2];
+
+  // The clock meter needs a crossing-domain count of its own, because the
+  // one of the clock monitor stays inside clock_reset.
+  logic [3:0] presence_gray;
+
+  presence_counter meter_presence (
+    .xclk (xclk_in),
+    .gray (presence_gray)
+  );
+
   // ------------------------------------------------------------------
-  // Core read position
+  // Core read position and word time
   // ------------------------------------------------------------------
   // The core reads the word of crossing x in its own crossing
   // x + EB_OFFSET. The orbit is a multiple of 64 crossings, so the low
@@ -129,11 +169,56 @@ module tsf_top #(
 
   assign read_crossing = core_crossing[5:0] - 6'(EB_OFFSET);
 
+  // The buffers register the word they read, so the word of crossing x is
+  // held through the core cycle after each of the two of its read. Every
+  // unit that takes read words runs in word time, the core count less
+  // EB_OFFSET crossings and one cycle later, and sees the word of crossing
+  // x in both cycles of its crossing x.
+  //
+  // After a count load the trigger path is held dead until crossing
+  // ORBIT_CROSSINGS - 24 + EB_OFFSET of the loading orbit, which makes the
+  // first window of the next orbit the first valid pass (specification
+  // sections 11.3 and 12.4). The hit windows would count a pass valid five
+  // windows after the load, so the hold, not their count, sets the rule.
+  localparam int FIRST_READ = ORBIT_CROSSINGS - 24 + EB_OFFSET;
+
+  logic        orbit_done;
+  logic        core_dead;
+  logic [11:0] crossing_back;
+  logic [11:0] word_crossing;
+  logic        word_phase, word_count_valid, word_dead;
+  logic [3:0]  word_cycle;
+
+  always_ff @(posedge core_clock)
+    if (!core_count_valid)
+      orbit_done <= 1'b0;
+    else if (core_crossing == 12'(FIRST_READ))
+      orbit_done <= 1'b1;
+
+  assign core_dead     = core_reset || !core_count_valid
+                         || !(orbit_done || core_crossing == 12'(FIRST_READ));
+  assign crossing_back = core_crossing >= 12'(EB_OFFSET) ? core_crossing - 12'(EB_OFFSET)
+                                                         : core_crossing + 12'(ORBIT_CROSSINGS - EB_OFFSET);
+
+  always_ff @(posedge core_clock) begin
+    word_crossing    <= crossing_back;
+    word_phase       <= core_phase;
+    word_count_valid <= core_count_valid;
+    word_dead        <= core_dead;
+  end
+
+  assign word_cycle = {word_crossing[2:0], word_phase};
+
   // ------------------------------------------------------------------
   // Fast-command receiver, right side
   // ------------------------------------------------------------------
   logic        fcmd_retrain;
   logic [11:0] fcmd_read_word;
+  logic        fcmd_resync, fcmd_train;
+  logic [6:0]  fcmd_window;
+  logic [2:0]  fcmd_crossing;
+  logic [6:0]  fcmd_delay;
+  logic [7:0]  fcmd_parity_gray, fcmd_framing_gray, fcmd_losses_gray;
 
   fcmd_rx #(
     .ARRIVAL_LIMIT (ARRIVAL_LIMIT)
@@ -151,17 +236,17 @@ module tsf_top #(
     .command_strobe   (),
     .bc0              (fcmd_bc0),
     .l1a              (),
-    .resync           (),
-    .train            (),
+    .resync           (fcmd_resync),
+    .train            (fcmd_train),
     .tag              (),
-    .command_window   (),
-    .command_crossing (),
+    .command_window   (fcmd_window),
+    .command_crossing (fcmd_crossing),
     .retrain          (fcmd_retrain),
     .locked           (fcmd_locked),
-    .delay_tap        (),
-    .parity_errors    (),
-    .framing_errors   (),
-    .lock_losses      (),
+    .delay_tap        (fcmd_delay),
+    .parity_errors    (fcmd_parity_gray),
+    .framing_errors   (fcmd_framing_gray),
+    .lock_losses      (fcmd_losses_gray),
     .core_clk         (core_clock),
     .core_reset       (core_reset),
     .read_crossing    (read_crossing),
@@ -188,6 +273,31 @@ module tsf_top #(
     .data_out (retrain_left)
   );
 
+  // Command counters and alignment, right gear domain. A BC0 is counted
+  // as a mismatch unless its word is crossing 0 of window 0 and the count
+  // is still in the first window of its orbit, which the word reaches
+  // within ARRIVAL_LIMIT crossings.
+  logic [7:0] fcmd_bc0_mismatch, fcmd_resync_count, fcmd_train_count;
+  logic [1:0] fcmd_align;
+
+  always_ff @(posedge gear_clock_right)
+    if (fcmd_reset) begin
+      fcmd_bc0_mismatch <= '0;
+      fcmd_resync_count <= '0;
+      fcmd_train_count  <= '0;
+      fcmd_align        <= '0;
+    end else begin
+      if (fcmd_bc0 && count_valid_right
+          && !(fcmd_window == 7'd0 && fcmd_crossing == 3'd0 && crossing_right[11:3] == 9'd0))
+        fcmd_bc0_mismatch <= fcmd_bc0_mismatch + 8'd1;
+      if (fcmd_resync)
+        fcmd_resync_count <= fcmd_resync_count + 8'd1;
+      if (fcmd_train)
+        fcmd_train_count <= fcmd_train_count + 8'd1;
+      if (fcmd_frame)
+        fcmd_align <= fcmd_frame_bit;
+    end
+
   // ------------------------------------------------------------------
   // Input lane receivers
   // ------------------------------------------------------------------
@@ -206,8 +316,30 @@ module tsf_top #(
   logic [11:0][13:0] sweep_scan [2];
   logic [11:0]       sweep_result_write [2];
 
+  logic [23:0]       lane_locked;
+  logic [23:0]       lane_last_word;
+  logic [23:0][2:0]  lane_word_window;
+  logic [23:0][1:0]  lane_align;
+  logic [23:0][6:0]  lane_delay;
+  logic [23:0][7:0]  lane_parity_gray, lane_framing_gray, lane_losses_gray;
+
   for (genvar lane = 0; lane < 24; lane++) begin : lane_receiver
     localparam bit RIGHT = lane >= 12;
+
+    logic       clock, reset;
+    logic       strobe;
+    logic [2:0] position;
+    // Only the window bits that index the latency stamps are taken.
+    // verilator lint_off UNUSEDSIGNAL
+    logic [6:0] window;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [1:0] first_bit;
+    logic       last_word;
+    logic [2:0] last_window;
+    logic [1:0] align;
+
+    assign clock = RIGHT ? gear_clock_right : gear_clock_left;
+    assign reset = RIGHT ? gear_reset_right : gear_reset_left;
 
     if (lane % 12 == 0) begin : side_sweep
       sweep_sequencer #(
@@ -268,31 +400,437 @@ module tsf_top #(
       .sweep_result_phase   (sweep_result_phase[RIGHT]),
       .sweep_result_found   (sweep_result_found[RIGHT]),
       .restart_request      (),
-      .word_strobe    (),
+      .word_strobe    (strobe),
       .word_payload   (),
       .word_parity_ok (),
-      .word_crossing  (),
-      .word_window    (),
-      .word_first_bit (),
-      .locked         (),
-      .delay_tap      (),
-      .parity_errors  (),
-      .framing_errors (),
-      .lock_losses    (),
+      .word_crossing  (position),
+      .word_window    (window),
+      .word_first_bit (first_bit),
+      .locked         (lane_locked[lane]),
+      .delay_tap      (lane_delay[lane]),
+      .parity_errors  (lane_parity_gray[lane]),
+      .framing_errors (lane_framing_gray[lane]),
+      .lock_losses    (lane_losses_gray[lane]),
       .core_clk       (core_clock),
       .core_reset     (core_reset),
       .read_crossing  (read_crossing),
       .read_word      (lane_read_word[lane])
     );
+
+    // Bit-slip position and last-word arrival of a locked lane
+    always_ff @(posedge clock) begin
+      last_word   <= strobe && lane_locked[lane] && position == 3'd7;
+      last_window <= window[2:0];
+      if (reset)
+        align <= '0;
+      else if (strobe)
+        align <= first_bit;
+    end
+
+    assign lane_last_word[lane]   = last_word;
+    assign lane_word_window[lane] = last_window;
+    assign lane_align[lane]       = align;
   end
+
+  // ------------------------------------------------------------------
+  // Lane errors for the spy trigger
+  // ------------------------------------------------------------------
+  // Any change of a parity or framing count of a side is stretched over
+  // eight gear cycles, longer than four core cycles, and taken into the
+  // core through two flip-flops.
+  logic [1:0] lane_error_gear;
+  logic [1:0] lane_error_core;
+  logic       spy_lane_error;
+
+  for (genvar side = 0; side < 2; side++) begin : error_stretch
+    localparam int FIRST = 12 * side;
+
+    logic              clock;
+    logic [12:0][15:0] seen;
+    logic [12:0][15:0] now;
+    logic [2:0]        hold;
+    logic              error;
+
+    assign clock = side == 1 ? gear_clock_right : gear_clock_left;
+
+    always_comb begin
+      for (int lane = 0; lane < 12; lane++)
+        now[lane] = {lane_parity_gray[FIRST + lane], lane_framing_gray[FIRST + lane]};
+      now[12] = side == 1 ? {fcmd_parity_gray, fcmd_framing_gray} : 16'd0;
+    end
+
+    always_ff @(posedge clock) begin
+      seen <= now;
+      if (seen != now) begin
+        error <= 1'b1;
+        hold  <= 3'd7;
+      end else if (hold != 3'd0)
+        hold <= hold - 3'd1;
+      else
+        error <= 1'b0;
+    end
+
+    assign lane_error_gear[side] = error;
+  end
+
+  bit_sync #(.WIDTH(2)) lane_error_sync (
+    .clk      (core_clock),
+    .data_in  (lane_error_gear),
+    .data_out (lane_error_core)
+  );
+
+  assign spy_lane_error = |lane_error_core;
+
+  // ------------------------------------------------------------------
+  // Read words in word time
+  // ------------------------------------------------------------------
+  logic [LANES-1:0]      hit_valid;
+  logic [LANES-1:0][3:0] hit_age;
+  logic [LANES-1:0]      hit_fine;
+  logic [LANES-1:0][5:0] hit_address;
+  logic                  fcmd_l1a, fcmd_bc0_read;
+  logic [6:0]            fcmd_tag;
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++) begin
+      hit_valid[lane]   = lane_read_word[lane][11];
+      hit_age[lane]     = lane_read_word[lane][10:7];
+      hit_fine[lane]    = lane_read_word[lane][6];
+      hit_address[lane] = lane_read_word[lane][5:0];
+    end
+
+  assign fcmd_l1a      = fcmd_read_word[11] && fcmd_read_word[9];
+  assign fcmd_bc0_read = fcmd_read_word[11] && fcmd_read_word[10];
+  assign fcmd_tag      = fcmd_read_word[6:0];
+
+  // ------------------------------------------------------------------
+  // Hit windows, segment finders and selection
+  // ------------------------------------------------------------------
+  localparam int SL = SUPERLAYERS;
+
+  logic [LANES-1:0]     bad_address;
+  logic                 pass_valid;
+  logic [SL-1:0]        dropped_valid;
+  logic [SL-1:0][5:0]   dropped;
+
+  // Segments of the selection, taken by the fit engines
+  // verilator lint_off UNUSEDSIGNAL
+  // The fit engines that read the selected segments are not in the design yet.
+  logic [SL-1:0][1:0]                                         segment_valid;
+  logic [SL-1:0][1:0][6:0]                                    segment_cell;
+  logic [SL-1:0][1:0][hit_geometry::LAYERS-1:0]               segment_layers;
+  logic [SL-1:0][1:0][hit_geometry::HOURGLASS-1:0]            segment_first_hit;
+  logic [SL-1:0][1:0][hit_geometry::HOURGLASS-1:0]            segment_second_hit;
+  logic [SL-1:0][1:0][hit_geometry::HOURGLASS-1:0][3:0]       segment_first_time;
+  logic [SL-1:0][1:0][hit_geometry::HOURGLASS-1:0][3:0]       segment_second_time;
+  // verilator lint_on UNUSEDSIGNAL
+
+  hit_segments hits (
+    .clk                 (core_clock),
+    .reset               (word_dead),
+    .count_valid         (word_count_valid),
+    .crossing            (word_crossing),
+    .phase               (word_phase),
+    .hit_valid           (hit_valid),
+    .hit_age             (hit_age),
+    .hit_fine            (hit_fine),
+    .hit_address         (hit_address),
+    .bad_address         (bad_address),
+    .pass_valid          (pass_valid),
+    .pass_window         (),
+    .segment_valid       (segment_valid),
+    .segment_cell        (segment_cell),
+    .segment_layers      (segment_layers),
+    .segment_first_hit   (segment_first_hit),
+    .segment_second_hit  (segment_second_hit),
+    .segment_first_time  (segment_first_time),
+    .segment_second_time (segment_second_time),
+    .dropped_valid       (dropped_valid),
+    .dropped             (dropped)
+  );
+
+  // ------------------------------------------------------------------
+  // Fit connection point
+  // ------------------------------------------------------------------
+  // The fit engines sit between the selection and the vote bus. Until they
+  // are built the vote bus and the fit's pass counts have no source.
+  logic [1:0]        vote_valid;
+  logic [1:0][2:0]   vote_superlayer;
+  logic [1:0][12:0]  vote_phi;
+  logic [11:0]       fit_accepted;
+  logic [11:0]       fit_bus_drops;
+
+  assign vote_valid      = '0;
+  assign vote_superlayer = '0;
+  assign vote_phi        = '0;
+  assign fit_accepted    = '0;
+  assign fit_bus_drops   = '0;
+
+  // ------------------------------------------------------------------
+  // Pass schedule
+  // ------------------------------------------------------------------
+  // In word time, window w ends at cycle 0 of window w + 1. Its selection
+  // ends by cycle 15 of window w + 1, its vote window starts VOTE_START
+  // cycles after the end of the window, and its peak stream ends 49 to 64
+  // cycles after that, inside window w + 5. The pass record (validity and
+  // segment-stage counts) is built at cycle 0 of window w + 2 and moves one
+  // stage a window, so stage 3 holds it for the whole of window w + 5.
+  localparam int VOTE_START = 16;
+
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] accepted;
+    logic [11:0] selection;
+    logic [11:0] bus;
+  } pass_record_t;
+
+  logic                  vote_window_start;
+  logic                  pass_valid_held;
+  logic [SL-1:0][5:0]    selection_latched;
+  logic [11:0]           selection_sum;
+  pass_record_t [3:0]    pass_records;
+  pass_record_t          stream_pass;
+
+  assign vote_window_start = word_cycle == 4'(VOTE_START % 16);
+
+  always_comb begin
+    selection_sum = '0;
+    for (int sl = 0; sl < SL; sl++)
+      selection_sum = selection_sum + 12'(selection_latched[sl]);
+  end
+
+  always_ff @(posedge core_clock) begin
+    for (int sl = 0; sl < SL; sl++)
+      if (dropped_valid[sl])
+        selection_latched[sl] <= dropped[sl];
+    if (word_cycle == 4'd0) begin
+      pass_valid_held <= pass_valid;
+      pass_records    <= {pass_records[2:0],
+                          pass_record_t'{valid: pass_valid_held, accepted: fit_accepted,
+                                         selection: selection_sum, bus: fit_bus_drops}};
+    end
+    if (word_dead) begin
+      pass_valid_held <= 1'b0;
+      for (int stage = 0; stage < 4; stage++)
+        pass_records[stage].valid <= 1'b0;
+    end
+  end
+
+  assign stream_pass = pass_records[3];
+
+  // ------------------------------------------------------------------
+  // Hough vote banks and peak finding
+  // ------------------------------------------------------------------
+  logic        peak_valid, peak_last;
+  logic [27:0] peak_word;
+  logic [11:0] queue_full_drops, window_end_drops, list_full_drops, peak_overflow_drops;
+
+  hough_unit hough (
+    .clk                 (core_clock),
+    .rst                 (word_dead),
+    .window_start        (vote_window_start),
+    .vote0_valid         (vote_valid[0]),
+    .vote0_superlayer    (vote_superlayer[0]),
+    .vote0_phi           (vote_phi[0]),
+    .vote1_valid         (vote_valid[1]),
+    .vote1_superlayer    (vote_superlayer[1]),
+    .vote1_phi           (vote_phi[1]),
+    .peak_valid          (peak_valid),
+    .peak_word           (peak_word),
+    .peak_last           (peak_last),
+    .queue_full_drops    (queue_full_drops),
+    .window_end_drops    (window_end_drops),
+    .list_full_drops     (list_full_drops),
+    .peak_overflow_drops (peak_overflow_drops)
+  );
+
+  // ------------------------------------------------------------------
+  // Candidate merge, sort and trigger frame
+  // ------------------------------------------------------------------
+  // The merge keeps its own schedule on the core count.
+  logic             trigger_write;
+  logic [5:0]       trigger_crossing;
+  logic [7:0][13:0] trigger_words;
+  logic             candidate_write;
+  logic [5:0]       candidate_pass;
+  logic [3:0]       candidate_index;
+  logic [23:0]      candidate_word;
+  logic             report_write;
+  // The readout keys its pass table by the low five window bits.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [5:0]       report_window;
+  // verilator lint_on UNUSEDSIGNAL
+  logic             report_valid;
+  logic [4:0]       report_candidates, report_duplicates, report_repeats, report_not_owned;
+
+  merge_unit #(
+    .FRAME_WRITE    (FRAME_WRITE),
+    .OUTPUT_LATENCY (OUTPUT_LATENCY)
+  ) merge (
+    .clk                 (core_clock),
+    .reset               (core_dead),
+    .count_valid         (core_count_valid),
+    .crossing            (core_crossing[8:0]),
+    .phase               (core_phase),
+    .peak_valid          (peak_valid),
+    .peak_word           (peak_word),
+    .peak_last           (peak_last),
+    .pass_valid          (stream_pass.valid),
+    .accepted_segments   (stream_pass.accepted),
+    .selection_drops     (stream_pass.selection),
+    .bus_drops           (stream_pass.bus),
+    .queue_full_drops    (queue_full_drops),
+    .window_end_drops    (window_end_drops),
+    .list_full_drops     (list_full_drops),
+    .peak_overflow_drops (peak_overflow_drops),
+    .lane_write          (trigger_write),
+    .lane_crossing       (trigger_crossing),
+    .lane_words          (trigger_words),
+    .candidate_write     (candidate_write),
+    .candidate_pass      (candidate_pass),
+    .candidate_index     (candidate_index),
+    .candidate_word      (candidate_word),
+    .report_write        (report_write),
+    .report_window       (report_window),
+    .report_valid        (report_valid),
+    .report_candidates   (report_candidates),
+    .report_duplicates   (report_duplicates),
+    .report_repeats      (report_repeats),
+    .report_not_owned    (report_not_owned),
+    .stream_error        ()
+  );
+
+  // ------------------------------------------------------------------
+  // Readout
+  // ------------------------------------------------------------------
+  // The readout counters live in the local domain (section 4.9 of the
+  // interface document). The unit's own counters are cleared with the
+  // core, and every step of a count is carried over as a toggle.
+  logic             readout_write;
+  logic [5:0]       readout_crossing;
+  logic [3:0][13:0] readout_words;
+  logic             readout_clear;
+  // A count moves by at most one a cycle, so its low bit carries every
+  // step and the rest of it is not read.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]      readout_accepts, readout_events;
+  logic [15:0]      readout_overflows, readout_rule_violations, readout_tag_mismatches;
+  logic [15:0]      readout_phase_errors, readout_invalid_events, readout_truncations;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]       readout_max_events;
+  logic [10:0]      readout_max_rows;
+
+  readout_unit #(
+    .OUTPUT_LATENCY (OUTPUT_LATENCY),
+    .EB_OFFSET      (EB_OFFSET)
+  ) readout (
+    .clk             (core_clock),
+    .reset           (word_dead),
+    .count_valid     (word_count_valid),
+    .crossing        (word_crossing),
+    .phase           (word_phase),
+    .hit_valid       (hit_valid),
+    .hit_age         (hit_age),
+    .hit_fine        (hit_fine),
+    .hit_address     (hit_address),
+    .l1a             (fcmd_l1a),
+    .l1a_tag         (fcmd_tag),
+    .candidate_write (candidate_write),
+    .candidate_pass  (candidate_pass),
+    .candidate_index (candidate_index),
+    .candidate_word  (candidate_word),
+    .pass_write      (report_write),
+    .pass_window     (report_window[4:0]),
+    .pass_valid      (report_valid),
+    .pass_candidates (report_candidates),
+    .row_strobe      (),
+    .row_crossing    (),
+    .row_payload     (),
+    .lane_write      (readout_write),
+    .lane_crossing   (readout_crossing),
+    .lane_words      (readout_words),
+    .counter_clear   (readout_clear),
+    .accepts         (readout_accepts),
+    .events          (readout_events),
+    .overflows       (readout_overflows),
+    .rule_violations (readout_rule_violations),
+    .tag_mismatches  (readout_tag_mismatches),
+    .phase_errors    (readout_phase_errors),
+    .invalid_events  (readout_invalid_events),
+    .truncations     (readout_truncations),
+    .max_events      (readout_max_events),
+    .max_rows        (readout_max_rows),
+    .late_header     ()
+  );
+
+  // ------------------------------------------------------------------
+  // Output lane writes and output enable
+  // ------------------------------------------------------------------
+  // An enable bit is taken at the first write of each frame: position 5
+  // of a trigger frame, position 0 of a readout frame. Both frames start
+  // in board crossing 4 of a window (8(w + 1) + OUTPUT_LATENCY). A lane
+  // that is not enabled is written the idle line word without framing.
+  localparam logic [13:0] IDLE_LINE = 14'h0555;
+
+  logic [1:0]        output_enable, enable_core;
+  logic [1:0]        frame_enable;
+  logic [1:0]        output_sending;
+  logic [1:0][4:0]   write_gap;
+  logic [11:0]       output_write;
+  logic [11:0][5:0]  output_crossing;
+  logic [11:0][13:0] output_word;
+  logic [1:0]        frame_first;
+
+  bit_sync #(.WIDTH(2)) enable_sync (
+    .clk      (core_clock),
+    .data_in  (output_enable),
+    .data_out (enable_core)
+  );
+
+  localparam logic [2:0] TRIGGER_FIRST = 3'(5 + OUTPUT_LATENCY);
+  localparam logic [2:0] READOUT_FIRST = 3'(OUTPUT_LATENCY);
+
+  assign frame_first[0] = trigger_write && trigger_crossing[2:0] == TRIGGER_FIRST;
+  assign frame_first[1] = readout_write && readout_crossing[2:0] == READOUT_FIRST;
+
+  always_ff @(posedge core_clock) begin
+    for (int group = 0; group < 2; group++)
+      if (frame_first[group])
+        frame_enable[group] <= enable_core[group];
+    for (int group = 0; group < 2; group++) begin
+      logic written;
+      written = group == 0 ? trigger_write : readout_write;
+      if (written) begin
+        write_gap[group]      <= '0;
+        output_sending[group] <= frame_first[group] ? enable_core[group] : frame_enable[group];
+      end else if (write_gap[group] != 5'd31)
+        write_gap[group] <= write_gap[group] + 5'd1;
+      else
+        output_sending[group] <= 1'b0;
+    end
+    if (core_dead)
+      output_sending <= '0;
+  end
+
+  always_comb
+    for (int lane = 0; lane < 12; lane++)
+      if (lane < 8) begin
+        output_write[lane]    = trigger_write;
+        output_crossing[lane] = trigger_crossing;
+        output_word[lane]     = (frame_first[0] ? enable_core[0] : frame_enable[0])
+                                ? trigger_words[lane] : IDLE_LINE;
+      end else begin
+        output_write[lane]    = readout_write;
+        output_crossing[lane] = readout_crossing;
+        output_word[lane]     = (frame_first[1] ? enable_core[1] : frame_enable[1])
+                                ? readout_words[lane - 8] : IDLE_LINE;
+      end
 
   // ------------------------------------------------------------------
   // Output lane transmitters
   // ------------------------------------------------------------------
   // Trigger lanes 0 to 3 and readout lanes 0 and 1 are on the left, the
-  // others on the right. The output framing and the readout are not built
-  // yet, so the core writes nothing and every lane sends idle words
-  // without framing.
+  // others on the right.
   logic [11:0] output_lanes;
 
   for (genvar lane = 0; lane < 12; lane++) begin : lane_transmitter
@@ -301,9 +839,9 @@ module tsf_top #(
     lane_tx transmitter (
       .core_clk       (core_clock),
       .core_reset     (core_reset),
-      .core_write     (1'b0),
-      .core_crossing  (6'd0),
-      .core_word      (14'd0),
+      .core_write     (output_write[lane]),
+      .core_crossing  (output_crossing[lane]),
+      .core_word      (output_word[lane]),
       .edge_clk       (RIGHT ? edge_clock_right : edge_clock_left),
       .io_reset       (RIGHT ? io_reset_right : io_reset_left),
       .gear_clk       (RIGHT ? gear_clock_right : gear_clock_left),
@@ -319,70 +857,505 @@ module tsf_top #(
   assign ro_out   = output_lanes[11:8];
 
   // ------------------------------------------------------------------
-  // Spy register path
+  // Measured latency, gear domains
   // ------------------------------------------------------------------
-  // The hit windows and the control unit's spy buffer are not connected
-  // yet. Until they are, the read ports of all 25 receivers are folded
-  // into one core register, which reaches led[3] through the local
-  // domain, so that synthesis keeps the receivers.
-  logic [11:0] spy_fold;
-  logic [11:0] spy_core;
-  logic        spy_local;
+  // A side stamps the gear cycle in which the last of its locked input
+  // lanes passes the word check of crossing 8w + 7, and measures from it
+  // to the gear cycle that loads the first word of pass w's frame, board
+  // crossing 8(w + 1) + OUTPUT_LATENCY.
+  localparam logic [2:0] FRAME_POSITION = 3'(OUTPUT_LATENCY);
+  localparam logic [2:0] FRAME_WINDOWS  = 3'(OUTPUT_LATENCY / 8 + 1);
 
-  always_comb begin
-    spy_fold = fcmd_read_word;
-    for (int lane = 0; lane < 24; lane++)
-      spy_fold = spy_fold ^ lane_read_word[lane];
+  logic [1:0][15:0] latency_min, latency_max;
+
+  for (genvar side = 0; side < 2; side++) begin : latency_meter
+    localparam int FIRST = 12 * side;
+
+    logic             clock, reset, step, valid;
+    logic [5:0]       crossing;
+    logic [15:0]      minimum, maximum;
+    logic [15:0]      cycles;
+    logic [7:0][15:0] arrival;
+    logic [7:0]       arrived;
+    logic             last_word;
+    logic [2:0]       last_window;
+    logic [2:0]       frame_window;
+    logic [15:0]      measured;
+
+    assign clock    = side == 1 ? gear_clock_right : gear_clock_left;
+    assign reset    = side == 1 ? gear_reset_right : gear_reset_left;
+    assign step     = side == 1 ? count_step_right : count_step_left;
+    assign valid    = side == 1 ? count_valid_right : count_valid_left;
+    assign crossing = side == 1 ? crossing_right[5:0] : crossing_left[5:0];
+
+    always_comb begin
+      last_word   = 1'b0;
+      last_window = '0;
+      for (int lane = 11; lane >= 0; lane--)
+        if (lane_last_word[FIRST + lane]) begin
+          last_word   = 1'b1;
+          last_window = lane_word_window[FIRST + lane];
+        end
+      frame_window = crossing[5:3] - FRAME_WINDOWS;
+      measured     = cycles - arrival[frame_window];
+    end
+
+    always_ff @(posedge clock)
+      if (reset) begin
+        cycles             <= '0;
+        arrived            <= '0;
+        minimum <= 16'hFFFF;
+        maximum <= '0;
+      end else begin
+        cycles <= cycles + 16'd1;
+        if (last_word) begin
+          arrival[last_window] <= cycles;
+          arrived[last_window] <= 1'b1;
+        end
+        if (valid && step && crossing[2:0] == FRAME_POSITION && arrived[frame_window]) begin
+          arrived[frame_window] <= 1'b0;
+          if (measured < minimum)
+            minimum <= measured;
+          if (measured > maximum)
+            maximum <= measured;
+        end
+      end
+
+    assign latency_min[side] = minimum;
+    assign latency_max[side] = maximum;
   end
+
+  // ------------------------------------------------------------------
+  // Gear register buses
+  // ------------------------------------------------------------------
+  // Receiver blocks at 0x100 + 0x10 n, fast-command extras at offsets 8
+  // to 10 of block 24, latency at 0x344 to 0x347. Read data follows the
+  // address by one cycle. Every gear register is read only.
+  function automatic logic [7:0] from_gray(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int bit_index = 6; bit_index >= 0; bit_index--)
+      binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+    return binary;
+  endfunction
+
+  logic [15:0] gear_left_bus_address, gear_right_bus_address;
+  logic [31:0] gear_left_bus_read_data, gear_right_bus_read_data;
+
+  for (genvar side = 0; side < 2; side++) begin : gear_registers
+    localparam int FIRST  = 12 * side;
+    localparam int BLOCKS = side == 1 ? 13 : 12;
+
+    logic                   clock;
+    logic [15:0]            address;
+    logic [5:0]             block;
+    logic [3:0]             offset;
+    logic [12:0]            locked;
+    logic [12:0][1:0]       align;
+    logic [12:0][6:0]       delay;
+    logic [12:0][7:0]       losses, parity, framing;
+    logic [31:0]            value;
+
+    assign clock   = side == 1 ? gear_clock_right : gear_clock_left;
+    assign address = side == 1 ? gear_right_bus_address : gear_left_bus_address;
+    assign block   = 6'(address[9:4] - 6'd16);
+    assign offset  = address[3:0];
+
+    always_comb begin
+      for (int lane = 0; lane < 12; lane++) begin
+        locked[lane]  = lane_locked[FIRST + lane];
+        align[lane]   = lane_align[FIRST + lane];
+        delay[lane]   = lane_delay[FIRST + lane];
+        losses[lane]  = lane_losses_gray[FIRST + lane];
+        parity[lane]  = lane_parity_gray[FIRST + lane];
+        framing[lane] = lane_framing_gray[FIRST + lane];
+      end
+      locked[12]  = fcmd_locked;
+      align[12]   = fcmd_align;
+      delay[12]   = fcmd_delay;
+      losses[12]  = fcmd_losses_gray;
+      parity[12]  = fcmd_parity_gray;
+      framing[12] = fcmd_framing_gray;
+    end
+
+    always_comb begin
+      logic [3:0] index;
+      index = 4'(block - 6'(FIRST));
+      value = '0;
+      if (address[15:10] == 6'd0 && block - 6'(FIRST) < 6'(BLOCKS))
+        case (offset)
+          4'h0: value = {31'd0, locked[index]};
+          4'h1: value = {25'd0, delay[index]};
+          4'h2: value = {30'd0, align[index]};
+          4'h3: value = {24'd0, from_gray(losses[index])};
+          4'h4: value = {24'd0, from_gray(parity[index])};
+          4'h5: value = {24'd0, from_gray(framing[index])};
+          4'h8: value = side == 1 ? {24'd0, fcmd_bc0_mismatch} : '0;
+          4'h9: value = side == 1 ? {24'd0, fcmd_resync_count} : '0;
+          4'hA: value = side == 1 ? {24'd0, fcmd_train_count} : '0;
+          default: ;
+        endcase
+      else if (address == 16'h344 + 16'(2 * side))
+        value = {16'd0, latency_min[side]};
+      else if (address == 16'h345 + 16'(2 * side))
+        value = {16'd0, latency_max[side]};
+    end
+
+    if (side == 1) begin : right
+      always_ff @(posedge clock)
+        gear_right_bus_read_data <= value;
+    end else begin : left
+      always_ff @(posedge clock)
+        gear_left_bus_read_data <= value;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Core registers
+  // ------------------------------------------------------------------
+  // Bad addresses per lane and the trigger path counters, cleared by a
+  // core reset, and the timing constants. A counter written in the cycle
+  // of an event takes the written value plus the event.
+  localparam int TRIGGER_COUNTERS = 22;
+
+  logic [15:0]       core_bus_address;
+  logic              core_bus_write;
+  logic [31:0]       core_bus_write_data, core_bus_read_data;
+  logic [LANES-1:0][15:0]             bad_address_count;
+  logic [TRIGGER_COUNTERS-1:0][31:0]  trigger_count;
+  logic [TRIGGER_COUNTERS-1:0][31:0]  trigger_step;
+  logic [TRIGGER_COUNTERS-1:0][31:0]  trigger_next;
+  logic              pass_counted;
+  logic [2:0]        histogram_bin;
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset)
-      spy_core <= '0;
+      bad_address_count <= '0;
     else
-      spy_core <= spy_fold;
+      for (int lane = 0; lane < LANES; lane++)
+        if (bad_address[lane] && bad_address_count[lane] != 16'hFFFF)
+          bad_address_count[lane] <= bad_address_count[lane] + 16'd1;
 
-  bit_sync spy_sync (
+  // Segment and vote counts are taken with the peak stream of a valid
+  // pass, the merge counts with its report.
+  assign pass_counted  = peak_last && stream_pass.valid;
+  assign histogram_bin = stream_pass.accepted >= 12'd28 ? 3'd7 : 3'(stream_pass.accepted[4:2]);
+
+  always_comb begin
+    trigger_step = '0;
+    if (report_write) begin
+      trigger_step[0] = 32'(report_valid);
+      trigger_step[1] = 32'(!report_valid);
+    end
+    if (report_write && report_valid) begin
+      trigger_step[17] = 32'(report_duplicates);
+      trigger_step[18] = 32'(report_repeats);
+      trigger_step[19] = 32'(report_not_owned);
+      trigger_step[21] = 32'(report_candidates);
+    end
+    if (pass_counted) begin
+      trigger_step[3 + 32'(histogram_bin)] = 32'd1;
+      trigger_step[11] = 32'(stream_pass.selection);
+      trigger_step[12] = 32'(stream_pass.bus);
+      trigger_step[13] = 32'(queue_full_drops);
+      trigger_step[14] = 32'(window_end_drops);
+      trigger_step[15] = 32'(list_full_drops);
+      trigger_step[16] = 32'(peak_overflow_drops);
+    end
+  end
+
+  always_comb
+    for (int index = 0; index < TRIGGER_COUNTERS; index++) begin
+      logic [31:0] base;
+      logic [32:0] sum;
+      base = core_bus_write && core_bus_address == 16'h300 + 16'(index) ? core_bus_write_data
+                                                                          : trigger_count[index];
+      sum  = {1'b0, base} + {1'b0, trigger_step[index]};
+      if (index == 2)
+        trigger_next[index] = pass_counted && 32'(stream_pass.accepted) > base
+                              ? 32'(stream_pass.accepted) : base;
+      else
+        trigger_next[index] = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    end
+
+  always_ff @(posedge core_clock or posedge core_reset)
+    if (core_reset)
+      trigger_count <= '0;
+    else
+      trigger_count <= trigger_next;
+
+  always_ff @(posedge core_clock) begin
+    logic [5:0] block;
+    block              = 6'(core_bus_address[9:4] - 6'd16);
+    core_bus_read_data <= '0;
+    if (core_bus_address[15:10] == 6'd0 && core_bus_address[3:0] == 4'h6 && block < 6'(LANES)
+        && core_bus_address[9:8] != 2'b11)
+      core_bus_read_data <= {16'd0, bad_address_count[block[4:0]]};
+    else if (core_bus_address >= 16'h300 && core_bus_address < 16'h300 + 16'(TRIGGER_COUNTERS))
+      core_bus_read_data <= trigger_count[5'(core_bus_address - 16'h300)];
+    else if (core_bus_address == 16'h340)
+      core_bus_read_data <= 32'(OUTPUT_LATENCY);
+    else if (core_bus_address == 16'h341)
+      core_bus_read_data <= 32'(EB_OFFSET);
+    else if (core_bus_address == 16'h342)
+      core_bus_read_data <= 32'(FRAME_WRITE);
+  end
+
+  // ------------------------------------------------------------------
+  // Readout counters, local domain
+  // ------------------------------------------------------------------
+  // Eight counts arrive as toggles, one step per crossing at most. The two
+  // maxima arrive by request and acknowledge, and a write to either of
+  // them restarts the readout's own maxima through the next request.
+  localparam int READOUT_COUNTS = 8;
+
+  logic [READOUT_COUNTS-1:0] count_low, count_low_seen, count_toggle, count_toggle_local;
+  logic [READOUT_COUNTS-1:0] count_toggle_seen, count_event;
+  logic                      clear_seen;
+
+  assign count_low = {readout_truncations[0], readout_invalid_events[0], readout_phase_errors[0],
+                      readout_tag_mismatches[0], readout_rule_violations[0], readout_overflows[0],
+                      readout_events[0], readout_accepts[0]};
+
+  always_ff @(posedge core_clock or posedge core_reset)
+    if (core_reset) begin
+      count_low_seen <= '0;
+      count_toggle   <= '0;
+      clear_seen     <= 1'b1;
+    end else begin
+      count_low_seen <= count_low;
+      clear_seen     <= readout_clear;
+      if (!clear_seen)
+        count_toggle <= count_toggle ^ (count_low ^ count_low_seen);
+    end
+
+  bit_sync #(.WIDTH(READOUT_COUNTS)) count_sync (
     .clk      (local_clock),
-    .data_in  (^spy_core),
-    .data_out (spy_local)
+    .data_in  (count_toggle),
+    .data_out (count_toggle_local)
   );
 
-  // ------------------------------------------------------------------
-  // Status LEDs
-  // ------------------------------------------------------------------
+  // A core reset returns the toggles to zero, which must not count. The
+  // mask lasts until RESET_STATUS would clear.
+  logic [3:0] core_reset_mask;
+
   always_ff @(posedge local_clock or posedge local_reset)
     if (local_reset)
-      led <= '0;
-    else
-      led <= {spy_local, (count_errors != 3'b000), running, clock_present};
+      core_reset_mask <= 4'd15;
+    else if (core_reset_local)
+      core_reset_mask <= 4'd15;
+    else if (core_reset_mask != 4'd0)
+      core_reset_mask <= core_reset_mask - 4'd1;
 
-  // ------------------------------------------------------------------
-  // Ethernet PHY
-  // ------------------------------------------------------------------
-  // The control unit is not built yet. The PHY is held in reset while
-  // the local clock is not locked, the MAC pins are idle and mdio is
-  // left undriven.
-  assign phy_resetn   = !local_reset;
-  assign rgmii_txc    = 1'b0;
-  assign rgmii_tx_ctl = 1'b0;
-  assign rgmii_txd    = 4'd0;
-  assign mdc          = 1'b0;
+  always_ff @(posedge local_clock)
+    count_toggle_seen <= count_toggle_local;
 
-  // ------------------------------------------------------------------
-  // Configuration flash and reboot
-  // ------------------------------------------------------------------
-  // Image control is not built yet. The flash is deselected with its
-  // clock driven low through USRMCLK, and PROGRAMN is released (the pin
-  // is open drain).
-  USRMCLK flash_clock (
-    .USRMCLKI  (1'b0),
-    .USRMCLKTS (1'b0)
+  assign count_event = (count_toggle_local ^ count_toggle_seen) & {READOUT_COUNTS{core_reset_mask == 4'd0}};
+
+  // Maxima by request and acknowledge. A snapshot whose request was sent
+  // before a write of a maximum is discarded.
+  typedef enum logic [1:0] {MAX_IDLE, MAX_SEND, MAX_WAIT} max_step_t;
+
+  max_step_t   max_step;
+  logic        max_request, max_clear, max_clear_pending, max_discard;
+  logic [1:0]  max_request_core;
+  logic        max_request_seen, max_acknowledge, max_acknowledge_local;
+  logic [14:0] max_held;
+  logic        max_restart;
+
+  bit_sync #(.WIDTH(2)) max_request_sync (
+    .clk      (core_clock),
+    .data_in  ({max_clear, max_request}),
+    .data_out (max_request_core)
   );
 
-  assign flash_csn    = 1'b1;
-  assign flash_mosi   = 1'b0;
-  assign flash_wpn    = 1'b1;
-  assign flash_holdn  = 1'b1;
-  assign programn_out = 1'b1;
+  always_ff @(posedge core_clock) begin
+    max_request_seen <= max_request_core[0];
+    max_restart      <= 1'b0;
+    if (max_request_core[0] != max_request_seen) begin
+      max_acknowledge <= max_request_core[0];
+      max_restart     <= max_request_core[1];
+      max_held        <= max_request_core[1] ? '0 : {readout_max_events, readout_max_rows};
+    end
+  end
+
+  assign readout_clear = core_reset || max_restart;
+
+  bit_sync max_acknowledge_sync (
+    .clk      (local_clock),
+    .data_in  (max_acknowledge),
+    .data_out (max_acknowledge_local)
+  );
+
+  // Extension registers 0x380 to 0x389
+  logic [3:0]       readout_address;
+  logic             readout_register_write;
+  logic [31:0]      readout_write_data, readout_write_mask, readout_read_data;
+  logic [9:0][31:0] readout_registers, readout_next;
+  logic             max_written, max_taken;
+
+  assign max_written = readout_register_write && readout_address >= 4'd8 && readout_address <= 4'd9;
+  assign max_taken   = max_step == MAX_WAIT && max_request == max_acknowledge_local
+                       && !max_clear && !max_discard && !max_written;
+
+  always_comb
+    for (int index = 0; index < 10; index++) begin
+      logic [31:0] base;
+      logic [32:0] sum;
+      base = readout_registers[index];
+      if (readout_register_write && readout_address == 4'(index))
+        base = (base & ~readout_write_mask) | (readout_write_data & readout_write_mask);
+      sum = {1'b0, base} + 33'(index < READOUT_COUNTS ? count_event[index] : 1'b0);
+      if (index == 8 && max_taken && 32'(max_held[14:11]) > base)
+        readout_next[index] = 32'(max_held[14:11]);
+      else if (index == 9 && max_taken && 32'(max_held[10:0]) > base)
+        readout_next[index] = 32'(max_held[10:0]);
+      else
+        readout_next[index] = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    end
+
+  always_ff @(posedge local_clock or posedge local_reset)
+    if (local_reset) begin
+      readout_registers <= '0;
+      max_step          <= MAX_IDLE;
+      max_request       <= 1'b0;
+      max_clear         <= 1'b0;
+      max_clear_pending <= 1'b0;
+      max_discard       <= 1'b0;
+    end else begin
+      readout_registers <= readout_next;
+
+      case (max_step)
+        MAX_IDLE: begin
+          max_clear         <= max_clear_pending || max_written;
+          max_clear_pending <= 1'b0;
+          max_discard       <= 1'b0;
+          max_step          <= MAX_SEND;
+        end
+        MAX_SEND: begin
+          max_request       <= !max_request;
+          max_clear_pending <= max_clear_pending || max_written;
+          max_discard       <= max_written;
+          max_step          <= MAX_WAIT;
+        end
+        default: begin
+          max_clear_pending <= max_clear_pending || max_written;
+          max_discard       <= max_discard || max_written;
+          if (max_request == max_acknowledge_local)
+            max_step <= MAX_IDLE;
+        end
+      endcase
+    end
+
+  always_comb
+    readout_read_data = readout_address <= 4'd9 ? readout_registers[readout_address] : '0;
+
+  // ------------------------------------------------------------------
+  // Control unit
+  // ------------------------------------------------------------------
+  logic [1:0]        output_status;
+  logic [24:0][11:0] spy_words;
+  logic [24:0]       spy_locks;
+  logic              spy_l1a, spy_bc0;
+
+  always_comb begin
+    for (int lane = 0; lane < 24; lane++)
+      spy_words[lane] = lane_read_word[lane];
+    spy_words[24] = fcmd_read_word;
+  end
+
+  bit_sync #(.WIDTH(25)) spy_lock_sync (
+    .clk      (core_clock),
+    .data_in  ({fcmd_locked, lane_locked}),
+    .data_out (spy_locks)
+  );
+
+  assign spy_l1a       = fcmd_l1a;
+  assign spy_bc0       = fcmd_bc0_read;
+  assign output_status = output_sending;
+
+  control_unit control (
+    .local_clock              (local_clock),
+    .local_reset              (local_reset),
+    .geo_addr                 (geo_addr),
+    .led                      (led),
+    .rgmii_rxc                (rgmii_rxc),
+    .eth_rx_reset             (eth_rx_reset),
+    .rgmii_rx_ctl             (rgmii_rx_ctl),
+    .rgmii_rxd                (rgmii_rxd),
+    .rgmii_txc                (rgmii_txc),
+    .rgmii_tx_ctl             (rgmii_tx_ctl),
+    .rgmii_txd                (rgmii_txd),
+    .eth_rx_reset_request     (eth_rx_reset_request),
+    .clock_present            (clock_present),
+    .pll_locked               (pll_locked),
+    .running                  (running),
+    .recovery_state           (state),
+    .count_errors             (count_errors),
+    .clock_losses             (loss_count),
+    .lock_failures            (lock_failures),
+    .late_recoveries          (late_count),
+    .phase_retries_right      (right_retries),
+    .phase_retries_left       (left_retries),
+    .phase_mixed_left         (marginal_count),
+    .core_reset_local         (core_reset_local),
+    .gear_left_reset_local    (gear_left_reset_local),
+    .gear_right_reset_local   (gear_right_reset_local),
+    .presence_gray            (presence_gray),
+    .relock_wait              (),
+    .core_reset_request       (core_reset_request),
+    .gear_left_reset_request  (gear_left_reset_request),
+    .gear_right_reset_request (gear_right_reset_request),
+    .output_enable            (output_enable),
+    .output_status            (output_status),
+    .readout_address          (readout_address),
+    .readout_write            (readout_register_write),
+    .readout_write_data       (readout_write_data),
+    .readout_write_mask       (readout_write_mask),
+    .readout_read_data        (readout_read_data),
+    .core_clock               (core_clock),
+    .core_reset               (core_reset),
+    .core_bus_address         (core_bus_address),
+    .core_bus_read            (),
+    .core_bus_write           (core_bus_write),
+    .core_bus_write_data      (core_bus_write_data),
+    .core_bus_read_data       (core_bus_read_data),
+    .core_count_valid         (word_count_valid),
+    .core_phase               (word_phase),
+    .core_crossing            (word_crossing),
+    .spy_words                (spy_words),
+    .spy_locks                (spy_locks),
+    .spy_l1a                  (spy_l1a),
+    .spy_bc0                  (spy_bc0),
+    .spy_lane_error           (spy_lane_error),
+    .gear_clock_left          (gear_clock_left),
+    .gear_reset_left          (gear_reset_left),
+    .gear_left_bus_address    (gear_left_bus_address),
+    .gear_left_bus_read       (),
+    .gear_left_bus_write      (),
+    .gear_left_bus_write_data (),
+    .gear_left_bus_read_data  (gear_left_bus_read_data),
+    .gear_clock_right         (gear_clock_right),
+    .gear_reset_right         (gear_reset_right),
+    .gear_right_bus_address   (gear_right_bus_address),
+    .gear_right_bus_read      (),
+    .gear_right_bus_write     (),
+    .gear_right_bus_write_data (),
+    .gear_right_bus_read_data (gear_right_bus_read_data),
+    .flash_csn                (flash_csn),
+    .flash_mosi               (flash_mosi),
+    .flash_miso               (flash_miso),
+    .flash_wpn                (flash_wpn),
+    .flash_holdn              (flash_holdn),
+    .programn_out             (programn_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Ethernet PHY management
+  // ------------------------------------------------------------------
+  // The PHY runs from its straps. It is held in reset with the local
+  // domain, mdc stays low and mdio is released.
+  assign phy_resetn = !local_reset;
+  assign mdc        = 1'b0;
 
 endmodule
