@@ -113,19 +113,26 @@ module hit_lane
 
   logic            store_write;
   logic [3:0]      store_address;
-  logic [3:0]      old_time;
-  logic [3:0]      new_time;
+  logic [7:0]      stored_hit;
+  logic [7:0][3:0] stored_time;
+  logic [7:0][3:0] new_time;
   logic [3:0]      old_valid;
   logic [3:0]      new_valid;
-  logic            earlier;
 
   assign store_write   = run && phase && arrival;
   assign store_address = {arrival_slot[1], arrival_row};
-  assign old_time      = arrival_slot[0] ? odd_time[arrival_column] : even_time[arrival_column];
+  assign stored_hit    = arrival_slot[0] ? odd_valid : even_valid;
+  assign stored_time   = arrival_slot[0] ? odd_time : even_time;
   assign old_valid     = arrival_slot[0] ? odd_valid[arrival_column[2]] : even_valid[arrival_column[2]];
-  assign earlier       = old_valid[arrival_column[1:0]] && old_time <= arrival_time;
-  assign new_time      = earlier ? old_time : arrival_time;
   assign new_valid     = old_valid | (4'b1 << arrival_column[1:0]);
+
+  // Every column forms the earlier of its stored time and the new one, and
+  // only the arrival's column writes it. This keeps the column select off
+  // the path from the memory read to the writes.
+  for (genvar column = 0; column < 8; column++) begin : earliest
+    assign new_time[column] = stored_hit[column] && stored_time[column] <= arrival_time
+                            ? stored_time[column] : arrival_time;
+  end
 
   logic scrub;
   logic [3:0] scrub_address;
@@ -145,9 +152,9 @@ module hit_lane
 
     always_ff @(posedge clk) begin
       if (store_write && arrival_column == column && !arrival_slot[0])
-        even_memory[store_address] <= new_time;
+        even_memory[store_address] <= new_time[column];
       if (store_write && arrival_column == column && arrival_slot[0])
-        odd_memory[store_address] <= new_time;
+        odd_memory[store_address] <= new_time[column];
     end
 
     assign even_time[column] = even_memory[even_address];
@@ -277,7 +284,7 @@ module hit_lane
 
   always_comb begin
     for (int column = 0; column < 8; column++) begin
-      second_write[column]  = phase ? new_time : second_time[column];
+      second_write[column]  = phase ? new_time[column] : second_time[column];
       second_enable[column] = scan_write || (patch && arrival_column == 3'(column));
     end
     for (int quarter = 0; quarter < 4; quarter++) begin
