@@ -58,10 +58,8 @@ module segment_select
   logic [7:0] remaining;
   logic [1:0] emit;
 
-  // first and second are found side by side from the count of lower set
-  // bits, which is shallower than two carry chains in a row.
   // The pass flag is copied next to the selection, because the first row
-  // of a pass is offered two cycles after the flag is set.
+  // of a pass is offered three cycles after the flag is set.
   logic valid_here;
 
   always_ff @(posedge clk)
@@ -69,6 +67,9 @@ module segment_select
 
   assign start  = running && cycle == 4'd14;
   assign source = continuing ? pending : (valid_here ? kept : '0);
+
+  // first and second are found side by side from the count of lower set
+  // bits, which is shallower than two carry chains in a row.
 
   always_comb
     for (int p = 0; p < 8; p++) begin
