@@ -569,13 +569,15 @@ module tsf_top
   // ------------------------------------------------------------------
   // Pass schedule
   // ------------------------------------------------------------------
-  // In word time, window w ends at cycle 0 of window w + 1. Its selection
-  // ends by cycle 15 of window w + 1, its vote window starts VOTE_START
-  // cycles after the end of the window, and its peak stream ends 49 to 64
-  // cycles after that, inside window w + 5. The pass record (validity and
-  // segment-stage counts) is built at cycle 0 of window w + 2 and moves one
-  // stage a window, so stage 3 holds it for the whole of window w + 5.
-  localparam int VOTE_START = 16;
+  // In word time, window w ends at cycle 0 of window w + 1 (W0). Its
+  // selection ends by cycle 15 of window w + 1, and its vote window starts
+  // at W0 + VOTE_START. The Hough unit ends a peak stream 53 to 59 cycles
+  // after the start, at W0 + 73 to W0 + 79, and the merge takes it in the
+  // take of window w + 4 (W0 + 88), never in that of window w + 3
+  // (W0 + 72). The pass record (validity and segment-stage counts) is
+  // built at cycle 4 of window w + 2 and moves one stage a window, so
+  // stage 3 holds it from W0 + 69 to W0 + 84.
+  localparam int VOTE_START = 20;
 
   typedef struct packed {
     logic        valid;
@@ -603,7 +605,7 @@ module tsf_top
     for (int sl = 0; sl < SL; sl++)
       if (dropped_valid[sl])
         selection_latched[sl] <= dropped[sl];
-    if (word_cycle == 4'd0) begin
+    if (vote_window_start) begin
       pass_valid_held <= pass_valid;
       pass_records    <= {pass_records[2:0],
                           pass_record_t'{valid: pass_valid_held, accepted: fit_accepted,
