@@ -43,16 +43,22 @@ module merge_check
   (* no_rw_check *) logic [22:0] store [128];
   logic [6:0]  head_address;
   logic [6:0]  partner_address;
+  logic [22:0] head_read;
+  logic [22:0] partner_read;
   logic [22:0] head_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [22:0] partner_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The read data is registered once more, because the block RAM output
+  // without its register is too slow for the centroid adders.
   always_ff @(posedge clk) begin
     if (store_write)
       store[store_address] <= store_data;
-    head_data    <= store[head_address];
-    partner_data <= store[partner_address];
+    head_read    <= store[head_address];
+    partner_read <= store[partner_address];
+    head_data    <= head_read;
+    partner_data <= partner_read;
   end
 
   // ----------------------------------------------------------------------
@@ -60,49 +66,50 @@ module merge_check
   // ----------------------------------------------------------------------
   // Walking down, every duplicate after a kept peak has been seen when the
   // kept peak comes up, and the lowest one that joins is written last.
-  logic             walking;
-  logic [3:0]       index;
-  logic [2:0]       walk_slot;
-  logic [N-1:0]     paired;
+  // start comes in the cycle before the first step, so the steps read the
+  // pass through a registered index.
+  logic              walking;
+  logic [3:0]        here;
+  logic [2:0]        walk_slot;
+  logic [N-1:0]      paired;
   logic [N-1:0][3:0] partner;
-  logic [3:0]       here;
-  logic [2:0]       here_slot;
-  logic             here_paired;
 
-  always_comb begin
-    here        = start ? 4'd15 : index;
-    here_slot   = start ? slot : walk_slot;
-    here_paired = !start && paired[here];
-    head_address    = {here_slot, here};
-    partner_address = {here_slot, partner[here]};
-  end
+  assign head_address    = {walk_slot, here};
+  assign partner_address = {walk_slot, partner[here]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       walking <= 1'b0;
-      index   <= '0;
+      here    <= '0;
     end else if (start) begin
       walking <= 1'b1;
-      index   <= 4'd14;
+      here    <= 4'd15;
     end else if (walking) begin
-      walking <= index != 4'd0;
-      index   <= index - 4'd1;
+      walking <= here != 4'd0;
+      here    <= here - 4'd1;
     end
     if (start)
       walk_slot <= slot;
 
     for (int i = 0; i < N; i++)
-      if ((start || walking) && present[here] && !kept[here] && joins[here] && target[here] == 4'(i)) begin
+      if (start)
+        paired[i] <= 1'b0;
+      else if (walking && present[here] && !kept[here] && joins[here] && target[here] == 4'(i)) begin
         paired[i]  <= 1'b1;
         partner[i] <= here;
-      end else if (start) begin
-        paired[i] <= 1'b0;
       end
   end
 
   // ----------------------------------------------------------------------
   // Centroid
   // ----------------------------------------------------------------------
+  logic       at_read;
+  logic       read_last;
+  logic       read_kept;
+  logic       read_duplicate;
+  logic       read_five;
+  logic       read_paired;
+  logic [3:0] read_index;
   logic       at_centroid;
   logic       centroid_last;
   logic       centroid_kept;
@@ -113,17 +120,26 @@ module merge_check
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      at_read       <= 1'b0;
+      read_last     <= 1'b0;
       at_centroid   <= 1'b0;
       centroid_last <= 1'b0;
     end else begin
-      at_centroid   <= start || walking;
-      centroid_last <= walking && index == 4'd0;
+      at_read       <= walking;
+      read_last     <= walking && here == 4'd0;
+      at_centroid   <= at_read;
+      centroid_last <= read_last;
     end
-    centroid_kept      <= present[here] && kept[here];
-    centroid_duplicate <= present[here] && !kept[here];
-    centroid_five      <= all_five[here];
-    centroid_paired    <= here_paired;
-    centroid_index     <= here;
+    read_kept          <= present[here] && kept[here];
+    read_duplicate     <= present[here] && !kept[here];
+    read_five          <= all_five[here];
+    read_paired        <= paired[here];
+    read_index         <= here;
+    centroid_kept      <= read_kept;
+    centroid_duplicate <= read_duplicate;
+    centroid_five      <= read_five;
+    centroid_paired    <= read_paired;
+    centroid_index     <= read_index;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */

@@ -16,6 +16,7 @@ module merge_select
   input  logic [MAX_PEAKS-1:0]                 joins_five,
   input  logic [MAX_PEAKS-1:0][3:0]            target_five,
 
+  output logic                                 prepare,
   output logic                                 ready,
   output logic [MAX_PEAKS-1:0]                 present,
   output logic [MAX_PEAKS-1:0]                 all_five,
@@ -54,17 +55,27 @@ module merge_select
   // Count-4 walk, four peaks a cycle
   // ----------------------------------------------------------------------
   // A count-4 peak is kept unless a kept count-5 peak or an earlier kept
-  // count-4 peak covers it.
+  // count-4 peak covers it. Block b is decided in step b from the kept
+  // bits of the blocks before it, so the step only enables registers.
   logic [4:0]   step;
+  logic [N-1:0] free;
   logic [N-1:0] keep4;
   logic [N-1:0] keep4_now;
 
+  always_ff @(posedge clk)
+    if (start)
+      for (int j = 0; j < N; j++)
+        free[j] <= 5'(j) < peaks && !five[j] && !covered[j];
+
   always_comb begin
-    keep4_now = keep4;
-    for (int j = 0; j < N; j++)
-      if (j / BLOCK == int'(step[1:0]))
-        keep4_now[j] = valid[j] && !is_five[j] && !cover5[j]
-                    && (keep4_now & ((N'(1) << j) - N'(1)) & bits[j]) == '0;
+    keep4_now = '0;
+    for (int j = 0; j < N; j++) begin
+      logic [N-1:0] earlier;
+      logic [N-1:0] same_block;
+      earlier      = (N'(1) << (BLOCK * (j / BLOCK))) - N'(1);
+      same_block       = ((N'(1) << j) - N'(1)) & ~earlier;
+      keep4_now[j] = free[j] && (keep4 & earlier & bits[j]) == '0 && (keep4_now & same_block & bits[j]) == '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -75,10 +86,11 @@ module merge_select
     else if (!step[4])
       step <= step + 5'd1;
 
-    if (start)
-      keep4 <= '0;
-    else if (step < 5'd4)
-      keep4 <= keep4_now;
+    for (int j = 0; j < N; j++)
+      if (start)
+        keep4[j] <= 1'b0;
+      else if (step == 5'(j / BLOCK))
+        keep4[j] <= keep4_now[j];
   end
 
   // ----------------------------------------------------------------------
@@ -87,15 +99,17 @@ module merge_select
   // A duplicate joins the first kept peak that covers it when that peak
   // has its count. For a count-4 peak that is the lowest kept count-4
   // peak before it, and only if no kept count-5 peak covers it.
+  assign prepare = step == 5'd4;
+
   always_ff @(posedge clk) begin
     if (reset)
       ready <= 1'b0;
     else
-      ready <= step == 5'd4;
+      ready <= prepare;
 
     if (step == 5'd4) begin
       present <= valid;
-      all_five  <= is_five;
+      all_five <= is_five;
       kept    <= (keep5 & is_five & valid) | keep4;
       for (int j = 0; j < N; j++) begin
         logic [N-1:0] lower;

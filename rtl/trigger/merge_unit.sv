@@ -48,12 +48,12 @@ module merge_unit
   // Schedule, in core cycles after the end of the pass's window
   // ----------------------------------------------------------------------
   // The frame of pass w is written in the last eight cycles before
-  // crossing 8(w+1)+FRAME_WRITE. The pass is taken from the peak stream 24
+  // crossing 8(w+1)+FRAME_WRITE. The pass is taken from the peak stream 25
   // cycles before the first write, and the sorted list is ready for the
   // fourth write.
   localparam int FIRST_WRITE = 2 * FRAME_WRITE - 8;
   localparam int FRAME_AT    = FIRST_WRITE - 2;
-  localparam int TAKE_AT     = FIRST_WRITE - 24;
+  localparam int TAKE_AT     = FIRST_WRITE - 25;
 
   if (TAKE_AT < 0) begin : short_frame_write
     $error("merge_unit: FRAME_WRITE %0d leaves no time for the merge", FRAME_WRITE);
@@ -179,6 +179,7 @@ module merge_unit
   logic [2:0] select_slot;
   pass_t      check_pass;
   pass_t      sort_pass;
+  logic       select_prepare;
   logic       select_ready;
   logic       check_last;
   logic       finish;
@@ -214,6 +215,7 @@ module merge_unit
     .covered     (waiting_covered),
     .joins_five  (waiting_joins),
     .target_five (waiting_target),
+    .prepare     (select_prepare),
     .ready       (select_ready),
     .present     (present),
     .all_five      (all_five),
@@ -248,7 +250,7 @@ module merge_unit
     .store_write     (store_write),
     .store_address   (store_address),
     .store_data      (store_data),
-    .start           (select_ready),
+    .start           (select_prepare),
     .slot            (select_slot),
     .present         (present),
     .all_five          (all_five),

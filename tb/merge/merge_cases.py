@@ -30,11 +30,11 @@ WRITE_ORDER     = (5, 6, 7, 0, 1, 2, 3, 4)
 REPORT_ORDER    = (0, 1, 8, 9, 2, 3, 4, 5, 6, 7, 10, 11, 12, 13, 14, 15)
 
 # schedule of merge_unit, in core cycles
-TAKE_TO_FRAME   = 22
+TAKE_TO_FRAME   = 23
 FRAME_TO_WRITE  = 2
-TAKE_TO_FINISH  = 25
-TAKE_TO_REPORT  = 26
-TAKE_TO_WORDS   = 27
+TAKE_TO_FINISH  = 26
+TAKE_TO_REPORT  = 27
+TAKE_TO_WORDS   = 28
 DONE_DELAY      = 3
 END_EARLIEST    = -19
 END_LATEST      = -4
@@ -66,7 +66,7 @@ class Case:
 
 
 def take_at(frame_write):
-    return 2 * frame_write - 8 - 24
+    return 2 * frame_write - 8 - 25
 
 
 def take_cycle(case, window):
