@@ -649,7 +649,10 @@ module tsf_top
   // ------------------------------------------------------------------
   // Candidate merge, sort and trigger frame
   // ------------------------------------------------------------------
-  // The merge keeps its own schedule on the core count.
+  // The merge keeps its own schedule on the core count. It runs through
+  // the hold after a count load, so that the passes of that hold go out as
+  // frames of invalid passes, as the specification requires of every slot
+  // after the load.
   logic             trigger_write;
   logic [5:0]       trigger_crossing;
   logic [7:0][13:0] trigger_words;
@@ -670,7 +673,7 @@ module tsf_top
     .OUTPUT_LATENCY (OUTPUT_LATENCY)
   ) merge (
     .clk                 (core_clock),
-    .reset               (core_dead),
+    .reset               (core_reset),
     .count_valid         (core_count_valid),
     .crossing            (core_crossing[8:0]),
     .phase               (core_phase),
@@ -810,7 +813,7 @@ module tsf_top
       else
         output_sending[group] <= 1'b0;
     end
-    if (core_dead)
+    if (core_reset)
       output_sending <= '0;
   end
 
