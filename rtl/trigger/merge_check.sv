@@ -38,8 +38,8 @@ module merge_check
   // ----------------------------------------------------------------------
   // Peak store
   // ----------------------------------------------------------------------
-  // Eight stream slots of 16 peaks. A slot is rewritten four streams after
-  // its pass has been read, so no read and write meet.
+  // Eight stream slots of 16 peaks. A stream writes the slot of its number
+  // modulo 8, which is reused long after the pass has been read.
   (* no_rw_check *) logic [22:0] store [128];
   logic [6:0]  head_address;
   logic [6:0]  partner_address;
@@ -149,8 +149,10 @@ module merge_check
   point_t      centroid;
 
   always_comb begin
-    phi_sum   = {1'b0, head_data[22:13]} + (centroid_paired ? {1'b0, partner_data[22:13]} : {1'b0, head_data[22:13]});
-    kappa_sum = {1'b0, head_data[12:5]} + (centroid_paired ? {1'b0, partner_data[12:5]} : {1'b0, head_data[12:5]});
+    phi_sum   = {1'b0, head_data[22:13]}
+              + (centroid_paired ? {1'b0, partner_data[22:13]} : {1'b0, head_data[22:13]});
+    kappa_sum = {1'b0, head_data[12:5]}
+              + (centroid_paired ? {1'b0, partner_data[12:5]} : {1'b0, head_data[12:5]});
     centroid  = make_point(phi_sum[10:1], kappa_sum[8:1]);
   end
 
@@ -266,7 +268,6 @@ module merge_check
   logic               insert;
   logic [N:0]         ahead;
   candidate_t [N:0]   shifted;
-  logic               clear;
 
   always_comb begin
     repeat_now = sort_match != '0;
@@ -277,31 +278,27 @@ module merge_check
     ahead[0]   = 1'b1;
     shifted[0] = '{valid: 1'b1, key: sort_key, mask: sort_mask, parity: sort_parity};
     for (int e = 0; e < N; e++) begin
-      ahead[e + 1]   = !clear && sorted[e].valid && sorted[e].key < sort_key;
+      ahead[e + 1]   = !finish && sorted[e].valid && sorted[e].key < sort_key;
       shifted[e + 1] = sorted[e];
     end
-
   end
 
   // The list and the counts of a pass are read in the cycle after its last
   // step and cleared in the same cycle, in which the next pass may already
   // insert its first candidate.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      clear  <= 1'b0;
+    if (reset)
       finish <= 1'b0;
-    end else begin
-      clear  <= sort_last;
+    else
       finish <= sort_last;
-    end
 
     for (int e = 0; e < N; e++)
       if (reset) begin
         sorted[e].valid <= 1'b0;
       end else if (insert && !ahead[e + 1]) begin
         sorted[e]       <= ahead[e] ? shifted[0] : shifted[e];
-        sorted[e].valid <= ahead[e] || (!clear && shifted[e].valid);
-      end else if (clear) begin
+        sorted[e].valid <= ahead[e] || (!finish && shifted[e].valid);
+      end else if (finish) begin
         sorted[e].valid <= 1'b0;
       end
 
@@ -311,10 +308,10 @@ module merge_check
       repeats    <= '0;
       not_owned  <= '0;
     end else begin
-      candidates <= (clear ? 5'd0 : candidates) + 5'(insert);
-      duplicates <= (clear ? 5'd0 : duplicates) + 5'(at_sort && sort_duplicate);
-      repeats    <= (clear ? 5'd0 : repeats) + 5'(at_sort && sort_kept && repeat_now);
-      not_owned  <= (clear ? 5'd0 : not_owned) + 5'(at_sort && first_now && !sort_owned);
+      candidates <= (finish ? 5'd0 : candidates) + 5'(insert);
+      duplicates <= (finish ? 5'd0 : duplicates) + 5'(at_sort && sort_duplicate);
+      repeats    <= (finish ? 5'd0 : repeats) + 5'(at_sort && sort_kept && repeat_now);
+      not_owned  <= (finish ? 5'd0 : not_owned) + 5'(at_sort && first_now && !sort_owned);
     end
   end
 
