@@ -17,7 +17,6 @@ module merge_select
   input  logic [MAX_PEAKS-1:0][3:0]            target_five,
 
   output logic                                 prepare,
-  output logic                                 ready,
   output logic [MAX_PEAKS-1:0]                 present,
   output logic [MAX_PEAKS-1:0]                 all_five,
   output logic [MAX_PEAKS-1:0]                 kept,
@@ -101,16 +100,11 @@ module merge_select
   // peak before it, and only if no kept count-5 peak covers it.
   assign prepare = step == 5'd4;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      ready <= 1'b0;
-    else
-      ready <= prepare;
-
-    if (step == 5'd4) begin
-      present <= valid;
+  always_ff @(posedge clk)
+    if (prepare) begin
+      present  <= valid;
       all_five <= is_five;
-      kept    <= (keep5 & is_five & valid) | keep4;
+      kept     <= (keep5 & is_five & valid) | keep4;
       for (int j = 0; j < N; j++) begin
         logic [N-1:0] lower;
         logic [N-1:0] hits;
@@ -130,6 +124,5 @@ module merge_select
         end
       end
     end
-  end
 
 endmodule

@@ -175,25 +175,20 @@ module merge_unit
     logic [6:0][11:0] counts;
   } pass_t;
 
+  // A pass finishes 26 cycles after its take, so its descriptor moves on
+  // at the next take and is read from there.
   pass_t      select_pass;
   logic [2:0] select_slot;
-  pass_t      check_pass;
   pass_t      sort_pass;
   logic       select_prepare;
-  logic       select_ready;
-  logic       check_last;
   logic       finish;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (take) begin
       select_pass <= '{valid: waiting && waiting_valid, window: take_window, counts: waiting_counts};
       select_slot <= waiting_slot;
+      sort_pass   <= select_pass;
     end
-    if (select_ready)
-      check_pass <= select_pass;
-    if (check_last)
-      sort_pass <= check_pass;
-  end
 
   // ----------------------------------------------------------------------
   // Count-4 walk and pair targets
@@ -216,7 +211,6 @@ module merge_unit
     .joins_five  (waiting_joins),
     .target_five (waiting_target),
     .prepare     (select_prepare),
-    .ready       (select_ready),
     .present     (present),
     .all_five      (all_five),
     .kept        (kept),
@@ -232,17 +226,6 @@ module merge_unit
   logic [4:0]                 duplicates;
   logic [4:0]                 repeats;
   logic [4:0]                 not_owned;
-  logic [3:0]                 check_step;
-
-  always_ff @(posedge clk)
-    if (!running)
-      check_step <= '0;
-    else if (select_ready)
-      check_step <= 4'd1;
-    else if (check_step != 4'd0)
-      check_step <= check_step + 4'd1;
-
-  assign check_last = check_step == 4'd15;
 
   merge_check check (
     .clk             (clk),
