@@ -5,7 +5,7 @@ module flash_control (
   input  logic        clock,
   input  logic        reset,
 
-  // register bus side of the buffer, read data one cycle after the address
+  // register bus side of the buffer, read data two cycles after the address
   input  logic        bus_idle,
   input  logic [6:0]  bus_address,
   input  logic        bus_write,
@@ -33,21 +33,26 @@ module flash_control (
   // One read and one write port. The bus writes only while the engine
   // is idle, and the engine reads only while the bus is idle, so each
   // port is shared without conflict.
-  logic [31:0] buffer [0:127];
+  // A word is never read and written in one cycle, so Yosys is told to
+  // leave out its collision logic around the EBR.
+  (* no_rw_check *) logic [31:0] buffer [0:127];
   logic        engine_read, engine_write;
   logic [6:0]  engine_word;
   logic [31:0] shift;
   logic [6:0]  read_address;
+  logic [31:0] read_entry;
   logic [31:0] read_word;
 
   assign read_address = engine_read ? engine_word : bus_address;
 
+  // The second read register is the EBR output register.
   always_ff @(posedge clock) begin
     if (engine_write)
       buffer[engine_word] <= shift;
     else if (bus_write)
       buffer[bus_address] <= bus_write_data;
-    read_word <= buffer[read_address];
+    read_entry <= buffer[read_address];
+    read_word  <= read_entry;
   end
 
   assign bus_read_data = read_word;
@@ -56,7 +61,7 @@ module flash_control (
   // Engine
   // ------------------------------------------------------------------
   typedef enum logic [3:0] {
-    IDLE, SELECT, LOAD, FETCH, SHIFT, ROTATE, STORE, DESELECT, POLL_SELECT, POLL_SHIFT
+    IDLE, SELECT, LOAD, FETCH_WAIT, FETCH, SHIFT, ROTATE, STORE, DESELECT, POLL_SELECT, POLL_SHIFT
   } state_t;
 
   state_t     state;
@@ -117,7 +122,10 @@ module flash_control (
 
         LOAD:
           if (bus_idle)
-            state <= FETCH;
+            state <= FETCH_WAIT;
+
+        FETCH_WAIT:
+          state <= FETCH;
 
         FETCH: begin
           shift     <= read_word;

@@ -10,7 +10,7 @@ module register_bank
   parameter int          CYCLES_PER_SECOND = 125_000_000,
   parameter int          ETH_RESET_CYCLES  = 1024,
   parameter int          STATUS_TAIL       = 8,
-  parameter int          PORT_TIMEOUT      = 56
+  parameter int          PORT_TIMEOUT      = 54
 ) (
   input  logic        clock,
   input  logic        reset,
@@ -118,6 +118,9 @@ module register_bank
     place_t     place;
     access_t    access;
     logic [1:0] domain;
+    logic       counter;
+    logic       flash_command;
+    logic       spy_command;
   } target_t;
 
   function automatic target_t decode(input logic [31:0] address);
@@ -126,43 +129,49 @@ module register_bank
     logic [5:0]  lane;
     logic [3:0]  offset;
 
-    target = '{place: NOWHERE, access: RO, domain: 2'd0};
+    target = '{place: NOWHERE, access: RO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
     word   = address[11:0];
     lane   = 6'(word[9:4]) - 6'd16;
     offset = word[3:0];
 
     if (address >= 32'h4000 && address < 32'h4000 + 32'd25 * 32'd512)
-      target = '{place: SPY_WINDOW, access: RO, domain: 2'd0};
+      target = '{place: SPY_WINDOW, access: RO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
     else if (address[31:12] == '0)
       case (word) inside
         [12'h000:12'h004], 12'h041, 12'h043, [12'h045:12'h04A], [12'h04C:12'h04F],
         [12'h080:12'h082], [12'h090:12'h093], 12'h349, [12'h402:12'h404], 12'h500, 12'h503:
-          target = '{place: LOCAL, access: RO, domain: 2'd0};
-        12'h005, 12'h006, 12'h040, 12'h04B, [12'h083:12'h08E], 12'h348, 12'h400, 12'h501:
-          target = '{place: LOCAL, access: RW, domain: 2'd0};
-        12'h042, 12'h401, 12'h502:
-          target = '{place: LOCAL, access: WO, domain: 2'd0};
+          target = '{place: LOCAL, access: RO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
+        12'h005, 12'h006, 12'h040, 12'h04B, 12'h348, 12'h400, 12'h501:
+          target = '{place: LOCAL, access: RW, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
+        [12'h083:12'h08E]:
+          target = '{place: LOCAL, access: RW, domain: 2'd0, counter: 1'b1, flash_command: 1'b0, spy_command: 1'b0};
+        12'h042:
+          target = '{place: LOCAL, access: WO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
+        12'h401:
+          target = '{place: LOCAL, access: WO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b1};
+        12'h502:
+          target = '{place: LOCAL, access: WO, domain: 2'd0, counter: 1'b0, flash_command: 1'b1, spy_command: 1'b0};
         12'h044:
-          target = '{place: LOCAL, access: W1C, domain: 2'd0};
+          target = '{place: LOCAL, access: W1C, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
         [12'h380:12'h389]:
-          target = '{place: EXTENSION, access: RW, domain: 2'd0};
+          target = '{place: EXTENSION, access: RW, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
         [12'h540:12'h580]:
-          target = '{place: FLASH_BUFFER, access: RW, domain: 2'd0};
+          target = '{place: FLASH_BUFFER, access: RW, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
         [12'h100:12'h28F]:
           if (offset <= 4'h5)
-            target = '{place: REMOTE, access: RO, domain: lane < 6'd12 ? 2'(GEAR_LEFT) : 2'(GEAR_RIGHT)};
+            target = '{place: REMOTE, access: RO, domain: lane < 6'd12 ? 2'(GEAR_LEFT) : 2'(GEAR_RIGHT), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
           else if (offset == 4'h6 && lane < 6'd24)
-            target = '{place: REMOTE, access: RO, domain: 2'(CORE)};
+            target = '{place: REMOTE, access: RO, domain: 2'(CORE), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
           else if (offset >= 4'h8 && offset <= 4'hA && lane == 6'd24)
-            target = '{place: REMOTE, access: RO, domain: 2'(GEAR_RIGHT)};
+            target = '{place: REMOTE, access: RO, domain: 2'(GEAR_RIGHT), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
         [12'h300:12'h315]:
-          target = '{place: REMOTE, access: RW, domain: 2'(CORE)};
+          target = '{place: REMOTE, access: RW, domain: 2'(CORE), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
         [12'h340:12'h342], 12'h38A:
-          target = '{place: REMOTE, access: RO, domain: 2'(CORE)};
+          target = '{place: REMOTE, access: RO, domain: 2'(CORE), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
         12'h344, 12'h345:
-          target = '{place: REMOTE, access: RO, domain: 2'(GEAR_LEFT)};
+          target = '{place: REMOTE, access: RO, domain: 2'(GEAR_LEFT), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
         12'h346, 12'h347:
-          target = '{place: REMOTE, access: RO, domain: 2'(GEAR_RIGHT)};
+          target = '{place: REMOTE, access: RO, domain: 2'(GEAR_RIGHT), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
         default: ;
       endcase
     return target;
@@ -171,7 +180,7 @@ module register_bank
   // ------------------------------------------------------------------
   // Access sequence
   // ------------------------------------------------------------------
-  typedef enum logic [2:0] {IDLE, DECODE, READ, ACT, PORT} step_t;
+  typedef enum logic [2:0] {IDLE, DECODE, READ, SETTLE, ACT, FINISH, PORT} step_t;
 
   step_t       step;
   logic [1:0]  kind;
@@ -182,6 +191,11 @@ module register_bank
   logic [11:0] word;
   logic [2:0]  start_reset;
   logic        start_noclock;
+  logic        counter_write;
+  logic [31:0] counter_write_data;
+  logic [2:0]  settle_reset;
+  logic        settle_noclock;
+  logic [3:0]  counter_index;
   logic [3:0]  reset_status;
   logic        noclock;
 
@@ -198,9 +212,12 @@ module register_bank
       address       <= '0;
       data          <= '0;
       mask          <= '0;
-      target        <= '{place: NOWHERE, access: RO, domain: 2'd0};
-      start_reset   <= '0;
-      start_noclock <= 1'b0;
+      target        <= '{place: NOWHERE, access: RO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
+      counter_index <= '0;
+      start_reset    <= '0;
+      start_noclock  <= 1'b0;
+      settle_reset   <= '0;
+      settle_noclock <= 1'b0;
     end else begin
       // The domain state is taken in the cycle in which execute starts
       // the access, so that the first cycle after RESET_STATUS clears
@@ -213,15 +230,30 @@ module register_bank
         data          <= access_data;
         mask          <= (access_kind == ACCESS_RMW) ? access_mask : 32'hFFFFFFFF;
       end
-      if (step == DECODE)
-        target <= decode(address);
+      if (step == DECODE) begin
+        target        <= decode(address);
+        counter_index <= 4'(word - 12'h083);
+      end
+
+      // A reset or clock loss after the start is seen again before ACT,
+      // and any later one by the port itself.
+      if (step == SETTLE) begin
+        settle_reset   <= reset_status[2:0];
+        settle_noclock <= noclock;
+      end
     end
 
   // ------------------------------------------------------------------
-  // Window reads, addressed from DECODE on and taken in ACT
+  // Window reads, addressed from DECODE on and taken by SETTLE
   // ------------------------------------------------------------------
-  assign spy_read_address  = address[13:0];
-  assign flash_bus_address = (word >= 12'h540 && word <= 12'h580) ? 7'(word - 12'h540) : 7'd0;
+  assign spy_read_address = address[13:0];
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      flash_bus_address <= '0;
+    else if (step == IDLE && access_start)
+      flash_bus_address <= (access_address[11:0] >= 12'h540 && access_address[11:0] <= 12'h580)
+                           ? 7'(access_address[11:0] - 12'h540) : 7'd0;
 
   // ------------------------------------------------------------------
   // Local registers
@@ -242,57 +274,102 @@ module register_bank
   // ------------------------------------------------------------------
   // Read multiplexer
   // ------------------------------------------------------------------
-  always_comb begin
-    read_value = '0;
-    case (word)
-      12'h000: read_value = IDENTITY_VALUE;
-      12'h001: read_value = VERSION_VALUE;
-      12'h002: read_value = BUILD_VALUE;
-      12'h003: read_value = {sector > 5'd23, 26'd0, sector};
-      12'h004: read_value = uptime;
-      12'h005: read_value = scratch;
-      12'h006: read_value = {24'd0, led_control};
-      12'h040: read_value = {29'd0, reset_hold};
-      12'h041: read_value = {28'd0, reset_status};
-      12'h043: read_value = {20'd0, recovery_state, 1'b0, count_errors, 1'b0, running,
-                             pll_locked, clock_present};
-      12'h044: read_value = {31'd0, clock_event};
-      12'h045: read_value = {16'd0, clock_losses};
-      12'h046: read_value = {16'd0, lock_failures};
-      12'h047: read_value = {16'd0, late_recoveries};
-      12'h048: read_value = {16'd0, phase_retries_right};
-      12'h049: read_value = {16'd0, phase_retries_left};
-      12'h04A: read_value = {16'd0, phase_mixed_left};
-      12'h04B: read_value = {16'd0, relock_wait};
-      12'h04C: read_value = {14'd0, frequency[0]};
-      12'h04D: read_value = {14'd0, frequency[1]};
-      12'h04E: read_value = {14'd0, frequency[2]};
-      12'h04F: read_value = {14'd0, frequency[3]};
-      12'h080: read_value = session_host;
-      12'h081: read_value = session_board;
-      12'h082: read_value = {15'd0, session_expect};
-      12'h090: read_value = {16'd0, board_mac[47:32]};
-      12'h091: read_value = board_mac[31:0];
-      12'h092: read_value = board_ip;
-      12'h093: read_value = {16'd0, BOARD_UDP_PORT};
-      12'h348: read_value = {30'd0, output_enable};
-      12'h349: read_value = {30'd0, output_status};
-      12'h400: read_value = {19'd0, spy_before, 2'b00, spy_trigger};
-      12'h402: read_value = {29'd0, spy_status};
-      12'h403: read_value = {20'd0, spy_trigger_crossing};
-      12'h404: read_value = {23'd0, spy_start_row};
-      12'h500: read_value = {31'd0, GOLDEN};
-      12'h501: read_value = {31'd0, flash_control};
-      12'h503: read_value = {30'd0, flash_last_refused, flash_busy};
+  // The registers are read in two steps: each block of sixteen words is
+  // selected by the low address bits into a register in READ, and the
+  // block in SETTLE.
+  logic [31:0] block_value [5];
+  logic [2:0]  block;
+
+  always_ff @(posedge clock) begin
+    for (int index = 0; index < 5; index++)
+      block_value[index] <= '0;
+
+    case (word[3:0])
+      4'h0: block_value[0] <= IDENTITY_VALUE;
+      4'h1: block_value[0] <= VERSION_VALUE;
+      4'h2: block_value[0] <= BUILD_VALUE;
+      4'h3: block_value[0] <= {sector > 5'd23, 26'd0, sector};
+      4'h4: block_value[0] <= uptime;
+      4'h5: block_value[0] <= scratch;
+      4'h6: block_value[0] <= {24'd0, led_control};
       default: ;
     endcase
-    if (word >= 12'h083 && word <= 12'h08E)
+
+    case (word[3:0])
+      4'h0: block_value[1] <= {29'd0, reset_hold};
+      4'h1: block_value[1] <= {28'd0, reset_status};
+      4'h3: block_value[1] <= {20'd0, recovery_state, 1'b0, count_errors, 1'b0, running,
+                               pll_locked, clock_present};
+      4'h4: block_value[1] <= {31'd0, clock_event};
+      4'h5: block_value[1] <= {16'd0, clock_losses};
+      4'h6: block_value[1] <= {16'd0, lock_failures};
+      4'h7: block_value[1] <= {16'd0, late_recoveries};
+      4'h8: block_value[1] <= {16'd0, phase_retries_right};
+      4'h9: block_value[1] <= {16'd0, phase_retries_left};
+      4'hA: block_value[1] <= {16'd0, phase_mixed_left};
+      4'hB: block_value[1] <= {16'd0, relock_wait};
+      4'hC: block_value[1] <= {14'd0, frequency[0]};
+      4'hD: block_value[1] <= {14'd0, frequency[1]};
+      4'hE: block_value[1] <= {14'd0, frequency[2]};
+      4'hF: block_value[1] <= {14'd0, frequency[3]};
+      default: ;
+    endcase
+
+    case (word[3:0])
+      4'h0: block_value[2] <= session_host;
+      4'h1: block_value[2] <= session_board;
+      4'h2: block_value[2] <= {15'd0, session_expect};
+      default: ;
+    endcase
+
+    case (word[3:0])
+      4'h0: block_value[3] <= {16'd0, board_mac[47:32]};
+      4'h1: block_value[3] <= board_mac[31:0];
+      4'h2: block_value[3] <= board_ip;
+      4'h3: block_value[3] <= {16'd0, BOARD_UDP_PORT};
+      default: ;
+    endcase
+
+    case (word[3:0])
+      4'h8: block_value[4] <= {30'd0, output_enable};
+      4'h9: block_value[4] <= {30'd0, output_status};
+      4'h0: block_value[4] <= (word[11:8] == 4'h4) ? {19'd0, spy_before, 2'b00, spy_trigger}
+                                                    : {31'd0, GOLDEN};
+      4'h1: block_value[4] <= {31'd0, flash_control};
+      4'h2: block_value[4] <= {29'd0, spy_status};
+      4'h3: block_value[4] <= (word[11:8] == 4'h4) ? {20'd0, spy_trigger_crossing}
+                                                    : {30'd0, flash_last_refused, flash_busy};
+      4'h4: block_value[4] <= {23'd0, spy_start_row};
+      default: ;
+    endcase
+
+    case (word[11:4])
+      8'h00:               block <= 3'd0;
+      8'h04:               block <= 3'd1;
+      8'h08:               block <= 3'd2;
+      8'h09:               block <= 3'd3;
+      8'h34, 8'h40, 8'h50: block <= 3'd4;
+      default:             block <= 3'd5;
+    endcase
+  end
+
+  always_comb begin
+    read_value = (block < 3'd5) ? block_value[block] : 32'd0;
+    if (target.counter)
       read_value = counter_value;
     if (target.place == EXTENSION)
       read_value = extension_read_data;
     if (target.place == FLASH_BUFFER)
       read_value = flash_bus_read_data;
   end
+
+  // The read value and the flash command check are registered in SETTLE,
+  // the decision in ACT, and the writes take effect in FINISH.
+  logic [31:0] read_held;
+
+  always_ff @(posedge clock)
+    if (step == SETTLE)
+      read_held <= read_value;
 
   // ------------------------------------------------------------------
   // Decision in ACT
@@ -302,25 +379,22 @@ module register_bank
   logic        act_write;
   logic        act_port;
   logic        flash_refused;
-  logic [7:0]  flash_opcode;
-  logic [23:0] flash_address;
   logic [8:0]  flash_bytes;
 
-  assign flash_opcode  = flash_bus_read_data[31:24];
-  assign flash_address = flash_bus_read_data[23:0];
-  assign flash_bytes   = data[8:0];
+  assign flash_bytes = data[8:0];
 
-  always_comb begin
-    flash_refused = flash_bytes == 9'd0 || flash_bytes > 9'd260;
-    case (flash_opcode)
-      8'h60, 8'hC7, 8'h01:
-        flash_refused = 1'b1;
-      8'h02, 8'h20, 8'h52, 8'hD8:
-        if (flash_address < 24'h400000)
-          flash_refused = 1'b1;
-      default: ;
-    endcase
-  end
+  always_ff @(posedge clock)
+    if (step == SETTLE) begin
+      flash_refused <= flash_bytes == 9'd0 || flash_bytes > 9'd260;
+      case (flash_bus_read_data[31:24])
+        8'h60, 8'hC7, 8'h01:
+          flash_refused <= 1'b1;
+        8'h02, 8'h20, 8'h52, 8'hD8:
+          if (flash_bus_read_data[23:22] == 2'b00)
+            flash_refused <= 1'b1;
+        default: ;
+      endcase
+    end
 
   always_comb begin
     act_status = ST_OK;
@@ -340,9 +414,9 @@ module register_bank
           act_data = {19'd0, spy_read_data};
 
       REMOTE:
-        if (noclock || start_noclock)
+        if (start_noclock || settle_noclock)
           act_status = ST_NOCLOCK;
-        else if (reset_status[target.domain] || start_reset[target.domain])
+        else if (start_reset[target.domain] || settle_reset[target.domain])
           act_status = ST_RESET;
         else if (kind != ACCESS_READ && target.access == RO)
           act_status = ST_ACCESS;
@@ -350,30 +424,54 @@ module register_bank
           act_port = 1'b1;
 
       default:
-        if (flash_busy && kind != ACCESS_READ && (target.place == FLASH_BUFFER || word == 12'h502))
+        if (flash_busy && kind != ACCESS_READ && (target.place == FLASH_BUFFER || target.flash_command))
           act_status = ST_BUSY;
         else if (kind == ACCESS_READ)
           if (target.access == WO)
             act_status = ST_ACCESS;
           else
-            act_data = read_value;
+            act_data = read_held;
         else if (kind == ACCESS_WRITE)
           if (target.access == RO)
             act_status = ST_ACCESS;
-          else if (word == 12'h401 && data[0] && spy_busy)
+          else if (target.spy_command && data[0] && spy_busy)
             act_status = ST_BUSY;
-          else if (word == 12'h502 && flash_refused)
+          else if (target.flash_command && flash_refused)
             act_status = ST_ARGUMENT;
           else
             act_write = 1'b1;
         else if (target.access != RW)
           act_status = ST_ACCESS;
         else begin
-          act_data  = read_value;
+          act_data  = read_held;
           act_write = 1'b1;
         end
     endcase
   end
+
+  logic [3:0]  decided_status;
+  logic [31:0] decided_data;
+  logic        decided_write;
+  logic        decided_port;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      decided_status     <= ST_OK;
+      decided_data       <= '0;
+      decided_write      <= 1'b0;
+      decided_port       <= 1'b0;
+      counter_write      <= 1'b0;
+      counter_write_data <= '0;
+    end else begin
+      counter_write <= step == ACT && act_write && target.counter;
+      if (step == ACT) begin
+        decided_status     <= act_status;
+        decided_data       <= act_data;
+        decided_write      <= act_write;
+        decided_port       <= act_port;
+        counter_write_data <= (read_held & ~mask) | (data & mask);
+      end
+    end
 
   // ------------------------------------------------------------------
   // Writes
@@ -381,8 +479,8 @@ module register_bank
   logic        write_strobe;
   logic [31:0] merged;
 
-  assign write_strobe = step == ACT && act_write;
-  assign merged       = (read_value & ~mask) | (data & mask);
+  assign write_strobe = step == FINISH && decided_write;
+  assign merged       = (read_held & ~mask) | (data & mask);
 
   assign extension_address    = word[3:0];
   assign extension_write      = write_strobe && target.place == EXTENSION;
@@ -391,13 +489,13 @@ module register_bank
 
   assign flash_bus_write       = write_strobe && target.place == FLASH_BUFFER;
   assign flash_bus_write_data  = merged;
-  assign flash_command_start   = write_strobe && word == 12'h502;
+  assign flash_command_start   = write_strobe && target.flash_command;
   assign flash_command_bytes   = flash_bytes;
-  assign flash_command_refused = step == ACT && target.place == LOCAL && word == 12'h502
-                                 && kind == ACCESS_WRITE && act_status == ST_ARGUMENT;
+  assign flash_command_refused = step == FINISH && target.flash_command
+                                 && kind == ACCESS_WRITE && decided_status == ST_ARGUMENT;
 
-  assign spy_arm    = write_strobe && word == 12'h401 && data[0];
-  assign spy_disarm = write_strobe && word == 12'h401 && data[1] && !data[0];
+  assign spy_arm    = write_strobe && target.spy_command && data[0];
+  assign spy_disarm = write_strobe && target.spy_command && data[1] && !data[0];
 
   logic local_write;
   assign local_write = write_strobe && target.place == LOCAL;
@@ -432,7 +530,13 @@ module register_bank
   // ------------------------------------------------------------------
   // Protocol counters
   // ------------------------------------------------------------------
-  assign counter_select = step == ACT && target.place == LOCAL && word >= 12'h083 && word <= 12'h08E;
+  // The bank holds the counter RAM from the start of every access, two
+  // cycles before its registered read in READ, to its write in FINISH, so
+  // that a visit under way has written its counter and no pending event
+  // is added in between.
+  assign counter_select = (step == IDLE && access_start) || step == DECODE
+                          || ((step == READ || step == SETTLE || step == ACT || step == FINISH)
+                              && target.counter);
 
   counter_bank #(
     .COUNT (12)
@@ -440,10 +544,10 @@ module register_bank
     .clock          (clock),
     .reset          (reset),
     .events         (protocol_events),
-    .bus_select     (counter_select),
-    .bus_index      (4'(word - 12'h083)),
-    .bus_write      (local_write),
-    .bus_write_data (merged),
+    .bus_hold       (counter_select),
+    .bus_index      (counter_index),
+    .bus_write      (counter_write),
+    .bus_write_data (counter_write_data),
     .bus_read_data  (counter_value)
   );
 
@@ -483,28 +587,32 @@ module register_bank
   // ------------------------------------------------------------------
   // Reset status
   // ------------------------------------------------------------------
-  // Set with the reset, cleared STATUS_TAIL cycles after its release,
-  // which covers the release synchronizer of the slowest domain.
+  // Set in the cycle in which the reset rises and cleared STATUS_TAIL
+  // cycles after the cycle in which it falls, which covers the release
+  // synchronizer of the slowest domain.
   localparam int TAIL_BITS = $clog2(STATUS_TAIL + 1);
 
   logic [3:0]                reset_seen;
   logic [3:0][TAIL_BITS-1:0] tail;
+  logic [3:0]                tail_busy;
 
-  assign reset_seen = {eth_reset, domain_reset};
+  assign reset_seen   = {eth_reset, domain_reset};
+  assign reset_status = reset_seen | tail_busy;
 
   always_ff @(posedge clock or posedge reset)
-    if (reset)
-      tail <= {4{TAIL_BITS'(STATUS_TAIL)}};
-    else
+    if (reset) begin
+      tail      <= {4{TAIL_BITS'(STATUS_TAIL)}};
+      tail_busy <= '1;
+    end else
       for (int index = 0; index < 4; index++)
-        if (reset_seen[index])
-          tail[index] <= TAIL_BITS'(STATUS_TAIL - 1);
-        else if (tail[index] != '0)
-          tail[index] <= tail[index] - 1'b1;
-
-  always_comb
-    for (int index = 0; index < 4; index++)
-      reset_status[index] = reset_seen[index] || tail[index] != '0;
+        if (reset_seen[index]) begin
+          tail[index]      <= TAIL_BITS'(STATUS_TAIL);
+          tail_busy[index] <= 1'b1;
+        end else if (tail[index] != '0) begin
+          tail[index]      <= tail[index] - 1'b1;
+          tail_busy[index] <= tail[index] != TAIL_BITS'(1);
+        end else
+          tail_busy[index] <= 1'b0;
 
   // ------------------------------------------------------------------
   // Ethernet reset after the reply has left
@@ -519,6 +627,7 @@ module register_bank
       eth_reset_armed   <= 1'b0;
       eth_reset_sending <= 1'b0;
       eth_reset_left    <= '0;
+      eth_reset         <= 1'b0;
     end else begin
       if (local_write && word == 12'h042 && data[0])
         eth_reset_armed <= 1'b1;
@@ -529,11 +638,13 @@ module register_bank
       if (eth_reset_sending && tx_done) begin
         eth_reset_sending <= 1'b0;
         eth_reset_left    <= ETH_BITS'(ETH_RESET_CYCLES);
-      end else if (eth_reset_left != '0)
+        eth_reset         <= 1'b1;
+      end else if (eth_reset_left != '0) begin
         eth_reset_left <= eth_reset_left - 1'b1;
+        eth_reset      <= eth_reset_left != ETH_BITS'(1);
+      end
     end
 
-  assign eth_reset = eth_reset_left != '0;
 
   // ------------------------------------------------------------------
   // Domain register ports
@@ -548,7 +659,7 @@ module register_bank
     ) master (
       .clock                  (clock),
       .reset                  (reset),
-      .start                  (step == ACT && act_port && target.domain == 2'(domain)),
+      .start                  (step == FINISH && decided_port && target.domain == 2'(domain)),
       .kind                   (kind),
       .address                (address[15:0]),
       .data                   (data),
@@ -590,16 +701,22 @@ module register_bank
           step <= READ;
 
         READ:
+          step <= SETTLE;
+
+        SETTLE:
           step <= ACT;
 
         ACT:
-          if (act_port)
+          step <= FINISH;
+
+        FINISH:
+          if (decided_port)
             step <= PORT;
           else begin
             step             <= IDLE;
             access_done      <= 1'b1;
-            access_status    <= act_status;
-            access_read_data <= act_data;
+            access_status    <= decided_status;
+            access_read_data <= decided_data;
           end
 
         default:
@@ -607,7 +724,7 @@ module register_bank
             step             <= IDLE;
             access_done      <= 1'b1;
             access_status    <= port_status[target.domain];
-            access_read_data <= port_read_data[target.domain];
+            access_read_data <= (port_status[target.domain] == ST_OK) ? port_read_data[target.domain] : '0;
           end
       endcase
     end

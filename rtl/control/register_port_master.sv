@@ -37,6 +37,19 @@ module register_port_master
   state_t     state;
   logic [5:0] timer;
   logic       acknowledge, acknowledge_tag;
+  logic       noclock_seen, reset_seen;
+
+  // The domain state is registered before it ends a transfer, one cycle
+  // after RESET_STATUS or the monitor shows it. The bank has already
+  // refused an access that starts while either is set.
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      noclock_seen <= 1'b0;
+      reset_seen   <= 1'b0;
+    end else begin
+      noclock_seen <= domain_noclock;
+      reset_seen   <= domain_reset;
+    end
 
   bit_sync #(.WIDTH(2)) acknowledge_sync (
     .clk      (clock),
@@ -47,7 +60,8 @@ module register_port_master
   // The request fields are set one cycle before the request rises and
   // held until the next start. The answer data is held by the domain
   // while its acknowledge is high, so it is taken without synchronizer
-  // once the acknowledge has passed its two flip-flops.
+  // once the acknowledge has passed its two flip-flops. It is sampled in
+  // every waiting cycle, and the bank keeps it only with OK.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       state           <= IDLE;
@@ -69,7 +83,6 @@ module register_port_master
       case (state)
         IDLE:
           if (start) begin
-            read_data <= '0;
             if (domain_noclock) begin
               done   <= 1'b1;
               status <= ST_NOCLOCK;
@@ -93,22 +106,23 @@ module register_port_master
           if (state == DRAIN && !acknowledge)
             request <= 1'b1;
 
-          if (domain_noclock || timer == 6'(TIMEOUT)) begin
+          read_data <= acknowledge_data_async;
+
+          if (noclock_seen || timer == 6'(TIMEOUT)) begin
             state   <= IDLE;
             request <= 1'b0;
             done    <= 1'b1;
             status  <= ST_NOCLOCK;
-          end else if (domain_reset) begin
+          end else if (reset_seen) begin
             state   <= IDLE;
             request <= 1'b0;
             done    <= 1'b1;
             status  <= ST_RESET;
           end else if (state == WAIT && acknowledge && acknowledge_tag == request_tag) begin
-            state     <= IDLE;
-            request   <= 1'b0;
-            done      <= 1'b1;
-            status    <= ST_OK;
-            read_data <= acknowledge_data_async;
+            state   <= IDLE;
+            request <= 1'b0;
+            done    <= 1'b1;
+            status  <= ST_OK;
           end
         end
       endcase

@@ -99,41 +99,73 @@ module request_engine
   logic [QUIET_BITS-1:0] quiet_left;
 
   always_ff @(posedge clock or posedge reset)
-    if (reset)
+    if (reset) begin
       quiet_left <= QUIET_BITS'(QUIET_CYCLES);
-    else if (quiet_left != '0)
+      quiet      <= 1'b1;
+    end else if (quiet_left != '0) begin
       quiet_left <= quiet_left - 1'b1;
-
-  assign quiet = quiet_left != '0;
+      quiet      <= quiet_left != QUIET_BITS'(1);
+    end
 
   // ------------------------------------------------------------------
   // Check
   // ------------------------------------------------------------------
-  decision_t decision;
-  logic      check_fires;
-  logic      same_session;
-  logic      stored_equal;
+  // The comparisons with the session state take two register stages, so
+  // check decides two cycles after its request arrived and two cycles
+  // after the last commit, when the registered comparisons show the state
+  // that it must read. This lengthens the check stall by two cycles and
+  // changes no decision.
+  decision_t   decision;
+  logic        check_fires;
+  logic [1:0]  check_fresh;
+  logic [1:0]  committed_last;
   logic [16:0] sequence_wide;
+  logic        host_equal, board_equal, expect_equal, previous_equal;
+  logic [5:0]  stored_parts;
+  logic        opening, session_was_open, stored_was_valid;
+  logic        is_open, open_same, same_session, stored_equal, at_expect, at_previous;
 
   assign sequence_wide = {1'b0, check_request.sequence_number};
-  assign same_session  = session_open && check_request.host == session_host
-                         && check_request.board == session_board;
-  assign stored_equal  = stored_valid && check_request == stored_request;
+
+  always_ff @(posedge clock) begin
+    opening          <= check_request.opcode == OP_OPEN;
+    session_was_open <= session_open;
+    stored_was_valid <= stored_valid;
+    host_equal       <= check_request.host == session_host;
+    board_equal      <= check_request.board == session_board;
+    expect_equal     <= sequence_wide == session_expect && !session_expect[16];
+    previous_equal   <= sequence_wide + 1'b1 == session_expect;
+    stored_parts     <= {{check_request.opcode, check_request.sequence_number}
+                         == {stored_request.opcode, stored_request.sequence_number},
+                         check_request.host == stored_request.host,
+                         check_request.board == stored_request.board,
+                         check_request.address == stored_request.address,
+                         check_request.data == stored_request.data,
+                         check_request.mask == stored_request.mask};
+
+    is_open      <= opening;
+    open_same    <= session_was_open && host_equal;
+    same_session <= session_was_open && host_equal && board_equal;
+    stored_equal <= stored_was_valid && &stored_parts;
+    at_expect    <= expect_equal;
+    at_previous  <= previous_equal;
+  end
 
   always_comb begin
-    if (check_request.opcode == OP_OPEN)
-      decision = (session_open && check_request.host == session_host) ? OPEN_SAME : OPEN_NEW;
+    if (is_open)
+      decision = open_same ? OPEN_SAME : OPEN_NEW;
     else if (!same_session)
       decision = SESSION_REPLY;
-    else if (sequence_wide == session_expect && !session_expect[16])
+    else if (at_expect)
       decision = EXECUTE;
-    else if (sequence_wide + 1'b1 == session_expect)
+    else if (at_previous)
       decision = stored_equal ? REPLAY : DROP;
     else
       decision = DROP;
   end
 
-  assign check_fires = check_valid && !active_valid && !halted;
+  assign check_fires = check_valid && !active_valid && !halted && check_fresh == 2'b00
+                       && committed_last == 2'b00;
 
   // ------------------------------------------------------------------
   // Execute
@@ -145,7 +177,13 @@ module request_engine
   assign is_access = active_request.opcode == OP_READ || active_request.opcode == OP_WRITE
                      || active_request.opcode == OP_RMW;
 
-  assign access_start   = executing && is_access && !active_started;
+  // The start is a registered pulse, raised in the cycle after execute
+  // took the request; that cycle is where the access begins.
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      access_start <= 1'b0;
+    else
+      access_start <= executing && is_access && !active_started && !access_start;
   assign access_kind    = active_request.opcode == OP_READ  ? ACCESS_READ :
                           active_request.opcode == OP_WRITE ? ACCESS_WRITE : ACCESS_RMW;
   assign access_address = active_request.address;
@@ -179,16 +217,38 @@ module request_engine
   // ------------------------------------------------------------------
   // Arrival into the queue
   // ------------------------------------------------------------------
+  // The parser holds a request for many cycles after packet_valid, so
+  // the arrival is decided from registered flags a cycle later.
   logic check_free;
   logic queue_moves;
+  logic arrived, arrived_quiet, arrived_bad;
   logic arrival;
 
-  assign check_free  = !check_valid || check_fires;
-  assign queue_moves = queue_valid && check_free && !halted;
-  assign arrival     = packet_valid && !quiet && !halted && !packet_bad;
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      arrived       <= 1'b0;
+      arrived_quiet <= 1'b0;
+      arrived_bad   <= 1'b0;
+    end else begin
+      arrived       <= packet_valid;
+      arrived_quiet <= quiet || halted;
+      arrived_bad   <= packet_bad;
+    end
 
-  assign drop_quiet     = packet_valid && (quiet || halted);
-  assign drop_malformed = packet_valid && !quiet && !halted && packet_bad;
+  // A move from the queue into check is decided a cycle ahead, which
+  // keeps the wide load enables on registers. Check stays taken while a
+  // move is under way.
+  assign check_free = (!check_valid || check_fires) && !queue_moves;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      queue_moves <= 1'b0;
+    else
+      queue_moves <= queue_valid && check_free && !halted;
+  assign arrival     = arrived && !arrived_quiet && !halted && !arrived_bad;
+
+  assign drop_quiet     = arrived && (arrived_quiet || halted);
+  assign drop_malformed = arrived && !arrived_quiet && !halted && arrived_bad;
   assign drop_busy      = arrival && queue_valid && !queue_moves;
 
   // ------------------------------------------------------------------
@@ -197,13 +257,21 @@ module request_engine
   assign refused_session = check_fires && decision == SESSION_REPLY;
   assign replayed        = check_fires && decision == REPLAY;
   assign session_opened  = check_fires && decision == OPEN_NEW;
-  assign drop_conflict   = check_fires && decision == DROP && sequence_wide + 1'b1 == session_expect
-                           && same_session && check_request.opcode != OP_OPEN;
-  assign drop_sequence   = check_fires && decision == DROP && !drop_conflict;
+  assign drop_conflict   = check_fires && decision == DROP && at_previous;
+  assign drop_sequence   = check_fires && decision == DROP && !at_previous;
 
   // ------------------------------------------------------------------
   // Pipeline registers
   // ------------------------------------------------------------------
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      check_fresh    <= '0;
+      committed_last <= '0;
+    end else begin
+      check_fresh    <= {check_fresh[0], queue_moves};
+      committed_last <= {committed_last[0], committing};
+    end
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       queue_valid     <= 1'b0;
@@ -253,7 +321,7 @@ module request_engine
         if (is_access) begin
           if (access_start)
             active_started <= 1'b1;
-          if (access_done && active_started) begin
+          if (access_done && active_started && !access_start) begin
             active_commit <= 1'b1;
             active_status <= access_status;
             active_data   <= access_read_data;

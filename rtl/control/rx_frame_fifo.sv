@@ -41,7 +41,9 @@ module rx_frame_fifo
   // Frame memory
   // ------------------------------------------------------------------
   // Entry: last byte of the frame, byte.
-  logic [8:0] memory [0:(1 << ADDRESS_BITS) - 1];
+  // An entry is read only after its pointer has crossed, never in the
+  // cycle of its write, so Yosys is told to leave out collision logic.
+  (* no_rw_check *) logic [8:0] memory [0:(1 << ADDRESS_BITS) - 1];
   logic       write_enable;
   pointer_t   write_pointer;
   logic [8:0] write_entry;
@@ -80,9 +82,28 @@ module rx_frame_fifo
     .data_out (read_gray_sync)
   );
 
-  assign read_seen = from_gray(read_gray_sync);
-  assign full      = pointer_t'(write_pointer + 1'b1) == read_seen;
-  assign crc_next  = crc32_byte(crc, byte_data);
+  assign crc_next = crc32_byte(crc, byte_data);
+
+  // The pointers are decoded from Gray code into registers. A read pointer
+  // seen a cycle late only makes the FIFO look fuller.
+  always_ff @(posedge rx_clock or posedge rx_reset)
+    if (rx_reset)
+      read_seen <= '0;
+    else
+      read_seen <= from_gray(read_gray_sync);
+
+  // Full is registered with one entry in reserve, because the pointer
+  // moves by at most one entry a cycle. The read side only frees entries,
+  // so the flag may clear late but never sets late.
+  pointer_t space;
+
+  assign space = read_seen - write_pointer;
+
+  always_ff @(posedge rx_clock or posedge rx_reset)
+    if (rx_reset)
+      full <= 1'b0;
+    else
+      full <= space == pointer_t'(1) || space == pointer_t'(2);
 
   always_comb begin
     write_enable = 1'b0;
@@ -181,20 +202,26 @@ module rx_frame_fifo
     .data_out (published_gray_sync)
   );
 
-  assign available_end = from_gray(published_gray_sync);
-  assign available     = read_pointer != available_end;
+  assign available = read_pointer != available_end;
+
+  // The stream leaves through the EBR output register.
+  logic read_valid;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      read_pointer <= '0;
-      stream_valid <= 1'b0;
+      available_end <= '0;
+      read_pointer  <= '0;
+      read_valid    <= 1'b0;
+      stream_valid  <= 1'b0;
     end else begin
-      stream_valid <= available;
+      available_end <= from_gray(published_gray_sync);
+      read_valid    <= available;
+      stream_valid  <= read_valid;
       if (available)
         read_pointer <= read_pointer + 1'b1;
     end
 
-  assign stream_last = read_entry[8];
-  assign stream_data = read_entry[7:0];
+  always_ff @(posedge clock)
+    {stream_last, stream_data} <= read_entry;
 
 endmodule

@@ -36,21 +36,28 @@ module spy_buffer #(
   // ------------------------------------------------------------------
   // Ring memory, written by the core and read by the local domain
   // ------------------------------------------------------------------
-  logic [ROW_BITS-1:0] ring [0:511];
+  // The window is read only while nothing is written, so Yosys is told to
+  // leave out collision logic.
+  (* no_rw_check *) logic [ROW_BITS-1:0] ring [0:511];
   logic                row_write;
   logic [8:0]          row;
   logic [ROW_BITS-1:0] row_data;
   logic [ROW_BITS-1:0] read_row;
+  logic [ROW_BITS-1:0] read_row_held;
   logic [4:0]          read_lane;
+  logic [4:0]          read_lane_held;
 
   always_ff @(posedge core_clock)
     if (row_write)
       ring[row] <= row_data;
 
+  // The second register is the EBR output register.
   always_ff @(posedge clock) begin
-    read_row  <= ring[read_address[8:0]];
-    read_lane <= read_address[13:9];
-    read_data <= read_row[13 * read_lane +: 13];
+    read_row       <= ring[read_address[8:0]];
+    read_lane      <= read_address[13:9];
+    read_row_held  <= read_row;
+    read_lane_held <= read_lane;
+    read_data      <= read_row_held[13 * read_lane_held +: 13];
   end
 
   always_comb

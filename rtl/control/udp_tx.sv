@@ -38,7 +38,6 @@ module udp_tx
   logic [15:0] ip_checksum;
   logic [15:0] udp_checksum;
   logic [6:0]  index;
-  logic [7:0]  content;
 
   // Reply bytes at 0 to 63, ARP bytes at 64 to 127, every other byte 0.
   // Bytes 64 and 65 of the reply are 0 and are taken from bit 6 of the index.
@@ -148,7 +147,6 @@ module udp_tx
     bytes[105] = peer.ip[7:0];
   end
 
-  assign content = index[6] ? 8'h00 : bytes[{is_arp, index[5:0]}];
 
 
   // ------------------------------------------------------------------
@@ -230,30 +228,51 @@ module udp_tx
     end
 
   // ------------------------------------------------------------------
-  // Byte stage
+  // Byte stages
   // ------------------------------------------------------------------
+  // The first stage takes the eight bytes of the index's group, the
+  // second picks the byte.
+  kind_t      early_kind;
+  logic [6:0] early_index;
+  logic [7:0] group [8];
   kind_t      kind;
   logic       odd;
+  logic [6:0] byte_index;
   logic [7:0] frame_byte;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      early_kind  <= NONE;
+      early_index <= '0;
+      for (int slot = 0; slot < 8; slot++)
+        group[slot] <= '0;
+    end else begin
+      early_index <= index;
+      for (int slot = 0; slot < 8; slot++)
+        group[slot] <= index[6] ? 8'h00 : bytes[{is_arp, index[5:3], 3'(slot)}];
+      case (step)
+        SUM:      early_kind <= ADD;
+        PREAMBLE: early_kind <= LEAD;
+        DATA:     early_kind <= BODY;
+        FCS:      early_kind <= CHECK;
+        default:  early_kind <= NONE;
+      endcase
+    end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       kind       <= NONE;
       odd        <= 1'b0;
+      byte_index <= '0;
       frame_byte <= '0;
     end else begin
-      odd        <= index[0];
-      frame_byte <= content;
-      case (step)
-        SUM:      kind <= ADD;
-        PREAMBLE: begin
-          kind       <= LEAD;
-          frame_byte <= (index == 7'd7) ? 8'hD5 : 8'h55;
-        end
-        DATA:     kind <= BODY;
-        FCS:      kind <= CHECK;
-        default:  kind <= NONE;
-      endcase
+      kind       <= early_kind;
+      odd        <= early_index[0];
+      byte_index <= early_index;
+      if (early_kind == LEAD)
+        frame_byte <= (early_index == 7'd7) ? 8'hD5 : 8'h55;
+      else
+        frame_byte <= group[early_index[2:0]];
     end
 
   // ------------------------------------------------------------------
@@ -262,24 +281,24 @@ module udp_tx
   // The sum pass runs with both checksum fields at zero. The IPv4 sum
   // covers bytes 14 to 33, the UDP sum the addresses, the UDP header
   // and the payload, bytes 26 to 65.
-  logic [6:0]  sum_index;
   logic [7:0]  high_byte;
   logic [19:0] ip_sum;
-  logic [19:0] udp_sum;
+  logic [23:0] udp_sum;
+  logic [16:0] ip_partial, udp_partial;
   logic [15:0] udp_folded;
 
-  assign udp_folded = ~fold16(32'(udp_sum) + 32'h11 + 32'd32);
+  assign udp_folded = ~(udp_partial[15:0] + 16'(udp_partial[16]));
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      sum_index    <= '0;
       high_byte    <= '0;
       ip_sum       <= '0;
       udp_sum      <= '0;
       ip_checksum  <= '0;
       udp_checksum <= '0;
+      ip_partial   <= '0;
+      udp_partial  <= '0;
     end else begin
-      sum_index <= index;
       if (step == IDLE && (start_reply || start_arp)) begin
         ip_sum       <= '0;
         udp_sum      <= '0;
@@ -289,13 +308,16 @@ module udp_tx
         if (!odd)
           high_byte <= frame_byte;
         else begin
-          if (sum_index <= 7'd33)
+          if (byte_index <= 7'd33)
             ip_sum <= ip_sum + {4'd0, high_byte, frame_byte};
-          if (sum_index >= 7'd26)
-            udp_sum <= udp_sum + {4'd0, high_byte, frame_byte};
+          if (byte_index >= 7'd26)
+            udp_sum <= udp_sum + {8'd0, high_byte, frame_byte};
         end
       end else if (kind == LEAD && !is_arp) begin
-        ip_checksum  <= ~fold16(32'(ip_sum));
+        // The eight preamble cycles give the folds three register stages.
+        ip_partial   <= 17'(ip_sum[15:0]) + 17'(ip_sum[19:16]);
+        udp_partial  <= 17'(udp_sum[15:0]) + 17'(udp_sum[23:16]) + 17'h31;
+        ip_checksum  <= ~(ip_partial[15:0] + 16'(ip_partial[16]));
         udp_checksum <= (udp_folded == 16'd0) ? 16'hFFFF : udp_folded;
       end
     end

@@ -367,7 +367,7 @@ def case_race(domain):
 
     # release timed so that execute starts around the clear of RESET_STATUS
     aligned = []
-    for offset in range(58, 71):
+    for offset in range(60, 81):
         case.command(f"domain {domain} reset")
         case.wait(60)
         case.command(f"align {domain} {offset}")
@@ -398,6 +398,14 @@ def case_race(domain):
             outcomes.append(start - clear)
         if 0 not in outcomes or min(outcomes) >= 0 or max(outcomes) <= 0:
             errors.append(f"offsets from the clear {outcomes} miss the first cycle or one side")
+
+        # The bench's reset controller register adds one cycle, and
+        # RESET_STATUS clears 8 cycles after the reset falls.
+        for which, release in result.releases:
+            clear = min((cycle for other, cycle in result.clears if other == which and cycle > release),
+                        default=None)
+            if clear != release + 9:
+                errors.append(f"RESET_STATUS cleared at {clear}, release at {release}")
         return errors
 
     def shifted(bad):
