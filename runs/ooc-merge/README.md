@@ -13,23 +13,22 @@ The script runs `yosys -q runs/ooc-merge/merge.ys` and then, per seed, `nextpnr-
 
 ## 2. Results
 
-The final run on commit ad9f00e gave the figures below. Every seed meets 107 MHz, and the two block RAMs are the peak store.
+The final run on commit 773cf08 gave the figures below. Every seed meets 107 MHz, and the two block RAMs are the peak store.
 
 | Seed | TRELLIS_COMB | TRELLIS_FF | DP16KD | Fmax (MHz) |
 |---|---|---|---|---|
-| 1 | 5,234 | 4,551 | 2 | 120.61 |
-| 2 | 5,234 | 4,551 | 2 | 128.47 |
-| 3 | 5,234 | 4,551 | 2 | 133.26 |
-| 4 | 5,234 | 4,551 | 2 | 134.35 |
+| 1 | 5,192 | 4,455 | 2 | 129.79 |
+| 2 | 5,192 | 4,455 | 2 | 129.82 |
+| 3 | 5,192 | 4,455 | 2 | 125.57 |
+| 4 | 5,192 | 4,455 | 2 | 128.73 |
 
-The worst path of seed 1 is the window test of the repeat check, from the registered centroid through the probe adders and one window subtraction to the match register:
+On seeds 1, 3 and 4 the worst path is the window test of the repeat check, from the registered centroid through the probe adders and one window subtraction to the match register. On seed 2 it is the readout word, from the walk step through the lane multiplexers and KAPPA adder. Both are about two thirds routing:
 
 ```
-clk-to-q 0.40 0.40 Source check.compare_point_TRELLIS_FF_Q_13.Q
-routing  1.84 3.50 Net check.match_now_LUT4_Z_1_D_LUT4_Z_1_D_CCU2C_S1_1_A1 (47,17) -> (30,21)
-routing  0.93 8.29 Net check.match_now[13] (31,24) -> (36,23)
-setup    0.00 8.29 Source check.sort_match_TRELLIS_FF_Q_7.M
-2.48 ns logic, 5.81 ns routing
+seed 3: clk-to-q 0.40 0.40 Source check.compare_point_TRELLIS_FF_Q_24.Q
+        Sink check.sort_match_TRELLIS_FF_Q_4.M       2.46 ns logic, 5.51 ns routing
+seed 2: clk-to-q 0.40 0.40 Source frame.report_step_TRELLIS_FF_Q_3.Q
+        Sink frame.candidate_word_TRELLIS_FF_Q_9.M   2.44 ns logic, 5.26 ns routing
 ```
 
 ## 3. Causes and fixes
@@ -46,7 +45,8 @@ The runs are summarized below.
 | a27aca4 | window tests, parities, frame selects | 5,128 | 4,485 | 97.77, 97.68, 95.08, 92.43 |
 | (working tree) | read register, walk blocks | 5,198 | 4,551 | 127.86, 110.89, 129.97, 106.79 |
 | ad9f00e | walk started early | 5,234 | 4,551 | 120.61, 128.47, 133.26, 134.35 |
+| 773cf08 | two descriptor stages | 5,192 | 4,455 | 129.79, 129.82, 125.57, 128.73 |
 
 ## 4. Not checked
 
-The unit uses 5,234 LUT positions against the estimate of about 3,000 for unit 6, and that target is not met. The two banks of 15 and 16 window tests alone take about 1,700, and the sorter about 750. Hold time is not reported by these runs, the ports are unconstrained, and the paths to the Hough unit and the lane transmitters are left for the top-level run. Only the default parameters were placed.
+The unit uses 5,192 LUT positions against the estimate of about 3,000 for unit 6, and that target is not met. The two banks of 15 and 16 window tests alone take about 1,700, and the sorter about 750. Hold time is not reported by these runs, the ports are unconstrained, and the paths to the Hough unit and the lane transmitters are left for the top-level run. Only the default parameters were placed.
