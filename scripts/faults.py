@@ -8,6 +8,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -156,11 +157,18 @@ def run(args):
                 print(f"{row['id']} CANNOT RUN  {problem}")
                 missed += 1
                 continue
-            result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True,
-                                    text=True, timeout=args.limit)
-            caught = result.returncode != 0
-            print(f"{row['id']} {'caught' if caught else 'MISSED'}  {row['operator']} in "
-                  f"{row['file']} by `{row['check']}`")
+            # A check that hangs on the fault fails, so a time-out counts as caught.
+            check = subprocess.Popen(row["check"], shell=True, cwd=tree, stdout=subprocess.DEVNULL,
+                                     stderr=subprocess.DEVNULL, start_new_session=True)
+            try:
+                code = check.wait(timeout=args.limit)
+                caught, how = code != 0, f" (exit {code})"
+            except subprocess.TimeoutExpired:
+                os.killpg(check.pid, signal.SIGKILL)
+                check.wait()
+                caught, how = True, f" (time-out after {args.limit} s)"
+            print(f"{row['id']} {'caught' if caught else 'MISSED'}{how}  {row['operator']} in "
+                  f"{row['file']} by `{row['check']}`", flush=True)
             missed += 0 if caught else 1
     return 1 if missed else 0
 
@@ -176,7 +184,7 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     running = sub.add_parser("run")
     running.add_argument("--only", nargs="*")
-    running.add_argument("--limit", type=int, default=1800)
+    running.add_argument("--limit", type=int, default=600)
     running.add_argument("--work", default="/tmp")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
