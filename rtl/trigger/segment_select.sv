@@ -66,11 +66,10 @@ module segment_select
     valid_here <= pass_valid;
 
   assign start  = running && cycle == 4'd14;
-  assign source = continuing ? pending : (valid_here ? kept : '0);
+  assign source = continuing ? pending : kept;
 
   // first and second are found side by side from the count of lower set
   // bits, which is shallower than two carry chains in a row.
-
   always_comb
     for (int p = 0; p < 8; p++) begin
       first[p]  = source[p] && $countones(source & 8'((1 << p) - 1)) == 0;
@@ -79,7 +78,13 @@ module segment_select
 
   assign rest      = source & ~first;
   assign remaining = rest & ~second;
-  assign emit      = {kept_valid && |second && rank < 5'(OFFERED - 1), kept_valid && |first && rank < 5'(OFFERED)};
+  // The offers are counted from the row itself, not from the picks, and
+  // the pass flag enters only here, so neither waits for the priority.
+  logic offering;
+
+  assign offering  = kept_valid && (continuing || valid_here);
+  assign emit      = {offering && $countones(source) > 1 && rank < 5'(OFFERED - 1),
+                      offering && |source && rank < 5'(OFFERED)};
   // The test for a third cell comes from counts made a cycle earlier, which
   // keeps the hold, and the clock enables it drives, off the priority chain.
   assign hold      = kept_valid && (continuing ? pending_long : valid_here && kept_long)
