@@ -178,12 +178,13 @@ module request_engine
                      || active_request.opcode == OP_RMW;
 
   // The start is a registered pulse, raised in the cycle after execute
-  // took the request; that cycle is where the access begins.
+  // took the request. The access begins in that cycle.
   always_ff @(posedge clock or posedge reset)
     if (reset)
       access_start <= 1'b0;
     else
       access_start <= executing && is_access && !active_started && !access_start;
+
   assign access_kind    = active_request.opcode == OP_READ  ? ACCESS_READ :
                           active_request.opcode == OP_WRITE ? ACCESS_WRITE : ACCESS_RMW;
   assign access_address = active_request.address;
@@ -245,7 +246,8 @@ module request_engine
       queue_moves <= 1'b0;
     else
       queue_moves <= queue_valid && check_free && !halted;
-  assign arrival     = arrived && !arrived_quiet && !halted && !arrived_bad;
+
+  assign arrival = arrived && !arrived_quiet && !halted && !arrived_bad;
 
   assign drop_quiet     = arrived && (arrived_quiet || halted);
   assign drop_malformed = arrived && !arrived_quiet && !halted && arrived_bad;

@@ -48,6 +48,7 @@ module rx_frame_fifo
   pointer_t   write_pointer;
   logic [8:0] write_entry;
   pointer_t   read_pointer;
+  pointer_t   read_gray;
   logic [8:0] read_entry;
 
   always_ff @(posedge rx_clock)
@@ -78,7 +79,7 @@ module rx_frame_fifo
 
   bit_sync #(.WIDTH(ADDRESS_BITS)) read_pointer_sync (
     .clk      (rx_clock),
-    .data_in  (to_gray(read_pointer)),
+    .data_in  (read_gray),
     .data_out (read_gray_sync)
   );
 
@@ -211,10 +212,12 @@ module rx_frame_fifo
     if (reset) begin
       available_end <= '0;
       read_pointer  <= '0;
+      read_gray     <= '0;
       read_valid    <= 1'b0;
       stream_valid  <= 1'b0;
     end else begin
       available_end <= from_gray(published_gray_sync);
+      read_gray     <= to_gray(read_pointer);
       read_valid    <= available;
       stream_valid  <= read_valid;
       if (available)

@@ -32,15 +32,15 @@ module udp_tx
   // Frame contents
   // ------------------------------------------------------------------
   // The reply fields are read while the frame is sent, so the engine
-  // holds them until done.
+  // holds them until done. The reply sits at bytes 0 to 63 and the ARP
+  // reply at 64 to 127, and bytes 64 and 65 of the reply, both 0, are
+  // taken from bit 6 of the index.
   peer_t       peer;
   logic        is_arp;
   logic [15:0] ip_checksum;
   logic [15:0] udp_checksum;
   logic [6:0]  index;
 
-  // Reply bytes at 0 to 63, ARP bytes at 64 to 127, every other byte 0.
-  // Bytes 64 and 65 of the reply are 0 and are taken from bit 6 of the index.
   logic [7:0] bytes [0:127];
 
   always_comb begin
@@ -146,8 +146,6 @@ module udp_tx
     bytes[104] = peer.ip[15:8];
     bytes[105] = peer.ip[7:0];
   end
-
-
 
   // ------------------------------------------------------------------
   // Step sequence
