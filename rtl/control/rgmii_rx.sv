@@ -10,10 +10,10 @@ module rgmii_rx (
   output logic [7:0] byte_data
 );
 
-  // The PHY delays rgmii_rxc internally, so data is centred on both
-  // clock edges and is sampled without a delay of its own. Q0 holds the
-  // rising-edge sample (low nibble, RX_DV) and Q1 the falling-edge sample
-  // that follows it (high nibble, RX_DV xor RX_ER).
+  // The PHY is assumed to delay rgmii_rxc internally (its strap setting),
+  // so data is centred on both clock edges and is sampled without a delay
+  // of its own. Q0 holds the rising-edge sample (low nibble, RX_DV) and Q1
+  // the falling-edge sample that follows it (high nibble, RX_DV xor RX_ER).
   logic [4:0] rise, fall;
 
   for (genvar pin = 0; pin < 5; pin++) begin : input_ddr

@@ -10,8 +10,9 @@ module rgmii_tx (
   output logic [3:0] rgmii_txd
 );
 
-  // The PHY adds the transmit clock delay, so the clock leaves in phase
-  // with the data, through the same kind of output register.
+  // The PHY is assumed to add the transmit clock delay (its strap
+  // setting), so the clock leaves in phase with the data, through the
+  // same kind of output register.
   logic       valid_q;
   logic [7:0] data_q;
 
