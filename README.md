@@ -33,7 +33,106 @@ which runs every check with a time limit and ends with `N passed, N failed`.
 
 ## Status
 
-Met and open targets are listed below with the run and commit that made each
-figure.
+The full design is not complete. The fit engines (unit 4) are not built, so
+the Hough vote bus has no source in the top level, no candidate is formed in
+the RTL, and the top-level cases fail on every trigger frame. Everything else
+of the main path, the readout and the control unit is built, unit-tested
+against the model, and connected in `tsf_top`.
+
+### Targets of the specification
+
+| Target | Figure | Run and commit | State |
+|---|---|---|---|
+| Efficiency with any one superlayer dead, ten times occupancy, at least 95 % | 96.28 % to 96.94 % (worst SL2), 99.55 % with none dead | `runs/physics`, model at 1f783bf, recorded in 9b02d42 | met in the model |
+| Fakes under 10 % of found tracks | 0.51 % to 4.36 % | `runs/physics`, 1f783bf | met in the model |
+| Misses on a printed list | 94 misses with parameters and cause (SL2 dead) | `runs/physics`, 1f783bf | met |
+| Front end loses no hit at ten times occupancy | 0 drops in 2,498,992 hits; 2.46e-9 of hits wait over 15 crossings | `runs/physics`, section 3.4 (`scripts/queue_figures.py`) | met for runs well under 10,000 orbits |
+| Every edge track reported by exactly one board | 3,925 once, 30 twice, 43 by neither of 3,998 | `runs/physics`, 1f783bf | open (known issue 3) |
+| Identical snapshots on neighbouring boards | 0 of 6,477,300 duplicated-wire times differ | `runs/physics`, 1f783bf | met |
+| Register transport model-checked | session rule and request engine pass; sequence-only rule fails as expected | `runs/murphi`, 16a0ea5 | met |
+| Pin plan checked against the device database | 108 I/O, 38 LVDS pairs, every port at its pin in nextpnr | `doc/pinout.rst` section 8, f2d39ae | met |
+| Fixed latency under 1 us | `OUTPUT_LATENCY` = 36 crossings (900 ns) plus 34 to 46 ns of I/O, by design | specification section 10 | not yet measured in the RTL |
+| Every clock met on the device | receivers, clocking and transmitters only: right gear 155.8, left gear 167.9, core 163.2, local 139.4 MHz (seed 1) | `runs/top-pack`, 01d6ac1 | open for the full design |
+
+### Units out of context
+
+Each unit was placed and routed alone with nextpnr-ecp5 (`--out-of-context`,
+LFE5U-85F, CABGA554, grade 8) against a third above its clock.
+
+| Unit | LUT4 | Fmax (target) | Run and commit |
+|---|---|---|---|
+| Lane receiver with elastic buffer | 212, 252 with its share of the side schedule | 229 to 238 MHz gear (187) | `runs/ooc-link`, 01d6ac1 |
+| Hit windows, finders and selection | 26,198 | 96.4 MHz on seed 2 (107) | `runs/ooc-hitwindow`, 16a0ea5 |
+| Hough vote banks and peak finder | see run record | see run record | `runs/ooc-hough` |
+| Merge, sort and trigger frame | 5,192 | 125.6 to 129.8 MHz (107) | `runs/ooc-merge`, 773cf08 |
+| Readout | about 5,100 | 121.3 and 122.8 MHz on two of four seeds (107) | `runs/ooc-readout` |
+| Control | see run record | 147 to 162 MHz local (167) | `runs/ooc-control`, de864a9 |
+| Fit engines | not built | | |
+
+### Checks in CI
+
+`make check` runs every check below. A failing check fails CI unless it is
+listed in `tests/known_misses.txt` with its reason.
+
+| Check | What it runs |
+|---|---|
+| pins | pin table against the Trellis database, generated files current |
+| model | pytest of the model, generator, protocol reference and pin check |
+| lint | Verilator `-Wall` and `read_slang` of the whole design |
+| link, clocking, hit-window, fit, hough, merge, readout, control | unit testbenches against the model, each with a self-test that makes every check fail once |
+| top-self-test, four-state, top-cases | top-level testbench self-test, Icarus four-state run, top-level cases against the model |
+| synth, pack | `synth_ecp5` of `tsf_top`, nextpnr-ecp5 and ecppack for the LFE5U-85F |
+| faults | planted faults of `faults/faults.csv`, each of which must be caught |
 
 ## Known issues
+Each entry gives what is missed or not built and its reason. Checks that fail
+for these reasons are listed in `tests/known_misses.txt`.
+
+1. The fit engines (unit 4) are not built. The model's fit is an integer
+   search over 12 collision times, 16 layer masks and every cell and
+   left-right choice per layer. It meets the physics targets, but its logic
+   cost has not been estimated and is probably well above the 900 LUTs per
+   engine of the budget, so the fit may have to change to a form that hardware
+   can compute, with a new physics run. The `fit` check fails because the
+   bench does not exist.
+2. Without the fit the RTL forms no candidate, so the top-level cases fail on
+   every trigger frame, and the readout differs wherever an event carries
+   candidates (`top-cases`).
+3. Neighbouring boards do not report every edge track exactly once. Full vote
+   queues drop different votes on the two boards, and 30 of 3,998 edge tracks
+   were reported by both in the physics run (6 with a 16-deep queue, which is
+   not adopted). The model test stays in as a strict expected failure.
+4. The fixed latency under 1 us is not met by the RTL schedule as built. The
+   Hough unit closes its peak stream 53 to 63 core cycles after its vote
+   window starts and the merge unit needs 37 cycles from there to a complete
+   frame, so a frame is complete about 58 crossings after its window ends,
+   against `FRAME_WRITE` = 32 and a limit of 40. The top level currently takes
+   each pass four windows late. The budget of section 10 must be redone,
+   with shorter peak and merge pipelines.
+5. The efficiency target is missed in a crowded chamber where tracks make 70 %
+   of the hits (91.8 % with superlayer 0 dead). The generator's assumption of
+   90 % noise hits is stated in section 13.
+6. The front-end queue loses about one hit in 33,000 orbits per board at ten
+   times occupancy, so "no hit lost" holds only for runs well under 10,000
+   orbits.
+7. Several units exceed their LUT estimates: lane receiver 252 against about
+   150, hit windows with finders 26,198 against about 20,000, merge 5,192
+   against 3,000, control 5,684 against 4,500. The hit-window unit reached
+   96.4 MHz out of context against 107 MHz, and the control unit's local clock
+   150 to 163 MHz against 167 MHz.
+8. The receiver's lock during the first 56 windows of a training interval
+   depends on the analog delay taps, so the model cannot follow it word for
+   word there. Test stimulus keeps training lanes free of errors in those
+   windows, and the case writer refuses stimulus that does not.
+9. Planted fault F02 (a word-valid flag stuck high while a receiver joins its
+   frame) is not caught by the link bench (`faults`).
+10. The register transport's safety after a board reset relies on an assumed
+    packet lifetime of 0.5 s, and the host's session numbers are assumed never
+    to repeat. The flash refusal list does not protect the golden image from
+    every program or erase opcode.
+11. The trigger rules for the derandomizer and the Level-1 latency of 160
+    crossings are assumptions, not agreed figures.
+12. Not run yet: the full-size place and route of the whole design on four
+    seeds, the crossing report from the routed design, the timing budgets of
+    the external interfaces, the full-length Verilator run, coverage, and the
+    netlist smoke test. The release target that runs them does not exist.
