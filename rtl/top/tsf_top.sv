@@ -435,9 +435,10 @@ module tsf_top
   // ------------------------------------------------------------------
   // Lane errors for the spy trigger
   // ------------------------------------------------------------------
-  // Any change of a parity or framing count of a side is stretched over
+  // Any step of a parity or framing count of a side is stretched over
   // eight gear cycles, longer than four core cycles, and taken into the
-  // core through two flip-flops.
+  // core through two flip-flops. A Gray count changes its parity with
+  // every step, so the parity bit of each count is enough to watch.
   logic [1:0] lane_error_gear;
   logic [1:0] lane_error_core;
   logic       spy_lane_error;
@@ -445,18 +446,18 @@ module tsf_top
   for (genvar side = 0; side < 2; side++) begin : error_stretch
     localparam int FIRST = 12 * side;
 
-    logic              clock;
-    logic [12:0][15:0] seen;
-    logic [12:0][15:0] now;
-    logic [2:0]        hold;
-    logic              error;
+    logic             clock;
+    logic [12:0][1:0] seen;
+    logic [12:0][1:0] now;
+    logic [2:0]       hold;
+    logic             error;
 
     assign clock = side == 1 ? gear_clock_right : gear_clock_left;
 
     always_comb begin
       for (int lane = 0; lane < 12; lane++)
-        now[lane] = {lane_parity_gray[FIRST + lane], lane_framing_gray[FIRST + lane]};
-      now[12] = side == 1 ? {fcmd_parity_gray, fcmd_framing_gray} : 16'd0;
+        now[lane] = {^lane_parity_gray[FIRST + lane], ^lane_framing_gray[FIRST + lane]};
+      now[12] = side == 1 ? {^fcmd_parity_gray, ^fcmd_framing_gray} : 2'd0;
     end
 
     always_ff @(posedge clock) begin
