@@ -105,6 +105,7 @@ module hough_peaks #(
   } raw_t;
 
   logic [4:0] step;
+  logic [4:0] step_next;
   logic       scanning;
   logic       scan_parity;
   logic [4:0] step_late;
@@ -118,7 +119,7 @@ module hough_peaks #(
       step_late     <= 5'd16;
       scanning_late <= 1'b0;
     end else begin
-      step          <= lists_next ? 5'd0 : step + 5'd1;
+      step          <= step_next;
       scanning      <= lists_next || (scanning && step != 5'd15);
       step_late     <= step;
       scanning_late <= scanning;
@@ -128,14 +129,28 @@ module hough_peaks #(
     parity_late <= scan_parity;
   end
 
+  // Each group decodes its own step one cycle ahead. The picks differ per
+  // group, so each select net stays with the rows of its group.
+  logic [GROUPS-1:0][3:0]           pick;
   raw_t [GROUPS-1:0][STEP_ROWS-1:0] staged;
+
+  assign step_next = lists_next ? 5'd0 : step + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pick <= '0;
+    else
+      for (int q = 0; q < GROUPS; q++)
+        for (int s = 0; s < 4; s++)
+          pick[q][s] <= 4 * q + s < STEPS && step_next == 5'(4 * q + s);
+  end
 
   always_ff @(posedge clk)
     for (int q = 0; q < GROUPS; q++)
       for (int r = 0; r < STEP_ROWS; r++) begin
         staged[q][r] <= '0;
         for (int s = 0; s < 4; s++)
-          if (4 * q + s < STEPS && STEP_ROWS * (4 * q + s) + r < ROWS && step[1:0] == 2'(s)) begin
+          if (4 * q + s < STEPS && STEP_ROWS * (4 * q + s) + r < ROWS && pick[q][s]) begin
             staged[q][r].present <= 1'b1;
             staged[q][r].row     <= 6'(STEP_ROWS * (4 * q + s) + r);
             staged[q][r].count   <= frozen_count[STEP_ROWS * (4 * q + s) + r];
