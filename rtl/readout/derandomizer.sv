@@ -61,9 +61,8 @@ module derandomizer
   event_info_t events [8];
   logic [19:0] sizes  [8];
 
-  logic [2:0] tail, head, build_next;
-  logic [3:0] waiting, unbuilt;
-  logic [3:0] count;
+  logic [2:0]  tail, head, build_next;
+  logic [3:0]  waiting, unbuilt, count;
   logic [10:0] rows_held;
   logic [7:0]  built;
 

@@ -124,9 +124,10 @@ module event_builder
   // ----------------------------------------------------------------------
   // Span rows
   // ----------------------------------------------------------------------
-  // Rows 0 to 30 of the span start at crossing 8w-24; row 31 cannot hold a
-  // hit of the span. The ring output of the latency buffer is the first
-  // pipeline stage: it holds its row until the mask stage takes it.
+  // Rows 0 to 30 of the span start at crossing 8w-24 = 8(w-3), and row 31
+  // cannot hold a hit of the span. The read port of the latency buffer is
+  // the first pipeline stage: it holds its row until the mask stage takes
+  // it. Row 0 is read in the cycle the event is taken.
   logic       hits_active;
   logic [4:0] next_row;
   logic [8:0] span_first;
@@ -145,21 +146,20 @@ module event_builder
   logic [LANES-1:0][4:0]  k_rank;
   logic       x_take;
 
-  // Row 0, at 8w-24 = 8(w-3), is read in the cycle the event is taken.
   logic start_read;
 
   assign start_read   = event_take && event_info.hits != 9'd0;
   assign issue        = hits_active && next_row != 5'(SPAN_ROWS) && (!e_valid || m_load);
   assign span_read    = issue || start_read;
   assign span_address = start_read ? {event_info.window[5:0] - 6'd3, 3'b000} : span_first + 9'(next_row);
+  assign m_load       = e_valid && (!m_valid || k_load);
+  assign k_load       = m_valid && (!k_valid || x_take);
 
   always_ff @(posedge clk)
     if (event_take)
       span_first <= {event_info.window[5:0] - 6'd3, 3'b000};
-  assign m_load       = e_valid && (!m_valid || k_load);
-  assign k_load       = m_valid && (!k_valid || x_take);
 
-  // span hits of a row and their crossing within the span
+  // span hits of a row
   logic [LANES-1:0]       row_mask;
   logic [LANES-1:0][10:0] row_data;
 
@@ -245,10 +245,8 @@ module event_builder
   // that the word has when the hit arrives. The selects are registered with
   // a copy of the row and the hits move in the next cycle: without that
   // register synthesis merges the rank compares into the multiplexers and
-  // needs more than twice the LUTs.
-  // row_left counts the hits of the row not yet taken, and budget_low marks
-  // an event with six hits or fewer still to take, so that the budget is
-  // compared on three bits.
+  // needs more than twice the LUTs. The hits left in the row and a flag for
+  // the last six hits of the event keep the budget compare on three bits.
   logic [1:0]  group;
   logic [4:0]  group_base;
   logic [8:0]  remaining;
@@ -296,6 +294,14 @@ module event_builder
   logic [5:0][LANES-1:0]  x_selects;
   logic [LANES-1:0][10:0] x_data;
   logic [5:0][15:0]       hit_words;
+
+  // The selects are zero when nothing is taken, so these registers need
+  // neither reset nor enable.
+  always_ff @(posedge clk) begin
+    x_selects <= selects;
+    x_data    <= k_data;
+    x_row     <= k_row[3:0];
+  end
 
   for (genvar place = 0; place < 6; place++) begin : places
     logic [LANES-1:0] chosen;
@@ -394,9 +400,6 @@ module event_builder
       // extraction
       x_valid   <= k_valid && taken != 3'd0;
       x_count   <= taken;
-      x_selects <= selects;
-      x_data    <= k_data;
-      x_row     <= k_row[3:0];
       if (k_load)
         row_left <= quarter_base[QUARTERS];
       else if (k_valid)

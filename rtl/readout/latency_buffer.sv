@@ -127,7 +127,7 @@ module latency_buffer
   // ----------------------------------------------------------------------
   // ceil(min(found, MAX_HITS) / 3) by restoring division, one bit per
   // cycle, well inside the 16 cycles before the next window ends. The
-  // quotient is at most 118, so its top two bits are shifted out.
+  // quotient is at most 117, so its top two bits are shifted out.
   logic [8:0] dividend;
   logic [6:0] quotient;
   logic [1:0] remainder;
@@ -151,11 +151,11 @@ module latency_buffer
         steps     <= 4'd9;
         dividing  <= 1'b1;
       end else if (dividing) begin
-        dividend  <= {dividend[7:0], 1'b0};
-        quotient  <= {quotient[5:0], trial >= 3'd3};
-        remainder <= trial >= 3'd3 ? 2'(trial - 3'd3) : trial[1:0];
-        steps     <= steps - 4'd1;
-        dividing  <= steps != 4'd1;
+        dividend   <= {dividend[7:0], 1'b0};
+        quotient   <= {quotient[5:0], trial >= 3'd3};
+        remainder  <= trial >= 3'd3 ? 2'(trial - 3'd3) : trial[1:0];
+        steps      <= steps - 4'd1;
+        dividing   <= steps != 4'd1;
         ring_write <= steps == 4'd1;
       end
     end

@@ -20,7 +20,7 @@ seeds=${*:-1 2 3 4}
 pids=()
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-    --json "$build/readout_unit.json" --freq "$freq" --seed "$seed" --threads 1 --placer-heap-beta 0.6 \
+    --json "$build/readout_unit.json" --freq "$freq" --seed "$seed" --threads 1 --placer-heap-beta 0.5 \
     --report "$build/report_$seed.json" --log "$build/pnr_$seed.log" --quiet &
   pids+=($!)
 done
