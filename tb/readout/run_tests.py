@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 """Lint the readout RTL, run every bench case, then the failing inputs.
 
-Each case must pass all six checks of tb_readout. Each failing input must
+Each case must pass all seven checks of tb_readout. Each failing input must
 make the bench fail, and the check it is aimed at must report failures,
 so that no check passes by never looking. A case that cannot run counts
 as a failure.
