@@ -2,18 +2,13 @@
 # ----------------------------------------------------------------------
 # ooc_hough.sh  Out-of-context build of the Hough unit
 # ----------------------------------------------------------------------
-# Usage: flow/ooc_hough.sh [seed ...]
-# Environment: TABLES (table package), BUILD (output folder), FREQ (MHz),
-# PLACER (heap or static), SYNTH_OPTIONS (extra synth_ecp5 options).
-# Exits non-zero when a tool is missing, a step fails, the block RAM count
-# is wrong or any seed misses FREQ.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD:-$root/build/hough/ooc}
 mkdir -p "$build"
 
-for tool in yosys nextpnr-ecp5 python3; do
+for tool in yosys nextpnr-ecp5; do
   command -v "$tool" > /dev/null || { echo "ooc_hough: $tool not found" >&2; exit 1; }
 done
 
@@ -43,6 +38,7 @@ fi
 # ----------------------------------------------------------------------
 # Place and route, one core per seed
 # ----------------------------------------------------------------------
+# nextpnr exits non-zero when a seed misses the frequency.
 freq=${FREQ:-107}
 placer=${PLACER:-heap}
 seeds=${*:-1 2 3}
