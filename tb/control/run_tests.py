@@ -54,8 +54,8 @@ RTL = [
     "rtl/control/control_unit.sv",
 ]
 BENCH = [
-    "tb/control/IDDRX1F.sv",
-    "tb/control/ODDRX1F.sv",
+    "tb/prims/IDDRX1F.sv",
+    "tb/prims/ODDRX1F.sv",
     "tb/prims/USRMCLK.sv",
     "tb/control/flash_model.sv",
     "tb/control/tb_control.sv",
