@@ -136,3 +136,14 @@ for these reasons are listed in `tests/known_misses.txt`.
     seeds, the crossing report from the routed design, the timing budgets of
     the external interfaces, the full-length Verilator run, coverage, and the
     netlist smoke test. The release target that runs them does not exist.
+13. The lint of the whole design still shows ten unused-bit warnings in the
+    Hough unit (`lint`). The fit constants of the generated table package are
+    waived until the fit engines use them.
+14. The integrated top level does not build in Icarus, because the merge and
+    control RTL use struct assignment patterns that Icarus does not parse, so
+    the four-state run of the top level fails (`four-state`). The readout
+    unit's own four-state run passes.
+15. The integrated design had not completed a place and route when this was
+    committed, so the `pack` check is not shown to pass (`runs/top-pack`
+    holds the last completed run, of the receivers, clocking and
+    transmitters).
