@@ -30,8 +30,8 @@ CHECKS = [
     ("top-self-test", ["verilator"],                "make -s top-self-test",   1800),
     ("four-state",    ["iverilog"],                 "make -s top-four-state",   900),
     ("top-cases",     ["verilator"],                "make -s top-cases",       2400),
-    ("synth",         ["yosys"],                    "make -s synth",           3000),
-    ("pack",          ["nextpnr-ecp5", "ecppack"],  "make -s pack",            5400),
+    ("synth",         ["yosys"],                    "make -s synth",           4200),
+    ("pack",          ["nextpnr-ecp5", "ecppack"],  "make -s pack",            3600),
     ("faults",        ["python3"],                  "make -s faults",          3000),
 ]
 SEQUENCES = {"pack": "synth", "top-cases": "top-self-test"}
