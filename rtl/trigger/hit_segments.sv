@@ -80,7 +80,9 @@ module hit_segments
     logic                        kept_valid;
     logic [3:0]                  kept_row;
     logic [7:0]                  kept;
-    logic                        kept_long;
+    logic [7:0]                  kept_first;
+    logic [7:0]                  kept_second;
+    logic [3:0]                  kept_count;
     logic [LAYERS-1:0][9:0][9:0] window_cells;
 
     for (genvar u = 0; u < MAX_LANES; u++) begin : lanes
@@ -113,7 +115,9 @@ module hit_segments
       .kept_valid    (kept_valid),
       .kept_row      (kept_row),
       .kept          (kept),
-      .kept_long     (kept_long),
+      .kept_first    (kept_first),
+      .kept_second   (kept_second),
+      .kept_count    (kept_count),
       .window_cells         (window_cells)
     );
 
@@ -127,7 +131,9 @@ module hit_segments
       .kept_valid     (kept_valid),
       .kept_row       (kept_row),
       .kept           (kept),
-      .kept_long      (kept_long),
+      .kept_first     (kept_first),
+      .kept_second    (kept_second),
+      .kept_count     (kept_count),
       .window_cells          (window_cells),
       .hold           (hold),
       .segment_valid  (segment_valid[sl]),

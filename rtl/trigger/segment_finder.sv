@@ -21,7 +21,9 @@ module segment_finder
   output logic                                  kept_valid,
   output logic [3:0]                            kept_row,
   output logic [7:0]                            kept,
-  output logic                                  kept_long,
+  output logic [7:0]                            kept_first,
+  output logic [7:0]                            kept_second,
+  output logic [3:0]                            kept_count,
   output logic [LAYERS-1:0][9:0][9:0]           window_cells
 );
 
@@ -184,6 +186,20 @@ module segment_finder
   // ----------------------------------------------------------------------
   // Reduction
   // ----------------------------------------------------------------------
+  // The selection gets the two lowest kept cells of a row ready made, which
+  // keeps the priority off its paths.
+  function automatic logic [7:0] lowest(input logic [7:0] set, input int below);
+    logic [7:0] picked;
+    int         lower;
+    for (int p = 0; p < 8; p++) begin
+      lower = 0;
+      for (int q = 0; q < p; q++)
+        lower += int'(set[q]);
+      picked[p] = set[p] && lower == below;
+    end
+    return picked;
+  endfunction
+
   // A fired finder is dropped when a neighbour scores higher.
   logic [7:0] kept_now;
 
@@ -199,7 +215,9 @@ module segment_finder
     if (advance) begin
       score_before <= start ? 2'd0 : score[7];
       kept         <= kept_now;
-      kept_long    <= $countones(kept_now) > 2;
+      kept_first   <= lowest(kept_now, 0);
+      kept_second  <= lowest(kept_now, 1);
+      kept_count   <= 4'($countones(kept_now));
       kept_valid   <= !start && active && step >= 4'd3 && step < 4'(ROWS + 3);
       kept_row     <= step - 4'd3;
     end

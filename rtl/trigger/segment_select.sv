@@ -14,7 +14,9 @@ module segment_select
   input  logic                              kept_valid,
   input  logic [3:0]                        kept_row,
   input  logic [7:0]                        kept,
-  input  logic                              kept_long,
+  input  logic [7:0]                        kept_first,
+  input  logic [7:0]                        kept_second,
+  input  logic [3:0]                        kept_count,
   input  logic [LAYERS-1:0][9:0][9:0]       window_cells,
   output logic                              hold,
 
@@ -45,7 +47,9 @@ module segment_select
   logic       start;
   logic       continuing;
   logic [7:0] pending;
-  logic       pending_long;
+  logic [7:0] pending_first;
+  logic [7:0] pending_second;
+  logic [3:0] pending_count;
   logic [4:0] rank;
   logic [3:0] holds;
   logic [6:0] total;
@@ -53,10 +57,11 @@ module segment_select
 
   logic [7:0] source;
   logic [7:0] first;
-  logic [7:0] rest;
   logic [7:0] second;
+  logic [3:0] count;
   logic [7:0] remaining;
   logic [1:0] emit;
+  logic       offering;
 
   // The pass flag is copied next to the selection, because the first row
   // of a pass is offered three cycles after the flag is set.
@@ -65,39 +70,42 @@ module segment_select
   always_ff @(posedge clk)
     valid_here <= pass_valid;
 
-  assign start  = running && cycle == 4'd14;
-  assign source = continuing ? pending : kept;
-
-  // first and second are found side by side from the count of lower set
-  // bits, which is shallower than two carry chains in a row.
-  always_comb
-    for (int p = 0; p < 8; p++) begin
-      first[p]  = source[p] && $countones(source & 8'((1 << p) - 1)) == 0;
-      second[p] = source[p] && $countones(source & 8'((1 << p) - 1)) == 1;
-    end
-
-  assign rest      = source & ~first;
-  assign remaining = rest & ~second;
-  // The offers are counted from the row itself, not from the picks, and
-  // the pass flag enters only here, so neither waits for the priority.
-  logic offering;
-
+  // A row comes with its two lowest kept cells and its count; the rest of a
+  // held row carries the same in its own registers, so no priority logic
+  // lies between these registers and the offers.
+  assign start     = running && cycle == 4'd14;
+  assign source    = continuing ? pending : kept;
+  assign first     = continuing ? pending_first : kept_first;
+  assign second    = continuing ? pending_second : kept_second;
+  assign count     = continuing ? pending_count : kept_count;
+  assign remaining = source & ~first & ~second;
   assign offering  = kept_valid && (continuing || valid_here);
-  assign emit      = {offering && $countones(source) > 1 && rank < 5'(OFFERED - 1),
-                      offering && |source && rank < 5'(OFFERED)};
-  // The test for a third cell comes from counts made a cycle earlier, which
-  // keeps the hold, and the clock enables it drives, off the priority chain.
-  assign hold      = kept_valid && (continuing ? pending_long : valid_here && kept_long)
-                  && rank < 5'(OFFERED - 2) && holds < 4'(HOLDS);
+  assign emit      = {offering && count > 4'd1 && rank < 5'(OFFERED - 1),
+                      offering && count > 4'd0 && rank < 5'(OFFERED)};
+  assign hold      = offering && count > 4'd2 && rank < 5'(OFFERED - 2) && holds < 4'(HOLDS);
+
+  function automatic logic [7:0] lowest(input logic [7:0] set, input int below);
+    logic [7:0] picked;
+    int         lower;
+    for (int p = 0; p < 8; p++) begin
+      lower = 0;
+      for (int q = 0; q < p; q++)
+        lower += int'(set[q]);
+      picked[p] = set[p] && lower == below;
+    end
+    return picked;
+  endfunction
 
   always_ff @(posedge clk) begin
-    continuing   <= hold;
-    pending      <= remaining;
-    pending_long <= $countones(remaining) > 2;
-    rank       <= rank + 5'(emit[0]) + 5'(emit[1]);
-    holds      <= holds + 4'(hold);
+    continuing     <= hold;
+    pending        <= remaining;
+    pending_first  <= lowest(remaining, 0);
+    pending_second <= lowest(remaining, 1);
+    pending_count  <= count - 4'd2;
+    rank           <= rank + 5'(emit[0]) + 5'(emit[1]);
+    holds          <= holds + 4'(hold);
     if (kept_valid && !continuing && valid_here)
-      total <= total + 7'($countones(kept));
+      total <= total + 7'(kept_count);
     done          <= kept_valid && kept_row == 4'(ROWS - 1) && !hold;
     dropped_valid <= done;
     dropped       <= 6'(total - 7'(rank));
