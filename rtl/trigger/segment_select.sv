@@ -39,9 +39,9 @@ module segment_select
   // ----------------------------------------------------------------------
   // Up to two kept cells leave per cycle, lowest first. A row with more
   // holds the sweep for another cycle while the pass has hold cycles left
-  // and fewer than 15 offers. The sweep needs ROWS + 3 of the 16 cycles of
-  // a pass, which leaves 12 - ROWS hold cycles. Every kept cell that is not
-  // offered is dropped and counted.
+  // and had at most 13 offers before this cycle. The sweep needs ROWS + 3
+  // of the 16 cycles of a pass, which leaves 12 - ROWS hold cycles. Every
+  // kept cell that is not offered is dropped and counted.
   localparam int HOLDS = 12 - ROWS;
 
   logic       start;
