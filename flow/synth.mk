@@ -6,7 +6,7 @@ PNR_DIR      := $(BUILD)/pnr
 PNR_SEED     ?= 1
 RTL_SOURCES  := $(shell cat rtl/files.f)
 
-.PHONY: synth pack clocking-test
+.PHONY: synth pack placement clocking-test
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -24,13 +24,21 @@ pack: $(BUILD)/tsf_top.bit
 
 $(PNR_DIR)/tsf_top.config: $(SYNTH_DIR)/tsf_top.json constraints/tsf_top.lpf flow/floorplan.py
 	mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $(PNR_SEED) \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $(PNR_SEED) --placer static \
 	    --json $(SYNTH_DIR)/tsf_top.json --lpf constraints/tsf_top.lpf \
 	    --pre-place flow/floorplan.py \
-	    --textcfg $@ --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
+	    --textcfg $@ --write $(PNR_DIR)/tsf_top_routed.json \
+	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
 
 $(BUILD)/tsf_top.bit: $(PNR_DIR)/tsf_top.config
 	ecppack --input $< --bit $@
+
+# Picture of the placement by unit
+placement: $(PNR_DIR)/placement.png
+
+$(PNR_DIR)/placement.png: $(PNR_DIR)/tsf_top.config runs/top-pack/placement.py
+	$(PYTHON) runs/top-pack/placement.py --self-test $(PNR_DIR)/placement_self_test.png
+	$(PYTHON) runs/top-pack/placement.py $(PNR_DIR)/tsf_top_routed.json $@
 
 # ----------------------------------------------------------------------
 # Clocking testbenches

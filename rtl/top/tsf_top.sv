@@ -669,12 +669,19 @@ module tsf_top
   logic             report_valid;
   logic [4:0]       report_candidates, report_duplicates, report_repeats, report_not_owned;
 
+  // The merge takes a registered copy of the core reset, which keeps the
+  // wide reset net off its schedule logic.
+  logic merge_reset;
+
+  always_ff @(posedge core_clock)
+    merge_reset <= core_reset;
+
   merge_unit #(
     .FRAME_WRITE    (FRAME_WRITE),
     .OUTPUT_LATENCY (OUTPUT_LATENCY)
   ) merge (
     .clk                 (core_clock),
-    .reset               (core_reset),
+    .reset               (merge_reset),
     .count_valid         (core_count_valid),
     .crossing            (core_crossing[8:0]),
     .phase               (core_phase),
@@ -868,7 +875,8 @@ module tsf_top
   // A side stamps the gear cycle in which the last of its locked input
   // lanes passes the word check of crossing 8w + 7, and measures from it
   // to the gear cycle that loads the first word of pass w's frame, board
-  // crossing 8(w + 1) + OUTPUT_LATENCY.
+  // crossing 8(w + 1) + OUTPUT_LATENCY. The stamp is read, subtracted and
+  // compared in three registered steps.
   localparam logic [2:0] FRAME_POSITION = 3'(OUTPUT_LATENCY);
   localparam logic [2:0] FRAME_WINDOWS  = 3'(OUTPUT_LATENCY / 8 + 1);
 
@@ -879,14 +887,17 @@ module tsf_top
 
     logic             clock, reset, step, valid;
     logic [5:0]       crossing;
-    logic [15:0]      minimum, maximum;
     logic [15:0]      cycles;
     logic [7:0][15:0] arrival;
     logic [7:0]       arrived;
     logic             last_word;
     logic [2:0]       last_window;
     logic [2:0]       frame_window;
+    logic             frame_load;
+    logic             taken, measured_valid;
+    logic [15:0]      taken_cycles, taken_arrival;
     logic [15:0]      measured;
+    logic [15:0]      minimum, maximum;
 
     assign clock    = side == 1 ? gear_clock_right : gear_clock_left;
     assign reset    = side == 1 ? gear_reset_right : gear_reset_left;
@@ -903,28 +914,36 @@ module tsf_top
           last_window = lane_word_window[FIRST + lane];
         end
       frame_window = crossing[5:3] - FRAME_WINDOWS;
-      measured     = cycles - arrival[frame_window];
+      frame_load   = valid && step && crossing[2:0] == FRAME_POSITION;
     end
 
     always_ff @(posedge clock)
       if (reset) begin
-        cycles             <= '0;
-        arrived            <= '0;
-        minimum <= 16'hFFFF;
-        maximum <= '0;
+        cycles         <= '0;
+        arrived        <= '0;
+        taken          <= 1'b0;
+        measured_valid <= 1'b0;
+        minimum        <= 16'hFFFF;
+        maximum        <= '0;
       end else begin
         cycles <= cycles + 16'd1;
         if (last_word) begin
           arrival[last_window] <= cycles;
           arrived[last_window] <= 1'b1;
         end
-        if (valid && step && crossing[2:0] == FRAME_POSITION && arrived[frame_window]) begin
+        if (frame_load)
           arrived[frame_window] <= 1'b0;
-          if (measured < minimum)
-            minimum <= measured;
-          if (measured > maximum)
-            maximum <= measured;
-        end
+
+        taken          <= frame_load && arrived[frame_window];
+        taken_cycles   <= cycles;
+        taken_arrival  <= arrival[frame_window];
+        measured_valid <= taken;
+        measured       <= taken_cycles - taken_arrival;
+
+        if (measured_valid && measured < minimum)
+          minimum <= measured;
+        if (measured_valid && measured > maximum)
+          maximum <= measured;
       end
 
     assign latency_min[side] = minimum;
