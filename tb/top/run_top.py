@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 BENCH = os.path.join(ROOT, "tb", "top")
 CASES = ["tb_smoke", "tb_occupancy10", "tb_parity_retrain", "tb_core_reset", "tb_clock_loss", "tb_domain_resets"]
 CASE_TIMEOUT = 900
-BUILD_TIMEOUT = 900
+BUILD_TIMEOUT = 1800
 
 # ----------------------------------------------------------------------
 # Self-test variants: case, options, the verdict each named check must give

@@ -147,3 +147,7 @@ for these reasons are listed in `tests/known_misses.txt`.
     committed, so the `pack` check is not shown to pass (`runs/top-pack`
     holds the last completed run, of the receivers, clocking and
     transmitters).
+16. The top-level bench's self-test was not shown to pass on the integrated
+    top level: its Verilator build exceeded the bench's time limit on a
+    loaded machine (`top-self-test`). The limit is now 1,800 s. It passed on
+    the top level with receivers, clocking and transmitters only.
