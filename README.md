@@ -47,7 +47,7 @@ against the model, and connected in `tsf_top`.
 | Fakes under 10 % of found tracks | 0.51 % to 4.36 % | `runs/physics`, 1f783bf | met in the model |
 | Misses on a printed list | 94 misses with parameters and cause (SL2 dead) | `runs/physics`, 1f783bf | met |
 | Front end loses no hit at ten times occupancy | 0 drops in 2,498,992 hits; 2.46e-9 of hits wait over 15 crossings | `runs/physics`, section 3.4 (`scripts/queue_figures.py`) | met for runs well under 10,000 orbits |
-| Every edge track reported by exactly one board | 3,925 once, 30 twice, 43 by neither of 3,998 | `runs/physics`, 1f783bf | open (known issue 3) |
+| Every edge track reported by exactly one board | 3,925 once, 30 twice, 43 by neither of 3,998 | `runs/physics`, 1f783bf | open (known-issues item 3) |
 | Identical snapshots on neighbouring boards | 0 of 6,477,300 duplicated-wire times differ | `runs/physics`, 1f783bf | met |
 | Register transport model-checked | session rule and request engine pass; sequence-only rule fails as expected | `runs/murphi`, 16a0ea5 | met |
 | Pin plan checked against the device database | 108 I/O, 38 LVDS pairs, every port at its pin in nextpnr | `doc/pinout.rst` section 8, f2d39ae | met |
