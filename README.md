@@ -63,10 +63,10 @@ LFE5U-85F, CABGA554, grade 8) against a third above its clock.
 |---|---|---|---|
 | Lane receiver with elastic buffer | 212, 252 with its share of the side schedule | 229 to 238 MHz gear (187) | `runs/ooc-link`, 01d6ac1 |
 | Hit windows, finders and selection | 26,198 | 96.4 MHz on seed 2 (107) | `runs/ooc-hitwindow`, 16a0ea5 |
-| Hough vote banks and peak finder | see run record | see run record | `runs/ooc-hough` |
+| Hough vote banks and peak finder | 52,200 (run 6) | 91.5 to 94.2 MHz (107) | `runs/ooc-hough`, run 6 |
 | Merge, sort and trigger frame | 5,192 | 125.6 to 129.8 MHz (107) | `runs/ooc-merge`, 773cf08 |
 | Readout | about 5,100 | 121.3 and 122.8 MHz on two of four seeds (107) | `runs/ooc-readout` |
-| Control | see run record | 147 to 162 MHz local (167) | `runs/ooc-control`, de864a9 |
+| Control | 5,684 | 150 to 163 MHz local (167) | `runs/ooc-control`, e15f1e6 |
 | Fit engines | not built | | |
 
 ### Checks in CI
@@ -151,3 +151,10 @@ for these reasons are listed in `tests/known_misses.txt`.
     top level: its Verilator build exceeded the bench's time limit on a
     loaded machine (`top-self-test`). The limit is now 1,800 s. It passed on
     the top level with receivers, clocking and transmitters only.
+17. The units do not fit the device together. The Hough unit alone takes
+    about 52,000 LUT4 out of context against an estimate of 9,500 (its lists,
+    peak search and centroid are held in flip-flops and logic for every row),
+    and with the hit windows (26,198) and the other units the sum exceeds the
+    83,640 LUT4 of the LFE5U-85F. The Hough unit also reached only 91.5 to
+    94.2 MHz against 107 MHz. Its list and peak organisation must be
+    reworked before the full design can be placed.
