@@ -129,12 +129,14 @@ wire gives a ``PHI`` exactly 768 lower on the board of the next sector
 counter-clockwise, which keeps the two boards' votes on the same bins
 (section 7.1).
 
-**Engine.** The intercept numerator ``Xn`` takes at most five small constant
-products, ``X256`` one multiplier and the exact division one more, so an
-engine needs fewer than the nine 18x18 multipliers of its budget. The checks
-are sums of at most four terms with coefficients up to 4, and every position
-moves by exactly 2 per collision-time step, so the engine evaluates the
-hypotheses of the twelve collision times side by side in LUT logic.
+**Engine cost.** One collision time holds 3,464 hypotheses, so a segment
+holds 41,568. Written as RTL that checks them side by side, in the order and
+with the tie-breaks above, the 1,152 hypotheses of the five-layer mask at one
+collision time synthesize to 108,464 LUTs (LFE5U-85F, LUT4 plus two per carry
+cell), where the unit's budget allows about 900 LUTs for an engine that takes
+one segment per cycle. Forms of the fit that an engine of that size could hold
+miss the efficiency target (section 13.4), so the search above is kept and
+has no engine.
 
 6.4 Acceptance and vote order
 -----------------------------

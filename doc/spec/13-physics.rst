@@ -115,6 +115,24 @@ The first three changes were taken. The finder on three layers gained 0.2 %
 with one superlayer dead and lost 0.5 % with none, at a third more accepted
 segments, so the finder stays on four.
 
+The fit of section 6.3 was also replaced, for full runs of 40,000 windows with
+the seeds of section 13.3, by two forms that search strip tuples (the half
+cell of each layer on the line, which fixes its cell and side), ranked by hit
+layers from the hit pattern. The results are given below.
+
+=========================================================  =========  ==============
+Fit                                                        None dead  One SL dead
+                                                           (%)        (%)
+=========================================================  =========  ==============
+Section 6.3                                                99.55      96.28 to 96.94
+Two tuples, both window times, every collision time        99.43      95.77 to 96.56
+One tuple, three collision times from adjacent-layer sums  97.64      84.57 to 86.09
+=========================================================  =========  ==============
+
+Only the last could fit an engine of the unit's budget, by estimate, and it
+misses the target, mostly through segments that get no fit. The search of
+section 6.3 stays.
+
 13.5 Vote banks
 ---------------
 

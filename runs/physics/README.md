@@ -80,6 +80,52 @@ fake share to 16 % to 24 %, almost all ghost peaks of real tracks. Wider ghost
 windows in the merge (any weaker peak within 8 bins and 8 rows) cost 0.5 % to
 0.7 % with none dead.
 
+## Fit forms sized for the hardware
+
+The search of the fit (specification section 6.3) takes far more logic than
+an engine of the unit's budget holds (`runs/ooc-fit`). Two forms that search
+strip tuples of the hit pattern were run with the same seeds and windows,
+through a script that replaces the model's fit for the run only:
+
+    python3 runs/ooc-fit/fit_variants.py tuples --jobs 8
+    python3 runs/ooc-fit/fit_variants.py budget --jobs 8
+
+The first searches the two tuples ranked first with either window time of
+every cell, at every collision time. The second, the largest that the budget
+can be expected to hold, takes the first tuple only and the three collision
+times nearest the estimate from the sums of adjacent staggered layers. Their
+efficiencies are given below, against the model's fit (fake shares in
+parentheses, in %).
+
+| Dead | Model (%) | Two tuples (%) | Budget form (%) |
+|---|---|---|---|
+| none | 99.55 (4.36) | 99.43 (4.26) | 97.64 (3.47) |
+| SL0 | 96.59 (3.56) | 96.43 (3.02) | 86.09 (2.29) |
+| SL1 | 96.94 (0.69) | 96.25 (0.62) | 85.30 (0.49) |
+| SL2 | 96.28 (0.90) | 95.77 (0.79) | 84.57 (0.55) |
+| SL3 | 96.51 (0.51) | 96.14 (0.43) | 85.23 (0.31) |
+| SL4 | 96.88 (2.47) | 96.56 (2.00) | 84.83 (2.06) |
+| SL0, crowded | 91.82 (5.25) | 91.16 (5.02) | 82.26 (4.42) |
+
+Lines from the report of the budget form:
+
+    config        seed  tracks  found  efficiency      fakes  fake share  doubles  again  twice  seg/pass (max)  acc/pass (max)
+    SL2 dead      7112    2527   2137   84.57 +- 0.72     13       0.55%        0      3     99      5.11 ( 27)      1.40 ( 20)
+
+    misses, SL2 dead (390)
+      window    295  t0    2343  phi0    1.175 deg  kappa -0.1261 /m  pT   2.38 GeV  SL1 no fit
+      window    644  t0    5128  phi0    4.515 deg  kappa -0.1029 /m  pT   2.92 GeV  SL1 no fit
+      window    657  t0    5236  phi0    7.449 deg  kappa -0.0824 /m  pT   3.64 GeV  SL1 phi off by 25
+
+The budget form misses the efficiency target by about ten points. In 287 to
+314 of the 351 to 390 misses of each dead-superlayer configuration a segment
+got no fit: one tuple and three collision times do not contain the track's
+line whenever noise ranks another tuple first or the estimate is off by more
+than one step. The two-tuple form meets the targets but needs at least 24
+evaluations of one tuple at one collision time per segment, about 70,000 LUTs.
+The model keeps the fit of section 6.3. The two-board run of both forms used
+the script's default of 8,000 windows and is not compared here.
+
 ## Two boards at a sector edge
 
 3,998 edge tracks: 3,925 reported once by one board, 30 twice, 43 by neither.
@@ -100,4 +146,4 @@ of its 1,500-window run for this reason.
 
 Single dead layers, two dead superlayers, lane errors, resets and clock loss
 are not part of the physics run. The crowded chamber was run with superlayer 0
-dead only. The LUT cost of the fit engine's search has not been estimated.
+dead only. No fit form was run on the RTL, since no fit engine is built.
