@@ -84,14 +84,19 @@ module segment_select
                       offering && count > 4'd0 && rank < 5'(OFFERED)};
   assign hold      = offering && count > 4'd2 && rank < 5'(OFFERED - 2) && holds < 4'(HOLDS);
 
+  // Plain AND-OR terms, because a count of the lower bits maps to carry
+  // chains.
   function automatic logic [7:0] lowest(input logic [7:0] set, input int below);
     logic [7:0] picked;
-    int         lower;
+    logic       some, many;
     for (int p = 0; p < 8; p++) begin
-      lower = 0;
-      for (int q = 0; q < p; q++)
-        lower += int'(set[q]);
-      picked[p] = set[p] && lower == below;
+      some = 1'b0;
+      many = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        many = many || (some && set[q]);
+        some = some || set[q];
+      end
+      picked[p] = set[p] && (below == 0 ? !some : some && !many);
     end
     return picked;
   endfunction
