@@ -954,14 +954,31 @@ module tsf_top
   // Gear register buses
   // ------------------------------------------------------------------
   // Receiver blocks at 0x100 + 0x10 n, fast-command extras at offsets 8
-  // to 10 of block 24, latency at 0x344 to 0x347. Read data follows the
-  // address by one cycle. Every gear register is read only.
+  // to 10 of block 24, latency at 0x344 to 0x347. Every gear register is
+  // read only. In the port's read cycle every block registers its word
+  // for the offset of the address, and in the next cycle, when the port
+  // takes the data, the block is chosen.
   function automatic logic [7:0] from_gray(input logic [7:0] gray);
     logic [7:0] binary;
     binary[7] = gray[7];
     for (int bit_index = 6; bit_index >= 0; bit_index--)
       binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
     return binary;
+  endfunction
+
+  function automatic logic [7:0] lane_word(input logic [3:0] offset, input logic locked,
+                                           input logic [6:0] delay, input logic [1:0] align,
+                                           input logic [7:0] losses, input logic [7:0] parity,
+                                           input logic [7:0] framing);
+    case (offset)
+      4'h0:    return {7'd0, locked};
+      4'h1:    return {1'b0, delay};
+      4'h2:    return {6'd0, align};
+      4'h3:    return from_gray(losses);
+      4'h4:    return from_gray(parity);
+      4'h5:    return from_gray(framing);
+      default: return '0;
+    endcase
   endfunction
 
   logic [15:0] gear_left_bus_address, gear_right_bus_address;
@@ -971,67 +988,52 @@ module tsf_top
     localparam int FIRST  = 12 * side;
     localparam int BLOCKS = side == 1 ? 13 : 12;
 
-    logic                   clock;
-    logic [15:0]            address;
-    logic [5:0]             block;
-    logic [3:0]             offset;
-    logic [12:0]            locked;
-    logic [12:0][1:0]       align;
-    logic [12:0][6:0]       delay;
-    logic [12:0][7:0]       losses, parity, framing;
-    logic [31:0]            value;
+    logic                    clock;
+    logic [15:0]             address;
+    logic [5:0]              block;
+    logic [3:0]              offset;
+    logic [BLOCKS-1:0][7:0]  block_word;
+    logic [3:0]              chosen;
+    logic                    block_hit, latency_hit;
+    logic [15:0]             latency_word;
+    logic [31:0]             value;
 
     assign clock   = side == 1 ? gear_clock_right : gear_clock_left;
     assign address = side == 1 ? gear_right_bus_address : gear_left_bus_address;
     assign block   = 6'(address[9:4] - 6'd16);
     assign offset  = address[3:0];
 
-    always_comb begin
-      for (int lane = 0; lane < 12; lane++) begin
-        locked[lane]  = lane_locked[FIRST + lane];
-        align[lane]   = lane_align[FIRST + lane];
-        delay[lane]   = lane_delay[FIRST + lane];
-        losses[lane]  = lane_losses_gray[FIRST + lane];
-        parity[lane]  = lane_parity_gray[FIRST + lane];
-        framing[lane] = lane_framing_gray[FIRST + lane];
-      end
-      locked[12]  = fcmd_locked;
-      align[12]   = fcmd_align;
-      delay[12]   = fcmd_delay;
-      losses[12]  = fcmd_losses_gray;
-      parity[12]  = fcmd_parity_gray;
-      framing[12] = fcmd_framing_gray;
+    always_ff @(posedge clock) begin
+      for (int lane = 0; lane < 12; lane++)
+        block_word[lane] <= lane_word(offset, lane_locked[FIRST + lane], lane_delay[FIRST + lane],
+                                      lane_align[FIRST + lane], lane_losses_gray[FIRST + lane],
+                                      lane_parity_gray[FIRST + lane], lane_framing_gray[FIRST + lane]);
+      if (side == 1)
+        case (offset)
+          4'h8:    block_word[BLOCKS - 1] <= fcmd_bc0_mismatch;
+          4'h9:    block_word[BLOCKS - 1] <= fcmd_resync_count;
+          4'hA:    block_word[BLOCKS - 1] <= fcmd_train_count;
+          default: block_word[BLOCKS - 1] <= lane_word(offset, fcmd_locked, fcmd_delay, fcmd_align,
+                                                       fcmd_losses_gray, fcmd_parity_gray, fcmd_framing_gray);
+        endcase
+      chosen       <= 4'(block - 6'(FIRST));
+      block_hit    <= address[15:10] == 6'd0 && block - 6'(FIRST) < 6'(BLOCKS);
+      latency_hit  <= {address[15:1], 1'b0} == 16'h344 + 16'(2 * side);
+      latency_word <= address[0] ? latency_max[side] : latency_min[side];
     end
 
-    always_comb begin
-      logic [3:0] index;
-      index = 4'(block - 6'(FIRST));
-      value = '0;
-      if (address[15:10] == 6'd0 && block - 6'(FIRST) < 6'(BLOCKS))
-        case (offset)
-          4'h0: value = {31'd0, locked[index]};
-          4'h1: value = {25'd0, delay[index]};
-          4'h2: value = {30'd0, align[index]};
-          4'h3: value = {24'd0, from_gray(losses[index])};
-          4'h4: value = {24'd0, from_gray(parity[index])};
-          4'h5: value = {24'd0, from_gray(framing[index])};
-          4'h8: value = side == 1 ? {24'd0, fcmd_bc0_mismatch} : '0;
-          4'h9: value = side == 1 ? {24'd0, fcmd_resync_count} : '0;
-          4'hA: value = side == 1 ? {24'd0, fcmd_train_count} : '0;
-          default: ;
-        endcase
-      else if (address == 16'h344 + 16'(2 * side))
-        value = {16'd0, latency_min[side]};
-      else if (address == 16'h345 + 16'(2 * side))
-        value = {16'd0, latency_max[side]};
-    end
+    always_comb
+      if (block_hit)
+        value = {24'd0, block_word[chosen]};
+      else if (latency_hit)
+        value = {16'd0, latency_word};
+      else
+        value = '0;
 
     if (side == 1) begin : right
-      always_ff @(posedge clock)
-        gear_right_bus_read_data <= value;
+      assign gear_right_bus_read_data = value;
     end else begin : left
-      always_ff @(posedge clock)
-        gear_left_bus_read_data <= value;
+      assign gear_left_bus_read_data = value;
     end
   end
 
@@ -1212,14 +1214,29 @@ module tsf_top
     .data_out (max_acknowledge_local)
   );
 
-  // Extension registers 0x380 to 0x389
-  logic [3:0]       readout_address;
-  logic             readout_register_write;
+  // Extension registers 0x380 to 0x389. A write takes effect one cycle
+  // after the bank offers it, which keeps the bank's read path apart from
+  // the counter adders.
+  logic [3:0]       readout_address, write_address;
+  logic             readout_register_write, write_pending;
   logic [31:0]      readout_write_data, readout_write_mask, readout_read_data;
+  logic [31:0]      write_data, write_mask;
   logic [9:0][31:0] readout_registers, readout_next;
   logic             max_written, max_taken;
 
-  assign max_written = readout_register_write && readout_address >= 4'd8 && readout_address <= 4'd9;
+  always_ff @(posedge local_clock or posedge local_reset)
+    if (local_reset)
+      write_pending <= 1'b0;
+    else
+      write_pending <= readout_register_write;
+
+  always_ff @(posedge local_clock) begin
+    write_address <= readout_address;
+    write_data    <= readout_write_data;
+    write_mask    <= readout_write_mask;
+  end
+
+  assign max_written = write_pending && write_address >= 4'd8 && write_address <= 4'd9;
   assign max_taken   = max_step == MAX_WAIT && max_request == max_acknowledge_local
                        && !max_clear && !max_discard && !max_written;
 
@@ -1228,8 +1245,8 @@ module tsf_top
       logic [31:0] base;
       logic [32:0] sum;
       base = readout_registers[index];
-      if (readout_register_write && readout_address == 4'(index))
-        base = (base & ~readout_write_mask) | (readout_write_data & readout_write_mask);
+      if (write_pending && write_address == 4'(index))
+        base = (base & ~write_mask) | (write_data & write_mask);
       sum = {1'b0, base} + 33'(index < READOUT_COUNTS ? count_event[index] : 1'b0);
       if (index == 8 && max_taken && 32'(max_held[14:11]) > base)
         readout_next[index] = 32'(max_held[14:11]);
