@@ -1,0 +1,187 @@
+# Hough Unit: Out-of-Context Timing Runs
+
+## 1. Design under test
+
+The runs build `hough_unit` alone (32 rows, 64 vote banks and the peak
+finder) for the LFE5U-85F, speed grade 8, CABGA554, with no I/O placed.
+The target is 107 MHz, a third above the 80 MHz core clock, because the
+full image takes that margin back. Every bank must map to one DP16KD, so
+64 block RAMs are expected and no vote word may sit in LUT RAM.
+
+## 2. Commands
+
+Synthesis and place and route are the steps of `flow/ooc_hough.sh`. Each
+run kept its netlist in its own build folder.
+
+```
+yosys -p "read_slang -D SYNTHESIS tsf_tables_pkg.sv rtl/hough/hough_*.sv --top hough_unit;
+          synth_ecp5 -top hough_unit -json hough_unit.json; tee -o utilization.txt stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json hough_unit.json \
+  --freq 107 --placer heap --seed N --threads 1 --report report_N.json --log pnr_N.log
+```
+
+Run 1 used `--placer static` on two seeds and `--placer heap` on a third.
+Run 5 used `--router router2`. Runs 1 to 6 read a table package generated
+in the build folder by the rule of `model/tsf/tables.py`, before the
+committed `rtl/generated/tsf_tables_pkg.sv` existed. Its offsets are
+identical to the committed file, which run 7 and the script read.
+
+## 3. Results
+
+The table below gives the synthesis figures and the frequency each seed
+reached after routing. A figure in brackets is nextpnr's estimate after
+placement, for a seed whose routing was stopped.
+
+| Run | Change | LUT4 | PFUMX | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|-----|--------|-----:|------:|---:|-------------:|-------------:|-------------:|
+| 1 | first RTL (static placer, heap on seed 3) | 51,365 | 5,344 | 25,823 | 66.38 | 64.55 | 64.52 |
+| 3 | peak numbering, division, list update and drop sums pipelined | 51,553 | 5,661 | 28,286 | (58.89) | (59.80) | |
+| 4 | vote map and division by 7 split, list slots from registers | 50,731 | 4,926 | 28,988 | (62.83) | 85.17 | |
+| 5 | two-level row gather, registered relations, ranks and sums | 51,667 | 6,124 | 33,275 | (68.57) | (71.95) | |
+| 6 | division by 7 from a table, both word sums formed early | 52,200 | 6,089 | 33,275 | 94.23 | 92.34 | 91.48 |
+| 7 | gather step decoded per group, one cycle ahead | 52,061 | 5,997 | 33,300 | 99.56 | 93.48 | 95.76 |
+
+Every run mapped the banks to 64 DP16KD and the peak record queue to 198
+TRELLIS_DPR16X4. Run 1 also used two MULT18X18D for a constant product,
+which later runs form with adders. Run 2 was synthesized only.
+
+Utilization after packing in run 7 was 59,207 of 83,640 logic cells (71%),
+33,300 flip-flops, 198 LUT RAM write ports and 64 of 208 DP16KD.
+
+## 4. Cause and fix
+
+Run 1 failed everywhere. Its worst path ran from the peak rows through the
+running peak count of a step, the slot offsets, the record-written flag and
+the record counter, five carry chains and three wide multiplexers in one
+cycle. The slack histogram showed several thousand endpoints between -1 and
+-5 ns, so the next changes cut every stage found deeper than about five
+levels rather than one path at a time. The peak numbering became three
+registered stages, the centroid division two, the vote map and the division
+by 7 were split, the list update was separated from the bin detection, and
+the drop counts were summed in balanced trees instead of chains of eight.
+
+```
+run 1  clk-to-q 0.40  peaks.ordered   ->  record_now carry chain        2.52
+       ...            offset carry    ->  record_write wide mux        12.35
+       setup          peaks.record_count                               15.49 ns
+```
+
+Run 4 reached 85.17 MHz. Its worst path was the row read of the peak
+finder. The step register selected two rows out of all 32 through a 16 to 1
+multiplexer whose inputs are the frozen lists of every bank, spread over the
+whole die. Of the 11.74 ns, 9.7 ns were routing, with single hops of 2.1 and
+3.5 ns out to a bank and back.
+
+```
+run 4  clk-to-q 0.40  peaks.fetched (step)       ->  reads[0].row          1.35
+       routing  2.14                             ->  fetched mux           3.67
+       routing  3.48  fetched mux  ->  rows[3].banks[1].frozen_count      8.49
+       setup          peaks.window                                       11.74 ns
+```
+
+The fix gathers the rows in two registered levels, a 4 to 1 choice within
+each group of four steps next to its rows and a 4 to 1 choice between the
+groups in the peak finder. The same change registered the cell relations
+before they are reduced, registered the rank compares before they are
+counted, split the centroid sums, and read the oldest peak record straight
+from LUT RAM instead of loading an 800-bit register with a high-fanout
+enable. Run 5 placed at 68.6 and 72.0 MHz (run 4 placed at 62.8 and 64.1,
+run 3 at 58.9 and 59.8), but router2 did not converge. After 198 iterations
+it still had about a hundred overused wires, so it was stopped. Run 6 adds a
+table for the division by 7 and precomputed vote map word sums, and goes
+back to the default router.
+
+In run 6 the worst path of seeds 2 and 3 was the first gather level itself.
+The step counter sits in the peak finder, and its decode drove the select
+of every group register next to the banks, 5.9 to 6.7 ns away in one hop.
+
+```
+run 6  clk-to-q 0.40  peaks.step                  ->  step decode carry     2.82
+       routing  1.66                              ->  staged select LUT     4.66
+       routing  5.88  staged select  ->  frozen_count mux near the bank   10.71
+       setup          peaks.staged                                        10.83 ns
+```
+
+Seed 1 of run 6 reached 94.23 MHz and failed elsewhere. The peak walker
+reads the oldest record straight from LUT RAM, compares the ranks of its 24
+cells and selects one, and the read data crosses the spread LUT RAM in one
+hop of 4.6 ns.
+
+```
+run 6  clk-to-q 0.40  peaks.record_head           ->  records LUT RAM read  3.32
+       routing  4.59  records read data           ->  rank compare          8.08
+       routing  0.60                              ->  chosen_position       10.49
+       setup          peaks.pick_position                                  10.61 ns
+```
+
+Run 7 decodes the step once per group, one cycle ahead, into a register of
+that group. The group decodes differ, so synthesis keeps them apart and the
+placer can put each one beside the rows it selects. The walker's read path
+is unchanged in run 7.
+
+Run 7 reached 99.56, 93.48 and 95.76 MHz, and each seed ended on a
+different path. Seed 1 ended in a bank, where the block RAM is read
+without its output register, so its data leaves 4.26 ns after the clock,
+and the same cycle forwards the word and finds which bins the vote raised.
+Seed 3 ended on the walker's LUT RAM read described for run 6. Seed 2 ended
+on window timing. The bank stage delays of all 64 banks are identical,
+synthesis merged them into one register, and that register drives the list
+logic of every bank across the die.
+
+```
+seed 1  clk-to-q 4.26  rows[31].banks[0] block RAM DOB1  ->  merged        5.85
+        routing  0.77                                    ->  raised_now    9.93
+        setup          raised                                             10.04 ns
+seed 2  clk-to-q 0.40  rows[0].banks[0].list_first
+        routing  6.59                  ->  list_count logic of another bank 6.98
+```
+
+The next changes follow from these paths. The bank can register the merged
+word's previous contents and find the raised bins one stage later, so the
+block RAM read only feeds the forwarding and the write. The walker can pick
+its cell in two registered halves. The per-bank and per-row copies of the
+window timing must be kept apart in synthesis, or made to differ, so that
+each drives only its own bank. None of these is in the committed RTL or
+measured.
+
+## 5. Before and after
+
+The table below sets the figures of each change against the run before it.
+
+| Change | Best seed before (MHz) | Best seed after (MHz) | LUT4 | FF | Window end to `peak_last`, empty pass (cycles) |
+|--------|----------------------:|---------------------:|-----:|---:|-------------------------------------:|
+| Runs 1 to 4: stages deeper than five levels cut | 66.38 | 85.17 | 51,365 to 50,731 | 25,823 to 28,988 | 35 to 39 |
+| Runs 4 to 6: two-level gather, registered relations, ranks and sums | 85.17 | 94.23 | 50,731 to 52,200 | 28,988 to 33,275 | 39 to 44 |
+| Runs 6 to 7: gather step decoded per group | 94.23 | 99.56 | 52,200 to 52,061 | 33,275 to 33,300 | 44 |
+
+The frequency was bought with flip-flops and latency. The peak stream of a
+pass without peaks now ends 44 cycles after the last vote cycle at the
+ports, and a pass with 16 peaks in its last rows can take 16 more.
+
+## 6. Not met and not checked
+
+The target of 107 MHz is not met. The worst paths left are routing hops of
+several nanoseconds between the banks, spread over the die, and the peak
+finder. The unit fills about 70% of the logic cells of the device on its
+own, against an estimate of 9,500 LUTs in the requirements, so the full
+image cannot hold it in this form and its timing was not tried.
+
+Router2 did not converge on run 5 and was stopped. Both seeds of run 3 and
+seed 1 of run 4 were stopped while routing, after their netlists had been
+superseded, to give the machine's cores to newer ones. Those seeds show only
+the placement estimate.
+
+Hold timing, paths from and to the ports (which are unconstrained out of
+context) and any simulation of the routed or synthesized netlist were not
+checked. The depth of the peak record queue (16 records) rests on an
+argument that the walker empties a pass within 16 cycles of its last
+record. A debug bench saw at most 8 records, and no case was built that
+forces the worst case.
+
+The block RAM check of `flow/ooc_hough.sh` was seen failing on a copy of
+the tree whose block RAM wrapper had a second read port. Synthesis put the
+banks in 2,502 TRELLIS_DPR16X4 and the script stopped with "no DP16KD in
+utilization.txt, expected 64" and exit status 1. A missing table package
+stops it the same way. The options `-nobram` and `-noflatten` were tried
+first as bad inputs and did not change the count, because the block RAM
+attribute and the frontend's flattening override them.
