@@ -63,7 +63,7 @@ LFE5U-85F, CABGA554, grade 8) against a third above its clock.
 |---|---|---|---|
 | Lane receiver with elastic buffer | 212, 252 with its share of the side schedule | 229 to 238 MHz gear (187) | `runs/ooc-link`, 01d6ac1 |
 | Hit windows, finders and selection | 26,198 | 96.4 MHz on seed 2 (107) | `runs/ooc-hitwindow`, 16a0ea5 |
-| Hough vote banks and peak finder | 52,200 (run 6) | 91.5 to 94.2 MHz (107) | `runs/ooc-hough`, run 6 |
+| Hough vote banks and peak finder | 52,061 plus 5,997 PFUMX (run 7) | 93.5 to 99.6 MHz (107) | `runs/ooc-hough`, run 7 |
 | Merge, sort and trigger frame | 5,192 | 125.6 to 129.8 MHz (107) | `runs/ooc-merge`, 773cf08 |
 | Readout | about 5,100 | 121.3 and 122.8 MHz on two of four seeds (107) | `runs/ooc-readout` |
 | Control | 5,684 | 150 to 163 MHz local (167) | `runs/ooc-control`, e15f1e6 |
@@ -155,6 +155,10 @@ for these reasons are listed in `tests/known_misses.txt`.
     about 52,000 LUT4 out of context against an estimate of 9,500 (its lists,
     peak search and centroid are held in flip-flops and logic for every row),
     and with the hit windows (26,198) and the other units the sum exceeds the
-    83,640 LUT4 of the LFE5U-85F. The Hough unit also reached only 91.5 to
-    94.2 MHz against 107 MHz. Its list and peak organisation must be
+    83,640 LUT4 of the LFE5U-85F. The Hough unit also reached only 93.5 to
+    99.6 MHz against 107 MHz (run 7). Its list and peak organisation must be
     reworked before the full design can be placed.
+18. The peak word of section 7.7 has a 5-bit row and an 8-bit curvature
+    field, so the later release with 35 rows does not fit it. Section 7
+    gives no peak stream timing, and the Hough unit ends its stream 44 to
+    about 60 cycles after its vote window, which is part of item 4.
