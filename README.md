@@ -91,9 +91,12 @@ for these reasons are listed in `tests/known_misses.txt`.
 1. The fit engines (unit 4) are not built. The model's fit is an integer
    search over 12 collision times, 16 layer masks and every cell and
    left-right choice per layer. It meets the physics targets, but its logic
-   cost has not been estimated and is probably well above the 900 LUTs per
-   engine of the budget, so the fit may have to change to a form that hardware
-   can compute, with a new physics run. The `fit` check fails because the
+   cost is far above the budget: one collision time of the five-layer mask
+   synthesizes to 108,464 LUTs, a reduced two-tuple search keeps the targets
+   only at 70,000 LUTs or more, and the largest form that a 900-LUT engine
+   could hold finds 84.6 % to 86.1 % with a superlayer dead (`runs/ooc-fit`,
+   43218a2). The fit must be redesigned together with the finder and the
+   acceptance before engines can be built. The `fit` check fails because the
    bench does not exist.
 2. Without the fit the RTL forms no candidate, so the top-level cases fail on
    every trigger frame, and the readout differs wherever an event carries
