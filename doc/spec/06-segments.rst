@@ -131,12 +131,12 @@ counter-clockwise, which keeps the two boards' votes on the same bins
 
 **Engine cost.** One collision time holds 3,464 hypotheses, so a segment
 holds 41,568. Written as RTL that checks them side by side, in the order and
-with the tie-breaks above, the 1,152 hypotheses of the five-layer mask at one
-collision time synthesize to 108,464 LUTs (LFE5U-85F, LUT4 plus two per carry
-cell), where the unit's budget allows about 900 LUTs for an engine that takes
-one segment per cycle. Forms of the fit that an engine of that size could hold
-miss the efficiency target (section 13.4), so the search above is kept and
-has no engine.
+with the tie-breaks above, the hypotheses of one collision time synthesize to
+370,355 LUTs (LFE5U-85F, LUT4 plus two per carry cell), and an engine needs
+twelve such sets, where the unit's budget allows about 900 LUTs for an engine
+that takes one segment per cycle. Forms of the fit that an engine of that size
+could hold miss the efficiency target (section 13.4), so the search above is
+kept and has no engine.
 
 6.4 Acceptance and vote order
 -----------------------------

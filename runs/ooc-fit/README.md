@@ -30,8 +30,8 @@ runs/ooc-fit/run.sh [lane] [five] [all]
 
 For each slice the script writes the RTL (`exact_slice.py`), simulates it in
 Icarus on 300 random segments against the model's own search
-(`check_slice.py`, which fails on any difference and fails once more with
-`--corrupt`), and synthesizes it:
+(`check_slice.py`, which fails on any difference and must fail with
+`--corrupt`, which alters one expected result), and synthesizes it:
 
 ```
 yosys -q -l BUILD/SLICE.log -p "read_slang BUILD/SLICE.sv --top TOP;
@@ -49,18 +49,17 @@ fails, the simulation differs from the model or a cell count is missing, and
 
 ## 3. Results
 
-A CCU2C carry cell holds two LUTs, so LUT equivalents count it twice. The
-`all` slice passed its simulation (300 segments, 296 with a fit), and its
-synthesis had not finished when this record was written.
+A CCU2C carry cell holds two LUTs, so LUT equivalents count it twice.
 
 | Slice | Hypotheses | Against the model | LUT4 | CCU2C | LUT equivalents |
 |---|---|---|---|---|---|
 | `lane` | 16 | 300 pass, 255 with a fit | 1,549 | 684 | 2,917 |
 | `five` | 1,152 | 300 pass, 106 with a fit | 47,954 | 30,255 | 108,464 |
+| `all` | 3,464 | 300 pass, 296 with a fit | 153,785 | 108,285 | 370,355 |
 
-The five-layer mask is a third of the hypotheses of one collision time, and
-an engine needs twelve collision times, so the search as written scales to
-about 3.9 million LUTs per engine, over 4,000 times the budget.
+An engine needs twelve collision times, so the search as written takes about
+4.4 million LUTs per engine by scaling, nearly 5,000 times the budget. The
+ABC mapping of the `all` slice alone took 72 minutes.
 
 A hand-shared structure was not written. Whatever its checks, any engine that
 reproduces the model keeps one of 3,464 hypotheses per collision time in scan
@@ -100,7 +99,7 @@ one superlayer dead, fake share under 10 %) are given below.
 
 | Fit | Engine size | None dead (%) | One superlayer dead (%) | Fake share (%) | Targets |
 |---|---|---|---|---|---|
-| Section 6.3 (model) | about 3.9 million, scaled | 99.55 | 96.28 to 96.94 | 0.51 to 4.36 | met |
+| Section 6.3 (model) | about 4.4 million, scaled | 99.55 | 96.28 to 96.94 | 0.51 to 4.36 | met |
 | `tuples` | at least 70,000 | 99.43 | 95.77 to 96.56 | 0.43 to 4.26 | met |
 | `budget` | about 900, estimated | 97.64 | 84.57 to 86.09 | 0.31 to 3.47 | efficiency missed |
 
