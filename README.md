@@ -95,8 +95,11 @@ for these reasons are listed in `tests/known_misses.txt`.
    synthesizes to 108,464 LUTs, a reduced two-tuple search keeps the targets
    only at 70,000 LUTs or more, and the largest form that a 900-LUT engine
    could hold finds 84.6 % to 86.1 % with a superlayer dead (`runs/ooc-fit`,
-   43218a2). The fit must be redesigned together with the finder and the
-   acceptance before engines can be built. The `fit` check fails because the
+   43218a2 and 390a273). The fit must be redesigned together with the
+   finder and the acceptance before engines can be built, or unit 4 given far
+   more logic than its estimate. The edge-first vote order also needs every
+   fit of a pass before voting starts, which the latency budget of section 10
+   does not allow for. The `fit` check fails because the
    bench does not exist.
 2. Without the fit the RTL forms no candidate, so the top-level cases fail on
    every trigger frame, and the readout differs wherever an event carries
