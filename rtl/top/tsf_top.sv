@@ -438,7 +438,8 @@ module tsf_top
   // Any step of a parity or framing count of a side is stretched over
   // eight gear cycles, longer than four core cycles, and taken into the
   // core through two flip-flops. A Gray count changes its parity with
-  // every step, so the parity bit of each count is enough to watch.
+  // every step, so the parity bit of each count is enough to watch. The
+  // parities, their comparison and the stretch take a register each.
   logic [1:0] lane_error_gear;
   logic [1:0] lane_error_core;
   logic       spy_lane_error;
@@ -448,7 +449,8 @@ module tsf_top
 
     logic             clock;
     logic [12:0][1:0] seen;
-    logic [12:0][1:0] now;
+    logic [12:0][1:0] now, now_held;
+    logic             changed;
     logic [2:0]       hold;
     logic             error;
 
@@ -461,8 +463,10 @@ module tsf_top
     end
 
     always_ff @(posedge clock) begin
-      seen <= now;
-      if (seen != now) begin
+      now_held <= now;
+      seen     <= now_held;
+      changed  <= seen != now_held;
+      if (changed) begin
         error <= 1'b1;
         hold  <= 3'd7;
       end else if (hold != 3'd0)
@@ -875,8 +879,10 @@ module tsf_top
   // A side stamps the gear cycle in which the last of its locked input
   // lanes passes the word check of crossing 8w + 7, and measures from it
   // to the gear cycle that loads the first word of pass w's frame, board
-  // crossing 8(w + 1) + OUTPUT_LATENCY. The stamp is read, subtracted and
-  // compared in three registered steps.
+  // crossing 8(w + 1) + OUTPUT_LATENCY. The last word of the side is
+  // found a cycle before its stamp is written, with the count of its own
+  // cycle, and the stamp is read, subtracted and compared in three
+  // registered steps.
   localparam logic [2:0] FRAME_POSITION = 3'(OUTPUT_LATENCY);
   localparam logic [2:0] FRAME_WINDOWS  = 3'(OUTPUT_LATENCY / 8 + 1);
 
@@ -890,8 +896,9 @@ module tsf_top
     logic [15:0]      cycles;
     logic [7:0][15:0] arrival;
     logic [7:0]       arrived;
-    logic             last_word;
-    logic [2:0]       last_window;
+    logic             last_word, arriving;
+    logic [2:0]       last_window, arriving_window;
+    logic [15:0]      arriving_cycles;
     logic [2:0]       frame_window;
     logic             frame_load;
     logic             taken, measured_valid;
@@ -920,16 +927,20 @@ module tsf_top
     always_ff @(posedge clock)
       if (reset) begin
         cycles         <= '0;
+        arriving       <= 1'b0;
         arrived        <= '0;
         taken          <= 1'b0;
         measured_valid <= 1'b0;
         minimum        <= 16'hFFFF;
         maximum        <= '0;
       end else begin
-        cycles <= cycles + 16'd1;
-        if (last_word) begin
-          arrival[last_window] <= cycles;
-          arrived[last_window] <= 1'b1;
+        cycles          <= cycles + 16'd1;
+        arriving        <= last_word;
+        arriving_window <= last_window;
+        arriving_cycles <= cycles;
+        if (arriving) begin
+          arrival[arriving_window] <= arriving_cycles;
+          arrived[arriving_window] <= 1'b1;
         end
         if (frame_load)
           arrived[frame_window] <= 1'b0;
