@@ -38,7 +38,7 @@ The runs below were made in order. Each row names the commit that was synthesize
 | 7 | 4f6d1b7 | earlier time formed in every store column | 24,824 | 10,943 | 1,248 | 96.3 (2), 95.0 (3), 93.3 (4) |
 | 8 | 11b0aed | offers counted from the row, pass flag only at the count | 24,725 | 10,943 | 1,248 | 103.8 (2) |
 | 9 | 74fa6a8 | two lowest kept cells and count registered with the row | 24,183 | 11,118 | 1,248 | 94.2 (2), 91.6 (3), 95.3 (4) |
-| 10 | 7af734a | picks formed from AND-OR terms | 24,074 | 11,118 | 1,248 | 118.7 (3), 112.5 (4) |
+| 10 | 7af734a | picks formed from AND-OR terms | 24,074 | 11,118 | 1,248 | 114.6 (1), 118.7 (3), 112.5 (4) |
 
 Run 3 was stopped in synthesis when the hold budget changed, and run 5 (commit fb620ce) was stopped in routing, with placement estimates of 74 to 81 MHz, when the machine ran at a load near 48. Seeds that are not listed were stopped unrouted for the same reason.
 
@@ -93,7 +93,7 @@ Info:      setup  0.00  10.62 Source superlayers[4].finder.kept_first_TRELLIS_FF
 Info: 3.18 ns logic, 7.44 ns routing
 ```
 
-Run 10 forms the picks from plain AND-OR terms instead, and seeds 3 and 4 meet 107 MHz. The worst path of both lies in a lane, from the captured arrival through the valid bits of the store to the flag word of a patch, with 0.92 ns of slack on seed 3 and 0.46 ns on seed 4:
+Run 10 forms the picks from plain AND-OR terms instead, and seeds 1, 3 and 4 meet 107 MHz (seed 2 was stopped unrouted after 85 minutes, 75 to 107 wires still overused). The worst path of seeds 3 and 4 lies in a lane, from the captured arrival through the valid bits of the store to the flag word of a patch, with 0.92 ns of slack on seed 3 and 0.46 ns on seed 4; that of seed 1 (8.73 ns, 1.86 ns logic and 6.87 ns routing) runs the same way from the arrival's window slot through the odd-slot valid bits to the flag write:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source windows.lanes[21].store.arrival_row_TRELLIS_FF_Q_1.Q
