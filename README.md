@@ -62,7 +62,7 @@ LFE5U-85F, CABGA554, grade 8) against a third above its clock.
 | Unit | LUT4 | Fmax (target) | Run and commit |
 |---|---|---|---|
 | Lane receiver with elastic buffer | 212, 252 with its share of the side schedule | 229 to 238 MHz gear (187) | `runs/ooc-link`, 01d6ac1 |
-| Hit windows, finders and selection | 26,198 | 96.4 MHz on seed 2 (107) | `runs/ooc-hitwindow`, 16a0ea5 |
+| Hit windows, finders and selection | 24,074 | 112.5 to 118.7 MHz on three seeds (107) | `runs/ooc-hitwindow`, run 10, 7af734a |
 | Hough vote banks and peak finder | 52,061 plus 5,997 PFUMX (run 7) | 93.5 to 99.6 MHz (107) | `runs/ooc-hough`, run 7 |
 | Merge, sort and trigger frame | 5,192 | 125.6 to 129.8 MHz (107) | `runs/ooc-merge`, 773cf08 |
 | Readout | about 5,100 | 121.3 and 122.8 MHz on two of four seeds (107) | `runs/ooc-readout` |
@@ -122,10 +122,9 @@ for these reasons are listed in `tests/known_misses.txt`.
    times occupancy, so "no hit lost" holds only for runs well under 10,000
    orbits.
 7. Several units exceed their LUT estimates: lane receiver 252 against about
-   150, hit windows with finders 26,198 against about 20,000, merge 5,192
-   against 3,000, control 5,684 against 4,500. The hit-window unit reached
-   96.4 MHz out of context against 107 MHz, and the control unit's local clock
-   150 to 163 MHz against 167 MHz.
+   150, hit windows with finders 24,074 against about 20,000, merge 5,192
+   against 3,000, control 5,684 against 4,500. The control unit's local clock
+   reached 150 to 163 MHz out of context against 167 MHz.
 8. The receiver's lock during the first 56 windows of a training interval
    depends on the analog delay taps, so the model cannot follow it word for
    word there. Test stimulus keeps training lanes free of errors in those
@@ -160,7 +159,7 @@ for these reasons are listed in `tests/known_misses.txt`.
 17. The units do not fit the device together. The Hough unit alone takes
     about 52,000 LUT4 out of context against an estimate of 9,500 (its lists,
     peak search and centroid are held in flip-flops and logic for every row),
-    and with the hit windows (26,198) and the other units the sum exceeds the
+    and with the hit windows (24,074) and the other units the sum exceeds the
     83,640 LUT4 of the LFE5U-85F. The Hough unit also reached only 93.5 to
     99.6 MHz against 107 MHz (run 7). Its list and peak organisation must be
     reworked before the full design can be placed.
@@ -168,3 +167,9 @@ for these reasons are listed in `tests/known_misses.txt`.
     field, so the later release with 35 rows does not fit it. Section 7
     gives no peak stream timing, and the Hough unit ends its stream 44 to
     about 60 cycles after its vote window, which is part of item 4.
+19. The selection of the RTL offers at most two segments per cycle within a
+    hold budget of 12 minus the row count per pass (6, 6, 4, 4 and 3 for
+    superlayers 0 to 4), and counts the rest as dropped. That rule is in the
+    hit-window bench's reference (`tb/trigger/reference.py`) but not yet in
+    section 6.2 or the model's pass chain, so the model and the RTL can
+    differ in a pass with many kept segments.
