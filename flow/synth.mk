@@ -6,23 +6,42 @@ PNR_DIR      := $(BUILD)/pnr
 PNR_SEED     ?= 1
 RTL_SOURCES  := $(shell cat rtl/files.f)
 
-.PHONY: synth pack placement clocking-test
+.PHONY: synth pack placement clocking-test FORCE
+
+# ----------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates,
+# because build/ outlives the checkout. Each stamp is rewritten only when
+# the digest differs.
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
+PNR_STAMP   := $(PNR_DIR)/inputs.sha256
+
+$(SYNTH_STAMP): FORCE
+	mkdir -p $(@D)
+	cat rtl/files.f $(RTL_SOURCES) flow/synth.tcl | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_STAMP): FORCE
+	mkdir -p $(@D)
+	{ echo seed $(PNR_SEED); cat constraints/tsf_top.lpf flow/floorplan.py; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 synth: $(SYNTH_DIR)/tsf_top.json
 
-$(SYNTH_DIR)/tsf_top.json: rtl/files.f $(RTL_SOURCES) flow/synth.tcl
+$(SYNTH_DIR)/tsf_top.json: $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
-	yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	SYNTH_DIR=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 
 # ----------------------------------------------------------------------
 # Place, route and bitstream
 # ----------------------------------------------------------------------
 pack: $(BUILD)/tsf_top.bit
 
-$(PNR_DIR)/tsf_top.config: $(SYNTH_DIR)/tsf_top.json constraints/tsf_top.lpf flow/floorplan.py
+$(PNR_DIR)/tsf_top.config: $(SYNTH_DIR)/tsf_top.json $(PNR_STAMP)
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $(PNR_SEED) --placer static \
 	    --json $(SYNTH_DIR)/tsf_top.json --lpf constraints/tsf_top.lpf \

@@ -7,7 +7,12 @@ yosys -import
 # instances keep their parameters and stay black boxes.
 set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 
+set out build/synth
+if {[info exists ::env(SYNTH_DIR)]} {
+    set out $::env(SYNTH_DIR)
+}
+
 read_slang -v $cells -f rtl/files.f --top tsf_top
 hierarchy -check -top tsf_top
-synth_ecp5 -top tsf_top -json build/synth/tsf_top.json
-tee -o build/synth/utilization.txt stat
+synth_ecp5 -top tsf_top -json $out/tsf_top.json
+tee -o $out/utilization.txt stat
