@@ -35,6 +35,7 @@ CHECKS = [
     ("faults",        ["python3"],                  "make -s faults",          3000),
 ]
 SEQUENCES = {"pack": "synth", "top-cases": "top-self-test"}
+FIRST     = ["synth", "top-self-test", "faults"]
 KNOWN_MISSES = os.path.join(ROOT, "tests", "known_misses.txt")
 
 
@@ -76,7 +77,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="names of checks to run")
     parser.add_argument("--log-dir", default=os.path.join(ROOT, "build", "checks"))
-    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
     args = parser.parse_args()
 
     os.makedirs(args.log_dir, exist_ok=True)
@@ -101,6 +102,9 @@ def main():
             groups[-1].append(check)
         else:
             groups.append([check])
+
+    # The longest groups start first, so that they never wait for a worker.
+    groups.sort(key=lambda group: FIRST.index(group[0][0]) if group[0][0] in FIRST else len(FIRST))
 
     def run_group(group):
         return [(check[0], run_check(*check, args.log_dir)) for check in group]
