@@ -188,7 +188,10 @@ module flash_control (
         STORE: begin
           engine_word <= engine_word + 1'b1;
           wait_count  <= '0;
-          state       <= (sent == total) ? DESELECT : LOAD;
+          if (sent == total)
+            state <= DESELECT;
+          else
+            state <= LOAD;
         end
 
         // The clock falls a cycle before the chip select rises.

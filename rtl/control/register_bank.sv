@@ -123,57 +123,76 @@ module register_bank
     logic       spy_command;
   } target_t;
 
+  // The decode is an if chain over targets built by target_of, because
+  // Icarus (four-state run) parses neither struct patterns nor case inside.
+  function automatic target_t target_of(input place_t place, input access_t access,
+                                        input logic [1:0] domain = 2'd0);
+    target_of        = '0;
+    target_of.place  = place;
+    target_of.access = access;
+    target_of.domain = domain;
+  endfunction
+
+  function automatic logic between(input logic [11:0] word, input logic [11:0] low,
+                                  input logic [11:0] high);
+    return word >= low && word <= high;
+  endfunction
+
   function automatic target_t decode(input logic [31:0] address);
     target_t     target;
     logic [11:0] word;
     logic [5:0]  lane;
     logic [3:0]  offset;
 
-    target = '{place: NOWHERE, access: RO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
+    target = target_of(NOWHERE, RO);
     word   = address[11:0];
     lane   = 6'(word[9:4]) - 6'd16;
     offset = word[3:0];
 
     if (address >= 32'h4000 && address < 32'h4000 + 32'd25 * 32'd512)
-      target = '{place: SPY_WINDOW, access: RO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-    else if (address[31:12] == '0)
-      case (word) inside
-        [12'h000:12'h004], 12'h041, 12'h043, [12'h045:12'h04A], [12'h04C:12'h04F],
-        [12'h080:12'h082], [12'h090:12'h093], 12'h349, [12'h402:12'h404], 12'h500, 12'h503:
-          target = '{place: LOCAL, access: RO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        12'h005, 12'h006, 12'h040, 12'h04B, 12'h348, 12'h400, 12'h501:
-          target = '{place: LOCAL, access: RW, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        [12'h083:12'h08E]:
-          target = '{place: LOCAL, access: RW, domain: 2'd0, counter: 1'b1, flash_command: 1'b0, spy_command: 1'b0};
-        12'h042:
-          target = '{place: LOCAL, access: WO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        12'h401:
-          target = '{place: LOCAL, access: WO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b1};
-        12'h502:
-          target = '{place: LOCAL, access: WO, domain: 2'd0, counter: 1'b0, flash_command: 1'b1, spy_command: 1'b0};
-        12'h044:
-          target = '{place: LOCAL, access: W1C, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        [12'h380:12'h389]:
-          target = '{place: EXTENSION, access: RW, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        [12'h540:12'h580]:
-          target = '{place: FLASH_BUFFER, access: RW, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        [12'h100:12'h28F]:
-          if (offset <= 4'h5)
-            target = '{place: REMOTE, access: RO, domain: lane < 6'd12 ? 2'(GEAR_LEFT) : 2'(GEAR_RIGHT), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-          else if (offset == 4'h6 && lane < 6'd24)
-            target = '{place: REMOTE, access: RO, domain: 2'(CORE), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-          else if (offset >= 4'h8 && offset <= 4'hA && lane == 6'd24)
-            target = '{place: REMOTE, access: RO, domain: 2'(GEAR_RIGHT), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        [12'h300:12'h315]:
-          target = '{place: REMOTE, access: RW, domain: 2'(CORE), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        [12'h340:12'h342], 12'h38A:
-          target = '{place: REMOTE, access: RO, domain: 2'(CORE), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        12'h344, 12'h345:
-          target = '{place: REMOTE, access: RO, domain: 2'(GEAR_LEFT), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        12'h346, 12'h347:
-          target = '{place: REMOTE, access: RO, domain: 2'(GEAR_RIGHT), counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
-        default: ;
-      endcase
+      target = target_of(SPY_WINDOW, RO);
+    else if (address[31:12] == '0) begin
+      if (between(word, 12'h000, 12'h004) || word == 12'h041 || word == 12'h043
+          || between(word, 12'h045, 12'h04A) || between(word, 12'h04C, 12'h04F)
+          || between(word, 12'h080, 12'h082) || between(word, 12'h090, 12'h093) || word == 12'h349
+          || between(word, 12'h402, 12'h404) || word == 12'h500 || word == 12'h503)
+        target = target_of(LOCAL, RO);
+      else if (word == 12'h005 || word == 12'h006 || word == 12'h040 || word == 12'h04B
+               || word == 12'h348 || word == 12'h400 || word == 12'h501)
+        target = target_of(LOCAL, RW);
+      else if (between(word, 12'h083, 12'h08E)) begin
+        target         = target_of(LOCAL, RW);
+        target.counter = 1'b1;
+      end else if (word == 12'h042)
+        target = target_of(LOCAL, WO);
+      else if (word == 12'h401) begin
+        target             = target_of(LOCAL, WO);
+        target.spy_command = 1'b1;
+      end else if (word == 12'h502) begin
+        target               = target_of(LOCAL, WO);
+        target.flash_command = 1'b1;
+      end else if (word == 12'h044)
+        target = target_of(LOCAL, W1C);
+      else if (between(word, 12'h380, 12'h389))
+        target = target_of(EXTENSION, RW);
+      else if (between(word, 12'h540, 12'h580))
+        target = target_of(FLASH_BUFFER, RW);
+      else if (between(word, 12'h100, 12'h28F)) begin
+        if (offset <= 4'h5)
+          target = target_of(REMOTE, RO, lane < 6'd12 ? 2'(GEAR_LEFT) : 2'(GEAR_RIGHT));
+        else if (offset == 4'h6 && lane < 6'd24)
+          target = target_of(REMOTE, RO, 2'(CORE));
+        else if (offset >= 4'h8 && offset <= 4'hA && lane == 6'd24)
+          target = target_of(REMOTE, RO, 2'(GEAR_RIGHT));
+      end else if (between(word, 12'h300, 12'h315))
+        target = target_of(REMOTE, RW, 2'(CORE));
+      else if (between(word, 12'h340, 12'h342) || word == 12'h38A)
+        target = target_of(REMOTE, RO, 2'(CORE));
+      else if (word == 12'h344 || word == 12'h345)
+        target = target_of(REMOTE, RO, 2'(GEAR_LEFT));
+      else if (word == 12'h346 || word == 12'h347)
+        target = target_of(REMOTE, RO, 2'(GEAR_RIGHT));
+    end
     return target;
   endfunction
 
@@ -212,7 +231,7 @@ module register_bank
       address       <= '0;
       data          <= '0;
       mask          <= '0;
-      target        <= '{place: NOWHERE, access: RO, domain: 2'd0, counter: 1'b0, flash_command: 1'b0, spy_command: 1'b0};
+      target        <= target_of(NOWHERE, RO);
       counter_index <= '0;
       start_reset    <= '0;
       start_noclock  <= 1'b0;

@@ -151,15 +151,19 @@ module request_engine
     at_previous  <= previous_equal;
   end
 
+  // Each enum value is assigned in its own branch, because Icarus rejects
+  // a conditional operator between enum values without a cast.
   always_comb begin
-    if (is_open)
-      decision = open_same ? OPEN_SAME : OPEN_NEW;
+    if (is_open && open_same)
+      decision = OPEN_SAME;
+    else if (is_open)
+      decision = OPEN_NEW;
     else if (!same_session)
       decision = SESSION_REPLY;
     else if (at_expect)
       decision = EXECUTE;
-    else if (at_previous)
-      decision = stored_equal ? REPLAY : DROP;
+    else if (at_previous && stored_equal)
+      decision = REPLAY;
     else
       decision = DROP;
   end
@@ -210,10 +214,13 @@ module request_engine
   // hands over (the executed request itself, or a replay equal to it),
   // so the header is copied at the handover and only data and status are
   // read from the stored reply while the frame is sent.
-  assign reply = '{opcode: reply_opcode, sequence_number: reply_sequence, host: reply_host,
-                   board: reply_board, address: reply_address,
-                   data: source_stored ? stored_data : transient_data,
-                   status: source_stored ? stored_status : transient_status};
+  assign reply.opcode          = reply_opcode;
+  assign reply.sequence_number = reply_sequence;
+  assign reply.host            = reply_host;
+  assign reply.board           = reply_board;
+  assign reply.address         = reply_address;
+  assign reply.data            = source_stored ? stored_data : transient_data;
+  assign reply.status          = source_stored ? stored_status : transient_status;
 
   // ------------------------------------------------------------------
   // Arrival into the queue

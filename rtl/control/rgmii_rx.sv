@@ -14,11 +14,14 @@ module rgmii_rx (
   // so data is centred on both clock edges and is sampled without a delay
   // of its own. Q0 holds the rising-edge sample (low nibble, RX_DV) and Q1
   // the falling-edge sample that follows it (high nibble, RX_DV xor RX_ER).
+  logic [4:0] rx_pins;
   logic [4:0] rise, fall;
+
+  assign rx_pins = {rx_ctl, rxd};
 
   for (genvar pin = 0; pin < 5; pin++) begin : input_ddr
     IDDRX1F ddr (
-      .D    (pin == 4 ? rx_ctl : rxd[pin % 4]),
+      .D    (rx_pins[pin]),
       .SCLK (rx_clock),
       .RST  (1'b0),
       .Q0   (rise[pin]),

@@ -133,8 +133,10 @@ module rx_frame_fifo
 
       case (rx_state)
         IDLE:
-          if (byte_valid)
-            rx_state <= (byte_data == 8'h55) ? PREAMBLE : DISCARD;
+          if (byte_valid && byte_data == 8'h55)
+            rx_state <= PREAMBLE;
+          else if (byte_valid)
+            rx_state <= DISCARD;
 
         PREAMBLE:
           if (!byte_valid)

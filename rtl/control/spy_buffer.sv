@@ -159,7 +159,10 @@ module spy_buffer #(
             core_trigger_crossing <= crossing;
             core_start_row        <= row - rows_before;
             after_left            <= 9'd511 - rows_before;
-            state                 <= (rows_before == 9'd511) ? DONE : CAPTURING;
+            if (rows_before == 9'd511)
+              state <= DONE;
+            else
+              state <= CAPTURING;
           end
         end else begin
           after_left <= after_left - 1'b1;

@@ -325,8 +325,12 @@ module udp_rx
       other_frame  <= 1'b0;
       if (frame_end) begin
         packet_request <= request_t'(payload[183:0]);
-        packet_peer    <= '{mac: source_mac, ip: source_ip, port: source_port};
-        arp_peer       <= '{mac: arp_sender_mac, ip: arp_sender_ip, port: 16'd0};
+        packet_peer.mac  <= source_mac;
+        packet_peer.ip   <= source_ip;
+        packet_peer.port <= source_port;
+        arp_peer.mac     <= arp_sender_mac;
+        arp_peer.ip      <= arp_sender_ip;
+        arp_peer.port    <= 16'd0;
       end
       if (frame_ended) begin
         packet_bad <= !(ip_good && ip_complete && udp_good && payload_good);

@@ -60,6 +60,8 @@ BENCH = [
     "tb/control/flash_model.sv",
     "tb/control/tb_control.sv",
 ]
+ICARUS_PRIMS = ["tb/prims/IDDRX1F.sv", "tb/prims/ODDRX1F.sv", "tb/prims/USRMCLK.sv"]
+ICARUS_BAD   = "tests/cases/control/icarus_pattern.sv"
 BUILD_TIME = 900
 RUN_TIME   = 600
 
@@ -347,6 +349,23 @@ def elaborate():
     return [] if result.returncode == 0 else (result.stdout + result.stderr).splitlines()[:10]
 
 
+def icarus(sources, top):
+    """Elaborate with Icarus, which the four-state run of the top level uses."""
+    if shutil.which("iverilog") is None:
+        return ["iverilog not found"]
+    BUILD.mkdir(parents=True, exist_ok=True)
+    command = (["iverilog", "-g2012", "-s", top, "-o", str(BUILD / f"{top}_icarus.vvp")]
+               + [str(ROOT / source) for source in sources])
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=BUILD_TIME)
+    except subprocess.TimeoutExpired:
+        return [f"iverilog took over {BUILD_TIME} s"]
+    if result.returncode != 0:
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if "error" in line]
+        return errors or [f"iverilog exit {result.returncode}"]
+    return []
+
+
 def build_bench():
     if shutil.which("verilator") is None:
         raise RuntimeError("verilator not found")
@@ -405,6 +424,12 @@ def main():
     report("lint control_unit", not problems, "; ".join(problems[:3]))
     problems = elaborate()
     report("slang elaboration", not problems, "; ".join(problems[:3]))
+    problems = icarus(RTL + ICARUS_PRIMS, "control_unit")
+    report("icarus elaboration", not problems, "; ".join(problems[:3]))
+    if arguments.self_test:
+        problems = icarus([ICARUS_BAD], "icarus_pattern")
+        report("self-test icarus elaboration", bool(problems),
+               f"{len(problems)} errors on {ICARUS_BAD}" if problems else f"{ICARUS_BAD} elaborated")
 
     try:
         binary = build_bench()
