@@ -21,11 +21,55 @@ whenever noise completed the neighbour's hourglass (section 13.4).
 6.2 Selection
 -------------
 
-The kept segments of a pass are fitted in a fixed order. Each superlayer has
-two fit engines and offers at most ``SEGMENTS_PER_SL = 16`` segments per pass,
-lowest cell first, alternately to engine 0 and engine 1. Later ones are
-dropped and counted (``selection``). Each engine accepts one segment per
-cycle.
+Each superlayer hands its kept segments to its two fit engines in a fixed
+order. The selection sweeps the superlayer's rows of eight cells in order, one
+row per cycle, and offers up to two kept cells of the row per cycle, lowest
+cell first. In every cycle the lower of the offered cells goes to engine 0
+(slot 0) and the higher to engine 1 (slot 1). Each engine thus takes at most
+one segment per cycle.
+
+A row with kept cells left after its offers holds the sweep for one more cycle
+and offers the next two, provided that both conditions below are met.
+
+* At most 13 cells of the superlayer were offered before that cycle.
+* The pass has hold cycles left. A superlayer has ``12 - ROWS`` of them per
+  pass, where ``ROWS`` is its number of rows.
+
+The rows and hold cycles of each superlayer are given below.
+
+==================  =====  =====  =====  =====  =====
+Superlayer          0      1      2      3      4
+==================  =====  =====  =====  =====  =====
+Rows (``ROWS``)     6      6      8      8      9
+Hold cycles         6      6      4      4      3
+==================  =====  =====  =====  =====  =====
+
+A superlayer offers at most ``SEGMENTS_PER_SL = 16`` cells per pass, so a
+cycle that reaches the limit offers only the cells below it. Every kept cell
+that is not offered is dropped and counted (``selection``, section 6.6). The
+model applies the same rule (``segments.select``) and fits the offered cells
+only.
+
+For example, when all 72 finders of superlayer 4 fire with equal scores, the
+sweep offers the cells listed below and drops the other 56.
+
+============  ==========  ============================
+Sweep cycle   Row         Cells offered
+============  ==========  ============================
+0             0           0, 1
+1 to 3        0 (held)    2 to 7, two per cycle
+4             1           8, 9
+5             2           16, 17
+6             3           24, 25
+7             4           32, 33
+8 to 11       5 to 8      none, the limit is reached
+============  ==========  ============================
+
+The RTL runs this part of the chain in word time, the core count less
+``EB_OFFSET`` crossings (section 10). Cycle ``W0`` of pass ``w`` is the first
+cycle of window ``w + 1`` in word time, and ``W0 + k`` lies ``k`` core cycles
+later. Row 0 of pass ``w`` is offered in ``W0 + 3``, and each row or hold
+takes one cycle, so the last offer of the pass comes by ``W0 + 14``.
 
 6.3 Fit
 -------
@@ -154,11 +198,13 @@ A segment is an edge segment when its ``PHI`` lies within
 ``EDGE_ZONE[SL]`` of either sector edge, ``| |PHI| - 384 | <= EDGE_ZONE[SL]``.
 ``EDGE_ZONE`` is the superlayer's largest vote offset plus 16 bins, so every
 vote within 16 bins of a sector edge comes from an edge segment. The accepted
-segments go to the vote bus (section 7.4) in this order:
+segments go to the vote bus in this order:
 
-1. The edge segments, by superlayer, and inside a superlayer nearest the edge
-   first (then lower cell first).
+1. The edge segments, by superlayer, then cell (lower first).
 2. The other segments, by superlayer, then cell.
+
+The engines of a superlayer return their results in cell order, so each group
+of one superlayer arrives already sorted and the order needs no sort.
 
 A bank queue holds at most three votes after each cycle, so no vote is dropped
 in the first three cycles of the bus. Edge votes thus come first in every
@@ -169,6 +215,15 @@ over the cycles, so they rarely meet in one queue.
 
 The first ``VOTE_SLOTS = 32`` segments of this order vote. The others are
 dropped and counted (``bus``).
+
+The vote bus of the Hough unit (section 7.4) has two slots. Position ``2j``
+of the order is carried on slot 0 (``vote0_*``) and position ``2j + 1`` on
+slot 1 (``vote1_*``) in cycle ``W0 + 22 + j``, for ``j`` from 0 to 15. That
+cycle is window cycle ``j`` of the pass's vote window (``VOTE_START = 22``).
+``voteN_superlayer`` carries ``SL`` and ``voteN_phi`` carries ``PHI``. A slot
+whose position is not taken by an accepted segment has its valid bit clear, so
+the valid slots of a pass always form an unbroken run from position 0. The
+vote window of pass ``w + 1`` follows in ``W0 + 38``.
 
 6.5 Fitted segment word
 -----------------------
@@ -184,15 +239,78 @@ Bits       Name       Meaning
                       signed, sector frame
 =========  =========  ====================================================
 
-6.6 Counters
-------------
+6.6 Fit unit and counters
+-------------------------
 
-The segment stage counts the drops below per pass. They are reported in the
+The fit unit (``rtl/fit/fit_unit.sv``) takes the offers of the selection,
+feeds the ten engines, applies the acceptance, the edge test and the vote
+order, and drives the vote bus. Its ports are listed below. Arrays are indexed
+``[SL][slot]``. The hourglass bits of an offer run from bit 0 in the order
+layer 0 cells ``c - 1``, ``c``, ``c + 1``, layer 1 cells ``c - 1``, ``c``,
+layer 2 cell ``c``, layer 3 cells ``c - 1``, ``c`` and layer 4 cells
+``c - 1``, ``c``, ``c + 1``, and second-window times are counted from the
+start of the second window.
+
+=============================  =====  ==========================================
+Port                           Dir    Meaning
+=============================  =====  ==========================================
+``clk``                        in     core clock
+``rst``                        in     synchronous reset, active high
+``cycle[3:0]``                 in     cycle within the window in word time,
+                                      0 in ``W0``
+``segment_valid[5][2]``        in     offer of the selection (section 6.2)
+``segment_cell[5][2][6:0]``    in     middle-layer cell of the offer
+``segment_first_hit[5][2]``    in     11 bits, hourglass cells with a
+                                      first-window time
+``segment_second_hit[5][2]``   in     11 bits, hourglass cells with a
+                                      second-window time
+``segment_first_time[5][2]``   in     11 times of 4 bits, first window
+``segment_second_time[5][2]``  in     11 times of 4 bits, second window
+``vote0_valid``                out    slot 0 holds a segment
+``vote0_superlayer[2:0]``      out    ``SL`` of slot 0
+``vote0_phi[12:0]``            out    ``PHI`` of slot 0, signed
+``vote1_valid``, ``vote1_*``   out    the same for slot 1
+``fit_accepted[11:0]``         out    ``accepted`` of the last pass, below
+``fit_bus_drops[11:0]``        out    ``bus`` of the last pass, below
+=============================  =====  ==========================================
+
+Each offer goes to the engine of its superlayer and slot. An engine returns
+its result a fixed number of cycles later, at most four. Results that leave
+the engines from ``W0 + 4`` to ``W0 + 19`` belong to pass ``w``, which holds
+for every offer of section 6.2 and any engine latency of 1 to 4 cycles. A
+result is accepted when it is valid, fitted and within the acceptance of
+section 6.4. The accepted segments of a superlayer are kept in two queues,
+edge and other, in the order in which they arrive. The worst pass offers 16
+segments to a superlayer, so each queue holds 16 entries. The queues of the
+ten engines take two block RAMs per superlayer in true dual-port mode, one
+for even and one for odd passes, because a superlayer writes two results per
+cycle while the previous pass reads two.
+
+In ``W0 + 20`` the unit adds up the queue lengths in vote order, and from
+``W0 + 20 + j`` it reads positions ``2j`` and ``2j + 1`` for the bus cycle
+``W0 + 22 + j``. The schedule is the same for every pass, whatever it holds.
+
+The segment stage counts the values below per pass. They are reported in the
 status block of the output frame (section 8.4).
 
 ==============  ==========================================================
 Counter         Counts
 ==============  ==========================================================
-``selection``   kept segments beyond the 16th of a superlayer
+``selection``   kept segments that the selection does not offer (6.2)
+``accepted``    accepted segments that take a vote slot (at most 32)
 ``bus``         accepted segments beyond the 32nd of the pass
 ==============  ==========================================================
+
+``fit_accepted`` and ``fit_bus_drops`` carry the ``accepted`` and ``bus``
+counts of pass ``w`` from ``W0 + 22`` to ``W0 + 37``, which covers the vote
+window of the pass, and change in ``W0 + 38`` to those of pass ``w + 1``. The
+sum of the two is the number of accepted segments of the pass. The selection
+reports ``selection`` per superlayer on its own ``dropped`` port with a
+one-cycle ``dropped_valid`` strobe, which comes by ``W0 + 15``.
+
+A pass is voted only when ``rst`` was low in every cycle from ``W0 + 4`` to
+``W0 + 20``. Otherwise all its slots are invalid and both counts read zero.
+A cycle with ``rst`` asserted also clears the slots and counts of the pass
+being voted, and the pass stays unvoted to the end of its window. The engines
+have no reset, so an offer taken before a reset may still return a result,
+which the unit ignores by the rule above.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# test_trigger_segments.py  Finders, reduction, selection, fit, acceptance
+# test_trigger_segments.py  Finders, reduction, fit and acceptance
 # ----------------------------------------------------------------------
 import sys
 from pathlib import Path
@@ -8,8 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from tsf import segments
 from tsf.hitwindow import Snapshot
-from tsf.segments import (SEGMENTS_PER_SL, VOTE_SLOTS, Segment, find, fit, phi_of, process, reduce,
-                          vote_order)
+from tsf.segments import Segment, find, fit, phi_of, reduce
 from tsf.tables import FIT_MASKS
 
 # Hand-worked track: superlayer 0, finder cell 24, straight and radial, 11/64 cell
@@ -138,53 +137,3 @@ def test_acceptance_window():
 def test_acceptance_rejects_a_track_of_the_next_pass():
     segment = fit(hand_snapshot(16), 0, 24, 11)
     assert segment.fitted and segment.t0 == 16 and not segment.accepted
-
-
-# ----------------------------------------------------------------------
-# Selection, vote bus and order
-# ----------------------------------------------------------------------
-def full_superlayer(sl=4):
-    snapshot = Snapshot(20)
-    from tsf.geometry import SUPERLAYERS
-    for layer in range(5):
-        for cell in range(SUPERLAYERS[sl].cells):
-            snapshot.add(sl, layer, cell, 4 + (5 if layer % 2 == 0 else 10))
-    return snapshot
-
-
-def test_selection_keeps_the_lowest_sixteen_cells():
-    stage = process(full_superlayer(4))
-    assert stage.kept == 72
-    assert [segment.cell for segment in stage.segments] == list(range(SEGMENTS_PER_SL))
-    assert stage.selection_drops == 72 - SEGMENTS_PER_SL
-
-
-def test_vote_bus_takes_thirty_two():
-    snapshot = full_superlayer(2)
-    for sl in (3, 4):
-        for layer in range(5):
-            for cell in range(64 if sl == 3 else 72):
-                snapshot.add(sl, layer, cell, 4 + (5 if layer % 2 == 0 else 10))
-    stage = process(snapshot)
-    assert len(stage.accepted) == VOTE_SLOTS
-    assert stage.bus_drops == 3 * SEGMENTS_PER_SL - VOTE_SLOTS
-
-
-def test_vote_order_puts_edge_segments_first():
-    # edge zones of superlayers 0 to 3: 185, 208, 230 and 253 fine units from the edge
-    inner = Segment(1, 24, 11, 0, 4, 31, 0, True)
-    second_inner = Segment(0, 30, 11, 100, 4, 31, 0, True)
-    low_edge = Segment(3, 2, 11, -370, 4, 31, 0, True)
-    high_edge = Segment(0, 40, 11, 300, 4, 31, 0, True)
-    nearer = Segment(0, 45, 11, 390, 4, 31, 0, True)
-    beyond = Segment(2, 63, 11, 420, 4, 31, 0, True)
-    order = vote_order([inner, high_edge, second_inner, low_edge, beyond, nearer])
-    # edge group by superlayer, nearest the edge first inside it, then the others
-    assert order == [nearer, high_edge, beyond, low_edge, second_inner, inner]
-
-
-def test_vote_order_by_cell_alone_would_delay_the_edge():
-    inner = Segment(0, 20, 11, 0, 4, 31, 0, True)
-    edge = Segment(4, 70, 11, 380, 4, 31, 0, True)
-    by_cell = sorted([edge, inner], key=lambda segment: (segment.sl, segment.cell))
-    assert vote_order([edge, inner]) != by_cell

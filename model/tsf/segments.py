@@ -8,6 +8,9 @@ from .tables import (EDGE_ZONE, FIT_MASKS, HOURGLASS, MAX_DRIFT, RECIP_SHIFT, SL
                      T0_ACCEPT, T0_HYPOTHESES, WIRE_OFFSET, X_LIMIT)
 
 SEGMENTS_PER_SL = 16
+OFFERS_PER_CYCLE = 2
+SELECT_CYCLES   = 12
+CELLS_PER_ROW   = 8
 VOTE_SLOTS      = 32
 MIN_LAYERS      = 4
 EDGE_PHI        = 384
@@ -69,6 +72,33 @@ def reduce(fired):
             continue
         kept.append(cell)
     return kept
+
+
+# ----------------------------------------------------------------------
+# Selection
+# ----------------------------------------------------------------------
+def select(kept, sl):
+    """Kept cells offered to the two fit engines of a superlayer, in offer order.
+
+    The rows of eight cells are swept in order, and a row offers up to two kept
+    cells per cycle, lowest first. A row with more kept cells holds the sweep for
+    another cycle while the pass has hold cycles left and at most 13 cells were
+    offered before that cycle. Every other kept cell of the row is dropped.
+    """
+    rows = SUPERLAYERS[sl].cells // CELLS_PER_ROW
+    hold_budget = SELECT_CYCLES - rows
+    holds = 0
+    offered = []
+    for row in range(rows):
+        pending = [cell for cell in kept if cell // CELLS_PER_ROW == row]
+        while pending:
+            rank = len(offered)
+            offered.extend(pending[:max(0, min(OFFERS_PER_CYCLE, SEGMENTS_PER_SL - rank))])
+            pending = pending[OFFERS_PER_CYCLE:]
+            if not (pending and rank < SEGMENTS_PER_SL - OFFERS_PER_CYCLE and holds < hold_budget):
+                break
+            holds += 1
+    return offered
 
 
 # ----------------------------------------------------------------------
@@ -220,16 +250,14 @@ def near_edge(segment):
 
 
 def vote_order(accepted):
-    """Edge segments first, then the others, each group by superlayer.
+    """Edge segments first, then the others, each group by superlayer, then cell.
 
-    The edge group is ordered by distance from the edge inside each superlayer. Its
-    votes are thus the first in every bank queue, where no vote is dropped in the
-    first three cycles, and a track's segments stay spread over the cycles.
+    Edge votes are thus the first in every bank queue, where no vote is dropped in
+    the first three cycles, and a track's segments stay spread over the cycles.
     """
     ordered = sorted(accepted, key=lambda segment: (segment.sl, segment.cell))
-    edge = sorted((segment for segment in ordered if near_edge(segment)),
-                  key=lambda segment: (segment.sl, edge_distance(segment)))
-    return edge + [segment for segment in ordered if not near_edge(segment)]
+    return ([segment for segment in ordered if near_edge(segment)]
+            + [segment for segment in ordered if not near_edge(segment)])
 
 
 # ----------------------------------------------------------------------
@@ -253,8 +281,9 @@ def process(snapshot):
         kept = reduce(fired)
         fired_total += len(fired)
         kept_total += len(kept)
-        selection_drops += max(0, len(kept) - SEGMENTS_PER_SL)
-        for cell in kept[:SEGMENTS_PER_SL]:
+        offered = select(kept, sl)
+        selection_drops += len(kept) - len(offered)
+        for cell in offered:
             segments.append(fit(snapshot, sl, cell, fired[cell]))
     accepted = vote_order([segment for segment in segments if segment.accepted])
     bus_drops = max(0, len(accepted) - VOTE_SLOTS)

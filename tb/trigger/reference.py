@@ -4,9 +4,10 @@
 """Expected offers per pass, taken from the bit-exact model.
 
 The snapshot, finders, reduction and selection come from model/tsf
-(hitwindow.take_snapshot, segments.find and segments.reduce). This file
-adds only what the model leaves to the RTL: which passes the store can
-serve after a stop, and the order in which cells reach the fit engines.
+(hitwindow.take_snapshot, segments.find, segments.reduce and
+segments.select). This file adds only what the model leaves to the RTL:
+which passes the store can serve after a stop, and the hourglass words
+that reach the fit engines.
 """
 import pathlib
 import sys
@@ -16,7 +17,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 from tsf.geometry import SUPERLAYERS, lane_to_wire  # noqa: E402
 from tsf.hitwindow import take_snapshot  # noqa: E402
-from tsf.segments import SEGMENTS_PER_SL, find, reduce  # noqa: E402
+from tsf.segments import find, reduce, select  # noqa: E402
 
 CELLS      = tuple(geometry.cells for geometry in SUPERLAYERS)
 WIRES      = tuple(geometry.wires_per_lane for geometry in SUPERLAYERS)
@@ -70,28 +71,12 @@ class PassResult:
     dropped: list = field(default_factory=lambda: [0] * 5)
 
 
-def offered_cells(kept, rows):
-    """Kept cells the row sweep offers, two per cycle within the hold budget."""
-    offered = []
-    holds = 0
-    for row in range(rows):
-        pending = [cell for cell in kept if cell // 8 == row]
-        while pending:
-            rank = len(offered)
-            offered.extend(pending[:max(0, min(2, SEGMENTS_PER_SL - rank))])
-            pending = pending[2:]
-            if not (pending and rank < SEGMENTS_PER_SL - 2 and holds < 12 - rows):
-                break
-            holds += 1
-    return offered
-
-
 def run_pass(window, hits):
     snapshot = take_snapshot(window, hits)
     result = PassResult(window, True)
     for sl in range(5):
         kept = reduce(find(snapshot, sl))
-        offered = offered_cells(kept, CELLS[sl] // 8)
+        offered = select(kept, sl)
         result.dropped[sl] = len(kept) - len(offered)
         for cell in offered:
             times = []
