@@ -18,6 +18,7 @@ fi
 if ! iverilog -g2012 -o "$build/four_state.vvp" -s four_state \
         $(cat rtl/files.f) tb/prims/*.sv tb/top/four_state.sv > "$build/build.log" 2>&1; then
     echo "FAIL  four-state: build failed, see $build/build.log"
+    grep -v "constant selects" "$build/build.log" | awk -F: '!seen[$1]++' | head -12
     echo "0 passed, 1 failed"
     exit 1
 fi
@@ -40,12 +41,14 @@ else
     failed=$((failed + 1))
 fi
 
-# The injected unknown on phy_resetn must be reported.
-if grep -q "^four-state: phy_resetn is [01]*x" "$build/inject.log" && grep -q "^four-state FAIL" "$build/inject.log"; then
-    echo "PASS  four-state self-test: injected unknown reported"
+# The injected unknowns on phy_resetn and mdio must be reported.
+if grep -q "^four-state: phy_resetn is [01]*x" "$build/inject.log" \
+        && grep -q "^four-state: mdio is x" "$build/inject.log" \
+        && grep -q "^four-state FAIL" "$build/inject.log"; then
+    echo "PASS  four-state self-test: injected unknowns reported"
     passed=$((passed + 1))
 else
-    echo "FAIL  four-state self-test: injected unknown not reported, see $build/inject.log"
+    echo "FAIL  four-state self-test: injected unknowns not reported, see $build/inject.log"
     failed=$((failed + 1))
 fi
 

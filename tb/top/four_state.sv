@@ -155,14 +155,24 @@ module four_state;
   // or reconfigure the FPGA: phy_resetn, flash_csn, flash_wpn, flash_holdn,
   // programn_out, mdc, rgmii_txc, rgmii_tx_ctl and led. The data outputs
   // rgmii_txd, flash_mosi, trig_out and ro_out are held to the same rule.
-  // mdio is left out because it is an open-drain line that the design
-  // releases (Z) and the board pulls up.
-  int errors = 0;
+  // mdio is an open-drain line that the design releases and the board
+  // pulls up, so Z is allowed there and only X is an error.
+  int    errors = 0;
+  string reported [$];
+
+  // The first unknown of every output is printed, and ten in all after that.
+  function automatic bit first_report(input string name);
+    foreach (reported[index])
+      if (reported[index] == name)
+        return 1'b0;
+    reported.push_back(name);
+    return 1'b1;
+  endfunction
 
   task automatic check(input string name, input logic [7:0] value, input logic armed);
     if (armed && ^value === 1'bx) begin
       errors++;
-      if (errors <= 10)
+      if (first_report(name) || errors <= 10)
         $display("four-state: %s is %b at %0.1f ns", name, value, $realtime / 1000.0);
     end
   endtask
@@ -182,6 +192,13 @@ module four_state;
     check("flash_mosi",   8'(flash_mosi),   local_armed);
   end
 
+  always @(mdio, local_armed)
+    if (local_armed && mdio === 1'bx) begin
+      errors++;
+      if (first_report("mdio") || errors <= 10)
+        $display("four-state: mdio is x at %0.1f ns", $realtime / 1000.0);
+    end
+
   always @(trig_out[3:0], ro_out[1:0], left_armed) begin
     check("trig_out[3:0]", 8'(trig_out[3:0]), left_armed);
     check("ro_out[1:0]",   8'(ro_out[1:0]),   left_armed);
@@ -192,8 +209,8 @@ module four_state;
     check("ro_out[3:2]",   8'(ro_out[3:2]),   right_armed);
   end
 
-  // The self-test drives one control output unknown for 100 ns after the
-  // local reset has been released.
+  // The self-test drives phy_resetn and then mdio unknown for 100 ns each
+  // after the local reset has been released.
   initial
     if ($test$plusargs("inject")) begin
       wait (local_armed);
@@ -201,6 +218,9 @@ module four_state;
       force dut.phy_resetn = 1'bx;
       #(100_000);
       release dut.phy_resetn;
+      force mdio = 1'bx;
+      #(100_000);
+      release mdio;
       verdict();
     end
 
