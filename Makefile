@@ -31,3 +31,4 @@ model-test:
 -include tb/control/control.mk
 -include tb/merge/merge.mk
 -include tb/fit/fit.mk
+-include flow/release.mk
