@@ -1,0 +1,506 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# crossing_report.py  Clock crossings of the routed design
+# ----------------------------------------------------------------------
+import argparse
+import json
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# ----------------------------------------------------------------------
+# Clock nets and cell ports
+# ----------------------------------------------------------------------
+DOMAINS = {
+    "core_clock":       "core",
+    "gear_clock_left":  "gear left",
+    "gear_clock_right": "gear right",
+    "local_clock":      "local",
+    "rgmii_rxc":        "eth_rx",
+    "xclk_in":          "crossing",
+}
+EDGE_CELLS = "edge cells"
+
+# Control inputs of clock cells, taken as sinks of the edge cells domain
+CLOCK_CELL_SINKS = {
+    "EHXPLLL":   {"RST", "STDBY"},
+    "ECLKSYNCB": {"STOP"},
+    "CLKDIVF":   {"RST", "ALIGNWD"},
+}
+COMBINATIONAL_OUTPUTS = {"F", "OFX", "FCO"}
+RAM_READ_INPUTS = {"A", "B", "C", "D", "M", "FXA", "FXB", "FCI"}
+
+# ----------------------------------------------------------------------
+# Table rows to cell names
+# ----------------------------------------------------------------------
+# Each row of the crossing table in doc/clocks.rst is named by its
+# crossing and the first words of its signals. A crossing belongs to the
+# row whose pattern matches its sink or one of its source cells.
+ROW_CELLS = {
+    ("crossing to local", "presence count"):                [r"^clocks\.monitor\.gray_sync"],
+    ("local to core", "core reset"):                         [r"^clocks\.controller\.core_reset(?!_[a-z])"],
+    ("local to gear left", "gear and infrastructure"):       [r"^clocks\.controller\.(gear_left_reset|infra_reset_left|load_enable)"],
+    ("local to gear right", "gear, infrastructure and"):     [r"^clocks\.controller\.(gear_right_reset|infra_reset_right|load_enable)"],
+    ("local to eth_rx", "eth_rx reset"):                     [r"^clocks\.eth_rx_reset"],
+    ("local to edge cells", "PLL RST, ECLKSYNCB"):           [r"^clocks\.controller\.(pll_reset|stop_|divider_reset_)"],
+    ("gear right to local", "phase verdict, frame bit,"):    [r"^clocks\.(phase_check\.(done|good|frame_bit)|master\.count_error)"],
+    ("gear left to local", "probe verdict, count error"):    [r"^clocks\.(probe\.(done|marginal|same)|follower\.count_error)"],
+    ("core to local", "count error"):                        [r"^clocks\.core_counter\.count_error"],
+    ("clocks to local", "meter counts of the crossing,"):    [r"^control\.meter\.meter\["],
+    ("gear right to left", "cycle toggle (side probe)"):     [r"^clocks\.phase_check\.cycle_toggle"],
+    ("gear right to left", "window mark and window number"): [r"^clocks\.master\.window_(mark|number)"],
+    ("gear right to left", "retrain request"):               [r"^retrain_right"],
+    ("gear right to core", "window toggle and window"):      [r"^clocks\.master\.window_(toggle|number)"],
+    ("gear to core", "elastic buffer entries"):              [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.buffer\.entries"],
+    ("core to gear", "output buffer entries"):               [r"^lane_transmitter\[\d+\]\.transmitter\.entries"],
+    ("eth_rx to local", "received frames"):                  [r"^control\.receive_fifo\.(memory|published_gray|fcs_error_toggle|overflow_toggle)"],
+    ("local to core, gear left, gear right, and back", "register requests and"):
+                                                             [r"^control\.(bank\.port\[\d+\]\.master|target\[\d+\]\.port)\."],
+    ("core to local", "spy buffer rows"):                    [r"^control\.spy\.(ring|core_|state|arm_seen)"],
+    ("local to core", "spy arm and disarm, output"):         [r"^control\.(spy\.(arm|disarm)_toggle|bank\.output_enable)|^max_(request|clear)"],
+    ("core to local", "readout count steps, maxima"):        [r"^(count_toggle|max_acknowledge|max_held|output_sending)"],
+    ("gear to core", "lane lock flags (spy), lane"):         [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.locked|^error_stretch"],
+}
+
+NS_FIGURE = re.compile(r"(\d+(?:\.\d+)?) ns")
+
+
+def domain_of_net(name):
+    if name is None:
+        return None
+    bare = name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+    return DOMAINS.get(bare)
+
+
+# ----------------------------------------------------------------------
+# Crossing table
+# ----------------------------------------------------------------------
+def read_table(path):
+    """Rows of the simple table under the section on clock domain crossings."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    start = None
+    for index, line in enumerate(lines):
+        if re.match(r"^\d+\.\s+Clock domain crossings", line):
+            start = index
+            break
+    if start is None:
+        raise ValueError(f"{path}: no section 'Clock domain crossings'")
+    borders = [index for index in range(start, len(lines)) if re.match(r"^=+( +=+)+\s*$", lines[index])]
+    if len(borders) < 3:
+        raise ValueError(f"{path}: crossing table not found")
+    columns = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[borders[0]])]
+    header = [lines[borders[0] + 1][a:b if i + 1 < len(columns) else None].strip()
+              for i, (a, b) in enumerate(columns)]
+    if header[:2] != ["Crossing", "Signals"] or "Bound" not in header:
+        raise ValueError(f"{path}: crossing table header {header}")
+    bound_column = header.index("Bound")
+
+    # A row starts at a line whose first column names a crossing (X to Y).
+    # Other lines continue the row above, also where a long crossing name
+    # wraps within its own column.
+    rows = []
+    for number in range(borders[1] + 1, borders[2]):
+        line = lines[number]
+        if not line.strip():
+            continue
+        cells = []
+        for i, (a, _) in enumerate(columns):
+            end = columns[i + 1][0] if i + 1 < len(columns) else None
+            cells.append(line[a:end].strip() if len(line) > a else "")
+        if " to " in cells[0]:
+            rows.append({"cells": cells, "line": number + 1})
+        elif rows:
+            rows[-1]["cells"] = [f"{old} {new}".strip() for old, new in zip(rows[-1]["cells"], cells)]
+        else:
+            raise ValueError(f"{path} line {number + 1}: continuation before the first row")
+
+    table = []
+    for row in rows:
+        crossing, signals = row["cells"][0], row["cells"][1].replace("``", "")
+        bound_text = row["cells"][bound_column]
+        figures = NS_FIGURE.findall(bound_text)
+        if len(figures) > 1:
+            raise ValueError(f"{path} line {row['line']}: bound '{bound_text}' gives more than one figure")
+        table.append({"crossing": crossing, "signals": signals, "bound_text": bound_text,
+                      "bound": float(figures[0]) if figures else None, "line": row["line"],
+                      "pairs": parse_pairs(crossing, path, row["line"])})
+    return table
+
+
+def parse_pairs(text, path, line):
+    """Source and sink domains named by a crossing such as 'gear right to left'."""
+    known = {"crossing", "core", "local", "eth_rx", "gear", "gear left", "gear right", EDGE_CELLS, "clocks"}
+    if " to " not in text:
+        raise ValueError(f"{path} line {line}: crossing '{text}' is not 'X to Y'")
+    left, right = text.split(" to ", 1)
+    back = right.endswith("and back")
+    right = re.sub(r",?\s*and back$", "", right)
+    sinks = [item.strip() for item in re.split(r",|\band\b", right) if item.strip()]
+    if left.startswith("gear "):
+        sinks = [f"gear {item}" if item in ("left", "right") else item for item in sinks]
+    for item in [left] + sinks:
+        if item not in known:
+            raise ValueError(f"{path} line {line}: unknown domain '{item}' in '{text}'")
+
+    def expand(name):
+        if name == "gear":
+            return {"gear left", "gear right"}
+        if name == "clocks":
+            return {"crossing", "core", "gear left", "gear right", "local", "eth_rx"}
+        return {name}
+
+    pairs = {(source, sink) for source in expand(left) for item in sinks for sink in expand(item) if source != sink}
+    if back:
+        pairs |= {(sink, source) for source, sink in pairs}
+    return pairs
+
+
+# ----------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            design = json.load(handle)
+        modules = design["modules"]
+        if len(modules) != 1:
+            raise ValueError(f"{path}: {len(modules)} modules, expected the routed top only")
+        module = next(iter(modules.values()))
+        self.cells = module["cells"]
+        self.net_name = {}
+        for name, net in module["netnames"].items():
+            for bit in net["bits"]:
+                if isinstance(bit, int) and (bit not in self.net_name or not net.get("hide_name", 1)):
+                    self.net_name[bit] = name
+        self.driver = {}
+        self.sinks = {}
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if cell["port_directions"].get(port) == "output":
+                        self.driver[bit] = (name, port)
+                    else:
+                        self.sinks.setdefault(bit, []).append((name, port))
+
+    def clock(self, cell, port):
+        bits = cell["connections"].get(port) or []
+        return domain_of_net(self.net_name.get(bits[0])) if bits and isinstance(bits[0], int) else None
+
+    def is_wide_ebr(self, cell):
+        return str(cell["parameters"].get("DATA_WIDTH_A", "")).strip() in ("36", "00000000000000000000000000100100")
+
+    def sink_domain(self, name, port):
+        """Domain that captures an input port, or None for a combinational input."""
+        cell = self.cells[name]
+        kind = cell["type"]
+        if kind == "TRELLIS_FF":
+            return self.clock(cell, "CLK") if port != "CLK" else None
+        if kind == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM":
+            return self.clock(cell, "WCK") if port in ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE") else None
+        if kind == "DP16KD":
+            if port.startswith("CLK"):
+                return None
+            if self.is_wide_ebr(cell) and port.startswith("DIB"):
+                return self.clock(cell, "CLKA")
+            side = "A" if re.match(r"^(DIA|ADA|CEA|OCEA|WEA|RSTA|CSA)", port) else "B"
+            return self.clock(cell, f"CLK{side}")
+        if kind in ("IOLOGIC", "SIOLOGIC"):
+            if port == "LSR":
+                return EDGE_CELLS
+            if port in ("CLK", "ECLK", "PADDI") or port.startswith("DQS") or port.startswith("RDPNTR") \
+                    or port.startswith("WRPNTR"):
+                return None
+            return self.clock(cell, "CLK")
+        if kind in CLOCK_CELL_SINKS and port in CLOCK_CELL_SINKS[kind]:
+            return EDGE_CELLS
+        return None
+
+    def source_domain(self, name, port):
+        """Domain that launches an output port, or None for a combinational output."""
+        cell = self.cells[name]
+        kind = cell["type"]
+        if kind == "TRELLIS_FF" and port == "Q":
+            return self.clock(cell, "CLK")
+        if kind == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM" and port == "F":
+            return self.clock(cell, "WCK")
+        if kind == "DP16KD" and port.startswith("DO"):
+            if self.is_wide_ebr(cell):
+                return self.clock(cell, "CLKB")
+            return self.clock(cell, "CLKA" if port.startswith("DOA") else "CLKB")
+        if kind in ("IOLOGIC", "SIOLOGIC") and port.startswith("RXDATA"):
+            return self.clock(cell, "CLK")
+        return None
+
+    def passes(self, name, port):
+        """Output ports that an input port reaches without a register."""
+        cell = self.cells[name]
+        kind = cell["type"]
+        if kind == "TRELLIS_COMB":
+            if cell["parameters"].get("MODE") == "DPRAM":
+                return ["F", "OFX"] if port in RAM_READ_INPUTS else []
+            return [out for out in COMBINATIONAL_OUTPUTS if cell["connections"].get(out)]
+        if kind == "TRELLIS_RAMW":
+            return [out for out, direction in cell["port_directions"].items() if direction == "output"]
+        return []
+
+    def crossings(self):
+        """Every sink port reached from a source of another domain, with those sources."""
+        # forward: the launching domains and sources behind every net, through logic
+        reached = {}
+        work = []
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) != "output":
+                    continue
+                domain = self.source_domain(name, port)
+                if domain is None:
+                    continue
+                for bit in bits:
+                    if isinstance(bit, int):
+                        reached.setdefault(bit, {}).setdefault(domain, set()).add(name)
+                        work.append(bit)
+        while work:
+            bit = work.pop()
+            here = reached[bit]
+            for sink, port in self.sinks.get(bit, []):
+                for out in self.passes(sink, port):
+                    for next_bit in self.cells[sink]["connections"].get(out, []):
+                        if not isinstance(next_bit, int):
+                            continue
+                        target = reached.setdefault(next_bit, {})
+                        grew = False
+                        for domain, sources in here.items():
+                            known = target.setdefault(domain, set())
+                            if not sources <= known:
+                                known |= sources
+                                grew = True
+                        if grew:
+                            work.append(next_bit)
+
+        found = []
+        for bit, domains in reached.items():
+            for sink, port in self.sinks.get(bit, []):
+                capture = self.sink_domain(sink, port)
+                if capture is None:
+                    continue
+                for launch, sources in domains.items():
+                    if launch != capture:
+                        found.append({"launch": launch, "capture": capture, "sink": sink, "port": port,
+                                      "sources": sorted(sources)})
+
+        # a block RAM with ports on two clocks crosses inside itself
+        for name, cell in self.cells.items():
+            if cell["type"] == "DP16KD":
+                write, read = self.clock(cell, "CLKA"), self.clock(cell, "CLKB")
+                if write and read and write != read:
+                    found.append({"launch": write, "capture": read, "sink": name, "port": "CLKB",
+                                  "sources": [name], "inside_ram": True})
+        return found
+
+
+# ----------------------------------------------------------------------
+# Routed delays
+# ----------------------------------------------------------------------
+def read_arrivals(path):
+    """Worst arrival at every timing endpoint. The report labels the launch
+    clock of a net's first endpoint only, so an endpoint reached from two
+    clocks gets the larger of its arrivals, which bounds both."""
+    with open(path) as handle:
+        report = json.load(handle)
+    if "detailed_net_timings" not in report:
+        raise ValueError(f"{path}: no detailed_net_timings, nextpnr was run without --detailed-timing-report")
+    arrivals = {}
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            key = (endpoint["cell"], endpoint["port"])
+            delay = max(float(value) for value in endpoint["delay"])
+            arrivals[key] = max(arrivals.get(key, 0.0), delay)
+    if not arrivals:
+        raise ValueError(f"{path}: detailed_net_timings is empty")
+    return arrivals
+
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+def assign(crossings, table):
+    problems = []
+    keys = {(row["crossing"], row["signals"]): row for row in table}
+    for key in ROW_CELLS:
+        if not any(crossing == key[0] and signals.startswith(key[1]) for crossing, signals in keys):
+            problems.append(f"cell pattern for '{key[0]} / {key[1]}' matches no table row")
+    for row in table:
+        row["patterns"] = [re.compile(pattern) for key, patterns in ROW_CELLS.items()
+                           if row["crossing"] == key[0] and row["signals"].startswith(key[1])
+                           for pattern in patterns]
+        row["found"] = []
+        if not row["patterns"]:
+            problems.append(f"table row '{row['crossing']} / {row['signals'][:30]}' (line {row['line']}) "
+                            f"has no cell pattern")
+
+    unlisted = []
+    for crossing in crossings:
+        pair = (crossing["launch"], crossing["capture"])
+        names = [crossing["sink"]] + crossing["sources"]
+        rows = [row for row in table if pair in row["pairs"]
+                and any(pattern.search(name) for pattern in row["patterns"] for name in names)]
+        if rows:
+            rows[0]["found"].append(crossing)
+        else:
+            unlisted.append(crossing)
+    return problems, unlisted
+
+
+def report(crossings, arrivals, clocks_doc, out_dir, quiet=False):
+    table = read_table(clocks_doc)
+    crossings = [dict(crossing) for crossing in crossings]
+    problems, unlisted = assign(crossings, table)
+
+    listing = []
+    summary = []
+    ok = not problems
+    summary.append(f"{'Line':>5}  {'Crossing':<22} {'Signals':<32} {'Sinks':>5} {'Routed max':>11} {'Bound':>9}  Verdict")
+    for row in table:
+        worst = None
+        unreported = 0
+        for crossing in row["found"]:
+            delay = None if crossing.get("inside_ram") else arrivals.get((crossing["sink"], crossing["port"]))
+            crossing["delay"] = delay
+            if delay is None:
+                unreported += 1
+            else:
+                worst = delay if worst is None else max(worst, delay)
+            listing.append(f"{row['line']:>5}  {crossing['launch']:>10} -> {crossing['capture']:<10} "
+                           f"{'in EBR' if crossing.get('inside_ram') else ('%.2f ns' % delay if delay is not None else 'no figure'):>9}  "
+                           f"{crossing['sink']}.{crossing['port']}  <- {', '.join(crossing['sources'][:3])}"
+                           f"{' (+%d)' % (len(crossing['sources']) - 3) if len(crossing['sources']) > 3 else ''}")
+        if not row["found"]:
+            verdict = "FAIL, no net found"
+        elif row["bound"] is None:
+            verdict = "listed, no figure to check"
+        elif unreported:
+            verdict = f"FAIL, {unreported} sinks without a routed delay"
+        elif worst <= row["bound"]:
+            verdict = "PASS"
+        else:
+            verdict = "FAIL, over the bound"
+        ok = ok and not verdict.startswith("FAIL")
+        summary.append(f"{row['line']:>5}  {row['crossing'][:22]:<22} {row['signals'][:32]:<32} {len(row['found']):>5} "
+                       f"{'%.2f ns' % worst if worst is not None else '-':>11} "
+                       f"{'%.2f ns' % row['bound'] if row['bound'] is not None else 'none':>9}  {verdict}")
+
+    for problem in problems:
+        summary.append(f"FAIL  {problem}")
+    if unlisted:
+        ok = False
+        summary.append(f"FAIL  {len(unlisted)} crossing sinks match no table row:")
+        for crossing in sorted(unlisted, key=lambda item: (item["launch"], item["capture"], item["sink"]))[:40]:
+            summary.append(f"      {crossing['launch']} -> {crossing['capture']}  {crossing['sink']}.{crossing['port']}"
+                           f"  <- {', '.join(crossing['sources'][:2])}")
+        if len(unlisted) > 40:
+            summary.append(f"      ... {len(unlisted) - 40} more in crossings.txt")
+        for crossing in unlisted:
+            listing.append(f"  -    {crossing['launch']:>10} -> {crossing['capture']:<10} unlisted   "
+                           f"{crossing['sink']}.{crossing['port']}  <- {', '.join(crossing['sources'][:3])}")
+    summary.append(f"{'PASS' if ok else 'FAIL'}  {len(crossings)} crossing sinks in {len(table)} table rows")
+
+    text = "\n".join(summary)
+    if not quiet:
+        print(text)
+    if out_dir:
+        os.makedirs(out_dir, exist_ok=True)
+        with open(os.path.join(out_dir, "crossing_report.txt"), "w") as handle:
+            handle.write(text + "\n")
+        with open(os.path.join(out_dir, "crossings.txt"), "w") as handle:
+            handle.write("Row, launch and capture clock, routed arrival, sink and sources\n")
+            handle.write("\n".join(listing) + "\n")
+    return ok, text
+
+
+# ----------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------
+# Copies of the clock plan, each spoilt in one way, must make the report
+# fail with the message listed.
+def self_test(crossings, arrivals, clocks_doc, folder):
+    os.makedirs(folder, exist_ok=True)
+    with open(clocks_doc) as handle:
+        text = handle.read()
+    table = read_table(clocks_doc)
+    lines = text.splitlines()
+
+    def without_row(match):
+        row = next(row for row in table if match in row["signals"])
+        following = [other["line"] for other in table if other["line"] > row["line"]]
+        end = min(following) if following else next(
+            index + 1 for index in range(row["line"], len(lines)) if lines[index].startswith("===="))
+        return "\n".join(lines[:row["line"] - 1] + lines[end - 1:]) + "\n"
+
+    def with_bound(match, bound):
+        row = next(row for row in table if match in row["signals"])
+        line = lines[row["line"] - 1]
+        spoilt = NS_FIGURE.sub(f"{bound} ns", line, count=1)
+        if spoilt == line:
+            raise ValueError(f"row '{match}' has no figure on its first line")
+        return "\n".join(lines[:row["line"] - 1] + [spoilt] + lines[row["line"]:]) + "\n"
+
+    def with_extra_row():
+        last = max(row["line"] for row in table)
+        end = next(index + 1 for index in range(last, len(lines)) if lines[index].startswith("===="))
+        width = len(lines[end - 1])
+        extra = "core to local        phantom flag".ljust(width)
+        return "\n".join(lines[:end - 1] + [extra] + lines[end - 1:]) + "\n"
+
+    variants = [
+        ("retrain row removed", without_row("retrain request"), "match no table row"),
+        ("presence row removed", without_row("presence count"), "match no table row"),
+        ("side probe bound 0.01 ns", with_bound("cycle toggle", 0.01), "over the bound"),
+        ("row without a net", with_extra_row(), "phantom flag"),
+    ]
+    passed = failed = 0
+    for label, spoilt, message in variants:
+        path = os.path.join(folder, label.replace(" ", "_") + ".rst")
+        with open(path, "w") as handle:
+            handle.write(spoilt)
+        try:
+            ok, summary = report(crossings, arrivals, path, None, quiet=True)
+        except ValueError as error:
+            ok, summary = False, str(error)
+        right = not ok and message in summary
+        print(f"{'PASS' if right else 'FAIL'}  self-test {label}: verdict {'PASS' if ok else 'FAIL'}"
+              f"{'' if message in summary else ', message missing: ' + message}")
+        passed += right
+        failed += not right
+    print(f"{passed} passed, {failed} failed")
+    return failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed", help="routed design written by nextpnr --write")
+    parser.add_argument("timing", help="report written by nextpnr --report with --detailed-timing-report")
+    parser.add_argument("--clocks", default=os.path.join(ROOT, "doc", "clocks.rst"))
+    parser.add_argument("--out", help="folder for crossing_report.txt and crossings.txt")
+    parser.add_argument("--self-test", action="store_true", help="spoil copies of the clock plan, each must fail")
+    args = parser.parse_args()
+    try:
+        crossings = Netlist(args.routed).crossings()
+        arrivals = read_arrivals(args.timing)
+        if args.self_test:
+            folder = os.path.join(args.out or os.path.join(ROOT, "build", "release"), "crossing_self_test")
+            ok = self_test(crossings, arrivals, args.clocks, folder)
+        else:
+            ok, _ = report(crossings, arrivals, args.clocks, args.out)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL  crossing report: {error}")
+        ok = False
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
