@@ -15,6 +15,7 @@ import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "faults", "faults.csv")
+EQUIVALENT = os.path.join(ROOT, "faults", "equivalent.csv")
 FIELDS = ["id", "file", "line", "operator", "occurrence", "check"]
 
 # ----------------------------------------------------------------------
@@ -55,6 +56,14 @@ def read_table():
         return []
     with open(TABLE, newline="") as handle:
         return list(csv.DictReader(handle))
+
+
+def read_equivalent():
+    """Rows shown to be equivalent, by id, each with its argument."""
+    if not os.path.exists(EQUIVALENT):
+        return {}
+    with open(EQUIVALENT, newline="") as handle:
+        return {row["id"]: row["reason"] for row in csv.DictReader(handle)}
 
 
 def is_code_line(line):
@@ -137,13 +146,61 @@ def copy_tree(destination):
         shutil.copy2(source, target)
 
 
+def table_problems(rows, equivalent):
+    """Reasons why the table cannot stand as the planted-fault set."""
+    problems = []
+    ids = {row["id"] for row in rows}
+    for name, reason in equivalent.items():
+        if name not in ids:
+            problems.append(f"equivalent fault {name} is not in the table")
+        if not (reason or "").strip():
+            problems.append(f"equivalent fault {name} has no argument")
+    live = [row for row in rows if row["id"] not in equivalent]
+    if len(live) < 3:
+        problems.append(f"fault table holds {len(live)} faults that are not equivalent, at least 3 are needed")
+    if not any(row["file"].startswith(("constraints/", "pins/", "flow/")) for row in live):
+        problems.append("no fault in constraints or flow settings")
+    return problems
+
+
+def verdict(caught, equivalent):
+    """(counts as a miss, word) for one fault run."""
+    if equivalent:
+        return caught, "CAUGHT ALTHOUGH LISTED EQUIVALENT" if caught else "equivalent, not caught"
+    return not caught, "caught" if caught else "MISSED"
+
+
+def self_test():
+    """Feed the table rules and the verdict bad cases, each of which must fail."""
+    rows = [dict(id=f"F0{n}", file=name) for n, name in
+            enumerate(["rtl/a.sv", "rtl/b.sv", "rtl/c.sv", "constraints/d.lpf"], 1)]
+    cases = [
+        ("equivalent id not in the table", table_problems(rows, {"F09": "reason"})),
+        ("equivalent row without argument", table_problems(rows, {"F01": " "})),
+        ("two faults left after the equivalent", table_problems(rows[:3], {"F01": "reason"})),
+        ("constraints fault listed equivalent", table_problems(rows, {"F04": "reason"})),
+        ("equivalent fault caught", [1] if verdict(True, True)[0] else []),
+        ("fault missed", [1] if verdict(False, False)[0] else []),
+    ]
+    good = not table_problems(rows, {"F01": "reason"}) and not verdict(False, True)[0] \
+        and not verdict(True, False)[0]
+    failed = [f"{name} was not refused" for name, problems in cases if not problems]
+    if not good:
+        failed.append("a good table or verdict was refused")
+    for text in failed:
+        print(f"self-test: {text}")
+    return not failed
+
+
 def run(args):
-    rows = read_table()
-    if len(rows) < 3:
-        print(f"fault table holds {len(rows)} rows, at least 3 are needed")
+    if not self_test():
         return 1
-    if not any(row["file"].startswith(("constraints/", "pins/", "flow/")) for row in rows):
-        print("no fault in constraints or flow settings")
+    rows = read_table()
+    equivalent = read_equivalent()
+    problems = table_problems(rows, equivalent)
+    for problem in problems:
+        print(problem)
+    if problems:
         return 1
 
     missed = 0
@@ -167,9 +224,10 @@ def run(args):
                 os.killpg(check.pid, signal.SIGKILL)
                 check.wait()
                 caught, how = True, f" (time-out after {args.limit} s)"
-            print(f"{row['id']} {'caught' if caught else 'MISSED'}{how}  {row['operator']} in "
+            miss, word = verdict(caught, row["id"] in equivalent)
+            print(f"{row['id']} {word}{how}  {row['operator']} in "
                   f"{row['file']} by `{row['check']}`", flush=True)
-            missed += 0 if caught else 1
+            missed += miss
     return 1 if missed else 0
 
 
@@ -186,7 +244,10 @@ def main():
     running.add_argument("--only", nargs="*")
     running.add_argument("--limit", type=int, default=600)
     running.add_argument("--work", default="/tmp")
+    sub.add_parser("self-test")
     args = parser.parse_args()
+    if args.command == "self-test":
+        return 0 if self_test() else 1
     return draw(args) if args.command == "draw" else run(args)
 
 
