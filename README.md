@@ -31,6 +31,19 @@ and a register bus over gigabit Ethernet.
 which runs every check with a time limit and ends with `N passed, N failed`.
 `make model` runs the Murphi model check outside CI.
 
+## Release runs
+
+The full-size runs are one target, run outside CI from a clean checkout:
+
+    make release
+
+It synthesizes once, places and routes on the committed seed 1 and on seeds
+2 to 4, and runs the clock closure and crossing reports, the bitstream of
+seed 1, the netlist smoke test, the four-state run, line coverage and the
+full-length run. Every part runs even when another fails, and the target
+ends with `N passed, N failed`. Results are written to `build/release`, and
+`runs/release/README.md` describes the parts and records what was run.
+
 ## Status
 
 The full design is not complete. The fit engines (unit 4) are not built, so
