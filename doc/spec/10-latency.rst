@@ -9,14 +9,14 @@ crossings later on every board and after every reset.
 10.1 Latency constant
 ---------------------
 
-The latency is one constant, ``OUTPUT_LATENCY = 36`` crossings (900 ns). The
+The latency is one constant, ``OUTPUT_LATENCY = 37`` crossings (925 ns). The
 first word of the frame of pass ``w`` is sent in board crossing
 ``8(w + 1) + OUTPUT_LATENCY`` on all eight trigger lanes, and the first
 candidate word of the pass is that word (section 8). Measured at the pins, the
 time from the last bit of window ``w`` on the input lanes to the first bit of
 that word is ``OUTPUT_LATENCY`` crossings plus the fixed input and output
-paths below, 36 crossings and 34 to 46 ns in all, below the limit of 1 us
-(40 crossings).
+paths below, 959 to 971 ns in all, below the limit of 1 us (40 crossings) by
+29 to 41 ns.
 
 The three constants below set the schedule. The model uses the same values
 (section 12.2), and every expected-output file names them.
@@ -25,9 +25,9 @@ The three constants below set the schedule. The model uses the same values
 Constant            Value  Meaning
 ==================  =====  =============================================================
 ``EB_OFFSET``       4      crossings from a word's crossing to its read by the core
-``FRAME_WRITE``     32     crossings from the end of window ``w`` until pass ``w``'s
+``FRAME_WRITE``     35     crossings from the end of window ``w`` until pass ``w``'s
                            frame is complete in the output buffers
-``OUTPUT_LATENCY``  36     crossings from the end of window ``w`` to the first crossing
+``OUTPUT_LATENCY``  37     crossings from the end of window ``w`` to the first crossing
                            of pass ``w``'s frame at the output lanes
 ==================  =====  =============================================================
 
@@ -72,34 +72,58 @@ latest lanes before they are written.
 10.3 Budget
 -----------
 
-The budget from the end of window ``w`` at the board count is given below in
-core cycles (12.5 ns). The last crossing of the window is read by the core
-in crossing ``8w + 7 + EB_OFFSET``, three crossings after the window ends.
+Every step after the elastic buffers has a fixed place on the core count.
+Cycle 0 is the first core cycle of window ``w + 1``, which is the end of
+window ``w``, and the core reads the words of that window's last crossing
+``EB_OFFSET`` crossings later, in cycle 8. The steps of pass ``w`` take the
+core cycles given below.
 
-===============================================================  ===========  ======
-Step                                                             Core cycles  Total
-===============================================================  ===========  ======
-Deserialize, gearbox, parity and framing (within ``EB_OFFSET``)  3            3
-Elastic buffer margin: lane skew and gear-to-core phase          3            6
-Core count lag behind the gear count (at most)                   1            7
-Hit window update and snapshot                                   3            10
-Segment finders and selection                                    4            14
-First fit result                                                 8            22
-Vote window, queue drain included                                16           38
-Peak finding                                                     16           54
-Merge and sort                                                   8            62
-Output framing into the output buffers                           2            64
-Output buffer margin                                             8            72
-===============================================================  ===========  ======
+================================================================  =============  ======
+Step                                                              Core cycles    Cycles
+================================================================  =============  ======
+Elastic buffer offset (``EB_OFFSET``, section 10.2)               0 to 7         8
+Hit window update, segment finders and selection                  8 to 23        16
+Fit engines, last result                                          24 to 27       4
+Acceptance, edge flag, vote order and vote bus slots              28 to 29       2
+Vote window, queue drain included                                 30 to 45       16
+Peak finding, up to the cycle of ``peak_last``                    46 to 62       17
+Merge, sort and frame writes (section 8.5)                        62 to 69       8
+Output buffer margin                                              70 to 73       4
+================================================================  =============  ======
 
-The frame of pass ``w`` is thus complete in the output buffers 64 core cycles
-(``FRAME_WRITE = 32`` crossings) after the end of the window. The transmitter
-reads the word of crossing ``x`` when the board count enters ``x`` and needs it
-written while the core's count lies between ``x - 14`` and ``x - 2``. The first
-frame word (``x = 8(w + 1) + 36``) is written four crossings ahead and the last
-(``x + 7``) eleven, so the 8 core cycles of buffer margin leave two crossings
-spare. The input and output paths of section 10.1 add 34 to 46 ns outside the
-count.
+The peak stream may end in cycle 62, the cycle of the first frame write,
+because the first three writes carry no candidate. The frame of pass ``w``
+is thus complete in the output buffers 70 core cycles (``FRAME_WRITE = 35``
+crossings) after the end of the window, and its first word is loaded by the
+transmitters at the start of board crossing ``8(w + 1) + 37``, 74 core
+cycles after it. The input and output paths of section 10.1 add 34 to 46 ns
+outside the count.
+
+A transmitter reads the word of crossing ``x`` when the board count enters
+``x`` and needs it written while the core count lies between ``x - 14`` and
+``x - 2``. The frame is written one crossing a cycle from cycle 62, and the
+core count then lies 31 to 34 crossings after the end of the window. The
+lead of each write over its send is given below.
+
+========  =====  ==================  ===================
+Cycle     Frame  Core count          Lead (crossings)
+          word   (crossings after
+                 the window end)
+========  =====  ==================  ===================
+62        5      31                  11
+63        6      31                  12
+64        7      32                  12
+65        4      32                  9
+66        0      33                  4
+67        1      33                  5
+68        2      34                  5
+69        3      34                  6
+========  =====  ==================  ===================
+
+Every lead lies between 4 and 12 crossings, two inside either limit. In
+general the writes fit the transmitter when
+``FRAME_WRITE <= OUTPUT_LATENCY <= FRAME_WRITE + 4``, and the merge unit
+refuses other parameter values at elaboration.
 
 The snapshot of pass ``w`` holds hits whose true crossing lies up to 24
 crossings before the end of the window, and a hit may have waited up to

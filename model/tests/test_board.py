@@ -346,7 +346,7 @@ def test_timing_constants_match_spec_and_rtl():
 
 
 @pytest.mark.parametrize("edit", [
-    ("spec", "``FRAME_WRITE``     32", "``FRAME_WRITE``     28"),
+    ("spec", "``FRAME_WRITE``     35", "``FRAME_WRITE``     28"),
     ("spec", "``EB_OFFSET``       4 ", "``EB_OFF``          4 "),
     ("rtl", "EB_OFFSET       = 4", "EB_OFFSET       = 5"),
 ])

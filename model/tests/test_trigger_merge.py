@@ -45,16 +45,30 @@ def test_weaker_ghost_on_the_ridge_is_removed():
     assert len(result.first) == 2
 
 
-def test_equal_peaks_on_the_ridge_are_averaged():
-    # rows 15 and 17: the lower row is kept and the pair's mean is its centroid
+def test_equal_peaks_on_the_ridge_keep_the_first_point():
+    # rows 15 and 17: the lower row is kept with its own centroid
     result = Merger().step([peak(500, 140), peak(478, 120)])
     assert [(candidate.centroid_phi0, candidate.kappa) for candidate in result.first] == \
-        [(489, 130 + KAPPA_CORRECTION)]
+        [(478, 120 + KAPPA_CORRECTION)]
+    assert result.duplicates == 1
 
 
 def test_separate_tracks_are_kept():
     result = Merger().step([peak(500, 100), peak(517, 100), peak(500, 125)])
     assert len(result.first) == 3
+
+
+def test_previous_track_is_seen_while_its_entry_is_free():
+    # the previous pass's track from peak m shares an entry with peak 15 - m
+    spread = [peak(140 + 46 * number, 10 + 15 * number) for number in range(16)]
+    merger = Merger()
+    merger.step(spread)
+    result = merger.step(spread)
+    assert result.repeats == 8 and len(result.first) == 8
+    assert [candidate.centroid_phi0 for candidate in result.first] == [item.phi0 for item in spread[8:]]
+    merger.clear()
+    merger.step(spread[:4])
+    assert merger.step(spread).repeats == 4
 
 
 # ----------------------------------------------------------------------

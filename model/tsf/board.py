@@ -15,8 +15,8 @@ from .readout import L1_LATENCY
 # EB_OFFSET and RELOCK_WAIT, the power-up value of the register, as
 # parameters of the same values.
 EB_OFFSET      = 4
-FRAME_WRITE    = 32
-OUTPUT_LATENCY = 36
+FRAME_WRITE    = 35
+OUTPUT_LATENCY = 37
 RELOCK_WAIT    = 4000
 
 DOMAINS = ("core", "gear_left", "gear_right", "local", "eth_rx")

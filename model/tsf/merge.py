@@ -15,6 +15,7 @@ OWNED_LOW       = FINE_PER_BIN * OWNED_FIRST_BIN
 OWNED_HIGH      = FINE_PER_BIN * (OWNED_LAST_BIN + 1)
 MAX_CANDIDATES  = 16
 KAPPA_ZERO      = 128
+LIST_ENTRIES    = 16
 
 
 @dataclass(frozen=True)
@@ -49,34 +50,6 @@ def same_track(peak, other):
     return other.count >= peak.count and abs(d_kappa) <= RIDGE_SPAN and abs(d_phi - d_kappa) <= RIDGE_WIDTH
 
 
-class Cluster:
-    """Kept peak with the peaks of equal count merged into it; centroid is their mean."""
-
-    def __init__(self, peak):
-        self.peak = peak
-        self.members = [peak]
-
-    @property
-    def count(self):
-        return self.peak.count
-
-    @property
-    def phi0(self):
-        return sum(member.phi0 for member in self.members) // len(self.members)
-
-    @property
-    def kappa(self):
-        return sum(member.kappa for member in self.members) // len(self.members)
-
-    @property
-    def mask(self):
-        return self.peak.mask
-
-    @property
-    def row(self):
-        return self.peak.row
-
-
 def corrected(peak):
     phi0 = min(max(peak.phi0 + PHI0_CORRECTION, 0), 1023)
     kappa = min(max(peak.kappa + KAPPA_CORRECTION, 0), 255)
@@ -96,7 +69,7 @@ def owned(phi0):
 
 
 class Merger:
-    """Keeps the previous pass's peaks; cleared by an invalid pass."""
+    """Keeps the previous pass's tracks with their places in its stream."""
 
     def __init__(self):
         self.previous = []
@@ -106,25 +79,23 @@ class Merger:
 
     def step(self, peaks):
         result = MergeResult()
-
-        # within the pass, strongest first
         kept = []
-        for peak in sorted(peaks, key=strength_order):
-            cluster = next((cluster for cluster in kept if same_track(peak, cluster.peak)), None)
-            if cluster is None:
-                kept.append(Cluster(peak))
-                continue
-            result.duplicates += 1
-            if peak.count == cluster.count and len(cluster.members) < 2:
-                cluster.members.append(peak)
+        tracks = []
 
-        # against every kept peak of the previous pass
-        for peak in kept:
-            if any(same_track(peak, other) for other in self.previous):
+        # Peak n shares its list entry with the previous pass's peak 15 - n,
+        # so a track of that pass from peak m is seen only while m + n < 16.
+        for index, peak in enumerate(sorted(peaks, key=strength_order)):
+            if any(same_track(peak, other) for other in kept):
+                result.duplicates += 1
+                continue
+            kept.append(peak)
+            tracks.append((index, peak))
+            seen = [other for place, other in self.previous if place + index < LIST_ENTRIES]
+            if any(same_track(peak, other) for other in seen):
                 result.repeats += 1
             else:
                 result.first.append(corrected(peak))
-        self.previous = kept
+        self.previous = tracks
 
         # ownership once, at the first appearance
         owned_peaks = []

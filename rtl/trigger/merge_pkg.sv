@@ -20,16 +20,15 @@ package merge_pkg;
 
   localparam logic [11:0] IDLE_PAYLOAD = 12'h2AA;
 
-  // A peak or track centroid, with phi - kappa kept for the ridge test.
+  // A peak, with phi - kappa kept for the ridge test.
   typedef struct packed {
     logic [9:0]         phi;
     logic [7:0]         kappa;
     logic signed [10:0] slope;
   } point_t;
 
-  // A point with the window half-widths added, so that each window test
-  // is one subtraction and a check of its top bits. It is formed once for
-  // the point that is compared against a whole bank.
+  // A list entry with the window half-widths added, so that each window
+  // test is one subtraction and a check of its top bits.
   typedef struct packed {
     logic [10:0]        phi;
     logic [8:0]         kappa;
@@ -41,58 +40,38 @@ package merge_pkg;
     logic ridge;
   } near_t;
 
-  // Sorted candidate entry. The key runs from distance down to later, so
-  // a plain compare of the packed key gives the output order.
+  // Sort key. A plain compare of the packed key gives the output order.
   typedef struct packed {
-    logic [7:0] distance;
+    logic [6:0] distance;
     logic [9:0] phi;
     logic       above;
-    logic       later;
   } sort_key_t;
 
-  // parity holds the parities of bits 23:12 and 11:0 of the word
+  // Candidate fields of one peak; parity holds the parities of bits 23:12
+  // and 11:0 of the word.
   typedef struct packed {
-    logic       valid;
-    sort_key_t  key;
-    logic [4:0] mask;
-    logic [1:0] parity;
+    sort_key_t   key;
+    logic [23:0] word;
+    logic [1:0]  parity;
   } candidate_t;
 
-  function automatic point_t make_point(logic [9:0] phi, logic [7:0] kappa);
+  // ----------------------------------------------------------------------
+  // Points and window tests
+  // ----------------------------------------------------------------------
+  function automatic point_t point_of(logic [9:0] phi, logic [7:0] kappa);
     point_t point;
     point.phi   = phi;
     point.kappa = kappa;
-    point.slope = signed'({1'b0, phi}) - signed'({3'b0, kappa});
+    point.slope = signed'({1'b0, point.phi}) - signed'({3'b0, point.kappa});
     return point;
   endfunction
 
-  function automatic probe_t make_probe(point_t point);
+  function automatic probe_t probe_of(point_t point);
     probe_t probe;
     probe.phi   = {1'b0, point.phi} + 11'(DUPLICATE_PHI);
     probe.kappa = {1'b0, point.kappa} + 9'(RIDGE_SPAN);
     probe.slope = 12'(point.slope) + 12'(RIDGE_WIDTH);
     return probe;
-  endfunction
-
-  // Box and ridge windows of section 8.1, both symmetric in a and b. The
-  // count condition of the ridge is left to the caller.
-  function automatic near_t near(probe_t a, point_t b);
-    logic [11:0] phi_step;
-    logic [9:0]  kappa_step;
-    logic [12:0] slope_step;
-    near_t       result;
-
-    // phi and slope steps offset by 16, kappa step by 48
-    phi_step   = {1'b0, a.phi} - {2'b0, b.phi};
-    kappa_step = {1'b0, a.kappa} - {2'b0, b.kappa};
-    slope_step = {a.slope[11], a.slope} - {{2{b.slope[10]}}, b.slope};
-
-    result.box   = at_most(13'(phi_step), 13'(2 * DUPLICATE_PHI))
-                && !at_most(13'(kappa_step), 13'(RIDGE_SPAN - DUPLICATE_KAPPA - 1))
-                && at_most(13'(kappa_step), 13'(RIDGE_SPAN + DUPLICATE_KAPPA));
-    result.ridge = at_most(13'(kappa_step), 13'(2 * RIDGE_SPAN))
-                && at_most(slope_step, 13'(2 * RIDGE_WIDTH));
-    return result;
   endfunction
 
   // Unsigned x <= limit for a constant limit, written out bit by bit so
@@ -109,12 +88,76 @@ package merge_pkg;
     return !above;
   endfunction
 
-  // Candidate word of section 8.2, KAPPA rebuilt from its sort fields.
-  function automatic logic [23:0] word_of(logic [9:0] phi, logic [7:0] distance, logic above,
-                                          logic [4:0] mask);
-    logic [7:0] kappa;
-    kappa = above ? {1'b1, distance[6:0]} : 8'(KAPPA_ZERO) - distance;
-    return {phi, kappa, mask, 1'b1};
+  // |x| <= limit for a signed x and a constant limit
+  function automatic logic inside_of(logic [12:0] x, logic [12:0] limit);
+    return x[12] ? at_most(~x, limit - 13'd1) : at_most(x, limit);
+  endfunction
+
+  // Box and ridge windows of a list entry around a point. The count
+  // condition of the ridge is left to the caller.
+  function automatic near_t near(probe_t entry, point_t point);
+    logic [11:0] phi_step;
+    logic [9:0]  kappa_step;
+    logic [12:0] slope_step;
+    near_t       result;
+
+    // phi and slope steps offset by 16, kappa step by 48
+    phi_step   = {1'b0, entry.phi} - {2'b0, point.phi};
+    kappa_step = {1'b0, entry.kappa} - {2'b0, point.kappa};
+    slope_step = {entry.slope[11], entry.slope} - {{2{point.slope[10]}}, point.slope};
+
+    result.box   = at_most(13'(phi_step), 13'(2 * DUPLICATE_PHI))
+                && !at_most(13'(kappa_step), 13'(RIDGE_SPAN - DUPLICATE_KAPPA - 1))
+                && at_most(13'(kappa_step), 13'(RIDGE_SPAN + DUPLICATE_KAPPA));
+    result.ridge = at_most(13'(kappa_step), 13'(2 * RIDGE_SPAN))
+                && at_most(slope_step, 13'(2 * RIDGE_WIDTH));
+    return result;
+  endfunction
+
+  // The same windows for two points that arrive together, taken from the
+  // signed steps because neither side has its offsets added yet.
+  function automatic near_t near_points(point_t later, point_t earlier);
+    logic [12:0] phi_step;
+    logic [12:0] kappa_step;
+    logic [12:0] slope_step;
+    near_t       result;
+
+    phi_step   = {3'b0, later.phi} - {3'b0, earlier.phi};
+    kappa_step = {5'b0, later.kappa} - {5'b0, earlier.kappa};
+    slope_step = {{2{later.slope[10]}}, later.slope} - {{2{earlier.slope[10]}}, earlier.slope};
+
+    result.box   = inside_of(phi_step, 13'(DUPLICATE_PHI)) && inside_of(kappa_step, 13'(DUPLICATE_KAPPA));
+    result.ridge = inside_of(kappa_step, 13'(RIDGE_SPAN)) && inside_of(slope_step, 13'(RIDGE_WIDTH));
+    return result;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Candidate fields
+  // ----------------------------------------------------------------------
+  function automatic candidate_t candidate_of(logic [27:5] peak_word);
+    logic [9:0]  phi;
+    logic [7:0]  kappa;
+    logic [10:0] phi_sum;
+    logic [8:0]  kappa_sum;
+    logic [9:0]  phi_out;
+    logic [7:0]  kappa_out;
+    logic [6:0]  below;
+    candidate_t  result;
+
+    phi       = peak_word[27:18];
+    kappa     = peak_word[17:10];
+    phi_sum   = {1'b0, phi} + 11'(PHI0_CORRECTION);
+    kappa_sum = {1'b0, kappa} + 9'(KAPPA_CORRECTION);
+    phi_out   = phi_sum[10] ? 10'h3FF : phi_sum[9:0];
+    kappa_out = kappa_sum[8] ? 8'hFF : kappa_sum[7:0];
+    below     = 7'(8'(KAPPA_ZERO) - kappa_out);
+
+    result.key.above    = kappa_out[7] && kappa_out[6:0] != 7'd0;
+    result.key.distance = result.key.above ? kappa_out[6:0] : below;
+    result.key.phi      = phi_out;
+    result.word         = {phi_out, kappa_out, peak_word[9:5], 1'b1};
+    result.parity       = {^result.word[23:12], ^result.word[11:0]};
+    return result;
   endfunction
 
   function automatic logic [13:0] line_word(logic frame_bit, logic [11:0] payload);

@@ -1,128 +1,105 @@
 // ----------------------------------------------------------------------
-// merge_select.sv  Count-4 walk and pair targets of a pass
+// merge_select.sv  Sort keys, candidate flags and pT ranks
 // ----------------------------------------------------------------------
 module merge_select
   import merge_pkg::*;
 (
-  input  logic                                 clk,
-  input  logic                                 reset,
-  input  logic                                 start,
+  input  logic                       clk,
+  input  logic                       reset,
 
-  input  logic [4:0]                           peaks,
-  input  logic [MAX_PEAKS-1:0]                 five,
-  input  logic [MAX_PEAKS-1:0][MAX_PEAKS-1:0]  near_bits,
-  input  logic [MAX_PEAKS-1:0]                 kept_five,
-  input  logic [MAX_PEAKS-1:0]                 covered,
-  input  logic [MAX_PEAKS-1:0]                 joins_five,
-  input  logic [MAX_PEAKS-1:0][3:0]            target_five,
+  input  logic [1:0]                 arrive,
+  input  logic [1:0][3:0]            arrive_index,
+  input  sort_key_t [1:0]            arrive_key,
 
-  output logic                                 prepare,
-  output logic [MAX_PEAKS-1:0]                 present,
-  output logic [MAX_PEAKS-1:0]                 all_five,
-  output logic [MAX_PEAKS-1:0]                 kept,
-  output logic [MAX_PEAKS-1:0]                 joins,
-  output logic [MAX_PEAKS-1:0][3:0]            target
+  input  logic [1:0]                 decide,
+  input  logic [1:0][3:0]            decide_index,
+  input  logic [1:0]                 candidate,
+  input  logic                       decide_first,
+
+  output logic [MAX_PEAKS-1:0]       valid_next,
+  output logic [MAX_PEAKS-1:0][3:0]  rank_next
 );
 
-  localparam int N     = MAX_PEAKS;
-  localparam int BLOCK = 4;
+  localparam int N = MAX_PEAKS;
 
   // ----------------------------------------------------------------------
-  // Pass copy
+  // Keys by arrival
   // ----------------------------------------------------------------------
-  logic [N-1:0]         valid;
-  logic [N-1:0]         is_five;
-  logic [N-1:0][N-1:0]  bits;
-  logic [N-1:0]         keep5;
-  logic [N-1:0]         cover5;
-  logic [N-1:0]         join5;
-  logic [N-1:0][3:0]    target5;
-
-  always_ff @(posedge clk)
-    if (start) begin
-      for (int i = 0; i < N; i++)
-        valid[i] <= 5'(i) < peaks;
-      is_five <= five;
-      bits    <= near_bits;
-      keep5   <= kept_five;
-      cover5  <= covered;
-      join5   <= joins_five;
-      target5 <= target_five;
-    end
-
-  // ----------------------------------------------------------------------
-  // Count-4 walk, four peaks a cycle
-  // ----------------------------------------------------------------------
-  // A count-4 peak is kept unless a kept count-5 peak or an earlier kept
-  // count-4 peak covers it. Block b is decided in step b from the kept
-  // bits of the blocks before it, so the step only enables registers.
-  logic [4:0]   step;
-  logic [N-1:0] free;
-  logic [N-1:0] keep4;
-  logic [N-1:0] keep4_now;
-
-  always_ff @(posedge clk)
-    if (start)
-      for (int j = 0; j < N; j++)
-        free[j] <= 5'(j) < peaks && !five[j] && !covered[j];
-
-  always_comb begin
-    keep4_now = '0;
-    for (int j = 0; j < N; j++) begin
-      logic [N-1:0] earlier;
-      logic [N-1:0] same_block;
-      earlier      = (N'(1) << (BLOCK * (j / BLOCK))) - N'(1);
-      same_block       = ((N'(1) << j) - N'(1)) & ~earlier;
-      keep4_now[j] = free[j] && (keep4 & earlier & bits[j]) == '0 && (keep4_now & same_block & bits[j]) == '0;
-    end
-  end
+  sort_key_t       keys [N];
+  sort_key_t [1:0] key;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      step <= 5'd16;
-    else if (start)
-      step <= '0;
-    else if (!step[4])
-      step <= step + 5'd1;
-
-    for (int j = 0; j < N; j++)
-      if (start)
-        keep4[j] <= 1'b0;
-      else if (step == 5'(j / BLOCK))
-        keep4[j] <= keep4_now[j];
+    for (int slot = 0; slot < 2; slot++)
+      if (arrive[slot])
+        keys[arrive_index[slot]] <= arrive_key[slot];
+    key <= arrive_key;
   end
 
   // ----------------------------------------------------------------------
-  // Pair targets
+  // Compare with the earlier peaks of the pass
   // ----------------------------------------------------------------------
-  // A duplicate joins the first kept peak that covers it when that peak
-  // has its count. For a count-4 peak that is the lowest kept count-4
-  // peak before it, and only if no kept count-5 peak covers it.
-  assign prepare = step == 5'd4;
+  // ahead: entry e goes before the new peak (an equal key came first);
+  // behind: the new peak goes before entry e.
+  logic [N-1:0]    valid;
+  logic [N-1:0]    ahead [2];
+  logic [N-1:0]    behind [2];
+  logic [1:0]      placing;
+  logic [1:0][3:0] place;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++)
+      for (int e = 0; e < N; e++) begin
+        logic earlier;
+        logic no_later;
+        earlier  = 4'(e) < decide_index[slot];
+        no_later = keys[e] <= key[slot];
+        ahead[slot][e]  <= earlier && no_later;
+        behind[slot][e] <= earlier && !no_later;
+      end
+    place <= decide_index;
+    if (reset)
+      placing <= '0;
+    else
+      placing <= decide & candidate;
+  end
+
+  always_comb begin
+    valid_next = decide_first ? '0 : valid;
+    for (int slot = 0; slot < 2; slot++)
+      if (decide[slot])
+        valid_next[decide_index[slot]] = candidate[slot];
+  end
 
   always_ff @(posedge clk)
-    if (prepare) begin
-      present  <= valid;
-      all_five <= is_five;
-      kept     <= (keep5 & is_five & valid) | keep4;
-      for (int j = 0; j < N; j++) begin
-        logic [N-1:0] lower;
-        logic [N-1:0] hits;
-        logic [3:0]   first;
-        lower = (N'(1) << j) - N'(1);
-        hits  = keep4 & lower & bits[j];
-        first = '0;
-        for (int i = N - 1; i >= 0; i--)
-          if (hits[i])
-            first = 4'(i);
-        if (is_five[j]) begin
-          joins[j]  <= valid[j] && join5[j];
-          target[j] <= target5[j];
-        end else begin
-          joins[j]  <= valid[j] && !cover5[j] && hits != '0;
-          target[j] <= first;
-        end
-      end
+    if (reset)
+      valid <= '0;
+    else
+      valid <= valid_next;
+
+  // ----------------------------------------------------------------------
+  // Ranks
+  // ----------------------------------------------------------------------
+  logic [N-1:0][3:0] rank;
+  logic [1:0][3:0]   fresh_rank;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      fresh_rank[slot] = '0;
+      for (int e = 0; e < N; e++)
+        fresh_rank[slot] = fresh_rank[slot] + 4'(ahead[slot][e] && valid[e]);
     end
+    fresh_rank[0] = fresh_rank[0] + 4'(placing[1] && behind[1][place[0]]);
+
+    for (int e = 0; e < N; e++)
+      if (placing[0] && 4'(e) == place[0])
+        rank_next[e] = fresh_rank[0];
+      else if (placing[1] && 4'(e) == place[1])
+        rank_next[e] = fresh_rank[1];
+      else
+        rank_next[e] = rank[e] + 4'(placing[0] && behind[0][e]) + 4'(placing[1] && behind[1][e]);
+  end
+
+  always_ff @(posedge clk)
+    rank <= rank_next;
 
 endmodule

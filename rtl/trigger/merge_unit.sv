@@ -4,8 +4,8 @@
 module merge_unit
   import merge_pkg::*;
 #(
-  parameter int FRAME_WRITE    = 32,
-  parameter int OUTPUT_LATENCY = 36
+  parameter int FRAME_WRITE    = 35,
+  parameter int OUTPUT_LATENCY = 37
 ) (
   input  logic              clk,
   input  logic              reset,
@@ -13,8 +13,13 @@ module merge_unit
   input  logic [8:0]        crossing,
   input  logic              phase,
 
-  input  logic              peak_valid,
-  input  logic [27:0]       peak_word,
+  // The row field of a peak word is not carried into the candidate.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              peak0_valid,
+  input  logic [27:0]       peak0_word,
+  input  logic              peak1_valid,
+  input  logic [27:0]       peak1_word,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              peak_last,
   input  logic              pass_valid,
   input  logic [11:0]       accepted_segments,
@@ -47,206 +52,155 @@ module merge_unit
   // ----------------------------------------------------------------------
   // Schedule, in core cycles after the end of the pass's window
   // ----------------------------------------------------------------------
-  // The frame of pass w is written in the last eight cycles before
-  // crossing 8(w+1)+FRAME_WRITE. The pass is taken from the peak stream 25
-  // cycles before the first write, and the sorted list is ready for the
-  // fourth write.
+  // The frame of pass w is written in the eight cycles from FIRST_WRITE
+  // and is complete at crossing 8(w+1)+FRAME_WRITE. A pass is loaded into
+  // the frame in the cycle before FIRST_WRITE, or as soon after it as its
+  // last ranks are known, which is at most two cycles after its stream
+  // ends at FIRST_WRITE.
   localparam int FIRST_WRITE = 2 * FRAME_WRITE - 8;
-  localparam int FRAME_AT    = FIRST_WRITE - 2;
-  localparam int TAKE_AT     = FIRST_WRITE - 25;
+  localparam int START_AT    = FIRST_WRITE - 1;
 
-  if (TAKE_AT < 0) begin : short_frame_write
+  if (FIRST_WRITE < 16) begin : short_frame_write
     $error("merge_unit: FRAME_WRITE %0d leaves no time for the merge", FRAME_WRITE);
   end
-  if (OUTPUT_LATENCY < FRAME_WRITE - 1 || OUTPUT_LATENCY > FRAME_WRITE + 5) begin : bad_latency
+  if (OUTPUT_LATENCY < FRAME_WRITE || OUTPUT_LATENCY > FRAME_WRITE + 4) begin : bad_latency
     $error("merge_unit: OUTPUT_LATENCY %0d puts a frame write outside the transmitter window",
            OUTPUT_LATENCY);
   end
 
   logic       running;
   logic [3:0] cycle;
-  logic       take;
-  logic [5:0] take_window;
   logic       frame_start;
   logic [5:0] frame_window;
+  logic       load_window;
+  logic       forget_point;
 
   always_comb begin
     running      = !reset && count_valid;
     cycle        = {crossing[2:0], phase};
-    take         = running && cycle == 4'(TAKE_AT % 16);
-    take_window  = crossing[8:3] - 6'(1 + TAKE_AT / 16);
-    frame_start  = running && cycle == 4'(FRAME_AT % 16);
-    frame_window = crossing[8:3] - 6'(1 + FRAME_AT / 16);
+    frame_start  = running && cycle == 4'(START_AT % 16);
+    frame_window = crossing[8:3] - 6'(1 + START_AT / 16);
+    load_window  = cycle == 4'(START_AT % 16) || cycle == 4'(FIRST_WRITE % 16)
+                || cycle == 4'((FIRST_WRITE + 1) % 16);
+    forget_point = cycle == 4'(FIRST_WRITE % 16);
   end
 
   // ----------------------------------------------------------------------
-  // Peak stream
+  // Candidate fields of the arriving peaks
   // ----------------------------------------------------------------------
-  logic                                store_write;
-  logic [6:0]                          store_address;
-  logic [22:0]                         store_data;
-  logic                                done;
-  logic                                done_valid;
-  logic                                done_overflow;
-  logic [4:0]                          done_peaks;
-  logic [2:0]                          done_slot;
-  logic [6:0][11:0]                    done_counts;
-  logic [MAX_PEAKS-1:0]                arrival_five;
-  logic [MAX_PEAKS-1:0][MAX_PEAKS-1:0] arrival_near;
-  logic [MAX_PEAKS-1:0]                arrival_kept;
-  logic [MAX_PEAKS-1:0]                arrival_covered;
-  logic [MAX_PEAKS-1:0]                arrival_joins;
-  logic [MAX_PEAKS-1:0][3:0]           arrival_target;
+  candidate_t [1:0] fields;
+  sort_key_t [1:0]  keys;
+  logic [1:0][23:0] words;
+  logic [1:0][1:0]  parities;
+
+  always_comb begin
+    fields[0] = candidate_of(peak0_word[27:5]);
+    fields[1] = candidate_of(peak1_word[27:5]);
+    for (int slot = 0; slot < 2; slot++) begin
+      keys[slot]     = fields[slot].key;
+      words[slot]    = fields[slot].word;
+      parities[slot] = fields[slot].parity;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Same-track tests and decisions
+  // ----------------------------------------------------------------------
+  logic [1:0]      arrive;
+  logic [1:0][3:0] arrive_index;
+  logic            arrive_error;
+  logic [1:0]      decide;
+  logic [1:0][3:0] decide_index;
+  logic [1:0]      candidate;
+  logic            decide_first;
+  logic            decide_last;
+  logic            stream_ok;
+  logic [4:0]      candidates_next;
+  logic [4:0]      duplicates_next;
+  logic [4:0]      repeats_next;
+  logic [4:0]      not_owned_next;
+  logic            forget;
 
   merge_arrival arrival (
-    .clk           (clk),
-    .reset         (!running),
-    .peak_valid    (peak_valid),
-    .peak_word     (peak_word),
-    .peak_last     (peak_last),
-    .pass_valid    (pass_valid),
-    .pass_counts   ({peak_overflow_drops, list_full_drops, window_end_drops, queue_full_drops,
-                     bus_drops, selection_drops, accepted_segments}),
-    .store_write   (store_write),
-    .store_address (store_address),
-    .store_data    (store_data),
-    .done          (done),
-    .done_valid    (done_valid),
-    .done_overflow (done_overflow),
-    .done_peaks    (done_peaks),
-    .done_slot     (done_slot),
-    .done_counts   (done_counts),
-    .five          (arrival_five),
-    .near_bits     (arrival_near),
-    .kept          (arrival_kept),
-    .covered       (arrival_covered),
-    .joins         (arrival_joins),
-    .target        (arrival_target)
+    .clk             (clk),
+    .reset           (!running),
+    .peak0_valid     (peak0_valid),
+    .peak0_word      (peak0_word[27:5]),
+    .peak1_valid     (peak1_valid),
+    .peak1_word      (peak1_word[27:5]),
+    .peak_last       (peak_last),
+    .pass_valid      (pass_valid),
+    .forget          (forget),
+    .arrive          (arrive),
+    .arrive_index    (arrive_index),
+    .arrive_error    (arrive_error),
+    .decide          (decide),
+    .decide_index    (decide_index),
+    .candidate       (candidate),
+    .decide_first    (decide_first),
+    .decide_last     (decide_last),
+    .stream_ok       (stream_ok),
+    .candidates_next (candidates_next),
+    .duplicates_next (duplicates_next),
+    .repeats_next    (repeats_next),
+    .not_owned_next  (not_owned_next)
   );
 
   // ----------------------------------------------------------------------
-  // Finished stream waiting for its slot
+  // Ranks by pT
   // ----------------------------------------------------------------------
-  // A stream belongs to the first take after its end. A second stream
-  // before that take breaks the pairing of streams with windows and is
-  // flagged, as is a stream of more than MAX_PEAKS peaks.
-  logic                                waiting;
-  logic                                error_now;
-  logic                                waiting_valid;
-  logic [4:0]                          waiting_peaks;
-  logic [2:0]                          waiting_slot;
-  logic [6:0][11:0]                    waiting_counts;
-  logic [MAX_PEAKS-1:0]                waiting_five;
-  logic [MAX_PEAKS-1:0][MAX_PEAKS-1:0] waiting_near;
-  logic [MAX_PEAKS-1:0]                waiting_kept;
-  logic [MAX_PEAKS-1:0]                waiting_covered;
-  logic [MAX_PEAKS-1:0]                waiting_joins;
-  logic [MAX_PEAKS-1:0][3:0]           waiting_target;
+  logic [MAX_PEAKS-1:0]      valid_next;
+  logic [MAX_PEAKS-1:0][3:0] rank_next;
+
+  merge_select select (
+    .clk          (clk),
+    .reset        (!running),
+    .arrive       (arrive),
+    .arrive_index (arrive_index),
+    .arrive_key   (keys),
+    .decide       (decide),
+    .decide_index (decide_index),
+    .candidate    (candidate),
+    .decide_first (decide_first),
+    .valid_next   (valid_next),
+    .rank_next    (rank_next)
+  );
+
+  // ----------------------------------------------------------------------
+  // Passes into frame slots
+  // ----------------------------------------------------------------------
+  // A stream that ends while the one before it still waits for its slot,
+  // or a second load in one slot, breaks the pairing of passes with
+  // windows and is flagged, as is a spoiled stream. A slot that has no
+  // pass by FIRST_WRITE also ends the previous pass for the tests.
+  logic             waiting;
+  logic             filled;
+  logic             copy_words;
+  logic             copy_ranks;
+  logic             error_now;
+  logic [6:0][11:0] pass_counts;
+
+  always_comb begin
+    copy_words = running && (decide_last || waiting) && load_window;
+    forget     = running && forget_point && !(filled || waiting || decide_last || peak_last);
+  end
 
   always_ff @(posedge clk) begin
     if (!running) begin
-      waiting   <= 1'b0;
-      error_now <= 1'b0;
+      waiting    <= 1'b0;
+      filled     <= 1'b0;
+      copy_ranks <= 1'b0;
+      error_now  <= 1'b0;
     end else begin
-      waiting   <= done || (waiting && !take);
-      error_now <= done && (done_overflow || (waiting && !take));
+      waiting    <= (decide_last || waiting) && !load_window;
+      filled     <= frame_start ? copy_words : filled || copy_words;
+      copy_ranks <= copy_words;
+      error_now  <= arrive_error || (decide_last && waiting) || (copy_words && filled && !frame_start);
     end
-    if (done) begin
-      waiting_valid   <= done_valid;
-      waiting_peaks   <= done_valid ? done_peaks : 5'd0;
-      waiting_slot    <= done_slot;
-      waiting_counts  <= done_counts;
-      waiting_five    <= arrival_five;
-      for (int j = 0; j < MAX_PEAKS; j++)
-        waiting_near[j] <= arrival_near[j] & ((MAX_PEAKS'(1) << j) - MAX_PEAKS'(1));
-      waiting_kept    <= arrival_kept;
-      waiting_covered <= arrival_covered;
-      waiting_joins   <= arrival_joins;
-      waiting_target  <= arrival_target;
-    end
+    if (peak_last)
+      pass_counts <= {peak_overflow_drops, list_full_drops, window_end_drops, queue_full_drops,
+                      bus_drops, selection_drops, accepted_segments};
   end
-
-  // ----------------------------------------------------------------------
-  // Pass descriptors along the stages
-  // ----------------------------------------------------------------------
-  typedef struct packed {
-    logic             valid;
-    logic [5:0]       window;
-    logic [6:0][11:0] counts;
-  } pass_t;
-
-  // A pass finishes 26 cycles after its take, so its descriptor moves on
-  // at the next take and is read from there.
-  pass_t      select_pass;
-  logic [2:0] select_slot;
-  pass_t      sort_pass;
-  logic       select_prepare;
-  logic       finish;
-
-  always_ff @(posedge clk)
-    if (take) begin
-      select_pass <= '{valid: waiting && waiting_valid, window: take_window, counts: waiting_counts};
-      select_slot <= waiting_slot;
-      sort_pass   <= select_pass;
-    end
-
-  // ----------------------------------------------------------------------
-  // Count-4 walk and pair targets
-  // ----------------------------------------------------------------------
-  logic [MAX_PEAKS-1:0]      present;
-  logic [MAX_PEAKS-1:0]      all_five;
-  logic [MAX_PEAKS-1:0]      kept;
-  logic [MAX_PEAKS-1:0]      joins;
-  logic [MAX_PEAKS-1:0][3:0] target;
-
-  merge_select select (
-    .clk         (clk),
-    .reset       (!running),
-    .start       (take),
-    .peaks       (waiting && waiting_valid ? waiting_peaks : 5'd0),
-    .five        (waiting_five),
-    .near_bits   (waiting_near),
-    .kept_five   (waiting_kept),
-    .covered     (waiting_covered),
-    .joins_five  (waiting_joins),
-    .target_five (waiting_target),
-    .prepare     (select_prepare),
-    .present     (present),
-    .all_five      (all_five),
-    .kept        (kept),
-    .joins       (joins),
-    .target      (target)
-  );
-
-  // ----------------------------------------------------------------------
-  // Centroids, repeats, ownership and sort
-  // ----------------------------------------------------------------------
-  candidate_t [MAX_PEAKS-1:0] sorted;
-  logic [4:0]                 candidates;
-  logic [4:0]                 duplicates;
-  logic [4:0]                 repeats;
-  logic [4:0]                 not_owned;
-
-  merge_check check (
-    .clk             (clk),
-    .reset           (!running),
-    .store_write     (store_write),
-    .store_address   (store_address),
-    .store_data      (store_data),
-    .start           (select_prepare),
-    .slot            (select_slot),
-    .present         (present),
-    .all_five          (all_five),
-    .kept            (kept),
-    .joins           (joins),
-    .target          (target),
-    .finish          (finish),
-    .sorted          (sorted),
-    .candidates      (candidates),
-    .duplicates      (duplicates),
-    .repeats         (repeats),
-    .not_owned       (not_owned)
-  );
 
   // ----------------------------------------------------------------------
   // Frame and report
@@ -267,15 +221,20 @@ module merge_unit
   ) frame (
     .clk               (clk),
     .reset             (!running),
-    .load              (finish),
-    .load_valid        (sort_pass.valid),
-    .load_window       (sort_pass.window),
-    .load_sorted       (sorted),
-    .load_candidates   (candidates),
-    .load_duplicates   (duplicates),
-    .load_repeats      (repeats),
-    .load_not_owned    (not_owned),
-    .load_counts       (sort_pass.counts),
+    .arrive            (arrive),
+    .arrive_index      (arrive_index),
+    .arrive_word       (words),
+    .arrive_parity     (parities),
+    .copy_words        (copy_words),
+    .copy_ranks        (copy_ranks),
+    .valid_next        (valid_next),
+    .rank_next         (rank_next),
+    .load_valid        (stream_ok),
+    .load_candidates   (candidates_next),
+    .load_duplicates   (duplicates_next),
+    .load_repeats      (repeats_next),
+    .load_not_owned    (not_owned_next),
+    .load_counts       (pass_counts),
     .frame_start       (frame_start),
     .frame_window      (frame_window),
     .lane_write        (frame_lane_write),

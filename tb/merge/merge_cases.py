@@ -7,8 +7,8 @@ Each case is a list of passes, one per window, with the peak stream of the
 pass, its pass flags and counters, and the cycle at which the stream ends.
 The expected frames, candidates and reports come from model/tsf/merge.py
 and model/tsf/trigger.py. The cycles at which they leave the unit follow
-from FRAME_WRITE and the schedule stated in merge_unit.sv, and resets and
-count gaps are applied by the rules the unit documents.
+from FRAME_WRITE and the frame slots of section 8.5 of the specification,
+and resets, count gaps and stream errors are applied by the same rules.
 """
 import random
 import sys
@@ -26,18 +26,17 @@ from tsf.words import frame_bit, line_word  # noqa: E402
 ORBIT_CROSSINGS = 3584
 MAX_PEAKS       = 16
 COUNT_NAMES     = ("accepted", "selection", "bus", "queue_full", "window_end", "list_full", "peak_overflow")
-WRITE_ORDER     = (5, 6, 7, 0, 1, 2, 3, 4)
-REPORT_ORDER    = (0, 1, 8, 9, 2, 3, 4, 5, 6, 7, 10, 11, 12, 13, 14, 15)
+WRITE_ORDER     = (5, 6, 7, 4, 0, 1, 2, 3)
 
-# schedule of merge_unit, in core cycles
-TAKE_TO_FRAME   = 23
-FRAME_TO_WRITE  = 2
-TAKE_TO_FINISH  = 26
-TAKE_TO_REPORT  = 27
-TAKE_TO_WORDS   = 28
-DONE_DELAY      = 3
-END_EARLIEST    = -19
-END_LATEST      = -4
+# frame slot of merge_unit, in core cycles from its first write
+LOAD_FIRST      = -1
+LOAD_LAST       = 1
+SLOT_TO_REPORT  = 3
+SLOT_TO_WORDS   = 6
+FRAME_CYCLES    = 8
+END_EARLIEST    = -15
+END_LATEST      = 0
+FIRST_EARLIEST  = -16
 
 
 @dataclass
@@ -48,8 +47,9 @@ class Pass:
     sent: bool = True
     counts: tuple = (0,) * 7
     end: int = END_LATEST
-    gaps: list = None
+    dense: bool = False
     first: int = None
+    lone_slot1: bool = False
 
 
 @dataclass
@@ -60,17 +60,18 @@ class Case:
     cycles: int = 0
     resets: list = field(default_factory=list)
     count_gaps: list = field(default_factory=list)
-    frame_write: int = 32
-    output_latency: int = 36
+    frame_write: int = 35
+    output_latency: int = 37
     warm: bool = False
 
 
-def take_at(frame_write):
-    return 2 * frame_write - 8 - 25
+def first_write(frame_write):
+    return 2 * frame_write - 8
 
 
-def take_cycle(case, window):
-    return 16 * (window + 1) + take_at(case.frame_write) - 2 * case.first_crossing
+def slot_cycle(case, window):
+    """Bench cycle of the first frame write of a window."""
+    return 16 * (window + 1) + first_write(case.frame_write) - 2 * case.first_crossing
 
 
 # ----------------------------------------------------------------------
@@ -91,11 +92,11 @@ def make_peak(phi0, kappa, mask):
 
 
 def stream_order(peaks):
-    """Peaks as the Hough unit sends them: row, then bin, one per cell."""
+    """Peaks as the Hough unit sends them: count, highest first, then row and bin, one per cell."""
     cells = {}
     for peak in peaks:
         cells.setdefault((peak.row, peak.bin), peak)
-    return [cells[cell] for cell in sorted(cells)]
+    return sorted(cells.values(), key=lambda peak: (-peak.count, peak.row, peak.bin))
 
 
 def track_peaks(rng, phi0, kappa):
@@ -149,6 +150,14 @@ def peak(phi0, kappa, mask=0b11111):
     return make_peak(phi0, kappa, mask)
 
 
+def latest(passes):
+    """Every stream two peaks a cycle, ending at its frame's first write."""
+    for item in passes:
+        item.end = END_LATEST
+        item.dense = True
+    return passes
+
+
 def case_smoke():
     passes = [
         Pass(10, stream_order([peak(500, 100, 0b01111), peak(510, 110), peak(600, 100)])),
@@ -170,11 +179,7 @@ def case_realistic(seed=11, windows=300):
 
 def case_high_load(seed=12, windows=300):
     rng = random.Random(seed)
-    passes = random_passes(rng, 20, windows, 7, 10, 6, carry=0.8)
-    for item in passes:
-        item.end = END_LATEST
-        item.gaps = [1] * len(item.peaks)
-    return Case("high_load", passes, first_crossing=152)
+    return Case("high_load", latest(random_passes(rng, 20, windows, 7, 10, 6, carry=0.8)), first_crossing=152)
 
 
 def edge_passes(shift):
@@ -205,35 +210,44 @@ def case_ties():
         Pass(41, stream_order([peak(700, 160), peak(300, 160), peak(500, 160, 0b11101)])),
         # corrected values clamped to 1023 and 255: same key, strength order decides
         Pass(42, stream_order([peak(1018, 250, 0b11110), peak(1016, 212), peak(860, 245), peak(840, 246, 0b01111)])),
-        # equal-count neighbours averaged, strongest kept first
+        # equal-count neighbours: the first keeps its own point
         Pass(43, stream_order([peak(500, 100), peak(515, 100), peak(485, 101), peak(500, 124, 0b11011)])),
-        # a count-5 peak arriving after count-4 peaks it covers
+        # a count-5 peak before count-4 peaks it covers
         Pass(44, stream_order([peak(300, 20, 0b01111), peak(316, 44, 0b10111), peak(310, 60),
                                peak(320, 80, 0b11011), peak(700, 90)])),
-        # a box pair and a ridge pair with one centroid: complete ties, sent in
-        # strength order (same count, then count 5 against count 4)
-        Pass(45, stream_order([peak(487, 106, 0b01111), peak(507, 108, 0b11101), peak(494, 132, 0b11101),
-                               peak(513, 135, 0b01111)])),
+        # box and ridge neighbours of equal count, and the same arriving together
+        Pass(45, latest([Pass(45, stream_order([peak(487, 106, 0b01111), peak(507, 108, 0b11101),
+                                                 peak(494, 132, 0b11101), peak(513, 135, 0b01111)]))])[0].peaks,
+             end=END_LATEST, dense=True),
         Pass(46, []),
         Pass(47, stream_order([peak(483, 104, 0b10111), peak(508, 109), peak(493, 132),
-                               peak(518, 136, 0b10111)])),
+                               peak(518, 136, 0b10111)]), end=END_LATEST, dense=True),
     ]
     return Case("ties", passes, first_crossing=312)
 
 
 def case_max_candidates():
     spread = [peak(140 + 46 * number, 10 + 15 * number) for number in range(16)]
+    other = [peak(160 + 46 * number, 40 + 13 * number) for number in range(16)]
     fours = [peak(150 + 46 * number, 12 + 15 * number, 0b11110) for number in range(16)]
     pairs = []
     for number in range(8):
         pairs += [peak(160 + 90 * number, 20 + 28 * number), peak(172 + 90 * number, 30 + 28 * number)]
-    passes = [Pass(50, stream_order(spread)), Pass(51, stream_order(spread)), Pass(52, []),
+    passes = [Pass(50, stream_order(spread)), Pass(51, stream_order(spread)), Pass(52, stream_order(other)),
               Pass(53, stream_order(fours)), Pass(54, []), Pass(55, stream_order(pairs)),
               Pass(56, [])]
-    for item in passes:
-        item.end = END_LATEST
-        item.gaps = [1] * len(item.peaks)
-    return Case("max_candidates", passes, first_crossing=392)
+    return Case("max_candidates", latest(passes), first_crossing=392)
+
+
+def case_worst_timing():
+    """Sixteen tracks, then sixteen other tracks, two peaks a cycle up to the last cycle."""
+    first = [peak(136 + 47 * number, 8 + 15 * number) for number in range(16)]
+    second = [peak(140 + 47 * number, 245 - 15 * number, 0b11110 if number % 3 else 0b11111)
+              for number in range(16)]
+    passes = [Pass(58, stream_order(first)), Pass(59, stream_order(second)), Pass(60, stream_order(first))]
+    case = Case("worst_timing", latest(passes), first_crossing=456)
+    case.latest = {59, 60}
+    return case
 
 
 def case_empty_invalid():
@@ -252,13 +266,15 @@ def case_empty_invalid():
 def case_stream_errors():
     rng = random.Random(22)
     passes = random_passes(rng, 60, 16, 2, 4, 1)
-    passes[3].end = END_EARLIEST
+    # seventeen peaks spoil a pass
     passes[4].peaks = [peak(100 + 50 * number, 30 + 10 * number) for number in range(17)]
     passes[4].end = END_LATEST
-    passes[4].gaps = [1] * 17
+    passes[4].dense = True
+    # a peak in slot 1 alone spoils a pass
+    passes[6].lone_slot1 = True
     # two streams end in the interval of window 68: the second one is taken
     passes[8].end = END_EARLIEST
-    passes.insert(9, Pass(68, stream_order([peak(333, 77)]), end=END_EARLIEST + 8, gaps=[1]))
+    passes.insert(9, Pass(68, stream_order([peak(333, 77)]), end=END_EARLIEST + 8))
     return Case("stream_errors", passes, first_crossing=472)
 
 
@@ -266,19 +282,19 @@ def case_core_reset():
     rng = random.Random(31)
     passes = random_passes(rng, 80, 40, 2, 5, 1)
     case = Case("core_reset", passes, first_crossing=632)
-    # mid-stream of window 86, inside the take to finish span of window 92,
-    # inside the frame writes of window 98, and one cycle long in window 104
-    stream_end = take_cycle(case, 86) + passes[6].end
-    case.resets = [(stream_end - 5, stream_end + 1),
-                   (take_cycle(case, 92) + 10, take_cycle(case, 92) + 14),
-                   (take_cycle(case, 98) + TAKE_TO_FRAME + 4, take_cycle(case, 98) + TAKE_TO_FRAME + 6),
-                   (take_cycle(case, 104) + 3, take_cycle(case, 104) + 4)]
+    # mid-stream of window 86, between the stream end and the load of
+    # window 92, inside the frame writes of window 98, one cycle in window 104
+    passes[6].end = -4
+    stream_end = slot_cycle(case, 86) + passes[6].end
+    passes[12].end = -6
+    case.resets = [(stream_end - 1, stream_end + 1),
+                   (slot_cycle(case, 92) - 4, slot_cycle(case, 92) - 3),
+                   (slot_cycle(case, 98) + 4, slot_cycle(case, 98) + 6),
+                   (slot_cycle(case, 104) - 10, slot_cycle(case, 104) - 9)]
     # a stream whose first peak comes in the first cycle after the reset ends
-    first = case.resets[0][1]
-    passes[7].first = first
-    passes[7].end = max(passes[7].end, first - take_cycle(case, 87) + len(passes[7].peaks))
+    passes[7].first = case.resets[0][1]
     # the count stops for two windows
-    gap = take_cycle(case, 110) + 30
+    gap = slot_cycle(case, 110) + 10
     case.count_gaps = [(gap, gap + 32)]
     return case
 
@@ -306,7 +322,8 @@ def case_physics(seed=7120, windows=300):
     for window in range(3, windows):
         result = path.run_pass(window, physics_run.span_hits(ordered, keys, window))
         counts = tuple(min(result.counters[name], 0xFFF) for name in COUNT_NAMES)
-        passes.append(Pass(window, list(result.peaks), counts=counts, end=rng.randint(END_EARLIEST, END_LATEST)))
+        passes.append(Pass(window, stream_order(result.peaks), counts=counts,
+                           end=rng.randint(END_EARLIEST, END_LATEST)))
         frames[window] = result.frame
     case = Case("physics", passes, first_crossing=0)
     case.model_frames = frames
@@ -329,6 +346,7 @@ CASES = {
     "dr07_board_b": case_edge_b,
     "ties": case_ties,
     "max_candidates": case_max_candidates,
+    "worst_timing": case_worst_timing,
     "empty_invalid": case_empty_invalid,
     "stream_errors": case_stream_errors,
     "core_reset": case_core_reset,
@@ -341,23 +359,43 @@ CASES = {
 # ----------------------------------------------------------------------
 # Stimulus
 # ----------------------------------------------------------------------
-def stream_cycles(case, item, previous_end):
-    """Cycles of the peaks and of the stream end of one pass.
+FIELDS = 17
 
-    A stream end is moved later when its peaks would not fit after the
-    previous end, which keeps it within its interval.
+
+def stream_cycles(case, item, previous_end):
+    """(cycle, slot) of every peak and the cycle of the stream end.
+
+    Peaks come at most two a cycle, slot 0 first, after the previous end
+    and not before FIRST_EARLIEST, and the last of them in the end cycle.
     """
     count = len(item.peaks)
-    end = take_cycle(case, item.window) + item.end
-    if item.first is None:
-        end = max(end, previous_end + count)
+    slot = slot_cycle(case, item.window)
+    earliest = max(previous_end + 1, slot + FIRST_EARLIEST)
     if item.first is not None:
-        return [item.first + number for number in range(count)], end
-    if item.gaps is not None:
-        return [end - (count - 1 - number) for number in range(count)], end
+        earliest = item.first
+    end = max(slot + item.end, earliest + (count + 1) // 2 - 1)
+    if count == 0:
+        return [], end
+    if item.dense or item.first is not None:
+        if item.first is not None:
+            used = list(range(earliest, earliest + (count + 1) // 2))
+            end = max(end, used[-1])
+        else:
+            used = list(range(end - (count + 1) // 2 + 1, end + 1))
+        places = [(cycle, slot_number) for cycle in used for slot_number in (0, 1)][:count]
+        if item.first is not None and places[-1][0] != end:
+            places[-1] = (end, 0)
+        return places, end
     rng = random.Random(item.window * 7919 + count)
-    span = list(range(max(end - 13, previous_end + 1), end + 1))
-    return sorted(rng.sample(span, count)), end
+    span = list(range(earliest, end))
+    doubles = rng.randint(max(0, count - 1 - len(span)), count // 2)
+    used = sorted(rng.sample(span, count - 1 - doubles))
+    per_cycle = [[cycle, 1] for cycle in used] + [[end, 1]]
+    for _ in range(doubles):
+        choice = rng.choice([entry for entry in per_cycle if entry[1] == 1])
+        choice[1] = 2
+    places = [(cycle, slot_number) for cycle, number in per_cycle for slot_number in range(number)]
+    return places, end
 
 
 def build_stimulus(case):
@@ -369,10 +407,10 @@ def build_stimulus(case):
     if not case.warm:
         case.passes.insert(0, Pass(min(item.window for item in case.passes) - 1))
         case.warm = True
-    last_take = max(take_cycle(case, item.window) for item in case.passes)
-    cycles = last_take + 80
+    last_slot = max(slot_cycle(case, item.window) for item in case.passes)
+    cycles = last_slot + 40
     case.cycles = cycles
-    rows = [[0] * 15 for _ in range(cycles)]
+    rows = [[0] * FIELDS for _ in range(cycles)]
     streams = []
     for cycle, row in enumerate(rows):
         absolute = 2 * case.first_crossing + cycle
@@ -391,23 +429,25 @@ def build_stimulus(case):
     for item in case.passes:
         if not item.sent:
             continue
-        peak_cycles, end = stream_cycles(case, item, previous_end)
+        places, end = stream_cycles(case, item, previous_end)
         previous_end = end
-        assert all(0 <= cycle < cycles for cycle in peak_cycles + [end]), f"{case.name}: window {item.window} off the run"
-        for cycle, entry in zip(peak_cycles, item.peaks):
-            assert rows[cycle][4] == 0, f"{case.name}: two peaks in cycle {cycle}"
-            rows[cycle][4] = 1
-            rows[cycle][5] = entry.word()
-        assert rows[end][6] == 0, f"{case.name}: two stream ends in cycle {end}"
-        rows[end][6] = 1
-        rows[end][7] = int(item.valid)
-        rows[end][8:15] = list(item.counts)
-        streams.append(dict(item=item, peaks=peak_cycles, end=end))
-    streams.sort(key=lambda stream: stream["end"])
-    for earlier, later in zip(streams, streams[1:]):
-        assert max(later["peaks"], default=later["end"]) <= later["end"]
-        assert min(later["peaks"], default=later["end"] + 1) > earlier["end"], \
-            f"{case.name}: peaks of window {later['item'].window} before the previous stream end"
+        assert all(0 <= cycle < cycles for cycle, _ in places) and 0 <= end < cycles, \
+            f"{case.name}: window {item.window} off the run"
+        for (cycle, slot_number), entry in zip(places, item.peaks):
+            column = 4 + 2 * slot_number
+            assert rows[cycle][column] == 0, f"{case.name}: two peaks in slot {slot_number} of cycle {cycle}"
+            rows[cycle][column] = 1
+            rows[cycle][column + 1] = entry.word()
+        if item.lone_slot1 and places:
+            cycle = places[0][0]
+            if rows[cycle][6] == 0:
+                rows[cycle][4:6] = [0, 0]
+                rows[cycle][6:8] = [1, item.peaks[0].word()]
+        assert rows[end][8] == 0, f"{case.name}: two stream ends in cycle {end}"
+        rows[end][8] = 1
+        rows[end][9] = int(item.valid)
+        rows[end][10:17] = list(item.counts)
+        streams.append(dict(item=item, places=places, end=end))
     return rows, streams
 
 
@@ -431,106 +471,146 @@ def invalid_frame():
 
 
 def expected_events(case, rows, streams):
-    """Lane writes, candidate writes, reports and stream errors the unit must give."""
+    """Lane writes, candidate writes, reports and stream errors the unit must give.
+
+    The frame slot control of the unit is followed cycle by cycle; the
+    content of each pass comes from the model.
+    """
     cycles = len(rows)
     running = [rows[cycle][0] == 0 and rows[cycle][1] == 1 for cycle in range(cycles)]
-    stops = [cycle for cycle in range(cycles) if not running[cycle]]
+    start_phase = (first_write(case.frame_write) - 1) % 16
+    load_phases = {(first_write(case.frame_write) + step) % 16 for step in (-1, 0, 1)}
+    forget_phase = first_write(case.frame_write) % 16
+
+    def phase(cycle):
+        return (2 * case.first_crossing + cycle) % 16
 
     def run(first, last):
         if first < 0 or last >= cycles:
             return False
-        return not any(first <= stop <= last for stop in stops)
+        return all(running[first:last + 1])
 
-    # stream ends reach the unit's waiting register DONE_DELAY cycles later
-    dones = {}
-    previous_end = None
-    for stream in streams:
-        item, end = stream["item"], stream["end"]
-        clean = previous_end is not None and run(previous_end, end + 1)
-        previous_end = end
-        if not run(end, end + DONE_DELAY):
-            continue
-        overflow = len(item.peaks) > MAX_PEAKS
-        dones[end + DONE_DELAY] = dict(item=item, valid=item.valid and clean and not overflow,
-                                       overflow=overflow)
-
-    # every window whose take or frame falls in the run
-    takes = {}
-    window = case.first_crossing // 8 - 8
-    while take_cycle(case, window) < cycles:
-        if take_cycle(case, window) + TAKE_TO_FRAME + 8 >= 0:
-            takes[take_cycle(case, window)] = window
-        window += 1
-
+    # arrivals, spoiled streams and accepted stream ends
     errors = []
-    taken = {}
-    waiting = None
+    ends = []
+    index = 0
+    spoiled = False
+    clean = False
+    peaks_now = []
+    last_end = None
+    stream_of_end = {stream["end"]: stream for stream in streams}
+    for cycle in range(cycles):
+        row = rows[cycle]
+        if not running[cycle]:
+            index, spoiled, clean, peaks_now = 0, False, False, []
+            continue
+        valid0, valid1 = row[4], row[6]
+        arrive0 = valid0 and index < 16
+        arrive1 = valid0 and valid1 and index < 15
+        spoil = (valid0 and index >= 16) or (valid1 and not arrive1)
+        if spoil:
+            errors.append(cycle + 1)
+        if arrive0:
+            peaks_now.append(cycle)
+        if arrive1:
+            peaks_now.append(cycle)
+        index += int(arrive0) + int(arrive1)
+        if row[8]:
+            stream = stream_of_end.get(cycle)
+            valid = bool(row[9]) and clean and not spoiled and not spoil
+            ends.append(dict(end=cycle, stream=stream, valid=valid,
+                             first=peaks_now[0] if peaks_now else cycle, previous=last_end))
+            last_end = cycle
+            index, spoiled, clean, peaks_now = 0, False, True, []
+        else:
+            spoiled = spoiled or spoil
+
+    # frame slot control
+    ended = {record["end"] + 1: record for record in ends}
+    loads = {}
+    forgets = []
+    waiting = filled = False
     for cycle in range(cycles):
         if not running[cycle]:
-            waiting = None
+            waiting = filled = False
             continue
-        take_now = cycle in takes
-        if take_now:
-            taken[takes[cycle]] = (cycle, waiting)
-        done = dones.get(cycle)
-        if done is not None:
-            if done["overflow"] or (waiting is not None and not take_now):
-                if cycle + 1 < cycles and running[cycle + 1]:
-                    errors.append(("E", cycle + 1))
-            waiting = done
-        elif take_now:
-            waiting = None
+        record = ended.get(cycle) if running[cycle - 1] else None
+        window = phase(cycle) in load_phases
+        copy = (record is not None or waiting) and window
+        start = phase(cycle) == start_phase
+        if phase(cycle) == forget_phase and not (filled or waiting or record is not None or rows[cycle][8]):
+            forgets.append(cycle)
+        if record is not None and waiting:
+            errors.append(cycle + 1)
+        if copy and filled and not start:
+            errors.append(cycle + 1)
+        if record is not None:
+            pending = record
+        if copy:
+            loads[cycle] = pending
+        waiting = (record is not None or waiting) and not window
+        filled = copy if start else (filled or copy)
+    errors = sorted(cycle for cycle in set(errors) if cycle < cycles and running[cycle])
 
-    writes, candidates, reports = [], [], []
+    # the model over the streams in order
     merger = Merger()
-    finished = {}
-    for window in sorted(taken):
-        cycle, stream = taken[window]
-        if not run(cycle - 16, cycle + TAKE_TO_FINISH):
+    results = {}
+    for record in ends:
+        previous = -1 if record["previous"] is None else record["previous"]
+        if not all(running[previous + 1:record["end"] + 1]):
             merger.clear()
-        if not run(cycle, cycle + TAKE_TO_FINISH):
-            continue
-        valid = stream is not None and stream["valid"]
-        if not valid:
+        for cycle in forgets:
+            if previous < cycle <= record["first"]:
+                merger.clear()
+            assert not (merger.previous and record["first"] < cycle <= record["end"]), \
+                f"{case.name}: the previous pass is dropped inside the stream ending at {record['end']}"
+        if not record["valid"] or record["stream"] is None:
             merger.clear()
-            finished[window] = (False, invalid_frame(), [], (0, 0, 0))
+            results[record["end"]] = None
             continue
-        item = stream["item"]
+        item = record["stream"]["item"]
         result = merger.step(item.peaks)
         counters = empty_counters()
         counters.update(zip(COUNT_NAMES, item.counts))
         counters.update(duplicates=result.duplicates, repeats=result.repeats)
-        frame = build_frame(result.candidates, counters, False)
-        finished[window] = (True, frame, result.candidates, (result.duplicates, result.repeats, result.not_owned))
-        if hasattr(case, "model_frames"):
-            assert frame == case.model_frames[window], f"{case.name}: reference and model frames differ in {window}"
+        results[record["end"]] = (item, result, build_frame(result.candidates, counters, False))
 
-    for window, (cycle, _) in sorted(taken.items()):
-        if window not in finished:
+    writes, candidates, reports = [], [], []
+    window = case.first_crossing // 8 - 8
+    finished = {}
+    while slot_cycle(case, window) - 1 < cycles:
+        slot = slot_cycle(case, window)
+        window += 1
+        if slot - 1 < 0 or not running[slot - 1]:
             continue
-        valid, frame, chosen, counts = finished[window]
-        report_cycle = cycle + TAKE_TO_REPORT
-        if run(cycle, report_cycle):
-            reports.append(("R", report_cycle, window % 64, int(valid), len(chosen) if valid else 0, *counts))
-        for step, index in enumerate(REPORT_ORDER):
-            if index >= len(chosen):
-                continue
-            candidate = chosen[index]
-            write_cycle = cycle + TAKE_TO_WORDS + step
-            if run(cycle, write_cycle):
-                candidates.append(("C", write_cycle, window % 64, index, candidate.word()))
-
-    for window in sorted(set(takes.values())):
-        start = take_cycle(case, window) + TAKE_TO_FRAME
-        if start < 0 or not run(start, start):
-            continue
-        frame = finished[window][1] if window in finished else invalid_frame()
-        words = frame_words(window, frame)
+        chosen = None
+        for cycle in (slot - 1, slot, slot + 1):
+            if cycle in loads and run(cycle, slot + 2):
+                chosen = loads[cycle]
+        outcome = results.get(chosen["end"]) if chosen is not None else None
+        if outcome is None:
+            frame, chosen_candidates, counts, valid = invalid_frame(), [], (0, 0, 0), False
+        else:
+            item, result, frame = outcome
+            chosen_candidates = result.candidates
+            counts = (result.duplicates, result.repeats, result.not_owned)
+            valid = True
+            if hasattr(case, "model_frames"):
+                assert frame == case.model_frames[item.window], \
+                    f"{case.name}: reference and model frames differ in {item.window}"
+        this = window - 1
+        finished[this] = dict(valid=valid, end=chosen["end"] if chosen else None, frame=frame)
+        words = frame_words(this, frame)
         for step, crossing in enumerate(WRITE_ORDER):
-            write_cycle = start + FRAME_TO_WRITE + step
-            if not run(start, write_cycle):
+            if not run(slot - 1, slot + step):
                 break
-            address = (8 * (window + 1) + case.output_latency + crossing) % 64
-            writes.append(("W", write_cycle, address, *words[crossing]))
+            address = (8 * (this + 1) + case.output_latency + crossing) % 64
+            writes.append(("W", slot + step, address, *words[crossing]))
+        if run(slot - 1, slot + SLOT_TO_REPORT):
+            reports.append(("R", slot + SLOT_TO_REPORT, this % 64, int(valid), len(chosen_candidates), *counts))
+        for number, candidate in enumerate(chosen_candidates):
+            cycle = slot + SLOT_TO_WORDS + number
+            if run(slot - 1, cycle):
+                candidates.append(("C", cycle, this % 64, number, candidate.word()))
 
-    return dict(W=writes, C=candidates, R=reports, E=errors), finished
+    return dict(W=writes, C=candidates, R=reports, E=[("E", cycle) for cycle in errors]), finished

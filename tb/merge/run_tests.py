@@ -8,7 +8,9 @@ failing inputs.
 A case passes when every lane write, candidate write, report and stream
 error matches the expected list word for word and cycle for cycle, every
 lane write lies inside the transmitter's window and before FRAME_WRITE,
-and no output is asserted while the unit is in reset. Each failing input
+every stream that ends at its frame's first write has its frame written
+within the eight cycles that follow, and no output is asserted while the
+unit is in reset. Each failing input
 must be caught by the check it is aimed at. A case that cannot run counts
 as a failure.
 """
@@ -29,14 +31,14 @@ BUILD = ROOT / "build" / "merge"
 
 RTL = [
     "rtl/trigger/merge_pkg.sv",
+    "rtl/trigger/merge_check.sv",
     "rtl/trigger/merge_arrival.sv",
     "rtl/trigger/merge_select.sv",
-    "rtl/trigger/merge_check.sv",
     "rtl/trigger/trigger_frame.sv",
     "rtl/trigger/merge_unit.sv",
 ]
 BENCH      = "tb/merge/tb_merge.sv"
-CHECKS     = ("writes", "candidates", "reports", "errors", "window", "reset")
+CHECKS     = ("writes", "candidates", "reports", "errors", "window", "deadline", "reset")
 TIME_LIMIT = 300
 EVENT      = re.compile(r"^([WCRE]) (.*)$")
 
@@ -137,12 +139,32 @@ def window_faults(case, writes):
     return faults
 
 
+def deadline_faults(case, rows, streams, writes):
+    """Streams ending at their slot whose frame is not written in the eight cycles after the end.
+
+    Frames whose slot is cut by a reset or a count gap are left to the
+    word comparison.
+    """
+    faults = []
+    for stream in streams:
+        window, end = stream["item"].window, stream["end"]
+        if end != merge_cases.slot_cycle(case, window):
+            continue
+        if any(row[0] or not row[1] for row in rows[end - 1:end + merge_cases.FRAME_CYCLES]):
+            continue
+        frame = {(8 * (window + 1) + case.output_latency + crossing) % 64 for crossing in range(8)}
+        cycles = [event[1] for event in writes if event[2] in frame and end - 16 < event[1] < end + 24]
+        if len(cycles) != 8 or min(cycles) < end or max(cycles) > end + merge_cases.FRAME_CYCLES - 1:
+            faults.append(f"window {window}: stream ends in cycle {end}, frame written in cycles {sorted(cycles)}")
+    return faults
+
+
 def reset_faults(rows, events):
     held = {cycle for cycle, row in enumerate(rows) if row[0] or not row[1]}
     return [f"{event[0]} in cycle {event[1]}" for kind in "WCRE" for event in events[kind] if event[1] in held]
 
 
-def judge(case, rows, expected, events, constants):
+def judge(case, rows, streams, expected, events, constants):
     """Return {check: failure text or None}."""
     verdict = {}
     if constants != dict(FRAME_WRITE=case.frame_write, OUTPUT_LATENCY=case.output_latency):
@@ -153,6 +175,8 @@ def judge(case, rows, expected, events, constants):
     verdict["errors"] = first_difference(events["E"], expected["E"])
     faults = window_faults(case, events["W"])
     verdict["window"] = faults[0] if faults else None
+    faults = deadline_faults(case, rows, streams, events["W"])
+    verdict["deadline"] = faults[0] if faults else None
     faults = reset_faults(rows, events)
     verdict["reset"] = faults[0] if faults else None
     return verdict
@@ -169,7 +193,7 @@ def run_case(binary, case, folder, expected=None):
     (folder / "run.log").write_text(log)
     if events is None:
         return None, None
-    return judge(case, rows, expected, events, constants), events
+    return judge(case, rows, streams, expected, events, constants), events
 
 
 def summary(expected):
@@ -180,10 +204,10 @@ def summary(expected):
 # ----------------------------------------------------------------------
 # Failing inputs
 # ----------------------------------------------------------------------
-def flip_word(expected):
+def flip_word(expected, output_latency):
     changed = copy.deepcopy(expected)
     for index, event in enumerate(changed["W"]):
-        if event[3 + 0] & 0x2 and event[2] % 8 == 36 % 8:
+        if event[3 + 0] & 0x2 and event[2] % 8 == output_latency % 8:
             words = list(event)
             words[3] ^= 0x2
             changed["W"][index] = tuple(words)
@@ -251,7 +275,7 @@ def main():
 
     # cases and their benches
     cases = {name: merge_cases.CASES[name]() for name in arguments.cases}
-    variants = sorted({(case.frame_write, case.output_latency) for case in cases.values()} | {(32, 36)})
+    variants = sorted({(case.frame_write, case.output_latency) for case in cases.values()} | {(35, 37)})
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(variants)) as pool:
         binaries = dict(zip(variants, pool.map(lambda variant: build_bench(*variant), variants)))
     if any(binary is None for binary in binaries.values()):
@@ -304,9 +328,9 @@ def main():
     smoke = merge_cases.CASES["smoke"]()
     rows, streams = merge_cases.build_stimulus(smoke)
     expected, _ = merge_cases.expected_events(smoke, rows, streams)
-    binary = binaries[(32, 36)]
+    binary = binaries[(35, 37)]
     negative = [
-        ("self_test_word", flip_word(expected), "writes"),
+        ("self_test_word", flip_word(expected, smoke.output_latency), "writes"),
         ("self_test_candidate", flip_candidate(expected), "candidates"),
         ("self_test_report", shift_report(expected), "reports"),
         ("self_test_error", add_error(expected), "errors"),
@@ -318,13 +342,21 @@ def main():
         report(caught and others, name, f"{aimed} check {'failed as it must' if caught else 'passed a bad list'}")
 
     late = copy.deepcopy(smoke)
-    late.frame_write = 33
+    late.frame_write = 34
     late.output_latency = 37
     faults = window_faults(late, expected["W"])
     shifted = [("W", event[1] - 30, *event[2:]) for event in expected["W"]]
     faults_early = window_faults(smoke, shifted)
     report(bool(faults) and bool(faults_early) and not window_faults(smoke, expected["W"]), "self_test_window",
            f"late frame: {len(faults)} faults, early writes: {len(faults_early)} faults")
+
+    worst = merge_cases.CASES["worst_timing"]()
+    worst_rows, worst_streams = merge_cases.build_stimulus(worst)
+    worst_expected, _ = merge_cases.expected_events(worst, worst_rows, worst_streams)
+    delayed = [("W", event[1] + 1, *event[2:]) for event in worst_expected["W"]]
+    report(bool(deadline_faults(worst, worst_rows, worst_streams, delayed))
+           and not deadline_faults(worst, worst_rows, worst_streams, worst_expected["W"]),
+           "self_test_deadline", "frames written a cycle late are reported")
 
     held = [list(row) for row in rows]
     first_write = expected["W"][0][1]

@@ -4,8 +4,8 @@
 `timescale 1ns / 1ps
 
 module tb_merge #(
-  parameter int FRAME_WRITE    = 32,
-  parameter int OUTPUT_LATENCY = 36
+  parameter int FRAME_WRITE    = 35,
+  parameter int OUTPUT_LATENCY = 37
 );
 
   logic             clk = 1'b0;
@@ -13,8 +13,10 @@ module tb_merge #(
   logic             count_valid;
   logic [11:0]      crossing;
   logic             phase;
-  logic             peak_valid;
-  logic [27:0]      peak_word;
+  logic             peak0_valid;
+  logic [27:0]      peak0_word;
+  logic             peak1_valid;
+  logic [27:0]      peak1_word;
   logic             peak_last;
   logic             pass_valid;
   logic [6:0][11:0] counts;
@@ -46,8 +48,10 @@ module tb_merge #(
     .count_valid         (count_valid),
     .crossing            (crossing[8:0]),
     .phase               (phase),
-    .peak_valid          (peak_valid),
-    .peak_word           (peak_word),
+    .peak0_valid         (peak0_valid),
+    .peak0_word          (peak0_word),
+    .peak1_valid         (peak1_valid),
+    .peak1_word          (peak1_word),
     .peak_last           (peak_last),
     .pass_valid          (pass_valid),
     .accepted_segments   (counts[0]),
@@ -82,7 +86,7 @@ module tb_merge #(
   initial begin
     string path;
     int    file, cycles, fields;
-    int    value [15];
+    int    value [17];
 
     if (!$value$plusargs("stimulus=%s", path))
       $fatal(1, "no +stimulus= file given");
@@ -94,22 +98,24 @@ module tb_merge #(
     $display("CONST FRAME_WRITE %0d OUTPUT_LATENCY %0d", FRAME_WRITE, OUTPUT_LATENCY);
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                        value[0], value[1], value[2], value[3], value[4], value[5], value[6],
                        value[7], value[8], value[9], value[10], value[11], value[12], value[13],
-                       value[14]);
-      if (fields != 15)
+                       value[14], value[15], value[16]);
+      if (fields != 17)
         $fatal(1, "line %0d of %s holds %0d fields", cycle + 2, path, fields);
       reset       = value[0][0];
       count_valid = value[1][0];
       crossing    = value[2][11:0];
       phase       = value[3][0];
-      peak_valid  = value[4][0];
-      peak_word   = value[5][27:0];
-      peak_last   = value[6][0];
-      pass_valid  = value[7][0];
+      peak0_valid = value[4][0];
+      peak0_word  = value[5][27:0];
+      peak1_valid = value[6][0];
+      peak1_word  = value[7][27:0];
+      peak_last   = value[8][0];
+      pass_valid  = value[9][0];
       for (int i = 0; i < 7; i++)
-        counts[i] = value[8 + i][11:0];
+        counts[i] = value[10 + i][11:0];
 
       #2;
       if (lane_write)
