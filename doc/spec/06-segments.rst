@@ -308,9 +308,8 @@ sum of the two is the number of accepted segments of the pass. The selection
 reports ``selection`` per superlayer on its own ``dropped`` port with a
 one-cycle ``dropped_valid`` strobe, which comes by ``W0 + 15``.
 
-A pass is voted only when ``rst`` was low in every cycle from ``W0 + 4`` to
-``W0 + 20``. Otherwise all its slots are invalid and both counts read zero.
-A cycle with ``rst`` asserted also clears the slots and counts of the pass
-being voted, and the pass stays unvoted to the end of its window. The engines
-have no reset, so an offer taken before a reset may still return a result,
-which the unit ignores by the rule above.
+Pass ``w`` keeps its slots and counts only while ``rst`` has been low in every
+cycle since ``W0 + 4``. From the cycle after a cycle with ``rst`` asserted,
+its remaining slots are invalid and both counts read zero, so a reset during
+its collection leaves the whole pass unvoted. The engines have no reset, and
+a result of an offer taken before a reset is ignored by the same rule.
