@@ -43,6 +43,7 @@ CASES = {
     "train_late": "fcmd_train",
     "tx_slot": "tx_timing",
     "no_spoil": "lock",
+    "extra_strobe": "delivery",
 }
 
 # lint top -> (sources, parameters)

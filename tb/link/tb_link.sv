@@ -58,6 +58,7 @@ module tb_link;
   localparam int FAULT_TRAIN_LATE   = 7;
   localparam int FAULT_BC0_LATE     = 8;
   localparam int FAULT_NO_SPOIL     = 9;
+  localparam int FAULT_EXTRA_STROBE = 10;
 
   string fault_name;
   int    fault = FAULT_NONE;
@@ -395,10 +396,10 @@ module tb_link;
   // Checks
   // ----------------------------------------------------------------------
   // Every check is listed, so that one that never runs fails the test.
-  localparam int CHECKS = 8;
+  localparam int CHECKS = 9;
 
   string check_names [0:CHECKS-1] = '{"training", "lock", "words", "stale", "counters",
-                                       "fcmd_bc0", "fcmd_train", "tx_timing"};
+                                       "fcmd_bc0", "fcmd_train", "tx_timing", "delivery"};
   int    failures [0:CHECKS-1];
   int    passes   [0:CHECKS-1];
 
@@ -594,6 +595,63 @@ module tb_link;
   end
 
   // ----------------------------------------------------------------------
+  // Word delivery
+  // ----------------------------------------------------------------------
+  // A receiver delivers one line word per crossing. Each strobe is placed at
+  // the crossing that its window and position name, searched back from the
+  // board count. In a window where the lane is locked the word must be the
+  // one sent, and it must follow the word of the crossing before unless
+  // that crossing lies in an unlocked window.
+  localparam int DELIVERY_SEARCH = 16;
+
+  int last_delivered [0:LANES];
+
+  task automatic delivery(input int lane, input logic [11:0] payload, input logic parity,
+                          input logic [2:0] position, input logic [6:0] window);
+    int          crossing;
+    int          previous;
+    logic [13:0] word;
+    crossing = -1;
+    for (int x = board_x - DELIVERY_SEARCH; x <= board_x; x++)
+      if (x % 8 == position && ((x % ORBIT) / 8) % 128 == window)
+        crossing = x;
+    previous = last_delivered[lane];
+    last_delivered[lane] = crossing;
+
+    if (crossing < 0) begin
+      if (board_x / 8 < WINDOWS && reference_lock[lane][board_x / 8]
+          && reference_lock[lane][board_x / 8 - 1])
+        check("delivery", 1'b0, $sformatf("lane %0d delivered window %0d position %0d near crossing %0d",
+                                          lane, window, position, board_x));
+      return;
+    end
+    if (crossing / 8 >= WINDOWS || !reference_lock[lane][crossing / 8])
+      return;
+
+    word = line_word(lane, crossing);
+    check("delivery", payload == word[12:1] && parity == parity_ok(word),
+          $sformatf("lane %0d crossing %0d delivered %h parity %b, sent %h parity %b", lane, crossing,
+                    payload, parity, word[12:1], parity_ok(word)));
+    if (position != 3'd0 || reference_lock[lane][crossing / 8 - 1])
+      check("delivery", previous == crossing - 1,
+            $sformatf("lane %0d crossing %0d delivered after crossing %0d", lane, crossing, previous));
+  endtask
+
+  for (genvar lane = 0; lane <= LANES; lane++) begin : delivered
+    if (lane < LANES) begin : input_lane
+      always @(posedge gear_clk)
+        if (lanes[lane].receiver.word_strobe)
+          delivery(lane, lanes[lane].receiver.word_payload, lanes[lane].receiver.word_parity_ok,
+                   lanes[lane].receiver.word_crossing, lanes[lane].receiver.word_window);
+    end else begin : command_lane
+      always @(posedge gear_clk)
+        if (command.receiver.word_strobe)
+          delivery(lane, command.receiver.word_payload, command.receiver.word_parity_ok,
+                   command.receiver.word_crossing, command.receiver.word_window);
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Training checks
   // ----------------------------------------------------------------------
   // The sampling point is checked against the middle of the bit as the
@@ -714,6 +772,7 @@ module tb_link;
     else if (fault_name == "train_late")      fault = FAULT_TRAIN_LATE;
     else if (fault_name == "bc0_late")        fault = FAULT_BC0_LATE;
     else if (fault_name == "no_spoil")        fault = FAULT_NO_SPOIL;
+    else if (fault_name == "extra_strobe")    fault = FAULT_EXTRA_STROBE;
     else $fatal(1, "unknown fault %s", fault_name);
     $display("fault %s", fault_name);
 
@@ -727,6 +786,12 @@ module tb_link;
         force lanes[1].receiver.buffer_entry[3] = 1'b1;
         wait (board_x / 8 == PARITY_WINDOW + 4);
         release lanes[1].receiver.buffer_entry[3];
+      end
+      FAULT_EXTRA_STROBE: begin
+        wait (board_x / 8 == PARITY_WINDOW + 5);
+        force lanes[2].receiver.word_strobe = 1'b1;
+        repeat (10) @(posedge gear_clk);
+        release lanes[2].receiver.word_strobe;
       end
       FAULT_TX_SLOT: begin
         wait (board_x / 8 == PARITY_WINDOW);
@@ -776,8 +841,9 @@ module tb_link;
     lane_offset[3] = 1200.0;  lane_drift[3] = 0.0;
     lane_offset[4] = 1500.0;  lane_drift[4] = 0.0;
     for (int lane = 0; lane <= LANES; lane++) begin
-      was_framed[lane] = 1'b0;
-      sweep_open[lane] = 1'b0;
+      was_framed[lane]     = 1'b0;
+      sweep_open[lane]     = 1'b0;
+      last_delivered[lane] = -1;
     end
     for (int i = 0; i < CHECKS; i++) begin
       failures[i] = 0;
