@@ -80,7 +80,7 @@ module merge_arrival
   // ----------------------------------------------------------------------
   // List of this pass's peaks and the previous pass's tracks
   // ----------------------------------------------------------------------
-  probe_t     list [N];
+  probe_t [N-1:0] list;
   logic [N-1:0] list_five;
   logic [N-1:0] current;
   logic [N-1:0] previous;
@@ -113,11 +113,25 @@ module merge_arrival
     pair        = pair_window.box || (pair_window.ridge && (five[0] || !five[1]));
   end
 
+  // The two peaks of a cycle take entries of opposite parity, so each
+  // entry is written from one bus and needs no multiplexer of its own.
+  probe_t [1:0] bus;
+  logic [1:0]   bus_five;
+  logic         swap;
+
+  always_comb begin
+    swap        = entry[0][0];
+    bus[0]      = probe_of(point[swap]);
+    bus[1]      = probe_of(point[!swap]);
+    bus_five[0] = five[swap];
+    bus_five[1] = five[!swap];
+  end
+
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++)
-      if (arrive[slot]) begin
-        list[entry[slot]]      <= probe_of(point[slot]);
-        list_five[entry[slot]] <= five[slot];
+    for (int e = 0; e < N; e++)
+      if (written[e]) begin
+        list[e]      <= bus[e % 2];
+        list_five[e] <= bus_five[e % 2];
       end
 
     if (reset) begin

@@ -25,13 +25,26 @@ module merge_select
   // ----------------------------------------------------------------------
   // Keys by arrival
   // ----------------------------------------------------------------------
-  sort_key_t       keys [N];
+  // Slot 0 and slot 1 take entries of opposite parity, so each entry is
+  // written from one bus.
+  sort_key_t [N-1:0] keys;
   sort_key_t [1:0] key;
+  sort_key_t [1:0] bus;
+  logic [N-1:0]    written;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    bus[0]  = arrive_key[arrive_index[0][0]];
+    bus[1]  = arrive_key[!arrive_index[0][0]];
+    written = '0;
     for (int slot = 0; slot < 2; slot++)
       if (arrive[slot])
-        keys[arrive_index[slot]] <= arrive_key[slot];
+        written[arrive_index[slot]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++)
+      if (written[e])
+        keys[e] <= bus[e % 2];
     key <= arrive_key;
   end
 

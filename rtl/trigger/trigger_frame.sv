@@ -58,12 +58,24 @@ module trigger_frame
   logic [N-1:0]      frame_valid;
   logic [N-1:0][3:0] frame_rank;
 
-  always_ff @(posedge clk) begin
+  // Slot 0 and slot 1 take entries of opposite parity, so each entry is
+  // written from one bus.
+  logic [1:0][25:0] bus;
+  logic [N-1:0]     written;
+
+  always_comb begin
+    bus[0]  = {arrive_word[arrive_index[0][0]], arrive_parity[arrive_index[0][0]]};
+    bus[1]  = {arrive_word[!arrive_index[0][0]], arrive_parity[!arrive_index[0][0]]};
+    written = '0;
     for (int slot = 0; slot < 2; slot++)
-      if (arrive[slot]) begin
-        stage_word[arrive_index[slot]]   <= arrive_word[slot];
-        stage_parity[arrive_index[slot]] <= arrive_parity[slot];
-      end
+      if (arrive[slot])
+        written[arrive_index[slot]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++)
+      if (written[e])
+        {stage_word[e], stage_parity[e]} <= bus[e % 2];
     if (copy_words) begin
       for (int e = 0; e < N; e++) begin
         frame_word[e]   <= stage_word[e];
@@ -173,17 +185,33 @@ module trigger_frame
   // ----------------------------------------------------------------------
   // Gather by rank
   // ----------------------------------------------------------------------
-  logic [12:0]      gathered [8];
-  logic [7:0]       filled;
+  // The lane selects are registered a cycle ahead of each gather, so every
+  // lane bit is a plain AND-OR of 16 terms. The ranks of a pass that ended
+  // at FIRST_WRITE arrive in the cycle of the first select.
+  logic [N-1:0][3:0] rank_source;
+  logic              select_high;
+  logic [N-1:0]      select [8];
+  logic [12:0]       gathered [8];
+  logic [7:0]        filled;
 
-  always_comb
-    for (int lane = 0; lane < 8; lane++) begin
+  always_comb begin
+    rank_source = copy_ranks ? rank_next : frame_rank;
+    select_high = step_now >= 3'd5;
+  end
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 8; lane++)
+      for (int e = 0; e < N; e++)
+        select[lane][e] <= frame_valid[e] && rank_source[e] == {select_high, 3'(lane)};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : gather
+    always_comb begin
       gathered[lane] = '0;
       for (int e = 0; e < N; e++)
-        if (frame_valid[e] && frame_rank[e] == {gather_high, 3'(lane)})
-          gathered[lane] = gathered[lane] | half[e];
+        gathered[lane] = gathered[lane] | (half[e] & {13{select[lane][e]}});
       filled[lane] = frame_ok && {1'b0, gather_high, 3'(lane)} < candidates;
     end
+  end
 
   // ----------------------------------------------------------------------
   // Status block
@@ -238,30 +266,48 @@ module trigger_frame
   // The gathered halves are kept, candidates 0 to 7 from crossings 0 and 1
   // and 8 to 15 from crossings 2 and 3, and sent one a cycle from the
   // cycle after crossing 1 is gathered.
-  logic [11:0]           kept_high [2][8];
-  logic [11:0]           kept_low [2][8];
-  logic                  reporting;
-  logic [3:0]            report_step;
-  logic [4:0]            report_count;
-  logic [5:0]            report_pass;
+  logic [11:0]  kept_high [N];
+  logic [11:0]  kept_low [N];
+  logic         reporting;
+  logic [3:0]   report_step;
+  logic [N-1:0] report_select;
+  logic [4:0]   report_count;
+  logic [5:0]   report_pass;
+  logic [23:0]  report_word;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : keep
+    always_ff @(posedge clk)
+      if (busy && gather_now) begin
+        if (step_now[0] && !gather_high)
+          kept_low[lane] <= gathered[lane][12:1];
+        if (!step_now[0] && !gather_high)
+          kept_high[lane] <= gathered[lane][12:1];
+        if (step_now[0] && gather_high)
+          kept_low[lane + 8] <= gathered[lane][12:1];
+        if (!step_now[0] && gather_high)
+          kept_high[lane + 8] <= gathered[lane][12:1];
+      end
+  end
+
+  always_comb begin
+    report_word = '0;
+    for (int e = 0; e < N; e++)
+      report_word = report_word | ({kept_high[e], kept_low[e]} & {24{report_select[e]}});
+  end
 
   always_ff @(posedge clk) begin
-    if (busy && gather_now)
-      for (int lane = 0; lane < 8; lane++)
-        if (step_now[0])
-          kept_low[gather_high][lane] <= gathered[lane][12:1];
-        else
-          kept_high[gather_high][lane] <= gathered[lane][12:1];
-
     if (reset) begin
-      reporting   <= 1'b0;
-      report_step <= '0;
+      reporting     <= 1'b0;
+      report_step   <= '0;
+      report_select <= '0;
     end else if (busy && step_now == 3'd5) begin
-      reporting   <= 1'b1;
-      report_step <= '0;
+      reporting     <= 1'b1;
+      report_step   <= '0;
+      report_select <= N'(1);
     end else if (reporting) begin
-      reporting   <= report_step != 4'd15;
-      report_step <= report_step + 4'd1;
+      reporting     <= report_step != 4'd15;
+      report_step   <= report_step + 4'd1;
+      report_select <= {report_select[N-2:0], 1'b0};
     end
     if (busy && step_now == 3'd5) begin
       report_count <= frame_ok ? candidates : 5'd0;
@@ -277,7 +323,7 @@ module trigger_frame
     end
     candidate_pass  <= report_pass;
     candidate_index <= report_step;
-    candidate_word  <= {kept_high[report_step[3]][report_step[2:0]], kept_low[report_step[3]][report_step[2:0]]};
+    candidate_word  <= report_word;
     if (busy && status_now) begin
       report_window     <= slot_window;
       report_valid      <= frame_ok;

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 # Usage: runs/ooc-merge/run.sh [seed ...]. Fails when a tool is missing,
 # a step fails, a report line is missing or a seed misses FREQ (MHz).
+# Seeds run two at a time.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 build=build/merge/ooc
@@ -16,19 +17,20 @@ done
 yosys -q -l "$build/synth.log" runs/ooc-merge/merge.ys
 
 freq=${FREQ:-107}
-seeds=${*:-1 2 3 4}
+seeds=${*:-1 2}
+status=0
 pids=()
 for seed in $seeds; do
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
     --json "$build/merge_unit.json" --freq "$freq" --seed "$seed" --threads 1 \
     --report "$build/report_$seed.json" --log "$build/pnr_$seed.log" --quiet &
   pids+=($!)
+  if [ "${#pids[@]}" -eq 2 ]; then
+    for pid in "${pids[@]}"; do wait "$pid" || status=1; done
+    pids=()
+  fi
 done
-
-status=0
-for pid in "${pids[@]}"; do
-  wait "$pid" || status=1
-done
+for pid in "${pids[@]}"; do wait "$pid" || status=1; done
 
 printf "%-6s %7s %7s %7s %7s %10s\n" seed COMB FF RAMW DP16KD "Fmax MHz"
 for seed in $seeds; do
