@@ -47,12 +47,10 @@ package merge_pkg;
     logic       above;
   } sort_key_t;
 
-  // Candidate fields of one peak; parity holds the parities of bits 23:12
-  // and 11:0 of the word.
+  // Candidate fields of one peak
   typedef struct packed {
     sort_key_t   key;
     logic [23:0] word;
-    logic [1:0]  parity;
   } candidate_t;
 
   // ----------------------------------------------------------------------
@@ -156,7 +154,6 @@ package merge_pkg;
     result.key.distance = result.key.above ? kappa_out[6:0] : below;
     result.key.phi      = phi_out;
     result.word         = {phi_out, kappa_out, peak_word[9:5], 1'b1};
-    result.parity       = {^result.word[23:12], ^result.word[11:0]};
     return result;
   endfunction
 

@@ -52,23 +52,33 @@ module merge_select
   // Compare with the earlier peaks of the pass
   // ----------------------------------------------------------------------
   // ahead: entry e goes before the new peak (an equal key came first);
-  // behind: the new peak goes before entry e.
+  // behind: the new peak goes before entry e. The compare is written as a
+  // subtraction, which maps to the carry chain alone; a plain <= also
+  // built an equality test in LUTs.
   logic [N-1:0]    valid;
-  logic [N-1:0]    ahead [2];
+  logic [N-1:0]    ahead_now [2];
   logic [N-1:0]    behind [2];
   logic [1:0]      placing;
   logic [1:0][3:0] place;
 
-  always_ff @(posedge clk) begin
+  always_comb
     for (int slot = 0; slot < 2; slot++)
       for (int e = 0; e < N; e++) begin
-        logic earlier;
-        logic no_later;
+        logic        earlier;
+        logic        no_later;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [18:0] step;
+        /* verilator lint_on UNUSEDSIGNAL */
         earlier  = 4'(e) < decide_index[slot];
-        no_later = keys[e] <= key[slot];
-        ahead[slot][e]  <= earlier && no_later;
-        behind[slot][e] <= earlier && !no_later;
+        step     = {1'b0, key[slot]} - {1'b0, keys[e]};
+        no_later = !step[18];
+        ahead_now[slot][e] = earlier && no_later;
       end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++)
+      for (int e = 0; e < N; e++)
+        behind[slot][e] <= 4'(e) < decide_index[slot] && !ahead_now[slot][e];
     place <= decide_index;
     if (reset)
       placing <= '0;
@@ -92,16 +102,28 @@ module merge_select
   // ----------------------------------------------------------------------
   // Ranks
   // ----------------------------------------------------------------------
+  // The candidates ahead of a new peak are counted with the flags of the
+  // earlier cycles. The other peak of its own cycle is decided in the
+  // same step, so it is left out here and added in the rank step.
+  logic [1:0][3:0]   ahead_count;
+  logic              partner_ahead;
   logic [N-1:0][3:0] rank;
   logic [1:0][3:0]   fresh_rank;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      fresh_rank[slot] = '0;
-      for (int e = 0; e < N; e++)
-        fresh_rank[slot] = fresh_rank[slot] + 4'(ahead[slot][e] && valid[e]);
+      logic [N-1:0] counted;
+      counted = ahead_now[slot] & valid;
+      if (slot == 1)
+        counted[decide_index[0]] = 1'b0;
+      ahead_count[slot] <= 4'(count_ones(counted));
     end
-    fresh_rank[0] = fresh_rank[0] + 4'(placing[1] && behind[1][place[0]]);
+    partner_ahead <= ahead_now[1][decide_index[0]];
+  end
+
+  always_comb begin
+    fresh_rank[0] = ahead_count[0] + 4'(placing[1] && behind[1][place[0]]);
+    fresh_rank[1] = ahead_count[1] + 4'(placing[0] && partner_ahead);
 
     for (int e = 0; e < N; e++)
       if (placing[0] && 4'(e) == place[0])
@@ -114,5 +136,19 @@ module merge_select
 
   always_ff @(posedge clk)
     rank <= rank_next;
+
+  // Balanced sum of 16 bits
+  function automatic logic [4:0] count_ones(logic [N-1:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] fours;
+    logic [1:0][3:0] eights;
+    for (int i = 0; i < 8; i++)
+      pairs[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
+    for (int i = 0; i < 4; i++)
+      fours[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
+    for (int i = 0; i < 2; i++)
+      eights[i] = {1'b0, fours[2 * i]} + {1'b0, fours[2 * i + 1]};
+    return {1'b0, eights[0]} + {1'b0, eights[1]};
+  endfunction
 
 endmodule

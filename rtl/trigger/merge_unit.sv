@@ -91,15 +91,13 @@ module merge_unit
   candidate_t [1:0] fields;
   sort_key_t [1:0]  keys;
   logic [1:0][23:0] words;
-  logic [1:0][1:0]  parities;
 
   always_comb begin
     fields[0] = candidate_of(peak0_word[27:5]);
     fields[1] = candidate_of(peak1_word[27:5]);
     for (int slot = 0; slot < 2; slot++) begin
-      keys[slot]     = fields[slot].key;
-      words[slot]    = fields[slot].word;
-      parities[slot] = fields[slot].parity;
+      keys[slot]  = fields[slot].key;
+      words[slot] = fields[slot].word;
     end
   end
 
@@ -224,7 +222,6 @@ module merge_unit
     .arrive            (arrive),
     .arrive_index      (arrive_index),
     .arrive_word       (words),
-    .arrive_parity     (parities),
     .copy_words        (copy_words),
     .copy_ranks        (copy_ranks),
     .valid_next        (valid_next),

@@ -12,7 +12,6 @@ module trigger_frame
   input  logic [1:0]                 arrive,
   input  logic [1:0][3:0]            arrive_index,
   input  logic [1:0][23:0]           arrive_word,
-  input  logic [1:0][1:0]            arrive_parity,
 
   input  logic                       copy_words,
   input  logic                       copy_ranks,
@@ -52,20 +51,18 @@ module trigger_frame
   // Words of the running pass and of the pass in the frame
   // ----------------------------------------------------------------------
   logic [23:0]       stage_word [N];
-  logic [1:0]        stage_parity [N];
   logic [23:0]       frame_word [N];
-  logic [1:0]        frame_parity [N];
   logic [N-1:0]      frame_valid;
   logic [N-1:0][3:0] frame_rank;
 
   // Slot 0 and slot 1 take entries of opposite parity, so each entry is
   // written from one bus.
-  logic [1:0][25:0] bus;
+  logic [1:0][23:0] bus;
   logic [N-1:0]     written;
 
   always_comb begin
-    bus[0]  = {arrive_word[arrive_index[0][0]], arrive_parity[arrive_index[0][0]]};
-    bus[1]  = {arrive_word[!arrive_index[0][0]], arrive_parity[!arrive_index[0][0]]};
+    bus[0]  = arrive_word[arrive_index[0][0]];
+    bus[1]  = arrive_word[!arrive_index[0][0]];
     written = '0;
     for (int slot = 0; slot < 2; slot++)
       if (arrive[slot])
@@ -75,12 +72,10 @@ module trigger_frame
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++)
       if (written[e])
-        {stage_word[e], stage_parity[e]} <= bus[e % 2];
+        stage_word[e] <= bus[e % 2];
     if (copy_words) begin
-      for (int e = 0; e < N; e++) begin
-        frame_word[e]   <= stage_word[e];
-        frame_parity[e] <= stage_parity[e];
-      end
+      for (int e = 0; e < N; e++)
+        frame_word[e] <= stage_word[e];
       frame_valid <= valid_next;
     end
     if (copy_ranks)
@@ -173,14 +168,14 @@ module trigger_frame
   // Candidate halves
   // ----------------------------------------------------------------------
   // Each entry holds the half that the next gather needs: bits 23:12 for
-  // crossings 0 and 2, bits 11:0 for crossings 1 and 3.
-  logic [12:0] half [N];
+  // crossings 0 and 2, bits 11:0 for crossings 1 and 3. Parity is formed
+  // after the gather.
+  logic [11:0] half [N];
 
   always_ff @(posedge clk)
     if (busy && step_now >= 3'd3 && step_now <= 3'd6)
       for (int e = 0; e < N; e++)
-        half[e] <= step_now[0] ? {frame_word[e][23:12], frame_parity[e][1]}
-                               : {frame_word[e][11:0], frame_parity[e][0]};
+        half[e] <= step_now[0] ? frame_word[e][23:12] : frame_word[e][11:0];
 
   // ----------------------------------------------------------------------
   // Gather by rank
@@ -191,7 +186,7 @@ module trigger_frame
   logic [N-1:0][3:0] rank_source;
   logic              select_high;
   logic [N-1:0]      select [8];
-  logic [12:0]       gathered [8];
+  logic [11:0]       gathered [8];
   logic [7:0]        filled;
 
   always_comb begin
@@ -208,7 +203,7 @@ module trigger_frame
     always_comb begin
       gathered[lane] = '0;
       for (int e = 0; e < N; e++)
-        gathered[lane] = gathered[lane] | (half[e] & {13{select[lane][e]}});
+        gathered[lane] = gathered[lane] | (half[e] & {12{select[lane][e]}});
       filled[lane] = frame_ok && {1'b0, gather_high, 3'(lane)} < candidates;
     end
   end
@@ -245,18 +240,13 @@ module trigger_frame
     lane_crossing <= {window_low + 3'd1, crossing} + 6'(OUTPUT_LATENCY);
     for (int lane = 0; lane < 8; lane++) begin
       logic [11:0] payload;
-      logic        parity;
-      if (status_now) begin
+      if (status_now)
         payload = status[lane];
-        parity  = ^status[lane];
-      end else if (gather_now && filled[lane]) begin
-        payload = gathered[lane][12:1];
-        parity  = gathered[lane][0];
-      end else begin
+      else if (gather_now && filled[lane])
+        payload = gathered[lane];
+      else
         payload = IDLE_PAYLOAD;
-        parity  = ^IDLE_PAYLOAD;
-      end
-      lane_words[lane] <= {frame_bit, payload, frame_bit ^ parity};
+      lane_words[lane] <= line_word(frame_bit, payload);
     end
   end
 
@@ -279,13 +269,13 @@ module trigger_frame
     always_ff @(posedge clk)
       if (busy && gather_now) begin
         if (step_now[0] && !gather_high)
-          kept_low[lane] <= gathered[lane][12:1];
+          kept_low[lane] <= gathered[lane];
         if (!step_now[0] && !gather_high)
-          kept_high[lane] <= gathered[lane][12:1];
+          kept_high[lane] <= gathered[lane];
         if (step_now[0] && gather_high)
-          kept_low[lane + 8] <= gathered[lane][12:1];
+          kept_low[lane + 8] <= gathered[lane];
         if (!step_now[0] && gather_high)
-          kept_high[lane + 8] <= gathered[lane][12:1];
+          kept_high[lane + 8] <= gathered[lane];
       end
   end
 

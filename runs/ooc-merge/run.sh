@@ -1,6 +1,6 @@
 #!/bin/bash
 # ----------------------------------------------------------------------
-# run.sh  Out-of-context synthesis and place and route of merge_unit
+# run.sh  Out-of-context place and route of the merge unit
 # ----------------------------------------------------------------------
 # Usage: runs/ooc-merge/run.sh [seed ...]. Fails when a tool is missing,
 # a step fails, a report line is missing or a seed misses FREQ (MHz).
