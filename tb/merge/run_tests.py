@@ -64,6 +64,8 @@ def elaborate():
 
 def build_bench(frame_write, output_latency):
     folder = BUILD / "sim" / f"fw{frame_write}"
+    # A stale precompiled header from an earlier build breaks the C++ step.
+    shutil.rmtree(folder / "obj", ignore_errors=True)
     folder.mkdir(parents=True, exist_ok=True)
     command = (["verilator", "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                 "--top-module", "tb_merge", f"-GFRAME_WRITE={frame_write}",
