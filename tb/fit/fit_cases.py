@@ -1,0 +1,496 @@
+# ----------------------------------------------------------------------
+# fit_cases.py  Fit unit passes, offers and expected vote bus
+# ----------------------------------------------------------------------
+"""Cases of the fit unit bench and the outputs the unit must give.
+
+Snapshots come from the model's generator and hit windows, or are built
+by hand. Finders, reduction, selection, fit, acceptance and vote order
+are those of the model (model/tsf/segments.py). This file adds what the
+model leaves to the RTL: the cycle of every offer (section 6.2), the
+hourglass words on the ports (section 6.6), the bus cycle of every vote
+position (section 6.4) and the reset rule (section 6.6).
+"""
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from tsf.generator import generate  # noqa: E402
+from tsf.geometry import SUPERLAYERS  # noqa: E402
+from tsf.hitwindow import Snapshot, take_snapshot  # noqa: E402
+from tsf.segments import VOTE_SLOTS, find, process, reduce, select, vote_order  # noqa: E402
+from tsf.tables import EDGE_ZONE  # noqa: E402
+
+# ----------------------------------------------------------------------
+# Schedule, in core cycles from W0 of a pass
+# ----------------------------------------------------------------------
+PASS_CYCLES   = 16
+FIRST_OFFER   = 3
+SWEEP_CYCLES  = 12
+CELLS_PER_ROW = 8
+OFFERS_PER_SL = 16
+COLLECT_FROM  = 4
+VOTE_START    = 22
+EDGE_PHI      = 384
+HALF_SPAN     = 16
+RESET_PASSES  = 2
+TAIL_CYCLES   = VOTE_START + PASS_CYCLES + 2
+
+# hourglass cells in port bit order: (layer, offset from the finder cell)
+HOURGLASS = ((0, -1), (0, 0), (0, 1), (1, -1), (1, 0), (2, 0),
+             (3, -1), (3, 0), (4, -1), (4, 0), (4, 1))
+
+
+@dataclass(frozen=True)
+class Offer:
+    sl: int
+    slot: int
+    cell: int
+    first_hit: int
+    second_hit: int
+    first_time: int
+    second_time: int
+
+    def fields(self):
+        return (1, self.cell, self.first_hit, self.second_hit, self.first_time, self.second_time)
+
+
+@dataclass
+class PassPlan:
+    window: int
+    snapshot: object
+    offers: dict = field(default_factory=dict)
+    segments: dict = field(default_factory=dict)
+    selection: int = 0
+    model_votes: list = field(default_factory=list)
+    model_bus: int = 0
+
+
+@dataclass
+class Case:
+    name: str
+    passes: list
+    resets: set
+    seed: int
+    offers_in_reset: bool = False
+    cycles: int = 0
+
+    def __post_init__(self):
+        self.cycles = PASS_CYCLES * len(self.passes) + TAIL_CYCLES
+
+
+# ----------------------------------------------------------------------
+# Offers of a pass
+# ----------------------------------------------------------------------
+def sweep(kept, sl):
+    """(sweep cycle, slot, cell) of every offer of one superlayer.
+
+    Rows of eight cells take one cycle each. A row with kept cells left
+    after its offers holds the sweep while hold cycles are left and at most
+    13 cells were offered before the cycle, and the last cycle stops at 16.
+    """
+    rows = SUPERLAYERS[sl].cells // CELLS_PER_ROW
+    holds = SWEEP_CYCLES - rows
+    offers = []
+    offered = 0
+    position = 0
+    for row in range(rows):
+        pending = sorted(cell for cell in kept if cell // CELLS_PER_ROW == row)
+        while True:
+            before = offered
+            taken = pending[:max(0, min(2, OFFERS_PER_SL - offered))]
+            for slot, cell in enumerate(taken):
+                offers.append((position, slot, cell))
+            offered += len(taken)
+            pending = pending[2:]
+            if pending and before <= OFFERS_PER_SL - 3 and holds > 0:
+                holds -= 1
+                position += 1
+                continue
+            break
+        position += 1
+    assert position <= SWEEP_CYCLES
+    return offers
+
+
+def hourglass(snapshot, sl, cell, rng):
+    """Hit bits and packed times of an offer; absent times carry noise."""
+    first_hit = second_hit = first_time = second_time = 0
+    for bit, (layer, offset) in enumerate(HOURGLASS):
+        neighbour = cell + offset
+        entry = None
+        if 0 <= neighbour < SUPERLAYERS[sl].cells:
+            entry = snapshot.times[sl][layer].get(neighbour)
+        first, second = entry if entry is not None else (None, None)
+        if first is not None:
+            first_hit |= 1 << bit
+            first_time |= first << (4 * bit)
+        else:
+            first_time |= rng.randrange(16) << (4 * bit)
+        if second is not None:
+            second_hit |= 1 << bit
+            second_time |= (second - HALF_SPAN) << (4 * bit)
+        else:
+            second_time |= rng.randrange(16) << (4 * bit)
+    return first_hit, second_hit, first_time, second_time
+
+
+def plan_pass(snapshot, rng):
+    """Offers by sweep cycle and the model's result of one pass."""
+    plan = PassPlan(snapshot.window, snapshot)
+    stage = process(snapshot)
+    for segment in stage.segments:
+        plan.segments[(segment.sl, segment.cell)] = segment
+    for sl in range(len(SUPERLAYERS)):
+        kept = reduce(find(snapshot, sl))
+        offers = sweep(kept, sl)
+        cells = [cell for _, _, cell in offers]
+        if cells != select(kept, sl):
+            raise ValueError(f"window {snapshot.window} superlayer {sl}: sweep offers {cells}, "
+                             f"model selects {select(kept, sl)}")
+        plan.selection += len(kept) - len(cells)
+        for position, slot, cell in offers:
+            offer = Offer(sl, slot, cell, *hourglass(snapshot, sl, cell, rng))
+            plan.offers.setdefault(position, []).append(offer)
+    if plan.selection != stage.selection_drops:
+        raise ValueError(f"window {snapshot.window}: selection drops differ")
+    plan.model_votes = [(segment.sl, segment.phi) for segment in stage.accepted]
+    plan.model_bus = stage.bus_drops
+    return plan
+
+
+def taken_result(plan, taken):
+    """Vote positions and bus count of a pass from the offers that were taken."""
+    segments = [plan.segments[(offer.sl, offer.cell)] for offer in taken]
+    ordered = vote_order([segment for segment in segments if segment.accepted])
+    return [(segment.sl, segment.phi) for segment in ordered[:VOTE_SLOTS]], max(0, len(ordered) - VOTE_SLOTS)
+
+
+# ----------------------------------------------------------------------
+# Stimulus and expected outputs
+# ----------------------------------------------------------------------
+def offer_rows(case):
+    """Per cycle: rst, cycle, and the offer of every [SL][slot], or None."""
+    rows = []
+    for number in range(case.cycles):
+        reset = number in case.resets
+        index, within = divmod(number, PASS_CYCLES)
+        offers = [[None, None] for _ in SUPERLAYERS]
+        plan = case.passes[index] if index < len(case.passes) else None
+        if plan is not None and (case.offers_in_reset or not reset):
+            for offer in plan.offers.get(within - FIRST_OFFER, []):
+                offers[offer.sl][offer.slot] = offer
+        rows.append((int(reset), within, offers))
+    return rows
+
+
+def write_stimulus(case, rows, path):
+    rng = random.Random(case.seed ^ 0x5A5A)
+    lines = []
+    for reset, within, offers in rows:
+        fields = [f"{reset:x}", f"{within:x}"]
+        for sl in range(len(SUPERLAYERS)):
+            for slot in range(2):
+                offer = offers[sl][slot]
+                if offer is None:
+                    values = (0, rng.randrange(128), rng.randrange(1 << 11), rng.randrange(1 << 11),
+                              rng.randrange(1 << 44), rng.randrange(1 << 44))
+                else:
+                    values = offer.fields()
+                fields += [f"{value:x}" for value in values]
+        lines.append(" ".join(fields))
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def pass_results(case, rows):
+    """Per pass: (votes, accepted, bus) from the offers the unit may take."""
+    results = []
+    for index, plan in enumerate(case.passes):
+        if plan is None:
+            results.append(([], 0, 0))
+            continue
+        taken = []
+        for within in range(PASS_CYCLES):
+            number = index * PASS_CYCLES + within
+            if number in case.resets:
+                continue
+            taken += [offer for pair in rows[number][2] for offer in pair if offer is not None]
+        votes, bus = taken_result(plan, taken)
+        if len(taken) == sum(len(offers) for offers in plan.offers.values()):
+            assert (votes, bus) == (plan.model_votes, plan.model_bus)
+        results.append((votes, len(votes), bus))
+    return results
+
+
+def expected_outputs(case, rows):
+    """Per bench cycle: (vote0, vote1, accepted, bus), a vote being (sl, phi) or None.
+
+    Cycle 0 comes before the first clock edge and is left out (None).
+    """
+    results = pass_results(case, rows)
+    resets = sorted(case.resets)
+    expected = [None]
+    for number in range(1, case.cycles + 1):
+        index, position = divmod(number - VOTE_START, PASS_CYCLES)
+        votes, accepted, bus = results[index] if 0 <= index < len(results) else ([], 0, 0)
+        start = index * PASS_CYCLES + COLLECT_FROM
+        if any(start <= reset < number for reset in resets):
+            votes, accepted, bus = [], 0, 0
+        slots = [votes[2 * position + slot] if 2 * position + slot < len(votes) else None for slot in range(2)]
+        expected.append((slots[0], slots[1], accepted, bus))
+    return expected
+
+
+# ----------------------------------------------------------------------
+# Snapshots
+# ----------------------------------------------------------------------
+def generated_snapshots(seed, passes, occupancy):
+    """Snapshots of consecutive passes of the model's generator."""
+    first = 3
+    _, hits = generate(seed, (first + passes + 1) * 8, occupancy_scale=occupancy)
+    return [take_snapshot(window, hits) for window in range(first, first + passes)]
+
+
+def empty_snapshot(window):
+    return Snapshot(window)
+
+
+def segment_hits(sl, cell, intercept, slope, collision):
+    """Wire hits of a straight line through a finder's hourglass.
+
+    intercept and slope are in 1/64 cell at layer 2 and per layer, and the
+    collision time in half crossings from the span start. Each layer takes
+    its nearest hourglass wire, and its drift gives the time.
+    """
+    hits = []
+    for layer in range(5):
+        position = intercept + slope * (layer - 2)
+        offsets = [offset for layer_of, offset in HOURGLASS if layer_of == layer]
+        wires = [(2 * offset + (layer & 1)) * 32 for offset in offsets]
+        distance, offset = min((abs(position - wire), offset) for wire, offset in zip(wires, offsets))
+        drift = max(0, (distance - 1) // 2)
+        neighbour = cell + offset
+        if not 0 <= neighbour < SUPERLAYERS[sl].cells or drift > 15:
+            return None
+        hits.append((layer, neighbour, collision + drift))
+    return hits
+
+
+def add_hits(snapshot, sl, hits):
+    for layer, cell, tau in hits:
+        snapshot.add(sl, layer, cell, tau)
+
+
+def phi_range(sl, phi):
+    """Cells and intercepts (1/64 cell) whose segment phi could be phi."""
+    geometry = SUPERLAYERS[sl]
+    owned = geometry.owned
+    low = -(-(2 * owned * phi - owned) // 6)
+    high = ((phi + 1) * 2 * owned - owned - 1) // 6
+    for position in range(low, high + 1):
+        for cell in range(geometry.cells):
+            x256 = position - 256 * cell + 128 * (geometry.cells - 1)
+            if abs(x256) <= 140:
+                yield cell, x256
+
+
+def edge_targets():
+    """(sl, phi) at and beside both bounds of every edge zone, where a segment can reach."""
+    targets = []
+    for sl, zone in enumerate(EDGE_ZONE):
+        geometry = SUPERLAYERS[sl]
+        reach = (6 * (128 * (geometry.cells - 1) + 100)) // (2 * geometry.owned)
+        for magnitude in (EDGE_PHI - zone - 1, EDGE_PHI - zone, EDGE_PHI + zone, EDGE_PHI + zone + 1):
+            if magnitude <= reach:
+                targets += [(sl, magnitude), (sl, -magnitude)]
+    return targets
+
+
+def find_segment(sl, phi, rng, tries=4000):
+    """Hits of one segment that the model fits and accepts at exactly phi."""
+    places = list(phi_range(sl, phi))
+    if not places:
+        return None
+    for _ in range(tries):
+        cell, x256 = rng.choice(places)
+        intercept = (4 * x256 + rng.randrange(-2, 3)) // 16
+        slope = rng.randrange(-4, 5)
+        collision = 2 * rng.randrange(0, 8)
+        hits = segment_hits(sl, cell, intercept, slope, collision)
+        if hits is None:
+            continue
+        snapshot = Snapshot(0)
+        add_hits(snapshot, sl, hits)
+        stage = process(snapshot)
+        if any(segment.sl == sl and segment.phi == phi and segment.accepted for segment in stage.segments):
+            return cell, hits
+    return None
+
+
+def edge_snapshots(seed):
+    """Passes of segments at the edge-zone bounds, one each side per superlayer and pass.
+
+    Returns the snapshots and the targets that no segment could be found for.
+    """
+    rng = random.Random(seed)
+    found = {}
+    missing = []
+    for sl, phi in edge_targets():
+        segment = find_segment(sl, phi, rng)
+        if segment is None:
+            missing.append((sl, phi))
+        else:
+            found[(sl, phi)] = segment
+    snapshots = []
+    positives = {sl: [key for key in found if key[0] == sl and key[1] > 0] for sl in range(len(SUPERLAYERS))}
+    negatives = {sl: [key for key in found if key[0] == sl and key[1] < 0] for sl in range(len(SUPERLAYERS))}
+    depth = max(max(len(keys) for keys in positives.values()), max(len(keys) for keys in negatives.values()))
+    for number in range(depth):
+        snapshot = Snapshot(number)
+        for sl in range(len(SUPERLAYERS)):
+            for group in (positives[sl], negatives[sl]):
+                if number < len(group):
+                    add_hits(snapshot, sl, found[group[number]][1])
+        snapshots.append(snapshot)
+    return snapshots, missing
+
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+def with_reset(snapshots, seed, resets=(), offers_in_reset=False, name=""):
+    rng = random.Random(seed)
+    passes = [None] * RESET_PASSES + [plan_pass(snapshot, rng) for snapshot in snapshots]
+    initial = set(range(RESET_PASSES * PASS_CYCLES + FIRST_OFFER))
+    return Case(name, passes, initial | set(resets), seed, offers_in_reset)
+
+
+def occupancy_case():
+    return with_reset(generated_snapshots(11, 96, 10.0), 11, name="occupancy")
+
+
+def crowded_case():
+    crowded = generated_snapshots(12, 24, 50.0)
+    snapshots = crowded[:12]
+    for snapshot in crowded[12:]:
+        snapshots += [snapshot, empty_snapshot(snapshot.window)]
+    return with_reset(snapshots, 12, name="crowded")
+
+
+def edge_case():
+    snapshots, missing = edge_snapshots(13)
+    if missing:
+        raise ValueError(f"no segment found at {missing}")
+    return with_reset(snapshots, 13, name="edge_bounds")
+
+
+def pass_start(index):
+    return (RESET_PASSES + index) * PASS_CYCLES
+
+
+def reset_case():
+    """Resets at every phase of a pass, with traffic at ten times and fifty times occupancy.
+
+    Pass 3k takes a one-cycle reset in cycle W0 + k for k = 0 to 15, then come
+    resets of three cycles in the vote window, of two passes, and a reset
+    that ends in W0 + 2 of a pass that offers in W0 + 3.
+    """
+    normal = generated_snapshots(14, 60, 10.0)
+    crowded = generated_snapshots(15, 20, 50.0)
+    snapshots = []
+    for index in range(60):
+        snapshots.append(crowded[index // 3] if index % 3 == 1 else normal[index])
+    resets = set()
+    for phase in range(PASS_CYCLES):
+        resets.add(pass_start(3 * phase) + phase)
+    extra = len(snapshots)
+    snapshots += crowded[16:20] + normal[:4]
+    resets |= {pass_start(extra) + VOTE_START + 3 + step for step in range(3)}
+    resets |= set(range(pass_start(extra + 3) + 5, pass_start(extra + 5) + 5))
+    offering = next(snapshot for snapshot in crowded if any(
+        cell < CELLS_PER_ROW for sl in range(5) for cell in select(reduce(find(snapshot, sl)), sl)))
+    snapshots += [offering, offering]
+    first = pass_start(len(snapshots) - 1)
+    resets |= set(range(first - 6, first + FIRST_OFFER))
+    return with_reset(snapshots, 14, resets, name="resets")
+
+
+def offer_in_reset_case():
+    """Offers driven in a reset cycle in W0 + 3, which no port may take.
+
+    A lone accepted segment of superlayer 0 (PHI -499, row 0) is offered
+    in a reset cycle, then again in the first cycle after a reset, then two
+    crowded passes take the same reset in W0 + 3. Each is followed by two
+    empty passes, so the next reset leaves its vote window alone.
+    """
+    found = find_segment(0, -499, random.Random(16))
+    if found is None or found[0] >= CELLS_PER_ROW:
+        raise ValueError("no lone segment in row 0")
+    lone = Snapshot(0)
+    add_hits(lone, 0, found[1])
+    crowded = [snapshot for snapshot in generated_snapshots(15, 20, 50.0) if any(
+        cell < CELLS_PER_ROW for sl in range(5) for cell in select(reduce(find(snapshot, sl)), sl))][:2]
+    snapshots = []
+    for snapshot in [lone, lone] + crowded:
+        snapshots += [snapshot, empty_snapshot(snapshot.window), empty_snapshot(snapshot.window)]
+    resets = {pass_start(0) + FIRST_OFFER, pass_start(3) + FIRST_OFFER - 1,
+              pass_start(6) + FIRST_OFFER, pass_start(9) + FIRST_OFFER}
+    return with_reset(snapshots, 16, resets, offers_in_reset=True, name="offer_in_reset")
+
+
+CASES = {
+    "occupancy":      occupancy_case,
+    "crowded":        crowded_case,
+    "edge_bounds":    edge_case,
+    "resets":         reset_case,
+    "offer_in_reset": offer_in_reset_case,
+}
+
+
+# ----------------------------------------------------------------------
+# Coverage of the cases
+# ----------------------------------------------------------------------
+def coverage(cases):
+    """Counts of the situations the cases must contain."""
+    counts = dict(full_bus=0, bus_drops=0, selection_drops=0, no_offer=0, offers_none_voted=0,
+                  edge_votes=0, other_votes=0, holds=0, kill_collect=0, kill_vote=0, offer_after_reset=0,
+                  edge_bound_in=0, edge_bound_out=0)
+    bounds = {(sl, sign * magnitude): magnitude in (EDGE_PHI - zone, EDGE_PHI + zone)
+              for sl, zone in enumerate(EDGE_ZONE)
+              for magnitude in (EDGE_PHI - zone - 1, EDGE_PHI - zone, EDGE_PHI + zone, EDGE_PHI + zone + 1)
+              for sign in (1, -1)}
+    for case in cases:
+        resets = case.resets
+        for index, plan in enumerate(case.passes):
+            if plan is None:
+                continue
+            start = index * PASS_CYCLES
+            counts["full_bus"] += len(plan.model_votes) == VOTE_SLOTS
+            counts["bus_drops"] += plan.model_bus > 0
+            counts["selection_drops"] += plan.selection > 0
+            counts["no_offer"] += not plan.offers
+            counts["offers_none_voted"] += bool(plan.offers) and not plan.model_votes
+            rows_at = {(position, offer.sl, offer.cell // CELLS_PER_ROW)
+                       for position, offers in plan.offers.items() for offer in offers}
+            counts["holds"] += any((position + 1, sl, row) in rows_at for position, sl, row in rows_at)
+            for sl, phi in plan.model_votes:
+                edge = abs(abs(phi) - EDGE_PHI) <= EDGE_ZONE[sl]
+                counts["edge_votes" if edge else "other_votes"] += 1
+                if (sl, phi) in bounds:
+                    counts["edge_bound_in" if bounds[(sl, phi)] else "edge_bound_out"] += 1
+            if any(start + COLLECT_FROM <= reset < start + VOTE_START for reset in resets):
+                counts["kill_collect"] += 1
+            if any(start + VOTE_START <= reset < start + VOTE_START + PASS_CYCLES - 1 for reset in resets):
+                counts["kill_vote"] += 1
+            if (start + FIRST_OFFER - 1 in resets and start + FIRST_OFFER not in resets
+                    and 0 in plan.offers):
+                counts["offer_after_reset"] += 1
+    return counts
+
+
+COVERAGE_MINIMUM = dict(full_bus=4, bus_drops=4, selection_drops=4, no_offer=4, offers_none_voted=2,
+                        edge_votes=20, other_votes=100, holds=4, kill_collect=4, kill_vote=4,
+                        offer_after_reset=2, edge_bound_in=8, edge_bound_out=8)
