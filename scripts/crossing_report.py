@@ -356,7 +356,7 @@ def assign(crossings, table):
     return problems, unlisted
 
 
-def report(crossings, arrivals, clocks_doc, out_dir, quiet=False):
+def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
     table = read_table(clocks_doc)
     crossings = [dict(crossing) for crossing in crossings]
     problems, unlisted = assign(crossings, table)
@@ -371,9 +371,9 @@ def report(crossings, arrivals, clocks_doc, out_dir, quiet=False):
         for crossing in row["found"]:
             delay = None if crossing.get("inside_ram") else arrivals.get((crossing["sink"], crossing["port"]))
             crossing["delay"] = delay
-            if delay is None:
+            if delay is None and not crossing.get("inside_ram"):
                 unreported += 1
-            else:
+            elif delay is not None:
                 worst = delay if worst is None else max(worst, delay)
             listing.append(f"{row['line']:>5}  {crossing['launch']:>10} -> {crossing['capture']:<10} "
                            f"{'in EBR' if crossing.get('inside_ram') else ('%.2f ns' % delay if delay is not None else 'no figure'):>9}  "
@@ -399,11 +399,11 @@ def report(crossings, arrivals, clocks_doc, out_dir, quiet=False):
     if unlisted:
         ok = False
         summary.append(f"FAIL  {len(unlisted)} crossing sinks match no table row:")
-        for crossing in sorted(unlisted, key=lambda item: (item["launch"], item["capture"], item["sink"]))[:40]:
+        for crossing in sorted(unlisted, key=lambda item: (item["launch"], item["capture"], item["sink"]))[:limit]:
             summary.append(f"      {crossing['launch']} -> {crossing['capture']}  {crossing['sink']}.{crossing['port']}"
                            f"  <- {', '.join(crossing['sources'][:2])}")
-        if len(unlisted) > 40:
-            summary.append(f"      ... {len(unlisted) - 40} more in crossings.txt")
+        if limit is not None and len(unlisted) > limit:
+            summary.append(f"      ... {len(unlisted) - limit} more in crossings.txt")
         for crossing in unlisted:
             listing.append(f"  -    {crossing['launch']:>10} -> {crossing['capture']:<10} unlisted   "
                            f"{crossing['sink']}.{crossing['port']}  <- {', '.join(crossing['sources'][:3])}")
@@ -426,7 +426,7 @@ def report(crossings, arrivals, clocks_doc, out_dir, quiet=False):
 # Self-test
 # ----------------------------------------------------------------------
 # Copies of the clock plan, each spoilt in one way, must make the report
-# fail with the message listed.
+# fail with a message that the unspoilt plan does not give.
 def self_test(crossings, arrivals, clocks_doc, folder):
     os.makedirs(folder, exist_ok=True)
     with open(clocks_doc) as handle:
@@ -456,9 +456,10 @@ def self_test(crossings, arrivals, clocks_doc, folder):
         extra = "core to local        phantom flag".ljust(width)
         return "\n".join(lines[:end - 1] + [extra] + lines[end - 1:]) + "\n"
 
+    _, baseline = report(crossings, arrivals, clocks_doc, None, quiet=True, limit=None)
     variants = [
-        ("retrain row removed", without_row("retrain request"), "match no table row"),
-        ("presence row removed", without_row("presence count"), "match no table row"),
+        ("retrain row removed", without_row("retrain request"), "<- retrain_right"),
+        ("presence row removed", without_row("presence count"), "<- clocks.presence.gray_q"),
         ("side probe bound 0.01 ns", with_bound("cycle toggle", 0.01), "over the bound"),
         ("row without a net", with_extra_row(), "phantom flag"),
     ]
@@ -468,12 +469,13 @@ def self_test(crossings, arrivals, clocks_doc, folder):
         with open(path, "w") as handle:
             handle.write(spoilt)
         try:
-            ok, summary = report(crossings, arrivals, path, None, quiet=True)
+            ok, summary = report(crossings, arrivals, path, None, quiet=True, limit=None)
         except ValueError as error:
             ok, summary = False, str(error)
-        right = not ok and message in summary
+        new = message in summary and message not in baseline
+        right = not ok and new
         print(f"{'PASS' if right else 'FAIL'}  self-test {label}: verdict {'PASS' if ok else 'FAIL'}"
-              f"{'' if message in summary else ', message missing: ' + message}")
+              f"{'' if new else ', no new message: ' + message}")
         passed += right
         failed += not right
     print(f"{passed} passed, {failed} failed")
