@@ -78,22 +78,30 @@ following cycle (the RTL forwards around the EBR read latency).
 7.5 Lists
 ---------
 
-Each bank has a list of ``LIST_DEPTH = 6`` entries per buffer, each holding a
-bin and its mask. When a word vote raises the count of a bin that is not
-listed to ``THRESHOLD = 4``, the bin is appended to the list of its bank,
-lower bin first. When the list is full, the bin is dropped and counted
-(``list full``), and a later vote that raises it further does not list it. A
-word vote on a listed bin updates the listed mask in the same cycle. The lists
-of a buffer are emptied together with its valid flags.
+Each bank has a list of ``LIST_DEPTH = 1`` entry per buffer, holding a bin
+and its mask. A word vote reaches a bin of its own when it leaves that bin at
+``THRESHOLD = 4`` superlayers or more. When the list is empty, the lowest bin
+that a word vote reaches is listed. A word vote on the listed bin updates the
+listed mask in the same cycle. A word vote that reaches any other bin counts
+one drop (``list full``), however many bins it reaches, so the vote that fills
+the list also counts one when its second bin is reached. The lists of a
+buffer are emptied together with its valid flags.
+
+A list of one cell per bank keeps the peak search small, because a row then
+holds at most two listed cells. The model shows no change of efficiency or
+fake share against lists of six entries, but a second track in the same bank
+and row of one board can now take the entry that the neighbouring board gives
+to an edge track, so the two boards disagree more often (section 13).
 
 7.6 Peak finding
 ----------------
 
-The lists of pass ``p`` are searched during the 16 cycles of pass ``p + 1``'s
-vote window. A listed cell is a neighbour of another when their rows and their
-bins each differ by at most one. Cell X beats cell Y when its count is higher,
-or the counts are equal and X has the lower row, or the same row and the lower
-bin. A listed cell is a peak when no listed neighbour beats it.
+The lists of pass ``p`` are final four cycles after its last vote cycle and
+are searched while pass ``p + 1`` votes. A listed cell is a neighbour of
+another when their rows and their bins each differ by at most one. Cell X
+beats cell Y when its count is higher, or the counts are equal and X has the
+lower row, or the same row and the lower bin. A listed cell is a peak when no
+listed neighbour beats it.
 
 The centroid uses the counts of the listed cells in the three by three
 neighbourhood of the peak (unlisted cells count zero). With column sums
@@ -104,13 +112,63 @@ neighbourhood of the peak (unlisted cells count zero). With column sums
     ``kappa_fine = 8k + 4 + (8 * (U - D)) // (D + M + U)``
 
 where ``//`` is floor division. Both are unsigned, 10 and 8 bits wide
-(``kappa_fine`` is clamped to 0 and 255).
+(``kappa_fine`` is clamped to 0 and 255). The RTL takes both quotients from
+a table of ``floor(8 * n / t)`` in one block RAM, so the unit uses 65 block
+RAMs.
 
-7.7 Peak word
--------------
+7.7 Peak stream
+---------------
 
-Peaks leave the unit in the order of their row, then bin. The peak word is
-given below.
+Peaks leave the unit on two slots, in order of count (highest first), then
+row, then bin. Slot 0 carries the earlier peak of a cycle, and a cycle never
+has a peak on slot 1 alone. At most ``MAX_PEAKS = 16`` peaks leave per pass,
+and later peaks in that order are dropped and counted (``peak overflow``).
+``peak_last`` marks the cycle with the last peak, or a cycle with no peak
+when the pass has none, and the drop counters of the pass are valid from that
+cycle until the next ``peak_last``. The ports are given below.
+
+=======================  =====  ================================================
+Port                     Bits   Meaning
+=======================  =====  ================================================
+``window_start``         1      window cycle 0 of a pass
+``vote0_valid``          1      slot 0 carries a segment
+``vote0_superlayer``     3      superlayer of slot 0
+``vote0_phi``            13     phi of slot 0 (fine units, signed)
+``vote1_valid``          1      slot 1 carries a segment
+``vote1_superlayer``     3      superlayer of slot 1
+``vote1_phi``            13     phi of slot 1
+``peak0_valid``          1      slot 0 carries a peak
+``peak0_word``           28     peak word of slot 0
+``peak1_valid``          1      slot 1 carries a peak
+``peak1_word``           28     peak word of slot 1
+``peak_last``            1      last cycle of the pass's peak stream
+``queue_full_drops``     12     ``queue full`` drops of the pass
+``window_end_drops``     12     ``window end`` drops of the pass
+``list_full_drops``      12     ``list full`` drops of the pass
+``peak_overflow_drops``  12     ``peak overflow`` drops of the pass
+=======================  =====  ================================================
+
+The peak stream of a pass starts 25 cycles after its window cycle 0 and takes
+one cycle for every two peaks, so ``peak_last`` comes 25 to 32 cycles after
+window cycle 0. The steps are given below, counted from window cycle 0 at the
+ports.
+
+=====================================================  ==========
+Step                                                   Cycle
+=====================================================  ==========
+segment split, two stages                              0 to 1
+row vote map                                           2
+queue, block RAM read (window cycle ``j``)             ``3 + j``
+merge and write                                        ``4 + j``
+list update                                            ``5 + j``
+lists final, relations and peak test                   21
+first two peaks picked, centroid sums                  22
+records chosen, quotient table read                    23
+peak words registered                                  24
+first peaks at the ports                               25
+=====================================================  ==========
+
+The peak word is given below.
 
 =========  ================  =================================================
 Bits       Name              Meaning
@@ -120,6 +178,3 @@ Bits       Name              Meaning
 9:5        ``MASK``          superlayer mask of the peak cell
 4:0        ``ROW``           row ``k`` of the peak cell
 =========  ================  =================================================
-
-At most ``MAX_PEAKS = 16`` peaks leave per pass, and later peaks in that order
-are dropped and counted (``peak overflow``).

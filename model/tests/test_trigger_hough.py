@@ -147,8 +147,8 @@ def test_lists_of_a_pass_survive_the_next_pass():
     plane = flat_plane()
     plane.vote(4, [(sl, phi_for_bin(30)) for sl in range(4)])
     plane.vote(5, [(sl, phi_for_bin(60)) for sl in range(5)])
-    assert plane.listed(4) == {(0, 30): 0b01111, (0, 31): 0b01111}
-    assert plane.listed(5) == {(0, 60): 0b11111, (0, 61): 0b11111}
+    assert plane.listed(4) == {(0, 30): 0b01111}
+    assert plane.listed(5) == {(0, 60): 0b11111}
     plane.vote(6, [])
     assert plane.listed(6) == {} and plane.listed(5)
 
@@ -157,8 +157,9 @@ def test_lists_of_a_pass_survive_the_next_pass():
 # Lists
 # ----------------------------------------------------------------------
 def test_list_full_and_later_votes():
-    # One bank, one word vote performed per cycle. Four pairs of bins in four words
-    # reach four superlayers in turn; the first three pairs fill the six entries.
+    # One bank, one word vote performed per cycle. Two pairs of bins in two
+    # words reach four superlayers in turn. The first vote that reaches
+    # four lists bin 2 and drops bin 3; the second pair drops once per vote.
     bank = Bank()
     counters = VoteCounters()
 
@@ -166,28 +167,28 @@ def test_list_full_and_later_votes():
         bank.offer((word, bins, sl), counters)
         bank.perform(0, counters)
 
-    pairs = [(0, [2, 3]), (2, [16, 17]), (4, [30, 31]), (6, [44, 45])]
     for sl in range(4):
-        for word, bins in pairs:
+        for word, bins in [(0, [2, 3]), (2, [16, 17])]:
             vote(word, bins, sl)
-    assert [entry[0] for entry in bank.lists[0]] == [2, 3, 16, 17, 30, 31]
+    assert bank.lists[0] == [[2, 0b01111]]
     assert counters.list_full == 2
-    # a fifth superlayer does not list a dropped bin, and updates a listed one
-    vote(6, [44, 45], 4)
+    # a fifth superlayer updates the listed bin and still drops its neighbour
     vote(0, [2, 3], 4)
-    assert [entry[0] for entry in bank.lists[0]] == [2, 3, 16, 17, 30, 31]
-    assert bank.lists[0][0] == [2, 0b11111] and counters.list_full == 2
+    assert bank.lists[0] == [[2, 0b11111]] and counters.list_full == 3
+    # a vote on the listed bin alone drops nothing
+    vote(0, [2], 1)
+    assert counters.list_full == 3
 
 
-def test_a_deeper_list_would_keep_the_fourth_pair(monkeypatch):
-    monkeypatch.setattr(hough, "LIST_DEPTH", 8)
+def test_a_deeper_list_would_keep_the_second_pair(monkeypatch):
+    monkeypatch.setattr(hough, "LIST_DEPTH", 2)
     bank = Bank()
     counters = VoteCounters()
     for sl in range(4):
-        for word, bins in [(0, [2, 3]), (2, [16, 17]), (4, [30, 31]), (6, [44, 45])]:
+        for word, bins in [(0, [2, 3]), (2, [16, 17])]:
             bank.offer((word, bins, sl), counters)
             bank.perform(0, counters)
-    assert len(bank.lists[0]) == 8 and counters.list_full == 0
+    assert [entry[0] for entry in bank.lists[0]] == [2, 16]
 
 
 def test_listing_through_the_plane():
@@ -195,7 +196,7 @@ def test_listing_through_the_plane():
     plane.vote(0, [(sl, phi_for_bin(30)) for sl in range(3)])
     assert plane.listed(0) == {}
     plane.vote(2, [(sl, phi_for_bin(30)) for sl in range(4)])
-    assert plane.listed(2) == {(0, 30): 0b01111, (0, 31): 0b01111}
+    assert plane.listed(2) == {(0, 30): 0b01111}
 
 
 # ----------------------------------------------------------------------
@@ -248,9 +249,17 @@ def test_kappa_is_clamped():
     assert 0 <= peak.kappa <= 255
 
 
+def test_peaks_leave_by_count_then_row_then_bin():
+    listed = {(2, 10): 0b01111, (2, 40): 0b11111, (7, 5): 0b11111, (7, 90): 0b10111, (1, 60): 0b11110}
+    peaks, _ = find_peaks(listed)
+    assert [(peak.row, peak.bin) for peak in peaks] == [(2, 40), (7, 5), (1, 60), (2, 10), (7, 90)]
+
+
 def test_peak_overflow():
     listed = {(row, 8 * number): 0b11110 for number in range(9) for row in (2, 20)}
+    listed[(25, 100)] = 0b11111
     peaks, overflow = find_peaks(listed)
-    assert len(peaks) == MAX_PEAKS and overflow == 18 - MAX_PEAKS
-    # row 2 holds nine peaks, row 20 the next seven (bins 0 to 48)
-    assert [(peak.row, peak.bin) for peak in peaks][-1] == (20, 48)
+    assert len(peaks) == MAX_PEAKS and overflow == 19 - MAX_PEAKS
+    # the count-5 peak leads, row 2 holds nine peaks, row 20 the next six (bins 0 to 40)
+    assert [(peak.row, peak.bin) for peak in peaks][0] == (25, 100)
+    assert [(peak.row, peak.bin) for peak in peaks][-1] == (20, 40)

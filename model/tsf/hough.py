@@ -10,7 +10,7 @@ BINS_PER_WORD = 7
 WORDS         = (BINS + BINS_PER_WORD - 1) // BINS_PER_WORD
 VOTE_CYCLES   = 16
 VOTE_QUEUE    = 4
-LIST_DEPTH    = 6
+LIST_DEPTH    = 1
 THRESHOLD     = 4
 MAX_PEAKS     = 16
 MASK_BITS     = 5
@@ -94,19 +94,19 @@ class Bank:
         counters.performed += 1
         content = self.words[buffer][word] if self.valid[buffer][word] else 0
         listed = self.lists[buffer]
+        high = []
         for b in bins:
             shift = MASK_BITS * (b - BINS_PER_WORD * word)
-            old = (content >> shift) & 0x1F
-            new = old | (1 << sl)
+            new = ((content >> shift) & 0x1F) | (1 << sl)
             content = (content & ~(0x1F << shift)) | (new << shift)
-            entry = next((item for item in listed if item[0] == b), None)
-            if entry is not None:
-                entry[1] = new
-            elif popcount(old) < self.threshold <= popcount(new):
-                if len(listed) < LIST_DEPTH:
-                    listed.append([b, new])
-                else:
-                    counters.list_full += 1
+            if listed and listed[0][0] == b:
+                listed[0][1] = new
+            elif popcount(new) >= self.threshold:
+                high.append((b, new))
+        if high and len(listed) < LIST_DEPTH:
+            listed.append(list(high.pop(0)))
+        if high:
+            counters.list_full += 1
         self.words[buffer][word] = content
         self.valid[buffer][word] = True
 
@@ -172,8 +172,12 @@ def beats(cell_x, count_x, cell_y, count_y):
     return cell_x < cell_y
 
 
+def strength(peak):
+    return (-peak.count, peak.row, peak.bin)
+
+
 def find_peaks(listed):
-    """Return (peaks in row then bin order, up to MAX_PEAKS, and the overflow count)."""
+    """Return (peaks by count, highest first, then row and bin, up to MAX_PEAKS, and the overflow count)."""
     counts = {cell: popcount(mask) for cell, mask in listed.items()}
     peaks = []
     for cell in sorted(listed):
@@ -187,6 +191,7 @@ def find_peaks(listed):
                     beaten = True
         if not beaten:
             peaks.append(centroid(cell, listed[cell], counts))
+    peaks.sort(key=strength)
     return peaks[:MAX_PEAKS], max(0, len(peaks) - MAX_PEAKS)
 
 
