@@ -2,329 +2,227 @@
 // hough_bank.sv  One vote bank with queue, block RAM and list
 // ----------------------------------------------------------------------
 module hough_bank #(
-  parameter int LIST_DEPTH = 6,
-  parameter int VOTE_QUEUE = 4
+  parameter int BANK = 0
 ) (
-  input  logic                         clk,
-  input  logic                         rst,
+  input  logic             clk,
+  input  logic             rst,
 
   // queue stage timing
-  input  logic                         window_first,
-  input  logic                         window_last,
-  input  logic                         pass_parity,
+  input  logic             window_first,
+  input  logic             window_last,
+  input  logic             pass_parity,
 
   // word votes of the two bus slots
-  input  logic [1:0]                   arrival_valid,
-  input  logic [1:0][3:0]              arrival_address,
-  input  logic [1:0][2:0]              arrival_position,
-  input  logic [1:0]                   arrival_pair,
-  input  logic [1:0][2:0]              arrival_superlayer,
+  input  logic [1:0]       arrival_valid,
+  input  logic [1:0][3:0]  arrival_address,
+  input  logic [1:0][2:0]  arrival_position,
+  input  logic [1:0]       arrival_pair,
+  input  logic [1:0][2:0]  arrival_superlayer,
 
-  // drops, five cycles after the queue stage
-  output logic                         queue_full_drop,
-  output logic [1:0]                   window_end_drops,
-  output logic [1:0]                   list_full_drops,
+  // drops, one cycle after the queue stage, three for the list
+  output logic             queue_full_drop,
+  output logic [1:0]       window_end_drops,
+  output logic             list_full_drop,
 
-  // list of the finished pass, new six cycles after the last queue cycle
-  output logic [2:0]                   frozen_count,
-  output logic [LIST_DEPTH-1:0][10:0]  frozen_entries
+  // listed cell, updated two cycles after the queue stage
+  output logic             listed_valid,
+  output logic [6:0]       listed_bin,
+  output logic [4:0]       listed_mask
 );
 
-  localparam int ITEM = 11;
-
-  function automatic logic [ITEM-1:0] item_of(logic [3:0] address, logic [2:0] position,
-                                               logic pair, logic [2:0] superlayer);
-    return {superlayer, pair, position, address};
-  endfunction
+  typedef struct packed {
+    logic [2:0] superlayer;
+    logic       pair;
+    logic [2:0] position;
+    logic [3:0] address;
+  } item_t;
 
   // ----------------------------------------------------------------------
   // Queue stage
   // ----------------------------------------------------------------------
-  // Holds at most VOTE_QUEUE - 1 items between cycles, because one item
-  // leaves in every cycle that has one.
-  logic [1:0]                  queue_count;
-  logic [2:0][ITEM-1:0]        queue;
-  logic [9:0]                  touched;
-
-  logic [ITEM-1:0]             first_item;
-  logic [ITEM-1:0]             second_item;
-  logic                        drop_now;
-  logic [2:0]                  total;
-  logic                        perform;
-  logic [ITEM-1:0]             head;
-  logic [3:0][ITEM-1:0]        waiting;
-  logic [1:0]                  remaining;
-  logic [9:0]                  touched_now;
+  // At most three items wait between cycles, because one item leaves in
+  // every cycle that has one.
+  item_t [1:0]       arrival;
+  item_t [2:0]       queue;
+  logic  [1:0]       queue_count;
+  item_t             first_item;
+  item_t             head;
+  logic              drop_now;
+  logic  [2:0]       total;
+  logic              perform;
+  logic  [1:0]       remaining;
 
   always_comb begin
-    first_item  = arrival_valid[0]
-                ? item_of(arrival_address[0], arrival_position[0], arrival_pair[0], arrival_superlayer[0])
-                : item_of(arrival_address[1], arrival_position[1], arrival_pair[1], arrival_superlayer[1]);
-    second_item = item_of(arrival_address[1], arrival_position[1], arrival_pair[1], arrival_superlayer[1]);
-    drop_now    = &arrival_valid && queue_count == 2'(VOTE_QUEUE - 1);
-    total       = {1'b0, queue_count} + {2'b0, arrival_valid[0]} + {2'b0, arrival_valid[1]}
-                - {2'b0, drop_now};
-    perform     = total != 3'd0;
-    head        = queue_count != 2'd0 ? queue[0] : first_item;
-
-    for (int k = 0; k < 4; k++) begin
-      if (k < 3 && k < queue_count)
-        waiting[k] = queue[k];
-      else if (k == int'(queue_count))
-        waiting[k] = first_item;
-      else
-        waiting[k] = second_item;
-    end
-    remaining   = perform ? 2'(total - 3'd1) : 2'd0;
-    touched_now = window_first ? '0 : touched;
+    for (int slot = 0; slot < 2; slot++)
+      arrival[slot] = {arrival_superlayer[slot], arrival_pair[slot], arrival_position[slot],
+                       arrival_address[slot]};
+    first_item = arrival_valid[0] ? arrival[0] : arrival[1];
+    drop_now   = &arrival_valid && queue_count == 2'd3;
+    total      = {1'b0, queue_count} + {2'b0, arrival_valid[0]} + {2'b0, arrival_valid[1]}
+               - {2'b0, drop_now};
+    perform    = total != 3'd0;
+    head       = queue_count != 2'd0 ? queue[0] : first_item;
+    remaining  = perform ? 2'(total - 3'd1) : 2'd0;
   end
-
-  logic              vote1_valid;
-  logic [ITEM-1:0]   vote1_item;
-  logic              vote1_fresh;
-  logic              vote1_buffer;
-  logic [1:0]        window_end_now;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       queue_count <= '0;
-      touched     <= '0;
-      vote1_valid <= 1'b0;
-    end else begin
+    else
       queue_count <= window_last ? 2'd0 : remaining;
-      touched     <= touched_now | (perform ? 10'(1) << head[3:0] : 10'd0);
-      vote1_valid <= perform;
-    end
-    for (int k = 0; k < 3; k++)
-      queue[k] <= waiting[k+1];
-    vote1_item   <= head;
-    vote1_fresh  <= !touched_now[head[3:0]];
-    vote1_buffer <= pass_parity;
+    queue[0] <= queue_count >= 2'd2 ? queue[1] : (queue_count == 2'd1 ? first_item : arrival[1]);
+    queue[1] <= queue_count == 2'd3 ? queue[2] : (queue_count == 2'd2 ? first_item : arrival[1]);
+    queue[2] <= queue_count == 2'd3 ? first_item : arrival[1];
   end
-
-  assign window_end_now = window_last ? remaining : 2'd0;
 
   // ----------------------------------------------------------------------
   // Read stage
   // ----------------------------------------------------------------------
-  logic              vote2_valid;
-  logic [ITEM-1:0]   vote2_item;
-  logic              vote2_buffer;
-  logic              vote2_forward;
-  logic              vote2_memory;
+  // The word flags are set one cycle after the vote. The vote still in
+  // the merge stage is covered by forwarding, and the read of a word that
+  // is new to the pass or forwarded returns zero.
+  logic              vote1_valid;
+  item_t             vote1;
+  logic              vote1_buffer;
+  logic [15:0]       touched;
+  logic              forward;
+  logic              read_clear;
+
+  always_comb begin
+    forward    = vote1_valid && !window_first && vote1.address == head.address;
+    read_clear = window_first || forward || !touched[head.address];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vote1_valid <= 1'b0;
+      touched     <= '0;
+    end else begin
+      vote1_valid <= perform;
+      for (int w = 0; w < 16; w++)
+        if (window_first)
+          touched[w] <= 1'b0;
+        else if (vote1_valid && vote1.address == 4'(w))
+          touched[w] <= 1'b1;
+    end
+    vote1        <= head;
+    vote1_buffer <= pass_parity;
+  end
+
+  // ----------------------------------------------------------------------
+  // Merge stage
+  // ----------------------------------------------------------------------
   logic [35:0]       memory_data;
+  logic [34:0]       settled;
   logic [34:0]       merged;
+  logic [6:0]        covered;
+  logic [4:0]        layer;
 
   hough_ebr banks_memory (
     .clk           (clk),
-    .write_enable  (vote2_valid),
-    .write_address ({vote2_buffer, vote2_item[3:0]}),
+    .write_enable  (vote1_valid),
+    .write_address ({vote1_buffer, vote1.address}),
     .write_data    ({1'b0, merged}),
-    .read_address  ({vote1_buffer, vote1_item[3:0]}),
+    .read_clear    (read_clear),
+    .read_address  ({pass_parity, head.address}),
     .read_data     (memory_data)
   );
+
+  always_comb begin
+    for (int bin = 0; bin < 7; bin++)
+      covered[bin] = vote1.position == 3'(bin) || (vote1.pair && vote1.position == 3'(bin - 1));
+    for (int sl = 0; sl < 5; sl++)
+      layer[sl] = vote1.superlayer == 3'(sl);
+    for (int bin = 0; bin < 7; bin++)
+      for (int sl = 0; sl < 5; sl++)
+        merged[5*bin + sl] = memory_data[5*bin + sl] || settled[5*bin + sl] || (covered[bin] && layer[sl]);
+  end
+
+  // Only a forwarded word is kept, so the merge can OR it in unconditionally.
+  logic              vote2_valid;
+  logic [3:0]        vote2_address;
+  logic [6:0]        vote2_covered;
+  logic [4:0]        vote2_layer;
+  logic [34:0]       vote2_word;
 
   always_ff @(posedge clk) begin
     if (rst)
       vote2_valid <= 1'b0;
     else
       vote2_valid <= vote1_valid;
-    vote2_item    <= vote1_item;
-    vote2_buffer  <= vote1_buffer;
-    vote2_forward <= vote1_valid && vote2_valid && vote1_buffer == vote2_buffer
-                  && vote1_item[3:0] == vote2_item[3:0];
-    vote2_memory  <= !vote1_fresh;
-  end
-
-  // ----------------------------------------------------------------------
-  // Merge stage
-  // ----------------------------------------------------------------------
-  // The previous vote on the same word is written in the cycle that this
-  // vote's address is read, so its merged word is taken instead of the
-  // block RAM output.
-  logic [34:0]       vote_bits;
-  logic [34:0]       settled;
-  logic [34:0]       former;
-  logic [6:0]        positions;
-  logic [6:0]        raised_now;
-
-  always_comb begin
-    positions = 7'(1) << vote2_item[6:4];
-    if (vote2_item[7])
-      positions = positions | (positions << 1);
-    for (int bin = 0; bin < 7; bin++)
-      for (int sl = 0; sl < 5; sl++)
-        vote_bits[5*bin + sl] = positions[bin] && vote2_item[10:8] == 3'(sl);
-    former = vote2_forward ? settled : (vote2_memory ? memory_data[34:0] : 35'd0);
-    merged = former | vote_bits;
-    for (int bin = 0; bin < 7; bin++)
-      raised_now[bin] = positions[bin] && !former[5*bin + 32'(vote2_item[10:8])];
-  end
-
-  logic              vote3_valid;
-  logic [ITEM-1:0]   vote3_item;
-  logic [6:0]        raised;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      vote3_valid <= 1'b0;
-    else
-      vote3_valid <= vote2_valid;
-    vote3_item <= vote2_item;
-    settled    <= merged;
-    raised     <= raised_now;
+    settled       <= perform && forward ? merged : '0;
+    vote2_address <= vote1.address;
+    vote2_covered    <= covered;
+    vote2_layer   <= layer;
+    vote2_word    <= merged;
   end
 
   // ----------------------------------------------------------------------
   // List stage
   // ----------------------------------------------------------------------
-  logic [3:0]                  first_delay;
-  logic [3:0]                  last_delay;
-  logic                        list_first;
-  logic                        list_last;
+  logic [1:0]        first_delay;
+  logic              list_first;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  always_ff @(posedge clk)
+    if (rst)
       first_delay <= '0;
-      last_delay  <= '0;
-    end else begin
-      first_delay <= {first_delay[2:0], window_first};
-      last_delay  <= {last_delay[2:0], window_last};
-    end
-  end
+    else
+      first_delay <= {first_delay[0], window_first};
 
-  assign list_first = first_delay[3];
-  assign list_last  = last_delay[3];
+  assign list_first = first_delay[1];
 
-  // A vote raises a bin when its superlayer bit was clear, so a bin is
-  // listed on the vote that takes it from three to four. A bin dropped for
-  // a full list is never raised to four again and needs no record.
-  logic [6:0]                  reached_four;
-  logic [6:0]                  reached_five;
-  logic [4:0]                  mask_low;
-  logic [4:0]                  mask_high;
-  logic                        found_low;
-  logic                        found_high;
-  logic [2:0]                  missing_low;
-  logic [2:0]                  missing_high;
+  // A vote reaches a bin when it leaves it at four superlayers or more.
+  // The list takes the lowest bin reached while it is empty and follows
+  // that bin's mask after. Any other bin reached counts one drop.
+  logic [6:0]        reached;
+  logic [6:0]        lowest;
+  logic              held;
+  logic              on_listed;
+  logic              take;
+  logic              other;
+  logic [4:0]        lowest_mask;
+  logic [2:0]        lowest_position;
+  logic [3:0]        listed_address;
+  logic [2:0]        listed_position;
 
   always_comb begin
-    for (int bin = 0; bin < 7; bin++) begin
-      reached_four[bin] = vote3_valid && raised[bin] && $countones(settled[5*bin +: 5]) == 4;
-      reached_five[bin] = vote3_valid && raised[bin] && &settled[5*bin +: 5];
-    end
-    found_low  = '0;
-    found_high = '0;
-    mask_low   = '0;
-    mask_high  = '0;
-    case (vote3_item[6:4])
-      3'd0: begin found_low = reached_four[0]; found_high = reached_four[1]; mask_low = settled[0 +: 5];  mask_high = settled[5 +: 5];  end
-      3'd1: begin found_low = reached_four[1]; found_high = reached_four[2]; mask_low = settled[5 +: 5];  mask_high = settled[10 +: 5]; end
-      3'd2: begin found_low = reached_four[2]; found_high = reached_four[3]; mask_low = settled[10 +: 5]; mask_high = settled[15 +: 5]; end
-      3'd3: begin found_low = reached_four[3]; found_high = reached_four[4]; mask_low = settled[15 +: 5]; mask_high = settled[20 +: 5]; end
-      3'd4: begin found_low = reached_four[4]; found_high = reached_four[5]; mask_low = settled[20 +: 5]; mask_high = settled[25 +: 5]; end
-      3'd5: begin found_low = reached_four[5]; found_high = reached_four[6]; mask_low = settled[25 +: 5]; mask_high = settled[30 +: 5]; end
-      default: begin found_low = reached_four[6]; mask_low = settled[30 +: 5]; end
-    endcase
-    missing_low  = '0;
-    missing_high = '0;
-    for (int sl = 0; sl < 5; sl++) begin
-      if (!mask_low[sl])
-        missing_low = 3'(sl);
-      if (!mask_high[sl])
-        missing_high = 3'(sl);
-    end
+    for (int bin = 0; bin < 7; bin++)
+      reached[bin] = vote2_covered[bin] && $countones(vote2_word[5*bin +: 5]) >= 3'd4;
+    lowest      = reached & ~(reached << 1);
+    lowest_mask     = '0;
+    lowest_position = '0;
+    for (int bin = 0; bin < 7; bin++)
+      if (lowest[bin]) begin
+        lowest_mask     |= vote2_word[5*bin +: 5];
+        lowest_position |= 3'(bin);
+      end
+    held      = listed_valid && !list_first;
+    on_listed = held && vote2_valid && listed_address == vote2_address && vote2_covered[listed_position];
+    take      = !held && vote2_valid && |reached;
+    other     = vote2_valid && |(take ? reached & ~lowest
+                                      : reached & ~(7'(on_listed) << listed_position));
   end
-
-  logic [3:0]        address;
-  logic [2:0]        position;
-  logic              new_low;
-  logic              new_high;
-  logic [6:0]        five_at;
-  logic [2:0]        missing_first;
-  logic [2:0]        missing_second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      new_low  <= 1'b0;
-      new_high <= 1'b0;
-      five_at  <= '0;
-    end else begin
-      new_low  <= found_low;
-      new_high <= found_high;
-      five_at  <= reached_five;
-    end
-    address        <= vote3_item[3:0];
-    position       <= vote3_item[6:4];
-    missing_first  <= missing_low;
-    missing_second <= missing_high;
-  end
-
-  logic [2:0]                  list_count;
-  logic [LIST_DEPTH-1:0][10:0] entries;
-  logic [2:0]                  count_now;
-  logic                        put_low;
-  logic                        put_high;
-  logic                        lost_low;
-  logic                        lost_high;
-  logic [2:0]                  count_after;
-  logic [LIST_DEPTH-1:0]       write_low;
-  logic [LIST_DEPTH-1:0]       write_high;
-  logic [LIST_DEPTH-1:0]       set_five;
-
-  // Slot compares come from registers only, so the append decision is a
-  // few gates deep.
-  always_comb begin
-    count_now   = list_first ? 3'd0 : list_count;
-    put_low     = new_low && count_now < 3'(LIST_DEPTH);
-    lost_low    = new_low && !put_low;
-    count_after = count_now + {2'b0, put_low};
-    put_high    = new_high && (put_low ? count_now < 3'(LIST_DEPTH - 1) : count_now < 3'(LIST_DEPTH));
-    lost_high   = new_high && !put_high;
-
-    for (int e = 0; e < LIST_DEPTH; e++) begin
-      write_low[e]  = put_low && e == int'(count_now);
-      write_high[e] = put_high && (put_low ? e == int'(count_now) + 1 : e == int'(count_now));
-      set_five[e]   = e < int'(count_now) && entries[e][10:7] == address && five_at[entries[e][6:4]];
-    end
-  end
-
-  // Entries are {address, position, missing superlayer, five}. The finished
-  // list is copied from the registers one cycle after the last update.
-  logic              freeze;
-  logic [3:0]        queue_full_delay;
-  logic [3:0][1:0]   window_end_delay;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      list_count       <= '0;
-      frozen_count     <= '0;
-      freeze           <= 1'b0;
-      queue_full_delay <= '0;
-      window_end_delay <= '0;
+      listed_valid     <= 1'b0;
       queue_full_drop  <= 1'b0;
       window_end_drops <= '0;
-      list_full_drops  <= '0;
+      list_full_drop   <= 1'b0;
     end else begin
-      list_count       <= count_after + {2'b0, put_high};
-      freeze           <= list_last;
-      if (freeze)
-        frozen_count <= list_count;
-      queue_full_delay <= {queue_full_delay[2:0], drop_now};
-      window_end_delay <= {window_end_delay[2:0], window_end_now};
-      queue_full_drop  <= queue_full_delay[3];
-      window_end_drops <= window_end_delay[3];
-      list_full_drops  <= {1'b0, lost_low} + {1'b0, lost_high};
+      listed_valid     <= held || take;
+      queue_full_drop  <= drop_now;
+      window_end_drops <= window_last ? remaining : 2'd0;
+      list_full_drop   <= other;
     end
-    for (int e = 0; e < LIST_DEPTH; e++) begin
-      if (write_low[e] || write_high[e])
-        entries[e] <= {address, position + 3'(write_high[e]),
-                       write_high[e] ? missing_second : missing_first, 1'b0};
-      else if (set_five[e])
-        entries[e][0] <= 1'b1;
+    if (take) begin
+      listed_address  <= vote2_address;
+      listed_position <= lowest_position;
+      listed_bin      <= 7'(14 * vote2_address + 7 * BANK) + 7'(lowest_position);
+      listed_mask     <= lowest_mask;
+    end else if (on_listed) begin
+      listed_mask <= listed_mask | vote2_layer;
     end
-    if (freeze)
-      frozen_entries <= entries;
   end
 
 endmodule

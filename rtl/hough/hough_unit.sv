@@ -2,9 +2,8 @@
 // hough_unit.sv  Hough vote banks and peak finder
 // ----------------------------------------------------------------------
 module hough_unit #(
-  parameter int ROWS       = tsf_tables_pkg::ROWS,
-  parameter int LIST_DEPTH = 6,
-  parameter int MAX_PEAKS  = 16
+  parameter int ROWS      = tsf_tables_pkg::ROWS,
+  parameter int MAX_PEAKS = 16
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -17,8 +16,10 @@ module hough_unit #(
   input  logic [2:0]  vote1_superlayer,
   input  logic [12:0] vote1_phi,
 
-  output logic        peak_valid,
-  output logic [27:0] peak_word,
+  output logic        peak0_valid,
+  output logic [27:0] peak0_word,
+  output logic        peak1_valid,
+  output logic [27:0] peak1_word,
   output logic        peak_last,
   output logic [11:0] queue_full_drops,
   output logic [11:0] window_end_drops,
@@ -27,25 +28,8 @@ module hough_unit #(
 );
 
   // ----------------------------------------------------------------------
-  // Port registers and window timing
+  // Window timing
   // ----------------------------------------------------------------------
-  logic              start_port;
-  logic [1:0]        valid_port;
-  logic [1:0][2:0]   superlayer_port;
-  logic [1:0][12:0]  phi_port;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      start_port <= 1'b0;
-      valid_port <= '0;
-    end else begin
-      start_port <= window_start;
-      valid_port <= {vote1_valid, vote0_valid};
-    end
-    superlayer_port <= {vote1_superlayer, vote0_superlayer};
-    phi_port        <= {vote1_phi, vote0_phi};
-  end
-
   // A window always lasts 16 cycles. A start inside a window is ignored, so
   // no pass is cut short.
   logic       window_open;
@@ -56,7 +40,7 @@ module hough_unit #(
   logic [3:0] cycle_now;
 
   always_comb begin
-    start_now = start_port && (!window_open || window_cycle == 4'd15);
+    start_now = window_start && (!window_open || window_cycle == 4'd15);
     open_now  = start_now || (window_open && window_cycle != 4'd15);
     cycle_now = start_now ? 4'd0 : window_cycle + 4'd1;
   end
@@ -85,6 +69,11 @@ module hough_unit #(
   logic [1:0][2:0]   fine1;
   logic [1:0][8:0]   nine1;
   logic [1:0][7:0]   rest1;
+  logic [1:0][2:0]   superlayer_port;
+  logic [1:0][12:0]  phi_port;
+
+  assign superlayer_port = {vote1_superlayer, vote0_superlayer};
+  assign phi_port        = {vote1_phi, vote0_phi};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,7 +83,7 @@ module hough_unit #(
     end else begin
       first1 <= start_now;
       last1  <= open_now && cycle_now == 4'd15;
-      valid1 <= valid_port & {2{open_now}};
+      valid1 <= {vote1_valid, vote0_valid} & {2{open_now}};
     end
     parity1 <= start_now ? !parity : parity;
     for (int slot = 0; slot < 2; slot++) begin
@@ -127,9 +116,9 @@ module hough_unit #(
   logic [1:0]        valid2;
   logic [1:0][2:0]   superlayer2;
   logic [1:0][2:0]   fine2;
-  logic [1:0][8:0]   nine2;
-  logic [1:0][7:0]   rest2;
-  logic [1:0][4:0]   part2;
+  logic [1:0][2:0]   position2;
+  logic [1:0][6:0]   word2;
+  logic [1:0]        near2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -144,147 +133,102 @@ module hough_unit #(
     parity2     <= parity1;
     superlayer2 <= superlayer1;
     fine2       <= fine1;
-    nine2       <= nine1;
-    rest2       <= rest1;
-    for (int slot = 0; slot < 2; slot++)
-      part2[slot] <= SEVENTHS[5*rest1[slot] +: 5];
-  end
-
-  logic              first3, last3, parity3;
-  logic [1:0]        valid3;
-  logic [1:0][2:0]   superlayer3;
-  logic [1:0][2:0]   fine3;
-  logic [1:0][2:0]   position3;
-  logic [1:0][6:0]   word3;
-  logic [1:0]        near3;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first3 <= 1'b0;
-      last3  <= 1'b0;
-      valid3 <= '0;
-    end else begin
-      first3 <= first2;
-      last3  <= last2;
-      valid3 <= valid2;
-    end
-    parity3     <= parity2;
-    superlayer3 <= superlayer2;
-    fine3       <= fine2;
     for (int slot = 0; slot < 2; slot++) begin
+      logic [4:0]        part;
       logic signed [8:0] word;
-      word            = nine2[slot] + 9'(signed'(part2[slot]));
-      position3[slot] <= 3'(rest2[slot] - (8'(signed'(part2[slot])) <<< 3) + 8'(signed'(part2[slot])));
-      word3[slot]     <= 7'(word);
-      near3[slot]     <= word >= -9'sd4 && word <= 9'sd21;
+      part            = SEVENTHS[5*rest1[slot] +: 5];
+      word            = nine1[slot] + 9'(signed'(part));
+      position2[slot] <= 3'(rest1[slot] - (8'(signed'(part)) <<< 3) + 8'(signed'(part)));
+      word2[slot]     <= 7'(word);
+      near2[slot]     <= word >= -9'sd4 && word <= 9'sd21;
     end
   end
 
   // ----------------------------------------------------------------------
   // Rows
   // ----------------------------------------------------------------------
-  logic [ROWS-1:0][1:0]                      row_queue_full;
-  logic [ROWS-1:0][2:0]                      row_window_end;
-  logic [ROWS-1:0][2:0]                      row_list_full;
-  logic [ROWS-1:0][1:0][2:0]                 frozen_count;
-  logic [ROWS-1:0][1:0][LIST_DEPTH-1:0][10:0] frozen_entries;
+  logic [ROWS-1:0][1:0]      row_queue_full;
+  logic [ROWS-1:0][1:0][1:0] row_window_end;
+  logic [ROWS-1:0][1:0]      row_list_full;
+  logic [ROWS-1:0][1:0]      listed_valid;
+  logic [ROWS-1:0][1:0][6:0] listed_bin;
+  logic [ROWS-1:0][1:0][4:0] listed_mask;
 
   for (genvar k = 0; k < ROWS; k++) begin : rows
-    hough_row #(.ROW(k), .LIST_DEPTH(LIST_DEPTH)) row (
+    hough_row #(.ROW(k)) row (
       .clk                (clk),
       .rst                (rst),
-      .window_first       (first3),
-      .window_last        (last3),
-      .pass_parity        (parity3),
-      .segment_valid      (valid3),
-      .segment_superlayer (superlayer3),
-      .segment_fine       (fine3),
-      .segment_position   (position3),
-      .segment_word       (word3),
-      .segment_near       (near3),
+      .window_first       (first2),
+      .window_last        (last2),
+      .pass_parity        (parity2),
+      .segment_valid      (valid2),
+      .segment_superlayer (superlayer2),
+      .segment_fine       (fine2),
+      .segment_position   (position2),
+      .segment_word       (word2),
+      .segment_near       (near2),
       .queue_full_drops   (row_queue_full[k]),
       .window_end_drops   (row_window_end[k]),
       .list_full_drops    (row_list_full[k]),
-      .frozen_count       (frozen_count[k]),
-      .frozen_entries     (frozen_entries[k])
+      .listed_valid       (listed_valid[k]),
+      .listed_bin         (listed_bin[k]),
+      .listed_mask        (listed_mask[k])
     );
   end
 
   // ----------------------------------------------------------------------
   // Vote drops per pass
   // ----------------------------------------------------------------------
-  // Row drop sums leave the rows six cycles after the queue stage, and two
-  // adder levels follow. The queue stage is three cycles after first3.
-  localparam int GROUPS = (ROWS + 7) / 8;
+  // The queue stage runs two cycles after first2. Queue and window-end
+  // drops leave the banks one cycle after it, list drops three, and the
+  // sums below take two more.
+  logic [5:0] first_delay, last_delay;
 
-  if (GROUPS > 8) begin : too_many_rows
-    $error("hough_unit sums the drops of at most 64 rows");
-  end
-
-  logic [10:0] first_delay, last_delay, parity_delay;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (rst) begin
       first_delay <= '0;
       last_delay  <= '0;
     end else begin
-      first_delay <= {first_delay[9:0], first3};
-      last_delay  <= {last_delay[9:0], last3};
+      first_delay <= {first_delay[4:0], first2};
+      last_delay  <= {last_delay[4:0], last2};
     end
-    parity_delay <= {parity_delay[9:0], parity3};
-  end
 
-  function automatic logic [11:0] sum_of_eight(logic [7:0][11:0] value);
-    return ((value[0] + value[1]) + (value[2] + value[3]))
-         + ((value[4] + value[5]) + (value[6] + value[7]));
-  endfunction
-
-  logic [GROUPS-1:0][11:0] group_queue_full, group_window_end, group_list_full;
-  logic [11:0]             step_queue_full, step_window_end, step_list_full;
+  logic [ROWS-1:0][2:0] pair_queue_full, pair_window_end, pair_list_full;
+  logic [6:0]           step_queue_full, step_list_full;
+  logic [7:0]           step_window_end;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [7:0][11:0] queue_full, window_end, list_full;
-      queue_full = '0;
-      window_end = '0;
-      list_full  = '0;
-      for (int k = 0; k < 8; k++)
-        if (8 * g + k < ROWS) begin
-          queue_full[k] = 12'(row_queue_full[8 * g + k]);
-          window_end[k] = 12'(row_window_end[8 * g + k]);
-          list_full[k]  = 12'(row_list_full[8 * g + k]);
-        end
-      group_queue_full[g] <= sum_of_eight(queue_full);
-      group_window_end[g] <= sum_of_eight(window_end);
-      group_list_full[g]  <= sum_of_eight(list_full);
+    for (int k = 0; k < ROWS; k++) begin
+      pair_queue_full[k] <= 3'(row_queue_full[k][0]) + 3'(row_queue_full[k][1]);
+      pair_window_end[k] <= 3'(row_window_end[k][0]) + 3'(row_window_end[k][1]);
+      pair_list_full[k]  <= 3'(row_list_full[k][0]) + 3'(row_list_full[k][1]);
     end
+    step_queue_full <= '0;
+    step_window_end <= '0;
+    step_list_full  <= '0;
     begin
-      logic [7:0][11:0] queue_full, window_end, list_full;
+      logic [6:0] queue_full, list_full;
+      logic [7:0] window_end;
       queue_full = '0;
       window_end = '0;
       list_full  = '0;
-      for (int g = 0; g < GROUPS && g < 8; g++) begin
-        queue_full[g] = group_queue_full[g];
-        window_end[g] = group_window_end[g];
-        list_full[g]  = group_list_full[g];
+      for (int k = 0; k < ROWS; k++) begin
+        queue_full += 7'(pair_queue_full[k]);
+        window_end += 8'(pair_window_end[k]);
+        list_full  += 7'(pair_list_full[k]);
       end
-      step_queue_full <= sum_of_eight(queue_full);
-      step_window_end <= sum_of_eight(window_end);
-      step_list_full  <= sum_of_eight(list_full);
+      step_queue_full <= queue_full;
+      step_window_end <= window_end;
+      step_list_full  <= list_full;
     end
   end
 
-  logic [11:0]      sum_queue_full, sum_window_end, sum_list_full;
-  logic [11:0]      next_queue_full, next_window_end, next_list_full;
-  logic [1:0][11:0] pass_queue_full, pass_window_end, pass_list_full;
+  // Queue and window-end steps arrive four cycles after first2 and last2,
+  // list steps six.
+  logic [11:0] sum_queue_full, sum_window_end, sum_list_full;
+  logic [11:0] pass_queue_full, pass_window_end, pass_list_full;
 
-  always_comb begin
-    next_queue_full = (first_delay[10] ? 12'd0 : sum_queue_full) + step_queue_full;
-    next_window_end = (first_delay[10] ? 12'd0 : sum_window_end) + step_window_end;
-    next_list_full  = (first_delay[10] ? 12'd0 : sum_list_full) + step_list_full;
-  end
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (rst) begin
       sum_queue_full  <= '0;
       sum_window_end  <= '0;
@@ -293,34 +237,37 @@ module hough_unit #(
       pass_window_end <= '0;
       pass_list_full  <= '0;
     end else begin
-      sum_queue_full <= next_queue_full;
-      sum_window_end <= next_window_end;
-      sum_list_full  <= next_list_full;
-      if (last_delay[10]) begin
-        pass_queue_full[parity_delay[10]] <= next_queue_full;
-        pass_window_end[parity_delay[10]] <= next_window_end;
-        pass_list_full[parity_delay[10]]  <= next_list_full;
+      sum_queue_full <= (first_delay[3] ? 12'd0 : sum_queue_full) + 12'(step_queue_full);
+      sum_window_end <= (first_delay[3] ? 12'd0 : sum_window_end) + 12'(step_window_end);
+      sum_list_full  <= (first_delay[5] ? 12'd0 : sum_list_full) + 12'(step_list_full);
+      if (last_delay[3]) begin
+        pass_queue_full <= sum_queue_full + 12'(step_queue_full);
+        pass_window_end <= sum_window_end + 12'(step_window_end);
       end
+      if (last_delay[5])
+        pass_list_full <= sum_list_full + 12'(step_list_full);
     end
-  end
 
   // ----------------------------------------------------------------------
   // Peak finder
   // ----------------------------------------------------------------------
-  // Lists freeze six cycles after the queue stage, nine after first3, and
-  // the peak finder is told one cycle ahead.
-  hough_peaks #(.ROWS(ROWS), .LIST_DEPTH(LIST_DEPTH), .MAX_PEAKS(MAX_PEAKS)) peaks (
+  // The last list update of a pass is three cycles after last2, so the
+  // lists are final in the cycle after. The pass drops are read with the
+  // last peak, at least three cycles later.
+  hough_peaks #(.ROWS(ROWS), .MAX_PEAKS(MAX_PEAKS)) peaks (
     .clk                 (clk),
     .rst                 (rst),
-    .lists_next          (last_delay[7]),
-    .next_parity         (parity_delay[7]),
-    .frozen_count        (frozen_count),
-    .frozen_entries      (frozen_entries),
+    .lists_final         (last_delay[3]),
+    .listed_valid        (listed_valid),
+    .listed_bin          (listed_bin),
+    .listed_mask         (listed_mask),
     .pass_queue_full     (pass_queue_full),
     .pass_window_end     (pass_window_end),
     .pass_list_full      (pass_list_full),
-    .peak_valid          (peak_valid),
-    .peak_word           (peak_word),
+    .peak0_valid         (peak0_valid),
+    .peak0_word          (peak0_word),
+    .peak1_valid         (peak1_valid),
+    .peak1_word          (peak1_word),
     .peak_last           (peak_last),
     .queue_full_drops    (queue_full_drops),
     .window_end_drops    (window_end_drops),

@@ -70,33 +70,40 @@ module hough_vote_map #(
   localparam logic [14:0] WORD     = word_table();
 
   // ----------------------------------------------------------------------
-  // Bin of the vote, registered before the bank split
+  // Bin of the vote and its word range, registered before the bank split
   // ----------------------------------------------------------------------
   logic              usable;
   logic [2:0]        fine_offset;
   logic [2:0]        position_offset;
   logic signed [2:0] word_offset;
-  logic [3:0]        fine_sum;
+  logic              fine_carry;
   logic [3:0]        position_sum;
   logic              wrap;
   logic [2:0]        position;
+  logic signed [6:0] word_low;
   logic signed [6:0] word;
 
+  // Both word candidates are formed beside the position sum, so the wrap
+  // only selects between them.
   always_comb begin
     usable          = valid && base_near && superlayer < 3'd5;
     fine_offset     = FINE[3*superlayer +: 3];
     position_offset = POSITION[3*superlayer +: 3];
     word_offset     = WORD[3*superlayer +: 3];
-    fine_sum        = {1'b0, fine} + {1'b0, fine_offset};
-    position_sum    = {1'b0, base_position} + {1'b0, position_offset} + {3'b0, fine_sum[3]};
+    fine_carry      = {1'b0, fine} + {1'b0, fine_offset} >= 4'd8;
+    position_sum    = {1'b0, base_position} + {1'b0, position_offset} + {3'b0, fine_carry};
     wrap            = position_sum >= 4'd7;
     position        = wrap ? 3'(position_sum - 4'd7) : position_sum[2:0];
-    word            = wrap ? base_word + 7'(word_offset) + 7'sd1 : base_word + 7'(word_offset);
+    word_low        = base_word + 7'(word_offset);
+    word            = wrap ? word_low + 7'sd1 : word_low;
   end
 
   logic              usable_held;
   logic [2:0]        position_held;
-  logic signed [6:0] word_held;
+  logic [4:0]        word_held;
+  logic              in_range;
+  logic              last_word;
+  logic              before_first;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -104,24 +111,23 @@ module hough_vote_map #(
     else
       usable_held <= usable;
     position_held <= position;
-    word_held     <= word;
+    word_held     <= word[4:0];
+    in_range      <= word >= 7'sd0 && word <= 7'sd17;
+    last_word     <= word == 7'sd18;
+    before_first  <= word == -7'sd1;
   end
 
   // ----------------------------------------------------------------------
   // Word votes per bank
   // ----------------------------------------------------------------------
-  logic       in_range;
-  logic       last_word;
-  logic [5:0] next_word;
+  logic [3:0] next_address;
 
   always_comb begin
     bank_valid    = '0;
     bank_address  = '0;
     bank_position = '0;
     bank_pair     = '0;
-    in_range        = word_held >= 7'sd0 && word_held <= 7'sd17;
-    last_word     = word_held == 7'sd18;
-    next_word     = 6'(word_held + 7'sd1);
+    next_address  = word_held[4:1] + 4'(word_held[0]);
 
     if (usable_held && position_held <= 3'd5) begin
       if (in_range || (last_word && position_held <= 3'd1)) begin
@@ -136,10 +142,10 @@ module hough_vote_map #(
         bank_address[word_held[0]]  = word_held[4:1];
         bank_position[word_held[0]] = 3'd6;
       end
-      if (in_range || word_held == -7'sd1) begin
-        bank_valid[next_word[0]]    = 1'b1;
-        bank_address[next_word[0]]  = next_word[4:1];
-        bank_position[next_word[0]] = 3'd0;
+      if (in_range || before_first) begin
+        bank_valid[!word_held[0]]   = 1'b1;
+        bank_address[!word_held[0]] = next_address;
+        bank_position[!word_held[0]] = 3'd0;
       end
     end
   end

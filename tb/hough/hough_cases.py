@@ -79,12 +79,12 @@ class TracedBank(Bank):
 
             before = {b: mask_of(content, b) for b in bins}
             after = {b: mask_of(after_content, b) for b in bins}
-            crossed = [b for b in bins if popcount(before[b]) < THRESHOLD <= popcount(after[b])]
             self.trace.append(WordVote(
                 self.row, self.bank, self.cycle, word, tuple(bins), sl, before, after,
                 [b for b in bins if b not in listed and b in after_listed],
                 [b for b in bins if b in listed and after_listed[b] != listed[b]],
-                [b for b in crossed if b not in after_listed][:counters.list_full - drops]))
+                [b for b in bins if popcount(after[b]) >= THRESHOLD and b not in after_listed]
+                if counters.list_full > drops else []))
         self.cycle += 1
 
 
@@ -469,7 +469,8 @@ def case_forwarding():
                                       at(4, low_x), at(4, low_y), at(2, low_w), at(4, low_x),
                                       at(4, low_y), at(3, low_w)]))
     # two bin pairs of one word in turn: each write must keep the other pair
-    timeline.vote_pass(one_per_cycle([at(sl, low) for sl in range(4) for low in (56, 58)]))
+    timeline.vote_pass(one_per_cycle([at(sl, low) for sl in range(4) for low in (56, 58)]
+                                     + [at(4, 58)]))
     timeline.vote_pass([at(0, low_w), at(1, low_w), at(2, low_w), at(3, low_w), at(4, low_w)])
     case = timeline.finish()
     results = case.epochs[0].results
@@ -477,7 +478,9 @@ def case_forwarding():
     require(case, "every second cycle", cycles_on(results[1], row, word) == [0, 2, 4, 6])
     require(case, "every third cycle", cycles_on(results[2], row, word) == [0, 3, 6, 9])
     require(case, "listed through forwarding", all((row, low_w) in results[n].listed for n in (0, 1, 2)))
-    require(case, "both pairs listed", {(row, b) for b in (56, 57, 58, 59)} <= set(results[3].listed))
+    require(case, "first pair kept through the other pair's writes",
+            results[3].listed.get((row, 56)) == 0b01111
+            and any(vote.bins == (58, 59) and vote.after[58] == 0b11111 for vote in results[3].trace))
     require(case, "five superlayers", results[4].listed.get((row, low_w)) == 0b11111)
     return case
 
@@ -537,13 +540,12 @@ def case_list_full():
         return (sl, phi_for(sl, row, base + position))
 
     timeline = Timeline("list_full")
-    # three pairs fill the list, a fourth bin crosses after
-    timeline.vote_pass(one_per_cycle([at(sl, pair) for pair in (0, 2, 4, 5) for sl in range(4)]))
-    # a listed bin updated, then one bin listed and its neighbour dropped in one word vote
-    timeline.vote_pass(one_per_cycle([at(sl, 0) for sl in range(4)] + [at(sl, 2) for sl in range(4)]
-                                     + [at(4, 3)] + [at(sl, 4) for sl in range(3)]
-                                     + [at(sl, 5) for sl in range(4)]))
-    # both bins of a pair updated in one word vote, both slots busy at first
+    # one word vote reaches two bins: the lower is listed, the upper dropped
+    timeline.vote_pass(one_per_cycle([at(sl, pair) for pair in (0, 2) for sl in range(4)]))
+    # the listed bin updated, other bins reached later
+    timeline.vote_pass(one_per_cycle([at(sl, 0) for sl in range(4)] + [at(4, 0)]
+                                     + [at(sl, 4) for sl in range(4)] + [at(4, 1)]))
+    # both slots busy on the listed word at first
     timeline.vote_pass([at(0, 0), at(1, 0), at(2, 0), at(3, 0), at(4, 0)] + [FILLER] * 3
                        + [at(4, 1), FILLER])
     case = timeline.finish()
@@ -551,12 +553,12 @@ def case_list_full():
     first = [vote for vote in results[0].trace if vote.row == row]
     second = [vote for vote in results[1].trace if vote.row == row]
     third = [vote for vote in results[2].trace if vote.row == row]
-    require(case, "two bins listed by one word vote", any(len(vote.appended) == 2 for vote in first))
-    require(case, "list full", any(vote.dropped for vote in first))
     require(case, "one bin listed and one dropped by one word vote",
-            any(vote.appended and vote.dropped for vote in second))
+            any(vote.appended and vote.dropped for vote in first))
+    require(case, "list full", any(vote.dropped and not vote.appended for vote in first + second))
     require(case, "listed bin updated", any(vote.updated for vote in second))
-    require(case, "pair updated in one word vote", any(len(vote.updated) == 2 for vote in third))
+    require(case, "listed bin updated while the other bin is dropped",
+            any(vote.updated and vote.dropped for vote in second + third))
     return case
 
 
@@ -646,6 +648,29 @@ def case_reset_mid_peaks():
     return case
 
 
+def case_peak_burst():
+    """Passes of 16 peaks or more with nearly every bank listed, back to back."""
+    rng = random.Random(0x4806)
+    timeline = Timeline("peak_burst")
+    found = 0
+    for _ in range(3000):
+        segments = dense_pass(rng, rng.choice([160, 240, 320]))
+        result = run_model([segments])[0]
+        if len(result.words) == 16 and len(result.listed) >= 48:
+            timeline.vote_pass(segments)
+            found += 1
+            if found == 4:
+                break
+    timeline.vote_pass([])
+    case = timeline.finish()
+    results = case.epochs[0].results
+    require(case, "four passes of 16 peaks", sum(len(result.words) == 16 for result in results) == 4)
+    require(case, "peak overflow", any(result.overflow for result in results))
+    require(case, "48 banks or more listed", all(len(result.listed) >= 48 for result in results[:4]))
+    require(case, "empty pass after a full one", not results[4].words)
+    return case
+
+
 CASES = {
     "random_load":     case_random_load,
     "random_overload": case_random_overload,
@@ -658,4 +683,5 @@ CASES = {
     "peaks":           case_peaks,
     "reset_mid_vote":  case_reset_mid_vote,
     "reset_mid_peaks": case_reset_mid_peaks,
+    "peak_burst":      case_peak_burst,
 }

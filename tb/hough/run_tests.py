@@ -29,7 +29,9 @@ BENCH      = "tb/hough/tb_hough.sv"
 BUILD_TIME = 900
 RUN_TIME   = 300
 COUNTERS   = ("queue_full", "window_end", "list_full", "peak_overflow")
-CHECKS     = ("boundaries", "words", "order") + COUNTERS + ("reset", "exercise")
+CHECKS     = ("boundaries", "words", "order", "latency") + COUNTERS + ("reset", "exercise")
+# window cycle 0 to peak_last, in port cycles
+LAST_LIMIT = 32
 
 
 # ----------------------------------------------------------------------
@@ -59,8 +61,10 @@ class Event:
     cycle: int
     reset: int
     valid: int
-    last: int
     word: int
+    valid1: int
+    word1: int
+    last: int
     counters: dict
 
 
@@ -77,9 +81,10 @@ def run_bench(binary, stimulus, seed):
     events, done = [], None
     for line in result.stdout.splitlines():
         fields = line.split()
-        if fields[:1] == ["OUT"] and len(fields) == 10:
-            numbers = [int(value) for value in fields[1:5]] + [int(value, 16) for value in fields[5:]]
-            events.append(Event(*numbers[:5], dict(zip(COUNTERS, numbers[5:]))))
+        if fields[:1] == ["OUT"] and len(fields) == 12:
+            numbers = [int(value, 16 if index in (3, 5) or index > 6 else 10)
+                       for index, value in enumerate(fields[1:])]
+            events.append(Event(*numbers[:7], dict(zip(COUNTERS, numbers[7:]))))
         elif fields[:1] == ["DONE"] and len(fields) == 2:
             done = int(fields[1])
         elif line.startswith("- ") or not line.strip():
@@ -129,7 +134,7 @@ def compare(case, events):
 
     for event in events:
         if event.reset:
-            outcome.record("reset", not (event.valid or event.last),
+            outcome.record("reset", not (event.valid or event.valid1 or event.last),
                            f"cycle {event.cycle}: peak port asserted in reset")
 
     for epoch in case.epochs:
@@ -140,6 +145,10 @@ def compare(case, events):
             first = event.cycle if first is None else first
             if event.valid:
                 current.append(event.word)
+            if event.valid1:
+                current.append(event.word1)
+            outcome.record("order", event.valid or not event.valid1,
+                           f"cycle {event.cycle}: slot 1 without slot 0")
             if event.last:
                 groups.append(Group(current, event.counters, first, event.cycle))
                 current, first = [], None
@@ -176,7 +185,11 @@ def compare(case, events):
                 outcome.record(counter, group.counters[counter] == want,
                                f"{name}: {group.counters[counter]}, expected {want}")
             start = epoch.passes[index].start
-            outcome.latencies.append((group.first - start, group.cycle - start))
+            # line n is printed after the edge that ends port cycle n
+            last = group.cycle + 1 - start
+            outcome.record("latency", last <= LAST_LIMIT,
+                           f"{name}: peak_last {last} cycles after window cycle 0")
+            outcome.latencies.append((group.first + 1 - start, last))
     return outcome
 
 
@@ -260,10 +273,16 @@ def corrupt_boundary(case, events):
                 after.words.insert(0, before.words.pop())
 
 
+def corrupt_latency(case, events):
+    for event in events:
+        if event.last:
+            event.cycle += LAST_LIMIT
+
+
 def corrupt_reset(case, events):
     for event in events:
         if event.reset:
-            event.valid = 1
+            event.valid1 = 1
 
 
 def corrupt_requirement(case, events):
@@ -275,6 +294,7 @@ SELF_TESTS = [
     ("words",         corrupt_word),
     ("order",         corrupt_order),
     ("boundaries",    corrupt_boundary),
+    ("latency",       corrupt_latency),
     ("queue_full",    corrupt_counter("queue_full")),
     ("window_end",    corrupt_counter("window_end")),
     ("list_full",     corrupt_counter("list_full")),

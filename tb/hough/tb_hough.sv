@@ -11,8 +11,8 @@ module tb_hough;
   logic        vote0_valid, vote1_valid;
   logic [2:0]  vote0_superlayer, vote1_superlayer;
   logic [12:0] vote0_phi, vote1_phi;
-  logic        peak_valid, peak_last;
-  logic [27:0] peak_word;
+  logic        peak0_valid, peak1_valid, peak_last;
+  logic [27:0] peak0_word, peak1_word;
   logic [11:0] queue_full_drops, window_end_drops, list_full_drops, peak_overflow_drops;
 
   always #5 clk = !clk;
@@ -27,8 +27,10 @@ module tb_hough;
     .vote1_valid         (vote1_valid),
     .vote1_superlayer    (vote1_superlayer),
     .vote1_phi           (vote1_phi),
-    .peak_valid          (peak_valid),
-    .peak_word           (peak_word),
+    .peak0_valid         (peak0_valid),
+    .peak0_word          (peak0_word),
+    .peak1_valid         (peak1_valid),
+    .peak1_word          (peak1_word),
     .peak_last           (peak_last),
     .queue_full_drops    (queue_full_drops),
     .window_end_drops    (window_end_drops),
@@ -40,7 +42,8 @@ module tb_hough;
   // Cycle file in, output events out
   // ----------------------------------------------------------------------
   // Each input line is sampled at one rising edge. Outputs are printed for
-  // that edge whenever a peak port is asserted or the unit is in reset.
+  // that edge whenever a peak port is asserted or the unit is in reset, so
+  // a port cycle is the printed line number plus one.
   initial begin
     string  path;
     int     file, cycles, fields;
@@ -70,10 +73,10 @@ module tb_hough;
 
       @(posedge clk);
       #1;
-      if (peak_valid || peak_last || reset_in[0])
-        $display("OUT %0d %0d %0d %0d %07h %03h %03h %03h %03h", cycle, reset_in[0], peak_valid,
-                 peak_last, peak_word, queue_full_drops, window_end_drops, list_full_drops,
-                 peak_overflow_drops);
+      if (peak0_valid || peak1_valid || peak_last || reset_in[0])
+        $display("OUT %0d %0d %0d %07h %0d %07h %0d %03h %03h %03h %03h", cycle, reset_in[0],
+                 peak0_valid, peak0_word, peak1_valid, peak1_word, peak_last, queue_full_drops,
+                 window_end_drops, list_full_drops, peak_overflow_drops);
     end
 
     $fclose(file);
