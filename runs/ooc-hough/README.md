@@ -185,3 +185,79 @@ utilization.txt, expected 64" and exit status 1. A missing table package
 stops it the same way. The options `-nobram` and `-noflatten` were tried
 first as bad inputs and did not change the count, because the block RAM
 attribute and the frontend's flattening override them.
+
+## 7. Run 8: one listed cell per bank and a two-slot peak stream
+
+### 7.1 Cause
+
+Runs 1 to 7 kept six list entries per bank in flip-flops, a frozen copy of
+each, and a row-serial peak walk over 16 steps. The lists, relations and
+records took about 45,000 of the 52,000 LUT4, and the peak stream of a pass
+ended 53 to 63 cycles after its vote window started. Synthesis of single
+modules of the run 7 RTL with `synth_ecp5 -nowidelut` gave the split below.
+
+| Module (run 7) | LUT4 | CCU2C | FF |
+|----------------|-----:|------:|---:|
+| `hough_bank` | 559 | 6 | 348 |
+| `hough_row` (two banks, two maps) | 1,264 | 40 | 821 |
+| `hough_peaks` | 14,774 | 619 | 9,220 |
+
+### 7.2 Fix
+
+The bank list holds one cell (section 7.5 of the specification), so a row
+offers at most two cells and the peak test of every cell against its five
+possible neighbours is done for all rows in one cycle. Peaks are ordered by
+count, then row and bin, and two are taken per cycle from a 128-place order
+vector (count-5 places first). The centroid sums are formed per cell while the
+first peaks are picked, and both quotients come from one block RAM table. The
+vote path lost its row-local copy and arrival registers, the read of a new or
+forwarded word is cleared by the block RAM output reset instead of a 35-bit
+multiplexer, and the block RAM carries `no_rw_check`, because a read that
+meets a write of the same word is always cleared. Without it Yosys adds a
+36-bit collision bypass to every bank. A prototype bank measured 261 LUT4
+with the bypass and 214 without it.
+
+### 7.3 Results
+
+The model and the RTL were compared by `make hough-test`. The physics run
+(`scripts/physics_run.py --jobs 6`, 40,000 windows per configuration) was
+made on commit 4ce087f with the model of runs 1 to 7 and again with the new
+list and order rules, both in worktrees of that commit.
+
+| Configuration | Efficiency before (%) | Efficiency after (%) | Fake share before (%) | Fake share after (%) |
+|---------------|---------------------:|--------------------:|---------------------:|--------------------:|
+| none dead | 99.55 +- 0.13 | 99.39 +- 0.16 | 4.36 | 4.45 |
+| SL0 dead | 96.59 +- 0.36 | 96.67 +- 0.36 | 3.56 | 3.56 |
+| SL1 dead | 96.94 +- 0.34 | 96.94 +- 0.34 | 0.69 | 0.69 |
+| SL2 dead | 96.28 +- 0.38 | 96.28 +- 0.38 | 0.90 | 0.94 |
+| SL3 dead | 96.51 +- 0.37 | 96.47 +- 0.38 | 0.51 | 0.51 |
+| SL4 dead | 96.88 +- 0.35 | 96.84 +- 0.35 | 2.47 | 2.51 |
+| crowded, SL0 dead | 91.82 +- 0.46 | 91.48 +- 0.47 | 5.25 | 5.38 |
+
+The two-board run does not stay. Of 2,664 edge tracks, 2,625 were reported
+once, 13 twice and 26 never before the change, and 2,515, 31 and 118 after
+it. One board can list a second track in the bank and row where the other
+board lists the edge track, so their peaks differ. The list-full drops rose
+from 0 to between 4,009 and 13,354 per configuration.
+
+```
+two boards    seed 7130  edge tracks 2664  once 2625  twice 13  never 26    (before)
+two boards    seed 7130  edge tracks 2664  once 2515  twice 31  never 118   (after)
+```
+
+A per-row list of one cell was also run in the model only. It lost 0.1 to
+0.4 % with a superlayer dead and 1.7 % in the crowded run, and left 132 edge
+tracks unreported, so it was not taken.
+
+### 7.4 Not met and not checked
+
+Synthesis, place and route and the full bench run of the final RTL had not
+finished when this record was written, so run 8 has no size or frequency
+yet. Six bench cases (straddle, plane edges, forwarding, lazy clear, bank
+overflow, random load) matched the model word for word on the RTL before its
+lint clean-up, with `peak_last` 25 to 29 cycles after window cycle 0, and
+every self-test fault was caught. The find-first of the peak order
+is a 128-place chain, and its depth is the most likely worst path. The
+`flow/ooc_hough.sh` check expects exactly 64 DP16KD, and run 8 needs one more
+for the quotient table, so that script fails on run 8 until its count is
+raised.
