@@ -53,12 +53,12 @@ module merge_unit
   // Schedule, in core cycles after the end of the pass's window
   // ----------------------------------------------------------------------
   // The frame of pass w is written in the eight cycles from FIRST_WRITE
-  // and is complete at crossing 8(w+1)+FRAME_WRITE. A pass is loaded into
-  // the frame in the cycle before FIRST_WRITE, or as soon after it as its
-  // last ranks are known, which is at most two cycles after its stream
-  // ends at FIRST_WRITE.
+  // and is complete at crossing 8(w+1)+FRAME_WRITE. The write sequence is
+  // armed two cycles ahead. A pass is loaded into the frame in the cycle
+  // before FIRST_WRITE, or as soon after it as its last decisions are
+  // made, which is at most one cycle after FIRST_WRITE.
   localparam int FIRST_WRITE = 2 * FRAME_WRITE - 8;
-  localparam int START_AT    = FIRST_WRITE - 1;
+  localparam int ARM_AT      = FIRST_WRITE - 2;
 
   if (FIRST_WRITE < 16) begin : short_frame_write
     $error("merge_unit: FRAME_WRITE %0d leaves no time for the merge", FRAME_WRITE);
@@ -70,7 +70,7 @@ module merge_unit
 
   logic       running;
   logic [3:0] cycle;
-  logic       frame_start;
+  logic       frame_arm;
   logic [5:0] frame_window;
   logic       load_window;
   logic       forget_point;
@@ -78,9 +78,9 @@ module merge_unit
   always_comb begin
     running      = !reset && count_valid;
     cycle        = {crossing[2:0], phase};
-    frame_start  = running && cycle == 4'(START_AT % 16);
-    frame_window = crossing[8:3] - 6'(1 + START_AT / 16);
-    load_window  = cycle == 4'(START_AT % 16) || cycle == 4'(FIRST_WRITE % 16)
+    frame_arm    = running && cycle == 4'(ARM_AT % 16);
+    frame_window = crossing[8:3] - 6'(1 + ARM_AT / 16);
+    load_window  = cycle == 4'((FIRST_WRITE - 1) % 16) || cycle == 4'(FIRST_WRITE % 16)
                 || cycle == 4'((FIRST_WRITE + 1) % 16);
     forget_point = cycle == 4'(FIRST_WRITE % 16);
   end
@@ -191,9 +191,9 @@ module merge_unit
       error_now  <= 1'b0;
     end else begin
       waiting    <= (decide_last || waiting) && !load_window;
-      filled     <= frame_start ? copy_words : filled || copy_words;
+      filled     <= !frame_arm && (filled || copy_words);
       copy_ranks <= copy_words;
-      error_now  <= arrive_error || (decide_last && waiting) || (copy_words && filled && !frame_start);
+      error_now  <= arrive_error || (decide_last && waiting) || (copy_words && filled);
     end
     if (peak_last)
       pass_counts <= {peak_overflow_drops, list_full_drops, window_end_drops, queue_full_drops,
@@ -232,7 +232,7 @@ module merge_unit
     .load_repeats      (repeats_next),
     .load_not_owned    (not_owned_next),
     .load_counts       (pass_counts),
-    .frame_start       (frame_start),
+    .frame_arm         (frame_arm),
     .frame_window      (frame_window),
     .lane_write        (frame_lane_write),
     .lane_crossing     (lane_crossing),

@@ -24,7 +24,7 @@ module trigger_frame
   input  logic [4:0]                 load_not_owned,
   input  logic [6:0][11:0]           load_counts,
 
-  input  logic                       frame_start,
+  input  logic                       frame_arm,
   input  logic [5:0]                 frame_window,
 
   output logic                       lane_write,
@@ -100,7 +100,7 @@ module trigger_frame
       loaded <= 1'b0;
     else if (copy_words)
       loaded <= 1'b1;
-    else if (frame_start)
+    else if (frame_arm)
       loaded <= 1'b0;
     if (copy_words) begin
       pass_ok    <= load_valid;
@@ -117,9 +117,10 @@ module trigger_frame
   // ----------------------------------------------------------------------
   // Write sequence
   // ----------------------------------------------------------------------
-  // Step j computes the lane words written in the next cycle. Crossings go
-  // out in the order 5, 6, 7, 4, 0, 1, 2, 3: the status block needs only
-  // the counts, which are final a cycle before the ranks.
+  // Step j, from the cycle after the arm, computes the lane words written
+  // in the next cycle. Crossings go out in the order 5, 6, 7, 4, 0, 1, 2,
+  // 3: the status block needs only the counts, which are final a cycle
+  // before the ranks.
   logic       sequencing;
   logic [2:0] step;
   logic [2:0] step_now;
@@ -133,9 +134,9 @@ module trigger_frame
   logic       gather_high;
 
   always_comb begin
-    step_now    = frame_start ? 3'd0 : step;
-    busy        = frame_start || sequencing;
-    window_low  = frame_start ? frame_window[2:0] : slot_window[2:0];
+    step_now    = step;
+    busy        = sequencing;
+    window_low  = slot_window[2:0];
     crossing    = step_now < 3'd3 ? step_now + 3'd5 : step_now == 3'd3 ? 3'd4 : step_now - 3'd4;
     status_now  = step_now == 3'd3;
     gather_now  = step_now[2];
@@ -153,14 +154,14 @@ module trigger_frame
     if (reset) begin
       sequencing <= 1'b0;
       step       <= '0;
-    end else if (frame_start) begin
+    end else if (frame_arm) begin
       sequencing <= 1'b1;
-      step       <= 3'd1;
+      step       <= 3'd0;
     end else if (sequencing) begin
       sequencing <= step != 3'd7;
       step       <= step + 3'd1;
     end
-    if (frame_start)
+    if (frame_arm)
       slot_window <= frame_window;
   end
 

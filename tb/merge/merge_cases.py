@@ -478,7 +478,7 @@ def expected_events(case, rows, streams):
     """
     cycles = len(rows)
     running = [rows[cycle][0] == 0 and rows[cycle][1] == 1 for cycle in range(cycles)]
-    start_phase = (first_write(case.frame_write) - 1) % 16
+    arm_phase = (first_write(case.frame_write) - 2) % 16
     load_phases = {(first_write(case.frame_write) + step) % 16 for step in (-1, 0, 1)}
     forget_phase = first_write(case.frame_write) % 16
 
@@ -537,19 +537,19 @@ def expected_events(case, rows, streams):
         record = ended.get(cycle) if running[cycle - 1] else None
         window = phase(cycle) in load_phases
         copy = (record is not None or waiting) and window
-        start = phase(cycle) == start_phase
+        arm = phase(cycle) == arm_phase
         if phase(cycle) == forget_phase and not (filled or waiting or record is not None or rows[cycle][8]):
             forgets.append(cycle)
         if record is not None and waiting:
             errors.append(cycle + 1)
-        if copy and filled and not start:
+        if copy and filled:
             errors.append(cycle + 1)
         if record is not None:
             pending = record
         if copy:
             loads[cycle] = pending
         waiting = (record is not None or waiting) and not window
-        filled = copy if start else (filled or copy)
+        filled = not arm and (filled or copy)
     errors = sorted(cycle for cycle in set(errors) if cycle < cycles and running[cycle])
 
     # the model over the streams in order
@@ -578,10 +578,10 @@ def expected_events(case, rows, streams):
     writes, candidates, reports = [], [], []
     window = case.first_crossing // 8 - 8
     finished = {}
-    while slot_cycle(case, window) - 1 < cycles:
+    while slot_cycle(case, window) - 2 < cycles:
         slot = slot_cycle(case, window)
         window += 1
-        if slot - 1 < 0 or not running[slot - 1]:
+        if slot - 2 < 0 or not running[slot - 2]:
             continue
         chosen = None
         for cycle in (slot - 1, slot, slot + 1):
@@ -602,15 +602,15 @@ def expected_events(case, rows, streams):
         finished[this] = dict(valid=valid, end=chosen["end"] if chosen else None, frame=frame)
         words = frame_words(this, frame)
         for step, crossing in enumerate(WRITE_ORDER):
-            if not run(slot - 1, slot + step):
+            if not run(slot - 2, slot + step):
                 break
             address = (8 * (this + 1) + case.output_latency + crossing) % 64
             writes.append(("W", slot + step, address, *words[crossing]))
-        if run(slot - 1, slot + SLOT_TO_REPORT):
+        if run(slot - 2, slot + SLOT_TO_REPORT):
             reports.append(("R", slot + SLOT_TO_REPORT, this % 64, int(valid), len(chosen_candidates), *counts))
         for number, candidate in enumerate(chosen_candidates):
             cycle = slot + SLOT_TO_WORDS + number
-            if run(slot - 1, cycle):
+            if run(slot - 2, cycle):
                 candidates.append(("C", cycle, this % 64, number, candidate.word()))
 
     return dict(W=writes, C=candidates, R=reports, E=[("E", cycle) for cycle in errors]), finished

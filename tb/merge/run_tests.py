@@ -152,7 +152,7 @@ def deadline_faults(case, rows, streams, writes):
         window, end = stream["item"].window, stream["end"]
         if end != merge_cases.slot_cycle(case, window):
             continue
-        if any(row[0] or not row[1] for row in rows[end - 1:end + merge_cases.FRAME_CYCLES]):
+        if any(row[0] or not row[1] for row in rows[end - 2:end + merge_cases.FRAME_CYCLES]):
             continue
         frame = {(8 * (window + 1) + case.output_latency + crossing) % 64 for crossing in range(8)}
         cycles = [event[1] for event in writes if event[2] in frame and end - 16 < event[1] < end + 24]
