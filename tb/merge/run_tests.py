@@ -9,8 +9,9 @@ A case passes when every lane write, candidate write, report and stream
 error matches the expected list word for word and cycle for cycle, every
 lane write lies inside the transmitter's window and before FRAME_WRITE,
 every stream that ends at its frame's first write has its frame written
-within the eight cycles that follow, and no output is asserted while the
-unit is in reset. Each failing input
+within the eight cycles that follow, no output is asserted while the unit
+is in reset, and, in the four-state runs under Icarus, no control output
+is unknown after the bench's first reset. Each failing input
 must be caught by the check it is aimed at. A case that cannot run counts
 as a failure.
 """
@@ -38,9 +39,10 @@ RTL = [
     "rtl/trigger/merge_unit.sv",
 ]
 BENCH      = "tb/merge/tb_merge.sv"
-CHECKS     = ("writes", "candidates", "reports", "errors", "window", "deadline", "reset")
+CHECKS     = ("writes", "candidates", "reports", "errors", "window", "deadline", "reset", "unknown")
+ICARUS_CASES = ("smoke", "worst_timing", "core_reset")
 TIME_LIMIT = 300
-EVENT      = re.compile(r"^([WCRE]) (.*)$")
+EVENT      = re.compile(r"^([WCREU]) (.*)$")
 
 
 # ----------------------------------------------------------------------
@@ -78,6 +80,24 @@ def build_bench(frame_write, output_latency):
     return folder / "obj" / "tb_merge"
 
 
+def build_icarus():
+    """Four-state build of the same bench."""
+    if shutil.which("iverilog") is None or shutil.which("vvp") is None:
+        sys.stderr.write("iverilog or vvp not found\n")
+        return None
+    folder = BUILD / "icarus"
+    folder.mkdir(parents=True, exist_ok=True)
+    command = (["iverilog", "-g2012", "-s", "tb_merge", "-o", str(folder / "tb_merge")]
+               + [str(ROOT / source) for source in RTL + [BENCH]])
+    result = subprocess.run(command, capture_output=True, text=True)
+    errors = [line for line in (result.stdout + result.stderr).splitlines()
+              if line and "sorry: constant selects" not in line]
+    if result.returncode != 0:
+        sys.stderr.write("\n".join(errors[-40:]) + "\n")
+        return None
+    return folder / "tb_merge"
+
+
 # ----------------------------------------------------------------------
 # Run and compare
 # ----------------------------------------------------------------------
@@ -89,18 +109,20 @@ def parse_event(kind, text):
         return ("C", int(fields[0]), int(fields[1], 16), int(fields[2]), int(fields[3], 16))
     if kind == "R":
         return ("R", int(fields[0]), int(fields[1], 16), *[int(value) for value in fields[2:7]])
-    return ("E", int(fields[0]))
+    return (kind, int(fields[0]))
 
 
-def run_bench(binary, stimulus, cycles):
+def run_bench(binary, stimulus, cycles, extra=()):
     """Return (events by kind, constants, log); events is None when the run broke."""
+    command = [str(binary), f"+stimulus={stimulus}", *extra]
+    if binary.parent.name == "icarus":
+        command = ["vvp", "-n"] + command
     try:
-        result = subprocess.run([str(binary), f"+stimulus={stimulus}"], capture_output=True, text=True,
-                                timeout=TIME_LIMIT)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=TIME_LIMIT)
     except subprocess.TimeoutExpired:
         return None, None, "time-out"
     log = result.stdout + result.stderr
-    events = dict(W=[], C=[], R=[], E=[])
+    events = dict(W=[], C=[], R=[], E=[], U=[])
     constants = None
     finished = False
     for line in log.splitlines():
@@ -177,6 +199,7 @@ def judge(case, rows, streams, expected, events, constants):
     verdict["errors"] = first_difference(events["E"], expected["E"])
     faults = window_faults(case, events["W"])
     verdict["window"] = faults[0] if faults else None
+    verdict["unknown"] = first_difference(events["U"], [])
     faults = deadline_faults(case, rows, streams, events["W"])
     verdict["deadline"] = faults[0] if faults else None
     faults = reset_faults(rows, events)
@@ -184,14 +207,14 @@ def judge(case, rows, streams, expected, events, constants):
     return verdict
 
 
-def run_case(binary, case, folder, expected=None):
+def run_case(binary, case, folder, expected=None, extra=()):
     """Build a case's files, run it and return (verdict, events); verdict None when it broke."""
     folder.mkdir(parents=True, exist_ok=True)
     rows, streams = merge_cases.build_stimulus(case)
     merge_cases.write_stimulus(rows, folder / "stimulus.txt")
     if expected is None:
         expected, _ = merge_cases.expected_events(case, rows, streams)
-    events, constants, log = run_bench(binary, folder / "stimulus.txt", len(rows))
+    events, constants, log = run_bench(binary, folder / "stimulus.txt", len(rows), extra)
     (folder / "run.log").write_text(log)
     if events is None:
         return None, None
@@ -248,7 +271,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     arguments = parser.parse_args()
 
-    for tool in ("verilator", "yosys"):
+    for tool in ("verilator", "yosys", "iverilog", "vvp"):
         if shutil.which(tool) is None:
             sys.exit(f"error: {tool} not found")
     passed = failed = 0
@@ -326,6 +349,17 @@ def main():
         owners = counts.get((1, "dr07_board_a"), 0) == 1 and counts.get((2, "dr07_board_b"), 0) == 1
         report(once and owners, "dr07_two_boards", f"reports per track and board {sorted(counts.items())}")
 
+    # four-state runs
+    icarus = build_icarus()
+    for name in ICARUS_CASES:
+        if icarus is None:
+            report(False, f"icarus_{name}", "Icarus bench did not build")
+            continue
+        verdict, _ = run_case(icarus, merge_cases.CASES[name](), BUILD / "icarus" / name)
+        failing = [check for check, text in (verdict or {}).items() if text]
+        report(verdict is not None and not failing, f"icarus_{name}",
+               "four-state run " + ("broke" if verdict is None else f"failing: {failing}" if failing else "clean"))
+
     # failing inputs: every check must catch the one aimed at it
     smoke = merge_cases.CASES["smoke"]()
     rows, streams = merge_cases.build_stimulus(smoke)
@@ -342,6 +376,15 @@ def main():
         caught = verdict is not None and bool(verdict.get(aimed))
         others = verdict is not None and not any(text for check, text in verdict.items() if check != aimed)
         report(caught and others, name, f"{aimed} check {'failed as it must' if caught else 'passed a bad list'}")
+
+    if icarus is not None:
+        verdict, _ = run_case(icarus, smoke, BUILD / "faults" / "self_test_unknown", expected, ("+unknown_at=100",))
+        caught = verdict is not None and bool(verdict.get("unknown"))
+        others = verdict is not None and not any(text for check, text in verdict.items() if check != "unknown")
+        report(caught and others, "self_test_unknown",
+               f"unknown check {'failed as it must' if caught else 'passed a planted unknown'}")
+    else:
+        report(False, "self_test_unknown", "Icarus bench did not build")
 
     late = copy.deepcopy(smoke)
     late.frame_write = 34

@@ -87,9 +87,12 @@ module tb_merge #(
     string path;
     int    file, cycles, fields;
     int    value [17];
+    int    unknown_at;
 
     if (!$value$plusargs("stimulus=%s", path))
       $fatal(1, "no +stimulus= file given");
+    if (!$value$plusargs("unknown_at=%d", unknown_at))
+      unknown_at = -1;
     file = $fopen(path, "r");
     if (file == 0)
       $fatal(1, "cannot open %s", path);
@@ -117,7 +120,15 @@ module tb_merge #(
       for (int i = 0; i < 7; i++)
         counts[i] = value[10 + i][11:0];
 
+      // A four-state simulator shows unknown control outputs here; the
+      // unknown_at plusarg plants one to prove the check.
+      if (cycle == unknown_at)
+        force dut.stream_error = 1'bx;
       #2;
+      if (cycle >= 4 && (^{lane_write, candidate_write, report_write, stream_error}) === 1'bx)
+        $display("U %0d", cycle);
+      if (cycle == unknown_at)
+        release dut.stream_error;
       if (lane_write)
         $display("W %0d %02h %04h %04h %04h %04h %04h %04h %04h %04h", cycle, lane_crossing,
                  lane_words[0], lane_words[1], lane_words[2], lane_words[3], lane_words[4],
