@@ -175,7 +175,7 @@ module spy_buffer #(
   // ------------------------------------------------------------------
   // Status into the local domain
   // ------------------------------------------------------------------
-  // The crossing and start row are settled long rows_before done is seen.
+  // The crossing and start row are settled long before done is seen.
   logic [2:0] status_sync;
   logic       arm_pending;
 
