@@ -2,51 +2,46 @@
 
 ## 1. Design and use
 
-`merge_unit` (unit 6) is synthesized on its own with `read_slang` and `synth_ecp5` and placed and routed out of context for the LFE5U-85F, CABGA554, speed grade 8, with a 107 MHz target on `clk`. The script builds in `build/merge/ooc`, runs four seeds side by side, prints utilisation and Fmax per seed, and fails when a tool or report line is missing or a seed misses the target.
+`merge_unit` (unit 6) is synthesized on its own with `read_slang` and `synth_ecp5 -nowidelut` and placed and routed out of context for the LFE5U-85F, CABGA554, speed grade 8, with the static placer and a 107 MHz target on `clk`. The unit sits in `merge_ports.sv`, which registers every input and output, because the peak stream goes into the same-track tests without a register of its own and those paths must be timed from flip-flops. The wrapper adds flip-flops only. The script builds in `build/merge/ooc`, runs two seeds side by side, prints utilisation and Fmax per seed, and fails when a tool or report line is missing or a seed misses the target.
 
 ```
-runs/ooc-merge/run.sh             # seeds 1 to 4, FREQ=107
-FREQ=110 runs/ooc-merge/run.sh 5  # another target or seed
+runs/ooc-merge/run.sh             # seeds 1 and 2, FREQ=107
+FREQ=110 runs/ooc-merge/run.sh 3  # another target or seed
 ```
 
-The script runs `yosys -q runs/ooc-merge/merge.ys` and then, per seed, `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json build/merge/ooc/merge_unit.json --freq 107 --seed N --threads 1`. Synthesis takes about 45 s and each seed about 6 min. The unit is built with its default parameters (`FRAME_WRITE = 32`, `OUTPUT_LATENCY = 36`).
+The script runs `yosys -q runs/ooc-merge/merge.ys` and then, per seed, `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --json build/merge/ooc/merge_unit.json --freq 107 --seed N --threads 1`. Synthesis takes about a minute and each seed about 7 minutes. The unit is built with its default parameters (`FRAME_WRITE = 35`, `OUTPUT_LATENCY = 37`).
 
 ## 2. Results
 
-The final run on commit 773cf08 gave the figures below. Every seed meets 107 MHz, and the two block RAMs are the peak store.
+The last run, on commit 51e3a76, gave the figures below. Both seeds meet 107 MHz. The unit uses no block RAM.
 
 | Seed | TRELLIS_COMB | TRELLIS_FF | DP16KD | Fmax (MHz) |
 |---|---|---|---|---|
-| 1 | 5,192 | 4,455 | 2 | 129.79 |
-| 2 | 5,192 | 4,455 | 2 | 129.82 |
-| 3 | 5,192 | 4,455 | 2 | 125.57 |
-| 4 | 5,192 | 4,455 | 2 | 128.73 |
+| 1 | 6,241 | 3,231 | 0 | 113.07 |
+| 2 | 6,241 | 3,231 | 0 | 113.11 |
 
-On seeds 1, 3 and 4 the worst path is the window test of the repeat check, from the registered centroid through the probe adders and one window subtraction to the match register. On seed 2 it is the readout word, from the walk step through the lane multiplexers and KAPPA adder. Both are about two thirds routing:
+Synthesis gives 3,683 LUT4 and 964 CCU2C, that is 5,611 LUT positions. The unit synthesized alone gives 3,652 LUT4, 964 CCU2C and 2,909 flip-flops, so the port registers account for the other 322 flip-flops. The worst paths are a sort-key compare and a decision count, both two thirds routing:
 
 ```
-seed 3: clk-to-q 0.40 0.40 Source check.compare_point_TRELLIS_FF_Q_24.Q
-        Sink check.sort_match_TRELLIS_FF_Q_4.M       2.46 ns logic, 5.51 ns routing
-seed 2: clk-to-q 0.40 0.40 Source frame.report_step_TRELLIS_FF_Q_3.Q
-        Sink frame.candidate_word_TRELLIS_FF_Q_9.M   2.44 ns logic, 5.26 ns routing
+seed 1: clk-to-q 0.40 Source unit.select.keys   Sink unit.select.behind[0]   2.73 ns logic, 6.11 ns routing
+seed 2: clk-to-q 0.40 Source unit.arrival.track Sink unit.arrival.candidates_count   2.39 ns logic, 6.45 ns routing
 ```
 
 ## 3. Causes and fixes
 
-The first complete unit synthesized to 3,481 LUT4 and 1,562 CCU2C. Each box and ridge bound had become a carry chain of its own (39 CCU2C for one pair test), the output parity folded the payload multiplexers into its XOR tree, and the output bank was loaded from the combinational next state of the sorter, which forced a three-way multiplexer per sorter bit. The window tests now subtract once per coordinate from a point that carries the half-widths (17 CCU2C and 18 LUT4 per pair test), each sorted entry carries the parities of its two payloads, the frame selects are registered, the readout takes its words through the lane multiplexers, and the bank is loaded from the sorter registers one cycle later. The near bits of a pass are kept as a lower triangle written from one source.
+The unit was rebuilt to take two peaks a cycle and finish a frame eight cycles after the last peak (section 8.5 of the specification). Each cycle's peaks are tested against a shared list of 16 entries by 33 window tests, ranked by 32 key compares, and each lane word of crossings 0 to 3 is an AND-OR over the 16 ranked entries. The first streaming version routed at 110.0 and 116.4 MHz but took 7,816 LUT positions. Three causes dominated. Every list, key and word entry was written from either slot, which put a two-way multiplexer in front of every stored bit. The lane gather compared the ranks inside each AND term, so synthesis repeated the compare for every bit (2,254 LUT4 for the gather alone, against 1,144 for a plain AND-OR). A plain `<=` on the 18-bit sort key built an equality test in LUTs beside the carry chain (16 LUT4 per compare). The slots now take entries of opposite parity, so each entry has one write bus, the lane selects are registered a cycle ahead of each gather, and the key compare is a subtraction.
 
-That version routed at 92.4 to 97.8 MHz. Two paths led. The block RAM of the peak store was read without its output register (4.26 ns clock to output) straight into the centroid adders, and the count-4 walk selected its block with the step counter inside the logic, about ten LUT levels. The read data is now registered once more, and each block is decided from registered bits with the step only enabling its registers. That gave 106.8 to 130.0 MHz, with the worst paths running from the walk start through the step-index multiplexers into the partner decode, mostly routing. The walk now starts one cycle earlier from the select stage's last step, so every step reads a registered index. Both changes cost one cycle from the take of a pass to its frame, now 25 cycles.
+That version routed at 104.6 and 108.1 MHz. The worst path ran from the key compare through a serial 16-bit count of the candidates ahead of a new peak, the rank multiplexer and the lane-select decode, eleven LUT levels in one cycle. The count now uses a balanced sum and is made in the decision step, with the other peak of the same cycle added in the rank step. The next run, the first with the port registers, gave 103.0 and 110.4 MHz, with the worst path from the count-valid register through the frame start into the lane crossing adder. The write sequence is now armed two cycles before the first write, so its step, window and crossing start from registers.
 
 The runs are summarized below.
 
-| Commit | Change | COMB | FF | Fmax seeds 1 to 4 (MHz) |
-|---|---|---|---|---|
-| f753254 | first unit, synthesis only | 3,481 LUT4 + 1,562 CCU2C | 4,367 | not placed |
-| a27aca4 | window tests, parities, frame selects | 5,128 | 4,485 | 97.77, 97.68, 95.08, 92.43 |
-| (working tree) | read register, walk blocks | 5,198 | 4,551 | 127.86, 110.89, 129.97, 106.79 |
-| ad9f00e | walk started early | 5,234 | 4,551 | 120.61, 128.47, 133.26, 134.35 |
-| 773cf08 | two descriptor stages | 5,192 | 4,455 | 129.79, 129.82, 125.57, 128.73 |
+| Commit | Change | LUT4 + CCU2C (synthesis) | COMB | FF | Fmax seeds 1, 2 (MHz) |
+|---|---|---|---|---|---|
+| f0a5f46 | streaming merge, first version | 5,030 + 934, 48 DPR16X4 | 7,816 | 2,483 | 110.01, 116.43 |
+| c31c5c9 | one write bus per entry, registered lane selects | 4,340 + 934 | 6,838 | 3,010 | 104.60, 108.12 |
+| 7c9eded | count in the decision step, key compare by subtraction, port registers | 3,676 + 964 | 6,234 | 3,231 | 102.98, 110.44 |
+| 51e3a76 | write sequence armed two cycles ahead | 3,683 + 964 | 6,241 | 3,231 | 113.07, 113.11 |
 
-## 4. Not checked
+## 4. Not met and not checked
 
-The unit uses 5,192 LUT positions against the estimate of about 3,000 for unit 6, and that target is not met. The two banks of 15 and 16 window tests alone take about 1,700, and the sorter about 750. Hold time is not reported by these runs, the ports are unconstrained, and the paths to the Hough unit and the lane transmitters are left for the top-level run. Only the default parameters were placed.
+The unit takes 6,241 LUT positions after packing against a target of about 4,000, and that target is not met. The share is roughly 1,650 for the 33 window tests, 1,550 for the lane gather with its selects and half-word registers, 640 for the 32 key compares, 300 for the ranks and 270 for the candidate report. The window tests and key compares scale with two peaks a cycle, and the gather with eight lanes of 16 candidates, so a further cut needs a change to the rules or to the frame layout. Hold time is not reported by these runs, the ports are registered in the wrapper only, and the paths to the Hough unit and the lane transmitters are left for the top-level run. Only the default parameters were placed.
