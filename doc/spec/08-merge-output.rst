@@ -79,7 +79,9 @@ Edge tracks reported once, never      2,625, 26        2,630, 21
 =====================================  ===============  ===============
 
 Both targets stay met in every configuration of section 13.3. The largest
-loss is 0.23 % with superlayer 1 dead, within one standard deviation.
+loss is 0.23 % with superlayer 1 dead, within one standard deviation. The
+crowded chamber of section 13.8 misses the efficiency target before and
+after the change.
 
 8.2 Candidate word
 ------------------
@@ -93,7 +95,7 @@ Bits       Name         Meaning
 23:14      ``PHI0``     corrected ``phi0_fine`` (section 7.1), sector frame
 13:6       ``KAPPA``    corrected ``kappa_fine``, curvature
                         ``0.16 /m * (KAPPA - 128) / 128``
-5:1        ``MASK``     superlayer mask of the first peak
+5:1        ``MASK``     superlayer mask of the track's peak
 0          ``V``        set for a candidate
 =========  ===========  ====================================================
 
@@ -167,7 +169,7 @@ Rank        cycle after        rank by pT of every candidate of the pass
 The frame of window ``w`` is written from ``FIRST_WRITE = 2 FRAME_WRITE - 8``
 core cycles after the window end (cycle 62, section 10.3), one frame crossing
 a cycle in the order 5, 6, 7, 4, 0, 1, 2, 3. A pass is loaded into the frame
-in the cycle before ``FIRST_WRITE``, or in the cycle after its last decisions
+in the cycle before ``FIRST_WRITE``, or in the cycle of its last decisions
 when that is later, and its ranks a cycle after. A stream ending at
 ``FIRST_WRITE`` therefore gives its counts to the status block of the fourth
 write and its ranks to the fifth.
