@@ -93,21 +93,42 @@ def run_case(binary, case_dir, log_path, options, timeout):
 # ----------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------
-# Streams written from the expected records (--loopback) must pass clean
-# and fail with one trigger or readout word changed, and a missing
-# netlist must fail the build.
+# A stream written from the expected records (--loopback) must pass and a
+# run cut short must fail. Copies of the loopback log with one check line
+# spoilt, and a missing netlist, must fail as well.
 def self_test(binary, case_dir, build_dir):
     passed = failed = 0
-    variants = [("loopback", ["--loopback"], True),
-                ("trigger word", ["--loopback", "--fault", "trigger-word"], False),
-                ("readout word", ["--loopback", "--fault", "readout-word"], False),
-                ("early end", ["--loopback", "--stop-at", str(9000)], False)]
-    for label, options, wanted in variants:
-        log_path = os.path.join(build_dir, f"self_test_{label.replace(' ', '_')}.log")
-        ok, problems, _ = run_case(binary, case_dir, log_path, options, 600)
+
+    def verdict(label, ok, wanted, problems):
         right = ok == wanted
-        print(f"{'PASS' if right else 'FAIL'}  self-test {label:<13} verdict {'PASS' if ok else 'FAIL'}"
+        print(f"{'PASS' if right else 'FAIL'}  self-test {label:<16} verdict {'PASS' if ok else 'FAIL'}"
               f"{'  ' + '; '.join(problems) if problems else ''}")
+        return right
+
+    loopback_log = os.path.join(build_dir, "self_test_loopback.log")
+    for label, options, log_path, wanted in [
+            ("loopback", ["--loopback"], loopback_log, True),
+            ("early end", ["--loopback", "--stop-at", "9000"], os.path.join(build_dir, "self_test_early.log"), False)]:
+        ok, problems, _ = run_case(binary, case_dir, log_path, options, 600)
+        right = verdict(label, ok, wanted, problems)
+        passed += right
+        failed += not right
+
+    try:
+        with open(loopback_log, errors="replace") as log:
+            clean = log.read()
+    except OSError:
+        clean = ""
+    spoils = [("trigger failed", lambda text: text.replace("check trigger   PASS", "check trigger   FAIL")),
+              ("readout failed", lambda text: text.replace("check readout   PASS", "check readout   FAIL")),
+              ("latency missing", lambda text: re.sub(r"^check latency.*\n", "", text, flags=re.M)),
+              ("no case verdict", lambda text: re.sub(r"^case .*\n", "", text, flags=re.M))]
+    for label, spoil in spoils:
+        log_path = os.path.join(build_dir, f"self_test_{label.replace(' ', '_')}.log")
+        with open(log_path, "w") as log:
+            log.write(spoil(clean))
+        ok, problems, _ = judge(log_path)
+        right = verdict(label, ok, False, problems) and spoil(clean) != clean
         passed += right
         failed += not right
 
