@@ -14,7 +14,7 @@ COMMITTED_DIR  := $(RELEASE_DIR)/seed$(COMMITTED_SEED)
 # Release
 # ----------------------------------------------------------------------
 # Every part runs even when an earlier one fails, and any failure fails
-# the target. The simulations start at once beside synthesis and place
+# the target, within a part as well. The simulations start at once beside synthesis and place
 # and route, which take most of the time.
 RELEASE_PARTS := checkout synth pnr pnr-report crossings bitstream netlist-smoke \
                  four-state coverage full-length self-tests
@@ -82,10 +82,12 @@ release-pnr-report:
 	    --out $(RELEASE_DIR)/pnr_report.txt
 
 release-crossings:
+	status=0; \
 	$(PYTHON) scripts/crossing_report.py $(COMMITTED_DIR)/tsf_top_routed.json $(COMMITTED_DIR)/report.json \
-	    --out $(RELEASE_DIR)/crossings
+	    --out $(RELEASE_DIR)/crossings || status=1; \
 	$(PYTHON) scripts/crossing_report.py $(COMMITTED_DIR)/tsf_top_routed.json $(COMMITTED_DIR)/report.json \
-	    --out $(RELEASE_DIR)/crossings --self-test
+	    --out $(RELEASE_DIR)/crossings --self-test || status=1; \
+	exit $$status
 
 release-bitstream:
 	ecppack --input $(COMMITTED_DIR)/tsf_top.config --bit $(RELEASE_DIR)/tsf_top.bit
@@ -95,15 +97,19 @@ release-bitstream:
 # Simulations
 # ----------------------------------------------------------------------
 release-coverage:
-	$(PYTHON) tb/top/coverage.py --self-test --build-dir $(RELEASE_DIR)/coverage
-	$(PYTHON) tb/top/coverage.py --build-dir $(RELEASE_DIR)/coverage
+	status=0; \
+	$(PYTHON) tb/top/coverage.py --self-test --build-dir $(RELEASE_DIR)/coverage || status=1; \
+	$(PYTHON) tb/top/coverage.py --build-dir $(RELEASE_DIR)/coverage || status=1; \
+	exit $$status
 
 netlist-smoke:
 	$(PYTHON) tb/netlist/run_netlist.py --netlist $(RELEASE_SYNTH) --build-dir $(RELEASE_DIR)/netlist
 
 full-length:
-	$(PYTHON) scripts/full_length.py --self-test
-	$(PYTHON) scripts/full_length.py --build-dir $(RELEASE_DIR)/full_length
+	status=0; \
+	$(PYTHON) scripts/full_length.py --self-test || status=1; \
+	$(PYTHON) scripts/full_length.py --build-dir $(RELEASE_DIR)/full_length || status=1; \
+	exit $$status
 
 release-self-tests:
 	$(PYTHON) scripts/pnr_report.py --self-test
