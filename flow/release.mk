@@ -14,8 +14,8 @@ COMMITTED_DIR  := $(RELEASE_DIR)/seed$(COMMITTED_SEED)
 # Release
 # ----------------------------------------------------------------------
 # Every part runs even when an earlier one fails, and any failure fails
-# the target, within a part as well. The simulations start at once beside synthesis and place
-# and route, which take most of the time.
+# the target, within a part as well. The simulations start at once beside
+# synthesis and place and route, which take most of the time.
 RELEASE_PARTS := checkout synth pnr pnr-report crossings bitstream netlist-smoke \
                  four-state coverage full-length self-tests
 
