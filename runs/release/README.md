@@ -140,7 +140,7 @@ time. The table below lists the runs.
 | bitstream | that run | `ecppack` wrote 2,138,663 bytes |
 | coverage | working tree at 9a585cf | FAIL, 76.8 % (1,198 of 1,559 lines) |
 | netlist-smoke | the earlier netlist, case written from the model of the same state | FAIL, see section 3.3 |
-| full-length | 9a585cf, 2 orbits | FAIL, see section 3.4 |
+| full-length | 9a585cf, 2 and 100 orbits | FAIL, see section 3.4 |
 
 The release recipes were run through make with these inputs (pnr-report,
 crossings, bitstream, self-tests), `release-pnr` with a stand-in for
@@ -209,7 +209,7 @@ design, so no vote reached the Hough unit.
 ### 3.3 Netlist smoke test
 
 The netlist of the earlier state (76,302 cells) was written out and built in
-19 min, and the smoke case ran 8,064 crossings in 73 s. The RTL of the same
+13 to 19 min, and the smoke case ran 8,064 crossings in 73 s. The RTL of the same
 state ran the same case in the bench of `tb/top`.
 
 | Check | Netlist | RTL |
@@ -225,28 +225,36 @@ candidates cannot match.
 
 ### 3.4 Full-length run
 
-The run of 2 orbits (crossings 584 to 14,336, 86,438 hits) was written in
-11 s and ran in 27 s, about 510 crossings per second, so the 100 orbits of
-the target take about 12 min in the bench and about 17 min in the model.
+The target's run of 100 orbits was made on 9a585cf with the bench built for
+a 2-orbit trial. Writing the case took 505 s and the bench 651 s on one
+core, after a bench build of 24 min (1,424 s) on four.
 
 ```
-      windows                      1713
-      windows processed            1263
-      windows matching the model   522
+case: 100 orbits at 10 times occupancy, crossings 584 to 365568, 4306040 hits, written in 505 s
+      windows                      45617
+      windows processed            45167
+      windows matching the model   14238
+      readout events matching      42297 of 45617
+      latency frames               537552
       latency                      939.286 to 939.786 ns
-      hits in                      86438
+      hits in                      4306040
       front-end drops              0
-      words compared               171840
-      words wrong                  12180
+      words compared               8601408
+      words wrong                  12289
       hits seen                    not established
-FAIL  full-length run  trigger: 741 mismatched, 450 without frame, 0 not reached of 1713; readout: 599 of 1713 records differ; latency FAIL; lock FAIL; delivery FAIL
+FAIL  full-length run  trigger: 30929 mismatched, 450 without frame, 0 not reached of 45617; readout: 3320 of 45617 records differ; latency FAIL; lock FAIL; delivery FAIL
 ```
 
 The lanes delivered from window 1024 while the model expects window 897, so
-every lane lost the rest of the first orbit. The latency check failed
-because trigger lane 0 carried a frame in 893 of the 1,343 slots where the
-model sends one. No lane's latency moved by more than 10 ps, and the range
-of 939.286 to 939.786 ns is the spread between lanes.
+every lane lost the rest of the first orbit, and the first wrong word is
+read in crossing 7176. The 2-orbit run of the same seed had 12,180 wrong
+words, so most of the 12,289 lie in that first orbit, which the log does not
+split further. The 450 windows without a frame are the passes before the
+count load. The latency check failed because trigger lane 0 carried a frame
+in 44,797 of the 45,247 slots where the model sends one. No lane's latency
+moved by more than 10 ps over the 100 orbits, and the range of 939.286 to
+939.786 ns is the spread between lanes. The state of 9a585cf formed no
+candidate, so most trigger frames differ from the model.
 
 ## 4. Not checked
 
