@@ -76,7 +76,9 @@ gear right to local  phase verdict, frame bit,        two flip-flops, levels hel
                      count error                      until reset
 gear left to local   probe verdict, count error       two flip-flops, levels held              none                             1.2 ns
                                                       until reset
-core to local        count error, spy register        two flip-flops                           none                             1.9 ns
+core to local        count error                      two flip-flops                           none                             not reported
+clocks to local      meter counts of the crossing,    4-bit Gray code, two flip-flops per bit  bit-to-bit skew under one local  not reported
+                     core and gear clocks                                                      cycle (8 ns)
 gear right to left   cycle toggle (side probe)        sampled on both left gear                above hold and below 3.57 ns     1.0 ns (fall),
                                                       edges                                    less setup, clock skew           under 1.3 ns
                                                                                                included                         (rise)
@@ -92,9 +94,20 @@ gear to core         elastic buffer entries           none, read ``EB_OFFSET``  
 core to gear         output buffer entries            none, written 2 to 14                    at least one crossing            not reported
                                                       crossings before the read
                                                       (false path)
-eth_rx to local      received frames                  asynchronous FIFO, Gray                  not built yet                    -
-                                                      pointers
-core to local        registers, spy buffer            handshake, dual-clock EBR                not built yet                    -
+eth_rx to local      received frames                  asynchronous FIFO, Gray pointers         pointer bit skew under one       not reported
+                                                                                               local cycle (8 ns)
+local to core        register requests and            request level and tag, two flip-flops;   data held from the request to    not reported
+                     acknowledges, also to both gear  data held until the acknowledge          the acknowledge
+                     domains, and back
+core to local        spy buffer rows                  dual-clock EBR, status through two       status settled before done is    not reported
+                                                      flip-flops                               seen
+local to core        spy arm and disarm, output       toggles and levels, two flip-flops       none                             not reported
+                     enable, maxima request
+core to local        readout count steps, maxima      toggles, two flip-flops; maxima held     one step per crossing (25 ns),   not reported
+                     acknowledge, output status       from the acknowledge until the next      three local cycles
+                                                      request
+gear to core         lane lock flags (spy), lane      two flip-flops; errors stretched over    none                             not reported
+                     error (spy trigger)              8 gear cycles (57 ns)
 ===================  ===============================  =======================================  ===============================  ==============
 
 The two side crossings are the only ones whose timing is part of the
@@ -126,11 +139,15 @@ infrastructure, right    clock sequence, phase retry            when the phase c
 infrastructure, left     clock sequence, phase retry            when the side probe starts                  side probe, count follower
 infrastructure, core     not running                            3 core cycles after it ends                 core count
 gear, per side           not running, register request          3 gear cycles after both end                lane receivers, sweep schedule and transmitters
-core                     not running, register request          3 core cycles after both end                trigger path
+core                     not running, register request          3 core cycles after both end                trigger path, register port end, core counters
+trigger path hold        core reset, no count, count load       core crossing ``ORBIT_CROSSINGS - 24 +      hit windows, Hough unit and readout (section 6),
+                                                                ``EB_OFFSET`` after the load                in word time
 =======================  =====================================  ==========================================  ==================================================
 
-The sequence that brings the clocks up and recovers them after a loss is in
-section 11.3 of the specification. The controller exposes its state, the
+The gear-domain register port ends and the lane registers take their side's
+gear reset, and the core register port end and the trigger path counters the
+core reset. The sequence that brings the clocks up and recovers them after a
+loss is in section 11.3 of the specification. The controller exposes its state, the
 numbers of clock losses, lock failures, late recoveries, phase retries per
 side and mixed probe verdicts, and the sticky count error flags of the right,
 left and core counts.
@@ -173,11 +190,11 @@ Testbench           Forced                      Passes with the design        Fa
                     every restart, both met,    frame start and left against  move by 3571 ps when the frame
                     real ``fcmd_rx``            right the same after all 6    bit at the check is tied to 0;
                                                 relocks, every frame report   with ``+gear_ddr_reset`` the
-                                                names its first bit and comes ``IDDRX2F`` reset falls 100 ps
-                                                7 gear cycles after it (8     after an edge-clock edge
-                                                from ``Q3``), every DDR cell
-                                                reset falls with the edge
-                                                clock stopped
+                                                names its first bit and       ``IDDRX2F`` reset falls 100 ps
+                                                comes 7 gear cycles after it  after an edge-clock edge
+                                                (8 from ``Q3``), every DDR
+                                                cell reset falls with the
+                                                edge clock stopped
 ==================  ==========================  ============================  =============================
 
 ``tb_side_count`` also requests a core reset in its second lock and requires
@@ -193,7 +210,55 @@ clock returned, and the frame reports of the accepted phase came 7 gear
 cycles after the word that held their first bit (1950 frames at ``Q1``, 24 at
 ``Q3`` after 8 cycles in the rejected phase).
 
-6. Validation
+6. Core schedule
+================
+
+The elastic buffers register the word they read, so the word of crossing
+``x`` is held in the core cycle after each of the two reads of core crossing
+``x + EB_OFFSET``. Every unit that takes read words therefore runs in word
+time, which is the core count less ``EB_OFFSET`` crossings, orbit wrap
+included, registered once with its phase bit and count flag. The hit windows
+and selection, the Hough unit, the readout and the spy buffer run in word
+time, and the merge unit runs on the core count itself, because its frame
+writes are addressed by board crossing.
+
+After a count load the trigger path is held in reset, in word time, until
+core crossing ``ORBIT_CROSSINGS - 24 + EB_OFFSET`` (3564) of the loading
+orbit. The hit windows alone would count pass ``w`` valid once they have run
+for four whole windows with five whole windows of count behind them, that is
+a few windows after the load. The hold makes the first window of the next
+orbit the first valid pass, as sections 11.3 and 12.4 of the specification
+require, and from then on the hit windows' own rule is the rule of section
+11.2. The merge unit is not held, so the passes of the hold leave as frames
+of invalid passes. The readout is held with the hit windows, as the model
+holds it in every crossing in which the core does not read.
+
+The pass schedule in word cycles is given below, counted from the end of
+window ``w`` (``W0``, cycle 0 of window ``w + 1``). Word time lags the core
+count by 8 cycles, so ``W0`` is core cycle ``C0 + 8``.
+
+======================================  ===================  ========================================
+Step                                    Word cycles          Source
+======================================  ===================  ========================================
+pass flag, selection offers             ``W0`` to ``W0+15``  ``hit_segments`` (section 6.2)
+fit results of the pass                 ``W0+4`` to          ``fit_unit``, engines (section 6.6)
+                                        ``W0+19``
+vote window (``VOTE_START = 22``)       ``W0+22`` to         ``fit_unit`` drives the vote bus,
+                                        ``W0+37``            ``tsf_top`` starts the window at cycle 6
+end of the peak stream (``peak_last``)  ``W0+47`` to         ``hough_unit``, 25 to 32 cycles after the
+                                        ``W0+54``            vote window start (section 7)
+pass record at the merge port           ``W0+38`` to         ``tsf_top``, stage 1 of the record
+                                        ``W0+54``            pipeline
+frame of pass ``w`` written             ``W0+54`` to         ``merge_unit``, core cycles ``C0+62`` to
+                                        ``W0+62``            ``C0+70`` (``FRAME_WRITE = 35``)
+======================================  ===================  ========================================
+
+The pass record (validity, accepted segments, ``selection`` and ``bus``
+drops) is written at the vote window start and moves one stage a window, so
+it is steady over the whole peak stream of its pass, when the merge unit
+samples it.
+
+7. Validation
 =============
 
 ``make synth`` reads the files of ``rtl/files.f`` with ``read_slang`` and the
@@ -218,16 +283,24 @@ PLLs                            2 (lower left, upper right)
 ports                           70 of 70 at their pins, 0 warnings
 ==============================  ==========================================
 
-7. Not built yet
-================
+8. Open points
+==============
 
-The hit windows, segment finders, fit, Hough unit, merge, output framing,
-readout and the control unit are not connected in the top level yet. Until
-they are, the read ports of the 25 elastic buffers are folded into one core
-register that reaches ``led[3]`` through the local domain, so that synthesis
-keeps the receivers, and the transmitters send idle words without framing.
-The register bus, the counters' readout, the spy buffer and image control do
-not exist, so ``RELOCK_WAIT`` is a parameter of the top level (4000 crossings)
-and the domain reset requests are tied off. The RGMII pins are idle, ``mdio``
-is undriven, the flash is deselected with its clock held low through
-``USRMCLK``, and ``programn_out`` is released.
+The register ports of ``control_unit`` and ``clock_reset`` do not yet meet
+in every signal, so ``tsf_top`` bridges three of them. ``RELOCK_WAIT`` stays a
+top-level parameter (4000 crossings) that drives the reset controller, because
+the register bank resets its copy to a fixed 4000 and the testbench cases need
+3000. A write to the ``RELOCK_WAIT`` register therefore has no effect. The
+local view of each domain reset, which ``RESET_STATUS`` shows, is rebuilt from
+``running`` and the registered reset request, in the way the reset controller
+forms the reset itself. The clock meter takes its crossing-clock count from a
+second presence counter, because the one of the clock monitor stays inside
+``clock_reset``.
+
+``LANE_STATUS[1]`` (training) reads 0, because ``lane_rx`` has no training
+output, and ``DERAND_OCCUPANCY`` reads 0, because ``readout_unit`` has no
+port for the events and rows it holds. The measured latency of section 4.8 of
+the interface document is taken for every window whose last input word came
+from a locked lane, not only for valid passes, which the gear domains do not
+know. The fast-command registers take the right gear reset at the register
+port, although the receiver itself survives that reset.

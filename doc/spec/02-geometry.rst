@@ -13,16 +13,16 @@ sector edge so that a board sees every track whose phi0 it needs.
 The superlayers are given below. The radius is that of the middle layer
 (layer 2), and layer ``l`` lies at that radius plus ``(l - 2) * 10`` mm.
 
-====  =======  =====  =====  ==========  ==========  =====  ============
-SL    Radius   Cells  Owned  Duplicated  Pitch       Lanes  Wires/lane
-      (mm)     /layer /layer per edge    (degrees)
-====  =======  =====  =====  ==========  ==========  =====  ============
-0     250      48     30     9           0.5         0-3    60
-1     350      48     30     9           0.5         4-7    60
-2     450      64     40     12          0.375       8-12   64
-3     550      64     40     12          0.375       13-17  64
-4     650      72     48     12          0.3125      18-23  60
-====  =======  =====  =====  ==========  ==========  =====  ============
+====  =======  ======  ======  ==========  ==========  =====  ============
+SL    Radius   Cells   Owned   Duplicated  Pitch       Lanes  Wires/lane
+      (mm)     /layer  /layer  per edge    (degrees)
+====  =======  ======  ======  ==========  ==========  =====  ============
+0     250      48      30      9           0.5         0-3    60
+1     350      48      30      9           0.5         4-7    60
+2     450      64      40      12          0.375       8-12   64
+3     550      64      40      12          0.375       13-17  64
+4     650      72      48      12          0.3125      18-23  60
+====  =======  ======  ======  ==========  ==========  =====  ============
 
 That is 296 cells per layer set and 1,480 wires, 296 of them middle-layer
 cells. Twenty-four sectors of 30, 30, 40, 40 and 48 owned cells close the ring.

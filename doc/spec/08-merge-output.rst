@@ -75,7 +75,7 @@ Fake share, none dead (%)              4.36             4.33
 Fake share, one SL dead (%)            0.51 to 3.56     0.51 to 3.53
 Reported again, none and one SL dead   16               13
 Crowded chamber, SL0 dead (%)          91.82            91.48
-Edge tracks reported once, never      2,625, 26        2,630, 21
+Edge tracks reported once, never       2,625, 26        2,630, 21
 =====================================  ===============  ===============
 
 Both targets stay met in every configuration of section 13.3. The largest
