@@ -24,23 +24,33 @@ done
 
 yosys -q -l "$build/synth.log" -p "
   read_slang -D SYNTHESIS $sources --top hough_unit
-  synth_ecp5 -top hough_unit ${SYNTH_OPTIONS:-} -json $build/hough_unit.json
+  synth_ecp5 -top hough_unit ${SYNTH_OPTIONS:--nowidelut} -json $build/hough_unit.json
   tee -q -o $build/utilization.txt stat"
 
-# Every bank must sit in a block RAM, never in LUT RAM.
+# Every bank must sit in a block RAM, never in LUT RAM. The quotient table
+# is read four times a cycle, so it takes two more.
 ebr=$(awk '$2 == "DP16KD" { print $1 }' "$build/utilization.txt")
 rows=$(sed -n 's/.*localparam int ROWS *= *\([0-9]*\);.*/\1/p' "$tables")
-if [ "${ebr:-0}" != "$((2 * rows))" ]; then
-  echo "ooc_hough: ${ebr:-no} DP16KD in $build/utilization.txt, expected $((2 * rows))" >&2
+[ -n "$rows" ] || { echo "ooc_hough: no ROWS in $tables" >&2; exit 1; }
+if [ "${ebr:-0}" != "$((2 * rows + 2))" ]; then
+  echo "ooc_hough: ${ebr:-no} DP16KD in $build/utilization.txt, expected $((2 * rows + 2))" >&2
   exit 1
 fi
+
+# LUT4 equivalents: a CCU2C counts two, PFUMX and L6MUX one each
+awk '$2 == "LUT4" { lut = $1 } $2 == "CCU2C" { carry = $1 } $2 == "PFUMX" { pfumx = $1 }
+     $2 == "L6MUX21" { l6mux = $1 } $2 == "TRELLIS_FF" { ff = $1 }
+     END { if (lut == "") { print "ooc_hough: no LUT4 count in utilization.txt" > "/dev/stderr"; exit 1 }
+           printf "LUT4 %d  CCU2C %d  PFUMX %d  L6MUX21 %d  FF %d  LUT4 equivalents %d\n",
+                  lut, carry, pfumx, l6mux, ff, lut + 2 * carry + pfumx + l6mux }' \
+  "$build/utilization.txt" | tee "$build/size.txt"
 
 # ----------------------------------------------------------------------
 # Place and route, one core per seed
 # ----------------------------------------------------------------------
 # nextpnr exits non-zero when a seed misses the frequency.
 freq=${FREQ:-107}
-placer=${PLACER:-heap}
+placer=${PLACER:-static}
 seeds=${*:-1 2 3}
 pids=()
 for seed in $seeds; do

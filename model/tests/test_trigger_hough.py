@@ -32,14 +32,14 @@ def test_vote_covers_two_bins_by_hand():
     # v = 3: b = -1, only bin 0 lies in the plane
     assert vote_bins(-509, 0, 0, FLAT) == [0]
     assert vote_bins(phi_for_bin(127), 0, 0, FLAT) == [127]
-    # word 10 holds bins 70 to 76, so 76 and 77 straddle two words
-    assert word_votes([76, 77]) == [(10, [76]), (11, [77])]
-    assert word_votes([71, 72]) == [(10, [71, 72])]
+    # word 12 holds bins 72 to 77, so 77 and 78 straddle two words
+    assert word_votes([76, 77]) == [(12, [76, 77])]
+    assert word_votes([77, 78]) == [(12, [77]), (13, [78])]
 
 
 def test_word_split_at_a_word_boundary():
-    assert word_votes([6, 7]) == [(0, [6]), (1, [7])]
-    assert word_votes([7, 8]) == [(1, [7, 8])]
+    assert word_votes([5, 6]) == [(0, [5]), (1, [6])]
+    assert word_votes([6, 7]) == [(1, [6, 7])]
 
 
 # ----------------------------------------------------------------------
@@ -69,7 +69,7 @@ def test_queue_depth_bounds_the_drops():
 def test_votes_on_two_banks_do_not_interfere():
     plane = flat_plane()
     # even words (bank A) and odd words (bank B) alternate in the slots
-    segments = [(0, phi_for_bin(16)), (1, phi_for_bin(23))] * 16
+    segments = [(0, phi_for_bin(16)), (1, phi_for_bin(20))] * 16
     counters = plane.vote(0, segments)
     assert (counters.queue_full, counters.window_end, counters.performed) == (0, 0, 32)
 
@@ -98,7 +98,7 @@ class StaleBank(Bank):
 def test_same_word_in_consecutive_cycles_is_forwarded():
     plane = flat_plane()
     # slot 0 of cycle 0 (SL0) and slot 0 of cycle 1 (SL1) on word 2; slot 1 votes elsewhere
-    segments = [(0, phi_for_bin(16)), (2, phi_for_bin(23)), (1, phi_for_bin(16)), (3, phi_for_bin(37))]
+    segments = [(0, phi_for_bin(16)), (2, phi_for_bin(20)), (1, phi_for_bin(16)), (3, phi_for_bin(32))]
     plane.vote(0, segments)
     assert plane.cell_mask(0, 0, 16) == 0b00011
 
@@ -106,14 +106,14 @@ def test_same_word_in_consecutive_cycles_is_forwarded():
 def test_a_bank_without_forwarding_loses_the_first_vote():
     plane = flat_plane()
     plane.banks[0][0] = StaleBank()
-    segments = [(0, phi_for_bin(16)), (2, phi_for_bin(23)), (1, phi_for_bin(16)), (3, phi_for_bin(37))]
+    segments = [(0, phi_for_bin(16)), (2, phi_for_bin(20)), (1, phi_for_bin(16)), (3, phi_for_bin(32))]
     plane.vote(0, segments)
     assert plane.cell_mask(0, 0, 16) == 0b00010
 
 
 def last_and_first_cycle(plane):
     # pass 6: 30 votes on bank B words, then SL0 on word 2 (bank A) in cycle 15
-    far = [(sl % 5, phi_for_bin(9 + 14 * (number % 4))) for number, sl in enumerate(range(30))]
+    far = [(sl % 5, phi_for_bin(7 + 12 * (number % 4))) for number, sl in enumerate(range(30))]
     pass_six = far + [(0, phi_for_bin(16))]
     assert len(pass_six) == 31
     plane.vote(6, pass_six)

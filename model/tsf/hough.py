@@ -6,7 +6,7 @@ from dataclasses import dataclass
 from .geometry import BINS, ROWS
 from .tables import OFFSET
 
-BINS_PER_WORD = 7
+BINS_PER_WORD = 6
 WORDS         = (BINS + BINS_PER_WORD - 1) // BINS_PER_WORD
 VOTE_CYCLES   = 16
 VOTE_QUEUE    = 4

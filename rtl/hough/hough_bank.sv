@@ -30,6 +30,10 @@ module hough_bank #(
   output logic [4:0]       listed_mask
 );
 
+  localparam int BINS  = 6;
+  localparam int WIDTH = 5 * BINS;
+  localparam int WORDS = 11;
+
   typedef struct packed {
     logic [2:0] superlayer;
     logic       pair;
@@ -84,7 +88,7 @@ module hough_bank #(
   logic              vote1_valid;
   item_t             vote1;
   logic              vote1_buffer;
-  logic [15:0]       touched;
+  logic [WORDS-1:0]  touched;
   logic              forward;
   logic              read_clear;
 
@@ -99,7 +103,7 @@ module hough_bank #(
       touched     <= '0;
     end else begin
       vote1_valid <= perform;
-      for (int w = 0; w < 16; w++)
+      for (int w = 0; w < WORDS; w++)
         if (window_first)
           touched[w] <= 1'b0;
         else if (vote1_valid && vote1.address == 4'(w))
@@ -113,27 +117,27 @@ module hough_bank #(
   // Merge stage
   // ----------------------------------------------------------------------
   logic [35:0]       memory_data;
-  logic [34:0]       settled;
-  logic [34:0]       merged;
-  logic [6:0]        covered;
+  logic [WIDTH-1:0]  settled;
+  logic [WIDTH-1:0]  merged;
+  logic [BINS-1:0]   covered;
   logic [4:0]        layer;
 
   hough_ebr banks_memory (
     .clk           (clk),
     .write_enable  (vote1_valid),
     .write_address ({vote1_buffer, vote1.address}),
-    .write_data    ({1'b0, merged}),
+    .write_data    (36'(merged)),
     .read_clear    (read_clear),
     .read_address  ({pass_parity, head.address}),
     .read_data     (memory_data)
   );
 
   always_comb begin
-    for (int bin = 0; bin < 7; bin++)
+    for (int bin = 0; bin < BINS; bin++)
       covered[bin] = vote1.position == 3'(bin) || (vote1.pair && vote1.position == 3'(bin - 1));
     for (int sl = 0; sl < 5; sl++)
       layer[sl] = vote1.superlayer == 3'(sl);
-    for (int bin = 0; bin < 7; bin++)
+    for (int bin = 0; bin < BINS; bin++)
       for (int sl = 0; sl < 5; sl++)
         merged[5*bin + sl] = memory_data[5*bin + sl] || settled[5*bin + sl] || (covered[bin] && layer[sl]);
   end
@@ -141,9 +145,9 @@ module hough_bank #(
   // Only a forwarded word is kept, so the merge can OR it in unconditionally.
   logic              vote2_valid;
   logic [3:0]        vote2_address;
-  logic [6:0]        vote2_covered;
+  logic [BINS-1:0]   vote2_covered;
   logic [4:0]        vote2_layer;
-  logic [34:0]       vote2_word;
+  logic [WIDTH-1:0]  vote2_word;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -152,7 +156,7 @@ module hough_bank #(
       vote2_valid <= vote1_valid;
     settled       <= perform && forward ? merged : '0;
     vote2_address <= vote1.address;
-    vote2_covered    <= covered;
+    vote2_covered <= covered;
     vote2_layer   <= layer;
     vote2_word    <= merged;
   end
@@ -174,8 +178,8 @@ module hough_bank #(
   // A vote reaches a bin when it leaves it at four superlayers or more.
   // The list takes the lowest bin reached while it is empty and follows
   // that bin's mask after. Any other bin reached counts one drop.
-  logic [6:0]        reached;
-  logic [6:0]        lowest;
+  logic [BINS-1:0]   reached;
+  logic [BINS-1:0]   lowest;
   logic              held;
   logic              on_listed;
   logic              take;
@@ -186,12 +190,12 @@ module hough_bank #(
   logic [2:0]        listed_position;
 
   always_comb begin
-    for (int bin = 0; bin < 7; bin++)
+    for (int bin = 0; bin < BINS; bin++)
       reached[bin] = vote2_covered[bin] && $countones(vote2_word[5*bin +: 5]) >= 3'd4;
     lowest      = reached & ~(reached << 1);
     lowest_mask     = '0;
     lowest_position = '0;
-    for (int bin = 0; bin < 7; bin++)
+    for (int bin = 0; bin < BINS; bin++)
       if (lowest[bin]) begin
         lowest_mask     |= vote2_word[5*bin +: 5];
         lowest_position |= 3'(bin);
@@ -200,7 +204,7 @@ module hough_bank #(
     on_listed = held && vote2_valid && listed_address == vote2_address && vote2_covered[listed_position];
     take      = !held && vote2_valid && |reached;
     other     = vote2_valid && |(take ? reached & ~lowest
-                                      : reached & ~(7'(on_listed) << listed_position));
+                                      : reached & ~(BINS'(on_listed) << listed_position));
   end
 
   always_ff @(posedge clk) begin
@@ -218,7 +222,8 @@ module hough_bank #(
     if (take) begin
       listed_address  <= vote2_address;
       listed_position <= lowest_position;
-      listed_bin      <= 7'(14 * vote2_address + 7 * BANK) + 7'(lowest_position);
+      listed_bin      <= 7'({vote2_address, 3'b000}) + 7'({vote2_address, 2'b00}) + 7'(BINS * BANK)
+                       + 7'(lowest_position);
       listed_mask     <= lowest_mask;
     end else if (on_listed) begin
       listed_mask <= listed_mask | vote2_layer;

@@ -61,13 +61,15 @@ module hough_unit #(
   // ----------------------------------------------------------------------
   // Segment split, shared by all rows
   // ----------------------------------------------------------------------
-  // phi + 508 = 8 * coarse + fine, coarse = 7 * word + position. The
-  // division by 7 uses coarse = 63 * high + (high + low).
+  // phi + 508 = 8 * coarse + fine, coarse = 6 * word + position. The
+  // division by 6 uses coarse = 60 * high + (4 * high + low).
+  // Six bins per word put the word boundaries of neighbouring sectors (96
+  // bins apart) on the same bins, so both boards list the same cells.
   logic              first1, last1, parity1;
   logic [1:0]        valid1;
   logic [1:0][2:0]   superlayer1;
   logic [1:0][2:0]   fine1;
-  logic [1:0][8:0]   nine1;
+  logic [1:0][8:0]   ten1;
   logic [1:0][7:0]   rest1;
   logic [1:0][2:0]   superlayer_port;
   logic [1:0][12:0]  phi_port;
@@ -93,24 +95,24 @@ module hough_unit #(
       coarse            = 11'(shifted >>> 3);
       superlayer1[slot] <= superlayer_port[slot];
       fine1[slot]       <= shifted[2:0];
-      nine1[slot]       <= 9'(coarse >>> 6) + (9'(coarse >>> 6) <<< 3);
-      rest1[slot]       <= 8'(signed'(5'(coarse >>> 6))) + {2'b0, coarse[5:0]};
+      ten1[slot]        <= (9'(coarse >>> 6) <<< 1) + (9'(coarse >>> 6) <<< 3);
+      rest1[slot]       <= (8'(signed'(5'(coarse >>> 6))) <<< 2) + {2'b0, coarse[5:0]};
     end
   end
 
-  // floor(value / 7) for the value range -8 to 71, as a table
-  function automatic logic [1279:0] seventh_table();
+  // floor(value / 6) for the value range -32 to 95, as a table
+  function automatic logic [1279:0] sixth_table();
     logic [1279:0] table_bits;
     int            value;
     table_bits = '0;
     for (int index = 0; index < 256; index++) begin
       value = index < 128 ? index : index - 256;
-      table_bits[5*index +: 5] = 5'(value >= 0 ? value / 7 : -((-value + 6) / 7));
+      table_bits[5*index +: 5] = 5'(value >= 0 ? value / 6 : -((-value + 5) / 6));
     end
     return table_bits;
   endfunction
 
-  localparam logic [1279:0] SEVENTHS = seventh_table();
+  localparam logic [1279:0] SIXTHS = sixth_table();
 
   logic              first2, last2, parity2;
   logic [1:0]        valid2;
@@ -136,11 +138,11 @@ module hough_unit #(
     for (int slot = 0; slot < 2; slot++) begin
       logic [4:0]        part;
       logic signed [8:0] word;
-      part            = SEVENTHS[5*rest1[slot] +: 5];
-      word            = nine1[slot] + 9'(signed'(part));
-      position2[slot] <= 3'(rest1[slot] - (8'(signed'(part)) <<< 3) + 8'(signed'(part)));
+      part            = SIXTHS[5*rest1[slot] +: 5];
+      word            = ten1[slot] + 9'(signed'(part));
+      position2[slot] <= 3'(rest1[slot] - (8'(signed'(part)) <<< 2) - (8'(signed'(part)) <<< 1));
       word2[slot]     <= 7'(word);
-      near2[slot]     <= word >= -9'sd4 && word <= 9'sd21;
+      near2[slot]     <= word >= -9'sd5 && word <= 9'sd25;
     end
   end
 

@@ -21,9 +21,9 @@ module hough_vote_map #(
   // ----------------------------------------------------------------------
   // Row constants per superlayer
   // ----------------------------------------------------------------------
-  // The unit splits phi + 508 into 56 * base_word + 8 * base_position + fine
+  // The unit splits phi + 508 into 48 * base_word + 8 * base_position + fine
   // once for all rows. The row offset is split the same way here, so a row
-  // adds small fields and never divides by 7.
+  // adds small fields and never divides by 6.
   function automatic int floor_div(int a, int b);
     return (a >= 0) ? a / b : -((-a + b - 1) / b);
   endfunction
@@ -52,7 +52,7 @@ module hough_vote_map #(
     t = '0;
     for (int sl = 0; sl < 5; sl++) begin
       coarse = floor_div(offset_of(sl), 8);
-      t[3*sl +: 3] = 3'(coarse - 7 * floor_div(coarse, 7));
+      t[3*sl +: 3] = 3'(coarse - 6 * floor_div(coarse, 6));
     end
     return t;
   endfunction
@@ -61,7 +61,7 @@ module hough_vote_map #(
     logic [14:0] t;
     t = '0;
     for (int sl = 0; sl < 5; sl++)
-      t[3*sl +: 3] = 3'(floor_div(floor_div(offset_of(sl), 8), 7));
+      t[3*sl +: 3] = 3'(floor_div(floor_div(offset_of(sl), 8), 6));
     return t;
   endfunction
 
@@ -92,8 +92,8 @@ module hough_vote_map #(
     word_offset     = WORD[3*superlayer +: 3];
     fine_carry      = {1'b0, fine} + {1'b0, fine_offset} >= 4'd8;
     position_sum    = {1'b0, base_position} + {1'b0, position_offset} + {3'b0, fine_carry};
-    wrap            = position_sum >= 4'd7;
-    position        = wrap ? 3'(position_sum - 4'd7) : position_sum[2:0];
+    wrap            = position_sum >= 4'd6;
+    position        = wrap ? 3'(position_sum - 4'd6) : position_sum[2:0];
     word_low        = base_word + 7'(word_offset);
     word            = wrap ? word_low + 7'sd1 : word_low;
   end
@@ -112,8 +112,8 @@ module hough_vote_map #(
       usable_held <= usable;
     position_held <= position;
     word_held     <= word[4:0];
-    in_range      <= word >= 7'sd0 && word <= 7'sd17;
-    last_word     <= word == 7'sd18;
+    in_range      <= word >= 7'sd0 && word <= 7'sd20;
+    last_word     <= word == 7'sd21;
     before_first  <= word == -7'sd1;
   end
 
@@ -129,7 +129,7 @@ module hough_vote_map #(
     bank_pair     = '0;
     next_address  = word_held[4:1] + 4'(word_held[0]);
 
-    if (usable_held && position_held <= 3'd5) begin
+    if (usable_held && position_held <= 3'd4) begin
       if (in_range || (last_word && position_held <= 3'd1)) begin
         bank_valid[word_held[0]]    = 1'b1;
         bank_address[word_held[0]]  = word_held[4:1];
@@ -140,7 +140,7 @@ module hough_vote_map #(
       if (in_range) begin
         bank_valid[word_held[0]]    = 1'b1;
         bank_address[word_held[0]]  = word_held[4:1];
-        bank_position[word_held[0]] = 3'd6;
+        bank_position[word_held[0]] = 3'd5;
       end
       if (in_range || before_first) begin
         bank_valid[!word_held[0]]   = 1'b1;

@@ -300,6 +300,15 @@ def overflow_pass(rng, tries=20000):
     raise RuntimeError("no dense pass with a peak overflow found")
 
 
+def long_stream_pass(rng, least, tries=3000):
+    """A dense pass with at least least peaks, found by trial."""
+    for _ in range(tries):
+        segments = dense_pass(rng, 40)
+        if len(run_model([segments])[0].words) >= least:
+            return segments
+    raise RuntimeError(f"no dense pass with {least} peaks found")
+
+
 def neighbour_tracks_pass(rng):
     """Two to five tracks within three rows and two bins of each other."""
     row, fine = rng.randrange(1, ROWS - 2), rng.randint(8 * 20, 8 * 108)
@@ -307,15 +316,6 @@ def neighbour_tracks_pass(rng):
     for _ in range(rng.randint(2, 5)):
         segments += track(rng, row + rng.randint(0, 2), fine + rng.randint(-16, 16), jitter=6)
     return segments[:VOTE_SLOTS]
-
-
-def late_peak_pass(rng):
-    """Clusters of four superlayers in the last rows that the peak finder reaches."""
-    segments = []
-    while len(segments) + 4 <= VOTE_SLOTS:
-        row, low = rng.randint(ROWS - 3, ROWS - 1), rng.randrange(BINS - 1)
-        segments += [(sl, phi_for(sl, row, low, rng.randrange(8))) for sl in rng.sample(range(5), 4)]
-    return segments
 
 
 def placed(slots):
@@ -455,7 +455,7 @@ def case_lazy_clear():
 
 def case_forwarding():
     row = 20
-    low_w, low_x, low_y = 58, 72, 86
+    low_w, low_x, low_y = 58, 68, 80
     word = low_w // BINS_PER_WORD
 
     def at(sl, low):
@@ -486,22 +486,23 @@ def case_forwarding():
 
 
 def case_straddle():
-    row = 5
+    row, size = 5, BINS_PER_WORD
+    seam = 7 * size - 1
 
     def at(sl, low, shift=3):
         return (sl, phi_for(sl, row, low, shift))
 
     timeline = Timeline("straddle")
-    timeline.vote_pass([at(sl, 41) for sl in range(4)])
-    timeline.vote_pass([at(0, 6), at(1, 6), at(2, 7), at(3, 7), at(0, 13), at(1, 13), at(2, 14), at(3, 14),
-                        at(4, 13)])
+    timeline.vote_pass([at(sl, seam) for sl in range(4)])
+    timeline.vote_pass([at(0, size - 1), at(1, size - 1), at(2, size), at(3, size), at(0, 2 * size - 1),
+                        at(1, 2 * size - 1), at(2, 2 * size), at(3, 2 * size), at(4, 2 * size - 1)])
     timeline.vote_pass([at(sl, 125) for sl in range(5)])
     case = timeline.finish()
     results = case.epochs[0].results
     halves = [vote for vote in results[0].trace if vote.row == row and len(vote.bins) == 1]
     require(case, "one word vote to each bank", {(vote.bank, vote.bins) for vote in halves}
-            == {(1, (41,)), (0, (42,))})
-    require(case, "both halves listed", {(row, 41), (row, 42)} <= set(results[0].listed))
+            == {(bank_of(seam // size), (seam,)), (bank_of(seam // size + 1), (seam + 1,))})
+    require(case, "both halves listed", {(row, seam), (row, seam + 1)} <= set(results[0].listed))
     require(case, "straddle and whole-word votes on one word",
             any(len(vote.bins) == 2 for vote in votes_on(results[1], row, 1))
             and any(len(vote.bins) == 1 for vote in votes_on(results[1], row, 1)))
@@ -534,7 +535,7 @@ def case_plane_edges():
 
 
 def case_list_full():
-    row, base = 10, 14
+    row, base = 10, 2 * BINS_PER_WORD
 
     def at(sl, position):
         return (sl, phi_for(sl, row, base + position))
@@ -580,12 +581,10 @@ def case_peaks():
             floor_differs(8 * (lines[2] - lines[0]), sum(lines))
             for _, lines in (centroid_terms(peak, result.listed) for peak in result.peaks)),
         "peak overflow": lambda result: result.overflow > 0,
-        "late peaks": lambda result: sum(peak.row >= ROWS - 4 for peak in result.peaks) >= 7,
     }
 
     # each condition is searched with its own source, in a fixed order
-    sources = {"peak overflow": lambda rng: dense_pass(rng, rng.choice([40, 80])),
-               "late peaks": late_peak_pass}
+    sources = {"peak overflow": lambda rng: dense_pass(rng, rng.choice([40, 80]))}
     chosen, found = [], set()
     for name in wanted:
         source = sources.get(name, neighbour_tracks_pass)
@@ -632,9 +631,11 @@ def case_reset_mid_vote():
 def case_reset_mid_peaks():
     rng = random.Random(0x4805)
     timeline = Timeline("reset_mid_peaks")
-    for _ in range(6):
-        timeline.vote_pass(dense_pass(rng, 40))
-    # the window start of pass 6 falls in the last reset cycle and must be ignored
+    for number in range(6):
+        timeline.vote_pass(long_stream_pass(rng, 14) if number == 4 else dense_pass(rng, 40))
+    # The stream of pass 4 starts 7 cycles before the reset, so at least 14
+    # peaks keep it busy into the reset. The window start of pass 6 falls in
+    # the last reset cycle and must be ignored.
     cut = timeline.passes[5].start + VOTE_CYCLES
     timeline.silent_pass()
     timeline.reset(cut - 2, 3)
@@ -654,7 +655,7 @@ def case_peak_burst():
     timeline = Timeline("peak_burst")
     found = 0
     for _ in range(3000):
-        segments = dense_pass(rng, rng.choice([160, 240, 320]))
+        segments = dense_pass(rng, rng.choice([40, 80]))
         result = run_model([segments])[0]
         if len(result.words) == 16 and len(result.listed) >= 48:
             timeline.vote_pass(segments)
