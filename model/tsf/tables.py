@@ -2,6 +2,7 @@
 # tables.py  Vote offsets, fit tables and their SystemVerilog package
 # ----------------------------------------------------------------------
 import argparse
+import functools
 import itertools
 import math
 import os
@@ -116,6 +117,78 @@ class FitMask:
 
 
 FIT_MASKS = tuple(FitMask(index, layers) for index, layers in enumerate(MASKS))
+
+# ----------------------------------------------------------------------
+# Tuple fit tables
+# ----------------------------------------------------------------------
+# A strip is the half cell between two wire columns, 32/64 cell wide, so the
+# strip of a layer fixes both its cell and its side. The tuples of a
+# superlayer are the strips of every line with |X| <= X_LIMIT and a slope
+# within SLOPE_LIMIT, on a 1/16 grid, in sorted order.
+FIT_PRIORITY = ((1, 2, 3), (0, 1, 2), (2, 3, 4), (0, 1, 3), (1, 3, 4),
+                (0, 2, 3), (1, 2, 4), (0, 1, 4), (0, 3, 4), (0, 2, 4))
+FIT_SHIFT_B  = (2, 4, 8)
+FIT_ROM_BITS = 11
+FIT_TUPLES_TRIED = 2
+
+
+def strip_wire(layer, strip):
+    low = 32 * strip
+    return low if (strip % 2 == 0) == (layer % 2 == 0) else low + 32
+
+
+def strip_side(layer, strip):
+    return (1 if strip % 2 == 0 else -1) * (1 if layer % 2 == 0 else -1)
+
+
+def strip_tuples(slope):
+    found = set()
+    for intercept in range(-16 * X_LIMIT, 16 * X_LIMIT + 1):
+        for step in range(-16 * slope, 16 * slope + 1):
+            found.add(tuple((intercept + step * (layer - 2)) // 512 for layer in range(LAYERS)))
+    return tuple(sorted(found))
+
+
+def _hourglass_index(layer, wire):
+    first = sum(len(HOURGLASS[other]) for other in range(layer))
+    return first + WIRE_OFFSET[layer].index(wire) if wire in WIRE_OFFSET[layer] else None
+
+
+def tuple_layers(strips):
+    """Per layer (hourglass index or None, side, wire) of one strip tuple."""
+    return tuple((_hourglass_index(layer, strip_wire(layer, strips[layer])), strip_side(layer, strips[layer]),
+                  strip_wire(layer, strips[layer])) for layer in range(LAYERS))
+
+
+def tuple_rom(tuples):
+    """Per 11-bit hit pattern, the indices of its first FIT_TUPLES_TRIED tuples, -1 for none.
+
+    Tuples are ranked by hit layers (at least three), then by fewest strip
+    changes between layers, then by table order.
+    """
+    layers = [tuple_layers(strips) for strips in tuples]
+    changes = [sum(1 for low, high in zip(strips, strips[1:]) if low != high) for strips in tuples]
+    rom = []
+    for pattern in range(1 << FIT_ROM_BITS):
+        ranked = []
+        for number, entry in enumerate(layers):
+            hits = sum(1 for index, _, _ in entry if index is not None and pattern >> index & 1)
+            if hits >= 3:
+                ranked.append((-hits, changes[number], number))
+        ranked.sort()
+        chosen = [key[2] for key in ranked[:FIT_TUPLES_TRIED]]
+        rom.append(tuple(chosen + [-1] * (FIT_TUPLES_TRIED - len(chosen))))
+    return tuple(rom)
+
+
+@functools.lru_cache(maxsize=None)
+def fit_tuples(sl):
+    return strip_tuples(SLOPE_LIMIT[sl])
+
+
+@functools.lru_cache(maxsize=None)
+def fit_tuple_rom(sl):
+    return tuple_rom(fit_tuples(sl))
 
 # Width of the edge zone per superlayer, fine units: the largest vote offset of the
 # superlayer plus sixteen bins, so every vote within sixteen bins of a sector edge

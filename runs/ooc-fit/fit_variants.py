@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 import physics_run  # noqa: E402
+from tsf import fit as engine_fit  # noqa: E402
 from tsf import segments  # noqa: E402
 from tsf.geometry import LAYERS, SUPERLAYERS  # noqa: E402
 from tsf.segments import Segment, phi_of  # noqa: E402
@@ -162,10 +163,12 @@ def tuple_fit(snapshot, sl, cell, score, tuples=2):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="physics run with another fit search")
-    parser.add_argument("variant", choices=("budget", "tuples"))
+    parser.add_argument("variant", choices=("budget", "tuples", "engine"))
     parser.add_argument("--tuples", type=int, default=2)
     args, rest = parser.parse_known_args(argv)
-    if args.variant == "budget":
+    if args.variant == "engine":
+        segments.fit = engine_fit.fit
+    elif args.variant == "budget":
         segments.fit = budget_fit
     else:
         segments.fit = lambda snapshot, sl, cell, score: tuple_fit(snapshot, sl, cell, score, args.tuples)
