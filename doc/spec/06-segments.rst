@@ -74,73 +74,132 @@ takes one cycle, so the last offer of the pass comes by ``W0 + 14``.
 6.3 Fit
 -------
 
-The fit finds the straight line through the hourglass that explains the most
-layers with one collision time, resolving left and right and choosing among
-the hit cells of a layer as it goes. Within a superlayer a covered track is a
-straight line in the layer number to well under 1/64 of a cell. Every
-quantity below is an integer.
+Each fit engine fits one segment per cycle. It takes up to two strip tuples
+named by a ROM on the segment's hit pattern, finds a collision time for each
+in closed form, keeps the largest set of layers that lies on one line at that
+time, and returns the better tuple's collision time and phi. Every quantity
+below is an integer.
 
-**Positions.** Positions are counted in 1/64 of a cell from the finder's wire
-(layer 2, cell ``c``), counter-clockwise positive. The wires of the hourglass
-cells lie at the offsets ``W`` given below.
+**Strips and tuples.** Positions are counted in 1/64 of a cell from the
+finder's wire (layer 2, cell ``c``), counter-clockwise positive. The wires of
+the hourglass cells lie at the offsets ``W`` given below.
 
-=======  ==================  ==========================
-Layer    Cells               ``W`` (1/64 cell)
-=======  ==================  ==========================
-0, 4     c - 1, c, c + 1     -64, 0, 64
-1, 3     c - 1, c            -32, 32
-2        c                   0
-=======  ==================  ==========================
+=======  ==================  ==================  ==========================
+Layer    Cells               Hourglass index     ``W`` (1/64 cell)
+=======  ==================  ==================  ==========================
+0        c - 1, c, c + 1     0, 1, 2             -64, 0, 64
+1        c - 1, c            3, 4                -32, 32
+2        c                   5                   0
+3        c - 1, c            6, 7                -32, 32
+4        c - 1, c, c + 1     8, 9, 10            -64, 0, 64
+=======  ==================  ==================  ==========================
 
-**Collision time.** The collision time ``k`` is counted in half crossings from
-the start of the span and takes the twelve even values 18, 16, down to -4, in
-that order. A true collision lies on a crossing boundary, so ``k`` is even.
-At each ``k`` a cell takes its first-window time ``t`` (section 5.1) when
-``0 <= t - k <= 15``, else its second-window time under the same condition,
-else it is absent at that ``k``. A present cell gives two candidate positions,
-first ``W + (2 (t - k) + 1)`` and then ``W - (2 (t - k) + 1)``, since a drift
-of ``t - k`` half crossings places the track ``t - k`` to ``t - k + 1`` 32nds
-of a cell from the wire.
+Strip ``s`` of a layer is the half cell from ``32 s`` to ``32 s + 32``. Its
+wire lies at ``32 s`` when ``s`` and the layer number are both even or both
+odd, else at ``32 s + 32``. Its side is ``+1`` when the strip lies
+counter-clockwise of its wire, that is ``(-1)^s * (-1)^layer``. A strip whose
+wire is not an hourglass cell of its layer leaves that layer empty. A strip
+tuple gives one strip per layer. The tuples of a superlayer are the distinct
+``(floor((I + G (l - 2)) / 512))`` for ``l = 0`` to 4 over every intercept
+``-640 <= I <= 640`` and step ``|G| <= 16 SLOPE_LIMIT[SL]`` (lines on a 1/1024
+cell grid with ``|X| <= X_LIMIT`` and the slope limit below), numbered in
+ascending order of the strip lists. Superlayers 0 to 4 have 28, 28, 32, 32 and
+42 tuples.
 
-**Masks.** A hypothesis takes one collision time, one of the 16 layer masks
-given below and one candidate position in each layer of the mask. Each mask has one
-check per layer beyond two. A check is the sum of its coefficients times the
-positions, and is zero on every straight line. Its limit is the sum of the
-coefficients' magnitudes, the largest value that the rounding of the drift
-times alone can produce. ``X`` is the least-squares intercept at layer 2,
-``Xn / L`` in 1/64 cell, and ``RECIP = round(2^18 / L)``. Coefficients and
-weights are listed for layers 0 to 4, and the generated package
-(``rtl/generated/tsf_tables_pkg.sv``) holds the same table.
+**Hourglass words.** Cell ``h`` of the hourglass is present when its
+first-window or second-window bit is set. Its early time is the first-window
+time when that bit is set, else 16 plus the second-window time (5 bits). The
+11 present bits form the hit pattern, cell ``h`` in bit ``h``.
 
-=====  ======  ====================================================  =======  ===================  ====  ======
-Mask   Layers  Checks                                                Limits   Weights ``Xn``       L     RECIP
-=====  ======  ====================================================  =======  ===================  ====  ======
-0      01234   (1, -2, 1, 0, 0), (0, 1, -2, 1, 0), (0, 0, 1, -2, 1)  4, 4, 4  (1, 1, 1, 1, 1)      5     52429
-1      0123    (1, -1, -1, 1, 0), (1, -2, 1, 0, 0)                   4, 4     (1, 2, 3, 4, 0)      10    26214
-2      0124    (1, 0, -2, 0, 1), (1, -2, 1, 0, 0)                    4, 4     (7, 8, 9, 0, 11)     35    7490
-3      0134    (1, -1, 0, -1, 1), (2, -3, 0, 1, 0)                   4, 6     (1, 1, 0, 1, 1)      4     65536
-4      0234    (1, 0, -2, 0, 1), (0, 0, 1, -2, 1)                    4, 4     (11, 0, 9, 8, 7)     35    7490
-5      1234    (0, 1, -1, -1, 1), (0, 1, -2, 1, 0)                   4, 4     (0, 4, 3, 2, 1)      10    26214
-6      012     (1, -2, 1, 0, 0)                                      4        (-1, 2, 5, 0, 0)     6     43691
-7      013     (2, -3, 0, 1, 0)                                      6        (1, 2, 0, 4, 0)      7     37449
-8      014     (3, -4, 0, 0, 1)                                      8        (7, 8, 0, 0, 11)     26    10082
-9      023     (1, 0, -3, 2, 0)                                      6        (3, 0, 5, 6, 0)      14    18725
-10     024     (1, 0, -2, 0, 1)                                      4        (1, 0, 1, 0, 1)      3     87381
-11     034     (1, 0, 0, -4, 3)                                      8        (11, 0, 0, 8, 7)     26    10082
-12     123     (0, 1, -2, 1, 0)                                      4        (0, 1, 1, 1, 0)      3     87381
-13     124     (0, 2, -3, 0, 1)                                      6        (0, 6, 5, 0, 3)      14    18725
-14     134     (0, 1, 0, -3, 2)                                      6        (0, 4, 0, 2, 1)      7     37449
-15     234     (0, 0, 1, -2, 1)                                      4        (0, 0, 5, 2, -1)     6     43691
-=====  ======  ====================================================  =======  ===================  ====  ======
+**Tuple ROM.** For each superlayer and hit pattern the ROM names the first two
+tuples in this order: most layers whose strip cell is present (at least
+three), then fewest strip changes between adjacent layers, then tuple number.
+A pattern with fewer than two such tuples has empty entries. A layer of a
+tuple is hit when its strip cell is present. For a hit layer, ``T`` is the
+early time of its cell, ``S`` the strip's side and ``W`` its wire, and the
+start position is ``P = W + S (2 T + 1)``.
 
-**Valid hypotheses.** A hypothesis is valid when every check lies within its
-limit, the positions of the mask's first and last layers differ by at most
-``SLOPE_LIMIT[SL]`` times their layer distance, and ``|Xn| <= 40 L``, that is
-the line crosses layer 2 within 40/64 of a cell of the finder's wire. Its cost
-is the sum of the magnitudes of its checks. The slope limit is the steepest
-covered track's slope, plus one quarter, rounded up.
+**Collision time.** The ten three-layer checks are listed below in priority
+order. A check is the sum of its coefficients times the positions, zero on
+every straight line, and its limit is the sum of the coefficients'
+magnitudes. For a tuple the fit takes the first check of the list that meets
+every condition below and sets ``k = 2 J``. When none does, the tuple gives no
+fit.
 
-The two per-superlayer constants are given below.
+* All three layers are hit.
+* ``B``, the sum of the coefficients times the sides, is 2, 4 or 8 in
+  magnitude.
+* With ``V`` the check on the start positions, negated when ``B < 0``, and
+  ``Q = 4 |B|``, ``J = floor((V + Q/2) / Q)`` lies in ``-2 <= J <= 9`` and
+  ``|V - Q J|`` does not exceed the check's limit.
+* ``0 <= T - 2 J <= 15`` in each of the three layers.
+
+=========  ======  =====================  =====
+Priority   Layers  Coefficients (0 to 4)  Limit
+=========  ======  =====================  =====
+1          123     (0, 1, -2, 1, 0)       4
+2          012     (1, -2, 1, 0, 0)       4
+3          234     (0, 0, 1, -2, 1)       4
+4          013     (2, -3, 0, 1, 0)       6
+5          134     (0, 1, 0, -3, 2)       6
+6          023     (1, 0, -3, 2, 0)       6
+7          124     (0, 2, -3, 0, 1)       6
+8          014     (3, -4, 0, 0, 1)       8
+9          034     (1, 0, 0, -4, 3)       8
+10         024     (1, 0, -2, 0, 1)       4
+=========  ======  =====================  =====
+
+A check gives ``V = 2 k B`` on the exact drift of every layer, so the first
+check with a usable ``B`` fixes ``k``. Only the magnitudes 2, 4 and 8 are
+used, because the engine divides by shifting.
+
+**Positions.** At the tuple's ``k`` a hit layer takes its cell's first-window
+time ``t`` when that bit is set and ``0 <= t - k <= 15``, else its
+second-window time ``t`` (16 plus the stored value) when that bit is set and
+``0 <= t - k <= 15``, else it has no position. The position is
+``x = W + S (2 (t - k) + 1)``. A check passes when its three layers have
+positions and its value on them does not exceed its limit. The priority order
+plays no part here.
+
+**Mask.** The tuple's mask is the first mask of the table below, in table
+order, that meets every condition below. When none does, the tuple gives no
+fit.
+
+* Every layer of the mask has a position.
+* Every three-layer check whose layers are all in the mask passes.
+* The positions of the mask's first and last layers differ by at most
+  ``SLOPE_LIMIT[SL]`` times their layer distance.
+* ``|Xn| <= X_LIMIT * L`` with ``X_LIMIT = 40``, that is the line crosses
+  layer 2 within 40/64 of a cell of the finder's wire.
+
+``Xn`` is the sum of the weights times the positions, the least-squares
+intercept at layer 2 times ``L``, and ``RECIP = round(2^18 / L)``. The
+generated package (``rtl/generated/tsf_tables_pkg.sv``) holds the same masks
+as ``MASK_BITS``, ``X_WEIGHT_L0`` to ``X_WEIGHT_L4`` and ``MASK_RECIP``.
+
+=====  ======  ===================  ====  ======
+Mask   Layers  Weights ``Xn``       L     RECIP
+=====  ======  ===================  ====  ======
+0      01234   (1, 1, 1, 1, 1)      5     52429
+1      0123    (1, 2, 3, 4, 0)      10    26214
+2      0124    (7, 8, 9, 0, 11)     35    7490
+3      0134    (1, 1, 0, 1, 1)      4     65536
+4      0234    (11, 0, 9, 8, 7)     35    7490
+5      1234    (0, 4, 3, 2, 1)      10    26214
+6      012     (-1, 2, 5, 0, 0)     6     43691
+7      013     (1, 2, 0, 4, 0)      7     37449
+8      014     (7, 8, 0, 0, 11)     26    10082
+9      023     (3, 0, 5, 6, 0)      14    18725
+10     024     (1, 0, 1, 0, 1)      3     87381
+11     034     (11, 0, 0, 8, 7)     26    10082
+12     123     (0, 1, 1, 1, 0)      3     87381
+13     124     (0, 6, 5, 0, 3)      14    18725
+14     134     (0, 4, 0, 2, 1)      7     37449
+15     234     (0, 0, 5, 2, -1)     6     43691
+=====  ======  ===================  ====  ======
+
+The two per-superlayer constants are given below. The slope limit is the
+steepest covered track's slope, plus one quarter, rounded up.
 
 =================  =====  =====  =====  =====  =====  ============================
 Superlayer         0      1      2      3      4      Unit
@@ -149,18 +208,12 @@ Superlayer         0      1      2      3      4      Unit
 ``EDGE_ZONE``      185    208    230    253    276    fine units (section 6.4)
 =================  =====  =====  =====  =====  =====  ============================
 
-**Choice.** Among the valid hypotheses the fit takes the one with the most
-layers, then the lowest cost, then the first in scan order. The scan order is
-the layer count (five, four, three), then the collision time (latest first),
-then the mask number, then the positions, layer by layer, lower cell first
-and the ``+`` candidate before the ``-``. A noise hit ahead of the track's hit
-on a wire can only be used with an earlier collision time than the track's,
-so on a tie the later time, which leaves the noise out, is the better guess.
-A segment without a valid hypothesis of three or more layers is not fitted
-and does not vote.
+**Choice.** The segment takes the tuple whose mask has more layers, and the
+first tuple on a tie. A segment whose tuples give no fit is not fitted and
+does not vote.
 
-**Phi.** The chosen hypothesis gives the segment's phi at the middle-layer
-radius in fine units (section 7.1), sector frame:
+**Phi.** The chosen mask gives the segment's phi at the middle-layer radius in
+fine units (section 7.1), sector frame:
 
     ``X256 = (Xn * RECIP + 2^15) >>> 16``
     ``U = 256 c - 128 (N - 1) + X256``
@@ -173,14 +226,45 @@ wire gives a ``PHI`` exactly 768 lower on the board of the next sector
 counter-clockwise, which keeps the two boards' votes on the same bins
 (section 7.1).
 
-**Engine cost.** One collision time holds 3,464 hypotheses, so a segment
-holds 41,568. Written as RTL that checks them side by side, in the order and
-with the tie-breaks above, the hypotheses of one collision time synthesize to
-370,355 LUTs (LFE5U-85F, LUT4 plus two per carry cell), and an engine needs
-twelve such sets, where the unit's budget allows about 900 LUTs for an engine
-that takes one segment per cycle. Forms of the fit that an engine of that size
-could hold miss the efficiency target (section 13.4), so the search above is
-kept and has no engine.
+**Engine.** The engine ``rtl/fit/fit_engine.sv`` has the superlayer as its
+parameter ``SL`` and the ports below. Hourglass vectors are indexed by the
+hourglass index of the first table, and second-window times are counted from
+the start of the second window, as the selection delivers them
+(``rtl/trigger/segment_select.sv``).
+
+=============================  =====  ==========================================
+Port                           Dir    Meaning
+=============================  =====  ==========================================
+``clk``                        in     core clock
+``segment_valid``              in     a segment is offered in this cycle
+``segment_cell[6:0]``          in     finder cell ``c``
+``segment_first_hit[10:0]``    in     first-window bit per hourglass cell
+``segment_second_hit[10:0]``   in     second-window bit per hourglass cell
+``segment_first_time[10:0]``   in     first-window time, 4 bits per cell
+``segment_second_time[10:0]``  in     second-window time less 16, 4 bits per
+                                      cell
+``result_*``                   out    result word of section 6.5, valid
+                                      exactly ``LATENCY`` cycles after the
+                                      offer
+=============================  =====  ==========================================
+
+``LATENCY = 4``. The engine takes one segment in every cycle and holds no
+state between segments, so a result depends on its own offer only. An offer
+without ``segment_valid`` gives a result with ``result_valid`` clear.
+
+The reference is ``model/tsf/fit.py`` (``engine`` on the hourglass vectors,
+``fit`` on a snapshot), and the engine must match it word for word.
+
+**Engine cost.** The engine is not built. Counted by hand from the rules
+above, one tuple needs about 1,100 to 1,200 LUTs (LFE5U-85F, LUT4 plus two per
+carry cell): ten check sums on the start positions, their shift divisions and
+range tests, the window choice and positions at ``k``, the ten checks again on
+those positions, and the mask and slope logic. Two tuples thus need about
+2,300 LUTs against the unit's ceiling of 1,500 per engine, and a fit of the
+first tuple only would fit the ceiling but keeps 91 % of track segments
+(section 13.4). The tuple fit itself keeps 95.7 % to 96.2 % of track segments
+against 98.5 % to 98.7 % for the exhaustive search that it replaces, so it
+misses the efficiency target with one superlayer dead (section 13.4).
 
 6.4 Acceptance and vote order
 -----------------------------
@@ -225,11 +309,25 @@ whose position is not taken by an accepted segment has its valid bit clear, so
 the valid slots of a pass always form an unbroken run from position 0. The
 vote window of pass ``w + 1`` follows in ``W0 + 38``.
 
-6.5 Fitted segment word
------------------------
+6.5 Fit result and fitted segment word
+--------------------------------------
 
-The fitted segment word is kept as it was. The collision time and the mask
-stay inside the engine.
+Each engine returns the result word below. When ``result_fitted`` is clear,
+``result_t0`` and ``result_phi`` are zero.
+
+=====================  =====  ==================================================
+Field                  Bits   Meaning
+=====================  =====  ==================================================
+``result_valid``       1      the offer of ``LATENCY`` cycles earlier was valid
+``result_fitted``      1      a tuple gave a fit
+``result_t0``          6      collision time ``k`` in half crossings, signed,
+                              -4 to 18
+``result_phi``         13     ``PHI``, fine units, signed, sector frame
+``result_cell``        7      finder cell ``c`` of the offer
+=====================  =====  ==================================================
+
+A fitted segment with ``-2 <= k <= 14`` is accepted (section 6.4). The fitted
+segment word on the vote bus is given below.
 
 =========  =========  ====================================================
 Bits       Name       Meaning
