@@ -1,9 +1,7 @@
 // ----------------------------------------------------------------------
 // hough_bank.sv  One vote bank with queue, block RAM and list
 // ----------------------------------------------------------------------
-module hough_bank #(
-  parameter int BANK = 0
-) (
+module hough_bank (
   input  logic             clk,
   input  logic             rst,
 
@@ -26,7 +24,8 @@ module hough_bank #(
 
   // listed cell, updated two cycles after the queue stage
   output logic             listed_valid,
-  output logic [6:0]       listed_bin,
+  output logic [3:0]       listed_address,
+  output logic [2:0]       listed_position,
   output logic [4:0]       listed_mask
 );
 
@@ -186,8 +185,6 @@ module hough_bank #(
   logic              other;
   logic [4:0]        lowest_mask;
   logic [2:0]        lowest_position;
-  logic [3:0]        listed_address;
-  logic [2:0]        listed_position;
 
   always_comb begin
     for (int bin = 0; bin < BINS; bin++)
@@ -222,8 +219,6 @@ module hough_bank #(
     if (take) begin
       listed_address  <= vote2_address;
       listed_position <= lowest_position;
-      listed_bin      <= 7'({vote2_address, 3'b000}) + 7'({vote2_address, 2'b00}) + 7'(BINS * BANK)
-                       + 7'(lowest_position);
       listed_mask     <= lowest_mask;
     end else if (on_listed) begin
       listed_mask <= listed_mask | vote2_layer;

@@ -11,7 +11,8 @@ module hough_peaks #(
   // listed cells, final in the cycle that lists_final is high
   input  logic                       lists_final,
   input  logic [ROWS-1:0][1:0]       listed_valid,
-  input  logic [ROWS-1:0][1:0][6:0]  listed_bin,
+  input  logic [ROWS-1:0][1:0][3:0]  listed_address,
+  input  logic [ROWS-1:0][1:0][2:0]  listed_position,
   input  logic [ROWS-1:0][1:0][4:0]  listed_mask,
 
   // vote drops of the same pass, valid from three cycles after lists_final
@@ -46,67 +47,104 @@ module hough_peaks #(
   logic [ROWS-1:0][1:0]           peak_now;
   logic [ROWS-1:0]                b_first_now;
 
-  function automatic logic [1:0] relation_of(logic valid_u, logic [6:0] bin_u,
-                                             logic valid_v, logic [6:0] bin_v);
-    logic [7:0] difference;
-    difference = {1'b0, bin_v} - {1'b0, bin_u};
-    if (!valid_u || !valid_v)
+  // Bank A holds bins 12a to 12a + 5 and bank B bins 12a + 6 to 12a + 11
+  // at address a, so cells of one bank touch only at the same address and
+  // cells of different banks only across a word boundary.
+  function automatic logic [1:0] same_bank(logic valid_u, logic [3:0] address_u, logic [2:0] position_u,
+                                           logic valid_v, logic [3:0] address_v, logic [2:0] position_v);
+    if (!valid_u || !valid_v || address_u != address_v)
       return APART;
-    else if (difference == 8'hFF)
-      return LEFT;
-    else if (difference == 8'h00)
+    else if (position_v == position_u)
       return CENTRE;
-    else if (difference == 8'h01)
+    else if (position_v == position_u - 3'd1)
+      return LEFT;
+    else if (position_v == position_u + 3'd1)
       return RIGHT;
     else
       return APART;
   endfunction
 
+  // relation of cell v in bank B as seen from cell u in bank A
+  function automatic logic [1:0] across_banks(logic valid_u, logic [3:0] address_u, logic [2:0] position_u,
+                                              logic valid_v, logic [3:0] address_v, logic [2:0] position_v);
+    if (!valid_u || !valid_v)
+      return APART;
+    else if (address_u == address_v && position_u == 3'd5 && position_v == 3'd0)
+      return RIGHT;
+    else if (address_u == address_v + 4'd1 && position_u == 3'd0 && position_v == 3'd5)
+      return LEFT;
+    else
+      return APART;
+  endfunction
+
+  function automatic logic [1:0] mirror(logic [1:0] relation);
+    return relation == LEFT ? RIGHT : (relation == RIGHT ? LEFT : relation);
+  endfunction
+
+  // Each pair of cells is related once: A to B in a row, and every cell to
+  // both cells of the row above.
+  logic [ROWS-1:0][1:0]           own_relation;
+  logic [ROWS-1:0][1:0][1:0][1:0] up_relation;
+
+  always_comb begin
+    up_relation = '0;
+    for (int k = 0; k < ROWS; k++) begin
+      own_relation[k] = across_banks(listed_valid[k][0], listed_address[k][0], listed_position[k][0],
+                                     listed_valid[k][1], listed_address[k][1], listed_position[k][1]);
+      if (k < ROWS - 1)
+        for (int x = 0; x < 2; x++)
+          for (int y = 0; y < 2; y++)
+            if (x == y)
+              up_relation[k][x][y] = same_bank(listed_valid[k][x], listed_address[k][x],
+                                               listed_position[k][x], listed_valid[k+1][y],
+                                               listed_address[k+1][y], listed_position[k+1][y]);
+            else if (x == 0)
+              up_relation[k][x][y] = across_banks(listed_valid[k][0], listed_address[k][0],
+                                                  listed_position[k][0], listed_valid[k+1][1],
+                                                  listed_address[k+1][1], listed_position[k+1][1]);
+            else
+              up_relation[k][x][y] = mirror(across_banks(listed_valid[k+1][0], listed_address[k+1][0],
+                                                         listed_position[k+1][0], listed_valid[k][1],
+                                                         listed_address[k][1], listed_position[k][1]));
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < ROWS; k++) begin
       for (int x = 0; x < 2; x++) begin
-        logic [4:0]      valid_v;
-        logic [4:0][6:0] bin_v;
-        logic [4:0][4:0] mask_v;
+        logic [4:0][1:0] relation_v;
+        logic [4:0]      five_v;
         logic            five_u;
         logic            beaten;
 
-        valid_v = '0;
-        bin_v   = '0;
-        mask_v  = '0;
-        valid_v[OWN] = listed_valid[k][1-x];
-        bin_v[OWN]   = listed_bin[k][1-x];
-        mask_v[OWN]  = listed_mask[k][1-x];
-        if (k > 0)
-          for (int y = 0; y < 2; y++) begin
-            valid_v[BELOW_A + y] = listed_valid[k-1][y];
-            bin_v[BELOW_A + y]   = listed_bin[k-1][y];
-            mask_v[BELOW_A + y]  = listed_mask[k-1][y];
+        relation_v = '0;
+        five_v     = '0;
+        relation_v[OWN] = x == 0 ? own_relation[k] : mirror(own_relation[k]);
+        five_v[OWN]     = &listed_mask[k][1-x];
+        for (int y = 0; y < 2; y++) begin
+          if (k > 0) begin
+            relation_v[BELOW_A + y] = mirror(up_relation[k-1][y][x]);
+            five_v[BELOW_A + y]     = &listed_mask[k-1][y];
           end
-        if (k < ROWS - 1)
-          for (int y = 0; y < 2; y++) begin
-            valid_v[ABOVE_A + y] = listed_valid[k+1][y];
-            bin_v[ABOVE_A + y]   = listed_bin[k+1][y];
-            mask_v[ABOVE_A + y]  = listed_mask[k+1][y];
+          if (k < ROWS - 1) begin
+            relation_v[ABOVE_A + y] = up_relation[k][x][y];
+            five_v[ABOVE_A + y]     = &listed_mask[k+1][y];
           end
+        end
 
         five_u = &listed_mask[k][x];
         beaten = 1'b0;
         for (int n = 0; n < 5; n++) begin
-          logic [1:0] r;
-          logic       five_v;
-          logic       earlier;
-          r       = relation_of(listed_valid[k][x], listed_bin[k][x], valid_v[n], bin_v[n]);
-          five_v  = &mask_v[n];
-          earlier = n == BELOW_A || n == BELOW_B || (n == OWN && r == LEFT);
-          relation_now[k][x][n]       = r;
-          neighbour_five_now[k][x][n] = five_v;
-          if (r != APART && ((five_v && !five_u) || (five_v == five_u && earlier)))
+          logic earlier;
+          earlier = n == BELOW_A || n == BELOW_B || (n == OWN && relation_v[n] == LEFT);
+          relation_now[k][x][n]       = relation_v[n];
+          neighbour_five_now[k][x][n] = five_v[n];
+          if (relation_v[n] != APART && ((five_v[n] && !five_u) || (five_v[n] == five_u && earlier)))
             beaten = 1'b1;
         end
         peak_now[k][x] = listed_valid[k][x] && !beaten;
       end
-      b_first_now[k] = listed_bin[k][1] < listed_bin[k][0];
+      b_first_now[k] = listed_address[k][1] < listed_address[k][0];
     end
   end
 
@@ -116,7 +154,8 @@ module hough_peaks #(
   logic [ROWS-1:0][1:0]           peak;
   logic [ROWS-1:0][1:0]           five;
   logic [ROWS-1:0]                b_first;
-  logic [ROWS-1:0][1:0][6:0]      cell_bin;
+  logic [ROWS-1:0][1:0][3:0]      cell_address;
+  logic [ROWS-1:0][1:0][2:0]      cell_position;
   logic [ROWS-1:0][1:0][4:0]      cell_mask;
 
   always_ff @(posedge clk) begin
@@ -129,7 +168,8 @@ module hough_peaks #(
       neighbour_five    <= neighbour_five_now;
       peak              <= peak_now;
       b_first           <= b_first_now;
-      cell_bin          <= listed_bin;
+      cell_address      <= listed_address;
+      cell_position     <= listed_position;
       cell_mask         <= listed_mask;
       for (int k = 0; k < ROWS; k++)
         for (int x = 0; x < 2; x++)
@@ -143,7 +183,9 @@ module hough_peaks #(
   // Formed from the registered relations while the first peaks are picked.
   typedef struct packed {
     logic [4:0]        row;
-    logic [6:0]        bin;
+    logic              bank;
+    logic [3:0]        address;
+    logic [2:0]        position;
     logic [4:0]        mask;
     logic signed [5:0] across;
     logic signed [5:0] along;
@@ -151,6 +193,11 @@ module hough_peaks #(
   } record_t;
 
   record_t [ROWS-1:0][1:0] record;
+
+  function automatic logic [6:0] bin_of(logic bank, logic [3:0] address, logic [2:0] position);
+    return 7'({address, 3'b000}) + 7'({address, 2'b00}) + 7'({bank, 2'b00}) + 7'({bank, 1'b0})
+         + 7'(position);
+  endfunction
 
   function automatic logic [4:0] count_of(logic present, logic complete);
     return present ? (complete ? 5'd5 : 5'd4) : 5'd0;
@@ -180,7 +227,9 @@ module hough_peaks #(
             above += c;
         end
         record[k][x].row    <= 5'(k);
-        record[k][x].bin    <= cell_bin[k][x];
+        record[k][x].bank     <= 1'(x);
+        record[k][x].address  <= cell_address[k][x];
+        record[k][x].position <= cell_position[k][x];
         record[k][x].mask   <= cell_mask[k][x];
         record[k][x].across <= 6'(right) - 6'(left);
         record[k][x].along  <= 6'(above) - 6'(below);
@@ -334,10 +383,10 @@ module hough_peaks #(
       out_last   <= pick_last;
     end
     row0        <= chosen0_now.row;
-    bin0        <= chosen0_now.bin;
+    bin0        <= bin_of(chosen0_now.bank, chosen0_now.address, chosen0_now.position);
     mask0       <= chosen0_now.mask;
     row1        <= chosen1_now.row;
-    bin1        <= chosen1_now.bin;
+    bin1        <= bin_of(chosen1_now.bank, chosen1_now.address, chosen1_now.position);
     mask1       <= chosen1_now.mask;
     phi_step0   <= quotients[{chosen0_now.across, chosen0_now.total}];
     kappa_step0 <= quotients[{chosen0_now.along, chosen0_now.total}];

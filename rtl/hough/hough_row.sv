@@ -25,7 +25,8 @@ module hough_row #(
 
   // listed cells of banks A and B
   output logic [1:0]           listed_valid,
-  output logic [1:0][6:0]      listed_bin,
+  output logic [1:0][3:0]      listed_address,
+  output logic [1:0][2:0]      listed_position,
   output logic [1:0][4:0]      listed_mask
 );
 
@@ -87,7 +88,7 @@ module hough_row #(
         arrival_pair[slot]     = map_pair[slot][bank];
       end
 
-    hough_bank #(.BANK(bank)) vote_bank (
+    hough_bank vote_bank (
       .clk                (clk),
       .rst                (rst),
       .window_first       (map_first),
@@ -102,7 +103,8 @@ module hough_row #(
       .window_end_drops   (window_end_drops[bank]),
       .list_full_drop     (list_full_drops[bank]),
       .listed_valid       (listed_valid[bank]),
-      .listed_bin         (listed_bin[bank]),
+      .listed_address     (listed_address[bank]),
+      .listed_position    (listed_position[bank]),
       .listed_mask        (listed_mask[bank])
     );
   end

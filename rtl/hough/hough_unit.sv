@@ -153,7 +153,8 @@ module hough_unit #(
   logic [ROWS-1:0][1:0][1:0] row_window_end;
   logic [ROWS-1:0][1:0]      row_list_full;
   logic [ROWS-1:0][1:0]      listed_valid;
-  logic [ROWS-1:0][1:0][6:0] listed_bin;
+  logic [ROWS-1:0][1:0][3:0] listed_address;
+  logic [ROWS-1:0][1:0][2:0] listed_position;
   logic [ROWS-1:0][1:0][4:0] listed_mask;
 
   for (genvar k = 0; k < ROWS; k++) begin : rows
@@ -173,7 +174,8 @@ module hough_unit #(
       .window_end_drops   (row_window_end[k]),
       .list_full_drops    (row_list_full[k]),
       .listed_valid       (listed_valid[k]),
-      .listed_bin         (listed_bin[k]),
+      .listed_address     (listed_address[k]),
+      .listed_position    (listed_position[k]),
       .listed_mask        (listed_mask[k])
     );
   end
@@ -261,7 +263,8 @@ module hough_unit #(
     .rst                 (rst),
     .lists_final         (last_delay[3]),
     .listed_valid        (listed_valid),
-    .listed_bin          (listed_bin),
+    .listed_address      (listed_address),
+    .listed_position     (listed_position),
     .listed_mask         (listed_mask),
     .pass_queue_full     (pass_queue_full),
     .pass_window_end     (pass_window_end),
