@@ -115,23 +115,34 @@ The first three changes were taken. The finder on three layers gained 0.2 %
 with one superlayer dead and lost 0.5 % with none, at a third more accepted
 segments, so the finder stays on four.
 
-The fit of section 6.3 was also replaced, for full runs of 40,000 windows with
-the seeds of section 13.3, by two forms that search strip tuples (the half
-cell of each layer on the line, which fixes its cell and side), ranked by hit
-layers from the hit pattern. The results are given below.
+The exhaustive search that the model used before the tuple fit of section 6.3
+was also replaced, for full runs of 40,000 windows with the seeds of section
+13.3, by forms that a fit engine might hold. Each form first ran on the stored
+segments of 40,000 windows in each of three configurations (superlayer 0
+dead, superlayer 2 dead, none dead, seeds 7110, 7112 and 7101), where a track
+segment is kept when it is fitted, within four fine units of the true phi and
+accepted. The results are given below.
 
-=========================================================  =========  ==============
-Fit                                                        None dead  One SL dead
-                                                           (%)        (%)
-=========================================================  =========  ==============
-Section 6.3                                                99.55      96.28 to 96.94
-Two tuples, both window times, every collision time        99.43      95.77 to 96.56
-One tuple, three collision times from adjacent-layer sums  97.64      84.57 to 86.09
-=========================================================  =========  ==============
+=========================================================  ==============  =========  ==============
+Fit                                                        Track segments  None dead  One SL dead
+                                                           kept (%)        (%)        (%)
+=========================================================  ==============  =========  ==============
+Exhaustive search                                          98.52 to 98.71  99.55      96.28 to 96.94
+Two tuples, both window times, every collision time        98.03 to 98.36  99.43      95.77 to 96.56
+One tuple, three collision times from adjacent-layer sums  not run         97.64      84.57 to 86.09
+Tuple fit of section 6.3, two tuples, first passing check  95.73 to 96.19  99.10      90.85 to 92.28
+Tuple fit, first tuple only                                91.14 to 91.45  not run    not run
+=========================================================  ==============  =========  ==============
 
-Only the last could fit an engine of the unit's budget, by estimate, and it
-misses the target, mostly through segments that get no fit. The search of
-section 6.3 stays.
+Forms that keep 98.4 % or more of the track segments vote over every
+three-layer check of two or more tuples, or search every collision time, and
+need more than the engine's ceiling of 1,500 LUTs by a hand count. The tuple
+fit takes the collision time from the first passing check of a priority list
+instead, and misses the efficiency target with one superlayer dead by 2.7 to
+4.2 points, mostly through segments off in phi or not fitted. Its fake share
+(0.45 % to 4.06 %) meets the target. The figures of section 13.3 remain those
+of the exhaustive search, and runs/ooc-fit keeps the commands and the full
+table.
 
 13.5 Vote banks
 ---------------

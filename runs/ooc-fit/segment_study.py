@@ -17,7 +17,7 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 sys.path.insert(0, HERE)
 
 import physics_run  # noqa: E402
-from tsf import segments  # noqa: E402
+from tsf import fit, segments  # noqa: E402
 from tsf.generator import generate_sectors  # noqa: E402
 from tsf.geometry import SUPERLAYERS, WINDOW_CROSSINGS  # noqa: E402
 from tsf.hitwindow import span_start, take_snapshot  # noqa: E402
@@ -126,8 +126,20 @@ def _score_job(job):
     if form == "model":
         stored_result = {id(segment[3]): segment[4] for stored, _ in data["passes"] for segment in stored}
         return score(data, lambda sl, cell, glass: stored_result[id(glass)])
+    if form == "engine":
+        return score(data, engine_form)
     module, function = form.split(":")
     return score(data, getattr(importlib.import_module(module), function))
+
+
+def engine_form(sl, cell, glass):
+    """The tuple fit of model/tsf/fit.py on one stored hourglass."""
+    first_hit = [entry is not None and entry[0] is not None for entry in glass]
+    second_hit = [entry is not None and entry[1] is not None for entry in glass]
+    first_time = [entry[0] if hit else 0 for entry, hit in zip(glass, first_hit)]
+    second_time = [entry[1] - 16 if hit else 0 for entry, hit in zip(glass, second_hit)]
+    result = fit.engine(sl, cell, first_hit, second_hit, first_time, second_time)
+    return result.fitted, result.t0, result.phi
 
 
 def report(name, counts, out=sys.stdout):
@@ -144,7 +156,7 @@ def main(argv=None):
     parser.add_argument("--windows", type=int, default=20000)
     parser.add_argument("--store", default=os.path.join(ROOT, "build", "fit", "study.pickle"))
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("forms", nargs="*", help="module:function of a fit(sl, cell, hourglass) form")
+    parser.add_argument("forms", nargs="*", help="engine, or module:function of a fit(sl, cell, hourglass) form")
     args = parser.parse_args(argv)
 
     if args.collect:

@@ -2,7 +2,8 @@
 
 ## 1. Design under test
 
-The fit of specification section 6.3 searches 12 collision times, 16 layer
+The model's search (`segments.fit`, the fit of specification section 6.3 before
+the tuple fit) searches 12 collision times, 16 layer
 masks and every cell and left-right choice per layer. That is 3,464
 hypotheses per collision time and 41,568 per segment. The unit's budget gives
 each of the ten engines about 900 LUTs, 9 multipliers and 2 EBRs, and an
@@ -99,7 +100,7 @@ one superlayer dead, fake share under 10 %) are given below.
 
 | Fit | Engine size | None dead (%) | One superlayer dead (%) | Fake share (%) | Targets |
 |---|---|---|---|---|---|
-| Section 6.3 (model) | about 4.4 million, scaled | 99.55 | 96.28 to 96.94 | 0.51 to 4.36 | met |
+| Search of the model | about 4.4 million, scaled | 99.55 | 96.28 to 96.94 | 0.51 to 4.36 | met |
 | `tuples` | at least 70,000 | 99.43 | 95.77 to 96.56 | 0.43 to 4.26 | met |
 | `budget` | about 900, estimated | 97.64 | 84.57 to 86.09 | 0.31 to 3.47 | efficiency missed |
 
@@ -123,13 +124,96 @@ Forms between the two, tried on the same stored segments (one or two tuples,
 one to eight collision times from the tuple's own line checks, least-squares
 fits with outlier removal), kept 88 % to 97 % of the track segments against
 99.1 % for the model. None of them is within the budget and near the target.
-The model therefore keeps the search of section 6.3, and no fit engine is
-built.
+At that point the model kept the search and no fit engine was built.
 
-## 5. Not checked
+## 5. Tuple fit
 
-* No engine RTL exists, so there is no unit bench, no place and route, no
-  Fmax and no multiplier or EBR count.
+The fit now specified in section 6.3 evaluates two strip tuples named by a ROM
+on the hit pattern. For each it takes the collision time from the first
+three-layer check of a fixed priority list whose side sum is 2, 4 or 8 (so
+the division is a shift), places the layers at that time with the window rule
+of section 6.3, and keeps the first mask whose three-layer checks all pass.
+Its reference is `model/tsf/fit.py`.
+
+The forms were compared on stored segments first. `segment_study.py --collect`
+runs finders, reduction and the model's search over 40,000 windows for each of
+three configurations and stores every kept segment's hourglass with the truth
+of each covered track. A track segment counts as kept when a segment within
+one cell of the track's middle cell is fitted, lies within four fine units of
+the true phi and is accepted, as in the miss causes of `scripts/physics_run.py`.
+
+```
+python3 runs/ooc-fit/segment_study.py --collect --windows 40000 --jobs 3
+python3 runs/ooc-fit/segment_study.py --jobs 6 engine
+```
+
+The share of track segments kept is given below (10,096, 10,108 and 12,275
+track segments, seeds 7110, 7112 and 7101).
+
+| Form | SL0 dead (%) | SL2 dead (%) | None dead (%) | Accepted per pass, SL0 dead |
+|---|---|---|---|---|
+| Search of the model | 98.71 | 98.52 | 98.56 | 2.04 |
+| First 1, 2 or 4 tuples, every collision time, model masks | 97.24, 98.36, 98.77 | 97.11, 98.10, 98.48 | 96.87, 98.03, 98.42 | 1.58 to 1.97 |
+| Tuple-free mean-timer vote, 2 tuples at one time | 94.58 | 94.61 | 94.20 | 1.44 |
+| Vote of all triples on both window times, 2, 3 or 4 tuples, model masks at the voted time | 98.38, 98.64, 98.78 | 98.13, 98.52, 98.58 | 97.90, 98.25, 98.40 | 1.61 to 1.83 |
+| Vote of all triples on the early times, 2 tuples, triple masks | 97.85 | 97.48 | 97.38 | 1.54 |
+| First passing check, any side sum, 2 tuples, triple masks | 96.98 | 96.43 | 96.53 | 1.67 |
+| Tuple fit (section 6.3), first tuple only | 91.16 | 91.45 | 91.14 | 1.23 |
+| Tuple fit (section 6.3) | 96.19 | 95.88 | 95.73 | 1.52 |
+
+The forms that keep the model's share need a vote over every three-layer
+check of two or more tuples on both window times, or the search over every
+collision time. Counted by hand, the checks, their divisions and a vote of one
+tuple alone come to about 1,100 LUTs, so none of those forms fits the engine's
+ceiling of 1,500 LUTs. The tuple fit drops the vote for a fixed priority, and
+the divisions by 3 that a side sum of 6 needs, and loses 2.5 to 2.8 points of
+track segments against the search. Taking the first tuple only would bring the
+engine under the ceiling at a loss of 7.5 points.
+
+The tuple fit was then swapped in for a full physics run (the seeds and
+windows of `runs/physics`):
+
+```
+python3 runs/ooc-fit/fit_variants.py engine --jobs 6
+```
+
+The efficiencies against the targets are given below, beside the search's
+record in `runs/physics` (made before the later Hough changes, so the list-full
+drops of this run do not appear there).
+
+| Fit | None dead (%) | One superlayer dead (%) | Fake share (%) | Targets |
+|---|---|---|---|---|
+| Search of the model | 99.55 | 96.28 to 96.94 | 0.51 to 4.36 | met |
+| Tuple fit | 99.10 | 90.85 to 92.28 | 0.45 to 4.06 | efficiency missed |
+
+Lines from its report:
+
+    config        seed  tracks  found  efficiency      fakes  fake share  ...  acc/pass (max)  ...  list full
+    none          7101    2455   2433   99.10 +- 0.19    111       4.06%  ...      1.90 ( 20)  ...      11750
+    SL1 dead      7111    2612   2373   90.85 +- 0.56     22       0.85%  ...      1.54 ( 17)  ...       3586
+    SL3 dead      7113    2410   2224   92.28 +- 0.54     11       0.45%  ...      1.50 ( 16)  ...       3346
+    crowded SL0   7120    3484   3068   88.06 +- 0.55    150       4.46%  ...      7.75 ( 29)  ...       5823
+    two boards    seed 7130  edge tracks 2664  once 2629  twice 11  never 24
+
+A track with one superlayer dead needs all four other segments, and the 2.5 to
+2.8 points of segments lost in the study come back about four times, which
+matches the 4.3 to 5.7 points lost here. The fake share stays under the
+target because the tuple fit accepts fewer segments (1.5 per pass against
+2.0).
+
+## 6. Not checked
+
+* No engine RTL exists (`rtl/fit/fit_engine.sv`), so there is no unit bench,
+  no place and route, no Fmax and no multiplier or EBR count. The tuple fit
+  overruns the per-engine ceiling by the hand count above, and its depth
+  (ROM read, ten check sums, shift divisions, priority, window choice, ten
+  checks again, mask, slope, intercept and phi multiplications) has not been
+  shown to fit `LATENCY = 4` at 107 MHz.
+* The hand counts of sections 3 to 5 are estimates. No tuple evaluation was
+  synthesized.
+* The study forms of sections 4 and 5 other than the model and the tuple fit
+  ran from scratch functions that are not kept. Their figures cannot be rerun
+  from the repository.
 * The engine size of the model's search is scaled from one collision time, not
   synthesized. The slices check every hypothesis on its own, and a structure
   that shares more was not written.
@@ -137,5 +221,3 @@ built.
   The generated evaluation synthesizes to 2,917 LUT equivalents.
 * The two-board run of both forms used the script's default of 8,000 windows
   and is not compared with the record of `runs/physics`.
-* The study of the intermediate forms ran from scratch scripts that are not
-  kept.
