@@ -22,6 +22,7 @@ constexpr int      ORBIT_CROSSINGS = 3584;
 constexpr int      WINDOW          = 8;
 constexpr uint16_t IDLE_PAYLOAD    = 0x2AA;
 constexpr uint16_t BC0_PAYLOAD     = 0xC00;
+constexpr uint16_t HIT_VALID       = 0x800;
 
 int      framing_bit(int64_t crossing);
 uint16_t line_word(int64_t crossing, uint16_t payload);

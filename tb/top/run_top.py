@@ -5,6 +5,7 @@
 import argparse
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -35,6 +36,10 @@ SELF_TESTS = [
 ]
 SELF_TEST_CASE = "tb_smoke"
 
+# Hits seen against hits in, for the variants that simulate the RTL
+HITS_WANTED = {"receivers": 0, "input bit": 1}
+HITS = re.compile(r"^hits in (\d+), hits seen (\d+)$", re.M)
+
 
 def relock_wait(case):
     with open(os.path.join(ROOT, "tests", "cases", case, "stim.txt")) as stim:
@@ -62,6 +67,7 @@ def build(build_dir, wait):
                "-CFLAGS", "-O2 -std=c++17", "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1", "-Mdir", model_dir,
                *sources, *prims, os.path.join(BENCH, "tb_top.sv"), os.path.join(BENCH, "tb_top.cpp"),
                os.path.join(BENCH, "case_files.cpp")]
+    command += shlex.split(os.environ.get("TB_TOP_VERILATOR_ARGS", ""))
     log_path = os.path.join(build_dir, f"build_{wait}.log")
     with open(log_path, "w") as log:
         try:
@@ -77,7 +83,11 @@ def build(build_dir, wait):
 # ----------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------
-def run(binary, case, options, log_path, timeout):
+# A case is a folder name under tests/cases or a path. The log goes next to
+# the build unless a path is given.
+def run(binary, case, options, log_path=None, timeout=CASE_TIMEOUT):
+    if log_path is None:
+        log_path = os.path.join(os.path.dirname(os.path.dirname(binary)), f"{os.path.basename(case)}.log")
     command = [binary, "--case", os.path.join(ROOT, "tests", "cases", case), *options]
     start = time.time()
     with open(log_path, "w") as log:
@@ -118,8 +128,9 @@ def run_cases(args, build_dir):
 
     passed = failed = 0
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {case: pool.submit(run, binary, case, args.options, os.path.join(build_dir, f"{case}.log"),
-                                     args.timeout) for case, binary in jobs}
+        futures = {case: pool.submit(run, binary, case, args.options,
+                                     os.path.join(build_dir, f"{os.path.basename(case)}.log"), args.timeout)
+                   for case, binary in jobs}
         for case in args.cases:
             if case in setup_errors:
                 print(f"FAIL  {case:<18} {setup_errors[case]}", flush=True)
@@ -140,8 +151,9 @@ def run_cases(args, build_dir):
 # ----------------------------------------------------------------------
 # Every check must be seen to fail once. Each variant corrupts one expected
 # record, one driven bit or one output bit, or cuts the run short, and the
-# named checks must give the verdicts listed. The last variant gives a run
-# too little time, which must come out as a failure.
+# named checks must give the verdicts listed. The hit count must show no
+# hit lost on the clean run and one on the flipped input bit. The last
+# variant gives a run too little time, which must come out as a failure.
 def self_test(args, build_dir):
     binary, error = build(build_dir, relock_wait(SELF_TEST_CASE))
     if binary is None:
@@ -155,6 +167,12 @@ def self_test(args, build_dir):
         verdicts, _, run_error, _ = run(binary, SELF_TEST_CASE, options, log_path, args.timeout)
         wrong = [f"{check} {verdicts.get(check, 'missing')}, wanted {verdict}"
                  for check, verdict in wanted.items() if verdicts.get(check) != verdict]
+        if name in HITS_WANTED:
+            with open(log_path, errors="replace") as log:
+                hits = HITS.search(log.read())
+            lost = int(hits.group(1)) - int(hits.group(2)) if hits else None
+            if hits is None or int(hits.group(1)) == 0 or lost != HITS_WANTED[name]:
+                wrong.append(f"hits {hits.group(0) if hits else 'missing'}, wanted {HITS_WANTED[name]} lost")
         if run_error:
             wrong.insert(0, run_error)
         return name, wrong

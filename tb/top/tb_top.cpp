@@ -20,7 +20,6 @@
 // ----------------------------------------------------------------------
 constexpr int64_t CROSSING_FS      = 25'000'000;
 constexpr double  BIT_FS           = CROSSING_FS / 14.0;
-constexpr int64_t ORIGIN_FS        = 2'000'000;
 constexpr int64_t NEVER            = INT64_MAX;
 constexpr int64_t TAIL_CROSSINGS   = 16;
 constexpr int64_t SEARCH_CROSSINGS = 4;
@@ -29,10 +28,15 @@ constexpr int64_t OSC_PHASE_FS     = 3'300'000;
 constexpr int64_t RXC_HALF_FS      = 4'000'000;
 constexpr int64_t RXC_PHASE_FS     = 1'100'000;
 
+// The local oscillator and the PHY clock start 10 us ahead of the first
+// crossing. The local PLL has then locked, so the first crossing is a
+// clock return to a live board, as the model takes it.
+constexpr int64_t ORIGIN_FS = 10'002'000'000;
+
 // Section 10 gives the latency and its input and output paths, section 9
 // the Level-1 latency. The RTL has no package for them yet.
-constexpr int    OUTPUT_LATENCY      = 36;
-constexpr int    FRAME_WRITE         = 32;
+constexpr int    OUTPUT_LATENCY      = 37;
+constexpr int    FRAME_WRITE         = 35;
 constexpr int    L1_LATENCY          = 160;
 constexpr double PATH_MIN_NS         = 34.0;
 constexpr double PATH_MAX_NS         = 46.0;
@@ -46,15 +50,20 @@ constexpr uint16_t UNFRAMED_IDLE     = 0x0555;
 // ----------------------------------------------------------------------
 struct Options {
   std::string case_dir;
-  int64_t     preroll  = 3000;
-  int64_t     stop_at  = -1;
-  bool        loopback = false;
+  int64_t     preroll    = 0;
+  int64_t     stop_at    = -1;
+  int         details    = 8;
+  int         bits_lane  = -1;
+  int64_t     bits_first = 0;
+  int64_t     bits_last  = 0;
+  bool        loopback   = false;
   std::string fault;
 };
 
 static void usage() {
   std::fprintf(stderr,
                "usage: Vtb_top --case DIR [--preroll N] [--stop-at CROSSING] [--loopback]\n"
+               "               [--details N] [--bits OUTPUT_LANE FIRST LAST]\n"
                "               [--fault trigger-word|readout-word|output-bit|output-phase|lock-record|\n"
                "                        input-bit|const|parse]\n");
 }
@@ -69,6 +78,12 @@ static bool parse_options(int argc, char **argv, Options &options) {
       options.case_dir = value();
     else if (key == "--preroll")
       options.preroll = std::atoll(value().c_str());
+    else if (key == "--bits") {
+      options.bits_lane  = std::atoi(value().c_str());
+      options.bits_first = std::atoll(value().c_str());
+      options.bits_last  = std::atoll(value().c_str());
+    } else if (key == "--details")
+      options.details = std::atoi(value().c_str());
     else if (key == "--stop-at")
       options.stop_at = std::atoll(value().c_str());
     else if (key == "--loopback")
@@ -83,7 +98,8 @@ static bool parse_options(int argc, char **argv, Options &options) {
   bool known = false;
   for (const char *fault : faults)
     known = known || options.fault == fault;
-  return known && !options.case_dir.empty() && options.preroll >= 0;
+  return known && !options.case_dir.empty() && options.preroll >= 0 && options.details >= 0 &&
+         options.bits_lane < OUTPUT_LANES;
 }
 
 // ----------------------------------------------------------------------
@@ -216,6 +232,8 @@ class Bench {
   int64_t                       misaligned_reads = 0;
   std::array<int, LINE_LANES>   parity{}, framing{}, losses{};
   int                           late_count = -1;
+  int64_t                       hits_in    = 0;
+  int64_t                       hits_seen  = 0;
 
   int64_t time_of(int64_t crossing) const { return ORIGIN_FS + (crossing - first_crossing) * CROSSING_FS; }
   int64_t crossing_at(int64_t time) const {
@@ -318,7 +336,7 @@ bool Bench::setup() {
     fault_lane = 9;
     fault_bit  = 4;
     for (int64_t x = std::max(stim.first, int64_t(600 * WINDOW)); x < stim.stop && fault_crossing < 0; x++)
-      if (payload_of(stim.word(x, fault_lane)) & 0x800)
+      if (payload_of(stim.word(x, fault_lane)) & HIT_VALID)
         fault_crossing = x;
     notes.push_back(format("fault: lane %d crossing %lld bit %d flipped at the pin", fault_lane,
                            (long long)fault_crossing, fault_bit));
@@ -326,19 +344,22 @@ bool Bench::setup() {
   return true;
 }
 
+// The nth record that frames the given output lane
+static OutputFrame *nth_framed(std::map<int64_t, OutputFrame> &records, int column, size_t n) {
+  for (auto &[pass, record] : records)
+    if ((record.mask >> column) & 1 && n-- == 0)
+      return &record;
+  return nullptr;
+}
+
 void Bench::apply_record_faults() {
-  auto nth = [](std::map<int64_t, OutputFrame> &records, size_t n) -> OutputFrame * {
-    if (records.size() <= n)
-      return nullptr;
-    return &std::next(records.begin(), long(n))->second;
-  };
   if (options.fault == "trigger-word") {
-    if (OutputFrame *frame = nth(expect.trigger, 100)) {
+    if (OutputFrame *frame = nth_framed(expect.trigger, 1, 100)) {
       frame->payloads[9] ^= 0x004;
       notes.push_back(format("fault: trigger record of pass %lld, lane 1 crossing 1 changed", (long long)frame->pass));
     }
   } else if (options.fault == "readout-word") {
-    if (OutputFrame *frame = nth(expect.readout, 120)) {
+    if (OutputFrame *frame = nth_framed(expect.readout, 2, 120)) {
       frame->payloads[19] ^= 0x100;
       notes.push_back(format("fault: readout record of pass %lld, lane 2 crossing 3 changed", (long long)frame->pass));
     }
@@ -591,9 +612,19 @@ void Bench::loopback() {
     }
   if (high < 0)
     return;
-  int64_t from    = WINDOW * (low + 1) + OUTPUT_LATENCY - WINDOW;
-  int64_t to      = std::min(WINDOW * (high + 1) + OUTPUT_LATENCY + 2 * WINDOW, end_crossing);
-  int64_t shifted = WINDOW * ((low + high) / 2 + 1) + OUTPUT_LATENCY;
+  int64_t from = WINDOW * (low + 1) + OUTPUT_LATENCY - WINDOW;
+  int64_t to   = std::min(WINDOW * (high + 1) + OUTPUT_LATENCY + 2 * WINDOW, end_crossing);
+
+  // faults land in framed slots of trigger lane 5
+  int64_t flipped = -1, shifted = NEVER;
+  if (const OutputFrame *frame = nth_framed(expect.trigger, 5, 50))
+    flipped = frame->pass;
+  std::vector<int64_t> framed;
+  for (const auto &[pass, record] : expect.trigger)
+    if ((record.mask >> 5) & 1)
+      framed.push_back(pass);
+  if (!framed.empty())
+    shifted = WINDOW * (framed[framed.size() / 2] + 1) + OUTPUT_LATENCY;
 
   for (int lane = 0; lane < OUTPUT_LANES; lane++) {
     bool trigger = lane < TRIGGER_LANES;
@@ -608,7 +639,7 @@ void Bench::loopback() {
       auto     record   = records.find(pass);
       if (record != records.end() && (record->second.mask >> column) & 1)
         word = line_word(WINDOW * pass + position, record->second.payloads[column * 8 + position]);
-      if (options.fault == "output-bit" && lane == 5 && pass == low + 50 && position == 2)
+      if (options.fault == "output-bit" && lane == 5 && pass == flipped && position == 2)
         word ^= 1u << 6;
       double start = window_end(pass) + (OUTPUT_LATENCY + position) * double(CROSSING_FS) + LOOPBACK_PATH_NS * 1e6;
       if (options.fault == "output-phase" && x >= shifted)
@@ -718,7 +749,9 @@ void Bench::check_frames(const char *name, const std::map<int64_t, OutputFrame> 
       if (framed && !found)
         problem = "no frame";
       else if (!framed && found)
-        problem = "frame on a lane that must not frame";
+        problem = format("frame on a lane that must not frame, window number %d, %+.1f ns from the slot, "
+                         "payloads %03x %03x", frame.number, (frame.time - nominal) / 1e6, frame.payloads[0],
+                         frame.payloads[1]);
       else if (framed) {
         if (frame.number != int(pass % 8))
           problem = format("window number %d", frame.number);
@@ -731,7 +764,7 @@ void Bench::check_frames(const char *name, const std::map<int64_t, OutputFrame> 
       }
       if (problem.empty())
         continue;
-      if (status == 0 && check.details.size() < 6)
+      if (status == 0 && check.details.size() < size_t(options.details))
         check.details.push_back(format("pass %lld lane %d: %s (expected.txt line %d)", (long long)pass, column,
                                        problem.c_str(), record.line));
       status = std::max(status, framed && !found ? 2 : 1);
@@ -839,7 +872,7 @@ void Bench::check_locks() {
     int64_t run_start = -1;
     bool    run_delivered = false;
     auto flush = [&](int64_t window) {
-      if (run_start >= 0 && lock_mismatches++ < 8)
+      if (run_start >= 0 && lock_mismatches++ < options.details)
         lock.details.push_back(format("lane %d windows %lld to %lld: %s", lane, (long long)run_start,
                                       (long long)(window - 1), run_delivered ? "delivered, not expected"
                                                                              : "expected, not delivered"));
@@ -883,21 +916,28 @@ void Bench::check_locks() {
                         expect.locks.size(), (long long)observed_count, lock_mismatches, unobserved_records);
 
   // every word the core read against the stimulus
+  // A hit counts as seen when the core read it unchanged. Hits of windows
+  // that the core did not read count in and not seen, so a lost pass shows.
   int64_t compared = 0, wrong = 0, mixed = 0;
   for (int64_t crossing = stim.first; crossing < stim.stop; crossing++) {
-    const ReadSample *read = sample(crossing);
-    if (!read || !observed[crossing / WINDOW - first_window])
-      continue;
-    mixed += read->mixed;
+    const ReadSample *read      = sample(crossing);
+    bool              read_here = read && observed[crossing / WINDOW - first_window];
+    if (read_here)
+      mixed += read->mixed;
     for (int lane = 0; lane < INPUT_LANES; lane++) {
       uint16_t line  = stim.word(crossing, lane);
       uint16_t want  = expected_lock(lane, crossing / WINDOW) && even_parity(line) ? payload_of(line) : IDLE_PAYLOAD;
-      compared++;
-      if (read->word[lane] != want || read->mixed) {
-        if (wrong++ < 6)
-          delivery.details.push_back(format("lane %d crossing %lld: core read %03x, expected %03x", lane,
-                                            (long long)crossing, read->word[lane], want));
+      bool     right = read_here && !read->mixed && read->word[lane] == want;
+      if (want & HIT_VALID) {
+        hits_in++;
+        hits_seen += right;
       }
+      if (!read_here)
+        continue;
+      compared++;
+      if (!right && wrong++ < options.details)
+        delivery.details.push_back(format("lane %d crossing %lld: core read %03x, expected %03x", lane,
+                                          (long long)crossing, read->word[lane], want));
     }
   }
   if (wrong || compared == 0)
@@ -923,7 +963,7 @@ void Bench::check_counters() {
     int lane = record.lane;
     if (parity[lane] != record.parity || framing[lane] != record.framing || losses[lane] != record.losses) {
       check.verdict = "FAIL";
-      if (check.details.size() < 8)
+      if (check.details.size() < size_t(options.details))
         check.details.push_back(format("lane %d: parity %d framing %d losses %d, expected %d %d %d (line %d)", lane,
                                        parity[lane], framing[lane], losses[lane], record.parity, record.framing,
                                        record.losses, record.line));
@@ -981,6 +1021,27 @@ void Bench::analyse() {
   for (int lane = 0; lane < OUTPUT_LANES; lane++)
     bits.push_back(decode_bits(transitions[lane], end_fs));
   std::vector<std::vector<double>> latency(OUTPUT_LANES);
+  if (options.bits_lane >= 0) {
+    const LaneBits &lane = bits[options.bits_lane];
+    std::string      row;
+    int64_t          row_crossing = 0;
+    double           row_time     = 0.0;
+    for (size_t k = 0; k <= lane.bit.size(); k++) {
+      int64_t crossing = k < lane.bit.size() ? crossing_at(int64_t(lane.time[k])) : NEVER;
+      if (crossing != row_crossing && !row.empty()) {
+        std::printf("bits %d %lld %.3f %s\n", options.bits_lane, (long long)row_crossing, row_time / 1e6,
+                    row.c_str());
+        row.clear();
+      }
+      if (k == lane.bit.size() || crossing < options.bits_first || crossing >= options.bits_last)
+        continue;
+      if (row.empty()) {
+        row_crossing = crossing;
+        row_time     = lane.time[k];
+      }
+      row += char('0' + lane.bit[k]);
+    }
+  }
   check_frames("trigger", expect.trigger, 0, TRIGGER_LANES, latency, bits);
   check_frames("readout", expect.readout, TRIGGER_LANES, READOUT_LANES, latency, bits);
   check_latency(latency);
@@ -1001,6 +1062,8 @@ bool Bench::report() const {
       std::printf("    %s\n", detail.c_str());
     pass = pass && check.verdict == "PASS";
   }
+  if (simulated)
+    std::printf("hits in %lld, hits seen %lld\n", (long long)hits_in, (long long)hits_seen);
   std::printf("case %s %s\n", stim.name.empty() ? options.case_dir.c_str() : stim.name.c_str(),
               pass ? "PASS" : "FAIL");
   return pass;
