@@ -452,18 +452,27 @@ module lane_rx #(
   // ----------------------------------------------------------------------
   // Binary counts are published in Gray code so that another domain can
   // sample them through a two-flop synchronizer.
+  // The count steps take a register of their own, because the lock
+  // decision behind them is the longest path of a placed receiver.
   logic [COUNTER_WIDTH-1:0] parity_count;
   logic [COUNTER_WIDTH-1:0] framing_count;
   logic [COUNTER_WIDTH-1:0] loss_count;
+  logic                     parity_step, framing_step, loss_step;
 
   always_ff @(posedge gear_clk) begin
-    parity_count   <= parity_count + COUNTER_WIDTH'(count_parity);
-    framing_count  <= framing_count + COUNTER_WIDTH'(count_framing);
-    loss_count     <= loss_count + COUNTER_WIDTH'(count_loss);
+    parity_step    <= count_parity;
+    framing_step   <= count_framing;
+    loss_step      <= count_loss;
+    parity_count   <= parity_count + COUNTER_WIDTH'(parity_step);
+    framing_count  <= framing_count + COUNTER_WIDTH'(framing_step);
+    loss_count     <= loss_count + COUNTER_WIDTH'(loss_step);
     parity_errors  <= parity_count ^ (parity_count >> 1);
     framing_errors <= framing_count ^ (framing_count >> 1);
     lock_losses    <= loss_count ^ (loss_count >> 1);
     if (gear_reset) begin
+      parity_step    <= 1'b0;
+      framing_step   <= 1'b0;
+      loss_step      <= 1'b0;
       parity_count   <= '0;
       framing_count  <= '0;
       loss_count     <= '0;

@@ -124,9 +124,115 @@ logic, so its figure moves with placement. Its worst path runs from the
 pseudo-random wait of the reset controller through the step timer's compare
 into a divider reset enable (7.18 ns, 5.47 ns of it routing).
 
-## 5. Not checked
+## 5. Full top level
 
-Seeds 2 to 4 were not run with the committed floorplan. Hold times, minimum
-delays and the skew between the two gear clock networks are not reported by
-nextpnr. The routed figures cover the receivers and transmitters only; the
-trigger units will change the placement.
+The runs below place and route `tsf_top` with every built unit connected:
+the receivers and transmitters, the hit windows and selection, the Hough
+unit, the merge unit with the trigger frame, the readout and the control
+unit. The fit engines are not built, so the vote bus has no source, and
+synthesis drops the segment words to the fit and the vote-driven part of the
+Hough unit (doc/clocks.rst, section 6). Each run is `make pack` (seed 1,
+`--placer static`, no allow-fail option) on an export of the commit named,
+in a separate build folder. Synthesis took 70 to 83 minutes and place and
+route 27 to 40 minutes on a machine at a load average of 40 to 48, and 48
+and about 36 minutes at a load of 10 to 35 (third run).
+
+The first run (8dfda07, side regions only) failed every clock but the
+crossing clock:
+
+```
+ERROR: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 109.77 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock        '$glbnet$gear_clock_right': 101.30 MHz (FAIL at 140.02 MHz)
+ERROR: Max frequency for clock         '$glbnet$gear_clock_left': 115.23 MHz (FAIL at 140.02 MHz)
+ERROR: Max frequency for clock             '$glbnet$local_clock': 62.25 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock              '$glbnet$core_clock': 77.29 MHz (FAIL at 80.00 MHz)
+```
+
+Both gear clocks were limited by the read multiplexer of the gear registers
+in `tsf_top`, which decoded the address, chose among twelve or thirteen lane
+blocks and converted a Gray count in one cycle (9.87 ns on the right). The
+left multiplexer also took the fast-command words, which made a false path
+from the right gear domain (10.0 ns). The local clock was limited by a path
+from the bank's flash buffer EBR (4.26 ns clock to output) through the
+bank's write data into the readout counter adders of `tsf_top` (16.1 ns),
+and the control unit was spread over 44 columns. The read is now done in
+two steps, each block's word at the offset in the port's read cycle and the
+block in the next, when the port takes the data. Readout register writes
+are applied one cycle after the bank offers them. The merge takes a
+registered copy of the core reset, the command receiver is kept in the
+corner by its pin and the control unit under the RGMII pins
+(`flow/floorplan.py`).
+
+The second run (0c707b3) met the core, local and RGMII clocks and missed
+both gear clocks by 4 to 7 %:
+
+```
+ERROR: Max frequency for clock        '$glbnet$gear_clock_right': 134.68 MHz (FAIL at 140.02 MHz)
+ERROR: Max frequency for clock         '$glbnet$gear_clock_left': 129.57 MHz (FAIL at 140.02 MHz)
+Info: Max frequency for clock             '$glbnet$local_clock': 125.79 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock              '$glbnet$core_clock': 90.08 MHz (PASS at 80.00 MHz)
+```
+
+Both worst paths were again glue of `tsf_top`. On the right the spy-trigger
+stretch compared the parities of 26 Gray counts and reset its hold counter
+in the same cycle (7.43 ns), and on the left the latency meter found the
+last input word of twelve lanes and decoded the stamp's write enable in one
+cycle (7.72 ns). Both now take one more register.
+
+The third run (4ce087f, which holds both fixes) did not finish on seed 1:
+the static placer's strict legalisation of 53,289 cells was still running
+after 36 minutes and was stopped. The same legalisation completed on seed 2
+with the same regions and on seed 1 without them, and both runs finished in
+about 36 minutes, so the hang
+belongs to the seed and the regions together. Seed 2 met every clock but the
+right gear clock:
+
+```
+ERROR: Max frequency for clock        '$glbnet$gear_clock_right': 127.21 MHz (FAIL at 140.02 MHz)
+Info: Max frequency for clock         '$glbnet$gear_clock_left': 146.31 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock             '$glbnet$local_clock': 125.74 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock              '$glbnet$core_clock': 88.43 MHz (PASS at 80.00 MHz)
+```
+
+Its worst right path runs inside the receiver of lane 22, from the frame
+position through the frame check and the lock decision into the adder of the
+lock-loss counter (7.86 ns, 4.8 ns of it routing). The receiver now takes the
+count steps into a register before its three error counters. Without the
+regions (seed 1) the right and left gear clocks reached 132.94 and
+133.44 MHz and the local clock 100.26 MHz, so the regions stay.
+
+## 6. Results
+
+The figures of the runs are compared below with the last record of section
+4. LUT4 positions count logic, carry, distributed RAM and its write ports as
+nextpnr reports them before packing.
+
+| Item | Section 4 (01d6ac1) | 8dfda07 | 0c707b3 | 4ce087f (seed 2) |
+|---|---|---|---|---|
+| gear right (140 MHz) | 155.84 MHz | 101.30 MHz | 134.68 MHz | 127.21 MHz |
+| gear left (140 MHz) | 167.93 MHz | 115.23 MHz | 129.57 MHz | 146.31 MHz |
+| core (80 MHz) | 163.16 MHz | 77.29 MHz | 90.08 MHz | 88.43 MHz |
+| local (125 MHz) | 139.35 MHz | 62.25 MHz | 125.79 MHz | 125.74 MHz |
+| eth_rx, `rgmii_rxc` (125 MHz) | not timed | 109.77 MHz | 182.62 MHz | 174.34 MHz |
+| crossing, `xclk_in` (40 MHz) | not reported | 702.25 MHz | 657.03 MHz | 722.54 MHz |
+| LUT4 positions | 5,727 | 42,503 | 42,925 | not counted |
+| flip-flops | 4,443 | 35,899 | 36,815 | 36,875 |
+| DP16KD (EBR) | 0 | 91 | 91 | 91 |
+| MULT18X18D | 0 | 0 | 0 | 0 |
+| TRELLIS_COMB after packing | not read | not read | 45,453 | 45,771 |
+
+The shares of the units in these runs were not counted. The fit engines
+are missing from all of them, so they do not show the size of the image.
+
+## 7. Not checked
+
+Seeds 2 to 4 were not run. Hold times, minimum delays and the skew between
+the two gear clock networks are not reported by nextpnr. The utilization
+leaves out the fit engines, whose 9,000 LUTs, 20 EBRs and 90 multipliers
+the budget holds, and the parts of the hit windows and the Hough unit that
+only the fit would feed. Out of context those two units take 24,183 and
+52,200 LUT4s (`runs/ooc-hitwindow`, run 9, and the Hough unit's run 6)
+against about 6,000 and 10,200 here, so the image with the fit will be far
+larger than these figures. The register files, readout counters and latency
+meters of `tsf_top` were not simulated through the register bus, because the
+top-level testbench drives no Ethernet frames.
