@@ -4,17 +4,17 @@
 """Offers of the engine bench and the results the model gives for them.
 
 Random hourglasses and the offers of the unit cases are fitted by the
-model (model/tsf/segments.py). Hand-built hourglasses and their answers
-are read from tests/cases/fit/hourglasses.txt.
+engine reference (model/tsf/fit.py) on the port vectors. Hand-built
+hourglasses and their answers are read from tests/cases/fit/hourglasses.txt.
 """
 import random
 from dataclasses import dataclass
 from pathlib import Path
 
 import fit_cases
-from fit_cases import HALF_SPAN, HOURGLASS, SUPERLAYERS, Snapshot
+from fit_cases import HOURGLASS, SUPERLAYERS
 
-from tsf.segments import fit as model_fit  # noqa: E402
+from tsf.fit import engine as model_engine  # noqa: E402
 
 HAND_CASES = fit_cases.ROOT / "tests" / "cases" / "fit" / "hourglasses.txt"
 
@@ -49,23 +49,16 @@ class Result:
 # ----------------------------------------------------------------------
 # Model side
 # ----------------------------------------------------------------------
-def offer_snapshot(offer):
-    """Snapshot holding exactly the hourglass of an offer."""
-    snapshot = Snapshot(0)
-    for bit, (layer, offset) in enumerate(HOURGLASS):
-        cell = offer.cell + offset
-        if offer.first_hit >> bit & 1:
-            snapshot.add(offer.sl, layer, cell, offer.first_time >> (4 * bit) & 0xF)
-        if offer.second_hit >> bit & 1:
-            snapshot.add(offer.sl, layer, cell, HALF_SPAN + (offer.second_time >> (4 * bit) & 0xF))
-    return snapshot
-
-
 def expected_result(offer):
-    segment = model_fit(offer_snapshot(offer), offer.sl, offer.cell, 0)
-    if not segment.fitted:
+    bits = range(len(HOURGLASS))
+    result = model_engine(offer.sl, offer.cell,
+                          [bool(offer.first_hit >> bit & 1) for bit in bits],
+                          [bool(offer.second_hit >> bit & 1) for bit in bits],
+                          [offer.first_time >> (4 * bit) & 0xF for bit in bits],
+                          [offer.second_time >> (4 * bit) & 0xF for bit in bits])
+    if not result.fitted:
         return Result(0, 0, 0, offer.cell)
-    return Result(1, segment.t0, segment.phi, offer.cell)
+    return Result(1, result.t0, result.phi, offer.cell)
 
 
 # ----------------------------------------------------------------------
@@ -93,12 +86,12 @@ def random_offer(rng, sl):
                 bit = HOURGLASS.index((layer, neighbour - cell))
                 if tau < 0:
                     continue
-                if tau < HALF_SPAN:
+                if tau < fit_cases.HALF_SPAN:
                     first_hit |= 1 << bit
                     first_time |= tau << (4 * bit)
-                elif tau < 2 * HALF_SPAN:
+                elif tau < 2 * fit_cases.HALF_SPAN:
                     second_hit |= 1 << bit
-                    second_time |= (tau - HALF_SPAN) << (4 * bit)
+                    second_time |= (tau - fit_cases.HALF_SPAN) << (4 * bit)
     for bit in range(len(HOURGLASS)):
         if not legal >> bit & 1:
             continue
@@ -143,13 +136,16 @@ def read_hand_cases(path=HAND_CASES):
     a second time (a dash when absent), then the answer: "none" or t0 and phi.
     """
     cases = []
-    label = ""
+    comments = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = line.strip()
-        if not line:
-            continue
         if line.startswith("#"):
-            label = line.lstrip("# ")
+            text = line.lstrip("# ")
+            comments = comments + [text] if text else []
+            continue
+        label = comments[0] if comments else ""
+        comments = []
+        if not line:
             continue
         fields = line.split()
         try:

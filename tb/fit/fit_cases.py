@@ -4,9 +4,10 @@
 """Cases of the fit unit bench and the outputs the unit must give.
 
 Snapshots come from the model's generator and hit windows, or are built
-by hand. Finders, reduction, selection, fit, acceptance and vote order
-are those of the model (model/tsf/segments.py). This file adds what the
-model leaves to the RTL: the cycle of every offer (section 6.2), the
+by hand. Finders, reduction, selection, acceptance and vote order are
+those of model/tsf/segments.py, and every offered cell is fitted by the
+engine reference (model/tsf/fit.py). This file adds what the model
+leaves to the RTL: the cycle of every offer (section 6.2), the
 hourglass words on the ports (section 6.6), the bus cycle of every vote
 position (section 6.4) and the reset rule (section 6.6).
 """
@@ -21,6 +22,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from tsf.generator import generate  # noqa: E402
 from tsf.geometry import SUPERLAYERS  # noqa: E402
 from tsf.hitwindow import Snapshot, take_snapshot  # noqa: E402
+from tsf.fit import fit  # noqa: E402
 from tsf.segments import VOTE_SLOTS, find, process, reduce, select, vote_order  # noqa: E402
 from tsf.tables import EDGE_ZONE  # noqa: E402
 
@@ -139,13 +141,11 @@ def hourglass(snapshot, sl, cell, rng):
 
 
 def plan_pass(snapshot, rng):
-    """Offers by sweep cycle and the model's result of one pass."""
+    """Offers by sweep cycle and the model's fit of every offered cell."""
     plan = PassPlan(snapshot.window, snapshot)
-    stage = process(snapshot)
-    for segment in stage.segments:
-        plan.segments[(segment.sl, segment.cell)] = segment
     for sl in range(len(SUPERLAYERS)):
-        kept = reduce(find(snapshot, sl))
+        fired = find(snapshot, sl)
+        kept = reduce(fired)
         offers = sweep(kept, sl)
         cells = [cell for _, _, cell in offers]
         if cells != select(kept, sl):
@@ -155,10 +155,11 @@ def plan_pass(snapshot, rng):
         for position, slot, cell in offers:
             offer = Offer(sl, slot, cell, *hourglass(snapshot, sl, cell, rng))
             plan.offers.setdefault(position, []).append(offer)
-    if plan.selection != stage.selection_drops:
+            plan.segments[(sl, cell)] = fit(snapshot, sl, cell, fired[cell])
+    if plan.selection != process(snapshot).selection_drops:
         raise ValueError(f"window {snapshot.window}: selection drops differ")
-    plan.model_votes = [(segment.sl, segment.phi) for segment in stage.accepted]
-    plan.model_bus = stage.bus_drops
+    taken = [offer for position in sorted(plan.offers) for offer in plan.offers[position]]
+    plan.model_votes, plan.model_bus = taken_result(plan, taken)
     return plan
 
 
@@ -219,8 +220,6 @@ def pass_results(case, rows):
                 continue
             taken += [offer for pair in rows[number][2] for offer in pair if offer is not None]
         votes, bus = taken_result(plan, taken)
-        if len(taken) == sum(len(offers) for offers in plan.offers.values()):
-            assert (votes, bus) == (plan.model_votes, plan.model_bus)
         results.append((votes, len(votes), bus))
     return results
 
@@ -324,8 +323,8 @@ def find_segment(sl, phi, rng, tries=4000):
             continue
         snapshot = Snapshot(0)
         add_hits(snapshot, sl, hits)
-        stage = process(snapshot)
-        if any(segment.sl == sl and segment.phi == phi and segment.accepted for segment in stage.segments):
+        plan = plan_pass(snapshot, rng)
+        if (sl, phi) in plan.model_votes:
             return cell, hits
     return None
 
@@ -373,7 +372,7 @@ def occupancy_case():
 
 
 def crowded_case():
-    crowded = generated_snapshots(12, 24, 50.0)
+    crowded = generated_snapshots(12, 24, 70.0)
     snapshots = crowded[:12]
     for snapshot in crowded[12:]:
         snapshots += [snapshot, empty_snapshot(snapshot.window)]
@@ -392,14 +391,14 @@ def pass_start(index):
 
 
 def reset_case():
-    """Resets at every phase of a pass, with traffic at ten times and fifty times occupancy.
+    """Resets at every phase of a pass, with traffic at ten times and seventy times occupancy.
 
     Pass 3k takes a one-cycle reset in cycle W0 + k for k = 0 to 15, then come
     resets of three cycles in the vote window, of two passes, and a reset
     that ends in W0 + 2 of a pass that offers in W0 + 3.
     """
     normal = generated_snapshots(14, 60, 10.0)
-    crowded = generated_snapshots(15, 20, 50.0)
+    crowded = generated_snapshots(15, 20, 70.0)
     snapshots = []
     for index in range(60):
         snapshots.append(crowded[index // 3] if index % 3 == 1 else normal[index])
@@ -431,7 +430,7 @@ def offer_in_reset_case():
         raise ValueError("no lone segment in row 0")
     lone = Snapshot(0)
     add_hits(lone, 0, found[1])
-    crowded = [snapshot for snapshot in generated_snapshots(15, 20, 50.0) if any(
+    crowded = [snapshot for snapshot in generated_snapshots(15, 20, 70.0) if any(
         cell < CELLS_PER_ROW for sl in range(5) for cell in select(reduce(find(snapshot, sl)), sl))][:2]
     snapshots = []
     for snapshot in [lone, lone] + crowded:

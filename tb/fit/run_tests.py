@@ -8,9 +8,9 @@ failing inputs.
 A unit case passes when both vote slots of every cycle and both pass
 counts match the expected values, a slot's superlayer and phi being
 compared whenever the slot is valid. An engine case passes when every
-offer gives exactly one result, at one fixed latency of 1 to 4 cycles,
-whose fields match the model's fit. A case that cannot run counts as a
-failure.
+offer gives exactly one result, LATENCY cycles after it, whose fields
+match the engine reference, with zero time and phi when not fitted. A
+case that cannot run counts as a failure.
 """
 import argparse
 import concurrent.futures
@@ -34,7 +34,7 @@ UNIT_BENCH   = "tb/fit/tb_fit_unit.sv"
 ENGINE_BENCH = "tb/fit/tb_fit_engine.sv"
 BUILD_LIMIT  = 900
 RUN_LIMIT    = 300
-MAX_LATENCY  = 4
+LATENCY      = 4
 SLOT_LINE    = re.compile(r"^S (\d+)" + r" ([0-9a-fA-Fx]+)" * 8 + r"$")
 RESULT_LINE  = re.compile(r"^R (\d+) (\d) ([0-9a-fA-Fx]+) ([0-9a-fA-Fx]+) ([0-9a-fA-Fx]+) ([0-9a-fA-Fx]+)$")
 
@@ -195,16 +195,15 @@ def judge_engine(placed, expected, results):
         if not got:
             failures["latency"].append(f"SL {sl}: no result for {len(offers)} offers")
             continue
-        latency = got[0][0] - offers[0][0]
-        if not 1 <= latency <= MAX_LATENCY:
-            failures["latency"].append(f"SL {sl}: first result {latency} cycles after its offer")
-        if [cycle for cycle, _ in got] != [cycle + latency for cycle, _ in offers]:
+        if [cycle for cycle, _ in got] != [cycle + LATENCY for cycle, _ in offers]:
+            early = sorted(set(cycle for cycle, _ in got) - set(cycle + LATENCY for cycle, _ in offers))
+            late = sorted(set(cycle + LATENCY for cycle, _ in offers) - set(cycle for cycle, _ in got))
             failures["latency"].append(f"SL {sl}: {len(got)} results for {len(offers)} offers, "
-                                       f"not all {latency} cycles after their offers")
+                                       f"results without an offer {LATENCY} cycles before in {early[:4]}, "
+                                       f"no result in {late[:4]}")
         for (cycle, offer), (_, result) in zip(offers, got):
             want = expected[(sl, cycle)]
-            same = (result.fitted, result.cell) == (want.fitted, want.cell) and (
-                not want.fitted or (result.t0, result.phi) == (want.t0, want.phi))
+            same = result == want
             if not same:
                 failures["results"].append(
                     f"SL {sl} cycle {cycle} {offer.label}: offer {describe(offer)}; "
@@ -405,7 +404,7 @@ def main():
     saved = fit_cases.SWEEP_CYCLES
     fit_cases.SWEEP_CYCLES = saved - 1
     try:
-        fit_cases.plan_pass(fit_cases.generated_snapshots(12, 1, 50.0)[0], random.Random(1))
+        fit_cases.plan_pass(fit_cases.generated_snapshots(12, 1, 70.0)[0], random.Random(1))
         wrong_sweep = False
     except (AssertionError, ValueError):
         wrong_sweep = True
@@ -426,9 +425,14 @@ def main():
         report(caught, "self_test_engine_phi", "results check failed as it must" if caught
                else "passed a spoilt phi")
         placed = {0: [(5, offers[0])]}
-        late = judge_engine(placed, {(0, 5): answers[offers[0]]}, {0: [(5 + MAX_LATENCY + 1, answers[offers[0]])]})
+        late = judge_engine(placed, {(0, 5): answers[offers[0]]}, {0: [(5 + LATENCY + 1, answers[offers[0]])]})
         extra = judge_engine(placed, {(0, 5): answers[offers[0]]},
-                             {0: [(7, answers[offers[0]]), (9, answers[offers[0]])]})
+                             {0: [(5 + LATENCY, answers[offers[0]]), (7 + LATENCY, answers[offers[0]])]})
+        unfitted = engine_cases.Result(0, 0, 0, offers[0].cell)
+        loose = judge_engine(placed, {(0, 5): unfitted},
+                             {0: [(5 + LATENCY, engine_cases.Result(0, 0, 12, offers[0].cell))]})
+        report(bool(loose["results"]), "self_test_engine_unfitted", "a phi beside a clear fitted bit is reported"
+               if loose["results"] else "passed a phi beside a clear fitted bit")
         caught = bool(late["latency"]) and bool(extra["latency"])
         report(caught, "self_test_engine_latency", "a late and an extra result are reported" if caught
                else "latency check passed a bad list")
