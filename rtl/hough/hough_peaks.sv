@@ -199,41 +199,38 @@ module hough_peaks #(
          + 7'(position);
   endfunction
 
-  function automatic logic [4:0] count_of(logic present, logic complete);
-    return present ? (complete ? 5'd5 : 5'd4) : 5'd0;
-  endfunction
-
+  // A count is 4 or 5, so a sum of counts is 4 * cells + fives. A row has at
+  // most one cell in each column of the neighbourhood, so every column and
+  // row sum fits {cells, fives} in two bits each, and no sum needs an adder.
   always_ff @(posedge clk)
     for (int k = 0; k < ROWS; k++)
       for (int x = 0; x < 2; x++) begin
-        logic [4:0] left, centre, right, below, above;
-        left   = '0;
-        centre = count_of(1'b1, five[k][x]);
-        right  = '0;
-        below  = '0;
-        above  = '0;
+        logic [4:0] present, complete;
+        logic [4:0] on_left, on_right;
+        logic [3:0] left, right, below, above;
+        logic [2:0] cells, fives;
+
         for (int n = 0; n < 5; n++) begin
-          logic [4:0] c;
-          c = count_of(relation[k][x][n] != APART, neighbour_five[k][x][n]);
-          case (relation[k][x][n])
-            LEFT:    left   += c;
-            CENTRE:  centre += c;
-            RIGHT:   right  += c;
-            default: ;
-          endcase
-          if (n == BELOW_A || n == BELOW_B)
-            below += c;
-          if (n == ABOVE_A || n == ABOVE_B)
-            above += c;
+          present[n]   = relation[k][x][n] != APART;
+          complete[n]  = present[n] && neighbour_five[k][x][n];
+          on_left[n]   = relation[k][x][n] == LEFT;
+          on_right[n]  = relation[k][x][n] == RIGHT;
         end
-        record[k][x].row    <= 5'(k);
+        left  = {2'($countones(on_left)), 2'($countones(on_left & complete))};
+        right = {2'($countones(on_right)), 2'($countones(on_right & complete))};
+        below = {2'($countones(present[BELOW_B:BELOW_A])), 2'($countones(complete[BELOW_B:BELOW_A]))};
+        above = {2'($countones(present[ABOVE_B:ABOVE_A])), 2'($countones(complete[ABOVE_B:ABOVE_A]))};
+        cells = 3'd1 + 3'($countones(present));
+        fives = 3'(five[k][x]) + 3'($countones(complete));
+
+        record[k][x].row      <= 5'(k);
         record[k][x].bank     <= 1'(x);
         record[k][x].address  <= cell_address[k][x];
         record[k][x].position <= cell_position[k][x];
-        record[k][x].mask   <= cell_mask[k][x];
-        record[k][x].across <= 6'(right) - 6'(left);
-        record[k][x].along  <= 6'(above) - 6'(below);
-        record[k][x].total  <= left + centre + right;
+        record[k][x].mask     <= cell_mask[k][x];
+        record[k][x].across   <= 6'(right) - 6'(left);
+        record[k][x].along    <= 6'(above) - 6'(below);
+        record[k][x].total    <= {cells, 2'b00} + 5'(fives);
       end
 
   // ----------------------------------------------------------------------
