@@ -21,12 +21,12 @@ whenever noise completed the neighbour's hourglass (section 13.4).
 6.2 Selection
 -------------
 
-Each superlayer hands its kept segments to its two fit engines in a fixed
-order. The selection sweeps the superlayer's rows of eight cells in order, one
-row per cycle, and offers up to two kept cells of the row per cycle, lowest
-cell first. In every cycle the lower of the offered cells goes to engine 0
-(slot 0) and the higher to engine 1 (slot 1). Each engine thus takes at most
-one segment per cycle.
+Each superlayer offers its kept segments to the fit unit in a fixed order.
+The selection sweeps the superlayer's rows of eight cells in order, one row
+per cycle, and offers up to two kept cells of the row per cycle, lowest cell
+first. In every cycle the lower of the offered cells goes on slot 0 and the
+higher on slot 1. The fit unit queues both for the superlayer's one fit engine
+(section 6.6).
 
 A row with kept cells left after its offers holds the sweep for one more cycle
 and offers the next two, provided that both conditions below are met.
@@ -47,8 +47,9 @@ Hold cycles         6      6      4      4      3
 A superlayer offers at most ``SEGMENTS_PER_SL = 16`` cells per pass, so a
 cycle that reaches the limit offers only the cells below it. Every kept cell
 that is not offered is dropped and counted (``selection``, section 6.6). The
-model applies the same rule (``segments.select``) and fits the offered cells
-only.
+model applies the same rule (``segments.offer_schedule`` gives each offer with
+its sweep cycle, ``segments.select`` the cells alone), and the fit unit fits
+at most 12 of the offered cells (section 6.6).
 
 For example, when all 72 finders of superlayer 4 fire with equal scores, the
 sweep offers the cells listed below and drops the other 56.
@@ -287,8 +288,9 @@ segments go to the vote bus in this order:
 1. The edge segments, by superlayer, then cell (lower first).
 2. The other segments, by superlayer, then cell.
 
-The engines of a superlayer return their results in cell order, so each group
-of one superlayer arrives already sorted and the order needs no sort.
+The engine of a superlayer returns its results in offer order, which is cell
+order, so each group of one superlayer arrives already sorted and the order
+needs no sort.
 
 A bank queue holds at most three votes after each cycle, so no vote is dropped
 in the first three cycles of the bus. Edge votes thus come first in every
@@ -341,13 +343,13 @@ Bits       Name       Meaning
 -------------------------
 
 The fit unit (``rtl/fit/fit_unit.sv``) takes the offers of the selection,
-feeds the ten engines, applies the acceptance, the edge test and the vote
-order, and drives the vote bus. Its ports are listed below. Arrays are indexed
-``[SL][slot]``. The hourglass bits of an offer run from bit 0 in the order
-layer 0 cells ``c - 1``, ``c``, ``c + 1``, layer 1 cells ``c - 1``, ``c``,
-layer 2 cell ``c``, layer 3 cells ``c - 1``, ``c`` and layer 4 cells
-``c - 1``, ``c``, ``c + 1``, and second-window times are counted from the
-start of the second window.
+queues them, feeds one engine per superlayer, applies the acceptance, the edge
+test and the vote order, and drives the vote bus. Its ports are listed below.
+Offer arrays are indexed ``[SL][slot]``. The hourglass bits of an offer run
+from bit 0 in the order layer 0 cells ``c - 1``, ``c``, ``c + 1``, layer 1
+cells ``c - 1``, ``c``, layer 2 cell ``c``, layer 3 cells ``c - 1``, ``c`` and
+layer 4 cells ``c - 1``, ``c``, ``c + 1``, and second-window times are counted
+from the start of the second window.
 
 =============================  =====  ==========================================
 Port                           Dir    Meaning
@@ -370,44 +372,96 @@ Port                           Dir    Meaning
 ``vote1_valid``, ``vote1_*``   out    the same for slot 1
 ``fit_accepted[11:0]``         out    ``accepted`` of the last pass, below
 ``fit_bus_drops[11:0]``        out    ``bus`` of the last pass, below
+``fit_start_drops[11:0]``      out    offers of the last pass that no engine
+                                      started, part of ``selection``
 =============================  =====  ==========================================
 
-Each offer goes to the engine of its superlayer and slot. An engine returns
-its result a fixed number of cycles later, at most four. Results that leave
-the engines from ``W0 + 4`` to ``W0 + 19`` belong to pass ``w``, which holds
-for every offer of section 6.2 and any engine latency of 1 to 4 cycles. A
-result is accepted when it is valid, fitted and within the acceptance of
-section 6.4. The accepted segments of a superlayer are kept in two queues,
-edge and other, in the order in which they arrive. The worst pass offers 16
-segments to a superlayer, so each queue holds 16 entries. The queues of the
-ten engines take two block RAMs per superlayer in true dual-port mode, one
-for even and one for odd passes, because a superlayer writes two results per
-cycle while the previous pass reads two.
+**Engine starts.** Each superlayer has one engine, which starts at most one
+offer per cycle. Every result of pass ``w`` must leave its engine by
+``W0 + 19``, because ``W0 + 20`` reads the segment queues of the pass. An
+engine of latency ``L`` can therefore start from ``W0 + 3``, the first offer,
+to ``W0 + 19 - L``. The unit is built for any ``L`` from 1 to 5 and stops
+starting in ``W0 + 14`` whatever the engine's ``L``, so the model does not
+depend on it. Each superlayer thus has ``START_CYCLES = 12`` start cycles per
+pass, and fits at most 12 of its up to 16 offers. An engine of ``L = 4`` could
+start once more, in ``W0 + 15``, but that cycle is left unused.
+
+The offers of a superlayer are started in offer order, slot 0 before slot 1 of
+the same cycle. Offer ``n``, offered in cycle ``c(n)``, starts in
+``s(n) = max(c(n), s(n - 1) + 1)``, so an offer that finds the queue empty
+starts in its own cycle. An offer with ``s(n)`` after ``W0 + 14`` is dropped,
+and so is every later offer of the pass. The model applies the same rule
+(``segments.engine_starts``) and fits the started offers only.
+
+Two examples are given below for superlayer 4. In the first, all 72 finders
+fire with equal scores (section 6.2). In the second, the kept cells are 58, 62,
+63, 64, 65 and 69, and rows 7 and 8 both hold the sweep.
+
+============  ================================  ==============  ============
+Example       Offers                            Starts          Dropped
+============  ================================  ==============  ============
+all fire      16, two per cycle from W0 + 3     W0 + 3 to 14    24, 25, 32,
+              to W0 + 10                                        33
+short pass    58, 62 in W0 + 10, 63 in 11,      W0 + 10 to 14   69
+              64, 65 in 12, 69 in 13
+============  ================================  ==============  ============
+
+The second example shows that the cap is a start time and not a count of 12
+offers.
+
+**Offer queues.** Each superlayer has one queue with two banks of 16 words in
+LUT RAM. Bank A takes the slot 0 offers with a flag that a slot 1 offer of the
+same cycle follows, and bank B takes the slot 1 offers, so each bank takes one
+write per cycle. An offer that starts in its own cycle goes straight to the
+engine and is not written. The pointers restart in every ``W0 + 15``, and a
+pass writes at most 12 words to bank A and 8 to bank B, so no pointer wraps.
+Offers still queued in ``W0 + 15`` are the dropped ones, and their number is
+summed over the superlayers in that cycle.
+
+**Results.** Each engine returns its result exactly ``L`` cycles after the
+start (section 6.5). Results that leave the engines from ``W0 + 4`` to
+``W0 + 19`` belong to pass ``w``. A result is accepted when it is valid,
+fitted and within the acceptance of section 6.4. The accepted segments of a
+superlayer are kept in two queues, edge and other, in the order in which they
+arrive, each of 16 entries. The queues of one superlayer take two block RAMs,
+one for even and one for odd passes. The RAM of the pass being collected
+writes one result per cycle, while the RAM of the previous pass reads two
+positions per cycle on its two ports.
 
 In ``W0 + 20`` the unit adds up the queue lengths in vote order, and from
 ``W0 + 20 + j`` it reads positions ``2j`` and ``2j + 1`` for the bus cycle
 ``W0 + 22 + j``. The schedule is the same for every pass, whatever it holds.
 
-The segment stage counts the values below per pass. They are reported in the
-status block of the output frame (section 8.4).
+**Counters.** The segment stage counts the values below per pass. They are
+reported in the status block of the output frame (section 8.4).
 
 ==============  ==========================================================
 Counter         Counts
 ==============  ==========================================================
-``selection``   kept segments that the selection does not offer (6.2)
+``selection``   kept segments that are not fitted, because the selection
+                does not offer them (6.2) or no engine starts them (above)
 ``accepted``    accepted segments that take a vote slot (at most 32)
 ``bus``         accepted segments beyond the 32nd of the pass
 ==============  ==========================================================
 
-``fit_accepted`` and ``fit_bus_drops`` carry the ``accepted`` and ``bus``
-counts of pass ``w`` from ``W0 + 22`` to ``W0 + 37``, which covers the vote
-window of the pass, and change in ``W0 + 38`` to those of pass ``w + 1``. The
-sum of the two is the number of accepted segments of the pass. The selection
-reports ``selection`` per superlayer on its own ``dropped`` port with a
-one-cycle ``dropped_valid`` strobe, which comes by ``W0 + 15``.
+``fit_accepted``, ``fit_bus_drops`` and ``fit_start_drops`` carry the counts of
+pass ``w`` from ``W0 + 22`` to ``W0 + 37``, which covers the vote window of the
+pass, and change in ``W0 + 38`` to those of pass ``w + 1``. The sum of the
+first two is the number of accepted segments of the pass. The selection
+reports its own drops per superlayer on its ``dropped`` port with a one-cycle
+``dropped_valid`` strobe, which comes by ``W0 + 15``. The ``selection`` field
+is the sum of those drops and ``fit_start_drops``.
 
+A cycle with ``rst`` asserted takes no offer and empties the offer queues.
 Pass ``w`` keeps its slots and counts only while ``rst`` has been low in every
-cycle since ``W0 + 4``. From the cycle after a cycle with ``rst`` asserted,
-its remaining slots are invalid and both counts read zero, so a reset during
-its collection leaves the whole pass unvoted. The engines have no reset, and
-a result of an offer taken before a reset is ignored by the same rule.
+cycle since ``W0 + 4``. From the cycle after a cycle with ``rst`` asserted, its
+remaining slots are invalid and all three counts read zero, so a reset during
+its collection leaves the whole pass unvoted. The engines have no reset, and a
+result of an offer taken before a reset is ignored by the same rule.
+
+**Size.** Out of context and without its engines, the unit takes 4,408 LUT4
+positions, 300 distributed RAM write slices and 10 block RAMs after placement,
+and routes at 119.5 to 121.0 MHz (``runs/ooc-fitunit``). One offer queue
+synthesizes to 277 LUT4, 60 ``TRELLIS_DPR16X4`` and 23 flip-flops. Most of
+its LUT4s are the three-to-one choice of the engine input (bank A, bank B or
+the offer itself), two per offer bit.

@@ -8,7 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from tsf.geometry import SUPERLAYERS
 from tsf.hitwindow import Snapshot
-from tsf.segments import SEGMENTS_PER_SL, VOTE_SLOTS, Segment, process, select, vote_order
+from tsf.segments import (SEGMENTS_PER_SL, START_CYCLES, VOTE_SLOTS, Segment, engine_starts, offer_schedule,
+                          process, select, vote_order)
 
 
 def full_superlayers(*superlayers):
@@ -31,12 +32,21 @@ def accepted(sl, cell, phi):
 def test_crowded_superlayer_uses_up_its_hold_cycles():
     # superlayer 4 has nine rows and three hold cycles: row 0 takes all three,
     # rows 1 to 4 offer their two lowest cells and the cap of 16 ends the pass
-    stage = process(full_superlayers(4))
     offered = [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17, 24, 25, 32, 33]
+    assert select(list(range(72)), 4) == offered
+    assert [cycle for cycle, _ in offer_schedule(list(range(72)), 4)] == [0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5,
+                                                                          6, 6, 7, 7]
+
+
+def test_crowded_superlayer_fits_its_first_twelve_offers():
+    # the engine starts one offer per sweep cycle, so the last four offers of
+    # the crowded superlayer would start after W0 + 14 and are dropped
+    stage = process(full_superlayers(4))
     assert stage.kept == 72
-    assert [segment.cell for segment in stage.segments] == offered
+    assert [segment.cell for segment in stage.segments] == [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17]
     assert all(segment.sl == 4 for segment in stage.segments)
-    assert stage.selection_drops == 72 - len(offered)
+    assert stage.start_drops == 4
+    assert stage.selection_drops == 72 - START_CYCLES
 
 
 def test_lowest_sixteen_cells_would_not_match_the_selection():
@@ -59,6 +69,30 @@ def test_last_offer_of_a_pass_can_be_single():
 def test_sparse_rows_offer_every_kept_cell():
     kept = [3, 5, 7, 20, 21, 22, 47]
     assert select(kept, 1) == kept
+    assert engine_starts(offer_schedule(kept, 1)) == kept
+
+
+# ----------------------------------------------------------------------
+# Engine starts
+# ----------------------------------------------------------------------
+def test_late_backlog_drops_an_offer_of_a_short_pass():
+    # rows 7 and 8 of superlayer 4 both hold: six offers from sweep cycle 7 to
+    # 10 start in cycles 7 to 12, and the start in cycle 12 is past W0 + 14
+    kept = [58, 62, 63, 64, 65, 69]
+    assert offer_schedule(kept, 4) == [(7, 58), (7, 62), (8, 63), (9, 64), (9, 65), (10, 69)]
+    assert engine_starts(offer_schedule(kept, 4)) == kept[:5]
+
+
+def test_first_twelve_offers_rule_would_keep_the_late_offer():
+    kept = [58, 62, 63, 64, 65, 69]
+    assert engine_starts(offer_schedule(kept, 4)) != select(kept, 4)[:START_CYCLES]
+
+
+def test_engine_starts_fill_gaps_and_stop_at_the_last_cycle():
+    assert engine_starts([(0, 1), (5, 2), (5, 3), (6, 4)]) == [1, 2, 3, 4]
+    assert engine_starts([(10, 1), (10, 2), (11, 3), (11, 4)]) == [1, 2]
+    assert engine_starts([(11, 1), (11, 2)]) == [1]
+    assert engine_starts([]) == []
 
 
 # ----------------------------------------------------------------------
@@ -100,5 +134,5 @@ def test_edge_zone_bounds_are_inclusive():
 def test_vote_bus_takes_thirty_two():
     stage = process(full_superlayers(2, 3, 4))
     assert len(stage.accepted) == VOTE_SLOTS
-    assert stage.bus_drops == 3 * SEGMENTS_PER_SL - VOTE_SLOTS
+    assert stage.bus_drops == 3 * START_CYCLES - VOTE_SLOTS
     assert stage.accepted == vote_order([segment for segment in stage.segments if segment.accepted])[:VOTE_SLOTS]

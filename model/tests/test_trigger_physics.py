@@ -38,10 +38,17 @@ def test_short_run_efficiency_and_fakes(short_runs):
     none = short_runs["none"]
     assert none["total"] > 80
     assert none["efficiency"] >= 0.97
-    assert none["fake_share"] < 0.10
+    for result in short_runs.values():
+        assert result["fake_share"] < 0.10
+
+
+# Listed miss: the tuple fit keeps 95.7 to 96.2 % of track segments, and a
+# track with one superlayer dead needs all four others, so the full run finds
+# 90.85 to 92.28 % against the target of 95 %. The test stays in and must fail.
+@pytest.mark.xfail(strict=True, reason="known miss: tuple fit finds 90.85 to 92.28 % with one superlayer dead")
+def test_short_run_efficiency_with_one_superlayer_dead(short_runs):
     for name in ("SL0 dead", "SL4 dead"):
         assert short_runs[name]["efficiency"] >= 0.93
-        assert short_runs[name]["fake_share"] < 0.10
 
 
 def test_short_run_reports_every_miss_with_a_cause(short_runs):

@@ -6,9 +6,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
+from tsf import fit as tuple_fit
 from tsf import segments
 from tsf.hitwindow import Snapshot
-from tsf.segments import Segment, find, fit, phi_of, reduce
+from tsf.segments import Segment, find, fit, phi_of, process, reduce, search_fit
 from tsf.tables import FIT_MASKS
 
 # Hand-worked track: superlayer 0, finder cell 24, straight and radial, 11/64 cell
@@ -79,13 +80,42 @@ def test_phi_by_hand_and_across_a_sector():
         assert phi_of(4, 60, full, x_numerator) - phi_of(4, 12, full, x_numerator) == 768
 
 
-def test_fit_uses_the_window_time_that_fits():
+def test_chain_fits_with_the_tuple_fit():
+    # noise ahead of the track on layer 1's wire: the tuple fit takes the
+    # early time and fits a wrong line, which the search would avoid
+    snapshot = hand_snapshot(10, [(0, 1, 24, 3)])
+    assert fit(snapshot, 0, 24, 11) == tuple_fit.fit(snapshot, 0, 24, 11)
+    assert fit(snapshot, 0, 24, 11) != search_fit(snapshot, 0, 24, 11)
+    assert process(snapshot).segments == [tuple_fit.fit(snapshot, 0, 24, 11)]
+
+
+def test_fit_prefers_the_other_cell_of_a_layer():
+    # a second hit cell in layer 0 that does not fit the line is ignored
+    segment = fit(hand_snapshot(4, [(0, 0, 25, 12)]), 0, 24, 11)
+    assert (segment.phi, segment.mask) == (HAND_PHI, 0b11111)
+    assert segment == search_fit(hand_snapshot(4, [(0, 0, 25, 12)]), 0, 24, 11)
+
+
+def test_tuple_fit_needs_a_usable_check():
+    # layers 0, 2 and 4 on one wire at one time: the only check of the three
+    # layers has a side sum of zero, so no collision time is found
+    snapshot = Snapshot(20)
+    for layer in (0, 2, 4):
+        snapshot.add(0, layer, 24, 9)
+    assert not fit(snapshot, 0, 24, 8).fitted
+    assert search_fit(snapshot, 0, 24, 8).fitted
+
+
+# ----------------------------------------------------------------------
+# Search of the earlier model
+# ----------------------------------------------------------------------
+def test_search_uses_the_window_time_that_fits():
     # layers 1 and 3 arrive in the second window; noise hit layer 1's wire earlier
     snapshot = hand_snapshot(10, [(0, 1, 24, 3)])
-    assert fit(snapshot, 0, 24, 11) == Segment(0, 24, 11, HAND_PHI, 10, 0b11111, 0, True)
+    assert search_fit(snapshot, 0, 24, 11) == Segment(0, 24, 11, HAND_PHI, 10, 0b11111, 0, True)
 
 
-def test_fit_with_earliest_time_only_loses_the_layer(monkeypatch):
+def test_search_with_earliest_time_only_loses_the_layer(monkeypatch):
     original = segments._positions
 
     def earliest_only(entries, t0):
@@ -93,37 +123,31 @@ def test_fit_with_earliest_time_only_loses_the_layer(monkeypatch):
                          for wire, first, second in entries], t0)
 
     monkeypatch.setattr(segments, "_positions", earliest_only)
-    segment = fit(hand_snapshot(10, [(0, 1, 24, 3)]), 0, 24, 11)
+    segment = search_fit(hand_snapshot(10, [(0, 1, 24, 3)]), 0, 24, 11)
     assert segment.mask != 0b11111
 
 
-def test_fit_drops_a_contaminated_layer():
+def test_search_drops_a_contaminated_layer():
     # Noise on layer 3's wire ahead of the track in the same window. Layers 0, 2, 3, 4
     # then also form a line at collision time 0 (all at 19/64 cell), as good as the
     # track's own at 4 without layer 3; the later collision time wins the tie.
-    segment = fit(hand_snapshot(4, [(0, 3, 24, 6)]), 0, 24, 11)
+    segment = search_fit(hand_snapshot(4, [(0, 3, 24, 6)]), 0, 24, 11)
     assert (segment.phi, segment.t0, segment.mask) == (HAND_PHI, 4, 0b10111)
 
 
 def test_earliest_collision_first_would_take_the_noise(monkeypatch):
     monkeypatch.setattr(segments, "T0_HYPOTHESES", tuple(sorted(segments.T0_HYPOTHESES)))
-    segment = fit(hand_snapshot(4, [(0, 3, 24, 6)]), 0, 24, 11)
+    segment = search_fit(hand_snapshot(4, [(0, 3, 24, 6)]), 0, 24, 11)
     assert (segment.t0, segment.mask) == (0, 0b11101)
 
 
-def test_fit_prefers_the_other_cell_of_a_layer():
-    # a second hit cell in layer 0 that does not fit the line is ignored
-    segment = fit(hand_snapshot(4, [(0, 0, 25, 12)]), 0, 24, 11)
-    assert (segment.phi, segment.mask, segment.cost) == (HAND_PHI, 0b11111, 0)
-
-
-def test_fit_needs_three_layers():
+def test_search_needs_three_layers():
     snapshot = Snapshot(20)
     snapshot.add(0, 0, 24, 9)
     snapshot.add(0, 4, 24, 9)
-    assert not fit(snapshot, 0, 24, 8).fitted
+    assert not search_fit(snapshot, 0, 24, 8).fitted
     snapshot.add(0, 2, 24, 9)
-    assert fit(snapshot, 0, 24, 8).fitted
+    assert search_fit(snapshot, 0, 24, 8).fitted
 
 
 # ----------------------------------------------------------------------

@@ -10,6 +10,7 @@ from .tables import (EDGE_ZONE, FIT_MASKS, HOURGLASS, MAX_DRIFT, RECIP_SHIFT, SL
 SEGMENTS_PER_SL = 16
 OFFERS_PER_CYCLE = 2
 SELECT_CYCLES   = 12
+START_CYCLES    = 12
 CELLS_PER_ROW   = 8
 VOTE_SLOTS      = 32
 MIN_LAYERS      = 4
@@ -77,13 +78,14 @@ def reduce(fired):
 # ----------------------------------------------------------------------
 # Selection
 # ----------------------------------------------------------------------
-def select(kept, sl):
-    """Kept cells offered to the two fit engines of a superlayer, in offer order.
+def offer_schedule(kept, sl):
+    """(sweep cycle, cell) of every kept cell offered by a superlayer, in offer order.
 
-    The rows of eight cells are swept in order, and a row offers up to two kept
-    cells per cycle, lowest first. A row with more kept cells holds the sweep for
-    another cycle while the pass has hold cycles left and at most 13 cells were
-    offered before that cycle. Every other kept cell of the row is dropped.
+    The rows of eight cells are swept in order, one cycle each, and a row offers
+    up to two kept cells per cycle, lowest first. A row with more kept cells holds
+    the sweep for another cycle while the pass has hold cycles left and at most 13
+    cells were offered before that cycle. Every other kept cell of the row is
+    dropped. Sweep cycle 0 is W0 + 3.
     """
     rows = SUPERLAYERS[sl].cells // CELLS_PER_ROW
     hold_budget = SELECT_CYCLES - rows
@@ -93,7 +95,8 @@ def select(kept, sl):
         pending = [cell for cell in kept if cell // CELLS_PER_ROW == row]
         while pending:
             rank = len(offered)
-            offered.extend(pending[:max(0, min(OFFERS_PER_CYCLE, SEGMENTS_PER_SL - rank))])
+            offered.extend((row + holds, cell)
+                           for cell in pending[:max(0, min(OFFERS_PER_CYCLE, SEGMENTS_PER_SL - rank))])
             pending = pending[OFFERS_PER_CYCLE:]
             if not (pending and rank < SEGMENTS_PER_SL - OFFERS_PER_CYCLE and holds < hold_budget):
                 break
@@ -101,9 +104,56 @@ def select(kept, sl):
     return offered
 
 
+def select(kept, sl):
+    """Kept cells offered to the fit engine of a superlayer, in offer order."""
+    return [cell for _, cell in offer_schedule(kept, sl)]
+
+
+def engine_starts(schedule):
+    """Offered cells that the superlayer's engine starts within the pass, in offer order.
+
+    The engine starts one offer per cycle, the oldest first, and never later than
+    sweep cycle START_CYCLES - 1 (W0 + 14). An offer that would start later is
+    dropped, and so is every offer after it.
+    """
+    started = []
+    free = 0
+    for cycle, cell in schedule:
+        start = max(cycle, free)
+        if start >= START_CYCLES:
+            break
+        started.append(cell)
+        free = start + 1
+    return started
+
+
 # ----------------------------------------------------------------------
 # Fit
 # ----------------------------------------------------------------------
+def fit(snapshot, sl, cell, score):
+    """Tuple fit of one offered cell, as the fit engine computes it."""
+    # Imported here because fit.py takes Segment and phi_of from this module.
+    from .fit import fit as tuple_fit
+    return tuple_fit(snapshot, sl, cell, score)
+
+
+def phi_of(sl, cell, mask, x_numerator):
+    """Segment phi in fine units, sector frame, at the middle-layer radius.
+
+    The position is divided exactly by the owned cells, so the same wire gives
+    phi values exactly one sector (768 fine units) apart on neighbouring boards.
+    """
+    x256 = (x_numerator * mask.reciprocal + (1 << (RECIP_SHIFT - 1))) >> RECIP_SHIFT
+    geometry = SUPERLAYERS[sl]
+    position = 256 * cell - 128 * (geometry.cells - 1) + x256
+    return (6 * position + geometry.owned) // (2 * geometry.owned)
+
+
+# ----------------------------------------------------------------------
+# Exhaustive search of the earlier model
+# ----------------------------------------------------------------------
+# The chain no longer uses it. It is kept for the fit study of runs/ooc-fit,
+# which scores the engine forms against it.
 def _candidates(snapshot, sl, cell):
     """Per layer, the hourglass cells present: (wire offset, first time, second time)."""
     layer_cells = snapshot.times[sl]
@@ -198,7 +248,7 @@ def _search_mask(mask, layer_positions, slope_limit):
                                 X_LIMIT * mask.x_denominator)
 
 
-def fit(snapshot, sl, cell, score):
+def search_fit(snapshot, sl, cell, score):
     """Best straight line over collision times, masks and cell and side choices.
 
     Hypotheses are scanned by layer count (five, four, three), collision time, mask
@@ -224,18 +274,6 @@ def fit(snapshot, sl, cell, score):
             cost, t0, mask, x_numerator = best
             return Segment(sl, cell, score, phi_of(sl, cell, mask, x_numerator), t0, mask.bits, cost, True)
     return Segment(sl, cell, score)
-
-
-def phi_of(sl, cell, mask, x_numerator):
-    """Segment phi in fine units, sector frame, at the middle-layer radius.
-
-    The position is divided exactly by the owned cells, so the same wire gives
-    phi values exactly one sector (768 fine units) apart on neighbouring boards.
-    """
-    x256 = (x_numerator * mask.reciprocal + (1 << (RECIP_SHIFT - 1))) >> RECIP_SHIFT
-    geometry = SUPERLAYERS[sl]
-    position = 256 * cell - 128 * (geometry.cells - 1) + x256
-    return (6 * position + geometry.owned) // (2 * geometry.owned)
 
 
 # ----------------------------------------------------------------------
@@ -271,20 +309,24 @@ class SegmentStage:
     kept: int = 0
     selection_drops: int = 0
     bus_drops: int = 0
+    start_drops: int = 0
 
 
 def process(snapshot):
     segments = []
-    fired_total = kept_total = selection_drops = 0
+    fired_total = kept_total = selection_drops = start_drops = 0
     for sl in range(len(SUPERLAYERS)):
         fired = find(snapshot, sl)
         kept = reduce(fired)
         fired_total += len(fired)
         kept_total += len(kept)
-        offered = select(kept, sl)
-        selection_drops += len(kept) - len(offered)
-        for cell in offered:
+        offered = offer_schedule(kept, sl)
+        started = engine_starts(offered)
+        selection_drops += len(kept) - len(started)
+        start_drops += len(offered) - len(started)
+        for cell in started:
             segments.append(fit(snapshot, sl, cell, fired[cell]))
     accepted = vote_order([segment for segment in segments if segment.accepted])
     bus_drops = max(0, len(accepted) - VOTE_SLOTS)
-    return SegmentStage(segments, accepted[:VOTE_SLOTS], fired_total, kept_total, selection_drops, bus_drops)
+    return SegmentStage(segments, accepted[:VOTE_SLOTS], fired_total, kept_total, selection_drops, bus_drops,
+                        start_drops)

@@ -8,10 +8,11 @@ module vote_order
   input  logic                                rst,
   input  logic [3:0]                          cycle,
 
-  input  logic [SUPERLAYERS-1:0][1:0]         result_valid,
-  input  logic [SUPERLAYERS-1:0][1:0]         result_fitted,
-  input  logic [SUPERLAYERS-1:0][1:0][5:0]    result_t0,
-  input  logic [SUPERLAYERS-1:0][1:0][12:0]   result_phi,
+  input  logic [SUPERLAYERS-1:0]              result_valid,
+  input  logic [SUPERLAYERS-1:0]              result_fitted,
+  input  logic [SUPERLAYERS-1:0][5:0]         result_t0,
+  input  logic [SUPERLAYERS-1:0][12:0]        result_phi,
+  input  logic [6:0]                          start_drops,
 
   output logic                                vote0_valid,
   output logic [2:0]                          vote0_superlayer,
@@ -20,7 +21,8 @@ module vote_order
   output logic [2:0]                          vote1_superlayer,
   output logic [12:0]                         vote1_phi,
   output logic [11:0]                         fit_accepted,
-  output logic [11:0]                         fit_bus_drops
+  output logic [11:0]                         fit_bus_drops,
+  output logic [11:0]                         fit_start_drops
 );
 
   // Queue q < SUPERLAYERS holds the edge segments of superlayer q, queue
@@ -30,9 +32,9 @@ module vote_order
   // ----------------------------------------------------------------------
   // Pass timing
   // ----------------------------------------------------------------------
-  // Results of pass w leave the engines from W0 + 4 to W0 + 19 whatever the
-  // engine latency. W0 + 20 (cycle 4 again) opens the collection of pass
-  // w + 1 and reads the queues of pass w.
+  // Results of pass w leave the engines from W0 + 4 to W0 + 19 for any
+  // engine latency of 1 to 5. W0 + 20 (cycle 4 again) opens the collection
+  // of pass w + 1 and reads the queues of pass w.
   logic start;
   logic taking;
   logic clean;
@@ -71,27 +73,24 @@ module vote_order
            && !at_least(value ^ 13'h1000, (high + 13'd1) ^ 13'h1000);
   endfunction
 
-  logic [SUPERLAYERS-1:0][1:0] result_accepted;
-  logic [SUPERLAYERS-1:0][1:0] result_edge;
+  logic [SUPERLAYERS-1:0] result_accepted;
+  logic [SUPERLAYERS-1:0] result_edge;
 
   for (genvar sl = 0; sl < SUPERLAYERS; sl++) begin : tests
     localparam int ZONE = int'(tsf_tables_pkg::EDGE_ZONE[sl]);
 
-    for (genvar slot = 0; slot < 2; slot++) begin : slots
-      // | |PHI| - 384 | <= ZONE as two windows, one at each sector edge
-      assign result_accepted[sl][slot] = result_valid[sl][slot] && result_fitted[sl][slot]
-                                         && in_range(13'(signed'(result_t0[sl][slot])),
-                                                     13'(tsf_tables_pkg::T0_ACCEPT_LO),
-                                                     13'(tsf_tables_pkg::T0_ACCEPT_HI));
-      assign result_edge[sl][slot]     = in_range(result_phi[sl][slot], 13'(384 - ZONE), 13'(384 + ZONE))
-                                         || in_range(result_phi[sl][slot], 13'(-384 - ZONE), 13'(ZONE - 384));
-    end
+    // | |PHI| - 384 | <= ZONE as two windows, one at each sector edge
+    assign result_accepted[sl] = result_valid[sl] && result_fitted[sl]
+                                 && in_range(13'(signed'(result_t0[sl])), 13'(tsf_tables_pkg::T0_ACCEPT_LO),
+                                             13'(tsf_tables_pkg::T0_ACCEPT_HI));
+    assign result_edge[sl]     = in_range(result_phi[sl], 13'(384 - ZONE), 13'(384 + ZONE))
+                                 || in_range(result_phi[sl], 13'(-384 - ZONE), 13'(ZONE - 384));
   end
 
   // ----------------------------------------------------------------------
   // Queue lengths and write ranks
   // ----------------------------------------------------------------------
-  logic [QUEUES-1:0][1:0] arrive;
+  logic [QUEUES-1:0]      arrive;
   logic [QUEUES-1:0][4:0] count;
   logic [QUEUES-1:0][4:0] current;
   logic [QUEUES-1:0]      nonempty;
@@ -99,8 +98,8 @@ module vote_order
   logic [7:0]             first_less3;
 
   for (genvar sl = 0; sl < SUPERLAYERS; sl++) begin : arrivals
-    assign arrive[sl]               = {2{taking}} & result_accepted[sl] & result_edge[sl];
-    assign arrive[SUPERLAYERS + sl] = {2{taking}} & result_accepted[sl] & ~result_edge[sl];
+    assign arrive[sl]               = taking && result_accepted[sl] && result_edge[sl];
+    assign arrive[SUPERLAYERS + sl] = taking && result_accepted[sl] && !result_edge[sl];
   end
 
   always_comb
@@ -111,25 +110,20 @@ module vote_order
   // of the first read cycle into the prefix sums below.
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      count[q]    <= current[q] + 5'(arrive[q][0]) + 5'(arrive[q][1]);
-      nonempty[q] <= (!start && nonempty[q]) || (|arrive[q]);
-      many[q]     <= (!start && (many[q] || (nonempty[q] && |arrive[q]))) || (&arrive[q]);
+      count[q]    <= current[q] + 5'(arrive[q]);
+      nonempty[q] <= (!start && nonempty[q]) || arrive[q];
+      many[q]     <= !start && (many[q] || (nonempty[q] && arrive[q]));
     end
-    first_less3 <= (start ? -8'sd3 : first_less3) + 8'(arrive[0][0]) + 8'(arrive[0][1]);
+    first_less3 <= (start ? -8'sd3 : first_less3) + 8'(arrive[0]);
   end
 
-  logic [SUPERLAYERS-1:0][1:0]      write_enable;
-  logic [SUPERLAYERS-1:0][1:0][4:0] write_address;
+  logic [SUPERLAYERS-1:0]      write_enable;
+  logic [SUPERLAYERS-1:0][4:0] write_address;
 
   for (genvar sl = 0; sl < SUPERLAYERS; sl++) begin : ranks
-    logic [3:0] rank0, rank1;
-
-    assign rank0 = result_edge[sl][0] ? current[sl][3:0] : current[SUPERLAYERS + sl][3:0];
-    assign rank1 = result_edge[sl][1] ? current[sl][3:0] + 4'(arrive[sl][0])
-                                      : current[SUPERLAYERS + sl][3:0] + 4'(arrive[SUPERLAYERS + sl][0]);
-
-    assign write_enable[sl]  = arrive[sl] | arrive[SUPERLAYERS + sl];
-    assign write_address[sl] = {{!result_edge[sl][1], rank1}, {!result_edge[sl][0], rank0}};
+    assign write_enable[sl]  = arrive[sl] || arrive[SUPERLAYERS + sl];
+    assign write_address[sl] = {!result_edge[sl], result_edge[sl] ? current[sl][3:0]
+                                                                  : current[SUPERLAYERS + sl][3:0]};
   end
 
   // ----------------------------------------------------------------------
@@ -231,8 +225,8 @@ module vote_order
   // Queue RAMs
   // ----------------------------------------------------------------------
   // Each superlayer has one RAM per pass parity. The RAM of the pass being
-  // collected writes both engines' results, the other one reads the two
-  // bus positions.
+  // collected writes the engine's results on port A, the other one reads
+  // the two bus positions.
   logic [SUPERLAYERS-1:0][1:0]       hit_a;
   logic [SUPERLAYERS-1:0][1:0]       hit_b;
   logic [SUPERLAYERS-1:0][1:0][12:0] data_a;
@@ -251,13 +245,11 @@ module vote_order
 
       vote_order_ram ram (
         .clk            (clk),
-        .write_enable_a (writing && write_enable[sl][0]),
-        .address_a      (writing ? write_address[sl][0] : read_a),
-        .write_data_a   (result_phi[sl][0]),
+        .write_enable_a (writing && write_enable[sl]),
+        .address_a      (writing ? write_address[sl] : read_a),
+        .write_data_a   (result_phi[sl]),
         .read_data_a    (data_a[sl][set]),
-        .write_enable_b (writing && write_enable[sl][1]),
-        .address_b      (writing ? write_address[sl][1] : read_b),
-        .write_data_b   (result_phi[sl][1]),
+        .address_b      (read_b),
         .read_data_b    (data_b[sl][set])
       );
 
@@ -317,16 +309,19 @@ module vote_order
   // In W0 + 21 offset[QUEUES] holds the pass's accepted segments less 3.
   always_ff @(posedge clk) begin
     if (cycle == 4'd5) begin
-      fit_accepted  <= '0;
-      fit_bus_drops <= '0;
+      fit_accepted    <= '0;
+      fit_bus_drops   <= '0;
+      fit_start_drops <= '0;
       if (read_ok) begin
-        fit_accepted  <= offset[QUEUES] >= 8'sd29 ? 12'd32 : 12'(offset[QUEUES] + 8'sd3);
-        fit_bus_drops <= offset[QUEUES] >= 8'sd29 ? 12'(offset[QUEUES] - 8'sd29) : 12'd0;
+        fit_accepted    <= offset[QUEUES] >= 8'sd29 ? 12'd32 : 12'(offset[QUEUES] + 8'sd3);
+        fit_bus_drops   <= offset[QUEUES] >= 8'sd29 ? 12'(offset[QUEUES] - 8'sd29) : 12'd0;
+        fit_start_drops <= 12'(start_drops);
       end
     end
     if (rst) begin
-      fit_accepted  <= '0;
-      fit_bus_drops <= '0;
+      fit_accepted    <= '0;
+      fit_bus_drops   <= '0;
+      fit_start_drops <= '0;
     end
   end
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// vote_order_ram.sv  Segment queue block RAM, true dual port
+// vote_order_ram.sv  Segment queue block RAM, one write port
 // ----------------------------------------------------------------------
 module vote_order_ram (
   input  logic        clk,
@@ -7,9 +7,7 @@ module vote_order_ram (
   input  logic [4:0]  address_a,
   input  logic [12:0] write_data_a,
   output logic [12:0] read_data_a,
-  input  logic        write_enable_b,
   input  logic [4:0]  address_b,
-  input  logic [12:0] write_data_b,
   output logic [12:0] read_data_b
 );
 
@@ -21,10 +19,7 @@ module vote_order_ram (
     read_data_a <= memory[address_a];
   end
 
-  always_ff @(posedge clk) begin
-    if (write_enable_b)
-      memory[address_b] <= write_data_b;
+  always_ff @(posedge clk)
     read_data_b <= memory[address_b];
-  end
 
 endmodule

@@ -6,7 +6,7 @@
 # a step fails, a report line is missing or a seed misses FREQ (MHz).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-build=build/fitunit/ooc
+build=build/fitunit2/ooc
 mkdir -p "$build"
 
 for tool in yosys nextpnr-ecp5; do
