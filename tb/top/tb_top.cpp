@@ -917,7 +917,15 @@ void Bench::check_locks() {
 
   // every word the core read against the stimulus
   // A hit counts as seen when the core read it unchanged. Hits of windows
-  // that the core did not read count in and not seen, so a lost pass shows.
+  // that the core did not read count in and not seen, so a lost pass shows,
+  // but a hit whose read falls in a clock outage is not counted at all.
+  auto clock_present = [&](int64_t crossing) {
+    bool on = true;
+    for (const StimEvent &event : stim.events)
+      if (event.crossing <= crossing && (event.kind == "CLOCK_STOP" || event.kind == "CLOCK_RETURN"))
+        on = event.kind == "CLOCK_RETURN";
+    return on;
+  };
   int64_t compared = 0, wrong = 0, mixed = 0;
   for (int64_t crossing = stim.first; crossing < stim.stop; crossing++) {
     const ReadSample *read      = sample(crossing);
@@ -928,7 +936,7 @@ void Bench::check_locks() {
       uint16_t line  = stim.word(crossing, lane);
       uint16_t want  = expected_lock(lane, crossing / WINDOW) && even_parity(line) ? payload_of(line) : IDLE_PAYLOAD;
       bool     right = read_here && !read->mixed && read->word[lane] == want;
-      if (want & HIT_VALID) {
+      if ((want & HIT_VALID) && clock_present(crossing + rtl_eb_offset)) {
         hits_in++;
         hits_seen += right;
       }
