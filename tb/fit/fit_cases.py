@@ -5,11 +5,12 @@
 
 Snapshots come from the model's generator and hit windows, or are built
 by hand. Finders, reduction, selection, acceptance and vote order are
-those of model/tsf/segments.py, and every offered cell is fitted by the
+those of model/tsf/segments.py, and every started offer is fitted by the
 engine reference (model/tsf/fit.py). This file adds what the model
 leaves to the RTL: the cycle of every offer (section 6.2), the
-hourglass words on the ports (section 6.6), the bus cycle of every vote
-position (section 6.4) and the reset rule (section 6.6).
+hourglass words on the ports, the engine starts over the offers that the
+unit takes, the reset rule (section 6.6) and the bus cycle of every vote
+position (section 6.4).
 """
 import random
 import sys
@@ -23,7 +24,8 @@ from tsf.generator import generate  # noqa: E402
 from tsf.geometry import SUPERLAYERS  # noqa: E402
 from tsf.hitwindow import Snapshot, take_snapshot  # noqa: E402
 from tsf.fit import fit  # noqa: E402
-from tsf.segments import VOTE_SLOTS, find, process, reduce, select, vote_order  # noqa: E402
+from tsf.segments import (VOTE_SLOTS, engine_starts, find, offer_schedule, process, reduce,  # noqa: E402
+                          select, vote_order)
 from tsf.tables import EDGE_ZONE  # noqa: E402
 
 # ----------------------------------------------------------------------
@@ -32,6 +34,7 @@ from tsf.tables import EDGE_ZONE  # noqa: E402
 PASS_CYCLES   = 16
 FIRST_OFFER   = 3
 SWEEP_CYCLES  = 12
+LAST_START    = 14
 CELLS_PER_ROW = 8
 OFFERS_PER_SL = 16
 COLLECT_FROM  = 4
@@ -69,6 +72,7 @@ class PassPlan:
     selection: int = 0
     model_votes: list = field(default_factory=list)
     model_bus: int = 0
+    model_start_drops: int = 0
 
 
 @dataclass
@@ -143,6 +147,7 @@ def hourglass(snapshot, sl, cell, rng):
 def plan_pass(snapshot, rng):
     """Offers by sweep cycle and the model's fit of every offered cell."""
     plan = PassPlan(snapshot.window, snapshot)
+    stage = process(snapshot)
     for sl in range(len(SUPERLAYERS)):
         fired = find(snapshot, sl)
         kept = reduce(fired)
@@ -156,18 +161,50 @@ def plan_pass(snapshot, rng):
             offer = Offer(sl, slot, cell, *hourglass(snapshot, sl, cell, rng))
             plan.offers.setdefault(position, []).append(offer)
             plan.segments[(sl, cell)] = fit(snapshot, sl, cell, fired[cell])
-    if plan.selection != process(snapshot).selection_drops:
-        raise ValueError(f"window {snapshot.window}: selection drops differ")
-    taken = [offer for position in sorted(plan.offers) for offer in plan.offers[position]]
-    plan.model_votes, plan.model_bus = taken_result(plan, taken)
+        started = starts([(FIRST_OFFER + position, cell) for position, _, cell in offers])
+        if started != engine_starts(offer_schedule(kept, sl)):
+            raise ValueError(f"window {snapshot.window} superlayer {sl}: starts {started}, "
+                             f"model starts {engine_starts(offer_schedule(kept, sl))}")
+    taken = [(FIRST_OFFER + position, offer) for position in sorted(plan.offers) for offer in plan.offers[position]]
+    plan.model_votes, plan.model_bus, plan.model_start_drops = taken_result(plan, taken)
+    if (plan.model_votes, plan.model_bus) != ([(segment.sl, segment.phi) for segment in stage.accepted],
+                                              stage.bus_drops):
+        raise ValueError(f"window {snapshot.window}: votes differ from the model chain")
+    if (plan.selection + plan.model_start_drops, plan.model_start_drops) != (stage.selection_drops,
+                                                                          stage.start_drops):
+        raise ValueError(f"window {snapshot.window}: selection or start drops differ from the model chain")
     return plan
 
 
+def starts(taken):
+    """Offers of one superlayer that its engine starts, from (cycle from W0, offer) in offer order.
+
+    Offer n starts in s(n) = max(c(n), s(n - 1) + 1), and the first offer
+    whose start falls after W0 + 14 is dropped with every later one.
+    """
+    started = []
+    free = 0
+    for cycle, offer in taken:
+        start = max(cycle, free)
+        if start > LAST_START:
+            break
+        started.append(offer)
+        free = start + 1
+    return started
+
+
 def taken_result(plan, taken):
-    """Vote positions and bus count of a pass from the offers that were taken."""
-    segments = [plan.segments[(offer.sl, offer.cell)] for offer in taken]
+    """Vote positions, bus count and start drops of a pass from the offers the unit took."""
+    segments = []
+    dropped = 0
+    for sl in range(len(SUPERLAYERS)):
+        mine = [(cycle, offer) for cycle, offer in taken if offer.sl == sl]
+        started = starts(mine)
+        dropped += len(mine) - len(started)
+        segments += [plan.segments[(sl, offer.cell)] for offer in started]
     ordered = vote_order([segment for segment in segments if segment.accepted])
-    return [(segment.sl, segment.phi) for segment in ordered[:VOTE_SLOTS]], max(0, len(ordered) - VOTE_SLOTS)
+    votes = [(segment.sl, segment.phi) for segment in ordered[:VOTE_SLOTS]]
+    return votes, max(0, len(ordered) - VOTE_SLOTS), dropped
 
 
 # ----------------------------------------------------------------------
@@ -207,25 +244,28 @@ def write_stimulus(case, rows, path):
 
 
 def pass_results(case, rows):
-    """Per pass: (votes, accepted, bus) from the offers the unit may take."""
+    """Per pass: (votes, accepted, bus, start drops) from the offers the unit takes.
+
+    A cycle with rst asserted takes no offer.
+    """
     results = []
     for index, plan in enumerate(case.passes):
         if plan is None:
-            results.append(([], 0, 0))
+            results.append(([], 0, 0, 0))
             continue
         taken = []
         for within in range(PASS_CYCLES):
             number = index * PASS_CYCLES + within
             if number in case.resets:
                 continue
-            taken += [offer for pair in rows[number][2] for offer in pair if offer is not None]
-        votes, bus = taken_result(plan, taken)
-        results.append((votes, len(votes), bus))
+            taken += [(within, offer) for pair in rows[number][2] for offer in pair if offer is not None]
+        votes, bus, dropped = taken_result(plan, taken)
+        results.append((votes, len(votes), bus, dropped))
     return results
 
 
 def expected_outputs(case, rows):
-    """Per bench cycle: (vote0, vote1, accepted, bus), a vote being (sl, phi) or None.
+    """Per bench cycle: (vote0, vote1, accepted, bus, start drops), a vote being (sl, phi) or None.
 
     Cycle 0 comes before the first clock edge and is left out (None).
     """
@@ -234,12 +274,12 @@ def expected_outputs(case, rows):
     expected = [None]
     for number in range(1, case.cycles + 1):
         index, position = divmod(number - VOTE_START, PASS_CYCLES)
-        votes, accepted, bus = results[index] if 0 <= index < len(results) else ([], 0, 0)
+        votes, accepted, bus, dropped = results[index] if 0 <= index < len(results) else ([], 0, 0, 0)
         start = index * PASS_CYCLES + COLLECT_FROM
         if any(start <= reset < number for reset in resets):
-            votes, accepted, bus = [], 0, 0
+            votes, accepted, bus, dropped = [], 0, 0, 0
         slots = [votes[2 * position + slot] if 2 * position + slot < len(votes) else None for slot in range(2)]
-        expected.append((slots[0], slots[1], accepted, bus))
+        expected.append((slots[0], slots[1], accepted, bus, dropped))
     return expected
 
 
@@ -255,6 +295,21 @@ def generated_snapshots(seed, passes, occupancy):
 
 def empty_snapshot(window):
     return Snapshot(window)
+
+
+def start_cap_snapshot(window):
+    """Superlayer 4 keeps cells 58, 62 to 65 and 69, the short pass of section 6.6.
+
+    Every layer is hit on those cells, so their finders score 11 and every
+    neighbour that fires scores 8 and is reduced away. Rows 7 and 8 both
+    hold the sweep, the offers come in W0 + 10 to 13, and cell 69 would
+    start in W0 + 15.
+    """
+    snapshot = Snapshot(window)
+    for cell in (58, 62, 63, 64, 65, 69):
+        for layer in range(5):
+            snapshot.add(4, layer, cell, 6 + (cell + layer) % 5)
+    return snapshot
 
 
 def segment_hits(sl, cell, intercept, slope, collision):
@@ -372,10 +427,10 @@ def occupancy_case():
 
 
 def crowded_case():
-    crowded = generated_snapshots(12, 24, 70.0)
+    crowded = generated_snapshots(12, 24, 90.0)
     snapshots = crowded[:12]
     for snapshot in crowded[12:]:
-        snapshots += [snapshot, empty_snapshot(snapshot.window)]
+        snapshots += [snapshot, empty_snapshot(snapshot.window), start_cap_snapshot(snapshot.window)]
     return with_reset(snapshots, 12, name="crowded")
 
 
@@ -398,7 +453,7 @@ def reset_case():
     that ends in W0 + 2 of a pass that offers in W0 + 3.
     """
     normal = generated_snapshots(14, 60, 10.0)
-    crowded = generated_snapshots(15, 20, 70.0)
+    crowded = generated_snapshots(15, 20, 90.0)
     snapshots = []
     for index in range(60):
         snapshots.append(crowded[index // 3] if index % 3 == 1 else normal[index])
@@ -454,7 +509,8 @@ CASES = {
 # ----------------------------------------------------------------------
 def coverage(cases):
     """Counts of the situations the cases must contain."""
-    counts = dict(full_bus=0, bus_drops=0, selection_drops=0, no_offer=0, offers_none_voted=0,
+    counts = dict(full_bus=0, bus_drops=0, selection_drops=0, start_drops=0, start_cap_by_time=0,
+                  no_offer=0, offers_none_voted=0,
                   edge_votes=0, other_votes=0, holds=0, kill_collect=0, kill_vote=0, offer_after_reset=0,
                   edge_bound_in=0, edge_bound_out=0)
     bounds = {(sl, sign * magnitude): magnitude in (EDGE_PHI - zone, EDGE_PHI + zone)
@@ -470,6 +526,11 @@ def coverage(cases):
             counts["full_bus"] += len(plan.model_votes) == VOTE_SLOTS
             counts["bus_drops"] += plan.model_bus > 0
             counts["selection_drops"] += plan.selection > 0
+            counts["start_drops"] += plan.model_start_drops > 0
+            for sl in range(len(SUPERLAYERS)):
+                mine = [(FIRST_OFFER + position, offer) for position in sorted(plan.offers)
+                        for offer in plan.offers[position] if offer.sl == sl]
+                counts["start_cap_by_time"] += len(starts(mine)) < min(len(mine), LAST_START - FIRST_OFFER + 1)
             counts["no_offer"] += not plan.offers
             counts["offers_none_voted"] += bool(plan.offers) and not plan.model_votes
             rows_at = {(position, offer.sl, offer.cell // CELLS_PER_ROW)
@@ -490,6 +551,7 @@ def coverage(cases):
     return counts
 
 
-COVERAGE_MINIMUM = dict(full_bus=4, bus_drops=4, selection_drops=4, no_offer=4, offers_none_voted=2,
+COVERAGE_MINIMUM = dict(full_bus=4, bus_drops=4, selection_drops=4, start_drops=4, start_cap_by_time=2,
+                        no_offer=4, offers_none_voted=2,
                         edge_votes=20, other_votes=100, holds=4, kill_collect=4, kill_vote=4,
                         offer_after_reset=2, edge_bound_in=8, edge_bound_out=8)

@@ -5,7 +5,7 @@
 """Run the fit unit and fit engine benches against the model, then the
 failing inputs.
 
-A unit case passes when both vote slots of every cycle and both pass
+A unit case passes when both vote slots of every cycle and the three pass
 counts match the expected values, a slot's superlayer and phi being
 compared whenever the slot is valid. An engine case passes when every
 offer gives exactly one result, LATENCY cycles after it, whose fields
@@ -35,7 +35,7 @@ ENGINE_BENCH = "tb/fit/tb_fit_engine.sv"
 BUILD_LIMIT  = 900
 RUN_LIMIT    = 300
 LATENCY      = 4
-SLOT_LINE    = re.compile(r"^S (\d+)" + r" ([0-9a-fA-Fx]+)" * 8 + r"$")
+SLOT_LINE    = re.compile(r"^S (\d+)" + r" ([0-9a-fA-Fx]+)" * 9 + r"$")
 RESULT_LINE  = re.compile(r"^R (\d+) (\d) ([0-9a-fA-Fx]+) ([0-9a-fA-Fx]+) ([0-9a-fA-Fx]+) ([0-9a-fA-Fx]+)$")
 
 
@@ -91,7 +91,7 @@ def run_binary(binary, stimulus, seed):
 # Unit cases
 # ----------------------------------------------------------------------
 def parse_slots(lines, cycles):
-    """Per cycle (v0, sl0, phi0, v1, sl1, phi1, accepted, bus), or a reason the run is unusable."""
+    """Per cycle (v0, sl0, phi0, v1, sl1, phi1, accepted, bus, start drops), or a reason the run is unusable."""
     observed = {}
     done = None
     for line in lines:
@@ -131,9 +131,9 @@ def judge_unit(case, expected, observed):
             actual = (superlayer, signed(phi, 13)) if valid else None
             if (vote is None) != (not valid) or (vote is not None and actual != vote):
                 failures["slots"].append(f"{where} slot {slot}: expected {vote_text(vote)}, got {vote_text(actual)}")
-        if (got[6], got[7]) != (want[2], want[3]):
-            failures["counts"].append(f"{where}: expected accepted {want[2]} bus {want[3]}, "
-                                      f"got accepted {got[6]} bus {got[7]}")
+        if tuple(got[6:9]) != tuple(want[2:5]):
+            failures["counts"].append(f"{where}: expected accepted, bus and start drops {want[2:5]}, "
+                                      f"got {tuple(got[6:9])}")
     return failures
 
 
@@ -254,7 +254,7 @@ def spoil_slot(expected):
 def spoil_count(expected):
     changed = list(expected)
     number = next(number for number, want in enumerate(changed) if want and want[2] > 0)
-    changed[number] = changed[number][:2] + (changed[number][2] + 1, changed[number][3])
+    changed[number] = changed[number][:2] + (changed[number][2] + 1,) + changed[number][3:]
     return changed
 
 
@@ -271,7 +271,14 @@ def spoil_position(expected):
 def spoil_bus(expected):
     changed = list(expected)
     number = next(number for number, want in enumerate(changed) if want and want[3] > 0)
-    changed[number] = changed[number][:3] + (0,)
+    changed[number] = changed[number][:3] + (0,) + changed[number][4:]
+    return changed
+
+
+def spoil_start_drops(expected):
+    changed = list(expected)
+    number = next(number for number, want in enumerate(changed) if want and want[4] > 0)
+    changed[number] = changed[number][:4] + (changed[number][4] - 1,)
     return changed
 
 
@@ -382,6 +389,7 @@ def main():
     for name, changed, aimed in (("self_test_slot", spoil_slot(expected), "slots"),
                                  ("self_test_count", spoil_count(expected), "counts"),
                                  ("self_test_bus_count", spoil_bus(expected), "counts"),
+                                 ("self_test_start_count", spoil_start_drops(expected), "counts"),
                                  ("self_test_position", spoil_position(expected), "slots")):
         failures, reason = run_unit_case(unit_binary, smoke, BUILD / "faults" / name, changed, rows)
         caught = failures is not None and bool(failures[aimed])

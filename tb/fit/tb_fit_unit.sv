@@ -26,6 +26,7 @@ module tb_fit_unit
   logic [12:0] vote1_phi;
   logic [11:0] fit_accepted;
   logic [11:0] fit_bus_drops;
+  logic [11:0] fit_start_drops;
 
   always #5 clk = !clk;
 
@@ -46,7 +47,8 @@ module tb_fit_unit
     .vote1_superlayer    (vote1_superlayer),
     .vote1_phi           (vote1_phi),
     .fit_accepted        (fit_accepted),
-    .fit_bus_drops       (fit_bus_drops)
+    .fit_bus_drops       (fit_bus_drops),
+    .fit_start_drops     (fit_start_drops)
   );
 
   // ----------------------------------------------------------------------
@@ -95,8 +97,8 @@ module tb_fit_unit
     finished = 1'b0;
     while (!finished) begin
       @(negedge clk);
-      $display("S %0d %h %h %h %h %h %h %h %h", number, vote0_valid, vote0_superlayer, vote0_phi,
-               vote1_valid, vote1_superlayer, vote1_phi, fit_accepted, fit_bus_drops);
+      $display("S %0d %h %h %h %h %h %h %h %h %h", number, vote0_valid, vote0_superlayer, vote0_phi,
+               vote1_valid, vote1_superlayer, vote1_phi, fit_accepted, fit_bus_drops, fit_start_drops);
 
       fields = $fscanf(file, " %h %h", line_rst, line_cycle);
       if (fields != 2) begin
