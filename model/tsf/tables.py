@@ -244,8 +244,127 @@ def package_text():
             lines.append(_sv_array(f"CHECK{number}_L{layer}", 4, values))
         values = [mask.limits[number] if number < len(mask.limits) else 0 for mask in FIT_MASKS]
         lines.append(_sv_array(f"CHECK{number}_LIMIT", 5, values, signed=False))
+    lines += _tuple_fit_lines()
     lines += ["", "endpackage", ""]
     return "\n".join(lines)
+
+
+# ----------------------------------------------------------------------
+# Tuple fit engine tables
+# ----------------------------------------------------------------------
+FIT_TUPLE_NONE = 63
+PHI_SPAN       = 256
+
+
+def phi_constants(sl):
+    """(factor, offset, scale, shift) with PHI = ((factor U + offset) * scale) >> shift for every reachable U.
+
+    The engine forms PHI with one multiplier instead of a division by 2 Nown,
+    so the constants are searched and proved here on the whole range of U.
+    """
+    geometry = SUPERLAYERS[sl]
+    reach = 128 * (geometry.cells - 1) + PHI_SPAN
+    values = range(-reach, reach + 1)
+    for factor in (2, 4, 8):
+        for shift in range(8, 32):
+            base = 3 << shift
+            for scale in (base // (factor * geometry.owned), -(-base // (factor * geometry.owned))):
+                if not 0 < scale < 1 << 17:
+                    continue
+                for offset in range(factor * geometry.owned):
+                    if factor * reach + offset >= 1 << 17:
+                        continue
+                    if all(((factor * u + offset) * scale) >> shift == (6 * u + geometry.owned) // (2 * geometry.owned)
+                           for u in values):
+                        return factor, offset, scale, shift
+    raise ValueError(f"no multiplier form of the phi division for superlayer {sl}")
+
+
+def _case_function(name, result_width, argument, argument_width, entries, default):
+    """Constant function of one argument as a case statement; entries map value to arguments."""
+    lines = [f"  function automatic logic [{result_width - 1}:0] {name}(input logic [{argument_width - 1}:0] {argument});",
+             f"    logic [{result_width - 1}:0] value;",
+             f"    case ({argument})"]
+    for value in sorted(entries):
+        keys = [f"{argument_width}'d{key}" for key in sorted(entries[value])]
+        rows = [keys[start:start + 8] for start in range(0, len(keys), 8)]
+        for number, row in enumerate(rows):
+            tail = f": value = {result_width}'h{value:0{(result_width + 3) // 4}x};" if number == len(rows) - 1 else ","
+            lines.append("      " + ", ".join(row) + tail)
+    lines += [f"      default: value = {result_width}'h{default:0{(result_width + 3) // 4}x};",
+              "    endcase",
+              "    return value;",
+              "  endfunction"]
+    return lines
+
+
+def _int_function(name, arguments, cases):
+    """Constant int function; cases is a list of (condition values, result)."""
+    selector = arguments[0] if len(arguments) == 1 else "{" + ", ".join(arguments) + "}"
+    header = ", ".join(f"input int {argument}" for argument in arguments)
+    lines = [f"  function automatic int {name}({header});", f"    case ({selector})"]
+    for key, result in cases:
+        lines.append(f"      {key}: return {result};")
+    lines += ["      default: return 0;", "    endcase", "  endfunction"]
+    return lines
+
+
+def tuple_word(sl, number):
+    """Strips of one tuple, three bits two's complement per layer, layer 0 lowest."""
+    return sum((strip & 7) << (3 * layer) for layer, strip in enumerate(fit_tuples(sl)[number]))
+
+
+def _tuple_fit_lines():
+    lines = ["", "  // ----------------------------------------------------------------------",
+             "  // Tuple fit", "  // ----------------------------------------------------------------------",
+             f"  localparam int FIT_TUPLE_NONE = {FIT_TUPLE_NONE};"]
+
+    lines += ["", "  // tuple ROM per superlayer on the hit pattern, second tuple in bits 11:6"]
+    for sl in range(len(SUPERLAYERS)):
+        entries = {}
+        for pattern, pair in enumerate(fit_tuple_rom(sl)):
+            first, second = (FIT_TUPLE_NONE if number < 0 else number for number in pair)
+            entries.setdefault(second << 6 | first, []).append(pattern)
+        default = max(entries, key=lambda value: len(entries[value]))
+        del entries[default]
+        lines += _case_function(f"fit_tuple_rom_sl{sl}", 12, "pattern", FIT_ROM_BITS, entries, default)
+
+    lines += ["", "  // strips of each tuple, three bits signed per layer, layer 0 in bits 2:0"]
+    header = "  function automatic logic [14:0] fit_tuple_strips(input int sl, input logic [5:0] number);"
+    lines += [header, "    logic [14:0] value;", "    value = '0;", "    case (sl)"]
+    for sl in range(len(SUPERLAYERS)):
+        lines += [f"      {sl}:", "        case (number)"]
+        for number in range(len(fit_tuples(sl))):
+            lines.append(f"          6'd{number}: value = 15'h{tuple_word(sl, number):04x};")
+        lines += ["          default: value = '0;", "        endcase"]
+    lines += ["      default: value = '0;", "    endcase", "    return value;", "  endfunction"]
+
+    lines += ["", "  // fit masks in scan order: layers, intercept denominator, reciprocal, weights"]
+    lines += _int_function("fit_mask_layers", ["mask"], [(mask.index, mask.bits) for mask in FIT_MASKS])
+    lines += _int_function("fit_mask_length", ["mask"], [(mask.index, mask.x_denominator) for mask in FIT_MASKS])
+    lines += _int_function("fit_mask_recip", ["mask"], [(mask.index, mask.reciprocal) for mask in FIT_MASKS])
+    lines += _int_function("fit_mask_weight", ["mask", "layer"],
+                           [(f"{{32'd{mask.index}, 32'd{layer}}}", mask.x_weights[layer])
+                            for mask in FIT_MASKS for layer in range(LAYERS) if mask.x_weights[layer]])
+
+    lines += ["", "  // three-layer checks: coefficients, limit, and the priority list of the collision time"]
+    triples = [mask for mask in FIT_MASKS if len(mask.layers) == 3]
+    lines += _int_function("fit_check_coefficient", ["mask", "layer"],
+                           [(f"{{32'd{mask.index}, 32'd{layer}}}", mask.checks[0][layer])
+                            for mask in triples for layer in range(LAYERS) if mask.checks[0][layer]])
+    lines += _int_function("fit_check_limit", ["mask"], [(mask.index, mask.limits[0]) for mask in triples])
+    by_layers = {mask.layers: mask.index for mask in FIT_MASKS}
+    lines += _int_function("fit_priority_mask", ["rank"],
+                           [(rank, by_layers[layers]) for rank, layers in enumerate(FIT_PRIORITY)])
+
+    lines += ["", "  // slope limit and phi division per superlayer, PHI = ((factor U + offset) * scale) >>> shift"]
+    lines += _int_function("fit_slope_limit", ["sl"], list(enumerate(SLOPE_LIMIT)))
+    lines += _int_function("fit_phi_base", ["sl"],
+                           [(sl, -128 * (geometry.cells - 1)) for sl, geometry in enumerate(SUPERLAYERS)])
+    constants = [phi_constants(sl) for sl in range(len(SUPERLAYERS))]
+    for number, name in enumerate(("factor", "offset", "scale", "shift")):
+        lines += _int_function(f"fit_phi_{name}", ["sl"], [(sl, values[number]) for sl, values in enumerate(constants)])
+    return lines
 
 
 PACKAGE_PATH = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))),

@@ -1,0 +1,458 @@
+// ----------------------------------------------------------------------
+// fit_engine.sv  Tuple fit of one segment per cycle
+// ----------------------------------------------------------------------
+module fit_engine
+  import tsf_tables_pkg::*;
+#(
+  parameter int SL      = 0,
+  parameter int LATENCY = 5
+) (
+  input  logic                    clk,
+
+  input  logic                    segment_valid,
+  input  logic [6:0]              segment_cell,
+  input  logic [10:0]             segment_first_hit,
+  input  logic [10:0]             segment_second_hit,
+  input  logic [10:0][3:0]        segment_first_time,
+  input  logic [10:0][3:0]        segment_second_time,
+
+  output logic                    result_valid,
+  output logic                    result_fitted,
+  output logic signed [5:0]       result_t0,
+  output logic signed [12:0]      result_phi,
+  output logic [6:0]              result_cell
+);
+
+  localparam int LAYERS  = 5;
+  localparam int TUPLES  = 2;
+  localparam int MASKS   = 16;
+  localparam int TRIPLE0 = 6;
+  localparam int CHECKS  = 10;
+
+  if (LATENCY != 5) begin : latency_check
+    $error("fit_engine has five register stages, LATENCY must be 5");
+  end
+
+  // ----------------------------------------------------------------------
+  // Constants
+  // ----------------------------------------------------------------------
+  // Hourglass index of the first cell and cell count of each layer
+  function automatic int layer_first(int layer);
+    return layer == 0 ? 0 : layer == 1 ? 3 : layer == 2 ? 5 : layer == 3 ? 6 : 8;
+  endfunction
+
+  function automatic logic mask_has(int mask, int layer);
+    return ((fit_mask_layers(mask) >> layer) & 1) != 0;
+  endfunction
+
+  function automatic int mask_first(int mask);
+    for (int layer = 0; layer < LAYERS; layer++)
+      if (mask_has(mask, layer))
+        return layer;
+    return 0;
+  endfunction
+
+  function automatic int mask_last(int mask);
+    for (int layer = LAYERS - 1; layer >= 0; layer--)
+      if (mask_has(mask, layer))
+        return layer;
+    return 0;
+  endfunction
+
+  function automatic int mask_size(int mask);
+    int size = 0;
+    for (int layer = 0; layer < LAYERS; layer++)
+      size += int'(mask_has(mask, layer));
+    return size;
+  endfunction
+
+  // triple check t is mask TRIPLE0 + t; true when all its layers lie in the mask
+  function automatic logic triple_in(int mask, int check);
+    return (fit_mask_layers(TRIPLE0 + check) & ~fit_mask_layers(mask)) == 0;
+  endfunction
+
+  // Constant factors are applied by shifts and adds so that no multiplier
+  // is inferred for them.
+  function automatic logic signed [12:0] times(logic signed [12:0] value, int factor);
+    logic signed [12:0] sum;
+    int magnitude;
+    sum = '0;
+    magnitude = factor < 0 ? -factor : factor;
+    for (int position = 0; position < 5; position++)
+      if (magnitude[position])
+        sum = sum + (value <<< position);
+    return factor < 0 ? -sum : sum;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Stage 0: tuple ROM and input register
+  // ----------------------------------------------------------------------
+  function automatic logic [11:0] rom_entry(logic [10:0] pattern);
+    case (SL)
+      0:       return fit_tuple_rom_sl0(pattern);
+      1:       return fit_tuple_rom_sl1(pattern);
+      2:       return fit_tuple_rom_sl2(pattern);
+      3:       return fit_tuple_rom_sl3(pattern);
+      default: return fit_tuple_rom_sl4(pattern);
+    endcase
+  endfunction
+
+  logic [11:0]      rom_word;
+  logic             s1_valid;
+  logic [6:0]       s1_cell;
+  logic [10:0]      s1_first_hit;
+  logic [10:0]      s1_second_hit;
+  logic [10:0][3:0] s1_first_time;
+  logic [10:0][3:0] s1_second_time;
+
+  always_ff @(posedge clk) begin
+    rom_word       <= rom_entry(segment_first_hit | segment_second_hit);
+    s1_valid       <= segment_valid;
+    s1_cell        <= segment_cell;
+    s1_first_hit   <= segment_first_hit;
+    s1_second_hit  <= segment_second_hit;
+    s1_first_time  <= segment_first_time;
+    s1_second_time <= segment_second_time;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 1: tuple layers
+  // ----------------------------------------------------------------------
+  // Positions are kept in strip units: x = 2 y + 1 with y = 16 s + e, where
+  // s is the strip and e the drift step counted away from the strip's low
+  // edge. A start position uses q = 16 s + g with g = T or 15 - T.
+  logic [TUPLES-1:0][LAYERS-1:0]              tuple_hit;
+  logic [TUPLES-1:0][LAYERS-1:0]              tuple_negative;
+  logic [TUPLES-1:0][LAYERS-1:0][2:0]         tuple_strip;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         tuple_half;
+  logic signed [7:0]                          tuple_start [TUPLES][LAYERS];
+  logic [TUPLES-1:0][LAYERS-1:0]              tuple_first_hit;
+  logic [TUPLES-1:0][LAYERS-1:0]              tuple_second_hit;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         tuple_first_time;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         tuple_second_time;
+
+  always_comb begin
+    for (int tuple = 0; tuple < TUPLES; tuple++) begin
+      logic [5:0]  number;
+      logic [14:0] strips;
+      number = rom_word[6*tuple +: 6];
+      strips = fit_tuple_strips(SL, number);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        logic signed [2:0] strip;
+        logic signed [3:0] wire_step;
+        logic              exists;
+        int                index;
+        logic [4:0]        early;
+        logic signed [6:0] drift;
+
+        strip     = strips[3*layer +: 3];
+        wire_step = 4'(strip) + 4'(strip[0] ^ layer[0]);
+        exists    = 1'b0;
+        index     = 0;
+        case (layer)
+          0, 4: begin
+            exists = wire_step == -2 || wire_step == 0 || wire_step == 2;
+            index  = layer_first(layer) + (int'(wire_step) + 2) / 2;
+          end
+          1, 3: begin
+            exists = wire_step == -1 || wire_step == 1;
+            index  = layer_first(layer) + (int'(wire_step) + 1) / 2;
+          end
+          default: begin
+            exists = wire_step == 0;
+            index  = layer_first(layer);
+          end
+        endcase
+        if (!exists)
+          index = layer_first(layer);
+
+        early = s1_first_hit[index] ? {1'b0, s1_first_time[index]} : {1'b1, s1_second_time[index]};
+        drift = (strip[0] ^ layer[0]) ? 7'sd15 - 7'(early) : 7'(early);
+
+        tuple_hit[tuple][layer]         = number != 6'(FIT_TUPLE_NONE) && exists
+                                          && (s1_first_hit[index] || s1_second_hit[index]);
+        tuple_negative[tuple][layer]    = strip[0] ^ layer[0];
+        tuple_strip[tuple][layer]       = strip;
+        tuple_half[tuple][layer]        = early[4:1];
+        tuple_start[tuple][layer]       = (8'(strip) <<< 4) + 8'(drift);
+        tuple_first_hit[tuple][layer]   = s1_first_hit[index];
+        tuple_second_hit[tuple][layer]  = s1_second_hit[index];
+        tuple_first_time[tuple][layer]  = s1_first_time[index];
+        tuple_second_time[tuple][layer] = s1_second_time[index];
+      end
+    end
+  end
+
+  logic                                       s2_valid;
+  logic [6:0]                                 s2_cell;
+  logic [TUPLES-1:0][LAYERS-1:0]              s2_hit;
+  logic [TUPLES-1:0][LAYERS-1:0]              s2_negative;
+  logic [TUPLES-1:0][LAYERS-1:0][2:0]         s2_strip;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         s2_half;
+  logic signed [7:0]                          s2_start [TUPLES][LAYERS];
+  logic [TUPLES-1:0][LAYERS-1:0]              s2_first_hit;
+  logic [TUPLES-1:0][LAYERS-1:0]              s2_second_hit;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         s2_first_time;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         s2_second_time;
+
+  always_ff @(posedge clk) begin
+    s2_valid       <= s1_valid;
+    s2_cell        <= s1_cell;
+    s2_hit         <= tuple_hit;
+    s2_negative    <= tuple_negative;
+    s2_strip       <= tuple_strip;
+    s2_half        <= tuple_half;
+    s2_start       <= tuple_start;
+    s2_first_hit   <= tuple_first_hit;
+    s2_second_hit  <= tuple_second_hit;
+    s2_first_time  <= tuple_first_time;
+    s2_second_time <= tuple_second_time;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 2: collision time and positions
+  // ----------------------------------------------------------------------
+  logic [TUPLES-1:0]                          time_found;
+  logic signed [5:0]                          time_k [TUPLES];
+  logic [TUPLES-1:0][LAYERS-1:0]              placed;
+  logic signed [6:0]                          position [TUPLES][LAYERS];
+
+  always_comb begin
+    for (int tuple = 0; tuple < TUPLES; tuple++) begin
+      logic [CHECKS-1:0]              usable;
+      logic signed [4:0]              half_step [CHECKS];
+
+      // check passes on the start positions
+      for (int check = 0; check < CHECKS; check++) begin
+        int                 mask;
+        logic signed [12:0] value;
+        logic signed [5:0]  slope;
+        logic signed [12:0] normal;
+        logic signed [12:0] step;
+        logic signed [12:0] whole;
+        logic signed [12:0] remainder;
+        logic signed [6:0]  gap;
+        logic               all_hit;
+        logic               in_time;
+
+        mask    = TRIPLE0 + check;
+        value   = '0;
+        slope   = '0;
+        all_hit = 1'b1;
+        for (int layer = 0; layer < LAYERS; layer++)
+          if (mask_has(mask, layer)) begin
+            value   = value + times(13'(s2_start[tuple][layer]), fit_check_coefficient(mask, layer));
+            slope   = s2_negative[tuple][layer] ? slope - 6'(fit_check_coefficient(mask, layer))
+                                                : slope + 6'(fit_check_coefficient(mask, layer));
+            all_hit = all_hit && s2_hit[tuple][layer];
+          end
+
+        case (slope)
+          6'sd2, -6'sd2:  step = 13'sd2;
+          6'sd4, -6'sd4:  step = 13'sd4;
+          6'sd8, -6'sd8:  step = 13'sd8;
+          default:        step = '0;
+        endcase
+        normal = (slope < 0 ? -value : value) + step;
+
+        case (step)
+          13'sd2:  begin whole = normal >>> 2; remainder = 13'(normal[1:0]); end
+          13'sd4:  begin whole = normal >>> 3; remainder = 13'(normal[2:0]); end
+          default: begin whole = normal >>> 4; remainder = 13'(normal[3:0]); end
+        endcase
+        remainder      = remainder - step;
+        half_step[check] = 5'(whole);
+
+        in_time = 1'b1;
+        for (int layer = 0; layer < LAYERS; layer++)
+          if (mask_has(mask, layer)) begin
+            gap     = 7'(s2_half[tuple][layer]) - 7'(whole);
+            in_time = in_time && gap >= 0 && gap <= 7;
+          end
+
+        usable[check] = all_hit && step != 0 && whole >= -2 && whole <= 9
+                        && remainder >= -13'(fit_check_limit(mask) / 2)
+                        && remainder <= 13'(fit_check_limit(mask) / 2)
+                        && in_time;
+      end
+
+      time_found[tuple] = 1'b0;
+      time_k[tuple]     = '0;
+      for (int rank = CHECKS - 1; rank >= 0; rank--)
+        if (usable[fit_priority_mask(rank) - TRIPLE0]) begin
+          time_found[tuple] = 1'b1;
+          time_k[tuple]     = 6'(half_step[fit_priority_mask(rank) - TRIPLE0]) <<< 1;
+        end
+
+      // window choice and position of each hit layer at k
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        logic signed [6:0] first_drift;
+        logic signed [6:0] second_drift;
+        logic              first_ok;
+        logic              second_ok;
+        logic [3:0]        drift;
+
+        first_drift  = 7'(s2_first_time[tuple][layer]) - 7'(time_k[tuple]);
+        second_drift = 7'sd16 + 7'(s2_second_time[tuple][layer]) - 7'(time_k[tuple]);
+        first_ok     = s2_first_hit[tuple][layer] && first_drift >= 0 && first_drift <= 15;
+        second_ok    = s2_second_hit[tuple][layer] && second_drift >= 0 && second_drift <= 15;
+        drift        = first_ok ? first_drift[3:0] : second_drift[3:0];
+
+        placed[tuple][layer]   = time_found[tuple] && s2_hit[tuple][layer] && (first_ok || second_ok);
+        position[tuple][layer] = {s2_strip[tuple][layer], s2_negative[tuple][layer] ? ~drift : drift};
+      end
+    end
+  end
+
+  logic                                       s3_valid;
+  logic [6:0]                                 s3_cell;
+  logic [TUPLES-1:0]                          s3_found;
+  logic signed [5:0]                          s3_k [TUPLES];
+  logic [TUPLES-1:0][LAYERS-1:0]              s3_placed;
+  logic signed [6:0]                          s3_position [TUPLES][LAYERS];
+
+  always_ff @(posedge clk) begin
+    s3_valid    <= s2_valid;
+    s3_cell     <= s2_cell;
+    s3_found    <= time_found;
+    s3_k        <= time_k;
+    s3_placed   <= placed;
+    s3_position <= position;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 3: masks and tuple choice
+  // ----------------------------------------------------------------------
+  logic [TUPLES-1:0]               mask_found;
+  logic [TUPLES-1:0][2:0]          mask_layers;
+  logic [TUPLES-1:0][3:0]          mask_number;
+  logic signed [12:0]              mask_sum [TUPLES];
+
+  always_comb begin
+    for (int tuple = 0; tuple < TUPLES; tuple++) begin
+      logic [CHECKS-1:0] passing;
+      logic [MASKS-1:0]  fits;
+      logic signed [12:0] sums [MASKS];
+
+      for (int check = 0; check < CHECKS; check++) begin
+        int                 mask;
+        logic signed [12:0] value;
+        logic               all_placed;
+        mask       = TRIPLE0 + check;
+        value      = '0;
+        all_placed = 1'b1;
+        for (int layer = 0; layer < LAYERS; layer++)
+          if (mask_has(mask, layer)) begin
+            value      = value + times(13'(s3_position[tuple][layer]), fit_check_coefficient(mask, layer));
+            all_placed = all_placed && s3_placed[tuple][layer];
+          end
+        passing[check] = all_placed && value >= -13'(fit_check_limit(mask) / 2)
+                                    && value <= 13'(fit_check_limit(mask) / 2);
+      end
+
+      for (int mask = 0; mask < MASKS; mask++) begin
+        logic               ok;
+        logic signed [12:0] sum;
+        logic signed [12:0] span;
+        int                 first;
+        int                 last;
+        int                 length;
+
+        ok  = 1'b1;
+        sum = '0;
+        for (int layer = 0; layer < LAYERS; layer++)
+          if (mask_has(mask, layer)) begin
+            ok  = ok && s3_placed[tuple][layer];
+            sum = sum + times(13'(s3_position[tuple][layer]), fit_mask_weight(mask, layer));
+          end
+        for (int check = 0; check < CHECKS; check++)
+          if (triple_in(mask, check))
+            ok = ok && passing[check];
+
+        first  = mask_first(mask);
+        last   = mask_last(mask);
+        span   = 13'(s3_position[tuple][last]) - 13'(s3_position[tuple][first]);
+        ok     = ok && span <= 13'(fit_slope_limit(SL) * (last - first) / 2)
+                    && span >= -13'(fit_slope_limit(SL) * (last - first) / 2);
+
+        // |2 sum + L| <= 40 L
+        length = fit_mask_length(mask);
+        ok     = ok && 2 * sum + 13'(length) <= 13'(40 * length)
+                    && 2 * sum + 13'(length) >= -13'(40 * length);
+
+        fits[mask] = s3_found[tuple] && ok;
+        sums[mask] = sum;
+      end
+
+      mask_found[tuple]  = 1'b0;
+      mask_layers[tuple] = '0;
+      mask_number[tuple] = '0;
+      mask_sum[tuple]    = '0;
+      for (int mask = MASKS - 1; mask >= 0; mask--)
+        if (fits[mask]) begin
+          mask_found[tuple]  = 1'b1;
+          mask_layers[tuple] = 3'(mask_size(mask));
+          mask_number[tuple] = 4'(mask);
+          mask_sum[tuple]    = sums[mask];
+        end
+    end
+  end
+
+  logic               choose_second;
+  logic [3:0]         chosen_mask;
+  logic               chosen_found;
+  logic signed [5:0]  chosen_k;
+  logic signed [12:0] chosen_numerator;
+  logic [16:0]        chosen_recip;
+
+  always_comb begin
+    choose_second    = mask_found[1] && (!mask_found[0] || mask_layers[1] > mask_layers[0]);
+    chosen_found     = mask_found[0] || mask_found[1];
+    chosen_k         = choose_second ? s3_k[1] : s3_k[0];
+    chosen_mask      = choose_second ? mask_number[1] : mask_number[0];
+    chosen_numerator = 2 * (choose_second ? mask_sum[1] : mask_sum[0]) + 13'(fit_mask_length(int'(chosen_mask)));
+    chosen_recip     = 17'(fit_mask_recip(int'(chosen_mask)));
+  end
+
+  logic                s4_valid;
+  logic [6:0]          s4_cell;
+  logic                s4_found;
+  logic signed [5:0]   s4_k;
+  logic signed [12:0]  s4_numerator;
+  logic [16:0]         s4_recip;
+  logic signed [15:0]  s4_base;
+
+  always_ff @(posedge clk) begin
+    s4_valid     <= s3_valid;
+    s4_cell      <= s3_cell;
+    s4_found     <= chosen_found;
+    s4_k         <= chosen_k;
+    s4_numerator <= chosen_numerator;
+    s4_recip     <= chosen_recip;
+    s4_base      <= 16'(256 * int'(s3_cell) + fit_phi_base(SL));
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 4: phi
+  // ----------------------------------------------------------------------
+  logic signed [35:0] scaled_numerator;
+  logic signed [15:0] across;
+  logic signed [17:0] dividend;
+  logic signed [35:0] quotient;
+
+  always_comb begin
+    scaled_numerator = 36'(s4_numerator) * $signed({1'b0, s4_recip});
+    across           = s4_base + 16'(scaled_numerator >>> 16) + 16'(scaled_numerator[15]);
+    dividend         = (18'(across) <<< $clog2(fit_phi_factor(SL))) + 18'(fit_phi_offset(SL));
+    quotient         = 36'(dividend) * 36'(fit_phi_scale(SL));
+  end
+
+  always_ff @(posedge clk) begin
+    result_valid  <= s4_valid;
+    result_cell   <= s4_cell;
+    result_fitted <= s4_found;
+    result_t0     <= s4_found ? s4_k : '0;
+    result_phi    <= s4_found ? 13'(quotient >>> fit_phi_shift(SL)) : '0;
+  end
+
+endmodule
