@@ -70,7 +70,8 @@ window, else the votes, the peak or the merge.
 13.3 Results
 ------------
 
-The run below was made with 40,000 windows per configuration and the seeds
+The run below was made with the tuple fit of section 6.3 and the engine start
+rule of section 6.6, with 40,000 windows per configuration and the seeds
 given, the first five windows of each run left out. Efficiencies carry their
 binomial standard deviation.
 
@@ -78,22 +79,41 @@ binomial standard deviation.
 Dead           Seed   Tracks  Found  Efficiency (%)  Fakes  Fake share  Doubles  Reported  Voted
                                                             (%)                  again     twice
 =============  =====  ======  =====  ==============  =====  ==========  =======  ========  =======
-none           7101   2455    2444   99.55 +- 0.13   120    4.36        1        6         261
-SL0            7110   2524    2438   96.59 +- 0.36   96     3.56        0        3         219
-SL1            7111   2612    2532   96.94 +- 0.34   19     0.69        0        0         187
-SL2            7112   2527    2433   96.28 +- 0.38   24     0.90        2        3         184
-SL3            7113   2410    2326   96.51 +- 0.37   13     0.51        0        0         154
-SL4            7114   2499    2421   96.88 +- 0.35   67     2.47        1        4         186
+none           7101   2455    2433   99.10 +- 0.19   111    4.06        0        1         218
+SL0            7110   2524    2312   91.60 +- 0.55   80     3.13        0        3         141
+SL1            7111   2612    2373   90.85 +- 0.56   22     0.85        0        0         129
+SL2            7112   2527    2316   91.65 +- 0.55   16     0.63        1        2         116
+SL3            7113   2410    2224   92.28 +- 0.54   11     0.45        1        1         88
+SL4            7114   2499    2286   91.48 +- 0.56   62     2.43        0        1         112
 =============  =====  ======  =====  ==============  =====  ==========  =======  ========  =======
 
-Every configuration meets both targets, the closest (superlayer 2 dead) by
-3.4 standard deviations. The 422 misses with one superlayer dead have these
-causes, a miss counting once for each cause it shows: a segment off in phi by
-more than four fine units 44 %, no segment 19 %, no fit 14 %, a collision
-time outside the window 11 %, a peak outside the match window 8 %, votes
-dropped 7 %, and a track reported one pass early 1 %. About one track in ten,
-those of the window's last crossing, is voted again by the next pass, and the
-merge removes all but a few such repeats (column "reported again").
+Every configuration meets the fake target. The efficiency target is missed
+with every superlayer dead, by 2.7 to 4.2 points, the closest (superlayer 3
+dead) by 5.0 standard deviations. The exhaustive search that the model used
+before found 96.28 % to 96.94 % with one superlayer dead and 99.55 % with none
+on the same seeds. The tuple fit keeps 95.7 % to 96.2 % of track segments
+against 98.5 % to 98.7 % for the search (section 13.4), and a track with one
+superlayer dead needs all four other segments, so each point lost per segment
+costs about four points of tracks.
+
+The 1,061 misses with one superlayer dead have the causes below, a miss
+counting once for each cause it shows.
+
+============================================================  ======  =========
+Cause                                                         Misses  Share (%)
+============================================================  ======  =========
+a segment not fitted                                          596     56
+a segment off in phi by more than four fine units             295     28
+a collision time outside the window                           124     12
+no segment                                                    79      7
+peak outside the match window                                 28      3
+votes dropped, no listed cell                                 19      2
+reported one pass early                                       2       0.2
+============================================================  ======  =========
+
+Between 3.7 % and 8.9 % of the tracks, mostly those of the window's last
+crossing, are voted again by the next pass, and the merge removes all but a
+few such repeats (column "reported again").
 
 13.4 Decisions made from the model
 ----------------------------------
@@ -148,23 +168,27 @@ table.
 ---------------
 
 The load and drops of the vote banks in the same run are given below, per
-pass of 16 cycles. No vote was lost to the selection cap, the vote bus, a full
-list or a peak overflow.
+pass of 16 cycles. The vote bus and the peak finder dropped nothing. The
+``selection`` counter, which holds the selection's drops and those of the
+engine start cap (section 6.6) together, read 1 in the runs with superlayer 1
+and superlayer 3 dead and 0 in the others.
 
-=============  ===============  ===============  ==========  ===========  =============
-Dead           Segments fitted  Segments voted   Word votes  Queue-full   Window-end
-               mean (max)       mean (max)       mean        drops        drops
-=============  ===============  ===============  ==========  ===========  =============
-none           6.38 (33)        2.54 (23)        79.1        5953         0
-SL0            5.18 (27)        2.04 (20)        63.5        2270         0
-SL1            5.22 (26)        2.06 (20)        64.2        1922         0
-SL2            5.11 (27)        2.04 (21)        63.5        1942         0
-SL3            5.09 (27)        2.02 (18)        63.0        1618         0
-SL4            4.95 (27)        2.03 (19)        62.7        2205         0
-=============  ===============  ===============  ==========  ===========  =============
+=============  ===============  ===============  ==========  ===========  ==========  ==========
+Dead           Segments fitted  Segments voted   Word votes  Queue-full   Window-end  List-full
+               mean (max)       mean (max)       mean        drops        drops       drops
+=============  ===============  ===============  ==========  ===========  ==========  ==========
+none           6.38 (33)        1.90 (20)        60.0        3390         0           11750
+SL0            5.18 (27)        1.52 (16)        48.2        1350         0           4819
+SL1            5.22 (26)        1.54 (17)        49.0        946          0           3586
+SL2            5.11 (27)        1.51 (20)        48.1        1005         0           3458
+SL3            5.09 (27)        1.50 (16)        47.7        827          0           3346
+SL4            4.95 (27)        1.53 (17)        48.1        1055         0           4697
+=============  ===============  ===============  ==========  ===========  ==========  ==========
 
-A queue-full drop hits about one word vote in 500 to 1,000. Drops come in the
-busiest passes, when two votes reach one bank in several cycles in a row.
+A queue-full drop hits about one word vote in 700 to 2,300. Drops come in the
+busiest passes, when two votes reach one bank in several cycles in a row. The
+list-full drops come from the list rule of section 7, which came after the
+run with the search, so the two runs are not compared.
 
 13.6 Two boards at a sector edge
 --------------------------------
@@ -172,31 +196,31 @@ busiest passes, when two votes reach one bank in several cycles in a row.
 Two neighbouring boards (sectors 0 and 1) were run on the same generated
 hits, each through its own front-end queues, with one covered track added
 every third window with phi0 within 0.625 degrees of their common edge
-(3,998 edge tracks in 12,000 windows, seed 7130). The duplicated wires sit on
+(2,664 edge tracks in 8,000 windows, seed 7130). The duplicated wires sit on
 different lanes of the two boards, so the same hit waits a different number
 of crossings on each. The figures are given below.
 
 ========================================================  ===============
 Figure                                                    Value
 ========================================================  ===============
-duplicated wire snapshots compared, differing             6,477,300, 0
-edge tracks reported once, by one board                   3,925 (98.2 %)
-edge tracks reported twice                                30 (0.75 %)
-edge tracks reported by neither board                     43 (1.1 %)
-front-end hits, share waiting more than 3 / 7 crossings   1.38 % / 1.2e-4
-largest wait, front-end drops                             12, 0
+duplicated wire snapshots compared, differing             4,317,300, 0
+edge tracks reported once, by one board                   2,629 (98.7 %)
+edge tracks reported twice                                11 (0.41 %)
+edge tracks reported by neither board                     24 (0.90 %)
+front-end hits, share waiting more than 3 / 7 crossings   1.37 % / 1.5e-4
+largest wait, front-end drops                             14, 0
 ========================================================  ===============
 
 Reports are counted over the edge track's own pass and the passes before and
 after it, on both boards. The snapshots agree on every duplicated wire, as
-section 3.2 requires. The double reports traced (21 of them) all come from a
-pass in which the two boards dropped different votes near the edge, because a
-bank queue fills with the votes of the whole board. Ordering the edge
-segments first (section 6.4) took the double reports of the same run from 38
-to 24, counted in the own pass only. With ``VOTE_QUEUE = 16`` a queue can
-fill only in the last cycle, and the same run gave 3,980 edge tracks reported
-once, 6 twice and 12 by neither board. Section 7 is unchanged, so the
-residual above stands.
+section 3.2 requires. In an earlier run of 12,000 windows with the search fit,
+the double reports traced (21 of them) all came from a pass in which the two
+boards dropped different votes near the edge, because a bank queue fills with
+the votes of the whole board. Ordering the edge segments first (section 6.4)
+took the double reports of that run from 38 to 24, counted in the own pass
+only, and with ``VOTE_QUEUE = 16`` it gave 3,980 of 3,998 edge tracks reported
+once, 6 twice and 12 by neither board. Section 7 is unchanged, so the residual
+above stands. The double reports of the run above were not traced.
 
 13.7 Resolution
 ---------------
@@ -214,18 +238,22 @@ gave exactly one candidate.
 When the tracks rather than noise make the occupancy (30 % noise, seven times
 the track rate of section 13.1), two tracks share an hourglass often enough
 that the earliest time of a wire belongs to the wrong one. A run of 8,000
-windows with superlayer 0 dead (seed 7120) found 3,199 of 3,484 covered
-tracks, 91.8 +- 0.5 %, with a fake share of 5.3 %, 9.7 voted segments per
-pass (at most 32) and 1,608 window-end drops. The target is not met in that
-case. The fit finds 97 % of the segments there against 98.6 % with mostly
-noise, and a track with a dead superlayer needs all four others.
+windows with superlayer 0 dead (seed 7120) found 3,067 of 3,484 covered
+tracks, 88.0 +- 0.6 %, with a fake share of 4.4 %, 18.68 fitted and 7.75
+voted segments per pass (at most 48 and 29), 150 window-end drops and 5,812
+list-full drops. The selection and the engine start cap together left 121
+kept segments unfitted, and the same run without the cap found one track more
+(3,068). The
+target is not met in that case. The search fit found 91.8 % there.
 
 13.9 Runs
 ---------
 
 The full run is ``python3 scripts/physics_run.py`` (40,000 windows per
-configuration, the crowded run and the two-board run, about five minutes on
-nine processes). It writes its report and figures to ``build/trigger/physics``.
-The test suite runs the same code on 1,500 windows (``test_trigger_physics``).
-The physics run covers superlayers dead one at a time. Single dead layers,
-two dead superlayers, mid-run resets and lane errors were not part of it.
+configuration, the crowded run of 8,000 windows and the two-board run of
+8,000 windows, about five minutes on six processes). It writes its report and
+figures to ``build/trigger/physics``. The test suite runs the same code on
+1,500 windows (``test_trigger_physics``), where the efficiency check with a
+superlayer dead is a strict expected failure. The physics run covers
+superlayers dead one at a time. Single dead layers, two dead superlayers,
+mid-run resets and lane errors were not part of it.

@@ -27,8 +27,8 @@ It runs `yosys -q runs/ooc-fitunit/fit_unit.ys` (`read_slang` and
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --json build/fitunit2/ooc/fit_unit_ooc.json --freq 107 --seed N --threads 1`.
 It prints the utilisation and Fmax of each seed and exits non-zero when a tool
 or report line is missing or a seed misses the target. `FREQ=200
-runs/ooc-fitunit/run.sh 1` was run on the first version to see the check fail,
-and it exited 1 with `seed 1 misses 200 MHz`. Synthesis takes about 15 s and
+runs/ooc-fitunit/run.sh 1` was run on the first and on the last version to see
+the check fail, and it exited 1 with `seed 1 misses 200 MHz` both times. Synthesis takes about 15 s and
 the three seeds about 2 minutes together.
 
 ## 3. Cause and fix

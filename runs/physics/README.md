@@ -3,16 +3,19 @@
 Efficiency, fakes and vote-bank load of the bit-exact trigger path at ten times
 the mean occupancy (0.5 hits per lane per crossing), with every superlayer dead
 in turn and with none dead, plus two neighbouring boards at a sector edge. The
+chain fits with the tuple fit of specification section 6.3, and each
+superlayer's engine starts at most 12 offers per pass (section 6.6). The
 assumptions and definitions are those of the specification, section 13.
 
-## Command
+## 1. Command
 
-    python3 scripts/physics_run.py
+    python3 scripts/physics_run.py --jobs 6 --out build/fitunit2/physics
 
 Defaults: 40,000 windows per configuration, a crowded-chamber run of 8,000
-windows and a two-board run of 12,000 windows, on nine processes. The run took
-12.5 minutes of wall time. Report and figures go to `build/trigger/physics/`
-(`report.txt`, `summary.json`). Seeds are fixed in the script:
+windows and a two-board run of 8,000 windows. The run took 5.1 minutes of wall
+time on six processes. Report and figures go to the `--out` folder
+(`report.txt`, `summary.json`, by default `build/trigger/physics/`). Seeds are
+fixed in the script:
 
 | Run | Seed |
 |---|---|
@@ -21,40 +24,92 @@ windows and a two-board run of 12,000 windows, on nine processes. The run took
 | crowded chamber, SL0 dead | 7120 |
 | two boards | 7130 |
 
-## Results against the targets
+## 2. Results against the targets
 
 The targets are at least 95 % of covered tracks found with any one superlayer
-dead, and fakes under 10 % of found tracks.
+dead, and fakes under 10 % of found tracks. The efficiency target is missed in
+every configuration with a superlayer dead.
 
 | Dead | Tracks | Found | Efficiency (%) | Target | Fake share (%) | Target | Result |
 |---|---|---|---|---|---|---|---|
-| none | 2455 | 2444 | 99.55 +- 0.13 | | 4.36 | < 10 | met |
-| SL0 | 2524 | 2438 | 96.59 +- 0.36 | >= 95 | 3.56 | < 10 | met |
-| SL1 | 2612 | 2532 | 96.94 +- 0.34 | >= 95 | 0.69 | < 10 | met |
-| SL2 | 2527 | 2433 | 96.28 +- 0.38 | >= 95 | 0.90 | < 10 | met |
-| SL3 | 2410 | 2326 | 96.51 +- 0.37 | >= 95 | 0.51 | < 10 | met |
-| SL4 | 2499 | 2421 | 96.88 +- 0.35 | >= 95 | 2.47 | < 10 | met |
-| SL0, crowded (30 % noise) | 3484 | 3199 | 91.82 +- 0.46 | >= 95 | 5.25 | < 10 | **missed** |
+| none | 2455 | 2433 | 99.10 +- 0.19 | | 4.06 | < 10 | met |
+| SL0 | 2524 | 2312 | 91.60 +- 0.55 | >= 95 | 3.13 | < 10 | **efficiency missed** |
+| SL1 | 2612 | 2373 | 90.85 +- 0.56 | >= 95 | 0.85 | < 10 | **efficiency missed** |
+| SL2 | 2527 | 2316 | 91.65 +- 0.55 | >= 95 | 0.63 | < 10 | **efficiency missed** |
+| SL3 | 2410 | 2224 | 92.28 +- 0.54 | >= 95 | 0.45 | < 10 | **efficiency missed** |
+| SL4 | 2499 | 2286 | 91.48 +- 0.56 | >= 95 | 2.43 | < 10 | **efficiency missed** |
+| SL0, crowded (30 % noise) | 3484 | 3067 | 88.03 +- 0.55 | >= 95 | 4.40 | < 10 | **efficiency missed** |
 
 Lines from `report.txt`:
 
     config        seed  tracks  found  efficiency      fakes  fake share  doubles  again  twice  seg/pass (max)  acc/pass (max)  queue full  window end  list full  peak ovf
-    none          7101    2455   2444   99.55 +- 0.13    120       4.36%        1      6    261      6.38 ( 33)      2.54 ( 23)        5953           0          0         0
-    SL2 dead      7112    2527   2433   96.28 +- 0.38     24       0.90%        2      3    184      5.11 ( 27)      2.04 ( 21)        1942           0          0         0
-    crowded SL0   7120    3484   3199   91.82 +- 0.46    185       5.25%        9     18    202     18.70 ( 55)      9.68 ( 32)       19393        1608          0         0
-    two boards    seed 7130  edge tracks 3998  once 3925  twice 30  never 43  snapshot wires compared 6477300  differing 0
-    front end     hits 2498992  age over 3 1.382%  over 7 1.18e-04  largest age 12  drops 0
+    none          7101    2455   2433   99.10 +- 0.19    111       4.06%        0      1    218      6.38 ( 33)      1.90 ( 20)        3390           0      11750         0
+    SL1 dead      7111    2612   2373   90.85 +- 0.56     22       0.85%        0      0    129      5.22 ( 26)      1.54 ( 17)         946           0       3586         0
+    SL3 dead      7113    2410   2224   92.28 +- 0.54     11       0.45%        1      1     88      5.09 ( 27)      1.50 ( 16)         827           0       3346         0
+    crowded SL0   7120    3484   3067   88.03 +- 0.55    148       4.40%        8     16    135     18.68 ( 48)      7.75 ( 29)       13923         150       5812         0
+    two boards    seed 7130  edge tracks 2664  once 2629  twice 11  never 24  snapshot wires compared 4317300  differing 0
+    front end     hits 1666082  age over 3 1.371%  over 7 1.49e-04  largest age 14  drops 0
 
-    misses, SL2 dead (94)
-      window    657  t0    5236  phi0    7.449 deg  kappa -0.0824 /m  pT   3.64 GeV  SL1 phi off by 25
-      window   2934  t0   23450  phi0   -0.751 deg  kappa -0.0442 /m  pT   6.79 GeV  votes dropped, no listed cell
-      window   5947  t0   47559  phi0    3.809 deg  kappa +0.0708 /m  pT   4.24 GeV  SL3 t0 16
+    misses, SL0 dead (212)
+      window     31  t0     227  phi0    3.041 deg  kappa -0.0244 /m  pT  12.28 GeV  SL1 phi off by 7
+      window     59  t0     454  phi0   -3.913 deg  kappa -0.1423 /m  pT   2.11 GeV  SL4 no fit
+      window    362  t0    2877  phi0   -0.219 deg  kappa +0.1322 /m  pT   2.27 GeV  SL2 phi off by 16
 
-The vote banks never dropped a segment at selection, on the bus, for a full
-list or a peak overflow. Queue-full drops hit one word vote in 500 to 1,000,
-in the busiest passes.
+The report prints every miss (22 with none dead, 186 to 239 per dead
+superlayer, 417 in the crowded chamber). The 1,061 misses with one superlayer
+dead have the causes below, a miss counting once for each cause it shows.
 
-## What the model decided
+| Cause | Misses | Share (%) |
+|---|---|---|
+| a segment not fitted | 596 | 56 |
+| a segment off in phi by more than four fine units | 295 | 28 |
+| a collision time outside the window | 124 | 12 |
+| no segment | 79 | 7 |
+| peak outside the match window | 28 | 3 |
+| votes dropped, no listed cell | 19 | 2 |
+| reported one pass early | 2 | 0.2 |
+
+The `selection` counter, which now holds the selection's drops and those of
+the engine start cap together, read 1 in the runs with superlayer 1 and
+superlayer 3 dead, 0 in the other single-board runs and 121 in the crowded
+chamber. The vote bus dropped nothing. The list-full drops (3,346 to 11,750) come from the Hough unit's
+current list rule and are not caused by the fit.
+
+## 3. Cause and fix
+
+The exhaustive search of the earlier model does not fit in a fit engine, and
+ten engines of the tuple fit (about 2,300 LUTs each) do not fit the device
+beside the other units. The chain now fits with the tuple fit, one engine per
+superlayer, and fits only the offers that the engine can start by `W0 + 14`.
+The figures before (exhaustive search, earlier Hough unit, two-board run of
+12,000 windows) and after are compared below.
+
+| Dead | Efficiency before (%) | after (%) | Fake share before (%) | after (%) |
+|---|---|---|---|---|
+| none | 99.55 | 99.10 | 4.36 | 4.06 |
+| SL0 | 96.59 | 91.60 | 3.56 | 3.13 |
+| SL1 | 96.94 | 90.85 | 0.69 | 0.85 |
+| SL2 | 96.28 | 91.65 | 0.90 | 0.63 |
+| SL3 | 96.51 | 92.28 | 0.51 | 0.45 |
+| SL4 | 96.88 | 91.48 | 2.47 | 2.43 |
+| SL0, crowded | 91.82 | 88.03 | 5.25 | 4.40 |
+
+The tuple fit keeps 95.7 % to 96.2 % of track segments against 98.5 % to
+98.7 % for the search (`runs/ooc-fit`), and a track with one superlayer dead
+needs all four other segments, so the loss of 2.5 to 2.8 points per segment
+comes back about four times. "No fit" is now the largest cause of misses,
+where the search lost most tracks to segments off in phi. The start cap costs
+next to nothing. With the fit replaced alone, the same seeds gave exactly the
+same found tracks in every configuration shown in `runs/ooc-fit` (none dead,
+SL1 and SL3 dead, two boards) and one more in the crowded chamber (3,068).
+The fake share falls because fewer segments are accepted (1.5 per pass
+against 2.0 with a superlayer dead).
+
+The efficiency target is not met. The suite keeps its short-run check of it
+as a strict expected failure (`test_short_run_efficiency_with_one_superlayer_dead`),
+which fails on the 1,500-window runs as it must.
+
+## 4. What the model decided
 
 The rules below were decided on study runs of 20,000 windows (seed 7, about
 1,290 covered tracks) with superlayer 0 dead, each against the other rules as
@@ -69,10 +124,10 @@ only where the study runs showed a gain.
 | Collision times scanned latest first on a tie | (own segments 97.2 % to 97.4 % good) | |
 | Finder on three layers | 96.1 | 96.3, and 0.5 % lower with none dead, so not taken |
 
-The fit itself is an exhaustive search over collision time, layer mask and
-left-right and cell choices with integer line checks. On the same segments it
-comes within 0.4 % of a floating-point least-squares search over the same
-choices.
+The fit of those study runs was the exhaustive search over collision time,
+layer mask and left-right and cell choices with integer line checks, which the
+tuple fit has since replaced. On the same segments the search came within
+0.4 % of a floating-point least-squares search over the same choices.
 
 Two ideas were tried and dropped. A Hough threshold of 3 with a superlayer
 dead found 95 % to 97 % of the tracks in the crowded chamber but raised the
@@ -80,10 +135,10 @@ fake share to 16 % to 24 %, almost all ghost peaks of real tracks. Wider ghost
 windows in the merge (any weaker peak within 8 bins and 8 rows) cost 0.5 % to
 0.7 % with none dead.
 
-## Fit forms sized for the hardware
+## 5. Fit forms sized for the hardware
 
-The search of the fit (specification section 6.3) takes far more logic than
-an engine of the unit's budget holds (`runs/ooc-fit`). Two forms that search
+The exhaustive search takes far more logic than an engine of the unit's
+budget holds (`runs/ooc-fit`). Two forms that search
 strip tuples of the hit pattern were run with the same seeds and windows,
 through a script that replaces the model's fit for the run only:
 
@@ -94,10 +149,10 @@ The first searches the two tuples ranked first with either window time of
 every cell, at every collision time. The second, the largest that the budget
 can be expected to hold, takes the first tuple only and the three collision
 times nearest the estimate from the sums of adjacent staggered layers. Their
-efficiencies are given below, against the model's fit (fake shares in
-parentheses, in %).
+efficiencies are given below, against the search (fake shares in parentheses,
+in %).
 
-| Dead | Model (%) | Two tuples (%) | Budget form (%) |
+| Dead | Search (%) | Two tuples (%) | Budget form (%) |
 |---|---|---|---|
 | none | 99.55 (4.36) | 99.43 (4.26) | 97.64 (3.47) |
 | SL0 | 96.59 (3.56) | 96.43 (3.02) | 86.09 (2.29) |
@@ -123,27 +178,29 @@ got no fit: one tuple and three collision times do not contain the track's
 line whenever noise ranks another tuple first or the estimate is off by more
 than one step. The two-tuple form meets the targets but needs at least 24
 evaluations of one tuple at one collision time per segment, about 70,000 LUTs.
-The model keeps the fit of section 6.3. The two-board run of both forms used
-the script's default of 8,000 windows and is not compared here.
+Neither form was taken, and the tuple fit of section 6.3 was chosen instead
+(`runs/ooc-fit`, section 5). The two-board run of both forms used the
+script's default of 8,000 windows and is not compared here.
 
-## Two boards at a sector edge
+## 6. Two boards at a sector edge
 
-3,998 edge tracks: 3,925 reported once by one board, 30 twice, 43 by neither.
-The snapshots of the two boards agree on all 6,477,300 duplicated-wire
-comparisons although the same hit waits differently on the two boards' lanes.
-Every double report traced comes from a pass in which the boards dropped
-different votes near the edge, since a vote queue of depth 4 fills with the
-votes of the whole board. Ordering the edge segments first cut these from 38
-to 24 (own-pass count). A queue of depth 16 (a section 7 change, not made)
-gave 3,980 once, 6 twice and 12 by neither in the same run:
+The run of 8,000 windows gave 2,664 edge tracks: 2,629 reported once by one
+board (98.7 %), 11 twice and 24 by neither. The snapshots of the two boards
+agree on all 4,317,300 duplicated-wire comparisons although the same hit waits
+differently on the two boards' lanes. The earlier record with the search had
+12,000 windows (3,998 edge tracks, 3,925 once, 30 twice, 43 by neither), so
+the two are not compared count for count. The double reports of the earlier
+run all came from passes in which the two boards dropped different votes near
+the edge, since a vote queue of depth 4 fills with the votes of the whole
+board. Ordering the edge segments first cut these from 38 to 24 (own-pass
+count), and a queue of depth 16 (a section 7 change, not made) gave 3,980
+once, 6 twice and 12 by neither in that run. The exactly-once test of the
+suite (`test_two_boards_report_every_edge_track_once`) is a strict expected
+failure for this reason.
 
-    16 {'seed': 7130, 'windows': 12000, 'probes': 3998, 'once': 3980, 'twice': 6, 'never': 12, ...}
- The exactly-once test of the
-suite (`test_two_boards_report_every_edge_track_once`) fails on one edge track
-of its 1,500-window run for this reason.
-
-## Not run
+## 7. Not run
 
 Single dead layers, two dead superlayers, lane errors, resets and clock loss
 are not part of the physics run. The crowded chamber was run with superlayer 0
-dead only. No fit form was run on the RTL, since no fit engine is built.
+dead only. The double reports of the tuple-fit run were not traced one by one.
+The chain was not run on the RTL, whose fit engine is still being written.
