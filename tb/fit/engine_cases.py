@@ -179,15 +179,16 @@ def read_hand_cases(path=HAND_CASES):
 # ----------------------------------------------------------------------
 # Stimulus
 # ----------------------------------------------------------------------
-def engine_rows(offers, seed):
+def engine_rows(offers, seed, lead=8):
     """Offers spread over the five engines, mostly back to back, with idle gaps.
 
     Returns the rows, each a list of five offers or None, and the list of
-    (cycle, offer) per superlayer.
+    (cycle, offer) per superlayer. The first rows are idle, so the engines
+    run through their latency on driven inputs before the first offer.
     """
     rng = random.Random(seed)
     queues = {sl: [offer for offer in offers if offer.sl == sl] for sl in range(len(SUPERLAYERS))}
-    rows = []
+    rows = [[None] * len(SUPERLAYERS) for _ in range(lead)]
     placed = {sl: [] for sl in queues}
     while any(queues.values()):
         row = []

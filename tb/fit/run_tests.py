@@ -165,6 +165,7 @@ def unit_summary(case):
 # Engine cases
 # ----------------------------------------------------------------------
 def parse_results(lines, cycles):
+    """Results per superlayer; those before cycle LATENCY come from the state at start-up and are left out."""
     results = {}
     done = None
     for line in lines:
@@ -174,8 +175,9 @@ def parse_results(lines, cycles):
                 fitted, t0, phi, cell = (int(field, 16) for field in match.groups()[2:])
             except ValueError:
                 return None, f"unknown value in '{line}'"
-            results.setdefault(int(match.group(2)), []).append(
-                (int(match.group(1)), engine_cases.Result(fitted, signed(t0, 6), signed(phi, 13), cell)))
+            if int(match.group(1)) >= LATENCY:
+                results.setdefault(int(match.group(2)), []).append(
+                    (int(match.group(1)), engine_cases.Result(fitted, signed(t0, 6), signed(phi, 13), cell)))
         elif line.startswith("DONE "):
             done = int(line.split()[1])
         elif line.startswith("R "):
