@@ -198,11 +198,12 @@ def judge_engine(placed, expected, results):
             failures["latency"].append(f"SL {sl}: no result for {len(offers)} offers")
             continue
         if [cycle for cycle, _ in got] != [cycle + LATENCY for cycle, _ in offers]:
-            early = sorted(set(cycle for cycle, _ in got) - set(cycle + LATENCY for cycle, _ in offers))
-            late = sorted(set(cycle + LATENCY for cycle, _ in offers) - set(cycle for cycle, _ in got))
-            failures["latency"].append(f"SL {sl}: {len(got)} results for {len(offers)} offers, "
-                                       f"results without an offer {LATENCY} cycles before in {early[:4]}, "
-                                       f"no result in {late[:4]}")
+            delays = sorted({result_cycle - offer_cycle for (offer_cycle, _), (result_cycle, _) in zip(offers, got)})
+            first = next((index for index, ((offer_cycle, _), (result_cycle, _)) in enumerate(zip(offers, got))
+                          if result_cycle != offer_cycle + LATENCY), len(got))
+            failures["latency"].append(
+                f"SL {sl}: {len(got)} results for {len(offers)} offers, delays {delays[:6]} cycles "
+                f"where LATENCY is {LATENCY}; first offer {first} in cycle {offers[min(first, len(offers) - 1)][0]}")
         for (cycle, offer), (_, result) in zip(offers, got):
             want = expected[(sl, cycle)]
             same = result == want
