@@ -27,6 +27,11 @@ rtl/trigger/hit_window.sv
 rtl/trigger/segment_finder.sv
 rtl/trigger/segment_select.sv
 rtl/trigger/hit_segments.sv
+rtl/fit/fit_engine.sv
+rtl/fit/offer_queue.sv
+rtl/fit/vote_order_ram.sv
+rtl/fit/vote_order.sv
+rtl/fit/fit_unit.sv
 rtl/hough/hough_ebr.sv
 rtl/hough/hough_vote_map.sv
 rtl/hough/hough_bank.sv

@@ -9,8 +9,8 @@ module tsf_top
   parameter int RELOCK_WAIT     = 4000,
   parameter int EB_OFFSET       = 4,
   parameter int ARRIVAL_LIMIT   = 2,
-  parameter int FRAME_WRITE     = 32,
-  parameter int OUTPUT_LATENCY  = 36
+  parameter int FRAME_WRITE     = 35,
+  parameter int OUTPUT_LATENCY  = 37
 ) (
   // front-end and trigger lanes, LVDS
   input  logic [23:0] lane_in,
@@ -519,16 +519,16 @@ module tsf_top
   logic [SL-1:0][5:0]   dropped;
 
   // Segments of the selection, taken by the fit engines
-  // verilator lint_off UNUSEDSIGNAL
-  // The fit engines that read the selected segments are not in the design yet.
   logic [SL-1:0][1:0]                                         segment_valid;
   logic [SL-1:0][1:0][6:0]                                    segment_cell;
+  // The fit engines take the layer pattern from the hit flags.
+  // verilator lint_off UNUSEDSIGNAL
   logic [SL-1:0][1:0][hit_geometry::LAYERS-1:0]               segment_layers;
+  // verilator lint_on UNUSEDSIGNAL
   logic [SL-1:0][1:0][hit_geometry::HOURGLASS-1:0]            segment_first_hit;
   logic [SL-1:0][1:0][hit_geometry::HOURGLASS-1:0]            segment_second_hit;
   logic [SL-1:0][1:0][hit_geometry::HOURGLASS-1:0][3:0]       segment_first_time;
   logic [SL-1:0][1:0][hit_geometry::HOURGLASS-1:0][3:0]       segment_second_time;
-  // verilator lint_on UNUSEDSIGNAL
 
   hit_segments hits (
     .clk                 (core_clock),
@@ -555,34 +555,47 @@ module tsf_top
   );
 
   // ------------------------------------------------------------------
-  // Fit connection point
+  // Fit engines, acceptance and vote bus
   // ------------------------------------------------------------------
-  // The fit engines sit between the selection and the vote bus. Until they
-  // are built the vote bus and the fit's pass counts have no source.
   logic [1:0]        vote_valid;
   logic [1:0][2:0]   vote_superlayer;
   logic [1:0][12:0]  vote_phi;
   logic [11:0]       fit_accepted;
   logic [11:0]       fit_bus_drops;
+  logic [11:0]       fit_start_drops;
 
-  assign vote_valid      = '0;
-  assign vote_superlayer = '0;
-  assign vote_phi        = '0;
-  assign fit_accepted    = '0;
-  assign fit_bus_drops   = '0;
+  fit_unit fit (
+    .clk                 (core_clock),
+    .rst                 (word_dead),
+    .cycle               (word_cycle),
+    .segment_valid       (segment_valid),
+    .segment_cell        (segment_cell),
+    .segment_first_hit   (segment_first_hit),
+    .segment_second_hit  (segment_second_hit),
+    .segment_first_time  (segment_first_time),
+    .segment_second_time (segment_second_time),
+    .vote0_valid         (vote_valid[0]),
+    .vote0_superlayer    (vote_superlayer[0]),
+    .vote0_phi           (vote_phi[0]),
+    .vote1_valid         (vote_valid[1]),
+    .vote1_superlayer    (vote_superlayer[1]),
+    .vote1_phi           (vote_phi[1]),
+    .fit_accepted        (fit_accepted),
+    .fit_bus_drops       (fit_bus_drops),
+    .fit_start_drops     (fit_start_drops)
+  );
 
   // ------------------------------------------------------------------
   // Pass schedule
   // ------------------------------------------------------------------
   // In word time, window w ends at cycle 0 of window w + 1 (W0). Its
-  // selection ends by cycle 15 of window w + 1, and its vote window starts
-  // at W0 + VOTE_START. The Hough unit ends a peak stream 53 to 59 cycles
-  // after the start, at W0 + 73 to W0 + 79, and the merge takes it in the
-  // take of window w + 4 (W0 + 88), never in that of window w + 3
-  // (W0 + 72). The pass record (validity and segment-stage counts) is
-  // built at cycle 4 of window w + 2 and moves one stage a window, so
-  // stage 3 holds it from W0 + 69 to W0 + 84.
-  localparam int VOTE_START = 20;
+  // selection ends by W0+15, the fit unit drives the vote bus from
+  // W0+22 (VOTE_START) and the Hough unit ends the peak stream 25 to 32
+  // cycles later, by W0+54, which the merge unit's frame of pass w takes
+  // (FRAME_WRITE). The pass record (validity and segment-stage counts) is
+  // written at the vote window start and moves one stage a window, so
+  // stage 1 holds pass w from W0+38 to W0+54, over the whole stream.
+  localparam int VOTE_START = 22;
 
   typedef struct packed {
     logic        valid;
@@ -595,13 +608,15 @@ module tsf_top
   logic                  pass_valid_held;
   logic [SL-1:0][5:0]    selection_latched;
   logic [11:0]           selection_sum;
-  pass_record_t [3:0]    pass_records;
+  pass_record_t [1:0]    pass_records;
   pass_record_t          stream_pass;
 
   assign vote_window_start = word_cycle == 4'(VOTE_START % 16);
 
+  // The selection field counts the kept segments that the selection does
+  // not offer and the offers that no engine starts.
   always_comb begin
-    selection_sum = '0;
+    selection_sum = fit_start_drops;
     for (int sl = 0; sl < SL; sl++)
       selection_sum = selection_sum + 12'(selection_latched[sl]);
   end
@@ -611,25 +626,27 @@ module tsf_top
       if (dropped_valid[sl])
         selection_latched[sl] <= dropped[sl];
     if (vote_window_start) begin
-      pass_valid_held <= pass_valid;
-      pass_records    <= {pass_records[2:0],
-                          pass_record_t'{valid: pass_valid_held, accepted: fit_accepted,
-                                         selection: selection_sum, bus: fit_bus_drops}};
+      pass_valid_held           <= pass_valid;
+      pass_records[1]           <= pass_records[0];
+      pass_records[0].valid     <= pass_valid_held;
+      pass_records[0].accepted  <= fit_accepted;
+      pass_records[0].selection <= selection_sum;
+      pass_records[0].bus       <= fit_bus_drops;
     end
     if (word_dead) begin
-      pass_valid_held <= 1'b0;
-      for (int stage = 0; stage < 4; stage++)
-        pass_records[stage].valid <= 1'b0;
+      pass_valid_held       <= 1'b0;
+      pass_records[0].valid <= 1'b0;
+      pass_records[1].valid <= 1'b0;
     end
   end
 
-  assign stream_pass = pass_records[3];
+  assign stream_pass = pass_records[1];
 
   // ------------------------------------------------------------------
   // Hough vote banks and peak finding
   // ------------------------------------------------------------------
-  logic        peak_valid, peak_last;
-  logic [27:0] peak_word;
+  logic        peak0_valid, peak1_valid, peak_last;
+  logic [27:0] peak0_word, peak1_word;
   logic [11:0] queue_full_drops, window_end_drops, list_full_drops, peak_overflow_drops;
 
   hough_unit hough (
@@ -642,8 +659,10 @@ module tsf_top
     .vote1_valid         (vote_valid[1]),
     .vote1_superlayer    (vote_superlayer[1]),
     .vote1_phi           (vote_phi[1]),
-    .peak_valid          (peak_valid),
-    .peak_word           (peak_word),
+    .peak0_valid         (peak0_valid),
+    .peak0_word          (peak0_word),
+    .peak1_valid         (peak1_valid),
+    .peak1_word          (peak1_word),
     .peak_last           (peak_last),
     .queue_full_drops    (queue_full_drops),
     .window_end_drops    (window_end_drops),
@@ -689,8 +708,10 @@ module tsf_top
     .count_valid         (core_count_valid),
     .crossing            (core_crossing[8:0]),
     .phase               (core_phase),
-    .peak_valid          (peak_valid),
-    .peak_word           (peak_word),
+    .peak0_valid         (peak0_valid),
+    .peak0_word          (peak0_word),
+    .peak1_valid         (peak1_valid),
+    .peak1_word          (peak1_word),
     .peak_last           (peak_last),
     .pass_valid          (stream_pass.valid),
     .accepted_segments   (stream_pass.accepted),
@@ -785,7 +806,7 @@ module tsf_top
   // ------------------------------------------------------------------
   // An enable bit is taken at the first write of each frame: position 5
   // of a trigger frame, position 0 of a readout frame. Both frames start
-  // in board crossing 4 of a window (8(w + 1) + OUTPUT_LATENCY). A lane
+  // in board crossing 8(w + 1) + OUTPUT_LATENCY of a window. A lane
   // that is not enabled is written the idle line word without framing.
   localparam logic [13:0] IDLE_LINE = 14'h0555;
 
@@ -825,8 +846,10 @@ module tsf_top
       else
         output_sending[group] <= 1'b0;
     end
-    if (core_reset)
+    if (core_reset) begin
       output_sending <= '0;
+      frame_enable   <= '0;
+    end
   end
 
   always_comb
