@@ -56,15 +56,18 @@ def relock_wait(case):
 # ----------------------------------------------------------------------
 # RELOCK_WAIT is a register of the control unit, which is not built yet, so
 # each value a case asks for gets its own model with the top parameter set.
+# Verilator joins its C++ into one file per build job, some 10 MB each, and
+# these took 7 to 30 minutes at -O2. At -O1 the build takes under two
+# minutes and the model runs about a third slower.
 def build(build_dir, wait):
     model_dir = os.path.join(build_dir, f"model_{wait}")
     with open(os.path.join(ROOT, "rtl", "files.f")) as listing:
         sources = [os.path.join(ROOT, line.strip()) for line in listing if line.strip()]
     prims = sorted(os.path.join(ROOT, "tb", "prims", name) for name in os.listdir(os.path.join(ROOT, "tb", "prims")))
-    command = ["verilator", "--cc", "--exe", "--build", "--timing", "-O3", "-j", "4",
+    command = ["verilator", "--cc", "--exe", "--build", "--timing", "-O3", "-j", "8",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--timescale", "1ps/1fs", "--top-module", "tb_top", f"-GRELOCK_WAIT={wait}",
-               "-CFLAGS", "-O2 -std=c++17", "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1", "-Mdir", model_dir,
+               "-CFLAGS", "-std=c++17", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", "-Mdir", model_dir,
                *sources, *prims, os.path.join(BENCH, "tb_top.sv"), os.path.join(BENCH, "tb_top.cpp"),
                os.path.join(BENCH, "case_files.cpp")]
     command += shlex.split(os.environ.get("TB_TOP_VERILATOR_ARGS", ""))

@@ -719,12 +719,12 @@ void Bench::check_events() {
     undriven++;
     check.verdict = "FAIL";
     if (event.kind == "ACCESS")
-      check.details.push_back(format("crossing %lld ACCESS %s not made: tsf_top has no register bus",
+      check.details.push_back(format("crossing %lld ACCESS %s not made: the bench has no register bus driver",
                                      (long long)event.crossing, event.domain.c_str()));
     else
-      check.details.push_back(format("crossing %lld %s %s not driven: tsf_top has no input that requests a "
-                                     "domain reset", (long long)event.crossing, event.kind.c_str(),
-                                     event.domain.c_str()));
+      check.details.push_back(format("crossing %lld %s %s not driven: domain resets are requested over the "
+                                     "register bus, which the bench does not drive",
+                                     (long long)event.crossing, event.kind.c_str(), event.domain.c_str()));
   }
   check.summary = format("%d driven, %d not driven", driven, undriven);
 }
@@ -994,7 +994,7 @@ void Bench::check_accesses() {
   Check &check = add("access");
   if (!expect.accesses.empty()) {
     check.verdict = "FAIL";
-    check.details.push_back("no register bus at the top, no access outcome to compare");
+    check.details.push_back("no access made, the bench has no register bus driver");
   }
   check.summary = format("%zu records", expect.accesses.size());
 }
