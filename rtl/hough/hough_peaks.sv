@@ -244,20 +244,13 @@ module hough_peaks #(
   logic [PLACES-1:0] pending_now;
   logic [PLACES-1:0] first_place;
   logic [PLACES-1:0] second_place;
+  logic [PLACES-1:0] later_places;
   logic [4:0]        emitted;
   logic              walking;
 
   // The walk closes as soon as both slots can empty the pending set, or
   // MAX_PEAKS (even) is reached, so a slot never has to be held back.
   logic [6:0]        found;
-
-  function automatic logic [PLACES-1:0] lowest_of(logic [PLACES-1:0] value);
-    logic [PLACES-1:0] below;
-    below = '0;
-    for (int i = 1; i < PLACES; i++)
-      below[i] = below[i-1] || value[i-1];
-    return value & ~below;
-  endfunction
 
   logic [PLACES-1:0] loaded;
 
@@ -266,9 +259,63 @@ module hough_peaks #(
     for (int k = 0; k < ROWS; k++)
       for (int x = 0; x < 2; x++)
         loaded[2*k + (x == int'(b_first[k]) ? 0 : 1) + (five[k][x] ? 0 : CELLS)] = peak[k][x];
-    pending_now  = tested ? loaded : pending;
-    first_place  = lowest_of(pending_now);
-    second_place = lowest_of(pending_now & ~first_place);
+    pending_now = tested ? loaded : pending;
+  end
+
+  // Both picks and the places left come from one tally per place of the
+  // places pending below it (one or more, two or more). The tallies are
+  // joined in a tree of quads, blocks of four quads and a three-level
+  // prefix over the eight blocks, because a chain over 128 places is far
+  // too slow for one cycle.
+  typedef logic [1:0] tally_t;
+
+  function automatic tally_t joined(tally_t low, tally_t high);
+    return {low[1] || high[1] || (low[0] && high[0]), low[0] || high[0]};
+  endfunction
+
+  localparam int QUADS  = PLACES / 4;
+  localparam int BLOCKS = QUADS / 4;
+
+  always_comb begin
+    tally_t [QUADS-1:0]  quad_tally, quad_below;
+    tally_t [BLOCKS-1:0] block_tally, block_below;
+    tally_t [BLOCKS-1:0] span1, span2, span4;
+
+    // quads and blocks
+    for (int q = 0; q < QUADS; q++) begin
+      logic [3:0] bits;
+      bits          = pending_now[4*q +: 4];
+      quad_tally[q] = {$countones(bits) >= 3'd2, |bits};
+    end
+    for (int b = 0; b < BLOCKS; b++) begin
+      quad_below[4*b]     = '0;
+      quad_below[4*b + 1] = quad_tally[4*b];
+      quad_below[4*b + 2] = joined(quad_tally[4*b], quad_tally[4*b + 1]);
+      quad_below[4*b + 3] = joined(quad_below[4*b + 2], quad_tally[4*b + 2]);
+      block_tally[b]      = joined(quad_below[4*b + 2], joined(quad_tally[4*b + 2], quad_tally[4*b + 3]));
+    end
+
+    // prefix over blocks
+    for (int b = 0; b < BLOCKS; b++)
+      span1[b] = b >= 1 ? joined(block_tally[b-1], block_tally[b]) : block_tally[b];
+    for (int b = 0; b < BLOCKS; b++)
+      span2[b] = b >= 2 ? joined(span1[b-2], span1[b]) : span1[b];
+    for (int b = 0; b < BLOCKS; b++)
+      span4[b] = b >= 4 ? joined(span2[b-4], span2[b]) : span2[b];
+    for (int b = 0; b < BLOCKS; b++)
+      block_below[b] = b >= 1 ? span4[b-1] : '0;
+
+    // places
+    for (int i = 0; i < PLACES; i++) begin
+      tally_t in_quad, below;
+      in_quad = '0;
+      for (int j = 4 * (i / 4); j < i; j++)
+        in_quad = joined(in_quad, {1'b0, pending_now[j]});
+      below           = joined(block_below[i / 16], joined(quad_below[i / 4], in_quad));
+      first_place[i]  = pending_now[i] && !below[0];
+      second_place[i] = pending_now[i] && below[0] && !below[1];
+      later_places[i] = pending_now[i] && below[1];
+    end
   end
 
   logic              pick_valid0;
@@ -290,10 +337,15 @@ module hough_peaks #(
     return taken;
   endfunction
 
+  // The walk closes when no place is left after this cycle. In its first
+  // cycle that is read from the peak count, later from the count found.
+  logic [6:0]        found_now;
+
   always_comb begin
+    found_now   = 7'($countones(peak));
     emitted_now = tested ? 5'd0 : emitted;
     close_now   = (tested || walking)
-               && ((pending_now & ~first_place & ~second_place) == '0
+               && ((tested ? found_now : found) <= 7'(emitted_now) + 7'd2
                    || emitted_now + 5'd2 >= 5'(MAX_PEAKS));
   end
 
@@ -307,7 +359,7 @@ module hough_peaks #(
       pick_last   <= 1'b0;
     end else begin
       walking     <= (tested || walking) && !close_now;
-      pending     <= pending_now & ~first_place & ~second_place;
+      pending     <= later_places;
       emitted     <= emitted_now + 5'(|first_place) + 5'(|second_place);
       pick_valid0 <= (tested || walking) && |first_place;
       pick_valid1 <= (tested || walking) && |second_place;
@@ -320,7 +372,7 @@ module hough_peaks #(
   // peaks of the pass, for the overflow count
   always_ff @(posedge clk)
     if (tested)
-      found <= 7'($countones(peak));
+      found <= found_now;
 
   // ----------------------------------------------------------------------
   // Chosen records
