@@ -351,6 +351,11 @@ def phi_range(sl, phi):
                 yield cell, x256
 
 
+# The last cells of superlayer 2 reach its outer bound, PHI 614, on the
+# counter-clockwise side, beyond the reach estimate below.
+OUTER_TARGETS = ((2, 614),)
+
+
 def edge_targets():
     """(sl, phi) at and beside both bounds of every edge zone, where a segment can reach."""
     targets = []
@@ -360,7 +365,7 @@ def edge_targets():
         for magnitude in (EDGE_PHI - zone - 1, EDGE_PHI - zone, EDGE_PHI + zone, EDGE_PHI + zone + 1):
             if magnitude <= reach:
                 targets += [(sl, magnitude), (sl, -magnitude)]
-    return targets
+    return targets + list(OUTER_TARGETS)
 
 
 def find_segment(sl, phi, rng, tries=4000):
