@@ -84,6 +84,51 @@ module fit_engine
     return factor < 0 ? -sum : sum;
   endfunction
 
+  // value in lo..hi, for bounds within -32..31; the low bits are looked up
+  // so that no carry chain is spent on a comparison
+  function automatic logic in_range(logic signed [11:0] value, int lo, int hi);
+    logic [31:0] positive;
+    logic [31:0] negative;
+    for (int low = 0; low < 32; low++) begin
+      positive[low] = low >= lo && low <= hi;
+      negative[low] = low - 32 >= lo && low - 32 <= hi;
+    end
+    return (value[11:5] == '0 && positive[value[4:0]]) || (value[11:5] == '1 && negative[value[4:0]]);
+  endfunction
+
+  // Three-layer checks from the second differences a (layers 012),
+  // b (123) and c (234). A layer outside the check cancels, whatever its
+  // value. Order is that of the triple masks 6 to 15.
+  function automatic logic [CHECKS-1:0][11:0] combine(logic signed [11:0] a, logic signed [11:0] b,
+                                                     logic signed [11:0] c);
+    logic signed [11:0] check023;
+    logic signed [11:0] check024;
+    check023 = a + (b <<< 1);
+    check024 = check023 + c;
+    return {c, b + (c <<< 1), (b <<< 1) + c, b, check024 + (c <<< 1), check024, check023,
+            check024 + (a <<< 1), (a <<< 1) + b, a};
+  endfunction
+
+  // sum of check coefficients times sides, from the check's three side bits
+  function automatic int slope_of(int mask, int sides);
+    int slope = 0;
+    int order = 0;
+    for (int layer = 0; layer < LAYERS; layer++)
+      if (mask_has(mask, layer)) begin
+        slope += ((sides >> order) & 1) != 0 ? -fit_check_coefficient(mask, layer)
+                                             : fit_check_coefficient(mask, layer);
+        order++;
+      end
+    return slope;
+  endfunction
+
+  function automatic logic [15:0] remainder_mask(int step, int limit);
+    logic [15:0] mask;
+    for (int low = 0; low < 16; low++)
+      mask[low] = low % (2 * step) - step >= -limit && low % (2 * step) - step <= limit;
+    return mask;
+  endfunction
+
   // ----------------------------------------------------------------------
   // Stage 0: tuple ROM and input register
   // ----------------------------------------------------------------------
@@ -219,61 +264,70 @@ module fit_engine
 
   always_comb begin
     for (int tuple = 0; tuple < TUPLES; tuple++) begin
-      logic [CHECKS-1:0]              usable;
-      logic signed [4:0]              half_step [CHECKS];
+      logic [CHECKS-1:0][11:0] values;
+      logic [CHECKS-1:0]       usable;
+      logic signed [4:0]       half_step [CHECKS];
+
+      values = combine(12'(s2_start[tuple][0]) - (12'(s2_start[tuple][1]) <<< 1) + 12'(s2_start[tuple][2]),
+                       12'(s2_start[tuple][1]) - (12'(s2_start[tuple][2]) <<< 1) + 12'(s2_start[tuple][3]),
+                       12'(s2_start[tuple][2]) - (12'(s2_start[tuple][3]) <<< 1) + 12'(s2_start[tuple][4]));
 
       // check passes on the start positions
       for (int check = 0; check < CHECKS; check++) begin
         int                 mask;
-        logic signed [12:0] value;
-        logic signed [5:0]  slope;
-        logic signed [12:0] normal;
-        logic signed [12:0] step;
-        logic signed [12:0] whole;
-        logic signed [12:0] remainder;
-        logic signed [6:0]  gap;
+        int                 limit;
+        logic [2:0]         sides;
+        int                 order;
+        logic [1:0]         shift;
+        logic               negative;
+        logic signed [11:0] normal;
+        logic signed [11:0] whole;
+        logic               remainder_ok;
+        logic signed [5:0]  gap;
         logic               all_hit;
         logic               in_time;
 
         mask    = TRIPLE0 + check;
-        value   = '0;
-        slope   = '0;
+        limit   = fit_check_limit(mask) / 2;
+        sides   = '0;
+        order   = 0;
         all_hit = 1'b1;
         for (int layer = 0; layer < LAYERS; layer++)
           if (mask_has(mask, layer)) begin
-            value   = value + times(13'(s2_start[tuple][layer]), fit_check_coefficient(mask, layer));
-            slope   = s2_negative[tuple][layer] ? slope - 6'(fit_check_coefficient(mask, layer))
-                                                : slope + 6'(fit_check_coefficient(mask, layer));
-            all_hit = all_hit && s2_hit[tuple][layer];
+            sides[order] = s2_negative[tuple][layer];
+            all_hit      = all_hit && s2_hit[tuple][layer];
+            order++;
           end
 
-        case (slope)
-          6'sd2, -6'sd2:  step = 13'sd2;
-          6'sd4, -6'sd4:  step = 13'sd4;
-          6'sd8, -6'sd8:  step = 13'sd8;
-          default:        step = '0;
-        endcase
-        normal = (slope < 0 ? -value : value) + step;
+        shift    = '0;
+        negative = 1'b0;
+        for (int combo = 0; combo < 8; combo++)
+          if (sides == 3'(combo)) begin
+            negative = slope_of(mask, combo) < 0;
+            case (slope_of(mask, combo))
+              2, -2:   shift = 2'd1;
+              4, -4:   shift = 2'd2;
+              8, -8:   shift = 2'd3;
+              default: shift = 2'd0;
+            endcase
+          end
 
-        case (step)
-          13'sd2:  begin whole = normal >>> 2; remainder = 13'(normal[1:0]); end
-          13'sd4:  begin whole = normal >>> 3; remainder = 13'(normal[2:0]); end
-          default: begin whole = normal >>> 4; remainder = 13'(normal[3:0]); end
+        normal = ($signed(values[check]) ^ {12{negative}}) + 12'(negative) + (12'sd1 <<< shift);
+        case (shift)
+          2'd1:    begin whole = normal >>> 2; remainder_ok = remainder_mask(2, limit)[normal[3:0]]; end
+          2'd2:    begin whole = normal >>> 3; remainder_ok = remainder_mask(4, limit)[normal[3:0]]; end
+          default: begin whole = normal >>> 4; remainder_ok = remainder_mask(8, limit)[normal[3:0]]; end
         endcase
-        remainder      = remainder - step;
         half_step[check] = 5'(whole);
 
         in_time = 1'b1;
         for (int layer = 0; layer < LAYERS; layer++)
           if (mask_has(mask, layer)) begin
-            gap     = 7'(s2_half[tuple][layer]) - 7'(whole);
-            in_time = in_time && gap >= 0 && gap <= 7;
+            gap     = 6'(s2_half[tuple][layer]) - 6'(half_step[check]);
+            in_time = in_time && (gap & 6'b111000) == 6'd0;
           end
 
-        usable[check] = all_hit && step != 0 && whole >= -2 && whole <= 9
-                        && remainder >= -13'(fit_check_limit(mask) / 2)
-                        && remainder <= 13'(fit_check_limit(mask) / 2)
-                        && in_time;
+        usable[check] = all_hit && shift != 0 && in_range(whole, -2, 9) && remainder_ok && in_time;
       end
 
       time_found[tuple] = 1'b0;
@@ -293,9 +347,9 @@ module fit_engine
         logic [3:0]        drift;
 
         first_drift  = 7'(s2_first_time[tuple][layer]) - 7'(time_k[tuple]);
-        second_drift = 7'sd16 + 7'(s2_second_time[tuple][layer]) - 7'(time_k[tuple]);
-        first_ok     = s2_first_hit[tuple][layer] && first_drift >= 0 && first_drift <= 15;
-        second_ok    = s2_second_hit[tuple][layer] && second_drift >= 0 && second_drift <= 15;
+        second_drift = {3'b001, s2_second_time[tuple][layer]} - 7'(time_k[tuple]);
+        first_ok     = s2_first_hit[tuple][layer] && first_drift[6:4] == 3'd0;
+        second_ok    = s2_second_hit[tuple][layer] && second_drift[6:4] == 3'd0;
         drift        = first_ok ? first_drift[3:0] : second_drift[3:0];
 
         placed[tuple][layer]   = time_found[tuple] && s2_hit[tuple][layer] && (first_ok || second_ok);
@@ -326,62 +380,89 @@ module fit_engine
   logic [TUPLES-1:0]               mask_found;
   logic [TUPLES-1:0][2:0]          mask_layers;
   logic [TUPLES-1:0][3:0]          mask_number;
-  logic signed [12:0]              mask_sum [TUPLES];
+  logic signed [11:0]              mask_sum [TUPLES];
 
   always_comb begin
     for (int tuple = 0; tuple < TUPLES; tuple++) begin
-      logic [CHECKS-1:0] passing;
-      logic [MASKS-1:0]  fits;
-      logic signed [12:0] sums [MASKS];
+      logic signed [11:0]      y [LAYERS];
+      logic [CHECKS-1:0][11:0] values;
+      logic [CHECKS-1:0]       passing;
+      logic [MASKS-1:0]        fits;
+      logic signed [11:0]      sums [MASKS];
+      logic signed [11:0]      outer;
+      logic signed [11:0]      inner;
+      logic signed [11:0]      difference;
+      logic signed [11:0]      spread;
+      logic signed [11:0]      centre;
+      logic signed [11:0]      edges;
+      logic signed [11:0]      early;
+      logic signed [11:0]      late;
 
+      for (int layer = 0; layer < LAYERS; layer++)
+        y[layer] = 12'(s3_position[tuple][layer]);
+
+      values = combine(y[0] - (y[1] <<< 1) + y[2], y[1] - (y[2] <<< 1) + y[3], y[2] - (y[3] <<< 1) + y[4]);
       for (int check = 0; check < CHECKS; check++) begin
-        int                 mask;
-        logic signed [12:0] value;
-        logic               all_placed;
-        mask       = TRIPLE0 + check;
-        value      = '0;
+        logic all_placed;
         all_placed = 1'b1;
         for (int layer = 0; layer < LAYERS; layer++)
-          if (mask_has(mask, layer)) begin
-            value      = value + times(13'(s3_position[tuple][layer]), fit_check_coefficient(mask, layer));
+          if (mask_has(TRIPLE0 + check, layer))
             all_placed = all_placed && s3_placed[tuple][layer];
-          end
-        passing[check] = all_placed && value >= -13'(fit_check_limit(mask) / 2)
-                                    && value <= 13'(fit_check_limit(mask) / 2);
+        passing[check] = all_placed && in_range($signed(values[check]), -fit_check_limit(TRIPLE0 + check) / 2,
+                                                fit_check_limit(TRIPLE0 + check) / 2);
       end
 
-      for (int mask = 0; mask < MASKS; mask++) begin
-        logic               ok;
-        logic signed [12:0] sum;
-        logic signed [12:0] span;
-        int                 first;
-        int                 last;
-        int                 length;
+      // Weighted sums of the masks in the order of the weight table, with
+      // shared partial sums
+      outer      = y[0] + y[4];
+      inner      = y[1] + y[3];
+      difference = y[3] - y[1];
+      spread     = y[4] - y[0];
+      centre     = inner + y[2];
+      edges      = outer + y[2];
+      early      = y[0] + difference;
+      late       = y[4] - difference;
+      sums[0]    = outer + centre;
+      sums[3]    = outer + inner;
+      sums[12]   = centre;
+      sums[10]   = edges;
+      sums[1]    = centre + (centre <<< 1) + early;
+      sums[5]    = centre + (centre <<< 1) + late;
+      sums[7]    = inner + (inner <<< 1) + early;
+      sums[14]   = inner + (inner <<< 1) + late;
+      sums[2]    = edges + (edges <<< 3) + (y[1] <<< 3) + (spread <<< 1);
+      sums[4]    = edges + (edges <<< 3) + (y[3] <<< 3) - (spread <<< 1);
+      sums[8]    = outer + (outer <<< 3) + (y[1] <<< 3) + (spread <<< 1);
+      sums[11]   = outer + (outer <<< 3) + (y[3] <<< 3) - (spread <<< 1);
+      sums[6]    = y[2] + (y[2] <<< 2) + (y[1] <<< 1) - y[0];
+      sums[15]   = y[2] + (y[2] <<< 2) + (y[3] <<< 1) - y[4];
+      sums[9]    = y[2] + (y[2] <<< 2) + (y[0] + (y[3] <<< 1)) + ((y[0] + (y[3] <<< 1)) <<< 1);
+      sums[13]   = y[2] + (y[2] <<< 2) + ((y[1] <<< 1) + y[4]) + (((y[1] <<< 1) + y[4]) <<< 1);
 
-        ok  = 1'b1;
-        sum = '0;
+      for (int mask = 0; mask < MASKS; mask++) begin
+        logic ok;
+        int   first;
+        int   last;
+        int   length;
+
+        ok = s3_found[tuple];
         for (int layer = 0; layer < LAYERS; layer++)
-          if (mask_has(mask, layer)) begin
-            ok  = ok && s3_placed[tuple][layer];
-            sum = sum + times(13'(s3_position[tuple][layer]), fit_mask_weight(mask, layer));
-          end
+          if (mask_has(mask, layer))
+            ok = ok && s3_placed[tuple][layer];
         for (int check = 0; check < CHECKS; check++)
           if (triple_in(mask, check))
             ok = ok && passing[check];
 
         first  = mask_first(mask);
         last   = mask_last(mask);
-        span   = 13'(s3_position[tuple][last]) - 13'(s3_position[tuple][first]);
-        ok     = ok && span <= 13'(fit_slope_limit(SL) * (last - first) / 2)
-                    && span >= -13'(fit_slope_limit(SL) * (last - first) / 2);
+        ok     = ok && in_range(y[last] - y[first], -fit_slope_limit(SL) * (last - first) / 2,
+                                fit_slope_limit(SL) * (last - first) / 2);
 
         // |2 sum + L| <= 40 L
         length = fit_mask_length(mask);
-        ok     = ok && 2 * sum + 13'(length) <= 13'(40 * length)
-                    && 2 * sum + 13'(length) >= -13'(40 * length);
+        ok     = ok && sums[mask] >= -12'(41 * length / 2) && sums[mask] <= 12'(39 * length / 2);
 
-        fits[mask] = s3_found[tuple] && ok;
-        sums[mask] = sum;
+        fits[mask] = ok;
       end
 
       mask_found[tuple]  = 1'b0;
@@ -410,7 +491,7 @@ module fit_engine
     chosen_found     = mask_found[0] || mask_found[1];
     chosen_k         = choose_second ? s3_k[1] : s3_k[0];
     chosen_mask      = choose_second ? mask_number[1] : mask_number[0];
-    chosen_numerator = 2 * (choose_second ? mask_sum[1] : mask_sum[0]) + 13'(fit_mask_length(int'(chosen_mask)));
+    chosen_numerator = 13'(choose_second ? mask_sum[1] : mask_sum[0]) * 2 + 13'(fit_mask_length(int'(chosen_mask)));
     chosen_recip     = 17'(fit_mask_recip(int'(chosen_mask)));
   end
 
