@@ -8,7 +8,12 @@ Track Segment Finder: Design Review
 The plan was read against the requirements with concrete cases worked through
 it step by step: rates, buffer depths, clock crossings, resources and pins.
 Only faults that could be shown with a failing case are listed. A second set
-of cases (R2) was found in a later reading of the plan. The "Covered by"
+of cases (R2) was found in a later reading of the plan. The third set (R3)
+comes from a review of the reworked trigger path (the tuple fit with one
+engine per superlayer, the edge-first vote order by cell, one listed cell per
+bank with six-bin words, the two-slot peak stream, the streaming merge and
+the shorter latency budget), made from the requirements, the plan and the
+specification's sections 6, 7, 8 and 10 only. The "Covered by"
 column names the test or run that shows the fault is gone, or states that it
 does not exist yet.
 
@@ -156,3 +161,79 @@ The findings and their fixes are listed below.
      - ``make clocking-test``: ``tb_side_count``, which fails with the plain
        two-flop transfer (``+unfixed``). The routed delay of the path is not
        yet read from a place and route report.
+   * - R3-1
+     - A data lane may lead the fast-command lane by about 1.4 crossings
+       (section 10.2), so with ``OUTPUT_LATENCY = 37`` the latency from that
+       lane's last bit reached 994 to 1006 ns.
+     - Serious
+     - ``OUTPUT_LATENCY = 36``. Every frame write still leads its send by 3
+       to 11 crossings, inside the transmitter's 2 to 14, and the worst lane
+       stays below 981 ns (section 10.1).
+     - Merge and readout testbenches and the top-level cases at 36. The
+       input and output path figures are counted from the RTL, not measured.
+   * - R3-2
+     - Two tracks in one pass whose segments vote into the same bank of a
+       row fill the four-entry bank queue, and the second track keeps three
+       superlayers in every row, so it gives no peak. Scripted random passes
+       lost 3 % of two-track and 8 % to 9 % of three- and four-track
+       passes with a superlayer dead.
+     - Serious
+     - None yet. An eight-entry queue in distributed RAM cut the scripted
+       losses to 1.3 %, 2.7 % and 4.8 %. Listed in the known issues.
+     - Not covered. The physics run has mostly single-track passes and does
+       not show it.
+   * - R3-3
+     - A noise cell in the hourglass moves two noise tuples ahead of the
+       track's tuple in the ROM order, so the segment is not fitted. The
+       tuple fit finds 90.85 % to 92.28 % of tracks with a superlayer dead.
+     - Serious
+     - None. The efficiency target is missed and listed.
+     - Physics run (``runs/physics``) and section 13.4.
+   * - R3-4
+     - An engine starts at most 12 offers per superlayer and pass, in cell
+       order, so cells at one sector edge are started late on one board and
+       early on its neighbour. Six kept cells in superlayer 4 (58, 62 to 65,
+       69) drop cell 69 on one board and none on the other.
+     - Serious
+     - None yet. Listed in the known issues.
+     - Fit unit testbench, short pass of section 6.6 (shows the drop).
+   * - R3-5
+     - With edge segments ordered by cell, an edge track of one board shares
+       a bank queue with another track at the opposite edge, whose votes go
+       first. Its votes are dropped on that board only, and neither board
+       reports it (scripted: 14 and 20 of 400 edge tracks with one and two
+       other tracks).
+     - Medium
+     - None yet. The nearest-edge-first order or separate queues for the
+       overlap words would remove it. Listed in the known issues.
+     - Not covered.
+   * - R3-6
+     - The merge compares a previous track of peak ``m`` only with peaks
+       ``n`` where ``m + n < 16``, so with nine peaks in both passes a repeat
+       is reported again, which brings back the DR-07 case.
+     - Medium
+     - None yet. Listed in the known issues.
+     - Not covered.
+   * - R3-7
+     - The fit unit drops the offers of a reset cycle in ``W0 + 3`` while
+       pass ``w`` keeps its slots, and the previous pass is left unvoted but
+       valid.
+     - Medium
+     - None yet. Listed in the known issues.
+     - Not covered.
+   * - R3-8
+     - Offers carry hit times until ``W0 + 14`` while window ``w + 1`` is
+       written from ``W0``, and four stored windows put it in the slot of
+       pass ``w``'s first window. The text does not say whether the times are
+       copied at ``W0``.
+     - Minor
+     - Text only. The hit-window testbench matches the model at ten times
+       occupancy.
+     - Hit-window testbench (``make hit-test``).
+   * - R3-9
+     - Text slips in sections 6.4, 7.6, 8.1 and 10.3, the unit holding the
+       segment counts until the frame load is not named, and the 35-row
+       release does not fit the 5-bit row and the candidate curvature field.
+     - Minor
+     - Section 10.3 corrected. The others are listed in the known issues.
+     - Not covered.

@@ -505,7 +505,7 @@ The latency and output registers are given below.
 ======  ====================  ======  ==========  ======  ==================================================
 Addr    Name                  Access  Reset       Domain  Meaning
 ======  ====================  ======  ==========  ======  ==================================================
-0x340   OUTPUT_LATENCY        RO      0x25        core    ``OUTPUT_LATENCY`` in crossings (37)
+0x340   OUTPUT_LATENCY        RO      0x24        core    ``OUTPUT_LATENCY`` in crossings (36)
 0x341   EB_OFFSET             RO      0x4         core    ``EB_OFFSET`` in crossings (4)
 0x342   FRAME_WRITE           RO      0x23        core    ``FRAME_WRITE`` in crossings (35)
 0x344   LATENCY_LEFT_MIN      RO      0xFFFF      gear    [15:0] least measured latency, left lanes

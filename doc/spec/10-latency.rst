@@ -9,14 +9,17 @@ crossings later on every board and after every reset.
 10.1 Latency constant
 ---------------------
 
-The latency is one constant, ``OUTPUT_LATENCY = 37`` crossings (925 ns). The
+The latency is one constant, ``OUTPUT_LATENCY = 36`` crossings (900 ns). The
 first word of the frame of pass ``w`` is sent in board crossing
 ``8(w + 1) + OUTPUT_LATENCY`` on all eight trigger lanes, and the first
 candidate word of the pass is that word (section 8). Measured at the pins, the
 time from the last bit of window ``w`` on the input lanes to the first bit of
 that word is ``OUTPUT_LATENCY`` crossings plus the fixed input and output
-paths below, 959 to 971 ns in all, below the limit of 1 us (40 crossings) by
-29 to 41 ns.
+paths below, 934 to 946 ns in all for a lane in step with the fast-command
+lane. A data lane may lead the fast-command lane at the pins by about 1.4
+crossings (section 10.2), which adds up to 35 ns, so the latency of every
+lane lies below 981 ns, 19 ns inside the limit of 1 us (40 crossings). With
+``OUTPUT_LATENCY = 37`` a leading lane would reach 1006 ns.
 
 The three constants below set the schedule. The model uses the same values
 (section 12.2), and every expected-output file names them.
@@ -27,7 +30,7 @@ Constant            Value  Meaning
 ``EB_OFFSET``       4      crossings from a word's crossing to its read by the core
 ``FRAME_WRITE``     35     crossings from the end of window ``w`` until pass ``w``'s
                            frame is complete in the output buffers
-``OUTPUT_LATENCY``  37     crossings from the end of window ``w`` to the first crossing
+``OUTPUT_LATENCY``  36     crossings from the end of window ``w`` to the first crossing
                            of pass ``w``'s frame at the output lanes
 ==================  =====  =============================================================
 
@@ -75,7 +78,8 @@ latest lanes before they are written.
 Every step after the elastic buffers has a fixed place on the core count.
 Cycle 0 is the first core cycle of window ``w + 1``, which is the end of
 window ``w``, and the core reads the words of that window's last crossing
-``EB_OFFSET`` crossings later, in cycle 8. The steps of pass ``w`` take the
+``EB_OFFSET`` crossings later, in cycles 6 and 7, into a register that the
+hit windows take from cycle 7. The steps of pass ``w`` take the
 core cycles given below.
 
 ================================================================  =============  ======
@@ -88,14 +92,14 @@ Acceptance, edge flag, vote order and vote bus slots              28 to 29      
 Vote window, queue drain included                                 30 to 45       16
 Peak finding, up to the cycle of ``peak_last``                    46 to 62       17
 Merge, sort and frame writes (section 8.5)                        62 to 69       8
-Output buffer margin                                              70 to 73       4
+Output buffer margin                                              70 to 71       2
 ================================================================  =============  ======
 
 The peak stream may end in cycle 62, the cycle of the first frame write,
 because the first three writes carry no candidate. The frame of pass ``w``
 is thus complete in the output buffers 70 core cycles (``FRAME_WRITE = 35``
 crossings) after the end of the window, and its first word is loaded by the
-transmitters at the start of board crossing ``8(w + 1) + 37``, 74 core
+transmitters at the start of board crossing ``8(w + 1) + 36``, 72 core
 cycles after it. The input and output paths of section 10.1 add 34 to 46 ns
 outside the count.
 
@@ -110,17 +114,18 @@ Cycle     Frame  Core count          Lead (crossings)
           word   (crossings after
                  the window end)
 ========  =====  ==================  ===================
-62        5      31                  11
-63        6      31                  12
-64        7      32                  12
-65        4      32                  9
-66        0      33                  4
-67        1      33                  5
-68        2      34                  5
-69        3      34                  6
+62        5      31                  10
+63        6      31                  11
+64        7      32                  11
+65        4      32                  8
+66        0      33                  3
+67        1      33                  4
+68        2      34                  4
+69        3      34                  5
 ========  =====  ==================  ===================
 
-Every lead lies between 4 and 12 crossings, two inside either limit. In
+Every lead lies between 3 and 11 crossings, one inside the lower limit and
+three inside the upper. In
 general the writes fit the transmitter when
 ``FRAME_WRITE <= OUTPUT_LATENCY <= FRAME_WRITE + 4``, and the merge unit
 refuses other parameter values at elaboration.

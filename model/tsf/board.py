@@ -16,7 +16,7 @@ from .readout import L1_LATENCY
 # parameters of the same values.
 EB_OFFSET      = 4
 FRAME_WRITE    = 35
-OUTPUT_LATENCY = 37
+OUTPUT_LATENCY = 36
 RELOCK_WAIT    = 4000
 
 DOMAINS = ("core", "gear_left", "gear_right", "local", "eth_rx")

@@ -234,7 +234,7 @@ TRIGGER_BLOCK = _block(0x300, "core", [
 
 LATENCY_BLOCK = (
     _block(0x340, "core", [
-        (0x0, "OUTPUT_LATENCY", "RO", 37),
+        (0x0, "OUTPUT_LATENCY", "RO", 36),
         (0x1, "EB_OFFSET",      "RO", 4),
         (0x2, "FRAME_WRITE",    "RO", 35),
     ])

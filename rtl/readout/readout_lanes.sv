@@ -2,7 +2,7 @@
 // readout_lanes.sv  Readout line words into the lane transmitters
 // ----------------------------------------------------------------------
 module readout_lanes #(
-  parameter int OUTPUT_LATENCY = 37,
+  parameter int OUTPUT_LATENCY = 36,
   parameter int EB_OFFSET      = 4,
   parameter int WRITE_LEAD     = 8
 ) (

@@ -5,7 +5,7 @@ module readout_unit
   import readout_pkg::*;
   import hit_geometry::LANES;
 #(
-  parameter int OUTPUT_LATENCY = 37,
+  parameter int OUTPUT_LATENCY = 36,
   parameter int EB_OFFSET      = 4,
   parameter int HEADER_DELAY   = READOUT_DELAY
 ) (

@@ -10,7 +10,7 @@ module tsf_top
   parameter int EB_OFFSET       = 4,
   parameter int ARRIVAL_LIMIT   = 2,
   parameter int FRAME_WRITE     = 35,
-  parameter int OUTPUT_LATENCY  = 37
+  parameter int OUTPUT_LATENCY  = 36
 ) (
   // front-end and trigger lanes, LVDS
   input  logic [23:0] lane_in,

@@ -5,7 +5,7 @@ module merge_unit
   import merge_pkg::*;
 #(
   parameter int FRAME_WRITE    = 35,
-  parameter int OUTPUT_LATENCY = 37
+  parameter int OUTPUT_LATENCY = 36
 ) (
   input  logic              clk,
   input  logic              reset,

@@ -4,7 +4,7 @@
 module trigger_frame
   import merge_pkg::*;
 #(
-  parameter int OUTPUT_LATENCY = 37
+  parameter int OUTPUT_LATENCY = 36
 ) (
   input  logic                       clk,
   input  logic                       reset,

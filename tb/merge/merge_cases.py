@@ -61,7 +61,7 @@ class Case:
     resets: list = field(default_factory=list)
     count_gaps: list = field(default_factory=list)
     frame_write: int = 35
-    output_latency: int = 37
+    output_latency: int = 36
     warm: bool = False
 
 

@@ -300,7 +300,7 @@ def main():
 
     # cases and their benches
     cases = {name: merge_cases.CASES[name]() for name in arguments.cases}
-    variants = sorted({(case.frame_write, case.output_latency) for case in cases.values()} | {(35, 37)})
+    variants = sorted({(case.frame_write, case.output_latency) for case in cases.values()} | {(35, 36)})
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(variants)) as pool:
         binaries = dict(zip(variants, pool.map(lambda variant: build_bench(*variant), variants)))
     if any(binary is None for binary in binaries.values()):
@@ -364,7 +364,7 @@ def main():
     smoke = merge_cases.CASES["smoke"]()
     rows, streams = merge_cases.build_stimulus(smoke)
     expected, _ = merge_cases.expected_events(smoke, rows, streams)
-    binary = binaries[(35, 37)]
+    binary = binaries[(35, 36)]
     negative = [
         ("self_test_word", flip_word(expected, smoke.output_latency), "writes"),
         ("self_test_candidate", flip_candidate(expected), "candidates"),

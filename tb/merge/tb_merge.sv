@@ -5,7 +5,7 @@
 
 module tb_merge #(
   parameter int FRAME_WRITE    = 35,
-  parameter int OUTPUT_LATENCY = 37
+  parameter int OUTPUT_LATENCY = 36
 );
 
   logic             clk = 1'b0;

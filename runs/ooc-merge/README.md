@@ -9,7 +9,7 @@ runs/ooc-merge/run.sh             # seeds 1 and 2, FREQ=107
 FREQ=110 runs/ooc-merge/run.sh 3  # another target or seed
 ```
 
-The script runs `yosys -q runs/ooc-merge/merge.ys` and then, per seed, `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --json build/merge/ooc/merge_unit.json --freq 107 --seed N --threads 1`. Synthesis takes about a minute and each seed about 7 minutes. The unit is built with its default parameters (`FRAME_WRITE = 35`, `OUTPUT_LATENCY = 37`).
+The script runs `yosys -q runs/ooc-merge/merge.ys` and then, per seed, `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --json build/merge/ooc/merge_unit.json --freq 107 --seed N --threads 1`. Synthesis takes about a minute and each seed about 7 minutes. The unit is built with its default parameters (`FRAME_WRITE = 35`, `OUTPUT_LATENCY = 37` in the runs recorded here; the default is now 36).
 
 ## 2. Results
 
