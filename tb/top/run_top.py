@@ -27,6 +27,7 @@ SELF_TESTS = [
     ("readout word",    ["--loopback", "--fault", "readout-word"], {"readout": "FAIL", "trigger": "PASS"}),
     ("output bit",      ["--loopback", "--fault", "output-bit"],   {"trigger": "FAIL", "readout": "PASS"}),
     ("output phase",    ["--loopback", "--fault", "output-phase"], {"latency": "FAIL", "trigger": "PASS"}),
+    ("idle frame",      ["--loopback", "--fault", "idle-frame"],   {"trigger": "FAIL", "readout": "PASS"}),
     ("constant",        ["--loopback", "--fault", "const"],        {"const": "FAIL"}),
     ("unparsed line",   ["--loopback", "--fault", "parse"],        {"parse": "FAIL"}),
     ("early end",       ["--loopback", "--stop-at", "6000"],       {"run": "FAIL", "trigger": "FAIL"}),

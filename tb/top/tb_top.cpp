@@ -13,6 +13,8 @@
 #include <functional>
 #include <memory>
 #include <string>
+#include <type_traits>
+#include <utility>
 #include <vector>
 
 // ----------------------------------------------------------------------
@@ -35,7 +37,7 @@ constexpr int64_t ORIGIN_FS = 10'002'000'000;
 
 // Section 10 gives the latency and its input and output paths, section 9
 // the Level-1 latency. The RTL has no package for them yet.
-constexpr int    OUTPUT_LATENCY      = 36;
+constexpr int    OUTPUT_LATENCY      = 37;
 constexpr int    FRAME_WRITE         = 35;
 constexpr int    L1_LATENCY          = 160;
 constexpr double PATH_MIN_NS         = 34.0;
@@ -44,6 +46,24 @@ constexpr double PATH_MID_NS         = 40.0;
 constexpr double LATENCY_SPREAD_PS   = 10.0;
 constexpr double LOOPBACK_PATH_NS    = 38.0;
 constexpr uint16_t UNFRAMED_IDLE     = 0x0555;
+
+// A stopped edge clock holds the output pins, and the held level with the
+// words around it can pass for a frame. Frames that meet a stop of their
+// side, or the 100 ns after it, are therefore not taken.
+constexpr int64_t STOP_SETTLE_FS = 100'000'000;
+
+// The netlist wrapper has no edge_stopped probe, so it is read only where
+// the model has one.
+template <typename T, typename = void> struct HasEdgeStopped : std::false_type {};
+template <typename T>
+struct HasEdgeStopped<T, std::void_t<decltype(std::declval<T &>().edge_stopped)>> : std::true_type {};
+
+template <typename Model> static int edge_stopped_bits(Model &top) {
+  if constexpr (HasEdgeStopped<Model>::value)
+    return top.edge_stopped;
+  else
+    return -1;
+}
 
 // ----------------------------------------------------------------------
 // Options
@@ -65,7 +85,7 @@ static void usage() {
                "usage: Vtb_top --case DIR [--preroll N] [--stop-at CROSSING] [--loopback]\n"
                "               [--details N] [--bits OUTPUT_LANE FIRST LAST]\n"
                "               [--fault trigger-word|readout-word|output-bit|output-phase|lock-record|\n"
-               "                        input-bit|const|parse]\n");
+               "                        input-bit|const|parse|idle-frame]\n");
 }
 
 static bool parse_options(int argc, char **argv, Options &options) {
@@ -94,7 +114,7 @@ static bool parse_options(int argc, char **argv, Options &options) {
       return false;
   }
   static const char *faults[] = {"", "trigger-word", "readout-word", "output-bit", "output-phase",
-                                 "lock-record", "input-bit", "const", "parse"};
+                                 "lock-record", "input-bit", "const", "parse", "idle-frame"};
   bool known = false;
   for (const char *fault : faults)
     known = known || options.fault == fault;
@@ -234,6 +254,7 @@ class Bench {
   int                           late_count = -1;
   int64_t                       hits_in    = 0;
   int64_t                       hits_seen  = 0;
+  std::array<std::vector<std::pair<int64_t, int64_t>>, 2> edge_stops;
 
   int64_t time_of(int64_t crossing) const { return ORIGIN_FS + (crossing - first_crossing) * CROSSING_FS; }
   int64_t crossing_at(int64_t time) const {
@@ -578,6 +599,15 @@ void Bench::simulate() {
       notes.push_back(format("clock sequence %s in crossing %lld", running ? "running" : "stopped",
                              (long long)crossing_at(now)));
     }
+    if (int stopped = edge_stopped_bits(*top); stopped >= 0)
+      for (int side = 0; side < 2; side++) {
+        auto &stops = edge_stops[side];
+        bool  open  = !stops.empty() && stops.back().second == NEVER;
+        if ((stopped >> side & 1) && !open)
+          stops.push_back({now, NEVER});
+        else if (!(stopped >> side & 1) && open)
+          stops.back().second = now;
+      }
   }
   context->time(uint64_t(end_fs));
 
@@ -625,6 +655,10 @@ void Bench::loopback() {
       framed.push_back(pass);
   if (!framed.empty())
     shifted = WINDOW * (framed[framed.size() / 2] + 1) + OUTPUT_LATENCY;
+  int64_t unframed = -1;
+  for (const auto &[pass, record] : expect.trigger)
+    if (unframed < 0 && pass >= low + 10 && !((record.mask >> 3) & 1))
+      unframed = pass;
 
   for (int lane = 0; lane < OUTPUT_LANES; lane++) {
     bool trigger = lane < TRIGGER_LANES;
@@ -639,6 +673,8 @@ void Bench::loopback() {
       auto     record   = records.find(pass);
       if (record != records.end() && (record->second.mask >> column) & 1)
         word = line_word(WINDOW * pass + position, record->second.payloads[column * 8 + position]);
+      if (options.fault == "idle-frame" && lane == 3 && pass == unframed)
+        word = line_word(WINDOW * pass + position, IDLE_PAYLOAD);
       if (options.fault == "output-bit" && lane == 5 && pass == flipped && position == 2)
         word ^= 1u << 6;
       double start = window_end(pass) + (OUTPUT_LATENCY + position) * double(CROSSING_FS) + LOOPBACK_PATH_NS * 1e6;
@@ -732,7 +768,14 @@ void Bench::check_events() {
 void Bench::check_frames(const char *name, const std::map<int64_t, OutputFrame> &records, int lane_base,
                          int lanes, std::vector<std::vector<double>> &latency, std::vector<LaneBits> &bits) {
   Check &check = add(name);
-  int matched = 0, mismatched = 0, missing = 0, unreached = 0;
+  int matched = 0, mismatched = 0, missing = 0, unreached = 0, held = 0;
+  auto in_stop = [&](int lane, const FoundFrame &frame) {
+    int side = lane < TRIGGER_LANES ? lane >= 4 : lane - TRIGGER_LANES >= 2;
+    for (const auto &[first, last] : edge_stops[side])
+      if (frame.time < double(last) + STOP_SETTLE_FS && frame.time + 8 * 14 * BIT_FS > double(first))
+        return true;
+    return false;
+  };
   for (const auto &[pass, record] : records) {
     double nominal = slot_nominal(pass);
     if (nominal + WINDOW * double(CROSSING_FS) > double(end_fs)) {
@@ -745,6 +788,10 @@ void Bench::check_frames(const char *name, const std::map<int64_t, OutputFrame> 
       bool       framed = (record.mask >> column) & 1;
       FoundFrame frame;
       bool       found  = find_frame(bits[lane], nominal, frame);
+      if (found && in_stop(lane, frame)) {
+        found = false;
+        held++;
+      }
       std::string problem;
       if (framed && !found)
         problem = "no frame";
@@ -782,8 +829,8 @@ void Bench::check_frames(const char *name, const std::map<int64_t, OutputFrame> 
     check.verdict = "FAIL";
     check.details.push_back("no records");
   }
-  check.summary = format("%zu records: %d matched, %d mismatched, %d without frame, %d not reached", records.size(),
-                         matched, mismatched, missing, unreached);
+  check.summary = format("%zu records: %d matched, %d mismatched, %d without frame, %d not reached, "
+                         "%d frames in edge clock stops", records.size(), matched, mismatched, missing, unreached, held);
 }
 
 void Bench::check_latency(const std::vector<std::vector<double>> &latency) {

@@ -47,6 +47,7 @@ module tb_top #(
   output logic        count_valid,
   output logic [11:0] count_crossing,
   output logic        running,
+  output logic [1:0]  edge_stopped,
   output logic [3:0]  sequence_state,
   output logic [15:0] right_retries,
   output logic [15:0] left_retries,
@@ -129,6 +130,7 @@ module tb_top #(
   assign count_valid    = dut.count_valid_right;
   assign count_crossing = dut.crossing_right;
   assign running        = dut.running;
+  assign edge_stopped   = {dut.clocks.stop_right, dut.clocks.stop_left};
   assign sequence_state = dut.state;
   assign right_retries  = dut.right_retries;
   assign left_retries   = dut.left_retries;
