@@ -37,7 +37,7 @@ constexpr int64_t ORIGIN_FS = 10'002'000'000;
 
 // Section 10 gives the latency and its input and output paths, section 9
 // the Level-1 latency. The RTL has no package for them yet.
-constexpr int    OUTPUT_LATENCY      = 37;
+constexpr int    OUTPUT_LATENCY      = 36;
 constexpr int    FRAME_WRITE         = 35;
 constexpr int    L1_LATENCY          = 160;
 constexpr double PATH_MIN_NS         = 34.0;
