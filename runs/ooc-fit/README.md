@@ -221,3 +221,81 @@ target because the tuple fit accepts fewer segments (1.5 per pass against
   The generated evaluation synthesizes to 2,917 LUT equivalents.
 * The two-board run of both forms used the script's default of 8,000 windows
   and is not compared with the record of `runs/physics`.
+
+## 7. Engine
+
+`rtl/fit/fit_engine.sv` is the tuple fit of section 5 as RTL, one engine per
+superlayer (parameter `SL`). It takes one segment per cycle and returns its
+result exactly `LATENCY = 5` cycles later. The stages are listed below.
+
+| Cycle | Work |
+|---|---|
+| 0 | hit pattern into the tuple ROM (2,048 words of 12 bits, two DP16KD) |
+| 1 | strips of both tuples, cell and side per layer, start positions |
+| 2 | ten checks on the start positions, collision time, positions at k |
+| 3 | ten checks at k, slope and X limits of the 16 masks, first mask, better tuple |
+| 4 | `Xn * RECIP` and the phi division, one MULT18X18D each |
+
+Positions are kept in strip units (`x = 2 y + 1`, `y = 16 s + e`), so the
+drift step of a layer is its low four bits. The ten checks are formed from
+the three second differences of layers 012, 123 and 234, because every
+three-layer check is a small integer sum of them. Small ranges are tested by
+table lookup on the low bits instead of comparators. The phi division by
+`2 Nown` is replaced by `((F U + offset) * scale) >> shift`, whose constants
+`tables.py` searches and proves over every reachable `U`.
+
+The engine is checked against `model/tsf/fit.py` by `engine_check.py`, which
+builds `engine_bench.sv` (five engines) in Verilator and compares every
+result and its cycle. The offers are every kept finder cell of 300 generated
+windows at ten times occupancy and 5,000 straight lines with noise per
+superlayer. `--corrupt` alters one expected result and must fail.
+
+```
+python3 runs/ooc-fit/engine_check.py
+python3 runs/ooc-fit/engine_check.py --corrupt
+runs/ooc-fit/engine_ooc.sh [seed ...]
+runs/ooc-fit/engine_ooc.sh --self-test
+```
+
+`engine_ooc.sh` synthesizes one engine (`SL`, default 4) with `read_slang`
+and `synth_ecp5 -nowidelut`, places and routes it out of context at 107 MHz
+on two seeds side by side, and fails on a missing tool, cell count or
+frequency.
+
+The results are given below.
+
+| Build | Against the model | LUT4 | CCU2C | LUT4 equivalents | MULT18X18D | DP16KD | Fmax |
+|---|---|---|---|---|---|---|---|
+| first engine, `SL = 0` | 26,996 offers match | 3,429 | 2,422 | 8,273 | 2 | 2 | 37.86 and 37.07 MHz (seeds 1, 2) |
+| shared checks and lookups | 26,996 offers match | not finished | | | | | |
+
+The first engine is more than three times the target of about 2,500 LUT4
+equivalents per engine. Most of its carry cells went into the ten start
+checks of each tuple (three-term sums, negation, and range comparisons on
+13-bit values). The second build forms the checks from second differences
+and replaces the comparators by lookups. Its synthesis stayed in the SAT
+resource-sharing pass of `synth_ecp5` for more than ten minutes and was not
+waited for, so its size is not known.
+
+The first engine was placed and routed from its own netlist with the options
+of `engine_ooc.sh` (seeds 1 and 2). Both seeds miss 107 MHz by far, and the
+worst path of each starts at the start positions of cycle 2:
+
+    Info:   clk-to-q  0.40  0.40 Source s2_start_TRELLIS_FF_Q_8.Q
+    Info: 8.86 ns logic, 17.56 ns routing
+    ERROR: Max frequency for clock 'clk': 37.86 MHz (FAIL at 107.00 MHz)
+
+Cycle 2 holds the check sums, the collision time and the window choice in
+one cycle, and cycle 3 the checks at k, the 16 mask tests and both choices.
+By a count of logic levels each needs about two cycles at 107 MHz, so the
+tuple fit as specified needs a `LATENCY` of 6 or 7 to close, beyond the 5
+that the unit's schedule allows.
+
+Not checked:
+
+* the size of the second build and its place and route,
+* timing closure of `LATENCY = 5` at 107 MHz (section 6.5 of the
+  specification states `LATENCY = 4`),
+* the X limit of the 16 masks, which still takes 32 twelve-bit comparisons
+  and 38 adders per tuple,
+* the committed bench `tb/fit/`, which was not run against this engine.
