@@ -249,20 +249,17 @@ Port                           Dir    Meaning
                                       offer
 =============================  =====  ==========================================
 
-``LATENCY = 4``. The engine takes one segment in every cycle and holds no
+``LATENCY = 5``. The engine takes one segment in every cycle and holds no
 state between segments, so a result depends on its own offer only. An offer
 without ``segment_valid`` gives a result with ``result_valid`` clear.
 
 The reference is ``model/tsf/fit.py`` (``engine`` on the hourglass vectors,
 ``fit`` on a snapshot), and the engine must match it word for word.
 
-**Engine cost.** The engine is not built. Counted by hand from the rules
-above, one tuple needs about 1,100 to 1,200 LUTs (LFE5U-85F, LUT4 plus two per
-carry cell): ten check sums on the start positions, their shift divisions and
-range tests, the window choice and positions at ``k``, the ten checks again on
-those positions, and the mask and slope logic. Two tuples thus need about
-2,300 LUTs against the unit's ceiling of 1,500 per engine, and a fit of the
-first tuple only would fit the ceiling but keeps 91 % of track segments
+**Engine cost.** The first build of the engine took 3,429 LUT4 and 2,422
+carry cells (8,273 LUT4 equivalents, two per carry cell), two multipliers and
+two block RAMs, and routed out of context at about 37 MHz
+(``runs/ooc-fit``). A fit of the first tuple only keeps 91 % of track segments
 (section 13.4). The tuple fit itself keeps 95.7 % to 96.2 % of track segments
 against 98.5 % to 98.7 % for the exhaustive search that it replaces, so it
 misses the efficiency target with one superlayer dead (section 13.4).
@@ -380,11 +377,9 @@ Port                           Dir    Meaning
 offer per cycle. Every result of pass ``w`` must leave its engine by
 ``W0 + 19``, because ``W0 + 20`` reads the segment queues of the pass. An
 engine of latency ``L`` can therefore start from ``W0 + 3``, the first offer,
-to ``W0 + 19 - L``. The unit is built for any ``L`` from 1 to 5 and stops
-starting in ``W0 + 14`` whatever the engine's ``L``, so the model does not
-depend on it. Each superlayer thus has ``START_CYCLES = 12`` start cycles per
-pass, and fits at most 12 of its up to 16 offers. An engine of ``L = 4`` could
-start once more, in ``W0 + 15``, but that cycle is left unused.
+to ``W0 + 19 - L``. With ``LATENCY = 5`` the last start falls in
+``W0 + 14``, so each superlayer has ``START_CYCLES = 12`` start cycles per
+pass and fits at most 12 of its up to 16 offers.
 
 The offers of a superlayer are started in offer order, slot 0 before slot 1 of
 the same cycle. Offer ``n``, offered in cycle ``c(n)``, starts in
