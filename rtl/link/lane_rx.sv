@@ -281,6 +281,7 @@ module lane_rx #(
   logic       frame_wrong;
   logic       frame_dirty;
 
+  logic       count_seen;
   logic       frame_bit;
   logic [2:0] crossing_now;
   logic [6:0] window_now;
@@ -325,6 +326,8 @@ module lane_rx #(
   end
 
   always_ff @(posedge gear_clk) begin
+    count_seen <= count_valid;
+
     if (check_valid) begin
       marker_history <= {marker_history[2:0], frame_bit};
       next_crossing  <= next_crossing + 1'b1;
@@ -352,6 +355,13 @@ module lane_rx #(
         number_known    <= 1'b1;
       end
     end
+
+    // The count loads in crossing 2 of the frame whose BC0 loads it, and
+    // that frame took its window before the count was valid. Retake the
+    // window at the load, or the frame is judged and buffered under a
+    // stale number.
+    if (COMMAND_LANE && count_valid && !count_seen)
+      lane_window <= board_crossing[9:3];
 
     if (joining || gear_reset) begin
       framed       <= 1'b0;
