@@ -241,25 +241,26 @@ module hough_peaks #(
   localparam int PLACES = 2 * CELLS;
 
   logic [PLACES-1:0] pending;
-  logic [PLACES-1:0] pending_now;
   logic [PLACES-1:0] first_place;
   logic [PLACES-1:0] second_place;
   logic [PLACES-1:0] later_places;
-  logic [4:0]        emitted;
+  logic [3:0]        step;
   logic              walking;
+  logic              active;
 
   // The walk closes as soon as both slots can empty the pending set, or
   // MAX_PEAKS (even) is reached, so a slot never has to be held back.
   logic [6:0]        found;
 
+  // The places are loaded with the peak test, so the walk starts from a
+  // register.
   logic [PLACES-1:0] loaded;
 
   always_comb begin
     loaded = '0;
     for (int k = 0; k < ROWS; k++)
       for (int x = 0; x < 2; x++)
-        loaded[2*k + (x == int'(b_first[k]) ? 0 : 1) + (five[k][x] ? 0 : CELLS)] = peak[k][x];
-    pending_now = tested ? loaded : pending;
+        loaded[2*k + (x == int'(b_first_now[k]) ? 0 : 1) + (&listed_mask[k][x] ? 0 : CELLS)] = peak_now[k][x];
   end
 
   // Both picks and the places left come from one tally per place of the
@@ -276,6 +277,8 @@ module hough_peaks #(
   localparam int QUADS  = PLACES / 4;
   localparam int BLOCKS = QUADS / 4;
 
+  tally_t pending_tally;
+
   always_comb begin
     tally_t [QUADS-1:0]  quad_tally, quad_below;
     tally_t [BLOCKS-1:0] block_tally, block_below;
@@ -284,7 +287,7 @@ module hough_peaks #(
     // quads and blocks
     for (int q = 0; q < QUADS; q++) begin
       logic [3:0] bits;
-      bits          = pending_now[4*q +: 4];
+      bits          = pending[4*q +: 4];
       quad_tally[q] = {$countones(bits) >= 3'd2, |bits};
     end
     for (int b = 0; b < BLOCKS; b++) begin
@@ -304,27 +307,28 @@ module hough_peaks #(
       span4[b] = b >= 4 ? joined(span2[b-4], span2[b]) : span2[b];
     for (int b = 0; b < BLOCKS; b++)
       block_below[b] = b >= 1 ? span4[b-1] : '0;
+    pending_tally = span4[BLOCKS-1];
 
     // places
     for (int i = 0; i < PLACES; i++) begin
       tally_t in_quad, below;
       in_quad = '0;
       for (int j = 4 * (i / 4); j < i; j++)
-        in_quad = joined(in_quad, {1'b0, pending_now[j]});
+        in_quad = joined(in_quad, {1'b0, pending[j]});
       below           = joined(block_below[i / 16], joined(quad_below[i / 4], in_quad));
-      first_place[i]  = pending_now[i] && !below[0];
-      second_place[i] = pending_now[i] && below[0] && !below[1];
-      later_places[i] = pending_now[i] && below[1];
+      first_place[i]  = pending[i] && !below[0];
+      second_place[i] = pending[i] && below[0] && !below[1];
+      later_places[i] = pending[i] && below[1];
     end
   end
 
   logic              pick_valid0;
   logic              pick_valid1;
   logic              pick_last;
-  logic [CELLS-1:0]  pick0;
-  logic [CELLS-1:0]  pick1;
+  logic [PLACES-1:0] pick0;
+  logic [PLACES-1:0] pick1;
   logic              close_now;
-  logic [4:0]        emitted_now;
+  logic [3:0]        step_now;
 
   function automatic logic [CELLS-1:0] cells_of(logic [PLACES-1:0] place, logic [ROWS-1:0] order);
     logic [CELLS-1:0] taken;
@@ -341,32 +345,34 @@ module hough_peaks #(
   // cycle that is read from the peak count, later from the count found.
   logic [6:0]        found_now;
 
+  // Every cycle of the walk but the last takes two places, so the places
+  // taken before a cycle are twice its step.
   always_comb begin
-    found_now   = 7'($countones(peak));
-    emitted_now = tested ? 5'd0 : emitted;
-    close_now   = (tested || walking)
-               && ((tested ? found_now : found) <= 7'(emitted_now) + 7'd2
-                   || emitted_now + 5'd2 >= 5'(MAX_PEAKS));
+    active    = tested || walking;
+    found_now = 7'($countones(peak));
+    step_now  = tested ? 4'd0 : step;
+    close_now = active && ((tested ? found_now : found) <= 7'({step_now, 1'b0}) + 7'd2
+                           || 5'({step_now, 1'b0}) + 5'd2 >= 5'(MAX_PEAKS));
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walking     <= 1'b0;
       pending     <= '0;
-      emitted     <= '0;
+      step        <= '0;
       pick_valid0 <= 1'b0;
       pick_valid1 <= 1'b0;
       pick_last   <= 1'b0;
     end else begin
-      walking     <= (tested || walking) && !close_now;
-      pending     <= later_places;
-      emitted     <= emitted_now + 5'(|first_place) + 5'(|second_place);
-      pick_valid0 <= (tested || walking) && |first_place;
-      pick_valid1 <= (tested || walking) && |second_place;
+      walking     <= active && !close_now;
+      pending     <= lists_final ? loaded : later_places;
+      step        <= step_now + 4'd1;
+      pick_valid0 <= active && pending_tally[0];
+      pick_valid1 <= active && pending_tally[1];
       pick_last   <= close_now;
     end
-    pick0 <= cells_of(first_place, b_first);
-    pick1 <= cells_of(second_place, b_first);
+    pick0 <= first_place;
+    pick1 <= second_place;
   end
 
   // peaks of the pass, for the overflow count
@@ -380,13 +386,16 @@ module hough_peaks #(
   record_t chosen0_now, chosen1_now;
 
   always_comb begin
+    logic [CELLS-1:0] cells0, cells1;
+    cells0      = cells_of(pick0, b_first);
+    cells1      = cells_of(pick1, b_first);
     chosen0_now = '0;
     chosen1_now = '0;
     for (int k = 0; k < ROWS; k++)
       for (int x = 0; x < 2; x++) begin
-        if (pick0[2*k + x])
+        if (cells0[2*k + x])
           chosen0_now |= record[k][x];
-        if (pick1[2*k + x])
+        if (cells1[2*k + x])
           chosen1_now |= record[k][x];
       end
   end
