@@ -49,7 +49,7 @@ cycle that reaches the limit offers only the cells below it. Every kept cell
 that is not offered is dropped and counted (``selection``, section 6.6). The
 model applies the same rule (``segments.offer_schedule`` gives each offer with
 its sweep cycle, ``segments.select`` the cells alone), and the fit unit fits
-at most 12 of the offered cells (section 6.6).
+at most 10 of the offered cells (section 6.6).
 
 For example, when all 72 finders of superlayer 4 fire with equal scores, the
 sweep offers the cells listed below and drops the other 56.
@@ -249,7 +249,7 @@ Port                           Dir    Meaning
                                       offer
 =============================  =====  ==========================================
 
-``LATENCY = 5``. The engine takes one segment in every cycle and holds no
+``LATENCY = 7``. The engine takes one segment in every cycle and holds no
 state between segments, so a result depends on its own offer only. An offer
 without ``segment_valid`` gives a result with ``result_valid`` clear.
 
@@ -377,14 +377,14 @@ Port                           Dir    Meaning
 offer per cycle. Every result of pass ``w`` must leave its engine by
 ``W0 + 19``, because ``W0 + 20`` reads the segment queues of the pass. An
 engine of latency ``L`` can therefore start from ``W0 + 3``, the first offer,
-to ``W0 + 19 - L``. With ``LATENCY = 5`` the last start falls in
-``W0 + 14``, so each superlayer has ``START_CYCLES = 12`` start cycles per
-pass and fits at most 12 of its up to 16 offers.
+to ``W0 + 19 - L``. With ``LATENCY = 7`` the last start falls in
+``W0 + 12``, so each superlayer has ``START_CYCLES = 10`` start cycles per
+pass and fits at most 10 of its up to 16 offers.
 
 The offers of a superlayer are started in offer order, slot 0 before slot 1 of
 the same cycle. Offer ``n``, offered in cycle ``c(n)``, starts in
 ``s(n) = max(c(n), s(n - 1) + 1)``, so an offer that finds the queue empty
-starts in its own cycle. An offer with ``s(n)`` after ``W0 + 14`` is dropped,
+starts in its own cycle. An offer with ``s(n)`` after ``W0 + 12`` is dropped,
 and so is every later offer of the pass. The model applies the same rule
 (``segments.engine_starts``) and fits the started offers only.
 
@@ -395,13 +395,13 @@ fire with equal scores (section 6.2). In the second, the kept cells are 58, 62,
 ============  ================================  ==============  ============
 Example       Offers                            Starts          Dropped
 ============  ================================  ==============  ============
-all fire      16, two per cycle from W0 + 3     W0 + 3 to 14    24, 25, 32,
-              to W0 + 10                                        33
-short pass    58, 62 in W0 + 10, 63 in 11,      W0 + 10 to 14   69
+all fire      16, two per cycle from W0 + 3     W0 + 3 to 12    16, 17, 24,
+              to W0 + 10                                        25, 32, 33
+short pass    58, 62 in W0 + 10, 63 in 11,      W0 + 10 to 12   64, 65, 69
               64, 65 in 12, 69 in 13
 ============  ================================  ==============  ============
 
-The second example shows that the cap is a start time and not a count of 12
+The second example shows that the cap is a start time and not a count of 10
 offers.
 
 **Offer queues.** Each superlayer has one queue with two banks of 16 words in
@@ -410,6 +410,7 @@ same cycle follows, and bank B takes the slot 1 offers, so each bank takes one
 write per cycle. An offer that starts in its own cycle goes straight to the
 engine and is not written. The pointers restart in every ``W0 + 15``, and a
 pass writes at most 12 words to bank A and 8 to bank B, so no pointer wraps.
+Offers of ``W0 + 13`` and ``W0 + 14`` are still queued but never started.
 Offers still queued in ``W0 + 15`` are the dropped ones, and their number is
 summed over the superlayers in that cycle.
 

@@ -10,7 +10,7 @@ from .tables import (EDGE_ZONE, FIT_MASKS, HOURGLASS, MAX_DRIFT, RECIP_SHIFT, SL
 SEGMENTS_PER_SL = 16
 OFFERS_PER_CYCLE = 2
 SELECT_CYCLES   = 12
-START_CYCLES    = 12
+START_CYCLES    = 10
 CELLS_PER_ROW   = 8
 VOTE_SLOTS      = 32
 MIN_LAYERS      = 4
@@ -113,7 +113,7 @@ def engine_starts(schedule):
     """Offered cells that the superlayer's engine starts within the pass, in offer order.
 
     The engine starts one offer per cycle, the oldest first, and never later than
-    sweep cycle START_CYCLES - 1 (W0 + 14). An offer that would start later is
+    sweep cycle START_CYCLES - 1 (W0 + 12). An offer that would start later is
     dropped, and so is every offer after it.
     """
     started = []

@@ -5,7 +5,7 @@ module fit_engine
   import tsf_tables_pkg::*;
 #(
   parameter int SL      = 0,
-  parameter int LATENCY = 5
+  parameter int LATENCY = 7
 ) (
   input  logic                    clk,
 
@@ -29,8 +29,8 @@ module fit_engine
   localparam int TRIPLE0 = 6;
   localparam int CHECKS  = 10;
 
-  if (LATENCY != 5) begin : latency_check
-    $error("fit_engine has five register stages, LATENCY must be 5");
+  if (LATENCY != 7) begin : latency_check
+    $error("fit_engine has seven register stages, LATENCY must be 7");
   end
 
   // ----------------------------------------------------------------------
@@ -84,6 +84,20 @@ module fit_engine
     return factor < 0 ? -sum : sum;
   endfunction
 
+  // Bit of a constant table picked by a five-bit index, as a mux tree, so
+  // that no shift cell reaches the resource-sharing pass.
+  function automatic logic pick(logic [31:0] table_bits, logic [4:0] index);
+    logic [15:0] half;
+    logic [7:0]  quarter;
+    logic [3:0]  eighth;
+    logic [1:0]  pair;
+    half    = index[4] ? table_bits[31:16] : table_bits[15:0];
+    quarter = index[3] ? half[15:8] : half[7:0];
+    eighth  = index[2] ? quarter[7:4] : quarter[3:0];
+    pair    = index[1] ? eighth[3:2] : eighth[1:0];
+    return index[0] ? pair[1] : pair[0];
+  endfunction
+
   // value in lo..hi, for bounds within -32..31; the low bits are looked up
   // so that no carry chain is spent on a comparison
   function automatic logic in_range(logic signed [11:0] value, int lo, int hi);
@@ -93,7 +107,7 @@ module fit_engine
       positive[low] = low >= lo && low <= hi;
       negative[low] = low - 32 >= lo && low - 32 <= hi;
     end
-    return (value[11:5] == '0 && positive[value[4:0]]) || (value[11:5] == '1 && negative[value[4:0]]);
+    return (value[11:5] == '0 && pick(positive, value[4:0])) || (value[11:5] == '1 && pick(negative, value[4:0]));
   endfunction
 
   // Three-layer checks from the second differences a (layers 012),
@@ -122,11 +136,12 @@ module fit_engine
     return slope;
   endfunction
 
-  function automatic logic [15:0] remainder_mask(int step, int limit);
-    logic [15:0] mask;
-    for (int low = 0; low < 16; low++)
-      mask[low] = low % (2 * step) - step >= -limit && low % (2 * step) - step <= limit;
-    return mask;
+  // |r - step| <= limit for the remainder r of a division by 2 step
+  function automatic logic [31:0] remainder_table(int step, int limit);
+    logic [31:0] table_bits;
+    for (int low = 0; low < 32; low++)
+      table_bits[low] = low < 16 && low % (2 * step) - step >= -limit && low % (2 * step) - step <= limit;
+    return table_bits;
   endfunction
 
   // ----------------------------------------------------------------------
@@ -255,40 +270,31 @@ module fit_engine
   end
 
   // ----------------------------------------------------------------------
-  // Stage 2: collision time and positions
+  // Stage 2: checks on the start positions
   // ----------------------------------------------------------------------
-  logic [TUPLES-1:0]                          time_found;
-  logic signed [5:0]                          time_k [TUPLES];
-  logic [TUPLES-1:0][LAYERS-1:0]              placed;
-  logic signed [6:0]                          position [TUPLES][LAYERS];
+  // The division by 4 |B| rounds by adding |B| first, and a negative B
+  // negates the check, so each check carries one constant addend.
+  logic [TUPLES-1:0][CHECKS-1:0][11:0] normal;
+  logic [TUPLES-1:0][CHECKS-1:0][1:0]  shift;
+  logic [TUPLES-1:0][CHECKS-1:0]       shaped;
 
   always_comb begin
     for (int tuple = 0; tuple < TUPLES; tuple++) begin
       logic [CHECKS-1:0][11:0] values;
-      logic [CHECKS-1:0]       usable;
-      logic signed [4:0]       half_step [CHECKS];
 
       values = combine(12'(s2_start[tuple][0]) - (12'(s2_start[tuple][1]) <<< 1) + 12'(s2_start[tuple][2]),
                        12'(s2_start[tuple][1]) - (12'(s2_start[tuple][2]) <<< 1) + 12'(s2_start[tuple][3]),
                        12'(s2_start[tuple][2]) - (12'(s2_start[tuple][3]) <<< 1) + 12'(s2_start[tuple][4]));
 
-      // check passes on the start positions
       for (int check = 0; check < CHECKS; check++) begin
-        int                 mask;
-        int                 limit;
-        logic [2:0]         sides;
-        int                 order;
-        logic [1:0]         shift;
-        logic               negative;
-        logic signed [11:0] normal;
-        logic signed [11:0] whole;
-        logic               remainder_ok;
-        logic signed [5:0]  gap;
-        logic               all_hit;
-        logic               in_time;
+        int         mask;
+        logic [2:0] sides;
+        int         order;
+        logic       all_hit;
+        logic       negative;
+        logic [3:0] bias;
 
         mask    = TRIPLE0 + check;
-        limit   = fit_check_limit(mask) / 2;
         sides   = '0;
         order   = 0;
         all_hit = 1'b1;
@@ -299,35 +305,97 @@ module fit_engine
             order++;
           end
 
-        shift    = '0;
-        negative = 1'b0;
+        shift[tuple][check] = '0;
+        negative            = 1'b0;
+        bias                = '0;
         for (int combo = 0; combo < 8; combo++)
           if (sides == 3'(combo)) begin
             negative = slope_of(mask, combo) < 0;
             case (slope_of(mask, combo))
-              2, -2:   shift = 2'd1;
-              4, -4:   shift = 2'd2;
-              8, -8:   shift = 2'd3;
-              default: shift = 2'd0;
+              2:       begin shift[tuple][check] = 2'd1; bias = 4'd2; end
+              -2:      begin shift[tuple][check] = 2'd1; bias = 4'd3; end
+              4:       begin shift[tuple][check] = 2'd2; bias = 4'd4; end
+              -4:      begin shift[tuple][check] = 2'd2; bias = 4'd5; end
+              8:       begin shift[tuple][check] = 2'd3; bias = 4'd8; end
+              -8:      begin shift[tuple][check] = 2'd3; bias = 4'd9; end
+              default: begin shift[tuple][check] = 2'd0; bias = 4'd0; end
             endcase
           end
 
-        normal = ($signed(values[check]) ^ {12{negative}}) + 12'(negative) + (12'sd1 <<< shift);
-        case (shift)
-          2'd1:    begin whole = normal >>> 2; remainder_ok = remainder_mask(2, limit)[normal[3:0]]; end
-          2'd2:    begin whole = normal >>> 3; remainder_ok = remainder_mask(4, limit)[normal[3:0]]; end
-          default: begin whole = normal >>> 4; remainder_ok = remainder_mask(8, limit)[normal[3:0]]; end
+        normal[tuple][check] = (values[check] ^ {12{negative}}) + 12'(bias);
+        shaped[tuple][check] = all_hit && shift[tuple][check] != 2'd0;
+      end
+    end
+  end
+
+  logic                                       s3_valid;
+  logic [6:0]                                 s3_cell;
+  logic [TUPLES-1:0][CHECKS-1:0][11:0]        s3_normal;
+  logic [TUPLES-1:0][CHECKS-1:0][1:0]         s3_shift;
+  logic [TUPLES-1:0][CHECKS-1:0]              s3_shaped;
+  logic [TUPLES-1:0][LAYERS-1:0]              s3_hit;
+  logic [TUPLES-1:0][LAYERS-1:0]              s3_negative;
+  logic [TUPLES-1:0][LAYERS-1:0][2:0]         s3_strip;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         s3_half;
+  logic [TUPLES-1:0][LAYERS-1:0]              s3_first_hit;
+  logic [TUPLES-1:0][LAYERS-1:0]              s3_second_hit;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         s3_first_time;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         s3_second_time;
+
+  always_ff @(posedge clk) begin
+    s3_valid       <= s2_valid;
+    s3_cell        <= s2_cell;
+    s3_normal      <= normal;
+    s3_shift       <= shift;
+    s3_shaped      <= shaped;
+    s3_hit         <= s2_hit;
+    s3_negative    <= s2_negative;
+    s3_strip       <= s2_strip;
+    s3_half        <= s2_half;
+    s3_first_hit   <= s2_first_hit;
+    s3_second_hit  <= s2_second_hit;
+    s3_first_time  <= s2_first_time;
+    s3_second_time <= s2_second_time;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 3: collision time
+  // ----------------------------------------------------------------------
+  logic [TUPLES-1:0]       time_found;
+  logic signed [5:0]       time_k [TUPLES];
+
+  always_comb begin
+    for (int tuple = 0; tuple < TUPLES; tuple++) begin
+      logic [CHECKS-1:0] usable;
+      logic signed [4:0] half_step [CHECKS];
+
+      for (int check = 0; check < CHECKS; check++) begin
+        int                 mask;
+        int                 limit;
+        logic signed [11:0] value;
+        logic signed [11:0] whole;
+        logic               remainder_ok;
+        logic signed [5:0]  gap;
+        logic               in_time;
+
+        mask  = TRIPLE0 + check;
+        limit = fit_check_limit(mask) / 2;
+        value = $signed(s3_normal[tuple][check]);
+        case (s3_shift[tuple][check])
+          2'd1:    begin whole = value >>> 2; remainder_ok = pick(remainder_table(2, limit), {1'b0, value[3:0]}); end
+          2'd2:    begin whole = value >>> 3; remainder_ok = pick(remainder_table(4, limit), {1'b0, value[3:0]}); end
+          default: begin whole = value >>> 4; remainder_ok = pick(remainder_table(8, limit), {1'b0, value[3:0]}); end
         endcase
         half_step[check] = 5'(whole);
 
         in_time = 1'b1;
         for (int layer = 0; layer < LAYERS; layer++)
           if (mask_has(mask, layer)) begin
-            gap     = 6'(s2_half[tuple][layer]) - 6'(half_step[check]);
+            gap     = 6'(s3_half[tuple][layer]) - 6'(half_step[check]);
             in_time = in_time && (gap & 6'b111000) == 6'd0;
           end
 
-        usable[check] = all_hit && shift != 0 && in_range(whole, -2, 9) && remainder_ok && in_time;
+        usable[check] = s3_shaped[tuple][check] && in_range(whole, -2, 9) && remainder_ok && in_time;
       end
 
       time_found[tuple] = 1'b0;
@@ -337,8 +405,46 @@ module fit_engine
           time_found[tuple] = 1'b1;
           time_k[tuple]     = 6'(half_step[fit_priority_mask(rank) - TRIPLE0]) <<< 1;
         end
+    end
+  end
 
-      // window choice and position of each hit layer at k
+  logic                                       s4_valid;
+  logic [6:0]                                 s4_cell;
+  logic [TUPLES-1:0]                          s4_found;
+  logic signed [5:0]                          s4_k [TUPLES];
+  logic [TUPLES-1:0][LAYERS-1:0]              s4_hit;
+  logic [TUPLES-1:0][LAYERS-1:0]              s4_negative;
+  logic [TUPLES-1:0][LAYERS-1:0][2:0]         s4_strip;
+  logic [TUPLES-1:0][LAYERS-1:0]              s4_first_hit;
+  logic [TUPLES-1:0][LAYERS-1:0]              s4_second_hit;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         s4_first_time;
+  logic [TUPLES-1:0][LAYERS-1:0][3:0]         s4_second_time;
+
+  always_ff @(posedge clk) begin
+    s4_valid       <= s3_valid;
+    s4_cell        <= s3_cell;
+    s4_found       <= time_found;
+    s4_k           <= time_k;
+    s4_hit         <= s3_hit;
+    s4_negative    <= s3_negative;
+    s4_strip       <= s3_strip;
+    s4_first_hit   <= s3_first_hit;
+    s4_second_hit  <= s3_second_hit;
+    s4_first_time  <= s3_first_time;
+    s4_second_time <= s3_second_time;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 4: positions and checks at k
+  // ----------------------------------------------------------------------
+  logic [TUPLES-1:0][LAYERS-1:0]              placed;
+  logic signed [6:0]                          position [TUPLES][LAYERS];
+  logic [TUPLES-1:0][CHECKS-1:0][11:0]        check_value;
+
+  always_comb begin
+    for (int tuple = 0; tuple < TUPLES; tuple++) begin
+      logic signed [11:0] y [LAYERS];
+
       for (int layer = 0; layer < LAYERS; layer++) begin
         logic signed [6:0] first_drift;
         logic signed [6:0] second_drift;
@@ -346,36 +452,42 @@ module fit_engine
         logic              second_ok;
         logic [3:0]        drift;
 
-        first_drift  = 7'(s2_first_time[tuple][layer]) - 7'(time_k[tuple]);
-        second_drift = {3'b001, s2_second_time[tuple][layer]} - 7'(time_k[tuple]);
-        first_ok     = s2_first_hit[tuple][layer] && first_drift[6:4] == 3'd0;
-        second_ok    = s2_second_hit[tuple][layer] && second_drift[6:4] == 3'd0;
+        first_drift  = 7'(s4_first_time[tuple][layer]) - 7'(s4_k[tuple]);
+        second_drift = {3'b001, s4_second_time[tuple][layer]} - 7'(s4_k[tuple]);
+        first_ok     = s4_first_hit[tuple][layer] && first_drift[6:4] == 3'd0;
+        second_ok    = s4_second_hit[tuple][layer] && second_drift[6:4] == 3'd0;
         drift        = first_ok ? first_drift[3:0] : second_drift[3:0];
 
-        placed[tuple][layer]   = time_found[tuple] && s2_hit[tuple][layer] && (first_ok || second_ok);
-        position[tuple][layer] = {s2_strip[tuple][layer], s2_negative[tuple][layer] ? ~drift : drift};
+        placed[tuple][layer]   = s4_found[tuple] && s4_hit[tuple][layer] && (first_ok || second_ok);
+        position[tuple][layer] = {s4_strip[tuple][layer], s4_negative[tuple][layer] ? ~drift : drift};
+        y[layer]               = 12'(position[tuple][layer]);
       end
+
+      check_value[tuple] = combine(y[0] - (y[1] <<< 1) + y[2], y[1] - (y[2] <<< 1) + y[3],
+                                   y[2] - (y[3] <<< 1) + y[4]);
     end
   end
 
-  logic                                       s3_valid;
-  logic [6:0]                                 s3_cell;
-  logic [TUPLES-1:0]                          s3_found;
-  logic signed [5:0]                          s3_k [TUPLES];
-  logic [TUPLES-1:0][LAYERS-1:0]              s3_placed;
-  logic signed [6:0]                          s3_position [TUPLES][LAYERS];
+  logic                                       s5_valid;
+  logic [6:0]                                 s5_cell;
+  logic [TUPLES-1:0]                          s5_found;
+  logic signed [5:0]                          s5_k [TUPLES];
+  logic [TUPLES-1:0][LAYERS-1:0]              s5_placed;
+  logic signed [6:0]                          s5_position [TUPLES][LAYERS];
+  logic [TUPLES-1:0][CHECKS-1:0][11:0]        s5_check;
 
   always_ff @(posedge clk) begin
-    s3_valid    <= s2_valid;
-    s3_cell     <= s2_cell;
-    s3_found    <= time_found;
-    s3_k        <= time_k;
-    s3_placed   <= placed;
-    s3_position <= position;
+    s5_valid    <= s4_valid;
+    s5_cell     <= s4_cell;
+    s5_found    <= s4_found;
+    s5_k        <= s4_k;
+    s5_placed   <= placed;
+    s5_position <= position;
+    s5_check    <= check_value;
   end
 
   // ----------------------------------------------------------------------
-  // Stage 3: masks and tuple choice
+  // Stage 5: masks and tuple choice
   // ----------------------------------------------------------------------
   logic [TUPLES-1:0]               mask_found;
   logic [TUPLES-1:0][2:0]          mask_layers;
@@ -385,7 +497,6 @@ module fit_engine
   always_comb begin
     for (int tuple = 0; tuple < TUPLES; tuple++) begin
       logic signed [11:0]      y [LAYERS];
-      logic [CHECKS-1:0][11:0] values;
       logic [CHECKS-1:0]       passing;
       logic [MASKS-1:0]        fits;
       logic signed [11:0]      sums [MASKS];
@@ -399,16 +510,16 @@ module fit_engine
       logic signed [11:0]      late;
 
       for (int layer = 0; layer < LAYERS; layer++)
-        y[layer] = 12'(s3_position[tuple][layer]);
+        y[layer] = 12'(s5_position[tuple][layer]);
 
-      values = combine(y[0] - (y[1] <<< 1) + y[2], y[1] - (y[2] <<< 1) + y[3], y[2] - (y[3] <<< 1) + y[4]);
       for (int check = 0; check < CHECKS; check++) begin
         logic all_placed;
         all_placed = 1'b1;
         for (int layer = 0; layer < LAYERS; layer++)
           if (mask_has(TRIPLE0 + check, layer))
-            all_placed = all_placed && s3_placed[tuple][layer];
-        passing[check] = all_placed && in_range($signed(values[check]), -fit_check_limit(TRIPLE0 + check) / 2,
+            all_placed = all_placed && s5_placed[tuple][layer];
+        passing[check] = all_placed && in_range($signed(s5_check[tuple][check]),
+                                                -fit_check_limit(TRIPLE0 + check) / 2,
                                                 fit_check_limit(TRIPLE0 + check) / 2);
       end
 
@@ -445,10 +556,10 @@ module fit_engine
         int   last;
         int   length;
 
-        ok = s3_found[tuple];
+        ok = s5_found[tuple];
         for (int layer = 0; layer < LAYERS; layer++)
           if (mask_has(mask, layer))
-            ok = ok && s3_placed[tuple][layer];
+            ok = ok && s5_placed[tuple][layer];
         for (int check = 0; check < CHECKS; check++)
           if (triple_in(mask, check))
             ok = ok && passing[check];
@@ -489,32 +600,32 @@ module fit_engine
   always_comb begin
     choose_second    = mask_found[1] && (!mask_found[0] || mask_layers[1] > mask_layers[0]);
     chosen_found     = mask_found[0] || mask_found[1];
-    chosen_k         = choose_second ? s3_k[1] : s3_k[0];
+    chosen_k         = choose_second ? s5_k[1] : s5_k[0];
     chosen_mask      = choose_second ? mask_number[1] : mask_number[0];
     chosen_numerator = 13'(choose_second ? mask_sum[1] : mask_sum[0]) * 2 + 13'(fit_mask_length(int'(chosen_mask)));
     chosen_recip     = 17'(fit_mask_recip(int'(chosen_mask)));
   end
 
-  logic                s4_valid;
-  logic [6:0]          s4_cell;
-  logic                s4_found;
-  logic signed [5:0]   s4_k;
-  logic signed [12:0]  s4_numerator;
-  logic [16:0]         s4_recip;
-  logic signed [15:0]  s4_base;
+  logic                s6_valid;
+  logic [6:0]          s6_cell;
+  logic                s6_found;
+  logic signed [5:0]   s6_k;
+  logic signed [12:0]  s6_numerator;
+  logic [16:0]         s6_recip;
+  logic signed [15:0]  s6_base;
 
   always_ff @(posedge clk) begin
-    s4_valid     <= s3_valid;
-    s4_cell      <= s3_cell;
-    s4_found     <= chosen_found;
-    s4_k         <= chosen_k;
-    s4_numerator <= chosen_numerator;
-    s4_recip     <= chosen_recip;
-    s4_base      <= 16'(256 * int'(s3_cell) + fit_phi_base(SL));
+    s6_valid     <= s5_valid;
+    s6_cell      <= s5_cell;
+    s6_found     <= chosen_found;
+    s6_k         <= chosen_k;
+    s6_numerator <= chosen_numerator;
+    s6_recip     <= chosen_recip;
+    s6_base      <= 16'(256 * int'(s5_cell) + fit_phi_base(SL));
   end
 
   // ----------------------------------------------------------------------
-  // Stage 4: phi
+  // Stage 6: phi
   // ----------------------------------------------------------------------
   logic signed [35:0] scaled_numerator;
   logic signed [15:0] across;
@@ -522,18 +633,18 @@ module fit_engine
   logic signed [35:0] quotient;
 
   always_comb begin
-    scaled_numerator = 36'(s4_numerator) * $signed({1'b0, s4_recip});
-    across           = s4_base + 16'(scaled_numerator >>> 16) + 16'(scaled_numerator[15]);
+    scaled_numerator = 36'(s6_numerator) * $signed({1'b0, s6_recip});
+    across           = s6_base + 16'(scaled_numerator >>> 16) + 16'(scaled_numerator[15]);
     dividend         = (18'(across) <<< $clog2(fit_phi_factor(SL))) + 18'(fit_phi_offset(SL));
     quotient         = 36'(dividend) * 36'(fit_phi_scale(SL));
   end
 
   always_ff @(posedge clk) begin
-    result_valid  <= s4_valid;
-    result_cell   <= s4_cell;
-    result_fitted <= s4_found;
-    result_t0     <= s4_found ? s4_k : '0;
-    result_phi    <= s4_found ? 13'(quotient >>> fit_phi_shift(SL)) : '0;
+    result_valid  <= s6_valid;
+    result_cell   <= s6_cell;
+    result_fitted <= s6_found;
+    result_t0     <= s6_found ? s6_k : '0;
+    result_phi    <= s6_found ? 13'(quotient >>> fit_phi_shift(SL)) : '0;
   end
 
 endmodule

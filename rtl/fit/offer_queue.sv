@@ -19,19 +19,21 @@ module offer_queue #(
   // ----------------------------------------------------------------------
   // Start window
   // ----------------------------------------------------------------------
-  // Starts stop at W0 + 14, so that an engine of up to five cycles latency
-  // returns every result by W0 + 19. Offers still queued then are dropped
-  // and counted in left, which holds them in W0 + 15.
+  // Starts stop at W0 + 12, so that an engine of seven cycles latency
+  // returns every result by W0 + 19. Offers of W0 + 13 and 14 are still
+  // taken and counted in left, which holds every offer not started in
+  // W0 + 15.
   localparam logic [3:0] FIRST_START = 4'd3;
-  localparam logic [3:0] LAST_START  = 4'd14;
+  localparam logic [3:0] LAST_START  = 4'd12;
+  localparam logic [3:0] LAST_OFFER  = 4'd14;
 
   logic       open;
   logic       clear;
   logic [1:0] taken;
 
   assign open  = !rst && cycle >= FIRST_START && cycle <= LAST_START;
-  assign clear = rst || cycle == LAST_START + 4'd1;
-  assign taken = offer_valid & {2{open}};
+  assign clear = rst || cycle == LAST_OFFER + 4'd1;
+  assign taken = offer_valid & {2{!rst && cycle >= FIRST_START && cycle <= LAST_OFFER}};
 
   // ----------------------------------------------------------------------
   // Banks
@@ -60,7 +62,7 @@ module offer_queue #(
 
   assign take_b = open && head_b;
   assign take_a = open && !head_b && pending_a;
-  assign bypass = !head_b && !pending_a && taken[0];
+  assign bypass = open && !head_b && !pending_a && taken[0];
 
   assign write_enable_a = taken[0] && !bypass;
   assign write_enable_b = taken[1];

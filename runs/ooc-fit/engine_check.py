@@ -18,7 +18,7 @@ from tsf import fit, segments  # noqa: E402
 from tsf.geometry import LAYERS, SUPERLAYERS, WINDOW_CROSSINGS  # noqa: E402
 from tsf.tables import HOURGLASS, WIRE_OFFSET  # noqa: E402
 
-LATENCY = 5
+LATENCY = 7
 CELLS   = 11
 SOURCES = ("rtl/generated/tsf_tables_pkg.sv", "rtl/fit/fit_engine.sv", "runs/ooc-fit/engine_bench.sv")
 
