@@ -256,10 +256,10 @@ without ``segment_valid`` gives a result with ``result_valid`` clear.
 The reference is ``model/tsf/fit.py`` (``engine`` on the hourglass vectors,
 ``fit`` on a snapshot), and the engine must match it word for word.
 
-**Engine cost.** The first build of the engine took 3,429 LUT4 and 2,422
-carry cells (8,273 LUT4 equivalents, two per carry cell), two multipliers and
-two block RAMs, and routed out of context at about 37 MHz
-(``runs/ooc-fit``). A fit of the first tuple only keeps 91 % of track segments
+**Engine cost.** The engine of ``LATENCY = 7`` takes 2,812 LUT4 and 1,223
+carry cells (5,258 LUT4 equivalents, two per carry cell), one multiplier and
+two block RAMs for superlayer 4, and routes out of context at 55.5 to
+56.5 MHz (``runs/ooc-fit``). A fit of the first tuple only keeps 91 % of track segments
 (section 13.4). The tuple fit itself keeps 95.7 % to 96.2 % of track segments
 against 98.5 % to 98.7 % for the exhaustive search that it replaces, so it
 misses the efficiency target with one superlayer dead (section 13.4).

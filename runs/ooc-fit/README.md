@@ -226,29 +226,36 @@ target because the tuple fit accepts fewer segments (1.5 per pass against
 
 `rtl/fit/fit_engine.sv` is the tuple fit of section 5 as RTL, one engine per
 superlayer (parameter `SL`). It takes one segment per cycle and returns its
-result exactly `LATENCY = 5` cycles later. The stages are listed below.
+result exactly `LATENCY = 7` cycles later. The stages are listed below.
 
 | Cycle | Work |
 |---|---|
 | 0 | hit pattern into the tuple ROM (2,048 words of 12 bits, two DP16KD) |
 | 1 | strips of both tuples, cell and side per layer, start positions |
-| 2 | ten checks on the start positions, collision time, positions at k |
-| 3 | ten checks at k, slope and X limits of the 16 masks, first mask, better tuple |
-| 4 | `Xn * RECIP` and the phi division, one MULT18X18D each |
+| 2 | ten checks on the start positions, negated and rounded for the division |
+| 3 | collision time: shift, remainder, range and drift tests, priority |
+| 4 | window choice, positions at k, ten checks and 16 mask sums at k |
+| 5 | check and slope tests, X limit of the 16 masks, first mask, better tuple |
+| 6 | `Xn * RECIP` and the phi division, multipliers |
 
 Positions are kept in strip units (`x = 2 y + 1`, `y = 16 s + e`), so the
 drift step of a layer is its low four bits. The ten checks are formed from
-the three second differences of layers 012, 123 and 234, because every
-three-layer check is a small integer sum of them. Small ranges are tested by
-table lookup on the low bits instead of comparators. The phi division by
-`2 Nown` is replaced by `((F U + offset) * scale) >> shift`, whose constants
-`tables.py` searches and proves over every reachable `U`.
+the three second differences of layers 012, 123 and 234. Small ranges are
+tested by a lookup on the low bits, written as a mux tree. The phi division
+by `2 Nown` is replaced by `((F U + offset) * scale) >> shift`, whose
+constants `tables.py` searches and proves over every reachable `U`.
+
+A `LATENCY` of 7 moves the last engine start of a pass to `W0 + 12`
+(`W0 + 19 - LATENCY`), so each superlayer starts at most 10 offers per pass
+instead of 12. The offer queue, `segments.engine_starts` (`START_CYCLES = 10`)
+and sections 6.2, 6.3 and 6.6 of the specification were changed together.
 
 The engine is checked against `model/tsf/fit.py` by `engine_check.py`, which
 builds `engine_bench.sv` (five engines) in Verilator and compares every
 result and its cycle. The offers are every kept finder cell of 300 generated
 windows at ten times occupancy and 5,000 straight lines with noise per
-superlayer. `--corrupt` alters one expected result and must fail.
+superlayer. `--corrupt` alters one expected result and must fail, and it does
+(`FAIL 1 of 26996 offers differ`).
 
 ```
 python3 runs/ooc-fit/engine_check.py
@@ -262,40 +269,53 @@ and `synth_ecp5 -nowidelut`, places and routes it out of context at 107 MHz
 on two seeds side by side, and fails on a missing tool, cell count or
 frequency.
 
-The results are given below.
+The results are given below. Synthesis time is the wall time of the Yosys
+run on a shared machine.
 
-| Build | Against the model | LUT4 | CCU2C | LUT4 equivalents | MULT18X18D | DP16KD | Fmax |
-|---|---|---|---|---|---|---|---|
-| first engine, `SL = 0` | 26,996 offers match | 3,429 | 2,422 | 8,273 | 2 | 2 | 37.86 and 37.07 MHz (seeds 1, 2) |
-| shared checks and lookups | 26,996 offers match | not finished | | | | | |
+| Build | LATENCY | Against the model | LUT4 | CCU2C | LUT4 equivalents | MULT18X18D | DP16KD | Synthesis | Fmax, seeds 1 and 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| first engine (b6d799d), `SL = 0` | 5 | 26,996 offers match | 3,429 | 2,422 | 8,273 | 2 | 2 | not recorded | 37.86, 37.07 MHz |
+| shared checks and lookups (2a6f4be), `SL = 4` | 5 | 26,996 offers match | not finished | | | | | stopped in `SHARE` after 4 min 39 s | |
+| seven stages, mux-tree lookups (639fc8f), `SL = 4` | 7 | 26,996 offers match | 2,812 | 1,223 | 5,258 | 1 | 2 | 191 s | 55.47, 56.51 MHz |
 
-The first engine is more than three times the target of about 2,500 LUT4
-equivalents per engine. Most of its carry cells went into the ten start
-checks of each tuple (three-term sums, negation, and range comparisons on
-13-bit values). The second build forms the checks from second differences
-and replaces the comparators by lookups. Its synthesis stayed in the SAT
-resource-sharing pass of `synth_ecp5` for more than ten minutes and was not
-waited for, so its size is not known.
+The second build never left the SAT resource-sharing pass of `synth_ecp5`.
+Its range lookups indexed constant vectors with a variable (`$shiftx` cells)
+and its rounding used a variable shift, and `share` tried to merge them under
+the mutually exclusive cases of the shift choice. The third build writes each
+lookup as a mux tree of constants and selects the rounding constant from the
+side bits, so no shift cell is left for `share`. The same RTL, cut into seven
+stages, synthesizes in 191 s. Note that the first build was measured on
+superlayer 0 and the later ones on superlayer 4, whose ROM and strip tables
+are larger.
 
-The first engine was placed and routed from its own netlist with the options
-of `engine_ooc.sh` (seeds 1 and 2). Both seeds miss 107 MHz by far, and the
-worst path of each starts at the start positions of cycle 2:
+Both seeds of the third build miss 107 MHz. The worst path of each runs in
+cycle 5 from the positions at k through the mask sums, their X-limit
+comparisons, the first-mask priority and the tuple choice into the chosen
+numerator:
 
-    Info:   clk-to-q  0.40  0.40 Source s2_start_TRELLIS_FF_Q_8.Q
-    Info: 8.86 ns logic, 17.56 ns routing
-    ERROR: Max frequency for clock 'clk': 37.86 MHz (FAIL at 107.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source s5_position_TRELLIS_FF_Q_32.Q
+    Info: 5.61 ns logic, 12.42 ns routing
+    ERROR: Max frequency for clock 'clk': 55.47 MHz (FAIL at 107.00 MHz)
 
-Cycle 2 holds the check sums, the collision time and the window choice in
-one cycle, and cycle 3 the checks at k, the 16 mask tests and both choices.
-By a count of logic levels each needs about two cycles at 107 MHz, so the
-tuple fit as specified needs a `LATENCY` of 6 or 7 to close, beyond the 5
-that the unit's schedule allows.
+The X limit of the 16 masks (38 adders and 32 twelve-bit comparisons per
+tuple) is both the largest cost and the deepest logic. It can be reduced to a
+few shared thresholds. Each mask's `Xn` equals `L Z + E'`, where `Z` is one of
+three references (`2 y2 + 1`, `y1 + y3 + 1`, `y0 + y4 + 1`) and `E'` a small
+sum of the mask's passing check values. Over every position whose checks pass,
+`|E'|` stays below `1.5 L` (for example mask 2: `E = 7 c024 + 4 c124`, within
+26), so the limit needs only `Z` against 38 to 41 and -41 to -38 and the
+place of `E'` against `-L`, 0 and `L`. The same form gives
+`X256 = 4 Z + round(4 E' / L)`, which would remove the `RECIP` multiplier. This
+form was worked out by enumeration but not built.
 
 Not checked:
 
-* the size of the second build and its place and route,
-* timing closure of `LATENCY = 5` at 107 MHz (section 6.5 of the
-  specification states `LATENCY = 4`),
-* the X limit of the 16 masks, which still takes 32 twelve-bit comparisons
-  and 38 adders per tuple,
-* the committed bench `tb/fit/`, which was not run against this engine.
+* the engine at 107 MHz, which neither seed reaches,
+* the size target of about 2,500 LUT4 equivalents, which the third build
+  misses by a factor of two,
+* the committed bench `tb/fit/`, which still uses `LATENCY = 4` and a last
+  start of `W0 + 14` (`tb/fit/run_tests.py`, `tb/fit/fit_cases.py`), so its
+  engine cases report a latency fault and its unit cases are not built,
+* the model tests of the start rule in `model/tests/test_segments_order.py`,
+  which expect 12 starts per pass,
+* the fit unit with the new queue window, other than by its bench above.
