@@ -435,15 +435,24 @@ module fit_engine
   end
 
   // ----------------------------------------------------------------------
-  // Stage 4: positions and checks at k
+  // Stage 4: positions, checks and mask sums at k
   // ----------------------------------------------------------------------
   logic [TUPLES-1:0][LAYERS-1:0]              placed;
   logic signed [6:0]                          position [TUPLES][LAYERS];
   logic [TUPLES-1:0][CHECKS-1:0][11:0]        check_value;
+  logic signed [11:0]                         mask_sums [TUPLES][MASKS];
 
   always_comb begin
     for (int tuple = 0; tuple < TUPLES; tuple++) begin
       logic signed [11:0] y [LAYERS];
+      logic signed [11:0] outer;
+      logic signed [11:0] inner;
+      logic signed [11:0] difference;
+      logic signed [11:0] spread;
+      logic signed [11:0] centre;
+      logic signed [11:0] edges;
+      logic signed [11:0] early;
+      logic signed [11:0] late;
 
       for (int layer = 0; layer < LAYERS; layer++) begin
         logic signed [6:0] first_drift;
@@ -465,6 +474,33 @@ module fit_engine
 
       check_value[tuple] = combine(y[0] - (y[1] <<< 1) + y[2], y[1] - (y[2] <<< 1) + y[3],
                                    y[2] - (y[3] <<< 1) + y[4]);
+
+      // Weighted sums of the masks in the order of the weight table, with
+      // shared partial sums
+      outer      = y[0] + y[4];
+      inner      = y[1] + y[3];
+      difference = y[3] - y[1];
+      spread     = y[4] - y[0];
+      centre     = inner + y[2];
+      edges      = outer + y[2];
+      early      = y[0] + difference;
+      late       = y[4] - difference;
+      mask_sums[tuple][0]  = outer + centre;
+      mask_sums[tuple][3]  = outer + inner;
+      mask_sums[tuple][12] = centre;
+      mask_sums[tuple][10] = edges;
+      mask_sums[tuple][1]  = centre + (centre <<< 1) + early;
+      mask_sums[tuple][5]  = centre + (centre <<< 1) + late;
+      mask_sums[tuple][7]  = inner + (inner <<< 1) + early;
+      mask_sums[tuple][14] = inner + (inner <<< 1) + late;
+      mask_sums[tuple][2]  = edges + (edges <<< 3) + (y[1] <<< 3) + (spread <<< 1);
+      mask_sums[tuple][4]  = edges + (edges <<< 3) + (y[3] <<< 3) - (spread <<< 1);
+      mask_sums[tuple][8]  = outer + (outer <<< 3) + (y[1] <<< 3) + (spread <<< 1);
+      mask_sums[tuple][11] = outer + (outer <<< 3) + (y[3] <<< 3) - (spread <<< 1);
+      mask_sums[tuple][6]  = y[2] + (y[2] <<< 2) + (y[1] <<< 1) - y[0];
+      mask_sums[tuple][15] = y[2] + (y[2] <<< 2) + (y[3] <<< 1) - y[4];
+      mask_sums[tuple][9]  = y[2] + (y[2] <<< 2) + (y[0] + (y[3] <<< 1)) + ((y[0] + (y[3] <<< 1)) <<< 1);
+      mask_sums[tuple][13] = y[2] + (y[2] <<< 2) + ((y[1] <<< 1) + y[4]) + (((y[1] <<< 1) + y[4]) <<< 1);
     end
   end
 
@@ -475,6 +511,7 @@ module fit_engine
   logic [TUPLES-1:0][LAYERS-1:0]              s5_placed;
   logic signed [6:0]                          s5_position [TUPLES][LAYERS];
   logic [TUPLES-1:0][CHECKS-1:0][11:0]        s5_check;
+  logic signed [11:0]                         s5_sums [TUPLES][MASKS];
 
   always_ff @(posedge clk) begin
     s5_valid    <= s4_valid;
@@ -484,6 +521,7 @@ module fit_engine
     s5_placed   <= placed;
     s5_position <= position;
     s5_check    <= check_value;
+    s5_sums     <= mask_sums;
   end
 
   // ----------------------------------------------------------------------
@@ -499,15 +537,6 @@ module fit_engine
       logic signed [11:0]      y [LAYERS];
       logic [CHECKS-1:0]       passing;
       logic [MASKS-1:0]        fits;
-      logic signed [11:0]      sums [MASKS];
-      logic signed [11:0]      outer;
-      logic signed [11:0]      inner;
-      logic signed [11:0]      difference;
-      logic signed [11:0]      spread;
-      logic signed [11:0]      centre;
-      logic signed [11:0]      edges;
-      logic signed [11:0]      early;
-      logic signed [11:0]      late;
 
       for (int layer = 0; layer < LAYERS; layer++)
         y[layer] = 12'(s5_position[tuple][layer]);
@@ -522,33 +551,6 @@ module fit_engine
                                                 -fit_check_limit(TRIPLE0 + check) / 2,
                                                 fit_check_limit(TRIPLE0 + check) / 2);
       end
-
-      // Weighted sums of the masks in the order of the weight table, with
-      // shared partial sums
-      outer      = y[0] + y[4];
-      inner      = y[1] + y[3];
-      difference = y[3] - y[1];
-      spread     = y[4] - y[0];
-      centre     = inner + y[2];
-      edges      = outer + y[2];
-      early      = y[0] + difference;
-      late       = y[4] - difference;
-      sums[0]    = outer + centre;
-      sums[3]    = outer + inner;
-      sums[12]   = centre;
-      sums[10]   = edges;
-      sums[1]    = centre + (centre <<< 1) + early;
-      sums[5]    = centre + (centre <<< 1) + late;
-      sums[7]    = inner + (inner <<< 1) + early;
-      sums[14]   = inner + (inner <<< 1) + late;
-      sums[2]    = edges + (edges <<< 3) + (y[1] <<< 3) + (spread <<< 1);
-      sums[4]    = edges + (edges <<< 3) + (y[3] <<< 3) - (spread <<< 1);
-      sums[8]    = outer + (outer <<< 3) + (y[1] <<< 3) + (spread <<< 1);
-      sums[11]   = outer + (outer <<< 3) + (y[3] <<< 3) - (spread <<< 1);
-      sums[6]    = y[2] + (y[2] <<< 2) + (y[1] <<< 1) - y[0];
-      sums[15]   = y[2] + (y[2] <<< 2) + (y[3] <<< 1) - y[4];
-      sums[9]    = y[2] + (y[2] <<< 2) + (y[0] + (y[3] <<< 1)) + ((y[0] + (y[3] <<< 1)) <<< 1);
-      sums[13]   = y[2] + (y[2] <<< 2) + ((y[1] <<< 1) + y[4]) + (((y[1] <<< 1) + y[4]) <<< 1);
 
       for (int mask = 0; mask < MASKS; mask++) begin
         logic ok;
@@ -571,7 +573,7 @@ module fit_engine
 
         // |2 sum + L| <= 40 L
         length = fit_mask_length(mask);
-        ok     = ok && sums[mask] >= -12'(41 * length / 2) && sums[mask] <= 12'(39 * length / 2);
+        ok     = ok && s5_sums[tuple][mask] >= -12'(41 * length / 2) && s5_sums[tuple][mask] <= 12'(39 * length / 2);
 
         fits[mask] = ok;
       end
@@ -585,7 +587,7 @@ module fit_engine
           mask_found[tuple]  = 1'b1;
           mask_layers[tuple] = 3'(mask_size(mask));
           mask_number[tuple] = 4'(mask);
-          mask_sum[tuple]    = sums[mask];
+          mask_sum[tuple]    = s5_sums[tuple][mask];
         end
     end
   end

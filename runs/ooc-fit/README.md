@@ -277,6 +277,7 @@ run on a shared machine.
 | first engine (b6d799d), `SL = 0` | 5 | 26,996 offers match | 3,429 | 2,422 | 8,273 | 2 | 2 | not recorded | 37.86, 37.07 MHz |
 | shared checks and lookups (2a6f4be), `SL = 4` | 5 | 26,996 offers match | not finished | | | | | stopped in `SHARE` after 4 min 39 s | |
 | seven stages, mux-tree lookups (639fc8f), `SL = 4` | 7 | 26,996 offers match | 2,812 | 1,223 | 5,258 | 1 | 2 | 191 s | 55.47, 56.51 MHz |
+| mask sums moved to cycle 4, `SL = 4` | 7 | 26,996 offers match | 2,842 | 1,210 | 5,262 | 1 | 2 | 185 s | 71.11, 69.83 MHz |
 
 The second build never left the SAT resource-sharing pass of `synth_ecp5`.
 Its range lookups indexed constant vectors with a variable (`$shiftx` cells)
@@ -296,6 +297,14 @@ numerator:
     Info:   clk-to-q  0.40  0.40 Source s5_position_TRELLIS_FF_Q_32.Q
     Info: 5.61 ns logic, 12.42 ns routing
     ERROR: Max frequency for clock 'clk': 55.47 MHz (FAIL at 107.00 MHz)
+
+The fourth build forms the 16 mask sums in cycle 4, beside the checks at k,
+and registers them. Its worst path then runs in cycle 4 from the collision
+time through the window choice into the checks at k:
+
+    Info:   clk-to-q  0.40  0.40 Source s4_k_TRELLIS_FF_Q_9.Q
+    Info: 4.84 ns logic, 9.22 ns routing
+    ERROR: Max frequency for clock 'clk': 71.11 MHz (FAIL at 107.00 MHz)
 
 The X limit of the 16 masks (38 adders and 32 twelve-bit comparisons per
 tuple) is both the largest cost and the deepest logic. It can be reduced to a
