@@ -12,8 +12,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from tsf.board import (OUTPUT_LATENCY, Board, BoardParameters, ClockReturn, ClockStop, DomainReset,
-                       RegisterAccess)
+from tsf.board import (OUTPUT_LATENCY, OUTPUT_PATH, Board, BoardParameters, ClockReturn, ClockStop,
+                       DomainReset, RegisterAccess)
 from tsf.frontend import LINE_LANES, FramingCorruption, LineWords, ParityFlip, Silence, Stimulus
 from tsf.geometry import LANES, ORBIT_CROSSINGS, WINDOW_CROSSINGS
 from tsf.readout import L1_LATENCY, MAX_ROWS, READOUT_DELAY, Readout
@@ -148,6 +148,16 @@ def expected(case, words):
     from tsf.trigger import TriggerPath
 
     parameters = BoardParameters(relock_wait=case["relock_wait"])
+
+    # A frame leaves the pins 1.4 to 2.4 crossings after its slot ends,
+    # depending on the skew of the command lane, so a stop in the crossing
+    # OUTPUT_PATH after a slot may or may not cut it.
+    for event in case["events"]:
+        if isinstance(event, ClockStop) and \
+                (event.crossing - OUTPUT_PATH - parameters.output_latency) % WINDOW_CROSSINGS == 0:
+            raise SystemExit(f"{case['name']}: the clock stop in crossing {event.crossing} falls "
+                             f"{OUTPUT_PATH} crossings after a frame slot, where the frame may or may not "
+                             f"leave the pins whole")
     result = Board(parameters, TriggerPath, Readout).run(words, case["events"])
     if result.swept_errors:
         lane, window = result.swept_errors[0]

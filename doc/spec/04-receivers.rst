@@ -124,7 +124,9 @@ Counter             Event
 
 A hit word that the core reads with an address at or above the lane's wires
 per lane (section 2.2) is discarded and counted per lane (``bad_address``) in
-the core domain, and the core reset clears that count.
+the core domain, and the core reset clears that count. The hit windows count
+it, so a bad address read while they are held dead, as in the hold after a
+count load (section 12.4), is discarded without a count.
 
 The fast-command receiver counts the commands below in addition.
 

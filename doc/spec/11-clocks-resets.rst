@@ -155,7 +155,9 @@ monitor's view of the return is uncertain by one crossing. When the recovery
 ends after the wait, the event is counted, and the load takes the next
 ``BC0``. The input lanes train in the first training interval after that
 ``BC0``, and the first valid window after recovery is the first window of
-the next orbit. Passes before it are handled as after a core reset. Because
+the next orbit. Passes before it are handled as after a core reset. The
+readout runs from the start of the core count, so every ``L1A`` of that orbit
+gets an event with ``INVALID`` set (section 9.10). Because
 every latency is set by fixed offsets from the crossing count, the board
 resumes at the same latency without reconfiguration.
 
@@ -247,3 +249,10 @@ domain, and a core crossing has a phase bit (0 in its first core cycle, 1 in
 its second) at every unit whose work is per crossing. Later toggles are
 checked with a tolerance of one core cycle. The elastic buffers and the output
 buffers cover this offset (section 10).
+
+After a count load in crossing ``b`` the right count runs from crossing
+``b + 2``, because the frame start that loads it is reported two crossings
+after the first bit of the ``BC0`` word. The first window toggle is therefore
+that of window ``b / 8 + 1``, and the core count starts with crossing
+``b + 9`` (``CORE_START``). The core reads from the word of crossing
+``b + 5``, and section 12.4 derives the first output frames from it.

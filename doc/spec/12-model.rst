@@ -127,19 +127,49 @@ gear reset edges at least 100 crossings away from interval starts.
 
 **Output slots.** The frame of pass ``w`` occupies the output crossings
 ``8(w + 1) + OUTPUT_LATENCY`` to seven crossings later, on all eight trigger
-lanes and the four readout lanes. A side sends its lanes' frame when the clock
-is present over the whole slot, the count was loaded before the slot with no
-clock stop since, and no gear reset of that side meets the slot. Otherwise the
-side's lanes send constant idle words without framing in that slot. Trigger
-lanes 0 to 3 and readout lanes 0 and 1 are on the left side, the others on the
-right. The readout row of crossing ``x`` leaves in crossing
+lanes and the four readout lanes. A side sends its lanes' frame in a slot when
+all of the following hold:
+
+* the clock is present from the first crossing of the slot until
+  ``OUTPUT_PATH = 2`` crossings after its last,
+* the count was loaded at least ``TRIGGER_START = 20`` crossings (trigger
+  lanes) or ``READOUT_START = 44`` crossings (readout lanes) before the
+  slot, with no clock stop since,
+* no gear reset of that side meets the slot.
+
+Otherwise the side's lanes send constant idle words without framing in that
+slot. Trigger lanes 0 to 3 and readout lanes 0 and 1 are on the left side, the
+others on the right. The readout row of crossing ``x`` leaves in crossing
 ``x + OUTPUT_LATENCY`` (section 9.5), so the slot of pass ``w`` carries the
 rows of window ``w + 1``.
+
+A frame leaves the pins 34 to 46 ns after the start of its board crossing
+(section 10.1), later by the skew and delay tap of the fast-command lane, so
+its last bit is out 1.4 to 2.4 crossings after the slot. A clock stop in the
+first crossing after a slot cuts the frame, and a receiver sees a broken
+frame there. A stop in the second crossing after a slot may or may not cut
+it, so the case writer refuses a case with a stop in that crossing.
+
+The output buffers still hold entries of an earlier run when the count loads
+in crossing ``b``, so a side holds its lanes at zero until the core has
+written a whole frame. Idle words would not do, because the transmitters
+realign their word slots at the first count steps, and every rotation of the
+idle word has even parity while one of them starts with a set bit, so the
+jump can read as a frame marker. The core count starts with crossing ``b + 9`` (section 11.5) and
+writes the frame of pass ``w`` from crossing ``8(w + 1) + FRAME_WRITE - 4``
+(section 10.3), so the first frame written whole is that of pass
+``b / 8 - 3``, which starts in crossing ``b + 20``. A readout row waits 23
+crossings in the row ring of ``readout_lanes`` before it is written, and the
+ring starts empty, so the first whole readout frame starts in crossing
+``b + 44``.
 
 **Readout.** The readout receives the hits delivered in each window and the
 candidates of each pass while the core reads, and every ``L1A`` delivered in
 that time. In every crossing in which the core does not read, the readout is
-held in reset.
+held in reset. After a count load in crossing ``b`` the core reads from the
+word of crossing ``b + 5`` (section 11.5). It reads through the hold before
+the first valid pass, so an ``L1A`` in that hold gets an event with
+``INVALID`` set.
 
 **Register accesses.** An access to the local or eth_rx domain succeeds when
 that domain is out of reset. An access to the core or a gear domain succeeds
@@ -240,7 +270,8 @@ generator settings, the events and the injected errors. Every case sets
 that many crossings before crossing 3584, so the count loads on that BC0 and
 pass 896 (crossing 7168) is the first valid one. The case writer refuses a
 case with an error on a lane in the sweep windows of an interval in which it
-trains (section 4.1). Traffic starts 40
+trains (section 4.1), and one with a clock stop in the second crossing after
+a frame slot (section 12.4). Traffic starts 40
 crossings before it, and an ``L1A`` accepts pass 899 and every 40th pass
 after it unless the table says otherwise.
 

@@ -124,8 +124,22 @@ def test_bring_up_and_complete_passes():
 
     for output in result.outputs:
         slot = 8 * (output.window + 1) + PARAMETERS.output_latency
-        assert output.trigger_sent == [slot > ORBIT] * 8
+        assert output.trigger_sent == [slot >= ORBIT + PARAMETERS.trigger_start()] * 8
+        assert output.readout_sent == [slot >= ORBIT + PARAMETERS.readout_start()] * 4
         assert output.valid == (output.window >= FIRST_VALID)
+
+
+def test_first_slots_after_count_load():
+    # the core count starts 9 crossings after the load, so the first trigger
+    # frame written whole is that of pass b/8 - 3, and readout rows wait in
+    # the ring of readout_lanes for three more windows
+    assert PARAMETERS.trigger_start() == 20
+    assert PARAMETERS.readout_start() == 44
+    result, _ = run_board([], ORBIT - 400, ORBIT + 8 * 12, parameters=BoardParameters(relock_wait=400))
+    sent = {output.window: (output.trigger_sent[0], output.readout_sent[0]) for output in result.outputs}
+    first = ORBIT // 8
+    assert [sent[window] for window in range(first - 5, first + 2)] == \
+           [(False, False)] * 2 + [(True, False)] * 3 + [(True, True)] * 2
 
 
 def test_completeness_check_fails_on_missing_hit():
@@ -187,14 +201,29 @@ def check_clock_loss(result, hits, stop_at, return_at, stop):
 
     for output in result.outputs:
         slot = 8 * (output.window + 1) + parameters.output_latency
-        stopped = stop_at - 8 < slot <= load
-        assert all(output.trigger_sent) != stopped, output.window
+        before = ORBIT + parameters.trigger_start() <= slot and slot + 8 + board.OUTPUT_PATH <= stop_at
+        assert all(output.trigger_sent) == (before or slot >= load + parameters.trigger_start()), output.window
+        assert all(output.readout_sent) == (before and ORBIT + parameters.readout_start() <= slot
+                                            or slot >= load + parameters.readout_start()), output.window
 
 
 def test_clock_loss_and_recovery():
     result, hits, stop_at, return_at, stop = clock_loss_run()
     assert clock_loss_timeline(stop_at, return_at, CLOCK_PARAMETERS.relock_wait)[0] == 3 * ORBIT
     check_clock_loss(result, hits, stop_at, return_at, stop)
+
+
+@pytest.mark.parametrize("after, sent", [(1, False), (2, True)])
+def test_clock_stop_after_slot(after, sent):
+    # a frame leaves the pins up to OUTPUT_PATH crossings after its slot
+    window = ORBIT_WINDOWS + 60
+    slot_end = 8 * (window + 1) + PARAMETERS.output_latency + 8
+    events = [ClockStop(slot_end + after), ClockReturn(slot_end + 40)]
+    result, _ = run_board([], START, slot_end + 100, events)
+    outputs = {output.window: output for output in result.outputs}
+    assert outputs[window].trigger_sent == [sent] * 8
+    assert outputs[window].readout_sent == [sent] * 4
+    assert all(outputs[window - 1].trigger_sent)
 
 
 def test_clock_loss_check_fails_on_late_return():
@@ -384,6 +413,15 @@ def test_bad_address_counted_by_the_core():
     assert [(hit.lane, hit.address) for hit in result.delivered] == [(20, 1)]
 
 
+def test_bad_address_not_counted_in_the_hold():
+    # lanes lock 128 windows after the load, long before the first valid pass
+    early = ORBIT + 8 * 200
+    hits = [Hit(0, 61, early, 0), Hit(0, 62, 2 * ORBIT + 8 * 2, 0)]
+    result, _ = run_board(hits, START, 2 * ORBIT + 8 * 10)
+    assert min(result.lock[0]) <= early // 8
+    assert result.bad_address == [1] + [0] * (LANES - 1)
+
+
 # ----------------------------------------------------------------------
 # Retraining and stale words (DR-04)
 # ----------------------------------------------------------------------
@@ -460,6 +498,19 @@ def test_readout_events_carry_span_hits():
     check_events(events, hits, accepted)
     assert first_valid_after_core_reset(release_at) == FIRST_VALID + 64
     assert [bool(event.flags & FLAG_INVALID) for event in events] == [False, True, False, False]
+
+
+def test_readout_answers_accepts_from_core_count_start():
+    # the core reads from crossing b + 9, the word of crossing b + 5, and an
+    # accept from then on gets an event of an invalid pass until the first
+    # valid pass
+    stop = ORBIT + 8 * 60
+    load_window = ORBIT // 8
+    accepted = [load_window - 21, load_window - 20, load_window + 10]
+    result, _ = run_board([], START, stop, l1a=accepted, readout=Readout)
+    events = readout_events(result)
+    assert [event.window for event in events] == [window % 448 for window in accepted[1:]]
+    assert all(event.flags & FLAG_INVALID for event in events)
 
 
 def test_readout_check_fails_on_wrong_span():

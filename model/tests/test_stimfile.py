@@ -206,6 +206,19 @@ def test_case_writer_refuses_error_during_sweep(tmp_path, monkeypatch):
     make_case.write_case("tb_swept", str(tmp_path), False)
 
 
+def test_case_writer_refuses_stop_after_slot(tmp_path, monkeypatch):
+    make_case = load_make_case()
+    case = make_case.base_case("tb_cut", 8, windows=20)
+    slot_end = 8 * 891 + make_case.OUTPUT_LATENCY + 8
+    case["events"] = [ClockStop(slot_end + 2), ClockReturn(slot_end + 50)]
+    monkeypatch.setitem(make_case.CASES, "tb_cut", lambda: case)
+    with pytest.raises(SystemExit, match=f"clock stop in crossing {slot_end + 2}"):
+        make_case.write_case("tb_cut", str(tmp_path), False)
+
+    case["events"] = [ClockStop(slot_end + 3), ClockReturn(slot_end + 50)]
+    make_case.write_case("tb_cut", str(tmp_path), False)
+
+
 def test_case_check_fails_on_stale_file(tmp_path):
     make_case = load_make_case()
     make_case.write_case("tb_core_reset", str(tmp_path / "fresh"), False)

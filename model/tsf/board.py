@@ -19,6 +19,12 @@ FRAME_WRITE    = 35
 OUTPUT_LATENCY = 36
 RELOCK_WAIT    = 4000
 
+# The core count starts CORE_START crossings after the count load (section
+# 11.5), and a frame reaches the output pins up to OUTPUT_PATH crossings
+# after its slot ends (section 10.1).
+CORE_START  = 9
+OUTPUT_PATH = 2
+
 DOMAINS = ("core", "gear_left", "gear_right", "local", "eth_rx")
 SIDES   = ("gear_left", "gear_right")
 
@@ -76,6 +82,14 @@ class BoardParameters:
     l1_latency: int = L1_LATENCY
     frame_write: int = FRAME_WRITE
     output_latency: int = OUTPUT_LATENCY
+
+    def trigger_start(self):
+        """Crossings from a count load to the first framed trigger slot."""
+        return self.output_latency - 8 * ((self.frame_write - 4 - CORE_START) // 8)
+
+    def readout_start(self):
+        """Crossings from a count load to the first framed readout slot."""
+        return self.output_latency + 8
 
     def constants(self):
         """Constants as named in the expected-output file."""
@@ -221,7 +235,7 @@ class Board:
             running = loaded_at is not None and present
             side_running = {side: running and not self.in_reset(side, crossing) for side in SIDES}
             read_at = crossing + offset
-            core_reads = (running and not self.in_reset("core", read_at)
+            core_reads = (running and read_at >= loaded_at + CORE_START and not self.in_reset("core", read_at)
                           and not self.clock_stops_within(crossing, read_at + 1))
 
             if crossing in core_clears:
@@ -255,8 +269,11 @@ class Board:
                 if not core_reads or self.reset_overlaps(side, crossing, read_at + 1):
                     result.lost_in_reset += 1
                     continue
+                # the hit windows count bad addresses, and they are held
+                # dead until the first valid pass after a count load
                 if not address_ok(hit):
-                    result.bad_address[lane] += 1
+                    if not self.core_dead(read_at):
+                        result.bad_address[lane] += 1
                     continue
                 result.delivered.append(hit)
                 store[hit.true_crossing].append(hit)
@@ -311,6 +328,9 @@ class Board:
         result.readout_counters = readout.counters if readout is not None else None
         return result
 
+    def core_dead(self, crossing):
+        return any(first <= crossing and (last is None or crossing < last) for first, last in self.dead)
+
     def pass_valid(self, window):
         """Pass w is valid when no dead interval meets the reads of its span or its frame write."""
         first = WINDOW_CROSSINGS * window + SPAN_FIRST + self.parameters.eb_offset
@@ -326,11 +346,15 @@ class Board:
         return loaded and not self.in_reset(domain, crossing)
 
     # output lanes
-    def side_sends(self, side, first, last, loads):
-        """True when a side frames every crossing of [first, last)."""
-        if not self.clock_present(first) or self.clock_stops_within(first, last):
+    def side_sends(self, side, first, last, loads, start):
+        """True when a side frames every crossing of [first, last).
+
+        The clock must run until the frame has left the pins, and the first
+        slot after a count load lies start crossings after it.
+        """
+        if not self.clock_present(first) or self.clock_stops_within(first, last + OUTPUT_PATH):
             return False
-        loaded = [load for load in loads if load < first]
+        loaded = [load for load in loads if load + start <= first]
         if not loaded or self.clock_stops_within(loaded[-1], first):
             return False
         return not self.reset_overlaps(side, first, last)
@@ -347,12 +371,15 @@ class Board:
             last = first + WINDOW_CROSSINGS
             if last > stop:
                 continue
-            sides = {side: self.side_sends(side, first, last, result.count_loads) for side in SIDES}
+            trigger = {side: self.side_sends(side, first, last, result.count_loads,
+                                             self.parameters.trigger_start()) for side in SIDES}
+            readout = {side: self.side_sends(side, first, last, result.count_loads,
+                                             self.parameters.readout_start()) for side in SIDES}
             frame = [list(lane) for lane in record.result.frame]
             payloads = None
             if rows is not None:
                 crossings = range(WINDOW_CROSSINGS * (window + 1), WINDOW_CROSSINGS * (window + 2))
                 payloads = [[rows[crossing][lane] for crossing in crossings] for lane in range(READOUT_LANES)]
-            outputs.append(OutputWindow(window, record.valid, [sides[side] for side in TRIGGER_SIDE], frame,
-                                        [sides[side] for side in READOUT_SIDE], payloads))
+            outputs.append(OutputWindow(window, record.valid, [trigger[side] for side in TRIGGER_SIDE], frame,
+                                        [readout[side] for side in READOUT_SIDE], payloads))
         return outputs

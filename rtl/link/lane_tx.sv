@@ -6,7 +6,9 @@
 // its own count lies between x - 14 and x - 2, and the gear side reads it
 // when the board count enters x, so no entry is read within a crossing of
 // its write and the paths from the memory into next_word are false paths.
-module lane_tx (
+module lane_tx #(
+  parameter int FRAME_POSITION = 0
+) (
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic        core_write,
@@ -45,6 +47,11 @@ module lane_tx (
   // crossing, half a cycle into the gear cycle). The slot runs without reset
   // so that idle words keep their 14-bit period while the gear side is held
   // in reset, and an even count step realigns it.
+  //
+  // Every rotation of the idle word has even parity, and one of them has its
+  // first bit set, so a jump of the idle pattern reads as a frame marker at
+  // that bit position. The line is therefore held at zero until the count
+  // is valid, and the first count steps realign the slot unseen.
   // verilator lint_off PROCASSINIT
   logic [2:0]  slot = 3'd0;
   // verilator lint_on PROCASSINIT
@@ -56,10 +63,10 @@ module lane_tx (
   logic        next_odd;
   logic [13:0] next_word;
 
-  // Frames start, or start again after a reset, with a whole window.
+  // Sending starts, or starts again after a reset, with a whole frame.
   always_comb begin
     slot_now = (count_step && !board_crossing[0]) ? 3'd0 : slot;
-    send_now = sending || (count_valid && count_step && board_crossing[2:0] == 3'd0);
+    send_now = sending || (count_valid && count_step && board_crossing[2:0] == 3'(FRAME_POSITION));
     entry    = entries[board_crossing[3:0]];
   end
 
@@ -70,8 +77,10 @@ module lane_tx (
     next_odd  <= slot_now == 3'd3;
     if (send_now && !gear_reset && count_step && entry[15:14] == board_crossing[5:4])
       next_word <= entry[13:0];
-    else
+    else if (count_valid)
       next_word <= IDLE_LINE;
+    else
+      next_word <= '0;
   end
 
   // ----------------------------------------------------------------------

@@ -186,7 +186,7 @@ module tsf_top
   logic        core_dead;
   logic [11:0] crossing_back;
   logic [11:0] word_crossing;
-  logic        word_phase, word_count_valid, word_dead;
+  logic        word_phase, word_count_valid, word_dead, word_reset;
   logic [3:0]  word_cycle;
 
   always_ff @(posedge core_clock)
@@ -205,6 +205,7 @@ module tsf_top
     word_phase       <= core_phase;
     word_count_valid <= core_count_valid;
     word_dead        <= core_dead;
+    word_reset       <= core_reset;
   end
 
   assign word_cycle = {word_crossing[2:0], word_phase};
@@ -744,6 +745,11 @@ module tsf_top
   // The readout counters live in the local domain (section 4.9 of the
   // interface document). The unit's own counters are cleared with the
   // core, and every step of a count is carried over as a toggle.
+  //
+  // The readout runs through the hold after a count load, unlike the
+  // trigger path, so every accept from the load on gets an event, one of
+  // an invalid pass until the first valid pass (specification section
+  // 11.3).
   logic             readout_write;
   logic [5:0]       readout_crossing;
   logic [3:0][13:0] readout_words;
@@ -763,7 +769,7 @@ module tsf_top
     .EB_OFFSET      (EB_OFFSET)
   ) readout (
     .clk             (core_clock),
-    .reset           (word_dead),
+    .reset           (word_reset),
     .count_valid     (word_count_valid),
     .crossing        (word_crossing),
     .phase           (word_phase),
@@ -867,6 +873,43 @@ module tsf_top
       end
 
   // ------------------------------------------------------------------
+  // First frames after a count load
+  // ------------------------------------------------------------------
+  // The output buffers still hold entries of an earlier run when the count
+  // loads, so a side sends idle words until the first slot that the core
+  // has written whole. The count loads in crossing b, the first of a
+  // 64-crossing block, and the core count starts with crossing b + 9, after
+  // the right count (from b + 2) and the first window toggle (b + 8). The
+  // first trigger frame written whole is that of pass b/8 - 3 in crossing
+  // b + 20. Readout rows wait in the ring of readout_lanes first, so the
+  // first whole readout frame is sent from crossing b + 44.
+  localparam int         CORE_START    = 9;
+  localparam logic [5:0] TRIGGER_START = 6'(OUTPUT_LATENCY - 8 * ((FRAME_WRITE - 4 - CORE_START) / 8));
+  localparam logic [5:0] READOUT_START = 6'(OUTPUT_LATENCY + 8);
+
+  logic [1:0][1:0] send_valid;
+
+  for (genvar side = 0; side < 2; side++) begin : send_start
+    logic       clock, valid, step;
+    logic [5:0] crossing;
+    logic [1:0] start, ready;
+
+    assign clock    = side == 1 ? gear_clock_right : gear_clock_left;
+    assign valid    = side == 1 ? count_valid_right : count_valid_left;
+    assign step     = side == 1 ? count_step_right : count_step_left;
+    assign crossing = side == 1 ? crossing_right[5:0] : crossing_left[5:0];
+    assign start    = {step && crossing == READOUT_START, step && crossing == TRIGGER_START};
+
+    always_ff @(posedge clock)
+      if (!valid)
+        ready <= '0;
+      else
+        ready <= ready | start;
+
+    assign send_valid[side] = {2{valid}} & (ready | start);
+  end
+
+  // ------------------------------------------------------------------
   // Output lane transmitters
   // ------------------------------------------------------------------
   // Trigger lanes 0 to 3 and readout lanes 0 and 1 are on the left, the
@@ -876,7 +919,9 @@ module tsf_top
   for (genvar lane = 0; lane < 12; lane++) begin : lane_transmitter
     localparam bit RIGHT = (lane >= 4 && lane < 8) || lane >= 10;
 
-    lane_tx transmitter (
+    lane_tx #(
+      .FRAME_POSITION (OUTPUT_LATENCY % 8)
+    ) transmitter (
       .core_clk       (core_clock),
       .core_reset     (core_reset),
       .core_write     (output_write[lane]),
@@ -886,7 +931,7 @@ module tsf_top
       .io_reset       (RIGHT ? io_reset_right : io_reset_left),
       .gear_clk       (RIGHT ? gear_clock_right : gear_clock_left),
       .gear_reset     (RIGHT ? gear_reset_right : gear_reset_left),
-      .count_valid    (RIGHT ? count_valid_right : count_valid_left),
+      .count_valid    (send_valid[RIGHT][lane >= 8]),
       .count_step     (RIGHT ? count_step_right : count_step_left),
       .board_crossing (RIGHT ? crossing_right[5:0] : crossing_left[5:0]),
       .lane_out       (output_lanes[lane])

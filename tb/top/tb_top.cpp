@@ -49,7 +49,8 @@ constexpr uint16_t UNFRAMED_IDLE     = 0x0555;
 
 // A stopped edge clock holds the output pins, and the held level with the
 // words around it can pass for a frame. Frames that meet a stop of their
-// side, or the 100 ns after it, are therefore not taken.
+// side, or the 100 ns after it, are therefore not taken. A stopped
+// crossing clock stops the PLL and so both edge clocks at once.
 constexpr int64_t STOP_SETTLE_FS = 100'000'000;
 
 // The netlist wrapper has no edge_stopped probe, so it is read only where
@@ -490,6 +491,7 @@ void Bench::simulate() {
   uint16_t outputs     = 0;
   uint32_t read_count  = top->read_count;
   uint8_t  count_valid = 0;
+  bool     core_valid  = false;
   uint8_t  running     = 0;
   int      counter_notes = 0;
   int      state_notes   = 0;
@@ -543,6 +545,17 @@ void Bench::simulate() {
     // core reads
     if (top->read_count != read_count) {
       read_count = top->read_count;
+      if (bool(top->read_valid) != core_valid) {
+        core_valid = top->read_valid;
+        if (core_valid) {
+          int64_t nominal = crossing_at(now);
+          int64_t board   = top->read_crossing;
+          notes.push_back(format("core count started, core crossing %lld in crossing %lld",
+                                 (long long)(board + ORBIT_CROSSINGS * int64_t(std::llround(
+                                     double(nominal - board) / ORBIT_CROSSINGS))),
+                                 (long long)nominal));
+        }
+      }
       if (top->read_valid && !top->read_reset) {
         int64_t nominal  = crossing_at(now);
         int64_t board    = top->read_crossing;
@@ -769,11 +782,18 @@ void Bench::check_frames(const char *name, const std::map<int64_t, OutputFrame> 
                          int lanes, std::vector<std::vector<double>> &latency, std::vector<LaneBits> &bits) {
   Check &check = add(name);
   int matched = 0, mismatched = 0, missing = 0, unreached = 0, held = 0;
+  std::vector<std::pair<int64_t, int64_t>> outages;
+  for (const StimEvent &event : stim.events)
+    if (event.kind == "CLOCK_STOP")
+      outages.push_back({time_of(event.crossing), NEVER});
+    else if (event.kind == "CLOCK_RETURN" && !outages.empty() && outages.back().second == NEVER)
+      outages.back().second = time_of(event.crossing);
   auto in_stop = [&](int lane, const FoundFrame &frame) {
     int side = lane < TRIGGER_LANES ? lane >= 4 : lane - TRIGGER_LANES >= 2;
-    for (const auto &[first, last] : edge_stops[side])
-      if (frame.time < double(last) + STOP_SETTLE_FS && frame.time + 8 * 14 * BIT_FS > double(first))
-        return true;
+    for (const auto *stops : {&edge_stops[side], &outages})
+      for (const auto &[first, last] : *stops)
+        if (frame.time < double(last) + STOP_SETTLE_FS && frame.time + 8 * 14 * BIT_FS > double(first))
+          return true;
     return false;
   };
   for (const auto &[pass, record] : records) {
