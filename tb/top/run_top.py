@@ -33,6 +33,7 @@ SELF_TESTS = [
     ("early end",       ["--loopback", "--stop-at", "6000"],       {"run": "FAIL", "trigger": "FAIL"}),
     ("receivers",       [],                                        {"lock": "PASS", "delivery": "PASS"}),
     ("lock record",     ["--fault", "lock-record"],                {"lock": "FAIL", "delivery": "PASS"}),
+    ("counter record",  ["--fault", "counter-record"],             {"counters": "FAIL", "lock": "PASS"}),
     ("input bit",       ["--fault", "input-bit"],                  {"delivery": "FAIL", "counters": "FAIL", "lock": "PASS"}),
 ]
 SELF_TEST_CASE = "tb_smoke"

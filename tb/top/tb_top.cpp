@@ -86,7 +86,7 @@ static void usage() {
                "usage: Vtb_top --case DIR [--preroll N] [--stop-at CROSSING] [--loopback]\n"
                "               [--details N] [--bits OUTPUT_LANE FIRST LAST]\n"
                "               [--fault trigger-word|readout-word|output-bit|output-phase|lock-record|\n"
-               "                        input-bit|const|parse|idle-frame]\n");
+               "                        counter-record|input-bit|const|parse|idle-frame]\n");
 }
 
 static bool parse_options(int argc, char **argv, Options &options) {
@@ -115,7 +115,7 @@ static bool parse_options(int argc, char **argv, Options &options) {
       return false;
   }
   static const char *faults[] = {"", "trigger-word", "readout-word", "output-bit", "output-phase",
-                                 "lock-record", "input-bit", "const", "parse", "idle-frame"};
+                                 "lock-record", "counter-record", "input-bit", "const", "parse", "idle-frame"};
   bool known = false;
   for (const char *fault : faults)
     known = known || options.fault == fault;
@@ -251,7 +251,8 @@ class Bench {
   std::vector<ReadSample>       reads;
   std::vector<std::string>      notes;
   int64_t                       misaligned_reads = 0;
-  std::array<int, LINE_LANES>   parity{}, framing{}, losses{};
+  std::array<int, LINE_LANES>   parity{}, framing{}, losses{}, bad_address{};
+  std::array<int, 3>            command_counts{};
   int                           late_count = -1;
   int64_t                       hits_in    = 0;
   int64_t                       hits_seen  = 0;
@@ -392,6 +393,16 @@ void Bench::apply_record_faults() {
         notes.push_back(format("fault: lock record of lane 7 ends at window %lld", (long long)record.last));
         break;
       }
+  } else if (options.fault == "counter-record") {
+    for (CounterRecord &record : expect.counters)
+      if (record.lane == 11) {
+        record.bad_address++;
+        notes.push_back("fault: bad_address of lane 11 raised by one");
+      }
+    if (!expect.command_counters.empty()) {
+      expect.command_counters[0][1]++;
+      notes.push_back("fault: resync count raised by one");
+    }
   } else if (options.fault == "const") {
     expect.constants["EB_OFFSET"]++;
     notes.push_back("fault: CONST EB_OFFSET raised by one");
@@ -635,7 +646,11 @@ void Bench::simulate() {
     parity[lane]  = gray(top->parity_gray[lane]);
     framing[lane] = gray(top->framing_gray[lane]);
     losses[lane]  = gray(top->losses_gray[lane]);
+    if (lane < LINE_LANES - 1)
+      bad_address[lane] = top->bad_address[lane];
   }
+  for (int index = 0; index < 3; index++)
+    command_counts[index] = top->command_counts[index];
   late_count = top->late_count;
   top->final();
 }
@@ -1036,25 +1051,34 @@ void Bench::check_counters() {
   int matched = 0;
   for (const CounterRecord &record : expect.counters) {
     int lane = record.lane;
-    if (parity[lane] != record.parity || framing[lane] != record.framing || losses[lane] != record.losses) {
+    if (parity[lane] != record.parity || framing[lane] != record.framing || losses[lane] != record.losses
+        || bad_address[lane] != record.bad_address) {
       check.verdict = "FAIL";
       if (check.details.size() < size_t(options.details))
-        check.details.push_back(format("lane %d: parity %d framing %d losses %d, expected %d %d %d (line %d)", lane,
-                                       parity[lane], framing[lane], losses[lane], record.parity, record.framing,
-                                       record.losses, record.line));
+        check.details.push_back(format("lane %d: parity %d framing %d losses %d bad address %d, expected %d %d %d %d "
+                                       "(line %d)", lane, parity[lane], framing[lane], losses[lane], bad_address[lane],
+                                       record.parity, record.framing, record.losses, record.bad_address, record.line));
     } else
       matched++;
   }
-  if (!expect.counters.empty()) {
+  if (expect.counters.size() != LINE_LANES) {
     check.verdict = "FAIL";
-    check.details.push_back("bad_address of every lane not compared: tsf_top counts no bad addresses yet");
+    check.details.push_back(format("%zu lane records, expected %d", expect.counters.size(), LINE_LANES));
   }
-  if (!expect.command_counters.empty()) {
+  if (expect.command_counters.size() != 1) {
     check.verdict = "FAIL";
-    check.details.push_back("fast-command counters (bc0_mismatch, resync, train) not compared: no counter in tsf_top");
+    check.details.push_back(format("%zu fast-command records, expected 1", expect.command_counters.size()));
+  } else if (expect.command_counters[0] != command_counts) {
+    check.verdict = "FAIL";
+    check.details.push_back(format("fast commands: bc0_mismatch %d resync %d train %d, expected %d %d %d",
+                                   command_counts[0], command_counts[1], command_counts[2],
+                                   expect.command_counters[0][0], expect.command_counters[0][1],
+                                   expect.command_counters[0][2]));
   }
-  check.summary = format("%zu lane records: %d match on parity, framing and losses (receiver probes)",
-                         expect.counters.size(), matched);
+  check.summary = format("%zu lane records: %d match, fast commands %s (probes of the counters)",
+                         expect.counters.size(), matched,
+                         expect.command_counters.size() == 1 && expect.command_counters[0] == command_counts
+                             ? "match" : "differ");
 }
 
 void Bench::check_accesses() {

@@ -42,6 +42,8 @@ module tb_top #(
   output logic [7:0]  parity_gray [25],
   output logic [7:0]  framing_gray [25],
   output logic [7:0]  losses_gray [25],
+  output logic [15:0] bad_address [24],
+  output logic [7:0]  command_counts [3],
 
   // clocking
   output logic        count_valid,
@@ -105,7 +107,12 @@ module tb_top #(
     assign parity_gray[lane]  = dut.lane_receiver[lane].receiver.parity_errors;
     assign framing_gray[lane] = dut.lane_receiver[lane].receiver.framing_errors;
     assign losses_gray[lane]  = dut.lane_receiver[lane].receiver.lock_losses;
+    assign bad_address[lane]  = dut.bad_address_count[lane];
   end
+
+  assign command_counts[0] = dut.fcmd_bc0_mismatch;
+  assign command_counts[1] = dut.fcmd_resync_count;
+  assign command_counts[2] = dut.fcmd_train_count;
 
   assign current_now[24]  = dut.fcmd_receiver.receiver.buffer.current;
   assign read_word[24]    = dut.fcmd_read_word;
