@@ -82,7 +82,7 @@ In `tb_clock_loss` every trigger and readout frame matches, the events of the ou
 | trigger, readout | core reset | The core reset of crossings 7731 to 7738 is not made, so passes 962 to 969 go out valid where the model expects `INVALID` (status payload `800`). |
 | trigger, readout, lock, delivery, counters | domain resets | The gear resets are not made, so the lanes keep delivering where the model retrains them, and lane 3 counts a second parity error. |
 
-A register-bus driver was not written. It needs more than the frames of the session protocol. After every local reset the board drops requests for `QUIET_CYCLES` (1.07 s), so the 250 us runs need a shorter value, and `tsf_top` does not pass that parameter to the control unit. The access in the release crossing of the local reset of `tb_domain_resets` falls in that quiet time and would be dropped, while the model expects `OK`. Each domain reset and each access must also reach its domain in the crossing that the case names, through the Ethernet receive path and the synchronizers of the local domain, so the driver would have to time its frames from a measured latency.
+A register-bus driver was not written. It needs more than the frames of the session protocol. After every local reset the board drops requests for `QUIET_CYCLES` (1.07 s), so the 250 us runs need a shorter value, and `tsf_top` does not pass that parameter to the control unit. The access in the release crossing of the local reset of `tb_domain_resets` falls in that quiet time and would be dropped, while the model expects `OK`. Each domain reset and each access must also reach its domain in the crossing that the case names, through the Ethernet receive path and the synchronizers of the local domain, so the driver would have to time its frames from a measured latency. Two resets of `tb_domain_resets` cannot be requested over the bus as the case writes them. No register resets the local domain (`tsf_top` ties `local_reset_request` low, and only the local PLL starts a local reset), and `ETH_RESET` holds eth_rx for 1024 local cycles (8.2 us), while the case asks for 5 and 2 crossings. That case must change with the driver.
 
 ## 6. Self-test and four-state run
 
