@@ -84,8 +84,9 @@ model follows it.
   has no previous pass for the first valid pass.
 * Gear reset of one side. The receivers of that side train again by the rule
   of section 4.1, and that side's output lanes send no frames (constant idle
-  line words without framing) until the reset ends, then resume at the next
-  window with the same latency.
+  line words without framing) until the reset ends, then resume with the
+  first frame slot that starts in or after the release crossing, at the
+  same latency (section 12.4).
 * Local reset. The register bus and its counters restart. The trigger path
   is not affected.
 * eth_rx reset. Received frames are discarded until it ends.
