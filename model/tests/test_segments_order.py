@@ -38,14 +38,14 @@ def test_crowded_superlayer_uses_up_its_hold_cycles():
                                                                           6, 6, 7, 7]
 
 
-def test_crowded_superlayer_fits_its_first_twelve_offers():
-    # the engine starts one offer per sweep cycle, so the last four offers of
-    # the crowded superlayer would start after W0 + 14 and are dropped
+def test_crowded_superlayer_fits_its_first_ten_offers():
+    # the engine starts one offer per sweep cycle, so the last six offers of
+    # the crowded superlayer would start after W0 + 12 and are dropped
     stage = process(full_superlayers(4))
     assert stage.kept == 72
-    assert [segment.cell for segment in stage.segments] == [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17]
+    assert [segment.cell for segment in stage.segments] == [0, 1, 2, 3, 4, 5, 6, 7, 8, 9]
     assert all(segment.sl == 4 for segment in stage.segments)
-    assert stage.start_drops == 4
+    assert stage.start_drops == 6
     assert stage.selection_drops == 72 - START_CYCLES
 
 
@@ -77,10 +77,10 @@ def test_sparse_rows_offer_every_kept_cell():
 # ----------------------------------------------------------------------
 def test_late_backlog_drops_an_offer_of_a_short_pass():
     # rows 7 and 8 of superlayer 4 both hold: six offers from sweep cycle 7 to
-    # 10 start in cycles 7 to 12, and the start in cycle 12 is past W0 + 14
+    # 10 start in cycles 7 to 12, and the starts from cycle 10 are past W0 + 12
     kept = [58, 62, 63, 64, 65, 69]
     assert offer_schedule(kept, 4) == [(7, 58), (7, 62), (8, 63), (9, 64), (9, 65), (10, 69)]
-    assert engine_starts(offer_schedule(kept, 4)) == kept[:5]
+    assert engine_starts(offer_schedule(kept, 4)) == kept[:3]
 
 
 def test_first_twelve_offers_rule_would_keep_the_late_offer():
@@ -90,8 +90,9 @@ def test_first_twelve_offers_rule_would_keep_the_late_offer():
 
 def test_engine_starts_fill_gaps_and_stop_at_the_last_cycle():
     assert engine_starts([(0, 1), (5, 2), (5, 3), (6, 4)]) == [1, 2, 3, 4]
-    assert engine_starts([(10, 1), (10, 2), (11, 3), (11, 4)]) == [1, 2]
-    assert engine_starts([(11, 1), (11, 2)]) == [1]
+    assert engine_starts([(8, 1), (8, 2), (9, 3), (9, 4)]) == [1, 2]
+    assert engine_starts([(9, 1), (9, 2)]) == [1]
+    assert engine_starts([(10, 1)]) == []
     assert engine_starts([]) == []
 
 
@@ -132,7 +133,7 @@ def test_edge_zone_bounds_are_inclusive():
 
 
 def test_vote_bus_takes_thirty_two():
-    stage = process(full_superlayers(2, 3, 4))
+    stage = process(full_superlayers(1, 2, 3, 4))
     assert len(stage.accepted) == VOTE_SLOTS
-    assert stage.bus_drops == 3 * START_CYCLES - VOTE_SLOTS
+    assert stage.bus_drops == 4 * START_CYCLES - VOTE_SLOTS
     assert stage.accepted == vote_order([segment for segment in stage.segments if segment.accepted])[:VOTE_SLOTS]

@@ -34,7 +34,7 @@ from tsf.tables import EDGE_ZONE  # noqa: E402
 PASS_CYCLES   = 16
 FIRST_OFFER   = 3
 SWEEP_CYCLES  = 12
-LAST_START    = 14
+LAST_START    = 12
 CELLS_PER_ROW = 8
 OFFERS_PER_SL = 16
 COLLECT_FROM  = 4
@@ -180,7 +180,7 @@ def starts(taken):
     """Offers of one superlayer that its engine starts, from (cycle from W0, offer) in offer order.
 
     Offer n starts in s(n) = max(c(n), s(n - 1) + 1), and the first offer
-    whose start falls after W0 + 14 is dropped with every later one.
+    whose start falls after W0 + 12 is dropped with every later one.
     """
     started = []
     free = 0
@@ -432,7 +432,7 @@ def occupancy_case():
 
 
 def crowded_case():
-    crowded = generated_snapshots(12, 24, 90.0)
+    crowded = generated_snapshots(12, 24, 150.0)
     snapshots = crowded[:12]
     for snapshot in crowded[12:]:
         snapshots += [snapshot, empty_snapshot(snapshot.window), start_cap_snapshot(snapshot.window)]

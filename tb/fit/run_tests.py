@@ -34,7 +34,7 @@ UNIT_BENCH   = "tb/fit/tb_fit_unit.sv"
 ENGINE_BENCH = "tb/fit/tb_fit_engine.sv"
 BUILD_LIMIT  = 900
 RUN_LIMIT    = 300
-LATENCY      = 4
+LATENCY      = 7
 SLOT_LINE    = re.compile(r"^S (\d+)" + r" ([0-9a-fA-Fx]+)" * 9 + r"$")
 RESULT_LINE  = re.compile(r"^R (\d+) (\d) ([0-9a-fA-Fx]+) ([0-9a-fA-Fx]+) ([0-9a-fA-Fx]+) ([0-9a-fA-Fx]+)$")
 
