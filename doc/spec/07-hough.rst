@@ -42,9 +42,18 @@ count of a bin is the number of bits set in its mask.
 ---------
 
 Each row has two EBRs in 36-bit simple dual-port mode. Word ``m`` holds the
-masks of bins ``7m`` to ``7m + 6`` (bin ``7m + i`` in bits ``5i + 4`` to
-``5i``), for ``m`` from 0 to 18. Even words are in bank A and odd words in
-bank B, each with both plane buffers. A vote whose two bins lie in one word is
+masks of bins ``6m`` to ``6m + 5`` (bin ``6m + i`` in bits ``5i + 4`` to
+``5i``), for ``m`` from 0 to 21, and bits 35 to 30 are unused. Even words are
+in bank A and odd words in bank B, each with both plane buffers, so bank A
+holds bins ``12a`` to ``12a + 5`` and bank B bins ``12a + 6`` to ``12a + 11``
+at address ``a`` (0 to 10).
+
+A sector is 96 bins, which is 16 words. The words and banks of two
+neighbouring boards therefore cover the same bins where their planes
+overlap, and both boards list the same cells of a track at their common
+edge. With seven bins to a word the boundaries moved by five bins from one
+board to the next, and one board could list two cells of an edge track
+where the other listed one (section 7.8). A vote whose two bins lie in one word is
 one word vote, and one whose bins straddle two words is two word votes, one to
 each bank. A word vote is a read-modify-write of one word.
 
@@ -88,10 +97,7 @@ the list also counts one when its second bin is reached. The lists of a
 buffer are emptied together with its valid flags.
 
 A list of one cell per bank keeps the peak search small, because a row then
-holds at most two listed cells. The model shows no change of efficiency or
-fake share against lists of six entries, but a second track in the same bank
-and row of one board can now take the entry that the neighbouring board gives
-to an edge track, so the two boards disagree more often (section 13).
+holds at most two listed cells.
 
 7.6 Peak finding
 ----------------
@@ -112,8 +118,10 @@ neighbourhood of the peak (unlisted cells count zero). With column sums
     ``kappa_fine = 8k + 4 + (8 * (U - D)) // (D + M + U)``
 
 where ``//`` is floor division. Both are unsigned, 10 and 8 bits wide
-(``kappa_fine`` is clamped to 0 and 255). The RTL takes both quotients from
-a table of ``floor(8 * n / t)`` in one block RAM, so the unit uses 65 block
+(``kappa_fine`` is clamped to 0 and 255). The two sums ``L + C + R`` and
+``D + M + U`` are the same total. The RTL takes the quotients from a table of
+``floor(8 * n / t)``, which is read four times a cycle (two quotients for
+each of two peaks) and so takes two block RAMs. The unit uses 66 block
 RAMs.
 
 7.7 Peak stream
@@ -178,3 +186,51 @@ Bits       Name              Meaning
 9:5        ``MASK``          superlayer mask of the peak cell
 4:0        ``ROW``           row ``k`` of the peak cell
 =========  ================  =================================================
+
+7.8 Two boards at a sector edge
+-------------------------------
+
+The list rule must give two neighbouring boards the same listed cells for a
+track at their common edge, because the merge decides ownership on the
+centroid (section 8) and a different centroid lets both boards report the
+track or neither. The model's two-board run (``scripts/physics_run.py``,
+seed 7130, 8,000 windows, 2,664 edge tracks) gave the figures below for
+words of seven and of six bins, with the rest of the chain unchanged.
+
+===============================  ==============  ============
+Edge tracks                      Seven bins      Six bins
+===============================  ==============  ============
+reported once                    2,522           2,629
+reported by both boards          27              18
+reported by neither board        115             17
+===============================  ==============  ============
+
+Two listed cells per bank, one for each half of the plane or for the margin
+bins and the interior, were also run with seven-bin words and left the
+figures unchanged (115 never reported), so the disagreement came from the
+word boundaries and not from other tracks in the same bank. A list of six
+entries per bank with seven-bin words left 36 edge tracks unreported and 11
+reported twice.
+
+7.9 Resources
+-------------
+
+The unit is synthesized alone with ``synth_ecp5 -nowidelut``
+(``flow/ooc_hough.sh``). Its size is given below in LUT4 equivalents, a
+CCU2C counting two. The module figures come from synthesis of each module
+alone, and the whole unit shares a little logic between them.
+
+=========================================  ======  ==========  ============
+Part                                        Count   LUT4 eq.    Total
+=========================================  ======  ==========  ============
+vote bank (queue, read and merge, list)     64      251         16,064
+vote maps of one row (two slots)            32      159         5,088
+peak finder                                 1       11,559      11,559
+=========================================  ======  ==========  ============
+
+The whole unit synthesizes to 31,968 LUT4 equivalents and 14,684
+flip-flops, and needs 66 block RAMs (64 banks and two for the quotient
+table). The target of about 12,000 LUT4 equivalents is not met. Out of
+context the unit routes at 73.37, 74.38 and 78.56 MHz on three seeds
+against 107 MHz, on the read path of the vote banks. The runs, their worst paths and the changes
+still open are recorded in ``runs/ooc-hough/README.md``.

@@ -5,19 +5,28 @@
 The runs build `hough_unit` alone (32 rows, 64 vote banks and the peak
 finder) for the LFE5U-85F, speed grade 8, CABGA554, with no I/O placed.
 The target is 107 MHz, a third above the 80 MHz core clock, because the
-full image takes that margin back. Every bank must map to one DP16KD, so
-64 block RAMs are expected and no vote word may sit in LUT RAM.
+full image takes that margin back, and about 12,000 LUT4 equivalents (a
+CCU2C counts two, a PFUMX or L6MUX21 one), because the other units take
+about 60,000 of the 83,640. Every bank must map to one DP16KD and no vote
+word may sit in LUT RAM. Since run 8 the quotient table takes two more, so
+66 block RAMs are expected.
 
 ## 2. Commands
 
 Synthesis and place and route are the steps of `flow/ooc_hough.sh`. Each
-run kept its netlist in its own build folder.
+run kept its netlist in its own build folder. Runs 1 to 8 used the first
+pair of commands, and runs 9 to 11 the second, which the script now runs.
 
 ```
 yosys -p "read_slang -D SYNTHESIS tsf_tables_pkg.sv rtl/hough/hough_*.sv --top hough_unit;
           synth_ecp5 -top hough_unit -json hough_unit.json; tee -o utilization.txt stat"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json hough_unit.json \
   --freq 107 --placer heap --seed N --threads 1 --report report_N.json --log pnr_N.log
+
+yosys -p "read_slang -D SYNTHESIS tsf_tables_pkg.sv rtl/hough/hough_*.sv --top hough_unit;
+          synth_ecp5 -top hough_unit -nowidelut -json hough_unit.json; tee -o utilization.txt stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json hough_unit.json \
+  --freq 107 --placer static --seed N --threads 1 --report report_N.json --log pnr_N.log
 ```
 
 Run 1 used `--placer static` on two seeds and `--placer heap` on a third.
@@ -261,3 +270,234 @@ is a 128-place chain, and its depth is the most likely worst path. The
 `flow/ooc_hough.sh` check expects exactly 64 DP16KD, and run 8 needs one more
 for the quotient table, so that script fails on run 8 until its count is
 raised.
+
+## 8. Runs 9 to 11: six-bin words and a smaller peak finder
+
+### 8.1 Run 8 measured
+
+Synthesis of the run 8 RTL with `-nowidelut` gave 34,140 LUT4, 3,282
+CCU2C, 16,060 FF, 64 MULT18X18D and 66 DP16KD, which is 40,704 LUT4
+equivalents. The script stopped on the block RAM count, because the
+quotient table is read four times a cycle (two quotients for each of two
+peaks) and so takes two dual-port blocks. The check now expects
+`2 * ROWS + 2`. The multipliers came from the bin of each listed cell,
+14 times the word address, which Yosys put in one MULT18X18D per bank.
+
+```
+ooc_hough: 66 DP16KD in build/.../utilization.txt, expected 65
+```
+
+### 8.2 Changes
+
+The two-board regression of run 8 came from the word boundaries, not from
+the single list entry. With seven bins to a word the boundaries of two
+neighbouring boards are five bins apart (96 bins per sector), so a track at
+the common edge could straddle a word on one board and sit in one word on
+the other. One board then listed two of its cells and the other one, and the
+centroids differed. Words of six bins put 16 words in a sector, so both
+boards hold the same words and banks where their planes overlap (section 7.3
+and 7.8 of the specification). Two list entries per bank, for the halves of
+the plane or for the margins and the interior, were tried in the model
+first and changed nothing.
+
+The changes below were made in order. The peak finder figures are from
+synthesis of `hough_peaks` alone with `-nowidelut`. Runs 9, 10 and 11 built
+the Hough RTL of commits c561f32, 1b72afb and b5b770f with the committed
+table package of their time.
+
+| Change | `hough_peaks` LUT4 equivalents |
+|--------|------------------------------:|
+| Run 8 RTL | 17,403 |
+| Six-bin words, listed cell given as word address and position, neighbours related by address and position (each pair once), bin formed after the pick | 16,779 |
+| Column and row sums of the centroid formed as {cells, fives} codes, since a row has at most one listed cell in each column | 11,757 |
+| Both picks from a tree of place tallies instead of two 128-place chains (run 10) | 11,719 |
+
+The banks no longer form a bin, so the multipliers are gone. The
+subtraction of seven-bit bins in every relation was replaced by a compare
+of word addresses and positions, because cells of one bank touch only at
+the same address and cells of different banks only across a word boundary.
+
+### 8.3 Run 9
+
+Run 9 built the RTL before the tally tree. It synthesized to 29,978 LUT4
+and 1,109 CCU2C (32,196 LUT4 equivalents), 14,556 FF and 66 DP16KD. Seed 1
+routed at 24.43 MHz. Seeds 2 and 3 placed at 20.74 and 21.92 MHz and were
+stopped while routing, once seed 1 had shown the cause. The worst path ran
+from the peak flags through the pending chain of the peak order, about
+fifty LUTs in a row, because synthesis kept the 128-place find-first as a
+chain and the second pick waited for the first.
+
+```
+seed 1  clk-to-q 0.40  peaks.neighbour_five                ->  pending chain     2.08
+        logic    0.18 each, about fifty LUT4 in series ...  ->  pending chain    35.38
+        setup          peaks.pending                                             40.93 ns
+```
+
+About 1,000 further endpoints had between -3.4 and -1.4 ns of slack, so
+the chain was not the only path to fix.
+
+Run 10 computes, for every place, whether one or two places are pending
+below it, from quads of four places, blocks of four quads and a
+three-level prefix over the eight blocks. The first pick, the second pick
+and the places left are read from these tallies side by side. The walk
+closes on the count of peaks, taken from the peak flags in its first cycle
+and from the registered count after.
+
+### 8.4 Run 10
+
+Run 10 synthesized to 30,010 LUT4 and 1,115 CCU2C (32,240 LUT4
+equivalents), 14,556 FF and 66 DP16KD, and packed into 33,670 of 83,640
+logic cells. Seeds 1, 2 and 3 routed at 68.06, 73.01 and 58.22 MHz. Every seed ended on
+the same path. The peak flags are
+mapped to places in the first cycle of the walk, so the loop held the place
+multiplexer and the tally tree, and the pick valids and the pick count were
+formed by a 128-input OR of the picks after the tree, then a carry chain.
+
+```
+seed 1  clk-to-q 0.40  peaks.neighbour_five                 ->  place and tally tree
+        logic    0.18 each, eleven LUT4                     ->  later_places       11.87
+        logic                                               ->  pick_valid1        13.19
+        carry                                               ->  emitted            14.57
+        setup          peaks.emitted                                               14.69 ns
+```
+
+About 1,700 endpoints of seed 1 had negative slack, between -0.4 and
+-5.3 ns.
+
+Run 11 loads the places with the peak test, in the cycle the lists are
+final, so the walk starts from a register. The pick valids come from the
+tally of all blocks, the walk counts its steps instead of its picks, and the
+picks are mapped from places to cells after the pick register.
+
+### 8.5 Run 11
+
+Run 11 synthesized to 29,744 LUT4 and 1,112 CCU2C (31,968 LUT4
+equivalents), 14,684 FF and 66 DP16KD, and packed into 33,394 of 83,640
+logic cells. Seeds 1, 2 and 3 routed at 73.37, 74.38 and 78.56 MHz. The
+peak finder no longer holds the worst path. Every seed ended in a vote bank, on the path from the vote map registers
+through the bank split of the map, the arrival and queue multiplexers to
+the head item, the forwarding compare and the read-clear of the block RAM
+(its output reset). Of about 13.5 ns, 10.7 ns are routing, because the
+map registers, the queue and the block RAM of a bank are placed apart.
+
+```
+seed 1  clk-to-q 0.40  rows[31]...vote_map.usable_held
+        routing  4.48  to rows[21]                          ->  bank split          4.88
+        routing  0.5 to 0.9 per hop, seven LUT4             ->  head, perform       10.86
+        routing  1.07                                       ->  read_clear          13.18
+        setup    0.45  rows[21].row.banks[0]...memory.RSTB                          13.63 ns
+seed 2  clk-to-q 0.40  rows[6]...vote_map.position_held
+        routing  1.95  2.54                                 ->  head[0]              8.70
+        routing  about 0.6 per hop, four LUT4               ->  read_clear          13.00
+        setup    0.45  rows[6].row.banks[1]...memory.RSTB                           13.44 ns
+```
+
+The first hop of seed 1 comes from a register that synthesis shares
+between all 32 rows, because its input does not depend on the row (the
+valid, range and superlayer test of the segment). About 1,800 endpoints of
+seed 1 had negative slack, down to -4.3 ns. Seed 3 ended on the same path
+as seed 1, from the shared register to the read-clear of `rows[8]`, bank A
+(12.73 ns, 10.09 ns of it routing).
+
+The next changes follow from these paths and are neither made nor
+measured. The map can fold the segment test into its row-specific range
+flags and drop the shared register. The bank split can be registered in the
+map, so a bank reads its arrivals from registers beside it, at the cost of
+more logic ahead of that register. The read-clear can be formed from the
+queue state alone, with the forwarding of an arriving item decided a cycle
+later, or the block RAM can be read a cycle later with its output register,
+at one cycle of latency, which the peak stream of section 7.7 of the
+specification does not have to spare.
+
+### 8.6 Where the logic goes
+
+The table below splits run 11 by module, from synthesis of each module
+alone with `-nowidelut`. The bank was also synthesized without its list
+stage and without its queue, to split it further.
+
+| Part | Instances | LUT4 | CCU2C | LUT4 equivalents | Total |
+|------|----------:|-----:|------:|-----------------:|------:|
+| Vote bank | 64 | 251 | 0 | 251 | 16,064 |
+| of which queue | | about 62 | | | about 3,970 |
+| of which list stage | | about 73 | | | about 4,670 |
+| of which read, merge, forwarding and flags | | about 116 | | | about 7,420 |
+| Vote maps of one row (two slots) | 32 | 115 | 22 | 159 | 5,088 |
+| Peak finder | 1 | 10,483 | 538 | 11,559 | 11,559 |
+
+The banks alone are larger than the target of about 12,000. Each bank holds
+its own queue of three items with two arrivals a cycle, a read-modify-write
+of a 30-bit word with forwarding, and the list update, and there are 64 of
+them. Of the peak finder, about 7,000 LUT4 equivalents are the relations and
+peak test of 64 cells, the walk and the two 64-to-1 record multiplexers, and
+the rest are the centroid codes of every cell. Reaching 12,000 would need
+rules with less work per bank (for example a shallower queue or votes
+shared between the two banks of a row) and a peak search that reads the
+centroid of a picked cell only, which costs a pipeline stage that the
+latency of section 7.7 does not have. Neither was tried.
+
+### 8.7 Physics and two boards
+
+The physics run (`scripts/physics_run.py --jobs 6`, 40,000 windows per
+configuration, 8,000 for the crowded run and the two-board run) was made on
+commit fc40b67 for the rest of the chain, once with words of seven bins and
+once with words of six, both in worktrees of that commit. The table below
+gives the figures.
+
+| Configuration | Efficiency, seven bins (%) | Efficiency, six bins (%) | Fake share, seven (%) | Fake share, six (%) | List-full drops, seven | List-full drops, six |
+|---------------|---------------------------:|-------------------------:|----------------------:|--------------------:|----------------------:|--------------------:|
+| none dead | 99.35 +- 0.16 | 99.27 +- 0.17 | 4.41 | 4.13 | 13,422 | 12,997 |
+| SL0 dead | 96.51 +- 0.37 | 96.47 +- 0.37 | 3.68 | 3.68 | 5,715 | 5,592 |
+| SL1 dead | 96.78 +- 0.35 | 96.67 +- 0.35 | 0.76 | 0.76 | 4,266 | 4,190 |
+| SL2 dead | 96.28 +- 0.38 | 96.28 +- 0.38 | 0.94 | 0.86 | 4,161 | 4,056 |
+| SL3 dead | 96.51 +- 0.37 | 96.43 +- 0.38 | 0.51 | 0.43 | 4,042 | 3,893 |
+| SL4 dead | 96.80 +- 0.35 | 96.92 +- 0.35 | 2.54 | 2.47 | 5,591 | 5,448 |
+| crowded, SL0 dead | 91.19 +- 0.48 | 91.59 +- 0.47 | 5.68 | 5.41 | 6,753 | 6,562 |
+
+Every change of efficiency lies within its error. The two-board run
+changed as shown below.
+
+```
+two boards    seed 7130  edge tracks 2664  once 2522  twice 27  never 115    (seven bins)
+two boards    seed 7130  edge tracks 2664  once 2629  twice 18  never 17     (six bins)
+```
+
+The same run with two list entries per bank and seven-bin words (halves of
+the plane, or margins and interior) gave 2,522, 27 and 115 again, and six
+entries per bank gave 2,617, 11 and 36.
+
+### 8.8 Before and after
+
+The table below sets the figures of each run against the one before it.
+A frequency in brackets is the estimate after placement.
+
+| Run | LUT4 | CCU2C | LUT4 equivalents | FF | DP16KD | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|-----|-----:|------:|-----------------:|---:|-------:|-------------:|-------------:|-------------:|
+| 8 (synthesis only, also 64 MULT18X18D) | 34,140 | 3,282 | 40,704 | 16,060 | 66 | | | |
+| 9 | 29,978 | 1,109 | 32,196 | 14,556 | 66 | 24.43 | (20.74) | (21.92) |
+| 10 | 30,010 | 1,115 | 32,240 | 14,556 | 66 | 68.06 | 73.01 | 58.22 |
+| 11 | 29,744 | 1,112 | 31,968 | 14,684 | 66 | 73.37 | 74.38 | 78.56 |
+
+### 8.9 Not met and not checked
+
+Neither target is met. The unit takes 31,968 LUT4 equivalents against
+about 12,000, so with about 60,000 for the other units the image does not
+fit the LFE5U-85F, and it reaches 73.37 to 78.56 MHz against 107 MHz, on
+the vote bank paths of section 8.5.
+
+Every RTL change of runs 9 to 11 matched the model on all twelve bench cases
+(`make hough-test`), and every planted fault of the bench self-test was
+caught. The bench case `peak_burst` now runs to its end. It had searched
+dense passes too wide to give 16 peaks, and it now takes passes 40 or 80
+fine units wide. The case `reset_mid_peaks` needed a pass of at least 14
+peaks before the reset, so that the reset cuts a peak stream. The case
+`peaks` no longer asks for seven peaks in the last four rows, which one
+listed cell per bank cannot give and which no longer bears on the timing of
+the stream.
+
+The size summary that `flow/ooc_hough.sh` now prints was seen failing
+with status 1 and "no LUT4 count in utilization.txt" on an empty
+utilization file. Hold timing, the paths from and to the ports, and
+simulation of the synthesized or routed netlist were not checked. The two-list-entry rules
+and the list of six entries were run in the two-board model only, never in
+RTL. The per-module figures of section 8.6 come from separate synthesis
+runs and do not add up exactly to the unit.
