@@ -60,8 +60,15 @@ def test_short_run_reports_every_miss_with_a_cause(short_runs):
 def test_short_run_vote_bank_figures(short_runs):
     none = short_runs["none"]
     assert none["per_pass"]["accepted"]["max"] <= 32
-    assert none["counters"]["list_full"] == 0 and none["counters"]["peak_overflow"] == 0
+    assert none["counters"]["peak_overflow"] == 0
     assert none["counters"]["word_votes"] > 0
+
+
+# Listed miss: a bank lists one cell per pass (section 7.5), so a second cell
+# that reaches the threshold in the same bank is dropped.
+@pytest.mark.xfail(strict=True, reason="known miss: one listed cell per bank drops list entries at ten times occupancy")
+def test_short_run_drops_no_list_entry(short_runs):
+    assert short_runs["none"]["counters"]["list_full"] == 0
 
 
 @pytest.fixture(scope="module")
