@@ -198,7 +198,32 @@ once, 6 twice and 12 by neither in that run. The exactly-once test of the
 suite (`test_two_boards_report_every_edge_track_once`) is a strict expected
 failure for this reason.
 
-## 7. Not run
+## 7. Rerun with ten engine starts
+
+The engine was pipelined to `LATENCY = 7` afterwards, so each superlayer's
+engine now starts at most 10 offers per pass, the last in `W0 + 12`
+(section 6.6). The same command on the chain of 6bd1ee4 (out folder
+`build/lead/physics`, 4.4 minutes on six processes) gave the figures below.
+Only superlayer 3 dead and the crowded chamber changed.
+
+```
+config        seed  tracks  found  efficiency      fakes  fake share
+none          7101    2455   2433   99.10 +- 0.19    111       4.06%
+SL0 dead      7110    2524   2312   91.60 +- 0.55     80       3.13%
+SL1 dead      7111    2612   2373   90.85 +- 0.56     22       0.85%
+SL2 dead      7112    2527   2316   91.65 +- 0.55     16       0.63%
+SL3 dead      7113    2410   2222   92.20 +- 0.55     11       0.45%
+SL4 dead      7114    2499   2286   91.48 +- 0.56     62       2.43%
+crowded SL0   7120    3484   3039   87.23 +- 0.57    144       4.33%
+two boards    seed 7130  edge tracks 2664  once 2629  twice 11  never 24
+```
+
+The efficiency target stays missed with any superlayer dead (90.85 % to
+92.20 %), and the fake share stays under 10 %. The cap of ten starts costs two
+tracks with superlayer 3 dead and 28 in the crowded chamber (87.23 % against
+88.03 % with twelve starts).
+
+## 8. Not run
 
 Single dead layers, two dead superlayers, lane errors, resets and clock loss
 are not part of the physics run. The crowded chamber was run with superlayer 0
