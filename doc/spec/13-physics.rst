@@ -71,7 +71,7 @@ window, else the votes, the peak or the merge.
 ------------
 
 The run below was made with the tuple fit of section 6.3 and the engine start
-rule of section 6.6, with 40,000 windows per configuration and the seeds
+rule of section 6.6 (ten starts per superlayer and pass), with 40,000 windows per configuration and the seeds
 given, the first five windows of each run left out. Efficiencies carry their
 binomial standard deviation.
 
@@ -83,7 +83,7 @@ none           7101   2455    2433   99.10 +- 0.19   111    4.06        0       
 SL0            7110   2524    2312   91.60 +- 0.55   80     3.13        0        3         141
 SL1            7111   2612    2373   90.85 +- 0.56   22     0.85        0        0         129
 SL2            7112   2527    2316   91.65 +- 0.55   16     0.63        1        2         116
-SL3            7113   2410    2224   92.28 +- 0.54   11     0.45        1        1         88
+SL3            7113   2410    2222   92.20 +- 0.55   11     0.45        1        1         88
 SL4            7114   2499    2286   91.48 +- 0.56   62     2.43        0        1         112
 =============  =====  ======  =====  ==============  =====  ==========  =======  ========  =======
 
@@ -238,13 +238,12 @@ gave exactly one candidate.
 When the tracks rather than noise make the occupancy (30 % noise, seven times
 the track rate of section 13.1), two tracks share an hourglass often enough
 that the earliest time of a wire belongs to the wrong one. A run of 8,000
-windows with superlayer 0 dead (seed 7120) found 3,067 of 3,484 covered
-tracks, 88.0 +- 0.6 %, with a fake share of 4.4 %, 18.68 fitted and 7.75
-voted segments per pass (at most 48 and 29), 150 window-end drops and 5,812
-list-full drops. The selection and the engine start cap together left 121
-kept segments unfitted, and the same run without the cap found one track more
-(3,068). The
-target is not met in that case. The search fit found 91.8 % there.
+windows with superlayer 0 dead (seed 7120) found 3,039 of 3,484 covered
+tracks, 87.2 +- 0.6 %, with a fake share of 4.3 %, 18.50 fitted and 7.67
+voted segments per pass (at most 40 and 29), 83 window-end drops and 5,709
+list-full drops. With twelve engine starts per pass instead of ten the same
+run found 3,067 tracks, and without the start cap 3,068. The target is not
+met in that case. The search fit found 91.8 % there.
 
 13.9 Runs
 ---------
