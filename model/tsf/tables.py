@@ -199,10 +199,43 @@ EDGE_ZONE = tuple(max(abs(value) for value in row) + 16 * FINE_PER_BIN for row i
 # ----------------------------------------------------------------------
 # SystemVerilog package
 # ----------------------------------------------------------------------
-def _sv_array(name, width, values, signed=True):
+def _sv_literal(width, value, signed):
+    if signed:
+        return f"{'-' if value < 0 else ''}{width}'sd{abs(value)}"
+    return f"{width}'d{value}"
+
+
+def _sv_array(name, width, values):
+    body = ", ".join(_sv_literal(width, value, True) for value in values)
+    return f"  localparam logic signed [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};"
+
+
+def _table_function(name, width, arguments, table, signed=True):
+    """Constant function of a nested table, one case level per argument, zero by default."""
     kind = "logic signed" if signed else "logic"
-    body = ", ".join(f"{'-' if v < 0 else ''}{width}'sd{abs(v)}" if signed else f"{width}'d{v}" for v in values)
-    return f"  localparam {kind} [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};"
+    header = ", ".join(f"input int {argument}" for argument in arguments)
+    lines = [f"  function automatic {kind} [{width - 1}:0] {name}({header});",
+             f"    {kind} [{width - 1}:0] value;",
+             "    value = '0;"]
+
+    def nonzero(entry):
+        return any(nonzero(item) for item in entry) if isinstance(entry, (tuple, list)) else entry != 0
+
+    def level(values, depth, indent):
+        lines.append(f"{indent}case ({arguments[depth]})")
+        for index, entry in enumerate(values):
+            if not nonzero(entry):
+                continue
+            if depth == len(arguments) - 1:
+                lines.append(f"{indent}  {index}: value = {_sv_literal(width, entry, signed)};")
+            else:
+                lines.append(f"{indent}  {index}:")
+                level(entry, depth + 1, indent + "    ")
+        lines.extend([f"{indent}  default: value = '0;", f"{indent}endcase"])
+
+    level(table, 0, "    ")
+    lines += ["    return value;", "  endfunction"]
+    return lines
 
 
 def package_text():
@@ -226,24 +259,22 @@ def package_text():
         "",
         "  // vote offset per superlayer and row, fine units",
     ]
+    lines += _table_function("vote_offset", 10, ["sl", "row"], OFFSET)
+    lines += ["",
+              "  // The Hough vote map still reads these arrays. Icarus 13 takes no array",
+              "  // parameters, so its builds leave them out.",
+              "`ifndef __ICARUS__"]
     for sl, row in enumerate(OFFSET):
         lines.append(_sv_array(f"OFFSET_SL{sl}", 10, row))
-    lines += ["", "  // slope limit per superlayer, 1/64 cell per layer"]
-    lines.append(_sv_array("SLOPE_LIMIT", 8, SLOPE_LIMIT, signed=False))
-    lines += ["", "  // edge zone per superlayer, fine units from the sector edge"]
-    lines.append(_sv_array("EDGE_ZONE", 9, EDGE_ZONE, signed=False))
-    lines += ["", "  // fit masks in scan order: layer bits, intercept weights, reciprocal"]
-    lines.append(_sv_array("MASK_BITS", 5, [mask.bits for mask in FIT_MASKS], signed=False))
-    lines.append(_sv_array("MASK_RECIP", 20, [mask.reciprocal for mask in FIT_MASKS], signed=False))
-    for layer in range(LAYERS):
-        lines.append(_sv_array(f"X_WEIGHT_L{layer}", 6, [mask.x_weights[layer] for mask in FIT_MASKS]))
+    lines += ["`endif", "", "  // edge zone per superlayer, fine units from the sector edge"]
+    lines += _table_function("edge_zone", 9, ["sl"], EDGE_ZONE, signed=False)
     lines += ["", "  // residual checks: up to three per mask, coefficient per layer, limit"]
-    for number in range(3):
-        for layer in range(LAYERS):
-            values = [mask.checks[number][layer] if number < len(mask.checks) else 0 for mask in FIT_MASKS]
-            lines.append(_sv_array(f"CHECK{number}_L{layer}", 4, values))
-        values = [mask.limits[number] if number < len(mask.limits) else 0 for mask in FIT_MASKS]
-        lines.append(_sv_array(f"CHECK{number}_LIMIT", 5, values, signed=False))
+    checks = [[[mask.checks[number][layer] if number < len(mask.checks) else 0 for layer in range(LAYERS)]
+               for mask in FIT_MASKS] for number in range(3)]
+    limits = [[mask.limits[number] if number < len(mask.limits) else 0 for mask in FIT_MASKS]
+              for number in range(3)]
+    lines += _table_function("mask_check", 4, ["number", "mask", "layer"], checks)
+    lines += _table_function("mask_check_limit", 5, ["number", "mask"], limits, signed=False)
     lines += _tuple_fit_lines()
     lines += ["", "endpackage", ""]
     return "\n".join(lines)

@@ -77,7 +77,7 @@ module vote_order
   logic [SUPERLAYERS-1:0] result_edge;
 
   for (genvar sl = 0; sl < SUPERLAYERS; sl++) begin : tests
-    localparam int ZONE = int'(tsf_tables_pkg::EDGE_ZONE[sl]);
+    localparam int ZONE = int'(tsf_tables_pkg::edge_zone(sl));
 
     // | |PHI| - 384 | <= ZONE as two windows, one at each sector edge
     assign result_accepted[sl] = result_valid[sl] && result_fitted[sl]

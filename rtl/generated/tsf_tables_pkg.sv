@@ -16,46 +16,448 @@ package tsf_tables_pkg;
   localparam int RECIP_SHIFT = 16;
 
   // vote offset per superlayer and row, fine units
+  function automatic logic signed [9:0] vote_offset(input int sl, input int row);
+    logic signed [9:0] value;
+    value = '0;
+    case (sl)
+      0:
+        case (row)
+          0: value = -10'sd57;
+          1: value = -10'sd53;
+          2: value = -10'sd50;
+          3: value = -10'sd46;
+          4: value = -10'sd42;
+          5: value = -10'sd39;
+          6: value = -10'sd35;
+          7: value = -10'sd31;
+          8: value = -10'sd28;
+          9: value = -10'sd24;
+          10: value = -10'sd20;
+          11: value = -10'sd17;
+          12: value = -10'sd13;
+          13: value = -10'sd9;
+          14: value = -10'sd6;
+          15: value = -10'sd2;
+          16: value = 10'sd2;
+          17: value = 10'sd6;
+          18: value = 10'sd9;
+          19: value = 10'sd13;
+          20: value = 10'sd17;
+          21: value = 10'sd20;
+          22: value = 10'sd24;
+          23: value = 10'sd28;
+          24: value = 10'sd31;
+          25: value = 10'sd35;
+          26: value = 10'sd39;
+          27: value = 10'sd42;
+          28: value = 10'sd46;
+          29: value = 10'sd50;
+          30: value = 10'sd53;
+          31: value = 10'sd57;
+          default: value = '0;
+        endcase
+      1:
+        case (row)
+          0: value = -10'sd80;
+          1: value = -10'sd74;
+          2: value = -10'sd69;
+          3: value = -10'sd64;
+          4: value = -10'sd59;
+          5: value = -10'sd54;
+          6: value = -10'sd49;
+          7: value = -10'sd44;
+          8: value = -10'sd39;
+          9: value = -10'sd33;
+          10: value = -10'sd28;
+          11: value = -10'sd23;
+          12: value = -10'sd18;
+          13: value = -10'sd13;
+          14: value = -10'sd8;
+          15: value = -10'sd3;
+          16: value = 10'sd3;
+          17: value = 10'sd8;
+          18: value = 10'sd13;
+          19: value = 10'sd18;
+          20: value = 10'sd23;
+          21: value = 10'sd28;
+          22: value = 10'sd33;
+          23: value = 10'sd39;
+          24: value = 10'sd44;
+          25: value = 10'sd49;
+          26: value = 10'sd54;
+          27: value = 10'sd59;
+          28: value = 10'sd64;
+          29: value = 10'sd69;
+          30: value = 10'sd74;
+          31: value = 10'sd80;
+          default: value = '0;
+        endcase
+      2:
+        case (row)
+          0: value = -10'sd102;
+          1: value = -10'sd96;
+          2: value = -10'sd89;
+          3: value = -10'sd83;
+          4: value = -10'sd76;
+          5: value = -10'sd69;
+          6: value = -10'sd63;
+          7: value = -10'sd56;
+          8: value = -10'sd50;
+          9: value = -10'sd43;
+          10: value = -10'sd36;
+          11: value = -10'sd30;
+          12: value = -10'sd23;
+          13: value = -10'sd17;
+          14: value = -10'sd10;
+          15: value = -10'sd3;
+          16: value = 10'sd3;
+          17: value = 10'sd10;
+          18: value = 10'sd17;
+          19: value = 10'sd23;
+          20: value = 10'sd30;
+          21: value = 10'sd36;
+          22: value = 10'sd43;
+          23: value = 10'sd50;
+          24: value = 10'sd56;
+          25: value = 10'sd63;
+          26: value = 10'sd69;
+          27: value = 10'sd76;
+          28: value = 10'sd83;
+          29: value = 10'sd89;
+          30: value = 10'sd96;
+          31: value = 10'sd102;
+          default: value = '0;
+        endcase
+      3:
+        case (row)
+          0: value = -10'sd125;
+          1: value = -10'sd117;
+          2: value = -10'sd109;
+          3: value = -10'sd101;
+          4: value = -10'sd93;
+          5: value = -10'sd85;
+          6: value = -10'sd77;
+          7: value = -10'sd69;
+          8: value = -10'sd61;
+          9: value = -10'sd52;
+          10: value = -10'sd44;
+          11: value = -10'sd36;
+          12: value = -10'sd28;
+          13: value = -10'sd20;
+          14: value = -10'sd12;
+          15: value = -10'sd4;
+          16: value = 10'sd4;
+          17: value = 10'sd12;
+          18: value = 10'sd20;
+          19: value = 10'sd28;
+          20: value = 10'sd36;
+          21: value = 10'sd44;
+          22: value = 10'sd52;
+          23: value = 10'sd61;
+          24: value = 10'sd69;
+          25: value = 10'sd77;
+          26: value = 10'sd85;
+          27: value = 10'sd93;
+          28: value = 10'sd101;
+          29: value = 10'sd109;
+          30: value = 10'sd117;
+          31: value = 10'sd125;
+          default: value = '0;
+        endcase
+      4:
+        case (row)
+          0: value = -10'sd148;
+          1: value = -10'sd138;
+          2: value = -10'sd129;
+          3: value = -10'sd119;
+          4: value = -10'sd110;
+          5: value = -10'sd100;
+          6: value = -10'sd91;
+          7: value = -10'sd81;
+          8: value = -10'sd72;
+          9: value = -10'sd62;
+          10: value = -10'sd52;
+          11: value = -10'sd43;
+          12: value = -10'sd33;
+          13: value = -10'sd24;
+          14: value = -10'sd14;
+          15: value = -10'sd5;
+          16: value = 10'sd5;
+          17: value = 10'sd14;
+          18: value = 10'sd24;
+          19: value = 10'sd33;
+          20: value = 10'sd43;
+          21: value = 10'sd52;
+          22: value = 10'sd62;
+          23: value = 10'sd72;
+          24: value = 10'sd81;
+          25: value = 10'sd91;
+          26: value = 10'sd100;
+          27: value = 10'sd110;
+          28: value = 10'sd119;
+          29: value = 10'sd129;
+          30: value = 10'sd138;
+          31: value = 10'sd148;
+          default: value = '0;
+        endcase
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
+
+  // The Hough vote map still reads these arrays. Icarus 13 takes no array
+  // parameters, so its builds leave them out.
+`ifndef __ICARUS__
   localparam logic signed [9:0] OFFSET_SL0 [32] = '{-10'sd57, -10'sd53, -10'sd50, -10'sd46, -10'sd42, -10'sd39, -10'sd35, -10'sd31, -10'sd28, -10'sd24, -10'sd20, -10'sd17, -10'sd13, -10'sd9, -10'sd6, -10'sd2, 10'sd2, 10'sd6, 10'sd9, 10'sd13, 10'sd17, 10'sd20, 10'sd24, 10'sd28, 10'sd31, 10'sd35, 10'sd39, 10'sd42, 10'sd46, 10'sd50, 10'sd53, 10'sd57};
   localparam logic signed [9:0] OFFSET_SL1 [32] = '{-10'sd80, -10'sd74, -10'sd69, -10'sd64, -10'sd59, -10'sd54, -10'sd49, -10'sd44, -10'sd39, -10'sd33, -10'sd28, -10'sd23, -10'sd18, -10'sd13, -10'sd8, -10'sd3, 10'sd3, 10'sd8, 10'sd13, 10'sd18, 10'sd23, 10'sd28, 10'sd33, 10'sd39, 10'sd44, 10'sd49, 10'sd54, 10'sd59, 10'sd64, 10'sd69, 10'sd74, 10'sd80};
   localparam logic signed [9:0] OFFSET_SL2 [32] = '{-10'sd102, -10'sd96, -10'sd89, -10'sd83, -10'sd76, -10'sd69, -10'sd63, -10'sd56, -10'sd50, -10'sd43, -10'sd36, -10'sd30, -10'sd23, -10'sd17, -10'sd10, -10'sd3, 10'sd3, 10'sd10, 10'sd17, 10'sd23, 10'sd30, 10'sd36, 10'sd43, 10'sd50, 10'sd56, 10'sd63, 10'sd69, 10'sd76, 10'sd83, 10'sd89, 10'sd96, 10'sd102};
   localparam logic signed [9:0] OFFSET_SL3 [32] = '{-10'sd125, -10'sd117, -10'sd109, -10'sd101, -10'sd93, -10'sd85, -10'sd77, -10'sd69, -10'sd61, -10'sd52, -10'sd44, -10'sd36, -10'sd28, -10'sd20, -10'sd12, -10'sd4, 10'sd4, 10'sd12, 10'sd20, 10'sd28, 10'sd36, 10'sd44, 10'sd52, 10'sd61, 10'sd69, 10'sd77, 10'sd85, 10'sd93, 10'sd101, 10'sd109, 10'sd117, 10'sd125};
   localparam logic signed [9:0] OFFSET_SL4 [32] = '{-10'sd148, -10'sd138, -10'sd129, -10'sd119, -10'sd110, -10'sd100, -10'sd91, -10'sd81, -10'sd72, -10'sd62, -10'sd52, -10'sd43, -10'sd33, -10'sd24, -10'sd14, -10'sd5, 10'sd5, 10'sd14, 10'sd24, 10'sd33, 10'sd43, 10'sd52, 10'sd62, 10'sd72, 10'sd81, 10'sd91, 10'sd100, 10'sd110, 10'sd119, 10'sd129, 10'sd138, 10'sd148};
-
-  // slope limit per superlayer, 1/64 cell per layer
-  localparam logic [7:0] SLOPE_LIMIT [5] = '{8'd8, 8'd8, 8'd10, 8'd10, 8'd12};
+`endif
 
   // edge zone per superlayer, fine units from the sector edge
-  localparam logic [8:0] EDGE_ZONE [5] = '{9'd185, 9'd208, 9'd230, 9'd253, 9'd276};
-
-  // fit masks in scan order: layer bits, intercept weights, reciprocal
-  localparam logic [4:0] MASK_BITS [16] = '{5'd31, 5'd15, 5'd23, 5'd27, 5'd29, 5'd30, 5'd7, 5'd11, 5'd19, 5'd13, 5'd21, 5'd25, 5'd14, 5'd22, 5'd26, 5'd28};
-  localparam logic [19:0] MASK_RECIP [16] = '{20'd52429, 20'd26214, 20'd7490, 20'd65536, 20'd7490, 20'd26214, 20'd43691, 20'd37449, 20'd10082, 20'd18725, 20'd87381, 20'd10082, 20'd87381, 20'd18725, 20'd37449, 20'd43691};
-  localparam logic signed [5:0] X_WEIGHT_L0 [16] = '{6'sd1, 6'sd1, 6'sd7, 6'sd1, 6'sd11, 6'sd0, -6'sd1, 6'sd1, 6'sd7, 6'sd3, 6'sd1, 6'sd11, 6'sd0, 6'sd0, 6'sd0, 6'sd0};
-  localparam logic signed [5:0] X_WEIGHT_L1 [16] = '{6'sd1, 6'sd2, 6'sd8, 6'sd1, 6'sd0, 6'sd4, 6'sd2, 6'sd2, 6'sd8, 6'sd0, 6'sd0, 6'sd0, 6'sd1, 6'sd6, 6'sd4, 6'sd0};
-  localparam logic signed [5:0] X_WEIGHT_L2 [16] = '{6'sd1, 6'sd3, 6'sd9, 6'sd0, 6'sd9, 6'sd3, 6'sd5, 6'sd0, 6'sd0, 6'sd5, 6'sd1, 6'sd0, 6'sd1, 6'sd5, 6'sd0, 6'sd5};
-  localparam logic signed [5:0] X_WEIGHT_L3 [16] = '{6'sd1, 6'sd4, 6'sd0, 6'sd1, 6'sd8, 6'sd2, 6'sd0, 6'sd4, 6'sd0, 6'sd6, 6'sd0, 6'sd8, 6'sd1, 6'sd0, 6'sd2, 6'sd2};
-  localparam logic signed [5:0] X_WEIGHT_L4 [16] = '{6'sd1, 6'sd0, 6'sd11, 6'sd1, 6'sd7, 6'sd1, 6'sd0, 6'sd0, 6'sd11, 6'sd0, 6'sd1, 6'sd7, 6'sd0, 6'sd3, 6'sd1, -6'sd1};
+  function automatic logic [8:0] edge_zone(input int sl);
+    logic [8:0] value;
+    value = '0;
+    case (sl)
+      0: value = 9'd185;
+      1: value = 9'd208;
+      2: value = 9'd230;
+      3: value = 9'd253;
+      4: value = 9'd276;
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
 
   // residual checks: up to three per mask, coefficient per layer, limit
-  localparam logic signed [3:0] CHECK0_L0 [16] = '{4'sd1, 4'sd1, 4'sd1, 4'sd1, 4'sd1, 4'sd0, 4'sd1, 4'sd2, 4'sd3, 4'sd1, 4'sd1, 4'sd1, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic signed [3:0] CHECK0_L1 [16] = '{-4'sd2, -4'sd1, 4'sd0, -4'sd1, 4'sd0, 4'sd1, -4'sd2, -4'sd3, -4'sd4, 4'sd0, 4'sd0, 4'sd0, 4'sd1, 4'sd2, 4'sd1, 4'sd0};
-  localparam logic signed [3:0] CHECK0_L2 [16] = '{4'sd1, -4'sd1, -4'sd2, 4'sd0, -4'sd2, -4'sd1, 4'sd1, 4'sd0, 4'sd0, -4'sd3, -4'sd2, 4'sd0, -4'sd2, -4'sd3, 4'sd0, 4'sd1};
-  localparam logic signed [3:0] CHECK0_L3 [16] = '{4'sd0, 4'sd1, 4'sd0, -4'sd1, 4'sd0, -4'sd1, 4'sd0, 4'sd1, 4'sd0, 4'sd2, 4'sd0, -4'sd4, 4'sd1, 4'sd0, -4'sd3, -4'sd2};
-  localparam logic signed [3:0] CHECK0_L4 [16] = '{4'sd0, 4'sd0, 4'sd1, 4'sd1, 4'sd1, 4'sd1, 4'sd0, 4'sd0, 4'sd1, 4'sd0, 4'sd1, 4'sd3, 4'sd0, 4'sd1, 4'sd2, 4'sd1};
-  localparam logic [4:0] CHECK0_LIMIT [16] = '{5'd4, 5'd4, 5'd4, 5'd4, 5'd4, 5'd4, 5'd4, 5'd6, 5'd8, 5'd6, 5'd4, 5'd8, 5'd4, 5'd6, 5'd6, 5'd4};
-  localparam logic signed [3:0] CHECK1_L0 [16] = '{4'sd0, 4'sd1, 4'sd1, 4'sd2, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic signed [3:0] CHECK1_L1 [16] = '{4'sd1, -4'sd2, -4'sd2, -4'sd3, 4'sd0, 4'sd1, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic signed [3:0] CHECK1_L2 [16] = '{-4'sd2, 4'sd1, 4'sd1, 4'sd0, 4'sd1, -4'sd2, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic signed [3:0] CHECK1_L3 [16] = '{4'sd1, 4'sd0, 4'sd0, 4'sd1, -4'sd2, 4'sd1, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic signed [3:0] CHECK1_L4 [16] = '{4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd1, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic [4:0] CHECK1_LIMIT [16] = '{5'd4, 5'd4, 5'd4, 5'd6, 5'd4, 5'd4, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0};
-  localparam logic signed [3:0] CHECK2_L0 [16] = '{4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic signed [3:0] CHECK2_L1 [16] = '{4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic signed [3:0] CHECK2_L2 [16] = '{4'sd1, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic signed [3:0] CHECK2_L3 [16] = '{-4'sd2, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic signed [3:0] CHECK2_L4 [16] = '{4'sd1, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0, 4'sd0};
-  localparam logic [4:0] CHECK2_LIMIT [16] = '{5'd4, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0, 5'd0};
+  function automatic logic signed [3:0] mask_check(input int number, input int mask, input int layer);
+    logic signed [3:0] value;
+    value = '0;
+    case (number)
+      0:
+        case (mask)
+          0:
+            case (layer)
+              0: value = 4'sd1;
+              1: value = -4'sd2;
+              2: value = 4'sd1;
+              default: value = '0;
+            endcase
+          1:
+            case (layer)
+              0: value = 4'sd1;
+              1: value = -4'sd1;
+              2: value = -4'sd1;
+              3: value = 4'sd1;
+              default: value = '0;
+            endcase
+          2:
+            case (layer)
+              0: value = 4'sd1;
+              2: value = -4'sd2;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          3:
+            case (layer)
+              0: value = 4'sd1;
+              1: value = -4'sd1;
+              3: value = -4'sd1;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          4:
+            case (layer)
+              0: value = 4'sd1;
+              2: value = -4'sd2;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          5:
+            case (layer)
+              1: value = 4'sd1;
+              2: value = -4'sd1;
+              3: value = -4'sd1;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          6:
+            case (layer)
+              0: value = 4'sd1;
+              1: value = -4'sd2;
+              2: value = 4'sd1;
+              default: value = '0;
+            endcase
+          7:
+            case (layer)
+              0: value = 4'sd2;
+              1: value = -4'sd3;
+              3: value = 4'sd1;
+              default: value = '0;
+            endcase
+          8:
+            case (layer)
+              0: value = 4'sd3;
+              1: value = -4'sd4;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          9:
+            case (layer)
+              0: value = 4'sd1;
+              2: value = -4'sd3;
+              3: value = 4'sd2;
+              default: value = '0;
+            endcase
+          10:
+            case (layer)
+              0: value = 4'sd1;
+              2: value = -4'sd2;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          11:
+            case (layer)
+              0: value = 4'sd1;
+              3: value = -4'sd4;
+              4: value = 4'sd3;
+              default: value = '0;
+            endcase
+          12:
+            case (layer)
+              1: value = 4'sd1;
+              2: value = -4'sd2;
+              3: value = 4'sd1;
+              default: value = '0;
+            endcase
+          13:
+            case (layer)
+              1: value = 4'sd2;
+              2: value = -4'sd3;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          14:
+            case (layer)
+              1: value = 4'sd1;
+              3: value = -4'sd3;
+              4: value = 4'sd2;
+              default: value = '0;
+            endcase
+          15:
+            case (layer)
+              2: value = 4'sd1;
+              3: value = -4'sd2;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          default: value = '0;
+        endcase
+      1:
+        case (mask)
+          0:
+            case (layer)
+              1: value = 4'sd1;
+              2: value = -4'sd2;
+              3: value = 4'sd1;
+              default: value = '0;
+            endcase
+          1:
+            case (layer)
+              0: value = 4'sd1;
+              1: value = -4'sd2;
+              2: value = 4'sd1;
+              default: value = '0;
+            endcase
+          2:
+            case (layer)
+              0: value = 4'sd1;
+              1: value = -4'sd2;
+              2: value = 4'sd1;
+              default: value = '0;
+            endcase
+          3:
+            case (layer)
+              0: value = 4'sd2;
+              1: value = -4'sd3;
+              3: value = 4'sd1;
+              default: value = '0;
+            endcase
+          4:
+            case (layer)
+              2: value = 4'sd1;
+              3: value = -4'sd2;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          5:
+            case (layer)
+              1: value = 4'sd1;
+              2: value = -4'sd2;
+              3: value = 4'sd1;
+              default: value = '0;
+            endcase
+          default: value = '0;
+        endcase
+      2:
+        case (mask)
+          0:
+            case (layer)
+              2: value = 4'sd1;
+              3: value = -4'sd2;
+              4: value = 4'sd1;
+              default: value = '0;
+            endcase
+          default: value = '0;
+        endcase
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
+  function automatic logic [4:0] mask_check_limit(input int number, input int mask);
+    logic [4:0] value;
+    value = '0;
+    case (number)
+      0:
+        case (mask)
+          0: value = 5'd4;
+          1: value = 5'd4;
+          2: value = 5'd4;
+          3: value = 5'd4;
+          4: value = 5'd4;
+          5: value = 5'd4;
+          6: value = 5'd4;
+          7: value = 5'd6;
+          8: value = 5'd8;
+          9: value = 5'd6;
+          10: value = 5'd4;
+          11: value = 5'd8;
+          12: value = 5'd4;
+          13: value = 5'd6;
+          14: value = 5'd6;
+          15: value = 5'd4;
+          default: value = '0;
+        endcase
+      1:
+        case (mask)
+          0: value = 5'd4;
+          1: value = 5'd4;
+          2: value = 5'd4;
+          3: value = 5'd6;
+          4: value = 5'd4;
+          5: value = 5'd4;
+          default: value = '0;
+        endcase
+      2:
+        case (mask)
+          0: value = 5'd4;
+          default: value = '0;
+        endcase
+      default: value = '0;
+    endcase
+    return value;
+  endfunction
 
   // ----------------------------------------------------------------------
   // Tuple fit
