@@ -8,6 +8,6 @@ lint_off -file "*/cells_bb.v"
 // Unused primitive outputs are left open by name.
 lint_off -rule PINCONNECTEMPTY
 
-// The table package also carries the fit constants, whose engines are not
-// built yet.
+// The table package carries every table of the model, and the RTL reads
+// only some of them.
 lint_off -rule UNUSEDPARAM -file "*rtl/generated/tsf_tables_pkg.sv"
