@@ -19,6 +19,7 @@ UNITS = [
     ("transmitters", r"^lane_transmitter\[",                             (240, 228, 66)),
     ("clocking",     r"^clocks\.",                                       (128, 128, 128)),
     ("hit windows",  r"^hits\.",                                         (86, 180, 233)),
+    ("fit",          r"^fit\.",                                          (0, 0, 0)),
     ("Hough",        r"^hough\.",                                        (0, 114, 178)),
     ("merge",        r"^merge\.",                                        (213, 94, 0)),
     ("readout",      r"^readout\.",                                      (0, 158, 115)),

@@ -201,6 +201,12 @@ count steps into a register before its three error counters. Without the
 regions (seed 1) the right and left gear clocks reached 132.94 and
 133.44 MHz and the local clock 100.26 MHz, so the regions stay.
 
+`placement.png` shows seed 2 of the third run (`make placement`), one pixel
+per tile coloured by the unit with the most cells in it: receivers orange,
+transmitters yellow, clocking grey, hit windows light blue, Hough unit blue,
+merge vermilion, readout green, control pink, and the glue of `tsf_top`
+dark grey. The fit unit (black in later pictures) is not in that design.
+
 ## 6. Results
 
 The figures of the runs are compared below with the last record of section
