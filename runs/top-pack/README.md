@@ -201,7 +201,7 @@ count steps into a register before its three error counters. Without the
 regions (seed 1) the right and left gear clocks reached 132.94 and
 133.44 MHz and the local clock 100.26 MHz, so the regions stay.
 
-`placement.png` shows seed 2 of the third run (`make placement`), one pixel
+`placement.png` shows seed 2 of the third run (`make placement`), one block
 per tile coloured by the unit with the most cells in it: receivers orange,
 transmitters yellow, clocking grey, hit windows light blue, Hough unit blue,
 merge vermilion, readout green, control pink, and the glue of `tsf_top`
