@@ -308,45 +308,38 @@ module hit_lane
       assign image_second[parity] = second_row;
       assign image_flag[parity]   = flag_row;
 
-      for (genvar column = 0; column < 8; column++) begin : time_columns
-        logic [3:0] first_memory  [16];
-        logic [3:0] second_memory [16];
+      // Each image keeps its eight time columns and four flag columns in
+      // three wide memories with a write enable per column, because
+      // synthesis maps every memory object on its own and 768 small ones
+      // took most of the run time of the full design.
+      logic [7:0][3:0] first_memory  [16];
+      logic [7:0][3:0] second_memory [16];
+      logic [3:0][3:0] flag_memory   [16];
 
-        initial
-          for (int k = 0; k < 16; k++) begin
-            first_memory[k]  = '0;
-            second_memory[k] = '0;
-          end
-
-        always_ff @(posedge clk) begin
-          if (here && scan_write)
-            first_memory[write_address] <= first_time[column];
-          if (here && second_enable[column])
-            second_memory[write_address] <= second_write[column];
+      initial
+        for (int k = 0; k < 16; k++) begin
+          first_memory[k]  = '0;
+          second_memory[k] = '0;
+          flag_memory[k]   = '0;
         end
 
-        always_ff @(posedge clk)
-          if (image_advance) begin
-            first_row[column]  <= first_memory[image_row[parity]];
-            second_row[column] <= second_memory[image_row[parity]];
-          end
-      end
-
-      for (genvar quarter = 0; quarter < 4; quarter++) begin : flag_columns
-        logic [3:0] memory [16];
-
-        initial
-          for (int k = 0; k < 16; k++)
-            memory[k] = '0;
-
-        always_ff @(posedge clk)
+      always_ff @(posedge clk) begin
+        if (here && scan_write)
+          first_memory[write_address] <= first_time;
+        for (int column = 0; column < 8; column++)
+          if (here && second_enable[column])
+            second_memory[write_address][column] <= second_write[column];
+        for (int quarter = 0; quarter < 4; quarter++)
           if (here && flag_enable[quarter])
-            memory[write_address] <= flag_write[quarter];
-
-        always_ff @(posedge clk)
-          if (image_advance)
-            flag_row[quarter] <= memory[image_row[parity]];
+            flag_memory[write_address][quarter] <= flag_write[quarter];
       end
+
+      always_ff @(posedge clk)
+        if (image_advance) begin
+          first_row  <= first_memory[image_row[parity]];
+          second_row <= second_memory[image_row[parity]];
+          flag_row   <= flag_memory[image_row[parity]];
+        end
     end else begin : no_image
       assign image_first[parity]  = '0;
       assign image_second[parity] = '0;
