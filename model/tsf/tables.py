@@ -205,11 +205,6 @@ def _sv_literal(width, value, signed):
     return f"{width}'d{value}"
 
 
-def _sv_array(name, width, values):
-    body = ", ".join(_sv_literal(width, value, True) for value in values)
-    return f"  localparam logic signed [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};"
-
-
 def _table_function(name, width, arguments, table, signed=True):
     """Constant function of a nested table, one case level per argument, zero by default."""
     kind = "logic signed" if signed else "logic"
@@ -260,13 +255,7 @@ def package_text():
         "  // vote offset per superlayer and row, fine units",
     ]
     lines += _table_function("vote_offset", 10, ["sl", "row"], OFFSET)
-    lines += ["",
-              "  // The Hough vote map still reads these arrays. Icarus 13 takes no array",
-              "  // parameters, so its builds leave them out.",
-              "`ifndef __ICARUS__"]
-    for sl, row in enumerate(OFFSET):
-        lines.append(_sv_array(f"OFFSET_SL{sl}", 10, row))
-    lines += ["`endif", "", "  // edge zone per superlayer, fine units from the sector edge"]
+    lines += ["", "  // edge zone per superlayer, fine units from the sector edge"]
     lines += _table_function("edge_zone", 9, ["sl"], EDGE_ZONE, signed=False)
     lines += ["", "  // residual checks: up to three per mask, coefficient per layer, limit"]
     checks = [[[mask.checks[number][layer] if number < len(mask.checks) else 0 for layer in range(LAYERS)]

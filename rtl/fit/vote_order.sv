@@ -231,6 +231,8 @@ module vote_order
   logic [SUPERLAYERS-1:0][1:0]       hit_b;
   logic [SUPERLAYERS-1:0][1:0][12:0] data_a;
   logic [SUPERLAYERS-1:0][1:0][12:0] data_b;
+  logic [2*SUPERLAYERS-1:0][12:0]    picked_a;
+  logic [2*SUPERLAYERS-1:0][12:0]    picked_b;
 
   for (genvar sl = 0; sl < SUPERLAYERS; sl++) begin : queues
     logic [4:0] read_a, read_b;
@@ -257,6 +259,9 @@ module vote_order
         hit_a[sl][set] <= !writing && (in_a[sl] || in_a[SUPERLAYERS + sl]);
         hit_b[sl][set] <= !writing && (in_b[sl] || in_b[SUPERLAYERS + sl]);
       end
+
+      assign picked_a[2*sl + set] = hit_a[sl][set] ? data_a[sl][set] : 13'd0;
+      assign picked_b[2*sl + set] = hit_b[sl][set] ? data_b[sl][set] : 13'd0;
     end
   end
 
@@ -290,11 +295,10 @@ module vote_order
     logic [12:0] phi_a, phi_b;
     phi_a = '0;
     phi_b = '0;
-    for (int sl = 0; sl < SUPERLAYERS; sl++)
-      for (int set = 0; set < 2; set++) begin
-        phi_a |= hit_a[sl][set] ? data_a[sl][set] : 13'd0;
-        phi_b |= hit_b[sl][set] ? data_b[sl][set] : 13'd0;
-      end
+    for (int ram = 0; ram < 2 * SUPERLAYERS; ram++) begin
+      phi_a |= picked_a[ram];
+      phi_b |= picked_b[ram];
+    end
     vote0_valid      <= read_ok && slot_valid_a && !rst;
     vote1_valid      <= read_ok && slot_valid_b && !rst;
     vote0_superlayer <= slot_superlayer_a;

@@ -205,16 +205,6 @@ package tsf_tables_pkg;
     return value;
   endfunction
 
-  // The Hough vote map still reads these arrays. Icarus 13 takes no array
-  // parameters, so its builds leave them out.
-`ifndef __ICARUS__
-  localparam logic signed [9:0] OFFSET_SL0 [32] = '{-10'sd57, -10'sd53, -10'sd50, -10'sd46, -10'sd42, -10'sd39, -10'sd35, -10'sd31, -10'sd28, -10'sd24, -10'sd20, -10'sd17, -10'sd13, -10'sd9, -10'sd6, -10'sd2, 10'sd2, 10'sd6, 10'sd9, 10'sd13, 10'sd17, 10'sd20, 10'sd24, 10'sd28, 10'sd31, 10'sd35, 10'sd39, 10'sd42, 10'sd46, 10'sd50, 10'sd53, 10'sd57};
-  localparam logic signed [9:0] OFFSET_SL1 [32] = '{-10'sd80, -10'sd74, -10'sd69, -10'sd64, -10'sd59, -10'sd54, -10'sd49, -10'sd44, -10'sd39, -10'sd33, -10'sd28, -10'sd23, -10'sd18, -10'sd13, -10'sd8, -10'sd3, 10'sd3, 10'sd8, 10'sd13, 10'sd18, 10'sd23, 10'sd28, 10'sd33, 10'sd39, 10'sd44, 10'sd49, 10'sd54, 10'sd59, 10'sd64, 10'sd69, 10'sd74, 10'sd80};
-  localparam logic signed [9:0] OFFSET_SL2 [32] = '{-10'sd102, -10'sd96, -10'sd89, -10'sd83, -10'sd76, -10'sd69, -10'sd63, -10'sd56, -10'sd50, -10'sd43, -10'sd36, -10'sd30, -10'sd23, -10'sd17, -10'sd10, -10'sd3, 10'sd3, 10'sd10, 10'sd17, 10'sd23, 10'sd30, 10'sd36, 10'sd43, 10'sd50, 10'sd56, 10'sd63, 10'sd69, 10'sd76, 10'sd83, 10'sd89, 10'sd96, 10'sd102};
-  localparam logic signed [9:0] OFFSET_SL3 [32] = '{-10'sd125, -10'sd117, -10'sd109, -10'sd101, -10'sd93, -10'sd85, -10'sd77, -10'sd69, -10'sd61, -10'sd52, -10'sd44, -10'sd36, -10'sd28, -10'sd20, -10'sd12, -10'sd4, 10'sd4, 10'sd12, 10'sd20, 10'sd28, 10'sd36, 10'sd44, 10'sd52, 10'sd61, 10'sd69, 10'sd77, 10'sd85, 10'sd93, 10'sd101, 10'sd109, 10'sd117, 10'sd125};
-  localparam logic signed [9:0] OFFSET_SL4 [32] = '{-10'sd148, -10'sd138, -10'sd129, -10'sd119, -10'sd110, -10'sd100, -10'sd91, -10'sd81, -10'sd72, -10'sd62, -10'sd52, -10'sd43, -10'sd33, -10'sd24, -10'sd14, -10'sd5, 10'sd5, 10'sd14, 10'sd24, 10'sd33, 10'sd43, 10'sd52, 10'sd62, 10'sd72, 10'sd81, 10'sd91, 10'sd100, 10'sd110, 10'sd119, 10'sd129, 10'sd138, 10'sd148};
-`endif
-
   // edge zone per superlayer, fine units from the sector edge
   function automatic logic [8:0] edge_zone(input int sl);
     logic [8:0] value;

@@ -85,67 +85,74 @@ module hough_peaks #(
   // both cells of the row above.
   logic [ROWS-1:0][1:0]           own_relation;
   logic [ROWS-1:0][1:0][1:0][1:0] up_relation;
+  logic [ROWS-1:0][1:0]           five_now;
 
-  always_comb begin
-    up_relation = '0;
-    for (int k = 0; k < ROWS; k++) begin
-      own_relation[k] = across_banks(listed_valid[k][0], listed_address[k][0], listed_position[k][0],
-                                     listed_valid[k][1], listed_address[k][1], listed_position[k][1]);
-      if (k < ROWS - 1)
-        for (int x = 0; x < 2; x++)
-          for (int y = 0; y < 2; y++)
-            if (x == y)
-              up_relation[k][x][y] = same_bank(listed_valid[k][x], listed_address[k][x],
-                                               listed_position[k][x], listed_valid[k+1][y],
-                                               listed_address[k+1][y], listed_position[k+1][y]);
-            else if (x == 0)
-              up_relation[k][x][y] = across_banks(listed_valid[k][0], listed_address[k][0],
-                                                  listed_position[k][0], listed_valid[k+1][1],
-                                                  listed_address[k+1][1], listed_position[k+1][1]);
-            else
-              up_relation[k][x][y] = mirror(across_banks(listed_valid[k+1][0], listed_address[k+1][0],
-                                                         listed_position[k+1][0], listed_valid[k][1],
-                                                         listed_address[k][1], listed_position[k][1]));
+  for (genvar k = 0; k < ROWS; k++) begin : pairs
+    assign own_relation[k] = across_banks(listed_valid[k][0], listed_address[k][0], listed_position[k][0],
+                                          listed_valid[k][1], listed_address[k][1], listed_position[k][1]);
+    assign five_now[k]     = {&listed_mask[k][1], &listed_mask[k][0]};
+
+    if (k < ROWS - 1) begin : upper
+      assign up_relation[k][0][0] = same_bank(listed_valid[k][0], listed_address[k][0],
+                                              listed_position[k][0], listed_valid[k+1][0],
+                                              listed_address[k+1][0], listed_position[k+1][0]);
+      assign up_relation[k][0][1] = across_banks(listed_valid[k][0], listed_address[k][0],
+                                                 listed_position[k][0], listed_valid[k+1][1],
+                                                 listed_address[k+1][1], listed_position[k+1][1]);
+      assign up_relation[k][1][0] = mirror(across_banks(listed_valid[k+1][0], listed_address[k+1][0],
+                                                        listed_position[k+1][0], listed_valid[k][1],
+                                                        listed_address[k][1], listed_position[k][1]));
+      assign up_relation[k][1][1] = same_bank(listed_valid[k][1], listed_address[k][1],
+                                              listed_position[k][1], listed_valid[k+1][1],
+                                              listed_address[k+1][1], listed_position[k+1][1]);
+    end else begin : top
+      assign up_relation[k] = '0;
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < ROWS; k++) begin
-      for (int x = 0; x < 2; x++) begin
-        logic [4:0][1:0] relation_v;
-        logic [4:0]      five_v;
-        logic            five_u;
-        logic            beaten;
+  // LOWER and UPPER are clamped to the plane so that the unused branch of
+  // an edge row still elaborates.
+  for (genvar k = 0; k < ROWS; k++) begin : tests
+    localparam int LOWER = k > 0 ? k - 1 : 0;
+    localparam int UPPER = k < ROWS - 1 ? k + 1 : k;
 
-        relation_v = '0;
-        five_v     = '0;
+    for (genvar x = 0; x < 2; x++) begin : banks
+      logic [4:0][1:0] relation_v;
+      logic [4:0]      five_v;
+      logic            five_u;
+      logic            beaten;
+
+      always_comb begin
+        five_u          = five_now[k][x];
+        relation_v      = '0;
+        five_v          = '0;
         relation_v[OWN] = x == 0 ? own_relation[k] : mirror(own_relation[k]);
-        five_v[OWN]     = &listed_mask[k][1-x];
-        for (int y = 0; y < 2; y++) begin
-          if (k > 0) begin
-            relation_v[BELOW_A + y] = mirror(up_relation[k-1][y][x]);
-            five_v[BELOW_A + y]     = &listed_mask[k-1][y];
-          end
-          if (k < ROWS - 1) begin
-            relation_v[ABOVE_A + y] = up_relation[k][x][y];
-            five_v[ABOVE_A + y]     = &listed_mask[k+1][y];
-          end
+        five_v[OWN]     = five_now[k][1-x];
+        if (k > 0) begin
+          relation_v[BELOW_A]     = mirror(up_relation[LOWER][0][x]);
+          relation_v[BELOW_B]     = mirror(up_relation[LOWER][1][x]);
+          five_v[BELOW_B:BELOW_A] = five_now[LOWER];
+        end
+        if (k < ROWS - 1) begin
+          relation_v[ABOVE_B:ABOVE_A] = up_relation[k][x];
+          five_v[ABOVE_B:ABOVE_A]     = five_now[UPPER];
         end
 
-        five_u = &listed_mask[k][x];
         beaten = 1'b0;
         for (int n = 0; n < 5; n++) begin
           logic earlier;
           earlier = n == BELOW_A || n == BELOW_B || (n == OWN && relation_v[n] == LEFT);
-          relation_now[k][x][n]       = relation_v[n];
-          neighbour_five_now[k][x][n] = five_v[n];
           if (relation_v[n] != APART && ((five_v[n] && !five_u) || (five_v[n] == five_u && earlier)))
             beaten = 1'b1;
         end
-        peak_now[k][x] = listed_valid[k][x] && !beaten;
       end
-      b_first_now[k] = listed_address[k][1] < listed_address[k][0];
+
+      assign relation_now[k][x]       = relation_v;
+      assign neighbour_five_now[k][x] = five_v;
+      assign peak_now[k][x]           = listed_valid[k][x] && !beaten;
     end
+
+    assign b_first_now[k] = listed_address[k][1] < listed_address[k][0];
   end
 
   logic                           tested;
@@ -171,9 +178,7 @@ module hough_peaks #(
       cell_address      <= listed_address;
       cell_position     <= listed_position;
       cell_mask         <= listed_mask;
-      for (int k = 0; k < ROWS; k++)
-        for (int x = 0; x < 2; x++)
-          five[k][x] <= &listed_mask[k][x];
+      five              <= five_now;
     end
   end
 
@@ -192,7 +197,8 @@ module hough_peaks #(
     logic [4:0]        total;
   } record_t;
 
-  record_t [ROWS-1:0][1:0] record;
+  // record of cell x in row k at 2 * k + x
+  record_t [CELLS-1:0] record;
 
   function automatic logic [6:0] bin_of(logic bank, logic [3:0] address, logic [2:0] position);
     return 7'({address, 3'b000}) + 7'({address, 2'b00}) + 7'({bank, 2'b00}) + 7'({bank, 1'b0})
@@ -202,13 +208,14 @@ module hough_peaks #(
   // A count is 4 or 5, so a sum of counts is 4 * cells + fives. A row has at
   // most one cell in each column of the neighbourhood, so every column and
   // row sum fits {cells, fives} in two bits each, and no sum needs an adder.
-  always_ff @(posedge clk)
-    for (int k = 0; k < ROWS; k++)
-      for (int x = 0; x < 2; x++) begin
+  for (genvar k = 0; k < ROWS; k++) begin : centroids
+    for (genvar x = 0; x < 2; x++) begin : banks
+      always_ff @(posedge clk) begin
         logic [4:0] present, complete;
         logic [4:0] on_left, on_right;
         logic [3:0] left, right, below, above;
         logic [2:0] cells, fives;
+        record_t    entry;
 
         for (int n = 0; n < 5; n++) begin
           present[n]   = relation[k][x][n] != APART;
@@ -223,15 +230,19 @@ module hough_peaks #(
         cells = 3'd1 + 3'($countones(present));
         fives = 3'(five[k][x]) + 3'($countones(complete));
 
-        record[k][x].row      <= 5'(k);
-        record[k][x].bank     <= 1'(x);
-        record[k][x].address  <= cell_address[k][x];
-        record[k][x].position <= cell_position[k][x];
-        record[k][x].mask     <= cell_mask[k][x];
-        record[k][x].across   <= 6'(right) - 6'(left);
-        record[k][x].along    <= 6'(above) - 6'(below);
-        record[k][x].total    <= {cells, 2'b00} + 5'(fives);
+        entry.row      = 5'(k);
+        entry.bank     = 1'(x);
+        entry.address  = cell_address[k][x];
+        entry.position = cell_position[k][x];
+        entry.mask     = cell_mask[k][x];
+        entry.across   = 6'(right) - 6'(left);
+        entry.along    = 6'(above) - 6'(below);
+        entry.total    = {cells, 2'b00} + 5'(fives);
+
+        record[2*k + x] <= entry;
       end
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Peak order
@@ -256,11 +267,14 @@ module hough_peaks #(
   // register.
   logic [PLACES-1:0] loaded;
 
-  always_comb begin
-    loaded = '0;
-    for (int k = 0; k < ROWS; k++)
-      for (int x = 0; x < 2; x++)
-        loaded[2*k + (x == int'(b_first_now[k]) ? 0 : 1) + (&listed_mask[k][x] ? 0 : CELLS)] = peak_now[k][x];
+  for (genvar k = 0; k < ROWS; k++) begin : places
+    for (genvar order = 0; order < 2; order++) begin : orders
+      logic bank;
+
+      assign bank                        = 1'(order) ^ b_first_now[k];
+      assign loaded[2*k + order]         = peak_now[k][bank] && five_now[k][bank];
+      assign loaded[CELLS + 2*k + order] = peak_now[k][bank] && !five_now[k][bank];
+    end
   end
 
   // Both picks and the places left come from one tally per place of the
@@ -391,13 +405,12 @@ module hough_peaks #(
     cells1      = cells_of(pick1, b_first);
     chosen0_now = '0;
     chosen1_now = '0;
-    for (int k = 0; k < ROWS; k++)
-      for (int x = 0; x < 2; x++) begin
-        if (cells0[2*k + x])
-          chosen0_now |= record[k][x];
-        if (cells1[2*k + x])
-          chosen1_now |= record[k][x];
-      end
+    for (int c = 0; c < CELLS; c++) begin
+      if (cells0[c])
+        chosen0_now |= record[c];
+      if (cells1[c])
+        chosen1_now |= record[c];
+    end
   end
 
   // floor(8 * numerator / total) for |numerator| < total, as a table

@@ -80,13 +80,12 @@ module hough_row #(
     logic [1:0][2:0] arrival_position;
     logic [1:0]      arrival_pair;
 
-    always_comb
-      for (int slot = 0; slot < 2; slot++) begin
-        arrival_valid[slot]    = map_valid[slot][bank];
-        arrival_address[slot]  = map_address[slot][bank];
-        arrival_position[slot] = map_position[slot][bank];
-        arrival_pair[slot]     = map_pair[slot][bank];
-      end
+    for (genvar slot = 0; slot < 2; slot++) begin : arrivals
+      assign arrival_valid[slot]    = map_valid[slot][bank];
+      assign arrival_address[slot]  = map_address[slot][bank];
+      assign arrival_position[slot] = map_position[slot][bank];
+      assign arrival_pair[slot]     = map_pair[slot][bank];
+    end
 
     hough_bank vote_bank (
       .clk                (clk),

@@ -201,12 +201,15 @@ module hough_unit #(
   logic [6:0]           step_queue_full, step_list_full;
   logic [7:0]           step_window_end;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < ROWS; k++) begin
+  for (genvar k = 0; k < ROWS; k++) begin : pairs
+    always_ff @(posedge clk) begin
       pair_queue_full[k] <= 3'(row_queue_full[k][0]) + 3'(row_queue_full[k][1]);
       pair_window_end[k] <= 3'(row_window_end[k][0]) + 3'(row_window_end[k][1]);
       pair_list_full[k]  <= 3'(row_list_full[k][0]) + 3'(row_list_full[k][1]);
     end
+  end
+
+  always_ff @(posedge clk) begin
     step_queue_full <= '0;
     step_window_end <= '0;
     step_list_full  <= '0;

@@ -29,13 +29,7 @@ module hough_vote_map #(
   endfunction
 
   function automatic int offset_of(int sl);
-    case (sl)
-      0:       return int'(tsf_tables_pkg::OFFSET_SL0[ROW]);
-      1:       return int'(tsf_tables_pkg::OFFSET_SL1[ROW]);
-      2:       return int'(tsf_tables_pkg::OFFSET_SL2[ROW]);
-      3:       return int'(tsf_tables_pkg::OFFSET_SL3[ROW]);
-      default: return int'(tsf_tables_pkg::OFFSET_SL4[ROW]);
-    endcase
+    return int'(tsf_tables_pkg::vote_offset(sl, ROW));
   endfunction
 
   function automatic logic [14:0] fine_table();
