@@ -32,6 +32,26 @@ FIRST_VALID_CROSSING = 2 * ORBIT_CROSSINGS
 # to 1643 crossings, so the cases wait 3000.
 RELOCK_WAIT = 3000
 
+# Register bus of the top-level bench. The board's quiet time of 2^27 local
+# cycles is far longer than a case, so the bench model is built with a
+# shorter one, written into expected.txt for the bench to compare. A request
+# frame and its gap take 28.8 crossings on the line, and execute starts 54
+# crossings after the first nibble, because the receive FIFO holds a frame
+# until its FCS is checked. The ETH_RESET write resets eth_rx 49 crossings
+# after execute, once its reply has left. Frames are kept BUS_SPACING apart.
+# ETH_RESET holds eth_rx for 1024 local cycles (327.68 crossings), and its
+# release synchronizer and the first receive cycle after it take about 30 ns
+# more, so eth_rx first runs 329 crossings after the reset starts.
+QUIET_CYCLES    = 8192
+LOCAL_NS        = 8
+CROSSING_NS     = 25
+BUS_SPACING     = 36
+EXECUTE_LEAD    = 54
+ETH_RESET_LEAD  = 103
+ETH_CROSSINGS   = 329
+GEAR_READ_LIMIT = 48
+OPEN_CROSSINGS  = 120
+
 
 # ----------------------------------------------------------------------
 # Case definitions
@@ -71,9 +91,10 @@ def tb_core_reset():
     case = base_case("tb_core_reset", 104, occupancy_scale=10.0, windows=170)
     case["l1a_every"] = 20
     assert_at = FIRST_VALID_CROSSING + WINDOW_CROSSINGS * 70 + 3
-    release_at = assert_at + 7
-    case["events"] = [DomainReset("core", assert_at, release_at), RegisterAccess("core", release_at),
-                      RegisterAccess("local", release_at)]
+    release_at = assert_at + 3 * BUS_SPACING + 4
+    case["events"] = [DomainReset("core", assert_at, release_at), RegisterAccess("core", assert_at + BUS_SPACING),
+                      RegisterAccess("local", assert_at + 2 * BUS_SPACING),
+                      RegisterAccess("core", release_at + BUS_SPACING)]
     return case
 
 
@@ -82,7 +103,8 @@ def tb_clock_loss():
     stop_at = FIRST_VALID_CROSSING + WINDOW_CROSSINGS * 60 + 5
     return_at = 3 * ORBIT_CROSSINGS - case["relock_wait"] - 52
     case["events"] = [ClockStop(stop_at), ClockReturn(return_at),
-                      RegisterAccess("local", stop_at + 20), RegisterAccess("core", stop_at + 20)]
+                      RegisterAccess("local", stop_at + 7), RegisterAccess("core", stop_at + 7 + BUS_SPACING),
+                      RegisterAccess("core", 3 * ORBIT_CROSSINGS + 48)]
     case["local_ppm"] = -35
     return case
 
@@ -92,17 +114,93 @@ def tb_domain_resets():
     case["l1a_every"] = 20
     case["errors"] = [ParityFlip(3, FIRST_VALID_CROSSING + 8 * 5 + 2, 7),
                       ParityFlip(3, FIRST_VALID_CROSSING + 8 * 134 + 6, 1)]
-    resets = [("gear_left", 8 * 12 + 5, 8 * 14 + 3), ("local", 8 * 60 + 1, 8 * 60 + 6),
-              ("eth_rx", 8 * 70 + 2, 8 * 70 + 4), ("gear_right", 8 * 90 + 6, 8 * 92 + 2)]
-    for domain, first, last in resets:
-        case["events"] += [DomainReset(domain, FIRST_VALID_CROSSING + first, FIRST_VALID_CROSSING + last),
-                           RegisterAccess(domain, FIRST_VALID_CROSSING + last)]
-    case["events"].append(RegisterAccess("gear_left", FIRST_VALID_CROSSING + 8 * 14 + 2))
+    # No register resets the local domain, so the case has no local reset.
+    # An access follows each reset as soon as the bus allows, and the one
+    # after the eth_rx reset comes in its first receive cycle. Gear reset
+    # edges stay 100 crossings away from the training intervals of
+    # crossings 7168, 7680 and 8192.
+    first = FIRST_VALID_CROSSING
+    eth_at = first + 8 * 60 + 2
+    case["events"] = [DomainReset("gear_left", first + 8 * 12 + 5, first + 8 * 22 + 3),
+                      RegisterAccess("gear_left", first + 8 * 17 + 1),
+                      RegisterAccess("gear_left", first + 8 * 22 + 3 + BUS_SPACING),
+                      DomainReset("gear_right", first + 8 * 32 + 6, first + 8 * 38 + 2),
+                      RegisterAccess("gear_right", first + 8 * 38 + 2 + BUS_SPACING),
+                      DomainReset("eth_rx", eth_at, eth_at + ETH_CROSSINGS),
+                      RegisterAccess("eth_rx", eth_at + 100),
+                      RegisterAccess("eth_rx", eth_at + ETH_CROSSINGS)]
     return case
 
 
 CASES = {function.__name__: function for function in
          (tb_smoke, tb_occupancy10, tb_parity_retrain, tb_core_reset, tb_clock_loss, tb_domain_resets)}
+
+
+# ----------------------------------------------------------------------
+# Register bus rules
+# ----------------------------------------------------------------------
+def check_bus(case):
+    """Refuse register events that the bench cannot make over the bus."""
+    name, start = case["name"], case["start"]
+    quiet_end = start + -(-QUIET_CYCLES * LOCAL_NS // CROSSING_NS) + OPEN_CROSSINGS
+    resets = [event for event in case["events"] if isinstance(event, DomainReset)]
+    outages = []
+    for event in case["events"]:
+        if isinstance(event, ClockStop):
+            outages.append([event.crossing, case["stop"]])
+        elif isinstance(event, ClockReturn) and outages:
+            outages[-1][1] = event.crossing
+
+    def in_reset(domain, crossing):
+        return any(reset.domain == domain and reset.assert_crossing <= crossing < reset.release_crossing
+                   for reset in resets)
+
+    # From the clock's return to the count load the reply depends on the
+    # progress of the recovery.
+    loads = [-(-(last + case["relock_wait"]) // ORBIT_CROSSINGS) * ORBIT_CROSSINGS for _, last in outages]
+
+    # line time of each request, from its first nibble
+    frames = []
+    for reset in resets:
+        if reset.domain == "local":
+            raise SystemExit(f"{name}: no register resets the local domain")
+        if reset.domain == "eth_rx":
+            if reset.release_crossing - reset.assert_crossing != ETH_CROSSINGS:
+                raise SystemExit(f"{name}: an eth_rx reset lasts {ETH_CROSSINGS} crossings")
+            frames.append((reset.assert_crossing - ETH_RESET_LEAD, f"eth_rx reset in {reset.assert_crossing}"))
+        else:
+            frames += [(reset.assert_crossing - EXECUTE_LEAD, f"{reset.domain} reset in {reset.assert_crossing}"),
+                       (reset.release_crossing - EXECUTE_LEAD, f"{reset.domain} release in {reset.release_crossing}")]
+    for event in case["events"]:
+        if not isinstance(event, RegisterAccess):
+            continue
+        x = event.crossing
+        if event.domain == "eth_rx":
+            frames.append((x, f"eth_rx access in {x}"))
+        else:
+            frames.append((x - EXECUTE_LEAD, f"{event.domain} access in {x}"))
+            if in_reset("eth_rx", x - EXECUTE_LEAD) or in_reset("eth_rx", x):
+                raise SystemExit(f"{name}: the access in {x} meets the eth_rx reset")
+        if event.domain != "local" and any(last <= x < load for (_, last), load in zip(outages, loads)):
+            raise SystemExit(f"{name}: the outcome of the access in {x} depends on the recovery")
+        if event.domain.startswith("gear") and not in_reset(event.domain, x) and \
+                not any(reset.domain == event.domain and 0 <= x - reset.release_crossing <= GEAR_READ_LIMIT
+                        for reset in resets):
+            raise SystemExit(f"{name}: a gear access must follow a reset of its side within "
+                             f"{GEAR_READ_LIMIT} crossings, where the parity count is known")
+    frames.sort()
+    if frames and frames[0][0] < quiet_end:
+        raise SystemExit(f"{name}: the {frames[0][1]} comes before the session can be opened in {quiet_end}")
+    for (before, what), (after, then) in zip(frames, frames[1:]):
+        if after - before < BUS_SPACING:
+            raise SystemExit(f"{name}: the {then} follows the {what} by {after - before} crossings "
+                             f"on the line, less than {BUS_SPACING}")
+    for event in case["events"]:
+        if isinstance(event, RegisterAccess) and event.domain != "eth_rx":
+            for reset in resets:
+                if reset.domain == "eth_rx" and reset.assert_crossing - ETH_RESET_LEAD <= event.crossing \
+                        < reset.release_crossing:
+                    raise SystemExit(f"{name}: the access in {event.crossing} meets the eth_rx reset")
 
 
 # ----------------------------------------------------------------------
@@ -210,7 +308,9 @@ def write_case(name, out_dir, stimulus_only):
         if os.path.exists(expect_path):
             os.remove(expect_path)
     else:
+        check_bus(case)
         expect, result = expected(case, words)
+        expect.constants["QUIET_CYCLES"] = QUIET_CYCLES
         write_expect(expect_path, expect, GENERATOR)
         description["expected"] = "expected.txt"
         description["count_loads"] = result.count_loads

@@ -10,7 +10,8 @@ module tsf_top
   parameter int EB_OFFSET       = 4,
   parameter int ARRIVAL_LIMIT   = 2,
   parameter int FRAME_WRITE     = 35,
-  parameter int OUTPUT_LATENCY  = 36
+  parameter int OUTPUT_LATENCY  = 36,
+  parameter int QUIET_CYCLES    = 1 << 27
 ) (
   // front-end and trigger lanes, LVDS
   input  logic [23:0] lane_in,
@@ -1395,7 +1396,9 @@ module tsf_top
   assign spy_bc0       = fcmd_bc0_read;
   assign output_status = output_sending;
 
-  control_unit control (
+  control_unit #(
+    .QUIET_CYCLES (QUIET_CYCLES)
+  ) control (
     .local_clock              (local_clock),
     .local_reset              (local_reset),
     .geo_addr                 (geo_addr),

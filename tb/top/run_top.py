@@ -19,7 +19,8 @@ CASE_TIMEOUT = 900
 BUILD_TIMEOUT = 1800
 
 # ----------------------------------------------------------------------
-# Self-test variants: case, options, the verdict each named check must give
+# Self-test variants: name, options, the verdict each named check must give,
+# and the case when it is not SELF_TEST_CASE
 # ----------------------------------------------------------------------
 SELF_TESTS = [
     ("loopback",        ["--loopback"],                          {"trigger": "PASS", "readout": "PASS", "latency": "PASS"}),
@@ -31,10 +32,13 @@ SELF_TESTS = [
     ("constant",        ["--loopback", "--fault", "const"],        {"const": "FAIL"}),
     ("unparsed line",   ["--loopback", "--fault", "parse"],        {"parse": "FAIL"}),
     ("early end",       ["--loopback", "--stop-at", "6000"],       {"run": "FAIL", "trigger": "FAIL"}),
-    ("receivers",       [],                                        {"lock": "PASS", "delivery": "PASS"}),
+    ("receivers",       [],                                        {"lock": "PASS", "delivery": "PASS", "access": "PASS"}),
     ("lock record",     ["--fault", "lock-record"],                {"lock": "FAIL", "delivery": "PASS"}),
     ("counter record",  ["--fault", "counter-record"],             {"counters": "FAIL", "lock": "PASS"}),
     ("input bit",       ["--fault", "input-bit"],                  {"delivery": "FAIL", "counters": "FAIL", "lock": "PASS"}),
+    ("reply word",      ["--fault", "reply-word"],                 {"access": "FAIL", "lock": "PASS"}),
+    ("reply lost",      ["--fault", "reply-lost"],                 {"access": "FAIL", "lock": "PASS"}),
+    ("reset late",      ["--fault", "reset-late"],                 {"events": "FAIL", "access": "PASS"}, "tb_domain_resets"),
 ]
 SELF_TEST_CASE = "tb_smoke"
 
@@ -53,27 +57,46 @@ def relock_wait(case):
     raise ValueError(f"{case}: no RELOCK_WAIT line")
 
 
+# A case without the constant makes no register access, so it can share a
+# model built with any quiet time.
+def quiet_cycles(case):
+    with open(os.path.join(ROOT, "tests", "cases", case, "expected.txt")) as expected:
+        for line in expected:
+            if line.startswith("CONST QUIET_CYCLES "):
+                return int(line.split()[2])
+            if line.strip() == "BEGIN":
+                break
+    return None
+
+
 # ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
 # RELOCK_WAIT is a register of the control unit, which is not built yet, so
 # each value a case asks for gets its own model with the top parameter set.
-# Verilator joins its C++ into one file per build job, some 10 MB each, and
-# these took 7 to 30 minutes at -O2. At -O1 the build takes under two
-# minutes and the model runs about a third slower.
-def build(build_dir, wait):
-    model_dir = os.path.join(build_dir, f"model_{wait}")
+# QUIET_CYCLES is set the same way, from the constant of the expected file,
+# because the runs are far shorter than the board's quiet time. Verilator
+# joins its C++ into one file per build job, some 10 MB each, and these
+# took 7 to 30 minutes at -O2. At -O1 the build takes under two minutes and
+# the model runs about a third slower.
+BUILD_JOBS = int(os.environ.get("TB_TOP_BUILD_JOBS", "8"))
+
+
+def build(build_dir, wait, quiet=None, jobs=None):
+    jobs = jobs or BUILD_JOBS
+    model_dir = os.path.join(build_dir, f"model_{wait}" if quiet is None else f"model_{wait}_{quiet}")
     with open(os.path.join(ROOT, "rtl", "files.f")) as listing:
         sources = [os.path.join(ROOT, line.strip()) for line in listing if line.strip()]
     prims = sorted(os.path.join(ROOT, "tb", "prims", name) for name in os.listdir(os.path.join(ROOT, "tb", "prims")))
-    command = ["verilator", "--cc", "--exe", "--build", "--timing", "-O3", "-j", "8",
+    command = ["verilator", "--cc", "--exe", "--build", "--timing", "-O3", "-j", str(jobs),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--timescale", "1ps/1fs", "--top-module", "tb_top", f"-GRELOCK_WAIT={wait}",
+               *([f"-GQUIET_CYCLES={quiet}"] if quiet is not None else []),
                "-CFLAGS", "-std=c++17", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", "-Mdir", model_dir,
                *sources, *prims, os.path.join(BENCH, "tb_top.sv"), os.path.join(BENCH, "tb_top.cpp"),
                os.path.join(BENCH, "case_files.cpp")]
     command += shlex.split(os.environ.get("TB_TOP_VERILATOR_ARGS", ""))
-    log_path = os.path.join(build_dir, f"build_{wait}.log")
+    log_path = os.path.join(build_dir, os.path.basename(model_dir).replace("model", "build") + ".log")
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_TIMEOUT)
@@ -111,16 +134,24 @@ def run(binary, case, options, log_path=None, timeout=CASE_TIMEOUT):
 
 
 def run_cases(args, build_dir):
-    waits = {}
+    settings = {}
     setup_errors = {}
     for case in args.cases:
         try:
-            waits.setdefault(relock_wait(case), []).append(case)
+            settings[case] = (relock_wait(case), quiet_cycles(case))
         except (OSError, ValueError) as error:
             setup_errors[case] = str(error)
+    waits = {}
+    for case, (wait, quiet) in settings.items():
+        if quiet is not None:
+            waits.setdefault((wait, quiet), []).append(case)
+    for case, (wait, quiet) in settings.items():
+        if quiet is None:
+            key = next((key for key in waits if key[0] == wait), (wait, None))
+            waits.setdefault(key, []).append(case)
 
     with ThreadPoolExecutor(max_workers=len(waits) or 1) as pool:
-        builds = dict(zip(waits, pool.map(lambda wait: build(build_dir, wait), waits)))
+        builds = dict(zip(waits, pool.map(lambda key: build(build_dir, *key, jobs=args.build_jobs), waits)))
 
     jobs = []
     for wait, cases in waits.items():
@@ -155,21 +186,22 @@ def run_cases(args, build_dir):
 # Self-test
 # ----------------------------------------------------------------------
 # Every check must be seen to fail once. Each variant corrupts one expected
-# record, one driven bit or one output bit, or cuts the run short, and the
-# named checks must give the verdicts listed. The hit count must show no
+# record or reply, one driven bit or one output bit, drops a reply, aims a
+# reset one crossing late or cuts the run short, and the named checks must
+# give the verdicts listed. The hit count must show no
 # hit lost on the clean run and one on the flipped input bit. The last
 # variant gives a run too little time, which must come out as a failure.
 def self_test(args, build_dir):
-    binary, error = build(build_dir, relock_wait(SELF_TEST_CASE))
+    binary, error = build(build_dir, relock_wait(SELF_TEST_CASE), quiet_cycles(SELF_TEST_CASE), args.build_jobs)
     if binary is None:
         print(f"FAIL  self-test build: {error}")
         print("0 passed, 1 failed")
         return False
 
     def one(index):
-        name, options, wanted = SELF_TESTS[index]
+        name, options, wanted, *case = SELF_TESTS[index]
         log_path = os.path.join(build_dir, f"self_test_{index}.log")
-        verdicts, _, run_error, _ = run(binary, SELF_TEST_CASE, options, log_path, args.timeout)
+        verdicts, _, run_error, _ = run(binary, case[0] if case else SELF_TEST_CASE, options, log_path, args.timeout)
         wrong = [f"{check} {verdicts.get(check, 'missing')}, wanted {verdict}"
                  for check, verdict in wanted.items() if verdicts.get(check) != verdict]
         if name in HITS_WANTED:
@@ -205,6 +237,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
     parser.add_argument("--timeout", type=float, default=CASE_TIMEOUT)
     parser.add_argument("--build-dir", default=os.path.join(ROOT, "build", "tb-top"))
+    parser.add_argument("--build-jobs", type=int, default=BUILD_JOBS, help="Verilator build jobs of each model")
     parser.add_argument("--option", dest="options", action="append", default=[],
                         help="passed to every case run, e.g. --option=--preroll --option=0")
     args = parser.parse_args()

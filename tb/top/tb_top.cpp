@@ -66,6 +66,17 @@ template <typename Model> static int edge_stopped_bits(Model &top) {
     return -1;
 }
 
+template <typename T, typename = void> struct HasQuietCycles : std::false_type {};
+template <typename T>
+struct HasQuietCycles<T, std::void_t<decltype(std::declval<T &>().quiet_cycles)>> : std::true_type {};
+
+template <typename Model> static int64_t quiet_cycles_of(Model &top) {
+  if constexpr (HasQuietCycles<Model>::value)
+    return int64_t(top.quiet_cycles);
+  else
+    return -1;
+}
+
 // ----------------------------------------------------------------------
 // Options
 // ----------------------------------------------------------------------
@@ -86,7 +97,8 @@ static void usage() {
                "usage: Vtb_top --case DIR [--preroll N] [--stop-at CROSSING] [--loopback]\n"
                "               [--details N] [--bits OUTPUT_LANE FIRST LAST]\n"
                "               [--fault trigger-word|readout-word|output-bit|output-phase|lock-record|\n"
-               "                        counter-record|input-bit|const|parse|idle-frame]\n");
+               "                        counter-record|input-bit|const|parse|idle-frame|reply-word|reply-lost|\n"
+               "                        reset-late]\n");
 }
 
 static bool parse_options(int argc, char **argv, Options &options) {
@@ -115,7 +127,8 @@ static bool parse_options(int argc, char **argv, Options &options) {
       return false;
   }
   static const char *faults[] = {"", "trigger-word", "readout-word", "output-bit", "output-phase",
-                                 "lock-record", "counter-record", "input-bit", "const", "parse", "idle-frame"};
+                                 "lock-record", "counter-record", "input-bit", "const", "parse", "idle-frame",
+                                 "reply-word", "reply-lost", "reset-late"};
   bool known = false;
   for (const char *fault : faults)
     known = known || options.fault == fault;
@@ -224,6 +237,214 @@ static bool find_frame(const LaneBits &lane, double nominal, FoundFrame &frame) 
 }
 
 // ----------------------------------------------------------------------
+// Register transport frames
+// ----------------------------------------------------------------------
+constexpr int      SECTOR                 = 5;
+constexpr uint32_t HOST_SESSION           = 0x5E551001;
+constexpr uint32_t IDENTITY_VALUE         = 0x54534631;
+constexpr uint8_t  OPCODE_OPEN            = 0x01;
+constexpr uint8_t  OPCODE_READ            = 0x02;
+constexpr uint8_t  OPCODE_WRITE           = 0x03;
+constexpr uint8_t  STATUS_OK              = 0;
+constexpr uint8_t  STATUS_RESET           = 5;
+constexpr uint8_t  STATUS_NOCLOCK         = 6;
+constexpr uint32_t ADDRESS_IDENTITY       = 0x000;
+constexpr uint32_t ADDRESS_RESET_HOLD     = 0x040;
+constexpr uint32_t ADDRESS_ETH_RESET      = 0x042;
+constexpr uint32_t ADDRESS_OUTPUT_LATENCY = 0x340;
+constexpr uint32_t ADDRESS_BOARD_PORT     = 0x093;
+constexpr uint16_t HOST_PORT              = 40000;
+constexpr uint16_t BOARD_PORT             = 50000;
+constexpr size_t   REPLY_LINE_BYTES       = 8 + 70;
+
+static const uint8_t HOST_MAC[6]  = {0x02, 0x00, 0x00, 0x00, 0x00, 0x01};
+static const uint8_t BOARD_MAC[6] = {0x02, 0x54, 0x53, 0x46, 0x00, SECTOR};
+static const uint8_t HOST_IP[4]   = {10, 0, 0, 1};
+static const uint8_t BOARD_IP[4]  = {10, 0, 0, 64 + SECTOR};
+
+// Bus timing. Pins change 2 ns before the clock edge that samples them.
+// The two latencies from the start of execute were measured on the RTL,
+// and the landing of every reset checks them again.
+constexpr int64_t RXC_PERIOD_FS   = 2 * RXC_HALF_FS;
+constexpr int64_t LOCAL_FS        = 8'000'000;
+constexpr int64_t PIN_SETUP_FS    = 2'000'000;
+constexpr int64_t FRAME_GAP_FS    = 12 * RXC_PERIOD_FS;
+constexpr int64_t OPEN_DELAY_FS   = 1'000'000'000;
+constexpr int64_t NEXT_DELAY_FS   = 200'000'000;
+constexpr int64_t PLAN_AHEAD_FS   = 6'000'000'000;
+constexpr int64_t BUS_SPACING     = 36;
+constexpr int64_t REPLY_WAIT_FS   = 5'000'000'000;
+constexpr int64_t HOLD_EFFECT_FS  = 6 * LOCAL_FS;
+constexpr int64_t ETH_EFFECT_FS   = 152 * LOCAL_FS;
+constexpr int64_t ETH_RESET_FS    = 1024 * LOCAL_FS;
+constexpr double  CORE_CYCLE_FS   = CROSSING_FS / 2.0;
+constexpr double  GEAR_CYCLE_FS   = CROSSING_FS / 3.5;
+
+using Payload = std::array<uint32_t, 6>;
+
+static void put16(std::vector<uint8_t> &line, uint32_t value) {
+  line.push_back(uint8_t(value >> 8));
+  line.push_back(uint8_t(value));
+}
+
+static void put32(std::vector<uint8_t> &line, uint32_t value) {
+  put16(line, value >> 16);
+  put16(line, value & 0xFFFF);
+}
+
+static uint32_t get32(const std::vector<uint8_t> &line, size_t at) {
+  return uint32_t(line[at]) << 24 | uint32_t(line[at + 1]) << 16 | uint32_t(line[at + 2]) << 8 | line[at + 3];
+}
+
+static uint32_t crc32(const std::vector<uint8_t> &data, size_t from, size_t to) {
+  uint32_t crc = 0xFFFFFFFF;
+  for (size_t k = from; k < to; k++) {
+    crc ^= data[k];
+    for (int bit = 0; bit < 8; bit++)
+      crc = (crc >> 1) ^ (0xEDB88320u & (0u - (crc & 1u)));
+  }
+  return ~crc;
+}
+
+static uint16_t internet_sum(const std::vector<uint8_t> &data, size_t from, size_t to, uint32_t total = 0) {
+  for (size_t k = from; k < to; k += 2)
+    total += uint32_t(data[k]) << 8 | (k + 1 < to ? data[k + 1] : 0);
+  while (total >> 16)
+    total = (total & 0xFFFF) + (total >> 16);
+  return uint16_t(total);
+}
+
+static Payload request_words(uint8_t opcode, uint16_t sequence, uint32_t board, uint32_t address, uint32_t data) {
+  return {uint32_t(1) << 24 | uint32_t(opcode) << 16 | sequence, HOST_SESSION, board, address, data, 0};
+}
+
+static Payload reply_words(const Payload &request, uint32_t board, uint32_t data, uint8_t status) {
+  return {request[0] | 0x00800000, request[1], board, request[3], data, uint32_t(status) << 24};
+}
+
+// Preamble, Ethernet, IPv4 and UDP headers, the request and the FCS
+static std::vector<uint8_t> request_line(const Payload &words) {
+  std::vector<uint8_t> line(7, 0x55);
+  line.push_back(0xD5);
+  size_t frame = line.size();
+  line.insert(line.end(), BOARD_MAC, BOARD_MAC + 6);
+  line.insert(line.end(), HOST_MAC, HOST_MAC + 6);
+  put16(line, 0x0800);
+
+  size_t ip = line.size();
+  for (uint32_t field : {0x4500u, 52u, 0x1234u, 0x4000u, 0x4011u, 0u})
+    put16(line, field);
+  line.insert(line.end(), HOST_IP, HOST_IP + 4);
+  line.insert(line.end(), BOARD_IP, BOARD_IP + 4);
+  uint16_t ip_sum = uint16_t(~internet_sum(line, ip, ip + 20));
+  line[ip + 10] = uint8_t(ip_sum >> 8);
+  line[ip + 11] = uint8_t(ip_sum);
+
+  size_t udp = line.size();
+  for (uint32_t field : {uint32_t(HOST_PORT), uint32_t(BOARD_PORT), 32u, 0u})
+    put16(line, field);
+  for (uint32_t word : words)
+    put32(line, word);
+  uint32_t pseudo = internet_sum(line, ip + 12, ip + 20) + 17u + 32u;
+  uint16_t udp_sum = uint16_t(~internet_sum(line, udp, line.size(), pseudo));
+  if (udp_sum == 0)
+    udp_sum = 0xFFFF;
+  line[udp + 6] = uint8_t(udp_sum >> 8);
+  line[udp + 7] = uint8_t(udp_sum);
+
+  uint32_t fcs = crc32(line, frame, line.size());
+  for (int k = 0; k < 4; k++)
+    line.push_back(uint8_t(fcs >> (8 * k)));
+  return line;
+}
+
+// The payload of a reply frame seen at the pins, or the first fault of
+// its framing, addresses or checksums.
+static std::string decode_reply(const std::vector<uint8_t> &line, Payload &words) {
+  if (line.size() < 8 || std::count(line.begin(), line.begin() + 7, 0x55) != 7 || line[7] != 0xD5)
+    return "no preamble";
+  if (line.size() != REPLY_LINE_BYTES)
+    return format("frame of %zu bytes, a reply has 70", line.size() - 8);
+  size_t frame = 8;
+  uint32_t fcs = crc32(line, frame, line.size() - 4);
+  for (int k = 0; k < 4; k++)
+    if (line[line.size() - 4 + k] != uint8_t(fcs >> (8 * k)))
+      return "bad FCS";
+  if (!std::equal(HOST_MAC, HOST_MAC + 6, line.begin() + frame) ||
+      !std::equal(BOARD_MAC, BOARD_MAC + 6, line.begin() + frame + 6))
+    return "wrong MAC address";
+  if (line[frame + 12] != 0x08 || line[frame + 13] != 0x00)
+    return "not IPv4";
+  size_t ip = frame + 14;
+  if (line[ip] != 0x45 || line[ip + 2] != 0 || line[ip + 3] != 52 || line[ip + 9] != 17)
+    return "wrong IPv4 header";
+  if (internet_sum(line, ip, ip + 20) != 0xFFFF)
+    return "bad IPv4 checksum";
+  if (!std::equal(BOARD_IP, BOARD_IP + 4, line.begin() + ip + 12) ||
+      !std::equal(HOST_IP, HOST_IP + 4, line.begin() + ip + 16))
+    return "wrong IPv4 address";
+  size_t udp = ip + 20;
+  if ((line[udp] << 8 | line[udp + 1]) != BOARD_PORT || (line[udp + 2] << 8 | line[udp + 3]) != HOST_PORT ||
+      (line[udp + 4] << 8 | line[udp + 5]) != 32)
+    return "wrong UDP header";
+  uint32_t pseudo = internet_sum(line, ip + 12, ip + 20) + 17u + 32u;
+  if ((line[udp + 6] == 0 && line[udp + 7] == 0) || internet_sum(line, udp, udp + 32, pseudo) != 0xFFFF)
+    return "bad UDP checksum";
+  for (int k = 0; k < 6; k++)
+    words[k] = get32(line, udp + 8 + 4 * k);
+  return "";
+}
+
+// ----------------------------------------------------------------------
+// Register bus operations
+// ----------------------------------------------------------------------
+// How the start of a request frame is chosen: after the quiet time, after
+// the previous reply, so that execute or its effect falls in a time window,
+// or in the first receive cycle after eth_rx leaves its reset.
+enum class Timing { AfterQuiet, AfterReply, Execute, Effect, Frame, EthRelease };
+
+struct BusOp {
+  std::string label;
+  Timing      timing      = Timing::Execute;
+  int64_t     crossing    = -1;
+  int         line        = 0;
+  std::string domain;
+  bool        record      = false;
+  int         effect      = -1;
+  uint8_t     opcode      = OPCODE_READ;
+  uint32_t    address     = 0;
+  uint32_t    data        = 0;
+  bool        executes    = true;
+  bool        replies     = true;
+  uint8_t     status      = STATUS_OK;
+  uint32_t    reply_data  = 0;
+
+  Payload     request{};
+  Payload     expected{};
+  int64_t     start       = -1;
+  int64_t     end         = -1;
+  int64_t     executed    = -1;
+  int64_t     replied     = -1;
+  bool        asserts     = false;
+  bool        armed       = false;
+  bool        skipped     = false;
+  std::vector<std::string> problems;
+};
+
+// Reset edges as the domain's own clock samples them, core, gear left and
+// gear right, and the edges of the reset controller's outputs.
+struct ResetEdge {
+  int64_t time;
+  int64_t crossing;
+  int     phase;
+  bool    asserted;
+};
+
+template <typename T, typename = void> struct HasBusProbes : std::false_type {};
+template <typename T>
+struct HasBusProbes<T, std::void_t<decltype(std::declval<T &>().access_starts)>> : std::true_type {};
+
+// ----------------------------------------------------------------------
 // Bench
 // ----------------------------------------------------------------------
 struct ReadSample {
@@ -257,6 +478,64 @@ class Bench {
   int64_t                       hits_in    = 0;
   int64_t                       hits_seen  = 0;
   std::array<std::vector<std::pair<int64_t, int64_t>>, 2> edge_stops;
+
+  // register bus
+  std::vector<BusOp>        bus;
+  std::vector<std::string>  bus_notes;
+  bool    bus_probes     = false;
+  bool    quiet_seen     = false;
+  int64_t rtl_quiet      = -1;
+  int64_t quiet_end      = -1;
+  int64_t execute_lead   = -1;
+  uint32_t session_board = 0;
+  uint16_t next_sequence = 0;
+  size_t  bus_next       = 0;
+  int64_t wire_free      = 0;
+  int64_t pin_time       = NEVER;
+  size_t  pin_nibble     = 0;
+  std::vector<uint8_t> wire;
+  std::vector<uint8_t> tx_line;
+  bool    tx_active      = false;
+  bool    tx_enable      = false;
+  uint8_t tx_low         = 0;
+  uint8_t txc_level      = 0;
+  int     replies_taken  = 0;
+  uint32_t core_samples_seen = 0;
+  int64_t last_core_edge = -1;
+  std::array<uint16_t, 2> gear_samples_seen{};
+  std::array<int64_t, 2>  last_gear_edge{{-1, -1}};
+  std::array<int64_t, 2>  last_gear_crossing{{-1, -1}};
+  std::array<int, 3>      reset_seen{{-1, -1, -1}};
+  uint16_t access_starts_seen = 0;
+  uint8_t  raw_seen     = 0;
+  uint8_t  eth_seen     = 0;
+  int64_t  core_offset  = NEVER;
+  std::array<std::array<int64_t, 2>, 2> gear_offset{{{NEVER, NEVER}, {NEVER, NEVER}}};
+  std::array<std::vector<ResetEdge>, 3>                 domain_edges;
+  std::array<std::vector<std::pair<int64_t, bool>>, 3>  raw_edges;
+  std::vector<std::pair<int64_t, bool>>                 eth_edges;
+  std::array<std::vector<ResetEdge>, 2>                 read_clears;
+  std::array<int, 2>                                    side_current{{-1, -1}};
+
+  bool    in_outage(int64_t crossing) const;
+  int64_t next_rising(int64_t time) const {
+    int64_t count = (time - RXC_PHASE_FS + RXC_PERIOD_FS - 1) / RXC_PERIOD_FS;
+    return RXC_PHASE_FS + std::max<int64_t>(count, 0) * RXC_PERIOD_FS;
+  }
+  int64_t absolute_crossing(int64_t value, int64_t time) const {
+    int64_t nominal = crossing_at(time);
+    return value + ORBIT_CROSSINGS * int64_t(std::llround(double(nominal - value) / ORBIT_CROSSINGS));
+  }
+  void plan_bus();
+  void note_bus_timing();
+  void schedule_bus(int64_t now);
+  bool land(BusOp &op, int64_t now);
+  void start_frame(BusOp &op, int64_t start);
+  void take_execute(int64_t now);
+  void take_reply(int64_t now);
+  void take_eth_edge(int64_t now, bool asserted);
+  template <typename Model> void drive_bus(Model &top, int64_t now);
+  template <typename Model> void observe_bus(Model &top, int64_t now);
 
   int64_t time_of(int64_t crossing) const { return ORIGIN_FS + (crossing - first_crossing) * CROSSING_FS; }
   int64_t crossing_at(int64_t time) const {
@@ -353,6 +632,7 @@ bool Bench::setup() {
     end_crossing = std::min(end_crossing, options.stop_at);
   end_fs = time_of(end_crossing);
   reads.assign(size_t(end_crossing - first_crossing + 8), ReadSample{});
+  plan_bus();
 
   // A hit word on lane 9 in window 600 or later gets one payload bit flipped.
   if (options.fault == "input-bit") {
@@ -407,6 +687,482 @@ void Bench::apply_record_faults() {
     expect.constants["EB_OFFSET"]++;
     notes.push_back("fault: CONST EB_OFFSET raised by one");
   }
+}
+
+// ----------------------------------------------------------------------
+// Register bus plan
+// ----------------------------------------------------------------------
+// Every run opens a session when the quiet time ends and reads IDENTITY,
+// which gives the time from the first nibble of a frame to the start of
+// execute. Each domain reset of the stimulus becomes a write of
+// RESET_HOLD or ETH_RESET, and each access a read of a register of its
+// domain whose value is known at that time.
+bool Bench::in_outage(int64_t crossing) const {
+  bool out = false;
+  for (const StimEvent &event : stim.events)
+    if (event.crossing <= crossing && (event.kind == "CLOCK_STOP" || event.kind == "CLOCK_RETURN"))
+      out = event.kind == "CLOCK_STOP";
+  return out;
+}
+
+void Bench::plan_bus() {
+  BusOp open;
+  open.label      = "OPEN";
+  open.timing     = Timing::AfterQuiet;
+  open.opcode     = OPCODE_OPEN;
+  open.executes   = false;
+  open.reply_data = IDENTITY_VALUE;
+  bus.push_back(open);
+
+  BusOp identity;
+  identity.label      = "IDENTITY read";
+  identity.timing     = Timing::AfterReply;
+  identity.address    = ADDRESS_IDENTITY;
+  identity.reply_data = IDENTITY_VALUE;
+  if (options.fault == "reply-word") {
+    identity.reply_data ^= 0x100;
+    notes.push_back("fault: expected data of the IDENTITY read changed");
+  }
+  bus.push_back(identity);
+
+  // Gear registers are read just after a reset of their side, which has
+  // cleared the parity count, while the lanes still train.
+  static const std::map<std::string, int>      hold_bit = {{"core", 0}, {"gear_left", 1}, {"gear_right", 2}};
+  static const std::map<std::string, uint32_t> register_of = {
+      {"local", ADDRESS_IDENTITY}, {"eth_rx", ADDRESS_IDENTITY}, {"core", ADDRESS_OUTPUT_LATENCY},
+      {"gear_left", 0x104}, {"gear_right", 0x1C4}};
+  static const std::map<std::string, uint32_t> value_of = {
+      {"local", IDENTITY_VALUE}, {"eth_rx", IDENTITY_VALUE}, {"core", uint32_t(OUTPUT_LATENCY)},
+      {"gear_left", 0}, {"gear_right", 0}};
+
+  unsigned hold = 0;
+  std::vector<BusOp> planned;
+  for (const StimEvent &event : stim.events) {
+    BusOp op;
+    op.crossing = event.crossing;
+    op.line     = event.line;
+    op.domain   = event.domain;
+    if (event.kind == "RESET_ASSERT" || event.kind == "RESET_RELEASE") {
+      op.asserts = event.kind == "RESET_ASSERT";
+      op.timing  = Timing::Effect;
+      op.opcode  = OPCODE_WRITE;
+      auto bit   = hold_bit.find(event.domain);
+      if (bit != hold_bit.end()) {
+        hold       = op.asserts ? hold | 1u << bit->second : hold & ~(1u << bit->second);
+        op.label   = format("RESET_HOLD %x write", hold);
+        op.address = ADDRESS_RESET_HOLD;
+        op.data    = hold;
+        op.effect  = bit->second;
+      } else if (event.domain == "eth_rx" && op.asserts) {
+        op.label   = "ETH_RESET write";
+        op.address = ADDRESS_ETH_RESET;
+        op.data    = 1;
+        op.effect  = 3;
+      } else
+        continue;
+      planned.push_back(op);
+    } else if (event.kind == "ACCESS") {
+      const AccessRecord *record = nullptr;
+      for (const AccessRecord &candidate : expect.accesses)
+        if (candidate.crossing == event.crossing && candidate.domain == event.domain)
+          record = &candidate;
+      bool ok       = record && record->outcome == "OK";
+      op.record     = true;
+      op.label      = event.domain + " access";
+      op.address    = register_of.at(event.domain);
+      op.line       = record ? record->line : event.line;
+      op.reply_data = ok ? value_of.at(event.domain) : 0;
+      op.status     = ok ? STATUS_OK : in_outage(event.crossing) ? STATUS_NOCLOCK : STATUS_RESET;
+      op.timing     = Timing::Execute;
+      if (!record) {
+        op.skipped = true;
+        op.problems.push_back("not sent, expected.txt has no A record for it");
+      }
+      // A request that eth_rx must drop reads BOARD_PORT, so that a reply to
+      // it cannot pass for that of the next request, which reuses its
+      // sequence number.
+      if (event.domain == "eth_rx") {
+        op.executes = op.replies = ok;
+        op.address  = ok ? ADDRESS_IDENTITY : ADDRESS_BOARD_PORT;
+        op.timing   = ok ? Timing::Execute : Timing::Frame;
+        for (const StimEvent &release : stim.events)
+          if (ok && release.kind == "RESET_RELEASE" && release.domain == "eth_rx" && release.crossing == event.crossing)
+            op.timing = Timing::EthRelease;
+      }
+      planned.push_back(op);
+    }
+  }
+  std::stable_sort(planned.begin(), planned.end(), [](const BusOp &a, const BusOp &b) {
+    return a.crossing != b.crossing ? a.crossing < b.crossing : !a.record && b.record;
+  });
+  if (options.fault == "reset-late")
+    for (BusOp &op : planned)
+      if (op.effect >= 0 && op.effect < 3) {
+        op.crossing++;
+        notes.push_back(format("fault: %s aimed at crossing %lld", op.label.c_str(), (long long)op.crossing));
+        break;
+      }
+  bus.insert(bus.end(), planned.begin(), planned.end());
+}
+
+// ----------------------------------------------------------------------
+// Register bus timing
+// ----------------------------------------------------------------------
+// Requests go out one frame after the other in plan order. Each frame
+// starts on a receive clock edge chosen so that execute, or the reset it
+// causes, falls inside the window that its crossing allows, nearest the
+// preferred point.
+void Bench::schedule_bus(int64_t now) {
+  while (pin_time == NEVER && bus_next < bus.size()) {
+    BusOp &op = bus[bus_next];
+    if (op.skipped || op.start >= 0) {
+      bus_next++;
+      continue;
+    }
+    if (op.timing == Timing::AfterQuiet) {
+      if (quiet_end >= 0)
+        start_frame(op, next_rising(std::max(quiet_end + OPEN_DELAY_FS, wire_free)));
+      return;
+    }
+    if (op.timing == Timing::AfterReply) {
+      const BusOp &before = bus[bus_next - 1];
+      if (before.replied >= 0)
+        start_frame(op, next_rising(std::max(before.replied + NEXT_DELAY_FS, wire_free)));
+      else if (before.skipped || (before.end >= 0 && now > before.end + REPLY_WAIT_FS)) {
+        op.skipped = true;
+        op.problems.push_back("not sent, the OPEN got no reply");
+        continue;
+      }
+      return;
+    }
+    if (now < time_of(op.crossing) - PLAN_AHEAD_FS)
+      return;
+    if (execute_lead < 0) {
+      op.skipped = true;
+      op.problems.push_back("not sent, no execute time was measured before it was due");
+      continue;
+    }
+    if (op.timing == Timing::EthRelease) {
+      op.armed = true;
+      if (now < time_of(op.crossing + 2 * BUS_SPACING))
+        return;
+      op.armed   = false;
+      op.skipped = true;
+      op.problems.push_back("not sent, eth_rx did not leave its reset");
+      continue;
+    }
+    if (!land(op, now))
+      op.skipped = true;
+  }
+}
+
+bool Bench::land(BusOp &op, int64_t now) {
+  double  low = 0, high = 0, preferred = 0;
+  int64_t lead = execute_lead;
+  int64_t x    = op.crossing;
+  if (op.timing == Timing::Execute || op.timing == Timing::Frame) {
+    // One local cycle into the crossing leaves room for the drift of the
+    // local oscillator since the lead was measured.
+    low       = double(time_of(x));
+    high      = double(time_of(x + 1));
+    preferred = low + LOCAL_FS;
+    lead      = op.timing == Timing::Execute ? execute_lead : 0;
+  } else if (op.effect == 0) {
+    if (core_offset == NEVER) {
+      op.problems.push_back("not sent, no core count to time it against");
+      return false;
+    }
+    double edge = double(time_of(x) + core_offset);
+    low         = op.asserts ? edge : edge - 3 * CORE_CYCLE_FS;
+    high        = low + CORE_CYCLE_FS;
+    preferred   = low + CORE_CYCLE_FS / 2;
+    lead       += HOLD_EFFECT_FS;
+  } else if (op.effect <= 2 && op.asserts) {
+    // The lanes drop their buffer ready flag on the first gear edge after
+    // the reset rises, and the core sees it through a two-stage
+    // synchronizer. That gear edge must fall in the second core cycle
+    // before crossing x, so that the first read of x is the first read lost.
+    int side = op.effect - 1;
+    if (core_offset == NEVER || gear_offset[side][0] == NEVER) {
+      op.problems.push_back("not sent, no core or gear count to time it against");
+      return false;
+    }
+    double edge    = double(time_of(x) + core_offset);
+    double target  = edge - 1.5 * CORE_CYCLE_FS;
+    double gear    = double(time_of(x & ~int64_t(1)) + gear_offset[side][0]);
+    int64_t guess  = next_rising(int64_t(target) - execute_lead - HOLD_EFFECT_FS - RXC_HALF_FS);
+    int64_t best   = -1;
+    double  margin = 0;
+    for (int k = -4; k <= 4; k++) {
+      int64_t candidate = guess + k * RXC_PERIOD_FS;
+      double  rise      = double(candidate + execute_lead + HOLD_EFFECT_FS);
+      double  ready     = gear + std::floor((rise - gear) / GEAR_CYCLE_FS + 1.0) * GEAR_CYCLE_FS;
+      double  room      = std::min({ready - (edge - 2 * CORE_CYCLE_FS), edge - CORE_CYCLE_FS - ready,
+                                    ready - rise});
+      if (room > margin) {
+        margin = room;
+        best   = candidate;
+      }
+    }
+    if (best < 0 || margin < 0.5e6) {
+      op.problems.push_back(format("not sent, no frame start drops the buffer ready flag in the second core cycle "
+                                   "before crossing %lld", (long long)x));
+      return false;
+    }
+    int64_t earliest = std::max(now + RXC_PERIOD_FS, wire_free);
+    if (best < earliest) {
+      op.problems.push_back(format("not sent, its frame would have to start %.1f ns before the line is free",
+                                   double(earliest - best) / 1e6));
+      return false;
+    }
+    start_frame(op, best);
+    return true;
+  } else if (op.effect <= 2) {
+    int side = op.effect - 1;
+    if (gear_offset[side][0] == NEVER || gear_offset[side][1] == NEVER) {
+      op.problems.push_back("not sent, no gear count to time it against");
+      return false;
+    }
+    // The release passes three synchronizer stages of the gear clock.
+    low       = double(time_of(x) + gear_offset[side][x & 1]) - 3 * GEAR_CYCLE_FS;
+    high      = double(time_of(x + 1) + gear_offset[side][(x + 1) & 1]) - 3 * GEAR_CYCLE_FS;
+    preferred = low + GEAR_CYCLE_FS / 2;
+    lead     += HOLD_EFFECT_FS;
+  } else {
+    // eth_rx first runs on the fourth rising edge of rgmii_rxc after
+    // ETH_RESET falls, and the local edges keep their place between them.
+    int64_t running = ETH_RESET_FS + 4 * RXC_PERIOD_FS - execute_lead % RXC_PERIOD_FS;
+    low  = double(time_of(x));
+    high = double(time_of(x + 1));
+    for (const StimEvent &event : stim.events)
+      if (event.kind == "RESET_RELEASE" && event.domain == "eth_rx" && event.crossing > x) {
+        low  = std::max(low, double(time_of(event.crossing) - running));
+        high = std::min(high, double(time_of(event.crossing + 1) - running));
+        break;
+      }
+    preferred = (low + high) / 2;
+    lead     += ETH_EFFECT_FS;
+  }
+
+  int64_t start = next_rising(int64_t(preferred) - lead - RXC_HALF_FS);
+  for (int64_t shifted : {start, start - RXC_PERIOD_FS, start + RXC_PERIOD_FS})
+    if (double(shifted + lead) >= low && double(shifted + lead) < high) {
+      start = shifted;
+      low   = -1;
+      break;
+    }
+  if (low >= 0) {
+    op.problems.push_back(format("not sent, no frame start puts its effect %.3f to %.3f ns after crossing %lld "
+                                 "begins", (low - double(time_of(x))) / 1e6, (high - double(time_of(x))) / 1e6,
+                                 (long long)x));
+    return false;
+  }
+  int64_t earliest = std::max(now + RXC_PERIOD_FS, wire_free);
+  if (start < earliest) {
+    op.problems.push_back(format("not sent, its frame would have to start %.1f ns before the line is free",
+                                 double(earliest - start) / 1e6));
+    return false;
+  }
+  start_frame(op, start);
+  return true;
+}
+
+void Bench::start_frame(BusOp &op, int64_t start) {
+  bool     open     = op.opcode == OPCODE_OPEN;
+  uint16_t sequence = open ? 0 : next_sequence;
+  uint32_t board    = open ? 0 : session_board;
+  op.request  = request_words(op.opcode, sequence, board, op.address, op.data);
+  op.expected = reply_words(op.request, open ? 1 : board, op.reply_data, op.status);
+  if (!open && op.replies)
+    next_sequence++;
+  wire       = request_line(op.request);
+  op.start   = start;
+  op.end     = start + int64_t(wire.size()) * RXC_PERIOD_FS;
+  wire_free  = op.end + FRAME_GAP_FS;
+  pin_nibble = 0;
+  pin_time   = start - PIN_SETUP_FS;
+}
+
+// ----------------------------------------------------------------------
+// Register bus pins and probes
+// ----------------------------------------------------------------------
+// The low nibble of a byte is sampled on the rising edge of rgmii_rxc and
+// the high one on the falling edge, with rgmii_rx_ctl high on both.
+template <typename Model> void Bench::drive_bus(Model &top, int64_t now) {
+  if (now != pin_time)
+    return;
+  if (pin_nibble < 2 * wire.size()) {
+    uint8_t byte     = wire[pin_nibble / 2];
+    top.rgmii_rx_ctl = 1;
+    top.rgmii_rxd    = pin_nibble % 2 ? byte >> 4 : byte & 0xF;
+    pin_nibble++;
+    pin_time += RXC_HALF_FS;
+  } else {
+    top.rgmii_rx_ctl = 0;
+    top.rgmii_rxd    = 0;
+    pin_time         = NEVER;
+  }
+}
+
+template <typename Model> void Bench::observe_bus(Model &top, int64_t now) {
+  if constexpr (HasBusProbes<Model>::value) {
+    bus_probes = true;
+
+    // quiet time, once seen asserted after power-up
+    if (top.bus_quiet)
+      quiet_seen = true;
+    else if (quiet_seen && quiet_end < 0)
+      quiet_end = now;
+
+    if (top.access_starts != access_starts_seen) {
+      access_starts_seen = top.access_starts;
+      take_execute(now);
+    }
+    if (top.eth_rx_reset != eth_seen) {
+      eth_seen = top.eth_rx_reset;
+      take_eth_edge(now, eth_seen);
+    }
+    if (top.reset_raw != raw_seen) {
+      for (int index = 0; index < 3; index++)
+        if (((top.reset_raw ^ raw_seen) >> index) & 1)
+          raw_edges[index].push_back({now, bool((top.reset_raw >> index) & 1)});
+      raw_seen = top.reset_raw;
+    }
+
+    // core samples, each describing the core cycle that ends now
+    if (uint32_t(top.read_count) != core_samples_seen) {
+      core_samples_seen = top.read_count;
+      if (top.read_valid) {
+        int64_t crossing = absolute_crossing(top.read_crossing, now);
+        int     phase    = top.read_phase;
+        bool    reset    = top.read_reset;
+        if (phase == 0 && last_core_edge >= 0)
+          core_offset = last_core_edge - time_of(crossing);
+        if (reset_seen[0] >= 0 && reset != bool(reset_seen[0]))
+          domain_edges[0].push_back({now, crossing, phase, reset});
+        reset_seen[0] = reset;
+        for (int side = 0; side < 2; side++) {
+          int current = (uint32_t(top.read_current) >> (12 * side)) & 0xFFF ? 1 : 0;
+          if (!reset && side_current[side] == 1 && !current)
+            read_clears[side].push_back({now, crossing, phase, true});
+          side_current[side] = reset ? -1 : current;
+        }
+      } else
+        reset_seen[0] = -1;
+      last_core_edge = now;
+    }
+
+    // gear samples of each side
+    for (int side = 0; side < 2; side++) {
+      if (top.gear_samples[side] == gear_samples_seen[side])
+        continue;
+      gear_samples_seen[side] = top.gear_samples[side];
+      int &seen = reset_seen[1 + side];
+      if ((top.gear_valid_seen >> side) & 1) {
+        int64_t crossing = absolute_crossing(top.gear_crossing_seen[side], now);
+        bool    reset    = (top.gear_reset_seen >> side) & 1;
+        if (crossing != last_gear_crossing[side] && last_gear_edge[side] >= 0)
+          gear_offset[side][crossing & 1] = last_gear_edge[side] - time_of(crossing);
+        if (seen >= 0 && reset != bool(seen))
+          domain_edges[1 + side].push_back({now, crossing, 0, reset});
+        last_gear_crossing[side] = crossing;
+        seen                     = reset;
+      } else {
+        last_gear_crossing[side] = -1;
+        seen                     = -1;
+      }
+      last_gear_edge[side] = now;
+    }
+
+    // reply frames, the low nibble after the rising edge of rgmii_txc
+    if (top.rgmii_txc != txc_level) {
+      txc_level = top.rgmii_txc;
+      if (txc_level) {
+        tx_low    = top.rgmii_txd;
+        tx_enable = top.rgmii_tx_ctl;
+        if (!tx_enable && tx_active) {
+          tx_active = false;
+          take_reply(now);
+        }
+      } else if (tx_enable) {
+        if (!tx_active) {
+          tx_active = true;
+          tx_line.clear();
+        }
+        tx_line.push_back(uint8_t(top.rgmii_txd << 4 | tx_low));
+        if (!top.rgmii_tx_ctl)
+          bus_notes.push_back(format("transmit error flag in crossing %lld", (long long)crossing_at(now)));
+      }
+    }
+
+    schedule_bus(now);
+  } else {
+    (void)top;
+    (void)now;
+  }
+}
+
+void Bench::take_execute(int64_t now) {
+  for (BusOp &op : bus)
+    if (op.start >= 0 && op.executes && op.executed < 0) {
+      op.executed = now;
+      if (&op == &bus[1])
+        execute_lead = now - op.start;
+      return;
+    }
+  bus_notes.push_back(format("execute started in crossing %lld with no request waiting for it",
+                             (long long)crossing_at(now)));
+}
+
+void Bench::take_reply(int64_t now) {
+  replies_taken++;
+  if (options.fault == "reply-lost" && replies_taken == 2) {
+    notes.push_back(format("fault: reply frame of crossing %lld not taken", (long long)crossing_at(now)));
+    return;
+  }
+  Payload     words{};
+  std::string fault = decode_reply(tx_line, words);
+  if (!fault.empty()) {
+    bus_notes.push_back(format("reply frame in crossing %lld: %s", (long long)crossing_at(now), fault.c_str()));
+    return;
+  }
+  for (BusOp &op : bus) {
+    bool same = op.start >= 0 && op.replied < 0 && (words[0] ^ 0x00800000u) == op.request[0] &&
+                words[1] == op.request[1] && words[3] == op.request[3] &&
+                (op.opcode == OPCODE_OPEN || words[2] == op.request[2]);
+    if (!same)
+      continue;
+    op.replied = now;
+    if (!op.replies)
+      op.problems.push_back(format("reply in crossing %lld, the board must drop this request",
+                                   (long long)crossing_at(now)));
+    for (int k = 0; k < 6; k++)
+      if (words[k] != op.expected[k])
+        op.problems.push_back(format("reply word %d is %08x, expected %08x", k, words[k], op.expected[k]));
+    if (op.opcode == OPCODE_OPEN)
+      session_board = words[2];
+    return;
+  }
+  bus_notes.push_back(format("reply in crossing %lld matches no request: %08x %08x %08x %08x %08x %08x",
+                             (long long)crossing_at(now), words[0], words[1], words[2], words[3], words[4],
+                             words[5]));
+}
+
+// The request of an access in the first receive cycle after eth_rx leaves
+// its reset starts on the next rising edge, so its first nibble is taken
+// by the first cycle out of reset.
+void Bench::take_eth_edge(int64_t now, bool asserted) {
+  eth_edges.push_back({now, asserted});
+  if (asserted || bus_next >= bus.size() || !bus[bus_next].armed || bus[bus_next].start >= 0)
+    return;
+  BusOp  &op    = bus[bus_next];
+  int64_t start = next_rising(now + 1);
+  op.armed      = false;
+  if (start < wire_free || pin_time != NEVER) {
+    op.skipped = true;
+    op.problems.push_back("not sent, the line was busy when eth_rx left its reset");
+  } else
+    start_frame(op, start);
 }
 
 // ----------------------------------------------------------------------
@@ -497,6 +1253,7 @@ void Bench::simulate() {
 
   rtl_eb_offset = int(top->eb_offset);
   rtl_relock    = int(top->relock_wait);
+  rtl_quiet     = quiet_cycles_of(*top);
   for (int lane = 0; lane < OUTPUT_LANES; lane++)
     transitions[lane].push_back({0, 0});
   uint16_t outputs     = 0;
@@ -512,7 +1269,7 @@ void Bench::simulate() {
   while (true) {
     int64_t next = top->eventsPending() ? int64_t(top->nextTimeSlot()) : NEVER;
     int64_t mine = std::min({clock_index < clock_edges.size() ? clock_edges[clock_index].time : NEVER,
-                             osc_time(), rxc_time()});
+                             osc_time(), rxc_time(), pin_time});
     for (const LaneDriver &driver : lanes)
       mine = std::min(mine, driver.next_time);
     int64_t now = std::min(next, mine);
@@ -532,6 +1289,7 @@ void Bench::simulate() {
         top->rgmii_rxc = !top->rgmii_rxc;
         rxc_count++;
       }
+      drive_bus(*top, now);
       for (LaneDriver &driver : lanes)
         if (driver.next_time == now) {
           driver.level = driver.next_level;
@@ -543,6 +1301,7 @@ void Bench::simulate() {
         }
     }
     top->eval();
+    observe_bus(*top, now);
 
     // output pins
     uint16_t pins = uint16_t(top->trig_out | (top->ro_out << TRIGGER_LANES));
@@ -746,6 +1505,10 @@ void Bench::check_constants() {
                                           {"EB_OFFSET", eb_offset},
                                           {"L1_LATENCY", L1_LATENCY},
                                           {"RELOCK_WAIT", stim.relock_wait}};
+  // The netlist case lists no QUIET_CYCLES, because the netlist keeps 2^27.
+  auto quiet = expect.constants.find("QUIET_CYCLES");
+  if (quiet != expect.constants.end())
+    board["QUIET_CYCLES"] = simulated ? rtl_quiet : quiet->second;
   for (const auto &[name, value] : board) {
     auto found = expect.constants.find(name);
     if (found == expect.constants.end()) {
@@ -755,7 +1518,7 @@ void Bench::check_constants() {
       check.verdict = "FAIL";
       check.details.push_back(format("%s %lld in expected.txt, %lld in the %s", name.c_str(),
                                      (long long)found->second, (long long)value,
-                                     name == "EB_OFFSET" && simulated ? "RTL" :
+                                     (name == "EB_OFFSET" || name == "QUIET_CYCLES") && simulated ? "RTL" :
                                      name == "RELOCK_WAIT"            ? "stimulus" : "specification"));
     }
   }
@@ -770,27 +1533,6 @@ void Bench::check_constants() {
                                    stim.relock_wait));
   }
   check.summary = format("%zu constants", expect.constants.size());
-}
-
-void Bench::check_events() {
-  Check &check = add("events");
-  int driven = 0, undriven = 0;
-  for (const StimEvent &event : stim.events) {
-    if (event.kind == "CLOCK_STOP" || event.kind == "CLOCK_RETURN") {
-      driven++;
-      continue;
-    }
-    undriven++;
-    check.verdict = "FAIL";
-    if (event.kind == "ACCESS")
-      check.details.push_back(format("crossing %lld ACCESS %s not made: the bench has no register bus driver",
-                                     (long long)event.crossing, event.domain.c_str()));
-    else
-      check.details.push_back(format("crossing %lld %s %s not driven: domain resets are requested over the "
-                                     "register bus, which the bench does not drive",
-                                     (long long)event.crossing, event.kind.c_str(), event.domain.c_str()));
-  }
-  check.summary = format("%d driven, %d not driven", driven, undriven);
 }
 
 void Bench::check_frames(const char *name, const std::map<int64_t, OutputFrame> &records, int lane_base,
@@ -1008,6 +1750,25 @@ void Bench::check_locks() {
         on = event.kind == "CLOCK_RETURN";
     return on;
   };
+  // A gear reset clears the words of its side that are not read yet, so a
+  // word is lost when the reset meets the crossings from its arrival to its
+  // read, inside a window that its lock record counts as delivered.
+  std::array<std::vector<std::pair<int64_t, int64_t>>, 2> gear_resets;
+  for (const StimEvent &event : stim.events)
+    if (event.domain == "gear_left" || event.domain == "gear_right") {
+      auto &resets = gear_resets[event.domain == "gear_right"];
+      if (event.kind == "RESET_ASSERT")
+        resets.push_back({event.crossing, NEVER});
+      else if (event.kind == "RESET_RELEASE" && !resets.empty())
+        resets.back().second = event.crossing;
+    }
+  auto reset_meets = [&](int lane, int64_t crossing) {
+    for (const auto &[first, last] : gear_resets[lane >= 12])
+      if (first <= crossing + rtl_eb_offset && last > crossing)
+        return true;
+    return false;
+  };
+
   int64_t compared = 0, wrong = 0, mixed = 0;
   for (int64_t crossing = stim.first; crossing < stim.stop; crossing++) {
     const ReadSample *read      = sample(crossing);
@@ -1016,7 +1777,8 @@ void Bench::check_locks() {
       mixed += read->mixed;
     for (int lane = 0; lane < INPUT_LANES; lane++) {
       uint16_t line  = stim.word(crossing, lane);
-      uint16_t want  = expected_lock(lane, crossing / WINDOW) && even_parity(line) ? payload_of(line) : IDLE_PAYLOAD;
+      bool     kept  = expected_lock(lane, crossing / WINDOW) && even_parity(line) && !reset_meets(lane, crossing);
+      uint16_t want  = kept ? payload_of(line) : IDLE_PAYLOAD;
       bool     right = read_here && !read->mixed && read->word[lane] == want;
       if ((want & HIT_VALID) && clock_present(crossing + rtl_eb_offset)) {
         hits_in++;
@@ -1081,13 +1843,185 @@ void Bench::check_counters() {
                              ? "match" : "differ");
 }
 
+void Bench::check_events() {
+  Check &check = add("events");
+  int driven = 0, missed = 0;
+  auto miss = [&](const std::string &text) {
+    missed++;
+    check.verdict = "FAIL";
+    if (check.details.size() < size_t(options.details))
+      check.details.push_back(text);
+  };
+  static const std::map<std::string, int> domain_index = {{"core", 0}, {"gear_left", 1}, {"gear_right", 2}};
+  for (const StimEvent &event : stim.events) {
+    long long x = event.crossing;
+    if (event.kind == "CLOCK_STOP" || event.kind == "CLOCK_RETURN") {
+      driven++;
+      continue;
+    }
+    if (!simulated || !bus_probes) {
+      miss(format("crossing %lld %s %s not made: %s", x, event.kind.c_str(), event.domain.c_str(),
+                  simulated ? "the model has no register bus probes" : "loopback run"));
+      continue;
+    }
+    if (event.kind == "ACCESS") {
+      bool made = false;
+      for (const BusOp &op : bus)
+        made = made || (op.record && op.crossing == x && op.domain == event.domain && op.start >= 0);
+      if (made)
+        driven++;
+      else
+        miss(format("crossing %lld ACCESS %s not made", x, event.domain.c_str()));
+      continue;
+    }
+
+    // A reset lands when the domain's own clock first sees it in the
+    // crossing of the event, for the core in the first cycle of it.
+    bool        asserted = event.kind == "RESET_ASSERT";
+    const char *verb     = asserted ? "asserted" : "released";
+    if (event.domain == "local") {
+      miss(format("crossing %lld local reset %s not made: no register resets the local domain", x, verb));
+      continue;
+    }
+    if (event.domain == "eth_rx") {
+      const std::pair<int64_t, bool> *edge = nullptr;
+      for (const auto &candidate : eth_edges)
+        if (candidate.second == asserted && std::llabs(crossing_at(candidate.first) - x) <= 32 && !edge)
+          edge = &candidate;
+      int64_t seen = edge ? crossing_at(edge->first + (asserted ? 0 : RXC_PERIOD_FS)) : -1;
+      if (edge && seen == x)
+        driven++;
+      else
+        miss(edge ? format("crossing %lld eth_rx reset %s in crossing %lld", x, verb, (long long)seen)
+                  : format("crossing %lld eth_rx reset never %s", x, verb));
+      continue;
+    }
+    // A gear reset is asserted in crossing A when the first core read that
+    // finds the side's lanes idle is the first read of crossing A.
+    int                           index = domain_index.at(event.domain);
+    const std::vector<ResetEdge> &edges = index && asserted ? read_clears[index - 1] : domain_edges[index];
+    const ResetEdge              *edge  = nullptr;
+    bool                          first = index == 0 || asserted;
+    for (const ResetEdge &candidate : edges)
+      if (candidate.asserted == asserted && std::llabs(candidate.crossing - x) <= 32 &&
+          (!edge || std::llabs(candidate.crossing - x) < std::llabs(edge->crossing - x)))
+        edge = &candidate;
+    if (edge && edge->crossing == x && (!first || edge->phase == 0))
+      driven++;
+    else if (edge)
+      miss(format("crossing %lld %s reset %s in crossing %lld%s", x, event.domain.c_str(), verb,
+                  (long long)edge->crossing, first ? (edge->phase ? ", second core cycle" : ", first core cycle") : ""));
+    else
+      miss(format("crossing %lld %s reset never %s", x, event.domain.c_str(), verb));
+  }
+  check.summary = format("%d made in their crossing, %d not", driven, missed);
+}
+
 void Bench::check_accesses() {
   Check &check = add("access");
-  if (!expect.accesses.empty()) {
-    check.verdict = "FAIL";
-    check.details.push_back("no access made, the bench has no register bus driver");
+  if (!simulated) {
+    check.verdict = "SKIP";
+    check.summary = "loopback run";
+    return;
   }
-  check.summary = format("%zu records", expect.accesses.size());
+  auto detail = [&](const std::string &text) {
+    check.verdict = "FAIL";
+    if (check.details.size() < size_t(options.details))
+      check.details.push_back(text);
+  };
+  if (!bus_probes) {
+    if (!expect.accesses.empty())
+      detail("no access made, the model has no register bus probes");
+    check.summary = format("%zu records, no register bus probes", expect.accesses.size());
+    return;
+  }
+
+  // A model built with the board's own quiet time stays quiet through a
+  // case, which then has nothing to send.
+  if (quiet_end < 0 && bus.size() == 2 && expect.accesses.empty() && bus_notes.empty()) {
+    check.summary = format("no request, the quiet time of %lld cycles lasts past the run", (long long)rtl_quiet);
+    return;
+  }
+
+  int answered = 0, wrong = 0;
+  for (const BusOp &op : bus) {
+    std::vector<std::string> problems = op.problems;
+    if (op.start < 0 && !op.skipped)
+      problems.push_back(quiet_end < 0 ? "not sent, the quiet time did not end in the run"
+                                       : "not sent before the end of the run");
+    if (op.start >= 0) {
+      if (op.executes && op.executed < 0)
+        problems.push_back("execute never started");
+      if (op.replies && op.replied < 0)
+        problems.push_back("no reply");
+      if (op.record && op.timing == Timing::Execute && op.executed >= 0 && crossing_at(op.executed) != op.crossing)
+        problems.push_back(format("execute started in crossing %lld", (long long)crossing_at(op.executed)));
+      if (op.record && op.timing != Timing::Execute && crossing_at(op.start) != op.crossing)
+        problems.push_back(format("frame started in crossing %lld", (long long)crossing_at(op.start)));
+      if (op.timing == Timing::EthRelease) {
+        int64_t release = -1;
+        for (const auto &edge : eth_edges)
+          if (!edge.second && edge.first < op.start)
+            release = edge.first;
+        if (release < 0 || op.start - release != RXC_PERIOD_FS)
+          problems.push_back("frame not in the first receive cycle after the eth_rx reset");
+      }
+    }
+    std::string name = op.label;
+    if (op.record)
+      name += format(" of crossing %lld (expected.txt line %d)", (long long)op.crossing, op.line);
+    else if (op.crossing >= 0)
+      name += format(" for crossing %lld (stim.txt line %d)", (long long)op.crossing, op.line);
+    if (problems.empty())
+      answered++;
+    else
+      wrong++;
+    for (const std::string &problem : problems)
+      detail(name + ": " + problem);
+  }
+  for (const AccessRecord &record : expect.accesses) {
+    bool planned = false;
+    for (const BusOp &op : bus)
+      planned = planned || (op.record && op.crossing == record.crossing && op.domain == record.domain);
+    if (!planned)
+      detail(format("A record of crossing %lld %s (line %d) has no ACCESS event in stim.txt",
+                    (long long)record.crossing, record.domain.c_str(), record.line));
+  }
+  for (const std::string &note : bus_notes)
+    detail(note);
+  check.summary = format("%zu records, %zu requests: %d as expected, %d not, %zu other bus faults",
+                         expect.accesses.size(), bus.size(), answered, wrong, bus_notes.size());
+}
+
+// Measured bus timing, which sets the latencies of the plan
+void Bench::note_bus_timing() {
+  for (const BusOp &op : bus) {
+    if (op.start < 0)
+      continue;
+    std::string text = format("bus %s: frame from crossing %lld", op.label.c_str(), (long long)crossing_at(op.start));
+    if (op.executed >= 0)
+      text += format(", execute %.3f ns after the frame start, %.3f ns into crossing %lld",
+                     double(op.executed - op.start) / 1e6,
+                     double(op.executed - time_of(crossing_at(op.executed))) / 1e6,
+                     (long long)crossing_at(op.executed));
+    if (op.effect >= 0 && op.effect < 3 && op.executed >= 0)
+      for (const auto &edge : raw_edges[op.effect])
+        if (edge.first > op.executed && edge.second == op.asserts) {
+          text += format(", reset controller output %.3f ns after execute", double(edge.first - op.executed) / 1e6);
+          break;
+        }
+    if (op.effect == 3 && op.executed >= 0)
+      for (size_t k = 0; k < eth_edges.size(); k++)
+        if (eth_edges[k].first > op.executed && eth_edges[k].second) {
+          text += format(", eth_rx reset %.3f ns after execute", double(eth_edges[k].first - op.executed) / 1e6);
+          if (k + 1 < eth_edges.size())
+            text += format(" for %.3f ns", double(eth_edges[k + 1].first - eth_edges[k].first) / 1e6);
+          break;
+        }
+    if (op.replied >= 0)
+      text += format(", reply in crossing %lld", (long long)crossing_at(op.replied));
+    notes.push_back(text);
+  }
 }
 
 void Bench::check_run() {
@@ -1112,6 +2046,8 @@ void Bench::check_run() {
 }
 
 void Bench::analyse() {
+  if (simulated)
+    note_bus_timing();
   check_parse();
   check_constants();
   check_events();

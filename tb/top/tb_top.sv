@@ -2,7 +2,8 @@
 // tb_top.sv  Pin wrapper and internal probes of tsf_top
 // ----------------------------------------------------------------------
 module tb_top #(
-  parameter int RELOCK_WAIT = 4000
+  parameter int RELOCK_WAIT  = 4000,
+  parameter int QUIET_CYCLES = 1 << 27
 ) (
   input  logic        xclk_in,
   input  logic        osc_25m,
@@ -34,6 +35,7 @@ module tb_top #(
   output logic [11:0] read_crossing,
   output logic        read_valid,
   output logic        read_reset,
+  output logic        read_phase,
   output logic [24:0] read_current,
   output logic [11:0] read_word [25],
 
@@ -55,13 +57,26 @@ module tb_top #(
   output logic [15:0] left_retries,
   output logic [15:0] late_count,
   output logic [31:0] eb_offset,
-  output logic [31:0] relock_wait
+  output logic [31:0] relock_wait,
+
+  // register bus and domain resets
+  output logic [31:0] quiet_cycles,
+  output logic        bus_quiet,
+  output logic [15:0] access_starts,
+  output logic [3:0]  reset_status,
+  output logic [2:0]  reset_raw,
+  output logic        eth_rx_reset,
+  output logic [15:0] gear_samples [2],
+  output logic [1:0]  gear_reset_seen,
+  output logic [1:0]  gear_valid_seen,
+  output logic [11:0] gear_crossing_seen [2]
 );
 
   wire mdio;
 
   tsf_top #(
-    .RELOCK_WAIT (RELOCK_WAIT)
+    .RELOCK_WAIT  (RELOCK_WAIT),
+    .QUIET_CYCLES (QUIET_CYCLES)
   ) dut (
     .lane_in      (lane_in),
     .fcmd_in      (fcmd_in),
@@ -90,7 +105,8 @@ module tb_top #(
   );
 
   assign eb_offset   = 32'(dut.EB_OFFSET);
-  assign relock_wait = 32'(RELOCK_WAIT);
+  assign relock_wait  = 32'(RELOCK_WAIT);
+  assign quiet_cycles = 32'(QUIET_CYCLES);
 
   // ------------------------------------------------------------------
   // Core read samples
@@ -128,6 +144,7 @@ module tb_top #(
     read_crossing <= dut.core_crossing;
     read_valid    <= dut.core_count_valid;
     read_reset    <= dut.core_reset;
+    read_phase    <= dut.core_phase;
     read_current  <= current_now;
   end
 
@@ -142,5 +159,39 @@ module tb_top #(
   assign right_retries  = dut.right_retries;
   assign left_retries   = dut.left_retries;
   assign late_count     = dut.late_count;
+
+  // ------------------------------------------------------------------
+  // Register bus and domain resets
+  // ------------------------------------------------------------------
+  // access_starts counts the local edges at which execute takes the
+  // domain state. The gear samples pair each side's reset with the count
+  // held before the same gear edge, as the core read samples do.
+  assign bus_quiet    = dut.control.engine.quiet;
+  assign reset_status = dut.control.bank.reset_status;
+  assign eth_rx_reset = dut.eth_rx_reset;
+  assign reset_raw    = {dut.clocks.gear_right_reset_raw, dut.clocks.gear_left_reset_raw,
+                         dut.clocks.core_reset_raw};
+
+  initial access_starts = '0;
+
+  always_ff @(posedge dut.local_clock)
+    if (dut.control.access_start)
+      access_starts <= access_starts + 1'b1;
+
+  initial gear_samples = '{default: '0};
+
+  always_ff @(posedge dut.gear_clock_left) begin
+    gear_samples[0]       <= gear_samples[0] + 1'b1;
+    gear_reset_seen[0]    <= dut.gear_reset_left;
+    gear_valid_seen[0]    <= dut.count_valid_left;
+    gear_crossing_seen[0] <= dut.crossing_left;
+  end
+
+  always_ff @(posedge dut.gear_clock_right) begin
+    gear_samples[1]       <= gear_samples[1] + 1'b1;
+    gear_reset_seen[1]    <= dut.gear_reset_right;
+    gear_valid_seen[1]    <= dut.count_valid_right;
+    gear_crossing_seen[1] <= dut.crossing_right;
+  end
 
 endmodule

@@ -2,15 +2,55 @@
 
 ## 1. Bench
 
-The bench in `tb/top` runs `tsf_top` in Verilator 5.046 (`--timing`, time precision 1 fs) with the ECP5 models of `tb/prims`. A C++ harness reads `stim.txt` and drives the 24 input lanes and the fast-command lane as serial streams at 560 Mb/s, bit 13 first, each with the static skew of its `SKEW` line and the triangular drift of its `WANDER` line. The 40 MHz crossing clock is taken from the same time base, with its rising edge at the start of every crossing while the clock is present. The 25 MHz oscillator runs at the `LOCAL_PPM` offset from the start, and `rgmii_rxc` runs at 125 MHz with `rgmii_rx_ctl` and `rgmii_rxd` held at idle.
+The bench in `tb/top` runs `tsf_top` in Verilator 5.046 (`--timing`, time precision 1 fs) with the ECP5 models of `tb/prims`. A C++ harness reads `stim.txt` and drives the 24 input lanes and the fast-command lane as serial streams at 560 Mb/s, bit 13 first, each with the static skew of its `SKEW` line and the triangular drift of its `WANDER` line. The 40 MHz crossing clock is taken from the same time base, with its rising edge at the start of every crossing while the clock is present. The 25 MHz oscillator runs at the `LOCAL_PPM` offset from the start, and `rgmii_rxc` runs at exactly 125 MHz.
 
 The twelve output pins are recorded as transitions and cut into bits at the 1.786 ns bit time. A frame is found where eight 14-bit words of even parity carry the marker 1, 1, 1, 1, 0. For every `T` and `R` record the frame nearest its nominal slot (within four crossings) is compared lane by lane, window number and payloads included, and a lane whose mask bit is clear must show no frame there. Frames that meet a stopped edge clock of their side, a stopped crossing clock, or the 100 ns after either, are not taken, because the held pins and the words around them can pass for a frame. The latency of a frame is measured from the end of the last bit of window `w` at the fast-command pin (static skew included, wander left out) to the first bit of the frame at the output pin. Section 10.1 of the specification allows 934 to 946 ns, and the bench also requires every lane's latency to stay within 10 ps over the whole run.
 
-The bench has no register-bus driver, so `L` and `K` records and the `F` record are compared through probes in `tb/top/tb_top.sv`. A window of a lane counts as delivered when the elastic buffer matches any of its words at the core read, and only windows whose eight words were all read by a running core are compared. Every word the core reads is also compared with the stimulus (the `delivery` check). The receiver counters, the `bad_address` counts of the core and the fast-command counters of `tsf_top` are read after the last crossing.
+The lock (`L`), counter (`K`) and fast-command (`F`) records are compared through probes in `tb/top/tb_top.sv`. A window of a lane counts as delivered when the elastic buffer matches any of its words at the core read, and only windows whose eight words were all read by a running core are compared. Every word the core reads is also compared with the stimulus (the `delivery` check). A word is expected idle when a gear reset of its side meets the crossings from its arrival to its read, as section 12.4 of the specification states. The receiver counters, the `bad_address` counts of the core and the fast-command counters of `tsf_top` are read after the last crossing.
 
-A case passes only when every check passes. `A` records, events that cannot be driven, a record whose slot lies after the end of the run, an unparsed line and a run time-out are failures.
+A case passes only when every check passes. Events that cannot be made, a record whose slot lies after the end of the run, an unparsed line and a run time-out are failures.
 
-## 2. Use
+## 2. Register bus
+
+The bench drives request frames on `rgmii_rxd` and `rgmii_rx_ctl` and decodes the reply frames on `rgmii_txd`, `rgmii_tx_ctl` and `rgmii_txc` as the interface document (title "Track Segment Finder: Interface", sections 2 and 3) defines them. Each nibble is set 2 ns before the edge of `rgmii_rxc` that samples it, the low nibble for the rising edge. A reply is taken only with its preamble, both MAC addresses, the IPv4 header and checksum, the UDP ports, length and checksum, and the FCS correct, and its six 32-bit words are compared with the expected reply word for word.
+
+Every run opens a session with host number `0x5E551001` once the board leaves its quiet time, and reads `IDENTITY`. That read gives the time from the first nibble of a frame to the start of execute, and the later requests are timed from it. The stimulus events become the requests below.
+
+| Event | Request | Expected reply |
+|---|---|---|
+| `RESET_ASSERT` or `RESET_RELEASE` of core, gear_left or gear_right | `WRITE` of `RESET_HOLD` with the domains held after the event | `OK`, data 0 |
+| `RESET_ASSERT` of eth_rx | `WRITE` of 1 to `ETH_RESET` | `OK`, data 0 |
+| `ACCESS` of local | `READ` of `IDENTITY` | `0x54534631` |
+| `ACCESS` of core | `READ` of `OUTPUT_LATENCY` | `0x24` |
+| `ACCESS` of gear_left or gear_right | `READ` of `LANE_PARITY` of lane 0 or lane 12 | 0, the count a reset of the side has just cleared |
+| `ACCESS` of eth_rx | `READ` of `IDENTITY`, or of `BOARD_PORT` when eth_rx is in reset | `0x54534631`, or no reply |
+
+An `ERROR` record is expected as `NOCLOCK` (status 6) during a clock outage and as `RESET` (status 5) otherwise, with data 0. A request that eth_rx must drop reuses the sequence number of the next one, so it reads another register to keep the replies apart.
+
+The frame of each request is started on the edge of `rgmii_rxc` that puts execute, or the reset that it causes, in the window that its crossing allows. The crossing of the core and of each gear side is taken from probes of their counts. The latencies measured on the RTL at 0 ppm are given below. Execute starts that late because the receive FIFO holds each frame until its FCS has been checked.
+
+| Step | Time |
+|---|---|
+| First nibble of a request to the start of execute | 1338.2 ns |
+| Start of execute to the reset controller output | 48 ns (6 local cycles) |
+| Start of execute of the `ETH_RESET` write to the eth_rx reset | 1216 ns (152 local cycles) |
+| eth_rx reset, from its rise to its fall | 8213.8 ns |
+
+At -35 ppm (`tb_clock_loss`) execute starts 1336.7 to 1340.8 ns after the first nibble.
+
+The `events` check requires every reset to land in the crossing of its event, as each domain sees it. A core reset must first be seen in the first core cycle of crossing `A`, and released for the first core cycle of crossing `R`. A gear reset is asserted in crossing `A` when the first core read that finds the side's lanes idle is the first read of `A`, which the model's word rule needs. The buffer ready flag drops on the first gear edge after the reset and reaches the core through two flip-flops, so the reset rises before crossing `A` begins in the gear domain, which the model's rule for the receivers (held from crossing `A`) does not follow exactly. A gear release must leave its side out of reset from a gear cycle of crossing `R`. The eth_rx reset must rise in crossing `A`, and its first receive cycle after the release must lie in crossing `R`. The `access` check requires every request to be sent, every expected reply to arrive and match, no other reply or execute, and the execute of each access to start in the crossing of its record. The access after the eth_rx reset must start in the first receive cycle after the release.
+
+The bus cannot reproduce every event that the earlier cases held, so `scripts/make_case.py` now refuses what it cannot make. No register resets the local domain. Two requests need at least 28.8 crossings of line time, so a reset made with `RESET_HOLD` lasts at least that long, and the case writer keeps requests 36 crossings apart. `ETH_RESET` holds eth_rx for 1024 local cycles, so that reset lasts 329 crossings. The board drops requests for `QUIET_CYCLES` local cycles after its local reset, so the bench model is built with `QUIET_CYCLES = 8192` (65.5 us), which each case lists as a constant of its expected file. `tsf_top` passes the parameter to the control unit, with the specification's 2^27 as default. The three cases with events were changed as below.
+
+| Case | Before | After |
+|---|---|---|
+| `tb_core_reset` | core reset 7731 to 7738, core and local accesses in 7738 | core reset 7731 to 7843, core access 7767 (`ERROR`), local access 7803, core access 7879 |
+| `tb_clock_loss` | local and core accesses in 7673 | local access 7660, core access 7696 (`ERROR`), core access 10800 after the count load |
+| `tb_domain_resets` | resets of gear_left, local, eth_rx and gear_right of 2 to 14 crossings, each followed by an access in its release crossing | gear_left reset 7269 to 7347 with accesses 7305 (`ERROR`) and 7383, gear_right reset 7430 to 7474 with access 7510, eth_rx reset 7650 to 7979 with accesses 7750 (`ERROR`, no reply) and 7979 |
+
+An access in the first cycle after a reset ends is made only after the eth_rx reset, whose frame starts in the first receive cycle after the release. A reset made with `RESET_HOLD` is released by a write, and the next request executes one frame later, so its access follows 36 crossings after the release. `RESET_STATUS` would refuse an earlier one for 8 local cycles in any case. The access in the first local cycle after `RESET_STATUS` clears is covered by the `race` cases of the control unit bench, not here. No access is made in the first cycle after the recovery from the clock loss, whose end the bench cannot know in advance.
+
+## 3. Use
 
 The commands below build the models in `build/tb-top` and run the cases, the self-test and the four-state run.
 
@@ -21,11 +61,11 @@ tb/top/four_state.sh                      # Icarus, unknown outputs after reset
 make -f Makefile -f tb/top/top.mk top-test PYTHON=python3
 ```
 
-`RELOCK_WAIT` is a register of the control unit, so each value that a case asks for gets its own model with the `tsf_top` parameter set. A single case is run with `build/tb-top/model_3000/Vtb_top --case tests/cases/tb_smoke`, and its log lists every check and the first differences.
+`RELOCK_WAIT` and `QUIET_CYCLES` are top-level parameters, so each pair of values that the cases ask for gets its own model, and a case without `QUIET_CYCLES` shares any model of its `RELOCK_WAIT`. `--jobs` sets the cases run at once, `--build-jobs` (or `TB_TOP_BUILD_JOBS`) the Verilator build jobs, and `--build-dir` the folder. A single case is run with `build/tb-top/model_3000_8192/Vtb_top --case tests/cases/tb_smoke`, and its log lists every check, the timing of every request and the first differences.
 
-## 3. Bring-up
+## 4. Bring-up
 
-Every case starts its clock 3000 crossings before the orbit start of crossing 3584 and sets `RELOCK_WAIT = 3000`, so the count loads on that `BC0` without a pre-roll (`--preroll 0`). In `tb_smoke` the clock sequence runs from crossing 1756, after one retry of the right side. The log lines below show the count load in crossing `b = 3584` and the start of the core count nine crossings later, which section 11.5 of the specification now states.
+Every case starts its clock 3000 crossings before the orbit start of crossing 3584 and sets `RELOCK_WAIT = 3000`, so the count loads on that `BC0` without a pre-roll (`--preroll 0`). In `tb_smoke` the clock sequence runs from crossing 1756, after one retry of the right side, and the log lines below show the count load in crossing `b = 3584` and the start of the core count nine crossings later, which section 11.5 of the specification states.
 
 ```
 note clock sequence running in crossing 1756
@@ -35,7 +75,7 @@ note core count started, core crossing 3593 in crossing 3594
 
 In `tb_clock_loss` the clock stops in crossing 7653 and returns in 7700, the sequence runs again from crossing 8461, and the count loads on the `BC0` of crossing 10752 (`board crossing 10754`, core count from 10761).
 
-## 4. Differences resolved
+## 5. Differences resolved
 
 The cases of commit b5f424d failed in every case on four differences between the RTL and the model. Each was settled against the specification as follows.
 
@@ -49,47 +89,71 @@ The cases of commit b5f424d failed in every case on four differences between the
 
 The counters check also compared only the receiver counts and failed every case on `bad_address` and the fast-command counters, which `tsf_top` now holds. It reads them through probes as well. The model counts a bad address only while the hit windows run, as the RTL does.
 
-The table below compares the results before and after, on b5f424d and on 73fc840.
+## 6. Frames during a core reset
+
+With the register bus driven, `tb_core_reset` shows a difference between the RTL and the model that the earlier reset of 7 crossings could not show, because no frame slot began inside it. The model sends the frame of every invalid pass with the invalid flag set, as sections 11.2 and 12.4 of the specification require, since a core reset is not among the conditions of section 12.4 under which a side sends no frames. The RTL clears `output_sending` and `frame_enable` in `tsf_top` while `core_reset` is asserted, so the trigger and readout lanes send idle words without framing in the slots whose frame would be written during the reset. The RTL therefore disagrees with the specification. It is not changed here. The differences in the reset of crossings 7731 to 7842 are listed below.
+
+| Passes (slot crossings) | Expected | Seen at the pins |
+|---|---|---|
+| 961, readout (7732) | readout frame of window 1 | frame with window number 0 |
+| 962 to 967 (7740 to 7787) | trigger frames with status payload `800` in crossing 4 of lane 0, readout frames | no frame |
+| 968, 969 (7788 to 7803) | trigger status payload `800` | trigger payload `000`, readout frames with payload `1e9` in crossing 0 (968) and window number 0 (969) |
+| 970 to 975 (7804 to 7851) | as 962 to 967 | no frame |
+
+The bench names the first lane that differs in each slot, lane 0 here. The bits printed with `--bits` show the unframed idle word on trigger lanes 0, 4 and 7 and readout lane 2 from crossing 7744 to 7787. Passes 976 to 982, written after the release, are sent as invalid frames, and pass 983, the first valid one, matches. The trigger lane 0 latency check fails with them (615 slots framed, 603 measured). Every reset, access and reply of the case matches.
+
+## 7. Results
+
+The cases ran with `python3 tb/top/run_top.py --jobs 3 --build-jobs 3` on the RTL of 93ff317 with the `QUIET_CYCLES` parameter of `tsf_top` added, and the whole command took 2 min 11 s, about 1.5 min of it for the model build.
+
+```
+PASS  tb_smoke              19 s  
+PASS  tb_occupancy10        17 s  
+PASS  tb_parity_retrain     16 s  
+FAIL  tb_core_reset         15 s  failing: trigger, readout, latency
+PASS  tb_clock_loss         27 s  
+PASS  tb_domain_resets      14 s  
+5 passed, 1 failed
+```
+
+The table below compares the run of 73fc840, recorded before the bus driver was written, with this one.
 
 | Case | Before | After |
 |---|---|---|
-| `tb_smoke` | FAIL: trigger, readout, latency, counters | PASS |
-| `tb_occupancy10` | FAIL: trigger, readout, latency, counters | PASS |
-| `tb_parity_retrain` | FAIL: trigger, readout, latency, counters | PASS |
-| `tb_clock_loss` | FAIL: events, trigger, readout, latency, counters, access | FAIL: events, access |
-| `tb_core_reset` | FAIL: events, trigger, readout, latency, counters, access | FAIL: events, trigger, readout, access |
-| `tb_domain_resets` | FAIL: events, trigger, readout, latency, lock, delivery, counters, access | FAIL: events, trigger, readout, lock, delivery, counters, access |
+| `tb_smoke` | PASS | PASS |
+| `tb_occupancy10` | PASS | PASS |
+| `tb_parity_retrain` | PASS | PASS |
+| `tb_core_reset` | FAIL: events, trigger, readout, access | FAIL: trigger, readout, latency (section 6) |
+| `tb_clock_loss` | FAIL: events, access | PASS |
+| `tb_domain_resets` | FAIL: events, trigger, readout, lock, delivery, counters, access | PASS |
 
-## 5. Results
+## 8. Self-test and four-state run
 
-The cases ran on commit 73fc840 with `python3 tb/top/run_top.py`, after a build of about 2.5 min.
+The self-test runs sixteen variants and a time-out, and took 55 s on the model of section 7. Three are new. `reply word` changes the expected data of the `IDENTITY` read, `reply lost` leaves the second reply frame untaken, and both must fail the `access` check. `reset late` aims the first reset of `tb_domain_resets` one crossing late and must fail the `events` check while every reply still matches. The `receivers` variant now also requires the `access` check to pass on `tb_smoke`, which opens a session and reads `IDENTITY`.
 
 ```
-PASS  tb_smoke              35 s  
-PASS  tb_occupancy10        34 s  
-PASS  tb_parity_retrain     22 s  
-FAIL  tb_core_reset         25 s  failing: events, trigger, readout, access
-FAIL  tb_clock_loss         48 s  failing: events, access
-FAIL  tb_domain_resets      23 s  failing: events, trigger, readout, lock, delivery, counters, access
-3 passed, 3 failed
+PASS  self-test loopback       
+PASS  self-test trigger word   
+PASS  self-test readout word   
+PASS  self-test output bit     
+PASS  self-test output phase   
+PASS  self-test idle frame     
+PASS  self-test constant       
+PASS  self-test unparsed line  
+PASS  self-test early end      
+PASS  self-test receivers      
+PASS  self-test lock record    
+PASS  self-test counter record 
+PASS  self-test input bit      
+PASS  self-test reply word     
+PASS  self-test reply lost     
+PASS  self-test reset late     
+PASS  self-test time-out       time-out after 0.5 s
+17 passed, 0 failed
 ```
 
-In `tb_clock_loss` every trigger and readout frame matches, the events of the outage included, and the latency after the relock is the same as before the stop (939.286 to 939.786 ns on lane 0). The remaining failures all come from the register accesses and domain resets, which the bench cannot make without a register-bus driver.
+The four-state run was not part of this round.
 
-| Check | Cases | Cause |
-|---|---|---|
-| events, access | core reset, clock loss, domain resets | The bench has no driver of the RGMII pins, so no `ACCESS` is made and no domain reset is requested. |
-| trigger, readout | core reset | The core reset of crossings 7731 to 7738 is not made, so passes 962 to 969 go out valid where the model expects `INVALID` (status payload `800`). |
-| trigger, readout, lock, delivery, counters | domain resets | The gear resets are not made, so the lanes keep delivering where the model retrains them, and lane 3 counts a second parity error. |
+## 9. Not checked
 
-A register-bus driver was not written. It needs more than the frames of the session protocol. After every local reset the board drops requests for `QUIET_CYCLES` (1.07 s), so the 250 us runs need a shorter value, and `tsf_top` does not pass that parameter to the control unit. The access in the release crossing of the local reset of `tb_domain_resets` falls in that quiet time and would be dropped, while the model expects `OK`. Each domain reset and each access must also reach its domain in the crossing that the case names, through the Ethernet receive path and the synchronizers of the local domain, so the driver would have to time its frames from a measured latency. Two resets of `tb_domain_resets` cannot be requested over the bus as the case writes them. No register resets the local domain (`tsf_top` ties `local_reset_request` low, and only the local PLL starts a local reset), and `ETH_RESET` holds eth_rx for 1024 local cycles (8.2 us), while the case asks for 5 and 2 crossings. That case must change with the driver.
-
-## 6. Self-test and four-state run
-
-The self-test runs thirteen variants of `tb_smoke` and a time-out, and every variant gave the verdict it must give (`14 passed, 0 failed`). The new `counter record` variant raises the expected `bad_address` of lane 11 and the `resync` count by one, and the counters check fails on both.
-
-The four-state run did not build in this round. Icarus 13 stops at `rtl/generated/tsf_tables_pkg.sv:19` (`sorry: unpacked array parameters are not supported yet`), which the fit engine's tables brought in.
-
-## 7. Not checked
-
-No `L1A` falls in crossings `b` to `b + 4` of a count load in these cases, so the start of the readout with the core count is checked only by the model tests. No bad address is sent, so `bad_address` is compared at zero only. The netlist smoke case was regenerated with the model but not run on the netlist. The build warnings of the RTL are not looked at here, because lint is a check of its own.
+No `L1A` falls in crossings `b` to `b + 4` of a count load in these cases, so the start of the readout with the core count is checked only by the model tests. No bad address is sent, so `bad_address` is compared at zero only. The receiver counters are read through probes, not over the bus. The data of a gear register is known only just after a reset of its side, so the case writer refuses a gear access more than 48 crossings after one. Accesses between a clock return and the count load are refused, because their outcome depends on the progress of the recovery, and the model's rule for them (an error until the count loads) was not compared with the RTL. The latencies of section 2 were measured at 0 and -35 ppm only. The bench model was built from 93ff317, not from later RTL. The netlist smoke case was not run, and its wrapper has none of the bus probes, so the netlist bench makes no request.
