@@ -188,8 +188,16 @@ special cases are handled as follows.
 * A slot that has no pass by its ``FIRST_WRITE`` sends the frame of an
   invalid pass, and peaks that arrive from that cycle on see no previous pass.
 * After a core reset or a stop of the core count, the first stream to end is
-  invalid, because peaks may have been lost while the unit was held, and no
-  output strobe is asserted while the unit is held.
+  invalid, because peaks may have been lost while the unit was held. While
+  the unit is held it takes no peaks and sends no pass record or candidate
+  to the readout.
+* The frame slots follow the core count, which a core reset leaves running
+  (section 11.2), so every slot gets the frame of an invalid pass while the
+  unit is held. A pass whose frame is being written when the hold begins is
+  dropped while its status block is not yet formed, and its frame is then
+  written as that of an invalid pass. A frame whose status block is formed
+  is finished whole. Lane writes stop only while the core count is not
+  valid.
 
 The readout receives the pass record (window, validity and counts) three
 cycles after ``FIRST_WRITE`` and the candidates one a cycle in rank order

@@ -364,9 +364,10 @@ out of core reset.
 During a core reset the readout ignores every ``L1A``, which is neither
 counted nor answered, and it clears the latency buffer, the candidate ring,
 the builder, the derandomizer, the rule history and ``L1A_COUNT``. The
-readout lanes send idle payloads from the first crossing of the reset, and an
-event cut by the reset is never completed. A receiver sees such an event end
-without its trailer.
+readout lanes send idle payloads from the first crossing of the reset, framed
+with their window numbers as in every other slot, and an event cut by the
+reset is never completed. A receiver sees such an event end without its
+trailer.
 
 9.11 Counters
 -------------

@@ -81,7 +81,10 @@ model follows it.
   in crossing ``R`` the first valid pass is therefore
   ``w = ceil((R + 24 - EB_OFFSET) / 8)``. Invalid passes send frames without
   candidates and with the invalid flag set (section 8), and the merge unit
-  has no previous pass for the first valid pass.
+  has no previous pass for the first valid pass. The frame writers and the
+  output buffers run from the core count, which the reset leaves alone, so
+  the trigger and readout lanes keep their frames and window numbers through
+  the reset, the readout lanes with idle rows (section 9.10).
 * Gear reset of one side. The receivers of that side train again by the rule
   of section 4.1, and that side's output lanes send no frames (constant idle
   line words without framing) until the reset ends, then resume with the

@@ -853,7 +853,7 @@ module tsf_top
       else
         output_sending[group] <= 1'b0;
     end
-    if (core_reset) begin
+    if (!core_count_valid) begin
       output_sending <= '0;
       frame_enable   <= '0;
     end
@@ -914,8 +914,13 @@ module tsf_top
   // Output lane transmitters
   // ------------------------------------------------------------------
   // Trigger lanes 0 to 3 and readout lanes 0 and 1 are on the left, the
-  // others on the right.
+  // others on the right. The frame writers run through a core reset and
+  // send the frames of invalid passes and idle readout rows, so the lane
+  // buffers take their writes whenever the core count is valid.
   logic [11:0] output_lanes;
+  logic        output_reset;
+
+  assign output_reset = !core_count_valid;
 
   for (genvar lane = 0; lane < 12; lane++) begin : lane_transmitter
     localparam bit RIGHT = (lane >= 4 && lane < 8) || lane >= 10;
@@ -924,7 +929,7 @@ module tsf_top
       .FRAME_POSITION (OUTPUT_LATENCY % 8)
     ) transmitter (
       .core_clk       (core_clock),
-      .core_reset     (core_reset),
+      .core_reset     (output_reset),
       .core_write     (output_write[lane]),
       .core_crossing  (output_crossing[lane]),
       .core_word      (output_word[lane]),

@@ -68,6 +68,9 @@ module merge_unit
            OUTPUT_LATENCY);
   end
 
+  // A core reset holds the merge but not the frame schedule, which runs
+  // from the core count alone, so every slot of the reset still gets the
+  // frame of an invalid pass.
   logic       running;
   logic [3:0] cycle;
   logic       frame_arm;
@@ -78,7 +81,7 @@ module merge_unit
   always_comb begin
     running      = !reset && count_valid;
     cycle        = {crossing[2:0], phase};
-    frame_arm    = running && cycle == 4'(ARM_AT % 16);
+    frame_arm    = count_valid && cycle == 4'(ARM_AT % 16);
     frame_window = crossing[8:3] - 6'(1 + ARM_AT / 16);
     load_window  = cycle == 4'((FIRST_WRITE - 1) % 16) || cycle == 4'(FIRST_WRITE % 16)
                 || cycle == 4'((FIRST_WRITE + 1) % 16);
@@ -203,13 +206,14 @@ module merge_unit
   // ----------------------------------------------------------------------
   // Frame and report
   // ----------------------------------------------------------------------
-  // Output strobes are cut in the first cycle of a reset, so no transfer
-  // leaves while the unit is held.
+  // The readout strobes are cut in the first cycle of a reset, so no pass
+  // record leaves while the unit is held. Lane writes stop only with the
+  // count.
   logic frame_lane_write;
   logic frame_candidate_write;
   logic frame_report_write;
 
-  assign lane_write      = frame_lane_write && running;
+  assign lane_write      = frame_lane_write && count_valid;
   assign candidate_write = frame_candidate_write && running;
   assign report_write    = frame_report_write && running;
   assign stream_error    = error_now && running;
@@ -218,7 +222,8 @@ module merge_unit
     .OUTPUT_LATENCY (OUTPUT_LATENCY)
   ) frame (
     .clk               (clk),
-    .reset             (!running),
+    .reset             (!count_valid),
+    .hold              (!running),
     .arrive            (arrive),
     .arrive_index      (arrive_index),
     .arrive_word       (words),

@@ -8,6 +8,7 @@ module trigger_frame
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       hold,
 
   input  logic [1:0]                 arrive,
   input  logic [1:0][3:0]            arrive_index,
@@ -85,7 +86,9 @@ module trigger_frame
   // ----------------------------------------------------------------------
   // Pass record
   // ----------------------------------------------------------------------
-  // A frame slot without a pass sends the frame of an invalid pass.
+  // A frame slot without a pass sends the frame of an invalid pass. A hold
+  // drops the pass until its status block is formed, and a frame whose
+  // status is out is finished as it began, so no frame is sent half valid.
   logic             loaded;
   logic             pass_ok;
   logic [4:0]       candidates;
@@ -94,9 +97,10 @@ module trigger_frame
   logic [4:0]       not_owned;
   logic [6:0][11:0] counts;
   logic             frame_ok;
+  logic             sealed;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || (hold && !sealed))
       loaded <= 1'b0;
     else if (copy_words)
       loaded <= 1'b1;
@@ -112,7 +116,7 @@ module trigger_frame
     end
   end
 
-  assign frame_ok = loaded && pass_ok;
+  assign frame_ok = loaded && pass_ok && (sealed || !hold);
 
   // ----------------------------------------------------------------------
   // Write sequence
@@ -122,6 +126,7 @@ module trigger_frame
   // 3: the status block needs only the counts, which are final a cycle
   // before the ranks.
   logic       sequencing;
+  logic       unheld;
   logic [2:0] step;
   logic [2:0] step_now;
   logic       busy;
@@ -139,6 +144,7 @@ module trigger_frame
     window_low  = slot_window[2:0];
     crossing    = step_now < 3'd3 ? step_now + 3'd5 : step_now == 3'd3 ? 3'd4 : step_now - 3'd4;
     status_now  = step_now == 3'd3;
+    sealed      = busy && step_now > 3'd3;
     gather_now  = step_now[2];
     gather_high = step_now[1];
     case (crossing)
@@ -164,6 +170,13 @@ module trigger_frame
     if (frame_arm)
       slot_window <= frame_window;
   end
+
+  // No hold since the arm
+  always_ff @(posedge clk)
+    if (reset || hold)
+      unheld <= 1'b0;
+    else if (frame_arm)
+      unheld <= 1'b1;
 
   // ----------------------------------------------------------------------
   // Candidate halves
@@ -287,11 +300,11 @@ module trigger_frame
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || hold) begin
       reporting     <= 1'b0;
       report_step   <= '0;
       report_select <= '0;
-    end else if (busy && step_now == 3'd5) begin
+    end else if (busy && unheld && step_now == 3'd5) begin
       reporting     <= 1'b1;
       report_step   <= '0;
       report_select <= N'(1);
@@ -305,11 +318,11 @@ module trigger_frame
       report_pass  <= slot_window;
     end
 
-    if (reset) begin
+    if (reset || hold) begin
       report_write    <= 1'b0;
       candidate_write <= 1'b0;
     end else begin
-      report_write    <= busy && status_now;
+      report_write    <= busy && unheld && status_now;
       candidate_write <= reporting && {1'b0, report_step} < report_count;
     end
     candidate_pass  <= report_pass;

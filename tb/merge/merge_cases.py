@@ -423,8 +423,10 @@ def build_stimulus(case):
     for first, last in case.count_gaps:
         for cycle in range(max(first, 0), min(last, cycles)):
             rows[cycle][1] = 0
+    # power-up: the unit is held and the core count is not yet valid
     for cycle in range(4):
         rows[cycle][0] = 1
+        rows[cycle][1] = 0
     previous_end = -1
     for item in case.passes:
         if not item.sent:
@@ -478,6 +480,7 @@ def expected_events(case, rows, streams):
     """
     cycles = len(rows)
     running = [rows[cycle][0] == 0 and rows[cycle][1] == 1 for cycle in range(cycles)]
+    counting = [rows[cycle][1] == 1 for cycle in range(cycles)]
     arm_phase = (first_write(case.frame_write) - 2) % 16
     load_phases = {(first_write(case.frame_write) + step) % 16 for step in (-1, 0, 1)}
     forget_phase = first_write(case.frame_write) % 16
@@ -489,6 +492,11 @@ def expected_events(case, rows, streams):
         if first < 0 or last >= cycles:
             return False
         return all(running[first:last + 1])
+
+    def counted(first, last):
+        if first < 0 or last >= cycles:
+            return False
+        return all(counting[first:last + 1])
 
     # arrivals, spoiled streams and accepted stream ends
     errors = []
@@ -581,12 +589,12 @@ def expected_events(case, rows, streams):
     while slot_cycle(case, window) - 2 < cycles:
         slot = slot_cycle(case, window)
         window += 1
-        if slot - 2 < 0 or not running[slot - 2]:
+        if slot - 2 < 0 or not counting[slot - 2]:
             continue
-        chosen = None
+        chosen = loaded_at = None
         for cycle in (slot - 1, slot, slot + 1):
             if cycle in loads and run(cycle, slot + 2):
-                chosen = loads[cycle]
+                chosen, loaded_at = loads[cycle], cycle
         outcome = results.get(chosen["end"]) if chosen is not None else None
         if outcome is None:
             frame, chosen_candidates, counts, valid = invalid_frame(), [], (0, 0, 0), False
@@ -600,12 +608,17 @@ def expected_events(case, rows, streams):
                     f"{case.name}: reference and model frames differ in {item.window}"
         this = window - 1
         finished[this] = dict(valid=valid, end=chosen["end"] if chosen else None, frame=frame)
+        # The slots follow the count through a reset. A hold drops the pass
+        # until the status word is formed, and a frame is finished whole
+        # after it.
         words = frame_words(this, frame)
+        invalid_words = frame_words(this, invalid_frame())
         for step, crossing in enumerate(WRITE_ORDER):
-            if not run(slot - 2, slot + step):
+            if not counted(slot - 2, slot + step):
                 break
+            kept = outcome is not None and run(loaded_at, min(slot + step, slot + SLOT_TO_REPORT) - 1)
             address = (8 * (this + 1) + case.output_latency + crossing) % 64
-            writes.append(("W", slot + step, address, *words[crossing]))
+            writes.append(("W", slot + step, address, *(words if kept else invalid_words)[crossing]))
         if run(slot - 2, slot + SLOT_TO_REPORT):
             reports.append(("R", slot + SLOT_TO_REPORT, this % 64, int(valid), len(chosen_candidates), *counts))
         for number, candidate in enumerate(chosen_candidates):

@@ -9,9 +9,10 @@ A case passes when every lane write, candidate write, report and stream
 error matches the expected list word for word and cycle for cycle, every
 lane write lies inside the transmitter's window and before FRAME_WRITE,
 every stream that ends at its frame's first write has its frame written
-within the eight cycles that follow, no output is asserted while the unit
-is in reset, and, in the four-state runs under Icarus, no control output
-is unknown after the bench's first reset. Each failing input
+within the eight cycles that follow, no lane write is made while the core
+count is not valid and no candidate, report or stream error while the
+unit is in reset, and, in the four-state runs under Icarus, no control
+output is unknown after the bench's first reset. Each failing input
 must be caught by the check it is aimed at. A case that cannot run counts
 as a failure.
 """
@@ -184,8 +185,16 @@ def deadline_faults(case, rows, streams, writes):
 
 
 def reset_faults(rows, events):
-    held = {cycle for cycle, row in enumerate(rows) if row[0] or not row[1]}
-    return [f"{event[0]} in cycle {event[1]}" for kind in "WCRE" for event in events[kind] if event[1] in held]
+    """Outputs in cycles without a count, and readout outputs while the unit is held.
+
+    Lane writes go on through a reset, because every slot of a core reset
+    carries the frame of an invalid pass.
+    """
+    uncounted = {cycle for cycle, row in enumerate(rows) if not row[1]}
+    held = {cycle for cycle, row in enumerate(rows) if row[0]} | uncounted
+    faults = [f"W in cycle {event[1]}" for event in events["W"] if event[1] in uncounted]
+    return faults + [f"{event[0]} in cycle {event[1]}" for kind in "CRE" for event in events[kind]
+                     if event[1] in held]
 
 
 def judge(case, rows, streams, expected, events, constants):
@@ -403,11 +412,14 @@ def main():
            and not deadline_faults(worst, worst_rows, worst_streams, worst_expected["W"]),
            "self_test_deadline", "frames written a cycle late are reported")
 
+    uncounted = [list(row) for row in rows]
+    uncounted[expected["W"][0][1]][1] = 0
     held = [list(row) for row in rows]
-    first_write = expected["W"][0][1]
-    held[first_write][0] = 1
-    report(bool(reset_faults(held, dict(W=expected["W"], C=[], R=[], E=[]))) and not reset_faults(rows, expected),
-           "self_test_reset", "an output in a reset cycle is reported")
+    held[expected["R"][0][1]][0] = 1
+    report(bool(reset_faults(uncounted, dict(W=expected["W"], C=[], R=[], E=[])))
+           and bool(reset_faults(held, dict(W=[], C=[], R=expected["R"], E=[])))
+           and not reset_faults(rows, expected),
+           "self_test_reset", "a lane write without a count and a report in a reset cycle are reported")
 
     broken = BUILD / "faults" / "short_stimulus"
     broken.mkdir(parents=True, exist_ok=True)
