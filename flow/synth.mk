@@ -6,7 +6,7 @@ PNR_DIR      := $(BUILD)/pnr
 PNR_SEED     ?= 1
 RTL_SOURCES  := $(shell cat rtl/files.f)
 
-.PHONY: synth pack placement clocking-test FORCE
+.PHONY: synth pack pack-check placement clocking-test FORCE
 
 # ----------------------------------------------------------------------
 # Input stamps
@@ -35,6 +35,23 @@ synth: $(SYNTH_DIR)/tsf_top.json
 $(SYNTH_DIR)/tsf_top.json: $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+
+# ----------------------------------------------------------------------
+# Packing check
+# ----------------------------------------------------------------------
+# CI packs the netlist with the pin constraints and stops before placement,
+# because a design over the device's logic would keep the placer busy for
+# hours before it fails.
+PACK_DIR := $(BUILD)/pack
+
+pack-check: $(SYNTH_DIR)/tsf_top.json
+	mkdir -p $(PACK_DIR)
+	$(PYTHON) scripts/pack_check.py --self-test > $(PACK_DIR)/self_test.txt
+	status=0; nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only \
+	    --json $(SYNTH_DIR)/tsf_top.json --lpf constraints/tsf_top.lpf \
+	    --log $(PACK_DIR)/pack.log > /dev/null 2>&1 || status=$$?; \
+	$(PYTHON) scripts/pack_check.py $(PACK_DIR)/pack.log --status $$status \
+	    --summary $(PACK_DIR)/utilisation.txt
 
 # ----------------------------------------------------------------------
 # Place, route and bitstream

@@ -12,7 +12,13 @@ if {[info exists ::env(SYNTH_DIR)]} {
     set out $::env(SYNTH_DIR)
 }
 
-read_slang -v $cells -f rtl/files.f --top tsf_top
+read_slang -v $cells -f rtl/files.f --top tsf_top --keep-hierarchy
 hierarchy -check -top tsf_top
-synth_ecp5 -top tsf_top -json $out/tsf_top.json
+
+# Memories are mapped before the design is flattened. memory_libmap walks
+# the whole module once per memory, and on the flat design its 785
+# memories took most of two hours.
+synth_ecp5 -top tsf_top -noflatten -run begin:map_ffram
+flatten
+synth_ecp5 -top tsf_top -run map_ffram: -json $out/tsf_top.json
 tee -o $out/utilization.txt stat

@@ -31,7 +31,7 @@ CHECKS = [
     ("four-state",    ["iverilog"],                 "make -s top-four-state",   900),
     ("top-cases",     ["verilator"],                "make -s top-cases",       3600),
     ("synth",         ["yosys"],                    "make -s synth",           4200),
-    ("pack",          ["nextpnr-ecp5", "ecppack"],  "make -s pack",            3600),
+    ("pack",          ["nextpnr-ecp5"],             "make -s pack-check",      1200),
     ("faults",        ["python3"],                  "make -s faults",          3000),
 ]
 SEQUENCES = {"pack": "synth", "top-cases": "top-self-test"}
