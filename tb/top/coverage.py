@@ -25,19 +25,20 @@ BUILD_TIMEOUT = 3600
 # ----------------------------------------------------------------------
 # The command is that of run_top.build with line coverage and the writer
 # bound into tb_top added.
-def build(build_dir, wait):
-    model_dir = os.path.join(build_dir, f"model_{wait}")
+def build(build_dir, wait, quiet=None):
+    model_dir = os.path.join(build_dir, f"model_{wait}" if quiet is None else f"model_{wait}_{quiet}")
     with open(os.path.join(ROOT, "rtl", "files.f")) as listing:
         sources = [os.path.join(ROOT, line.strip()) for line in listing if line.strip()]
     prims = sorted(os.path.join(ROOT, "tb", "prims", name) for name in os.listdir(os.path.join(ROOT, "tb", "prims")))
     command = ["verilator", "--cc", "--exe", "--build", "--timing", "-O3", "-j", "4", "--coverage-line",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--timescale", "1ps/1fs", "--top-module", "tb_top", f"-GRELOCK_WAIT={wait}",
+               *([f"-GQUIET_CYCLES={quiet}"] if quiet is not None else []),
                "-CFLAGS", "-O2 -std=c++17", "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1", "-Mdir", model_dir,
                *sources, *prims, os.path.join(BENCH, "tb_top.sv"), os.path.join(BENCH, "coverage_dump.sv"),
                os.path.join(BENCH, "tb_top.cpp"), os.path.join(BENCH, "case_files.cpp"),
                os.path.join(BENCH, "coverage_dump.cpp")]
-    log_path = os.path.join(build_dir, f"build_{wait}.log")
+    log_path = os.path.join(build_dir, os.path.basename(model_dir).replace("model", "build") + ".log")
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_TIMEOUT)
@@ -130,18 +131,18 @@ def run_cases(args, build_dir):
     os.makedirs(data_dir)
     os.environ["TSF_COVERAGE_DIR"] = data_dir
 
-    waits = {}
+    models = {}
     for case in args.cases:
-        waits.setdefault(run_top.relock_wait(case), []).append(case)
-    with ThreadPoolExecutor(max_workers=len(waits)) as pool:
-        builds = dict(zip(waits, pool.map(lambda wait: build(build_dir, wait), waits)))
+        models.setdefault((run_top.relock_wait(case), run_top.quiet_cycles(case)), []).append(case)
+    with ThreadPoolExecutor(max_workers=len(models)) as pool:
+        builds = dict(zip(models, pool.map(lambda key: build(build_dir, *key), models)))
 
     ok = True
     jobs = []
-    for wait, cases in waits.items():
-        binary, error = builds[wait]
+    for key, cases in models.items():
+        binary, error = builds[key]
         if binary is None:
-            print(f"FAIL  model_{wait}: {error}")
+            print(f"FAIL  model {key}: {error}")
             ok = False
         jobs += [(case, binary) for case in cases if binary]
 

@@ -72,8 +72,8 @@ def quiet_cycles(case):
 # ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
-# RELOCK_WAIT is a register of the control unit, which is not built yet, so
-# each value a case asks for gets its own model with the top parameter set.
+# The bench sets RELOCK_WAIT as a top parameter instead of writing the
+# register, so each value a case asks for gets its own model.
 # QUIET_CYCLES is set the same way, from the constant of the expected file,
 # because the runs are far shorter than the board's quiet time. Verilator
 # joins its C++ into one file per build job, some 10 MB each, and these
