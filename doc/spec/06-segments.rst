@@ -256,10 +256,12 @@ without ``segment_valid`` gives a result with ``result_valid`` clear.
 The reference is ``model/tsf/fit.py`` (``engine`` on the hourglass vectors,
 ``fit`` on a snapshot), and the engine must match it word for word.
 
-**Engine cost.** The engine of ``LATENCY = 7`` takes 2,842 LUT4 and 1,210
-carry cells (5,262 LUT4 equivalents, two per carry cell), one multiplier and
-two block RAMs for superlayer 4, and routes out of context at 69.8 to
-71.1 MHz (``runs/ooc-fit``). A fit of the first tuple only keeps 91 % of track segments
+**Engine cost.** The engine of ``LATENCY = 7`` takes 2,532 LUT4 and 672
+carry cells (3,876 LUT4 equivalents, two per carry cell), four multipliers and
+two block RAMs for superlayer 4, and routes out of context at 78.5 and
+81.3 MHz (``runs/ooc-fit`` section 7, build 13). The X limit of the masks is
+taken in the threshold form, which an enumeration of every reachable position
+shows equal to the direct comparison. A fit of the first tuple only keeps 91 % of track segments
 (section 13.4). The tuple fit itself keeps 95.7 % to 96.2 % of track segments
 against 98.5 % to 98.7 % for the exhaustive search that it replaces, so it
 misses the efficiency target with one superlayer dead (section 13.4).

@@ -20,7 +20,12 @@ from tsf.tables import HOURGLASS, WIRE_OFFSET  # noqa: E402
 
 LATENCY = 7
 CELLS   = 11
-SOURCES = ("rtl/generated/tsf_tables_pkg.sv", "rtl/fit/fit_engine.sv", "runs/ooc-fit/engine_bench.sv")
+PACKAGE = "rtl/generated/tsf_tables_pkg.sv"
+ENGINE  = "rtl/fit/fit_engine.sv"
+BENCH   = "runs/ooc-fit/engine_bench.sv"
+PORTS   = ("clk", "segment_valid", "segment_cell", "segment_first_hit", "segment_second_hit",
+           "segment_first_time", "segment_second_time", "result_valid", "result_fitted", "result_t0",
+           "result_phi", "result_cell")
 
 
 # ----------------------------------------------------------------------
@@ -107,11 +112,51 @@ def offer_fields(offer):
 # ----------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------
-def build(build_dir):
+def synthesize(build_dir):
+    """Yosys netlists of the five engines (read_slang, generic synth) behind one wrapper.
+
+    The netlists show what the frontend and the optimisation passes made of
+    the RTL, which the RTL simulation alone cannot.
+    """
+    if shutil.which("yosys") is None:
+        raise SystemExit("FAIL yosys not found")
+    folder = os.path.join(build_dir, "netlist")
+    os.makedirs(folder, exist_ok=True)
+    runs = []
+    for sl in range(len(SUPERLAYERS)):
+        script = (f"read_slang {os.path.join(ROOT, PACKAGE)} {os.path.join(ROOT, ENGINE)} --top fit_engine -G SL={sl}; "
+                  f"synth -flatten -top fit_engine; rename fit_engine fit_engine_sl{sl}; "
+                  f"write_verilog -noattr {os.path.join(folder, f'fit_engine_sl{sl}.v')}")
+        runs.append(subprocess.Popen(["yosys", "-q", "-l", os.path.join(folder, f"synth_sl{sl}.log"), "-p", script],
+                                     stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True))
+        if len(runs) == 3 or sl == len(SUPERLAYERS) - 1:
+            for run in runs:
+                output, _ = run.communicate()
+                if run.returncode != 0:
+                    sys.stdout.write(output[-2000:])
+                    raise SystemExit("FAIL yosys synthesis of an engine")
+            runs = []
+    connections = ", ".join(f".{port}({port})" for port in PORTS)
+    choices = "\n".join(f"  {'if' if sl == 0 else 'else if'} (SL == {sl}) begin : sl{sl}\n"
+                         f"    fit_engine_sl{sl} engine ({connections});\n  end"
+                         for sl in range(len(SUPERLAYERS)))
+    wrapper = os.path.join(folder, "fit_engine.sv")
+    with open(wrapper, "w") as handle:
+        handle.write("module fit_engine #(parameter int SL = 0, parameter int LATENCY = 7) (\n"
+                     "  input logic clk, input logic segment_valid, input logic [6:0] segment_cell,\n"
+                     "  input logic [10:0] segment_first_hit, input logic [10:0] segment_second_hit,\n"
+                     "  input logic [10:0][3:0] segment_first_time, input logic [10:0][3:0] segment_second_time,\n"
+                     "  output logic result_valid, output logic result_fitted, output logic [5:0] result_t0,\n"
+                     "  output logic [12:0] result_phi, output logic [6:0] result_cell);\n"
+                     f"{choices}\nendmodule\n")
+    return [wrapper] + [os.path.join(folder, f"fit_engine_sl{sl}.v") for sl in range(len(SUPERLAYERS))]
+
+
+def build(build_dir, engines):
     if shutil.which("verilator") is None:
         raise SystemExit("FAIL verilator not found")
-    sources = [os.path.join(ROOT, path) for path in SOURCES]
-    command = ["verilator", "--binary", "-Wno-fatal", "--top-module", "engine_bench", "-O2",
+    sources = [os.path.join(ROOT, PACKAGE), *engines, os.path.join(ROOT, BENCH)]
+    command = ["verilator", "--binary", "-j", "3", "-Wno-fatal", "--top-module", "engine_bench", "-O2",
                "--Mdir", os.path.join(build_dir, "obj"), "-o", "engine_bench", *sources]
     run = subprocess.run(command, capture_output=True, text=True)
     if run.returncode != 0:
@@ -166,6 +211,7 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=7201)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "engine", "check"))
     parser.add_argument("--corrupt", action="store_true", help="alter one expected result; the check must fail")
+    parser.add_argument("--netlist", action="store_true", help="simulate the Yosys netlists instead of the RTL")
     args = parser.parse_args(argv)
 
     os.makedirs(args.build, exist_ok=True)
@@ -186,7 +232,8 @@ def main(argv=None):
         cell, fitted, t0, phi = wanted[sl][cycle]
         wanted[sl][cycle] = (cell, fitted, t0, phi + 1)
 
-    binary = build(args.build)
+    engines = synthesize(args.build) if args.netlist else [os.path.join(ROOT, ENGINE)]
+    binary = build(args.build, engines)
     results = simulate(binary, args.build, streams)
     misses = compare(streams, wanted, results)
 

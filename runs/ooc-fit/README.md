@@ -226,105 +226,225 @@ target because the tuple fit accepts fewer segments (1.5 per pass against
 
 `rtl/fit/fit_engine.sv` is the tuple fit of section 5 as RTL, one engine per
 superlayer (parameter `SL`). It takes one segment per cycle and returns its
-result exactly `LATENCY = 7` cycles later. The stages are listed below.
+result exactly `LATENCY = 7` cycles later. Each of the two tuples has its own
+copy of stages 1 to 6, and the better tuple is chosen after the last
+multiplier. The stages are listed below.
 
 | Cycle | Work |
 |---|---|
 | 0 | hit pattern into the tuple ROM (2,048 words of 12 bits, two DP16KD) |
 | 1 | strips of both tuples, cell and side per layer, start positions |
-| 2 | ten checks on the start positions, negated and rounded for the division |
-| 3 | collision time: shift, remainder, range and drift tests, priority |
-| 4 | window choice, positions at k, ten checks and 16 mask sums at k |
-| 5 | check and slope tests, X limit of the 16 masks, first mask, better tuple |
-| 6 | `Xn * RECIP` and the phi division, multipliers |
+| 2 | ten checks on the start positions, slope sign and shift per check |
+| 3 | collision time: rounded division, remainder, range and drift tests, priority |
+| 4 | window choice, positions at k, second differences, masks with every layer placed |
+| 5 | checks, slope tests, Z thresholds and place of `E` at k, first mask |
+| 6 | `E RECIP` on two multipliers per tuple, better tuple, phi division |
 
 Positions are kept in strip units (`x = 2 y + 1`, `y = 16 s + e`), so the
 drift step of a layer is its low four bits. The ten checks are formed from
-the three second differences of layers 012, 123 and 234. Small ranges are
-tested by a lookup on the low bits, written as a mux tree. The phi division
-by `2 Nown` is replaced by `((F U + offset) * scale) >> shift`, whose
-constants `tables.py` searches and proves over every reachable `U`.
+the three second differences of layers 012, 123 and 234, at most two adders
+deep. The collision time divides the check `v` by `2 |B|` without negating
+it first. With `v = 2 |B| Q + R`, the rounded quotient is `Q + (R >= |B|)`
+for a positive slope and `~Q + (R <= |B|)` for a negative one, so only the
+low five bits of the quotient are negated and the carry, the remainder test
+and the range test are looked up on `R`. Small ranges are tested by a lookup
+on the low bits, written as a mux tree. The phi division by `2 Nown` is
+replaced by `((F U + offset) * scale) >> shift`, whose constants `tables.py`
+searches and proves over every reachable `U`.
 
 A `LATENCY` of 7 moves the last engine start of a pass to `W0 + 12`
 (`W0 + 19 - LATENCY`), so each superlayer starts at most 10 offers per pass
 instead of 12. The offer queue, `segments.engine_starts` (`START_CYCLES = 10`)
 and sections 6.2, 6.3 and 6.6 of the specification were changed together.
 
+### 7.1 Threshold form of the X limit
+
+Each mask's intercept numerator is written as `Xn = L Z + E`. `Z` is one of
+three references, `2 y2 + 1` (code 0), `y1 + y3 + 1` (code 1) or
+`y0 + y4 + 1` (code 2), and `E` is a sum of at most two of the mask's
+three-layer checks at k, each with a small factor. A passing check lies
+within -4 to 4, so `E` is bounded by the sum of the factors times the check
+limits. The limit `|Xn| <= 40 L` then needs only `Z` against 38 to 41 and
+-41 to -38, which all masks of a reference share, and the place of `E`
+against `-L`, 0 and `L`. The place of `E` is looked up on the low four bits
+of the two checks, so no adder or comparator lies on the mask path. The same
+form gives `X256 = 4 Z + round(4 E / L)`, and `E RECIP` is formed as the sum
+of each check times its factor times `RECIP`, on two 4 by 18 bit multipliers
+per tuple.
+
+The terms of each mask are given below with the largest `|E|` over every
+passing position and the bound that the RTL derives, where `c014` is the
+three-layer check of layers 0, 1 and 4 on the positions `y`. The bound must
+stay below `2 L`.
+
+| Mask | Layers | L | Z | E | Largest \|E\| | Bound |
+|---|---|---|---|---|---|---|
+| 0 | 01234 | 5 | `y1 + y3 + 1` | `2 c012 + c134` | 6 | 7 |
+| 1 | 0123 | 10 | `y1 + y3 + 1` | `2 c012 - 2 c123` | 8 | 8 |
+| 2 | 0124 | 35 | `y0 + y4 + 1` | `-4 c014 - 9 c024` | 34 | 34 |
+| 3 | 0134 | 4 | `y1 + y3 + 1` | `c013 + c134` | 4 | 6 |
+| 4 | 0234 | 35 | `y0 + y4 + 1` | `-9 c024 - 4 c034` | 34 | 34 |
+| 5 | 1234 | 10 | `y1 + y3 + 1` | `-2 c123 + 2 c234` | 8 | 8 |
+| 6 | 012 | 6 | `2 y2 + 1` | `-2 c012` | 4 | 4 |
+| 7 | 013 | 7 | `y1 + y3 + 1` | `c013` | 3 | 3 |
+| 8 | 014 | 26 | `y0 + y4 + 1` | `-4 c014` | 16 | 16 |
+| 9 | 023 | 14 | `2 y2 + 1` | `6 c023` | 18 | 18 |
+| 10 | 024 | 3 | `y0 + y4 + 1` | `-c024` | 2 | 2 |
+| 11 | 034 | 26 | `y0 + y4 + 1` | `-4 c034` | 16 | 16 |
+| 12 | 123 | 3 | `y1 + y3 + 1` | `-c123` | 2 | 2 |
+| 13 | 124 | 14 | `2 y2 + 1` | `6 c124` | 18 | 18 |
+| 14 | 134 | 7 | `y1 + y3 + 1` | `c134` | 3 | 3 |
+| 15 | 234 | 6 | `2 y2 + 1` | `-2 c234` | 4 | 4 |
+
+Note that the earlier estimate of this record, `|E'| < 1.5 L` with
+`Z = 2 y2 + 1`, does not hold for mask 0, whose `E` then reaches 8 with
+`L = 5`. The reference `y1 + y3 + 1` keeps it at 6.
+
+`limit_proof.py` proves the form by enumeration. It reads the terms from the
+`limit_term` function of the RTL, runs two anchor layers of each mask over
+every position from -64 to 63 and bounds every other layer by its check with
+the anchors, which leaves out no position whose checks all pass (151,538
+positions for mask 0, 36,862 to 81,916 for the others). For each position it
+checks that `Xn = L Z + E`, that `|E|` stays within the bound, that the
+threshold limit equals `|Xn| <= 40 L` and, where the limit passes, that
+`4 Z + ((E RECIP + 2^15) >> 16)` equals the model's `X256`. With
+`--claim 1.0` it assumes `|E| < L` instead and must fail, and it does on
+masks 0, 9 and 13:
+
+    FAULT mask 0: 8190 bound, 86 limit
+    FAULT mask 9: 10922 bound, 128 limit
+    FAULT mask 13: 10922 bound, 128 limit
+    FAIL the threshold form differs from the model
+
+### 7.2 Checks
+
 The engine is checked against `model/tsf/fit.py` by `engine_check.py`, which
 builds `engine_bench.sv` (five engines) in Verilator and compares every
 result and its cycle. The offers are every kept finder cell of 300 generated
 windows at ten times occupancy and 5,000 straight lines with noise per
-superlayer. `--corrupt` alters one expected result and must fail, and it does
-(`FAIL 1 of 26996 offers differ`).
+superlayer. `--corrupt` alters one expected result and must fail.
+`--netlist` runs the same offers through Yosys netlists of the five engines
+(`read_slang`, then a generic `synth -flatten`), which shows what the
+frontend and the optimisation passes made of the RTL.
 
 ```
-python3 runs/ooc-fit/engine_check.py
+python3 runs/ooc-fit/engine_check.py [--build DIR]
 python3 runs/ooc-fit/engine_check.py --corrupt
+python3 runs/ooc-fit/engine_check.py --netlist
+python3 runs/ooc-fit/limit_proof.py
+python3 runs/ooc-fit/limit_proof.py --claim 1.0
 runs/ooc-fit/engine_ooc.sh [seed ...]
 runs/ooc-fit/engine_ooc.sh --self-test
 ```
 
+With build 13 the check reports `PASS 26996 offers match the model`,
+`--corrupt` reports `FAIL 1 of 26996 offers differ`, and `--netlist` passes in
+about four minutes. The fit bench (`tb/fit/run_tests.py`) passes 22 of 22.
+
+Icarus 13 builds the engine and the bench with `iverilog -g2012`. On the
+first 2,000 cycles of the offer file (9,791 offers) its four-state results
+match the model, with no unknown bit, which was checked once by hand and is
+not part of `engine_check.py`.
+
 `engine_ooc.sh` synthesizes one engine (`SL`, default 4) with `read_slang`
 and `synth_ecp5 -nowidelut`, places and routes it out of context at 107 MHz
 on two seeds side by side, and fails on a missing tool, cell count or
-frequency.
+frequency. `BUILD` sets its folder.
 
-The results are given below. Synthesis time is the wall time of the Yosys
-run on a shared machine.
+### 7.3 Results
+
+The builds are listed below. Synthesis time is the wall time that Yosys
+reports on a shared machine, and every build from the threshold form on is for
+`SL = 4`.
 
 | Build | LATENCY | Against the model | LUT4 | CCU2C | LUT4 equivalents | MULT18X18D | DP16KD | Synthesis | Fmax, seeds 1 and 2 |
 |---|---|---|---|---|---|---|---|---|---|
 | first engine (b6d799d), `SL = 0` | 5 | 26,996 offers match | 3,429 | 2,422 | 8,273 | 2 | 2 | not recorded | 37.86, 37.07 MHz |
 | shared checks and lookups (2a6f4be), `SL = 4` | 5 | 26,996 offers match | not finished | | | | | stopped in `SHARE` after 4 min 39 s | |
 | seven stages, mux-tree lookups (639fc8f), `SL = 4` | 7 | 26,996 offers match | 2,812 | 1,223 | 5,258 | 1 | 2 | 191 s | 55.47, 56.51 MHz |
-| mask sums moved to cycle 4, `SL = 4` | 7 | 26,996 offers match | 2,842 | 1,210 | 5,262 | 1 | 2 | 185 s | 71.11, 69.83 MHz |
+| mask sums moved to cycle 4 (5fdf410), `SL = 4` | 7 | 26,996 offers match | 2,842 | 1,210 | 5,262 | 1 | 2 | 185 s | 71.11, 69.83 MHz |
+| 1. threshold X limit, `E` terms on multipliers | 7 | not run, equal to build 3 on 2,000 cycles in Icarus | 2,385 | 776 | 3,937 | 7 | 2 | 40 s | 49.72, 47.17 MHz |
+| 2. `E` by shifts and adds, tuple choice in cycle 6 | 7 | not run, as build 1 | 2,586 | 819 | 4,224 | 1 | 2 | 24 s | 70.62, 70.50 MHz |
+| 3. phi sum folded, one multiplier per tuple | 7 | 26,996 offers match | 2,570 | 860 | 4,290 | 2 | 2 | 23 s | 67.13, 65.70 MHz |
+| 4. multiplier on its own operand widths | 7 | 26,996 offers match | 2,551 | 832 | 4,215 | 2 | 2 | 22 s | 67.13, 64.55 MHz |
+| 5. 11-bit checks, 8-bit slope tests | 7 | 26,996 offers match | 2,492 | 832 | 4,156 | 2 | 2 | 22 s | 71.44, 69.82 MHz |
+| 6. division without negating the check, smaller tree payload | 7 | 26,996 offers match | 2,525 | 772 | 4,069 | 2 | 2 | 18 s | 72.91, 70.24 MHz |
+| 7. place of `E` looked up | 7 | 26,996 offers match | 2,599 | 734 | 4,067 | 2 | 2 | 20 s | 73.29, 71.43 MHz |
+| 8. reciprocal from a packed constant | 7 | 26,996 offers match | 2,599 | 735 | 4,069 | 2 | 2 | 26 s | 69.34, 69.34 MHz |
+| 9. reciprocal and reference through mux trees | 7 | 26,996 offers match | 2,590 | 733 | 4,056 | 2 | 2 | 22 s | 75.50, 75.67 MHz |
+| 10. `E RECIP` as two products per tuple | 7 | 26,996 offers match | 2,557 | 672 | 3,901 | 4 | 2 | 18 s | 79.18, 78.94 MHz |
+| 11. last two tree levels in cycle 6, reverted | 7 | 26,996 offers match | 2,595 | 673 | 3,941 | 4 | 2 | 22 s | 67.94, 66.07 MHz |
+| 12. build 10 with its lint warnings removed | 7 | 26,996 offers match, netlists too | 2,585 | 672 | 3,929 | 4 | 2 | 25 s | 84.39, 80.13 MHz |
+| 13. placed masks formed in cycle 4 | 7 | 26,996 offers match, netlists too | 2,532 | 672 | 3,876 | 4 | 2 | 26 s | 78.46, 81.27 MHz |
 
-The second build never left the SAT resource-sharing pass of `synth_ecp5`.
-Its range lookups indexed constant vectors with a variable (`$shiftx` cells)
-and its rounding used a variable shift, and `share` tried to merge them under
-the mutually exclusive cases of the shift choice. The third build writes each
-lookup as a mux tree of constants and selects the rounding constant from the
-side bits, so no shift cell is left for `share`. The same RTL, cut into seven
-stages, synthesizes in 191 s. Note that the first build was measured on
-superlayer 0 and the later ones on superlayer 4, whose ROM and strip tables
-are larger.
+Build 13 is the engine as committed. Against the earlier engine it takes
+1,386 fewer LUT4 equivalents (26 %), three more multipliers and no more block
+RAM, and synthesizes in 26 s instead of 185 s. Five engines would take 19,380
+LUT4 equivalents instead of 26,310 if superlayers 0 to 3 came out alike, which
+was not checked. Builds 12 and 13 have the same kind of worst path with 3.67
+to 3.74 ns of logic, and their 78.46 to 84.39 MHz differ in routing (8.18 to
+9.01 ns). Builds 10 and 12 differ only in expressions that lint flagged
+(widths of two constants, unused bits) and in comments. Build 13 forms in
+cycle 4 whether all layers of each mask are placed, which takes 53 LUT4
+equivalents less, and was kept for its size although one of its seeds is
+below 80 MHz.
 
-Both seeds of the third build miss 107 MHz. The worst path of each runs in
-cycle 5 from the positions at k through the mask sums, their X-limit
-comparisons, the first-mask priority and the tuple choice into the chosen
-numerator:
+The X limit was the largest cost and the deepest logic of the earlier engine.
+Its 16 mask sums and 32 twelve-bit comparisons per tuple are gone, and the
+threshold form of section 7.1 needs eight comparisons of `Z` per reference and
+lookups on the check bits. The collision time lost its negation and rounding
+adder on the full width of each check.
 
-    Info:   clk-to-q  0.40  0.40 Source s5_position_TRELLIS_FF_Q_32.Q
-    Info: 5.61 ns logic, 12.42 ns routing
-    ERROR: Max frequency for clock 'clk': 55.47 MHz (FAIL at 107.00 MHz)
+Several builds were limited by synthesis rather than by the logic. The first
+build of the threshold form synthesized to 56 flip-flops and no logic, because
+`read_slang` evaluated the constant function of the remainder table to zero
+when a comparison held `low % (2 * step) - step` inline. The function now
+names that difference first. A comparison of every constant table of that
+build between Icarus and Yosys found no other difference, and the netlist
+check of section 7.2 covers the tables added later. In build 2 the sharing
+pass merged the two tuples' multipliers behind the tuple choice, so the choice
+is now an AND-OR that it does not recognise. In builds 7 and 8 the reciprocal
+lookup became a ROM (a case function in build 7, and `memory_bmux2rom` of an
+indexed constant in build 8), and `memory_dff` moved its address register
+behind the lookup into the mask path. Mux trees written bit by bit keep the
+register in front. In Verilator the bench of build 1 came to about 2,400 C++
+files, since the table functions were called with constant arguments in every
+expression, and its build was stopped unfinished after about 50 minutes. With
+the tables as local parameters the bench builds in about 35 s.
 
-The fourth build forms the 16 mask sums in cycle 4, beside the checks at k,
-and registers them. Its worst path then runs in cycle 4 from the collision
-time through the window choice into the checks at k:
+Both seeds of build 13 still miss 107 MHz. Their worst paths run in cycle 5
+from the second differences through the checks at k, the lookups of the place
+of `E`, the mask tests and the first-mask tree into the registered check bits
+and mask number:
 
-    Info:   clk-to-q  0.40  0.40 Source s4_k_TRELLIS_FF_Q_9.Q
-    Info: 4.84 ns logic, 9.22 ns routing
-    ERROR: Max frequency for clock 'clk': 71.11 MHz (FAIL at 107.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source tuples[0].s5_a_TRELLIS_FF_Q_2.Q
+    Info:                          Sink tuples[0].s6_terms_TRELLIS_FF_Q_7.DI
+    Info: 3.74 ns logic, 9.01 ns routing
+    ERROR: Max frequency for clock 'clk': 78.46 MHz (FAIL at 107.00 MHz)
 
-The X limit of the 16 masks (38 adders and 32 twelve-bit comparisons per
-tuple) is both the largest cost and the deepest logic. It can be reduced to a
-few shared thresholds. Each mask's `Xn` equals `L Z + E'`, where `Z` is one of
-three references (`2 y2 + 1`, `y1 + y3 + 1`, `y0 + y4 + 1`) and `E'` a small
-sum of the mask's passing check values. Over every position whose checks pass,
-`|E'|` stays below `1.5 L` (for example mask 2: `E = 7 c024 + 4 c124`, within
-26), so the limit needs only `Z` against 38 to 41 and -41 to -38 and the
-place of `E'` against `-L`, 0 and `L`. The same form gives
-`X256 = 4 Z + round(4 E' / L)`, which would remove the `RECIP` multiplier. This
-form was worked out by enumeration but not built.
+Build 11 moved the last two levels of that tree into cycle 6. Its worst path
+then ran from the registered tree nodes through the factor lookup, the
+multiplier and two adders into the phi, at 67.94 and 66.07 MHz, so it was
+reverted. Cycle 5 holds two carry chains and about ten LUT levels, and cycle 6
+a multiplier and two carry chains, so 107 MHz needs either an eighth stage,
+which the fixed `LATENCY` rules out, or a shorter check path, for example
+checks formed from the drift steps with the strip part of each check prepared
+in cycle 2.
 
-Not checked:
+### 7.4 Not checked
 
-* the engine at 107 MHz, which neither seed reaches,
-* the size target of about 2,500 LUT4 equivalents, which the third build
-  misses by a factor of two,
-* the committed bench `tb/fit/`, which still uses `LATENCY = 4` and a last
-  start of `W0 + 14` (`tb/fit/run_tests.py`, `tb/fit/fit_cases.py`), so its
-  engine cases report a latency fault and its unit cases are not built,
-* the model tests of the start rule in `model/tests/test_segments_order.py`,
-  which expect 12 starts per pass,
-* the fit unit with the new queue window, other than by its bench above.
+* The engine at 107 MHz, which neither seed of build 13 reaches (78.46 and
+  81.27 MHz). Seed 1 is also below the 80 MHz core clock.
+* The size target of about 2,500 LUT4 equivalents, which build 13 misses by
+  1,376. By the net names of the mapped cells, which are approximate, the
+  start checks and the collision time take about 1,500 LUT4 equivalents
+  and the mask tests of cycle 5 about 1,100.
+* Superlayers 0 to 3 were not synthesized for the ECP5 or placed, only
+  through the generic flow of the netlist check. Their phi division keeps a
+  multiplier by a 12 or 17 bit scale after the tuple choice, which
+  superlayer 4 does as a shift, so their cycle 6 is longer.
+* The netlist check simulates the generic Yosys netlist, not the ECP5 cells
+  that `synth_ecp5` maps it to.
+* The enumeration of section 7.1 covers positions from -64 to 63 on every
+  layer, which includes every position the engine can form but also many it
+  cannot.
