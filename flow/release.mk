@@ -59,8 +59,9 @@ release-checkout:
 # The command line is that of the pack target apart from seed, paths and
 # the report. nextpnr exits non-zero when a clock fails, so the seeds are
 # judged by the report, and this part fails only when a seed left no
-# routed design or report.
-release-pnr:
+# routed design or report. The seeds start only when the packed design
+# fits the device, because nextpnr does not end a placement that cannot fit.
+release-pnr: pack-check
 	for seed in $(RELEASE_SEEDS); do \
 	    folder=$(RELEASE_DIR)/seed$$seed; rm -rf $$folder; mkdir -p $$folder; \
 	    echo "nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $$seed --placer static \

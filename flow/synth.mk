@@ -58,7 +58,7 @@ pack-check: $(SYNTH_DIR)/tsf_top.json
 # ----------------------------------------------------------------------
 pack: $(BUILD)/tsf_top.bit
 
-$(PNR_DIR)/tsf_top.config: $(SYNTH_DIR)/tsf_top.json $(PNR_STAMP)
+$(PNR_DIR)/tsf_top.config: $(SYNTH_DIR)/tsf_top.json $(PNR_STAMP) | pack-check
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed $(PNR_SEED) --placer static \
 	    --json $(SYNTH_DIR)/tsf_top.json --lpf constraints/tsf_top.lpf \
