@@ -104,6 +104,10 @@ release-coverage:
 	exit $$status
 
 netlist-smoke:
+	mkdir -p $(RELEASE_DIR)/netlist
+	iverilog -g2012 -o $(RELEASE_DIR)/netlist/mult.vvp -s tb_mult tb/netlist/MULT18X18D.sv tb/netlist/tb_mult.sv
+	vvp -n $(RELEASE_DIR)/netlist/mult.vvp | grep -q "^mult PASS"
+	! vvp -n $(RELEASE_DIR)/netlist/mult.vvp +corrupt | grep -q "^mult PASS"
 	$(PYTHON) tb/netlist/run_netlist.py --netlist $(RELEASE_SYNTH) --build-dir $(RELEASE_DIR)/netlist
 
 full-length:

@@ -259,7 +259,9 @@ The reference is ``model/tsf/fit.py`` (``engine`` on the hourglass vectors,
 **Engine cost.** The engine of ``LATENCY = 7`` takes 2,532 LUT4 and 672
 carry cells (3,876 LUT4 equivalents, two per carry cell), four multipliers and
 two block RAMs for superlayer 4, and routes out of context at 78.5 and
-81.3 MHz (``runs/ooc-fit`` section 7, build 13). The X limit of the masks is
+81.3 MHz (``runs/ooc-fit`` section 7, build 13). The engines of superlayers 0
+to 3 take five multipliers, since their phi scale is not a power of two, and
+route at 61.0 to 62.3 MHz on seed 1. The X limit of the masks is
 taken in the threshold form, which an enumeration of every reachable position
 shows equal to the direct comparison. A fit of the first tuple only keeps 91 % of track segments
 (section 13.4). The tuple fit itself keeps 95.7 % to 96.2 % of track segments

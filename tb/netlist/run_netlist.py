@@ -41,7 +41,8 @@ def build(netlist_json, build_dir):
         return None, f"write_verilog: {error}"
 
     # Yosys's own models of the logic cells, used where they lie. Their
-    # DP16KD is a black box, so the model in this folder stands in.
+    # DP16KD and MULT18X18D are black boxes, so the models in this folder
+    # stand in.
     cells = os.path.join(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)
                          .stdout.strip(), "ecp5")
     prims = sorted(os.path.join(ROOT, "tb", "prims", name) for name in os.listdir(os.path.join(ROOT, "tb", "prims")))
@@ -52,7 +53,8 @@ def build(netlist_json, build_dir):
                f"-GRELOCK_WAIT={rtl_default('RELOCK_WAIT')}", f"-GEB_OFFSET={rtl_default('EB_OFFSET')}",
                "-CFLAGS", "-O1 -std=c++17", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1", "-Mdir", model_dir,
                verilog, os.path.join(cells, "common_sim.vh"), os.path.join(cells, "ccu2c_sim.vh"),
-               os.path.join(ROOT, "tb", "netlist", "DP16KD.sv"), *prims,
+               os.path.join(ROOT, "tb", "netlist", "DP16KD.sv"),
+               os.path.join(ROOT, "tb", "netlist", "MULT18X18D.sv"), *prims,
                os.path.join(ROOT, "tb", "netlist", "tb_netlist.sv"),
                os.path.join(ROOT, "tb", "top", "tb_top.cpp"), os.path.join(ROOT, "tb", "top", "case_files.cpp")]
     error = step(command, os.path.join(build_dir, "build.log"), BUILD_TIMEOUT)

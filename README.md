@@ -46,41 +46,53 @@ ends with `N passed, N failed`. Results are written to `build/release`, and
 
 ## Status
 
-The full design is not complete. The fit engines (unit 4) are not built, so
-the Hough vote bus has no source in the top level, no candidate is formed in
-the RTL, and the top-level cases fail on every trigger frame. Everything else
-of the main path, the readout and the control unit is built, unit-tested
-against the model, and connected in `tsf_top`.
+The whole trigger function is built at full width and connected in
+`tsf_top`: 25 lane receivers, every hit-window wire, a segment finder on every
+middle-layer cell, the fit unit with one tuple-fit engine per superlayer, the
+32 by 128 Hough plane with both buffers, the streaming merge and sort, eight
+trigger and four readout lanes, and the control unit. In all six top-level
+cases, which drive the register bus over RGMII and include a core reset,
+domain resets and a clock loss, every trigger and readout word and every
+register reply matches the model, no hit is lost and the latency is
+constant (`make check` on 340fc23, `runs/tb-top`).
+
+It is not a releasable image. The design is far larger than the LFE5U-85F
+(140 % of its logic cells after packing), the fit engines and the Hough unit miss 107 MHz out of
+context, and the tuple fit that an engine can hold misses the efficiency
+target. The known-issues list below gives each miss with its figure and cause.
 
 ### Targets of the specification
 
 | Target | Figure | Run and commit | State |
 |---|---|---|---|
-| Efficiency with any one superlayer dead, ten times occupancy, at least 95 % | 96.28 % to 96.94 % (worst SL2), 99.55 % with none dead | `runs/physics`, model at 1f783bf, recorded in 9b02d42 | met in the model |
-| Fakes under 10 % of found tracks | 0.51 % to 4.36 % | `runs/physics`, 1f783bf | met in the model |
-| Misses on a printed list | 94 misses with parameters and cause (SL2 dead) | `runs/physics`, 1f783bf | met |
-| Front end loses no hit at ten times occupancy | 0 drops in 2,498,992 hits; 2.46e-9 of hits wait over 15 crossings | `runs/physics`, section 3.4 (`scripts/queue_figures.py`) | met for runs well under 10,000 orbits |
-| Every edge track reported by exactly one board | 3,925 once, 30 twice, 43 by neither of 3,998 | `runs/physics`, 1f783bf | open (known-issues item 3) |
-| Identical snapshots on neighbouring boards | 0 of 6,477,300 duplicated-wire times differ | `runs/physics`, 1f783bf | met |
+| Efficiency with any one superlayer dead, ten times occupancy, at least 95 % | 90.85 % to 92.20 % (worst SL1), 99.10 % with none dead | `runs/physics` section 7, model at 6bd1ee4 | **missed** (known issue 1) |
+| Fakes under 10 % of found tracks | 0.45 % to 4.06 % | `runs/physics` section 7, 6bd1ee4 | met in the model |
+| Misses on a printed list | 188 to 239 misses per dead superlayer with parameters and cause | `runs/physics`, 6bd1ee4 | met |
+| Front end loses no hit at ten times occupancy | 0 drops in 1,666,082 hits, largest wait 14 crossings | `runs/physics`, 6bd1ee4 | met for runs well under 10,000 orbits |
+| Every edge track reported by exactly one board | 2,629 once, 11 twice, 24 by neither of 2,664 | `runs/physics`, 6bd1ee4 | open (known issue 4) |
+| Identical snapshots on neighbouring boards | 0 of 4,317,300 duplicated-wire times differ | `runs/physics`, 6bd1ee4 | met |
+| RTL matches the model word for word | 6 of 6 top-level cases pass, through lane errors, a clock loss, a core reset and domain resets | `runs/tb-top`, 340fc23 | met in the bench cases (known issue 7) |
+| Fixed latency under 1 us | `OUTPUT_LATENCY` = 36 crossings; 937.5 to 939.8 ns measured at the pins in the top-level bench, at most 981 ns for a lane leading by 1.4 crossings | `runs/tb-top`, 340fc23, specification section 10.1 | met in simulation |
 | Register transport model-checked | session rule and request engine pass; sequence-only rule fails as expected | `runs/murphi`, 16a0ea5 | met |
 | Pin plan checked against the device database | 108 I/O, 38 LVDS pairs, every port at its pin in nextpnr | `doc/pinout.rst` section 8, f2d39ae | met |
-| Fixed latency under 1 us | `OUTPUT_LATENCY` = 36 crossings (900 ns) plus 34 to 46 ns of I/O, by design | specification section 10 | not yet measured in the RTL |
-| Every clock met on the device | receivers, clocking and transmitters only: right gear 155.8, left gear 167.9, core 163.2, local 139.4 MHz (seed 1) | `runs/top-pack`, 01d6ac1 | open for the full design |
+| Every clock met on the device | not placed, the design packs to 140 % of the logic cells; the last place and route that fitted (4ce087f, without the fit) met every clock but the right gear clock, 127.2 MHz against 140 MHz on seed 2 | `make check` on 6330625, `runs/top-pack` | **open** (known issues 2 and 3) |
 
 ### Units out of context
 
 Each unit was placed and routed alone with nextpnr-ecp5 (`--out-of-context`,
-LFE5U-85F, CABGA554, grade 8) against a third above its clock.
+`--placer static`, LFE5U-85F, CABGA554, grade 8) against a third above its
+clock. LUT4 equivalents count a CCU2C carry cell as two LUT4.
 
-| Unit | LUT4 | Fmax (target) | Run and commit |
+| Unit | LUT4 equivalents (estimate) | Fmax (target) | Run and commit |
 |---|---|---|---|
-| Lane receiver with elastic buffer | 212, 252 with its share of the side schedule | 229 to 238 MHz gear (187) | `runs/ooc-link`, 01d6ac1 |
-| Hit windows, finders and selection | 24,074 | 112.5 to 118.7 MHz on three seeds (107) | `runs/ooc-hitwindow`, run 10, 7af734a |
-| Hough vote banks and peak finder | 52,061 plus 5,997 PFUMX (run 7) | 93.5 to 99.6 MHz (107) | `runs/ooc-hough`, run 7 |
-| Merge, sort and trigger frame | 5,192 | 125.6 to 129.8 MHz (107) | `runs/ooc-merge`, 773cf08 |
-| Readout | about 5,100 | 121.3 and 122.8 MHz on two of four seeds (107) | `runs/ooc-readout` |
-| Control | 5,684 | 150 to 163 MHz local (167) | `runs/ooc-control`, e15f1e6 |
-| Fit engines | not built | | |
+| Lane receiver with elastic buffer | 212, 252 with its share of the side schedule (150) | 229 to 238 MHz gear (187) | `runs/ooc-link`, 01d6ac1 |
+| Hit windows, finders and selection | 24,074 (20,000) | 112.5 to 118.7 MHz (107) | `runs/ooc-hitwindow`, run 10, 7af734a |
+| Fit unit without engines | 4,408 positions, 10 DP16KD | 119.5 to 121.0 MHz (107) | `runs/ooc-fitunit`, 6cc730d |
+| Fit engine, one of five, `LATENCY = 7` | 3,823 to 3,876, 4 or 5 MULT18X18D, 2 DP16KD (900 per engine) | 78.5 and 81.3 MHz for SL 4, 61.0 to 62.3 MHz for SL 0 to 3 on seed 1 (107) | `runs/ooc-fit` section 7, build 13, e300c0a |
+| Hough vote banks and peak finder | 31,968, 66 DP16KD (9,500) | 73.4 to 78.6 MHz (107) | `runs/ooc-hough`, run 11, b5b770f |
+| Merge, sort and trigger frame | 6,241 positions (3,000) | 113.1 MHz on two seeds (107) | `runs/ooc-merge`, e17fe20 |
+| Readout | about 5,100 (2,500) | 121.3 and 122.8 MHz on two of four seeds (107) | `runs/ooc-readout` |
+| Control | 5,684 (4,500) | 150 to 163 MHz local (167) | `runs/ooc-control`, e15f1e6 |
 
 ### Checks in CI
 
@@ -90,99 +102,137 @@ listed in `tests/known_misses.txt` with its reason.
 | Check | What it runs |
 |---|---|
 | pins | pin table against the Trellis database, generated files current |
-| model | pytest of the model, generator, protocol reference and pin check |
+| model | pytest of the model, generator, protocol reference and pin check; missed physics targets are strict expected failures |
 | lint | Verilator `-Wall` and `read_slang` of the whole design |
 | link, clocking, hit-window, fit, hough, merge, readout, control | unit testbenches against the model, each with a self-test that makes every check fail once |
 | top-self-test, four-state, top-cases | top-level testbench self-test, Icarus four-state run, top-level cases against the model |
-| synth, pack | `synth_ecp5` of `tsf_top`, nextpnr-ecp5 and ecppack for the LFE5U-85F |
-| faults | planted faults of `faults/faults.csv`, each of which must be caught |
+| synth, pack | `synth_ecp5` of `tsf_top`; nextpnr-ecp5 `--pack-only` with the LPF for the LFE5U-85F, which fails when a cell type exceeds the device (`scripts/pack_check.py`, with a self-test). Placement, routing and the bitstream are `make pack` and `make release`, outside CI |
+| faults | planted faults of `faults/faults.csv`, each of which must be caught (F02 is shown equivalent, `faults/equivalent.csv`) |
+
+The last full run, `make check` in a fresh clone of 6330625 on the
+development machine, took 18.4 min and gave the lines below.
+
+```
+PASS  pins           0 s
+PASS  model          148 s
+PASS  lint           146 s
+PASS  link           87 s
+PASS  clocking       94 s
+PASS  hit-window     171 s
+PASS  fit            170 s
+PASS  hough          62 s
+PASS  merge          50 s
+PASS  readout        41 s
+PASS  control        14 s
+PASS  top-self-test  199 s
+PASS  four-state     59 s
+PASS  top-cases      52 s
+PASS  synth          1083 s
+FAIL  pack           exit 2 after 18 s  (known miss: ...)
+PASS  faults         751 s
+16 passed, 1 failed
+```
 
 ## Known issues
-Each entry gives what is missed or not built and its reason. Checks that fail
-for these reasons are listed in `tests/known_misses.txt`.
 
-1. The fit engines (unit 4) are not built. The model's fit is an integer
-   search over 12 collision times, 16 layer masks and every cell and
-   left-right choice per layer. It meets the physics targets, but its logic
-   cost is far above the budget: one collision time of the five-layer mask
-   synthesizes to 108,464 LUTs, a reduced two-tuple search keeps the targets
-   only at 70,000 LUTs or more, and the largest form that a 900-LUT engine
-   could hold finds 84.6 % to 86.1 % with a superlayer dead (`runs/ooc-fit`,
-   43218a2 and 390a273). The fit must be redesigned together with the
-   finder and the acceptance before engines can be built, or unit 4 given far
-   more logic than its estimate. The edge-first vote order also needs every
-   fit of a pass before voting starts, which the latency budget of section 10
-   does not allow for. The `fit` check fails because the
-   bench does not exist.
-2. Without the fit the RTL forms no candidate, so the top-level cases fail on
-   every trigger frame, and the readout differs wherever an event carries
-   candidates (`top-cases`).
-3. Neighbouring boards do not report every edge track exactly once. Full vote
-   queues drop different votes on the two boards, and 30 of 3,998 edge tracks
-   were reported by both in the physics run (6 with a 16-deep queue, which is
-   not adopted). The model test stays in as a strict expected failure.
-4. The fixed latency under 1 us is not met by the RTL schedule as built. The
-   Hough unit closes its peak stream 53 to 63 core cycles after its vote
-   window starts and the merge unit needs 37 cycles from there to a complete
-   frame, so a frame is complete about 58 crossings after its window ends,
-   against `FRAME_WRITE` = 32 and a limit of 40. The top level currently takes
-   each pass four windows late. The budget of section 10 must be redone,
-   with shorter peak and merge pipelines.
-5. The efficiency target is missed in a crowded chamber where tracks make 70 %
-   of the hits (91.8 % with superlayer 0 dead). The generator's assumption of
-   90 % noise hits is stated in section 13.
-6. The front-end queue loses about one hit in 33,000 orbits per board at ten
-   times occupancy, so "no hit lost" holds only for runs well under 10,000
-   orbits.
-7. Several units exceed their LUT estimates: lane receiver 252 against about
-   150, hit windows with finders 24,074 against about 20,000, merge 5,192
-   against 3,000, control 5,684 against 4,500. The control unit's local clock
-   reached 150 to 163 MHz out of context against 167 MHz.
-8. The receiver's lock during the first 56 windows of a training interval
-   depends on the analog delay taps, so the model cannot follow it word for
-   word there. Test stimulus keeps training lanes free of errors in those
-   windows, and the case writer refuses stimulus that does not.
-9. Planted fault F02 (a word-valid flag stuck high while a receiver joins its
-   frame) is not caught by the link bench (`faults`).
-10. The register transport's safety after a board reset relies on an assumed
-    packet lifetime of 0.5 s, and the host's session numbers are assumed never
-    to repeat. The flash refusal list does not protect the golden image from
-    every program or erase opcode.
-11. The trigger rules for the derandomizer and the Level-1 latency of 160
+Each entry gives what is missed or not built and its reason. Checks that fail
+for these reasons are listed in `tests/known_misses.txt`, and the faults found
+by the review of the reworked trigger path are rows R3-1 to R3-9 of
+`doc/design_review.rst`.
+
+1. The efficiency target is missed. Three fits were tried
+   (`runs/ooc-fit`): the exhaustive integer search meets it (96.28 % to
+   96.94 % with a superlayer dead) but costs about 4.4 million LUTs per
+   engine; reduced searches that an engine could hold found 84.6 % to 86.1 %;
+   the tuple fit now in the model and the RTL (two strip tuples from a ROM on
+   the hit pattern, collision time in closed form) finds 90.85 % to 92.20 %
+   (`runs/physics` section 7, 6bd1ee4). Most misses are segments the tuple
+   fit does not fit: a noise cell in the hourglass moves noise tuples ahead
+   of the track's tuple in the ROM order (R3-3). A vote over every
+   three-layer check of two to four tuples keeps about 98.4 % of segments,
+   at about 2,500 LUTs per tuple evaluation by estimate; it is not built.
+2. The design does not fit the device. `make check` on 6330625 synthesizes
+   it in 18 min to 82,602 LUT4, 7,963 CCU2C, 1,783 LUT RAMs, 51,776
+   flip-flops, 111 DP16KD and 24 MULT18X18D, and nextpnr packs it into
+   116,790 logic cells (TRELLIS_COMB) against the device's 83,640 (140 %),
+   so it is not placed (`pack`). Split by unit
+   (`runs/top-pack` section 7.2, synthesis without flattening), the Hough
+   unit takes 37,100 LUT4 equivalents against an estimate of 9,500 (its 64
+   vote banks alone about 16,000 out of context), the fit unit with its five
+   engines 30,200 against 9,000 (engines of 5,262 each then, 3,876 since
+   e300c0a), and the hit windows with finders and selection 20,600 against
+   20,000. Cheaper bank rules and centroids formed only for picked peaks are
+   worked out and not built (`runs/ooc-hough` section 8.6).
+3. Timing: the Hough unit reaches 73.4 to 78.6 MHz out of context, the
+   engine of superlayer 4 78.5 and 81.3 MHz and those of superlayers 0 to 3
+   61.0 to 62.3 MHz (seed 1), against 107 MHz, so all of them miss even the
+   80 MHz core clock on some seed. The engines of superlayers 0 to 3 have two
+   multipliers in series in their last cycle, which only an eighth stage
+   could split. The worst Hough path runs from a shared vote-map register through
+   the bank's queue and forwarding into the block RAM read clear; the worst
+   engine path from the second differences through the checks, the lookups
+   of the X limit and the mask priority (3.7 ns of logic, 8.6 to 9.0 ns of
+   routing). The last full place and route that fitted (4ce087f,
+   without the fit) met every clock but the right gear clock (127.2 MHz on
+   seed 2); its worst path is fixed in 7d4a62a but not rerun, and seed 1
+   hung in strict legalisation with the side regions (`runs/top-pack`).
+4. Neighbouring boards do not report every edge track exactly once: 11
+   twice and 24 by neither of 2,664 (`runs/physics`). An edge track shares a
+   bank queue with the other board's tracks (R3-5), and a four-entry bank
+   queue loses a whole track in some two-track passes (R3-2; an eight-entry
+   queue is the proposed fix). The model test stays in as a strict expected
+   failure.
+5. One listed cell per bank (section 7.5) drops list entries at ten times
+   occupancy (522 in the short physics run); the test stays in as a strict
+   expected failure.
+6. The streaming merge compares a previous track only with peaks whose
+   index sum is below 16, so a repeat can be reported again in busy passes
+   (R3-6). The engine start cap of ten per superlayer treats the two edges
+   of a sector differently (R3-4). A reset in `W0 + 3` drops the offers of
+   that cycle while the pass keeps its slots (R3-7).
+7. An access in the first cycle after a reset ends is made at the top
+   level only after the eth_rx reset. After a `RESET_HOLD` release the next
+   request executes one frame (36 crossings) later, and no case makes an
+   access just after a clock-loss recovery, whose end the bench cannot know
+   in advance, so those first-cycle accesses are covered only by the
+   control-unit bench's `race` cases. A core reset that begins after a
+   pass's status block is formed lets that frame out as valid, where the
+   model's validity rule counts the pass invalid (specification section
+   8.5); no case covers this. The coverage and netlist benches make no
+   register request.
+8. `read_slang` evaluated a constant function to zero when it held the
+   comparison `low % (2*step) - step >= -limit` inline, and the first build
+   of the reworked engine synthesized to 56 flip-flops. Naming the difference
+   first avoids it. The engine bench also runs on a Yosys netlist
+   (`engine_check.py --netlist`), but other units are checked on the
+   synthesized netlist only by the netlist smoke test of the release.
+9. The efficiency target is also missed in a crowded chamber where tracks
+   make 70 % of the hits (87.2 % with superlayer 0 dead).
+10. The front-end queue loses about one hit in 33,000 orbits per board at
+    ten times occupancy, so "no hit lost" holds only for runs well under
+    10,000 orbits.
+11. The receiver's lock during the first 56 windows of a training interval
+    depends on the analog delay taps, so the model cannot follow it word for
+    word there. Test stimulus keeps training lanes free of errors in those
+    windows, and the case writer refuses stimulus that does not.
+12. The register transport's safety after a board reset relies on an
+    assumed packet lifetime of 0.5 s, and the host's session numbers are
+    assumed never to repeat. The flash refusal list does not protect the
+    golden image from every program or erase opcode.
+13. The trigger rules for the derandomizer and the Level-1 latency of 160
     crossings are assumptions, not agreed figures.
-12. Not run yet: the full-size place and route of the whole design on four
-    seeds, the crossing report from the routed design, the timing budgets of
-    the external interfaces, the full-length Verilator run, coverage, and the
-    netlist smoke test. The release target that runs them does not exist.
-13. The lint of the whole design still shows ten unused-bit warnings in the
-    Hough unit (`lint`). The fit constants of the generated table package are
-    waived until the fit engines use them.
-14. The integrated top level does not build in Icarus, because the merge and
-    control RTL use struct assignment patterns that Icarus does not parse, so
-    the four-state run of the top level fails (`four-state`). The readout
-    unit's own four-state run passes.
-15. The integrated design had not completed a place and route when this was
-    committed, so the `pack` check is not shown to pass (`runs/top-pack`
-    holds the last completed run, of the receivers, clocking and
-    transmitters).
-16. The top-level bench's self-test was not shown to pass on the integrated
-    top level: its Verilator build exceeded the bench's time limit on a
-    loaded machine (`top-self-test`). The limit is now 1,800 s. It passed on
-    the top level with receivers, clocking and transmitters only.
-17. The units do not fit the device together. The Hough unit alone takes
-    about 52,000 LUT4 out of context against an estimate of 9,500 (its lists,
-    peak search and centroid are held in flip-flops and logic for every row),
-    and with the hit windows (24,074) and the other units the sum exceeds the
-    83,640 LUT4 of the LFE5U-85F. The Hough unit also reached only 93.5 to
-    99.6 MHz against 107 MHz (run 7). Its list and peak organisation must be
-    reworked before the full design can be placed.
-18. The peak word of section 7.7 has a 5-bit row and an 8-bit curvature
-    field, so the later release with 35 rows does not fit it. Section 7
-    gives no peak stream timing, and the Hough unit ends its stream 44 to
-    about 60 cycles after its vote window, which is part of item 4.
-19. The selection of the RTL offers at most two segments per cycle within a
-    hold budget of 12 minus the row count per pass (6, 6, 4, 4 and 3 for
-    superlayers 0 to 4), and counts the rest as dropped. That rule is in the
-    hit-window bench's reference (`tb/trigger/reference.py`) but not yet in
-    section 6.2 or the model's pass chain, so the model and the RTL can
-    differ in a pass with many kept segments.
+14. The peak word has a 5-bit row and the candidate word an 8-bit curvature
+    clamped at 255, so the later release with 35 rows changes the word sent
+    to the global trigger (R3-9).
+15. Of the release runs (`make release`, `runs/release`), none passes on
+    the full design. Place and route on four seeds, the crossing report,
+    the bitstream and the timing budgets of the external interfaces need a
+    design that fits. Line coverage of the six top-level cases is 84.3 %
+    against 90 % (run of 6330625), lowest in the fit engine (32.8 %, whose
+    constant functions count as lines), the flash control (19.5 %), the
+    spy buffer (58.3 %) and the register bank (64.6 %). The netlist smoke test elaborates the netlist since the project's `MULT18X18D` model (`tb/netlist/MULT18X18D.sv`, checked against integer products and seen failing on a changed result), but its build fails because the C++ harness reads the `bad_address` and `command_counts` probes, which the netlist wrapper `tb/netlist/tb_netlist.sv` does not have. The
+    full-length run was not made. nextpnr-ecp5 does not report hold slack,
+    so hold is unchecked.
+16. The planted fault F04 is caught only by the time-out of its bench, which
+    costs ten minutes of every `faults` run, so the check takes 12.5 min
+    and CI about 18 min of its 20-minute aim on a 15-core machine.

@@ -431,6 +431,32 @@ which the fixed `LATENCY` rules out, or a shorter check path, for example
 checks formed from the drift steps with the strip part of each check prepared
 in cycle 2.
 
+Superlayers 0 to 3 were then synthesized and routed on seed 1 with
+`SL=0 ... 3 runs/ooc-fit/engine_ooc.sh 1`, at build 13. Their phi division
+keeps a multiplier by a 12 or 17 bit scale after the tuple choice, which
+superlayer 4 does as a shift, so cycle 6 holds two multipliers in series.
+
+| `SL` | LUT4 | CCU2C | LUT4 equivalents | MULT18X18D | DP16KD | Fmax, seed 1 |
+|---|---:|---:|---:|---:|---:|---:|
+| 0 | 2,481 | 671 | 3,823 | 5 | 2 | 60.98 MHz |
+| 1 | 2,481 | 671 | 3,823 | 5 | 2 | 60.98 MHz |
+| 2 | 2,485 | 670 | 3,825 | 5 | 2 | 62.28 MHz |
+| 3 | 2,485 | 670 | 3,825 | 5 | 2 | 62.28 MHz |
+
+The worst path of superlayer 0 runs from the registered mask number through
+the factor lookup, the `E RECIP` product, the placement adders and the
+quotient product into the phi register:
+
+    Info:   clk-to-q  0.40  0.40 Source tuples[0].s6_number_TRELLIS_FF_Q_1.Q
+    Info:      logic  3.07  6.45 Source tuples[0].last_scaled_MULT18X18D_P9.P3
+    Info:      logic  3.07 15.35 Source quotient_MULT18X18D_P9.P23
+    Info: 8.99 ns logic, 7.41 ns routing
+
+The two products cannot be split without an eighth stage, which the fixed
+`LATENCY` rules out, so these engines miss even the 80 MHz core clock. The
+size is as for superlayer 4, so five engines take about 19,200 LUT4
+equivalents.
+
 ### 7.4 Not checked
 
 * The engine at 107 MHz, which neither seed of build 13 reaches (78.46 and
@@ -439,10 +465,7 @@ in cycle 2.
   1,376. By the net names of the mapped cells, which are approximate, the
   start checks and the collision time take about 1,500 LUT4 equivalents
   and the mask tests of cycle 5 about 1,100.
-* Superlayers 0 to 3 were not synthesized for the ECP5 or placed, only
-  through the generic flow of the netlist check. Their phi division keeps a
-  multiplier by a 12 or 17 bit scale after the tuple choice, which
-  superlayer 4 does as a shift, so their cycle 6 is longer.
+* Superlayers 0 to 3 were placed and routed on seed 1 only (below).
 * The netlist check simulates the generic Yosys netlist, not the ECP5 cells
   that `synth_ecp5` maps it to.
 * The enumeration of section 7.1 covers positions from -64 to 63 on every

@@ -91,7 +91,7 @@ The counters check also compared only the receiver counts and failed every case 
 
 ## 6. Frames during a core reset
 
-With the register bus driven, `tb_core_reset` shows a difference between the RTL and the model that the earlier reset of 7 crossings could not show, because no frame slot began inside it. The model sends the frame of every invalid pass with the invalid flag set, as sections 11.2 and 12.4 of the specification require, since a core reset is not among the conditions of section 12.4 under which a side sends no frames. The RTL clears `output_sending` and `frame_enable` in `tsf_top` while `core_reset` is asserted, so the trigger and readout lanes send idle words without framing in the slots whose frame would be written during the reset. The RTL therefore disagrees with the specification. It is not changed here. The differences in the reset of crossings 7731 to 7842 are listed below.
+With the register bus driven, `tb_core_reset` shows a difference between the RTL and the model that the earlier reset of 7 crossings could not show, because no frame slot began inside it. The model sends the frame of every invalid pass with the invalid flag set, as sections 11.2 and 12.4 of the specification require, since a core reset is not among the conditions of section 12.4 under which a side sends no frames. The RTL clears `output_sending` and `frame_enable` in `tsf_top` while `core_reset` is asserted, so the trigger and readout lanes send idle words without framing in the slots whose frame would be written during the reset. The RTL therefore disagreed with the specification. The differences in the reset of crossings 7731 to 7842 are listed below.
 
 | Passes (slot crossings) | Expected | Seen at the pins |
 |---|---|---|
@@ -102,30 +102,32 @@ With the register bus driven, `tb_core_reset` shows a difference between the RTL
 
 The bench names the first lane that differs in each slot, lane 0 here. The bits printed with `--bits` show the unframed idle word on trigger lanes 0, 4 and 7 and readout lane 2 from crossing 7744 to 7787. Passes 976 to 982, written after the release, are sent as invalid frames, and pass 983, the first valid one, matches. The trigger lane 0 latency check fails with them (615 slots framed, 603 measured). Every reset, access and reply of the case matches.
 
+The fix (04b1d4e) keeps the frame schedule running through a core reset. The merge unit holds only its peak, pass-record and candidate paths, the frame writer (`trigger_frame`) sends the frame of an invalid pass in every slot while the unit is held and finishes a frame whose status block is already formed, and `tsf_top` clears `output_sending` and `frame_enable` and resets the lane transmitters only while the core count is not valid. The readout needed no change, because its lanes already write idle rows through a reset. After the fix `tb_core_reset` matches in every slot (987 trigger and 987 readout frames, latency 937.500 to 938.000 ns in 615 slots). A core reset that begins after a pass's status block is formed lets that frame out as valid, where the model's rule counts the pass invalid. No case covers this.
+
 ## 7. Results
 
-The cases ran with `python3 tb/top/run_top.py --jobs 3 --build-jobs 3` on the RTL of 93ff317 with the `QUIET_CYCLES` parameter of `tsf_top` added, and the whole command took 2 min 11 s, about 1.5 min of it for the model build.
+The cases ran in `make check` on a fresh clone of 340fc23, and again on 6330625, with the results below (times of 6330625).
 
 ```
-PASS  tb_smoke              19 s  
-PASS  tb_occupancy10        17 s  
-PASS  tb_parity_retrain     16 s  
-FAIL  tb_core_reset         15 s  failing: trigger, readout, latency
-PASS  tb_clock_loss         27 s  
-PASS  tb_domain_resets      14 s  
-5 passed, 1 failed
+PASS  tb_smoke              27 s
+PASS  tb_occupancy10        27 s
+PASS  tb_parity_retrain     24 s
+PASS  tb_core_reset         29 s
+PASS  tb_clock_loss         40 s
+PASS  tb_domain_resets      25 s
+6 passed, 0 failed
 ```
 
-The table below compares the run of 73fc840, recorded before the bus driver was written, with this one.
+The latency of trigger lane 0 was 939.286 to 939.786 ns in `tb_smoke` and `tb_clock_loss` and 937.500 to 938.000 ns in the other four cases. The table below compares the run of 73fc840, recorded before the bus driver was written, with the run of the bus driver on 93ff317 and with the fixed RTL.
 
-| Case | Before | After |
-|---|---|---|
-| `tb_smoke` | PASS | PASS |
-| `tb_occupancy10` | PASS | PASS |
-| `tb_parity_retrain` | PASS | PASS |
-| `tb_core_reset` | FAIL: events, trigger, readout, access | FAIL: trigger, readout, latency (section 6) |
-| `tb_clock_loss` | FAIL: events, access | PASS |
-| `tb_domain_resets` | FAIL: events, trigger, readout, lock, delivery, counters, access | PASS |
+| Case | 73fc840 | Bus driver, 93ff317 | 340fc23 |
+|---|---|---|---|
+| `tb_smoke` | PASS | PASS | PASS |
+| `tb_occupancy10` | PASS | PASS | PASS |
+| `tb_parity_retrain` | PASS | PASS | PASS |
+| `tb_core_reset` | FAIL: events, trigger, readout, access | FAIL: trigger, readout, latency (section 6) | PASS |
+| `tb_clock_loss` | FAIL: events, access | PASS | PASS |
+| `tb_domain_resets` | FAIL: events, trigger, readout, lock, delivery, counters, access | PASS | PASS |
 
 ## 8. Self-test and four-state run
 
@@ -152,8 +154,8 @@ PASS  self-test time-out       time-out after 0.5 s
 17 passed, 0 failed
 ```
 
-The four-state run was not part of this round.
+The four-state run (`tb/top/four_state.sh`) passed with its self-test in the same `make check` runs.
 
 ## 9. Not checked
 
-No `L1A` falls in crossings `b` to `b + 4` of a count load in these cases, so the start of the readout with the core count is checked only by the model tests. No bad address is sent, so `bad_address` is compared at zero only. The receiver counters are read through probes, not over the bus. The data of a gear register is known only just after a reset of its side, so the case writer refuses a gear access more than 48 crossings after one. Accesses between a clock return and the count load are refused, because their outcome depends on the progress of the recovery, and the model's rule for them (an error until the count loads) was not compared with the RTL. The latencies of section 2 were measured at 0 and -35 ppm only. The bench model was built from 93ff317, not from later RTL. The netlist smoke case was not run, and its wrapper has none of the bus probes, so the netlist bench makes no request.
+No `L1A` falls in crossings `b` to `b + 4` of a count load in these cases, so the start of the readout with the core count is checked only by the model tests. No bad address is sent, so `bad_address` is compared at zero only. The receiver counters are read through probes, not over the bus. The data of a gear register is known only just after a reset of its side, so the case writer refuses a gear access more than 48 crossings after one. Accesses between a clock return and the count load are refused, because their outcome depends on the progress of the recovery, and the model's rule for them (an error until the count loads) was not compared with the RTL. The latencies of section 2 were measured at 0 and -35 ppm only. The netlist smoke case was not run, and its wrapper has none of the bus probes, so the netlist bench makes no request.

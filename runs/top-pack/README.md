@@ -230,15 +230,126 @@ nextpnr reports them before packing.
 The shares of the units in these runs were not counted. The fit engines
 are missing from all of them, so they do not show the size of the image.
 
-## 7. Not checked
+## 7. Integrated design with the fit
 
-Seeds 2 to 4 were not run. Hold times, minimum delays and the skew between
-the two gear clock networks are not reported by nextpnr. The utilization
-leaves out the fit engines, whose 9,000 LUTs, 20 EBRs and 90 multipliers
-the budget holds, and the parts of the hit windows and the Hough unit that
-only the fit would feed. Out of context those two units take 24,183 and
-52,200 LUT4s (`runs/ooc-hitwindow`, run 9, and the Hough unit's run 6)
-against about 6,000 and 10,200 here, so the image with the fit will be far
-larger than these figures. The register files, readout counters and latency
-meters of `tsf_top` were not simulated through the register bus, because the
-top-level testbench drives no Ethernet frames.
+With the fit unit connected (5c8d956: five tuple-fit engines of the first
+build, the Hough unit of its run 10 state, the streaming merge), nothing of
+the hit windows or the Hough unit is left without a reader, and the design
+no longer fits the device. `make synth` took 125 minutes on an export of
+5c8d956, 84 of them in `memory_libmap`, which mapped 768 small memories of
+the hit windows one by one (93ff317 folds them into 96 wide ones). Its
+statistics and nextpnr's utilisation are given below.
+
+```
+    86189   LUT4
+    16452   CCU2C
+    10035   PFUMX
+     1783   TRELLIS_DPR16X4
+    48031   TRELLIS_FF
+      111   DP16KD
+        9   MULT18X18D
+Info: 	          TRELLIS_FF:   48031/  83640    57%
+Info: 	        TRELLIS_COMB:  143739/  83640   171%
+```
+
+nextpnr-ecp5 (`make pack`, seed 1, static placer) accepted the netlist and
+started placement at 171 % of the device's LUT positions. The run was
+cut off in placement, after more than 30 minutes, when its machine was
+replaced, and gave no result.
+
+The out-of-context sizes explain the total: the Hough unit takes 31,968 LUT4
+equivalents, a fit engine 5,262 after its rework (8,273 in this netlist, five
+of them), the hit windows 24,074, the fit unit 4,408, the merge 6,241, the
+readout about 5,100 and the control unit 5,684, against 83,640 in the
+device.
+
+### 7.1 Synthesis time and the packing check
+
+The netlist of 93ff317 (engines of `runs/ooc-fit` section 7, the Hough unit
+of its run 11, wide hit-window memories) was synthesized twice on the same
+machine, once with the flat flow of 5c8d956 and once with memories mapped
+before the design is flattened (`flow/synth.tcl` since 340fc23:
+`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten` up to `map_ffram`,
+then `flatten` and the rest of `synth_ecp5`). The flat run spent 4,117 of
+5,937 s in `memory_libmap`, which walks the whole module once for each of
+the 785 memories. Mapped per module, the memories took under five minutes.
+
+```
+flat flow          End of script. ... time: 5937.33s ... MEM: 4548.37 MB peak
+                   Time spent: 66% 1x memory_libmap (4117 sec), 10% 129x opt_expr (630 sec), ...
+memories first     Elapsed (wall clock) time (h:mm:ss or m:ss): 25:37.38
+```
+
+The table below compares the two netlists.
+
+| Cell | Flat flow | Memories first |
+|---|---:|---:|
+| LUT4 | 83,156 | 83,806 |
+| CCU2C | 10,492 | 10,591 |
+| PFUMX | 10,970 | 10,948 |
+| L6MUX21 | 1,046 | 993 |
+| TRELLIS_DPR16X4 | 1,783 | 1,783 |
+| TRELLIS_FF | 54,102 | 54,031 |
+| DP16KD | 111 | 111 |
+| MULT18X18D | 9 | 9 |
+| Wall time | 99 min | 26 min |
+
+The second flow is within 1 % of the first in every cell type, so it is the
+committed one. A placement of a netlist this size cannot succeed, and nextpnr
+does not stop on it, so `make pack-check` (the CI check) packs the netlist
+with `--pack-only` and the LPF, and `scripts/pack_check.py` fails when a cell
+type exceeds the device. On the second netlist it took 21 s and reported the
+lines below.
+
+```
+TRELLIS_FF       54031 of  83640   64.6 %
+TRELLIS_COMB    125320 of  83640  149.8 %
+TRELLIS_RAMW      1783 of  10455   17.1 %
+DP16KD             111 of    208   53.4 %
+MULT18X18D           9 of    156    5.8 %
+TRELLIS_IO          70 of    365   19.2 %
+FAIL  pack: TRELLIS_COMB uses 125320 of 83640 (150 %)
+```
+
+The script's self-test feeds it seven logs (one that fits, logic over the
+device, no utilisation section, a missing cell line, an unparsed line, a
+failed run and a run cut short), and each of the six bad ones fails it.
+
+### 7.2 Share of the units
+
+To split the netlist by unit, the same RTL (b55fa63, engines before the
+threshold form) was synthesized without flattening (`synth_ecp5 -noflatten`
+after `read_slang --keep-hierarchy`, 34 min), and the cells of every module
+were summed by the first level of its instance path. Without optimization
+across module boundaries the total is 98,263 LUT4 and 10,904 CCU2C, about
+14 % above the flat netlist, so the split gives the shares, not the sizes
+after packing. The table below lists the units in order of size.
+
+| Unit | LUT4 | CCU2C | LUT4 equivalents | LUT RAM (DPR16X4) | FF | DP16KD | MULT18X18D | Estimate of the requirements |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| Hough unit (`hough`) | 34,364 | 1,382 | 37,128 | 0 | 15,153 | 66 | 0 | 9,500 |
+| Fit unit and five engines (`fit`) | 17,945 | 6,132 | 30,209 | 300 | 8,969 | 20 | 9 | 9,000 |
+| Hit windows, finders, selection (`hits`) | 20,367 | 127 | 20,621 | 1,248 | 11,172 | 0 | 0 | 20,000 |
+| Logic of `tsf_top` itself | 5,960 | 827 | 7,614 | 0 | 2,708 | 0 | 0 | |
+| Merge and trigger frame (`merge`) | 4,185 | 961 | 6,107 | 0 | 3,091 | 0 | 0 | 3,000 |
+| Control (`control`) | 4,930 | 585 | 6,100 | 8 | 5,451 | 12 | 0 | 4,500 |
+| 25 lane receivers | 5,263 | 363 | 5,989 | 116 | 5,761 | 0 | 0 | 3,600 |
+| Readout (`readout`) | 3,715 | 407 | 4,529 | 63 | 2,631 | 13 | 0 | 2,500 with outputs |
+| 12 lane transmitters | 1,068 | 0 | 1,068 | 48 | 432 | 0 | 0 | |
+| Clocking and resets (`clocks`) | 459 | 120 | 699 | 0 | 399 | 0 | 0 | |
+
+The Hough unit and the fit take 67,000 of about 120,000 LUT4 equivalents,
+against 18,500 in the estimate. The engines of e300c0a take 3,876 LUT4
+equivalents each instead of 5,262 out of context (`runs/ooc-fit` section 7),
+about 6,900 less for the five, which leaves the design well over the device.
+
+## 8. Not checked
+
+The integrated design was not placed, because it packs to 150 % of the
+device's logic cells, so none of its clocks has a figure from the device.
+The place and route of sections 3 to 6 left out the fit or the whole trigger
+path, and their seeds 2 to 4 were run only where stated. Hold times,
+minimum delays and the skew between the two gear clock networks are not
+reported by nextpnr. The netlist of e300c0a, with the smaller engines, is
+synthesized and packed by every `make check`, and its figures are in the
+README, not in this record.
