@@ -131,7 +131,7 @@ has stopped still enters reset.
 Reset                    Asserted by                            Released                                    Clears
 =======================  =====================================  ==========================================  ==================================================
 controller               local PLL not locked                   3 local cycles after lock                   reset controller, clock monitor
-local                    controller reset, register request     3 local cycles after both end               register bus and its counters; PHY held in reset
+local                    controller reset                       3 local cycles after it ends                register bus and its counters; PHY held in reset
 eth_rx                   local reset, register request          3 ``rgmii_rxc`` cycles after both end       Ethernet receive
 crossing PLL             clock lost, lock lost or timed out     after 256 local cycles                      PLL
 DDR cells, per side      clock sequence                         with ``CLKDIVF`` reset, edge clock stopped  ``IDDRX2F``, ``ODDRX2F``, ``CLKDIVF``
@@ -302,5 +302,4 @@ output, and ``DERAND_OCCUPANCY`` reads 0, because ``readout_unit`` has no
 port for the events and rows it holds. The measured latency of section 4.8 of
 the interface document is taken for every window whose last input word came
 from a locked lane, not only for valid passes, which the gear domains do not
-know. The fast-command registers take the right gear reset at the register
-port, although the receiver itself survives that reset.
+know.

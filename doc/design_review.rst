@@ -162,13 +162,13 @@ The findings and their fixes are listed below.
        two-flop transfer (``+unfixed``). The routed delay of the path is not
        yet read from a place and route report.
    * - R3-1
-     - A data lane may lead the fast-command lane by about 1.4 crossings
-       (section 10.2), so with ``OUTPUT_LATENCY = 37`` the latency from that
-       lane's last bit reached 994 to 1006 ns.
+     - A data lane may lead the fast-command lane by up to 17 bits, 1.2
+       crossings (section 10.2), so with ``OUTPUT_LATENCY = 37`` the latency
+       from that lane's last bit reached 989 to 1002 ns.
      - Serious
      - ``OUTPUT_LATENCY = 36``. Every frame write still leads its send by 3
        to 11 crossings, inside the transmitter's 2 to 14, and the worst lane
-       stays below 981 ns (section 10.1).
+       stays below 977 ns (section 10.1).
      - Merge and readout testbenches and the top-level cases at 36. The
        input and output path figures are counted from the RTL, not measured.
    * - R3-2

@@ -68,7 +68,9 @@ The PHY runs from its strap settings with its internal delays on both RGMII
 clocks, so the board sends data edge-aligned with ``rgmii_txc`` and samples
 received data on both edges of ``rgmii_rxc`` without a delay of its own. The
 flash clock leaves through ``USRMCLK`` and has no user pin. It runs at
-31.25 MHz (local clock divided by 4).
+31.25 MHz (local clock divided by 4) in SPI mode 0. Between the 32-bit words
+of a transfer the clock may stay high for one or more bit times with
+``flash_csn`` low.
 
 3. Register protocol
 ====================
@@ -458,8 +460,9 @@ Offset  Name                  Access  Reset       Domain  Meaning
 
 The receiver counters count only while their lane is locked. A gear reset
 of its side clears them. The fast-command receiver belongs to the clock
-infrastructure, so its registers are refused only while the right-side
-infrastructure is in reset, and only a clock outage clears its counters.
+infrastructure. Its registers are refused with ``RESET`` while the right gear
+domain is in reset, and its counters survive that reset, so only a clock
+outage clears them.
 ``LANE_BAD_ADDRESS`` is cleared by a core reset.
 
 4.7 Trigger path
@@ -581,6 +584,11 @@ number before the trigger and the rest after it, trigger crossing included.
 crossing. Word ``0x4000 + 512 * lane + row`` of the window holds that lane's
 word in bits [11:0] and its lock flag in bit 12, for the 25 lanes in the
 order of section 4.6. A core reset during a capture ends it without done.
+
+For an ``L1A`` or ``BC0`` trigger, ``SPY_TRIGGER_CROSSING`` gives the crossing
+of the command word. For a lane error it gives the crossing in which the
+error reaches the core, and the row that holds the faulty word lies two rows
+after the trigger row.
 
 4.11 Image control
 ------------------

@@ -157,6 +157,8 @@ def check_bus(case):
 
     # From the clock's return to the count load the reply depends on the
     # progress of the recovery.
+    # Power-up is a return of the clock in the first crossing of the case.
+    outages.insert(0, [start, start])
     loads = [-(-(last + case["relock_wait"]) // ORBIT_CROSSINGS) * ORBIT_CROSSINGS for _, last in outages]
 
     # line time of each request, from its first nibble

@@ -115,7 +115,8 @@ time when that bit is set, else 16 plus the second-window time (5 bits). The
 **Tuple ROM.** For each superlayer and hit pattern the ROM names the first two
 tuples in this order: most layers whose strip cell is present (at least
 three), then fewest strip changes between adjacent layers, then tuple number.
-A pattern with fewer than two such tuples has empty entries. A layer of a
+A pattern with one such tuple names it in the first entry and leaves the
+second empty, and one with none leaves both empty. A layer of a
 tuple is hit when its strip cell is present. For a hit layer, ``T`` is the
 early time of its cell, ``S`` the strip's side and ``W`` its wire, and the
 start position is ``P = W + S (2 T + 1)``.

@@ -158,8 +158,8 @@ Bits      Name            Meaning
 
 The hits of the event are all the delivered hit words whose true crossing
 ``t = x - AGE`` (``x`` the crossing of the word) lies in ``8w - 24 <= t <
-8w - 8``. Words discarded by the receiver (section 4.3) are not hits. The
-hits are sent in order of ``x``, then of lane. A hit delivered late by its
+8w - 8``. Words discarded for bad parity or a bad address (section 4.3) are
+not hits. The hits are sent in order of ``x``, then of lane. A hit delivered late by its
 front-end queue is therefore in the event, which is needed because the
 snapshot of pass ``w`` contains it (DR-08).
 

@@ -16,10 +16,10 @@ candidate word of the pass is that word (section 8). Measured at the pins, the
 time from the last bit of window ``w`` on the input lanes to the first bit of
 that word is ``OUTPUT_LATENCY`` crossings plus the fixed input and output
 paths below, 934 to 946 ns in all for a lane in step with the fast-command
-lane. A data lane may lead the fast-command lane at the pins by about 1.4
-crossings (section 10.2), which adds up to 35 ns, so the latency of every
-lane lies below 981 ns, 19 ns inside the limit of 1 us (40 crossings). With
-``OUTPUT_LATENCY = 37`` a leading lane would reach 1006 ns.
+lane. A data lane may lead the fast-command lane at the pins by up to 17 bits
+(section 10.2), which adds up to 30.4 ns, so the latency of every lane lies
+below 977 ns, 23 ns inside the limit of 1 us (40 crossings). With
+``OUTPUT_LATENCY = 37`` a leading lane would reach 1002 ns.
 
 The three constants below set the schedule. The model uses the same values
 (section 12.2), and every expected-output file names them.
@@ -58,8 +58,8 @@ uncertainty as below.
   fast-command lane, deserializer and gearbox included. With the board count
   started from the fast-command word at the ``IDDRX2F`` output, a lane may
   lag the fast-command lane at the pins by about one crossing and lead it by
-  about 1.4 crossings and still be framed in the right window, as counted
-  from the pipeline registers. Larger skews are outside the design.
+  up to 17 bits (30.4 ns, 1.2 crossings) and still be framed in the right
+  window. Larger skews are outside the design.
 * The word of crossing ``x`` is therefore checked by the end of board crossing
   ``x + 2`` and written two gear cycles later, within 14.3 ns of the start of
   board crossing ``x + 3``.

@@ -86,12 +86,14 @@ model follows it.
   the trigger and readout lanes keep their frames and window numbers through
   the reset, the readout lanes with idle rows (section 9.10).
 * Gear reset of one side. The receivers of that side train again by the rule
-  of section 4.1, and that side's output lanes send no frames (constant idle
-  line words without framing) until the reset ends, then resume with the
-  first frame slot that starts in or after the release crossing, at the
-  same latency (section 12.4).
-* Local reset. The register bus and its counters restart. The trigger path
-  is not affected.
+  of section 4.1. That side's output lanes send no frames until the reset
+  ends, only constant idle line words without framing (the line word
+  ``0x0555`` with ``F`` clear, payload ``0x2AA`` and ``P`` set, at the lane's
+  word alignment). They resume with the first frame slot that starts in or
+  after the release crossing, at the same latency (section 12.4).
+* Local reset. The register bus and its counters restart. A loss of lock of
+  the local PLL resets the reset controller with the local domain, and the
+  trigger clocks then recover as in section 11.3.
 * eth_rx reset. Received frames are discarded until it ends.
 
 No port accepts a transfer while the logic behind it is in reset. A register
@@ -107,7 +109,7 @@ counters and the commands it delivers (a gear reset of the right side loses
 no ``L1A``), and the core. This is how a side resumes at the same latency
 after its gear reset, and why a core reset moves no pass boundary. The reset
 controller runs on the local clock with a reset of its own, taken from the
-lock of the local PLL, so a local reset leaves the trigger clocks alone.
+lock of the local PLL.
 
 ``RESYNC`` is counted and has no other action. The board keeps no state
 that a resynchronization would have to realign: the crossing count is

@@ -137,9 +137,11 @@ all of the following hold:
   slot, with no clock stop since,
 * no gear reset of that side meets the slot.
 
-Otherwise the side's lanes send constant idle words without framing in that
-slot. Trigger lanes 0 to 3 and readout lanes 0 and 1 are on the left side, the
-others on the right. The readout row of crossing ``x`` leaves in crossing
+Otherwise the side's lanes send no frame in that slot. From a count load
+until the core has written its first whole frame they send zero, and at other
+times constant idle words without framing (section 11.2). Before the first
+count load the lanes carry no framing. Trigger lanes 0 to 3 and readout lanes
+0 and 1 are on the left side, the others on the right. The readout row of crossing ``x`` leaves in crossing
 ``x + OUTPUT_LATENCY`` (section 9.5), so the slot of pass ``w`` carries the
 rows of window ``w + 1``.
 
@@ -173,7 +175,8 @@ the first valid pass, so an ``L1A`` in that hold gets an event with
 
 **Register accesses.** An access to the local or eth_rx domain succeeds when
 that domain is out of reset. An access to the core or a gear domain succeeds
-when the count is loaded and the domain is out of reset, and completes with an
+when the domain has its clock and ``RESET_STATUS`` shows it out of reset
+(interface section 5.1), before the count load too, and completes with an
 error status otherwise.
 
 12.5 Stimulus file

@@ -300,7 +300,7 @@ class Board:
                     rows[crossing] = readout.step(crossing, reset=True)
 
             for event in accesses.get(crossing, ()):
-                result.accesses.append((event, self.domain_running(event.domain, crossing, running)))
+                result.accesses.append((event, self.domain_running(event.domain, crossing, present)))
 
             # pass at the end of the window, run by the core EB_OFFSET later
             if position == WINDOW_CROSSINGS - 1:
@@ -340,10 +340,13 @@ class Board:
                 return False
         return True
 
-    def domain_running(self, domain, crossing, loaded):
+    # A core or gear access succeeds with the clock present and the domain
+    # out of reset, before the count load too. The case writer keeps such
+    # accesses out of the recovery, whose length the model does not know.
+    def domain_running(self, domain, crossing, present):
         if domain in ("local", "eth_rx"):
             return not self.in_reset(domain, crossing)
-        return loaded and not self.in_reset(domain, crossing)
+        return present and not self.in_reset(domain, crossing)
 
     # output lanes
     def side_sends(self, side, first, last, loads, start):
