@@ -72,7 +72,7 @@ target. The known-issues list below gives each miss with its figure and cause.
 | Every edge track reported by exactly one board | 2,629 once, 11 twice, 24 by neither of 2,664 | `runs/physics`, 6bd1ee4 | open (known issue 4) |
 | Identical snapshots on neighbouring boards | 0 of 4,317,300 duplicated-wire times differ | `runs/physics`, 6bd1ee4 | met |
 | RTL matches the model word for word | 6 of 6 top-level cases pass, through lane errors, a clock loss, a core reset and domain resets | `runs/tb-top`, 340fc23 | met in the bench cases (known issue 7) |
-| Fixed latency under 1 us | `OUTPUT_LATENCY` = 36 crossings; 937.5 to 939.8 ns measured at the pins in the top-level bench, at most 981 ns for a lane leading by 1.4 crossings | `runs/tb-top`, 340fc23, specification section 10.1 | met in simulation |
+| Fixed latency under 1 us | `OUTPUT_LATENCY` = 36 crossings; 937.5 to 939.8 ns measured at the pins in the top-level bench, at most 977 ns for a lane leading by 17 bits (1.2 crossings) | `runs/tb-top`, 340fc23, specification section 10.1 | met in simulation |
 | Register transport model-checked | session rule and request engine pass; sequence-only rule fails as expected | `runs/murphi`, 16a0ea5 | met |
 | Pin plan checked against the device database | 108 I/O, 38 LVDS pairs, every port at its pin in nextpnr | `doc/pinout.rst` section 8, f2d39ae | met |
 | Every clock met on the device | not placed, the design packs to 140 % of the logic cells; the last place and route that fitted (4ce087f, without the fit) met every clock but the right gear clock, 127.2 MHz against 140 MHz on seed 2 | `make check` on 6330625, `runs/top-pack` | **open** (known issues 2 and 3) |
