@@ -8,10 +8,14 @@ ECP5_CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 # ----------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------
+# The waivers must still report an open output of a project module.
 lint:
+	mkdir -p $(BUILD)/lint
+	! verilator --lint-only -Wall --top-module lint_empty_pin flow/lint.vlt $(ECP5_CELLS_BB) \
+	    rtl/clocking/reset_sync.sv tests/cases/lint/lint_empty_pin.sv > $(BUILD)/lint/empty_pin.log 2>&1
+	grep "PINCONNECTEMPTY: tests/cases/lint/lint_empty_pin.sv" $(BUILD)/lint/empty_pin.log
 	verilator --lint-only -Wall --top-module tsf_top flow/lint.vlt \
 	    $(ECP5_CELLS_BB) $$(cat rtl/files.f)
-	mkdir -p $(BUILD)/lint
 	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -v $(ECP5_CELLS_BB) \
 	    $$(cat rtl/files.f | tr '\n' ' ') --top tsf_top; hierarchy -check -top tsf_top"
 
