@@ -51,9 +51,12 @@ and the phase check of the left side against the right needs one VCO.
 
 Every crossing between two clocks is listed below with its synchronizer, the
 routed-delay bound it relies on and the largest data delay that nextpnr
-reported for that pair of clocks in the run of section 6. nextpnr reports the
-data path only, so the skew between the two clock networks is not in these
-figures, and minimum delays are not reported. It reports one path per pair of
+reported for that pair of clocks in the run of section 6. A crossing that is
+correct only within a routed delay (data taken without a synchronizer, a Gray
+code or a sampled phase) gives its bound in ns, and a crossing that its
+synchronizer alone makes correct has none. nextpnr reports the data path
+only, so the skew between the two clock networks is not in these figures,
+and minimum delays are not reported. It reports one path per pair of
 clocks, so a row that shares its pair with a longer one is given the longer
 figure as a bound.
 
@@ -91,16 +94,18 @@ gear right to core   window toggle and window         two flip-flops on the togg
 gear to core         elastic buffer entries           none, read ``EB_OFFSET``                 entry written 10.7 ns before     1.0 ns (left),
                                                       crossings after the word's               its read (specification          under 3.5 ns
                                                       crossing (false path)                    section 10.2)                    (right)
-core to gear         output buffer entries            none, written 2 to 14                    at least one crossing            not reported
-                                                      crossings before the read
+core to gear         output buffer entries            none, written 2 to 14                    13.0 ns, entry written at least  not reported
+                                                      crossings before the read                one crossing before its read
                                                       (false path)
 eth_rx to local      received frames                  asynchronous FIFO, Gray pointers         pointer bit skew under one       not reported
                                                                                                local cycle (8 ns)
-local to core        register requests and            request level and tag, two flip-flops;   data held from the request to    not reported
-                     acknowledges, also to both gear  data held until the acknowledge          the acknowledge
-                     domains, and back
-core to local        spy buffer rows                  dual-clock EBR, status through two       status settled before done is    not reported
-                                                      flip-flops                               seen
+local to core,       register requests and            request level and tag, two flip-flops;   19.2 ns, data held from the      not reported
+gear left, gear      acknowledges                     data held until the acknowledge          request to the acknowledge
+right, and back
+core to local        spy buffer rows, trigger         dual-clock EBR, crossing and start       5.0 ns, fields settled within    not reported
+                     crossing and start row           row through two flip-flops, held         one local cycle of done
+                                                      from the trigger
+core to local        spy capture state and arm echo   two flip-flops                           none                             not reported
 local to core        spy arm and disarm, output       toggles and levels, two flip-flops       none                             not reported
                      enable, maxima request
 core to local        readout count steps, maxima      toggles, two flip-flops; maxima held     one step per crossing (25 ns),   not reported
@@ -109,6 +114,39 @@ core to local        readout count steps, maxima      toggles, two flip-flops; m
 gear to core         lane lock flags (spy), lane      two flip-flops; errors stretched over    none                             not reported
                      error (spy trigger)              8 gear cycles (57 ns)
 ===================  ===============================  =======================================  ===============================  ==============
+
+The bounds of the three rows that carry data without a synchronizer are
+derived below. Each is the time that the rule leaves between the launching
+and the capturing edge, less 3.0 ns: 0.5 ns for the setup time of the
+capturing cell (at most 0.45 ns for flip-flops, LUT RAM, EBR and I/O
+registers in the grade 8 timing data of Project Trellis) and 2.5 ns for the
+skew between the two clock networks, which is an assumed figure.
+
+* Output buffer entries. The core starts a crossing every 25 ns, 0 to
+  12.5 ns after the right gear domain starts an even crossing (specification
+  section 11.5). The gear domain starts an odd crossing three gear cycles
+  (21.43 ns) after the even one and the next even crossing four cycles later,
+  so the core's odd crossings start 3.57 to 16.07 ns after the gear's. The
+  core writes the entry of crossing ``x`` at the latest with the edge that
+  ends its crossing ``x - 2``, and the transmitter takes it with the gear
+  edge that ends the first gear cycle of crossing ``x``. The entry is
+  therefore written at least 21.43 + 7.14 - 12.5 = 16.07 ns before it is
+  taken for an odd ``x`` and 28.57 + 7.14 - 16.07 = 19.64 ns for an even
+  one, which gives 13.0 ns.
+* Register requests and acknowledges. The request fields are set one local
+  cycle (8 ns) before the request rises, and the domain takes them in the
+  cycle after the request has passed its two flip-flops, at least two domain
+  cycles after the request rises. That is 8 + 14.29 = 22.29 ns after they
+  were set in a gear domain and 33 ns in the core. The answer is set one
+  domain cycle before the acknowledge rises and is taken two local cycles
+  after the acknowledge arrives, at least 7.14 + 16 = 23.14 ns after it was
+  set. The shortest of these, 22.29 ns, gives 19.2 ns.
+* Spy buffer rows. The trigger crossing and the start row are written no
+  later than the capture state that shows done, and pass two flip-flops as
+  done does. They are registers of their own, read at least one local cycle
+  after done, so each must reach its first flip-flop within one local cycle
+  (8 ns) of done, which gives 5.0 ns. The ring crosses inside the EBR, and
+  its rows are read only after done.
 
 The two side crossings are the only ones whose timing is part of the
 function. The side probe compares the left and right gear clocks and is

@@ -116,5 +116,14 @@ full-length:
 	$(PYTHON) scripts/full_length.py --build-dir $(RELEASE_DIR)/full_length || status=1; \
 	exit $$status
 
+# The crossing report also runs on a case design, so that its self-test
+# does not wait for a routed design.
+CROSSING_CASE := tests/cases/crossings/routed_design.csv
+
 release-self-tests:
-	$(PYTHON) scripts/pnr_report.py --self-test
+	status=0; \
+	$(PYTHON) scripts/pnr_report.py --self-test || status=1; \
+	$(PYTHON) scripts/crossing_report.py --case $(CROSSING_CASE) --out $(RELEASE_DIR)/crossing_case || status=1; \
+	$(PYTHON) scripts/crossing_report.py --case $(CROSSING_CASE) --out $(RELEASE_DIR)/crossing_case --self-test \
+	    || status=1; \
+	exit $$status

@@ -3,6 +3,7 @@
 # crossing_report.py  Clock crossings of the routed design
 # ----------------------------------------------------------------------
 import argparse
+import csv
 import json
 import os
 import re
@@ -37,31 +38,38 @@ RAM_READ_INPUTS = {"A", "B", "C", "D", "M", "FXA", "FXB", "FCI"}
 # ----------------------------------------------------------------------
 # Each row of the crossing table in doc/clocks.rst is named by its
 # crossing and the first words of its signals. A crossing belongs to the
-# row whose pattern matches its sink or one of its source cells.
+# row whose pattern matches its sink or one of its source cells. A bounded
+# row is correct only within a routed delay (data taken without a
+# synchronizer, Gray codes, sampled phases), so its bound must give a
+# figure in ns. A synchronized row may give none.
+BOUNDED = "bounded"
+SYNCHRONIZED = "synchronized"
+
 ROW_CELLS = {
-    ("crossing to local", "presence count"):                [r"^clocks\.monitor\.gray_sync"],
-    ("local to core", "core reset"):                         [r"^clocks\.controller\.core_reset(?!_[a-z])"],
-    ("local to gear left", "gear and infrastructure"):       [r"^clocks\.controller\.(gear_left_reset|infra_reset_left|load_enable)"],
-    ("local to gear right", "gear, infrastructure and"):     [r"^clocks\.controller\.(gear_right_reset|infra_reset_right|load_enable)"],
-    ("local to eth_rx", "eth_rx reset"):                     [r"^clocks\.eth_rx_reset"],
-    ("local to edge cells", "PLL RST, ECLKSYNCB"):           [r"^clocks\.controller\.(pll_reset|stop_|divider_reset_)"],
-    ("gear right to local", "phase verdict, frame bit,"):    [r"^clocks\.(phase_check\.(done|good|frame_bit)|master\.count_error)"],
-    ("gear left to local", "probe verdict, count error"):    [r"^clocks\.(probe\.(done|marginal|same)|follower\.count_error)"],
-    ("core to local", "count error"):                        [r"^clocks\.core_counter\.count_error"],
-    ("clocks to local", "meter counts of the crossing,"):    [r"^control\.meter\.meter\["],
-    ("gear right to left", "cycle toggle (side probe)"):     [r"^clocks\.phase_check\.cycle_toggle"],
-    ("gear right to left", "window mark and window number"): [r"^clocks\.master\.window_(mark|number)"],
-    ("gear right to left", "retrain request"):               [r"^retrain_right"],
-    ("gear right to core", "window toggle and window"):      [r"^clocks\.master\.window_(toggle|number)"],
-    ("gear to core", "elastic buffer entries"):              [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.buffer\.entries"],
-    ("core to gear", "output buffer entries"):               [r"^lane_transmitter\[\d+\]\.transmitter\.entries"],
-    ("eth_rx to local", "received frames"):                  [r"^control\.receive_fifo\.(memory|published_gray|fcs_error_toggle|overflow_toggle)"],
+    ("crossing to local", "presence count"):                (BOUNDED, [r"^clocks\.monitor\.gray_sync"]),
+    ("local to core", "core reset"):                         (SYNCHRONIZED, [r"^clocks\.controller\.core_reset(?!_[a-z])"]),
+    ("local to gear left", "gear and infrastructure"):       (SYNCHRONIZED, [r"^clocks\.controller\.(gear_left_reset|infra_reset_left|load_enable)"]),
+    ("local to gear right", "gear, infrastructure and"):     (SYNCHRONIZED, [r"^clocks\.controller\.(gear_right_reset|infra_reset_right|load_enable)"]),
+    ("local to eth_rx", "eth_rx reset"):                     (SYNCHRONIZED, [r"^clocks\.eth_rx_reset"]),
+    ("local to edge cells", "PLL RST, ECLKSYNCB"):           (SYNCHRONIZED, [r"^clocks\.controller\.(pll_reset|stop_|divider_reset_)"]),
+    ("gear right to local", "phase verdict, frame bit,"):    (SYNCHRONIZED, [r"^clocks\.(phase_check\.(done|good|frame_bit)|master\.count_error)"]),
+    ("gear left to local", "probe verdict, count error"):    (SYNCHRONIZED, [r"^clocks\.(probe\.(done|marginal|same)|follower\.count_error)"]),
+    ("core to local", "count error"):                        (SYNCHRONIZED, [r"^clocks\.core_counter\.count_error"]),
+    ("clocks to local", "meter counts of the crossing,"):    (BOUNDED, [r"^control\.meter\.meter\["]),
+    ("gear right to left", "cycle toggle (side probe)"):     (BOUNDED, [r"^clocks\.phase_check\.cycle_toggle"]),
+    ("gear right to left", "window mark and window number"): (BOUNDED, [r"^clocks\.master\.window_(mark|number)"]),
+    ("gear right to left", "retrain request"):               (SYNCHRONIZED, [r"^retrain_right"]),
+    ("gear right to core", "window toggle and window"):      (BOUNDED, [r"^clocks\.master\.window_(toggle|number)"]),
+    ("gear to core", "elastic buffer entries"):              (BOUNDED, [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.buffer\.entries"]),
+    ("core to gear", "output buffer entries"):               (BOUNDED, [r"^lane_transmitter\[\d+\]\.transmitter\.entries"]),
+    ("eth_rx to local", "received frames"):                  (BOUNDED, [r"^control\.receive_fifo\.(memory|published_gray|fcs_error_toggle|overflow_toggle)"]),
     ("local to core, gear left, gear right, and back", "register requests and"):
-                                                             [r"^control\.(bank\.port\[\d+\]\.master|target\[\d+\]\.port)\."],
-    ("core to local", "spy buffer rows"):                    [r"^control\.spy\.(ring|core_|state|arm_seen)"],
-    ("local to core", "spy arm and disarm, output"):         [r"^control\.(spy\.(arm|disarm)_toggle|bank\.output_enable)|^max_(request|clear)"],
-    ("core to local", "readout count steps, maxima"):        [r"^(count_toggle|max_acknowledge|max_held|output_sending)"],
-    ("gear to core", "lane lock flags (spy), lane"):         [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.locked|^error_stretch"],
+                                                             (BOUNDED, [r"^control\.(bank\.port\[\d+\]\.master|target\[\d+\]\.port)\."]),
+    ("core to local", "spy buffer rows"):                    (BOUNDED, [r"^control\.spy\.(ring|core_)"]),
+    ("core to local", "spy capture state"):                  (SYNCHRONIZED, [r"^control\.spy\.(state|arm_seen)"]),
+    ("local to core", "spy arm and disarm, output"):         (SYNCHRONIZED, [r"^control\.(spy\.(arm|disarm)_toggle|bank\.output_enable)|^max_(request|clear)"]),
+    ("core to local", "readout count steps, maxima"):        (BOUNDED, [r"^(count_toggle|max_acknowledge|max_held|output_sending)"]),
+    ("gear to core", "lane lock flags (spy), lane"):         (SYNCHRONIZED, [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.locked|^error_stretch"]),
 }
 
 NS_FIGURE = re.compile(r"(\d+(?:\.\d+)?) ns")
@@ -162,9 +170,7 @@ def parse_pairs(text, path, line):
 # Netlist
 # ----------------------------------------------------------------------
 class Netlist:
-    def __init__(self, path):
-        with open(path) as handle:
-            design = json.load(handle)
+    def __init__(self, design, path):
         modules = design["modules"]
         if len(modules) != 1:
             raise ValueError(f"{path}: {len(modules)} modules, expected the routed top only")
@@ -303,6 +309,62 @@ class Netlist:
         return found
 
 
+def read_netlist(path):
+    with open(path) as handle:
+        return Netlist(json.load(handle), path)
+
+
+# ----------------------------------------------------------------------
+# Case design
+# ----------------------------------------------------------------------
+# A case file lists crossings of a small routed design, one a line, with
+# a flip-flop as source and its routed arrival at the sink, so that the
+# report and its self-test run without a place and route.
+CASE_COLUMNS = ["launch", "source", "capture", "sink", "sink_type", "port", "delay"]
+SINK_CLOCKS = {"TRELLIS_FF": "CLK"}
+
+
+def read_case(path):
+    """Netlist and arrivals of the design that a case file describes."""
+    cells = {}
+    netnames = {}
+    arrivals = {}
+    bits = iter(range(2, 1 << 30))
+
+    def clock_bit(name):
+        key = f"$glbnet${name}"
+        if key not in netnames:
+            netnames[key] = {"bits": [next(bits)], "hide_name": 0}
+        return netnames[key]["bits"][0]
+
+    with open(path, newline="") as handle:
+        lines = [line for line in handle if line.strip() and not line.startswith("#")]
+    records = list(csv.DictReader(lines))
+    if not records or list(records[0].keys()) != CASE_COLUMNS:
+        raise ValueError(f"{path}: expected the columns {', '.join(CASE_COLUMNS)}")
+    for number, record in enumerate(records, 1):
+        if None in record or None in record.values() \
+                or not all(record[column] for column in ("launch", "source", "sink", "port")):
+            raise ValueError(f"{path}: crossing {number} is incomplete")
+        source = cells.setdefault(record["source"], {
+            "type": "TRELLIS_FF", "parameters": {}, "port_directions": {"CLK": "input", "Q": "output"},
+            "connections": {"CLK": [clock_bit(record["launch"])], "Q": [next(bits)]}})
+        sink = cells.setdefault(record["sink"], {
+            "type": record["sink_type"], "parameters": {}, "port_directions": {}, "connections": {}})
+        clock_port = SINK_CLOCKS.get(record["sink_type"])
+        if clock_port and record["capture"]:
+            sink["port_directions"][clock_port] = "input"
+            sink["connections"][clock_port] = [clock_bit(record["capture"])]
+        sink["port_directions"][record["port"]] = "input"
+        sink["connections"][record["port"]] = source["connections"]["Q"]
+        try:
+            arrivals[(record["sink"], record["port"])] = float(record["delay"])
+        except ValueError:
+            raise ValueError(f"{path}: crossing {number} has the delay '{record['delay']}'") from None
+    design = {"modules": {"tsf_top": {"cells": cells, "netnames": netnames}}}
+    return Netlist(design, path), arrivals
+
+
 # ----------------------------------------------------------------------
 # Routed delays
 # ----------------------------------------------------------------------
@@ -335,9 +397,10 @@ def assign(crossings, table):
         if not any(crossing == key[0] and signals.startswith(key[1]) for crossing, signals in keys):
             problems.append(f"cell pattern for '{key[0]} / {key[1]}' matches no table row")
     for row in table:
-        row["patterns"] = [re.compile(pattern) for key, patterns in ROW_CELLS.items()
-                           if row["crossing"] == key[0] and row["signals"].startswith(key[1])
-                           for pattern in patterns]
+        entries = [entry for key, entry in ROW_CELLS.items()
+                   if row["crossing"] == key[0] and row["signals"].startswith(key[1])]
+        row["kind"] = entries[0][0] if entries else None
+        row["patterns"] = [re.compile(pattern) for _, patterns in entries for pattern in patterns]
         row["found"] = []
         if not row["patterns"]:
             problems.append(f"table row '{row['crossing']} / {row['signals'][:30]}' (line {row['line']}) "
@@ -354,6 +417,12 @@ def assign(crossings, table):
         else:
             unlisted.append(crossing)
     return problems, unlisted
+
+
+def summary_line(row, worst, verdict):
+    return (f"{row['line']:>5}  {row['crossing'][:22]:<22} {row['signals'][:32]:<32} {len(row['found']):>5} "
+            f"{'%.2f ns' % worst if worst is not None else '-':>11} "
+            f"{'%.2f ns' % row['bound'] if row['bound'] is not None else 'none':>9}  {verdict}")
 
 
 def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
@@ -381,18 +450,22 @@ def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
                            f"{' (+%d)' % (len(crossing['sources']) - 3) if len(crossing['sources']) > 3 else ''}")
         if not row["found"]:
             verdict = "FAIL, no net found"
+        elif row["bound"] is None and row["kind"] == BOUNDED:
+            verdict = "FAIL, bounded row without a figure in ns"
+        elif row["bound"] is None and not row["bound_text"].startswith("none"):
+            verdict = "FAIL, bound without a figure in ns"
         elif row["bound"] is None:
-            verdict = "listed, no figure to check"
+            verdict = "synchronized, no bound"
         elif unreported:
             verdict = f"FAIL, {unreported} sinks without a routed delay"
+        elif worst is None:
+            verdict = "PASS, inside block RAM only"
         elif worst <= row["bound"]:
             verdict = "PASS"
         else:
             verdict = "FAIL, over the bound"
         ok = ok and not verdict.startswith("FAIL")
-        summary.append(f"{row['line']:>5}  {row['crossing'][:22]:<22} {row['signals'][:32]:<32} {len(row['found']):>5} "
-                       f"{'%.2f ns' % worst if worst is not None else '-':>11} "
-                       f"{'%.2f ns' % row['bound'] if row['bound'] is not None else 'none':>9}  {verdict}")
+        summary.append(summary_line(row, worst, verdict))
 
     for problem in problems:
         summary.append(f"FAIL  {problem}")
@@ -425,29 +498,52 @@ def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
 # ----------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------
-# Copies of the clock plan, each spoilt in one way, must make the report
-# fail with a message that the unspoilt plan does not give.
+# Copies of the clock plan and of the routed delays, each spoilt in one
+# way, must make the report fail with a message or a row verdict that the
+# unspoilt inputs do not give.
 def self_test(crossings, arrivals, clocks_doc, folder):
     os.makedirs(folder, exist_ok=True)
     with open(clocks_doc) as handle:
         text = handle.read()
     table = read_table(clocks_doc)
     lines = text.splitlines()
+    header = max(index for index in range(min(row["line"] for row in table) - 1)
+                 if re.match(r"^=+( +=+)+\s*$", lines[index]) and "Bound" in lines[index + 1])
+    borders = [match.start() for match in re.finditer(r"=+", lines[header])]
+    bound_start = lines[header + 1].index("Bound")
+    bound_end = borders[borders.index(bound_start) + 1]
+
+    def find(match):
+        rows = [row for row in table if match in row["signals"]]
+        if not rows:
+            raise ValueError(f"{clocks_doc}: no crossing row with '{match}'")
+        return rows[0]
+
+    def row_end(row):
+        following = [other["line"] for other in table if other["line"] > row["line"]]
+        return min(following) if following else next(
+            index + 1 for index in range(row["line"], len(lines)) if lines[index].startswith("===="))
 
     def without_row(match):
-        row = next(row for row in table if match in row["signals"])
-        following = [other["line"] for other in table if other["line"] > row["line"]]
-        end = min(following) if following else next(
-            index + 1 for index in range(row["line"], len(lines)) if lines[index].startswith("===="))
-        return "\n".join(lines[:row["line"] - 1] + lines[end - 1:]) + "\n"
+        row = find(match)
+        return "\n".join(lines[:row["line"] - 1] + lines[row_end(row) - 1:]) + "\n"
 
     def with_bound(match, bound):
-        row = next(row for row in table if match in row["signals"])
+        row = find(match)
         line = lines[row["line"] - 1]
         spoilt = NS_FIGURE.sub(f"{bound} ns", line, count=1)
         if spoilt == line:
             raise ValueError(f"row '{match}' has no figure on its first line")
         return "\n".join(lines[:row["line"] - 1] + [spoilt] + lines[row["line"]:]) + "\n"
+
+    def with_bound_text(match, bound_text):
+        row = find(match)
+        spoilt = list(lines)
+        for index in range(row["line"] - 1, row_end(row) - 1):
+            cell = bound_text if index == row["line"] - 1 else ""
+            spoilt[index] = (spoilt[index].ljust(bound_start)[:bound_start] + cell.ljust(bound_end - bound_start)
+                             + spoilt[index][bound_end:]).rstrip()
+        return "\n".join(spoilt) + "\n"
 
     def with_extra_row():
         last = max(row["line"] for row in table)
@@ -456,26 +552,52 @@ def self_test(crossings, arrivals, clocks_doc, folder):
         extra = "core to local        phantom flag".ljust(width)
         return "\n".join(lines[:end - 1] + [extra] + lines[end - 1:]) + "\n"
 
+    def with_delay(match, delay):
+        rows = [dict(row) for row in table]
+        assign([dict(crossing) for crossing in crossings], rows)
+        row = next(row for row in rows if row["line"] == find(match)["line"])
+        sinks = [(crossing["sink"], crossing["port"]) for crossing in row["found"] if not crossing.get("inside_ram")]
+        if not sinks:
+            raise ValueError(f"row '{match}' has no routed sink to spoil")
+        spoilt = dict(arrivals)
+        spoilt[sinks[0]] = delay
+        return spoilt
+
+    def says(message):
+        return lambda summary: message in summary
+
+    def row_says(match, verdict):
+        number = find(match)["line"]
+        return lambda summary: any(line.startswith(f"{number:>5}  ") and line.endswith(verdict)
+                                   for line in summary.splitlines())
+
     _, baseline = report(crossings, arrivals, clocks_doc, None, quiet=True, limit=None)
     variants = [
-        ("retrain row removed", without_row("retrain request"), "<- retrain_right"),
-        ("presence row removed", without_row("presence count"), "<- clocks.presence.gray_q"),
-        ("side probe bound 0.01 ns", with_bound("cycle toggle", 0.01), "over the bound"),
-        ("row without a net", with_extra_row(), "phantom flag"),
+        ("retrain row removed", without_row("retrain request"), arrivals, says("<- retrain_right")),
+        ("presence row removed", without_row("presence count"), arrivals, says("<- clocks.presence.gray_q")),
+        ("side probe bound 0.01 ns", with_bound("cycle toggle", 0.01), arrivals,
+         row_says("cycle toggle", "FAIL, over the bound")),
+        ("output buffer delay 40 ns", text, with_delay("output buffer entries", 40.0),
+         row_says("output buffer entries", "FAIL, over the bound")),
+        ("register row without its figure", with_bound_text("register requests", "data held until the acknowledge"),
+         arrivals, row_says("register requests", "FAIL, bounded row without a figure in ns")),
+        ("core reset rule without a figure", with_bound_text("core reset", "three core cycles"), arrivals,
+         row_says("core reset", "FAIL, bound without a figure in ns")),
+        ("row without a net", with_extra_row(), arrivals, says("phantom flag")),
     ]
     passed = failed = 0
-    for label, spoilt, message in variants:
+    for label, spoilt, spoilt_arrivals, shows in variants:
         path = os.path.join(folder, label.replace(" ", "_") + ".rst")
         with open(path, "w") as handle:
             handle.write(spoilt)
         try:
-            ok, summary = report(crossings, arrivals, path, None, quiet=True, limit=None)
+            ok, summary = report(crossings, spoilt_arrivals, path, None, quiet=True, limit=None)
         except ValueError as error:
             ok, summary = False, str(error)
-        new = message in summary and message not in baseline
+        new = shows(summary) and not shows(baseline)
         right = not ok and new
         print(f"{'PASS' if right else 'FAIL'}  self-test {label}: verdict {'PASS' if ok else 'FAIL'}"
-              f"{'' if new else ', no new message: ' + message}")
+              f"{'' if new else ', the spoilt input shows nothing new'}")
         passed += right
         failed += not right
     print(f"{passed} passed, {failed} failed")
@@ -484,15 +606,21 @@ def self_test(crossings, arrivals, clocks_doc, folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("routed", help="routed design written by nextpnr --write")
-    parser.add_argument("timing", help="report written by nextpnr --report with --detailed-timing-report")
+    parser.add_argument("routed", nargs="?", help="routed design written by nextpnr --write")
+    parser.add_argument("timing", nargs="?", help="report written by nextpnr --report with --detailed-timing-report")
+    parser.add_argument("--case", help="case file of crossings and delays, in place of a routed design")
     parser.add_argument("--clocks", default=os.path.join(ROOT, "doc", "clocks.rst"))
     parser.add_argument("--out", help="folder for crossing_report.txt and crossings.txt")
-    parser.add_argument("--self-test", action="store_true", help="spoil copies of the clock plan, each must fail")
+    parser.add_argument("--self-test", action="store_true", help="spoil copies of the clock plan and the routed delays, each must fail")
     args = parser.parse_args()
+    if bool(args.case) == bool(args.routed and args.timing) or (args.case and (args.routed or args.timing)):
+        parser.error("give either the routed design and its timing report or --case")
     try:
-        crossings = Netlist(args.routed).crossings()
-        arrivals = read_arrivals(args.timing)
+        if args.case:
+            netlist, arrivals = read_case(args.case)
+        else:
+            netlist, arrivals = read_netlist(args.routed), read_arrivals(args.timing)
+        crossings = netlist.crossings()
         if args.self_test:
             folder = os.path.join(args.out or os.path.join(ROOT, "build", "release"), "crossing_self_test")
             ok = self_test(crossings, arrivals, args.clocks, folder)

@@ -103,7 +103,7 @@ listed in `tests/known_misses.txt` with its reason.
 |---|---|
 | pins | pin table against the Trellis database, generated files current |
 | model | pytest of the model, generator, protocol reference and pin check; missed physics targets are strict expected failures |
-| lint | Verilator `-Wall` and `read_slang` of the whole design |
+| lint | Verilator `-Wall` and `read_slang` of the whole design, with waivers that name each open pin by file, and a project module with an open output (`tests/cases/lint`) that must fail |
 | link, clocking, hit-window, fit, hough, merge, readout, control | unit testbenches against the model, each with a self-test that makes every check fail once |
 | top-self-test, four-state, top-cases | top-level testbench self-test, Icarus four-state run, top-level cases against the model |
 | synth, pack | `synth_ecp5` of `tsf_top`; nextpnr-ecp5 `--pack-only` with the LPF for the LFE5U-85F, which fails when a cell type exceeds the device (`scripts/pack_check.py`, with a self-test). Placement, routing and the bitstream are `make pack` and `make release`, outside CI |

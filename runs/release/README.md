@@ -28,7 +28,7 @@ The parts and their pass conditions are listed below.
 | Part | Command | Passes when |
 |---|---|---|
 | checkout | `make release-checkout` | `git status --porcelain` is empty |
-| self-tests | `make release-self-tests` | the clock closure report fails on each spoilt input |
+| self-tests | `make release-self-tests` | the clock closure and crossing reports fail on each spoilt input, and the crossing report passes on its case design |
 | synth | `make synth` | Yosys writes `build/synth/tsf_top.json` |
 | pnr | `make release-pnr` | every seed leaves a routed design and a report |
 | pnr-report | `make release-pnr-report` | seed 1 and at least one of seeds 2 to 4 meet every clock, and all four are reported |
@@ -69,9 +69,23 @@ The routed delay of a sink is the largest arrival at it in
 `detailed_net_timings`. The report names the launch clock of a net's first
 arrival only, so a sink reached from its own clock and another gets the
 larger of the two, which bounds the crossing from above. A row whose bound
-gives a figure in ns is checked against it, and a row without one is listed
-with its largest delay. The full list goes to
-`build/release/crossings/crossings.txt`.
+gives a figure in ns is checked against it. The script marks each row as
+bounded (data taken without a synchronizer, Gray codes and sampled phases)
+or synchronized, and a bounded row without a figure fails, as does a row
+whose bound states a rule other than "none" without a figure. A
+synchronized row whose bound is "none" is listed with its largest delay.
+The full list goes to `build/release/crossings/crossings.txt`.
+
+The self-test spoils copies of the clock plan and of the routed delays:
+two rows removed, the side-probe bound set to 0.01 ns, one routed delay of
+the output buffer entries set to 40 ns, the figure taken out of the
+register row, a rule without a figure given to the core reset row, and a
+row added that has no net. Each copy must fail with a message or a row
+verdict that the unspoilt inputs do not give. `make release-crossings` runs
+it on the routed design of seed 1, and `make release-self-tests` runs the
+report and the self-test on `tests/cases/crossings/routed_design.csv`, a
+case design of one to three crossings per row with chosen delays, which
+needs no place and route.
 
 ### 2.3 Coverage
 
@@ -255,6 +269,40 @@ in 44,797 of the 45,247 slots where the model sends one. No lane's latency
 moved by more than 10 ps over the 100 orbits, and the range of 939.286 to
 939.786 ns is the spread between lanes. The state of 9a585cf formed no
 candidate, so most trigger frames differ from the model.
+
+### 3.5 Crossing rows without a figure
+
+The crossing report gave a row whose bound held no figure in ns the verdict
+"listed, no figure to check", which passed. The three rows of the clock
+plan that carry data without a synchronizer (output buffer entries,
+register requests and acknowledges, spy buffer rows) had no figure, so a
+routed delay of any size passed on them, and the self-test spoilt only the
+side-probe bound. The register row also named only "local to core" as its
+crossing, which the script's pattern for that row did not match, so the
+report would have failed on it with "has no cell pattern".
+
+Each of the three rows now has a bound derived in section 3 of the clock
+plan (13.0, 19.2 and 5.0 ns), the spy status bits are a synchronized row of
+their own, and the script fails a bounded row without a figure. The case
+design `tests/cases/crossings/routed_design.csv` was run with one output
+buffer delay raised to 40 ns. The "before" line comes from the verdict rule
+and clock plan of 1148966 applied to that case through the current case
+reader.
+
+| Case | Row verdict |
+|---|---|
+| before, output buffer at 40.00 ns | `listed, no figure to check` |
+| after, output buffer at 40.00 ns | `FAIL, over the bound` (13.00 ns) |
+| after, unspoilt case | `PASS  28 crossing sinks in 23 table rows` |
+
+`make release-self-tests` then passed: clock closure 9 of 9, crossing
+report on the case design PASS, crossing self-test 7 of 7. The same seven
+spoilt inputs against the old verdict rule and clock plan gave 4 passed and
+3 failed (the 40 ns delay, the register row without its figure and the core
+reset rule without a figure showed nothing new). `make release-crossings`
+was run and failed at once, because no routed design of the current netlist
+exists (`No such file or directory: 'build/release/seed1/tsf_top_routed.json'`),
+so the new bounds have not been met or missed by a routed design yet.
 
 ## 4. Not checked
 
