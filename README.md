@@ -236,3 +236,8 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
 16. The planted fault F04 is caught only by the time-out of its bench, which
     costs ten minutes of every `faults` run, so the check takes 12.5 min
     and CI about 18 min of its 20-minute aim on a 15-core machine.
+17. Lint fails on one empty connection: the `relock_wait` output of the
+    control unit is left open in `tsf_top`, so the reset controller keeps
+    the top-level `RELOCK_WAIT` and a write to the register has no effect
+    (clock and reset plan, section 8). It has no waiver, because it is a
+    defect, and `lint` is a listed miss until it is connected.
