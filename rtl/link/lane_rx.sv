@@ -512,18 +512,19 @@ module lane_rx #(
   // A locked lane writes its own words, with the lock flag clear for a word
   // of bad parity so that it reads as idle. Any other lane writes entries
   // with the lock flag clear at the board count, so that no entry of an
-  // earlier lock survives to be read again. The buffer reads as idle until
-  // every entry has been written since the reset.
+  // earlier lock survives to be read again. The buffer is closed, and its
+  // lock flags cleared, while the lane is in reset or has no count.
+  logic        buffer_hold;
   logic        buffer_write;
   logic [3:0]  buffer_address;
-  logic [15:0] buffer_entry;
-  logic        buffer_ready;
-  logic        refresh_started;
+  logic [14:0] buffer_entry;
+  logic        buffer_lock;
 
   logic        write_now;
   logic [3:0]  address_now;
 
   always_comb begin
+    buffer_hold = gear_reset || !count_valid;
     write_now   = 1'b0;
     address_now = board_crossing[3:0];
     if (count_valid && locked) begin
@@ -534,29 +535,20 @@ module lane_rx #(
   end
 
   always_ff @(posedge gear_clk) begin
-    buffer_write   <= write_now;
+    buffer_write   <= write_now && !buffer_hold;
     buffer_address <= address_now;
-    buffer_entry   <= {count_valid && locked && parity_ok,
-                       (count_valid && locked) ? window_now[2:0] : board_crossing[5:3],
+    buffer_lock    <= count_valid && locked && parity_ok;
+    buffer_entry   <= {(count_valid && locked) ? window_now[2:0] : board_crossing[5:3],
                        check_word[12:1]};
-    if (write_now && address_now == 4'd0)
-      refresh_started <= 1'b1;
-    if (write_now && address_now == 4'd15 && refresh_started)
-      buffer_ready <= 1'b1;
-
-    if (gear_reset || !count_valid) begin
-      buffer_write    <= 1'b0;
-      buffer_ready    <= 1'b0;
-      refresh_started <= 1'b0;
-    end
   end
 
   elastic_buffer buffer (
     .gear_clk      (gear_clk),
+    .hold          (buffer_hold),
     .write         (buffer_write),
     .write_address (buffer_address),
     .write_entry   (buffer_entry),
-    .write_ready   (buffer_ready),
+    .write_lock    (buffer_lock),
     .core_clk      (core_clk),
     .core_reset    (core_reset),
     .read_crossing (read_crossing),

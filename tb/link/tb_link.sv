@@ -804,10 +804,10 @@ module tb_link;
   end
 
   // Icarus evaluates a forced expression once, so this force is repeated.
-  always @(lanes[1].receiver.buffer.entry or lanes[1].receiver.buffer.ready_sync)
+  always @(lanes[1].receiver.buffer.entry_lock or lanes[1].receiver.buffer.closed_sync)
     if (fault == FAULT_NO_WINDOW)
       force lanes[1].receiver.buffer.current =
-        lanes[1].receiver.buffer.ready_sync[1] && lanes[1].receiver.buffer.entry[15];
+        !lanes[1].receiver.buffer.closed_sync[1] && lanes[1].receiver.buffer.entry_lock;
 
   // ----------------------------------------------------------------------
   // Run

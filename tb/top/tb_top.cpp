@@ -878,8 +878,8 @@ bool Bench::land(BusOp &op, int64_t now) {
     preferred   = low + CORE_CYCLE_FS / 2;
     lead       += HOLD_EFFECT_FS;
   } else if (op.effect <= 2 && op.asserts) {
-    // The lanes drop their buffer ready flag on the first gear edge after
-    // the reset rises, and the core sees it through a two-stage
+    // The lanes close their elastic buffers on the first gear edge after
+    // the reset rises, and the core sees the closure through a two-stage
     // synchronizer. That gear edge must fall in the second core cycle
     // before crossing x, so that the first read of x is the first read lost.
     int side = op.effect - 1;
@@ -905,7 +905,7 @@ bool Bench::land(BusOp &op, int64_t now) {
       }
     }
     if (best < 0 || margin < 0.5e6) {
-      op.problems.push_back(format("not sent, no frame start drops the buffer ready flag in the second core cycle "
+      op.problems.push_back(format("not sent, no frame start closes the buffers in the second core cycle "
                                    "before crossing %lld", (long long)x));
       return false;
     }
