@@ -416,9 +416,13 @@ module lane_rx #(
       if (!locked && wrong_end && window_now[5:0] >= SWEEP_WINDOWS)
         spoiled <= 1'b1;
 
+      // A lock without a count was not won over a training interval, so it
+      // clears eligible too, and a later loss of lock trains again.
       if (free_running) begin
-        if (!locked && !dirty_end && clean_last)
-          locked <= 1'b1;
+        if (!locked && !dirty_end && clean_last) begin
+          locked   <= 1'b1;
+          eligible <= 1'b0;
+        end
       end else if (interval_end) begin
         train_due <= 1'b1;
         if (retrain && !COMMAND_LANE)
