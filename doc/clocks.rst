@@ -88,9 +88,11 @@ gear right to left   retrain request                  register, then two flip-fl
                                                                                                crossings before it is sampled
 gear right to core   window toggle and window         two flip-flops on the toggle,            number settled within two core   3.5 ns
                      number                           number held for the window               cycles (25 ns)
-gear to core         elastic buffer entries           none, read ``EB_OFFSET``                 entry written 10.7 ns before     1.0 ns (left),
-                                                      crossings after the word's               its read (specification          under 3.5 ns
+gear to core         elastic buffer entries and       none, read ``EB_OFFSET``                 entry written 10.7 ns before     1.0 ns (left),
+                     their lock flags                 crossings after the word's               its read (specification          under 3.5 ns
                                                       crossing (false path)                    section 10.2)                    (right)
+gear to core         elastic buffer closure (lane in  two flip-flops; lock flags cleared 8     closure at the first flip-flop   not reported
+                     reset or without a count)        gear cycles (57.1 ns) after it           within 7.14 ns
 core to gear         output buffer entries            none, written 2 to 14                    at least one crossing            not reported
                                                       crossings before the read
                                                       (false path)
@@ -109,6 +111,14 @@ core to local        readout count steps, maxima      toggles, two flip-flops; m
 gear to core         lane lock flags (spy), lane      two flip-flops; errors stretched over    none                             not reported
                      error (spy trigger)              8 gear cycles (57 ns)
 ===================  ===============================  =======================================  ===============================  ==============
+
+The lock flags of an elastic buffer are written with their entries and
+follow the entry rule. They change at an arbitrary time only when they are
+cleared, 8 gear cycles (57.1 ns) after the buffer closes. A closure that
+reaches the first synchronizer flip-flop within 7.14 ns is taken by the
+second core edge after that at the latest, even when the first sample goes
+metastable, so the core reads idle within 44.6 ns of the closure and no
+flag clears within 12.5 ns of a read that uses it.
 
 The two side crossings are the only ones whose timing is part of the
 function. The side probe compares the left and right gear clocks and is

@@ -53,7 +53,8 @@ ROW_CELLS = {
     ("gear right to left", "window mark and window number"): [r"^clocks\.master\.window_(mark|number)"],
     ("gear right to left", "retrain request"):               [r"^retrain_right"],
     ("gear right to core", "window toggle and window"):      [r"^clocks\.master\.window_(toggle|number)"],
-    ("gear to core", "elastic buffer entries"):              [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.buffer\.entries"],
+    ("gear to core", "elastic buffer entries"):              [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.buffer\.(entries|locks)"],
+    ("gear to core", "elastic buffer closure"):              [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.buffer\.closed"],
     ("core to gear", "output buffer entries"):               [r"^lane_transmitter\[\d+\]\.transmitter\.entries"],
     ("eth_rx to local", "received frames"):                  [r"^control\.receive_fifo\.(memory|published_gray|fcs_error_toggle|overflow_toggle)"],
     ("local to core, gear left, gear right, and back", "register requests and"):

@@ -95,13 +95,20 @@ when it locks and advanced at every frame boundary. It is not taken from the
 The words of a wrong frame in a locked window are therefore delivered like
 any other word.
 
-A receiver held in reset writes nothing. The 16 lock flags of each lane are
-flip-flops that the gear reset clears as soon as it is asserted. Without that,
-an entry written before the reset would carry a matching window number again
-eight windows later and would be read as a hit. Because the core reads the
-word of crossing ``x`` in crossing ``x + EB_OFFSET``, a gear reset asserted in
-crossing ``A`` removes every word with ``x + EB_OFFSET >= A``, and words read
-before ``A`` are kept.
+The 16 lock flags of each lane are flip-flops, written together with their
+entries. A receiver that is held in reset or has no count writes nothing and
+closes its buffer. The core reads every entry as idle while the buffer is
+closed, and the flags are cleared once the core has seen the closure (clock
+and reset plan, section 3). The buffer opens again when the flags are
+clear and the receiver runs with a count. Every flag is therefore clear
+when the count is loaded, no entry written before the load is read, and
+every entry written after it is read in its own read crossing. Without the
+clear, an entry written before a gear reset would carry a matching window
+number again eight windows later and would be read as a hit.
+
+A gear reset is asserted in crossing ``A`` when the first read that finds
+the buffer closed is a read of crossing ``A``. It removes every word with
+``x + EB_OFFSET >= A``, and words read before ``A`` are kept.
 
 4.3 Counters
 ------------
