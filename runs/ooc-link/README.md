@@ -86,3 +86,37 @@ The steps are summed up below, for seed 1. The earlier LUT4 totals are counted f
 A receiver with its share of the schedule takes 252 LUT4s against an estimate of 150, and the receiver budget is not met. What remains in the lane is mostly data-dependent: the three 8-bit error counters with their Gray outputs (about 41 LUT4s, measured by removing them), the framing and lock logic, the gearbox with its word multiplexer, the parity scan and the buffer with its writes.
 
 The fast-command receiver (`fcmd_rx`) holds a `lane_rx` and a schedule of its own, because it restarts at once after a failure while it has no count. One transmitter (`lane_tx`) synthesizes to 49 LUT4s and 4 DPR16X4. Neither was placed out of context. The paths from a side's schedule to its twelve lanes are timed only in the full top level (runs/top-pack).
+
+## 6. Lock flags in flip-flops
+
+The elastic buffer read every entry as idle until a ready flag, set after all 16 entries had been written since the count became valid, had passed a two-flop synchronizer. After a count load in crossing `b` the command lane's first write of address 0 came in `b + 16` and the flag was set with the write of `b + 31`, so the command words of crossings up to about `b + 27` read as idle and their L1As were lost. The buffer now holds one lock flag per entry in flip-flops, written with the entry, and a closed level in place of the ready flag. The lane closes the buffer while it is in reset or has no count, the core sees the closure through the two flip-flops, and the flags are cleared eight gear cycles after it, so an entry written after the load is read in its own read crossing and none written before it is read. The timing rule is in the crossing table of the clock and reset plan.
+
+The receiver was synthesized with `runs/ooc-link/lane_rx.ys` and placed with the command of section 2 on seeds 1 to 4, once with the default placer (HeAP), as `run.sh` does, and once with `--placer static`. The figures before (main at 1148966) and after the change are given below.
+
+| Placer, seed | gear_clk Fmax before | after | core_clk Fmax before | after | gear to core before | after |
+|---|---|---|---|---|---|---|
+| HeAP, 1 | 261.71 MHz | 263.71 MHz | 416.49 MHz | 306.28 MHz | 1.12 ns | 3.87 ns |
+| HeAP, 2 | 237.14 MHz | 267.31 MHz | 410.68 MHz | 390.32 MHz | 0.92 ns | 3.93 ns |
+| HeAP, 3 | 252.72 MHz | 260.82 MHz | 444.84 MHz | 301.84 MHz | 0.92 ns | 3.56 ns |
+| HeAP, 4 | 252.21 MHz | 275.63 MHz | 413.91 MHz | 358.17 MHz | 0.91 ns | 3.90 ns |
+| static, 1 | 246.12 MHz | 269.47 MHz | 420.34 MHz | 342.70 MHz | 1.16 ns | 4.07 ns |
+| static, 2 | 248.08 MHz | 281.77 MHz | 406.50 MHz | 337.61 MHz | 0.98 ns | 3.48 ns |
+| static, 3 | 260.01 MHz | 261.99 MHz | 397.46 MHz | 390.02 MHz | 1.12 ns | 3.37 ns |
+| static, 4 | 277.78 MHz | 250.63 MHz | 390.62 MHz | 322.68 MHz | 1.14 ns | 4.00 ns |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4, total | 220 | 262 |
+| LUT4, logic | 172 | 214 |
+| Flip-flops | 212 | 234 |
+| DPR16X4 | 4 | 4 |
+
+Every seed passes both targets with either placer. The worst gear path is still the lock decision (seed 1, HeAP, `check_valid` to `train_due`, 3.79 ns). The gear-to-core path that nextpnr lists is now the read of a lock flag, which is a false path under the entry rule and stays far below the 10.7 ns that the rule allows:
+
+```
+Info:   clk-to-q  0.40  0.40 Source buffer.locks_TRELLIS_FF_Q_6.Q
+Info:      setup  0.29  3.87 Source buffer.read_word_TRELLIS_FF_Q_5.LSR
+Info: 1.43 ns logic, 2.45 ns routing
+```
+
+The flags cost 42 LUT4s and 22 flip-flops per receiver, mostly the write enable of each flag and the 16-to-1 read multiplexer, about 1,050 LUT4s over the 25 receivers. The receiver budget, already missed, is missed by that much more. The full design was not placed and routed again, so the routed figures of the crossing table are those of the earlier run.
