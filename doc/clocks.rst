@@ -91,9 +91,11 @@ gear right to left   retrain request                  register, then two flip-fl
                                                                                                crossings before it is sampled
 gear right to core   window toggle and window         two flip-flops on the toggle,            number settled within two core   3.5 ns
                      number                           number held for the window               cycles (25 ns)
-gear to core         elastic buffer entries           none, read ``EB_OFFSET``                 entry written 10.7 ns before     1.0 ns (left),
-                                                      crossings after the word's               its read (specification          under 3.5 ns
+gear to core         elastic buffer entries and       none, read ``EB_OFFSET``                 entry written 10.7 ns before     1.0 ns (left),
+                     their lock flags                 crossings after the word's               its read (specification          under 3.5 ns
                                                       crossing (false path)                    section 10.2)                    (right)
+gear to core         elastic buffer closure (lane in  two flip-flops; lock flags cleared 8     closure at the first flip-flop   not reported
+                     reset or without a count)        gear cycles (57.1 ns) after it           within 7.14 ns
 core to gear         output buffer entries            none, written 2 to 14                    13.0 ns, entry written at least  not reported
                                                       crossings before the read                one crossing before its read
                                                       (false path)
@@ -147,6 +149,14 @@ skew between the two clock networks, which is an assumed figure.
   after done, so each must reach its first flip-flop within one local cycle
   (8 ns) of done, which gives 5.0 ns. The ring crosses inside the EBR, and
   its rows are read only after done.
+
+The lock flags of an elastic buffer are written with their entries and
+follow the entry rule. They change at an arbitrary time only when they are
+cleared, 8 gear cycles (57.1 ns) after the buffer closes. A closure that
+reaches the first synchronizer flip-flop within 7.14 ns is taken by the
+second core edge after that at the latest, even when the first sample goes
+metastable, so the core reads idle within 44.6 ns of the closure and no
+flag clears within 12.5 ns of a read that uses it.
 
 The two side crossings are the only ones whose timing is part of the
 function. The side probe compares the left and right gear clocks and is
