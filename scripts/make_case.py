@@ -256,7 +256,10 @@ def expected(case, words):
             raise SystemExit(f"{case['name']}: the clock stop in crossing {event.crossing} falls "
                              f"{OUTPUT_PATH} crossings after a frame slot, where the frame may or may not "
                              f"leave the pins whole")
-    result = Board(parameters, TriggerPath, Readout).run(words, case["events"])
+    try:
+        result = Board(parameters, TriggerPath, Readout).run(words, case["events"])
+    except ValueError as error:
+        raise SystemExit(f"{case['name']}: {error}")
     if result.swept_errors:
         lane, window = result.swept_errors[0]
         raise SystemExit(f"{case['name']}: lane {lane} has an error in window {window}, during its delay "
@@ -269,7 +272,7 @@ def expected(case, words):
                 for lane, (counter, bad) in enumerate(zip(result.lane_counters + [result.fcmd_counters],
                                                           result.bad_address + [0]))}
     commands = [getattr(result.command_counters, name) for name in COMMAND_NAMES]
-    accesses = [(event.crossing, event.domain, ok) for event, ok in result.accesses]
+    accesses = [(event.crossing, event.domain, ok, value) for event, ok, value in result.accesses]
     return ExpectFile(case["name"], constants, windows, accesses, counters, commands,
                       lock_intervals(result.lock)), result
 
@@ -282,7 +285,8 @@ def timing():
 
 def describe(case, stimulus, words):
     def plain(item):
-        return dict(type=type(item).__name__, **dataclasses.asdict(item))
+        fields = {key: value for key, value in dataclasses.asdict(item).items() if value is not None}
+        return dict(type=type(item).__name__, **fields)
 
     return dict(name=case["name"], seed=case["seed"], generator=GENERATOR,
                 crossings=[case["start"], case["stop"]], relock_wait=case["relock_wait"],

@@ -215,6 +215,10 @@ Record                                             Meaning
 ``E <x> RESET_RELEASE <domain>``                   domain reset released, running in ``x``
 ``E <x> ACCESS <domain>``                          one register access to the domain in
                                                    the first core cycle of crossing ``x``
+``E <x> READ <domain> <address>``                  a read of the register at ``address``,
+                                                   timed as ``ACCESS``
+``E <x> WRITE <domain> <address> <data>``          a write of ``data`` to that register,
+                                                   timed as ``ACCESS``
 ``I <x> <n>``                                      crossings ``x`` to ``x + n - 1`` carry the
                                                    idle word with its framing on every lane
 ``D <x> <n> <lane> <word> ...``                    crossing ``x`` carries the idle word except
@@ -224,12 +228,20 @@ Record                                             Meaning
 =================================================  ===========================================
 
 Words are 14-bit line words in four hex digits, bit 13 first on the line.
-Domains are ``core``, ``gear_left``, ``gear_right``, ``local`` and
-``eth_rx``. The idle word of crossing ``x`` is
+Register addresses are word addresses in four hex digits and register data
+is written in eight. Domains are ``core``, ``gear_left``, ``gear_right``,
+``local`` and ``eth_rx``. The idle word of crossing ``x`` is
 ``{F, 0x2AA, P}`` with ``F`` from section 3.3 for window ``x / 8`` and
 position ``x mod 8``. The skew, drift and oscillator lines shape only the
 analog timing of the testbench. The model ignores them, because every one of
 them must leave the output words unchanged.
+
+For an ``ACCESS`` the testbench reads a register of the domain whose value
+it knows. A ``READ`` or ``WRITE`` names the register, and the model answers
+it for ``IDENTITY``, ``RELOCK_WAIT`` and the readout counters ``L1A_ACCEPTS``
+to ``TRUNCATIONS`` (0x380 to 0x387), and writes only ``RELOCK_WAIT``. A
+written ``RELOCK_WAIT`` sets the wait of every later count load (section
+11.3).
 
 12.6 Expected-output file
 -------------------------
@@ -246,7 +258,8 @@ Record                                            Meaning
 ``L <lane> <first> <last>``                       the lane delivers words in windows ``first`` to ``last``
 ``T <w> <valid> <mask> <64 words>``               trigger frame of pass ``w``, lane 0 crossings 0 to 7 first
 ``R <w> <mask> <32 words>``                       readout payloads in the slot of pass ``w``, lane 0 first
-``A <x> <domain> OK|ERROR``                       outcome of the access of crossing ``x``
+``A <x> <domain> OK|ERROR [<data>]``              outcome of the access of crossing ``x``, with the data of
+                                                  its reply for a ``READ`` or ``WRITE``
 ``K <lane> <parity> <framing> <losses> <addr>``   lane counters at the end of the run, lane 24 the fast command
 ``F <bc0> <resync> <train>``                      fast-command counters at the end of the run
 ``END``                                           last line
@@ -259,6 +272,8 @@ compared, and that lane must send idle words without framing in that slot. The f
 pass ``w`` is compared at the output pins from crossing
 ``8(w + 1) + OUTPUT_LATENCY``. The counters are those of section 4.3 at the
 end of the run, as the register bus reads them after the last crossing.
+The reply data is in eight hex digits. It is the register's value for a
+read that succeeds and 0 otherwise (interface document, section 3.2).
 
 12.7 Cases
 ----------

@@ -256,8 +256,8 @@ def test_core_reset_mid_window():
     assert 8 * gap[0] + PARAMETERS.frame_write <= assert_at
     check_passes_complete(result, hits, [window for window in range(FIRST_VALID, stop // 8 - 1)
                                          if window not in gap])
-    assert [(event.crossing, ok) for event, ok in result.accesses] == [(release_at - 1, False),
-                                                                        (release_at, True)]
+    assert [(event.crossing, ok, value) for event, ok, value in result.accesses] == [(release_at - 1, False, None),
+                                                                                      (release_at, True, None)]
 
 
 def test_gear_reset_of_one_side():
@@ -368,6 +368,47 @@ def check_constants(spec_text, rtl_text):
 
 SPEC_LATENCY = ROOT / "doc" / "spec" / "10-latency.rst"
 TOP = ROOT / "rtl" / "top" / "tsf_top.sv"
+
+
+def relock_run(written, write_at):
+    stop_at, return_at = 2 * ORBIT + 8 * 20 + 3, 2 * ORBIT + 8 * 30
+    events = [RegisterAccess("local", write_at - 10, board.RELOCK_WAIT_ADDRESS),
+              RegisterAccess("local", write_at, board.RELOCK_WAIT_ADDRESS, written),
+              RegisterAccess("local", write_at + 10, board.RELOCK_WAIT_ADDRESS),
+              ClockStop(stop_at), ClockReturn(return_at)]
+    result, _ = run_board([], ORBIT - 40, 4 * ORBIT + 16, events, parameters=CLOCK_PARAMETERS)
+    return result, return_at
+
+
+def check_relock_wait(result, return_at, written):
+    load = -(-(return_at + written) // ORBIT) * ORBIT
+    assert result.count_loads[-1] == load
+    assert [value for _, _, value in result.accesses] == [CLOCK_PARAMETERS.relock_wait, 0, written]
+
+
+def test_relock_wait_write_sets_the_next_wait():
+    written = ORBIT + 100
+    result, return_at = relock_run(written, 2 * ORBIT)
+    assert -(-(return_at + CLOCK_PARAMETERS.relock_wait) // ORBIT) * ORBIT == 3 * ORBIT
+    check_relock_wait(result, return_at, written)
+    assert result.count_loads == [ORBIT, 4 * ORBIT]
+
+
+def test_relock_wait_check_fails_on_old_wait():
+    result, return_at = relock_run(CLOCK_PARAMETERS.relock_wait, 2 * ORBIT)
+    with pytest.raises(AssertionError):
+        check_relock_wait(result, return_at, ORBIT + 100)
+
+
+def test_register_reads_of_the_readout_counters():
+    accepted = [ORBIT_WINDOWS + 30, ORBIT_WINDOWS + 50]
+    reads = [8 * (ORBIT_WINDOWS + 80), 8 * (ORBIT_WINDOWS + 80) + 1]
+    events = [RegisterAccess("local", crossing, address) for crossing, address in
+              zip(reads, (board.READOUT_COUNTER_ADDRESS, board.READOUT_COUNTER_ADDRESS + 6))]
+    result, _ = run_board([], START, 8 * (ORBIT_WINDOWS + 90), events, l1a=accepted, readout=Readout)
+    assert [(ok, value) for _, ok, value in result.accesses] == [(True, 2), (True, 2)]
+    with pytest.raises(ValueError, match="does not answer register 0x340"):
+        run_board([], START, ORBIT + 8, [RegisterAccess("core", ORBIT + 1, 0x340)], readout=Readout)
 
 
 def test_timing_constants_match_spec_and_rtl():
@@ -511,6 +552,51 @@ def test_readout_answers_accepts_from_core_count_start():
     events = readout_events(result)
     assert [event.window for event in events] == [window % 448 for window in accepted[1:]]
     assert all(event.flags & FLAG_INVALID for event in events)
+
+
+def early_l1a_run(offsets, first_load=ORBIT):
+    # clock loss after the power-up load, so the next load is on the BC0 of
+    # crossing 3 * ORBIT
+    stop_at, return_at = first_load + 300, 3 * ORBIT - 60
+    second_load = 3 * ORBIT
+    crossings = [first_load + offset for offset in offsets] + [second_load + offset for offset in offsets]
+    stimulus = Stimulus(first_load - 40, second_load + 400, [], l1_latency=L1_LATENCY, l1a_crossings=crossings)
+    events = [ClockStop(stop_at), ClockReturn(return_at)]
+    result = Board(CLOCK_PARAMETERS, CountingTrigger, Readout).run(LineWords(stimulus), events)
+    return result, crossings
+
+
+def readout_events_by_load(result):
+    events = []
+    for load, next_load in zip(result.count_loads, result.count_loads[1:] + [None]):
+        part = replace(result, outputs=[output for output in result.outputs
+                                        if load <= 8 * output.window and (next_load is None or
+                                                                          8 * output.window < next_load)])
+        events += readout_events(part)
+    return events
+
+
+def check_early_events(result, crossings):
+    events = readout_events_by_load(result)
+    answered = [crossing for crossing in crossings if crossing % ORBIT >= 5]
+    assert [event.start for event in events] == [crossing + 128 for crossing in answered]
+    assert all(event.flags & FLAG_INVALID for event in events)
+    assert result.readout_counters.accepts == result.readout_counters.invalid == len(answered)
+
+
+def test_readout_answers_accepts_from_first_read_after_load():
+    # after a load in crossing b the core reads the word of b + 5 first, at
+    # power-up and after a clock recovery
+    result, crossings = early_l1a_run([4, 5, 16])
+    assert result.count_loads == [ORBIT, 3 * ORBIT]
+    check_early_events(result, crossings)
+    assert [event.l1a_count for event in readout_events_by_load(result)] == [0, 1, 0, 1]
+
+
+def test_early_accept_check_fails_on_lost_accept():
+    result, crossings = early_l1a_run([5, 16])
+    with pytest.raises(AssertionError):
+        check_early_events(result, [crossing + 1 for crossing in crossings])
 
 
 def test_readout_check_fails_on_wrong_span():

@@ -171,6 +171,30 @@ def test_line_words_carry_hits_and_fast_commands():
 
 
 
+def check_l1a_tags(payloads, crossings, l1_latency):
+    for crossing in crossings:
+        fields = split_fcmd_payload(payloads[crossing])
+        window = (crossing - l1_latency) // 8 - 1
+        assert fields["l1a"] == 1 and fields["tag"] == window % 448 % 128, crossing
+
+
+def test_l1a_in_any_crossing_carries_tag_of_accepted_window():
+    # an accept in a crossing other than 0 of a window takes the last
+    # window that ended at or before c - L1_LATENCY
+    crossings = [ORBIT_CROSSINGS + 5, ORBIT_CROSSINGS + 8, 2 * ORBIT_CROSSINGS + 300]
+    payloads = fcmd_payloads(ORBIT_CROSSINGS, 2 * ORBIT_CROSSINGS + 400, l1_latency=160, l1a_crossings=crossings)
+    check_l1a_tags(payloads, crossings, 160)
+    assert split_fcmd_payload(payloads[ORBIT_CROSSINGS])["l1a"] == 0
+    assert split_fcmd_payload(payloads[ORBIT_CROSSINGS + 5])["tag"] == 43
+
+
+def test_l1a_tag_check_fails_on_window_number():
+    crossings = [ORBIT_CROSSINGS + 5]
+    payloads = fcmd_payloads(ORBIT_CROSSINGS, ORBIT_CROSSINGS + 8, l1_latency=160, l1a_crossings=crossings)
+    with pytest.raises(AssertionError):
+        check_l1a_tags(payloads, crossings, 152)
+
+
 def test_fcmd_payloads_bc0_every_orbit():
     payloads = fcmd_payloads(1, 3 * ORBIT_CROSSINGS + 1)
     assert sorted(payloads) == [ORBIT_CROSSINGS, 2 * ORBIT_CROSSINGS, 3 * ORBIT_CROSSINGS]

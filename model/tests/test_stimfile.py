@@ -30,7 +30,8 @@ def sample_stim():
     words = LineWords(Stimulus(start, stop, hits, l1a_windows=[440], l1_latency=16,
                                errors=[ParityFlip(4, 3600, 2), Silence(9, 3700, 3720)]))
     events = [ClockStop(3610), ClockReturn(3650), DomainReset("core", 3655, 3661),
-              DomainReset("gear_left", 3655, 3700), RegisterAccess("core", 3661), RegisterAccess("local", 3799)]
+              DomainReset("gear_left", 3655, 3700), RegisterAccess("core", 3661), RegisterAccess("local", 3799),
+              RegisterAccess("local", 3702, 0x04B), RegisterAccess("local", 3740, 0x04B, 0x19B8)]
     return StimFile("sample", 3, start, stop, 16, -40, [rng.randrange(14) for _ in range(LINE_LANES)],
                     [(rng.randrange(200), 1000 + rng.randrange(5000)) for _ in range(LINE_LANES)], events,
                     [words.crossing_words(crossing) for crossing in range(start, stop)])
@@ -63,6 +64,7 @@ def test_stim_compact_form_is_small(tmp_path):
     text = (tmp_path / "compact.txt").read_text().splitlines()
     assert text[0] == "TSF-STIM 1"
     assert "E 3655 RESET_ASSERT core" in text and "E 3700 RESET_RELEASE gear_left" in text
+    assert "E 3702 READ local 004b" in text and "E 3740 WRITE local 004b 000019b8" in text
 
 
 def test_stim_check_fails_on_changed_word(tmp_path):
@@ -84,6 +86,9 @@ def test_stim_check_fails_on_changed_word(tmp_path):
     lambda lines: [line for line in lines if not line.startswith("D 3601")],
     lambda lines: [line for line in lines if not line.startswith("SEED")],
     lambda lines: [line.replace("ACCESS core", "ACCESS fabric") for line in lines],
+    lambda lines: [line.replace("READ local 004b", "READ local 4b") for line in lines],
+    lambda lines: [line.replace("000019b8", "19b8") for line in lines],
+    lambda lines: [line.replace("WRITE local 004b 000019b8", "WRITE local 004b") for line in lines],
     lambda lines: lines[:-1] + ["X 1 2", lines[-1]],
 ])
 def test_stim_reader_rejects_damaged_files(tmp_path, edit):
@@ -116,7 +121,8 @@ def sample_expect():
         windows.append(ExpectedWindow(window, window > 901, [window != 903] * 4 + [True] * 4, frame,
                                       [True, True, window != 903, True] if readout else None, readout))
     return ExpectFile("sample", {"OUTPUT_LATENCY": 36, "EB_OFFSET": 4}, windows,
-                      [(7300, "core", True), (7290, "core", False)],
+                      [(7300, "core", True, None), (7290, "core", False, None), (7400, "local", True, 0xBB8),
+                       (7436, "local", True, 0)],
                       {lane: [lane, 2 * lane, 0, lane % 3] for lane in range(25)}, [1, 0, 2],
                       lock_intervals({0: {1, 2, 3, 7, 8}, 5: {4}}))
 
@@ -143,6 +149,8 @@ def test_expect_check_fails_on_changed_payload(tmp_path):
     lambda lines: [line.rsplit(" ", 1)[0] if line.startswith("T 900") else line for line in lines],
     lambda lines: [line for line in lines if not line.startswith("T 904")],
     lambda lines: [line.replace(" OK", " MAYBE") for line in lines],
+    lambda lines: [line.replace("A 7400 local OK 00000bb8", "A 7400 local OK bb8") for line in lines],
+    lambda lines: [line.replace("A 7400 local OK 00000bb8", "A 7400 local OK 00000bb8 0") for line in lines],
     lambda lines: [line for line in lines if line != "BEGIN"],
 ])
 def test_expect_reader_rejects_damaged_files(tmp_path, edit):
@@ -229,3 +237,4 @@ def test_case_check_fails_on_stale_file(tmp_path):
         (stale / file_name).write_bytes(data.replace(b"E 7731 RESET_ASSERT core", b"E 7732 RESET_ASSERT core"))
     with pytest.raises(AssertionError):
         check_case_files(tmp_path / "stale", tmp_path / "fresh", "tb_core_reset", make_case.MAX_BYTES)
+

@@ -6,11 +6,13 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from tsf.generator import (MEAN_OCCUPANCY, crossing_of, drift_time, generate, generate_sectors,
-                           hits_of_tracks, make_track)
-from tsf.geometry import LANES, SUPERLAYERS, lane_to_wire, wire_to_lane
+                           hits_of_tracks, make_track, track_burst)
+from tsf.geometry import LANES, ROWS, SUPERLAYERS, lane_to_wire, row_kappa, wire_to_lane
 
 
 # ----------------------------------------------------------------------
@@ -96,6 +98,29 @@ def test_track_truth_fields():
         assert track.charge == (1 if track.kappa >= 0 else -1)
         assert math.isclose(track.pt, 0.3 / abs(track.kappa))
         assert track.in_covered_range == (abs(track.kappa) <= 0.16 and -7.5 <= track.phi0_deg < 7.5)
+
+
+def check_burst(tracks, first_crossing, crossings):
+    rows = [round((track.kappa * ROWS / 0.16 + ROWS - 1) / 2) for track in tracks]
+    assert all(math.isclose(track.kappa, row_kappa(row)) for track, row in zip(tracks, rows))
+    assert rows == list(range(rows[0], rows[0] + 2 * len(tracks), 2)) and 0 <= rows[0] and rows[-1] < ROWS
+    assert all(first_crossing <= track.t0 < first_crossing + crossings for track in tracks)
+    assert all(track.in_covered_range for track in tracks)
+
+
+def test_track_burst_rows_two_apart_in_the_sector():
+    tracks = track_burst(1825, 7208, 16, 14, 1000)
+    check_burst(tracks, 7208, 16)
+    assert [track.id for track in tracks] == list(range(1000, 1014))
+    assert len({track.t0 for track in tracks}) > 4
+    assert track_burst(1825, 7208, 16, 14) == track_burst(1825, 7208, 16, 14)
+    assert hits_of_tracks(tracks)[0]
+
+
+def test_burst_check_fails_on_late_track():
+    tracks = track_burst(7, 800, 8, 3)
+    with pytest.raises(AssertionError):
+        check_burst(tracks, 800, min(track.t0 for track in tracks) - 800 + 1)
 
 
 def test_duplicated_edge_wires_match_between_sectors():

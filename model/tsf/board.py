@@ -63,8 +63,32 @@ class DomainReset:
 
 @dataclass(frozen=True)
 class RegisterAccess:
+    """One register access. Without an address the testbench picks a
+    register of the domain whose value it knows. With one it reads that
+    register, or writes data to it."""
     domain: str
     crossing: int
+    address: int = None
+    data: int = None
+
+
+# ----------------------------------------------------------------------
+# Registers the model answers, interface document section 4
+# ----------------------------------------------------------------------
+IDENTITY_ADDRESS        = 0x000
+IDENTITY_VALUE          = 0x54534631
+RELOCK_WAIT_ADDRESS     = 0x04B
+READOUT_COUNTER_ADDRESS = 0x380
+READOUT_COUNTERS        = ("accepts", "events", "overflows", "rule_violations", "tag_mismatches",
+                           "phase_errors", "invalid", "truncations")
+
+
+def register_domain(address):
+    """Domain of a register the model answers, or None."""
+    if address in (IDENTITY_ADDRESS, RELOCK_WAIT_ADDRESS) or \
+            READOUT_COUNTER_ADDRESS <= address < READOUT_COUNTER_ADDRESS + len(READOUT_COUNTERS):
+        return "local"
+    return None
 
 
 @dataclass(frozen=True)
@@ -207,6 +231,7 @@ class Board:
 
         returned_at = start
         loaded_at = None
+        relock_wait = parameters.relock_wait
         store = defaultdict(list)
         window_hits = []
         rows = {}
@@ -223,7 +248,7 @@ class Board:
 
             # count load on the first good BC0 after RELOCK_WAIT
             word = words.word(FCMD_LANE, crossing)
-            if (loaded_at is None and present and crossing - returned_at >= parameters.relock_wait
+            if (loaded_at is None and present and crossing - returned_at >= relock_wait
                     and crossing % ORBIT_CROSSINGS == 0 and is_bc0_word(word)):
                 loaded_at = crossing
                 for outage in outages:
@@ -300,7 +325,21 @@ class Board:
                     rows[crossing] = readout.step(crossing, reset=True)
 
             for event in accesses.get(crossing, ()):
-                result.accesses.append((event, self.domain_running(event.domain, crossing, running)))
+                ok = self.domain_running(event.domain, crossing, running)
+                value = None
+                if event.address is not None:
+                    if register_domain(event.address) != event.domain:
+                        raise ValueError(f"access in crossing {event.crossing}: the model does not answer "
+                                         f"register {event.address:#05x} of the {event.domain} domain")
+                    if event.data is not None and event.address != RELOCK_WAIT_ADDRESS:
+                        raise ValueError(f"access in crossing {event.crossing}: the model writes only "
+                                         f"RELOCK_WAIT")
+                    value = 0
+                    if ok and event.data is None:
+                        value = self.register_value(event.address, relock_wait, readout)
+                    elif ok:
+                        relock_wait = event.data & 0xFFFF
+                result.accesses.append((event, ok, value))
 
             # pass at the end of the window, run by the core EB_OFFSET later
             if position == WINDOW_CROSSINGS - 1:
@@ -327,6 +366,16 @@ class Board:
         result.outputs = self.output_windows(result, rows if readout is not None else None, stop)
         result.readout_counters = readout.counters if readout is not None else None
         return result
+
+    @staticmethod
+    def register_value(address, relock_wait, readout):
+        if address == IDENTITY_ADDRESS:
+            return IDENTITY_VALUE
+        if address == RELOCK_WAIT_ADDRESS:
+            return relock_wait
+        if readout is None:
+            raise ValueError("a readout counter is read from a board without readout")
+        return getattr(readout.counters, READOUT_COUNTERS[address - READOUT_COUNTER_ADDRESS])
 
     def core_dead(self, crossing):
         return any(first <= crossing and (last is None or crossing < last) for first, last in self.dead)

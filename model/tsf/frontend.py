@@ -84,8 +84,12 @@ def l1a_crossing(window, l1_latency):
 
 
 def fcmd_payloads(start, stop, l1a_windows=(), resync_crossings=(), train_crossings=(),
-                  l1_latency=0):
-    """Non-idle fast-command payloads of crossings start..stop-1."""
+                  l1_latency=0, l1a_crossings=()):
+    """Non-idle fast-command payloads of crossings start..stop-1.
+
+    An L1A of l1a_crossings may fall in any crossing and carries the TAG of
+    the window that its crossing accepts.
+    """
     commands = {}
 
     def merge(crossing, **bits):
@@ -96,6 +100,9 @@ def fcmd_payloads(start, stop, l1a_windows=(), resync_crossings=(), train_crossi
         merge(crossing, bc0=1)
     for window in l1a_windows:
         merge(l1a_crossing(window, l1_latency), l1a=1, tag=(window % ORBIT_WINDOWS) & 0x7F)
+    for crossing in l1a_crossings:
+        window = (crossing - l1_latency) // WINDOW_CROSSINGS - 1
+        merge(crossing, l1a=1, tag=(window % ORBIT_WINDOWS) & 0x7F)
     for crossing in resync_crossings:
         merge(crossing, resync=1)
     for crossing in train_crossings:
@@ -158,6 +165,7 @@ class Stimulus:
     train_crossings: list = field(default_factory=list)
     l1_latency: int = 0
     errors: list = field(default_factory=list)
+    l1a_crossings: list = field(default_factory=list)
 
 
 class LineWords:
@@ -178,7 +186,7 @@ class LineWords:
                 frame_bit(window, position), hit_payload(hit.age, hit.fine, hit.address))
 
         fcmd = fcmd_payloads(self.start, self.stop, stimulus.l1a_windows, stimulus.resync_crossings,
-                             stimulus.train_crossings, stimulus.l1_latency)
+                             stimulus.train_crossings, stimulus.l1_latency, stimulus.l1a_crossings)
         for crossing, payload in fcmd.items():
             window, position = divmod(crossing, WINDOW_CROSSINGS)
             self.lanes[FCMD_LANE][crossing - self.start] = line_word(frame_bit(window, position), payload)

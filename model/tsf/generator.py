@@ -5,8 +5,8 @@ import math
 import random
 from dataclasses import dataclass
 
-from .geometry import (FIELD_TESLA, KAPPA_MAX, LAYERS, SUPERLAYERS, WINDOW_CROSSINGS,
-                       wire_to_lane)
+from .geometry import (FIELD_TESLA, KAPPA_MAX, LAYERS, ROWS, SUPERLAYERS, WINDOW_CROSSINGS,
+                       row_kappa, wire_to_lane)
 
 # ----------------------------------------------------------------------
 # Assumptions of the physics run
@@ -125,6 +125,19 @@ def board_hits(wire_hits, sector):
         hits.append(Hit(lane, address, crossing, fine, truth))
     hits.sort(key=lambda hit: (hit.true_crossing, hit.fine, hit.lane, hit.address, hit.truth_id))
     return hits
+
+
+def track_burst(seed, first_crossing, crossings, count, first_id=0):
+    """Clean tracks on curvature rows two apart, phi0 uniform over the sector.
+
+    The first row is drawn so that every row lies in the plane, and each t0
+    is drawn from first_crossing to first_crossing + crossings - 1.
+    """
+    rng = random.Random(seed)
+    low = rng.randrange(ROWS - 2 * (count - 1))
+    return [make_track(first_id + index, first_crossing + rng.randrange(crossings),
+                       rng.uniform(-SECTOR_DEG / 2, SECTOR_DEG / 2), row_kappa(low + 2 * index))
+            for index in range(count)]
 
 
 def hits_of_tracks(tracks, sectors=(0,), dead=frozenset()):

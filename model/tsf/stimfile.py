@@ -50,8 +50,12 @@ def event_records(events):
         elif isinstance(event, DomainReset):
             records.append((event.assert_crossing, 2, f"RESET_ASSERT {event.domain}"))
             records.append((event.release_crossing, 3, f"RESET_RELEASE {event.domain}"))
-        elif isinstance(event, RegisterAccess):
+        elif isinstance(event, RegisterAccess) and event.address is None:
             records.append((event.crossing, 4, f"ACCESS {event.domain}"))
+        elif isinstance(event, RegisterAccess) and event.data is None:
+            records.append((event.crossing, 4, f"READ {event.domain} {event.address:04x}"))
+        elif isinstance(event, RegisterAccess):
+            records.append((event.crossing, 4, f"WRITE {event.domain} {event.address:04x} {event.data:08x}"))
         else:
             raise TypeError(f"unknown event {event!r}")
     return sorted(records)
@@ -183,11 +187,21 @@ def read_stim(path):
     return stim
 
 
+def parse_hex(text, digits, where):
+    if len(text) != digits or any(char not in "0123456789abcdef" for char in text):
+        raise FormatError(f"{where}: {text!r} is not {digits} hex digits")
+    return int(text, 16)
+
+
 def parse_event(fields, crossing, asserted, where):
     if fields == ["CLOCK_STOP"]:
         return [ClockStop(crossing)]
     if fields == ["CLOCK_RETURN"]:
         return [ClockReturn(crossing)]
+    if len(fields) == 3 and fields[0] == "READ" and fields[1] in DOMAINS:
+        return [RegisterAccess(fields[1], crossing, parse_hex(fields[2], 4, where))]
+    if len(fields) == 4 and fields[0] == "WRITE" and fields[1] in DOMAINS:
+        return [RegisterAccess(fields[1], crossing, parse_hex(fields[2], 4, where), parse_hex(fields[3], 8, where))]
     if len(fields) == 2 and fields[1] in DOMAINS:
         kind, domain = fields
         if kind == "RESET_ASSERT":
@@ -255,8 +269,9 @@ def write_expect(path, expect, generator):
         if window.readout is not None:
             words = " ".join(f"{payload:03x}" for lane in window.readout for payload in lane)
             lines.append(f"R {window.window} {mask_of(window.readout_sent):01x} {words}")
-    for crossing, domain, ok in expect.accesses:
-        lines.append(f"A {crossing} {domain} {'OK' if ok else 'ERROR'}")
+    for crossing, domain, ok, value in expect.accesses:
+        data = "" if value is None else f" {value:08x}"
+        lines.append(f"A {crossing} {domain} {'OK' if ok else 'ERROR'}{data}")
     for lane, values in sorted(expect.counters.items()):
         lines.append(f"K {lane} " + " ".join(str(value) for value in values))
     if expect.commands:
@@ -314,9 +329,10 @@ def read_expect(path):
         elif kind == "L":
             expect.locks.append(tuple(int(value) for value in fields[1:4]))
         elif kind == "A":
-            if fields[3] not in ("OK", "ERROR"):
-                raise FormatError(f"{where}: access status {fields[3]!r}")
-            expect.accesses.append((int(fields[1]), fields[2], fields[3] == "OK"))
+            if fields[3] not in ("OK", "ERROR") or len(fields) not in (4, 5):
+                raise FormatError(f"{where}: access record {line!r}")
+            value = parse_hex(fields[4], 8, where) if len(fields) == 5 else None
+            expect.accesses.append((int(fields[1]), fields[2], fields[3] == "OK", value))
         elif kind == "K":
             if len(fields) != 3 + len(COUNTER_NAMES):
                 raise FormatError(f"{where}: {len(fields) - 2} lane counters")

@@ -57,6 +57,11 @@ bool to_int(const std::string &text, int64_t &value, int base = 10) {
   return *end == '\0';
 }
 
+bool to_hex(const std::string &text, size_t digits, int64_t &value) {
+  return text.size() == digits && text.find_first_not_of("0123456789abcdef") == std::string::npos &&
+         to_int(text, value, 16);
+}
+
 struct Reader {
   std::vector<std::string> &errors;
   std::string               file;
@@ -168,6 +173,11 @@ Stimulus read_stimulus(const std::string &path, const std::vector<std::string> &
         stim.events.push_back({a, kind, "", reader.line});
       else if (has_domain && tokens.size() == 4 && DOMAINS.count(tokens[3]))
         stim.events.push_back({a, kind, tokens[3], reader.line});
+      else if (kind == "READ" && tokens.size() == 5 && DOMAINS.count(tokens[3]) && to_hex(tokens[4], 4, b))
+        stim.events.push_back({a, kind, tokens[3], reader.line, b});
+      else if (kind == "WRITE" && tokens.size() == 6 && DOMAINS.count(tokens[3]) && to_hex(tokens[4], 4, b) &&
+               to_hex(tokens[5], 8, c))
+        stim.events.push_back({a, kind, tokens[3], reader.line, b, c});
       else
         reader.fail("unparsed event: " + text);
     } else if (key == "I" && tokens.size() == 3 && to_int(tokens[1], a) && to_int(tokens[2], b) && b > 0) {
@@ -302,9 +312,9 @@ Expected read_expected(const std::string &path) {
         reader.fail("bad or repeated readout record: pass " + tokens[1]);
       else
         expect.readout[a] = frame;
-    } else if (key == "A" && tokens.size() == 4 && to_int(tokens[1], a) && DOMAINS.count(tokens[2]) &&
-               (tokens[3] == "OK" || tokens[3] == "ERROR"))
-      expect.accesses.push_back({a, tokens[2], tokens[3], reader.line});
+    } else if (key == "A" && (tokens.size() == 4 || (tokens.size() == 5 && to_hex(tokens[4], 8, b))) &&
+               to_int(tokens[1], a) && DOMAINS.count(tokens[2]) && (tokens[3] == "OK" || tokens[3] == "ERROR"))
+      expect.accesses.push_back({a, tokens[2], tokens[3], reader.line, tokens.size() == 5 ? b : -1});
     else if (key == "K" && tokens.size() == 6 && to_int(tokens[1], a) && to_int(tokens[2], b) &&
              to_int(tokens[3], c) && to_int(tokens[4], d) && to_int(tokens[5], e) && a >= 0 && a < LINE_LANES)
       expect.counters.push_back({int(a), int(b), int(c), int(d), int(e), reader.line});

@@ -38,6 +38,8 @@ struct StimEvent {
   std::string kind;
   std::string domain;
   int         line;
+  int64_t     address = -1;
+  int64_t     data    = -1;
 };
 
 struct Stimulus {
@@ -83,6 +85,7 @@ struct AccessRecord {
   std::string domain;
   std::string outcome;
   int         line;
+  int64_t     data = -1;
 };
 
 struct CounterRecord {

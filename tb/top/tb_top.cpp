@@ -98,7 +98,7 @@ static void usage() {
                "               [--details N] [--bits OUTPUT_LANE FIRST LAST]\n"
                "               [--fault trigger-word|readout-word|output-bit|output-phase|lock-record|\n"
                "                        counter-record|input-bit|const|parse|idle-frame|reply-word|reply-lost|\n"
-               "                        reset-late]\n");
+               "                        reset-late|read-value]\n");
 }
 
 static bool parse_options(int argc, char **argv, Options &options) {
@@ -128,7 +128,7 @@ static bool parse_options(int argc, char **argv, Options &options) {
   }
   static const char *faults[] = {"", "trigger-word", "readout-word", "output-bit", "output-phase",
                                  "lock-record", "counter-record", "input-bit", "const", "parse", "idle-frame",
-                                 "reply-word", "reply-lost", "reset-late"};
+                                 "reply-word", "reply-lost", "reset-late", "read-value"};
   bool known = false;
   for (const char *fault : faults)
     known = known || options.fault == fault;
@@ -410,6 +410,7 @@ struct BusOp {
   int         line        = 0;
   std::string domain;
   bool        record      = false;
+  bool        given       = false;
   int         effect      = -1;
   uint8_t     opcode      = OPCODE_READ;
   uint32_t    address     = 0;
@@ -695,8 +696,9 @@ void Bench::apply_record_faults() {
 // Every run opens a session when the quiet time ends and reads IDENTITY,
 // which gives the time from the first nibble of a frame to the start of
 // execute. Each domain reset of the stimulus becomes a write of
-// RESET_HOLD or ETH_RESET, and each access a read of a register of its
-// domain whose value is known at that time.
+// RESET_HOLD or ETH_RESET, each ACCESS a read of a register of its domain
+// whose value is known at that time, and each READ or WRITE that access,
+// with the reply data of its A record.
 bool Bench::in_outage(int64_t crossing) const {
   bool out = false;
   for (const StimEvent &event : stim.events)
@@ -761,12 +763,13 @@ void Bench::plan_bus() {
       } else
         continue;
       planned.push_back(op);
-    } else if (event.kind == "ACCESS") {
+    } else if (event.kind == "ACCESS" || event.kind == "READ" || event.kind == "WRITE") {
       const AccessRecord *record = nullptr;
       for (const AccessRecord &candidate : expect.accesses)
         if (candidate.crossing == event.crossing && candidate.domain == event.domain)
           record = &candidate;
       bool ok       = record && record->outcome == "OK";
+      op.given      = event.kind != "ACCESS";
       op.record     = true;
       op.label      = event.domain + " access";
       op.address    = register_of.at(event.domain);
@@ -774,9 +777,20 @@ void Bench::plan_bus() {
       op.reply_data = ok ? value_of.at(event.domain) : 0;
       op.status     = ok ? STATUS_OK : in_outage(event.crossing) ? STATUS_NOCLOCK : STATUS_RESET;
       op.timing     = Timing::Execute;
+      if (op.given) {
+        op.label      = format("%s %03llx %s", event.domain.c_str(), (long long)event.address,
+                               event.kind == "READ" ? "read" : "write");
+        op.address    = uint32_t(event.address);
+        op.opcode     = event.kind == "READ" ? OPCODE_READ : OPCODE_WRITE;
+        op.data       = event.kind == "WRITE" ? uint32_t(event.data) : 0;
+        op.reply_data = record && record->data >= 0 ? uint32_t(record->data) : 0;
+      }
       if (!record) {
         op.skipped = true;
         op.problems.push_back("not sent, expected.txt has no A record for it");
+      } else if (op.given && record->data < 0) {
+        op.skipped = true;
+        op.problems.push_back("not sent, its A record has no reply data");
       }
       // A request that eth_rx must drop reads BOARD_PORT, so that a reply to
       // it cannot pass for that of the next request, which reuses its
@@ -795,6 +809,14 @@ void Bench::plan_bus() {
   std::stable_sort(planned.begin(), planned.end(), [](const BusOp &a, const BusOp &b) {
     return a.crossing != b.crossing ? a.crossing < b.crossing : !a.record && b.record;
   });
+  if (options.fault == "read-value")
+    for (auto op = planned.rbegin(); op != planned.rend(); ++op)
+      if (op->given && op->opcode == OPCODE_READ && op->status == STATUS_OK) {
+        op->reply_data ^= 1;
+        notes.push_back(format("fault: expected data of the %s of crossing %lld changed", op->label.c_str(),
+                               (long long)op->crossing));
+        break;
+      }
   if (options.fault == "reset-late")
     for (BusOp &op : planned)
       if (op.effect >= 0 && op.effect < 3) {
@@ -1864,14 +1886,14 @@ void Bench::check_events() {
                   simulated ? "the model has no register bus probes" : "loopback run"));
       continue;
     }
-    if (event.kind == "ACCESS") {
+    if (event.kind == "ACCESS" || event.kind == "READ" || event.kind == "WRITE") {
       bool made = false;
       for (const BusOp &op : bus)
         made = made || (op.record && op.crossing == x && op.domain == event.domain && op.start >= 0);
       if (made)
         driven++;
       else
-        miss(format("crossing %lld ACCESS %s not made", x, event.domain.c_str()));
+        miss(format("crossing %lld %s %s not made", x, event.kind.c_str(), event.domain.c_str()));
       continue;
     }
 
@@ -1984,7 +2006,7 @@ void Bench::check_accesses() {
     for (const BusOp &op : bus)
       planned = planned || (op.record && op.crossing == record.crossing && op.domain == record.domain);
     if (!planned)
-      detail(format("A record of crossing %lld %s (line %d) has no ACCESS event in stim.txt",
+      detail(format("A record of crossing %lld %s (line %d) has no access event in stim.txt",
                     (long long)record.crossing, record.domain.c_str(), record.line));
   }
   for (const std::string &note : bus_notes)
