@@ -12,9 +12,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from tsf.board import (OUTPUT_LATENCY, OUTPUT_PATH, Board, BoardParameters, ClockReturn, ClockStop,
+from tsf.board import (OUTPUT_LATENCY, OUTPUT_PATH, READOUT_COUNTER_ADDRESS, READOUT_COUNTERS,
+                       RELOCK_WAIT_ADDRESS, SPAN_FIRST, Board, BoardParameters, ClockReturn, ClockStop,
                        DomainReset, RegisterAccess)
-from tsf.frontend import LINE_LANES, FramingCorruption, LineWords, ParityFlip, Silence, Stimulus
+from tsf.frontend import LINE_LANES, FramingCorruption, LineWords, ParityFlip, Silence, Stimulus, l1a_crossing
 from tsf.geometry import LANES, ORBIT_CROSSINGS, WINDOW_CROSSINGS
 from tsf.readout import L1_LATENCY, MAX_ROWS, READOUT_DELAY, Readout
 from tsf.stimfile import (COMMAND_NAMES, COUNTER_NAMES, ExpectFile, ExpectedWindow, StimFile,
@@ -51,6 +52,14 @@ ETH_RESET_LEAD  = 103
 ETH_CROSSINGS   = 329
 GEAR_READ_LIMIT = 48
 OPEN_CROSSINGS  = 120
+
+# A readout counter reaches the local domain a few local cycles after its
+# accept is handled, EB_OFFSET and the command pipeline after the L1A word,
+# so a read of it keeps this many crossings from every L1A word.
+COUNTER_SETTLE = 64
+
+# Burst tracks take truth ids above those that the generator gives.
+BURST_FIRST_ID = 1_000_000
 
 
 # ----------------------------------------------------------------------
@@ -132,8 +141,68 @@ def tb_domain_resets():
     return case
 
 
+def tb_peak_overflow():
+    # Bursts of 14 tracks give passes with 17, 16 and 15 peaks, and bursts
+    # of three tracks give the passes before the last two a few peaks. The
+    # counts are those of the model, which write_case confirms.
+    case = base_case("tb_peak_overflow", 107, occupancy_scale=12.0, windows=90)
+    case["bursts"] = [dict(window=904, seed=1825, tracks=14, crossings=16, peaks=17),
+                      dict(window=913, seed=914, tracks=3, crossings=8),
+                      dict(window=914, seed=1825, tracks=14, crossings=16, peaks=16),
+                      dict(window=923, seed=924, tracks=3, crossings=8),
+                      dict(window=924, seed=1609, tracks=14, crossings=16, peaks=15)]
+    case["l1a_first"], case["l1a_every"] = 904, 10
+    return case
+
+
+def early_l1a_case(name, seed, power_up_offset, recovery_offset):
+    """L1As from the first crossing the core reads after a count load, at
+    power-up and after a clock recovery, and readout counter reads."""
+    case = base_case(name, seed)
+    second_l1a = 120
+    crossings = []
+    reads = []
+    for load, offset in ((ORBIT_CROSSINGS, power_up_offset), (2 * ORBIT_CROSSINGS, recovery_offset)):
+        crossings += [load + offset, load + offset + second_l1a]
+        reads += [load + offset + second_l1a + COUNTER_SETTLE + BUS_SPACING * k for k in range(3)]
+    counters = [READOUT_COUNTER_ADDRESS + READOUT_COUNTERS.index(counter)
+                for counter in ("accepts", "events", "invalid")]
+
+    # The clock stops once the events of the power-up load have left the
+    # pins, and the next load is that of crossing 7168.
+    stop_at, return_at = ORBIT_CROSSINGS + 317, ORBIT_CROSSINGS + 517
+    case.update(stop=2 * ORBIT_CROSSINGS + 352, traffic=None, l1a_first=None, l1a_every=None,
+                l1a_crossings=crossings)
+    case["events"] = [ClockStop(stop_at), ClockReturn(return_at)]
+    case["events"] += [RegisterAccess("local", crossing, address) for crossing, address in zip(reads, counters * 2)]
+    return case
+
+
+def tb_early_l1a_5():
+    return early_l1a_case("tb_early_l1a_5", 108, 5, 8)
+
+
+def tb_early_l1a_8():
+    return early_l1a_case("tb_early_l1a_8", 109, 8, 5)
+
+
+def tb_relock_wait():
+    # The written wait moves the load after the clock loss from the BC0 of
+    # crossing 7168, which the image's wait would take, to that of 10752.
+    case = base_case("tb_relock_wait", 110)
+    written = 6584
+    stop_at, return_at = ORBIT_CROSSINGS + 117, ORBIT_CROSSINGS + 217
+    case.update(stop=3 * ORBIT_CROSSINGS + WINDOW_CROSSINGS * 40, traffic=None, l1a_first=None, l1a_every=None)
+    case["events"] = [RegisterAccess("local", ORBIT_CROSSINGS - 144, RELOCK_WAIT_ADDRESS),
+                      RegisterAccess("local", ORBIT_CROSSINGS + 16, RELOCK_WAIT_ADDRESS, written),
+                      RegisterAccess("local", ORBIT_CROSSINGS + 16 + BUS_SPACING, RELOCK_WAIT_ADDRESS),
+                      ClockStop(stop_at), ClockReturn(return_at)]
+    return case
+
+
 CASES = {function.__name__: function for function in
-         (tb_smoke, tb_occupancy10, tb_parity_retrain, tb_core_reset, tb_clock_loss, tb_domain_resets)}
+         (tb_smoke, tb_occupancy10, tb_parity_retrain, tb_core_reset, tb_clock_loss, tb_domain_resets,
+          tb_peak_overflow, tb_early_l1a_5, tb_early_l1a_8, tb_relock_wait)}
 
 
 # ----------------------------------------------------------------------
@@ -156,8 +225,31 @@ def check_bus(case):
                    for reset in resets)
 
     # From the clock's return to the count load the reply depends on the
-    # progress of the recovery.
-    loads = [-(-(last + case["relock_wait"]) // ORBIT_CROSSINGS) * ORBIT_CROSSINGS for _, last in outages]
+    # progress of the recovery, and so does the effect of a RELOCK_WAIT
+    # write from a clock stop or from power-up to the load.
+    writes = sorted((event.crossing, event.data & 0xFFFF) for event in case["events"]
+                    if isinstance(event, RegisterAccess) and event.address == RELOCK_WAIT_ADDRESS
+                    and event.data is not None)
+
+    def wait_at(crossing):
+        return ([case["relock_wait"]] + [value for at, value in writes if at < crossing])[-1]
+
+    loads = [-(-(last + wait_at(last)) // ORBIT_CROSSINGS) * ORBIT_CROSSINGS for _, last in outages]
+    first_load = -(-(start + case["relock_wait"]) // ORBIT_CROSSINGS) * ORBIT_CROSSINGS
+    for at, _ in writes:
+        if at <= first_load or any(first <= at <= load for (first, _), load in zip(outages, loads)):
+            raise SystemExit(f"{name}: the RELOCK_WAIT write in {at} comes between a clock stop or power-up "
+                             f"and its count load")
+
+    # readout counters only once every L1A before the read has reached them
+    commands = [l1a_crossing(window, L1_LATENCY) for window in l1a_windows(case)]
+    commands += case.get("l1a_crossings", [])
+    for event in case["events"]:
+        if isinstance(event, RegisterAccess) and event.address is not None and event.data is None and \
+                READOUT_COUNTER_ADDRESS <= event.address < READOUT_COUNTER_ADDRESS + len(READOUT_COUNTERS):
+            if any(0 <= event.crossing - command < COUNTER_SETTLE for command in commands):
+                raise SystemExit(f"{name}: the readout counter read in {event.crossing} comes less than "
+                                 f"{COUNTER_SETTLE} crossings after an L1A")
 
     # line time of each request, from its first nibble
     frames = []
@@ -207,16 +299,26 @@ def check_bus(case):
 # Building
 # ----------------------------------------------------------------------
 def shifted_hits(case):
-    from tsf.generator import generate
+    from tsf.generator import generate, hits_of_tracks, track_burst
 
+    if case["traffic"] is None:
+        return []
     first, last = case["traffic"]
     tracks, hits = generate(case["seed"], last - first, case["occupancy_scale"])
-    return [dataclasses.replace(hit, true_crossing=hit.true_crossing + first) for hit in hits
+    hits = [dataclasses.replace(hit, true_crossing=hit.true_crossing + first) for hit in hits
             if 0 <= hit.true_crossing < last - first]
+    for index, burst in enumerate(case.get("bursts", ())):
+        span_first = WINDOW_CROSSINGS * burst["window"] + SPAN_FIRST
+        tracks = track_burst(burst["seed"], span_first, burst["crossings"], burst["tracks"],
+                             BURST_FIRST_ID + 100 * index)
+        hits += hits_of_tracks(tracks)[0]
+    return hits
 
 
 def l1a_windows(case):
     """Accepts every l1a_every windows whose whole event leaves before the end."""
+    if case["l1a_every"] is None:
+        return []
     windows = range(case["l1a_first"], case["traffic"][1] // WINDOW_CROSSINGS, case["l1a_every"])
     tail = L1_LATENCY + READOUT_DELAY + MAX_ROWS + OUTPUT_LATENCY + 2 * WINDOW_CROSSINGS
     return [window for window in windows if WINDOW_CROSSINGS * (window + 1) + tail < case["stop"]]
@@ -233,7 +335,7 @@ def build(case):
     hits = shifted_hits(case)
     stimulus = Stimulus(case["start"], case["stop"], hits, l1a_windows=l1a_windows(case),
                         train_crossings=case["train_crossings"], l1_latency=L1_LATENCY,
-                        errors=case["errors"])
+                        errors=case["errors"], l1a_crossings=case.get("l1a_crossings", []))
     words = LineWords(stimulus)
     skew, wander = physical(case)
     stim = StimFile(case["name"], case["seed"], case["start"], case["stop"], case["relock_wait"],
@@ -288,14 +390,46 @@ def describe(case, stimulus, words):
         fields = {key: value for key, value in dataclasses.asdict(item).items() if value is not None}
         return dict(type=type(item).__name__, **fields)
 
-    return dict(name=case["name"], seed=case["seed"], generator=GENERATOR,
-                crossings=[case["start"], case["stop"]], relock_wait=case["relock_wait"],
-                occupancy_scale=case["occupancy_scale"], traffic=case["traffic"], l1_latency=L1_LATENCY,
-                l1a_first=case["l1a_first"], l1a_every=case["l1a_every"],
-                timing=timing(), l1a_windows=stimulus.l1a_windows, train_crossings=case["train_crossings"],
-                local_ppm=case["local_ppm"], events=[plain(event) for event in case["events"]],
-                errors=[plain(error) for error in case["errors"]], hits=len(stimulus.hits),
-                front_end_drops=len(words.dropped))
+    description = dict(name=case["name"], seed=case["seed"], generator=GENERATOR,
+                       crossings=[case["start"], case["stop"]], relock_wait=case["relock_wait"],
+                       occupancy_scale=case["occupancy_scale"], traffic=case["traffic"], l1_latency=L1_LATENCY,
+                       l1a_first=case["l1a_first"], l1a_every=case["l1a_every"],
+                       timing=timing(), l1a_windows=stimulus.l1a_windows)
+    if case.get("l1a_crossings"):
+        description["l1a_crossings"] = case["l1a_crossings"]
+    if case.get("bursts"):
+        description["bursts"] = case["bursts"]
+    description.update(train_crossings=case["train_crossings"], local_ppm=case["local_ppm"],
+                       events=[plain(event) for event in case["events"]],
+                       errors=[plain(error) for error in case["errors"]], hits=len(stimulus.hits),
+                       front_end_drops=len(words.dropped))
+    return description
+
+
+def burst_peaks(case, result):
+    """Peaks of the plane in each burst's pass and the passes either side.
+
+    The peaks of a pass are the MAX_PEAKS that leave it and those counted
+    as peak overflow. A burst whose pass has another count than the one its
+    case names is refused.
+    """
+    bursts = []
+    for burst in case.get("bursts", ()):
+        peaks = {}
+        for window in range(burst["window"] - 1, burst["window"] + 2):
+            outcome = result.passes[window].result
+            if not result.passes[window].valid:
+                raise SystemExit(f"{case['name']}: pass {window} of a burst is not valid")
+            peaks[str(window)] = len(outcome.peaks) + outcome.counters["peak_overflow"]
+        if "peaks" in burst and peaks[str(burst["window"])] != burst["peaks"]:
+            raise SystemExit(f"{case['name']}: the plane of pass {burst['window']} holds "
+                             f"{peaks[str(burst['window'])]} peaks, the case asks for {burst['peaks']}")
+        outcome = result.passes[burst["window"]].result
+        following = result.passes[burst["window"] + 1].result
+        bursts.append(dict(burst, plane_peaks=peaks, candidates=len(outcome.candidates),
+                           peak_overflow=outcome.counters["peak_overflow"],
+                           next_pass_repeats=following.counters["repeats"]))
+    return bursts
 
 
 def write_case(name, out_dir, stimulus_only):
@@ -319,6 +453,8 @@ def write_case(name, out_dir, stimulus_only):
         description["expected"] = "expected.txt"
         description["count_loads"] = result.count_loads
         description["valid_windows"] = len(result.valid_windows())
+        if case.get("bursts"):
+            description["bursts"] = burst_peaks(case, result)
 
     with open(os.path.join(folder, "case.json"), "w") as handle:
         json.dump(description, handle, indent=2)

@@ -290,6 +290,20 @@ a frame slot (section 12.4). Traffic starts 40
 crossings before it, and an ``L1A`` accepts pass 899 and every 40th pass
 after it unless the table says otherwise.
 
+The case writer also refuses a ``RELOCK_WAIT`` write between a clock stop or
+power-up and the count load that follows, whose effect depends on the
+progress of the recovery, and a read of a readout counter less than 64
+crossings after an ``L1A`` word, which the counter may not have reached yet.
+
+A case may add bursts of clean tracks to its traffic. The tracks of a burst
+lie on curvature rows two apart from a drawn first row, with phi0 uniform
+over the sector and t0 in the first crossings of the span of the burst's
+pass. ``case.json`` lists each burst with the peaks of the plane of its pass
+and of the passes either side, as the model finds them, where the peaks of a
+pass are those that leave it and those counted as peak overflow. The case
+writer refuses a burst whose pass has another number of peaks than the case
+names.
+
 The cases are listed below.
 
 =====================  ============  =============================================================
@@ -309,4 +323,18 @@ Case                   Occupancy     Contents
 ``tb_domain_resets``   10 x          resets of gear_left (crossings 7269 to 7283), local, eth_rx and
                                      gear_right (7894 to 7906), each followed by an access in its
                                      release crossing, an ``L1A`` every 20 passes
+``tb_peak_overflow``   12 x          bursts of 14 tracks over a whole span give passes 904, 914 and
+                                     924 planes of 17, 16 and 15 peaks, bursts of three tracks give
+                                     passes 913 and 923 a few, an ``L1A`` accepts each of passes
+                                     904, 914 and 924
+``tb_early_l1a_5``     none          ``L1A`` words in crossings 3589 and 3709 after the power-up
+                                     load, clock stop in crossing 3901, return in 4101, load in
+                                     7168, ``L1A`` words in 7176 and 7296, reads of
+                                     ``L1A_ACCEPTS``, ``EVENTS`` and ``INVALID_EVENTS`` after each
+                                     pair
+``tb_early_l1a_8``     none          as ``tb_early_l1a_5`` with ``L1A`` words in crossings 3592,
+                                     3712, 7173 and 7293
+``tb_relock_wait``     none          ``RELOCK_WAIT`` read, written with 6584 and read again, clock
+                                     stop in crossing 3701, return in 3801, count load in 10752
+                                     where the image's wait would load in 7168
 =====================  ============  =============================================================

@@ -238,3 +238,36 @@ def test_case_check_fails_on_stale_file(tmp_path):
     with pytest.raises(AssertionError):
         check_case_files(tmp_path / "stale", tmp_path / "fresh", "tb_core_reset", make_case.MAX_BYTES)
 
+
+def test_case_writer_refuses_relock_wait_write_during_recovery(tmp_path, monkeypatch):
+    make_case = load_make_case()
+    case = make_case.tb_relock_wait()
+    stop_at, return_at = [event.crossing for event in case["events"] if isinstance(event, (ClockStop, ClockReturn))]
+    late = RegisterAccess("local", return_at + 400, make_case.RELOCK_WAIT_ADDRESS, 5000)
+    case["events"].append(late)
+    monkeypatch.setitem(make_case.CASES, "tb_relock_wait", lambda: case)
+    with pytest.raises(SystemExit, match=f"RELOCK_WAIT write in {return_at + 400}"):
+        make_case.write_case("tb_relock_wait", str(tmp_path), False)
+
+    case["events"].remove(late)
+    make_case.write_case("tb_relock_wait", str(tmp_path), False)
+
+
+def test_case_writer_refuses_counter_read_after_l1a(tmp_path, monkeypatch):
+    make_case = load_make_case()
+    case = make_case.tb_early_l1a_5()
+    soon = RegisterAccess("local", case["l1a_crossings"][1] + make_case.COUNTER_SETTLE - 1,
+                          make_case.READOUT_COUNTER_ADDRESS)
+    case["events"].append(soon)
+    monkeypatch.setitem(make_case.CASES, "tb_early_l1a_5", lambda: case)
+    with pytest.raises(SystemExit, match=f"counter read in {soon.crossing}"):
+        make_case.write_case("tb_early_l1a_5", str(tmp_path), False)
+
+
+def test_case_writer_refuses_burst_of_other_peak_count(tmp_path, monkeypatch):
+    make_case = load_make_case()
+    case = make_case.tb_peak_overflow()
+    case["bursts"][-1] = dict(case["bursts"][-1], peaks=16)
+    monkeypatch.setitem(make_case.CASES, "tb_peak_overflow", lambda: case)
+    with pytest.raises(SystemExit, match="pass 924 holds 15 peaks"):
+        make_case.write_case("tb_peak_overflow", str(tmp_path), False)

@@ -14,7 +14,8 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BENCH = os.path.join(ROOT, "tb", "top")
-CASES = ["tb_smoke", "tb_occupancy10", "tb_parity_retrain", "tb_core_reset", "tb_clock_loss", "tb_domain_resets"]
+CASES = ["tb_smoke", "tb_occupancy10", "tb_parity_retrain", "tb_core_reset", "tb_clock_loss", "tb_domain_resets",
+         "tb_peak_overflow", "tb_early_l1a_5", "tb_early_l1a_8", "tb_relock_wait"]
 CASE_TIMEOUT = 900
 BUILD_TIMEOUT = 1800
 
@@ -39,12 +40,17 @@ SELF_TESTS = [
     ("reply word",      ["--fault", "reply-word"],                 {"access": "FAIL", "lock": "PASS"}),
     ("reply lost",      ["--fault", "reply-lost"],                 {"access": "FAIL", "lock": "PASS"}),
     ("reset late",      ["--fault", "reset-late"],                 {"events": "FAIL", "access": "PASS"}, "tb_domain_resets"),
+    ("read value",      ["--fault", "read-value"],                 {"access": "FAIL", "events": "PASS"}, "tb_relock_wait"),
 ]
 SELF_TEST_CASE = "tb_smoke"
 
 # Hits seen against hits in, for the variants that simulate the RTL
 HITS_WANTED = {"receivers": 0, "input bit": 1}
 HITS = re.compile(r"^hits in (\d+), hits seen (\d+)$", re.M)
+
+# The access check fails on any reply that differs, so the read value
+# variant also needs the reply of the changed read to be reported.
+CHANGED_READ = re.compile(r"^note fault: expected data of the (.+ of crossing \d+) changed$", re.M)
 
 
 def relock_wait(case):
@@ -204,6 +210,13 @@ def self_test(args, build_dir):
         verdicts, _, run_error, _ = run(binary, case[0] if case else SELF_TEST_CASE, options, log_path, args.timeout)
         wrong = [f"{check} {verdicts.get(check, 'missing')}, wanted {verdict}"
                  for check, verdict in wanted.items() if verdicts.get(check) != verdict]
+        if name == "read value":
+            with open(log_path, errors="replace") as log:
+                text = log.read()
+            changed = CHANGED_READ.search(text)
+            reported = changed and re.search(rf"^    {re.escape(changed.group(1))} .*: reply word 4 is ", text, re.M)
+            if not reported:
+                wrong.append("no reply fault reported for the changed read")
         if name in HITS_WANTED:
             with open(log_path, errors="replace") as log:
                 hits = HITS.search(log.read())

@@ -236,3 +236,15 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
 16. The planted fault F04 is caught only by the time-out of its bench, which
     costs ten minutes of every `faults` run, so the check takes 12.5 min
     and CI about 18 min of its 20-minute aim on a 15-core machine.
+17. Four top-level cases fail on the current RTL (`top-cases`).
+    `tb_peak_overflow` has passes whose planes hold 17, 16 and 15 peaks,
+    and each is sent as an invalid frame without candidates (lane 0 status
+    0x800), because the peak stream of eight cycles ends after the merge
+    unit's load window. In `tb_early_l1a_5` and `tb_early_l1a_8` the `L1A`
+    words of crossings b + 5 and b + 8 after a count load, at power-up and
+    after a clock recovery, get no event and are not counted, because the
+    elastic buffers read every entry as idle until a whole refresh after the
+    load. In `tb_relock_wait` the register `RELOCK_WAIT` reads 4000 before
+    any write instead of the image's 3000, and a written wait does not reach
+    the reset controller, so the count loads an orbit early after the clock
+    loss.
