@@ -159,3 +159,51 @@ The four-state run (`tb/top/four_state.sh`) passed with its self-test in the sam
 ## 9. Not checked
 
 No `L1A` falls in crossings `b` to `b + 4` of a count load in these cases, so the start of the readout with the core count is checked only by the model tests. No bad address is sent, so `bad_address` is compared at zero only. The receiver counters are read through probes, not over the bus. The data of a gear register is known only just after a reset of its side, so the case writer refuses a gear access more than 48 crossings after one. Accesses between a clock return and the count load are refused, because their outcome depends on the progress of the recovery, and the model's rule for them (an error until the count loads) was not compared with the RTL. The latencies of section 2 were measured at 0 and -35 ppm only. The netlist smoke case was not run, and its wrapper has none of the bus probes, so the netlist bench makes no request.
+
+## 10. Peak stream, early accepts and RELOCK_WAIT
+
+Four cases were added on 349064d and run with `python3 tb/top/run_top.py` on its RTL, unchanged since 1148966. The six earlier cases still pass, and the four new ones fail.
+
+```
+PASS  tb_smoke              13 s
+PASS  tb_occupancy10        11 s
+PASS  tb_parity_retrain     14 s
+PASS  tb_core_reset          9 s
+PASS  tb_clock_loss         23 s
+PASS  tb_domain_resets      15 s
+FAIL  tb_peak_overflow      11 s  failing: trigger, readout
+FAIL  tb_early_l1a_5        12 s  failing: readout, access
+FAIL  tb_early_l1a_8         7 s  failing: readout, access
+FAIL  tb_relock_wait        11 s  failing: trigger, readout, lock, access
+6 passed, 4 failed
+```
+
+In `tb_peak_overflow` the planes of passes 904, 914 and 924 hold 17, 16 and 15 peaks (`case.json`). Their frames come out without candidates, and every other pass matches. The bits printed with `--bits` show the status word 0x800 on trigger lane 0 and 0x000 on lane 7 in the slot of pass 904, where the model has 0x008 (eight candidates) and 0x048 (one peak overflow, eight duplicates and repeats). The events of the three passes carry `INVALID` instead of `TRUNCATED`.
+
+```
+    pass 904 lane 0: crossing 0 payload 2aa, expected 369 (expected.txt line 1697)
+    pass 914 lane 0: crossing 0 payload 2aa, expected 369 (expected.txt line 1717)
+    pass 924 lane 0: crossing 0 payload 2aa, expected 3f5 (expected.txt line 1737)
+    pass 940 lane 0: crossing 0 payload e10, expected e01 (expected.txt line 1770)
+```
+
+In `tb_early_l1a_5` the `L1A`s of crossings 3589 (b + 5 after the power-up load) and 7176 (b + 8 after the recovery load) get no event, the next event of each load shows `L1A_COUNT` 0 in its trailer, and the readout counters stay one short per load. `tb_early_l1a_8` fails in the same way for crossings 3592 and 7173.
+
+```
+    pass 463 lane 0: crossing 5 payload 2aa, expected e14 (expected.txt line 792)
+    pass 478 lane 0: crossing 7 payload d00, expected d01 (expected.txt line 822)
+    local 380 read of crossing 3773 (expected.txt line 1733): reply word 4 is 00000001, expected 00000002
+    local 386 read of crossing 7432 (expected.txt line 1738): reply word 4 is 00000002, expected 00000004
+```
+
+In `tb_relock_wait` the first read of `RELOCK_WAIT` returns 4000 in an image built with 3000. The written 6584 reads back, but after the clock returns in crossing 3801 the count loads in crossing 7170 (note `count loaded, board crossing 7170`), where the model loads in 10752, so the trigger and readout lanes frame from pass 893 on and the lanes lock an orbit early.
+
+```
+    pass 893 lane 0: frame on a lane that must not frame, window number 5, -2.5 ns from the slot, payloads 2aa 2aa (expected.txt line 1651)
+    lane 0 windows 1024 to 1383: delivered, not expected
+    local 04b read of crossing 3440 (expected.txt line 2621): reply word 4 is 00000fa0, expected 00000bb8
+```
+
+The self-test passed 18 of 18 in 25 s. The new `read value` variant changes the expected data of the last `READ` of `tb_relock_wait` by one and must fail the `access` check with a reply fault reported for that read. With the RTL of 349064d that case already fails its first read, so the variant also looks for the changed read's own detail line.
+
+The cases were not run on a mended RTL, so their passing is not shown. The passes of `tb_peak_overflow` run at twelve times occupancy, and the front end drops 39 of the burst hits, which never reach the board. `L1A`s in crossings b to b + 4 of a load are still checked only by the model tests.
