@@ -218,6 +218,10 @@ Record                                             Meaning
 ``E <x> RESET_RELEASE <domain>``                   domain reset released, running in ``x``
 ``E <x> ACCESS <domain>``                          one register access to the domain in
                                                    the first core cycle of crossing ``x``
+``E <x> READ <domain> <address>``                  a read of the register at ``address``,
+                                                   timed as ``ACCESS``
+``E <x> WRITE <domain> <address> <data>``          a write of ``data`` to that register,
+                                                   timed as ``ACCESS``
 ``I <x> <n>``                                      crossings ``x`` to ``x + n - 1`` carry the
                                                    idle word with its framing on every lane
 ``D <x> <n> <lane> <word> ...``                    crossing ``x`` carries the idle word except
@@ -227,12 +231,20 @@ Record                                             Meaning
 =================================================  ===========================================
 
 Words are 14-bit line words in four hex digits, bit 13 first on the line.
-Domains are ``core``, ``gear_left``, ``gear_right``, ``local`` and
-``eth_rx``. The idle word of crossing ``x`` is
+Register addresses are word addresses in four hex digits and register data
+is written in eight. Domains are ``core``, ``gear_left``, ``gear_right``,
+``local`` and ``eth_rx``. The idle word of crossing ``x`` is
 ``{F, 0x2AA, P}`` with ``F`` from section 3.3 for window ``x / 8`` and
 position ``x mod 8``. The skew, drift and oscillator lines shape only the
 analog timing of the testbench. The model ignores them, because every one of
 them must leave the output words unchanged.
+
+For an ``ACCESS`` the testbench reads a register of the domain whose value
+it knows. A ``READ`` or ``WRITE`` names the register, and the model answers
+it for ``IDENTITY``, ``RELOCK_WAIT`` and the readout counters ``L1A_ACCEPTS``
+to ``TRUNCATIONS`` (0x380 to 0x387), and writes only ``RELOCK_WAIT``. A
+written ``RELOCK_WAIT`` sets the wait of every later count load (section
+11.3).
 
 12.6 Expected-output file
 -------------------------
@@ -249,7 +261,8 @@ Record                                            Meaning
 ``L <lane> <first> <last>``                       the lane delivers words in windows ``first`` to ``last``
 ``T <w> <valid> <mask> <64 words>``               trigger frame of pass ``w``, lane 0 crossings 0 to 7 first
 ``R <w> <mask> <32 words>``                       readout payloads in the slot of pass ``w``, lane 0 first
-``A <x> <domain> OK|ERROR``                       outcome of the access of crossing ``x``
+``A <x> <domain> OK|ERROR [<data>]``              outcome of the access of crossing ``x``, with the data of
+                                                  its reply for a ``READ`` or ``WRITE``
 ``K <lane> <parity> <framing> <losses> <addr>``   lane counters at the end of the run, lane 24 the fast command
 ``F <bc0> <resync> <train>``                      fast-command counters at the end of the run
 ``END``                                           last line
@@ -262,6 +275,8 @@ compared, and that lane must send idle words without framing in that slot. The f
 pass ``w`` is compared at the output pins from crossing
 ``8(w + 1) + OUTPUT_LATENCY``. The counters are those of section 4.3 at the
 end of the run, as the register bus reads them after the last crossing.
+The reply data is in eight hex digits. It is the register's value for a
+read that succeeds and 0 otherwise (interface document, section 3.2).
 
 12.7 Cases
 ----------
@@ -277,6 +292,20 @@ trains (section 4.1), and one with a clock stop in the second crossing after
 a frame slot (section 12.4). Traffic starts 40
 crossings before it, and an ``L1A`` accepts pass 899 and every 40th pass
 after it unless the table says otherwise.
+
+The case writer also refuses a ``RELOCK_WAIT`` write between a clock stop or
+power-up and the count load that follows, whose effect depends on the
+progress of the recovery, and a read of a readout counter less than 64
+crossings after an ``L1A`` word, which the counter may not have reached yet.
+
+A case may add bursts of clean tracks to its traffic. The tracks of a burst
+lie on curvature rows two apart from a drawn first row, with phi0 uniform
+over the sector and t0 in the first crossings of the span of the burst's
+pass. ``case.json`` lists each burst with the peaks of the plane of its pass
+and of the passes either side, as the model finds them, where the peaks of a
+pass are those that leave it and those counted as peak overflow. The case
+writer refuses a burst whose pass has another number of peaks than the case
+names.
 
 The cases are listed below.
 
@@ -297,4 +326,18 @@ Case                   Occupancy     Contents
 ``tb_domain_resets``   10 x          resets of gear_left (crossings 7269 to 7283), local, eth_rx and
                                      gear_right (7894 to 7906), each followed by an access in its
                                      release crossing, an ``L1A`` every 20 passes
+``tb_peak_overflow``   12 x          bursts of 14 tracks over a whole span give passes 904, 914 and
+                                     924 planes of 17, 16 and 15 peaks, bursts of three tracks give
+                                     passes 913 and 923 a few, an ``L1A`` accepts each of passes
+                                     904, 914 and 924
+``tb_early_l1a_5``     none          ``L1A`` words in crossings 3589 and 3709 after the power-up
+                                     load, clock stop in crossing 3901, return in 4101, load in
+                                     7168, ``L1A`` words in 7176 and 7296, reads of
+                                     ``L1A_ACCEPTS``, ``EVENTS`` and ``INVALID_EVENTS`` after each
+                                     pair
+``tb_early_l1a_8``     none          as ``tb_early_l1a_5`` with ``L1A`` words in crossings 3592,
+                                     3712, 7173 and 7293
+``tb_relock_wait``     none          ``RELOCK_WAIT`` read, written with 6584 and read again, clock
+                                     stop in crossing 3701, return in 3801, count load in 10752
+                                     where the image's wait would load in 7168
 =====================  ============  =============================================================
