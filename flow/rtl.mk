@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 ECP5_CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: lint link-test hit-test readout-test clocking-units-test
+.PHONY: lint sync-check link-test hit-test readout-test clocking-units-test
 
 # ----------------------------------------------------------------------
 # Lint
@@ -14,6 +14,13 @@ lint:
 	mkdir -p $(BUILD)/lint
 	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -v $(ECP5_CELLS_BB) \
 	    $$(cat rtl/files.f | tr '\n' ' ') --top tsf_top; hierarchy -check -top tsf_top"
+
+# ----------------------------------------------------------------------
+# Synchronizer inputs
+# ----------------------------------------------------------------------
+sync-check:
+	$(PYTHON) scripts/sync_check.py --self-test
+	$(PYTHON) scripts/sync_check.py
 
 # ----------------------------------------------------------------------
 # Unit testbenches

@@ -19,6 +19,7 @@ CHECKS = [
     ("pins",          ["python3"],                  "make -s pins-check",       300),
     ("model",         ["python3"],                  "make -s model-test",      1800),
     ("lint",          ["verilator", "yosys"],       "make -s lint",             600),
+    ("sync",          ["yosys"],                    "make -s sync-check",       600),
     ("link",          ["verilator"],                "make -s link-test",       1200),
     ("clocking",      ["iverilog"],                 "make -s clocking-units-test", 1200),
     ("hit-window",    ["verilator", "iverilog"],    "make -s hit-test",        1200),

@@ -104,6 +104,7 @@ listed in `tests/known_misses.txt` with its reason.
 | pins | pin table against the Trellis database, generated files current |
 | model | pytest of the model, generator, protocol reference and pin check; missed physics targets are strict expected failures |
 | lint | Verilator `-Wall` and `read_slang` of the whole design |
+| sync | every synchronizer input traced in the `read_slang` netlist to a flip-flop, pin or device primitive with no logic between (`scripts/sync_check.py`, with a self-test) |
 | link, clocking, hit-window, fit, hough, merge, readout, control | unit testbenches against the model, each with a self-test that makes every check fail once |
 | top-self-test, four-state, top-cases | top-level testbench self-test, Icarus four-state run, top-level cases against the model |
 | synth, pack | `synth_ecp5` of `tsf_top`; nextpnr-ecp5 `--pack-only` with the LPF for the LFE5U-85F, which fails when a cell type exceeds the device (`scripts/pack_check.py`, with a self-test). Placement, routing and the bitstream are `make pack` and `make release`, outside CI |
@@ -236,3 +237,11 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
 16. The planted fault F04 is caught only by the time-out of its bench, which
     costs ten minutes of every `faults` run, so the check takes 12.5 min
     and CI about 18 min of its 20-minute aim on a 15-core machine.
+17. Seven synchronizer inputs are driven through logic (`sync`). The spy
+    buffer feeds the decodes `state == DONE`, `state == CAPTURING` and
+    `state == ARMED` into its status synchronizer, and both state bits change
+    from ARMED to CAPTURING, so the local side can see neither flag or a
+    false one for a cycle. In `clock_reset` the reset synchronizers of the
+    controller and the core count take inversions (`!local_locked`,
+    `!running`), and those of the local and eth_rx domains take an OR of two
+    sources, which can glitch when one falls as the other rises.
