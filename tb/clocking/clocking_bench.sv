@@ -8,7 +8,8 @@ module clocking_bench #(
   parameter real LINE_DELAY_PS   = 1200.0,
   parameter int  RELOCK_WAIT     = 1000,
   parameter int  LOCK_HOLD       = 64,
-  parameter bit  REAL_RECEIVER   = 1'b0
+  parameter bit  REAL_RECEIVER   = 1'b0,
+  parameter bit  MARKED          = 1'b0
 ) ();
 
   localparam real CROSSING_PS = 25000.0;
@@ -128,18 +129,43 @@ module clocking_bench #(
     .count_errors             (count_errors)
   );
 
+  // The epoch changes at every clock stop, and extra_bc0 names an absolute
+  // crossing that carries a BC0 of its own.
+  int source_epoch = 1;
+  int extra_bc0    = -1;
+
   fcmd_source #(
     .ORBIT_CROSSINGS (ORBIT_CROSSINGS),
     .CROSSING_PS     (CROSSING_PS),
-    .LINE_DELAY_PS   (LINE_DELAY_PS)
+    .LINE_DELAY_PS   (LINE_DELAY_PS),
+    .MARKED          (MARKED)
   ) source (
-    .xclk   (xclk),
-    .origin (origin),
-    .line   (line)
+    .xclk      (xclk),
+    .origin    (origin),
+    .epoch     (source_epoch),
+    .extra_bc0 (extra_bc0),
+    .line      (line)
   );
 
+  // ------------------------------------------------------------------
+  // Command buffer reads
+  // ------------------------------------------------------------------
+  // With a count the core reads crossing x in its crossing x + EB_OFFSET,
+  // as at the top level. Before the core count runs, the reader steps
+  // through every address and window number, so that an entry left from
+  // before a count load is met whatever it holds.
+  localparam int EB_OFFSET = 4;
+
+  logic [5:0]  read_crossing;
+  logic [5:0]  read_scan = '0;
+  logic [11:0] read_word;
+
+  always @(posedge core_clock)
+    read_scan <= read_scan + 6'd1;
+
+  assign read_crossing = (core_count_valid === 1'b1) ? core_crossing[5:0] - 6'(EB_OFFSET) : read_scan;
+
   if (REAL_RECEIVER) begin : real_receiver
-    logic core_idle;
 
     fcmd_rx receiver (
       .lane_in          (line),
@@ -168,8 +194,8 @@ module clocking_bench #(
       .lock_losses      (),
       .core_clk         (core_clock),
       .core_reset       (core_reset),
-      .read_crossing    (6'd0),
-      .read_word        ()
+      .read_crossing    (read_crossing),
+      .read_word        (read_word)
     );
   end else begin : stand_in
     fcmd_receiver receiver (
@@ -579,7 +605,8 @@ module clocking_bench #(
       expect_true(count_errors == 3'b000, $sformatf("lock %0d: no count error over an orbit", lock_index));
 
       // lose the crossing clock and bring it back
-      xclk_enable = 1'b0;
+      xclk_enable  = 1'b0;
+      source_epoch = (source_epoch + 2) % 8;
       #(3_000_000);
       expect_true(clock_present === 1'b0 && running === 1'b0,
                   $sformatf("lock %0d: loss seen and domains held", lock_index));

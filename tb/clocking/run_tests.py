@@ -27,6 +27,8 @@ BENCHES = {
     "tb_frame_phase": False,
     "tb_side_count": False,
     "tb_fcmd_relock": True,
+    "tb_count_load": True,
+    "tb_bc0_check": True,
 }
 
 # run name -> (bench, plusarg, pattern that a fault run must print)
@@ -41,6 +43,14 @@ RUNS = {
     "fcmd_relock_unfixed": ("tb_fcmd_relock", "unfixed", r"FAIL  lock \d+: output frame start moved"),
     "fcmd_relock_gear_ddr_reset": ("tb_fcmd_relock", "gear_ddr_reset",
                                    r"FAIL  DDR resets released with the edge clock stopped"),
+    "count_load": ("tb_count_load", None, None),
+    "count_load_stale_entries": ("tb_count_load", "stale_entries",
+                                 r"FAIL  lock \d+: no word from before the count load read"),
+    "count_load_idle_reads": ("tb_count_load", "idle_reads",
+                              r"FAIL  lock \d+: L1A of crossing b\+5 read"),
+    "bc0_check": ("tb_bc0_check", None, None),
+    "bc0_check_flag_stuck": ("tb_bc0_check", "flag_stuck",
+                             r"FAIL  BC0 in crossing 3 of a window sets the right count error flag"),
 }
 
 TIME_LIMIT = 1500
@@ -90,6 +100,7 @@ def run(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to do (default: all)")
+    parser.add_argument("--jobs", type=int, default=0, help="runs at a time (default: all)")
     arguments = parser.parse_args()
     names = arguments.runs or list(RUNS)
     unknown = [name for name in names if name not in RUNS]
@@ -102,7 +113,7 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     for bench in sorted({RUNS[name][0] for name in names}):
         build(bench, BENCHES[bench])
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(names)) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs or len(names)) as pool:
         results = list(pool.map(run, names))
 
     passed = failed = 0

@@ -143,6 +143,7 @@ def run(fault):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("faults", nargs="*", help="cases to run (default: all)")
+    parser.add_argument("--jobs", type=int, default=0, help="runs at a time (default: all)")
     arguments = parser.parse_args()
     faults = arguments.faults or list(CASES)
     unknown = [fault for fault in faults if fault not in CASES]
@@ -150,7 +151,7 @@ def main():
         sys.exit(f"error: unknown case {', '.join(unknown)}")
 
     build()
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(faults)) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs or len(faults)) as pool:
         results = list(pool.map(run, faults))
     if not arguments.faults:
         results.insert(0, lint())

@@ -245,3 +245,12 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
     controller and the core count take inversions (`!local_locked`,
     `!running`), and those of the local and eth_rx domains take an OR of two
     sources, which can glitch when one falls as the other rises.
+18. After a count load the fast-command lane's elastic buffer reads every
+    entry as idle until about crossing `b + 28`, because its writer sets the
+    ready flag only after refreshing all 16 entries and the flag then passes
+    a synchronizer. The commands of crossings `b + 5` to about `b + 27` are
+    lost at power-up and after every clock recovery, L1As included
+    (clocking `count_load`).
+19. A `BC0` outside crossing 0 of a window is counted as a mismatch but
+    sets no count error flag, because the count master compares the count
+    only at frame starts (clocking `bc0_check`).
