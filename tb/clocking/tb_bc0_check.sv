@@ -38,7 +38,7 @@ module tb_bc0_check;
       bc0_seen[index] = 0;
     bench.set_phase_plans(64'h6B3A_D2C5_96E4_1F07, 64'h9C5A_3E61_B4D2_07F8);
     if ($test$plusargs("flag_stuck"))
-      force bench.dut.master.count_error = 1'b0;
+      force bench.count_errors = 3'b000;
 
     bench.settle_and_measure(0, right, left);
     #(CROSSING_PS * ORBIT * 1.5);

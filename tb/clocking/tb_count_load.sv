@@ -147,23 +147,28 @@ module tb_count_load;
   // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
-  // +stale_entries holds the buffer ready from the first count load on, so
-  // that entries from before a later load are read. +idle_reads reads every
-  // entry as idle.
+  // +stale_entries makes the buffer return the L1A of crossing 5 of the
+  // first lock for 100 core cycles after the core reset of the first clock
+  // stop ends, and +idle_reads makes every read idle.
   initial begin
     clear();
     bench.set_phase_plans(64'h6B3A_D2C5_96E4_1F07, 64'h9C5A_3E61_B4D2_07F8);
     if ($test$plusargs("idle_reads"))
-      force bench.real_receiver.receiver.receiver.buffer.current = 1'b0;
+      force bench.read_word = IDLE_PAYLOAD;
 
     bench.run_locks(LOCKS, "count load");
     bench.finish("tb_count_load");
   end
 
   initial
-    if ($test$plusargs("stale_entries")) begin
-      wait (bench.count_valid_right === 1'b1);
-      force bench.real_receiver.receiver.receiver.buffer_ready = 1'b1;
+    if ($test$plusargs("stale_entries")) begin : stale_entries
+      logic [11:0] first_l1a;
+      first_l1a = bench.source.payload_of(5, -1, bench.source_epoch);
+      wait (lock == 1 && bench.core_reset === 1'b1);
+      wait (bench.core_reset === 1'b0);
+      force bench.read_word = first_l1a;
+      repeat (100) @(posedge bench.core_clock);
+      release bench.read_word;
     end
 
 endmodule
