@@ -202,10 +202,22 @@ the core count to keep running through it. With ``+core_count_reset``, which
 restarts the count with the core reset as the design did before, that check
 fails.
 
+Two more testbenches use the same harness with ``fcmd_rx``. In
+``tb_count_load`` the source sends an ``L1A`` in crossings 5 and 8 of every
+orbit and marks every other word with its crossing and an epoch that changes
+at each clock stop. The core count reads the command buffer through three
+count loads (power-up and two recoveries), and before it runs the reader
+steps through every address. Every word from crossing ``b + 5`` of a load in
+crossing ``b`` must be read in its read crossing, and no word of an earlier
+epoch and no unknown word may ever be read. ``tb_bc0_check`` sends a ``BC0``
+in crossing 3 of a window after the count has run clean for an orbit and
+requires the right count error flag (``CLOCK_STATUS[4]``) to be set and to
+stay set. Both fail with the current design, as the known issues list.
+
 ``make clocking-test`` runs the first two, requires both to pass and requires
 both ``+unfixed`` runs to fail with the movement shown.
-``tb/clocking/run_tests.py`` runs all three with their fault runs in the same
-way. In ``tb_fcmd_relock`` the board ran 766 to 1643 crossings after the
+``tb/clocking/run_tests.py`` runs all five with their fault runs in the same
+way, and a fault run must print a failure that the run on the design did not. In ``tb_fcmd_relock`` the board ran 766 to 1643 crossings after the
 clock returned, and the frame reports of the accepted phase came 7 gear
 cycles after the word that held their first bit (1950 frames at ``Q1``, 24 at
 ``Q3`` after 8 cycles in the rejected phase).

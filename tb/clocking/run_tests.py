@@ -5,7 +5,8 @@
 """Run every clocking testbench on the design and with its planted fault.
 
 A run on the design must end with its pass line and no failure. A fault
-run must fail, and its log must hold the line of the check aimed at it.
+run must fail, and its log must hold a line of the check aimed at it that
+the run on the design did not print, when both are run.
 """
 import argparse
 import concurrent.futures
@@ -47,10 +48,12 @@ RUNS = {
     "count_load_stale_entries": ("tb_count_load", "stale_entries",
                                  r"FAIL  lock \d+: no word from before the count load read"),
     "count_load_idle_reads": ("tb_count_load", "idle_reads",
-                              r"FAIL  lock \d+: L1A of crossing b\+5 read"),
+                              r"FAIL  lock \d+: every word from crossing b\+5 on read in its crossing"),
     "bc0_check": ("tb_bc0_check", None, None),
     "bc0_check_flag_stuck": ("tb_bc0_check", "flag_stuck",
                              r"FAIL  BC0 in crossing 3 of a window sets the right count error flag"),
+    "bc0_check_flag_set": ("tb_bc0_check", "flag_set",
+                           r"FAIL  no count error over an orbit before the misplaced BC0"),
 }
 
 TIME_LIMIT = 1500
@@ -74,27 +77,41 @@ def build(bench, with_link):
 
 
 def run(name):
-    bench, plusarg, pattern = RUNS[name]
+    """Return (name, exit status or None, output, log)."""
+    bench, plusarg, _ = RUNS[name]
     log = BUILD / f"{name}.log"
     command = ["vvp", "-n", str(BUILD / f"{bench}.vvp")] + ([f"+{plusarg}"] if plusarg else [])
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIME_LIMIT)
     except subprocess.TimeoutExpired:
-        return name, False, "timed out", str(log)
+        return name, None, "", str(log)
     output = result.stdout + result.stderr
     log.write_text(output)
+    return name, result.returncode, output, str(log)
 
+
+def judge(name, status, output, log, clean_outputs):
+    bench, _, pattern = RUNS[name]
+    if status is None:
+        return name, False, "timed out", log
     summary = re.search(rf"^{bench}: (\d+) passed, (\d+) failed$", output, re.M)
     if summary is None:
-        return name, False, "no result line", str(log)
+        return name, False, "no result line", log
     failed = int(summary.group(2))
     if pattern is None:
-        ok = result.returncode == 0 and failed == 0
-        return name, ok, f"{summary.group(1)} checks passed, {failed} failed", str(log)
-    tripped = re.search(pattern, output, re.M) is not None
-    ok = result.returncode != 0 and failed > 0 and tripped
-    detail = "fails as planted" if ok else "planted fault not caught"
-    return name, ok, detail, str(log)
+        ok = status == 0 and failed == 0
+        return name, ok, f"{summary.group(1)} checks passed, {failed} failed", log
+    clean = set(clean_outputs.get(bench, "").splitlines())
+    lines = [line for line in output.splitlines() if re.search(pattern, line)]
+    new = [line for line in lines if line not in clean]
+    ok = status != 0 and failed > 0 and bool(new)
+    if ok:
+        detail = "fails as planted"
+    elif lines:
+        detail = "planted fault not caught: the run on the design fails the same way"
+    else:
+        detail = "planted fault not caught"
+    return name, ok, detail, log
 
 
 def main():
@@ -114,7 +131,9 @@ def main():
     for bench in sorted({RUNS[name][0] for name in names}):
         build(bench, BENCHES[bench])
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs or len(names)) as pool:
-        results = list(pool.map(run, names))
+        runs = list(pool.map(run, names))
+    clean_outputs = {RUNS[name][0]: output for name, _, output, _ in runs if RUNS[name][1] is None}
+    results = [judge(*one, clean_outputs) for one in runs]
 
     passed = failed = 0
     for name, ok, detail, log in results:

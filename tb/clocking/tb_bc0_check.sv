@@ -28,7 +28,7 @@ module tb_bc0_check;
   // ------------------------------------------------------------------
   // The BC0 is sent in crossing POSITION of the window half an orbit
   // ahead. CLOCK_STATUS[4] is count_errors[0], the flag of the right count.
-  // +flag_stuck holds that flag clear.
+  // +flag_stuck holds that flag clear and +flag_set holds it set.
   initial begin : run
     real right;
     real left;
@@ -39,6 +39,8 @@ module tb_bc0_check;
     bench.set_phase_plans(64'h6B3A_D2C5_96E4_1F07, 64'h9C5A_3E61_B4D2_07F8);
     if ($test$plusargs("flag_stuck"))
       force bench.count_errors = 3'b000;
+    if ($test$plusargs("flag_set"))
+      force bench.count_errors = 3'b001;
 
     bench.settle_and_measure(0, right, left);
     #(CROSSING_PS * ORBIT * 1.5);

@@ -5,8 +5,8 @@
 """Lint the link RTL, run tb_link with no fault, then once per planted fault.
 
 The clean run must pass every check. Each fault run must fail, and the
-check that the fault is aimed at must report failures, so that no check
-passes by never looking.
+check that the fault is aimed at must report failures, more of them than in
+the clean run when both are run, so that no check passes by never looking.
 """
 import argparse
 import concurrent.futures
@@ -16,8 +16,12 @@ import shutil
 import subprocess
 import sys
 
+import command_model
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "link-rtl" / "sim"
+SCENARIO = BUILD / "command_scenario.txt"
+REFERENCE = BUILD / "command_model.hex"
 
 SOURCES = [
     "tb/prims/DELAYF.sv",
@@ -44,6 +48,9 @@ CASES = {
     "tx_slot": "tx_timing",
     "no_spoil": "lock",
     "extra_strobe": "delivery",
+    "stale_read": "stale",
+    "load_word": "load",
+    "extra_l1a": "commands",
 }
 
 # lint top -> (sources, parameters)
@@ -74,6 +81,18 @@ def build():
     if result.returncode != 0:
         sys.stderr.write(result.stdout + result.stderr)
         sys.exit("error: testbench did not build")
+
+
+def reference():
+    """Write the model's command-lane reference for the testbench's words."""
+    for path in (SCENARIO, REFERENCE):
+        path.unlink(missing_ok=True)
+    result = subprocess.run(["vvp", "-n", str(BUILD / "tb_link.vvp"), f"+dump_command={SCENARIO}"],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not SCENARIO.is_file():
+        sys.stderr.write(result.stdout + result.stderr)
+        sys.exit("error: the testbench did not write its command-lane words")
+    command_model.write_reference(SCENARIO, REFERENCE)
 
 
 def lint_one(top, sources, parameters, cells):
@@ -110,13 +129,15 @@ def lint():
 
 
 def run(fault):
+    """Return (fault, verdict, {check: (passed, failed)}, log); verdict is None when no result."""
     log = BUILD / f"tb_link_{fault}.log"
     try:
-        result = subprocess.run(["vvp", "-n", str(BUILD / "tb_link.vvp"), f"+fault={fault}"],
+        result = subprocess.run(["vvp", "-n", str(BUILD / "tb_link.vvp"), f"+fault={fault}",
+                                 f"+command_model={REFERENCE}"],
                                 capture_output=True, text=True, timeout=TIME_LIMIT)
         output = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
-        return fault, False, "timed out", ""
+        return fault, "timed out", {}, ""
     log.write_text(output)
 
     checks = {}
@@ -126,18 +147,28 @@ def run(fault):
             checks[match.group(1)] = (int(match.group(2)), int(match.group(3)))
     verdicts = [line for line in output.splitlines() if line.startswith("RESULT ")]
     if len(verdicts) != 1 or not checks:
-        return fault, False, "no result line", str(log)
+        return fault, "no result line", {}, str(log)
+    return fault, verdicts[0], checks, str(log)
 
-    passed = verdicts[0] == "RESULT PASS"
+
+def judge(fault, verdict, checks, log, clean):
+    """Return (fault, ok, detail, log) of one run, given the clean run's checks or None."""
+    if verdict not in ("RESULT PASS", "RESULT FAIL"):
+        return fault, False, verdict, log
+    passed = verdict == "RESULT PASS"
     target = CASES[fault]
     if target is None:
-        return fault, passed, "all checks pass" if passed else "checks failed", str(log)
+        failing = [name for name, (_, count) in checks.items() if count]
+        return fault, passed, "all checks pass" if passed else "failed: " + ", ".join(failing), log
     if target not in checks:
-        return fault, False, f"check {target} missing", str(log)
-    tripped = checks[target][1] > 0
-    ok = tripped and not passed
-    detail = f"{target} failed {checks[target][1]} times" if tripped else f"{target} did not fail"
-    return fault, ok, detail, str(log)
+        return fault, False, f"check {target} missing", log
+    baseline = clean.get(target, (0, 0))[1] if clean else 0
+    failures = checks[target][1]
+    ok = failures > baseline and not passed
+    detail = f"{target} failed {failures} times"
+    if baseline:
+        detail += f", {baseline} in the clean run"
+    return fault, ok, detail if failures > baseline else detail + ": not caught", log
 
 
 def main():
@@ -151,8 +182,11 @@ def main():
         sys.exit(f"error: unknown case {', '.join(unknown)}")
 
     build()
+    reference()
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs or len(faults)) as pool:
-        results = list(pool.map(run, faults))
+        runs = list(pool.map(run, faults))
+    clean = next((checks for fault, verdict, checks, _ in runs if fault == "none"), None)
+    results = [judge(*one, clean) for one in runs]
     if not arguments.faults:
         results.insert(0, lint())
 

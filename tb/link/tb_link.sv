@@ -19,7 +19,6 @@ module tb_link;
   localparam int          ARRIVAL_LIMIT = 2;
   localparam int          FIRST_CROSSING = ORBIT - 600;
   localparam int          LAST_WINDOW   = 1100;
-  localparam int          WINDOWS       = LAST_WINDOW + 8;
   localparam logic [11:0] IDLE_PAYLOAD  = 12'h2AA;
   localparam real         JITTER_PS     = 80.0;
   localparam real         TAP_PS        = 25.0;
@@ -36,12 +35,36 @@ module tb_link;
   localparam int SILENT_LAST    = 895;
   localparam int L1A_WINDOW     = 930;
 
+  // The command lane sends an L1A in crossings b + 5 and b + 8 after every
+  // count load in crossing b, and its reads of the LOAD_CHECKED crossings
+  // from b are checked on their own. Its frame is wrong in windows
+  // RELOCK_WINDOW and RELOCK_WINDOW + 1, so it loses lock and trains from
+  // window 832, and an L1A follows every L1A_SPACING windows around that.
+  localparam int RELOCK_WINDOW  = 780;
+  localparam int L1A_FIRST      = 764;
+  localparam int L1A_LAST       = 908;
+  localparam int L1A_SPACING    = 4;
+  localparam int LOAD_CHECKED   = 40;
+
   // A gear reset in mid-traffic, in board crossings. Lanes train again from
   // window 1024, and the transmitter resumes with the next whole window.
   localparam int RESET_ASSERT   = 975 * 8 + 3;
   localparam int RESET_RELEASE  = 977 * 8 + 5;
   localparam int RESET_WINDOW   = RESET_ASSERT / 8;
   localparam int TX_RESTART     = (RESET_RELEASE / 8 + 1) * 8;
+
+  // A clock outage as the receivers see it: every domain held in reset and
+  // the count invalid from OUTAGE_ASSERT, the resets released in turn from
+  // OUTAGE_RELEASE, and the count loaded again on the BC0 of RELOAD_WINDOW.
+  // The command lane sends distinctive words in the last FILL_WINDOWS
+  // windows before the outage, and no word from before it may be read.
+  localparam int OUTAGE_ASSERT  = 1104 * 8 + 3;
+  localparam int OUTAGE_RELEASE = 1110 * 8 + 5;
+  localparam int OUTAGE_WINDOW  = OUTAGE_ASSERT / 8;
+  localparam int RELOAD_WINDOW  = 1344;
+  localparam int FILL_WINDOWS   = 4;
+  localparam int FINAL_WINDOW   = RELOAD_WINDOW + 144;
+  localparam int WINDOWS        = FINAL_WINDOW + 8;
 
   // Lane line delays and drift, in ps and ps per microsecond
   real lane_offset [0:LANES];
@@ -59,6 +82,9 @@ module tb_link;
   localparam int FAULT_BC0_LATE     = 8;
   localparam int FAULT_NO_SPOIL     = 9;
   localparam int FAULT_EXTRA_STROBE = 10;
+  localparam int FAULT_STALE_READ   = 11;
+  localparam int FAULT_LOAD_WORD    = 12;
+  localparam int FAULT_EXTRA_L1A    = 13;
 
   string fault_name;
   int    fault = FAULT_NONE;
@@ -116,6 +142,13 @@ module tb_link;
       return {1'b1, 3'b0, 1'b1, 7'b0};
     if (crossing == L1A_WINDOW * 8 + 5)
       return {1'b1, 1'b0, 1'b1, 2'b0, 7'(L1A_WINDOW - 12)};
+    if (crossing % ORBIT == 5 || crossing % ORBIT == 8)
+      return {1'b1, 1'b0, 1'b1, 2'b0, 7'(crossing / 8)};
+    if (crossing % 8 == 5 && crossing / 8 >= L1A_FIRST && crossing / 8 <= L1A_LAST
+        && (crossing / 8 - L1A_FIRST) % L1A_SPACING == 0)
+      return {1'b1, 1'b0, 1'b1, 2'b0, 7'(crossing / 8)};
+    if (crossing / 8 >= OUTAGE_WINDOW - FILL_WINDOWS && crossing < OUTAGE_ASSERT)
+      return {1'b0, 11'(crossing)};
     return IDLE_PAYLOAD;
   endfunction
 
@@ -154,6 +187,10 @@ module tb_link;
       f = 1'b0;
     if (!intended && fault == FAULT_WINDOW_SHIFT && lane == 0 && crossing % 8 >= 5)
       f = frame_bit(crossing + 8);
+    if (lane == LANES && window == RELOCK_WINDOW && crossing % 8 == 4)
+      f = 1'b1;
+    if (lane == LANES && window == RELOCK_WINDOW + 1 && crossing % 8 == 7)
+      f = ~f;
 
     word = {f, payload, 1'b0};
     word[0] = ^word;
@@ -232,6 +269,18 @@ module tb_link;
     else if (count_valid && board_x == RESET_RELEASE)
       gear_reset <= 1'b0;
 
+  always @(posedge gear_clk)
+    if (board_x == OUTAGE_ASSERT) begin
+      io_reset   <= 1'b1;
+      gear_reset <= 1'b1;
+      core_reset <= 1'b1;
+    end else if (board_x == OUTAGE_RELEASE)
+      io_reset <= 1'b0;
+    else if (board_x == OUTAGE_RELEASE + 1)
+      gear_reset <= 1'b0;
+    else if (board_x == OUTAGE_RELEASE + 2)
+      core_reset <= 1'b0;
+
   // ----------------------------------------------------------------------
   // Devices under test
   // ----------------------------------------------------------------------
@@ -240,8 +289,11 @@ module tb_link;
   logic [3:0]  retrain;
   logic        fcmd_retrain;
   logic        fcmd_bc0;
+  logic        fcmd_l1a;
+  logic        fcmd_resync;
   logic        fcmd_train;
   logic [6:0]  fcmd_window;
+  logic [2:0]  fcmd_crossing;
   logic [7:0]  parity_errors [0:LANES];
   logic [7:0]  framing_errors [0:LANES];
   logic [7:0]  lock_losses [0:LANES];
@@ -340,12 +392,12 @@ module tb_link;
     .frame_bit        (),
     .command_strobe   (),
     .bc0              (fcmd_bc0),
-    .l1a              (),
-    .resync           (),
+    .l1a              (fcmd_l1a),
+    .resync           (fcmd_resync),
     .train            (fcmd_train),
     .tag              (),
     .command_window   (fcmd_window),
-    .command_crossing (),
+    .command_crossing (fcmd_crossing),
     .retrain          (fcmd_retrain),
     .locked           (locked[LANES]),
     .delay_tap        (delay_tap[LANES]),
@@ -396,10 +448,11 @@ module tb_link;
   // Checks
   // ----------------------------------------------------------------------
   // Every check is listed, so that one that never runs fails the test.
-  localparam int CHECKS = 9;
+  localparam int CHECKS = 11;
 
   string check_names [0:CHECKS-1] = '{"training", "lock", "words", "stale", "counters",
-                                       "fcmd_bc0", "fcmd_train", "tx_timing", "delivery"};
+                                       "fcmd_bc0", "fcmd_train", "tx_timing", "delivery",
+                                       "load", "commands"};
   int    failures [0:CHECKS-1];
   int    passes   [0:CHECKS-1];
 
@@ -428,12 +481,14 @@ module tb_link;
   // parity makes it wrong.
   typedef enum {WAITING, TRAINING, LOCKED} lock_state_t;
 
-  // Counts are kept up to the gear reset, which clears the counters, and
-  // after it.
+  // Counts are kept in three parts, up to the gear reset, up to the outage
+  // and after it, because each clears the counters. The lock of the command
+  // lane is the model's (command_model.py).
   logic reference_lock [0:LANES][0:WINDOWS-1];
-  int   reference_parity [0:LANES][0:1];
-  int   reference_framing [0:LANES][0:1];
-  int   reference_losses [0:LANES][0:1];
+  int   reference_parity [0:LANES][0:2];
+  int   reference_framing [0:LANES][0:2];
+  int   reference_losses [0:LANES][0:2];
+  logic [7:0] command_model [0:WINDOWS*8-1];
 
   function automatic int retrain_window(input int train_crossing);
     int window;
@@ -455,7 +510,7 @@ module tb_link;
       wrong_run = 0;
       spoiled   = 1'b0;
       interval_last = 0;
-      for (int part = 0; part < 2; part++) begin
+      for (int part = 0; part < 3; part++) begin
         reference_parity[lane][part]  = 0;
         reference_framing[lane][part] = 0;
         reference_losses[lane][part]  = 0;
@@ -466,19 +521,26 @@ module tb_link;
         logic clean;
         logic wrong;
         int   part;
-        part = window > RESET_WINDOW;
+        part = (window > OUTAGE_WINDOW) ? 2 : (window > RESET_WINDOW) ? 1 : 0;
         if (window < LOAD_WINDOW) begin
           reference_lock[lane][window] = 1'b0;
           continue;
         end
 
-        // halted from the reset until it ends
-        if (window >= RESET_WINDOW && window <= RESET_RELEASE / 8) begin
-          reference_lock[lane][window] = (window == RESET_WINDOW) && state == LOCKED;
+        // halted from the reset until it ends, and from the outage until
+        // the count is loaded again
+        if ((window >= RESET_WINDOW && window <= RESET_RELEASE / 8)
+            || (window >= OUTAGE_WINDOW && window < RELOAD_WINDOW)) begin
+          reference_lock[lane][window] = (window == RESET_WINDOW || window == OUTAGE_WINDOW)
+                                         && state == LOCKED;
           state = WAITING;
           continue;
         end
-        if (window % 64 == 0 && window > LOAD_WINDOW
+        if (window == RELOAD_WINDOW && lane == LANES) begin
+          state     = LOCKED;
+          wrong_run = 0;
+        end
+        if (window % 64 == 0 && window > LOAD_WINDOW && window != RELOAD_WINDOW
             && (state == WAITING || (window == retrain_at && lane != LANES))) begin
           state         = TRAINING;
           interval_last = window + 63;
@@ -530,13 +592,18 @@ module tb_link;
         end
       end
     end
+
+    for (int window = LOAD_WINDOW; window < WINDOWS; window++)
+      reference_lock[LANES][window] = command_model[window * 8][0];
   endtask
 
   // ----------------------------------------------------------------------
   // Count load on BC0
   // ----------------------------------------------------------------------
   always @(posedge gear_clk)
-    if (fcmd_bc0 && !count_valid) begin
+    if (board_x == OUTAGE_ASSERT)
+      count_valid <= 1'b0;
+    else if (fcmd_bc0 && !count_valid) begin
       check("fcmd_bc0", board_x % ORBIT >= 1 && board_x % ORBIT <= ARRIVAL_LIMIT + 1,
             $sformatf("BC0 decoded at board crossing %0d", board_x % ORBIT));
       check("fcmd_bc0", fcmd_window[5:0] == 6'd0, $sformatf("BC0 in window %0d", fcmd_window));
@@ -555,15 +622,31 @@ module tb_link;
   // window, and the core reads crossing x in crossing x + EB_OFFSET.
   always @(posedge gear_clk)
     if (count_valid && count_step && board_x % 8 == 4 && board_x / 8 < WINDOWS
-        && board_x / 8 != RESET_WINDOW) begin
+        && board_x / 8 != RESET_WINDOW && board_x / 8 != OUTAGE_WINDOW) begin
       for (int lane = 0; lane <= LANES; lane++)
         check("lock", locked[lane] == reference_lock[lane][board_x / 8],
               $sformatf("lane %0d window %0d locked %0d expected %0d", lane, board_x / 8,
                         locked[lane], reference_lock[lane][board_x / 8]));
     end
 
+  function automatic logic near_reset(input int read_at);
+    return (read_at >= RESET_ASSERT - 1 && read_at <= RESET_ASSERT + 2)
+        || (read_at >= OUTAGE_ASSERT - 1 && read_at <= OUTAGE_ASSERT + 2);
+  endfunction
+
+  // crossing of the count load that crossing x follows within LOAD_CHECKED
+  // crossings, or -1
+  function automatic int load_before(input int x);
+    if (x >= LOAD_WINDOW * 8 && x < LOAD_WINDOW * 8 + LOAD_CHECKED)
+      return LOAD_WINDOW * 8;
+    if (x >= RELOAD_WINDOW * 8 && x < RELOAD_WINDOW * 8 + LOAD_CHECKED)
+      return RELOAD_WINDOW * 8;
+    return -1;
+  endfunction
+
   always @(posedge core_clk) begin : words
     int          crossing;
+    int          load;
     logic [13:0] word;
     logic [11:0] expected;
     // read_word now holds the read issued two core edges ago
@@ -573,15 +656,25 @@ module tb_link;
         logic delivered;
         // A gear reset loses every word not yet read when it starts, and
         // the synchronizer leaves a read or two either way.
-        if (crossing + EB_OFFSET >= RESET_ASSERT - 1 && crossing + EB_OFFSET <= RESET_ASSERT + 2)
+        if (near_reset(crossing + EB_OFFSET))
           continue;
         delivered = reference_lock[lane][crossing / 8]
-                    && !(crossing + EB_OFFSET > RESET_ASSERT && crossing / 8 <= RESET_RELEASE / 8);
+                    && !(crossing + EB_OFFSET > RESET_ASSERT && crossing / 8 <= RESET_RELEASE / 8)
+                    && !(crossing + EB_OFFSET > OUTAGE_ASSERT && crossing / 8 < RELOAD_WINDOW);
         word     = line_word(lane, crossing, 1'b1);
         expected = (delivered && parity_ok(word)) ? word[12:1] : IDLE_PAYLOAD;
-        // the command buffer fills within 32 crossings of the count load
-        if (lane == LANES && crossing < LOAD_WINDOW * 8 + 40)
+
+        // The core reads from the word of crossing b + 5 after a count load
+        // in crossing b.
+        load = load_before(crossing);
+        if (lane == LANES && load >= 0) begin
+          if (crossing >= load + 5)
+            check("load", read_word[lane] === expected,
+                  $sformatf("command lane crossing b+%0d after the load in window %0d read %h expected %h%s",
+                            crossing - load, load / 8, read_word[lane], expected,
+                            (expected[11] && expected[9]) ? " (L1A)" : ""));
           continue;
+        end
         if (delivered)
           check("words", read_word[lane] == expected,
                 $sformatf("lane %0d crossing %0d read %h expected %h", lane, crossing,
@@ -650,6 +743,59 @@ module tb_link;
                    command.receiver.word_crossing, command.receiver.word_window);
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Commands acted on
+  // ----------------------------------------------------------------------
+  // Each decoded command is placed at its crossing as in the delivery
+  // check, and every crossing with a count loaded is compared with the
+  // model's commands once its decode is due. Commands sent in the last
+  // crossings before a reset may be lost either way.
+  localparam int COMMAND_LAG = 24;
+  localparam int RESET_LOSS  = 4;
+
+  logic [7:0] command_seen [0:WINDOWS*8-1];
+
+  function automatic string command_names(input logic [7:0] bits);
+    string names;
+    names = "";
+    if (bits[1]) names = {names, " BC0"};
+    if (bits[2]) names = {names, " L1A"};
+    if (bits[3]) names = {names, " TRAIN"};
+    if (bits[4]) names = {names, " RESYNC"};
+    if (names == "")
+      names = " none";
+    return names;
+  endfunction
+
+  function automatic logic compared(input int x);
+    if (x < LOAD_WINDOW * 8 || x >= WINDOWS * 8)
+      return 1'b0;
+    if (x >= RESET_ASSERT - RESET_LOSS && x < RESET_ASSERT)
+      return 1'b0;
+    return x < OUTAGE_ASSERT - RESET_LOSS || x >= RELOAD_WINDOW * 8;
+  endfunction
+
+  always @(posedge gear_clk)
+    if (fcmd_bc0 || fcmd_l1a || fcmd_train || fcmd_resync) begin : decoded
+      int crossing;
+      crossing = -1;
+      for (int x = board_x - DELIVERY_SEARCH; x <= board_x; x++)
+        if (x % 8 == fcmd_crossing && ((x % ORBIT) / 8) % 128 == fcmd_window)
+          crossing = x;
+      if (crossing >= FIRST_CROSSING && crossing < WINDOWS * 8)
+        command_seen[crossing] = command_seen[crossing]
+                                 | {3'b0, fcmd_resync, fcmd_train, fcmd_l1a, fcmd_bc0, 1'b0};
+    end
+
+  always @(posedge gear_clk)
+    if (count_step && compared(board_x - COMMAND_LAG)) begin : command_check
+      int x;
+      x = board_x - COMMAND_LAG;
+      check("commands", command_seen[x][4:1] == command_model[x][4:1],
+            $sformatf("crossing %0d (window %0d) decoded%s, model%s", x, x / 8,
+                      command_names(command_seen[x]), command_names(command_model[x])));
+    end
 
   // ----------------------------------------------------------------------
   // Training checks
@@ -748,7 +894,7 @@ module tb_link;
     if (crossing - 1 > RESET_ASSERT + 1 && crossing - 1 < TX_RESTART)
       word = 14'h0555;
     #(TICK);
-    if (count_valid && (crossing - 1) / 8 > LOAD_WINDOW && crossing / 8 < WINDOWS
+    if (count_valid && (crossing - 1) / 8 > LOAD_WINDOW && crossing < OUTAGE_ASSERT
         && !(crossing - 1 >= RESET_ASSERT && crossing - 1 <= RESET_ASSERT + 1))
       check("tx_timing", tx_out === word[bit_index],
             $sformatf("crossing %0d bit %0d sent %b expected %b", crossing, bit_index, tx_out,
@@ -773,6 +919,9 @@ module tb_link;
     else if (fault_name == "bc0_late")        fault = FAULT_BC0_LATE;
     else if (fault_name == "no_spoil")        fault = FAULT_NO_SPOIL;
     else if (fault_name == "extra_strobe")    fault = FAULT_EXTRA_STROBE;
+    else if (fault_name == "stale_read")      fault = FAULT_STALE_READ;
+    else if (fault_name == "load_word")       fault = FAULT_LOAD_WORD;
+    else if (fault_name == "extra_l1a")       fault = FAULT_EXTRA_L1A;
     else $fatal(1, "unknown fault %s", fault_name);
     $display("fault %s", fault_name);
 
@@ -798,6 +947,33 @@ module tb_link;
         force transmitter.slot_now = 3'd1;
         @(posedge gear_clk);
         release transmitter.slot_now;
+      end
+      // a hit word of lane 0 from before the outage, read after it
+      FAULT_STALE_READ: begin : stale_read
+        logic [11:0] old_word;
+        int          at;
+        at = OUTAGE_ASSERT - 1;
+        while (hit_payload(0, at) == IDLE_PAYLOAD)
+          at--;
+        old_word = hit_payload(0, at);
+        wait (board_x == OUTAGE_RELEASE + 40);
+        force lanes[0].receiver.read_word = old_word;
+        repeat (20) @(posedge core_clk);
+        release lanes[0].receiver.read_word;
+      end
+      // a wrong command word read in the first crossings after the second load
+      FAULT_LOAD_WORD: begin
+        wait (board_x == RELOAD_WINDOW * 8 + 9);
+        force command.read_word = 12'h123;
+        wait (board_x == RELOAD_WINDOW * 8 + 20);
+        release command.read_word;
+      end
+      FAULT_EXTRA_L1A: begin
+        wait (board_x == PARITY_WINDOW * 8 + 2);
+        @(negedge gear_clk);
+        force fcmd_l1a = 1'b1;
+        @(negedge gear_clk);
+        release fcmd_l1a;
       end
       default: ;
     endcase
@@ -834,7 +1010,40 @@ module tb_link;
     end
   endtask
 
+  // +dump_command=FILE writes the scenario and the intended command-lane
+  // words for command_model.py and stops. +command_model=FILE reads its
+  // answer, one byte per crossing from FIRST_CROSSING.
+  task automatic dump_command(input string path);
+    int handle;
+    handle = $fopen(path, "w");
+    if (handle == 0)
+      $fatal(1, "cannot write %s", path);
+    $fdisplay(handle, "first %0d", FIRST_CROSSING);
+    $fdisplay(handle, "load %0d", LOAD_WINDOW * 8);
+    $fdisplay(handle, "load %0d", RELOAD_WINDOW * 8);
+    $fdisplay(handle, "hold %0d %0d", RESET_ASSERT, RESET_RELEASE);
+    $fdisplay(handle, "hold %0d %0d", OUTAGE_ASSERT, RELOAD_WINDOW * 8);
+    for (int x = FIRST_CROSSING; x < WINDOWS * 8; x++)
+      $fdisplay(handle, "word %h", line_word(LANES, x, 1'b1));
+    $fclose(handle);
+  endtask
+
   initial begin
+    string path;
+    if ($value$plusargs("dump_command=%s", path)) begin
+      dump_command(path);
+      $finish;
+    end
+    if (!$value$plusargs("command_model=%s", path))
+      $fatal(1, "no +command_model file");
+    for (int x = 0; x < WINDOWS * 8; x++) begin
+      command_model[x] = 8'hxx;
+      command_seen[x]  = 8'h00;
+    end
+    $readmemh(path, command_model, FIRST_CROSSING);
+    if ($isunknown(command_model[FIRST_CROSSING]) || $isunknown(command_model[WINDOWS * 8 - 1]))
+      $fatal(1, "%s does not cover crossings %0d to %0d", path, FIRST_CROSSING, WINDOWS * 8 - 1);
+
     lane_offset[0] = 1900.0;  lane_drift[0] = 0.0;
     lane_offset[1] = 2650.0;  lane_drift[1] = 4.0;
     lane_offset[2] = 700.0;   lane_drift[2] = -2.5;
@@ -864,6 +1073,9 @@ module tb_link;
     wait (board_x / 8 == LAST_WINDOW);
     repeat (30) @(posedge core_clk);
     check_counters(1);
+    wait (board_x / 8 == FINAL_WINDOW);
+    repeat (30) @(posedge core_clk);
+    check_counters(2);
 
     begin
       int total;

@@ -250,7 +250,12 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
     ready flag only after refreshing all 16 entries and the flag then passes
     a synchronizer. The commands of crossings `b + 5` to about `b + 27` are
     lost at power-up and after every clock recovery, L1As included
-    (clocking `count_load`).
+    (clocking `count_load`, link `load`).
 19. A `BC0` outside crossing 0 of a window is counted as a mismatch but
     sets no count error flag, because the count master compares the count
     only at frame starts (clocking `bc0_check`).
+20. A fast-command lane that locked without a count and later loses lock
+    relocks at the next interval end without training, because `lane_rx`
+    leaves `eligible` set on the lock without a count. In the link bench it
+    is locked again from window 832 instead of 896 and acts on the L1As of
+    windows 832 to 892 (link `lock`, `stale`, `commands`).
