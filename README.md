@@ -104,6 +104,7 @@ listed in `tests/known_misses.txt` with its reason.
 | pins | pin table against the Trellis database, generated files current |
 | model | pytest of the model, generator, protocol reference and pin check; missed physics targets are strict expected failures |
 | lint | Verilator `-Wall` and `read_slang` of the whole design, with waivers that name each open pin by file, and a project module with an open output (`tests/cases/lint`) that must fail |
+| sync | every synchronizer input traced in the `read_slang` netlist to a flip-flop, pin or device primitive with no logic between (`scripts/sync_check.py`, with a self-test) |
 | link, clocking, hit-window, fit, hough, merge, readout, control | unit testbenches against the model, each with a self-test that makes every check fail once |
 | top-self-test, four-state, top-cases | top-level testbench self-test, Icarus four-state run, top-level cases against the model |
 | synth, pack | `synth_ecp5` of `tsf_top`; nextpnr-ecp5 `--pack-only` with the LPF for the LFE5U-85F, which fails when a cell type exceeds the device (`scripts/pack_check.py`, with a self-test). Placement, routing and the bitstream are `make pack` and `make release`, outside CI |
@@ -253,3 +254,25 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
     any write instead of the image's 3000, and a written wait does not reach
     the reset controller, so the count loads an orbit early after the clock
     loss.
+19. Seven synchronizer inputs are driven through logic (`sync`). The spy
+    buffer feeds the decodes `state == DONE`, `state == CAPTURING` and
+    `state == ARMED` into its status synchronizer, and both state bits change
+    from ARMED to CAPTURING, so the local side can see neither flag or a
+    false one for a cycle. In `clock_reset` the reset synchronizers of the
+    controller and the core count take inversions (`!local_locked`,
+    `!running`), and those of the local and eth_rx domains take an OR of two
+    sources, which can glitch when one falls as the other rises.
+20. After a count load the fast-command lane's elastic buffer reads every
+    entry as idle until about crossing `b + 28`, because its writer sets the
+    ready flag only after refreshing all 16 entries and the flag then passes
+    a synchronizer. The commands of crossings `b + 5` to about `b + 27` are
+    lost at power-up and after every clock recovery, L1As included
+    (clocking `count_load`, link `load`).
+21. A `BC0` outside crossing 0 of a window is counted as a mismatch but
+    sets no count error flag, because the count master compares the count
+    only at frame starts (clocking `bc0_check`).
+22. A fast-command lane that locked without a count and later loses lock
+    relocks at the next interval end without training, because `lane_rx`
+    leaves `eligible` set on the lock without a count. In the link bench it
+    is locked again from window 832 instead of 896 and acts on the L1As of
+    windows 832 to 892 (link `lock`, `stale`, `commands`).
