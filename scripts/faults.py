@@ -163,8 +163,10 @@ def table_problems(rows, equivalent):
     return problems
 
 
-def verdict(caught, equivalent):
-    """(counts as a miss, word) for one fault run."""
+def verdict(caught, equivalent, judged=True):
+    """(counts as a miss, word) for one fault run; judged is False when the check fails without it."""
+    if not judged:
+        return True, "CANNOT JUDGE, the check fails without the fault"
     if equivalent:
         return caught, "CAUGHT ALTHOUGH LISTED EQUIVALENT" if caught else "equivalent, not caught"
     return not caught, "caught" if caught else "MISSED"
@@ -181,6 +183,7 @@ def self_test():
         ("constraints fault listed equivalent", table_problems(rows, {"F04": "reason"})),
         ("equivalent fault caught", [1] if verdict(True, True)[0] else []),
         ("fault missed", [1] if verdict(False, False)[0] else []),
+        ("check failing without the fault", [1] if verdict(True, False, judged=False)[0] else []),
     ]
     good = not table_problems(rows, {"F01": "reason"}) and not verdict(False, True)[0] \
         and not verdict(True, False)[0]
@@ -190,6 +193,18 @@ def self_test():
     for text in failed:
         print(f"self-test: {text}")
     return not failed
+
+
+def run_check(command, tree, limit):
+    """Return the exit status of a check in a tree, or None after a time-out."""
+    check = subprocess.Popen(command, shell=True, cwd=tree, stdout=subprocess.DEVNULL,
+                             stderr=subprocess.DEVNULL, start_new_session=True)
+    try:
+        return check.wait(timeout=limit)
+    except subprocess.TimeoutExpired:
+        os.killpg(check.pid, signal.SIGKILL)
+        check.wait()
+        return None
 
 
 def run(args):
@@ -202,10 +217,23 @@ def run(args):
         print(problem)
     if problems:
         return 1
+    rows = [row for row in rows if not args.only or row["id"] in args.only]
+
+    # A check that fails without any fault cannot show that it catches one.
+    baseline = {}
+    for command in sorted({row["check"] for row in rows}):
+        with tempfile.TemporaryDirectory(prefix="baseline-", dir=args.work) as tree:
+            copy_tree(tree)
+            baseline[command] = run_check(command, tree, args.limit) == 0
+        print(f"without faults `{command}` {'passes' if baseline[command] else 'FAILS'}", flush=True)
 
     missed = 0
     for row in rows:
-        if args.only and row["id"] not in args.only:
+        if not baseline[row["check"]]:
+            miss, word = verdict(True, row["id"] in equivalent, judged=False)
+            print(f"{row['id']} {word}  {row['operator']} in {row['file']} by `{row['check']}`",
+                  flush=True)
+            missed += miss
             continue
         with tempfile.TemporaryDirectory(prefix="fault-", dir=args.work) as tree:
             copy_tree(tree)
@@ -215,15 +243,9 @@ def run(args):
                 missed += 1
                 continue
             # A check that hangs on the fault fails, so a time-out counts as caught.
-            check = subprocess.Popen(row["check"], shell=True, cwd=tree, stdout=subprocess.DEVNULL,
-                                     stderr=subprocess.DEVNULL, start_new_session=True)
-            try:
-                code = check.wait(timeout=args.limit)
-                caught, how = code != 0, f" (exit {code})"
-            except subprocess.TimeoutExpired:
-                os.killpg(check.pid, signal.SIGKILL)
-                check.wait()
-                caught, how = True, f" (time-out after {args.limit} s)"
+            code = run_check(row["check"], tree, args.limit)
+            caught = code != 0
+            how = f" (exit {code})" if code is not None else f" (time-out after {args.limit} s)"
             miss, word = verdict(caught, row["id"] in equivalent)
             print(f"{row['id']} {word}{how}  {row['operator']} in "
                   f"{row['file']} by `{row['check']}`", flush=True)

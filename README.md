@@ -108,7 +108,7 @@ listed in `tests/known_misses.txt` with its reason.
 | link, clocking, hit-window, fit, hough, merge, readout, control | unit testbenches against the model, each with a self-test that makes every check fail once |
 | top-self-test, four-state, top-cases | top-level testbench self-test, Icarus four-state run, top-level cases against the model |
 | synth, pack | `synth_ecp5` of `tsf_top`; nextpnr-ecp5 `--pack-only` with the LPF for the LFE5U-85F, which fails when a cell type exceeds the device (`scripts/pack_check.py`, with a self-test). Placement, routing and the bitstream are `make pack` and `make release`, outside CI |
-| faults | planted faults of `faults/faults.csv`, each of which must be caught (F02 is shown equivalent, `faults/equivalent.csv`) |
+| faults | planted faults of `faults/faults.csv`, each of which must be caught by a check that passes without it (F02 is shown equivalent, `faults/equivalent.csv`) |
 
 The last full run, `make check` in a fresh clone of 6330625 on the
 development machine, took 18.4 min and gave the lines below.
@@ -259,3 +259,8 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
     leaves `eligible` set on the lock without a count. In the link bench it
     is locked again from window 832 instead of 896 and acts on the L1As of
     windows 832 to 892 (link `lock`, `stale`, `commands`).
+21. The planted faults F01 to F04 and F06 cannot be judged while the link
+    and clocking checks fail on the design (issues 18 to 20), because their
+    checks already fail without them, so `faults` fails. Each check is now
+    run once without faults before the faults are planted, which adds about
+    two minutes to the check once those benches pass.
