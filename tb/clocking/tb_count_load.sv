@@ -65,13 +65,13 @@ module tb_count_load;
   // ------------------------------------------------------------------
   // Checks per lock
   // ------------------------------------------------------------------
-  // A lock runs from one clock stop to the next, so that it holds the
-  // reads between the clock's return and the count load.
-  int          lock      = 0;
-  int          reads     = 0;
-  int          missed    = 0;
-  int          stale     = 0;
-  int          unknown   = 0;
+  // A lock runs from power-up or a clock stop to the next clock stop, so
+  // that it holds the reads between the clock's return and the count load.
+  int          lock       = 0;
+  int          reads      = 0;
+  int          missed     = 0;
+  int          stale      = 0;
+  int          unknown    = 0;
   int          first_miss = -1;
   logic        l1a_taken [2];
   logic [11:0] l1a_word  [2];
