@@ -259,8 +259,7 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
     leaves `eligible` set on the lock without a count. In the link bench it
     is locked again from window 832 instead of 896 and acts on the L1As of
     windows 832 to 892 (link `lock`, `stale`, `commands`).
-21. The planted faults F01 to F04 and F06 cannot be judged while the link
-    and clocking checks fail on the design (issues 18 to 20), because their
-    checks already fail without them, so `faults` fails. Each check is now
-    run once without faults before the faults are planted, which adds about
-    two minutes to the check once those benches pass.
+21. A planted fault cannot be judged while its check fails on the design
+    without it: F01 to F03 and F06 (link) and F04 (clocking) while issues 18
+    to 20 stand, so `faults` fails. Each check is run once without faults
+    before the faults are planted, which adds about two minutes to `faults`.
