@@ -49,6 +49,7 @@ rtl/readout/derandomizer.sv
 rtl/readout/event_builder.sv
 rtl/readout/readout_lanes.sv
 rtl/readout/readout_unit.sv
+rtl/readout/maxima_handshake.sv
 rtl/control/gray_count.sv
 rtl/control/clock_meter.sv
 rtl/control/counter_bank.sv

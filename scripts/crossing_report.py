@@ -59,8 +59,8 @@ ROW_CELLS = {
     ("local to core, gear left, gear right, and back", "register requests and"):
                                                              [r"^control\.(bank\.port\[\d+\]\.master|target\[\d+\]\.port)\."],
     ("core to local", "spy buffer rows"):                    [r"^control\.spy\.(ring|core_|state|arm_seen)"],
-    ("local to core", "spy arm and disarm, output"):         [r"^control\.(spy\.(arm|disarm)_toggle|bank\.output_enable)|^max_(request|clear)"],
-    ("core to local", "readout count steps, maxima"):        [r"^(count_toggle|max_acknowledge|max_held|output_sending)"],
+    ("local to core", "spy arm and disarm, output"):         [r"^control\.(spy\.(arm|disarm)_toggle|bank\.output_enable)|^maxima\.(request|clear)"],
+    ("core to local", "readout count steps, maxima"):        [r"^(count_toggle|maxima\.(acknowledge|held)|output_sending)"],
     ("gear to core", "lane lock flags (spy), lane"):         [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.locked|^error_stretch"],
 }
 

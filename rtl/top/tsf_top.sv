@@ -1264,50 +1264,15 @@ module tsf_top
 
   assign count_event = (count_toggle_local ^ count_toggle_seen) & {READOUT_COUNTS{core_reset_mask == 4'd0}};
 
-  // Maxima by request and acknowledge. A snapshot whose request was sent
-  // before a write of a maximum is discarded.
-  typedef enum logic [1:0] {MAX_IDLE, MAX_SEND, MAX_WAIT} max_step_t;
-
-  max_step_t   max_step;
-  logic        max_request, max_clear, max_clear_pending, max_discard;
-  logic [1:0]  max_request_core;
-  logic        max_request_seen, max_acknowledge, max_acknowledge_local;
-  logic [14:0] max_held;
-  logic        max_restart;
-
-  bit_sync #(.WIDTH(2)) max_request_sync (
-    .clk      (core_clock),
-    .data_in  ({max_clear, max_request}),
-    .data_out (max_request_core)
-  );
-
-  always_ff @(posedge core_clock) begin
-    max_request_seen <= max_request_core[0];
-    max_restart      <= 1'b0;
-    if (max_request_core[0] != max_request_seen) begin
-      max_acknowledge <= max_request_core[0];
-      max_restart     <= max_request_core[1];
-      max_held        <= max_request_core[1] ? '0 : {readout_max_events, readout_max_rows};
-    end
-  end
-
-  assign readout_clear = core_reset || max_restart;
-
-  bit_sync max_acknowledge_sync (
-    .clk      (local_clock),
-    .data_in  (max_acknowledge),
-    .data_out (max_acknowledge_local)
-  );
-
   // Extension registers 0x380 to 0x389. A write takes effect one cycle
   // after the bank offers it, which keeps the bank's read path apart from
   // the counter adders.
-  logic [3:0]       readout_address, write_address;
-  logic             readout_register_write, write_pending;
-  logic [31:0]      readout_write_data, readout_write_mask, readout_read_data;
-  logic [31:0]      write_data, write_mask;
-  logic [9:0][31:0] readout_registers, readout_next;
-  logic             max_written, max_taken;
+  logic [3:0]                      readout_address, write_address;
+  logic                            readout_register_write, write_pending;
+  logic [31:0]                     readout_write_data, readout_write_mask, readout_read_data;
+  logic [31:0]                     write_data, write_mask;
+  logic [READOUT_COUNTS-1:0][31:0] readout_registers, readout_next;
+  logic [31:0]                     max_events, max_rows;
 
   always_ff @(posedge local_clock or posedge local_reset)
     if (local_reset)
@@ -1321,61 +1286,46 @@ module tsf_top
     write_mask    <= readout_write_mask;
   end
 
-  assign max_written = write_pending && write_address >= 4'd8 && write_address <= 4'd9;
-  assign max_taken   = max_step == MAX_WAIT && max_request == max_acknowledge_local
-                       && !max_clear && !max_discard && !max_written;
-
   always_comb
-    for (int index = 0; index < 10; index++) begin
+    for (int index = 0; index < READOUT_COUNTS; index++) begin
       logic [31:0] base;
       logic [32:0] sum;
       base = readout_registers[index];
       if (write_pending && write_address == 4'(index))
         base = (base & ~write_mask) | (write_data & write_mask);
-      sum = {1'b0, base} + 33'(index < READOUT_COUNTS ? count_event[index] : 1'b0);
-      if (index == 8 && max_taken && 32'(max_held[14:11]) > base)
-        readout_next[index] = 32'(max_held[14:11]);
-      else if (index == 9 && max_taken && 32'(max_held[10:0]) > base)
-        readout_next[index] = 32'(max_held[10:0]);
-      else
-        readout_next[index] = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+      sum                 = {1'b0, base} + 33'(count_event[index]);
+      readout_next[index] = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
     end
 
   always_ff @(posedge local_clock or posedge local_reset)
-    if (local_reset) begin
+    if (local_reset)
       readout_registers <= '0;
-      max_step          <= MAX_IDLE;
-      max_request       <= 1'b0;
-      max_clear         <= 1'b0;
-      max_clear_pending <= 1'b0;
-      max_discard       <= 1'b0;
-    end else begin
+    else
       readout_registers <= readout_next;
 
-      case (max_step)
-        MAX_IDLE: begin
-          max_clear         <= max_clear_pending || max_written;
-          max_clear_pending <= 1'b0;
-          max_discard       <= 1'b0;
-          max_step          <= MAX_SEND;
-        end
-        MAX_SEND: begin
-          max_request       <= !max_request;
-          max_clear_pending <= max_clear_pending || max_written;
-          max_discard       <= max_written;
-          max_step          <= MAX_WAIT;
-        end
-        default: begin
-          max_clear_pending <= max_clear_pending || max_written;
-          max_discard       <= max_discard || max_written;
-          if (max_request == max_acknowledge_local)
-            max_step <= MAX_IDLE;
-        end
-      endcase
-    end
+  // Maxima by request and acknowledge
+  maxima_handshake maxima (
+    .core_clock      (core_clock),
+    .core_reset      (core_reset),
+    .core_max_events (readout_max_events),
+    .core_max_rows   (readout_max_rows),
+    .readout_clear   (readout_clear),
+    .local_clock     (local_clock),
+    .local_reset     (local_reset),
+    .write_events    (write_pending && write_address == 4'd8),
+    .write_rows      (write_pending && write_address == 4'd9),
+    .write_data      (write_data),
+    .write_mask      (write_mask),
+    .max_events      (max_events),
+    .max_rows        (max_rows)
+  );
 
   always_comb
-    readout_read_data = readout_address <= 4'd9 ? readout_registers[readout_address] : '0;
+    case (readout_address)
+      4'd8:    readout_read_data = max_events;
+      4'd9:    readout_read_data = max_rows;
+      default: readout_read_data = readout_address < 4'd8 ? readout_registers[readout_address[2:0]] : '0;
+    endcase
 
   // ------------------------------------------------------------------
   // Control unit
