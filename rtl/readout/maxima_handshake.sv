@@ -24,7 +24,11 @@ module maxima_handshake (
   // Core half
   // ------------------------------------------------------------------
   // The snapshot is held from the acknowledge until the next request, so
-  // the local side reads it without a synchronizer.
+  // the local side reads it without a synchronizer. The acknowledge
+  // follows the request one cycle after the snapshot from any start.
+  // The snapshot has no reset, because an asynchronous clear could change
+  // it while the local side takes it. The first request after a local
+  // reset loads it before anything is taken.
   logic [1:0]  request_core;
   logic        request_seen;
   logic        acknowledge;
@@ -38,15 +42,20 @@ module maxima_handshake (
     .data_out (request_core)
   );
 
-  always_ff @(posedge core_clock) begin
-    request_seen <= request_core[0];
-    restart      <= 1'b0;
-    if (request_core[0] != request_seen) begin
-      acknowledge <= request_core[0];
-      restart     <= request_core[1];
-      held        <= request_core[1] ? '0 : {core_max_events, core_max_rows};
+  always_ff @(posedge core_clock or posedge core_reset)
+    if (core_reset) begin
+      request_seen <= 1'b0;
+      acknowledge  <= 1'b0;
+      restart      <= 1'b0;
+    end else begin
+      request_seen <= request_core[0];
+      acknowledge  <= request_seen;
+      restart      <= request_core[0] != request_seen && request_core[1];
     end
-  end
+
+  always_ff @(posedge core_clock)
+    if (request_core[0] != request_seen)
+      held <= request_core[1] ? '0 : {core_max_events, core_max_rows};
 
   assign readout_clear = core_reset || restart;
 
@@ -55,13 +64,24 @@ module maxima_handshake (
   // ------------------------------------------------------------------
   // A snapshot whose request was sent before a write of a maximum is
   // discarded, and the write restarts the readout maxima through the
-  // next request.
+  // next request. The first request after a local reset restarts them
+  // too.
+  //
+  // The request changes at most once in REQUEST_SPACING cycles, counted
+  // from a local reset too. That is longer than the round trip through
+  // both synchronizers (about 90 ns), so an acknowledge left over from a
+  // reset of either half is never taken for a later request. A core
+  // reset can end a wait for a low acknowledge early, and the snapshot
+  // then taken is an earlier one, which changes no register.
+  localparam int REQUEST_SPACING = 16;
+
   typedef enum logic [1:0] {IDLE, SEND, WAIT} step_t;
 
-  step_t step;
-  logic  clear_pending, discard;
-  logic  acknowledge_local;
-  logic  written, taken;
+  step_t      step;
+  logic [3:0] spacing;
+  logic       clear_pending, discard;
+  logic       acknowledge_local;
+  logic       written, taken;
 
   bit_sync acknowledge_sync (
     .clk      (local_clock),
@@ -75,20 +95,27 @@ module maxima_handshake (
   always_ff @(posedge local_clock or posedge local_reset)
     if (local_reset) begin
       step          <= IDLE;
+      spacing       <= 4'(REQUEST_SPACING - 1);
       request       <= 1'b0;
       clear         <= 1'b0;
-      clear_pending <= 1'b0;
+      clear_pending <= 1'b1;
       discard       <= 1'b0;
-    end else
+    end else begin
+      if (spacing != 4'd0)
+        spacing <= spacing - 4'd1;
+
       case (step)
-        IDLE: begin
-          clear         <= clear_pending || written;
-          clear_pending <= 1'b0;
-          discard       <= 1'b0;
-          step          <= SEND;
-        end
+        IDLE:
+          if (spacing == 4'd0) begin
+            clear         <= clear_pending || written;
+            clear_pending <= 1'b0;
+            discard       <= 1'b0;
+            step          <= SEND;
+          end else
+            clear_pending <= clear_pending || written;
         SEND: begin
           request       <= !request;
+          spacing       <= 4'(REQUEST_SPACING - 1);
           clear_pending <= clear_pending || written;
           discard       <= written;
           step          <= WAIT;
@@ -100,6 +127,7 @@ module maxima_handshake (
             step <= IDLE;
         end
       endcase
+    end
 
   // ------------------------------------------------------------------
   // Registers
