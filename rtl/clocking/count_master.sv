@@ -43,6 +43,7 @@ module count_master #(
   logic        valid_next;
   logic        load;
   logic        frame_expected;
+  logic        count_mismatch;
 
   assign load = load_enable && !valid && fcmd_frame && fcmd_bc0;
 
@@ -62,6 +63,10 @@ module count_master #(
   assign frame_expected = (pair_phase == 3'(CHECK_PAIR))
                        && (crossing[2:0] == 3'(CHECK_CROSSING))
                        && (!fcmd_bc0 || crossing == 12'(CHECK_CROSSING));
+
+  // The receiver reports a BC0 in the cycle of its own word, so a BC0
+  // without a frame start is never crossing 0 of the orbit.
+  assign count_mismatch = fcmd_frame ? !frame_expected : fcmd_bc0;
 
   // ------------------------------------------------------------------
   // Count registers
@@ -86,7 +91,7 @@ module count_master #(
         window_toggle <= ~window_toggle;
         window_number <= crossing_next[11:3];
       end
-      if (valid && fcmd_frame && !frame_expected)
+      if (valid && count_mismatch)
         count_error <= 1'b1;
     end
 

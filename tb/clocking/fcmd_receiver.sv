@@ -22,6 +22,8 @@ module fcmd_receiver #(
   // reported FRAME_LATENCY gear cycles after the gear cycle that took its
   // first bit, or one more when that bit is the last of the gear word,
   // with the position of that bit in the gear word (0 is the earliest).
+  // A BC0 is reported for one cycle with its frame start, as the receiver
+  // reports it.
   localparam int DEPTH       = 4096;
   localparam int FRAME_BITS  = 112;
 
@@ -89,6 +91,7 @@ module fcmd_receiver #(
 
       // strobe due now
       fcmd_frame <= pending[0];
+      fcmd_bc0   <= 1'b0;
       if (pending[0]) begin
         word = word_at(pending_start[0]);
         fcmd_frame_bit <= pending_bit[0];
