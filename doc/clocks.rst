@@ -55,7 +55,10 @@ reported for that pair of clocks in the run of section 6. nextpnr reports the
 data path only, so the skew between the two clock networks is not in these
 figures, and minimum delays are not reported. It reports one path per pair of
 clocks, so a row that shares its pair with a longer one is given the longer
-figure as a bound.
+figure as a bound. The row from the local to the controller reset domain is
+a crossing within the local clock. Its source is cleared asynchronously by the
+local reset, so the synchronizer keeps a value changing in that reset from
+reaching the reset controller half changed.
 
 ===================  ===============================  =======================================  ===============================  ==============
 Crossing             Signals                          Synchronizer                             Bound                            Routed max
@@ -69,6 +72,8 @@ local to gear right  gear, infrastructure and         reset synchronizers, two  
                      fast-command resets, count       flip-flops
                      load enable
 local to eth_rx      eth_rx reset                     reset synchronizer, 3 stages             none                             1.8 ns
+local to controller  ``RELOCK_WAIT`` register         two flip-flops, value taken when two     none, one clock                  timed as local
+                                                      successive samples agree                                                  paths
 local to edge cells  PLL ``RST``, ``ECLKSYNCB``       sequence steps of at least               none, the cells take them        3.0 ns (left),
                      ``STOP``, ``CLKDIVF`` and DDR    8 local cycles (64 ns)                   asynchronously                   3.5 ns (right),
                      cell resets                                                                                                DDR resets
@@ -287,13 +292,10 @@ ports                           70 of 70 at their pins, 0 warnings
 ==============
 
 The register ports of ``control_unit`` and ``clock_reset`` do not yet meet
-in every signal, so ``tsf_top`` bridges three of them. ``RELOCK_WAIT`` stays a
-top-level parameter (4000 crossings) that drives the reset controller, because
-the register bank resets its copy to a fixed 4000 and the testbench cases need
-3000. A write to the ``RELOCK_WAIT`` register therefore has no effect. The
-local view of each domain reset, which ``RESET_STATUS`` shows, is rebuilt from
-``running`` and the registered reset request, in the way the reset controller
-forms the reset itself. The clock meter takes its crossing-clock count from a
+in every signal, so ``tsf_top`` bridges two of them. The local view of each
+domain reset, which ``RESET_STATUS`` shows, is rebuilt from ``running`` and
+the registered reset request, in the way the reset controller forms the reset
+itself. The clock meter takes its crossing-clock count from a
 second presence counter, because the one of the clock monitor stays inside
 ``clock_reset``.
 

@@ -23,6 +23,11 @@ DOMAINS = {
 }
 EDGE_CELLS = "edge cells"
 
+# Reset domains named in the crossing table, with the clock they run on. A
+# row between two of them on one clock has no path for the routed check,
+# so its cells are looked for by name.
+RESET_DOMAINS = {"controller": "local"}
+
 # Control inputs of clock cells, taken as sinks of the edge cells domain
 CLOCK_CELL_SINKS = {
     "EHXPLLL":   {"RST", "STDBY"},
@@ -44,6 +49,7 @@ ROW_CELLS = {
     ("local to gear left", "gear and infrastructure"):       [r"^clocks\.controller\.(gear_left_reset|infra_reset_left|load_enable)"],
     ("local to gear right", "gear, infrastructure and"):     [r"^clocks\.controller\.(gear_right_reset|infra_reset_right|load_enable)"],
     ("local to eth_rx", "eth_rx reset"):                     [r"^clocks\.eth_rx_reset"],
+    ("local to controller", "RELOCK_WAIT register"):         [r"^clocks\.relock_wait_(sync|previous|held)"],
     ("local to edge cells", "PLL RST, ECLKSYNCB"):           [r"^clocks\.controller\.(pll_reset|stop_|divider_reset_)"],
     ("gear right to local", "phase verdict, frame bit,"):    [r"^clocks\.(phase_check\.(done|good|frame_bit)|master\.count_error)"],
     ("gear left to local", "probe verdict, count error"):    [r"^clocks\.(probe\.(done|marginal|same)|follower\.count_error)"],
@@ -124,15 +130,19 @@ def read_table(path):
         figures = NS_FIGURE.findall(bound_text)
         if len(figures) > 1:
             raise ValueError(f"{path} line {row['line']}: bound '{bound_text}' gives more than one figure")
+        pairs = parse_pairs(crossing, path, row["line"])
+        one_clock = bool(pairs) and all(RESET_DOMAINS.get(source, source) == RESET_DOMAINS.get(sink, sink)
+                                        for source, sink in pairs)
         table.append({"crossing": crossing, "signals": signals, "bound_text": bound_text,
                       "bound": float(figures[0]) if figures else None, "line": row["line"],
-                      "pairs": parse_pairs(crossing, path, row["line"])})
+                      "pairs": pairs, "one_clock": one_clock})
     return table
 
 
 def parse_pairs(text, path, line):
     """Source and sink domains named by a crossing such as 'gear right to left'."""
-    known = {"crossing", "core", "local", "eth_rx", "gear", "gear left", "gear right", EDGE_CELLS, "clocks"}
+    known = {"crossing", "core", "local", "eth_rx", "gear", "gear left", "gear right", EDGE_CELLS, "clocks",
+             *RESET_DOMAINS}
     if " to " not in text:
         raise ValueError(f"{path} line {line}: crossing '{text}' is not 'X to Y'")
     left, right = text.split(" to ", 1)
@@ -356,7 +366,7 @@ def assign(crossings, table):
     return problems, unlisted
 
 
-def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
+def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40, cells=()):
     table = read_table(clocks_doc)
     crossings = [dict(crossing) for crossing in crossings]
     problems, unlisted = assign(crossings, table)
@@ -379,7 +389,11 @@ def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
                            f"{'in EBR' if crossing.get('inside_ram') else ('%.2f ns' % delay if delay is not None else 'no figure'):>9}  "
                            f"{crossing['sink']}.{crossing['port']}  <- {', '.join(crossing['sources'][:3])}"
                            f"{' (+%d)' % (len(crossing['sources']) - 3) if len(crossing['sources']) > 3 else ''}")
-        if not row["found"]:
+        if row["one_clock"]:
+            named = [name for name in cells if any(pattern.search(name) for pattern in row["patterns"])]
+            verdict = f"listed, one clock, {len(named)} cell{'' if len(named) == 1 else 's'}" if named \
+                else "FAIL, no cell found"
+        elif not row["found"]:
             verdict = "FAIL, no net found"
         elif row["bound"] is None:
             verdict = "listed, no figure to check"
@@ -427,7 +441,7 @@ def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
 # ----------------------------------------------------------------------
 # Copies of the clock plan, each spoilt in one way, must make the report
 # fail with a message that the unspoilt plan does not give.
-def self_test(crossings, arrivals, clocks_doc, folder):
+def self_test(crossings, arrivals, clocks_doc, folder, cells=()):
     os.makedirs(folder, exist_ok=True)
     with open(clocks_doc) as handle:
         text = handle.read()
@@ -456,7 +470,7 @@ def self_test(crossings, arrivals, clocks_doc, folder):
         extra = "core to local        phantom flag".ljust(width)
         return "\n".join(lines[:end - 1] + [extra] + lines[end - 1:]) + "\n"
 
-    _, baseline = report(crossings, arrivals, clocks_doc, None, quiet=True, limit=None)
+    _, baseline = report(crossings, arrivals, clocks_doc, None, quiet=True, limit=None, cells=cells)
     variants = [
         ("retrain row removed", without_row("retrain request"), "<- retrain_right"),
         ("presence row removed", without_row("presence count"), "<- clocks.presence.gray_q"),
@@ -469,7 +483,7 @@ def self_test(crossings, arrivals, clocks_doc, folder):
         with open(path, "w") as handle:
             handle.write(spoilt)
         try:
-            ok, summary = report(crossings, arrivals, path, None, quiet=True, limit=None)
+            ok, summary = report(crossings, arrivals, path, None, quiet=True, limit=None, cells=cells)
         except ValueError as error:
             ok, summary = False, str(error)
         new = message in summary and message not in baseline
@@ -491,13 +505,14 @@ def main():
     parser.add_argument("--self-test", action="store_true", help="spoil copies of the clock plan, each must fail")
     args = parser.parse_args()
     try:
-        crossings = Netlist(args.routed).crossings()
+        netlist = Netlist(args.routed)
+        crossings = netlist.crossings()
         arrivals = read_arrivals(args.timing)
         if args.self_test:
             folder = os.path.join(args.out or os.path.join(ROOT, "build", "release"), "crossing_self_test")
-            ok = self_test(crossings, arrivals, args.clocks, folder)
+            ok = self_test(crossings, arrivals, args.clocks, folder, list(netlist.cells))
         else:
-            ok, _ = report(crossings, arrivals, args.clocks, args.out)
+            ok, _ = report(crossings, arrivals, args.clocks, args.out, cells=list(netlist.cells))
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL  crossing report: {error}")
         ok = False

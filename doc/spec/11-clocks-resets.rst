@@ -171,8 +171,9 @@ testbenches the board runs 211 to 595 crossings after the clock returns with
 the stand-in command receiver and ``LOCK_HOLD = 64``, and 766 to 1643
 crossings with ``fcmd_rx`` and ``LOCK_HOLD = 256``, retries included. Every
 right-side retry trains the command lane again, which takes about 400
-crossings. The testbench cases use ``RELOCK_WAIT = 3000`` (section 12.7),
-and at power-up the register defaults to 4000 crossings (100 us).
+crossings. The testbench cases use ``RELOCK_WAIT = 3000`` (section 12.7).
+The register is reset to the top-level parameter ``RELOCK_WAIT``, 4000
+crossings (100 us) in the image.
 
 At power-up the count starts only once the local PLL has locked and the
 monitor has seen the crossing clock.

@@ -180,6 +180,31 @@ module clock_reset #(
   assign io_reset_right = divider_reset_right;
 
   // ------------------------------------------------------------------
+  // RELOCK_WAIT into the controller's reset domain
+  // ------------------------------------------------------------------
+  // The register is cleared by the local reset, which is asserted
+  // asynchronously. The controller takes a value only when two samples
+  // behind a two-flop synchronizer agree, so it never sees a mix of two
+  // values. It counts the longest wait until the first agreement.
+  logic [15:0] relock_wait_settled, relock_wait_previous, relock_wait_held;
+
+  bit_sync #(.WIDTH(16)) relock_wait_sync (
+    .clk      (local_clock),
+    .data_in  (relock_wait),
+    .data_out (relock_wait_settled)
+  );
+
+  always_ff @(posedge local_clock or posedge controller_reset)
+    if (controller_reset) begin
+      relock_wait_previous <= '1;
+      relock_wait_held     <= '1;
+    end else begin
+      relock_wait_previous <= relock_wait_settled;
+      if (relock_wait_settled == relock_wait_previous)
+        relock_wait_held <= relock_wait_settled;
+    end
+
+  // ------------------------------------------------------------------
   // Reset controller
   // ------------------------------------------------------------------
   logic infra_reset_left_request, infra_reset_right_request;
@@ -197,7 +222,7 @@ module clock_reset #(
     .reset                    (controller_reset),
     .clock_present            (clock_present),
     .ticks                    (ticks),
-    .relock_wait              (relock_wait),
+    .relock_wait              (relock_wait_held),
     .pll_locked_async         (pll_locked_raw),
     .pll_reset                (pll_reset),
     .stop_left                (stop_left),

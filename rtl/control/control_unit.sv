@@ -11,7 +11,8 @@ module control_unit
   parameter int          REBOOT_WAIT       = 1 << 17,
   parameter int          GATE_CYCLES       = 1 << 17,
   parameter int          CYCLES_PER_SECOND = 125_000_000,
-  parameter int          ETH_RESET_CYCLES  = 1024
+  parameter int          ETH_RESET_CYCLES  = 1024,
+  parameter int          RELOCK_WAIT       = 4000
 ) (
   // local domain
   input  logic               local_clock,
@@ -390,7 +391,8 @@ module control_unit
     .BUILD_VALUE       (BUILD_VALUE),
     .GOLDEN            (GOLDEN),
     .CYCLES_PER_SECOND (CYCLES_PER_SECOND),
-    .ETH_RESET_CYCLES  (ETH_RESET_CYCLES)
+    .ETH_RESET_CYCLES  (ETH_RESET_CYCLES),
+    .RELOCK_WAIT       (RELOCK_WAIT)
   ) bank (
     .clock                   (local_clock),
     .reset                   (local_reset),

@@ -10,7 +10,8 @@ module register_bank
   parameter int          CYCLES_PER_SECOND = 125_000_000,
   parameter int          ETH_RESET_CYCLES  = 1024,
   parameter int          STATUS_TAIL       = 8,
-  parameter int          PORT_TIMEOUT      = 54
+  parameter int          PORT_TIMEOUT      = 54,
+  parameter int          RELOCK_WAIT       = 4000
 ) (
   input  logic        clock,
   input  logic        reset,
@@ -524,7 +525,7 @@ module register_bank
       scratch       <= '0;
       led_control   <= '0;
       reset_hold    <= '0;
-      relock_wait   <= 16'd4000;
+      relock_wait   <= 16'(RELOCK_WAIT);
       output_enable <= 2'b11;
       spy_trigger   <= '0;
       spy_before    <= '0;

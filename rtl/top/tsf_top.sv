@@ -78,15 +78,17 @@ module tsf_top
   logic        fcmd_locked, fcmd_frame, fcmd_bc0;
   logic [1:0]  fcmd_frame_bit;
 
-  // RELOCK_WAIT stays a top-level value until the register bank can take
-  // its reset value from here (the cases run with other values).
+  // RELOCK_WAIT is the reset value of its register, which drives the
+  // reset controller.
+  logic [15:0] relock_wait;
+
   clock_reset #(
     .ORBIT_CROSSINGS (ORBIT_CROSSINGS)
   ) clocks (
     .xclk                     (xclk_in),
     .oscillator               (osc_25m),
     .eth_rx_clock             (rgmii_rxc),
-    .relock_wait              (16'(RELOCK_WAIT)),
+    .relock_wait              (relock_wait),
     .local_reset_request      (1'b0),
     .core_reset_request       (core_reset_request),
     .gear_left_reset_request  (gear_left_reset_request),
@@ -1352,7 +1354,8 @@ module tsf_top
   assign output_status = output_sending;
 
   control_unit #(
-    .QUIET_CYCLES (QUIET_CYCLES)
+    .QUIET_CYCLES (QUIET_CYCLES),
+    .RELOCK_WAIT  (RELOCK_WAIT)
   ) control (
     .local_clock              (local_clock),
     .local_reset              (local_reset),
@@ -1381,7 +1384,7 @@ module tsf_top
     .gear_left_reset_local    (gear_left_reset_local),
     .gear_right_reset_local   (gear_right_reset_local),
     .presence_gray            (presence_gray),
-    .relock_wait              (),
+    .relock_wait              (relock_wait),
     .core_reset_request       (core_reset_request),
     .gear_left_reset_request  (gear_left_reset_request),
     .gear_right_reset_request (gear_right_reset_request),

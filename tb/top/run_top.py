@@ -72,8 +72,9 @@ def quiet_cycles(case):
 # ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
-# The bench sets RELOCK_WAIT as a top parameter instead of writing the
-# register, so each value a case asks for gets its own model.
+# The bench sets RELOCK_WAIT, the reset value of its register, as a top
+# parameter instead of writing the register, so each value a case asks for
+# gets its own model.
 # QUIET_CYCLES is set the same way, from the constant of the expected file,
 # because the runs are far shorter than the board's quiet time. Verilator
 # joins its C++ into one file per build job, some 10 MB each, and these
