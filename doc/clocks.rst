@@ -104,10 +104,14 @@ eth_rx to local      received frames                  asynchronous FIFO, Gray po
 local to core        register requests and            request level and tag, two flip-flops;   data held from the request to    not reported
                      acknowledges, also to both gear  data held until the acknowledge          the acknowledge
                      domains, and back
-core to local        spy buffer rows                  dual-clock EBR, status through two       status settled before done is    not reported
-                                                      flip-flops                               seen
+core to local        spy buffer rows, trigger         dual-clock EBR; fields and flags         fields settled a core cycle      not reported
+                     crossing, start row, status      through two flip-flops, the flags        before done shows, flag skew
+                     flags, arm echo                  moving one bit a core cycle and          under one core cycle (12.5 ns)
+                                                      the echo after them
 local to core        spy arm and disarm, output       toggles and levels, two flip-flops       none                             not reported
                      enable, maxima request
+local to core        ``SPY_CONTROL`` fields           none, copied with the arm toggle and     two core cycles (25 ns) from     not reported
+                     (trigger, crossings before)      held until its echo                      the arm toggle to the sample
 core to local        readout count steps, maxima      toggles, two flip-flops; maxima held     one step per crossing (25 ns),   not reported
                      acknowledge, output status       from the acknowledge until the next      three local cycles
                                                       request

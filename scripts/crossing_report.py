@@ -64,8 +64,9 @@ ROW_CELLS = {
     ("eth_rx to local", "received frames"):                  [r"^control\.receive_fifo\.(memory|published_gray|fcs_error_toggle|overflow_toggle)"],
     ("local to core, gear left, gear right, and back", "register requests and"):
                                                              [r"^control\.(bank\.port\[\d+\]\.master|target\[\d+\]\.port)\."],
-    ("core to local", "spy buffer rows"):                    [r"^control\.spy\.(ring|core_|state|arm_seen)"],
+    ("core to local", "spy buffer rows, trigger"):           [r"^control\.spy\.(ring|core_|flags|arm_answer)"],
     ("local to core", "spy arm and disarm, output"):         [r"^control\.(spy\.(arm|disarm)_toggle|bank\.output_enable)|^maxima\.(request|clear)"],
+    ("local to core", "SPY_CONTROL fields"):                 [r"^control\.spy\.(control_held|trigger_select|rows_before)"],
     ("core to local", "readout count steps, maxima"):        [r"^(count_toggle|maxima\.(acknowledge|held)|output_sending)"],
     ("gear to core", "lane lock flags (spy), lane"):         [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.locked|^error_stretch"],
 }

@@ -70,19 +70,28 @@ module spy_buffer #(
   // The command toggles and their echoes have no reset, so a command
   // that meets a core reset is consumed and lost, and the local side
   // never waits for an echo that cannot come.
-  logic       arm_toggle, disarm_toggle;
-  logic [1:0] arm_sync, disarm_sync;
-  logic       arm_seen, disarm_seen;
-  logic       arm_pulse, disarm_pulse;
-  logic       arm_echo;
+  //
+  // SPY_CONTROL is copied with the arm toggle and reaches the core without
+  // a synchronizer. The copy is steady two core cycles before the core
+  // takes it and until the echo, because a second arm is refused while
+  // the first is pending.
+  logic        arm_toggle, disarm_toggle;
+  logic [10:0] control_held;
+  logic [1:0]  arm_sync, disarm_sync;
+  logic        arm_seen, disarm_seen;
+  logic        arm_pulse, disarm_pulse;
+  logic        arm_answer, arm_echo;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       arm_toggle    <= 1'b0;
       disarm_toggle <= 1'b0;
+      control_held  <= '0;
     end else begin
       arm_toggle    <= arm_toggle ^ arm;
       disarm_toggle <= disarm_toggle ^ disarm;
+      if (arm)
+        control_held <= control;
     end
 
   always_ff @(posedge core_clock) begin
@@ -97,7 +106,7 @@ module spy_buffer #(
 
   bit_sync arm_echo_sync (
     .clk      (clock),
-    .data_in  (arm_seen),
+    .data_in  (arm_answer),
     .data_out (arm_echo)
   );
 
@@ -107,6 +116,7 @@ module spy_buffer #(
   typedef enum logic [1:0] {IDLE, ARMED, CAPTURING, DONE} state_t;
 
   state_t      state;
+  logic [2:0]  flags, flags_target, flags_next, flags_extra;
   logic [1:0]  trigger_select;
   logic [8:0]  rows_before;
   logic [9:0]  filled;
@@ -133,7 +143,7 @@ module spy_buffer #(
     if (core_reset) begin
       state                 <= IDLE;
       trigger_select        <= '0;
-      rows_before                <= '0;
+      rows_before           <= '0;
       filled                <= '0;
       after_left            <= '0;
       events_held           <= '0;
@@ -147,8 +157,8 @@ module spy_buffer #(
         state <= IDLE;
       else if (arm_pulse) begin
         state          <= ARMED;
-        trigger_select <= control[1:0];
-        rows_before         <= control[10:2];
+        trigger_select <= control_held[1:0];
+        rows_before    <= control_held[10:2];
         filled         <= '0;
       end else if (row_write) begin
         row <= row + 1'b1;
@@ -173,22 +183,67 @@ module spy_buffer #(
     end
 
   // ------------------------------------------------------------------
+  // Status flags, core domain
+  // ------------------------------------------------------------------
+  // The flags {done, capturing, armed} cross to the local domain as
+  // flip-flops that follow the state one bit per cycle, setting the new
+  // flag before clearing the old ones (done first), so every sample is a
+  // state or a step between two. Busy (armed or capturing) then never
+  // drops between ARMED and CAPTURING, and done shows only once both are
+  // clear, at least a cycle after the trigger crossing and start row
+  // are loaded. The arm echo follows once the flags have reached the
+  // state, so a pending arm ends only when the flags show it.
+  always_comb begin
+    case (state)
+      ARMED:     flags_target = 3'b001;
+      CAPTURING: flags_target = 3'b010;
+      DONE:      flags_target = 3'b100;
+      default:   flags_target = 3'b000;
+    endcase
+
+    flags_extra = flags & ~flags_target;
+    flags_next  = flags;
+    if ((flags_target & ~flags) != 3'b000)
+      flags_next = flags | flags_target;
+    else if (flags_extra[2])
+      flags_next[2] = 1'b0;
+    else if (flags_extra[0])
+      flags_next[0] = 1'b0;
+    else if (flags_extra[1])
+      flags_next[1] = 1'b0;
+  end
+
+  always_ff @(posedge core_clock or posedge core_reset)
+    if (core_reset)
+      flags <= '0;
+    else
+      flags <= flags_next;
+
+  always_ff @(posedge core_clock)
+    if (flags == flags_target)
+      arm_answer <= arm_seen;
+
+  // ------------------------------------------------------------------
   // Status into the local domain
   // ------------------------------------------------------------------
-  // The crossing and start row are settled long before done is seen.
+  // A core reset clears several flags at once. The local side ignores
+  // them while it sees the core unavailable, from the local cycle in
+  // which the reset controller asserts the reset.
   logic [2:0] status_sync;
+  logic       armed, capturing, done;
   logic       arm_pending;
 
   bit_sync #(.WIDTH(24)) status_to_local (
     .clk      (clock),
-    .data_in  ({state == DONE, state == CAPTURING, state == ARMED, core_trigger_crossing,
-                core_start_row}),
+    .data_in  ({flags, core_trigger_crossing, core_start_row}),
     .data_out ({status_sync, trigger_crossing, start_row})
   );
 
+  assign capturing   = status_sync[1] && !core_unavailable;
+  assign armed       = status_sync[0] && !status_sync[1] && !core_unavailable;
+  assign done        = status_sync[2] && status_sync[1:0] == 2'b00 && !core_unavailable;
   assign arm_pending = arm_toggle != arm_echo && !core_unavailable;
-  assign busy        = arm_pending || status_sync[0] || status_sync[1];
-  assign status      = {status_sync[2] && !arm_pending, status_sync[1],
-                        status_sync[0] || arm_pending};
+  assign busy        = arm_pending || armed || capturing;
+  assign status      = {done && !arm_pending, capturing, armed || arm_pending};
 
 endmodule
