@@ -58,7 +58,10 @@ synchronizer alone makes correct has none. nextpnr reports the data path
 only, so the skew between the two clock networks is not in these figures,
 and minimum delays are not reported. It reports one path per pair of
 clocks, so a row that shares its pair with a longer one is given the longer
-figure as a bound.
+figure as a bound. The row from the local to the controller reset domain is
+a crossing within the local clock. Its source is cleared asynchronously by the
+local reset, so the synchronizer keeps a value changing in that reset from
+reaching the reset controller half changed.
 
 ===================  ===============================  =======================================  ===============================  ==============
 Crossing             Signals                          Synchronizer                             Bound                            Routed max
@@ -72,6 +75,8 @@ local to gear right  gear, infrastructure and         reset synchronizers, two  
                      fast-command resets, count       flip-flops
                      load enable
 local to eth_rx      eth_rx reset                     reset synchronizer, 3 stages             none                             1.8 ns
+local to controller  ``RELOCK_WAIT`` register         two flip-flops, value taken when two     none, one clock                  timed as local
+                                                      successive samples agree                                                  paths
 local to edge cells  PLL ``RST``, ``ECLKSYNCB``       sequence steps of at least               none, the cells take them        3.0 ns (left),
                      ``STOP``, ``CLKDIVF`` and DDR    8 local cycles (64 ns)                   asynchronously                   3.5 ns (right),
                      cell resets                                                                                                DDR resets
@@ -104,12 +109,14 @@ eth_rx to local      received frames                  asynchronous FIFO, Gray po
 local to core,       register requests and            request level and tag, two flip-flops;   19.2 ns, data held from the      not reported
 gear left, gear      acknowledges                     data held until the acknowledge          request to the acknowledge
 right, and back
-core to local        spy buffer rows, trigger         dual-clock EBR, crossing and start       5.0 ns, fields settled within    not reported
-                     crossing and start row           row through two flip-flops, held         one local cycle of done
-                                                      from the trigger
-core to local        spy capture state and arm echo   two flip-flops                           none                             not reported
+core to local        spy buffer rows, trigger         dual-clock EBR; fields and flags         9.5 ns, fields settled a core    not reported
+                     crossing, start row, status      through two flip-flops, the flags        cycle before done shows, flags
+                     flags, arm echo                  moving one bit a core cycle and          one core cycle apart
+                                                      the echo after them
 local to core        spy arm and disarm, output       toggles and levels, two flip-flops       none                             not reported
                      enable, maxima request
+local to core        ``SPY_CONTROL`` fields           none, copied with the arm toggle and     22.0 ns, two core cycles from    not reported
+                     (trigger, crossings before)      held until its echo                      the arm toggle to the sample
 core to local        readout count steps, maxima      toggles, two flip-flops; maxima held     one step per crossing (25 ns),   not reported
                      acknowledge, output status       from the acknowledge until the next      three local cycles
                                                       request
@@ -117,8 +124,8 @@ gear to core         lane lock flags (spy), lane      two flip-flops; errors str
                      error (spy trigger)              8 gear cycles (57 ns)
 ===================  ===============================  =======================================  ===============================  ==============
 
-The bounds of the three rows that carry data without a synchronizer are
-derived below. Each is the time that the rule leaves between the launching
+The bounds of the rows that carry data without a synchronizer are derived
+below. Each is the time that the rule leaves between the launching
 and the capturing edge, less 3.0 ns: 0.5 ns for the setup time of the
 capturing cell (at most 0.45 ns for flip-flops, LUT RAM, EBR and I/O
 registers in the grade 8 timing data of Project Trellis) and 2.5 ns for the
@@ -143,12 +150,15 @@ skew between the two clock networks, which is an assumed figure.
   domain cycle before the acknowledge rises and is taken two local cycles
   after the acknowledge arrives, at least 7.14 + 16 = 23.14 ns after it was
   set. The shortest of these, 22.29 ns, gives 19.2 ns.
-* Spy buffer rows. The trigger crossing and the start row are written no
-  later than the capture state that shows done, and pass two flip-flops as
-  done does. They are registers of their own, read at least one local cycle
-  after done, so each must reach its first flip-flop within one local cycle
-  (8 ns) of done, which gives 5.0 ns. The ring crosses inside the EBR, and
-  its rows are read only after done.
+* Spy buffer rows, fields and flags. The trigger crossing and the start
+  row are settled a core cycle before the done flag rises, and the flags
+  change one bit a core cycle, so each field and flag must reach its first
+  local flip-flop within one core cycle (12.5 ns), which gives 9.5 ns. The
+  ring crosses inside the EBR, and its rows are read only after done.
+* ``SPY_CONTROL`` fields. The fields are written in an earlier request and
+  are copied into the core domain when the arm toggle has passed its two
+  flip-flops, at least two core cycles (25 ns) after the toggle was launched,
+  which gives 22.0 ns.
 
 The lock flags of an elastic buffer are written with their entries and
 follow the entry rule. They change at an arbitrary time only when they are
@@ -347,13 +357,10 @@ ports                           70 of 70 at their pins, 0 warnings
 ==============
 
 The register ports of ``control_unit`` and ``clock_reset`` do not yet meet
-in every signal, so ``tsf_top`` bridges three of them. ``RELOCK_WAIT`` stays a
-top-level parameter (4000 crossings) that drives the reset controller, because
-the register bank resets its copy to a fixed 4000 and the testbench cases need
-3000. A write to the ``RELOCK_WAIT`` register therefore has no effect. The
-local view of each domain reset, which ``RESET_STATUS`` shows, is rebuilt from
-``running`` and the registered reset request, in the way the reset controller
-forms the reset itself. The clock meter takes its crossing-clock count from a
+in every signal, so ``tsf_top`` bridges two of them. The local view of each
+domain reset, which ``RESET_STATUS`` shows, is rebuilt from ``running`` and
+the registered reset request, in the way the reset controller forms the reset
+itself. The clock meter takes its crossing-clock count from a
 second presence counter, because the one of the clock monitor stays inside
 ``clock_reset``.
 

@@ -24,6 +24,11 @@ DOMAINS = {
 }
 EDGE_CELLS = "edge cells"
 
+# Reset domains named in the crossing table, with the clock they run on. A
+# row between two of them on one clock has no path for the routed check,
+# so its cells are looked for by name.
+RESET_DOMAINS = {"controller": "local"}
+
 # Control inputs of clock cells, taken as sinks of the edge cells domain
 CLOCK_CELL_SINKS = {
     "EHXPLLL":   {"RST", "STDBY"},
@@ -51,6 +56,7 @@ ROW_CELLS = {
     ("local to gear left", "gear and infrastructure"):       (SYNCHRONIZED, [r"^clocks\.controller\.(gear_left_reset|infra_reset_left|load_enable)"]),
     ("local to gear right", "gear, infrastructure and"):     (SYNCHRONIZED, [r"^clocks\.controller\.(gear_right_reset|infra_reset_right|load_enable)"]),
     ("local to eth_rx", "eth_rx reset"):                     (SYNCHRONIZED, [r"^clocks\.eth_rx_reset"]),
+    ("local to controller", "RELOCK_WAIT register"):         (SYNCHRONIZED, [r"^clocks\.relock_wait_(sync|previous|held)"]),
     ("local to edge cells", "PLL RST, ECLKSYNCB"):           (SYNCHRONIZED, [r"^clocks\.controller\.(pll_reset|stop_|divider_reset_)"]),
     ("gear right to local", "phase verdict, frame bit,"):    (SYNCHRONIZED, [r"^clocks\.(phase_check\.(done|good|frame_bit)|master\.count_error)"]),
     ("gear left to local", "probe verdict, count error"):    (SYNCHRONIZED, [r"^clocks\.(probe\.(done|marginal|same)|follower\.count_error)"]),
@@ -66,10 +72,10 @@ ROW_CELLS = {
     ("eth_rx to local", "received frames"):                  (BOUNDED, [r"^control\.receive_fifo\.(memory|published_gray|fcs_error_toggle|overflow_toggle)"]),
     ("local to core, gear left, gear right, and back", "register requests and"):
                                                              (BOUNDED, [r"^control\.(bank\.port\[\d+\]\.master|target\[\d+\]\.port)\."]),
-    ("core to local", "spy buffer rows"):                    (BOUNDED, [r"^control\.spy\.(ring|core_)"]),
-    ("core to local", "spy capture state"):                  (SYNCHRONIZED, [r"^control\.spy\.(state|arm_seen)"]),
-    ("local to core", "spy arm and disarm, output"):         (SYNCHRONIZED, [r"^control\.(spy\.(arm|disarm)_toggle|bank\.output_enable)|^max_(request|clear)"]),
-    ("core to local", "readout count steps, maxima"):        (BOUNDED, [r"^(count_toggle|max_acknowledge|max_held|output_sending)"]),
+    ("core to local", "spy buffer rows, trigger"):           (BOUNDED, [r"^control\.spy\.(ring|core_|flags|arm_answer)"]),
+    ("local to core", "spy arm and disarm, output"):         (SYNCHRONIZED, [r"^control\.(spy\.(arm|disarm)_toggle|bank\.output_enable)|^maxima\.(request|clear)"]),
+    ("local to core", "SPY_CONTROL fields"):                 (BOUNDED, [r"^control\.spy\.(control_held|trigger_select|rows_before)"]),
+    ("core to local", "readout count steps, maxima"):        (BOUNDED, [r"^(count_toggle|maxima\.(acknowledge|held)|output_sending)"]),
     ("gear to core", "lane lock flags (spy), lane"):         (SYNCHRONIZED, [r"^(lane|fcmd)_receiver(\[\d+\])?\.receiver\.locked|^error_stretch"]),
 }
 
@@ -133,15 +139,19 @@ def read_table(path):
         figures = NS_FIGURE.findall(bound_text)
         if len(figures) > 1:
             raise ValueError(f"{path} line {row['line']}: bound '{bound_text}' gives more than one figure")
+        pairs = parse_pairs(crossing, path, row["line"])
+        one_clock = bool(pairs) and all(RESET_DOMAINS.get(source, source) == RESET_DOMAINS.get(sink, sink)
+                                        for source, sink in pairs)
         table.append({"crossing": crossing, "signals": signals, "bound_text": bound_text,
                       "bound": float(figures[0]) if figures else None, "line": row["line"],
-                      "pairs": parse_pairs(crossing, path, row["line"])})
+                      "pairs": pairs, "one_clock": one_clock})
     return table
 
 
 def parse_pairs(text, path, line):
     """Source and sink domains named by a crossing such as 'gear right to left'."""
-    known = {"crossing", "core", "local", "eth_rx", "gear", "gear left", "gear right", EDGE_CELLS, "clocks"}
+    known = {"crossing", "core", "local", "eth_rx", "gear", "gear left", "gear right", EDGE_CELLS, "clocks",
+             *RESET_DOMAINS}
     if " to " not in text:
         raise ValueError(f"{path} line {line}: crossing '{text}' is not 'X to Y'")
     left, right = text.split(" to ", 1)
@@ -426,7 +436,7 @@ def summary_line(row, worst, verdict):
             f"{'%.2f ns' % row['bound'] if row['bound'] is not None else 'none':>9}  {verdict}")
 
 
-def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
+def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40, cells=()):
     table = read_table(clocks_doc)
     crossings = [dict(crossing) for crossing in crossings]
     problems, unlisted = assign(crossings, table)
@@ -449,7 +459,11 @@ def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
                            f"{'in EBR' if crossing.get('inside_ram') else ('%.2f ns' % delay if delay is not None else 'no figure'):>9}  "
                            f"{crossing['sink']}.{crossing['port']}  <- {', '.join(crossing['sources'][:3])}"
                            f"{' (+%d)' % (len(crossing['sources']) - 3) if len(crossing['sources']) > 3 else ''}")
-        if not row["found"]:
+        if row["one_clock"]:
+            named = [name for name in cells if any(pattern.search(name) for pattern in row["patterns"])]
+            verdict = f"listed, one clock, {len(named)} cell{'' if len(named) == 1 else 's'}" if named \
+                else "FAIL, no cell found"
+        elif not row["found"]:
             verdict = "FAIL, no net found"
         elif row["bound"] is None and row["kind"] == BOUNDED:
             verdict = "FAIL, bounded row without a figure in ns"
@@ -502,7 +516,7 @@ def report(crossings, arrivals, clocks_doc, out_dir, quiet=False, limit=40):
 # Copies of the clock plan and of the routed delays, each spoilt in one
 # way, must make the report fail with a message or a row verdict that the
 # unspoilt inputs do not give.
-def self_test(crossings, arrivals, clocks_doc, folder):
+def self_test(crossings, arrivals, clocks_doc, folder, cells=()):
     os.makedirs(folder, exist_ok=True)
     with open(clocks_doc) as handle:
         text = handle.read()
@@ -572,7 +586,7 @@ def self_test(crossings, arrivals, clocks_doc, folder):
         return lambda summary: any(line.startswith(f"{number:>5}  ") and line.endswith(verdict)
                                    for line in summary.splitlines())
 
-    _, baseline = report(crossings, arrivals, clocks_doc, None, quiet=True, limit=None)
+    _, baseline = report(crossings, arrivals, clocks_doc, None, quiet=True, limit=None, cells=cells)
     variants = [
         ("retrain row removed", without_row("retrain request"), arrivals, says("<- retrain_right")),
         ("presence row removed", without_row("presence count"), arrivals, says("<- clocks.presence.gray_q")),
@@ -592,7 +606,7 @@ def self_test(crossings, arrivals, clocks_doc, folder):
         with open(path, "w") as handle:
             handle.write(spoilt)
         try:
-            ok, summary = report(crossings, spoilt_arrivals, path, None, quiet=True, limit=None)
+            ok, summary = report(crossings, spoilt_arrivals, path, None, quiet=True, limit=None, cells=cells)
         except ValueError as error:
             ok, summary = False, str(error)
         new = shows(summary) and not shows(baseline)
@@ -624,9 +638,9 @@ def main():
         crossings = netlist.crossings()
         if args.self_test:
             folder = os.path.join(args.out or os.path.join(ROOT, "build", "release"), "crossing_self_test")
-            ok = self_test(crossings, arrivals, args.clocks, folder)
+            ok = self_test(crossings, arrivals, args.clocks, folder, list(netlist.cells))
         else:
-            ok, _ = report(crossings, arrivals, args.clocks, args.out)
+            ok, _ = report(crossings, arrivals, args.clocks, args.out, cells=list(netlist.cells))
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL  crossing report: {error}")
         ok = False
