@@ -183,7 +183,11 @@ shows as a rising count rather than as a wrong phase.
 
 The resets are listed below. Every reset is asserted asynchronously and
 released through a synchronizer on its own clock, so a domain whose clock
-has stopped still enters reset.
+has stopped still enters reset. The input of a reset synchronizer is a
+flip-flop, a pin or primitive output, an OR of such sources or the inversion
+of one of them. An OR never rises while its sources stay inactive, and a
+short drop of an asserted input cannot release the synchronizer, which needs
+two clock edges with its input low.
 
 =======================  =====================================  ==========================================  ==================================================
 Reset                    Asserted by                            Released                                    Clears

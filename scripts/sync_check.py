@@ -10,6 +10,11 @@ module ports to its source. A flip-flop output, a device primitive output, an
 input pin or a constant passes. Any other cell fails and is named with its
 source position, because the first stage of a synchronizer can take a glitch
 or a mix of old and new bits of the logic in front of it.
+
+A reset synchronizer may take an OR of reset sources and the inversion of a
+single bit. Such a gate never rises while all its sources stay inactive, and
+a short drop of an asserted reset cannot release the synchronizer, which
+needs two clock edges with its input low.
 """
 import argparse
 import json
@@ -32,11 +37,13 @@ SYNCHRONIZERS = {
 
 FLIP_FLOP = re.compile(r"^\$_?(dff|dffe|adff|adffe|aldff|aldffe|sdff|sdffe|sdffce|dffsr|dffsre|ff)(_|$)")
 TRANSPARENT = {"$pos", "$buf", "$_BUF_"}
+RESET_GATES = {"$logic_or", "$reduce_or", "$or", "$_OR_", "$logic_not", "$not", "$_NOT_"}
 
 SELF_TEST_CASES = [
     # (top, sources, findings expected, text of one finding)
     ("registered_status", ["tests/cases/sync/registered_status.sv"], 0, None),
     ("decoded_status", ["tests/cases/sync/decoded_status.sv"], 2, "state == DONE"),
+    ("reset_gates", ["tests/cases/sync/reset_gates.sv"], 2, "request && enable"),
 ]
 
 
@@ -115,7 +122,7 @@ class Design:
         parent, cell = self.parents[name][0]
         return f"{self.path(parent)}.{cell}"
 
-    def trace(self, name, bit, seen=None):
+    def trace(self, name, bit, seen=None, reset=False):
         """Return the sources of one bit: (kind, module, detail) tuples."""
         seen = set() if seen is None else seen
         if isinstance(bit, str):
@@ -138,7 +145,7 @@ class Design:
                 if index >= len(connection):
                     sources.append(("open", parent, f"{cell}.{port}"))
                 else:
-                    sources += self.trace(parent, connection[index], seen)
+                    sources += self.trace(parent, connection[index], seen, reset)
             return sources
 
         _, cell_name, port, index = driver
@@ -146,14 +153,22 @@ class Design:
         kind = cell["type"]
         if kind in self.modules and kind not in self.primitives:
             child_bits = self.modules[kind]["ports"][port]["bits"]
-            return self.trace(kind, child_bits[index], seen)
+            return self.trace(kind, child_bits[index], seen, reset)
         if FLIP_FLOP.match(kind):
             return [("flip-flop", name, cell_name)]
         if kind in TRANSPARENT:
             inputs = cell["connections"].get("A", [])
             if index >= len(inputs):
                 return [("constant", name, "extension")]
-            return self.trace(name, inputs[index], seen)
+            return self.trace(name, inputs[index], seen, reset)
+        if reset and kind in RESET_GATES:
+            inputs = cell["connections"].get("A", []) + cell["connections"].get("B", [])
+            if kind in ("$logic_not", "$not", "$_NOT_") and len(inputs) != 1:
+                return [("logic", name, cell_name)]
+            sources = [("reset gate", name, cell_name)]
+            for source in inputs:
+                sources += self.trace(name, source, seen, reset)
+            return sources
         if not kind.startswith("$"):
             return [("primitive", name, f"{kind} {cell_name}.{port}")]
         return [("logic", name, cell_name)]
@@ -162,7 +177,7 @@ class Design:
 # ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
-GOOD_SOURCES = {"flip-flop", "primitive", "pin", "constant"}
+GOOD_SOURCES = {"flip-flop", "primitive", "pin", "constant", "reset gate"}
 
 
 def source_text(position):
@@ -204,7 +219,7 @@ def check(design):
                 inputs += 1
                 bad = {}
                 for index, bit in enumerate(connections.get(port, [])):
-                    for source in design.trace(parent, bit):
+                    for source in design.trace(parent, bit, reset=base_name(name) == "reset_sync"):
                         kinds[source[0]] = kinds.get(source[0], 0) + 1
                         if source[0] not in GOOD_SOURCES:
                             bad.setdefault(describe(design, source), []).append(index)
