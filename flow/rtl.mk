@@ -24,8 +24,12 @@ link-test:
 hit-test:
 	$(PYTHON) tb/trigger/run_hits.py
 
+# Both readout benches run even when the first fails.
 readout-test:
-	$(PYTHON) tb/readout/run_tests.py
+	status=0; \
+	$(PYTHON) tb/readout/run_tests.py || status=1; \
+	$(PYTHON) tb/readout/run_maxima.py || status=1; \
+	exit $$status
 
 clocking-units-test:
 	$(PYTHON) tb/clocking/run_tests.py
