@@ -104,7 +104,7 @@ listed in `tests/known_misses.txt` with its reason.
 | pins | pin table against the Trellis database, generated files current |
 | model | pytest of the model, generator, protocol reference and pin check; missed physics targets are strict expected failures |
 | lint | Verilator `-Wall` and `read_slang` of the whole design |
-| link, clocking, hit-window, fit, hough, merge, readout, control | unit testbenches against the model, each with a self-test that makes every check fail once |
+| link, clocking, hit-window, fit, hough, merge, readout, control | unit testbenches against the model, each with a self-test that makes every check fail once; the readout check also runs the maxima handshake bench from 24 random flip-flop start states |
 | top-self-test, four-state, top-cases | top-level testbench self-test, Icarus four-state run, top-level cases against the model |
 | synth, pack | `synth_ecp5` of `tsf_top`; nextpnr-ecp5 `--pack-only` with the LPF for the LFE5U-85F, which fails when a cell type exceeds the device (`scripts/pack_check.py`, with a self-test). Placement, routing and the bitstream are `make pack` and `make release`, outside CI |
 | faults | planted faults of `faults/faults.csv`, each of which must be caught (F02 is shown equivalent, `faults/equivalent.csv`) |
@@ -236,3 +236,12 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
 16. The planted fault F04 is caught only by the time-out of its bench, which
     costs ten minutes of every `faults` run, so the check takes 12.5 min
     and CI about 18 min of its 20-minute aim on a 15-core machine.
+17. `DERAND_MAX_EVENTS` and `DERAND_MAX_ROWS` are not restarted by a local
+    reset. The local half of `maxima_handshake` restarts its request without
+    the clear, so the readout unit's maxima from before the reset come back
+    with the first snapshot. The core half has no reset, so from a random
+    power-up state the registers read arbitrary values before any accept
+    (14 and 1088 in one seed) or never follow the maxima. The maxima bench
+    (`tb/readout/run_maxima.py`, part of the `readout` check) fails on every
+    one of its 24 seeds, and three of its five self-test faults stay
+    undecided because no seed passes their checks.
