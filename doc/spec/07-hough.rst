@@ -156,24 +156,24 @@ Port                     Bits   Meaning
 ``peak_overflow_drops``  12     ``peak overflow`` drops of the pass
 =======================  =====  ================================================
 
-The peak stream of a pass starts 25 cycles after its window cycle 0 and takes
-one cycle for every two peaks, so ``peak_last`` comes 25 to 32 cycles after
+The peak stream of a pass starts 24 cycles after its window cycle 0 and takes
+one cycle for every two peaks, so ``peak_last`` comes 24 to 31 cycles after
 window cycle 0. The steps are given below, counted from window cycle 0 at the
 ports.
 
 =====================================================  ==========
 Step                                                   Cycle
 =====================================================  ==========
-segment split, two stages                              0 to 1
-row vote map                                           2
-queue, block RAM read (window cycle ``j``)             ``3 + j``
-merge and write                                        ``4 + j``
-list update                                            ``5 + j``
-lists final, relations and peak test                   21
-first two peaks picked, centroid sums                  22
-records chosen, quotient table read                    23
-peak words registered                                  24
-first peaks at the ports                               25
+segment split                                          0
+row vote map                                           1
+queue, block RAM read (window cycle ``j``)             ``2 + j``
+merge and write                                        ``3 + j``
+list update                                            ``4 + j``
+lists final, relations and peak test                   20
+first two peaks picked, centroid sums                  21
+records chosen, quotient table read                    22
+peak words registered                                  23
+first peaks at the ports                               24
 =====================================================  ==========
 
 The peak word is given below.

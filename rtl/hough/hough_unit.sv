@@ -65,40 +65,6 @@ module hough_unit #(
   // division by 6 uses coarse = 60 * high + (4 * high + low).
   // Six bins per word put the word boundaries of neighbouring sectors (96
   // bins apart) on the same bins, so both boards list the same cells.
-  logic              first1, last1, parity1;
-  logic [1:0]        valid1;
-  logic [1:0][2:0]   superlayer1;
-  logic [1:0][2:0]   fine1;
-  logic [1:0][8:0]   ten1;
-  logic [1:0][7:0]   rest1;
-  logic [1:0][2:0]   superlayer_port;
-  logic [1:0][12:0]  phi_port;
-
-  assign superlayer_port = {vote1_superlayer, vote0_superlayer};
-  assign phi_port        = {vote1_phi, vote0_phi};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first1 <= 1'b0;
-      last1  <= 1'b0;
-      valid1 <= '0;
-    end else begin
-      first1 <= start_now;
-      last1  <= open_now && cycle_now == 4'd15;
-      valid1 <= {vote1_valid, vote0_valid} & {2{open_now}};
-    end
-    parity1 <= start_now ? !parity : parity;
-    for (int slot = 0; slot < 2; slot++) begin
-      logic signed [13:0] shifted;
-      logic signed [10:0] coarse;
-      shifted           = 14'(signed'(phi_port[slot])) + 14'sd508;
-      coarse            = 11'(shifted >>> 3);
-      superlayer1[slot] <= superlayer_port[slot];
-      fine1[slot]       <= shifted[2:0];
-      ten1[slot]        <= (9'(coarse >>> 6) <<< 1) + (9'(coarse >>> 6) <<< 3);
-      rest1[slot]       <= (8'(signed'(5'(coarse >>> 6))) <<< 2) + {2'b0, coarse[5:0]};
-    end
-  end
 
   // floor(value / 6) for the value range -32 to 95, as a table
   function automatic logic [1279:0] sixth_table();
@@ -114,35 +80,51 @@ module hough_unit #(
 
   localparam logic [1279:0] SIXTHS = sixth_table();
 
-  logic              first2, last2, parity2;
-  logic [1:0]        valid2;
-  logic [1:0][2:0]   superlayer2;
-  logic [1:0][2:0]   fine2;
-  logic [1:0][2:0]   position2;
-  logic [1:0][6:0]   word2;
-  logic [1:0]        near2;
+  logic [1:0][2:0]   superlayer_port;
+  logic [1:0][12:0]  phi_port;
+  logic              split_first, split_last, split_parity;
+  logic [1:0]        split_valid;
+  logic [1:0][2:0]   split_superlayer;
+  logic [1:0][2:0]   split_fine;
+  logic [1:0][2:0]   split_position;
+  logic [1:0][6:0]   split_word;
+  logic [1:0]        split_near;
 
+  assign superlayer_port = {vote1_superlayer, vote0_superlayer};
+  assign phi_port        = {vote1_phi, vote0_phi};
+
+  // The split is a single stage because the peak stream of a full pass
+  // must end by the first write of its frame slot.
   always_ff @(posedge clk) begin
     if (rst) begin
-      first2 <= 1'b0;
-      last2  <= 1'b0;
-      valid2 <= '0;
+      split_first <= 1'b0;
+      split_last  <= 1'b0;
+      split_valid <= '0;
     end else begin
-      first2 <= first1;
-      last2  <= last1;
-      valid2 <= valid1;
+      split_first <= start_now;
+      split_last  <= open_now && cycle_now == 4'd15;
+      split_valid <= {vote1_valid, vote0_valid} & {2{open_now}};
     end
-    parity2     <= parity1;
-    superlayer2 <= superlayer1;
-    fine2       <= fine1;
+    split_parity     <= start_now ? !parity : parity;
+    split_superlayer <= superlayer_port;
     for (int slot = 0; slot < 2; slot++) begin
-      logic [4:0]        part;
-      logic signed [8:0] word;
-      part            = SIXTHS[5*rest1[slot] +: 5];
-      word            = ten1[slot] + 9'(signed'(part));
-      position2[slot] <= 3'(rest1[slot] - (8'(signed'(part)) <<< 2) - (8'(signed'(part)) <<< 1));
-      word2[slot]     <= 7'(word);
-      near2[slot]     <= word >= -9'sd5 && word <= 9'sd25;
+      logic signed [13:0] shifted;
+      logic signed [10:0] coarse;
+      logic [8:0]         ten;
+      logic [7:0]         rest;
+      logic [4:0]         part;
+      logic signed [8:0]  word;
+      shifted = 14'(signed'(phi_port[slot])) + 14'sd508;
+      coarse  = 11'(shifted >>> 3);
+      ten     = (9'(coarse >>> 6) <<< 1) + (9'(coarse >>> 6) <<< 3);
+      rest    = (8'(signed'(5'(coarse >>> 6))) <<< 2) + {2'b0, coarse[5:0]};
+      part    = SIXTHS[5*rest +: 5];
+      word    = ten + 9'(signed'(part));
+
+      split_fine[slot]     <= shifted[2:0];
+      split_position[slot] <= 3'(rest - (8'(signed'(part)) <<< 2) - (8'(signed'(part)) <<< 1));
+      split_word[slot]     <= 7'(word);
+      split_near[slot]     <= word >= -9'sd5 && word <= 9'sd25;
     end
   end
 
@@ -161,15 +143,15 @@ module hough_unit #(
     hough_row #(.ROW(k)) row (
       .clk                (clk),
       .rst                (rst),
-      .window_first       (first2),
-      .window_last        (last2),
-      .pass_parity        (parity2),
-      .segment_valid      (valid2),
-      .segment_superlayer (superlayer2),
-      .segment_fine       (fine2),
-      .segment_position   (position2),
-      .segment_word       (word2),
-      .segment_near       (near2),
+      .window_first       (split_first),
+      .window_last        (split_last),
+      .pass_parity        (split_parity),
+      .segment_valid      (split_valid),
+      .segment_superlayer (split_superlayer),
+      .segment_fine       (split_fine),
+      .segment_position   (split_position),
+      .segment_word       (split_word),
+      .segment_near       (split_near),
       .queue_full_drops   (row_queue_full[k]),
       .window_end_drops   (row_window_end[k]),
       .list_full_drops    (row_list_full[k]),
@@ -183,7 +165,7 @@ module hough_unit #(
   // ----------------------------------------------------------------------
   // Vote drops per pass
   // ----------------------------------------------------------------------
-  // The queue stage runs two cycles after first2. Queue and window-end
+  // The queue stage runs two cycles after split_first. Queue and window-end
   // drops leave the banks one cycle after it, list drops three, and the
   // sums below take two more.
   logic [5:0] first_delay, last_delay;
@@ -193,8 +175,8 @@ module hough_unit #(
       first_delay <= '0;
       last_delay  <= '0;
     end else begin
-      first_delay <= {first_delay[4:0], first2};
-      last_delay  <= {last_delay[4:0], last2};
+      first_delay <= {first_delay[4:0], split_first};
+      last_delay  <= {last_delay[4:0], split_last};
     end
 
   logic [ROWS-1:0][2:0] pair_queue_full, pair_window_end, pair_list_full;
@@ -230,8 +212,8 @@ module hough_unit #(
     end
   end
 
-  // Queue and window-end steps arrive four cycles after first2 and last2,
-  // list steps six.
+  // Queue and window-end steps arrive four cycles after split_first and
+  // split_last, list steps six.
   logic [11:0] sum_queue_full, sum_window_end, sum_list_full;
   logic [11:0] pass_queue_full, pass_window_end, pass_list_full;
 
@@ -258,7 +240,7 @@ module hough_unit #(
   // ----------------------------------------------------------------------
   // Peak finder
   // ----------------------------------------------------------------------
-  // The last list update of a pass is three cycles after last2, so the
+  // The last list update of a pass is three cycles after split_last, so the
   // lists are final in the cycle after. The pass drops are read with the
   // last peak, at least three cycles later.
   hough_peaks #(.ROWS(ROWS), .MAX_PEAKS(MAX_PEAKS)) peaks (

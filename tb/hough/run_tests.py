@@ -31,7 +31,7 @@ RUN_TIME   = 300
 COUNTERS   = ("queue_full", "window_end", "list_full", "peak_overflow")
 CHECKS     = ("boundaries", "words", "order", "latency") + COUNTERS + ("reset", "exercise")
 # window cycle 0 to peak_last, in port cycles
-LAST_LIMIT = 32
+LAST_LIMIT = 31
 
 
 # ----------------------------------------------------------------------
