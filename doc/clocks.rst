@@ -217,7 +217,8 @@ The elastic buffers register the word they read, so the word of crossing
 ``x`` is held in the core cycle after each of the two reads of core crossing
 ``x + EB_OFFSET``. Every unit that takes read words therefore runs in word
 time, which is the core count less ``EB_OFFSET`` crossings, orbit wrap
-included, registered once with its phase bit and count flag. The hit windows
+included, registered once with its phase bit and count flag. Word time thus
+lags the core count by ``2 EB_OFFSET + 1`` = 9 core cycles. The hit windows
 and selection, the Hough unit, the readout and the spy buffer run in word
 time, and the merge unit runs on the core count itself, because its frame
 writes are addressed by board crossing.
@@ -233,30 +234,42 @@ require, and from then on the hit windows' own rule is the rule of section
 of invalid passes. The readout is held with the hit windows, as the model
 holds it in every crossing in which the core does not read.
 
-The pass schedule in word cycles is given below, counted from the end of
-window ``w`` (``W0``, cycle 0 of window ``w + 1``). Word time lags the core
-count by 8 cycles, so ``W0`` is core cycle ``C0 + 8``.
+The pass schedule is given below in word cycles, counted from the end of
+window ``w`` (``W0``, cycle 0 of window ``w + 1`` in word time), and in core
+cycles, counted from the same window end on the core count (``C0``), so
+``W0`` is ``C0 + 9``. The merge unit decides on a peak in the cycle after it
+arrives and loads a pass into its frame by ``C0+63`` at the latest, so the
+peak stream of a pass must end by ``C0+62`` (section 8.5 of the
+specification).
 
-======================================  ===================  ========================================
-Step                                    Word cycles          Source
-======================================  ===================  ========================================
-pass flag, selection offers             ``W0`` to ``W0+15``  ``hit_segments`` (section 6.2)
-fit results of the pass                 ``W0+4`` to          ``fit_unit``, engines (section 6.6)
-                                        ``W0+19``
-vote window (``VOTE_START = 22``)       ``W0+22`` to         ``fit_unit`` drives the vote bus,
-                                        ``W0+37``            ``tsf_top`` starts the window at cycle 6
-end of the peak stream (``peak_last``)  ``W0+47`` to         ``hough_unit``, 25 to 32 cycles after the
-                                        ``W0+54``            vote window start (section 7)
-pass record at the merge port           ``W0+38`` to         ``tsf_top``, stage 1 of the record
-                                        ``W0+54``            pipeline
-frame of pass ``w`` written             ``W0+54`` to         ``merge_unit``, core cycles ``C0+62`` to
-                                        ``W0+62``            ``C0+70`` (``FRAME_WRITE = 35``)
-======================================  ===================  ========================================
+==================================  ======================  ======================  ==========================================
+Step                                Word cycles             Core cycles             Source
+==================================  ======================  ======================  ==========================================
+last input word of window ``w``     ``W0-2``, ``W0-1``      ``C0+7``, ``C0+8``      ``hit_segments``, taken and stored
+pass flag, selection offers         ``W0`` to ``W0+15``     ``C0+9`` to ``C0+24``   ``hit_segments`` (section 6.2)
+fit results of the pass             ``W0+4`` to ``W0+19``   ``C0+13`` to ``C0+28``  ``fit_unit``, engines (section 6.6)
+vote window (``VOTE_START = 22``)   ``W0+22`` to ``W0+37``  ``C0+31`` to ``C0+46``  ``fit_unit`` drives the vote bus,
+                                                                                    ``tsf_top`` starts the window at cycle 6
+peak stream                         ``W0+46`` to ``W0+53``  ``C0+55`` to ``C0+62``  ``hough_unit``, 24 to 31 cycles after the
+                                                                                    vote window start (section 7.7)
+pass record at the merge port       ``W0+39`` to ``W0+54``  ``C0+48`` to ``C0+63``  ``tsf_top``, stage 1 of the record
+                                                                                    pipeline
+pass loaded into the frame          ``W0+52`` to ``W0+54``  ``C0+61`` to ``C0+63``  ``merge_unit`` (``load_window``)
+frame of pass ``w`` written         ``W0+53`` to ``W0+60``  ``C0+62`` to ``C0+69``  ``merge_unit``, complete by ``C0+70``
+                                                                                    (``FRAME_WRITE = 35``)
+==================================  ======================  ======================  ==========================================
 
 The pass record (validity, accepted segments, ``selection`` and ``bus``
 drops) is written at the vote window start and moves one stage a window, so
 it is steady over the whole peak stream of its pass, when the merge unit
 samples it.
+
+The readout hands its rows to the output buffers in ``readout_lanes``. The
+row of crossing ``x`` comes out of the derandomizer in core crossing
+``x + EB_OFFSET + 2``, waits 23 crossings in a ring and is written 7
+crossings before it is sent in board crossing ``x + OUTPUT_LATENCY``, inside
+the lead of 2 to 14 crossings that a transmitter allows (section 10.3 of the
+specification).
 
 7. Validation
 =============

@@ -66,11 +66,11 @@ Sweep cycle   Row         Cells offered
 8 to 11       5 to 8      none, the limit is reached
 ============  ==========  ============================
 
-The RTL runs this part of the chain in word time, the core count less
-``EB_OFFSET`` crossings (section 10). Cycle ``W0`` of pass ``w`` is the first
-cycle of window ``w + 1`` in word time, and ``W0 + k`` lies ``k`` core cycles
-later. Row 0 of pass ``w`` is offered in ``W0 + 3``, and each row or hold
-takes one cycle, so the last offer of the pass comes by ``W0 + 14``.
+The RTL runs this part of the chain in word time (section 10.3). Cycle ``W0``
+of pass ``w`` is the first cycle of window ``w + 1`` in word time, and
+``W0 + k`` lies ``k`` core cycles later. Row 0 of pass ``w`` is offered in
+``W0 + 3``, and each row or hold takes one cycle, so the last offer of the
+pass comes by ``W0 + 14``.
 
 6.3 Fit
 -------

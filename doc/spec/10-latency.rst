@@ -78,19 +78,21 @@ latest lanes before they are written.
 Every step after the elastic buffers has a fixed place on the core count.
 Cycle 0 is the first core cycle of window ``w + 1``, which is the end of
 window ``w``, and the core reads the words of that window's last crossing
-``EB_OFFSET`` crossings later, in cycles 6 and 7, into a register that the
-hit windows take from cycle 7. The steps of pass ``w`` take the
-core cycles given below.
+``EB_OFFSET`` crossings later, in cycles 6 and 7, into a register. The hit
+windows take that word in cycle 7 and store it in cycle 8. The units that
+take read words therefore run in word time, nine cycles behind the core
+count, and the pass starts in cycle 9. The steps of pass ``w`` take the core
+cycles given below.
 
 ================================================================  =============  ======
 Step                                                              Core cycles    Cycles
 ================================================================  =============  ======
-Elastic buffer offset (``EB_OFFSET``, section 10.2)               0 to 7         8
-Hit window update, segment finders and selection                  8 to 23        16
-Fit engines, last result                                          24 to 27       4
-Acceptance, edge flag, vote order and vote bus slots              28 to 29       2
-Vote window, queue drain included                                 30 to 45       16
-Peak finding, up to the cycle of ``peak_last``                    46 to 62       17
+Elastic buffer offset (``EB_OFFSET``), read and hit window store  0 to 8         9
+Segment finders and selection                                     9 to 24        16
+Fit engines, last result                                          25 to 28       4
+Acceptance, edge flag, vote order and vote bus slots              29 to 30       2
+Vote window, queue drain included                                 31 to 46       16
+Peak finding, up to the cycle of ``peak_last``                    47 to 62       16
 Merge, sort and frame writes (section 8.5)                        62 to 69       8
 Output buffer margin                                              70 to 71       2
 ================================================================  =============  ======

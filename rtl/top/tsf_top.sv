@@ -590,13 +590,15 @@ module tsf_top
   // ------------------------------------------------------------------
   // Pass schedule
   // ------------------------------------------------------------------
-  // In word time, window w ends at cycle 0 of window w + 1 (W0). Its
-  // selection ends by W0+15, the fit unit drives the vote bus from
-  // W0+22 (VOTE_START) and the Hough unit ends the peak stream 25 to 32
-  // cycles later, by W0+54, which the merge unit's frame of pass w takes
-  // (FRAME_WRITE). The pass record (validity and segment-stage counts) is
-  // written at the vote window start and moves one stage a window, so
-  // stage 1 holds pass w from W0+38 to W0+54, over the whole stream.
+  // In word time, window w ends at cycle 0 of window w + 1 (W0), nine
+  // core cycles after the core count ends it. The selection ends by W0+15,
+  // the fit unit drives the vote bus from W0+22 (VOTE_START) and the Hough
+  // unit ends the peak stream 24 to 31 cycles later, by W0+53. That is core
+  // cycle 62 after the window end, the first frame write of pass w in the
+  // merge unit (2 FRAME_WRITE - 8). The pass record (validity and
+  // segment-stage counts) is written at the vote window start and moves one
+  // stage a window, so stage 1 holds pass w from W0+39 to W0+54, over the
+  // whole stream.
   localparam int VOTE_START = 22;
 
   typedef struct packed {
