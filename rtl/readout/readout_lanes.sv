@@ -4,7 +4,7 @@
 module readout_lanes #(
   parameter int OUTPUT_LATENCY = 36,
   parameter int EB_OFFSET      = 4,
-  parameter int WRITE_LEAD     = 8
+  parameter int WRITE_LEAD     = 7
 ) (
   input  logic              clk,
   input  logic              count_valid,
@@ -18,12 +18,13 @@ module readout_lanes #(
   output logic [3:0][13:0]  lane_words
 );
 
-  // The row of crossing x comes out in the core's crossing x+EB_OFFSET+1
+  // Word time lags the core count by EB_OFFSET crossings and one cycle, so
+  // the row of crossing x comes out in the core's crossing x+EB_OFFSET+2
   // and leaves the pins in board crossing x+OUTPUT_LATENCY. A transmitter
   // needs its word while the core count lies 2 to 14 crossings ahead of the
   // send, so every row waits in a ring and is written WRITE_LEAD crossings
   // ahead.
-  localparam int DELAY = OUTPUT_LATENCY - EB_OFFSET - 1 - WRITE_LEAD;
+  localparam int DELAY = OUTPUT_LATENCY - EB_OFFSET - 2 - WRITE_LEAD;
 
   // ----------------------------------------------------------------------
   // Ring of rows
