@@ -228,9 +228,9 @@ vote maps of one row (two slots)            32      159         5,088
 peak finder                                 1       11,559      11,559
 =========================================  ======  ==========  ============
 
-The whole unit synthesizes to 31,968 LUT4 equivalents and 14,684
+The whole unit synthesizes to 31,948 LUT4 equivalents and 14,635
 flip-flops, and needs 66 block RAMs (64 banks and two for the quotient
 table). The target of about 12,000 LUT4 equivalents is not met. Out of
-context the unit routes at 73.37, 74.38 and 78.56 MHz on three seeds
-against 107 MHz, on the read path of the vote banks. The runs, their worst paths and the changes
+context the unit routes at 69.43, 75.71 and 70.20 MHz on three seeds
+against 107 MHz, on the read path of the vote banks and the peak test. The runs, their worst paths and the changes
 still open are recorded in ``runs/ooc-hough/README.md``.

@@ -89,7 +89,7 @@ clock. LUT4 equivalents count a CCU2C carry cell as two LUT4.
 | Hit windows, finders and selection | 24,074 (20,000) | 112.5 to 118.7 MHz (107) | `runs/ooc-hitwindow`, run 10, 7af734a |
 | Fit unit without engines | 4,408 positions, 10 DP16KD | 119.5 to 121.0 MHz (107) | `runs/ooc-fitunit`, 6cc730d |
 | Fit engine, one of five, `LATENCY = 7` | 3,823 to 3,876, 4 or 5 MULT18X18D, 2 DP16KD (900 per engine) | 78.5 and 81.3 MHz for SL 4, 61.0 to 62.3 MHz for SL 0 to 3 on seed 1 (107) | `runs/ooc-fit` section 7, build 13, e300c0a |
-| Hough vote banks and peak finder | 31,968, 66 DP16KD (9,500) | 73.4 to 78.6 MHz (107) | `runs/ooc-hough`, run 11, b5b770f |
+| Hough vote banks and peak finder | 31,948, 66 DP16KD (9,500) | 69.4 to 75.7 MHz (107) | `runs/ooc-hough`, run 12, 827d951 |
 | Merge, sort and trigger frame | 6,241 positions (3,000) | 113.1 MHz on two seeds (107) | `runs/ooc-merge`, e17fe20 |
 | Readout | about 5,100 (2,500) | 121.3 and 122.8 MHz on two of four seeds (107) | `runs/ooc-readout` |
 | Control | 5,684 (4,500) | 150 to 163 MHz local (167) | `runs/ooc-control`, e15f1e6 |
@@ -163,7 +163,7 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
    e300c0a), and the hit windows with finders and selection 20,600 against
    20,000. Cheaper bank rules and centroids formed only for picked peaks are
    worked out and not built (`runs/ooc-hough` section 8.6).
-3. Timing: the Hough unit reaches 73.4 to 78.6 MHz out of context, the
+3. Timing: the Hough unit reaches 69.4 to 75.7 MHz out of context, the
    engine of superlayer 4 78.5 and 81.3 MHz and those of superlayers 0 to 3
    61.0 to 62.3 MHz (seed 1), against 107 MHz, so all of them miss even the
    80 MHz core clock on some seed. The engines of superlayers 0 to 3 have two

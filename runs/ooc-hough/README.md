@@ -501,3 +501,49 @@ simulation of the synthesized or routed netlist were not checked. The two-list-e
 and the list of six entries were run in the two-board model only, never in
 RTL. The per-module figures of section 8.6 come from separate synthesis
 runs and do not add up exactly to the unit.
+
+## 9. Run 12: the segment split in one stage
+
+### 9.1 Cause and fix
+
+Word time lags the core count by nine cycles, because the elastic buffers
+register the word they read, so the vote window of pass `w` starts in core
+cycle 31 after the end of its window. With the peak stream 25 to 32 cycles
+after the window start, a pass of 15 or 16 peaks ended its stream in cycle
+63 and made its last merge decisions in cycle 64, after the load window of
+the merge unit (cycles 61 to 63), and its frame went out as that of an
+invalid pass. The two register stages of the segment split are now one, so
+the stream comes 24 to 31 cycles after the window start and ends by cycle
+62 (specification sections 7.7 and 10.3).
+
+### 9.2 Results
+
+Run 12 is `flow/ooc_hough.sh` on commit 827d951, seed 1 from the script
+and seeds 2 and 3 from the same netlist with the script's nextpnr options.
+
+```
+LUT4 29724  CCU2C 1112  PFUMX 0  L6MUX21 0  FF 14635  LUT4 equivalents 31948
+seed 1: 69.43 MHz   rows[31]...vote_map.usable_held -> rows[3].banks[0].vote_bank.settled (LSR)  14.40 ns
+seed 2: 75.71 MHz   rows[31]...vote_map.usable_held -> rows[30].banks[1]...memory.RSTB           13.21 ns
+seed 3: 70.20 MHz   rows[17].banks[0].vote_bank.listed_position -> peaks.pending                14.25 ns
+```
+
+Routing takes 10.7 to 11.9 ns of each worst path. No worst path passes the
+split. The split alone, between input and output registers in a wrapper that
+is not kept, routes at 103.22 MHz on seed 1, 9.69 ns,
+against 107 MHz.
+
+| Run | LUT4 | CCU2C | LUT4 equivalents | FF | DP16KD | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Window start to `peak_last` (cycles) |
+|-----|-----:|------:|-----------------:|---:|-------:|-------------:|-------------:|-------------:|-------------:|
+| 11 | 29,744 | 1,112 | 31,968 | 14,684 | 66 | 73.37 | 74.38 | 78.56 | 25 to 32 |
+| 12 | 29,724 | 1,112 | 31,948 | 14,635 | 66 | 69.43 | 75.71 | 70.20 | 24 to 31 |
+
+### 9.3 Not met and not checked
+
+The targets of section 8.9 stay unmet. The best seed fell from 78.56 to
+75.71 MHz and the mean of the three from 75.44 to 71.78 MHz, on the same
+vote bank paths and on the peak test, whose logic did not change. The split
+alone misses 107 MHz by 0.34 ns. Hold timing, the ports and the netlist
+were not checked. The bench (`make hough-test`) passes 25 of 25 with
+`peak_last` at most 31 cycles after window cycle 0, and with that bound the
+RTL of run 11 fails three cases.
