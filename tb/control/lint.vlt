@@ -5,5 +5,6 @@
 // The ECP5 cell library is read only for its port lists.
 lint_off -file "*/cells_bb.v"
 
-// Unused outputs are left open by name.
-lint_off -rule PINCONNECTEMPTY
+
+// The request engine's quiet time shows only through DROP_QUIET.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/control/control_unit.sv" -match "*'quiet'"
