@@ -33,6 +33,7 @@ CHECKS = [
     ("top-cases",     ["verilator"],                "make -s top-cases",       3600),
     ("synth",         ["yosys"],                    "make -s synth",           4200),
     ("pack",          ["nextpnr-ecp5"],             "make -s pack-check",      1200),
+    ("release-checks", ["python3"],                 "make -s release-self-tests", 600),
     ("faults",        ["python3"],                  "make -s faults",          3000),
 ]
 SEQUENCES = {"pack": "synth", "top-cases": "top-self-test"}

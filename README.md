@@ -50,11 +50,12 @@ The whole trigger function is built at full width and connected in
 `tsf_top`: 25 lane receivers, every hit-window wire, a segment finder on every
 middle-layer cell, the fit unit with one tuple-fit engine per superlayer, the
 32 by 128 Hough plane with both buffers, the streaming merge and sort, eight
-trigger and four readout lanes, and the control unit. In all six top-level
+trigger and four readout lanes, and the control unit. In all ten top-level
 cases, which drive the register bus over RGMII and include a core reset,
-domain resets and a clock loss, every trigger and readout word and every
-register reply matches the model, no hit is lost and the latency is
-constant (`make check` on 340fc23, `runs/tb-top`).
+domain resets, clock losses, passes of 15 to 17 peaks, accepts in the first
+crossings after a count load and a written `RELOCK_WAIT`, every trigger and
+readout word and every register reply matches the model, no hit is lost and
+the latency is constant (`run_top.py` on b5be267, `runs/tb-top`).
 
 It is not a releasable image. The design is far larger than the LFE5U-85F
 (140 % of its logic cells after packing), the fit engines and the Hough unit miss 107 MHz out of
@@ -71,8 +72,8 @@ target. The known-issues list below gives each miss with its figure and cause.
 | Front end loses no hit at ten times occupancy | 0 drops in 1,666,082 hits, largest wait 14 crossings | `runs/physics`, 6bd1ee4 | met for runs well under 10,000 orbits |
 | Every edge track reported by exactly one board | 2,629 once, 11 twice, 24 by neither of 2,664 | `runs/physics`, 6bd1ee4 | open (known issue 4) |
 | Identical snapshots on neighbouring boards | 0 of 4,317,300 duplicated-wire times differ | `runs/physics`, 6bd1ee4 | met |
-| RTL matches the model word for word | 6 of 6 top-level cases pass, through lane errors, a clock loss, a core reset and domain resets | `runs/tb-top`, 340fc23 | met in the bench cases (known issue 7) |
-| Fixed latency under 1 us | `OUTPUT_LATENCY` = 36 crossings; 937.5 to 939.8 ns measured at the pins in the top-level bench, at most 977 ns for a lane leading by 17 bits (1.2 crossings) | `runs/tb-top`, 340fc23, specification section 10.1 | met in simulation |
+| RTL matches the model word for word | 10 of 10 top-level cases pass, through lane errors, clock losses, a core reset, domain resets, full peak streams and register writes | `runs/tb-top`, b5be267 | met in the bench cases (known issue 7) |
+| Fixed latency under 1 us | `OUTPUT_LATENCY` = 36 crossings; 937.5 to 939.8 ns measured at the pins in the top-level bench, at most 977 ns for a lane leading by 17 bits (1.2 crossings) | `runs/tb-top`, b5be267, specification section 10.1 | met in simulation |
 | Register transport model-checked | session rule and request engine pass; sequence-only rule fails as expected | `runs/murphi`, 16a0ea5 | met |
 | Pin plan checked against the device database | 108 I/O, 38 LVDS pairs, every port at its pin in nextpnr | `doc/pinout.rst` section 8, f2d39ae | met |
 | Every clock met on the device | not placed, the design packs to 140 % of the logic cells; the last place and route that fitted (4ce087f, without the fit) met every clock but the right gear clock, 127.2 MHz against 140 MHz on seed 2 | `make check` on 6330625, `runs/top-pack` | **open** (known issues 2 and 3) |
@@ -85,7 +86,7 @@ clock. LUT4 equivalents count a CCU2C carry cell as two LUT4.
 
 | Unit | LUT4 equivalents (estimate) | Fmax (target) | Run and commit |
 |---|---|---|---|
-| Lane receiver with elastic buffer | 212, 252 with its share of the side schedule (150) | 229 to 238 MHz gear (187) | `runs/ooc-link`, 01d6ac1 |
+| Lane receiver with elastic buffer and lock flags | 262 (150) | 251 to 282 MHz gear, 302 to 390 MHz core (187, 107) | `runs/ooc-link` section 6, f9b8cb0 |
 | Hit windows, finders and selection | 24,074 (20,000) | 112.5 to 118.7 MHz (107) | `runs/ooc-hitwindow`, run 10, 7af734a |
 | Fit unit without engines | 4,408 positions, 10 DP16KD | 119.5 to 121.0 MHz (107) | `runs/ooc-fitunit`, 6cc730d |
 | Fit engine, one of five, `LATENCY = 7` | 3,823 to 3,876, 4 or 5 MULT18X18D, 2 DP16KD (900 per engine) | 78.5 and 81.3 MHz for SL 4, 61.0 to 62.3 MHz for SL 0 to 3 on seed 1 (107) | `runs/ooc-fit` section 7, build 13, e300c0a |
@@ -108,6 +109,7 @@ listed in `tests/known_misses.txt` with its reason.
 | link, clocking, hit-window, fit, hough, merge, readout, control | unit testbenches against the model, each with a self-test that makes every check fail once |
 | top-self-test, four-state, top-cases | top-level testbench self-test, Icarus four-state run, top-level cases against the model |
 | synth, pack | `synth_ecp5` of `tsf_top`; nextpnr-ecp5 `--pack-only` with the LPF for the LFE5U-85F, which fails when a cell type exceeds the device (`scripts/pack_check.py`, with a self-test). Placement, routing and the bitstream are `make pack` and `make release`, outside CI |
+| release-checks | self-tests of the release reports: clock closure (`scripts/pnr_report.py`) and the crossing report on the routed test design of `tests/cases/crossings`, where a delay over a row's bound or a bounded row without a figure must fail |
 | faults | planted faults of `faults/faults.csv`, each of which must be caught by a check that passes without it (F02 is shown equivalent, `faults/equivalent.csv`) |
 
 The last full run, `make check` in a fresh clone of 6330625 on the
@@ -237,46 +239,49 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
 16. The planted fault F04 is caught only by the time-out of its bench, which
     costs ten minutes of every `faults` run, so the check takes 12.5 min
     and CI about 18 min of its 20-minute aim on a 15-core machine.
-17. Lint fails on one empty connection: the `relock_wait` output of the
-    control unit is left open in `tsf_top`, so the reset controller keeps
-    the top-level `RELOCK_WAIT` and a write to the register has no effect
-    (clock and reset plan, section 8). It has no waiver, because it is a
-    defect, and `lint` is a listed miss until it is connected.
-18. Four top-level cases fail on the current RTL (`top-cases`).
-    `tb_peak_overflow` has passes whose planes hold 17, 16 and 15 peaks,
-    and each is sent as an invalid frame without candidates (lane 0 status
-    0x800), because the peak stream of eight cycles ends after the merge
-    unit's load window. In `tb_early_l1a_5` and `tb_early_l1a_8` the `L1A`
-    words of crossings b + 5 and b + 8 after a count load, at power-up and
-    after a clock recovery, get no event and are not counted, because the
-    elastic buffers read every entry as idle until a whole refresh after the
-    load. In `tb_relock_wait` the register `RELOCK_WAIT` reads 4000 before
-    any write instead of the image's 3000, and a written wait does not reach
-    the reset controller, so the count loads an orbit early after the clock
-    loss.
-19. Seven synchronizer inputs are driven through logic (`sync`). The spy
-    buffer feeds the decodes `state == DONE`, `state == CAPTURING` and
-    `state == ARMED` into its status synchronizer, and both state bits change
-    from ARMED to CAPTURING, so the local side can see neither flag or a
-    false one for a cycle. In `clock_reset` the reset synchronizers of the
-    controller and the core count take inversions (`!local_locked`,
-    `!running`), and those of the local and eth_rx domains take an OR of two
-    sources, which can glitch when one falls as the other rises.
-20. After a count load the fast-command lane's elastic buffer reads every
-    entry as idle until about crossing `b + 28`, because its writer sets the
-    ready flag only after refreshing all 16 entries and the flag then passes
-    a synchronizer. The commands of crossings `b + 5` to about `b + 27` are
-    lost at power-up and after every clock recovery, L1As included
-    (clocking `count_load`, link `load`).
-21. A `BC0` outside crossing 0 of a window is counted as a mismatch but
-    sets no count error flag, because the count master compares the count
-    only at frame starts (clocking `bc0_check`).
-22. A fast-command lane that locked without a count and later loses lock
-    relocks at the next interval end without training, because `lane_rx`
-    leaves `eligible` set on the lock without a count. In the link bench it
-    is locked again from window 832 instead of 896 and acts on the L1As of
-    windows 832 to 892 (link `lock`, `stale`, `commands`).
-21. A planted fault cannot be judged while its check fails on the design
-    without it: F01 to F03 and F06 (link) and F04 (clocking) while issues 18
-    to 20 stand, so `faults` fails. Each check is run once without faults
-    before the faults are planted, which adds about two minutes to `faults`.
+17. The peak stream of a pass with 16 peaks makes its last merge decision
+    in `C0 + 63`, the last cycle of the merge unit's load window, so no
+    cycle is left in the chain from the elastic buffers to the merge. The
+    one-stage segment split that gave that cycle (827d951) routes at
+    9.69 ns alone, 0.34 ns short of 107 MHz, and the Hough unit reached
+    69.4 to 75.7 MHz on seeds 1 to 3 against 73.4 to 78.6 MHz before
+    (`runs/ooc-hough` run 12). The merge unit's `stream_error` reaches no
+    register, so a late stream shows only as invalid frames.
+18. The synchronizer input check (`sync`) finds logic in front of a
+    synchronizer but cannot tell whether a registered bus changes one bit at
+    a time. Reset synchronizers may take an OR of sources or an inversion
+    (clock and reset plan, section 4), which the check accepts by rule.
+19. The crossing bounds of the output buffer entries (13.0 ns), register
+    requests (19.2 ns), spy rows and flags (9.5 ns), `SPY_CONTROL` (22.0 ns)
+    and the elastic buffer closure (7.14 ns) have been checked only on the
+    hand-written routed test design of `tests/cases/crossings`, because the
+    full design has not been routed. Each subtracts an assumed 2.5 ns of
+    clock network skew. The release run before these mends found 50 crossing
+    sinks that no row of the crossing table names (spy trigger settings, the
+    receive FIFO read pointer, the core infrastructure reset and the elastic
+    buffer ready flags); they have not been listed since.
+20. The lock flags of the elastic buffers cost 42 LUT4 and 22 flip-flops per
+    receiver (262 LUT4, `runs/ooc-link` section 6), about 1,050 LUT4 over
+    the 25 receivers.
+21. The top-level cases of the register bus keep margins that were chosen,
+    not derived: a readout counter is read at least 64 crossings after an
+    `L1A`, and a clock returns at least 367 crossings away from a BC0
+    boundary because the model does not follow the one-crossing
+    uncertainty of the count load. A `RELOCK_WAIT` write between a clock
+    stop and its load is refused by the case writer, so its timing is not
+    tested. `tb_peak_overflow` runs at twelve times occupancy and its front
+    end drops 39 of the burst hits, which the model follows.
+22. The readout maxima bench (`tb/readout/tb_maxima.sv`) drives a stand-in
+    of the readout unit, not the unit itself. A missing reset of the
+    handshake's core half fails about 15 % of its random start states, so
+    its 24 seeds catch it with about 98 % probability. A write to
+    `DERAND_MAX_EVENTS` or `DERAND_MAX_ROWS` is expected to restart the
+    maxima, which interface section 4.9 does not say.
+23. Found by reading and not reachable today: a local reset returns the spy
+    buffer's arm toggle to 0, which after an odd number of arms would start
+    a capture, and the `RESET_HOLD` requests cross from the local reset
+    domain into the reset controller's without a synchronizer. Both are
+    safe only because the local domain is reset solely by a loss of lock of
+    the local PLL, which also resets the controller and the core. A local
+    reset restarts the readout counters, and an accept in that core cycle
+    is not counted.

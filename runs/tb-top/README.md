@@ -206,4 +206,51 @@ In `tb_relock_wait` the first read of `RELOCK_WAIT` returns 4000 in an image bui
 
 The self-test passed 18 of 18 in 25 s. The new `read value` variant changes the expected data of the last `READ` of `tb_relock_wait` by one and must fail the `access` check with a reply fault reported for that read. With the RTL of 349064d that case already fails its first read, so the variant also looks for the changed read's own detail line.
 
-The cases were not run on a mended RTL, so their passing is not shown. The passes of `tb_peak_overflow` run at twelve times occupancy, and the front end drops 39 of the burst hits, which never reach the board. `L1A`s in crossings b to b + 4 of a load are still checked only by the model tests.
+The passes of `tb_peak_overflow` run at twelve times occupancy, and the front end drops 39 of the burst hits, which never reach the board. `L1A`s in crossings b to b + 4 of a load are still checked only by the model tests.
+
+## 11. After the mends
+
+The lane receivers' lock flags (f9b8cb0), the command lane's relock rule
+(a53a7d0), the RELOCK_WAIT register (4bb8337) and the one-stage segment split
+of the Hough unit (827d951) were merged into b5be267, and
+`python3 tb/top/run_top.py --jobs 10` gave the lines below.
+
+```
+PASS  tb_smoke              12 s
+PASS  tb_occupancy10        10 s
+PASS  tb_parity_retrain     10 s
+PASS  tb_core_reset          9 s
+PASS  tb_clock_loss         17 s
+PASS  tb_domain_resets       9 s
+PASS  tb_peak_overflow       8 s
+PASS  tb_early_l1a_5         7 s
+PASS  tb_early_l1a_8         7 s
+PASS  tb_relock_wait        10 s
+10 passed, 0 failed
+```
+
+The latency check gave 937.500 to 938.000 ns or 939.286 to 939.786 ns per
+case, as before.
+
+The peak stream met its slot once a cycle was taken out of the chain after
+the elastic buffers. Word time lags the core count by nine core cycles,
+because the hit windows take each word in the cycle after its first read, and
+a read one cycle earlier would break the write margin of specification
+section 10.2. Every place where a unit in word time hands its result to a
+unit on the core count was read in the RTL and compared with the schedule of the clock and
+reset plan (section 6), counted from `C0`, the first core cycle after the
+window.
+
+| Hand-over | Cycles | Verdict |
+|---|---|---|
+| elastic buffer read to word time | word `x` held in `(x + 4, 1)` and `(x + 5, 0)` | consistent for hit windows, readout and spy buffer |
+| trigger path hold release | core crossing 3564, word crossing 3560 | consistent |
+| peak stream to merge | `C0 + 55` to `C0 + 62` | was 56 to 63, mended |
+| pass record to merge | `C0 + 48` to `C0 + 63` | covers the stream |
+| frame writes | `C0 + 62` to `C0 + 69` | unchanged |
+| merge to readout | report in `C0 + 65` | read about 21 windows later |
+| readout rows to output buffers | core crossing `x + 6` | written 7 crossings ahead; the comment said 8 and was corrected |
+| first frames after a count load | `b + 20` and `b + 44` | not affected |
+
+A pass of 16 peaks now makes its last merge decision in `C0 + 63`, the last
+cycle of the load window, so the chain has no cycle to spare.
