@@ -383,9 +383,9 @@ Addr    Name                  Access  Reset       Domain  Meaning
 0x048   PHASE_RETRIES_RIGHT   RO      0           local   right gear phase check retries
 0x049   PHASE_RETRIES_LEFT    RO      0           local   left gear phase check retries
 0x04A   PHASE_MIXED_LEFT      RO      0           local   left probe verdicts with mixed samples
-0x04B   RELOCK_WAIT           RW      build       local   [15:0] crossings from the clock's return to the
-                                                          earliest count load, reset to the image's
-                                                          ``RELOCK_WAIT`` (4000 by default)
+0x04B   RELOCK_WAIT           RW      0xFA0       local   [15:0] crossings from the clock's return to the
+                                                          earliest count load (4000), reset to the
+                                                          image's ``RELOCK_WAIT`` in other builds
 0x04C   FREQ_CROSSING         RO      0           local   crossing clock cycles in the last gate
 0x04D   FREQ_CORE             RO      0           local   core clock cycles in the last gate
 0x04E   FREQ_GEAR_LEFT        RO      0           local   left gear clock cycles in the last gate
