@@ -58,8 +58,8 @@ readout word and every register reply matches the model, no hit is lost and
 the latency is constant (`run_top.py` on b5be267, `runs/tb-top`).
 
 It is not a releasable image. The design is far larger than the LFE5U-85F
-(140 % of its logic cells after packing), the fit engines and the Hough unit miss 107 MHz out of
-context, and the tuple fit that an engine can hold misses the efficiency
+(141 % of its logic cells after packing), the fit engines and the Hough unit
+miss 107 MHz out of context, and the tuple fit that an engine can hold misses the efficiency
 target. The known-issues list below gives each miss with its figure and cause.
 
 ### Targets of the specification
@@ -76,7 +76,7 @@ target. The known-issues list below gives each miss with its figure and cause.
 | Fixed latency under 1 us | `OUTPUT_LATENCY` = 36 crossings; 937.5 to 939.8 ns measured at the pins in the top-level bench, at most 977 ns for a lane leading by 17 bits (1.2 crossings) | `runs/tb-top`, b5be267, specification section 10.1 | met in simulation |
 | Register transport model-checked | session rule and request engine pass; sequence-only rule fails as expected | `runs/murphi`, 16a0ea5 | met |
 | Pin plan checked against the device database | 108 I/O, 38 LVDS pairs, every port at its pin in nextpnr | `doc/pinout.rst` section 8, f2d39ae | met |
-| Every clock met on the device | not placed, the design packs to 140 % of the logic cells; the last place and route that fitted (4ce087f, without the fit) met every clock but the right gear clock, 127.2 MHz against 140 MHz on seed 2 | `make check` on 6330625, `runs/top-pack` | **open** (known issues 2 and 3) |
+| Every clock met on the device | not placed, the design packs to 141 % of the logic cells; the last place and route that fitted (4ce087f, without the fit) met every clock but the right gear clock, 127.2 MHz against 140 MHz on seed 2 | `make check` on 30c262f, `runs/top-pack` | **open** (known issues 2 and 3) |
 
 ### Units out of context
 
@@ -112,28 +112,30 @@ listed in `tests/known_misses.txt` with its reason.
 | release-checks | self-tests of the release reports: clock closure (`scripts/pnr_report.py`) and the crossing report on the routed test design of `tests/cases/crossings`, where a delay over a row's bound or a bounded row without a figure must fail |
 | faults | planted faults of `faults/faults.csv`, each of which must be caught by a check that passes without it (F02 is shown equivalent, `faults/equivalent.csv`) |
 
-The last full run, `make check` in a fresh clone of 6330625 on the
-development machine, took 18.4 min and gave the lines below.
+The last full run, `make check` in a fresh clone of 30c262f on the
+development machine with `CI=true`, took 17.7 min and gave the lines below.
 
 ```
 PASS  pins           0 s
-PASS  model          148 s
-PASS  lint           146 s
-PASS  link           87 s
-PASS  clocking       94 s
-PASS  hit-window     171 s
-PASS  fit            170 s
-PASS  hough          62 s
-PASS  merge          50 s
-PASS  readout        41 s
-PASS  control        14 s
-PASS  top-self-test  199 s
-PASS  four-state     59 s
-PASS  top-cases      52 s
-PASS  synth          1083 s
-FAIL  pack           exit 2 after 18 s  (known miss: ...)
-PASS  faults         751 s
-16 passed, 1 failed
+PASS  model          201 s
+PASS  lint           147 s
+PASS  sync           103 s
+PASS  link           107 s
+PASS  clocking       98 s
+PASS  hit-window     149 s
+PASS  fit            218 s
+PASS  hough          69 s
+PASS  merge          75 s
+PASS  readout        78 s
+PASS  control        20 s
+PASS  top-self-test  221 s
+PASS  four-state     75 s
+PASS  top-cases      34 s
+PASS  synth          1047 s
+FAIL  pack           exit 2 after 12 s  (known miss: ...)
+PASS  release-checks 1 s
+PASS  faults         907 s
+18 passed, 1 failed
 ```
 
 ## Known issues
@@ -154,10 +156,10 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
    of the track's tuple in the ROM order (R3-3). A vote over every
    three-layer check of two to four tuples keeps about 98.4 % of segments,
    at about 2,500 LUTs per tuple evaluation by estimate; it is not built.
-2. The design does not fit the device. `make check` on 6330625 synthesizes
-   it in 18 min to 82,602 LUT4, 7,963 CCU2C, 1,783 LUT RAMs, 51,776
+2. The design does not fit the device. `make check` on 30c262f synthesizes
+   it in 17 min to 84,036 LUT4, 7,964 CCU2C, 1,783 LUT RAMs, 52,360
    flip-flops, 111 DP16KD and 24 MULT18X18D, and nextpnr packs it into
-   116,790 logic cells (TRELLIS_COMB) against the device's 83,640 (140 %),
+   118,218 logic cells (TRELLIS_COMB) against the device's 83,640 (141 %),
    so it is not placed (`pack`). Split by unit
    (`runs/top-pack` section 7.2, synthesis without flattening), the Hough
    unit takes 37,100 LUT4 equivalents against an estimate of 9,500 (its 64
@@ -270,7 +272,10 @@ by the review of the reworked trigger path are rows R3-1 to R3-9 of
     uncertainty of the count load. A `RELOCK_WAIT` write between a clock
     stop and its load is refused by the case writer, so its timing is not
     tested. `tb_peak_overflow` runs at twelve times occupancy and its front
-    end drops 39 of the burst hits, which the model follows.
+    end drops 39 of the burst hits, which the model follows. The bench's
+    readers of `READ` and `WRITE` events and of reply data have no
+    self-test variant of their own, while the Python readers' tests reject
+    malformed records.
 22. The readout maxima bench (`tb/readout/tb_maxima.sv`) drives a stand-in
     of the readout unit, not the unit itself. A missing reset of the
     handshake's core half fails about 15 % of its random start states, so
