@@ -274,7 +274,7 @@ crossing ``b`` must be read in its read crossing, and no word of an earlier
 epoch and no unknown word may ever be read. ``tb_bc0_check`` sends a ``BC0``
 in crossing 3 of a window after the count has run clean for an orbit and
 requires the right count error flag (``CLOCK_STATUS[4]``) to be set and to
-stay set. Both fail with the current design, as the known issues list.
+stay set.
 
 ``make clocking-test`` runs the first two, requires both to pass and requires
 both ``+unfixed`` runs to fail with the movement shown.

@@ -588,8 +588,9 @@ order of section 4.6. A core reset during a capture ends it without done.
 
 For an ``L1A`` or ``BC0`` trigger, ``SPY_TRIGGER_CROSSING`` gives the crossing
 of the command word. For a lane error it gives the crossing in which the
-error reaches the core, and the row that holds the faulty word lies two rows
-after the trigger row.
+error reaches the core, and the row that holds the faulty word lies zero to
+two rows after the trigger row, by the lane's skew against the fast-command
+lane.
 
 4.11 Image control
 ------------------
