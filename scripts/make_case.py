@@ -237,9 +237,8 @@ def check_bus(case):
         return ([case["relock_wait"]] + [value for at, value in writes if at < crossing])[-1]
 
     loads = [-(-(last + wait_at(last)) // ORBIT_CROSSINGS) * ORBIT_CROSSINGS for _, last in outages]
-    first_load = -(-(start + case["relock_wait"]) // ORBIT_CROSSINGS) * ORBIT_CROSSINGS
     for at, _ in writes:
-        if at <= first_load or any(first <= at <= load for (first, _), load in zip(outages, loads)):
+        if at <= loads[0] or any(first <= at <= load for (first, _), load in zip(outages, loads)):
             raise SystemExit(f"{name}: the RELOCK_WAIT write in {at} comes between a clock stop or power-up "
                              f"and its count load")
 
